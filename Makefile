@@ -1,0 +1,14 @@
+# karratha-cts
+SHELL := /bin/bash
+ROOT := $(abspath .)
+BUILD := $(ROOT)/build
+ARRANGEMENT ?= a1
+NPROC := $(shell nproc)
+
+.PHONY: all test full clean
+all: planner
+
+include $(sort $(wildcard mk/*.mk))
+
+clean:
+	rm -rf $(BUILD)/*
