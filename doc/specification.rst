@@ -1,0 +1,529 @@
+karratha-cts specification
+==========================
+
+karratha-cts builds the top-level clock trunk of a chip whose partitions arrive hardened with their own clock
+trees. It runs in the top-level OpenROAD session after the partitions and the top-level cells are placed and
+before top-level signal routing. The trunk is made of ordinary kit cells and routed clock nets in the channels
+between partitions, so the rest of the stock flow (post-tree repair, routing, extraction) runs unchanged after it.
+Partition internals are dont-touch and are never edited.
+
+The work is split between four Tcl commands in namespace ``kcts`` and one C++ program, ``kcts-plan``. The
+commands are loaded with ``source tcl/kcts/kcts.tcl`` in ``openroad`` (``kcts::characterize`` also runs in ``sta``).
+
+.. list-table:: Commands
+   :header-rows: 1
+
+   * - command
+     - session
+     - reads
+     - writes
+   * - ``kcts::characterize``
+     - a hardened master alone, one corner per process
+     - routed netlist, SPEF, Liberty, SDC of the master
+     - latency table
+   * - ``kcts::export``
+     - top, placed database loaded
+     - database, latency tables, mode SDCs, partition views, settings
+     - problem file
+   * - ``kcts::plan``
+     - any
+     - problem file, optional earlier change list
+     - change list (through ``kcts-plan``)
+   * - ``kcts::replay``
+     - top, placed database loaded fresh
+     - change list, problem file
+     - new database, latency report
+
+Every file below is JSON with a ``format`` and a ``version`` key at the top level. A reader refuses a file whose
+format it does not know or whose version is newer than its own, with an error that names the file and both
+versions. Times are in ps, capacitances in fF, resistances in ohm, and lengths in um unless the key says otherwise.
+Coordinates in the problem file and the change list are integers in database units (``dbu_per_um`` gives the
+scale, 1000 on ASAP7) so that sites are exact. Digests are SHA-256 in lower-case hex over the file's bytes.
+
+Errors
+------
+
+Every command checks its whole input before it writes or edits anything. An error is raised as a Tcl error
+(``kcts-plan`` prints it and exits) whose message starts with ``KCTS-`` and a number, names the offending item,
+and leaves the database and every input file untouched.
+
+.. list-table:: Error codes
+   :header-rows: 1
+
+   * - code
+     - raised by
+     - cause
+   * - KCTS-1
+     - all
+     - missing or unreadable file, unknown option, missing option
+   * - KCTS-2
+     - all
+     - unknown format or newer version of an input file, malformed JSON, missing key
+   * - KCTS-3
+     - characterize
+     - no clock entry pin, no register behind it, or more than one clock on the entry
+   * - KCTS-10
+     - export
+     - partition instance turned (orientation other than N, FN, FS or S)
+   * - KCTS-11
+     - export
+     - latency tables of one master disagree in digest between corners, or a corner is missing
+   * - KCTS-12
+     - export
+     - a mode SDC refers to a corner that has no latency table, or a master has no table
+   * - KCTS-13
+     - export
+     - latency table digest does not match the netlist, SPEF or Liberty that the session has loaded
+   * - KCTS-20
+     - plan
+     - no feasible plan (for example an entry that no channel reaches); the message names the entry
+   * - KCTS-30
+     - replay
+     - fingerprint of the database or of a master's views differs from the change list's
+   * - KCTS-31
+     - replay
+     - an item of the change list refers to a missing cell, pin, net, master or site, or a site is occupied
+   * - KCTS-32
+     - replay
+     - clock sense at an entry differs from that of the start database (odd number of added inversions)
+   * - KCTS-33
+     - replay
+     - an edit, the legaliser or the router failed; the input database file is unchanged
+
+Commands
+--------
+
+kcts::characterize
+~~~~~~~~~~~~~~~~~~
+
+::
+
+   kcts::characterize -master NAME -corner CORNER -verilog FILE -spef FILE -liberty FILES
+                      -sdc FILE -out FILE [-clock_pin clk] [-slews LIST]
+
+Run in a fresh ``sta`` or ``openroad`` process with exactly one corner. It links the master, reads the SPEF,
+propagates the clock, and for each entry slew (``-slews``, default five values from the sharpest slew the kit's
+clock buffers give to the SDC's clock transition limit) sets that input transition on the clock pin and records
+the arrival at every register and memory clock pin for the rising and the falling entry edge. For each output
+port it records the window of the registers in its fan-in that launch a path to it, and for each input port the
+window of the registers in its fan-out that capture from it. It also records the entry pin capacitance, the
+smallest pulse width that any register or memory of the master demands, and the digests.
+
+kcts::export
+~~~~~~~~~~~~
+
+::
+
+   kcts::export -out FILE -latency FILES -modes {MODE SDC ...} -views {CORNER {LIB ...} ...}
+                -liberty {CORNER {LIB ...} ...} -settings FILE [-layers {M4 M5 M6}] [-halo UM]
+
+Run on the placed top database. It writes the problem file below. It reads the clock structure of every mode from
+the SDC with ``kcts`` running a separate ``sta`` process for each mode and corner (the top netlist with the
+partition views, ideal clocks), because with several corners in one session a divided clock takes the slow
+corner's latency up to its divider at the fast corner too. Those processes give the timing section. Export refuses a
+turned instance (KCTS-10), mixed or missing corners (KCTS-11, KCTS-12) and a stale table (KCTS-13).
+
+The settings file is written by the user. In the test chip's flow it is derived from the baseline's judged
+figures (skew target 70 % and insertion cap 105 % of the baseline's, each mode and corner).
+
+.. list-table:: Settings file (``kcts-settings``, version 1)
+   :header-rows: 1
+
+   * - key
+     - meaning
+   * - ``max_transition_ps``, ``max_capacitance_ff``
+     - clock net limits (no looser than the kit's)
+   * - ``derate``
+     - ``{"early": 0.95, "late": 1.05}``
+   * - ``hold_margin_ps``
+     - margin kept on cross-partition hold pairs
+   * - ``tolerance_ps``
+     - largest accepted error of an entry against its target
+   * - ``skew_target_ps``
+     - ``{MODE: {CORNER: ps}}``, the worst cross-partition skew to reach
+   * - ``insertion_cap_ps``
+     - ``{MODE: {CORNER: ps}}``, the largest root-to-register arrival allowed
+   * - ``entry_slew_ps``
+     - ``[low, high]``, the window kept at every partition entry
+
+kcts::plan and kcts-plan
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+::
+
+   kcts::plan -problem FILE -out FILE [-previous FILE] [-threads N]
+   kcts-plan --problem FILE --out FILE [--previous FILE] [--threads N] [--report FILE]
+
+``kcts::plan`` runs ``kcts-plan`` (found next to the Tcl files under ``build/planner`` or on ``PATH``) and prints
+its summary. ``kcts-plan`` exits with 0 after a plan, 1 when no feasible plan exists (KCTS-20) and 2 on bad input.
+With ``--previous`` (a netlist drop) it keeps the earlier topology and placed cells and changes only the padding of
+branches whose targets moved. ``--report`` writes a plain-text summary.
+
+kcts::replay
+~~~~~~~~~~~~
+
+::
+
+   kcts::replay -changes FILE -problem FILE -out ODB -report FILE [-modes {MODE SDC ...}]
+                [-liberty {CORNER {LIB ...} ...}]
+
+Run in a session that has just read the placed database (not the one that export ran in). Replay recomputes the
+fingerprint and checks every item of the change list against the database before the first edit. It then creates the
+cells and nets, moves the listed clock cells, legalizes the new cells with every other cell locked, marks the trunk
+dont-touch, sets the non-default rule on every trunk net, and routes the clock nets (global route, then detailed
+route of those nets). It compares the clock sense of every entry in every mode with the start database and refuses
+a change (KCTS-32) before writing. It writes the database to ``-out`` and never to the file that was read. Finally
+it estimates parasitics from the routes and writes the latency report, timing each mode and corner in its own
+``sta`` process.
+
+File formats
+------------
+
+Fingerprint
+~~~~~~~~~~~
+
+The fingerprint ties a change list to the database and views it was planned for. It is the SHA-256 of a text of
+one line per item, sorted bytewise, each line ending in a newline. Fields are separated by one space, and
+coordinates are DBU integers.
+
+.. list-table:: Fingerprint lines
+   :header-rows: 1
+
+   * - line
+     - items
+   * - ``die X0 Y0 X1 Y1``
+     - the die area
+   * - ``inst NAME MASTER X Y ORIENT``
+     - every partition instance (origin and orientation as placed)
+   * - ``cell NAME MASTER X Y ORIENT``
+     - every top-level cell on a clock net of the start netlist (test mux, divider, bypass mux, gates)
+   * - ``net NAME PIN PIN ...``
+     - every clock net of the start netlist, pins as ``inst/pin`` or a port name, sorted
+   * - ``master NAME CORNER LATENCY VIEW``
+     - digest of each master's latency table and of its timing view at each corner
+
+Latency table (``kcts-latency``, version 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One file per master and corner. Mirroring does not change it, because netlist and parasitics are the master's.
+An arrival is measured from the entry pin to a register or memory clock pin, for the entry edge named (``rise`` or
+``fall``), with the entry slew of the same index in ``slews_ps``. A window is ``[min, max]``, and the sink window
+adds the mean as ``[min, mean, max]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - meaning
+   * - ``master``, ``corner``, ``clock_pin``
+     - master name, corner name (``slow`` or ``fast``), clock entry pin
+   * - ``slews_ps``
+     - entry slews swept, ascending, at least five
+   * - ``entry_cap_ff``
+     - ``{"rise": c, "fall": c}``, entry pin capacitance
+   * - ``pulse_width_ps``
+     - ``{"high": w, "low": w}``, the smallest pulse width that any register or memory demands
+   * - ``sinks``
+     - ``{"count": n, "rise": [[min, mean, max], ...], "fall": [...]}``, one triple per slew, over every register
+       and memory clock pin
+   * - ``ports``
+     - list of ``{"name", "direction", "registers", "rise": [[min, max], ...], "fall": [...]}``, one entry per port
+       bit that has a register behind it (launching registers for an output, capturing registers for an input)
+   * - ``digests``
+     - ``{"netlist", "spef", "liberty", "sdc"}``, where ``liberty`` is the digest of the sorted list of the Liberty
+       files' digests, each followed by a newline
+
+The planner forms skew constraints between port pins joined by a top-level path, never between whole port groups,
+because a group's window counts register pairs that no path joins and gives a false floor.
+
+Problem file (``kcts-problem``, version 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - meaning
+   * - ``design``, ``dbu_per_um``
+     - top module, database units per um
+   * - ``fingerprint``
+     - ``{"digest": hex, "lines": [...]}``, the fingerprint and its text lines
+   * - ``corners``
+     - corner names, for example ``["slow", "fast"]``
+   * - ``geometry``
+     - see below
+   * - ``library``
+     - see below
+   * - ``modes``
+     - see below
+   * - ``clock_cells``, ``clock_nets``, ``sinks``
+     - the clock network of the start netlist, see below
+   * - ``partitions``
+     - list of ``{"instance", "master", "origin", "orient", "bbox"}``
+   * - ``masters``
+     - ``{MASTER: {CORNER: latency table}}``, the tables inline
+   * - ``timing``
+     - see below
+   * - ``settings``
+     - the settings file, inline
+
+.. list-table:: ``geometry``
+   :header-rows: 1
+
+   * - key
+     - meaning
+   * - ``die``, ``core``
+     - ``[x0, y0, x1, y1]``
+   * - ``site``
+     - ``{"name", "width", "height"}``
+   * - ``rows``
+     - list of ``{"origin": [x, y], "orient", "count"}``, sites in x from the origin
+   * - ``routing_obstacles``
+     - list of ``{"rect", "source"}``. Partition outlines and routing blockages. Wires may not cross them.
+   * - ``placement_obstacles``
+     - list of ``{"rect", "source"}``. Partition halos, placement blockages, SRAM keep-outs and the outlines of
+       placed top-level cells. Cells may not overlap them, wires may.
+   * - ``layers``
+     - list of ``{"name", "direction", "r_ohm_per_um": {CORNER: r}, "c_ff_per_um": {CORNER: c}}``, the layers
+       allowed for the trunk, with the non-default rule applied
+   * - ``ndr``
+     - ``{"name", "width_multiplier", "spacing_multiplier"}``
+
+.. list-table:: ``library``
+   :header-rows: 1
+
+   * - key
+     - meaning
+   * - ``liberty``
+     - ``{CORNER: [path, ...]}``, Liberty files (gzip allowed) that hold the candidate cells
+   * - ``cells``
+     - list of ``{"name", "role", "vt", "width_sites", "input", "output"}``, role ``buffer``, ``inverter`` or
+       ``delay``. Delays, slews, capacitances and limits come from the Liberty files.
+
+.. list-table:: ``modes`` (one entry per mode)
+   :header-rows: 1
+
+   * - key
+     - meaning
+   * - ``name``, ``sdc``, ``sdc_digest``
+     - mode name (``func``, ``test``), SDC path and digest
+   * - ``root``
+     - the clock port that drives the trunk in this mode
+   * - ``case_values``
+     - ``{PORT: 0 or 1}``
+   * - ``clocks``
+     - list of ``{"name", "source", "period_ps", "master", "divide_by", "combinational"}``
+
+.. list-table:: Clock network of the start netlist
+   :header-rows: 1
+
+   * - key
+     - meaning
+   * - ``clock_cells``
+     - list of ``{"name", "master", "origin", "orient", "role", "movable", "pins": [{"name", "direction",
+       "net"}], "inverting"}``, role ``test_mux``, ``divider``, ``bypass_mux``, ``gate`` or ``buffer``.
+       ``inverting`` gives the unateness of the clock arc, and for the divider whether its output pin is QN.
+   * - ``clock_nets``
+     - list of ``{"name", "driver", "loads"}``, pins as ``inst/pin`` or port names
+   * - ``sinks``
+     - list of ``{"pin", "kind", "instance", "net", "location", "side", "layer", "cap_ff": {CORNER: c},
+       "modes": {MODE: {"clock", "sense"}}}``. ``kind`` is ``entry`` (a partition clock pin) or ``register``
+       (a top-level register or memory). ``side`` (``N``, ``S``, ``E``, ``W``) is the partition edge that the pin
+       faces after the instance's orientation. ``sense`` is ``positive`` or ``negative`` as STA gives it on the
+       start database.
+
+.. list-table:: ``timing``
+   :header-rows: 1
+
+   * - key
+     - meaning
+   * - ``pairs``
+     - list of ``{"mode", "corner", "from", "to", "setup_ps", "hold_ps"}``, for every output pin of one
+       instance (or top-level register clock pin) that reaches an input pin of another instance (or top-level
+       register), the worst setup and hold slack with every entry at an ideal arrival of 0, timed from the
+       partitions' views without derate
+   * - ``top_registers``
+     - list of top-level register pins with their worst setup and hold slack, in the same form
+
+With entry arrivals ``A_from`` and ``A_to`` the planner takes the setup slack of a pair as
+``setup_ps + A_to - A_from`` and its hold slack as ``hold_ps - (A_to - A_from)``, then subtracts the derate on the
+part of the trunk that the two branches do not share, once the topology is fixed.
+
+Change list (``kcts-changes``, version 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - meaning
+   * - ``design``, ``fingerprint``
+     - top module and the fingerprint digest of the problem it was planned for
+   * - ``problem_digest``
+     - digest of the problem file
+   * - ``ndr``
+     - ``{"name", "width_multiplier", "spacing_multiplier", "min_layer", "max_layer"}``
+   * - ``cells``
+     - list of ``{"name", "master", "origin": [x, y], "orient"}``, new cells at legal sites
+   * - ``moves``
+     - list of ``{"cell", "origin", "orient"}``, existing top-level clock cells to move
+   * - ``disconnect``
+     - list of pins (``inst/pin``) to take off their clock net before any connection is made
+   * - ``nets``
+     - list of ``{"name", "new", "driver", "loads", "route", "length_um"}``. ``new`` is false for a net of the
+       start netlist that gains loads (``loads`` then lists only the added pins). ``route`` is the planned
+       Manhattan path as a list of ``[x, y]`` points from the driver, and ``length_um`` its length including the
+       pin stubs.
+   * - ``predicted``
+     - list of ``{"pin", "mode", "corner", "edge", "target_ps", "arrival_ps", "slew_ps"}``, one entry per entry pin
+       and top-level register, mode, corner and edge
+   * - ``flagged``
+     - list of ``{"pin", "mode", "corner", "error_ps", "reason"}``, every entry outside the tolerance
+   * - ``summary``
+     - ``{"cells", "cell_area_um2", "wire_um", "floor_ps", "skew_ps", "insertion_ps", "runtime_s"}``, the
+       last three as ``{MODE: {CORNER: ps}}``
+
+Reasons are ``corner_conflict``, ``mode_conflict``, ``channel_capacity``, ``slew_floor``, ``scheduled_offset``,
+``legalisation_shift`` and, in the latency report only, ``route_length`` and ``unexplained``.
+
+The planner pads branches with cells only and never with a wire detour, because replay hands each two-pin net to
+the global router, which takes the shortest route in the channels. Each net's planned length is the length of its
+A* route, and replay compares the routed length with it.
+
+Latency report (``kcts-latency-report``, version 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - meaning
+   * - ``design``, ``changes_digest``
+     - top module, digest of the change list replayed
+   * - ``entries``
+     - list of ``{"pin", "mode", "corner", "edge", "target_ps", "planned_ps", "achieved_ps", "error_ps",
+       "slew_ps", "in_tolerance", "reason"}``. ``reason`` is empty only where ``in_tolerance`` is true.
+   * - ``nets``
+     - list of ``{"name", "planned_um", "routed_um"}``
+   * - ``summary``
+     - ``{MODE: {CORNER: {"entries", "out_of_tolerance", "worst_error_ps", "spread_ps"}}}``
+
+Figures file (``kcts-figures``, version 1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The judge writes one file for each flow, mode and corner. Every figure is defined in the Measurement section.
+
+.. list-table::
+   :header-rows: 1
+
+   * - key
+     - meaning
+   * - ``design``, ``flow``, ``mode``, ``corner``
+     - top module, ``baseline`` or ``trunk``, mode, corner
+   * - ``inputs``
+     - ``{FILE: digest}`` for every netlist, SPEF and SDC read
+   * - ``skew``
+     - ``{"worst_ps", "launch", "capture", "pairs": [{"launch_instance", "capture_instance", "worst_ps"}],
+       "paths"}``
+   * - ``clock_transition``
+     - ``{"limit_ps", "worst_ps", "violations", "worst_pin"}``
+   * - ``clock_capacitance``
+     - ``{"limit_ff", "worst_ff", "violations", "worst_net"}``
+   * - ``pulse_width``
+     - ``{"worst_slack_ps", "violations", "worst_pin"}``
+   * - ``hold_cross``
+     - ``{"worst_ps", "violations", "endpoints"}``
+   * - ``setup_cross``
+     - ``{"wns_ps", "tns_ps", "endpoints"}``
+   * - ``chip``
+     - ``{"wns_ps", "tns_ps", "hold_wns_ps"}``
+   * - ``insertion``
+     - ``{"max_ps", "pin"}``
+   * - ``clock_cells``
+     - ``{"count", "area_um2", "top_count", "top_area_um2"}``
+
+A comparison of the baseline's and the trunk's figures files (``kcts-bars``, version 1) lists every bar with
+``{"figure", "mode", "corner", "baseline", "trunk", "limit", "met"}``.
+
+Planning
+--------
+
+The planner works in ten steps. Steps 1 and 8 are repeated once the topology is known.
+
+1. Targets. For each mode and corner the entry arrival ``A_i`` of every instance is chosen by minimax over the
+   pin-pair windows. For a path from output pin ``p`` of instance ``i`` to input pin ``q`` of instance ``j``, the
+   register skew lies between ``A_j + min L_q - A_i - max L_p`` and ``A_j + max L_q - A_i - min L_p``. The
+   largest magnitude over all pairs is minimised by binary search on the bound with Bellman-Ford on the
+   difference constraints. The bound found is the floor, the smallest worst skew that any trunk can give with these
+   partitions. ``L`` is read from the latency table at the planned entry slew.
+2. Channel graph. The core is rasterised at about one row height. A node is open to wires unless a routing obstacle
+   covers it and open to cells unless a placement obstacle covers it. Each entry pin reaches the graph through a
+   stub across its halo. Routes are found by A* with the trunk layer's delay per um as cost.
+3. Topology. Sinks are merged bottom-up. The pair whose merge costs the least wire and padding is merged first, at
+   the point of the channel graph where both can be balanced. Divided-clock sinks form their own subtree, which
+   meets the core subtree at the divider.
+4. Buffering. Each edge gets repeaters at the spacing that gives the least delay for its length (Bi-Partition
+   Four-Branch H-Tree Clock Synthesis, section 4, uniform repeater insertion), from a table built from the
+   library. No stage drives more than the slow corner's slew limit allows.
+5. Two-corner fit. Each branch is padded with the mix of RVT cells, LVT cells and delay cells that adds the least
+   delay while the complete skew of every connected pin pair, both residuals included, stays within the target at
+   each corner. No padding may lift any entry's arrival plus its master's largest internal latency (at the planned
+   slew), or a top-level register's arrival, above the insertion cap. What cannot be fitted is kept as skew and
+   reported as a corner conflict.
+6. Modes. The bypass leg is padded against the divider's clock-to-output at each corner. Sinks seen in one mode
+   only are balanced in that mode.
+7. Parity and pulse width. The trunk adds an even number of inversions between any two pins of the start netlist,
+   so every entry keeps its start sense in every mode. The divider's inversion is never corrected. Rising and
+   falling arrivals are tracked separately, and the high and low pulse at every entry is checked against the
+   master's demand at both corners.
+8. Scheduling by slack. Away from the minimax point, an offset adds to the measured skew, so useful skew is spent
+   only from what the target leaves above the floor and the residuals. Within that, the total negative setup slack
+   over all pairs is brought as close to zero as possible by a small linear programme. Hold constraints include
+   the derate on the unshared trunk and are soft: a pair already below its margin is only kept from getting worse,
+   and is listed.
+9. Legalisation. Each new cell goes to the free legal site nearest its planned point, on the free space of the
+   channel kept as Manhattan rectangles. Delays are recomputed at the real positions, and branches whose error
+   grew past the tolerance are padded again. Pair skews are checked as in step 5.
+10. Self-check. The planner times its own result with the same model and lists every entry outside the tolerance,
+    and every pin pair above the target, with its reason.
+
+Measurement
+-----------
+
+The judge times the whole chip in fresh ``sta`` processes, one for each mode and corner. Each reads the top's and
+every master's routed netlists, the top's SPEF and each instance's master SPEF (``read_spef -path``), the mode's
+SDC, one corner's Liberty (slow or fast), early and late derates of 5 % and propagated clocks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - definition
+     - bar against the baseline, every mode and corner
+   * - cross-partition skew
+     - largest ``|arrival(capture clock pin) - arrival(launch clock pin)|`` over register pairs in different
+       partition instances joined by a path, without derate
+     - at most 70 % of the baseline's
+   * - clock electrical
+     - max transition and capacitance on every clock net of the chip, and pulse width at every register and memory
+       clock pin
+     - no violation
+   * - cross-partition hold
+     - worst hold slack on paths whose ends are not both in one instance, derated
+     - no violation except listed unfixable cases
+   * - cross-partition setup TNS
+     - total negative setup slack of the same paths, derated
+     - no worse than the baseline's
+   * - insertion delay
+     - largest root-to-register arrival in the chip
+     - at most 105 % of the baseline's
+   * - clock-cell area
+     - area of every cell whose output drives a clock net (buffers, inverters, delay cells, muxes, divider, clock
+       gates), registers and memories excluded, over the whole chip, with the top level's share
+     - at most 103 % of the baseline's
+
+The baseline is the stock ``clock_tree_synthesis`` with its repair, run at the top with each partition clock pin
+carrying its insertion delay in the partition's view, then the same post-tree repair, routing and extraction as
+the trunk. Post-tree repair in both flows runs in single-corner sessions, fast and slow in turn until both are
+clean, with the 5 % derates and a hold margin, because with both corners in one session the divided clock is timed
+with the slow corner's latency up to its divider.
