@@ -1,0 +1,129 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in it and had only the requirements and
+the plan. Each fault below came with a failing case, and the plan was fixed before code was written. A second
+round read the fixed plan and the requirements again and found cases D1 to D6. The last column names the test or
+run that covers each row. A row whose test does not exist yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A pipeline 6 ps late at slow and a coder 4 ps late at fast. Clock cells scale only 1.6 to 2.0 between
+       corners, so zeroing both residuals costs 35 to 39 ps of pads at fast against an allowance of about 12 ps,
+       and the insertion bar fails.
+     - high
+     - The two-corner fit adds the least delay that keeps every pair within the skew target, never lifts the
+       latest arrival above the insertion cap, and flags the rest as a corner conflict.
+     - unit test ``r1_corner_disagreement``; full-size run, insertion delay per mode and corner
+   * - R2
+     - Coder inputs at 150 to 160 ps, outputs at 190 to 200, pipeline boundary at 180 to 190, merge at 170 to 180.
+       Aligning instance means gives 30 ps, while the loop has a floor of 23.3 ps.
+     - high
+     - Latency windows per port pin. Targets by minimax over pin-pair windows as difference constraints. The
+       floor is recorded against 70 % of the baseline before tuning.
+     - unit test ``r2_four_window_loop``; run record of floor and target on a1
+   * - R3
+     - Post-tree repair without derate leaves cross-partition hold just above 0 ps, and the judge takes about
+       15 ps off a path with 300 ps of unshared clock path.
+     - high
+     - Both flows repair after the tree with the 5 % derates and a hold margin. The planner's hold constraint
+       includes the derate on the unshared trunk.
+     - unit test ``r3_derate_term``; full-size runs, judged cross-partition hold at fast
+   * - R4
+     - Counting registers and SRAMs as clock cells lets 3 % of area allow about 1,170 BUFx12, so the area bar
+       cannot fail.
+     - high
+     - Only cells whose output drives a clock net are counted, over the chip, with the top level's share.
+     - judge test ``clock_cell_count``; full-size run, both shares
+   * - R5
+     - Worst pair at -15 ps on one endpoint, -3 ps on 64. Shifting 6 ps for the worst takes TNS from -207 to
+       -585 ps and adds 6 ps to the skew.
+     - medium
+     - Per-endpoint slacks are exported, and the schedule minimises TNS as a linear programme within the skew
+       allowance above the floor.
+     - unit test ``r5_tns``; full-size run, TNS against baseline
+   * - R6
+     - Facing SRAM keep-outs close a 15 um channel to A*, so an entry on that edge is unreachable and other
+       routes detour about 150 um.
+     - high
+     - Routing and placement obstacles are kept apart, and each entry has a stub across its halo.
+     - unit test ``r6_channel_open_to_wires``; full-size run, placement check
+   * - R7
+     - The divider drives from QN. Counting it as an inversion adds an inverter, which moves the coders' edges by
+       a core period.
+     - high
+     - The trunk adds an even number of inversions between any two pins of the start netlist. Replay compares
+       each entry's clock sense with STA on the start database.
+     - Tcl test ``r7_parity``; logic check on every full-size run
+   * - R8
+     - After a netlist drop an old change list replays clean while every coder register is 25 ps late. Mixed
+       corners and a turned instance also passed.
+     - high
+     - Latency tables carry digests, the fingerprint covers them, and export refuses mixed or missing corners and
+       turned instances.
+     - Tcl tests ``r8_*``
+   * - R9
+     - With both corners loaded, the divided clock gets the slow latency up to its divider at fast too.
+     - high
+     - One ``sta`` process per mode and corner in the judge, export and the latency report. A combinational
+       generated clock on the test mux output is the divided clock's master.
+     - judge test ``divided_clock_single_corner``
+   * - R10
+     - Edge columns pass both ways at +2 ps hold against a 10 ps margin, which forms a negative cycle, and no pair
+       is scheduled.
+     - medium
+     - Hold constraints are soft. A pair below its margin is only kept from getting worse, and is listed.
+     - unit test ``r10_two_way_hold``
+   * - R11
+     - Timing views count the clock port's driving cell (23 ps of hold on ASAP7) and miss the derate on the
+       unshared trunk.
+     - medium
+     - Views are written one corner per session from an SDC without ``set_driving_cell``. The derate term is added
+       once the topology is fixed.
+     - run record of one pair's hold from the views against flat timing
+   * - D1
+     - Post-tree repair with both corners loaded sees coder launches 45 ps late at fast, so a -30 ps hold path
+       reads +15 ps and is left alone, and pipeline-to-coder paths get 45 ps of needless delay.
+     - high
+     - Post-tree repair runs in single-corner sessions, fast and slow in turn, in both flows.
+     - full-size runs, repair arrivals against the judge's
+   * - D2
+     - A branch padded by a 40 um wire detour arrives 8 ps early, because the router takes the shortest route of
+       a two-pin net.
+     - high
+     - Pads are cells only. Each net carries its planned route and length, and replay reports the routed length
+       against it.
+     - latency report ``nets`` section on every run
+   * - D3
+     - The insertion cap was compared with entry arrivals. An entry at 300 ps against a cap of 367 ps puts its
+       last register at 500 ps, 143 % of the baseline.
+     - high
+     - The cap applies to entry arrival plus the master's largest internal latency at the planned slew, and to
+       top-level registers.
+     - unit test ``insertion_cap_internal``
+   * - D4
+     - Floor 18 ps and target 28 ps, with two branches accepted 12 ps early and 12 ps late, give 42 ps.
+     - high
+     - Fit, legalisation and self-check bound the complete skew of every connected pair, residuals included.
+     - unit test ``pair_residuals_add``
+   * - D5
+     - Group windows join bus X (true skew 0) and bus Y (true window 0 to 40 ps), giving a false floor of 35 ps
+       where 20 ps is reachable.
+     - medium
+     - Windows per port pin, and constraints only between pins joined by a path.
+     - unit test ``per_pin_windows``
+   * - D6
+     - Resetting the divided domain alone drops three words inside a coder, and the pipeline loses their credits
+       for good.
+     - high
+     - Either domain's reset blocks transfers, flushes the stream path in both domains and reloads the credits
+       once every master is out of reset.
+     - testbench, single-domain resets in mid-traffic
