@@ -4,6 +4,8 @@ ROOT := $(abspath .)
 BUILD := $(ROOT)/build
 ARRANGEMENT ?= a1
 NPROC := $(shell nproc)
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 
 .PHONY: all test full clean
 all: planner
