@@ -1,0 +1,271 @@
+// Stream merge. Code words from up to four coders (two lanes each) are kept
+// in one queue per lane, spread over two single-port buffer memories by slot
+// parity, and sent out round-robin over the lanes. Each lane's frame ends with
+// a trailer word holding the CRC-32 of its data words. When a word leaves a
+// queue the merge returns one credit per symbol it carries to the pipeline
+// that produced them, and after a stream-path reset it grants every lane its
+// full credit count.
+module strmerge #(
+  parameter bit REDUCED = 1'b0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         link_rst_n,
+
+  input  logic         cfg_valid,
+  input  logic [11:0]  cfg_addr,
+  input  logic [31:0]  cfg_data,
+  output logic         cfg_ack,
+
+  input  logic [3:0]   in_toggle,
+  input  logic [127:0] in_data,
+  input  logic [3:0]   in_lane,
+  output logic [3:0]   in_ack,
+
+  output logic [7:0]   credit,
+
+  output logic         out_valid,
+  output logic [31:0]  out_data,
+  output logic [2:0]   out_lane,
+  output logic         out_last,
+  input  logic         out_ready
+);
+  localparam int CREDITS     = REDUCED ? 2 : 16;
+  localparam int SLOT_BITS   = REDUCED ? 1 : 6;
+  localparam int BANK_WORDS  = 8 << (SLOT_BITS - 1);
+  localparam int FETCH_DEPTH = 4;
+
+  // Configuration
+  logic        cfg_write;
+  logic [9:0]  cfg_write_addr;
+  logic [31:0] cfg_write_data;
+  logic [31:0] crc_seed;
+
+  cfg_port #(.TARGET(2'd2)) u_cfg (
+    .clk, .rst_n, .cfg_valid, .cfg_addr, .cfg_data, .cfg_ack,
+    .write(cfg_write), .write_addr(cfg_write_addr), .write_data(cfg_write_data)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      crc_seed <= 32'hffff_ffff;
+    else if (cfg_write && cfg_write_addr == 10'd0)
+      crc_seed <= cfg_write_data;
+  end
+
+  // Input ports and staging
+  logic [3:0]  toggle_q;
+  logic [31:0] data_q [4];
+  logic [3:0]  lane_q;
+  logic [3:0]  stage_valid;
+  logic [31:0] stage_data [4];
+  logic [2:0]  stage_lane [4];
+  logic [3:0]  stage_done;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      data_q[i] <= in_data[32*i +: 32];
+      if (toggle_q[i] != in_ack[i] && !stage_valid[i]) begin
+        stage_data[i] <= data_q[i];
+        stage_lane[i] <= {lane_q[i], 2'(i)};
+      end
+    end
+    lane_q <= in_lane;
+    if (!link_rst_n) begin
+      toggle_q    <= '0;
+      in_ack      <= '0;
+      stage_valid <= '0;
+    end else begin
+      toggle_q <= in_toggle;
+      for (int i = 0; i < 4; i++) begin
+        if (toggle_q[i] != in_ack[i] && !stage_valid[i]) begin
+          stage_valid[i] <= 1'b1;
+          in_ack[i]      <= toggle_q[i];
+        end else if (stage_done[i]) begin
+          stage_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Lane queues
+  logic [SLOT_BITS:0] wr_ptr [8];
+  logic [SLOT_BITS:0] rd_ptr [8];
+  logic [7:0]         lane_busy;
+
+  always_comb
+    for (int l = 0; l < 8; l++)
+      lane_busy[l] = (wr_ptr[l] != rd_ptr[l]);
+
+  // Bank scheduling: at most one write and one read per cycle, on different
+  // banks, with the priority swapped on every clash.
+  logic [1:0]  write_rr;
+  logic [2:0]  read_rr;
+  logic        priority_read;
+  logic        write_want, read_want, write_go, read_go;
+  logic [1:0]  write_port;
+  logic [2:0]  write_lane, read_lane;
+  logic        write_bank, read_bank;
+  logic [7:0]  write_addr, read_addr;
+  logic        fetch_valid;
+  logic        fetch_bank;
+  logic [2:0]  fetch_lane;
+  logic [2:0]  queued_count;
+
+  always_comb begin
+    write_want = 1'b0;
+    write_port = write_rr;
+    for (int k = 3; k >= 0; k--)
+      if (stage_valid[2'(write_rr + 2'(k))]) begin
+        write_want = 1'b1;
+        write_port = 2'(write_rr + 2'(k));
+      end
+    write_lane = stage_lane[write_port];
+    write_bank = wr_ptr[write_lane][0];
+    write_addr = 8'({write_lane, wr_ptr[write_lane][SLOT_BITS-1:0]} >> 1);
+
+    read_want = 1'b0;
+    read_lane = read_rr;
+    if (32'(queued_count) + 32'(fetch_valid) < FETCH_DEPTH)
+      for (int k = 7; k >= 0; k--)
+        if (lane_busy[3'(read_rr + 3'(k))]) begin
+          read_want = 1'b1;
+          read_lane = 3'(read_rr + 3'(k));
+        end
+    read_bank = rd_ptr[read_lane][0];
+    read_addr = 8'({read_lane, rd_ptr[read_lane][SLOT_BITS-1:0]} >> 1);
+
+    write_go = write_want && (!read_want || write_bank != read_bank || !priority_read);
+    read_go  = read_want && (!write_want || write_bank != read_bank || priority_read);
+
+    stage_done = '0;
+    stage_done[write_port] = write_go;
+  end
+
+  logic [1:0]  bank_ce, bank_we;
+  logic [7:0]  bank_addr [2];
+  logic [31:0] bank_rdata [2];
+  logic [31:0] bank_wdata;
+
+  always_comb begin
+    bank_wdata = stage_data[write_port];
+    for (int b = 0; b < 2; b++) begin
+      bank_ce[b]   = (write_go && write_bank == 1'(b)) || (read_go && read_bank == 1'(b));
+      bank_we[b]   = write_go && write_bank == 1'(b);
+      bank_addr[b] = bank_we[b] ? write_addr : read_addr;
+    end
+  end
+
+  if (REDUCED) begin : g_ram
+    flop_ram #(.WORDS(BANK_WORDS)) u_buffer0 (.rd_out(bank_rdata[0]), .addr_in(bank_addr[0]), .we_in(bank_we[0]), .wd_in(bank_wdata), .clk, .ce_in(bank_ce[0]));
+    flop_ram #(.WORDS(BANK_WORDS)) u_buffer1 (.rd_out(bank_rdata[1]), .addr_in(bank_addr[1]), .we_in(bank_we[1]), .wd_in(bank_wdata), .clk, .ce_in(bank_ce[1]));
+  end else begin : g_ram
+    fakeram7_256x32 u_buffer0 (.rd_out(bank_rdata[0]), .addr_in(bank_addr[0]), .we_in(bank_we[0]), .wd_in(bank_wdata), .clk, .ce_in(bank_ce[0]));
+    fakeram7_256x32 u_buffer1 (.rd_out(bank_rdata[1]), .addr_in(bank_addr[1]), .we_in(bank_we[1]), .wd_in(bank_wdata), .clk, .ce_in(bank_ce[1]));
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_lane <= read_lane;
+    fetch_bank <= read_bank;
+    if (!link_rst_n) begin
+      for (int l = 0; l < 8; l++) begin
+        wr_ptr[l] <= '0;
+        rd_ptr[l] <= '0;
+      end
+      write_rr      <= '0;
+      read_rr       <= '0;
+      priority_read <= 1'b0;
+      fetch_valid   <= 1'b0;
+    end else begin
+      if (write_go) begin
+        wr_ptr[write_lane] <= wr_ptr[write_lane] + 1'b1;
+        write_rr <= write_port + 1'b1;
+      end
+      if (read_go) begin
+        rd_ptr[read_lane] <= rd_ptr[read_lane] + 1'b1;
+        read_rr <= read_lane + 1'b1;
+      end
+      if (write_want && read_want && write_bank == read_bank)
+        priority_read <= !priority_read;
+      fetch_valid <= read_go;
+    end
+  end
+
+  // Words fetched for the output
+  logic        queued_empty, queued_pop;
+  logic [34:0] queued_head;
+
+  chip_fifo #(.WIDTH(35), .DEPTH(FETCH_DEPTH)) u_fetch_fifo (
+    .clk, .flush(!link_rst_n), .push(fetch_valid), .push_data({fetch_lane, bank_rdata[fetch_bank]}),
+    .pop(queued_pop), .head(queued_head), .empty(queued_empty), .full(), .count(queued_count)
+  );
+
+  // Output stream. out_ready is registered, so a word may appear up to two
+  // cycles after the sink drops it.
+  logic        ready_q;
+  logic        trailer_pending;
+  logic [2:0]  trailer_lane;
+  logic [31:0] crc [8];
+  logic [31:0] crc_next;
+  logic        send_trailer;
+  wire  [31:0] word = queued_head[31:0];
+  wire  [2:0]  word_lane = queued_head[34:32];
+
+  always_comb begin
+    crc_next = crc[word_lane];
+    for (int b = 31; b >= 0; b--)
+      crc_next = {crc_next[30:0], 1'b0} ^ ((crc_next[31] ^ word[b]) ? 32'h04c1_1db7 : 32'h0);
+  end
+
+  assign send_trailer = ready_q && trailer_pending;
+  assign queued_pop   = ready_q && !trailer_pending && !queued_empty;
+
+  always_ff @(posedge clk) begin
+    if (send_trailer) begin
+      out_data <= crc[trailer_lane];
+      out_lane <= trailer_lane;
+      out_last <= 1'b1;
+    end else if (queued_pop) begin
+      out_data <= word;
+      out_lane <= word_lane;
+      out_last <= 1'b0;
+    end
+    if (!link_rst_n) begin
+      ready_q         <= 1'b0;
+      out_valid       <= 1'b0;
+      trailer_pending <= 1'b0;
+      trailer_lane    <= '0;
+      for (int l = 0; l < 8; l++)
+        crc[l] <= crc_seed;
+    end else begin
+      ready_q   <= out_ready;
+      out_valid <= send_trailer || queued_pop;
+      if (send_trailer) begin
+        trailer_pending    <= 1'b0;
+        crc[trailer_lane]  <= crc_seed;
+      end else if (queued_pop) begin
+        crc[word_lane] <= crc_next;
+        if (word[28]) begin
+          trailer_pending <= 1'b1;
+          trailer_lane    <= word_lane;
+        end
+      end
+    end
+  end
+
+  // Credit return
+  logic [6:0] owed [8];
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < 8; l++) begin
+      if (!link_rst_n) begin
+        owed[l]   <= 7'(CREDITS);
+        credit[l] <= 1'b0;
+      end else begin
+        owed[l]   <= owed[l] - 7'(owed[l] != '0)
+                   + ((queued_pop && word_lane == 3'(l)) ? 7'(word[31:29]) : 7'd0);
+        credit[l] <= (owed[l] != '0);
+      end
+    end
+  end
+endmodule
