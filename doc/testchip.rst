@@ -1,0 +1,446 @@
+Test chip imgchip
+=================
+
+``imgchip`` is the chip that karratha-cts is tested on. It is an imaging
+pipeline in ASAP7: several image-pipeline tiles (``imgpipe``) filter vertical
+strips of a frame, entropy coders (``entcoder``) on a divided clock compress the
+results, and one stream merge (``strmerge``) collects the coded words into the
+chip's output stream and returns flow-control credits to the pipelines. Every
+master is hardened once and placed several times, so the top level sees the
+paths that make clock trunk planning hard: between mirrored copies of one
+master, between masters on one clock, and between the core and the divided
+clock.
+
+The RTL is in ``testchip/rtl``. The partition masters are ``imgpipe``,
+``entcoder`` and ``strmerge``, and ``imgchip`` is the top.
+
+Data flow
+---------
+
+A frame is cut into ``NPIPE`` vertical strips of equal width, one per pipeline.
+Pipeline *k* receives its strip in raster order as 32-bit words of four 8-bit
+pixels (pixel 0, the leftmost, in bits 7:0). It computes one 16-bit result per
+pixel from the 5x5 window around it and sends the results to coder
+``k mod NCODER`` on that coder's input ``k / NCODER``. Each coder sends code
+words to the merge, which keeps them in one queue per pipeline and sends them
+out on the chip's output stream. The merge returns credits to the pipeline
+that produced the symbols, so the number of symbols in flight per pipeline is
+bounded by its credit count and no buffer on the way can overflow.
+
+The two pixel columns beyond a strip's left and right edge belong to the
+neighbouring strips. Each pipeline therefore sends the first two pixels of
+every row to its west neighbour (*k* - 1) and the last two to its east
+neighbour (*k* + 1). The outer edges of the frame (west of pipeline 0, east of
+the last pipeline) are tied to zero at the top.
+
+Function of the masters
+-----------------------
+
+imgpipe
+~~~~~~~
+
+The pipeline keeps the last four rows of its strip in four line buffers
+(``fakeram7_256x32``, one row per buffer, four pixels per word), so a strip can
+be up to 1024 pixels wide. For each input word it reads the four buffers at the
+word's column, writes the new word over the oldest row, and shifts the four new
+pixel columns (five rows high) through a 5x5 window. The filter result for the
+window centred on row *r* - 2, column *x* is
+
+.. math::
+
+   y = \mathrm{sat}_{16}\Big(\Big(\sum_{i=0}^{4}\sum_{j=0}^{4} c_{5i+j}\,
+       p(r-4+i,\; x-2+j)\Big) \gg s\Big)
+
+with signed coefficients *c*, unsigned pixels *p*, an arithmetic right shift
+*s* and saturation to a signed 16-bit value. Pixels beyond the strip edge come
+from the neighbours' edge words, and beyond the frame edge they are zero.
+Results exist for rows 4 to *H* - 1 of a frame of *H* rows (centre rows 2 to
+*H* - 3). Within a row, the results leave in the order of centre columns 2 to
+*W* - 1 and then 0 and 1: the two right-hand centres need the east
+neighbour's first pixels of the row, which arrive early, and the two left-hand
+centres need the west neighbour's last pixels, which arrive only when the
+neighbour has received its whole row. The last result of a frame carries
+``res_last``.
+
+A result word leaves at most every second core cycle and only against a
+credit. The pipeline starts with no credits after a stream-path reset and
+counts the merge's credit pulses.
+
+entcoder
+~~~~~~~~
+
+A coder has two input lanes, each with its own input FIFO and its own code
+table (``fakeram7_256x32``, 256 entries). For each result *v* of a lane it
+forms the difference *d* = *v* - *v*\ :sub:`prev` (modulo 2\ :sup:`16`, with
+*v*\ :sub:`prev` = 0 at the start of a frame), maps it to an unsigned symbol
+*u* = (*d* << 1) XOR (*d* >> 15) (zigzag), and looks up the table entry of *u*.
+Symbols from 255 up use entry 255 as an escape code followed by the 16 bits of
+*u*. A table entry holds the code length in bits 19:16 (0 to 12, larger values
+count as 12) and the code, right-aligned, in bits 11:0.
+
+Codes are packed MSB first into the 28-bit payload of a code word, and a code
+never straddles two words. A word is closed when the next code does not fit,
+when it holds four codes, or after the last symbol of a frame. The limit of
+four codes keeps a partly filled word from holding all of a pipeline's credits.
+Unused payload bits are zero.
+
+.. table:: Code word
+
+   ======= ==========================================
+   bits    field
+   ======= ==========================================
+   31:29   number of codes in the word (1 to 4)
+   28      last word of the frame
+   27:0    codes, first code in the most significant bits
+   ======= ==========================================
+
+Both lanes share one output port, served alternately when both have words.
+
+strmerge
+~~~~~~~~
+
+The merge has four coder ports, each carrying two lanes, so it serves up to
+eight pipelines. Lane *l* of the merge is input ``l / 4`` of coder ``l mod 4``.
+Each lane has a queue of 64 words, spread over two single-port buffer memories
+(``fakeram7_256x32``) by slot parity so that a write and a read can usually
+go in the same cycle. The output takes the lanes round-robin. When a code word
+leaves its queue, the merge returns as many credits to the lane's pipeline as
+the word carries codes, one credit pulse per cycle. After the last word of a
+lane's frame it sends a trailer word holding the CRC-32 (polynomial
+0x04C11DB7, MSB first, no reflection and no final inversion, starting from the
+configured seed) of that frame's code words, with ``out_last`` set.
+
+After a stream-path reset the merge grants every lane 16 credits.
+
+Configuration
+-------------
+
+The configuration port is broadcast to every partition. A write is a
+four-phase handshake on ``cfg_valid`` and ``cfg_ack``: the host holds
+``cfg_valid``, ``cfg_addr`` and ``cfg_data`` until ``cfg_ack`` rises, then drops
+``cfg_valid`` and waits for ``cfg_ack`` to fall. ``cfg_ack`` is the AND of the
+acknowledges of all partitions, and a partition in its own-domain reset never
+acknowledges. A partition may take one write twice, which is harmless because
+every write sets a register or table entry to a value.
+
+Address bits 11:10 select the master type and bits 9:0 the register.
+
+.. table:: Configuration registers
+
+   ============ ========= ===================================================== ==========
+   cfg_addr     master    field                                                 reset
+   ============ ========= ===================================================== ==========
+   0x000-0x018  imgpipe   coefficient *c*\ :sub:`n` (n = 5i + j), signed,       0
+                          bits 7:0
+   0x020        imgpipe   shift *s*, bits 3:0                                   0
+   0x021        imgpipe   last word of a strip row, *W*/4 - 1, bits 7:0 (>= 1)  1
+   0x022        imgpipe   last row of a frame, *H* - 1, bits 9:0 (>= 4)         4
+   0x400-0x4ff  entcoder  code table of lane 0, entry cfg_addr[7:0]             none
+   0x500-0x5ff  entcoder  code table of lane 1, entry cfg_addr[7:0]             none
+   0x800        strmerge  CRC seed                                              0xFFFFFFFF
+   ============ ========= ===================================================== ==========
+
+The code tables are memories and keep their contents through every reset.
+
+Port tables
+-----------
+
+Every master has one clock pin, ``clk``, and every port of a master is timed
+on that clock: the core clock for ``imgpipe`` and ``strmerge``, the divided
+clock for ``entcoder``. The port lists are exactly the same in the full and
+the reduced configuration. Every input is registered at the partition
+boundary and every output comes from a register, except that ``pix_ready``
+and ``out_ready`` are used through their own registers as described below.
+
+imgpipe
+~~~~~~~
+
+============== ========= ====== ============================================
+port           direction width  use
+============== ========= ====== ============================================
+clk            in        1      core clock
+rst_n          in        1      own-domain reset (configuration)
+link_rst_n     in        1      stream-path reset
+cfg_valid      in        1      configuration write request
+cfg_addr       in        12     configuration address
+cfg_data       in        32     configuration data
+cfg_ack        out       1      configuration acknowledge
+pix_valid      in        1      pixel word offered
+pix_data       in        32     four pixels
+pix_ready      out       1      pixel word accepted when high with pix_valid
+west_out_valid out       1      edge word to the west neighbour
+west_out_data  out       16     first two pixels of the row
+west_in_valid  in        1      edge word from the west neighbour
+west_in_data   in        16     its last two pixels of the row
+east_out_valid out       1      edge word to the east neighbour
+east_out_data  out       16     last two pixels of the row
+east_in_valid  in        1      edge word from the east neighbour
+east_in_data   in        16     its first two pixels of the row
+res_toggle     out       1      changes with every new result
+res_data       out       16     result
+res_last       out       1      last result of the frame
+credit         in        1      one credit per cycle high
+============== ========= ====== ============================================
+
+entcoder
+~~~~~~~~
+
+============== ========= ====== ============================================
+port           direction width  use
+============== ========= ====== ============================================
+clk            in        1      divided clock
+rst_n          in        1      own-domain reset (configuration)
+link_rst_n     in        1      stream-path reset
+cfg_valid      in        1      configuration write request
+cfg_addr       in        12     configuration address
+cfg_data       in        32     configuration data
+cfg_ack        out       1      configuration acknowledge
+in0_toggle     in        1      lane 0: changes with every new result
+in0_data       in        16     lane 0 result
+in0_last       in        1      lane 0 last result of the frame
+in1_toggle     in        1      lane 1: changes with every new result
+in1_data       in        16     lane 1 result
+in1_last       in        1      lane 1 last result of the frame
+code_toggle    out       1      changes with every new code word
+code_data      out       32     code word
+code_lane      out       1      lane of the code word
+code_ack       in        1      copy of code_toggle once the merge took it
+============== ========= ====== ============================================
+
+strmerge
+~~~~~~~~
+
+============== ========= ====== ============================================
+port           direction width  use
+============== ========= ====== ============================================
+clk            in        1      core clock
+rst_n          in        1      own-domain reset (configuration)
+link_rst_n     in        1      stream-path reset
+cfg_valid      in        1      configuration write request
+cfg_addr       in        12     configuration address
+cfg_data       in        32     configuration data
+cfg_ack        out       1      configuration acknowledge
+in_toggle      in        4      per coder port: changes with every new word
+in_data        in        128    per coder port: code word, port *i* in bits
+                                32i+31:32i
+in_lane        in        4      per coder port: lane of the word
+in_ack         out       4      per coder port: copy of in_toggle once taken
+credit         out       8      per merge lane: one credit per cycle high
+out_valid      out       1      output word valid (always taken)
+out_data       out       32     code word or CRC trailer
+out_lane       out       3      merge lane of the word
+out_last       out       1      CRC trailer, last word of the lane's frame
+out_ready      in        1      sink can take words
+============== ========= ====== ============================================
+
+imgchip
+~~~~~~~
+
+All chip ports except ``test_clk`` are timed on the core clock.
+
+============== ========= =========== =========================================
+port           direction width       use
+============== ========= =========== =========================================
+clk            in        1           core clock
+test_clk       in        1           test clock
+test_mode      in        1           1 selects test_clk and bypasses the
+                                     divider
+core_rst_n     in        1           core clock domain reset, asynchronous
+                                     assertion
+coder_rst_n    in        1           divided clock domain reset, asynchronous
+                                     assertion
+cfg_valid      in        1           configuration write request
+cfg_addr       in        12          configuration address
+cfg_data       in        32          configuration data
+cfg_ack        out       1           AND of all partitions' acknowledges
+pix_valid      in        NPIPE       pixel word offered, one bit per pipeline
+pix_data       in        32 x NPIPE  pixel words, pipeline *k* in bits
+                                     32k+31:32k
+pix_ready      out       NPIPE       pixel word accepted
+out_valid      out       1           output word valid
+out_data       out       32          output word
+out_lane       out       3           merge lane
+out_last       out       1           CRC trailer
+out_ready      in        1           sink can take words
+============== ========= =========== =========================================
+
+Handshakes
+~~~~~~~~~~
+
+``pix_valid`` and ``pix_ready`` form an ordinary valid/ready pair: a word is
+taken at a rising edge where both are high. ``pix_ready`` is a register, so the
+pipeline keeps room for the words it may take before it can lower it.
+
+On the output stream every cycle with ``out_valid`` high transfers a word.
+``out_ready`` is registered inside the merge before use, so a word can appear in
+cycle *n* only if ``out_ready`` was high in cycle *n* - 2, and a sink must be
+able to take two words after it lowers ``out_ready``.
+
+The ports between a pipeline and a coder use a toggle: a new result is marked
+by a change of ``res_toggle`` and held for at least two core cycles, so the
+coder sees it on the divided clock whatever the clock phase, and a level seen
+twice is taken once. The coder's input FIFO holds as many results as the
+pipeline has credits, so this port needs no back-pressure. Between a coder and
+the merge the toggle is answered: the merge copies ``code_toggle`` to
+``code_ack`` when it takes the word, and the coder holds the word until then.
+
+Edge words and credits run between partitions on the core clock as one-cycle
+pulses. An edge FIFO in the receiving pipeline holds four words, which is more
+than a neighbour can send ahead (two rows of the east neighbour, three of the
+west neighbour). A tied-off edge input offers a zero word in every cycle and
+its FIFO simply stays full.
+
+Clocks
+------
+
+``clk`` drives the core clock through the test clock mux ``u_tmux`` (net
+``clk_root``). The divider register ``u_div`` toggles on ``clk_root`` and the
+bypass mux ``u_bypass`` gives the divided clock (net ``clk_div``): the divider
+output when ``test_mode`` is 0, and ``clk_root`` when it is 1. Every cell of
+this clock structure is a kit cell instantiated by name.
+
+.. table:: Top-level clock cells
+
+   ====================== ======================= ==============================
+   instance               cell                    function
+   ====================== ======================= ==============================
+   u_tmode_inv            INVx1_ASAP7_75t_R       test_mode inverted
+   u_func_req             OR2x2_ASAP7_75t_R       clk side request (low active)
+   u_func_sync, u_func_en DFFLQNx1_ASAP7_75t_R    clk side enable, falling edge
+   u_func_inv             INVx1_ASAP7_75t_R       clk side enable
+   u_func_gate            AND2x2_ASAP7_75t_R      gated clk
+   u_test_req             OR2x2_ASAP7_75t_R       test_clk side request
+   u_test_sync, u_test_en DFFLQNx1_ASAP7_75t_R    test_clk side enable, falling
+                                                  edge
+   u_test_inv             INVx1_ASAP7_75t_R       test_clk side enable
+   u_test_gate            AND2x2_ASAP7_75t_R      gated test_clk
+   u_tmux                 OR2x2_ASAP7_75t_R       clock mux output, net clk_root
+   u_div                  DFFHQNx1_ASAP7_75t_R    divide by two, QN fed back to D
+   u_bypass               AO22x2_ASAP7_75t_R      bypass mux, net clk_div
+   ====================== ======================= ==============================
+
+Each side of the test clock mux enables its clock only after the other side's
+enable has fallen, through two flops on the falling edge of its own clock, so
+the switch is glitch-free. Because of that, both clocks must run while
+``test_mode`` changes and for a few cycles after power-up. The divider output
+is taken from QN, so the divided clock starts inverted with respect to a
+Q-based divider. That is intended and must be kept by any clock tree.
+
+A path between the core and the divided clock is an ordinary single-cycle
+path, because both come from ``clk_root``. There is no multicycle or false path
+inside a clock.
+
+Resets
+------
+
+Each clock domain has its own reset port, so either domain can be reset
+alone. The top synchronises the ports into four resets, each asserted
+asynchronously and released on its clock through two flops:
+
+============== ============ ============================= =====================
+reset          clock        asserted by                   drives
+============== ============ ============================= =====================
+core_reset_n   clk_root     core_rst_n                    rst_n of pipelines
+                                                          and merge
+coder_reset_n  clk_div      coder_rst_n                   rst_n of coders
+link_div_n     clk_div      core_rst_n or coder_rst_n     link_rst_n of coders
+link_core_n    clk_root     link_div_n                    link_rst_n of
+                                                          pipelines and merge
+============== ============ ============================= =====================
+
+``rst_n`` resets a master's own-domain state (configuration registers and the
+configuration handshake). ``link_rst_n`` resets everything on the stream path:
+FIFOs, queues, sequencers, handshake toggles, credit counters and the merge's
+CRC states. The code tables and line buffers are memories and are not cleared.
+
+The rule for a reset of one clock domain alone is:
+
+1. Either domain's reset asserts the stream-path reset of both domains, so it
+   blocks transfers and flushes the stream path everywhere. Frames in flight
+   are lost, and words already sent on the output stream stay valid.
+2. No port accepts a transfer while the logic behind it is in reset:
+   ``pix_ready`` and ``cfg_ack`` are low, and the handshake registers of the
+   coder and merge ports are held.
+3. The core-clock stream-path reset is released two core cycles after the
+   divided one, so every master on the stream path is out of reset when the
+   merge starts to grant credits. Each pipeline restarts with no credits and
+   the merge grants each lane its full count, one pulse per cycle.
+4. Own-domain state survives a reset of the other domain: the pipelines'
+   coefficients and sizes and the merge's CRC seed survive a coder-domain
+   reset, and the code tables survive any reset.
+5. After any reset every pipeline starts a new frame at row 0, so the source
+   must restart its frames.
+
+For example, take a pipeline with 16 credits that has 3 symbols inside its
+coder when ``coder_rst_n`` alone is pulsed. The coder discards them, but the
+pipeline's credit counter and the merge's queues are flushed as well, and the
+merge grants 16 credits again when the core side leaves reset. Without rule 1,
+the pipeline would be left with 13 credits, and after a few such resets it
+would stop for good.
+
+Arrangements
+------------
+
+========= ========= ====== ===== ====== ========================================
+name      pipelines coders merge SRAMs  use
+========= ========= ====== ===== ====== ========================================
+a1        4         4      1     26     first release, full size
+a2        6         3      1     32     second release, full size
+r1        2         1      1     0      CI, reduced masters
+========= ========= ====== ===== ====== ========================================
+
+In a1 the coders' input 1 is unused and tied off. In a2 pipelines *k* and
+*k* + 3 share coder *k*.
+
+Configurations and how they are chosen
+--------------------------------------
+
+Every master has one parameter, ``REDUCED`` (default 0, full size). The
+reduced masters keep the port lists but are small, so the CI flow is fast.
+
+=================== ================= ==================
+item                full              reduced
+=================== ================= ==================
+imgpipe coefficient 8 bits            2 bits
+imgpipe line buffer fakeram7_256x32   2 words of flops
+                    (strip <= 1024    (strip of 8
+                    pixels)           pixels)
+entcoder code table fakeram7_256x32   8 entries of flops,
+                                      escape at 7
+entcoder input FIFO 16                2
+codes per word      4                 2
+strmerge credits    16 per lane       2 per lane
+strmerge queue      64 words per      2 words per lane
+                    lane in two       in flops
+                    fakeram7_256x32
+=================== ================= ==================
+
+A master is built reduced by setting ``REDUCED`` at its own synthesis, with
+``export VERILOG_TOP_PARAMS = REDUCED 1`` in its ORFS configuration. The top
+``imgchip`` takes ``NPIPE`` and ``NCODER`` and is synthesised with the masters
+as black boxes taken from their Liberty views, so its master instances carry
+no parameters. ``imgchip`` also has a parameter ``REDUCED``, which is for
+simulation only: it selects, through generate blocks, instances of the reduced
+masters. The top flow never sets it.
+
+Because the instances sit in generate blocks, their names in the synthesised
+top are ``g_pipe0.u_pipe0`` to ``g_pipe7.u_pipe7``, ``g_coder0.u_coder0`` to
+``g_coder3.u_coder3`` and ``g_merge.u_merge``. The memory instances inside the
+masters are ``g_ram.u_line0`` to ``g_ram.u_line3`` (imgpipe),
+``g_ram.u_table0`` and ``g_ram.u_table1`` (entcoder) and ``g_ram.u_buffer0``
+and ``g_ram.u_buffer1`` (strmerge).
+
+Modes and constraints
+---------------------
+
+This section is filled in with the top flow.
+
+Period
+------
+
+This section is filled in with the top flow.
+
+IR-drop budget
+--------------
+
+This section is filled in with the top flow.
