@@ -1,0 +1,49 @@
+# Planner black-box tests (label unit) and Tcl command tests in openroad (label tcl)
+cmake_minimum_required(VERSION 3.16)
+project(kcts_tests NONE)
+enable_testing()
+
+find_program(TCLSH tclsh REQUIRED)
+get_filename_component(KCTS_ROOT ${CMAKE_CURRENT_SOURCE_DIR}/.. ABSOLUTE)
+set(KCTS_BUILD ${KCTS_ROOT}/build CACHE PATH "build tree of the project")
+set(KCTS_PLAN ${KCTS_BUILD}/planner/kcts-plan CACHE FILEPATH "kcts-plan under test")
+
+set(UNIT_TESTS
+  r1_corner_disagreement
+  r2_four_window_loop
+  per_pin_windows
+  r5_tns
+  r6_channel_open_to_wires
+  r10_two_way_hold
+  r3_derate_term
+  insertion_cap_internal
+  pair_residuals_add
+  change_list_well_formed)
+set(UNIT_ENVIRONMENT KCTS_PLAN=${KCTS_PLAN} KCTS_TEST_WORK=${KCTS_BUILD}/tests/unit)
+
+foreach(test ${UNIT_TESTS})
+  add_test(NAME ${test} COMMAND ${TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/unit/${test}.tcl)
+  set_tests_properties(${test} PROPERTIES LABELS unit TIMEOUT 600 ENVIRONMENT "${UNIT_ENVIRONMENT}")
+endforeach()
+
+foreach(variant format version json key nested_key unreachable)
+  add_test(NAME bad_input_${variant} COMMAND ${TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/unit/bad_input.tcl ${variant})
+  set_tests_properties(bad_input_${variant} PROPERTIES LABELS unit TIMEOUT 600 ENVIRONMENT "${UNIT_ENVIRONMENT}")
+endforeach()
+
+set(TCL_TESTS
+  r7_parity
+  r8_turned_instance
+  r8_mixed_corners
+  r8_missing_table
+  r8_stale_digest
+  r8_fingerprint
+  r8_missing_master
+  r8_missing_pin
+  r8_occupied_site)
+set(TCL_ENVIRONMENT KCTS_ROOT=${KCTS_ROOT} KCTS_TEST_WORK=${KCTS_BUILD}/tests/tcl)
+
+foreach(test ${TCL_TESTS})
+  add_test(NAME ${test} COMMAND ${TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/tcl/run.tcl ${test})
+  set_tests_properties(${test} PROPERTIES LABELS tcl TIMEOUT 1800 ENVIRONMENT "${TCL_ENVIRONMENT}")
+endforeach()
