@@ -31,19 +31,17 @@ foreach(variant format version json key nested_key unreachable)
   set_tests_properties(bad_input_${variant} PROPERTIES LABELS unit TIMEOUT 600 ENVIRONMENT "${UNIT_ENVIRONMENT}")
 endforeach()
 
-set(TCL_TESTS
-  r7_parity
-  r8_turned_instance
-  r8_mixed_corners
-  r8_missing_table
-  r8_stale_digest
-  r8_fingerprint
-  r8_missing_master
-  r8_missing_pin
-  r8_occupied_site)
-set(TCL_ENVIRONMENT KCTS_ROOT=${KCTS_ROOT} KCTS_TEST_WORK=${KCTS_BUILD}/tests/tcl)
+set(TCL_ENVIRONMENT KCTS_TEST_WORK=${KCTS_BUILD}/tests/tcl)
 
-foreach(test ${TCL_TESTS})
-  add_test(NAME ${test} COMMAND ${TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/tcl/run.tcl ${test})
-  set_tests_properties(${test} PROPERTIES LABELS tcl TIMEOUT 1800 ENVIRONMENT "${TCL_ENVIRONMENT}")
+add_test(NAME r7_parity COMMAND ${TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/tcl/r7_parity.tcl)
+set_tests_properties(r7_parity PROPERTIES LABELS tcl TIMEOUT 1800 ENVIRONMENT "${TCL_ENVIRONMENT}")
+
+foreach(variant turned_instance mixed_corners missing_table stale_digest)
+  add_test(NAME r8_${variant} COMMAND ${TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/tcl/r8_export.tcl ${variant})
+  set_tests_properties(r8_${variant} PROPERTIES LABELS tcl TIMEOUT 1800 ENVIRONMENT "${TCL_ENVIRONMENT}")
+endforeach()
+
+foreach(variant fingerprint moved_instance missing_master missing_pin occupied_site)
+  add_test(NAME r8_${variant} COMMAND ${TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/tcl/r8_replay.tcl ${variant})
+  set_tests_properties(r8_${variant} PROPERTIES LABELS tcl TIMEOUT 1800 ENVIRONMENT "${TCL_ENVIRONMENT}")
 endforeach()

@@ -69,8 +69,9 @@ check::that [expr {[dict get $result code] == $code}] "exit code [dict get $resu
 check::that [regexp -line "^$error\[^0-9\]" $text] "a message starts with $error: [string trim $text]"
 check::that [expr {[string first $word $text] >= 0}] "the message names $word"
 if {$variant eq "version"} {
-  check::that [regexp {\m2\M} $text] "the message gives the file's version 2"
-  check::that [regexp {\m1\M} $text] "the message gives the reader's version 1"
+  regsub -all {KCTS-[0-9]+} $text "" rest
+  check::that [regexp {\m2\M} $rest] "the message gives the file's version 2"
+  check::that [regexp {\m1\M} $rest] "the message gives the reader's version 1"
 }
 if {$code == 2} {
   check::that [expr {![file exists $out]}] "no change list was written"

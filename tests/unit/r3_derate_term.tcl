@@ -4,14 +4,14 @@ source [file join [file dirname [info script]] lib checks.tcl]
 check::begin r3_derate_term
 
 # Entries i/clk at (15, 40) and j/clk at (885, 40) um with the root half way at (450, 50), so
-# the branches part at the root and each runs about 440 um. The path i -> j has +12 ps hold with
+# the branches part at the root and each runs about 440 um. The path i -> j has +11 ps hold with
 # ideal clocks against a 10 ps margin, so without the derate x = A(j) - A(i) = 0 is enough.
 # With 5 % early and late derates the unshared trunk costs P = 0.05 (D(i) + D(j)), where D is
-# an entry arrival less the shared part S. The margin then needs x <= 12 - 10 - P.
+# an entry arrival less the shared part S. The margin then needs x <= 11 - 10 - P.
 # S is bounded from the change list: the shared stages' share of each branch's stages times its
 # arrival, the larger of the two, and P is taken 20 % low to allow for uneven stages. With
 # arrivals near 150 ps at slow, P is at least 0.8 * 0.05 * 280 = 11 ps, so x must reach about
-# -9 ps while a planner without the term stays near 0.
+# -10 ps while a planner without the term stays near 0.
 problem::new 900 60
 foreach corner {slow fast} {
   problem::master tile $corner -sinks {90 95 100} -ports {{d_out output 100 100} {d_in input 100 100}}
@@ -19,7 +19,7 @@ foreach corner {slow fast} {
 problem::partition i tile {10 10 60 40} N N 0.1
 problem::partition j tile {840 10 890 40} N N 0.9
 problem::root 450 50
-problem::pair * * i/d_out j/d_in 300 12
+problem::pair * * i/d_out j/d_in 300 11
 problem::setting hold_margin_ps 10
 problem::setting tolerance_ps 1
 problem::limit skew_target_ps * * 25
@@ -47,10 +47,10 @@ foreach mode [model::modes] {
     check::that [expr {$penalty >= 4.0}] \
       [format "%s %s unshared trunk is long enough to see: P >= %.2f ps (at least 4 ps)" $mode $corner $penalty]
     set offset [expr {$arrival_j - $arrival_i}]
-    set limit [expr {12 - 10 - $penalty + 1.0}]
+    set limit [expr {11 - 10 - $penalty + 1.0}]
     set flagged [model::is_flagged {i/d_out j/d_in i/clk j/clk} $mode $corner]
     check::that [expr {$offset <= $limit || $flagged}] \
-      [format "%s %s x = %.2f ps is within 12 - 10 - %.2f + 1 (tolerance) = %.2f ps, or the pair is flagged" \
+      [format "%s %s x = %.2f ps is within 11 - 10 - %.2f + 1 (tolerance) = %.2f ps, or the pair is flagged" \
         $mode $corner $offset $penalty $limit]
   }
 }
