@@ -1,0 +1,52 @@
+#pragma once
+
+#include "network.hpp"
+#include "targets.hpp"
+#include "trunk.hpp"
+
+#include <map>
+#include <string>
+#include <vector>
+
+namespace kcts {
+
+// Arrival and slew of every sink's active edge, for every mode and corner.
+struct SinkTimes {
+    std::vector<std::vector<std::vector<double>>> arrival, slew;  // [mode][corner][sink]
+    std::vector<std::vector<std::vector<char>>> clocked;
+    std::vector<std::vector<ModeCornerTiming>> timing;            // [mode][corner]
+};
+
+SinkTimes collectSinkTimes(const Trunk& trunk, const Targets& targets);
+
+struct HoldNote {
+    int mode = -1, corner = -1, fromSink = -1, toSink = -1;
+    double slackPs = 0.0, referencePs = 0.0;
+};
+
+struct Schedule {
+    bool solved = false;
+    std::map<int, std::vector<double>> extra;                   // tree node to extra delay per corner
+    std::vector<std::vector<std::vector<double>>> target;       // [mode][corner][sink], scheduled
+    std::vector<std::vector<std::vector<double>>> balanced;     // [mode][corner][sink], before scheduling
+    std::vector<std::vector<double>> excess;                    // [mode][corner] skew above target
+    std::vector<std::vector<double>> capExcess;                 // [mode][corner] insertion above cap
+    std::vector<std::vector<double>> tnsUnscheduled, tnsScheduled;
+    std::vector<HoldNote> holdNotes;
+};
+
+struct FitSettings {
+    bool schedule = true;
+    double marginPs = 0.0;
+    // Edges whose padding may change, or empty for every edge.
+    std::vector<int> editable;
+};
+
+// Steps 5, 6 and 8: padding of every edge that keeps pair skews within target at each corner and insertion within
+// the cap, then spends the remaining allowance on setup TNS with soft hold constraints.
+Schedule fitAndSchedule(const Trunk& trunk, const Targets& targets, const SinkTimes& times, const FitSettings& settings);
+
+// Largest internal latency of a sink's master at a slew, or zero for a top-level register.
+double internalLatency(const Problem& problem, const Targets& targets, int sink, int mode, int corner, double slew);
+
+}  // namespace kcts

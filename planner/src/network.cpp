@@ -1,0 +1,385 @@
+#include "network.hpp"
+
+#include "errors.hpp"
+
+#include <algorithm>
+#include <cmath>
+#include <functional>
+
+namespace kcts {
+
+void Libraries::read(const Problem& problem) {
+    for (const auto& corner : problem.corners)
+        for (const auto& file : problem.libertyFiles.at(corner)) corners_[corner].read(file);
+
+    for (const auto& corner : problem.corners) {
+        for (std::size_t i = 0; i < problem.candidates.size(); ++i) {
+            const CandidateCell& candidate = problem.candidates[i];
+            const LibertyCell* cell = find(corner, candidate.name);
+            std::string where = problem.file + ": library.cells[" + std::to_string(i) + "]";
+            if (!cell) fail(2, where + ": no cell " + candidate.name + " in the Liberty files of corner " + corner);
+            if (!cell->arc(candidate.input, candidate.output))
+                fail(2, where + ": cell " + candidate.name + " has no timing arc from " + candidate.input + " to " +
+                            candidate.output);
+        }
+        for (std::size_t i = 0; i < problem.clockCells.size(); ++i) {
+            const ClockCell& clockCell = problem.clockCells[i];
+            if (!find(corner, clockCell.master))
+                fail(2, problem.file + ": clock_cells[" + std::to_string(i) + "].master: no cell " + clockCell.master +
+                            " in the Liberty files of corner " + corner);
+        }
+    }
+}
+
+const LibertyCell* Libraries::find(const std::string& corner, const std::string& name) const {
+    auto found = corners_.find(corner);
+    return found == corners_.end() ? nullptr : found->second.cell(name);
+}
+
+const LibertyCell& Libraries::cell(const std::string& corner, const std::string& name) const {
+    const LibertyCell* result = find(corner, name);
+    if (!result) fail(2, "no Liberty cell " + name + " at corner " + corner);
+    return *result;
+}
+
+double Libraries::area(const std::string& name) const {
+    for (const auto& [corner, library] : corners_)
+        if (const LibertyCell* cell = library.cell(name)) return cell->area;
+    return 0.0;
+}
+
+WireModel::WireModel(const Problem& problem) {
+    for (const auto& corner : problem.corners) {
+        WireCorner values;
+        int horizontal = 0, vertical = 0;
+        for (const auto& layer : problem.geometry.layers) {
+            if (layer.direction == "horizontal") {
+                values.horizontalResistance += layer.resistancePerUm.at(corner);
+                values.horizontalCapacitance += layer.capacitancePerUm.at(corner);
+                ++horizontal;
+            } else {
+                values.verticalResistance += layer.resistancePerUm.at(corner);
+                values.verticalCapacitance += layer.capacitancePerUm.at(corner);
+                ++vertical;
+            }
+        }
+        if (horizontal > 0) {
+            values.horizontalResistance /= horizontal;
+            values.horizontalCapacitance /= horizontal;
+        }
+        if (vertical > 0) {
+            values.verticalResistance /= vertical;
+            values.verticalCapacitance /= vertical;
+        }
+        // A layer set in one direction only serves both directions.
+        if (horizontal == 0) {
+            values.horizontalResistance = values.verticalResistance;
+            values.horizontalCapacitance = values.verticalCapacitance;
+        }
+        if (vertical == 0) {
+            values.verticalResistance = values.horizontalResistance;
+            values.verticalCapacitance = values.horizontalCapacitance;
+        }
+        corners_[corner] = values;
+    }
+}
+
+int Network::addPin(const std::string& name, PinRole role, int cell, const std::string& cellPin, int sink) {
+    NetworkPin pin;
+    pin.name = name;
+    pin.role = role;
+    pin.cell = cell;
+    pin.cellPin = cellPin;
+    pin.sink = sink;
+    pins.push_back(pin);
+    int index = static_cast<int>(pins.size()) - 1;
+    pinIndex[name] = index;
+    return index;
+}
+
+int Network::findPin(const std::string& name) const {
+    auto found = pinIndex.find(name);
+    return found == pinIndex.end() ? -1 : found->second;
+}
+
+Point Network::pinLocation(const Problem& problem, int pin) const {
+    const NetworkPin& item = pins[pin];
+    if (item.sink >= 0) return problem.sinks[item.sink].location;
+    if (item.cell >= 0) return cells[item.cell].location;
+    if (item.net >= 0 && !nets[item.net].route.empty()) return nets[item.net].route.front();
+    return Point{};
+}
+
+double pinCapacitance(const TimingContext& context, const Network& network, int pin, const std::string& corner,
+                      Edge edge) {
+    const NetworkPin& item = network.pins[pin];
+    if (item.sink >= 0) return context.problem.sinks[item.sink].capacitance.at(corner);
+    if (item.cell >= 0 && item.role == PinRole::CellInput) {
+        const LibertyCell& cell = context.libraries.cell(corner, network.cells[item.cell].master);
+        if (const LibertyPin* libertyPin = cell.pin(item.cellPin)) return libertyPin->capacitance(edge);
+    }
+    return 0.0;
+}
+
+void rampThroughPole(double driverSlew, double timeConstant, double& delay, double& slew) {
+    // The driver ramp runs from 0 to 100 percent, so its 10-90 slew is 0.8 of its length.
+    double ramp = std::max(driverSlew / 0.8, 1e-6);
+    if (timeConstant < 1e-6) {
+        delay = 0.0;
+        slew = driverSlew;
+        return;
+    }
+    double tau = timeConstant;
+    auto response = [&](double t) {
+        if (t <= 0) return 0.0;
+        if (t <= ramp) return (t - tau * (1.0 - std::exp(-t / tau))) / ramp;
+        return 1.0 - (tau / ramp) * std::expm1(ramp / tau) * std::exp(-t / tau);
+    };
+    auto crossing = [&](double level) {
+        double low = 0.0, high = ramp + 20.0 * tau;
+        for (int i = 0; i < 60; ++i) {
+            double middle = 0.5 * (low + high);
+            if (response(middle) < level) low = middle;
+            else high = middle;
+        }
+        return 0.5 * (low + high);
+    };
+    delay = crossing(0.5) - 0.5 * ramp;
+    slew = crossing(0.9) - crossing(0.1);
+}
+
+std::vector<int> activeInputs(const TimingContext& context, const Network& network, const Mode& mode) {
+    std::vector<int> result(network.cells.size(), -1);
+    const Problem& problem = context.problem;
+
+    bool dividedMode = false;
+    for (const auto& clock : mode.clocks)
+        if (mode.division(clock.name) > 1) dividedMode = true;
+
+    for (std::size_t c = 0; c < network.cells.size(); ++c) {
+        const NetworkCell& cell = network.cells[c];
+        if (cell.role != "bypass_mux") continue;
+        const ClockCell* clockCell = problem.clockCell(cell.name);
+        bool modeDivided = dividedMode;
+        if (clockCell) {
+            std::string outputNet;
+            for (const auto& pin : clockCell->pins)
+                if (pin.direction == "output") outputNet = pin.net;
+            bool seen = false, divided = false;
+            for (const auto& sink : problem.sinks) {
+                if (sink.net != outputNet) continue;
+                auto found = sink.modes.find(mode.name);
+                if (found == sink.modes.end()) continue;
+                seen = true;
+                if (mode.division(found->second.clock) > 1) divided = true;
+            }
+            if (seen) modeDivided = divided;
+        }
+        int dividedInput = -1, directInput = -1;
+        for (int input : cell.inputs) {
+            int net = network.pins[input].net;
+            if (net < 0) continue;
+            int driver = network.nets[net].driver;
+            bool fromDivider = false;
+            // Follow pad cells back to a divider output.
+            for (int depth = 0; driver >= 0 && depth < 64; ++depth) {
+                const NetworkPin& driverPin = network.pins[driver];
+                if (driverPin.cell < 0) break;
+                const NetworkCell& driverCell = network.cells[driverPin.cell];
+                if (driverCell.role == "divider") {
+                    fromDivider = true;
+                    break;
+                }
+                if (!driverCell.isNew || driverCell.inputs.empty()) break;
+                int upstream = network.pins[driverCell.inputs.front()].net;
+                driver = upstream >= 0 ? network.nets[upstream].driver : -1;
+            }
+            if (fromDivider) dividedInput = input;
+            else if (directInput < 0) directInput = input;
+        }
+        result[c] = modeDivided ? dividedInput : directInput;
+    }
+    return result;
+}
+
+namespace {
+
+struct PiModel {
+    double nearCapacitance = 0.0, farCapacitance = 0.0, resistance = 0.0;
+};
+
+// Reduction of a uniform RC line with a lumped load at its end to a pi model by the first three admittance moments.
+PiModel reduceLine(double resistance, double capacitance, double load) {
+    PiModel model;
+    double y1 = capacitance + load;
+    double y2 = -resistance * (load * load + load * capacitance + capacitance * capacitance / 3.0);
+    double y3 = resistance * resistance *
+                (load * load * load + 4.0 / 3.0 * load * load * capacitance + 2.0 / 3.0 * load * capacitance * capacitance +
+                 2.0 / 15.0 * capacitance * capacitance * capacitance);
+    if (resistance <= 0 || y3 <= 0) {
+        model.nearCapacitance = y1;
+        return model;
+    }
+    model.farCapacitance = y2 * y2 / y3;
+    model.nearCapacitance = y1 - model.farCapacitance;
+    model.resistance = -y3 * y3 / (y2 * y2 * y2);
+    return model;
+}
+
+double effectiveCapacitance(const PiModel& model, double driverSlew) {
+    double tau = model.resistance * model.farCapacitance * 1e-3;  // ohm * fF = 1e-3 ps
+    double ramp = std::max(driverSlew / 0.8, 1e-6);
+    if (tau < 1e-9) return model.nearCapacitance + model.farCapacitance;
+    double shielding = 1.0 - (tau / ramp) * (1.0 - std::exp(-ramp / tau));
+    return model.nearCapacitance + model.farCapacitance * shielding;
+}
+
+}  // namespace
+
+ModeCornerTiming timeNetwork(const TimingContext& context, const Network& network, const Mode& mode,
+                             const std::string& corner) {
+    ModeCornerTiming result;
+    result.mode = mode.name;
+    result.corner = corner;
+    result.pins.assign(network.pins.size(), PinTiming{});
+    const WireCorner& wire = context.wires.corner(corner);
+    std::vector<int> active = activeInputs(context, network, mode);
+
+    int root = network.findPin(mode.root);
+    if (root < 0) fail(2, context.problem.file + ": modes: root " + mode.root + " is not a clock net driver");
+    for (int e = 0; e < 2; ++e) {
+        result.pins[root].reached[e] = true;
+        result.pins[root].slew[e] = context.rootSlewPs;
+    }
+
+    std::vector<char> netDone(network.nets.size(), 0);
+    std::function<void(int)> driveNet;
+    std::function<void(int)> driveCell;
+
+    driveNet = [&](int driverPin) {
+        int netIndex = network.pins[driverPin].net;
+        if (netIndex < 0 || netDone[netIndex]) return;
+        netDone[netIndex] = 1;
+        const NetworkNet& net = network.nets[netIndex];
+        const NetworkPin& driver = network.pins[driverPin];
+
+        double length = net.lengthUm();
+        double resistance = wire.horizontalResistance * net.horizontalUm + wire.verticalResistance * net.verticalUm;
+        double wireCapacitance = wire.horizontalCapacitance * net.horizontalUm + wire.verticalCapacitance * net.verticalUm;
+        double perUmResistance = length > 0 ? resistance / length : 0.0;
+        double perUmCapacitance = length > 0 ? wireCapacitance / length : 0.0;
+
+        for (int e = 0; e < 2; ++e) {
+            Edge outputEdge = static_cast<Edge>(e);
+            PinTiming& driverTiming = result.pins[driverPin];
+            bool cellDriver = driver.cell >= 0 && driver.role == PinRole::CellOutput;
+            if (!cellDriver && !driverTiming.reached[e]) continue;
+
+            double loadCapacitance = 0.0;
+            std::vector<double> loadCaps;
+            for (int load : net.loads) {
+                loadCaps.push_back(pinCapacitance(context, network, load, corner, outputEdge));
+                loadCapacitance += loadCaps.back();
+            }
+            double total = loadCapacitance + wireCapacitance;
+
+            // Driver delay at the effective capacitance
+            double driverSlew = driverTiming.slew[e];
+            if (driver.cell >= 0 && driver.role == PinRole::CellOutput && e == 0) {
+                double limit = context.problem.settings.maxCapacitanceFf;
+                const LibertyCell& cell = context.libraries.cell(corner, network.cells[driver.cell].master);
+                if (const LibertyPin* pin = cell.pin(driver.cellPin))
+                    if (pin->maxCapacitance > 0) limit = std::min(limit, pin->maxCapacitance);
+                if (total > limit) result.overloads.push_back(NetLoadCheck{netIndex, total, limit});
+            }
+            if (driver.cell >= 0 && driver.role == PinRole::CellOutput) {
+                const NetworkCell& cell = network.cells[driver.cell];
+                const LibertyCell& liberty = context.libraries.cell(corner, cell.master);
+                PiModel pi = reduceLine(resistance, wireCapacitance, loadCapacitance);
+                double bestArrival = -1e30, bestSlew = 0.0;
+                bool any = false;
+                int activeInput = active[driver.cell];
+                for (int input : cell.inputs) {
+                    if (activeInput >= 0 && input != activeInput) continue;
+                    const PinTiming& inputTiming = result.pins[input];
+                    const TimingArc* arc = liberty.arc(network.pins[input].cellPin, driver.cellPin);
+                    if (!arc) continue;
+                    for (int inputEdge = 0; inputEdge < 2; ++inputEdge) {
+                        if (!inputTiming.reached[inputEdge]) continue;
+                        if (!arc->produces(static_cast<Edge>(inputEdge), outputEdge)) continue;
+                        double inputSlew = inputTiming.slew[inputEdge];
+                        double ceff = total;
+                        double slew = arc->transition(outputEdge, inputSlew, ceff);
+                        for (int iteration = 0; iteration < 4; ++iteration) {
+                            ceff = effectiveCapacitance(pi, slew);
+                            slew = arc->transition(outputEdge, inputSlew, ceff);
+                        }
+                        double arrival = inputTiming.arrival[inputEdge] + arc->delay(outputEdge, inputSlew, ceff);
+                        if (arrival > bestArrival) {
+                            bestArrival = arrival;
+                            bestSlew = slew;
+                        }
+                        any = true;
+                    }
+                }
+                if (!any) continue;
+                driverTiming.reached[e] = true;
+                driverTiming.arrival[e] = bestArrival;
+                driverSlew = bestSlew;
+                driverTiming.slew[e] = bestSlew;
+            }
+            if (driverSlew > result.worstSlew) {
+                result.worstSlew = driverSlew;
+                result.worstSlewPin = driverPin;
+            }
+
+            // Elmore delay at every load along the route
+            std::vector<std::size_t> order(net.loads.size());
+            for (std::size_t i = 0; i < order.size(); ++i) order[i] = i;
+            std::sort(order.begin(), order.end(),
+                      [&](std::size_t a, std::size_t b) { return net.loadDistance[a] < net.loadDistance[b]; });
+            double position = 0.0, elmore = 0.0;
+            double beyond = loadCapacitance;
+            for (std::size_t k = 0; k < order.size(); ++k) {
+                std::size_t index = order[k];
+                double target = std::min(net.loadDistance[index], std::max(length, 0.0));
+                if (target > position) {
+                    double span = target - position;
+                    double wireBeyond = perUmCapacitance * (length * span - (target * target - position * position) / 2.0);
+                    elmore += perUmResistance * (wireBeyond + beyond * span) * 1e-3;
+                    position = target;
+                }
+                double delay = 0.0, slew = driverSlew;
+                rampThroughPole(driverSlew, elmore, delay, slew);
+                int load = net.loads[index];
+                PinTiming& loadTiming = result.pins[load];
+                loadTiming.reached[e] = true;
+                loadTiming.arrival[e] = driverTiming.arrival[e] + delay;
+                loadTiming.slew[e] = slew;
+                if (slew > result.worstSlew) {
+                    result.worstSlew = slew;
+                    result.worstSlewPin = load;
+                }
+                beyond -= loadCaps[index];
+            }
+        }
+
+        for (int load : net.loads) {
+            const NetworkPin& pin = network.pins[load];
+            if (pin.role == PinRole::CellInput && pin.cell >= 0) {
+                int activeInput = active[pin.cell];
+                if (activeInput >= 0 && activeInput != load) continue;
+                driveCell(pin.cell);
+            }
+        }
+    };
+
+    driveCell = [&](int cellIndex) {
+        for (int output : network.cells[cellIndex].outputs) driveNet(output);
+    };
+
+    driveNet(root);
+    return result;
+}
+
+}  // namespace kcts

@@ -1,0 +1,127 @@
+#pragma once
+
+#include "liberty.hpp"
+#include "problem.hpp"
+
+#include <map>
+#include <string>
+#include <vector>
+
+namespace kcts {
+
+class Libraries {
+public:
+    void read(const Problem& problem);
+    const LibertyCell& cell(const std::string& corner, const std::string& name) const;
+    const LibertyCell* find(const std::string& corner, const std::string& name) const;
+    double area(const std::string& name) const;
+
+private:
+    std::map<std::string, CornerLibrary> corners_;
+};
+
+// Wire resistance and capacitance per um of the trunk layers at one corner, kept by direction.
+struct WireCorner {
+    double horizontalResistance = 0.0, horizontalCapacitance = 0.0;
+    double verticalResistance = 0.0, verticalCapacitance = 0.0;
+};
+
+class WireModel {
+public:
+    explicit WireModel(const Problem& problem);
+    const WireCorner& corner(const std::string& name) const { return corners_.at(name); }
+
+private:
+    std::map<std::string, WireCorner> corners_;
+};
+
+enum class PinRole { Port, CellInput, CellOutput, Sink };
+
+struct NetworkPin {
+    std::string name;
+    PinRole role = PinRole::CellInput;
+    int cell = -1;
+    std::string cellPin;
+    int sink = -1;
+    int net = -1;
+};
+
+struct NetworkCell {
+    std::string name, master, role;
+    bool isNew = false;
+    bool moved = false;
+    Point location;
+    Point origin;
+    std::string orient;
+    int widthSites = 0;
+    std::vector<int> inputs;
+    std::vector<int> outputs;
+    int tree = -1;
+    int edge = -1;
+};
+
+struct NetworkNet {
+    std::string name;
+    bool isNew = true;
+    int driver = -1;
+    std::vector<int> loads;
+    std::vector<int> addedLoads;
+    std::vector<Point> route;
+    // Distance along the route from the driver to each load, and horizontal and vertical totals, in um.
+    std::vector<double> loadDistance;
+    double horizontalUm = 0.0, verticalUm = 0.0;
+    double lengthUm() const { return horizontalUm + verticalUm; }
+};
+
+struct Network {
+    std::vector<NetworkPin> pins;
+    std::vector<NetworkCell> cells;
+    std::vector<NetworkNet> nets;
+    std::map<std::string, int> pinIndex;
+
+    int addPin(const std::string& name, PinRole role, int cell, const std::string& cellPin, int sink);
+    int findPin(const std::string& name) const;
+    Point pinLocation(const Problem& problem, int pin) const;
+};
+
+struct PinTiming {
+    double arrival[2] = {0.0, 0.0};
+    double slew[2] = {0.0, 0.0};
+    bool reached[2] = {false, false};
+};
+
+struct NetLoadCheck {
+    int net = -1;
+    double capacitance = 0.0;
+    double limit = 0.0;
+};
+
+// Arrivals and slews of every pin for one mode and corner, measured from the root edge that causes them.
+struct ModeCornerTiming {
+    std::string mode, corner;
+    std::vector<PinTiming> pins;
+    std::vector<NetLoadCheck> overloads;
+    double worstSlew = 0.0;
+    int worstSlewPin = -1;
+};
+
+struct TimingContext {
+    const Problem& problem;
+    const Libraries& libraries;
+    const WireModel& wires;
+    double rootSlewPs = 10.0;
+};
+
+// Which input of a bypass mux passes the clock in a mode, by pin index, or -1 when every reached input passes.
+std::vector<int> activeInputs(const TimingContext& context, const Network& network, const Mode& mode);
+
+ModeCornerTiming timeNetwork(const TimingContext& context, const Network& network, const Mode& mode,
+                             const std::string& corner);
+
+double pinCapacitance(const TimingContext& context, const Network& network, int pin, const std::string& corner,
+                      Edge edge);
+
+// Wire delay and slew at a load for a driver ramp through an RC time constant.
+void rampThroughPole(double driverSlew, double timeConstant, double& delay, double& slew);
+
+}  // namespace kcts

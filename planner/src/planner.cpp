@@ -1,0 +1,626 @@
+#include "planner.hpp"
+
+#include "errors.hpp"
+#include "json_reader.hpp"
+#include "json_writer.hpp"
+
+#include <algorithm>
+#include <cmath>
+#include <iomanip>
+#include <set>
+#include <sstream>
+
+namespace kcts {
+
+namespace {
+
+double directionWeight(const WireModel& wires, const std::string& corner, bool horizontal) {
+    const WireCorner& wire = wires.corner(corner);
+    return horizontal ? std::sqrt(wire.horizontalResistance * wire.horizontalCapacitance)
+                      : std::sqrt(wire.verticalResistance * wire.verticalCapacitance);
+}
+
+}  // namespace
+
+PreviousPlan readPrevious(const std::string& file) {
+    JsonDocument document(file);
+    document.checkFormat("kcts-changes", 1);
+    JsonNode top = document.root();
+    PreviousPlan previous;
+    previous.file = file;
+    JsonNode cells = top["cells"];
+    for (std::size_t i = 0; i < cells.size(); ++i)
+        previous.cells.push_back({cells.at(i)["name"].text(), cells.at(i)["master"].text()});
+    JsonNode predicted = top["predicted"];
+    for (std::size_t i = 0; i < predicted.size(); ++i) {
+        JsonNode item = predicted.at(i);
+        if (item["edge"].text() != "rise") continue;
+        previous.targets[item["pin"].text()][item["mode"].text()][item["corner"].text()] = item["target_ps"].number();
+    }
+    previous.origins.clear();
+    for (std::size_t i = 0; i < cells.size(); ++i) {
+        JsonNode origin = cells.at(i)["origin"];
+        if (!origin.isArray() || origin.size() != 2) origin.error("expected [x, y]");
+        previous.origins[cells.at(i)["name"].text()] =
+            PlannedCell{cells.at(i)["name"].text(), cells.at(i)["master"].text(), cells.at(i)["orient"].text(),
+                        Point{origin.at(0).integer(), origin.at(1).integer()}, 0};
+    }
+    return previous;
+}
+
+Planner::Planner(const Problem& problem, const Libraries& libraries)
+    : problem_(problem), libraries_(libraries), wires_(problem), targets_(problem) {}
+
+void Planner::computeFloors(const std::vector<std::vector<std::vector<double>>>& slews) {
+    int sinks = static_cast<int>(problem_.sinks.size());
+    floors_.assign(problem_.modes.size(), std::vector<double>(problem_.corners.size(), 0.0));
+    for (std::size_t m = 0; m < problem_.modes.size(); ++m)
+        for (std::size_t c = 0; c < problem_.corners.size(); ++c) {
+            auto bounds = targets_.bounds(static_cast<int>(m), static_cast<int>(c), slews[m][c]);
+            floors_[m][c] = Targets::floor(bounds, sinks, nullptr);
+        }
+}
+
+void Planner::chooseOptions(const Schedule& schedule) {
+    for (const auto& [edge, extra] : schedule.extra) {
+        TreeNode& node = trunk_->nodes[edge];
+        const EdgeOption& minimum = node.options[node.minimumOption];
+        int best = node.optionIndex;
+        double bestCost = 1e30;
+        for (std::size_t i = 0; i < node.options.size(); ++i) {
+            const EdgeOption& option = node.options[i];
+            double cost = 0.0;
+            for (std::size_t c = 0; c < extra.size(); ++c)
+                cost += std::fabs(option.delay[c] - minimum.delay[c] - extra[c]);
+            cost += 0.02 * option.area;
+            if (cost < bestCost) {
+                bestCost = cost;
+                best = static_cast<int>(i);
+            }
+        }
+        node.optionIndex = best;
+        node.option = node.options[best];
+    }
+}
+
+void Planner::run(const PreviousPlan* previous) {
+    const int modes = static_cast<int>(problem_.modes.size());
+    const int corners = static_cast<int>(problem_.corners.size());
+    const int sinks = static_cast<int>(problem_.sinks.size());
+
+    // Step 1: floors at the middle of the entry slew window
+    double middle = 0.5 * (problem_.settings.entrySlewLowPs + problem_.settings.entrySlewHighPs);
+    computeFloors(std::vector<std::vector<std::vector<double>>>(
+        modes, std::vector<std::vector<double>>(corners, std::vector<double>(sinks, middle))));
+
+    // Step 2: channel graph
+    const std::string& first = problem_.corners.front();
+    double horizontal = directionWeight(wires_, first, true), vertical = directionWeight(wires_, first, false);
+    double lighter = std::min(horizontal, vertical);
+    graph_ = std::make_unique<ChannelGraph>(problem_, horizontal / lighter, vertical / lighter);
+
+    // Steps 3 and 4: topology and buffering
+    trunk_ = std::make_unique<Trunk>(problem_, libraries_, wires_, *graph_);
+    trunk_->buildTopology();
+    trunk_->bufferEdges();
+    trunk_->buildOptions({});
+    if (previous) {
+        for (auto& node : trunk_->nodes) (void)node;
+        for (const auto& [name, cell] : previous->origins) trunk_->pinned[name] = cell;
+    }
+    trunk_->realise();
+    times_ = collectSinkTimes(*trunk_, targets_);
+
+    // Menus again with the slews the edges really see
+    int slowIndex = 0;
+    for (int c = 0; c < corners; ++c)
+        if (problem_.corners[c] == trunk_->slowCorner) slowIndex = c;
+    std::vector<double> edgeSlew(trunk_->nodes.size(), 0.0);
+    for (std::size_t n = 0; n < trunk_->nodes.size(); ++n) {
+        int pin = trunk_->edgeInputPin(static_cast<int>(n));
+        if (pin < 0) continue;
+        const PinTiming& timing = times_.timing[0][slowIndex].pins[pin];
+        edgeSlew[n] = std::max(timing.slew[0], timing.slew[1]);
+    }
+    for (auto& node : trunk_->nodes) node.optionIndex = -1;
+    trunk_->buildOptions(edgeSlew);
+
+    // Previous padding: keep the options that the earlier plan used
+    std::set<int> editable;
+    if (previous) {
+        std::map<std::string, std::string> masters(previous->cells.begin(), previous->cells.end());
+        for (std::size_t n = 0; n < trunk_->nodes.size(); ++n) {
+            TreeNode& node = trunk_->nodes[n];
+            if (node.parent < 0) continue;
+            std::string prefix = "kcts_" + std::to_string(n) + "_";
+            auto launch = masters.find(prefix + "launch");
+            if (launch == masters.end())
+                fail(2, previous->file + ": cells: no launch cell " + prefix + "launch, so the earlier trunk does not match this problem");
+            std::vector<std::string> pads;
+            for (int j = 0; masters.count(prefix + "pad" + std::to_string(j)); ++j) pads.push_back(masters[prefix + "pad" + std::to_string(j)]);
+            for (std::size_t i = 0; i < node.options.size(); ++i) {
+                const EdgeOption& option = node.options[i];
+                if (problem_.candidates[option.launch].name != launch->second || option.pads.size() != pads.size()) continue;
+                bool same = true;
+                for (std::size_t j = 0; j < pads.size(); ++j)
+                    if (problem_.candidates[option.pads[j]].name != pads[j]) same = false;
+                if (same) {
+                    node.optionIndex = static_cast<int>(i);
+                    node.option = option;
+                }
+            }
+        }
+    }
+    trunk_->realise();
+    times_ = collectSinkTimes(*trunk_, targets_);
+
+    // Steps 5, 6 and 8: fit both corners and modes, then schedule by slack
+    FitSettings fitSettings;
+    double tolerance = problem_.settings.tolerancePs;
+    fitSettings.marginPs = 0.25 * tolerance;
+    if (previous) {
+        // A netlist drop changes only the branches whose targets moved.
+        Schedule fresh = fitAndSchedule(*trunk_, targets_, times_, fitSettings);
+        if (!fresh.solved) fail(20, "the fit of the earlier trunk has no solution");
+        std::set<int> moved;
+        for (int k = 0; k < sinks; ++k) {
+            auto found = previous->targets.find(problem_.sinks[k].pin);
+            for (int m = 0; m < modes; ++m)
+                for (int c = 0; c < corners; ++c) {
+                    if (!times_.clocked[m][c][k]) continue;
+                    if (found == previous->targets.end()) {
+                        moved.insert(k);
+                        continue;
+                    }
+                    auto mode = found->second.find(problem_.modes[m].name);
+                    if (mode == found->second.end() || !mode->second.count(problem_.corners[c])) {
+                        moved.insert(k);
+                        continue;
+                    }
+                    if (std::fabs(mode->second.at(problem_.corners[c]) - fresh.balanced[m][c][k]) > 0.5 * tolerance)
+                        moved.insert(k);
+                }
+        }
+        for (std::size_t n = 0; n < trunk_->nodes.size(); ++n) {
+            const TreeNode& node = trunk_->nodes[n];
+            if (node.parent < 0) continue;
+            // Edges whose every sink below moved
+            std::vector<int> stack{static_cast<int>(n)};
+            bool all = true, any = false;
+            while (!stack.empty()) {
+                int current = stack.back();
+                stack.pop_back();
+                const TreeNode& item = trunk_->nodes[current];
+                if (item.sink >= 0) {
+                    any = true;
+                    if (!moved.count(item.sink)) all = false;
+                }
+                for (int child : item.children) stack.push_back(child);
+            }
+            if (any && all) editable.insert(static_cast<int>(n));
+        }
+        fitSettings.editable.assign(editable.begin(), editable.end());
+        notes_.push_back("netlist drop: " + std::to_string(moved.size()) + " sinks moved, " +
+                         std::to_string(editable.size()) + " edges re-padded");
+        if (editable.empty()) fitSettings.editable.push_back(-1);
+    }
+
+    for (int round = 0; round < 4; ++round) {
+        schedule_ = fitAndSchedule(*trunk_, targets_, times_, fitSettings);
+        if (!schedule_.solved) fail(20, "no padding of the trunk meets the insertion cap and skew rows together");
+        Schedule chosen = schedule_;
+        if (previous) {
+            std::map<int, std::vector<double>> kept;
+            for (const auto& [edge, extra] : chosen.extra)
+                if (editable.count(edge)) kept[edge] = extra;
+            chosen.extra = kept;
+        }
+        chooseOptions(chosen);
+        trunk_->realise();
+        times_ = collectSinkTimes(*trunk_, targets_);
+    }
+    balanced_ = schedule_.balanced;
+
+    // Step 1 again at the planned slews
+    computeFloors(times_.slew);
+
+    checkParityAndPulse();
+    selfCheck();
+}
+
+void Planner::checkParityAndPulse() {
+    const Network& network = trunk_->network;
+    for (std::size_t m = 0; m < problem_.modes.size(); ++m) {
+        for (std::size_t k = 0; k < problem_.sinks.size(); ++k) {
+            if (!problem_.sinks[k].modes.count(problem_.modes[m].name)) continue;
+            std::vector<int> pins;
+            trunk_->tracePath(static_cast<int>(k), problem_.modes[m], pins);
+            int inversions = 0;
+            for (int pin : pins) {
+                const NetworkPin& item = network.pins[pin];
+                if (item.role != PinRole::CellOutput || item.cell < 0 || !network.cells[item.cell].isNew) continue;
+                const LibertyCell& cell = libraries_.cell(problem_.corners.front(), network.cells[item.cell].master);
+                for (const auto& arc : cell.arcs)
+                    if (arc.toPin == item.cellPin && arc.sense == TimingSense::Negative) ++inversions;
+            }
+            if (inversions % 2 != 0)
+                fail(20, "the trunk adds an odd number of inversions before " + problem_.sinks[k].pin);
+        }
+    }
+
+    // Pulse width at every entry against its master's demand
+    for (std::size_t m = 0; m < problem_.modes.size(); ++m)
+        for (std::size_t c = 0; c < problem_.corners.size(); ++c)
+            for (std::size_t k = 0; k < problem_.sinks.size(); ++k) {
+                const Sink& sink = problem_.sinks[k];
+                if (!sink.isEntry() || !times_.clocked[m][c][k]) continue;
+                auto mode = sink.modes.find(problem_.modes[m].name);
+                const ClockDefinition* clock = problem_.modes[m].clock(mode->second.clock);
+                double period = clock->periodPs;
+                if (clock->divideBy > 1 || !clock->master.empty()) {
+                    const ClockDefinition* current = clock;
+                    period = current->periodPs;
+                }
+                const PinTiming& pin = times_.timing[m][c].pins[trunk_->sinkPin(static_cast<int>(k))];
+                const LatencyTable& table = problem_.masters.at(problem_.partition(sink.instance)->master).at(problem_.corners[c]);
+                double slew = times_.slew[m][c][k];
+                double internal = table.sinkWindow(Edge::Fall, slew)[1] - table.sinkWindow(Edge::Rise, slew)[1];
+                double high = period / 2.0 + (pin.arrival[1] - pin.arrival[0]) + internal;
+                double low = period - high;
+                if (high < table.pulseHigh || low < table.pulseLow) {
+                    std::ostringstream note;
+                    note << std::fixed << std::setprecision(1) << "pulse width at " << sink.pin << " in "
+                         << problem_.modes[m].name << " " << problem_.corners[c] << ": high " << high << " ps, low " << low
+                         << " ps against " << table.pulseHigh << " and " << table.pulseLow;
+                    notes_.push_back(note.str());
+                    flags_.push_back(Flag{sink.pin, "", problem_.modes[m].name, problem_.corners[c], "slew_floor",
+                                          std::min(high - table.pulseHigh, low - table.pulseLow)});
+                }
+            }
+}
+
+void Planner::selfCheck() {
+    const int modes = static_cast<int>(problem_.modes.size());
+    const int corners = static_cast<int>(problem_.corners.size());
+    const int sinks = static_cast<int>(problem_.sinks.size());
+    const double tolerance = problem_.settings.tolerancePs;
+    const Network& network = trunk_->network;
+
+    // Cells moved far by legalisation, by sink
+    std::vector<std::set<int>> edgesOf(modes);
+    std::vector<std::vector<long long>> shiftOnPath(modes, std::vector<long long>(sinks, 0));
+    std::vector<std::vector<bool>> channelOnPath(modes, std::vector<bool>(sinks, false));
+    for (int m = 0; m < modes; ++m)
+        for (int k = 0; k < sinks; ++k) {
+            if (!problem_.sinks[k].modes.count(problem_.modes[m].name)) continue;
+            std::vector<int> pins;
+            trunk_->tracePath(k, problem_.modes[m], pins);
+            for (int pin : pins) {
+                int cell = network.pins[pin].cell;
+                if (cell < 0) continue;
+                auto found = trunk_->legalisationShift.find(cell);
+                if (found != trunk_->legalisationShift.end())
+                    shiftOnPath[m][k] = std::max(shiftOnPath[m][k], found->second);
+            }
+        }
+
+    // Predictions and entries outside the tolerance
+    predictions_.clear();
+    std::vector<std::vector<std::vector<double>>> error(modes, std::vector<std::vector<double>>(corners, std::vector<double>(sinks, 0.0)));
+    for (int k = 0; k < sinks; ++k)
+        for (int m = 0; m < modes; ++m)
+            for (int c = 0; c < corners; ++c) {
+                if (!times_.clocked[m][c][k]) continue;
+                Edge active = targets_.activeEdge(k, m);
+                const PinTiming& pin = times_.timing[m][c].pins[trunk_->sinkPin(k)];
+                double activeArrival = pin.arrival[static_cast<int>(active)];
+                double target = balanced_[m][c][k];
+                error[m][c][k] = activeArrival - target;
+                for (Edge edge : {Edge::Rise, Edge::Fall}) {
+                    Prediction prediction;
+                    prediction.pin = problem_.sinks[k].pin;
+                    prediction.mode = problem_.modes[m].name;
+                    prediction.corner = problem_.corners[c];
+                    prediction.edge = edgeName(edge);
+                    prediction.arrival = pin.arrival[static_cast<int>(edge)];
+                    prediction.slew = pin.slew[static_cast<int>(edge)];
+                    prediction.target = target + (prediction.arrival - activeArrival);
+                    predictions_.push_back(prediction);
+                }
+            }
+    auto reasonFor = [&](int k, int m, int c) {
+        const Sink& sink = problem_.sinks[k];
+        if (std::fabs(schedule_.target[m][c][k] - balanced_[m][c][k]) > 0.5 * tolerance) return std::string("scheduled_offset");
+        double slew = times_.slew[m][c][k];
+        if (sink.isEntry() && (slew > problem_.settings.entrySlewHighPs + 1e-6 || slew < problem_.settings.entrySlewLowPs - 1e-6))
+            return std::string("slew_floor");
+        if (problem_.micrometres(shiftOnPath[m][k]) > 2.0) return std::string("legalisation_shift");
+        if (!trunk_->channelProblems.empty()) return std::string("channel_capacity");
+        bool otherMode = false;
+        for (int other = 0; other < modes; ++other)
+            if (other != m && times_.clocked[other][c][k] && std::fabs(error[other][c][k]) <= tolerance) otherMode = true;
+        if (otherMode) return std::string("mode_conflict");
+        return std::string("corner_conflict");
+    };
+    for (int k = 0; k < sinks; ++k)
+        for (int m = 0; m < modes; ++m)
+            for (int c = 0; c < corners; ++c) {
+                if (!times_.clocked[m][c][k] || std::fabs(error[m][c][k]) <= tolerance) continue;
+                flags_.push_back(Flag{problem_.sinks[k].pin, "", problem_.modes[m].name, problem_.corners[c], reasonFor(k, m, c),
+                                      error[m][c][k]});
+            }
+
+    // Pin pairs above the skew target, and insertion
+    skew_.assign(modes, std::vector<double>(corners, 0.0));
+    insertion_ = skew_;
+    for (std::size_t i = 0; i < targets_.pinPairs().size(); ++i) {
+        const PinPair& pair = targets_.pinPairs()[i];
+        int m = pair.mode, c = pair.corner;
+        if (!times_.clocked[m][c][pair.fromSink] || !times_.clocked[m][c][pair.toSink]) continue;
+        Window range = targets_.skewRange(pair, times_.arrival[m][c][pair.fromSink], times_.arrival[m][c][pair.toSink],
+                                          times_.slew[m][c][pair.fromSink], times_.slew[m][c][pair.toSink]);
+        double worst = std::max(std::fabs(range.low), std::fabs(range.high));
+        skew_[m][c] = std::max(skew_[m][c], worst);
+        double target = problem_.settings.skewTargetPs.at(problem_.modes[m].name).at(problem_.corners[c]);
+        if (worst > target + 1e-6) {
+            std::string reason = "corner_conflict";
+            if (schedule_.excess[m][c] <= 1e-3) {
+                bool found = false;
+                for (const auto& flag : flags_)
+                    if ((flag.pin == pair.fromPin || flag.pin == problem_.sinks[pair.toSink].pin ||
+                         flag.pin == problem_.sinks[pair.fromSink].pin) && flag.to.empty() &&
+                        flag.mode == problem_.modes[m].name && flag.corner == problem_.corners[c]) {
+                        reason = flag.reason;
+                        found = true;
+                        break;
+                    }
+                if (!found) {
+                    double moved = std::fabs(schedule_.target[m][c][pair.fromSink] - balanced_[m][c][pair.fromSink]) +
+                                   std::fabs(schedule_.target[m][c][pair.toSink] - balanced_[m][c][pair.toSink]);
+                    if (moved > 0.1) reason = "scheduled_offset";
+                }
+            }
+            flags_.push_back(Flag{pair.fromPin, pair.toPin, problem_.modes[m].name, problem_.corners[c], reason, worst - target});
+        }
+    }
+    for (const auto& note : schedule_.holdNotes) {
+        std::ostringstream text;
+        text << std::fixed << std::setprecision(1) << "hold " << problem_.sinks[note.fromSink].pin << " to "
+             << problem_.sinks[note.toSink].pin << " in " << problem_.modes[note.mode].name << " "
+             << problem_.corners[note.corner] << ": " << note.slackPs << " ps against a margin of "
+             << problem_.settings.holdMarginPs << " ps (" << note.referencePs << " ps unscheduled)";
+        notes_.push_back(text.str());
+        flags_.push_back(Flag{problem_.sinks[note.fromSink].pin, problem_.sinks[note.toSink].pin, problem_.modes[note.mode].name,
+                              problem_.corners[note.corner], "scheduled_offset", note.slackPs - problem_.settings.holdMarginPs});
+    }
+    for (int m = 0; m < modes; ++m)
+        for (int c = 0; c < corners; ++c)
+            for (int k = 0; k < sinks; ++k) {
+                if (!times_.clocked[m][c][k]) continue;
+                double total = times_.arrival[m][c][k] + internalLatency(problem_, targets_, k, m, c, times_.slew[m][c][k]);
+                insertion_[m][c] = std::max(insertion_[m][c], total);
+            }
+
+    // Electrical checks of the trunk
+    for (int m = 0; m < modes; ++m)
+        for (int c = 0; c < corners; ++c) {
+            const ModeCornerTiming& timing = times_.timing[m][c];
+            if (timing.worstSlew > problem_.settings.maxTransitionPs)
+                notes_.push_back("slew " + std::to_string(timing.worstSlew) + " ps at " +
+                                 network.pins[timing.worstSlewPin].name + " exceeds the clock limit in " +
+                                 problem_.modes[m].name + " " + problem_.corners[c]);
+            for (const auto& overload : timing.overloads)
+                notes_.push_back("net " + network.nets[overload.net].name + " carries " + std::to_string(overload.capacitance) +
+                                 " fF against a limit of " + std::to_string(overload.limit) + " fF");
+        }
+    for (const auto& problem : trunk_->channelProblems) notes_.push_back(problem);
+    for (const auto& problem : trunk_->slewProblems) notes_.push_back(problem);
+}
+
+std::string Planner::changeList(double runtimeSeconds) const {
+    const Network& network = trunk_->network;
+    JsonWriter json;
+    json.beginObject();
+    json.key("format");
+    json.value("kcts-changes");
+    json.key("version");
+    json.value(1);
+    json.key("design");
+    json.value(problem_.design);
+    json.key("fingerprint");
+    json.value(problem_.fingerprintDigest);
+    json.key("problem_digest");
+    json.value(problem_.digest);
+
+    json.key("ndr");
+    json.beginObject();
+    json.key("name");
+    json.value(problem_.geometry.ndrName);
+    json.key("width_multiplier");
+    json.value(problem_.geometry.ndrWidthMultiplier);
+    json.key("spacing_multiplier");
+    json.value(problem_.geometry.ndrSpacingMultiplier);
+    json.key("min_layer");
+    json.value(problem_.geometry.layers.front().name);
+    json.key("max_layer");
+    json.value(problem_.geometry.layers.back().name);
+    json.endObject();
+
+    double area = 0.0;
+    int count = 0;
+    json.key("cells");
+    json.beginArray();
+    for (const auto& cell : network.cells) {
+        if (!cell.isNew) continue;
+        ++count;
+        area += libraries_.area(cell.master);
+        json.beginObject();
+        json.key("name");
+        json.value(cell.name);
+        json.key("master");
+        json.value(cell.master);
+        json.key("origin");
+        json.point(cell.origin.x, cell.origin.y);
+        json.key("orient");
+        json.value(cell.orient);
+        json.endObject();
+    }
+    json.endArray();
+
+    json.key("moves");
+    json.beginArray();
+    for (const auto& move : trunk_->moves) {
+        json.beginObject();
+        json.key("cell");
+        json.value(move.cell);
+        json.key("origin");
+        json.point(move.origin.x, move.origin.y);
+        json.key("orient");
+        json.value(move.orient);
+        json.endObject();
+    }
+    json.endArray();
+
+    json.key("disconnect");
+    json.beginArray();
+    for (const auto& pin : trunk_->disconnected) json.value(pin);
+    json.endArray();
+
+    double wire = 0.0;
+    json.key("nets");
+    json.beginArray();
+    for (const auto& net : network.nets) {
+        if (!net.isNew && net.addedLoads.empty()) continue;
+        wire += net.lengthUm();
+        json.beginObject();
+        json.key("name");
+        json.value(net.name);
+        json.key("new");
+        json.value(net.isNew);
+        json.key("driver");
+        json.value(network.pins[net.driver].name);
+        json.key("loads");
+        json.beginArray();
+        for (int load : net.isNew ? net.loads : net.addedLoads) json.value(network.pins[load].name);
+        json.endArray();
+        json.key("route");
+        json.beginArray();
+        for (const auto& point : net.route) json.point(point.x, point.y);
+        json.endArray();
+        json.key("length_um");
+        json.value(net.lengthUm());
+        json.endObject();
+    }
+    json.endArray();
+
+    json.key("predicted");
+    json.beginArray();
+    for (const auto& prediction : predictions_) {
+        json.beginObject();
+        json.key("pin");
+        json.value(prediction.pin);
+        json.key("mode");
+        json.value(prediction.mode);
+        json.key("corner");
+        json.value(prediction.corner);
+        json.key("edge");
+        json.value(prediction.edge);
+        json.key("target_ps");
+        json.value(prediction.target);
+        json.key("arrival_ps");
+        json.value(prediction.arrival);
+        json.key("slew_ps");
+        json.value(prediction.slew);
+        json.endObject();
+    }
+    json.endArray();
+
+    json.key("flagged");
+    json.beginArray();
+    for (const auto& flag : flags_) {
+        json.beginObject();
+        json.key("pin");
+        json.value(flag.pin);
+        if (!flag.to.empty()) {
+            json.key("to");
+            json.value(flag.to);
+        }
+        json.key("mode");
+        json.value(flag.mode);
+        json.key("corner");
+        json.value(flag.corner);
+        json.key("error_ps");
+        json.value(flag.error);
+        json.key("reason");
+        json.value(flag.reason);
+        json.endObject();
+    }
+    json.endArray();
+
+    auto perModeCorner = [&](const std::vector<std::vector<double>>& values) {
+        json.beginObject();
+        for (std::size_t m = 0; m < problem_.modes.size(); ++m) {
+            json.key(problem_.modes[m].name);
+            json.beginObject();
+            for (std::size_t c = 0; c < problem_.corners.size(); ++c) {
+                json.key(problem_.corners[c]);
+                json.value(values[m][c]);
+            }
+            json.endObject();
+        }
+        json.endObject();
+    };
+    json.key("summary");
+    json.beginObject();
+    json.key("cells");
+    json.value(count);
+    json.key("cell_area_um2");
+    json.value(area);
+    json.key("wire_um");
+    json.value(wire);
+    json.key("floor_ps");
+    perModeCorner(floors_);
+    json.key("skew_ps");
+    perModeCorner(skew_);
+    json.key("insertion_ps");
+    perModeCorner(insertion_);
+    json.key("runtime_s");
+    json.value(runtimeSeconds);
+    json.endObject();
+    json.endObject();
+    return json.text();
+}
+
+std::string Planner::report(double runtimeSeconds) const {
+    std::ostringstream text;
+    text << std::fixed << std::setprecision(1);
+    text << "kcts-plan " << problem_.design << "\n\n";
+    text << "mode     corner   floor  target   skew  insertion    cap  TNS unscheduled  TNS scheduled\n";
+    for (std::size_t m = 0; m < problem_.modes.size(); ++m)
+        for (std::size_t c = 0; c < problem_.corners.size(); ++c) {
+            const std::string& mode = problem_.modes[m].name;
+            const std::string& corner = problem_.corners[c];
+            text << std::left << std::setw(9) << mode << std::setw(7) << corner << std::right << std::setw(7)
+                 << floors_[m][c] << std::setw(8) << problem_.settings.skewTargetPs.at(mode).at(corner) << std::setw(7)
+                 << skew_[m][c] << std::setw(11) << insertion_[m][c] << std::setw(7)
+                 << problem_.settings.insertionCapPs.at(mode).at(corner) << std::setw(17)
+                 << (schedule_.tnsUnscheduled.empty() ? 0.0 : schedule_.tnsUnscheduled[m][c]) << std::setw(15)
+                 << (schedule_.tnsScheduled.empty() ? 0.0 : schedule_.tnsScheduled[m][c]) << "\n";
+        }
+    int cells = 0;
+    for (const auto& cell : trunk_->network.cells) cells += cell.isNew ? 1 : 0;
+    text << "\ncells " << cells << ", flagged " << flags_.size() << ", run time " << runtimeSeconds << " s\n";
+    if (!flags_.empty()) {
+        text << "\nflagged\n";
+        for (const auto& flag : flags_)
+            text << "  " << flag.pin << (flag.to.empty() ? "" : " to " + flag.to) << " " << flag.mode << " " << flag.corner
+                 << " " << flag.error << " ps " << flag.reason << "\n";
+    }
+    if (!notes_.empty()) {
+        text << "\nnotes\n";
+        for (const auto& note : notes_) text << "  " << note << "\n";
+    }
+    return text.str();
+}
+
+}  // namespace kcts

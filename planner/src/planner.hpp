@@ -1,0 +1,65 @@
+#pragma once
+
+#include "channel_graph.hpp"
+#include "fit.hpp"
+#include "network.hpp"
+#include "problem.hpp"
+#include "targets.hpp"
+#include "trunk.hpp"
+
+#include <memory>
+#include <string>
+#include <vector>
+
+namespace kcts {
+
+struct Prediction {
+    std::string pin, mode, corner, edge;
+    double target = 0.0, arrival = 0.0, slew = 0.0;
+};
+
+struct Flag {
+    std::string pin, to, mode, corner, reason;
+    double error = 0.0;
+};
+
+struct PreviousPlan {
+    std::string file;
+    std::vector<std::pair<std::string, std::string>> cells;  // name, master
+    std::map<std::string, std::map<std::string, std::map<std::string, double>>> targets;  // pin, mode, corner
+    std::map<std::string, PlannedCell> origins;
+};
+
+PreviousPlan readPrevious(const std::string& file);
+
+class Planner {
+public:
+    Planner(const Problem& problem, const Libraries& libraries);
+
+    void run(const PreviousPlan* previous);
+    std::string changeList(double runtimeSeconds) const;
+    std::string report(double runtimeSeconds) const;
+
+private:
+    const Problem& problem_;
+    const Libraries& libraries_;
+    WireModel wires_;
+    Targets targets_;
+    std::unique_ptr<ChannelGraph> graph_;
+    std::unique_ptr<Trunk> trunk_;
+    SinkTimes times_;
+    Schedule schedule_;
+    std::vector<std::vector<double>> floors_;
+    std::vector<std::vector<std::vector<double>>> balanced_;  // unscheduled targets [mode][corner][sink]
+    std::vector<Prediction> predictions_;
+    std::vector<Flag> flags_;
+    std::vector<std::vector<double>> skew_, insertion_;
+    std::vector<std::string> notes_;
+
+    void computeFloors(const std::vector<std::vector<std::vector<double>>>& slews);
+    void chooseOptions(const Schedule& schedule);
+    void selfCheck();
+    void checkParityAndPulse();
+};
+
+}  // namespace kcts

@@ -1,0 +1,123 @@
+#pragma once
+
+#include "channel_graph.hpp"
+#include "network.hpp"
+#include "problem.hpp"
+
+#include <map>
+#include <string>
+#include <vector>
+
+namespace kcts {
+
+// One way of starting a tree edge: a chain of pad cells followed by the launch cell that drives the edge's wire.
+struct EdgeOption {
+    std::vector<int> pads;
+    int launch = -1;
+    std::vector<double> delay;  // per corner, from the edge input to the launch output
+    double area = 0.0;
+};
+
+struct TreeNode {
+    int tree = -1;
+    Point point;
+    int graphNode = -1;
+    int parent = -1;
+    std::vector<int> children;
+    int sink = -1;
+    std::string cellPin;  // leaf that is an input pin of a start clock cell, such as a divider clock pin
+    // Edge from the parent to this node
+    std::vector<int> path;
+    long long stubDbu = 0;
+    int repeater = -1;
+    int segments = 1;
+    std::vector<int> repeaterNodes;
+    EdgeOption option;
+    std::vector<EdgeOption> options;
+    int optionIndex = -1;
+    int minimumOption = -1;
+    bool isLeaf() const { return sink >= 0 || !cellPin.empty(); }
+};
+
+struct Tree {
+    std::string net;
+    std::string driverPin;
+    Point driverPoint;
+    int driverNode = -1;
+    int root = -1;
+};
+
+struct PlannedCell {
+    std::string name, master, orient;
+    Point origin;
+    long long displacement = 0;
+};
+
+struct PlannedMove {
+    std::string cell, orient;
+    Point origin;
+};
+
+struct TrunkOptions {
+    int threads = 1;
+};
+
+class Trunk {
+public:
+    Trunk(const Problem& problem, const Libraries& libraries, const WireModel& wires, const ChannelGraph& graph);
+
+    std::vector<Tree> trees;
+    std::vector<TreeNode> nodes;
+    Network network;
+    std::vector<std::string> disconnected;
+    std::vector<PlannedMove> moves;
+    std::vector<std::string> slowCorners;
+    std::string slowCorner;
+    std::vector<std::string> channelProblems;
+    std::vector<std::string> slewProblems;
+    std::map<int, long long> legalisationShift;  // by network cell
+    std::map<std::string, PlannedCell> pinned;    // cells kept from an earlier plan, by name
+
+    // Steps 2 to 4
+    void buildTopology();
+    void bufferEdges();
+    void buildOptions(const std::vector<double>& edgeInputSlew);
+    // Network with legal sites and routed nets for the current options.
+    void realise();
+
+    const Problem& problem() const { return problem_; }
+    const TimingContext& context() const { return context_; }
+    int repeaterCell() const { return repeaterCell_; }
+
+    // Tree edges that a sink's clock passes in a mode, by child node.
+    std::vector<int> pathEdges(int sink, const Mode& mode) const;
+    // Same, also giving the pins from the root to the sink.
+    std::vector<int> tracePath(int sink, const Mode& mode, std::vector<int>& pins) const;
+    // Tree edges above a node including its own edge.
+    std::vector<int> edgesAbove(int node) const;
+    int edgeInputPin(int node) const { return edgeInputPin_.count(node) ? edgeInputPin_.at(node) : -1; }
+    int sinkPin(int sink) const { return sinkPin_.at(sink); }
+
+private:
+    const Problem& problem_;
+    const Libraries& libraries_;
+    const WireModel& wires_;
+    const ChannelGraph& graph_;
+    TimingContext context_;
+    int repeaterCell_ = -1;
+    double segmentUm_ = 0.0;
+    std::map<int, int> edgeInputPin_;
+    std::map<int, int> sinkPin_;
+    std::map<std::string, std::vector<int>> padChainsCache_;
+
+    void chooseRepeater();
+    int segmentsFor(double lengthUm, double slewLimit, int cell) const;
+    double stageSlew(int cell, double lengthUm, double loadCapacitance, const std::string& corner) const;
+    std::vector<int> routeBetween(const Point& from, const Point& to, long long& extraDbu) const;
+    void routeNet(NetworkNet& net);
+    int addNewCell(int candidate, const Point& point, const std::string& role, int edge, int& inputPin, int& outputPin);
+    int addNet(const std::string& name, int driver, bool isNew);
+    void connect(int net, int load);
+};
+
+}  // namespace kcts

@@ -1,0 +1,116 @@
+#include "linear_program.hpp"
+#include "liberty.hpp"
+#include "network.hpp"
+#include "sha256.hpp"
+#include "targets.hpp"
+
+#include <cmath>
+#include <cstdlib>
+#include <exception>
+#include <iostream>
+#include <string>
+
+namespace {
+
+int failures = 0;
+
+void check(bool condition, const std::string& what) {
+    if (!condition) {
+        std::cerr << "FAIL " << what << "\n";
+        ++failures;
+    } else {
+        std::cout << "pass " << what << "\n";
+    }
+}
+
+bool near(double a, double b, double tolerance) { return std::fabs(a - b) <= tolerance; }
+
+void testDigest() {
+    check(kcts::sha256Hex("abc") == "ba7816bf8f01cfea414140de5dae2223b00361a396177a9cb410ff61f20015ad", "SHA-256 of abc");
+    check(kcts::sha256Hex("") == "e3b0c44298fc1c149afbf4c8996fb92427ae41e4649b934ca495991b7852b855", "SHA-256 of nothing");
+    std::string long_text(1000, 'a');
+    check(kcts::sha256Hex(long_text) == "41edece42d63e8d9bf515a9ba6932e1c20cbc9f5a5d134645adb5db1b9737ea3",
+          "SHA-256 over several blocks");
+}
+
+void testLinearProgram() {
+    // minimise -x - y with x + 2y <= 4, 3x + y <= 6, x, y >= 0: optimum at (1.6, 1.2)
+    kcts::LinearProgram program;
+    int x = program.addVariable(-1.0), y = program.addVariable(-1.0);
+    program.addConstraint({{x, 1.0}, {y, 2.0}}, kcts::LinearProgram::Sense::LessEqual, 4.0);
+    program.addConstraint({{x, 3.0}, {y, 1.0}}, kcts::LinearProgram::Sense::LessEqual, 6.0);
+    std::vector<double> values;
+    double objective = 0.0;
+    check(program.solve(values, objective) && near(values[x], 1.6, 1e-6) && near(values[y], 1.2, 1e-6),
+          "linear programme with two rows");
+
+    // Equality, a lower bound and a row that needs phase one
+    kcts::LinearProgram second;
+    int a = second.addVariable(1.0, 2.0), b = second.addVariable(2.0);
+    second.addConstraint({{a, 1.0}, {b, 1.0}}, kcts::LinearProgram::Sense::GreaterEqual, 5.0);
+    second.addConstraint({{a, 1.0}, {b, -1.0}}, kcts::LinearProgram::Sense::Equal, 1.0);
+    check(second.solve(values, objective) && near(values[a], 3.0, 1e-6) && near(values[b], 2.0, 1e-6),
+          "linear programme with an equality and a lower bound");
+
+    kcts::LinearProgram infeasible;
+    int z = infeasible.addVariable(1.0, 0.0, 1.0);
+    infeasible.addConstraint({{z, 1.0}}, kcts::LinearProgram::Sense::GreaterEqual, 2.0);
+    check(!infeasible.solve(values, objective), "infeasible programme is refused");
+}
+
+void testFloor() {
+    // Loop pipeline, coder, merge with windows per pin pair: a floor of 70/3 ps, where aligning means gives 30 ps.
+    auto bound = [](int from, int to, double launchLow, double launchHigh, double captureLow, double captureHigh) {
+        kcts::SinkPairBounds item;
+        item.fromSink = from;
+        item.toSink = to;
+        item.upper = -captureHigh + launchLow;
+        item.lower = captureLow - launchHigh;
+        return item;
+    };
+    std::vector<kcts::SinkPairBounds> bounds = {bound(0, 1, 180, 190, 150, 160), bound(1, 2, 190, 200, 170, 180),
+                                               bound(2, 0, 170, 180, 180, 190)};
+    std::vector<double> arrivals;
+    double floor = kcts::Targets::floor(bounds, 3, &arrivals);
+    check(near(floor, 70.0 / 3.0, 1e-3), "floor of the pipeline, coder and merge loop is 23.3 ps");
+    check(kcts::Targets::feasible(bounds, 3, floor + 1e-3, nullptr) && !kcts::Targets::feasible(bounds, 3, floor - 0.01, nullptr),
+          "the floor is the smallest feasible bound");
+}
+
+void testRamp() {
+    double delay = 0.0, slew = 0.0;
+    kcts::rampThroughPole(20.0, 0.0, delay, slew);
+    check(near(delay, 0.0, 1e-9) && near(slew, 20.0, 1e-9), "ramp through no wire keeps its slew");
+    kcts::rampThroughPole(0.01, 10.0, delay, slew);
+    check(near(delay, 10.0 * std::log(2.0), 0.05) && near(slew, 10.0 * std::log(9.0), 0.1),
+          "step through one pole gives ln 2 and ln 9 time constants");
+}
+
+void testLiberty(const char* file) {
+    kcts::CornerLibrary library;
+    try {
+        library.read(file);
+    } catch (const std::exception& error) {
+        check(false, std::string("kit Liberty is readable: ") + error.what());
+        return;
+    }
+    const kcts::LibertyCell* cell = library.cell("BUFx12f_ASAP7_75t_R");
+    check(cell != nullptr, "kit Liberty holds BUFx12f");
+    if (!cell) return;
+    const kcts::TimingArc* arc = cell->arc("A", "Y");
+    check(arc != nullptr && arc->sense == kcts::TimingSense::Positive, "buffer arc is positive unate");
+    check(cell->area > 0.2 && cell->area < 0.3, "buffer area read although its line has no semicolon");
+    check(arc && arc->delay(kcts::Edge::Rise, 20.0, 5.0) > 5.0 && arc->delay(kcts::Edge::Rise, 20.0, 5.0) < 100.0,
+          "buffer delay in ps");
+}
+
+}  // namespace
+
+int main(int argc, char** argv) {
+    testDigest();
+    testLinearProgram();
+    testFloor();
+    testRamp();
+    if (argc > 1) testLiberty(argv[1]);
+    return failures == 0 ? EXIT_SUCCESS : EXIT_FAILURE;
+}
