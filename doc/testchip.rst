@@ -51,8 +51,8 @@ window centred on row *r* - 2, column *x* is
    y = \mathrm{sat}_{16}\Big(\Big(\sum_{i=0}^{4}\sum_{j=0}^{4} c_{5i+j}\,
        p(r-4+i,\; x-2+j)\Big) \gg s\Big)
 
-with signed coefficients *c*, unsigned pixels *p*, an arithmetic right shift
-*s* and saturation to a signed 16-bit value. Pixels beyond the strip edge come
+with signed 5-bit coefficients *c*, unsigned 8-bit pixels *p*, an arithmetic
+right shift *s* and saturation to a signed 16-bit value. Pixels beyond the strip edge come
 from the neighbours' edge words, and beyond the frame edge they are zero.
 Results exist for rows 4 to *H* - 1 of a frame of *H* rows (centre rows 2 to
 *H* - 3). Within a row, the results leave in the order of centre columns 2 to
@@ -94,23 +94,35 @@ Unused payload bits are zero.
    27:0    codes, first code in the most significant bits
    ======= ==========================================
 
-Both lanes share one output port, served alternately when both have words.
+Each lane's input FIFO holds 32 results, as many as the pipeline has
+credits. Both lanes share one output port, served alternately when both have
+words.
 
 strmerge
 ~~~~~~~~
 
 The merge has four coder ports, each carrying two lanes, so it serves up to
 eight pipelines. Lane *l* of the merge is input ``l / 4`` of coder ``l mod 4``.
+A word taken from a coder port waits in a two-entry staging FIFO of that port.
 Each lane has a queue of 64 words, spread over two single-port buffer memories
 (``fakeram7_256x32``) by slot parity so that a write and a read can usually
-go in the same cycle. The output takes the lanes round-robin. When a code word
-leaves its queue, the merge returns as many credits to the lane's pipeline as
-the word carries codes, one credit pulse per cycle. After the last word of a
-lane's frame it sends a trailer word holding the CRC-32 (polynomial
-0x04C11DB7, MSB first, no reflection and no final inversion, starting from the
-configured seed) of that frame's code words, with ``out_last`` set.
+go in the same cycle, and the staging FIFOs absorb the cycles where they
+clash. The output takes the lanes round-robin. When a code word leaves its
+queue, the merge returns as many credits to the lane's pipeline as the word
+carries codes, one credit pulse per cycle.
 
-After a stream-path reset the merge grants every lane 16 credits.
+After the last code word of a lane's frame the merge sends two trailer words
+on that lane:
+
+1. the CRC-32 of the frame's code words (polynomial 0x04C11DB7, MSB first of
+   each word, no reflection and no final inversion, starting from the
+   configured seed);
+2. a summary, with the number of code words in bits 31:16 and the number of
+   codes in bits 15:0, with ``out_last`` set.
+
+After a stream-path reset the merge grants every lane 32 credits. The lane
+queues hold 64 words and every word carries at least one code, so they can
+never overflow.
 
 Configuration
 -------------
@@ -131,7 +143,7 @@ Address bits 11:10 select the master type and bits 9:0 the register.
    cfg_addr     master    field                                                 reset
    ============ ========= ===================================================== ==========
    0x000-0x018  imgpipe   coefficient *c*\ :sub:`n` (n = 5i + j), signed,       0
-                          bits 7:0
+                          bits 4:0
    0x020        imgpipe   shift *s*, bits 3:0                                   0
    0x021        imgpipe   last word of a strip row, *W*/4 - 1, bits 7:0 (>= 1)  1
    0x022        imgpipe   last row of a frame, *H* - 1, bits 9:0 (>= 4)         4
@@ -227,9 +239,9 @@ in_lane        in        4      per coder port: lane of the word
 in_ack         out       4      per coder port: copy of in_toggle once taken
 credit         out       8      per merge lane: one credit per cycle high
 out_valid      out       1      output word valid (always taken)
-out_data       out       32     code word or CRC trailer
+out_data       out       32     code word or trailer
 out_lane       out       3      merge lane of the word
-out_last       out       1      CRC trailer, last word of the lane's frame
+out_last       out       1      summary trailer, last word of the lane's frame
 out_ready      in        1      sink can take words
 ============== ========= ====== ============================================
 
@@ -260,7 +272,7 @@ pix_ready      out       NPIPE       pixel word accepted
 out_valid      out       1           output word valid
 out_data       out       32          output word
 out_lane       out       3           merge lane
-out_last       out       1           CRC trailer
+out_last       out       1           summary trailer
 out_ready      in        1           sink can take words
 ============== ========= =========== =========================================
 
@@ -371,11 +383,11 @@ The rule for a reset of one clock domain alone is:
 5. After any reset every pipeline starts a new frame at row 0, so the source
    must restart its frames.
 
-For example, take a pipeline with 16 credits that has 3 symbols inside its
+For example, take a pipeline with 32 credits that has 3 symbols inside its
 coder when ``coder_rst_n`` alone is pulsed. The coder discards them, but the
 pipeline's credit counter and the merge's queues are flushed as well, and the
-merge grants 16 credits again when the core side leaves reset. Without rule 1,
-the pipeline would be left with 13 credits, and after a few such resets it
+merge grants 32 credits again when the core side leaves reset. Without rule 1,
+the pipeline would be left with 29 credits, and after a few such resets it
 would stop for good.
 
 Arrangements
@@ -396,24 +408,30 @@ Configurations and how they are chosen
 --------------------------------------
 
 Every master has one parameter, ``REDUCED`` (default 0, full size). The
-reduced masters keep the port lists but are small, so the CI flow is fast.
+reduced masters keep the port lists and the data formats but do less, so the
+CI flow is fast. The function changes as follows.
 
-=================== ================= ==================
-item                full              reduced
-=================== ================= ==================
-imgpipe coefficient 8 bits            2 bits
-imgpipe line buffer fakeram7_256x32   2 words of flops
-                    (strip <= 1024    (strip of 8
-                    pixels)           pixels)
-entcoder code table fakeram7_256x32   8 entries of flops,
-                                      escape at 7
-entcoder input FIFO 16                2
-codes per word      4                 2
-strmerge credits    16 per lane       2 per lane
-strmerge queue      64 words per      2 words per lane
-                    lane in two       in flops
-                    fakeram7_256x32
-=================== ================= ==================
+======================= ======================== ==============================
+item                    full                     reduced
+======================= ======================== ==============================
+imgpipe taps            all 25                   5, at n = 2, 10, 12, 14, 22
+                                                 (a cross of reach 2)
+imgpipe coefficient     5 bits                   2 bits
+imgpipe pixel           8 bits                   top 2 bits of each pixel
+imgpipe line buffer     fakeram7_256x32, strip   2 words of flops, strip of
+                        up to 1024 pixels        8 pixels
+entcoder code table     fakeram7_256x32, 256     4 entries of flops, escape
+                        entries, escape at 255   at 3
+entcoder code length    up to 12 bits            up to 3 bits
+entcoder input FIFO     32                       1
+codes per word          up to 4                  1
+strmerge credits        32 per lane              1 per lane
+strmerge lane queue     64 words in two          1 word in flops
+                        fakeram7_256x32
+strmerge staging FIFO   2 per port               1 per port
+strmerge CRC            CRC-32, 0x04C11DB7       CRC-8, polynomial 0x07
+strmerge summary counts 16 bits                  8 bits
+======================= ======================== ==============================
 
 A master is built reduced by setting ``REDUCED`` at its own synthesis, with
 ``export VERILOG_TOP_PARAMS = REDUCED 1`` in its ORFS configuration. The top
@@ -426,9 +444,84 @@ masters. The top flow never sets it.
 Because the instances sit in generate blocks, their names in the synthesised
 top are ``g_pipe0.u_pipe0`` to ``g_pipe7.u_pipe7``, ``g_coder0.u_coder0`` to
 ``g_coder3.u_coder3`` and ``g_merge.u_merge``. The memory instances inside the
-masters are ``g_ram.u_line0`` to ``g_ram.u_line3`` (imgpipe),
+full masters are ``g_ram.u_line0`` to ``g_ram.u_line3`` (imgpipe),
 ``g_ram.u_table0`` and ``g_ram.u_table1`` (entcoder) and ``g_ram.u_buffer0``
 and ``g_ram.u_buffer1`` (strmerge).
+
+Cell counts
+-----------
+
+The counts below are the "Number of cells" of the ORFS synthesis report
+(``synth_stat.txt``), memory macros included. Placement adds tap cells and
+repair adds buffers, roughly 10 to 15 %, so the full-size masters are aimed at
+about 88 % of their placed targets.
+
+========= ========= ================ ================= =========== ===========
+master    cells     placed target    synthesis target  difference  reduced
+========= ========= ================ ================= =========== ===========
+imgpipe   13,556    about 15,000     13,200            +2.7 %      3,108
+entcoder  10,223    about 12,000     10,560            -3.2 %      3,046
+strmerge  8,507     about 10,000     8,800             -3.3 %      5,654
+========= ========= ================ ================= =========== ===========
+
+They come from ``make rtl-count``, which runs the stock synthesis step once per
+master and configuration in ``build/rtl/count/MASTER-SIZE``::
+
+   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=build/rtl/count/MASTER-SIZE/config.mk synth
+
+with ``PLATFORM = asap7``, ``SYNTH_HDL_FRONTEND = slang``, ``CORNER = WC``,
+``SYNTH_HIERARCHICAL = 0``, ``ABC_AREA = 1``, an empty ``ADDER_MAP_FILE``, no
+``SYNTH_ARGS``, ``VERILOG_TOP_PARAMS = REDUCED 0`` or ``REDUCED 1``, the
+``fakeram7_256x32`` LEF and Liberty as additional views, and
+``ASAP7_USE_VT = RVT`` for ``imgpipe`` and ``strmerge`` and ``LVT`` for
+``entcoder``, as they are hardened. The reduced masters are above the 1,000
+to 2,500 cells they were meant to have. Most of their area is the fixed
+32-bit word path and the per-lane state of eight merge lanes, which the
+reduced configuration keeps.
+
+Verification
+------------
+
+``make rtl-lint`` runs ``verilator --lint-only -Wall`` on every master in both
+configurations and on the top in a1, a2 and r1, and reads every master and the
+top (masters as black boxes) through ``read_slang``. The waivers are in
+``testchip/rtl/lint.vlt``, each with its reason.
+
+``make rtl-sim`` builds the testbench in ``testchip/tb`` for a1, a2 (full
+masters) and r1 (reduced masters) and runs it. A C++ harness drives the chip
+ports, and a C++ reference model written from this document computes the
+expected output words of every frame. The harness checks every output word,
+its lane and ``out_last`` in order, and the output handshake timing. It also
+checks that no pixel is accepted during the stream-path reset, that no credit
+is granted while a master on the stream path is in reset, that ``cfg_ack`` is
+low while a partition is in reset, and, whenever the stream has drained, that
+every pipeline holds its full credit count and the merge owes none. One run
+contains:
+
+- configuration of all tables and registers through the handshake;
+- frames with random gaps at the pixel sources and random back-pressure at
+  the output, then with heavy stalls, then without stalls;
+- eight resets of one domain alone in mid-traffic, alternating between
+  ``coder_rst_n`` and ``core_rst_n``, each followed by an access in the first
+  cycle after the reset port is released (pixels after a coder-domain reset, a
+  configuration write after a core-domain reset) and by frames that must
+  drain with all credits back;
+- a reset of both domains;
+- frames in test mode, with a coder-domain reset, and frames after switching
+  back.
+
+The pictures are mostly smooth (so that short codes and packed words occur)
+and partly random (so that escapes occur). The coder tables are written once
+at the start, and the pipelines' registers only after a core-domain reset, so
+the run also shows that own-domain state survives a reset of the other
+domain. Registers without reset start from random values. ``rtl-sim`` finally
+runs r1 with one reference word changed and fails unless that mismatch is
+reported.
+
+Verilator evaluates the divided clock after the core-clock registers of the
+same edge, so in simulation a coder samples core outputs just after the edge
+rather than just before it. Every port between the two clocks holds its data
+for at least two core cycles, so both orders give the same result.
 
 Modes and constraints
 ---------------------

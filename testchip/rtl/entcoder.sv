@@ -28,12 +28,15 @@ module entcoder #(
   output logic        code_lane,
   input  logic        code_ack
 );
-  localparam int TABLE_WORDS = REDUCED ? 8 : 256;
+  localparam int TABLE_WORDS = REDUCED ? 4 : 256;
   localparam int ESCAPE      = TABLE_WORDS - 1;
-  localparam int IN_DEPTH    = REDUCED ? 2 : 16;
-  localparam int SYMBOLS_MAX = REDUCED ? 2 : 4;
-  localparam int QUEUE_DEPTH = 6;
+  localparam int CODE_MAX    = REDUCED ? 3 : 12;
+  localparam int IN_DEPTH    = REDUCED ? 1 : 32;
+  localparam int SYMBOLS_MAX = REDUCED ? 1 : 4;
+  localparam int QUEUE_DEPTH = REDUCED ? 2 : 6;
   localparam int PAYLOAD     = 28;
+  localparam int QW          = $clog2(QUEUE_DEPTH);
+  localparam int QC          = $clog2(QUEUE_DEPTH + 1);
 
   // Configuration
   logic        cfg_write;
@@ -100,7 +103,7 @@ module entcoder #(
   logic        coded_escape [2];
   logic        coded_last [2];
   logic [15:0] previous [2];
-  logic [2:0]  queue_count [2];
+  logic [QC-1:0] queue_count [2];
   logic [15:0] zigzag [2];
 
   always_comb begin
@@ -144,12 +147,12 @@ module entcoder #(
   logic [4:0]         fill [2];
   logic [2:0]         symbols [2];
   logic [31:0]        queue [2][QUEUE_DEPTH];
-  logic [2:0]         queue_wr [2];
-  logic [2:0]         queue_rd [2];
+  logic [QW-1:0]      queue_wr [2];
+  logic [QW-1:0]      queue_rd [2];
   logic               queue_pop [2];
 
-  function automatic logic [2:0] queue_next(input logic [2:0] index);
-    return (index == 3'(QUEUE_DEPTH - 1)) ? '0 : index + 1'b1;
+  function automatic logic [QW-1:0] queue_next(input logic [QW-1:0] index);
+    return (index == QW'(QUEUE_DEPTH - 1)) ? '0 : index + 1'b1;
   endfunction
 
   always_ff @(posedge clk) begin
@@ -157,39 +160,36 @@ module entcoder #(
       logic [4:0]         code_len;
       logic [11:0]        code_bits;
       logic [PAYLOAD-1:0] bits;
-      logic [5:0]         width;
+      logic [4:0]         width;
       logic               overflow;
+      logic [4:0]         position;
       logic [PAYLOAD-1:0] acc_next;
       logic [4:0]         fill_next;
       logic [2:0]         symbols_next;
       logic               close;
       logic [31:0]        first_word, second_word;
-      logic [2:0]         wr;
+      logic [QW-1:0]      wr;
       logic [1:0]         pushes;
 
-      code_len  = (table_rdata[p][19:16] > 4'd12) ? 5'd12 : {1'b0, table_rdata[p][19:16]};
+      code_len  = (table_rdata[p][19:16] > 4'(CODE_MAX)) ? 5'(CODE_MAX) : {1'b0, table_rdata[p][19:16]};
       code_bits = table_rdata[p][11:0] & ~(12'hfff << code_len);
       if (coded_escape[p]) begin
         bits  = PAYLOAD'({code_bits, coded_value[p]});
-        width = 6'(code_len) + 6'd16;
+        width = code_len + 5'd16;
       end else begin
         bits  = PAYLOAD'(code_bits);
-        width = 6'(code_len);
+        width = code_len;
       end
 
-      overflow   = (6'(fill[p]) + width) > 6'(PAYLOAD);
-      first_word = {symbols[p], 1'b0, acc[p] << (5'(PAYLOAD) - fill[p])};
-      if (overflow) begin
-        acc_next     = bits;
-        fill_next    = 5'(width);
-        symbols_next = 3'd1;
-      end else begin
-        acc_next     = (acc[p] << width) | bits;
-        fill_next    = fill[p] + 5'(width);
-        symbols_next = symbols[p] + 3'd1;
-      end
-      close       = coded_last[p] || (symbols_next == 3'(SYMBOLS_MAX));
-      second_word = {symbols_next, coded_last[p], acc_next << (5'(PAYLOAD) - fill_next)};
+      // acc holds the open word's payload left-aligned, as it will be sent
+      overflow     = (6'(fill[p]) + 6'(width)) > 6'(PAYLOAD);
+      first_word   = {symbols[p], 1'b0, acc[p]};
+      position     = overflow ? 5'd0 : fill[p];
+      acc_next     = (overflow ? '0 : acc[p]) | (bits << (5'(PAYLOAD) - position - width));
+      fill_next    = position + width;
+      symbols_next = overflow ? 3'd1 : symbols[p] + 3'd1;
+      close        = coded_last[p] || (symbols_next == 3'(SYMBOLS_MAX));
+      second_word  = {symbols_next, coded_last[p], acc_next};
 
       wr     = queue_wr[p];
       pushes = '0;
@@ -220,7 +220,7 @@ module entcoder #(
         queue_wr[p]    <= wr;
         if (queue_pop[p])
           queue_rd[p] <= queue_next(queue_rd[p]);
-        queue_count[p] <= queue_count[p] + 3'(pushes) - 3'(queue_pop[p]);
+        queue_count[p] <= queue_count[p] + QC'(pushes) - QC'(queue_pop[p]);
       end
     end
   end

@@ -37,13 +37,15 @@ module imgpipe #(
 
   input  logic        credit
 );
-  localparam int COEF_BITS  = REDUCED ? 2 : 8;
+  localparam int COEF_BITS  = REDUCED ? 2 : 5;
+  localparam int PIXEL_BITS = REDUCED ? 2 : 8;
+  localparam logic [24:0] TAPS = REDUCED ? 25'h0405404 : 25'h1ff_ffff;
   localparam int LINE_WORDS = REDUCED ? 2 : 256;
   localparam int IN_DEPTH   = 4;
   localparam int OUT_DEPTH  = REDUCED ? 4 : 8;
   localparam int EDGE_DEPTH = 4;
-  localparam int PROD_BITS  = COEF_BITS + 9;
-  localparam int SUM_BITS   = PROD_BITS + 6;
+  localparam int PROD_BITS  = COEF_BITS + PIXEL_BITS + 1;
+  localparam int SUM_BITS   = (PROD_BITS + 6 > 17) ? PROD_BITS + 6 : 17;
 
   // Configuration
   logic                 cfg_write;
@@ -68,7 +70,7 @@ module imgpipe #(
       last_row  <= 10'd4;
     end else if (cfg_write) begin
       for (int i = 0; i < 25; i++)
-        if (cfg_write_addr == 10'(i))
+        if (TAPS[i] && cfg_write_addr == 10'(i))
           coef[i] <= cfg_write_data[COEF_BITS-1:0];
       if (cfg_write_addr == 10'd32)
         shift <= cfg_write_data[3:0];
@@ -163,7 +165,12 @@ module imgpipe #(
   logic [31:0] head [5];
   logic [15:0] west_history [5];
   logic [15:0] east_history [5];
-  logic [7:0]  window [5][5];
+  logic [PIXEL_BITS-1:0] window [5][5];
+
+  // The filter uses the top PIXEL_BITS of every pixel
+  function automatic logic [PIXEL_BITS-1:0] pixel(input logic [31:0] word, input logic [1:0] index);
+    return word[8*index + 8 - PIXEL_BITS +: PIXEL_BITS];
+  endfunction
   logic        fire, fire_last;
   logic [2:0]  fire_stage;
   logic [$clog2(OUT_DEPTH+1)-1:0] out_count;
@@ -220,7 +227,7 @@ module imgpipe #(
       for (int i = 0; i < 5; i++) begin
         for (int k = 0; k < 4; k++)
           window[i][k] <= window[i][k+1];
-        window[i][4] <= block[i][8*step +: 8];
+        window[i][4] <= pixel(block[i], step);
       end
       fire <= row_valid && (word_index != 8'd0);
     end
@@ -231,19 +238,19 @@ module imgpipe #(
           2'd0, 2'd1: begin
             for (int k = 0; k < 4; k++)
               window[i][k] <= window[i][k+1];
-            window[i][4] <= east_history[i][8*step[0] +: 8];
+            window[i][4] <= pixel(32'(east_history[i]), {1'b0, step[0]});
           end
           2'd2: begin
-            window[i][0] <= west_history[i][7:0];
-            window[i][1] <= west_history[i][15:8];
-            window[i][2] <= head[i][7:0];
-            window[i][3] <= head[i][15:8];
-            window[i][4] <= head[i][23:16];
+            window[i][0] <= pixel(32'(west_history[i]), 2'd0);
+            window[i][1] <= pixel(32'(west_history[i]), 2'd1);
+            window[i][2] <= pixel(head[i], 2'd0);
+            window[i][3] <= pixel(head[i], 2'd1);
+            window[i][4] <= pixel(head[i], 2'd2);
           end
           default: begin
             for (int k = 0; k < 4; k++)
               window[i][k] <= window[i][k+1];
-            window[i][4] <= head[i][31:24];
+            window[i][4] <= pixel(head[i], 2'd3);
           end
         endcase
       end

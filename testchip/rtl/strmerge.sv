@@ -1,10 +1,10 @@
 // Stream merge. Code words from up to four coders (two lanes each) are kept
 // in one queue per lane, spread over two single-port buffer memories by slot
 // parity, and sent out round-robin over the lanes. Each lane's frame ends with
-// a trailer word holding the CRC-32 of its data words. When a word leaves a
-// queue the merge returns one credit per symbol it carries to the pipeline
-// that produced them, and after a stream-path reset it grants every lane its
-// full credit count.
+// two trailer words, a CRC of its code words and a count of words and codes.
+// When a word leaves a queue the merge returns one credit per code it carries
+// to the pipeline that produced them, and after a stream-path reset it grants
+// every lane its full credit count.
 module strmerge #(
   parameter bit REDUCED = 1'b0
 ) (
@@ -30,16 +30,20 @@ module strmerge #(
   output logic         out_last,
   input  logic         out_ready
 );
-  localparam int CREDITS     = REDUCED ? 2 : 16;
-  localparam int SLOT_BITS   = REDUCED ? 1 : 6;
-  localparam int BANK_WORDS  = 8 << (SLOT_BITS - 1);
-  localparam int FETCH_DEPTH = 4;
+  localparam int CREDITS     = REDUCED ? 1 : 32;
+  localparam int SLOT_BITS   = REDUCED ? 0 : 6;
+  localparam int BANK_WORDS  = 4 << SLOT_BITS;
+  localparam int FETCH_DEPTH = REDUCED ? 2 : 4;
+  localparam int STAGE_DEPTH = REDUCED ? 1 : 2;
+  localparam int COUNT_BITS  = REDUCED ? 8 : 16;
+  localparam int CRC_BITS    = REDUCED ? 8 : 32;
+  localparam logic [CRC_BITS-1:0] CRC_POLY = REDUCED ? CRC_BITS'(8'h07) : CRC_BITS'(32'h04c1_1db7);
 
   // Configuration
   logic        cfg_write;
   logic [9:0]  cfg_write_addr;
   logic [31:0] cfg_write_data;
-  logic [31:0] crc_seed;
+  logic [CRC_BITS-1:0] crc_seed;
 
   cfg_port #(.TARGET(2'd2)) u_cfg (
     .clk, .rst_n, .cfg_valid, .cfg_addr, .cfg_data, .cfg_ack,
@@ -48,50 +52,60 @@ module strmerge #(
 
   always_ff @(posedge clk) begin
     if (!rst_n)
-      crc_seed <= 32'hffff_ffff;
+      crc_seed <= '1;
     else if (cfg_write && cfg_write_addr == 10'd0)
-      crc_seed <= cfg_write_data;
+      crc_seed <= cfg_write_data[CRC_BITS-1:0];
   end
 
-  // Input ports and staging
+  // Input ports and staging. A coder holds its word until the merge copies
+  // its toggle to in_ack, which happens when the word enters the staging FIFO.
   logic [3:0]  toggle_q;
   logic [31:0] data_q [4];
   logic [3:0]  lane_q;
   logic [3:0]  stage_valid;
+  logic [34:0] stage_head [4];
   logic [31:0] stage_data [4];
   logic [2:0]  stage_lane [4];
   logic [3:0]  stage_done;
+  logic [3:0]  stage_full;
+  wire  [3:0]  stage_push = (toggle_q ^ in_ack) & ~stage_full;
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < 4; i++) begin
+    for (int i = 0; i < 4; i++)
       data_q[i] <= in_data[32*i +: 32];
-      if (toggle_q[i] != in_ack[i] && !stage_valid[i]) begin
-        stage_data[i] <= data_q[i];
-        stage_lane[i] <= {lane_q[i], 2'(i)};
-      end
-    end
     lane_q <= in_lane;
     if (!link_rst_n) begin
-      toggle_q    <= '0;
-      in_ack      <= '0;
-      stage_valid <= '0;
+      toggle_q <= '0;
+      in_ack   <= '0;
     end else begin
       toggle_q <= in_toggle;
-      for (int i = 0; i < 4; i++) begin
-        if (toggle_q[i] != in_ack[i] && !stage_valid[i]) begin
-          stage_valid[i] <= 1'b1;
-          in_ack[i]      <= toggle_q[i];
-        end else if (stage_done[i]) begin
-          stage_valid[i] <= 1'b0;
-        end
-      end
+      in_ack   <= in_ack ^ stage_push;
     end
+  end
+
+  for (genvar i = 0; i < 4; i++) begin : g_stage
+    logic empty;
+
+    chip_fifo #(.WIDTH(35), .DEPTH(STAGE_DEPTH)) u_fifo (
+      .clk, .flush(!link_rst_n), .push(stage_push[i]), .push_data({lane_q[i], 2'(i), data_q[i]}),
+      .pop(stage_done[i]), .head(stage_head[i]), .empty(empty), .full(stage_full[i]), .count()
+    );
+
+    assign stage_valid[i] = !empty;
+    assign stage_data[i]  = stage_head[i][31:0];
+    assign stage_lane[i]  = stage_head[i][34:32];
   end
 
   // Lane queues
   logic [SLOT_BITS:0] wr_ptr [8];
   logic [SLOT_BITS:0] rd_ptr [8];
   logic [7:0]         lane_busy;
+
+  // Slot s of lane l sits at position {l, s}: bank = position bit 0,
+  // address = the rest
+  function automatic logic [8:0] position(input logic [2:0] lane, input logic [SLOT_BITS:0] pointer);
+    return (9'(lane) << SLOT_BITS) | (9'(pointer) & 9'((1 << SLOT_BITS) - 1));
+  endfunction
 
   always_comb
     for (int l = 0; l < 8; l++)
@@ -110,7 +124,7 @@ module strmerge #(
   logic        fetch_valid;
   logic        fetch_bank;
   logic [2:0]  fetch_lane;
-  logic [2:0]  queued_count;
+  logic [$clog2(FETCH_DEPTH+1)-1:0] queued_count;
 
   always_comb begin
     write_want = 1'b0;
@@ -121,8 +135,8 @@ module strmerge #(
         write_port = 2'(write_rr + 2'(k));
       end
     write_lane = stage_lane[write_port];
-    write_bank = wr_ptr[write_lane][0];
-    write_addr = 8'({write_lane, wr_ptr[write_lane][SLOT_BITS-1:0]} >> 1);
+    write_bank = position(write_lane, wr_ptr[write_lane])[0];
+    write_addr = 8'(position(write_lane, wr_ptr[write_lane]) >> 1);
 
     read_want = 1'b0;
     read_lane = read_rr;
@@ -132,8 +146,8 @@ module strmerge #(
           read_want = 1'b1;
           read_lane = 3'(read_rr + 3'(k));
         end
-    read_bank = rd_ptr[read_lane][0];
-    read_addr = 8'({read_lane, rd_ptr[read_lane][SLOT_BITS-1:0]} >> 1);
+    read_bank = position(read_lane, rd_ptr[read_lane])[0];
+    read_addr = 8'(position(read_lane, rd_ptr[read_lane]) >> 1);
 
     write_go = write_want && (!read_want || write_bank != read_bank || !priority_read);
     read_go  = read_want && (!write_want || write_bank != read_bank || priority_read);
@@ -201,53 +215,64 @@ module strmerge #(
   );
 
   // Output stream. out_ready is registered, so a word may appear up to two
-  // cycles after the sink drops it.
-  logic        ready_q;
-  logic        trailer_pending;
-  logic [2:0]  trailer_lane;
-  logic [31:0] crc [8];
-  logic [31:0] crc_next;
-  logic        send_trailer;
-  wire  [31:0] word = queued_head[31:0];
-  wire  [2:0]  word_lane = queued_head[34:32];
+  // cycles after the sink drops it. A lane's frame ends with two trailer
+  // words: the CRC, then a summary of code words and codes in the frame.
+  logic                ready_q;
+  logic [1:0]          trailer_step;
+  logic [2:0]          trailer_lane;
+  logic [CRC_BITS-1:0] crc [8];
+  logic [COUNT_BITS-1:0] frame_words [8];
+  logic [COUNT_BITS-1:0] frame_codes [8];
+  logic [7:0]          lane_open;
+  logic [CRC_BITS-1:0] crc_next;
+  logic                send_trailer;
+  wire  [31:0]         word = queued_head[31:0];
+  wire  [2:0]          word_lane = queued_head[34:32];
 
   always_comb begin
-    crc_next = crc[word_lane];
+    crc_next = lane_open[word_lane] ? crc[word_lane] : crc_seed;
     for (int b = 31; b >= 0; b--)
-      crc_next = {crc_next[30:0], 1'b0} ^ ((crc_next[31] ^ word[b]) ? 32'h04c1_1db7 : 32'h0);
+      crc_next = {crc_next[CRC_BITS-2:0], 1'b0} ^ ((crc_next[CRC_BITS-1] ^ word[b]) ? CRC_POLY : '0);
   end
 
-  assign send_trailer = ready_q && trailer_pending;
-  assign queued_pop   = ready_q && !trailer_pending && !queued_empty;
+  assign send_trailer = ready_q && (trailer_step != 2'd0);
+  assign queued_pop   = ready_q && (trailer_step == 2'd0) && !queued_empty;
 
   always_ff @(posedge clk) begin
     if (send_trailer) begin
-      out_data <= crc[trailer_lane];
+      out_data <= (trailer_step == 2'd1) ? 32'(crc[trailer_lane])
+                : {16'(frame_words[trailer_lane]), 16'(frame_codes[trailer_lane])};
       out_lane <= trailer_lane;
-      out_last <= 1'b1;
+      out_last <= (trailer_step == 2'd2);
     end else if (queued_pop) begin
       out_data <= word;
       out_lane <= word_lane;
       out_last <= 1'b0;
     end
+    if (queued_pop) begin
+      crc[word_lane]         <= crc_next;
+      frame_words[word_lane] <= (lane_open[word_lane] ? frame_words[word_lane] : '0) + 1'b1;
+      frame_codes[word_lane] <= (lane_open[word_lane] ? frame_codes[word_lane] : '0)
+                                + COUNT_BITS'(word[31:29]);
+    end
     if (!link_rst_n) begin
-      ready_q         <= 1'b0;
-      out_valid       <= 1'b0;
-      trailer_pending <= 1'b0;
-      trailer_lane    <= '0;
-      for (int l = 0; l < 8; l++)
-        crc[l] <= crc_seed;
+      ready_q      <= 1'b0;
+      out_valid    <= 1'b0;
+      trailer_step <= '0;
+      trailer_lane <= '0;
+      lane_open    <= '0;
     end else begin
       ready_q   <= out_ready;
       out_valid <= send_trailer || queued_pop;
       if (send_trailer) begin
-        trailer_pending    <= 1'b0;
-        crc[trailer_lane]  <= crc_seed;
+        trailer_step <= (trailer_step == 2'd1) ? 2'd2 : 2'd0;
+        if (trailer_step == 2'd2)
+          lane_open[trailer_lane] <= 1'b0;
       end else if (queued_pop) begin
-        crc[word_lane] <= crc_next;
+        lane_open[word_lane] <= 1'b1;
         if (word[28]) begin
-          trailer_pending <= 1'b1;
-          trailer_lane    <= word_lane;
+          trailer_step <= 2'd1;
+          trailer_lane <= word_lane;
         end
       end
     end

@@ -1,0 +1,103 @@
+# Test chip RTL: lint, simulation against the reference model, cell counts
+
+RTL_DIR = $(ROOT)/testchip/rtl
+RTL_TB_DIR = $(ROOT)/testchip/tb
+RTL_BUILD = $(BUILD)/rtl
+RTL_COMMON = $(RTL_DIR)/chip_fifo.sv $(RTL_DIR)/flop_ram.sv $(RTL_DIR)/cfg_port.sv
+RTL_MASTERS = imgpipe entcoder strmerge
+RTL_SOURCES = $(RTL_COMMON) $(foreach m,$(RTL_MASTERS),$(RTL_DIR)/$(m).sv) $(RTL_DIR)/imgchip.sv
+RTL_MODELS = $(RTL_TB_DIR)/fakeram7_256x32.sv $(RTL_TB_DIR)/kit_cells.sv
+RTL_PLATFORM = $(FLOW_HOME)/platforms/asap7
+RTL_LINT = verilator --lint-only -Wall $(RTL_DIR)/lint.vlt $(RTL_SOURCES) $(RTL_MODELS)
+RTL_SLANG = yosys -q -p
+
+.PHONY: rtl-lint rtl-sim rtl-count
+
+# Lint every master in both configurations and the top in every arrangement,
+# then read each through read_slang as the synthesis flows do
+rtl-lint:
+	@set -e; \
+	for m in $(RTL_MASTERS); do for r in 0 1; do \
+	  echo "lint $$m REDUCED=$$r"; $(RTL_LINT) --top-module $$m -GREDUCED=$$r; done; done; \
+	for p in "-GNPIPE=4 -GNCODER=4" "-GNPIPE=6 -GNCODER=3" "-GNPIPE=2 -GNCODER=1 -GREDUCED=1"; do \
+	  echo "lint imgchip $$p"; $(RTL_LINT) --top-module imgchip $$p; done; \
+	for m in $(RTL_MASTERS); do for r in 0 1; do \
+	  echo "read_slang $$m REDUCED=$$r"; \
+	  $(RTL_SLANG) "read_slang -D SYNTHESIS --keep-hierarchy --top $$m -G REDUCED=$$r \
+	    --blackboxed-module fakeram7_256x32 $(RTL_COMMON) $(RTL_DIR)/$$m.sv \
+	    $(RTL_PLATFORM)/verilog/fakeram7_256x32.sv; hierarchy -check -top $$m"; done; done; \
+	echo "read_slang imgchip, masters as black boxes"; \
+	$(RTL_SLANG) "read_slang -D SYNTHESIS --keep-hierarchy --top imgchip -G NPIPE=6 -G NCODER=3 \
+	  --blackboxed-module imgpipe --blackboxed-module entcoder --blackboxed-module strmerge \
+	  --blackboxed-module fakeram7_256x32 $(RTL_SOURCES) $(RTL_TB_DIR)/kit_cells.sv \
+	  $(RTL_PLATFORM)/verilog/fakeram7_256x32.sv; hierarchy -check -top imgchip"
+
+# Cell counts after the ORFS synthesis step, one work area per master and
+# configuration. The coder is counted with LVT cells as it is hardened.
+RTL_COUNT = $(RTL_BUILD)/count
+RTL_COUNT_RUNS = $(foreach m,$(RTL_MASTERS),$(m)-full $(m)-reduced)
+rtl_vt = $(if $(filter entcoder,$(1)),LVT,RVT)
+
+$(RTL_COUNT)/clock.sdc:
+	@mkdir -p $(@D)
+	echo 'create_clock -name clk -period 400 [get_ports clk]' > $@
+
+$(RTL_COUNT)/%/config.mk: $(RTL_SOURCES) $(RTL_COUNT)/clock.sdc
+	@mkdir -p $(@D)
+	@m=$(firstword $(subst -, ,$*)); size=$(lastword $(subst -, ,$*)); \
+	{ echo "export DESIGN_NAME = $$m"; \
+	  echo "export DESIGN_NICKNAME = $$m"; \
+	  echo "export PLATFORM = asap7"; \
+	  echo "export VERILOG_FILES = $(RTL_COMMON) $(RTL_DIR)/$$m.sv"; \
+	  echo "export SDC_FILE = $(RTL_COUNT)/clock.sdc"; \
+	  echo "export SYNTH_HDL_FRONTEND = slang"; \
+	  echo "export ADDITIONAL_LEFS = $(RTL_PLATFORM)/lef/fakeram7_256x32.lef"; \
+	  echo "export ADDITIONAL_LIBS = $(RTL_PLATFORM)/lib/NLDM/fakeram7_256x32.lib"; \
+	  echo "export ASAP7_USE_VT = $(call rtl_vt,$(firstword $(subst -, ,$*)))"; \
+	  echo "export CORNER = WC"; \
+	  echo "export SYNTH_HIERARCHICAL = 0"; \
+	  echo "export ABC_AREA = 1"; \
+	  echo "export ADDER_MAP_FILE ="; \
+	  echo "export VERILOG_TOP_PARAMS = REDUCED $$([ $$size = reduced ] && echo 1 || echo 0)"; \
+	} > $@
+
+$(RTL_COUNT)/%/count.txt: $(RTL_COUNT)/%/config.mk
+	cd $(@D) && rm -rf results reports logs objects && \
+	  $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(@D)/config.mk synth > synth.log 2>&1
+	@cells=$$(awk '/cells$$/ { n = $$1 } END { print n }' $(@D)/reports/asap7/$(firstword $(subst -, ,$*))/base/synth_stat.txt); \
+	test -n "$$cells" || { echo "no cell count in $(@D)/reports"; exit 1; }; \
+	echo "$* $$cells" > $@; cat $@
+
+.SECONDARY: $(foreach r,$(RTL_COUNT_RUNS),$(RTL_COUNT)/$(r)/config.mk)
+
+rtl-count: $(foreach r,$(RTL_COUNT_RUNS),$(RTL_COUNT)/$(r)/count.txt)
+	@cat $^ | column -t
+
+# Simulation: the testbench is built once per arrangement (NPIPE NCODER REDUCED)
+# and must pass; the reduced build is then run with one planted bad reference
+# value and must fail, which shows that a mismatch is caught
+RTL_SIM = $(RTL_BUILD)/sim
+RTL_SIM_RUNS = a1 a2 r1
+RTL_SIM_a1 = 4 4 0
+RTL_SIM_a2 = 6 3 0
+RTL_SIM_r1 = 2 1 1
+RTL_SIM_SOURCES = $(RTL_SOURCES) $(RTL_MODELS) $(RTL_TB_DIR)/tb_imgchip.sv
+RTL_SIM_CPP = $(RTL_TB_DIR)/tb_main.cpp $(RTL_TB_DIR)/imgchip_model.cpp
+RTL_SIM_SEED ?= 1
+
+$(RTL_SIM)/%/Vtb_imgchip: $(RTL_SIM_SOURCES) $(RTL_SIM_CPP) $(RTL_TB_DIR)/imgchip_model.h
+	@mkdir -p $(@D)
+	@set -- $(RTL_SIM_$*); \
+	verilator --cc --exe --build -j 3 -O2 --x-assign unique --x-initial unique \
+	  -Wno-fatal -Wno-lint -Wno-style \
+	  --Mdir $(@D)/obj --top-module tb_imgchip -GNPIPE=$$1 -GNCODER=$$2 -GREDUCED=$$3 \
+	  -CFLAGS "-O1 -std=c++17 -DTB_NPIPE=$$1 -DTB_NCODER=$$2 -DTB_REDUCED=$$3 -I$(RTL_TB_DIR)" \
+	  $(RTL_SIM_SOURCES) $(RTL_SIM_CPP) -o $@ > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+
+rtl-sim: $(foreach r,$(RTL_SIM_RUNS),$(RTL_SIM)/$(r)/Vtb_imgchip)
+	@set -e -o pipefail; for r in $(RTL_SIM_RUNS); do \
+	  echo "sim $$r"; $(RTL_SIM)/$$r/Vtb_imgchip +seed=$(RTL_SIM_SEED) | tee $(RTL_SIM)/$$r/sim.log | tail -3; done
+	@echo "sim r1 with a planted bad reference value, must fail"; \
+	if $(RTL_SIM)/r1/Vtb_imgchip +seed=$(RTL_SIM_SEED) +plant > $(RTL_SIM)/r1/plant.log; then \
+	  echo "the planted mismatch was not caught"; exit 1; fi; \
+	grep -m1 ERROR $(RTL_SIM)/r1/plant.log; echo "planted mismatch caught"
