@@ -1,0 +1,517 @@
+// Self-checking imgchip testbench: random frames with gaps and back-pressure,
+// single-domain resets in mid-traffic, and accesses in the first cycle after
+// each reset, checked word by word against the reference model
+
+#include <algorithm>
+#include <cinttypes>
+#include <cstdio>
+#include <cstdlib>
+#include <deque>
+#include <functional>
+#include <random>
+#include <string>
+#include <type_traits>
+#include <vector>
+
+#include "Vtb_imgchip.h"
+#include "imgchip_model.h"
+#include "verilated.h"
+
+#ifndef TB_NPIPE
+#error "TB_NPIPE, TB_NCODER and TB_REDUCED must match the Verilator parameters"
+#endif
+
+namespace {
+
+const uint64_t kClkHalf = 200;
+const uint64_t kTestClkHalf = 500;
+const uint64_t kTimeout = 200000;
+
+template <typename T> void set_word(T &signal, int index, uint32_t value) {
+  if constexpr (std::is_integral_v<T>) {
+    if constexpr (sizeof(T) <= 4) {
+      signal = value;
+    } else {
+      uint64_t mask = uint64_t(0xffffffffu) << (32 * index);
+      signal = (signal & ~mask) | (uint64_t(value) << (32 * index));
+    }
+  } else {
+    signal[index] = value;
+  }
+}
+
+class Bench {
+public:
+  Bench(uint32_t seed, bool plant)
+      : size_{TB_NPIPE, TB_NCODER, TB_REDUCED != 0}, rng_(seed), plant_(plant) {
+    top_ = new Vtb_imgchip;
+    pixels_.resize(size_.pipes);
+    holding_.assign(size_.pipes, false);
+    expected_.resize(8);
+    top_->clk = 0;
+    top_->test_clk = 0;
+    top_->test_mode = 0;
+    top_->core_rst_n = 0;
+    top_->coder_rst_n = 0;
+    top_->cfg_valid = 0;
+    top_->pix_valid = 0;
+    top_->out_ready = 0;
+    top_->eval();
+  }
+
+  ~Bench() { delete top_; }
+
+  int run();
+
+private:
+  // Clocks and cycles
+  void tick();
+  void sample();
+  void drive();
+  bool wait_for(const std::function<bool()> &done, uint64_t limit, const char *what);
+
+  // Stimulus and checks
+  void error(const std::string &message);
+  void write(uint16_t address, uint32_t data);
+  void configure_pipes_and_merge();
+  void configure_tables();
+  void send_frames(int count);
+  bool drained() const;
+  void drain(const char *what);
+  void check_credits_idle(const char *what);
+  void reset_alone(bool core, int settle);
+
+  int random(int low, int high) { return std::uniform_int_distribution<int>(low, high)(rng_); }
+  bool chance(double p) { return std::uniform_real_distribution<double>(0, 1)(rng_) < p; }
+
+  ChipSize size_;
+  std::mt19937 rng_;
+  bool plant_;
+  Vtb_imgchip *top_;
+  ChipConfig config_;
+
+  uint64_t time_ = 0;
+  uint64_t next_clk_ = kClkHalf;
+  uint64_t next_test_clk_ = kTestClkHalf + 37;
+  uint64_t cycle_ = 0;
+  bool test_mode_ = false;
+  int errors_ = 0;
+
+  // Configuration writer
+  std::deque<std::pair<uint16_t, uint32_t>> writes_;
+  int write_state_ = 0;
+
+  // Pixel sources and output sink
+  std::vector<std::deque<uint32_t>> pixels_;
+  std::vector<bool> holding_;
+  bool pixels_enabled_ = true;
+  double pixel_rate_ = 0.7;
+  double ready_rate_ = 0.75;
+  bool ready_now_ = false, ready_1_ = false, ready_2_ = false;
+
+  // Checker
+  std::vector<std::deque<OutWord>> expected_;
+  uint64_t words_checked_ = 0;
+  uint64_t packed_words_ = 0;
+  uint64_t frames_sent_ = 0;
+  uint64_t words_dropped_ = 0;
+  uint64_t first_cycle_accesses_ = 0;
+  bool planted_ = false;
+  bool armed_ = false;
+  bool verbose_ = false;
+  int most_in_flight_ = 0;
+  int coder_resets_in_flight_ = 0;
+
+public:
+  void set_verbose() { verbose_ = true; }
+};
+
+void Bench::error(const std::string &message) {
+  errors_++;
+  if (errors_ <= 20)
+    std::printf("ERROR cycle %" PRIu64 ": %s\n", cycle_, message.c_str());
+}
+
+// One cycle of the active clock: sample what the chip shows now, move to the
+// next rising edge (the other clock keeps running), then drive new inputs
+void Bench::tick() {
+  sample();
+  for (;;) {
+    bool core_edge = next_clk_ <= next_test_clk_;
+    if (core_edge) {
+      time_ = next_clk_;
+      next_clk_ += kClkHalf;
+      top_->clk = !top_->clk;
+    } else {
+      time_ = next_test_clk_;
+      next_test_clk_ += kTestClkHalf;
+      top_->test_clk = !top_->test_clk;
+    }
+    top_->eval();
+    bool rose = core_edge ? (top_->clk && !test_mode_) : (top_->test_clk && test_mode_);
+    if (rose)
+      break;
+  }
+  cycle_++;
+  drive();
+  top_->eval();
+}
+
+void Bench::sample() {
+  // Output stream, once the power-up reset has reached every register
+  if (armed_ && top_->out_valid) {
+    if (!ready_2_)
+      error("out_valid without out_ready two cycles before");
+    int lane = top_->out_lane;
+    if (expected_[lane].empty()) {
+      error("unexpected word on lane " + std::to_string(lane));
+    } else {
+      OutWord want = expected_[lane].front();
+      expected_[lane].pop_front();
+      if (want.data != top_->out_data || want.last != bool(top_->out_last)) {
+        char text[160];
+        std::snprintf(text, sizeof text, "lane %d: got %08x last %d, expected %08x last %d", lane,
+                      top_->out_data, int(top_->out_last), want.data, int(want.last));
+        error(text);
+      }
+      words_checked_++;
+      if (!want.last && (want.data >> 29) >= 2)
+        packed_words_++;
+      if (verbose_ && words_checked_ <= 40)
+        std::printf("word lane %d %08x last %d\n", lane, top_->out_data, int(top_->out_last));
+    }
+  }
+
+  // Pixel transfers
+  for (int k = 0; k < size_.pipes; k++)
+    if (holding_[k] && ((top_->pix_ready >> k) & 1)) {
+      pixels_[k].pop_front();
+      holding_[k] = false;
+    }
+
+  // Configuration handshake
+  if (write_state_ == 1 && top_->cfg_ack)
+    write_state_ = 2;
+  else if (write_state_ == 2 && !top_->cfg_ack) {
+    writes_.pop_front();
+    write_state_ = 0;
+  }
+
+  // Nothing is taken or granted while the logic behind it is in reset
+  if (!armed_)
+    return;
+  if (!top_->link_core_n && top_->pix_ready)
+    error("pix_ready high during the stream-path reset");
+  if ((!top_->link_div_n || !top_->link_core_n) && top_->merge_credit)
+    error("credit granted while a master on the stream path is in reset");
+  if ((!top_->core_reset_n || !top_->coder_reset_n) && top_->cfg_ack)
+    error("cfg_ack high while a partition is in reset");
+}
+
+void Bench::drive() {
+  ready_2_ = ready_1_;
+  ready_1_ = ready_now_;
+  ready_now_ = chance(ready_rate_);
+  top_->out_ready = ready_now_;
+
+  uint32_t valid = 0;
+  for (int k = 0; k < size_.pipes; k++) {
+    if (!holding_[k] && pixels_enabled_ && !pixels_[k].empty() && chance(pixel_rate_))
+      holding_[k] = true;
+    if (holding_[k]) {
+      valid |= 1u << k;
+      set_word(top_->pix_data, k, pixels_[k].front());
+    }
+  }
+  top_->pix_valid = valid;
+
+  if (write_state_ == 0 && !writes_.empty()) {
+    top_->cfg_addr = writes_.front().first;
+    top_->cfg_data = writes_.front().second;
+    top_->cfg_valid = 1;
+    write_state_ = 1;
+  } else if (write_state_ == 2) {
+    top_->cfg_valid = 0;
+  }
+}
+
+bool Bench::wait_for(const std::function<bool()> &done, uint64_t limit, const char *what) {
+  for (uint64_t n = 0; n < limit; n++) {
+    if (done())
+      return true;
+    tick();
+  }
+  error(std::string("timed out waiting for ") + what);
+  return false;
+}
+
+void Bench::write(uint16_t address, uint32_t data) { writes_.push_back({address, data}); }
+
+void Bench::configure_pipes_and_merge() {
+  for (int n = 0; n < 25; n++) {
+    config_.coef[n] = rng_();
+    write(uint16_t(n), config_.coef[n]);
+  }
+  config_.shift = uint32_t(chance(0.6) ? random(8, 15) : random(0, 7));
+  config_.last_word = size_.reduced ? 1 : uint32_t(random(1, 3));
+  config_.last_row = uint32_t(random(4, 7));
+  config_.seed = rng_();
+  write(0x020, config_.shift);
+  write(0x021, config_.last_word);
+  write(0x022, config_.last_row);
+  write(0x800, config_.seed);
+}
+
+void Bench::configure_tables() {
+  for (int lane = 0; lane < 2; lane++)
+    for (int n = 0; n < size_.table_words(); n++) {
+      uint32_t entry = (uint32_t(random(0, 15)) << 16) | uint32_t(random(0, 4095));
+      config_.table[lane][n] = entry;
+      write(uint16_t(0x400 + 0x100 * lane + n), entry);
+    }
+}
+
+// Queue frames at every pixel source and their expected output at the sink
+void Bench::send_frames(int count) {
+  int rows = int(config_.last_row) + 1;
+  int width = 4 * (int(config_.last_word) + 1);
+  for (int f = 0; f < count; f++) {
+    Frame frame(size_.pipes, std::vector<std::vector<uint8_t>>(rows, std::vector<uint8_t>(width)));
+    // Mostly smooth pictures, so that small differences and short codes
+    // occur as well as escapes
+    bool smooth = chance(0.7);
+    for (auto &strip : frame) {
+      int base = random(0, 255);
+      int slope = random(-3, 3);
+      for (int r = 0; r < rows; r++)
+        for (int x = 0; x < width; x++)
+          strip[r][x] = smooth ? uint8_t(std::clamp(base + slope * (r + x) + random(-2, 2), 0, 255))
+                               : uint8_t(rng_());
+    }
+
+    for (int k = 0; k < size_.pipes; k++)
+      for (int r = 0; r < rows; r++)
+        for (int w = 0; w < width / 4; w++) {
+          uint32_t word = 0;
+          for (int j = 0; j < 4; j++)
+            word |= uint32_t(frame[k][r][4 * w + j]) << (8 * j);
+          pixels_[k].push_back(word);
+        }
+
+    std::vector<std::vector<OutWord>> lanes = model_frame(size_, config_, frame);
+    if (plant_ && !planted_ && !lanes[0].empty()) {
+      lanes[0][0].data ^= 1;
+      planted_ = true;
+    }
+    for (int lane = 0; lane < 8; lane++)
+      for (const OutWord &word : lanes[lane])
+        expected_[lane].push_back(word);
+    frames_sent_++;
+  }
+}
+
+bool Bench::drained() const {
+  for (const auto &queue : pixels_)
+    if (!queue.empty())
+      return false;
+  for (const auto &queue : expected_)
+    if (!queue.empty())
+      return false;
+  return writes_.empty() && write_state_ == 0;
+}
+
+void Bench::drain(const char *what) {
+  wait_for([this] { return drained(); }, kTimeout, what);
+  for (int n = 0; n < 200; n++)
+    tick();
+  check_credits_idle(what);
+}
+
+// With the stream idle every pipeline must hold its full credit count and
+// the merge must owe none
+void Bench::check_credits_idle(const char *what) {
+  for (int k = 0; k < size_.pipes; k++) {
+    int credits = int((top_->pipe_credits >> (8 * k)) & 0xff);
+    if (credits != size_.credits())
+      error(std::string(what) + ": pipeline " + std::to_string(k) + " holds " +
+            std::to_string(credits) + " credits, expected " + std::to_string(size_.credits()));
+  }
+  for (int lane = 0; lane < 8; lane++) {
+    int owed = int((top_->merge_owed >> (7 * lane)) & 0x7f);
+    if (owed != 0)
+      error(std::string(what) + ": merge owes lane " + std::to_string(lane) + " " +
+            std::to_string(owed) + " credits");
+  }
+}
+
+// Reset one clock domain in mid-traffic. Words that came out before the reset
+// took effect were checked against the expected prefix; the rest is lost, and
+// the sources start new frames.
+void Bench::reset_alone(bool core, int settle) {
+  send_frames(2);
+  uint64_t target = words_checked_ + uint64_t(random(1, 12));
+  wait_for([&] { return words_checked_ >= target; }, kTimeout, "traffic before a reset");
+  for (int n = random(0, settle); n > 0; n--)
+    tick();
+
+  int in_flight = 0;
+  for (int k = 0; k < size_.pipes; k++)
+    in_flight += size_.credits() - int((top_->pipe_credits >> (8 * k)) & 0xff);
+  most_in_flight_ = std::max(most_in_flight_, in_flight);
+  if (!core && in_flight > 0)
+    coder_resets_in_flight_++;
+
+  if (core)
+    top_->core_rst_n = 0;
+  else
+    top_->coder_rst_n = 0;
+  int length = random(2, 10);
+  for (int n = 0; n < length; n++)
+    tick();
+  if (core)
+    top_->core_rst_n = 1;
+  else
+    top_->coder_rst_n = 1;
+
+  for (auto &queue : expected_) {
+    words_dropped_ += queue.size();
+    queue.clear();
+  }
+  for (int k = 0; k < size_.pipes; k++) {
+    pixels_[k].clear();
+    holding_[k] = false;
+  }
+
+  // First access right after the reset: a configuration write after a core
+  // reset (the pipelines' registers were cleared), pixels after a coder reset
+  if (core) {
+    configure_pipes_and_merge();
+    pixels_enabled_ = false;
+  }
+  send_frames(1);
+  if (!core) {
+    for (int k = 0; k < size_.pipes; k++) {
+      holding_[k] = true;
+      set_word(top_->pix_data, k, pixels_[k].front());
+    }
+    top_->pix_valid = uint32_t((1u << size_.pipes) - 1);
+  } else {
+    top_->cfg_addr = writes_.front().first;
+    top_->cfg_data = writes_.front().second;
+    top_->cfg_valid = 1;
+    write_state_ = 1;
+  }
+  top_->eval();
+  first_cycle_accesses_++;
+
+  if (core) {
+    wait_for([this] { return writes_.empty() && write_state_ == 0; }, kTimeout,
+             "configuration after a core reset");
+    pixels_enabled_ = true;
+  }
+  drain(core ? "after a core-domain reset" : "after a coder-domain reset");
+}
+
+int Bench::run() {
+  // Power-up with both clocks running, then release both domains
+  for (int n = 0; n < 20; n++)
+    tick();
+  armed_ = true;
+  top_->core_rst_n = 1;
+  top_->coder_rst_n = 1;
+  for (int n = 0; n < 10; n++)
+    tick();
+
+  configure_tables();
+  configure_pipes_and_merge();
+  wait_for([this] { return writes_.empty() && write_state_ == 0; }, kTimeout * 4, "configuration");
+
+  // Frames with gaps and back-pressure
+  send_frames(3);
+  drain("first frames");
+
+  // Heavier stalls, then a free-running stream
+  pixel_rate_ = 0.3;
+  ready_rate_ = 0.4;
+  send_frames(2);
+  drain("frames with heavy stalls");
+  pixel_rate_ = 1.0;
+  ready_rate_ = 1.0;
+  send_frames(2);
+  drain("frames without stalls");
+  pixel_rate_ = 0.7;
+  ready_rate_ = 0.75;
+
+  // Each domain reset alone, repeatedly, in mid-traffic
+  for (int n = 0; n < 8; n++)
+    reset_alone(n % 2 == 1, 40);
+
+  // Both domains reset together
+  top_->core_rst_n = 0;
+  top_->coder_rst_n = 0;
+  for (int n = 0; n < 5; n++)
+    tick();
+  top_->core_rst_n = 1;
+  top_->coder_rst_n = 1;
+  configure_pipes_and_merge();
+  wait_for([this] { return writes_.empty() && write_state_ == 0; }, kTimeout, "configuration");
+  send_frames(2);
+  drain("after both resets");
+
+  // Test mode: test_clk drives everything and the divider is bypassed
+  test_mode_ = true;
+  top_->test_mode = 1;
+  for (int n = 0; n < 20; n++)
+    tick();
+  send_frames(2);
+  drain("frames in test mode");
+  reset_alone(false, 20);
+  test_mode_ = false;
+  top_->test_mode = 0;
+  for (int n = 0; n < 20; n++)
+    tick();
+  send_frames(1);
+  drain("frames back in functional mode");
+
+  std::printf("imgchip NPIPE=%d NCODER=%d REDUCED=%d: %" PRIu64 " cycles, %" PRIu64
+              " frames queued, %" PRIu64 " words checked, %" PRIu64
+              " expected words dropped by resets, %" PRIu64 " checked code words with several codes,"
+              " up to %d symbols in flight at a reset, %d coder-domain resets with symbols in"
+              " flight, %" PRIu64
+              " first-cycle accesses, %d errors\n",
+              size_.pipes, size_.coders, int(size_.reduced), cycle_, frames_sent_, words_checked_,
+              words_dropped_, packed_words_, most_in_flight_, coder_resets_in_flight_,
+              first_cycle_accesses_, errors_);
+  if (coder_resets_in_flight_ == 0)
+    error("no coder-domain reset hit symbols in flight");
+  if (plant_ && !planted_)
+    error("no reference value was planted");
+  return errors_ == 0 ? 0 : 1;
+}
+
+}  // namespace
+
+int main(int argc, char **argv) {
+  Verilated::commandArgs(argc, argv);
+  Verilated::randReset(2);
+  uint32_t seed = 1;
+  bool plant = false;
+  for (int n = 1; n < argc; n++) {
+    std::string arg = argv[n];
+    if (arg.rfind("+seed=", 0) == 0)
+      seed = uint32_t(std::strtoul(arg.c_str() + 6, nullptr, 0));
+    if (arg == "+plant")
+      plant = true;
+  }
+  bool verbose = false;
+  for (int n = 1; n < argc; n++)
+    if (std::string(argv[n]) == "+verbose")
+      verbose = true;
+  Verilated::randSeed(int(seed));
+  Bench bench(seed, plant);
+  if (verbose)
+    bench.set_verbose();
+  int result = bench.run();
+  std::printf("%s\n", result == 0 ? "PASS" : "FAIL");
+  return result;
+}
