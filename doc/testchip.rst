@@ -114,9 +114,9 @@ carries codes, one credit pulse per cycle.
 After the last code word of a lane's frame the merge sends two trailer words
 on that lane:
 
-1. the CRC-32 of the frame's code words (polynomial 0x04C11DB7, MSB first of
-   each word, no reflection and no final inversion, starting from the
-   configured seed);
+1. the CRC of the frame's code words, taken MSB first from each word and
+   started from the configured seed (with the default seed this is
+   CRC-32/MPEG-2: polynomial 0x04C11DB7, no reflection, no final inversion);
 2. a summary, with the number of code words in bits 31:16 and the number of
    codes in bits 15:0, with ``out_last`` set.
 
@@ -514,9 +514,15 @@ The pictures are mostly smooth (so that short codes and packed words occur)
 and partly random (so that escapes occur). The coder tables are written once
 at the start, and the pipelines' registers only after a core-domain reset, so
 the run also shows that own-domain state survives a reset of the other
-domain. Registers without reset start from random values. ``rtl-sim`` finally
-runs r1 with one reference word changed and fails unless that mismatch is
-reported.
+domain. Registers without reset start from random values.
+
+The reference model itself is checked first against a frame worked by hand
+(``tests/cases/testchip/halo_frame.txt``), with constant strips and taps
+that make the tied-off frame edges and both edge exchanges visible in the
+results. ``rtl-sim`` also runs that check with one expected word changed, and
+r1 with one reference word changed, and fails unless both mismatches are
+reported. From a clean build ``rtl-sim`` takes about 45 seconds with three
+cores.
 
 Verilator evaluates the divided clock after the core-clock registers of the
 same edge, so in simulation a coder samples core outputs just after the edge

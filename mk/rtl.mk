@@ -94,7 +94,20 @@ $(RTL_SIM)/%/Vtb_imgchip: $(RTL_SIM_SOURCES) $(RTL_SIM_CPP) $(RTL_TB_DIR)/imgchi
 	  -CFLAGS "-O1 -std=c++17 -DTB_NPIPE=$$1 -DTB_NCODER=$$2 -DTB_REDUCED=$$3 -I$(RTL_TB_DIR)" \
 	  $(RTL_SIM_SOURCES) $(RTL_SIM_CPP) -o $@ > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
-rtl-sim: $(foreach r,$(RTL_SIM_RUNS),$(RTL_SIM)/$(r)/Vtb_imgchip)
+# The reference model against a case worked by hand, and against a copy with
+# one expected word changed, which must fail
+RTL_MODEL_CASE = $(ROOT)/tests/cases/testchip/halo_frame.txt
+
+$(RTL_SIM)/model_check: $(RTL_TB_DIR)/model_check.cpp $(RTL_TB_DIR)/imgchip_model.cpp $(RTL_TB_DIR)/imgchip_model.h
+	@mkdir -p $(@D)
+	g++ -std=c++17 -O1 -Wall -I$(RTL_TB_DIR) $(RTL_TB_DIR)/model_check.cpp $(RTL_TB_DIR)/imgchip_model.cpp -o $@
+
+rtl-sim: $(RTL_SIM)/model_check $(foreach r,$(RTL_SIM_RUNS),$(RTL_SIM)/$(r)/Vtb_imgchip)
+	@$(RTL_SIM)/model_check $(RTL_MODEL_CASE)
+	@sed '0,/^expect 0 0x8e2a0000/s//expect 0 0x8e2a0001/' $(RTL_MODEL_CASE) > $(RTL_SIM)/halo_frame_bad.txt; \
+	if $(RTL_SIM)/model_check $(RTL_SIM)/halo_frame_bad.txt > $(RTL_SIM)/model_bad.log; then \
+	  echo "the changed expected word was not caught"; exit 1; fi; \
+	grep -m1 ERROR $(RTL_SIM)/model_bad.log; echo "changed expected word caught"
 	@set -e -o pipefail; for r in $(RTL_SIM_RUNS); do \
 	  echo "sim $$r"; $(RTL_SIM)/$$r/Vtb_imgchip +seed=$(RTL_SIM_SEED) | tee $(RTL_SIM)/$$r/sim.log | tail -3; done
 	@echo "sim r1 with a planted bad reference value, must fail"; \

@@ -241,8 +241,10 @@ bool Bench::wait_for(const std::function<bool()> &done, uint64_t limit, const ch
       return true;
     tick();
   }
+  // A stalled stream would only time out again at every later step
   error(std::string("timed out waiting for ") + what);
-  return false;
+  std::printf("FAIL\n");
+  std::exit(1);
 }
 
 void Bench::write(uint16_t address, uint32_t data) { writes_.push_back({address, data}); }
