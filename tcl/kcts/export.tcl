@@ -1,0 +1,735 @@
+# kcts::export: problem file of the placed top
+
+namespace eval kcts {
+  variable trunk_ndr {name kcts_trunk width_multiplier 2 spacing_multiplier 2}
+  # kit cell families offered to the planner, first match wins
+  variable candidate_cells {delay HB* inverter CKINVDC* buffer BUFx*}
+  variable candidate_vts {RVT *_R LVT *_L}
+}
+
+proc kcts::export {args} {
+  set command kcts::export
+  set options [options $command {
+    -out -required- -latency -required- -modes -required- -views -required-
+    -liberty -required- -settings -required- -layers {M4 M5 M6} -halo "" -netlists ""
+  } $args]
+  set block [block $command]
+  set tech [[ord::get_db] getTech]
+  set started [clock milliseconds]
+
+  # option values and files
+  set modes [pairs $command -modes [dict get $options -modes]]
+  set views [pairs $command -views [dict get $options -views]]
+  set liberty [pairs $command -liberty [dict get $options -liberty]]
+  set corners [dict keys $liberty]
+  if {[lsort [dict keys $views]] ne [lsort $corners]} {
+    fail 1 "$command: -views names corners {[dict keys $views]} but -liberty names {$corners}"
+  }
+  dict for {mode sdc} $modes {
+    readable $command "SDC of mode $mode" $sdc
+  }
+  foreach corner $corners {
+    foreach path [concat [dict get $liberty $corner] [dict get $views $corner]] {
+      readable $command "Liberty file of corner $corner" $path
+    }
+  }
+  set halo [dict get $options -halo]
+  if {$halo ne "" && (![string is double -strict $halo] || $halo < 0)} {
+    fail 1 "$command: -halo must be a distance in um, not '$halo'"
+  }
+  set layers {}
+  foreach name [dict get $options -layers] {
+    set layer [$tech findLayer $name]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      fail 1 "$command: -layers names '$name', which is not a routing layer"
+    }
+    lappend layers $layer
+  }
+  if {![llength $layers]} {
+    fail 1 "$command: -layers is empty"
+  }
+  set out [dict get $options -out]
+  if {![file isdirectory [file dirname [file normalize $out]]]} {
+    fail 1 "$command: the folder of -out '$out' does not exist"
+  }
+  set netlists [dict get $options -netlists]
+  if {$netlists ne ""} {
+    set netlists [pairs $command -netlists $netlists]
+    dict for {master files} $netlists {
+      foreach path $files {
+        readable $command "netlist or SPEF of $master" $path
+      }
+    }
+  }
+
+  # settings
+  set settings_path [dict get $options -settings]
+  lassign [read_json $command $settings_path kcts-settings] settings settings_text
+  require_keys $command $settings_path $settings {
+    max_transition_ps max_capacitance_ff {derate early} {derate late} hold_margin_ps
+    tolerance_ps skew_target_ps insertion_cap_ps entry_slew_ps
+  }
+  foreach mode [dict keys $modes] {
+    foreach corner $corners {
+      require_keys $command $settings_path $settings [list [list skew_target_ps $mode $corner] [list insertion_cap_ps $mode $corner]]
+    }
+  }
+
+  # latency tables
+  set tables [dict create]
+  foreach path [dict get $options -latency] {
+    lassign [read_json $command $path kcts-latency] table text
+    require_keys $command $path $table {
+      master corner clock_pin slews_ps entry_cap_ff pulse_width_ps sinks ports
+      {digests netlist} {digests spef} {digests liberty} {digests sdc}
+    }
+    set master [dict get $table master]
+    set corner [dict get $table corner]
+    if {[dict exists $tables $master $corner]} {
+      fail 11 "$command: master $master has two latency tables for corner $corner ([dict get $tables $master $corner path] and $path)"
+    }
+    dict set tables $master $corner [dict create path $path data $table text [string trim $text]]
+  }
+
+  # partition masters are the cells of the timing views
+  set view_of [dict create]
+  foreach corner $corners {
+    foreach path [dict get $views $corner] {
+      foreach master [liberty_cells $path] {
+        dict set view_of $master $corner $path
+      }
+    }
+  }
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $view_of [[$inst getMaster] getName]]} {
+      lappend partitions $inst
+    }
+  }
+  set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
+  if {![llength $partitions]} {
+    fail 12 "$command: no instance of the database is a master of the timing views"
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK" && $inst ni $partitions && ![dict exists $tables [$master getName]]} {
+      if {![has_liberty_cell $master [dict get $liberty [lindex $corners 0]]]} {
+        fail 12 "$command: macro [$inst getName] ([$master getName]) has no timing view and no latency table"
+      }
+    }
+  }
+
+  # turned instances
+  foreach inst $partitions {
+    set orient [def_orient [$inst getOrient]]
+    if {$orient ni {N FN FS S}} {
+      fail 10 "$command: partition instance [$inst getName] is turned ($orient); only N, FN, FS and S are supported"
+    }
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} {
+      fail 10 "$command: partition instance [$inst getName] is not placed"
+    }
+  }
+
+  # corners and digests of every master
+  set masters [lsort -unique [lmap inst $partitions {[$inst getMaster] getName}]]
+  set liberty_digest [dict create]
+  foreach corner $corners {
+    dict set liberty_digest $corner [set_digest [dict get $liberty $corner]]
+  }
+  foreach master $masters {
+    if {![dict exists $tables $master]} {
+      fail 12 "$command: master $master has no latency table"
+    }
+    foreach corner $corners {
+      if {![dict exists $view_of $master $corner]} {
+        fail 12 "$command: master $master has no timing view at corner $corner"
+      }
+      if {![dict exists $tables $master $corner]} {
+        fail 11 "$command: master $master has no latency table for corner $corner (tables for [dict keys [dict get $tables $master]])"
+      }
+    }
+    set first [lindex $corners 0]
+    set reference [dict get $tables $master $first data]
+    foreach corner $corners {
+      set table [dict get $tables $master $corner data]
+      set path [dict get $tables $master $corner path]
+      foreach key {{digests netlist} clock_pin} {
+        if {[dict get $table {*}$key] ne [dict get $reference {*}$key]} {
+          fail 11 "$command: latency tables of $master disagree in [join $key .] between corners $first and $corner"
+        }
+      }
+      if {[dict get $table digests liberty] ne [dict get $liberty_digest $corner]} {
+        fail 13 "$command: latency table $path of $master was timed with other Liberty files than -liberty gives for corner $corner"
+      }
+      if {[dict exists $netlists $master]} {
+        set known [lmap source [dict get $netlists $master] {file_digest $source}]
+        foreach key {netlist spef} {
+          if {[dict get $table digests $key] ni $known} {
+            fail 13 "$command: latency table $path of $master does not match the $key listed in -netlists"
+          }
+        }
+      }
+    }
+  }
+  foreach inst $partitions {
+    set master [[$inst getMaster] getName]
+    set pin [dict get $tables $master [lindex $corners 0] data clock_pin]
+    if {[$inst findITerm $pin] eq "NULL"} {
+      fail 2 "$command: the latency tables of $master name clock pin $pin, which $master does not have"
+    }
+  }
+  dict for {mode sdc} $modes {
+    foreach {- corner} [regexp -all -inline -- {-(?:corner|scene)\s+(\S+)} [read_text $sdc]] {
+      if {$corner ni $corners} {
+        fail 12 "$command: the SDC of mode $mode refers to corner $corner, which has no latency table"
+      }
+    }
+  }
+
+  # timing sessions, one for each mode and corner
+  set work [work_dir export]
+  set netlist [file join $work [$block getName].v]
+  write_verilog $netlist
+  set spef [top_parasitics $work $corners]
+  set partition_names [lmap inst $partitions {$inst getName}]
+  set entries [lmap inst $partitions {
+    set master [[$inst getMaster] getName]
+    string cat [$inst getName] / [dict get $tables $master [lindex $corners 0] data clock_pin]
+  }]
+  variable candidate_cells
+  set configs [dict create]
+  dict for {mode sdc} $modes {
+    foreach corner $corners {
+      dict set configs $mode-$corner [dict create netlist $netlist top [$block getName] \
+        liberty [concat [dict get $liberty $corner] [dict get $views $corner]] \
+        spef [dict get $spef $corner] sdc [file normalize $sdc] propagated 0 \
+        partitions $partition_names entries $entries pairs 1 arrivals {} \
+        library [expr {[dict size $configs] == 0 ? $candidate_cells : ""}]]
+    }
+  }
+  puts "kcts::export: timing [dict size $configs] sessions ([join [dict keys $configs] {, }])"
+  set results [run_sessions 1 $command $work $configs]
+  set sessions [dict create]
+  dict for {mode sdc} $modes {
+    foreach corner $corners {
+      dict set sessions $mode $corner [dict get $results $mode-$corner]
+    }
+  }
+
+  # problem file
+  set problem [problem $block $options $modes $corners $liberty $views $view_of $tables \
+    $partitions $layers $halo $sessions $settings_text]
+  set temporary $out.partial
+  write_text $temporary $problem
+  file rename -force $temporary $out
+  file delete -force $work
+  puts "kcts::export: wrote $out ([llength $partitions] partitions, [llength $corners] corners, [dict size $modes] modes) in [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]] s"
+}
+
+# cell names defined in a Liberty file
+proc kcts::liberty_cells {path} {
+  if {[string match *.gz $path]} {
+    set text [exec gzip -dc -- $path]
+  } else {
+    set text [read_text $path]
+  }
+  set names {}
+  foreach {- name} [regexp -all -inline {\ncell\s*\(\s*"?([^")\s]+)"?\s*\)} "\n[regsub -all -line {^\s+} $text {}]"] {
+    lappend names $name
+  }
+  return $names
+}
+
+proc kcts::has_liberty_cell {master paths} {
+  return [expr {![catch {get_lib_cells -quiet */[$master getName]} cells] && [llength $cells]}]
+}
+
+# Top-level wires are estimated from placement with the session's wire RC and
+# written once for each corner, so the pairs see the channel wires too.
+proc kcts::top_parasitics {work corners} {
+  set result [dict create]
+  foreach corner $corners {
+    dict set result $corner ""
+  }
+  if {[catch {est::wire_signal_resistance [sta::cmd_scene]} resistance] || $resistance <= 0} {
+    puts "kcts::export: the session has no wire RC, so top-level wires are not timed"
+    return $result
+  }
+  set path [file join $work top.spef]
+  if {[catch {estimate_parasitics -placement -spef_file $path} message] || ![file exists $path]} {
+    puts "kcts::export: placement parasitics could not be written ($message), so top-level wires are not timed"
+    return $result
+  }
+  foreach corner $corners {
+    dict set result $corner $path
+  }
+  return $result
+}
+
+proc kcts::problem {block options modes corners liberty views view_of tables partitions layers halo sessions settings_text} {
+  variable trunk_ndr
+  json::write aligned 0
+  json::write indented 1
+  set dbu [$block getDefUnits]
+  set tech [[ord::get_db] getTech]
+  set first_corner [lindex $corners 0]
+  set partition_names [lmap inst $partitions {$inst getName}]
+
+  # clock structure from the sessions
+  set clock_pins [dict create]
+  set mode_pins [dict create]
+  dict for {mode by_corner} $sessions {
+    set session [dict get $by_corner $first_corner]
+    dict for {pin clocks} [dict get $session clock_pins] {
+      dict lappend clock_pins $pin {*}$clocks
+      dict set mode_pins $mode $pin $clocks
+    }
+  }
+  set clock_nets [dict create]
+  dict for {pin clocks} $clock_pins {
+    set term [find_term $block $pin]
+    if {$term eq "NULL"} continue
+    set net [$term getNet]
+    if {$net ne "NULL"} {
+      dict set clock_nets [$net getName] $net
+    }
+  }
+  set clock_nets [dict create {*}[lsort -stride 2 -index 0 $clock_nets]]
+
+  # cells on clock nets, and which of them are registers
+  set cell_facts [dict create]
+  dict for {mode by_corner} $sessions {
+    dict for {name facts} [dict get $by_corner $first_corner cells] {
+      dict set cell_facts $name $facts
+    }
+  }
+  set generated_sources {}
+  dict for {mode by_corner} $sessions {
+    foreach clock [dict get $by_corner $first_corner clocks] {
+      if {[dict get $clock generated] && ![dict get $clock combinational]} {
+        lappend generated_sources {*}[dict get $clock sources]
+      }
+    }
+  }
+  set clock_cells {}
+  set registers {}
+  dict for {name facts} $cell_facts {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || $name in $partition_names} continue
+    if {[dict get $facts register]} {
+      if {[feeds_source $block $inst $generated_sources 3]} {
+        lappend clock_cells $inst
+      } else {
+        lappend registers $inst
+      }
+    } else {
+      lappend clock_cells $inst
+    }
+  }
+
+  # fingerprint
+  set master_files {}
+  set files_json {}
+  foreach master [lsort -unique [lmap inst $partitions {[$inst getMaster] getName}]] {
+    foreach corner $corners {
+      set latency [file normalize [dict get $tables $master $corner path]]
+      set view [file normalize [dict get $view_of $master $corner]]
+      lappend master_files [list $master $corner $latency $view]
+      lappend files_json [json::write object master [json_text $master] corner [json_text $corner] \
+        latency [json_text $latency] view [json_text $view]]
+    }
+  }
+  lassign [fingerprint $block $partitions [dict keys $clock_nets] $master_files] digest lines
+  set fingerprint_json [json::write object digest [json_text $digest] lines [json_strings $lines] \
+    files [json::write array {*}$files_json]]
+
+  # geometry
+  set rows {}
+  set site ""
+  foreach row [$block getRows] {
+    if {$site eq ""} {
+      set site [$row getSite]
+    }
+    if {[[$row getSite] getName] ne [$site getName]} continue
+    lappend rows [json::write object origin [json_numbers [$row getOrigin]] \
+      orient [json_text [def_orient [$row getOrient]]] count [$row getSiteCount]]
+  }
+  if {$site eq ""} {
+    fail 1 "kcts::export: the database has no rows"
+  }
+  set routing {}
+  set placement {}
+  set layer_names [lmap layer $layers {$layer getName}]
+  foreach inst $partitions {
+    set box [rect [$inst getBBox]]
+    lappend routing [json::write object rect [json_numbers $box] source [json_text "partition [$inst getName]"]]
+    set halo_box [$inst getHalo]
+    if {$halo_box ne "NULL"} {
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {$x0 - [$halo_box xMin]}] [expr {$y0 - [$halo_box yMin]}] \
+        [expr {$x1 + [$halo_box xMax]}] [expr {$y1 + [$halo_box yMax]}]]
+    } elseif {$halo ne ""} {
+      set margin [expr {round($halo * $dbu)}]
+      lassign $box x0 y0 x1 y1
+      set box [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    }
+    lappend placement [json::write object rect [json_numbers $box] source [json_text "halo [$inst getName]"]]
+  }
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    set layer [$box getTechLayer]
+    if {$layer eq "NULL" || [$layer getName] ni $layer_names} continue
+    lappend routing [json::write object rect [json_numbers [rect $box]] source [json_text "routing blockage"] \
+      layer [json_text [$layer getName]]]
+  }
+  foreach blockage [$block getBlockages] {
+    # soft blockages admit buffers, which is all the trunk places
+    if {[$blockage isSoft]} continue
+    lappend placement [json::write object rect [json_numbers [rect [$blockage getBBox]]] \
+      source [json_text "placement blockage"]]
+  }
+  foreach inst [$block getInsts] {
+    if {$inst in $partitions || [$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    set type [[$inst getMaster] getType]
+    if {$type eq "BLOCK"} {
+      lappend routing [json::write object rect [json_numbers [rect [$inst getBBox]]] source [json_text "macro [$inst getName]"]]
+    }
+    lappend placement [json::write object rect [json_numbers [rect [$inst getBBox]]] source [json_text "cell [$inst getName]"]]
+  }
+  set layer_json {}
+  foreach layer $layers {
+    set resistance {}
+    set capacitance {}
+    foreach corner $corners {
+      lassign [layer_rc $layer $corner] r c
+      if {$r <= 0 || $c <= 0} {
+        fail 1 "kcts::export: the session has no resistance or capacitance for layer [$layer getName]; set them with set_layer_rc"
+      }
+      lappend resistance $corner [json_number [expr {$r / [dict get $trunk_ndr width_multiplier]}] 4]
+      lappend capacitance $corner [json_number $c 5]
+    }
+    lappend layer_json [json::write object name [json_text [$layer getName]] \
+      direction [json_text [string tolower [$layer getDirection]]] \
+      r_ohm_per_um [json::write object {*}$resistance] c_ff_per_um [json::write object {*}$capacitance]]
+  }
+  set geometry [json::write object \
+    die [json_numbers [rect [$block getDieArea]]] core [json_numbers [rect [$block getCoreArea]]] \
+    site [json::write object name [json_text [$site getName]] width [$site getWidth] height [$site getHeight]] \
+    rows [json::write array {*}$rows] \
+    routing_obstacles [json::write array {*}$routing] placement_obstacles [json::write array {*}$placement] \
+    layers [json::write array {*}$layer_json] \
+    ndr [json::write object name [json_text [dict get $trunk_ndr name]] \
+      width_multiplier [dict get $trunk_ndr width_multiplier] spacing_multiplier [dict get $trunk_ndr spacing_multiplier]]]
+
+  # library
+  variable candidate_vts
+  set first_session [lindex [dict values [lindex [dict values $sessions] 0]] 0]
+  set cells_json {}
+  set site_width [$site getWidth]
+  dict for {name facts} [dict get $first_session library] {
+    set vt ""
+    foreach {candidate pattern} $candidate_vts {
+      if {[string match $pattern $name]} {
+        set vt $candidate
+        break
+      }
+    }
+    if {$vt eq ""} continue
+    set role [dict get $facts role]
+    if {($role eq "inverter") != [dict get $facts inverter] || ($role ne "inverter" && ![dict get $facts buffer])} continue
+    set master [[ord::get_db] findMaster $name]
+    if {$master eq "NULL"} continue
+    lappend cells_json [json::write object name [json_text $name] role [json_text $role] vt [json_text $vt] \
+      width_sites [expr {[$master getWidth] / $site_width}] input [json_text [dict get $facts input]] \
+      output [json_text [dict get $facts output]]]
+  }
+  set liberty_json {}
+  foreach corner $corners {
+    lappend liberty_json $corner [json_strings [lmap path [dict get $liberty $corner] {file normalize $path}]]
+  }
+  set library [json::write object liberty [json::write object {*}$liberty_json] cells [json::write array {*}$cells_json]]
+
+  # modes
+  set modes_json {}
+  set sink_clock [dict create]
+  dict for {mode sdc} $modes {
+    set session [dict get $sessions $mode $first_corner]
+    set clocks_json {}
+    set primary [dict create]
+    set master_of [dict create]
+    foreach clock [dict get $session clocks] {
+      set name [dict get $clock name]
+      dict set master_of $name [dict get $clock master]
+      lappend clocks_json [json::write object name [json_text $name] \
+        source [json_text [lindex [dict get $clock sources] 0]] period_ps [json_number [dict get $clock period]] \
+        master [json_text [dict get $clock master]] divide_by [json_number [dict get $clock divide_by]] \
+        combinational [json_bool [dict get $clock combinational]]]
+      set source [lindex [dict get $clock sources] 0]
+      if {![dict get $clock generated] && ![dict get $clock virtual] && [$block findBTerm $source] ne "NULL"} {
+        dict set primary $name $source
+      }
+    }
+    set cases_json {}
+    foreach item [dict get $session cases] {
+      lassign $item name value
+      lappend cases_json $name [json_number $value]
+    }
+    # the root is the port of the primary clock that reaches most sinks
+    set count [dict create]
+    dict for {pin facts} [dict get $session sinks] {
+      set clock [lindex [dict get $facts clocks] 0]
+      if {$clock eq ""} continue
+      dict set sink_clock $pin $mode [list $clock [dict get $facts sense]]
+      set seen {}
+      while {[dict exists $master_of $clock] && [dict get $master_of $clock] ne "" && $clock ni $seen} {
+        lappend seen $clock
+        set clock [dict get $master_of $clock]
+      }
+      dict incr count $clock
+    }
+    set root ""
+    set best -1
+    dict for {clock source} $primary {
+      set reached [expr {[dict exists $count $clock] ? [dict get $count $clock] : 0}]
+      if {$reached > $best} {
+        set best $reached
+        set root $source
+      }
+    }
+    lappend modes_json [json::write object name [json_text $mode] sdc [json_text [file normalize $sdc]] \
+      sdc_digest [json_text [file_digest $sdc]] root [json_text $root] \
+      case_values [json::write object {*}$cases_json] clocks [json::write array {*}$clocks_json]]
+  }
+
+  # clock network of the start netlist
+  set cells_json {}
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $clock_cells] {
+    set name [$inst getName]
+    lassign [clock_cell_role $inst [dict get $cell_facts $name] $mode_pins $block] role inverting
+    set pins_json {}
+    foreach iterm [signal_iterms $inst] {
+      set net [$iterm getNet]
+      lappend pins_json [json::write object name [json_text [[$iterm getMTerm] getName]] \
+        direction [json_text [string tolower [$iterm getIoType]]] \
+        net [json_text [expr {$net eq "NULL" ? "" : [$net getName]}]] location [json_numbers [term_center $iterm]]]
+    }
+    lappend cells_json [json::write object name [json_text $name] master [json_text [[$inst getMaster] getName]] \
+      origin [json_numbers [$inst getLocation]] orient [json_text [def_orient [$inst getOrient]]] \
+      role [json_text $role] movable [json_bool [expr {[$inst getPlacementStatus] eq "PLACED"}]] \
+      pins [json::write array {*}$pins_json] inverting [json_bool $inverting]]
+  }
+  set nets_json {}
+  dict for {name net} $clock_nets {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [iterm_name $iterm]
+      } else {
+        lappend loads [iterm_name $iterm]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver [$bterm getName]
+      } else {
+        lappend loads [$bterm getName]
+      }
+    }
+    lappend nets_json [json::write object name [json_text $name] driver [json_text $driver] loads [json_strings [lsort $loads]]]
+  }
+  set sinks_json {}
+  set sink_pins {}
+  foreach inst $partitions {
+    set master [[$inst getMaster] getName]
+    lappend sink_pins [list entry $inst [$inst findITerm [dict get $tables $master $first_corner data clock_pin]]]
+  }
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers] {
+    foreach iterm [signal_iterms $inst] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [dict exists $clock_nets [$net getName]] && [$iterm isInputSignal]
+          && [dict exists $sink_clock [iterm_name $iterm]]} {
+        lappend sink_pins [list register $inst $iterm]
+      }
+    }
+  }
+  foreach item $sink_pins {
+    lassign $item kind inst iterm
+    set pin [iterm_name $iterm]
+    set net [$iterm getNet]
+    set side ""
+    if {$kind eq "entry"} {
+      set side [facing_side [rect [$inst getBBox]] [term_center $iterm]]
+    }
+    set caps {}
+    foreach corner $corners {
+      set cap ""
+      dict for {mode by_corner} $sessions {
+        set facts [dict get $by_corner $corner sinks]
+        if {[dict exists $facts $pin cap] && [dict get $facts $pin cap] ne ""} {
+          set cap [dict get $facts $pin cap]
+        }
+      }
+      lappend caps $corner [json_number $cap 4]
+    }
+    set per_mode {}
+    foreach mode [dict keys $modes] {
+      if {[dict exists $sink_clock $pin $mode]} {
+        lassign [dict get $sink_clock $pin $mode] clock sense
+        lappend per_mode $mode [json::write object clock [json_text $clock] sense [json_text $sense]]
+      }
+    }
+    lappend sinks_json [json::write object pin [json_text $pin] kind [json_text $kind] \
+      instance [json_text [$inst getName]] net [json_text [expr {$net eq "NULL" ? "" : [$net getName]}]] \
+      location [json_numbers [term_center $iterm]] side [json_text $side] layer [json_text [iterm_layer $iterm]] \
+      cap_ff [json::write object {*}$caps] modes [json::write object {*}$per_mode]]
+  }
+
+  # partitions and masters
+  set partitions_json {}
+  foreach inst $partitions {
+    lappend partitions_json [json::write object instance [json_text [$inst getName]] \
+      master [json_text [[$inst getMaster] getName]] origin [json_numbers [$inst getLocation]] \
+      orient [json_text [def_orient [$inst getOrient]]] bbox [json_numbers [rect [$inst getBBox]]]]
+  }
+  set masters_json {}
+  foreach master [lsort -unique [lmap inst $partitions {[$inst getMaster] getName}]] {
+    set by_corner {}
+    foreach corner $corners {
+      lappend by_corner $corner [dict get $tables $master $corner text]
+    }
+    lappend masters_json $master [json::write object {*}$by_corner]
+  }
+
+  # timing pairs
+  set register_pins [lmap inst $registers {$inst getName}]
+  set pairs_json {}
+  set top_json {}
+  dict for {mode by_corner} $sessions {
+    dict for {corner session} $by_corner {
+      dict for {pair slacks} [dict get $session pairs] {
+        lassign $pair from to
+        set setup [expr {[dict exists $slacks setup] ? [json_number [dict get $slacks setup]] : "null"}]
+        set hold [expr {[dict exists $slacks hold] ? [json_number [dict get $slacks hold]] : "null"}]
+        set entry [json::write object mode [json_text $mode] corner [json_text $corner] from [json_text $from] \
+          to [json_text $to] setup_ps $setup hold_ps $hold]
+        if {[lindex [split $from /] 0] in $partition_names && [lindex [split $to /] 0] in $partition_names} {
+          lappend pairs_json $entry
+        } else {
+          lappend top_json $entry
+        }
+      }
+    }
+  }
+
+  return [json::write object format [json_text kcts-problem] version 1 \
+    design [json_text [$block getName]] dbu_per_um $dbu fingerprint $fingerprint_json \
+    corners [json_strings $corners] geometry $geometry library $library modes [json::write array {*}$modes_json] \
+    clock_cells [json::write array {*}$cells_json] clock_nets [json::write array {*}$nets_json] \
+    sinks [json::write array {*}$sinks_json] partitions [json::write array {*}$partitions_json] \
+    masters [json::write object {*}$masters_json] \
+    timing [json::write object pairs [json::write array {*}$pairs_json] top_registers [json::write array {*}$top_json]] \
+    settings [string trim $settings_text]]
+}
+
+# true when an output of inst reaches one of the pins within depth cells
+proc kcts::feeds_source {block inst sources depth} {
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [signal_iterms $inst] {
+    if {![$iterm isOutputSignal]} continue
+    if {[iterm_name $iterm] in $sources} {
+      return 1
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [$load getInst] ne $inst
+          && [feeds_source $block [$load getInst] $sources [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+# Role and inversion of a top-level clock cell. A cell with two clocked
+# inputs is a bypass mux when one mode clocks both from the same root, and a
+# test mux when its inputs carry different roots.
+proc kcts::clock_cell_role {inst facts mode_pins block} {
+  set name [$inst getName]
+  set inputs {}
+  set same_mode 0
+  dict for {mode pins} $mode_pins {
+    set clocked 0
+    foreach iterm [signal_iterms $inst] {
+      if {![$iterm isInputSignal]} continue
+      set pin [iterm_name $iterm]
+      if {[dict exists $pins $pin]} {
+        incr clocked
+        if {[[$iterm getMTerm] getName] ni $inputs} {
+          lappend inputs [[$iterm getMTerm] getName]
+        }
+      }
+    }
+    if {$clocked > 1} {
+      set same_mode 1
+    }
+  }
+  set inverting 0
+  if {[dict get $facts register]} {
+    dict for {pin function} [dict get $facts functions] {
+      if {[regexp {^!|^I?QN$} $function]} {
+        set inverting 1
+      }
+    }
+    return [list divider $inverting]
+  }
+  set signal_inputs [lmap iterm [signal_iterms $inst] {
+    if {![$iterm isInputSignal]} continue
+    [$iterm getMTerm] getName
+  }]
+  set from [expr {[llength $inputs] ? [lindex $inputs 0] : [lindex $signal_inputs 0]}]
+  foreach arc [dict get $facts arcs] {
+    lassign $arc arc_from arc_to sense
+    if {$arc_from eq $from && $sense eq "negative_unate"} {
+      set inverting 1
+    }
+  }
+  if {[llength $inputs] > 1} {
+    return [list [expr {$same_mode ? "bypass_mux" : "test_mux"}] $inverting]
+  }
+  if {[llength $signal_inputs] == 1} {
+    return [list buffer $inverting]
+  }
+  return [list gate $inverting]
+}
+
+# the partition edge nearest a pin
+proc kcts::facing_side {box point} {
+  lassign $box x0 y0 x1 y1
+  lassign $point x y
+  set best ""
+  set distance ""
+  foreach {side gap} [list W [expr {abs($x - $x0)}] E [expr {abs($x1 - $x)}] S [expr {abs($y - $y0)}] N [expr {abs($y1 - $y)}]] {
+    if {$distance eq "" || $gap < $distance} {
+      set distance $gap
+      set best $side
+    }
+  }
+  return $best
+}
+
+# resistance in ohm/um and capacitance in fF/um of a layer at a corner, from
+# the corner's scene when the session defines one
+proc kcts::layer_rc {layer corner} {
+  set scene [sta::cmd_scene]
+  if {![catch {sta::find_scene $corner} found] && $found ne "NULL" && $found ne ""} {
+    set scene $found
+  }
+  if {[catch {est::layer_resistance $layer $scene} r] || [catch {est::layer_capacitance $layer $scene} c]} {
+    return {0 0}
+  }
+  return [list [expr {$r * 1e-6}] [expr {$c * 1e9}]]
+}
