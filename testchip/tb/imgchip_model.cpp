@@ -142,3 +142,12 @@ std::vector<std::vector<OutWord>> model_frame(const ChipSize &size, const ChipCo
   }
   return lanes;
 }
+
+size_t model_stream_reset(std::vector<std::deque<OutWord>> &expected) {
+  size_t dropped = 0;
+  for (auto &lane : expected) {
+    dropped += lane.size();
+    lane.clear();
+  }
+  return dropped;
+}

@@ -1,7 +1,9 @@
 // Reference model of the imgchip data path, frame by frame
 #pragma once
 
+#include <cstddef>
 #include <cstdint>
+#include <deque>
 #include <vector>
 
 struct ChipSize {
@@ -44,6 +46,13 @@ using Frame = std::vector<std::vector<std::vector<uint8_t>>>;
 // Expected output words of one frame, per merge lane (eight lanes)
 std::vector<std::vector<OutWord>> model_frame(const ChipSize &size, const ChipConfig &config,
                                               const Frame &frame);
+
+// Reset of either clock domain, alone or together: the stream path of both
+// domains is flushed, so every word not yet on the output stream is lost and
+// each pipeline starts a new frame at row 0 with the full credit count.
+// Configuration of the other domain and the code tables are kept. Returns the
+// number of expected words dropped.
+size_t model_stream_reset(std::vector<std::deque<OutWord>> &expected);
 
 // Filter results of pipeline k, in the order the pipeline sends them
 std::vector<int16_t> model_filter(const ChipSize &size, const ChipConfig &config,

@@ -375,10 +375,7 @@ void Bench::reset_alone(bool core, int settle) {
   else
     top_->coder_rst_n = 1;
 
-  for (auto &queue : expected_) {
-    words_dropped_ += queue.size();
-    queue.clear();
-  }
+  words_dropped_ += model_stream_reset(expected_);
   for (int k = 0; k < size_.pipes; k++) {
     pixels_[k].clear();
     holding_[k] = false;
