@@ -15,11 +15,11 @@ constexpr long long maximumNodes = 6000000;
 
 }  // namespace
 
-ChannelGraph::ChannelGraph(const Problem& problem, double horizontalWeight, double verticalWeight)
+ChannelGraph::ChannelGraph(const Problem& problem, double horizontalWeight, double verticalWeight, long long pitch)
     : problem_(problem), horizontalWeight_(horizontalWeight), verticalWeight_(verticalWeight) {
     const Geometry& geometry = problem.geometry;
     const Rect& core = geometry.core;
-    pitch_ = geometry.siteHeight;
+    pitch_ = pitch > 0 ? pitch : geometry.siteHeight;
     long long width = std::max<long long>(core.x1 - core.x0, 1);
     long long height = std::max<long long>(core.y1 - core.y0, 1);
     while ((width / pitch_ + 1) * (height / pitch_ + 1) > maximumNodes) pitch_ += geometry.siteHeight;

@@ -11,13 +11,16 @@ namespace kcts {
 // obstacle are closed to cells.
 class ChannelGraph {
 public:
-    ChannelGraph(const Problem& problem, double horizontalWeight, double verticalWeight);
+    // A pitch of zero means about one row height.
+    ChannelGraph(const Problem& problem, double horizontalWeight, double verticalWeight, long long pitch = 0);
 
     int columns() const { return columns_; }
     int rows() const { return rows_; }
     long long pitch() const { return pitch_; }
     int size() const { return columns_ * rows_; }
     double pitchUm() const { return pitchUm_; }
+    double horizontalWeight() const { return horizontalWeight_; }
+    double verticalWeight() const { return verticalWeight_; }
 
     int node(const Point& point) const;
     int node(int column, int row) const { return row * columns_ + column; }

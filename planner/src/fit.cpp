@@ -4,6 +4,8 @@
 
 #include <algorithm>
 #include <cmath>
+#include <cstdio>
+#include <cstdlib>
 #include <set>
 
 namespace kcts {
@@ -32,7 +34,6 @@ struct Linear {
     }
 };
 
-// expression <= bound, written as a row of the programme
 void addAtMost(LinearProgram& program, const Linear& expression, double bound) {
     program.addConstraint(expression.list(), LinearProgram::Sense::LessEqual, bound - expression.constant);
 }
@@ -41,11 +42,90 @@ void addAtLeast(LinearProgram& program, const Linear& expression, double bound) 
     program.addConstraint(expression.list(), LinearProgram::Sense::GreaterEqual, bound - expression.constant);
 }
 
-struct SetupGroup {
-    int mode, corner, from, to;
-    std::vector<std::pair<double, double>> buckets;  // slack, count
-    std::vector<double> setups;
-    double holdMinimum;
+constexpr double skewWeight = 1.0e4;
+constexpr double capWeight = 1.0e5;
+constexpr double padWeight = 0.05;
+constexpr double tnsWeight = 1.0;
+constexpr double holdWithinWeight = 2.0;
+constexpr double holdBeyondWeight = 100.0;
+constexpr double worseTnsWeight = 1.0e3;
+
+// Rows of the fit in the pad variables only: one variable per edge and corner, the extra delay above the edge's
+// fastest option.
+struct FitModel {
+    int modes = 0, corners = 0, sinks = 0;
+    std::vector<int> edges;
+    std::vector<std::vector<int>> variable;           // [edge slot][corner]
+    std::vector<std::vector<double>> currentExtra;    // [edge slot][corner]
+    std::vector<std::vector<std::vector<double>>> optionExtra;  // [edge slot][option][corner]
+    std::vector<std::vector<double>> optionArea;      // [edge slot][option]
+    std::vector<bool> editable;
+    std::vector<std::vector<char>> allowed;           // [edge slot][option]
+    int variables = 0;
+
+    struct SkewRow {
+        int mode, corner;
+        Linear expression;
+        double bound;
+    };
+    std::vector<SkewRow> skewRows, capRows;
+
+    struct Group {
+        int mode, corner, from, to;
+        Linear shift;  // setup slack = setup + shift
+        Linear hold;   // hold slack
+        std::vector<double> setups;
+        std::vector<std::pair<double, double>> buckets;
+        double holdAllowance = 0.0;
+    };
+    std::vector<Group> groups;
+    std::vector<std::vector<std::vector<Linear>>> arrival;  // [mode][corner][sink]
+    double holdMargin = 0.0;
+
+    std::vector<std::vector<double>> tnsReference;  // [mode][corner], schedule may not fall below it
+    bool scheduling = false;
+
+    std::vector<double> valuesOf(const std::vector<int>& choice) const {
+        std::vector<double> values(variables, 0.0);
+        for (std::size_t e = 0; e < edges.size(); ++e)
+            for (int c = 0; c < corners; ++c) values[variable[e][c]] = optionExtra[e][choice[e]][c];
+        return values;
+    }
+
+    double tns(const Group& group, const std::vector<double>& values) const {
+        double shift = group.shift.value(values), total = 0.0;
+        for (double setup : group.setups) total += std::min(0.0, setup + shift);
+        return total;
+    }
+
+    // The programme's objective at a point, with every excess taken at its least value.
+    double objective(const std::vector<double>& values, const std::vector<double>& area) const {
+        std::vector<std::vector<double>> excess(modes, std::vector<double>(corners, 0.0)), capExcess = excess;
+        for (const auto& row : skewRows)
+            excess[row.mode][row.corner] = std::max(excess[row.mode][row.corner], row.expression.value(values) - row.bound);
+        for (const auto& row : capRows)
+            capExcess[row.mode][row.corner] = std::max(capExcess[row.mode][row.corner], row.expression.value(values) - row.bound);
+        double total = 0.0;
+        for (int m = 0; m < modes; ++m)
+            for (int c = 0; c < corners; ++c) total += skewWeight * excess[m][c] + capWeight * capExcess[m][c];
+        for (int v = 0; v < variables; ++v) total += padWeight * values[v];
+        for (double a : area) total += 0.01 * a;
+        if (scheduling) {
+            std::vector<std::vector<double>> negative(modes, std::vector<double>(corners, 0.0));
+            for (const auto& group : groups) {
+                double value = tns(group, values);
+                negative[group.mode][group.corner] += value;
+                total -= tnsWeight * value;
+                double shortfall = std::max(0.0, holdMargin - group.hold.value(values));
+                double within = std::min(shortfall, group.holdAllowance);
+                total += holdWithinWeight * within + holdBeyondWeight * (shortfall - within);
+            }
+            for (int m = 0; m < modes; ++m)
+                for (int c = 0; c < corners; ++c)
+                    if (negative[m][c] < tnsReference[m][c]) total += worseTnsWeight * (tnsReference[m][c] - negative[m][c]);
+        }
+        return total;
+    }
 };
 
 }  // namespace
@@ -79,72 +159,57 @@ double internalLatency(const Problem& problem, const Targets& targets, int sink,
     if (!item.isEntry()) return 0.0;
     const std::string& master = problem.partition(item.instance)->master;
     const LatencyTable& table = problem.masters.at(master).at(problem.corners[corner]);
-    return table.sinkWindow(targets.activeEdge(sink, mode), slew)[2];
+    Edge edge = targets.activeEdge(sink, mode);
+    double deepest = table.sinkWindow(edge, slew)[2];
+    for (const auto& port : table.ports) deepest = std::max(deepest, table.portWindow(port, edge, slew)[1]);
+    return deepest;
 }
 
 Schedule fitAndSchedule(const Trunk& trunk, const Targets& targets, const SinkTimes& times, const FitSettings& settings) {
     const Problem& problem = trunk.problem();
-    const int modes = static_cast<int>(problem.modes.size());
-    const int corners = static_cast<int>(problem.corners.size());
-    const int sinks = static_cast<int>(problem.sinks.size());
+    FitModel model;
+    model.modes = static_cast<int>(problem.modes.size());
+    model.corners = static_cast<int>(problem.corners.size());
+    model.sinks = static_cast<int>(problem.sinks.size());
+    model.holdMargin = problem.settings.holdMarginPs;
+    const int modes = model.modes, corners = model.corners, sinks = model.sinks;
     const double late = problem.settings.derateLate - 1.0;
     const double early = 1.0 - problem.settings.derateEarly;
     Schedule result;
 
-    // Pad variables, one per edge and corner, as extra delay above the edge's fastest option
+    // Pad variables
     std::set<int> editable(settings.editable.begin(), settings.editable.end());
-    std::map<int, std::vector<int>> padVariable;
-    std::map<int, std::vector<double>> currentExtra;
-    LinearProgram program;
-    const double padWeight = 0.05;
-    int reference = 0;
-    for (int c = 0; c < corners; ++c)
-        if (problem.corners[c] == trunk.slowCorner) reference = c;
+    std::map<int, int> slotOf;
     for (std::size_t n = 0; n < trunk.nodes.size(); ++n) {
         const TreeNode& node = trunk.nodes[n];
         if (node.parent < 0 || node.options.empty()) continue;
+        int slot = static_cast<int>(model.edges.size());
+        slotOf[static_cast<int>(n)] = slot;
+        model.edges.push_back(static_cast<int>(n));
         const EdgeOption& minimum = node.options[node.minimumOption];
-        const EdgeOption& current = node.options[node.optionIndex];
-        std::vector<double> extra(corners), low(corners, 0.0), high(corners, 0.0);
-        for (int c = 0; c < corners; ++c) extra[c] = current.delay[c] - minimum.delay[c];
-        for (const auto& option : node.options)
-            for (int c = 0; c < corners; ++c) {
-                low[c] = std::min(low[c], option.delay[c] - minimum.delay[c]);
-                high[c] = std::max(high[c], option.delay[c] - minimum.delay[c]);
-            }
-        bool free = editable.empty() || editable.count(static_cast<int>(n));
-        std::vector<int> variables(corners);
-        for (int c = 0; c < corners; ++c) {
-            if (free) variables[c] = program.addVariable(padWeight, 0.0, std::max(0.0, high[c]));
-            else variables[c] = program.addVariable(0.0, extra[c], extra[c]);
+        std::vector<std::vector<double>> extras;
+        std::vector<double> areas;
+        std::vector<char> allowed;
+        bool hasCell = node.option.launch >= 0 || !node.option.pads.empty();
+        for (const auto& option : node.options) {
+            std::vector<double> extra(corners);
+            for (int c = 0; c < corners; ++c) extra[c] = option.delay[c] - minimum.delay[c];
+            extras.push_back(extra);
+            areas.push_back(option.area);
+            bool optionHasCell = option.launch >= 0 || !option.pads.empty();
+            allowed.push_back(!settings.keepLaunchStatus || optionHasCell == hasCell);
         }
-        // Achievable ratio of extra delay between corners
-        if (free)
-            for (int c = 0; c < corners; ++c) {
-                if (c == reference) continue;
-                double ratioLow = 1e9, ratioHigh = 0.0;
-                for (const auto& option : node.options) {
-                    double base = option.delay[reference] - minimum.delay[reference];
-                    double other = option.delay[c] - minimum.delay[c];
-                    if (base < 2.0 || other <= 0.0) continue;
-                    ratioLow = std::min(ratioLow, other / base);
-                    ratioHigh = std::max(ratioHigh, other / base);
-                }
-                if (ratioHigh <= 0.0) {
-                    program.addConstraint({{variables[c], 1.0}}, LinearProgram::Sense::LessEqual, 0.0);
-                    program.addConstraint({{variables[reference], 1.0}}, LinearProgram::Sense::LessEqual, 0.0);
-                    continue;
-                }
-                program.addConstraint({{variables[c], 1.0}, {variables[reference], -ratioLow}},
-                                      LinearProgram::Sense::GreaterEqual, 0.0);
-                program.addConstraint({{variables[c], 1.0}, {variables[reference], -ratioHigh}},
-                                      LinearProgram::Sense::LessEqual, 0.0);
-            }
-        padVariable[static_cast<int>(n)] = variables;
-        currentExtra[static_cast<int>(n)] = extra;
+        model.allowed.push_back(allowed);
+        model.optionExtra.push_back(extras);
+        model.optionArea.push_back(areas);
+        model.currentExtra.push_back(extras[node.optionIndex]);
+        model.editable.push_back(editable.empty() || editable.count(static_cast<int>(n)) > 0);
+        std::vector<int> variables(corners);
+        for (int c = 0; c < corners; ++c) variables[c] = model.variables++;
+        model.variable.push_back(variables);
     }
 
-    // Arrivals as linear expressions
+    // Arrivals as linear expressions in the pad variables
     std::vector<std::vector<std::vector<int>>> paths(modes, std::vector<std::vector<int>>(sinks));
     std::vector<std::vector<std::vector<int>>> pathPins(modes, std::vector<std::vector<int>>(sinks));
     for (int m = 0; m < modes; ++m)
@@ -155,10 +220,10 @@ Schedule fitAndSchedule(const Trunk& trunk, const Targets& targets, const SinkTi
         Linear expression;
         expression.constant = times.arrival[m][c][k];
         for (int edge : paths[m][k]) {
-            auto found = padVariable.find(edge);
-            if (found == padVariable.end()) continue;
-            expression.terms[found->second[c]] += 1.0;
-            expression.constant -= currentExtra[edge][c];
+            auto found = slotOf.find(edge);
+            if (found == slotOf.end()) continue;
+            expression.terms[model.variable[found->second][c]] += 1.0;
+            expression.constant -= model.currentExtra[found->second][c];
         }
         return expression;
     };
@@ -178,56 +243,44 @@ Schedule fitAndSchedule(const Trunk& trunk, const Targets& targets, const SinkTi
         std::set<int> shared(paths[m][second].begin(), paths[m][second].end());
         for (int edge : paths[m][first]) {
             if (!shared.count(edge)) continue;
-            auto found = padVariable.find(edge);
-            if (found == padVariable.end()) continue;
-            expression.terms[found->second[c]] -= 1.0;
-            expression.constant += currentExtra[edge][c];
+            auto found = slotOf.find(edge);
+            if (found == slotOf.end()) continue;
+            expression.terms[model.variable[found->second][c]] -= 1.0;
+            expression.constant += model.currentExtra[found->second][c];
         }
         return expression;
     };
 
-    // Skew and insertion rows, with one excess variable per mode and corner
-    std::vector<std::vector<int>> excess(modes, std::vector<int>(corners)), capExcess = excess;
-    const double skewWeight = 1.0e4, capWeight = 1.0e5;
-    std::vector<std::vector<std::vector<SinkPairBounds>>> allBounds(modes, std::vector<std::vector<SinkPairBounds>>(corners));
+    model.arrival.assign(modes, std::vector<std::vector<Linear>>(corners, std::vector<Linear>(sinks)));
     for (int m = 0; m < modes; ++m)
         for (int c = 0; c < corners; ++c) {
-            excess[m][c] = program.addVariable(skewWeight);
-            capExcess[m][c] = program.addVariable(capWeight);
             double target = problem.settings.skewTargetPs.at(problem.modes[m].name).at(problem.corners[c]);
             double cap = problem.settings.insertionCapPs.at(problem.modes[m].name).at(problem.corners[c]);
-            allBounds[m][c] = targets.bounds(m, c, times.slew[m][c]);
-            for (const auto& bound : allBounds[m][c]) {
+            for (int k = 0; k < sinks; ++k)
+                if (times.clocked[m][c][k]) model.arrival[m][c][k] = arrival(m, c, k);
+            for (const auto& bound : targets.bounds(m, c, times.slew[m][c])) {
                 if (!times.clocked[m][c][bound.fromSink] || !times.clocked[m][c][bound.toSink]) continue;
-                Linear difference = arrival(m, c, bound.toSink);
-                difference.add(arrival(m, c, bound.fromSink), -1.0);
-                difference.terms[excess[m][c]] -= 1.0;
-                addAtMost(program, difference, target - settings.marginPs + bound.upper);
-                Linear reverse = arrival(m, c, bound.fromSink);
-                reverse.add(arrival(m, c, bound.toSink), -1.0);
-                reverse.terms[excess[m][c]] -= 1.0;
-                addAtMost(program, reverse, target - settings.marginPs + bound.lower);
-            }
-            for (int k = 0; k < sinks; ++k) {
-                if (!times.clocked[m][c][k]) continue;
-                Linear insertion = arrival(m, c, k);
-                insertion.constant += internalLatency(problem, targets, k, m, c, times.slew[m][c][k]);
-                insertion.terms[capExcess[m][c]] -= 1.0;
-                addAtMost(program, insertion, cap);
-            }
-        }
+                Linear difference = model.arrival[m][c][bound.toSink];
+                difference.add(model.arrival[m][c][bound.fromSink], -1.0);
+                model.skewRows.push_back({m, c, difference, target - settings.marginPs + bound.upper});
+                Linear reverse = model.arrival[m][c][bound.fromSink];
+                reverse.add(model.arrival[m][c][bound.toSink], -1.0);
+                model.skewRows.push_back({m, c, reverse, target - settings.marginPs + bound.lower});
 
-    std::vector<double> values;
-    double objective = 0.0;
-    if (!program.solve(values, objective)) return result;
-
-    // Setup groups for the schedule
-    std::vector<SetupGroup> groups;
-    for (int m = 0; m < modes; ++m)
-        for (int c = 0; c < corners; ++c)
-            for (const auto& bound : allBounds[m][c]) {
-                if (!times.clocked[m][c][bound.fromSink] || !times.clocked[m][c][bound.toSink]) continue;
-                SetupGroup group{m, c, bound.fromSink, bound.toSink, {}, bound.setups, bound.holdMinimum};
+                FitModel::Group group;
+                group.mode = m;
+                group.corner = c;
+                group.from = bound.fromSink;
+                group.to = bound.toSink;
+                group.setups = bound.setups;
+                // Setup: launch late and capture early on the unshared trunk, hold the other way round.
+                group.shift = difference;
+                group.shift.add(unshared(m, c, bound.fromSink, bound.toSink), -late);
+                group.shift.add(unshared(m, c, bound.toSink, bound.fromSink), -early);
+                group.hold.constant = bound.holdMinimum;
+                group.hold.add(difference, -1.0);
+                group.hold.add(unshared(m, c, bound.toSink, bound.fromSink), -late);
+                group.hold.add(unshared(m, c, bound.fromSink, bound.toSink), -early);
                 std::vector<double> sorted = bound.setups;
                 std::sort(sorted.begin(), sorted.end());
                 const std::size_t maximumBuckets = 16;
@@ -238,43 +291,91 @@ Schedule fitAndSchedule(const Trunk& trunk, const Targets& targets, const SinkTi
                     for (std::size_t j = i; j < end; ++j) sum += sorted[j];
                     group.buckets.push_back({sum / double(end - i), double(end - i)});
                 }
-                groups.push_back(group);
+                model.groups.push_back(group);
             }
-    auto setupShift = [&](const SetupGroup& group) {
-        Linear shift = arrival(group.mode, group.corner, group.to);
-        shift.add(arrival(group.mode, group.corner, group.from), -1.0);
-        shift.add(unshared(group.mode, group.corner, group.from, group.to), -late);
-        shift.add(unshared(group.mode, group.corner, group.to, group.from), -early);
-        return shift;
-    };
-    auto holdSlack = [&](const SetupGroup& group) {
-        Linear slack;
-        slack.constant = group.holdMinimum;
-        slack.add(arrival(group.mode, group.corner, group.to), -1.0);
-        slack.add(arrival(group.mode, group.corner, group.from), 1.0);
-        slack.add(unshared(group.mode, group.corner, group.to, group.from), -late);
-        slack.add(unshared(group.mode, group.corner, group.from, group.to), -early);
-        return slack;
-    };
-    auto totalNegative = [&](const SetupGroup& group, const std::vector<double>& solution) {
-        double shift = setupShift(group).value(solution);
-        double total = 0.0;
-        for (double setup : group.setups) total += std::min(0.0, setup + shift);
-        return total;
-    };
+            for (int k = 0; k < sinks; ++k) {
+                if (!times.clocked[m][c][k]) continue;
+                Linear insertion = model.arrival[m][c][k];
+                insertion.constant += internalLatency(problem, targets, k, m, c, times.slew[m][c][k]);
+                model.capRows.push_back({m, c, insertion, cap - settings.capMarginPs});
+            }
+        }
 
-    result.tnsUnscheduled.assign(modes, std::vector<double>(corners, 0.0));
-    for (const auto& group : groups) result.tnsUnscheduled[group.mode][group.corner] += totalNegative(group, values);
+    // Phase one: padding that meets the skew rows and the cap, with the least delay
+    LinearProgram program;
+    for (std::size_t e = 0; e < model.edges.size(); ++e) {
+        std::vector<double> low(corners, 1e30), high(corners, 0.0);
+        for (std::size_t o = 0; o < model.optionExtra[e].size(); ++o) {
+            if (!model.allowed[e][o]) continue;
+            for (int c = 0; c < corners; ++c) {
+                high[c] = std::max(high[c], model.optionExtra[e][o][c]);
+                low[c] = std::min(low[c], model.optionExtra[e][o][c]);
+            }
+        }
+        for (int c = 0; c < corners; ++c) {
+            if (model.editable[e]) program.addVariable(padWeight, std::min(std::max(0.0, low[c]), high[c]), high[c]);
+            else program.addVariable(0.0, model.currentExtra[e][c], model.currentExtra[e][c]);
+        }
+    }
+    int reference = 0;
+    for (int c = 0; c < corners; ++c)
+        if (problem.corners[c] == trunk.slowCorner) reference = c;
+    for (std::size_t e = 0; e < model.edges.size(); ++e) {
+        if (!model.editable[e]) continue;
+        // Achievable ratio of extra delay between corners
+        for (int c = 0; c < corners; ++c) {
+            if (c == reference) continue;
+            double ratioLow = 1e9, ratioHigh = 0.0;
+            for (std::size_t o = 0; o < model.optionExtra[e].size(); ++o) {
+                const auto& extra = model.optionExtra[e][o];
+                if (!model.allowed[e][o] || extra[reference] < 2.0 || extra[c] <= 0.0) continue;
+                ratioLow = std::min(ratioLow, extra[c] / extra[reference]);
+                ratioHigh = std::max(ratioHigh, extra[c] / extra[reference]);
+            }
+            int base = model.variable[e][reference], other = model.variable[e][c];
+            if (ratioHigh <= 0.0) {
+                program.addConstraint({{other, 1.0}}, LinearProgram::Sense::LessEqual, 0.0);
+                program.addConstraint({{base, 1.0}}, LinearProgram::Sense::LessEqual, 0.0);
+                continue;
+            }
+            program.addConstraint({{other, 1.0}, {base, -ratioLow}}, LinearProgram::Sense::GreaterEqual, 0.0);
+            program.addConstraint({{other, 1.0}, {base, -ratioHigh}}, LinearProgram::Sense::LessEqual, 0.0);
+        }
+    }
+    std::vector<std::vector<int>> excess(modes, std::vector<int>(corners)), capExcess = excess;
+    for (int m = 0; m < modes; ++m)
+        for (int c = 0; c < corners; ++c) {
+            excess[m][c] = program.addVariable(skewWeight);
+            capExcess[m][c] = program.addVariable(capWeight);
+        }
+    for (const auto& row : model.skewRows) {
+        Linear expression = row.expression;
+        expression.terms[excess[row.mode][row.corner]] -= 1.0;
+        addAtMost(program, expression, row.bound);
+    }
+    for (const auto& row : model.capRows) {
+        Linear expression = row.expression;
+        expression.terms[capExcess[row.mode][row.corner]] -= 1.0;
+        addAtMost(program, expression, row.bound);
+    }
+
+    std::vector<double> values;
+    double objective = 0.0;
+    if (!program.solve(values, objective)) return result;
+
     result.balanced.assign(modes, std::vector<std::vector<double>>(corners, std::vector<double>(sinks, 0.0)));
     for (int m = 0; m < modes; ++m)
         for (int c = 0; c < corners; ++c)
             for (int k = 0; k < sinks; ++k)
-                if (times.clocked[m][c][k]) result.balanced[m][c][k] = arrival(m, c, k).value(values);
-    std::vector<double> holdReference;
-    for (const auto& group : groups) holdReference.push_back(holdSlack(group).value(values));
+                if (times.clocked[m][c][k]) result.balanced[m][c][k] = model.arrival[m][c][k].value(values);
+    result.tnsUnscheduled.assign(modes, std::vector<double>(corners, 0.0));
+    for (const auto& group : model.groups) result.tnsUnscheduled[group.mode][group.corner] += model.tns(group, values);
+    for (auto& group : model.groups)
+        group.holdAllowance = std::max(0.0, model.holdMargin - group.hold.value(values));
+    model.tnsReference = result.tnsUnscheduled;
 
-    // Schedule by slack within the allowance that the fit left
-    if (settings.schedule && !groups.empty()) {
+    // Phase two: schedule by slack inside the allowance that phase one left
+    if (settings.schedule && !model.groups.empty()) {
         LinearProgram scheduled = program;
         for (int m = 0; m < modes; ++m)
             for (int c = 0; c < corners; ++c) {
@@ -283,64 +384,185 @@ Schedule fitAndSchedule(const Trunk& trunk, const Targets& targets, const SinkTi
                 scheduled.setCost(excess[m][c], 0.0);
                 scheduled.setCost(capExcess[m][c], 0.0);
             }
-        std::vector<std::vector<std::vector<std::pair<int, double>>>> tnsRows(modes, std::vector<std::vector<std::pair<int, double>>>(corners));
-        const double holdMargin = problem.settings.holdMarginPs;
-        for (std::size_t g = 0; g < groups.size(); ++g) {
-            const SetupGroup& group = groups[g];
-            Linear shift = setupShift(group);
+        std::vector<std::vector<std::vector<std::pair<int, double>>>> tnsRows(
+            modes, std::vector<std::vector<std::pair<int, double>>>(corners));
+        for (const auto& group : model.groups) {
             double worst = group.buckets.empty() ? 0.0 : group.buckets.front().first;
-            if (worst + shift.value(values) < 300.0) {
-                int negative = scheduled.addVariable(1.0);
+            if (worst + group.shift.value(values) < 300.0) {
+                int negative = scheduled.addVariable(tnsWeight);
                 tnsRows[group.mode][group.corner].push_back({negative, 1.0});
                 double cumulative = 0.0, count = 0.0;
                 for (const auto& [slack, number] : group.buckets) {
                     cumulative += -slack * number;
                     count += number;
                     // negative >= cumulative - count * shift
-                    Linear row = shift;
+                    Linear row = group.shift;
                     row.constant *= count;
                     for (auto& term : row.terms) term.second *= count;
                     row.terms[negative] += 1.0;
                     addAtLeast(scheduled, row, cumulative);
                 }
             }
-            Linear hold = holdSlack(group);
-            if (hold.value(values) < holdMargin + 300.0) {
-                double allowed = std::max(0.0, holdMargin - holdReference[g]);
-                int within = scheduled.addVariable(2.0, 0.0, allowed);
-                int beyond = scheduled.addVariable(100.0);
+            if (group.hold.value(values) < model.holdMargin + 300.0) {
+                int within = scheduled.addVariable(holdWithinWeight, 0.0, group.holdAllowance);
+                int beyond = scheduled.addVariable(holdBeyondWeight);
+                Linear hold = group.hold;
                 hold.terms[within] += 1.0;
                 hold.terms[beyond] += 1.0;
-                addAtLeast(scheduled, hold, holdMargin);
+                addAtLeast(scheduled, hold, model.holdMargin);
             }
         }
         for (int m = 0; m < modes; ++m)
             for (int c = 0; c < corners; ++c)
                 if (!tnsRows[m][c].empty())
-                    scheduled.addConstraint(tnsRows[m][c], LinearProgram::Sense::LessEqual,
-                                            -result.tnsUnscheduled[m][c] + 1e-6);
+                    scheduled.addConstraint(tnsRows[m][c], LinearProgram::Sense::LessEqual, -result.tnsUnscheduled[m][c] + 1e-6);
         std::vector<double> scheduledValues;
         double scheduledObjective = 0.0;
         if (scheduled.solve(scheduledValues, scheduledObjective)) {
             scheduledValues.resize(program.variables());
             values = scheduledValues;
+            model.scheduling = true;
+        }
+    }
+
+    // Options nearest the programme's point, then a search over single-edge changes on the same objective
+    std::vector<int> choice(model.edges.size(), 0);
+    auto areaOf = [&](const std::vector<int>& picked) {
+        std::vector<double> area;
+        for (std::size_t e = 0; e < picked.size(); ++e) area.push_back(model.optionArea[e][picked[e]]);
+        return area;
+    };
+    for (std::size_t e = 0; e < model.edges.size(); ++e) {
+        const TreeNode& node = trunk.nodes[model.edges[e]];
+        if (!model.editable[e]) {
+            choice[e] = node.optionIndex;
+            continue;
+        }
+        double bestCost = 1e30;
+        for (std::size_t o = 0; o < model.optionExtra[e].size(); ++o) {
+            if (!model.allowed[e][o]) continue;
+            double cost = 0.0;
+            for (int c = 0; c < corners; ++c) cost += std::fabs(model.optionExtra[e][o][c] - values[model.variable[e][c]]);
+            if (cost < bestCost) {
+                bestCost = cost;
+                choice[e] = static_cast<int>(o);
+            }
+        }
+    }
+    auto distance = [&](std::size_t e, std::size_t o, const std::vector<double>& target) {
+        double cost = 0.0;
+        for (int c = 0; c < corners; ++c) cost += std::fabs(model.optionExtra[e][o][c] - target[c]);
+        return cost;
+    };
+    auto targetOf = [&](std::size_t e) {
+        std::vector<double> target(corners);
+        for (int c = 0; c < corners; ++c) target[c] = values[model.variable[e][c]];
+        return target;
+    };
+    // Candidates of each edge: the options nearest the programme's point
+    const std::size_t candidateCount = 160;
+    std::vector<std::vector<int>> candidates(model.edges.size());
+    for (std::size_t e = 0; e < model.edges.size(); ++e) {
+        if (!model.editable[e]) continue;
+        std::vector<std::pair<double, int>> ranked;
+        std::vector<double> target = targetOf(e);
+        for (std::size_t o = 0; o < model.optionExtra[e].size(); ++o)
+            if (model.allowed[e][o]) ranked.push_back({distance(e, o, target), static_cast<int>(o)});
+        std::size_t keep = std::min(candidateCount, ranked.size());
+        std::partial_sort(ranked.begin(), ranked.begin() + static_cast<long>(keep), ranked.end());
+        for (std::size_t i = 0; i < keep; ++i) candidates[e].push_back(ranked[i].second);
+    }
+    // Typical ratio of a cell's delay between each corner and the reference corner
+    std::vector<double> typicalRatio(corners, 1.0);
+    for (int c = 0; c < corners; ++c) {
+        std::vector<double> ratios;
+        for (std::size_t e = 0; e < model.edges.size(); ++e)
+            for (const auto& extra : model.optionExtra[e])
+                if (extra[reference] > 5.0 && extra[c] > 0.0) ratios.push_back(extra[c] / extra[reference]);
+        if (!ratios.empty()) {
+            std::nth_element(ratios.begin(), ratios.begin() + static_cast<long>(ratios.size() / 2), ratios.end());
+            typicalRatio[c] = ratios[ratios.size() / 2];
+        }
+    }
+    // Sibling edges, which can move together to reach offsets finer than one cell
+    std::map<int, std::vector<std::size_t>> siblings;
+    for (std::size_t e = 0; e < model.edges.size(); ++e)
+        if (model.editable[e]) siblings[trunk.nodes[model.edges[e]].parent].push_back(e);
+
+    double current = model.objective(model.valuesOf(choice), areaOf(choice));
+    for (int sweep = 0; sweep < 12; ++sweep) {
+        bool improved = false;
+        for (std::size_t e = 0; e < model.edges.size(); ++e) {
+            if (!model.editable[e]) continue;
+            int kept = choice[e];
+            for (int o : candidates[e]) {
+                if (o == kept) continue;
+                choice[e] = o;
+                double candidate = model.objective(model.valuesOf(choice), areaOf(choice));
+                if (candidate < current - 1e-9) {
+                    current = candidate;
+                    kept = o;
+                    improved = true;
+                }
+            }
+            choice[e] = kept;
+        }
+        for (const auto& [parent, members] : siblings) {
+            if (members.size() < 2) continue;
+            for (int fromProgramme = 0; fromProgramme < 2; ++fromProgramme)
+            for (double shift = 2.0; shift <= 60.0; shift += 2.0) {
+                std::vector<int> trial = choice;
+                for (std::size_t e : members) {
+                    std::vector<double> target(corners);
+                    for (int c = 0; c < corners; ++c)
+                        target[c] = (fromProgramme ? values[model.variable[e][c]] : model.optionExtra[e][choice[e]][c]) +
+                                    shift * typicalRatio[c];
+                    double best = 1e30;
+                    for (std::size_t o = 0; o < model.optionExtra[e].size(); ++o) {
+                        if (!model.allowed[e][o]) continue;
+                        double cost = distance(e, o, target);
+                        if (cost < best) {
+                            best = cost;
+                            trial[e] = static_cast<int>(o);
+                        }
+                    }
+                }
+                double candidate = model.objective(model.valuesOf(trial), areaOf(trial));
+                if (candidate < current - 1e-9) {
+                    current = candidate;
+                    choice = trial;
+                    improved = true;
+                    for (std::size_t e : members) candidates[e].push_back(choice[e]);
+                }
+            }
+        }
+        if (!improved) break;
+    }
+    std::vector<double> chosen = model.valuesOf(choice);
+    if (std::getenv("KCTS_DEBUG")) {
+        std::fprintf(stderr, "fit: scheduling %d objective %.3f\n", model.scheduling ? 1 : 0, current);
+        for (std::size_t e = 0; e < model.edges.size(); ++e) {
+            std::fprintf(stderr, "  edge %d options %zu choice %d lp", model.edges[e], model.optionExtra[e].size(), choice[e]);
+            for (int c = 0; c < corners; ++c) std::fprintf(stderr, " %.2f/%.2f", values[model.variable[e][c]], chosen[model.variable[e][c]]);
+            std::fprintf(stderr, "\n");
         }
     }
 
     result.solved = true;
+    for (std::size_t e = 0; e < model.edges.size(); ++e) result.choice[model.edges[e]] = choice[e];
     result.tnsScheduled.assign(modes, std::vector<double>(corners, 0.0));
-    for (const auto& group : groups) result.tnsScheduled[group.mode][group.corner] += totalNegative(group, values);
-    for (std::size_t g = 0; g < groups.size(); ++g) {
-        double slack = holdSlack(groups[g]).value(values);
-        if (slack < problem.settings.holdMarginPs - 1e-6)
-            result.holdNotes.push_back(HoldNote{groups[g].mode, groups[g].corner, groups[g].from, groups[g].to, slack,
-                                                holdReference[g]});
+    for (const auto& group : model.groups) result.tnsScheduled[group.mode][group.corner] += model.tns(group, chosen);
+    for (const auto& group : model.groups) {
+        double slack = group.hold.value(chosen);
+        if (slack < model.holdMargin - 1e-6)
+            result.holdNotes.push_back(HoldNote{group.mode, group.corner, group.from, group.to, slack,
+                                                model.holdMargin - group.holdAllowance});
     }
-    for (const auto& [edge, variables] : padVariable) {
-        std::vector<double> extra(corners);
-        for (int c = 0; c < corners; ++c) extra[c] = values[variables[c]];
-        result.extra[edge] = extra;
-    }
+    result.expected.assign(modes, std::vector<std::vector<double>>(corners, std::vector<double>(sinks, 0.0)));
+    for (int m = 0; m < modes; ++m)
+        for (int c = 0; c < corners; ++c)
+            for (int k = 0; k < sinks; ++k)
+                if (times.clocked[m][c][k]) result.expected[m][c][k] = model.arrival[m][c][k].value(chosen);
     result.target.assign(modes, std::vector<std::vector<double>>(corners, std::vector<double>(sinks, 0.0)));
     result.excess.assign(modes, std::vector<double>(corners, 0.0));
     result.capExcess = result.excess;
@@ -349,7 +571,7 @@ Schedule fitAndSchedule(const Trunk& trunk, const Targets& targets, const SinkTi
             result.excess[m][c] = values[excess[m][c]];
             result.capExcess[m][c] = values[capExcess[m][c]];
             for (int k = 0; k < sinks; ++k)
-                if (times.clocked[m][c][k]) result.target[m][c][k] = arrival(m, c, k).value(values);
+                if (times.clocked[m][c][k]) result.target[m][c][k] = model.arrival[m][c][k].value(values);
         }
     return result;
 }

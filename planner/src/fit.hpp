@@ -26,9 +26,10 @@ struct HoldNote {
 
 struct Schedule {
     bool solved = false;
-    std::map<int, std::vector<double>> extra;                   // tree node to extra delay per corner
+    std::map<int, int> choice;                                  // tree node to the option chosen
     std::vector<std::vector<std::vector<double>>> target;       // [mode][corner][sink], scheduled
     std::vector<std::vector<std::vector<double>>> balanced;     // [mode][corner][sink], before scheduling
+    std::vector<std::vector<std::vector<double>>> expected;     // [mode][corner][sink], with the options chosen
     std::vector<std::vector<double>> excess;                    // [mode][corner] skew above target
     std::vector<std::vector<double>> capExcess;                 // [mode][corner] insertion above cap
     std::vector<std::vector<double>> tnsUnscheduled, tnsScheduled;
@@ -38,6 +39,8 @@ struct Schedule {
 struct FitSettings {
     bool schedule = true;
     double marginPs = 0.0;
+    double capMarginPs = 0.0;
+    bool keepLaunchStatus = false;
     // Edges whose padding may change, or empty for every edge.
     std::vector<int> editable;
 };

@@ -6,6 +6,9 @@
 
 #include <algorithm>
 #include <cmath>
+#include <cstdio>
+#include <cstdlib>
+#include <functional>
 #include <iomanip>
 #include <set>
 #include <sstream>
@@ -62,24 +65,112 @@ void Planner::computeFloors(const std::vector<std::vector<std::vector<double>>>&
 }
 
 void Planner::chooseOptions(const Schedule& schedule) {
-    for (const auto& [edge, extra] : schedule.extra) {
+    for (const auto& [edge, option] : schedule.choice) {
         TreeNode& node = trunk_->nodes[edge];
-        const EdgeOption& minimum = node.options[node.minimumOption];
-        int best = node.optionIndex;
-        double bestCost = 1e30;
-        for (std::size_t i = 0; i < node.options.size(); ++i) {
-            const EdgeOption& option = node.options[i];
-            double cost = 0.0;
-            for (std::size_t c = 0; c < extra.size(); ++c)
-                cost += std::fabs(option.delay[c] - minimum.delay[c] - extra[c]);
-            cost += 0.02 * option.area;
-            if (cost < bestCost) {
-                bestCost = cost;
-                best = static_cast<int>(i);
+        node.optionIndex = option;
+        node.option = node.options[option];
+    }
+}
+
+bool Planner::repairElectrical(bool entryWindow) {
+    const Network& network = trunk_->network;
+    const Settings& settings = problem_.settings;
+    std::vector<double> worstSlew(network.nets.size(), 0.0);
+    std::vector<char> overloaded(network.nets.size(), 0);
+    for (const auto& modeTimings : times_.timing)
+        for (const auto& timing : modeTimings) {
+            for (std::size_t n = 0; n < network.nets.size(); ++n)
+                for (int load : network.nets[n].loads)
+                    for (int e = 0; e < 2; ++e)
+                        if (timing.pins[load].reached[e]) worstSlew[n] = std::max(worstSlew[n], timing.pins[load].slew[e]);
+            for (const auto& overload : timing.overloads) overloaded[overload.net] = 1;
+        }
+    bool changed = false;
+    for (std::size_t n = 0; n < network.nets.size(); ++n) {
+        double limit = settings.maxTransitionPs;
+        if (entryWindow)
+            for (int load : network.nets[n].loads) {
+                int sink = network.pins[load].sink;
+                if (sink >= 0 && problem_.sinks[sink].isEntry()) limit = std::min(limit, settings.entrySlewHighPs);
+            }
+        if (worstSlew[n] <= limit && !overloaded[n]) continue;
+        auto found = trunk_->netEdges.find(static_cast<int>(n));
+        if (found == trunk_->netEdges.end()) continue;
+        // Give a cell to the edge with the most wire below it, one at a time, to keep stages few.
+        int heaviest = -1;
+        double heaviestLength = -1.0;
+        for (int edge : found->second) {
+            if (trunk_->nodes[edge].needsLaunch || waived_.count(edge)) continue;
+            double length = trunk_->wireBelow(edge);
+            if (length > heaviestLength) {
+                heaviestLength = length;
+                heaviest = edge;
             }
         }
-        node.optionIndex = best;
-        node.option = node.options[best];
+        if (heaviest < 0) continue;
+        trunk_->nodes[heaviest].needsLaunch = true;
+        trunk_->nodes[heaviest].optionIndex = -1;
+        lastRepair_ = heaviest;
+        changed = true;
+        if (entryWindow) return true;
+    }
+    return changed;
+}
+
+std::vector<double> Planner::edgeSlews() const {
+    int slowIndex = 0;
+    for (std::size_t c = 0; c < problem_.corners.size(); ++c)
+        if (problem_.corners[c] == trunk_->slowCorner) slowIndex = static_cast<int>(c);
+    std::vector<double> result(trunk_->nodes.size(), 0.0);
+    for (std::size_t n = 0; n < trunk_->nodes.size(); ++n) {
+        int pin = trunk_->edgeInputPin(static_cast<int>(n));
+        if (pin < 0) continue;
+        const PinTiming& timing = times_.timing[0][slowIndex].pins[pin];
+        result[n] = std::max(timing.slew[0], timing.slew[1]);
+    }
+    return result;
+}
+
+double Planner::capOverrun() const {
+    double worst = -1e30;
+    for (std::size_t m = 0; m < problem_.modes.size(); ++m)
+        for (std::size_t c = 0; c < problem_.corners.size(); ++c) {
+            double cap = problem_.settings.insertionCapPs.at(problem_.modes[m].name).at(problem_.corners[c]);
+            for (std::size_t k = 0; k < problem_.sinks.size(); ++k) {
+                if (!times_.clocked[m][c][k]) continue;
+                double total = times_.arrival[m][c][k] +
+                               internalLatency(problem_, targets_, static_cast<int>(k), static_cast<int>(m), static_cast<int>(c),
+                                               times_.slew[m][c][k]);
+                worst = std::max(worst, total - cap);
+            }
+        }
+    return worst;
+}
+
+void Planner::realiseAndRepair() {
+    trunk_->realise();
+    times_ = collectSinkTimes(*trunk_, targets_);
+    // Hard limits first, then the entry slew window wherever it costs no insertion beyond the cap
+    for (int attempt = 0; attempt < 64 && repairElectrical(false); ++attempt) {
+        trunk_->buildOptions(edgeSlews());
+        trunk_->realise();
+        times_ = collectSinkTimes(*trunk_, targets_);
+    }
+    for (int attempt = 0; attempt < 64; ++attempt) {
+        double before = capOverrun();
+        if (!repairElectrical(true)) break;
+        trunk_->buildOptions(edgeSlews());
+        trunk_->realise();
+        times_ = collectSinkTimes(*trunk_, targets_);
+        double margin = 0.25 * problem_.settings.tolerancePs;
+        if (capOverrun() > std::max(before, -margin)) {
+            trunk_->nodes[lastRepair_].needsLaunch = false;
+            trunk_->nodes[lastRepair_].optionIndex = -1;
+            waived_.insert(lastRepair_);
+            trunk_->buildOptions(edgeSlews());
+            trunk_->realise();
+            times_ = collectSinkTimes(*trunk_, targets_);
+        }
     }
 }
 
@@ -108,22 +199,11 @@ void Planner::run(const PreviousPlan* previous) {
         for (auto& node : trunk_->nodes) (void)node;
         for (const auto& [name, cell] : previous->origins) trunk_->pinned[name] = cell;
     }
-    trunk_->realise();
-    times_ = collectSinkTimes(*trunk_, targets_);
+    realiseAndRepair();
 
     // Menus again with the slews the edges really see
-    int slowIndex = 0;
-    for (int c = 0; c < corners; ++c)
-        if (problem_.corners[c] == trunk_->slowCorner) slowIndex = c;
-    std::vector<double> edgeSlew(trunk_->nodes.size(), 0.0);
-    for (std::size_t n = 0; n < trunk_->nodes.size(); ++n) {
-        int pin = trunk_->edgeInputPin(static_cast<int>(n));
-        if (pin < 0) continue;
-        const PinTiming& timing = times_.timing[0][slowIndex].pins[pin];
-        edgeSlew[n] = std::max(timing.slew[0], timing.slew[1]);
-    }
     for (auto& node : trunk_->nodes) node.optionIndex = -1;
-    trunk_->buildOptions(edgeSlew);
+    trunk_->buildOptions(edgeSlews());
 
     // Previous padding: keep the options that the earlier plan used
     std::set<int> editable;
@@ -134,13 +214,13 @@ void Planner::run(const PreviousPlan* previous) {
             if (node.parent < 0) continue;
             std::string prefix = "kcts_" + std::to_string(n) + "_";
             auto launch = masters.find(prefix + "launch");
-            if (launch == masters.end())
-                fail(2, previous->file + ": cells: no launch cell " + prefix + "launch, so the earlier trunk does not match this problem");
+            std::string launchMaster = launch == masters.end() ? std::string() : launch->second;
             std::vector<std::string> pads;
             for (int j = 0; masters.count(prefix + "pad" + std::to_string(j)); ++j) pads.push_back(masters[prefix + "pad" + std::to_string(j)]);
             for (std::size_t i = 0; i < node.options.size(); ++i) {
                 const EdgeOption& option = node.options[i];
-                if (problem_.candidates[option.launch].name != launch->second || option.pads.size() != pads.size()) continue;
+                std::string optionLaunch = option.launch >= 0 ? problem_.candidates[option.launch].name : std::string();
+                if (optionLaunch != launchMaster || option.pads.size() != pads.size()) continue;
                 bool same = true;
                 for (std::size_t j = 0; j < pads.size(); ++j)
                     if (problem_.candidates[option.pads[j]].name != pads[j]) same = false;
@@ -151,8 +231,7 @@ void Planner::run(const PreviousPlan* previous) {
             }
         }
     }
-    trunk_->realise();
-    times_ = collectSinkTimes(*trunk_, targets_);
+    realiseAndRepair();
 
     // Steps 5, 6 and 8: fit both corners and modes, then schedule by slack
     FitSettings fitSettings;
@@ -205,21 +284,57 @@ void Planner::run(const PreviousPlan* previous) {
         if (editable.empty()) fitSettings.editable.push_back(-1);
     }
 
-    for (int round = 0; round < 4; ++round) {
+    // Rounds of fit and realisation. Where the realised trunk passes a target that the fit met, the next round
+    // keeps a wider margin, because the delay of a chosen cell in place differs a little from its menu figure.
+    double skewMargin = fitSettings.marginPs, capMargin = fitSettings.marginPs;
+    for (int round = 0; round < 8; ++round) {
+        fitSettings.marginPs = skewMargin;
+        fitSettings.capMarginPs = capMargin;
+        // Cells come and go only in the first rounds, so the later ones settle on delays the model predicts well.
+        fitSettings.keepLaunchStatus = round >= 2;
+        if (round > 0) trunk_->buildOptions(edgeSlews());
         schedule_ = fitAndSchedule(*trunk_, targets_, times_, fitSettings);
         if (!schedule_.solved) fail(20, "no padding of the trunk meets the insertion cap and skew rows together");
-        Schedule chosen = schedule_;
-        if (previous) {
-            std::map<int, std::vector<double>> kept;
-            for (const auto& [edge, extra] : chosen.extra)
-                if (editable.count(edge)) kept[edge] = extra;
-            chosen.extra = kept;
+        chooseOptions(schedule_);
+        realiseAndRepair();
+        if (std::getenv("KCTS_DEBUG")) {
+            std::fprintf(stderr, "round %d margins %.2f %.2f\n", round, skewMargin, capMargin);
+            for (int m = 0; m < modes; ++m)
+                for (int c = 0; c < corners; ++c)
+                    for (int k = 0; k < sinks; ++k)
+                        if (times_.clocked[m][c][k])
+                            std::fprintf(stderr, "  %s %s %s expected %.2f got %.2f\n", problem_.modes[m].name.c_str(),
+                                         problem_.corners[c].c_str(), problem_.sinks[k].pin.c_str(), schedule_.expected[m][c][k],
+                                         times_.arrival[m][c][k]);
         }
-        chooseOptions(chosen);
-        trunk_->realise();
-        times_ = collectSinkTimes(*trunk_, targets_);
+
+        bool widened = false;
+        double capExcess = 0.0;
+        for (const auto& row : schedule_.capExcess)
+            for (double value : row) capExcess = std::max(capExcess, value);
+        double overrun = capOverrun();
+        if (round >= 2 && capExcess < 1e-3 && overrun > 0.0 && capMargin < 2.0 * tolerance) {
+            capMargin = std::min(capMargin + overrun + 0.1, 2.0 * tolerance);
+            widened = true;
+        }
+        double skewOver = 0.0;
+        for (const auto& pair : targets_.pinPairs()) {
+            int m = pair.mode, c = pair.corner;
+            if (!times_.clocked[m][c][pair.fromSink] || !times_.clocked[m][c][pair.toSink]) continue;
+            if (schedule_.excess[m][c] > 1e-3) continue;
+            Window range = targets_.skewRange(pair, times_.arrival[m][c][pair.fromSink], times_.arrival[m][c][pair.toSink],
+                                              times_.slew[m][c][pair.fromSink], times_.slew[m][c][pair.toSink]);
+            double target = problem_.settings.skewTargetPs.at(problem_.modes[m].name).at(problem_.corners[c]);
+            skewOver = std::max(skewOver, std::max(std::fabs(range.low), std::fabs(range.high)) - target);
+        }
+        if (round >= 2 && skewOver > 0.0 && skewMargin < 2.0 * tolerance) {
+            skewMargin = std::min(skewMargin + skewOver + 0.1, 2.0 * tolerance);
+            widened = true;
+        }
+        if (round >= 2 && !widened) break;
     }
     balanced_ = schedule_.balanced;
+    scheduled_ = schedule_.target;
 
     // Step 1 again at the planned slews
     computeFloors(times_.slew);
@@ -304,6 +419,32 @@ void Planner::selfCheck() {
             }
         }
 
+    // Targets are relative, so each group of sinks joined by paths takes the common offset that suits it best.
+    std::vector<int> component(sinks);
+    for (int k = 0; k < sinks; ++k) component[k] = k;
+    std::function<int(int)> findRoot = [&](int k) { return component[k] == k ? k : component[k] = findRoot(component[k]); };
+    for (const auto& pair : targets_.pinPairs()) component[findRoot(pair.fromSink)] = findRoot(pair.toSink);
+    std::vector<bool> joined(sinks, false);
+    for (const auto& pair : targets_.pinPairs()) joined[pair.fromSink] = joined[pair.toSink] = true;
+    for (int m = 0; m < modes; ++m)
+        for (int c = 0; c < corners; ++c) {
+            std::map<int, std::vector<double>> differences;
+            for (int k = 0; k < sinks; ++k)
+                if (times_.clocked[m][c][k]) differences[findRoot(k)].push_back(times_.arrival[m][c][k] - scheduled_[m][c][k]);
+            for (auto& [root, list] : differences) {
+                std::sort(list.begin(), list.end());
+                double offset = list.size() % 2 ? list[list.size() / 2] : 0.5 * (list[list.size() / 2 - 1] + list[list.size() / 2]);
+                for (int k = 0; k < sinks; ++k) {
+                    if (!times_.clocked[m][c][k] || findRoot(k) != root) continue;
+                    if (!joined[k]) balanced_[m][c][k] = times_.arrival[m][c][k];
+                    else {
+                        balanced_[m][c][k] += offset;
+                        scheduled_[m][c][k] += offset;
+                    }
+                }
+            }
+        }
+
     // Predictions and entries outside the tolerance
     predictions_.clear();
     std::vector<std::vector<std::vector<double>>> error(modes, std::vector<std::vector<double>>(corners, std::vector<double>(sinks, 0.0)));
@@ -330,10 +471,9 @@ void Planner::selfCheck() {
             }
     auto reasonFor = [&](int k, int m, int c) {
         const Sink& sink = problem_.sinks[k];
-        if (std::fabs(schedule_.target[m][c][k] - balanced_[m][c][k]) > 0.5 * tolerance) return std::string("scheduled_offset");
+        if (std::fabs(scheduled_[m][c][k] - balanced_[m][c][k]) > 0.5 * tolerance) return std::string("scheduled_offset");
         double slew = times_.slew[m][c][k];
-        if (sink.isEntry() && (slew > problem_.settings.entrySlewHighPs + 1e-6 || slew < problem_.settings.entrySlewLowPs - 1e-6))
-            return std::string("slew_floor");
+        if (sink.isEntry() && slew > problem_.settings.entrySlewHighPs + 1e-6) return std::string("slew_floor");
         if (problem_.micrometres(shiftOnPath[m][k]) > 2.0) return std::string("legalisation_shift");
         if (!trunk_->channelProblems.empty()) return std::string("channel_capacity");
         bool otherMode = false;
@@ -375,8 +515,8 @@ void Planner::selfCheck() {
                         break;
                     }
                 if (!found) {
-                    double moved = std::fabs(schedule_.target[m][c][pair.fromSink] - balanced_[m][c][pair.fromSink]) +
-                                   std::fabs(schedule_.target[m][c][pair.toSink] - balanced_[m][c][pair.toSink]);
+                    double moved = std::fabs(scheduled_[m][c][pair.fromSink] - balanced_[m][c][pair.fromSink]) +
+                                   std::fabs(scheduled_[m][c][pair.toSink] - balanced_[m][c][pair.toSink]);
                     if (moved > 0.1) reason = "scheduled_offset";
                 }
             }

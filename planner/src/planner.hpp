@@ -8,6 +8,7 @@
 #include "trunk.hpp"
 
 #include <memory>
+#include <set>
 #include <string>
 #include <vector>
 
@@ -51,11 +52,18 @@ private:
     Schedule schedule_;
     std::vector<std::vector<double>> floors_;
     std::vector<std::vector<std::vector<double>>> balanced_;  // unscheduled targets [mode][corner][sink]
+    std::vector<std::vector<std::vector<double>>> scheduled_;
     std::vector<Prediction> predictions_;
     std::vector<Flag> flags_;
     std::vector<std::vector<double>> skew_, insertion_;
     std::vector<std::string> notes_;
 
+    bool repairElectrical(bool entryWindow);
+    double capOverrun() const;
+    std::set<int> waived_;
+    int lastRepair_ = -1;
+    std::vector<double> edgeSlews() const;
+    void realiseAndRepair();
     void computeFloors(const std::vector<std::vector<std::vector<double>>>& slews);
     void chooseOptions(const Schedule& schedule);
     void selfCheck();

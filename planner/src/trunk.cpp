@@ -105,6 +105,7 @@ void Trunk::chooseRepeater() {
                 bestScore = score;
                 repeaterCell_ = static_cast<int>(k);
                 segmentUm_ = length;
+                delayPerUm_ = delay / length;
             }
         }
     }
@@ -141,93 +142,282 @@ int Trunk::segmentsFor(double lengthUm, double slewLimit, int cellIndex) const {
     return best;
 }
 
+double Trunk::nominalDelay(const std::string& master, const std::string& fromPin, const std::string& toPin) const {
+    const LibertyCell* cell = libraries_.find(slowCorner, master);
+    if (!cell) return 0.0;
+    const TimingArc* arc = cell->arc(fromPin, toPin);
+    if (!arc) return 0.0;
+    return std::max(arc->delay(Edge::Rise, 20.0, 5.0), arc->delay(Edge::Fall, 20.0, 5.0));
+}
+
 void Trunk::buildTopology() {
     nodes.clear();
     trees.clear();
+    moveTargets.clear();
+
+    // Coarse copy of the channel graph for distance estimates while merging
+    const Rect& core = problem_.geometry.core;
+    long long span = std::max(core.x1 - core.x0, core.y1 - core.y0);
+    long long coarsePitch = std::max(problem_.geometry.siteHeight, span / 300);
+    ChannelGraph coarse(problem_, graph_.horizontalWeight(), graph_.verticalWeight(), coarsePitch);
+
+    // Trees in an order where a tree that feeds a clock cell comes before the tree that drives that cell
+    struct Group {
+        const ClockNet* net;
+        std::vector<int> sinks;
+        std::vector<std::string> cellPins;
+    };
+    std::vector<Group> groups;
     for (const auto& net : problem_.clockNets) {
-        std::vector<int> leaves;
-        for (std::size_t k = 0; k < problem_.sinks.size(); ++k) {
-            if (problem_.sinks[k].net != net.name) continue;
-            TreeNode leaf;
-            leaf.sink = static_cast<int>(k);
-            leaf.point = problem_.sinks[k].location;
-            leaf.graphNode = graph_.stub(leaf.point, problem_.sinks[k].side, leaf.stubDbu);
-            if (leaf.graphNode < 0) fail(20, "no channel reaches " + problem_.sinks[k].pin);
-            nodes.push_back(leaf);
-            leaves.push_back(static_cast<int>(nodes.size()) - 1);
-        }
-        if (leaves.empty()) continue;
+        Group group{&net, {}, {}};
+        for (std::size_t k = 0; k < problem_.sinks.size(); ++k)
+            if (problem_.sinks[k].net == net.name) group.sinks.push_back(static_cast<int>(k));
+        if (group.sinks.empty()) continue;
         for (const auto& load : net.loads) {
             const ClockCell* cell = problem_.clockCell(cellOfPin(load));
             if (!cell) continue;
             const CellPin* pin = cell->pin(nameOfPin(load));
-            if (!pin || pin->direction != "input") continue;
-            TreeNode leaf;
-            leaf.cellPin = load;
-            leaf.point = cell->origin;
-            leaf.graphNode = graph_.nearestWireOpen(leaf.point, leaf.stubDbu);
-            if (leaf.graphNode < 0) fail(20, "no channel reaches " + load);
-            nodes.push_back(leaf);
-            leaves.push_back(static_cast<int>(nodes.size()) - 1);
+            if (pin && pin->direction == "input") group.cellPins.push_back(load);
+        }
+        groups.push_back(group);
+    }
+    std::vector<Group> ordered;
+    std::set<std::string> done;
+    for (std::size_t pass = 0; pass <= groups.size() && ordered.size() < groups.size(); ++pass)
+        for (const auto& group : groups) {
+            if (done.count(group.net->name)) continue;
+            bool ready = true;
+            for (const auto& pin : group.cellPins) {
+                const ClockCell* cell = problem_.clockCell(cellOfPin(pin));
+                for (const auto& other : groups)
+                    if (!done.count(other.net->name) && cellOfPin(other.net->driver) == cell->name &&
+                        other.net->name != group.net->name)
+                        ready = false;
+            }
+            if (!ready && pass < groups.size()) continue;
+            ordered.push_back(group);
+            done.insert(group.net->name);
         }
 
+    // Delay below a tree's driver, by the name of the cell that drives it
+    std::map<std::string, double> treeDelay;
+    std::map<std::string, Point> treePoint;
+
+    for (const auto& group : ordered) {
+        const ClockNet& net = *group.net;
+        int treeIndex = static_cast<int>(trees.size());
+        struct Subtree {
+            int node;
+            double delay;
+            int coarseNode;
+            std::vector<float> distance;
+        };
+        std::vector<Subtree> subtrees;
+        auto addSubtree = [&](int nodeIndex, double delay) {
+            Subtree item{nodeIndex, delay, coarse.node(graph_.centre(nodes[nodeIndex].graphNode)), {}};
+            long long offset = 0;
+            if (!coarse.wireOpen(item.coarseNode)) item.coarseNode = coarse.nearestWireOpen(graph_.centre(nodes[nodeIndex].graphNode), offset);
+            item.distance = coarse.distances(item.coarseNode);
+            subtrees.push_back(std::move(item));
+        };
+
+        // Leaves
+        for (int k : group.sinks) {
+            TreeNode leaf;
+            leaf.tree = treeIndex;
+            leaf.sink = k;
+            leaf.point = problem_.sinks[k].location;
+            leaf.graphNode = graph_.stub(leaf.point, problem_.sinks[k].side, leaf.stubDbu);
+            if (leaf.graphNode < 0) fail(20, "no channel reaches " + problem_.sinks[k].pin);
+            nodes.push_back(leaf);
+            addSubtree(static_cast<int>(nodes.size()) - 1, 0.0);
+        }
+        for (const auto& pinName : group.cellPins) {
+            const ClockCell* cell = problem_.clockCell(cellOfPin(pinName));
+            TreeNode leaf;
+            leaf.tree = treeIndex;
+            leaf.cellPin = pinName;
+            leaf.point = cell->origin;
+            // A clock cell that drives a tree already built sits where that tree starts.
+            double below = 0.0;
+            for (const auto& other : problem_.clockNets) {
+                if (cellOfPin(other.driver) == cell->name && treeDelay.count(other.name)) {
+                    leaf.point = treePoint[other.name];
+                    below = treeDelay[other.name] + nominalDelay(cell->master, nameOfPin(pinName), nameOfPin(other.driver));
+                }
+            }
+            // A divider feeds a tree through the bypass mux.
+            if (cell->role == "divider") {
+                for (const auto& other : problem_.clockCells) {
+                    if (other.role != "bypass_mux") continue;
+                    std::string dividerNet;
+                    for (const auto& pin : cell->pins)
+                        if (pin.direction == "output") dividerNet = pin.net;
+                    std::string bypassInput, bypassNet;
+                    for (const auto& pin : other.pins) {
+                        if (pin.direction == "input" && pin.net == dividerNet && !dividerNet.empty()) bypassInput = pin.name;
+                        if (pin.direction == "output") bypassNet = pin.net;
+                    }
+                    if (bypassInput.empty() || !treeDelay.count(bypassNet)) continue;
+                    leaf.point = treePoint[bypassNet];
+                    std::string dividerOutput;
+                    for (const auto& pin : cell->pins)
+                        if (pin.direction == "output") dividerOutput = pin.name;
+                    std::string bypassOutput;
+                    for (const auto& pin : other.pins)
+                        if (pin.direction == "output") bypassOutput = pin.name;
+                    below = treeDelay[bypassNet] + nominalDelay(other.master, bypassInput, bypassOutput) +
+                            nominalDelay(cell->master, nameOfPin(pinName), dividerOutput);
+                }
+            }
+            leaf.graphNode = graph_.nearestWireOpen(leaf.point, leaf.stubDbu);
+            if (leaf.graphNode < 0) fail(20, "no channel reaches " + pinName);
+            nodes.push_back(leaf);
+            addSubtree(static_cast<int>(nodes.size()) - 1, below);
+        }
+
+        // Every leaf must reach the driver
+        {
+            const ClockCell* driverCell = problem_.clockCell(cellOfPin(net.driver));
+            Point driverPoint = driverCell ? driverCell->origin : nodes[subtrees.front().node].point;
+            long long offset = 0;
+            int driverFine = graph_.nearestWireOpen(driverPoint, offset);
+            int driverCoarse = coarse.node(graph_.centre(std::max(driverFine, 0)));
+            if (!coarse.wireOpen(driverCoarse)) driverCoarse = coarse.nearestWireOpen(driverPoint, offset);
+            std::vector<float> reach = coarse.distances(driverCoarse);
+            for (const auto& subtree : subtrees) {
+                if (std::isfinite(reach[subtree.coarseNode])) continue;
+                const TreeNode& leaf = nodes[subtree.node];
+                if (!graph_.route(driverFine, leaf.graphNode).empty()) continue;
+                fail(20, "no channel reaches " + (leaf.sink >= 0 ? problem_.sinks[leaf.sink].pin : leaf.cellPin) +
+                             " from the driver " + net.driver);
+            }
+        }
+
+        // Merge the cheapest pair until one subtree is left
+        const double padWeight = 0.5;
+        while (subtrees.size() > 1) {
+            std::size_t bestA = 0, bestB = 1;
+            double bestCost = std::numeric_limits<double>::infinity();
+            double bestX = 0.0, bestLength = 0.0;
+            for (std::size_t a = 0; a < subtrees.size(); ++a)
+                for (std::size_t b = a + 1; b < subtrees.size(); ++b) {
+                    double length = subtrees[a].distance[subtrees[b].coarseNode];
+                    if (!std::isfinite(length)) continue;
+                    double x = (subtrees[b].delay - subtrees[a].delay + delayPerUm_ * length) / (2.0 * delayPerUm_);
+                    x = std::clamp(x, 0.0, length);
+                    double padding = std::fabs(subtrees[a].delay + delayPerUm_ * x - subtrees[b].delay - delayPerUm_ * (length - x));
+                    double cost = length + padWeight * padding / delayPerUm_;
+                    if (cost < bestCost) {
+                        bestCost = cost;
+                        bestA = a;
+                        bestB = b;
+                        bestX = x;
+                        bestLength = length;
+                    }
+                }
+            if (!std::isfinite(bestCost))
+                fail(20, "the sinks of net " + net.name + " lie in channels that no route joins");
+
+            // Walk from a towards b down b's distance map to the merge point
+            const Subtree& first = subtrees[bestA];
+            const Subtree& second = subtrees[bestB];
+            int current = first.coarseNode;
+            double travelled = 0.0;
+            const int stepColumn[4] = {1, -1, 0, 0};
+            const int stepRow[4] = {0, 0, 1, -1};
+            while (travelled + 1e-9 < bestX && current != second.coarseNode) {
+                int next = -1;
+                float bestValue = second.distance[current];
+                for (int k = 0; k < 4; ++k) {
+                    int column = coarse.column(current) + stepColumn[k], row = coarse.row(current) + stepRow[k];
+                    if (column < 0 || row < 0 || column >= coarse.columns() || row >= coarse.rows()) continue;
+                    int candidate = coarse.node(column, row);
+                    if (second.distance[candidate] < bestValue) {
+                        bestValue = second.distance[candidate];
+                        next = candidate;
+                    }
+                }
+                if (next < 0) break;
+                travelled += second.distance[current] - second.distance[next];
+                current = next;
+            }
+            int mergeNode = graph_.node(coarse.centre(current));
+            if (bestX <= 1e-9) mergeNode = nodes[first.node].graphNode;
+            else if (bestX >= bestLength - 1e-9) mergeNode = nodes[second.node].graphNode;
+            int open = graph_.nearestCellOpen(mergeNode, 400);
+            if (open >= 0 && !nodes[first.node].isLeaf() && mergeNode == nodes[first.node].graphNode) open = mergeNode;
+            if (open >= 0 && !graph_.cellOpen(mergeNode)) mergeNode = open;
+
+            TreeNode merge;
+            merge.tree = treeIndex;
+            merge.graphNode = mergeNode;
+            merge.point = graph_.centre(mergeNode);
+            merge.children = {first.node, second.node};
+            nodes.push_back(merge);
+            int mergeIndex = static_cast<int>(nodes.size()) - 1;
+            nodes[first.node].parent = mergeIndex;
+            nodes[second.node].parent = mergeIndex;
+            double reachFirst = graph_.pitchUm() * (std::abs(graph_.column(mergeNode) - graph_.column(nodes[first.node].graphNode)) +
+                                                    std::abs(graph_.row(mergeNode) - graph_.row(nodes[first.node].graphNode)));
+            double reachSecond = graph_.pitchUm() * (std::abs(graph_.column(mergeNode) - graph_.column(nodes[second.node].graphNode)) +
+                                                     std::abs(graph_.row(mergeNode) - graph_.row(nodes[second.node].graphNode)));
+            double delay = std::max(first.delay + delayPerUm_ * reachFirst, second.delay + delayPerUm_ * reachSecond);
+            std::size_t high = std::max(bestA, bestB), low = std::min(bestA, bestB);
+            subtrees.erase(subtrees.begin() + static_cast<long>(high));
+            subtrees.erase(subtrees.begin() + static_cast<long>(low));
+            addSubtree(mergeIndex, delay);
+        }
+        int top = subtrees.front().node;
+        double topDelay = subtrees.front().delay;
+
+        // Driver: a movable bypass mux goes to the top of its tree, with its divider beside it.
         Tree tree;
         tree.net = net.name;
         tree.driverPin = net.driver;
         const ClockCell* driverCell = problem_.clockCell(cellOfPin(net.driver));
-        if (driverCell) {
+        if (driverCell && driverCell->movable && driverCell->role == "bypass_mux") {
+            tree.driverPoint = nodes[top].point;
+            moveTargets.push_back(PlannedMove{driverCell->name, driverCell->orient, nodes[top].point});
+            std::string dividedInputNet;
+            for (const auto& pin : driverCell->pins)
+                if (pin.direction == "input" && pin.net != net.name) {
+                    for (const auto& other : problem_.clockCells)
+                        if (other.role == "divider" && other.movable)
+                            for (const auto& otherPin : other.pins)
+                                if (otherPin.direction == "output" && otherPin.net == pin.net &&
+                                    std::none_of(moveTargets.begin(), moveTargets.end(), [&](const PlannedMove& move) { return move.cell == other.name; }))
+                                    moveTargets.push_back(PlannedMove{other.name, other.orient, nodes[top].point});
+                }
+        } else if (driverCell) {
             tree.driverPoint = driverCell->origin;
         } else {
-            long long x = 0, y = 0;
-            for (int leaf : leaves) {
-                x += nodes[leaf].point.x;
-                y += nodes[leaf].point.y;
-            }
-            tree.driverPoint = Point{x / static_cast<long long>(leaves.size()), y / static_cast<long long>(leaves.size())};
+            tree.driverPoint = nodes[top].point;
         }
         long long distance = 0;
         tree.driverNode = graph_.nearestWireOpen(tree.driverPoint, distance);
         if (tree.driverNode < 0) fail(20, "no channel reaches the driver " + net.driver);
-        int treeIndex = static_cast<int>(trees.size());
 
         TreeNode root;
         root.tree = treeIndex;
         root.point = tree.driverPoint;
         root.graphNode = tree.driverNode;
+        root.children = {top};
         nodes.push_back(root);
         tree.root = static_cast<int>(nodes.size()) - 1;
-
-        // Hub at the centroid of the leaves
-        long long sumColumn = 0, sumRow = 0;
-        for (int leaf : leaves) {
-            sumColumn += graph_.column(nodes[leaf].graphNode);
-            sumRow += graph_.row(nodes[leaf].graphNode);
-        }
-        int centroid = graph_.node(static_cast<int>(sumColumn / static_cast<long long>(leaves.size())),
-                                   static_cast<int>(sumRow / static_cast<long long>(leaves.size())));
-        int hubNode = graph_.nearestCellOpen(centroid, std::max(graph_.columns(), graph_.rows()));
-        if (hubNode < 0) fail(20, "no free site for a trunk buffer in the core");
-        TreeNode hub;
-        hub.tree = treeIndex;
-        hub.graphNode = hubNode;
-        hub.point = graph_.centre(hubNode);
-        hub.parent = tree.root;
-        hub.path = graph_.route(tree.driverNode, hubNode);
-        if (hub.path.empty()) fail(20, "no channel joins the driver " + net.driver + " to the trunk");
-        nodes.push_back(hub);
-        int hubIndex = static_cast<int>(nodes.size()) - 1;
-        nodes[tree.root].children.push_back(hubIndex);
-
-        for (int leaf : leaves) {
-            TreeNode& item = nodes[leaf];
-            item.tree = treeIndex;
-            item.parent = hubIndex;
-            item.path = graph_.route(hubNode, item.graphNode);
-            if (item.path.empty())
-                fail(20, "no channel reaches " + (item.sink >= 0 ? problem_.sinks[item.sink].pin : item.cellPin));
-            nodes[hubIndex].children.push_back(leaf);
-        }
+        nodes[top].parent = tree.root;
         trees.push_back(tree);
+        treeDelay[net.name] = topDelay;
+        treePoint[net.name] = nodes[top].point;
+    }
+
+    // Routes of every edge on the fine graph
+    for (auto& node : nodes) {
+        if (node.parent < 0) continue;
+        node.path = graph_.route(nodes[node.parent].graphNode, node.graphNode);
+        if (node.path.empty())
+            fail(20, "no channel reaches " + (node.sink >= 0 ? problem_.sinks[node.sink].pin
+                                              : !node.cellPin.empty() ? node.cellPin : std::string("a merge point")));
     }
 }
 
@@ -285,7 +475,7 @@ void Trunk::buildOptions(const std::vector<double>& edgeInputSlew) {
 
     std::vector<std::vector<int>> chains{{}};
     std::vector<std::vector<int>> frontier{{}};
-    for (int length = 1; length <= 4; ++length) {
+    for (int length = 1; length <= 3; ++length) {
         std::vector<std::vector<int>> next;
         for (const auto& chain : frontier)
             for (std::size_t t = 0; t < padTypes.size(); ++t) {
@@ -309,32 +499,20 @@ void Trunk::buildOptions(const std::vector<double>& edgeInputSlew) {
         if (node.parent < 0) continue;
         double inputSlew = n < edgeInputSlew.size() && edgeInputSlew[n] > 0 ? edgeInputSlew[n] : 20.0;
 
-        // Load of the launch cell: the first segment and the next input
-        double pathLength = graph_.pathLengthUm(node.path) + problem_.micrometres(node.stubDbu);
-        double segment = pathLength / std::max(1, node.segments);
+        // Load of the launch cell: its wire with every wire that hangs on it, and the inputs at their ends
+        double segment = hangingWire(static_cast<int>(n));
         std::map<std::string, double> nextCapacitance;
-        for (const auto& corner : problem_.corners) {
-            double capacitance = 0.0;
-            if (node.segments > 1) {
-                const CandidateCell& repeater = problem_.candidates[node.repeater];
-                capacitance = libraries_.cell(corner, repeater.name).pin(repeater.input)->riseCapacitance;
-            } else if (node.sink >= 0) {
-                capacitance = problem_.sinks[node.sink].capacitance.at(corner);
-            } else if (!node.cellPin.empty()) {
-                const ClockCell* cell = problem_.clockCell(cellOfPin(node.cellPin));
-                const LibertyPin* pin = libraries_.cell(corner, cell->master).pin(nameOfPin(node.cellPin));
-                capacitance = pin ? pin->riseCapacitance : 1.0;
-            } else {
-                for (int child : node.children) {
-                    (void)child;
-                    capacitance += 1.0;
-                }
-            }
-            nextCapacitance[corner] = capacitance;
-        }
+        for (const auto& corner : problem_.corners) nextCapacitance[corner] = hangingPins(static_cast<int>(n), corner);
 
+        EdgeOption previous = node.option;
         node.options.clear();
         std::map<std::pair<long long, long long>, std::size_t> seen;
+        if (!node.needsLaunch) {
+            // No cell at all: the edge's wire hangs on the parent's net.
+            EdgeOption none;
+            none.delay.assign(problem_.corners.size(), 0.0);
+            node.options.push_back(none);
+        }
         for (int launch : launchTypes) {
             const CandidateCell& launchCell = problem_.candidates[launch];
             bool fits = true;
@@ -376,13 +554,17 @@ void Trunk::buildOptions(const std::vector<double>& edgeInputSlew) {
                     }
                     option.delay.push_back(delay);
                 }
-                auto key = std::make_pair(std::llround(option.delay[0] * 4.0), std::llround(option.delay.back() * 4.0));
+                auto key = std::make_pair(std::llround(option.delay[0] * 2.0), std::llround(option.delay.back() * 2.0));
                 auto found = seen.find(key);
                 if (found == seen.end()) {
                     seen[key] = node.options.size();
                     node.options.push_back(option);
-                } else if (option.area < node.options[found->second].area) {
-                    node.options[found->second] = option;
+                } else {
+                    // The option in use stays on the menu, otherwise the smaller of two equal options
+                    const EdgeOption& held = node.options[found->second];
+                    bool optionInUse = option.launch == previous.launch && option.pads == previous.pads;
+                    bool heldInUse = held.launch == previous.launch && held.pads == previous.pads;
+                    if (optionInUse || (!heldInUse && option.area < held.area)) node.options[found->second] = option;
                 }
             }
         }
@@ -406,7 +588,12 @@ void Trunk::buildOptions(const std::vector<double>& edgeInputSlew) {
                 minimum = static_cast<int>(i);
         }
         node.minimumOption = minimum;
-        if (node.optionIndex < 0 || node.optionIndex >= static_cast<int>(node.options.size())) node.optionIndex = minimum;
+        // Keep the option in use when it is still on the menu
+        int kept = -1;
+        if (node.optionIndex >= 0)
+            for (std::size_t i = 0; i < node.options.size(); ++i)
+                if (node.options[i].launch == previous.launch && node.options[i].pads == previous.pads) kept = static_cast<int>(i);
+        node.optionIndex = kept >= 0 ? kept : minimum;
         node.option = node.options[node.optionIndex];
     }
 }
@@ -521,7 +708,24 @@ void Trunk::realise() {
     disconnected.clear();
     edgeInputPin_.clear();
     sinkPin_.clear();
+    leafOfPin_.clear();
+    netEdges.clear();
     legalisationShift.clear();
+
+    // Moved clock cells take legal sites first
+    FreeSpace space(problem_);
+    moves.clear();
+    for (const auto& target : moveTargets) {
+        const ClockCell* cell = problem_.clockCell(target.cell);
+        double siteArea = problem_.micrometres(problem_.geometry.siteWidth) * problem_.micrometres(problem_.geometry.siteHeight);
+        int width = std::max(1, static_cast<int>(std::ceil(libraries_.area(cell->master) / siteArea - 1e-6)));
+        Point origin;
+        std::string orient;
+        long long displacement = 0;
+        if (!space.place(target.origin, width, origin, orient, displacement))
+            fail(20, "no free legal site for the moved cell " + target.cell);
+        moves.push_back(PlannedMove{target.cell, orient, origin});
+    }
 
     // Start clock network
     for (const auto& clockCell : problem_.clockCells) {
@@ -553,7 +757,8 @@ void Trunk::realise() {
         sinkPin_[static_cast<int>(k)] = network.addPin(problem_.sinks[k].pin, PinRole::Sink, -1, "", static_cast<int>(k));
 
     std::set<std::string> leafPins;
-    for (const auto& node : nodes) {
+    for (std::size_t n = 0; n < nodes.size(); ++n) {
+        const TreeNode& node = nodes[n];
         if (node.sink >= 0) leafPins.insert(problem_.sinks[node.sink].pin);
         if (!node.cellPin.empty()) leafPins.insert(node.cellPin);
     }
@@ -590,7 +795,8 @@ void Trunk::realise() {
         int currentNet = parentNet;
         bool first = true;
         std::vector<int> stages = node.option.pads;
-        stages.push_back(node.option.launch);
+        if (node.option.launch >= 0) stages.push_back(node.option.launch);
+        else netEdges[parentNet].push_back(nodeIndex);
         std::string prefix = "kcts_" + std::to_string(nodeIndex) + "_";
         int netNumber = 0;
         for (std::size_t s = 0; s < stages.size(); ++s) {
@@ -611,8 +817,10 @@ void Trunk::realise() {
         }
         if (node.sink >= 0) {
             connect(currentNet, sinkPin_[node.sink]);
+            leafOfPin_[sinkPin_[node.sink]] = nodeIndex;
         } else if (!node.cellPin.empty()) {
             connect(currentNet, network.findPin(node.cellPin));
+            leafOfPin_[network.findPin(node.cellPin)] = nodeIndex;
         } else {
             for (int child : node.children) buildEdge(child, currentNet);
         }
@@ -626,13 +834,14 @@ void Trunk::realise() {
             const ClockNet* original = nullptr;
             for (const auto& item : problem_.clockNets)
                 if (item.name == net.name) original = &item;
+            // Leaves are taken off their start net and connected again, so they count as added.
             for (int load : net.loads)
-                if (original && std::find(original->loads.begin(), original->loads.end(), network.pins[load].name) == original->loads.end())
+                if (leafPins.count(network.pins[load].name) ||
+                    (original && std::find(original->loads.begin(), original->loads.end(), network.pins[load].name) == original->loads.end()))
                     net.addedLoads.push_back(load);
         }
 
     // Legal sites
-    FreeSpace space(problem_);
     std::vector<char> placed(network.cells.size(), 0);
     for (std::size_t c = 0; c < network.cells.size(); ++c) {
         NetworkCell& cell = network.cells[c];
@@ -665,6 +874,46 @@ void Trunk::realise() {
     for (auto& net : network.nets) routeNet(net);
 }
 
+double Trunk::hangingWire(int nodeIndex) const {
+    const TreeNode& node = nodes[nodeIndex];
+    double length = (graph_.pathLengthUm(node.path) + problem_.micrometres(node.stubDbu)) / std::max(1, node.segments);
+    if (node.segments > 1 || node.isLeaf()) return length;
+    for (int child : node.children)
+        if (nodes[child].option.launch < 0 && nodes[child].option.pads.empty()) length += hangingWire(child);
+    return length;
+}
+
+double Trunk::hangingPins(int nodeIndex, const std::string& corner) const {
+    const TreeNode& node = nodes[nodeIndex];
+    auto inputCapacitance = [&](int candidate) {
+        const CandidateCell& cell = problem_.candidates[candidate];
+        const LibertyPin* pin = libraries_.cell(corner, cell.name).pin(cell.input);
+        return pin ? pin->riseCapacitance : 1.0;
+    };
+    if (node.segments > 1) return inputCapacitance(node.repeater);
+    if (node.sink >= 0) return problem_.sinks[node.sink].capacitance.at(corner);
+    if (!node.cellPin.empty()) {
+        const ClockCell* cell = problem_.clockCell(cellOfPin(node.cellPin));
+        const LibertyPin* pin = libraries_.cell(corner, cell->master).pin(nameOfPin(node.cellPin));
+        return pin ? pin->riseCapacitance : 1.0;
+    }
+    double total = 0.0;
+    for (int child : node.children) {
+        const EdgeOption& option = nodes[child].option;
+        if (!option.pads.empty()) total += inputCapacitance(option.pads.front());
+        else if (option.launch >= 0) total += inputCapacitance(option.launch);
+        else total += hangingPins(child, corner);
+    }
+    return total;
+}
+
+double Trunk::wireBelow(int nodeIndex) const {
+    const TreeNode& node = nodes[nodeIndex];
+    double length = graph_.pathLengthUm(node.path) + problem_.micrometres(node.stubDbu);
+    for (int child : node.children) length += wireBelow(child);
+    return length;
+}
+
 std::vector<int> Trunk::edgesAbove(int nodeIndex) const {
     std::vector<int> result;
     for (int n = nodeIndex; n >= 0 && nodes[n].parent >= 0; n = nodes[n].parent) result.push_back(n);
@@ -674,6 +923,16 @@ std::vector<int> Trunk::edgesAbove(int nodeIndex) const {
 std::vector<int> Trunk::pathEdges(int sink, const Mode& mode) const {
     std::vector<int> pins;
     return tracePath(sink, mode, pins);
+}
+
+std::vector<int> Trunk::treeEdges(const std::vector<int>& pins) const {
+    std::set<int> edges;
+    for (int pin : pins) {
+        auto found = leafOfPin_.find(pin);
+        if (found == leafOfPin_.end()) continue;
+        for (int edge : edgesAbove(found->second)) edges.insert(edge);
+    }
+    return std::vector<int>(edges.begin(), edges.end());
 }
 
 std::vector<int> Trunk::tracePath(int sink, const Mode& mode, std::vector<int>& pins) const {
@@ -707,7 +966,7 @@ std::vector<int> Trunk::tracePath(int sink, const Mode& mode, std::vector<int>& 
         pin = next;
     }
     std::reverse(pins.begin(), pins.end());
-    return std::vector<int>(edges.begin(), edges.end());
+    return treeEdges(pins);
 }
 
 }  // namespace kcts

@@ -36,6 +36,7 @@ struct TreeNode {
     std::vector<EdgeOption> options;
     int optionIndex = -1;
     int minimumOption = -1;
+    bool needsLaunch = false;
     bool isLeaf() const { return sink >= 0 || !cellPin.empty(); }
 };
 
@@ -71,6 +72,9 @@ public:
     Network network;
     std::vector<std::string> disconnected;
     std::vector<PlannedMove> moves;
+    std::vector<PlannedMove> moveTargets;
+    // Edges without cells whose wire hangs on a net, by net
+    std::map<int, std::vector<int>> netEdges;
     std::vector<std::string> slowCorners;
     std::string slowCorner;
     std::vector<std::string> channelProblems;
@@ -93,6 +97,13 @@ public:
     std::vector<int> pathEdges(int sink, const Mode& mode) const;
     // Same, also giving the pins from the root to the sink.
     std::vector<int> tracePath(int sink, const Mode& mode, std::vector<int>& pins) const;
+    // Tree edges above every leaf among the pins of a clock path.
+    std::vector<int> treeEdges(const std::vector<int>& pins) const;
+    // Wire that a launch cell at the top of an edge drives, in um, and the input capacitance at its ends.
+    double hangingWire(int node) const;
+    double hangingPins(int node, const std::string& corner) const;
+    // Wire of an edge and everything below it, in um.
+    double wireBelow(int node) const;
     // Tree edges above a node including its own edge.
     std::vector<int> edgesAbove(int node) const;
     int edgeInputPin(int node) const { return edgeInputPin_.count(node) ? edgeInputPin_.at(node) : -1; }
@@ -106,11 +117,14 @@ private:
     TimingContext context_;
     int repeaterCell_ = -1;
     double segmentUm_ = 0.0;
+    double delayPerUm_ = 1.0;
     std::map<int, int> edgeInputPin_;
     std::map<int, int> sinkPin_;
+    std::map<int, int> leafOfPin_;
     std::map<std::string, std::vector<int>> padChainsCache_;
 
     void chooseRepeater();
+    double nominalDelay(const std::string& master, const std::string& fromPin, const std::string& toPin) const;
     int segmentsFor(double lengthUm, double slewLimit, int cell) const;
     double stageSlew(int cell, double lengthUm, double loadCapacitance, const std::string& corner) const;
     std::vector<int> routeBetween(const Point& from, const Point& to, long long& extraDbu) const;
