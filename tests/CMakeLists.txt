@@ -31,7 +31,7 @@ foreach(variant format version json key nested_key unreachable)
   set_tests_properties(bad_input_${variant} PROPERTIES LABELS unit TIMEOUT 600 ENVIRONMENT "${UNIT_ENVIRONMENT}")
 endforeach()
 
-set(TCL_ENVIRONMENT KCTS_TEST_WORK=${KCTS_BUILD}/tests/tcl)
+set(TCL_ENVIRONMENT KCTS_PLAN=${KCTS_PLAN} KCTS_TEST_WORK=${KCTS_BUILD}/tests/tcl)
 
 add_test(NAME r7_parity COMMAND ${TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/tcl/r7_parity.tcl)
 set_tests_properties(r7_parity PROPERTIES LABELS tcl TIMEOUT 1800 ENVIRONMENT "${TCL_ENVIRONMENT}")

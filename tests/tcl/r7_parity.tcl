@@ -2,8 +2,9 @@
 source [file join [file dirname [info script]] lib session.tcl]
 check::begin r7_parity
 
-# The divider drives c0 from QN. A trunk of buffers keeps every entry's sense, while one added
-# CKINVDC on p0's branch turns p0/clk negative, which replay must refuse with KCTS-32.
+# The divider drives c0 from QN. The planner's trunk and a hand-made trunk of buffers keep every
+# entry's sense, while one added CKINVDC on p0's branch turns p0/clk negative, which replay must
+# refuse with KCTS-32.
 lassign [session::prepare] odb tables problem
 set senses [session::run start_senses "design::read_design [list $odb] slow
   design::result senses \[design::clock_senses [list [file join $session::case func.sdc]]\]"]
@@ -11,7 +12,27 @@ set start [dict get $senses senses]
 check::that [expr {[dict get $start c0] eq {clk_div {clk_div positive}} && [dict get $start p0] eq {clk {clk positive}}}] \
   "start database: c0 on clk_div and p0 on clk, both positive ($start)"
 
-# Buffers only
+# The planner's own trunk for the tiny case
+set planned [check::path planned.json]
+if {![file executable [check::planner_path]]} {
+  check::that 0 "planner [check::planner_path] is missing"
+} else {
+  set result [check::plan $problem $planned]
+  check::that [expr {[dict get $result code] == 0}] "kcts-plan plans the tiny case: [string trim [dict get $result stderr]]"
+}
+if {[file exists $planned]} {
+  set result [session::replay replay_planned $odb $planned $problem [check::path planned.odb] [check::path planned_report.json]]
+  check::that [expr {[dict get $result code] == 0}] "replay of the planned change list succeeds: [dict get $result message]"
+  if {[file exists [check::path planned.odb]]} {
+    set after [session::run planned_senses "design::read_design [list [check::path planned.odb]] slow
+      design::result senses \[design::clock_senses [list [file join $session::case func.sdc]]\]"]
+    check::that [expr {[dict get $after senses] eq $start}] "planned trunk: every entry keeps its start clock and sense ([dict get $after senses])"
+  } else {
+    check::that 0 "replay wrote [check::path planned.odb]"
+  }
+}
+
+# Buffers only, by hand
 set even [session::change_list [check::path even.json] $problem]
 set result [session::replay replay_even $odb $even $problem [check::path even.odb] [check::path even_report.json]]
 check::that [expr {![dict exists $result session_error] && [dict get $result code] == 0}] \

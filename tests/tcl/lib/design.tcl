@@ -82,9 +82,11 @@ proc design::place_row_cell {name x y} {
   error "no row at y $y um"
 }
 
+# A top session as the flow leaves it: database, one corner's Liberty and the platform's layer RC
 proc design::read_design {odb corner} {
   read_db $odb
   read_liberty_corner $corner
+  source [file join [platform] setRC.tcl]
 }
 
 # Instances, nets and ports as sorted text, to see whether a command changed anything

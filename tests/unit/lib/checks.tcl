@@ -53,8 +53,12 @@ proc check::abort {message} {
   done
 }
 
+proc check::planner_path {} {
+  return [expr {[info exists ::env(KCTS_PLAN)] ? $::env(KCTS_PLAN) : [file join [pwd] build planner kcts-plan]}]
+}
+
 proc check::planner {} {
-  set planner [expr {[info exists ::env(KCTS_PLAN)] ? $::env(KCTS_PLAN) : [file join [pwd] build planner kcts-plan]}]
+  set planner [planner_path]
   if {![file executable $planner]} { abort "planner $planner is missing or not executable" }
   return $planner
 }
