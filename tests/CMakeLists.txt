@@ -36,7 +36,7 @@ set(TCL_ENVIRONMENT KCTS_PLAN=${KCTS_PLAN} KCTS_TEST_WORK=${KCTS_BUILD}/tests/tc
 add_test(NAME r7_parity COMMAND ${TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/tcl/r7_parity.tcl)
 set_tests_properties(r7_parity PROPERTIES LABELS tcl TIMEOUT 1800 ENVIRONMENT "${TCL_ENVIRONMENT}")
 
-foreach(variant turned_instance mixed_corners missing_table stale_digest)
+foreach(variant turned_instance mixed_corners missing_corner missing_table stale_digest)
   add_test(NAME r8_${variant} COMMAND ${TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/tcl/r8_export.tcl ${variant})
   set_tests_properties(r8_${variant} PROPERTIES LABELS tcl TIMEOUT 1800 ENVIRONMENT "${TCL_ENVIRONMENT}")
 endforeach()

@@ -1,5 +1,5 @@
 # R8: export refuses a turned instance, mixed or missing tables and a stale digest
-#   tclsh r8_export.tcl turned_instance|mixed_corners|missing_table|stale_digest
+#   tclsh r8_export.tcl turned_instance|mixed_corners|missing_corner|missing_table|stale_digest
 source [file join [file dirname [info script]] lib session.tcl]
 set variant [lindex $argv 0]
 check::begin r8_$variant
@@ -35,6 +35,11 @@ switch $variant {
     puts $channel "// netlist drop"
     close $channel
     session::latency_table [check::path tinycoder_fast.json] TINYCODER fast -netlist $other
+    set expect {KCTS-11 TINYCODER}
+  }
+  missing_corner {
+    # TINYCODER has a slow table and no fast one
+    set tables [lsearch -all -inline -not $tables *tinycoder_fast*]
     set expect {KCTS-11 TINYCODER}
   }
   missing_table {
