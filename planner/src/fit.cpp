@@ -34,6 +34,19 @@ struct Linear {
     }
 };
 
+// The same expression as a flat list, for fast evaluation
+struct Flat {
+    double constant = 0.0;
+    std::vector<std::pair<int, double>> terms;
+    Flat() = default;
+    explicit Flat(const Linear& linear) : constant(linear.constant), terms(linear.list()) {}
+    double value(const std::vector<double>& values) const {
+        double result = constant;
+        for (const auto& [variable, coefficient] : terms) result += coefficient * values[variable];
+        return result;
+    }
+};
+
 void addAtMost(LinearProgram& program, const Linear& expression, double bound) {
     program.addConstraint(expression.list(), LinearProgram::Sense::LessEqual, bound - expression.constant);
 }
@@ -67,6 +80,7 @@ struct FitModel {
         int mode, corner;
         Linear expression;
         double bound;
+        Flat flat;
     };
     std::vector<SkewRow> skewRows, capRows;
 
@@ -77,6 +91,7 @@ struct FitModel {
         std::vector<double> setups;
         std::vector<std::pair<double, double>> buckets;
         double holdAllowance = 0.0;
+        Flat flatShift, flatHold;
     };
     std::vector<Group> groups;
     std::vector<std::vector<std::vector<Linear>>> arrival;  // [mode][corner][sink]
@@ -92,8 +107,17 @@ struct FitModel {
         return values;
     }
 
+    void flatten() {
+        for (auto& row : skewRows) row.flat = Flat(row.expression);
+        for (auto& row : capRows) row.flat = Flat(row.expression);
+        for (auto& group : groups) {
+            group.flatShift = Flat(group.shift);
+            group.flatHold = Flat(group.hold);
+        }
+    }
+
     double tns(const Group& group, const std::vector<double>& values) const {
-        double shift = group.shift.value(values), total = 0.0;
+        double shift = group.flatShift.value(values), total = 0.0;
         for (double setup : group.setups) total += std::min(0.0, setup + shift);
         return total;
     }
@@ -102,9 +126,9 @@ struct FitModel {
     double objective(const std::vector<double>& values, const std::vector<double>& area) const {
         std::vector<std::vector<double>> excess(modes, std::vector<double>(corners, 0.0)), capExcess = excess;
         for (const auto& row : skewRows)
-            excess[row.mode][row.corner] = std::max(excess[row.mode][row.corner], row.expression.value(values) - row.bound);
+            excess[row.mode][row.corner] = std::max(excess[row.mode][row.corner], row.flat.value(values) - row.bound);
         for (const auto& row : capRows)
-            capExcess[row.mode][row.corner] = std::max(capExcess[row.mode][row.corner], row.expression.value(values) - row.bound);
+            capExcess[row.mode][row.corner] = std::max(capExcess[row.mode][row.corner], row.flat.value(values) - row.bound);
         double total = 0.0;
         for (int m = 0; m < modes; ++m)
             for (int c = 0; c < corners; ++c) total += skewWeight * excess[m][c] + capWeight * capExcess[m][c];
@@ -116,7 +140,7 @@ struct FitModel {
                 double value = tns(group, values);
                 negative[group.mode][group.corner] += value;
                 total -= tnsWeight * value;
-                double shortfall = std::max(0.0, holdMargin - group.hold.value(values));
+                double shortfall = std::max(0.0, holdMargin - group.flatHold.value(values));
                 double within = std::min(shortfall, group.holdAllowance);
                 total += holdWithinWeight * within + holdBeyondWeight * (shortfall - within);
             }
@@ -283,7 +307,7 @@ Schedule fitAndSchedule(const Trunk& trunk, const Targets& targets, const SinkTi
                 group.hold.add(unshared(m, c, bound.fromSink, bound.toSink), -early);
                 std::vector<double> sorted = bound.setups;
                 std::sort(sorted.begin(), sorted.end());
-                const std::size_t maximumBuckets = 16;
+                const std::size_t maximumBuckets = 6;
                 std::size_t perBucket = (sorted.size() + maximumBuckets - 1) / maximumBuckets;
                 for (std::size_t i = 0; i < sorted.size(); i += perBucket) {
                     std::size_t end = std::min(sorted.size(), i + perBucket);
@@ -300,6 +324,8 @@ Schedule fitAndSchedule(const Trunk& trunk, const Targets& targets, const SinkTi
                 model.capRows.push_back({m, c, insertion, cap - settings.capMarginPs});
             }
         }
+
+    model.flatten();
 
     // Phase one: padding that meets the skew rows and the cap, with the least delay
     LinearProgram program;
@@ -418,6 +444,8 @@ Schedule fitAndSchedule(const Trunk& trunk, const Targets& targets, const SinkTi
                     scheduled.addConstraint(tnsRows[m][c], LinearProgram::Sense::LessEqual, -result.tnsUnscheduled[m][c] + 1e-6);
         std::vector<double> scheduledValues;
         double scheduledObjective = 0.0;
+        if (std::getenv("KCTS_DEBUG"))
+            std::fprintf(stderr, "schedule programme: %d variables, %d rows\n", scheduled.variables(), scheduled.constraints());
         if (scheduled.solve(scheduledValues, scheduledObjective)) {
             scheduledValues.resize(program.variables());
             values = scheduledValues;

@@ -2,6 +2,8 @@
 
 #include <algorithm>
 #include <cmath>
+#include <cstdio>
+#include <cstdlib>
 
 namespace kcts {
 
@@ -17,6 +19,7 @@ void LinearProgram::addConstraint(const std::vector<std::pair<int, double>>& ter
 namespace {
 
 constexpr double epsilon = 1e-9;
+long pivotCount = 0;
 
 class Tableau {
 public:
@@ -29,13 +32,19 @@ public:
     void pivot(int pivotRow, int pivotColumn) {
         double scale = at(pivotRow, pivotColumn);
         double* pivotData = &at(pivotRow, 0);
-        for (int c = 0; c <= columns_; ++c) pivotData[c] /= scale;
+        // Only the pivot row's nonzero columns change the other rows.
+        nonzero_.clear();
+        for (int c = 0; c <= columns_; ++c) {
+            if (pivotData[c] == 0.0) continue;
+            pivotData[c] /= scale;
+            nonzero_.push_back(c);
+        }
         for (int r = 0; r <= rows_; ++r) {
             if (r == pivotRow) continue;
-            double factor = at(r, pivotColumn);
-            if (std::fabs(factor) < 1e-14) continue;
             double* rowData = &at(r, 0);
-            for (int c = 0; c <= columns_; ++c) rowData[c] -= factor * pivotData[c];
+            double factor = rowData[pivotColumn];
+            if (factor == 0.0) continue;
+            for (int c : nonzero_) rowData[c] -= factor * pivotData[c];
             rowData[pivotColumn] = 0.0;
         }
     }
@@ -43,6 +52,7 @@ public:
 private:
     int rows_, columns_;
     std::vector<double> data_;
+    std::vector<int> nonzero_;
 };
 
 // Minimises the objective in the last row over the allowed columns. Returns false when unbounded.
@@ -77,6 +87,7 @@ bool runSimplex(Tableau& tableau, std::vector<int>& basis, int allowedColumns) {
             }
         }
         if (leaving < 0) return false;
+        ++pivotCount;
         degenerate = bestRatio < 1e-12 ? degenerate + 1 : 0;
         tableau.pivot(leaving, entering);
         basis[leaving] = entering;
@@ -164,6 +175,8 @@ bool LinearProgram::solve(std::vector<double>& values, double& objective) const 
     }
     if (!runSimplex(tableau, basis, artificialStart)) return false;
 
+    if (std::getenv("KCTS_DEBUG")) std::fprintf(stderr, "simplex %d x %d, %ld pivots\n", m, columns, pivotCount);
+    pivotCount = 0;
     values.assign(structural, 0.0);
     for (int r = 0; r < m; ++r)
         if (basis[r] < structural) values[basis[r]] = tableau.rhs(r);

@@ -252,6 +252,18 @@ ModeCornerTiming timeNetwork(const TimingContext& context, const Network& networ
         result.pins[root].slew[e] = context.rootSlewPs;
     }
 
+    // Liberty cell of every network cell at this corner
+    std::vector<const LibertyCell*> libertyOf(network.cells.size(), nullptr);
+    for (std::size_t c = 0; c < network.cells.size(); ++c)
+        libertyOf[c] = context.libraries.find(corner, network.cells[c].master);
+    auto capacitanceOf = [&](int pin, Edge edge) {
+        const NetworkPin& item = network.pins[pin];
+        if (item.sink >= 0) return context.problem.sinks[item.sink].capacitance.at(corner);
+        if (item.cell >= 0 && item.role == PinRole::CellInput && libertyOf[item.cell])
+            if (const LibertyPin* libertyPin = libertyOf[item.cell]->pin(item.cellPin)) return libertyPin->capacitance(edge);
+        return 0.0;
+    };
+
     std::vector<char> netDone(network.nets.size(), 0);
     std::function<void(int)> driveNet;
     std::function<void(int)> driveCell;
@@ -278,7 +290,7 @@ ModeCornerTiming timeNetwork(const TimingContext& context, const Network& networ
             double loadCapacitance = 0.0;
             std::vector<double> loadCaps;
             for (int load : net.loads) {
-                loadCaps.push_back(pinCapacitance(context, network, load, corner, outputEdge));
+                loadCaps.push_back(capacitanceOf(load, outputEdge));
                 loadCapacitance += loadCaps.back();
             }
             double total = loadCapacitance + wireCapacitance;
@@ -287,14 +299,14 @@ ModeCornerTiming timeNetwork(const TimingContext& context, const Network& networ
             double driverSlew = driverTiming.slew[e];
             if (driver.cell >= 0 && driver.role == PinRole::CellOutput && e == 0) {
                 double limit = context.problem.settings.maxCapacitanceFf;
-                const LibertyCell& cell = context.libraries.cell(corner, network.cells[driver.cell].master);
+                const LibertyCell& cell = *libertyOf[driver.cell];
                 if (const LibertyPin* pin = cell.pin(driver.cellPin))
                     if (pin->maxCapacitance > 0) limit = std::min(limit, pin->maxCapacitance);
                 if (total > limit) result.overloads.push_back(NetLoadCheck{netIndex, total, limit});
             }
             if (driver.cell >= 0 && driver.role == PinRole::CellOutput) {
                 const NetworkCell& cell = network.cells[driver.cell];
-                const LibertyCell& liberty = context.libraries.cell(corner, cell.master);
+                const LibertyCell& liberty = *libertyOf[driver.cell];
                 PiModel pi = reduceLine(resistance, wireCapacitance, loadCapacitance);
                 double bestArrival = -1e30, bestSlew = 0.0;
                 bool any = false;

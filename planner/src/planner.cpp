@@ -174,6 +174,84 @@ void Planner::realiseAndRepair() {
     }
 }
 
+double Planner::realisedObjective() const {
+    const int modes = static_cast<int>(problem_.modes.size());
+    const int corners = static_cast<int>(problem_.corners.size());
+    const int sinks = static_cast<int>(problem_.sinks.size());
+    double total = 0.0;
+
+    // Skew above target and insertion above cap
+    std::vector<std::vector<double>> excess(modes, std::vector<double>(corners, 0.0));
+    for (const auto& pair : targets_.pinPairs()) {
+        int m = pair.mode, c = pair.corner;
+        if (!times_.clocked[m][c][pair.fromSink] || !times_.clocked[m][c][pair.toSink]) continue;
+        Window range = targets_.skewRange(pair, times_.arrival[m][c][pair.fromSink], times_.arrival[m][c][pair.toSink],
+                                          times_.slew[m][c][pair.fromSink], times_.slew[m][c][pair.toSink]);
+        double target = problem_.settings.skewTargetPs.at(problem_.modes[m].name).at(problem_.corners[c]);
+        excess[m][c] = std::max(excess[m][c], std::max(std::fabs(range.low), std::fabs(range.high)) - target);
+    }
+    for (int m = 0; m < modes; ++m)
+        for (int c = 0; c < corners; ++c) total += 1.0e4 * excess[m][c];
+    total += 1.0e5 * std::max(0.0, capOverrun());
+
+    // Distance from the scheduled targets, apart from one common offset per mode and corner
+    for (int m = 0; m < modes; ++m)
+        for (int c = 0; c < corners; ++c) {
+            std::vector<double> differences;
+            for (int k = 0; k < sinks; ++k)
+                if (times_.clocked[m][c][k]) differences.push_back(times_.arrival[m][c][k] - schedule_.target[m][c][k]);
+            if (differences.empty()) continue;
+            double mean = 0.0;
+            for (double value : differences) mean += value / double(differences.size());
+            for (double value : differences) total += std::fabs(value - mean);
+        }
+    return total;
+}
+
+void Planner::polish() {
+    // Swaps of pad and launch masters, timed in place, keep what brings the realised trunk nearest its plan.
+    double current = realisedObjective();
+    for (int sweep = 0; sweep < 3; ++sweep) {
+        bool improved = false;
+        for (auto& [edge, cells] : trunk_->edgeCells) {
+            TreeNode& node = trunk_->nodes[edge];
+            if (node.optionIndex < 0) continue;
+            const EdgeOption& held = node.options[node.optionIndex];
+            std::vector<std::pair<double, int>> near;
+            for (std::size_t o = 0; o < node.options.size(); ++o) {
+                const EdgeOption& option = node.options[o];
+                if (static_cast<int>(o) == node.optionIndex || option.pads.size() != held.pads.size() || option.launch < 0) continue;
+                double distance = 0.0;
+                for (std::size_t c = 0; c < option.delay.size(); ++c) distance += std::fabs(option.delay[c] - held.delay[c]);
+                near.push_back({distance, static_cast<int>(o)});
+            }
+            std::size_t keep = std::min<std::size_t>(24, near.size());
+            std::partial_sort(near.begin(), near.begin() + static_cast<long>(keep), near.end());
+            int best = node.optionIndex;
+            for (std::size_t i = 0; i < keep; ++i) {
+                const EdgeOption& option = node.options[near[i].second];
+                for (std::size_t j = 0; j < cells.size(); ++j)
+                    trunk_->network.cells[cells[j]].master =
+                        problem_.candidates[j < option.pads.size() ? option.pads[j] : option.launch].name;
+                times_ = collectSinkTimes(*trunk_, targets_);
+                double candidate = realisedObjective();
+                if (candidate < current - 1e-6) {
+                    current = candidate;
+                    best = near[i].second;
+                    improved = true;
+                }
+            }
+            node.optionIndex = best;
+            node.option = node.options[best];
+            for (std::size_t j = 0; j < cells.size(); ++j)
+                trunk_->network.cells[cells[j]].master =
+                    problem_.candidates[j < node.option.pads.size() ? node.option.pads[j] : node.option.launch].name;
+        }
+        if (!improved) break;
+    }
+    times_ = collectSinkTimes(*trunk_, targets_);
+}
+
 void Planner::run(const PreviousPlan* previous) {
     const int modes = static_cast<int>(problem_.modes.size());
     const int corners = static_cast<int>(problem_.corners.size());
@@ -333,6 +411,8 @@ void Planner::run(const PreviousPlan* previous) {
         }
         if (round >= 2 && !widened) break;
     }
+    polish();
+    realiseAndRepair();
     balanced_ = schedule_.balanced;
     scheduled_ = schedule_.target;
 

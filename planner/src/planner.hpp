@@ -59,6 +59,8 @@ private:
     std::vector<std::string> notes_;
 
     bool repairElectrical(bool entryWindow);
+    double realisedObjective() const;
+    void polish();
     double capOverrun() const;
     std::set<int> waived_;
     int lastRepair_ = -1;

@@ -513,6 +513,16 @@ void Trunk::buildOptions(const std::vector<double>& edgeInputSlew) {
             none.delay.assign(problem_.corners.size(), 0.0);
             node.options.push_back(none);
         }
+        // Arcs and input capacitances of every candidate, looked up once per corner
+        std::vector<std::vector<const TimingArc*>> arcOf(problem_.corners.size());
+        std::vector<std::vector<double>> inputOf(problem_.corners.size());
+        for (std::size_t c = 0; c < problem_.corners.size(); ++c)
+            for (const auto& candidate : problem_.candidates) {
+                const LibertyCell& cell = libraries_.cell(problem_.corners[c], candidate.name);
+                arcOf[c].push_back(cell.arc(candidate.input, candidate.output));
+                const LibertyPin* pin = cell.pin(candidate.input);
+                inputOf[c].push_back(pin ? pin->riseCapacitance : 1.0);
+            }
         for (int launch : launchTypes) {
             const CandidateCell& launchCell = problem_.candidates[launch];
             bool fits = true;
@@ -537,18 +547,13 @@ void Trunk::buildOptions(const std::vector<double>& edgeInputSlew) {
                 option.area = libraries_.area(launchCell.name);
                 for (int pad : chain) option.area += libraries_.area(problem_.candidates[pad].name);
                 for (std::size_t c = 0; c < problem_.corners.size(); ++c) {
-                    const std::string& corner = problem_.corners[c];
                     double slew = inputSlew, delay = 0.0;
-                    std::vector<int> stages = chain;
-                    stages.push_back(launch);
-                    for (std::size_t s = 0; s < stages.size(); ++s) {
-                        const CandidateCell& stage = problem_.candidates[stages[s]];
-                        const TimingArc* arc = libraries_.cell(corner, stage.name).arc(stage.input, stage.output);
+                    std::size_t stages = chain.size() + 1;
+                    for (std::size_t s = 0; s < stages; ++s) {
+                        int stage = s < chain.size() ? chain[s] : launch;
+                        const TimingArc* arc = arcOf[c][stage];
                         double load = launchLoad[c];
-                        if (s + 1 < stages.size()) {
-                            const CandidateCell& next = problem_.candidates[stages[s + 1]];
-                            load = libraries_.cell(corner, next.name).pin(next.input)->riseCapacitance + 0.2;
-                        }
+                        if (s + 1 < stages) load = inputOf[c][s + 1 < chain.size() ? chain[s + 1] : launch] + 0.2;
                         delay += arc->delay(Edge::Rise, slew, load);
                         slew = arc->transition(Edge::Rise, slew, load);
                     }
@@ -710,6 +715,7 @@ void Trunk::realise() {
     sinkPin_.clear();
     leafOfPin_.clear();
     netEdges.clear();
+    edgeCells.clear();
     legalisationShift.clear();
 
     // Moved clock cells take legal sites first
@@ -802,7 +808,8 @@ void Trunk::realise() {
         for (std::size_t s = 0; s < stages.size(); ++s) {
             int input = -1, output = -1;
             bool launch = s + 1 == stages.size();
-            addNewCell(stages[s], startPoint, launch ? "launch" : "pad" + std::to_string(s), nodeIndex, input, output);
+            int cell = addNewCell(stages[s], startPoint, launch ? "launch" : "pad" + std::to_string(s), nodeIndex, input, output);
+            edgeCells[nodeIndex].push_back(cell);
             connect(currentNet, input);
             if (first) edgeInputPin_[nodeIndex] = input;
             first = false;

@@ -73,6 +73,8 @@ public:
     std::vector<std::string> disconnected;
     std::vector<PlannedMove> moves;
     std::vector<PlannedMove> moveTargets;
+    // Pad and launch cells of every edge, in order, by tree node
+    std::map<int, std::vector<int>> edgeCells;
     // Edges without cells whose wire hangs on a net, by net
     std::map<int, std::vector<int>> netEdges;
     std::vector<std::string> slowCorners;
