@@ -1,0 +1,69 @@
+#!/usr/bin/env bash
+# Harden one partition master: harden.sh MASTER full|reduced
+set -euo pipefail
+
+master=$1
+size=$2
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=${PART_BUILD:-$root/build/part}
+work=$build/$size/$master
+views=$work/views
+cores=${PART_CORES:-4}
+rtl=${PART_RTL:-$root/testchip/rtl}
+
+case $size in full|reduced) ;; *) echo "harden.sh: size must be full or reduced, not '$size'" >&2; exit 1 ;; esac
+test -f "$root/flow/partition/$master.mk" || { echo "harden.sh: no configuration for master '$master'" >&2; exit 1; }
+for tool in openroad sta yosys; do
+  command -v $tool > /dev/null || { echo "harden.sh: $tool is not on PATH" >&2; exit 1; }
+done
+
+orfs=(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/flow/partition/config.mk"
+      MASTER="$master" PART_SIZE="$size" PART_RTL="$rtl" WORK_HOME="$work" NUM_CORES="$cores")
+results=$work/results/asap7/$master/base
+mkdir -p "$work" "$views"
+times=$views/times.txt
+: > "$times"
+
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  "$@"
+  echo "$name $(( $(date +%s) - start ))" >> "$times"
+}
+
+# Layout
+step orfs "${orfs[@]}" finish > "$work/flow.log" 2>&1 || {
+  tail -20 "$work/flow.log" >&2
+  echo "harden.sh: the ORFS flow of $master ($size) failed, log $work/flow.log" >&2
+  exit 1
+}
+
+# Timing views, abstract and latency tables, one corner per process
+for corner in slow fast; do
+  step "views_$corner" "${orfs[@]}" run RUN_SCRIPT="$root/flow/partition/views.tcl" \
+    RUN_LOG_NAME_STEM="views_$corner" PART_CORNER=$corner PART_VIEWS="$views" > "$views/views_$corner.log" 2>&1 || {
+    tail -20 "$views/views_$corner.log" >&2
+    echo "harden.sh: the $corner view of $master failed" >&2
+    exit 1
+  }
+  key=$(echo $corner | tr a-z A-Z)_LIB_FILES
+  libs=$("${orfs[@]}" print-$key | sed -n "s/^$key: //p")
+  test -n "$libs" || { echo "harden.sh: ORFS gave no $key" >&2; exit 1; }
+  step "latency_$corner" env PART_CORNER=$corner PART_LIBS="$libs" PART_MASTER=$master \
+    PART_RESULTS="$results" PART_SDC="$root/testchip/sdc/$master.sdc" \
+    PART_TABLE="$views/${master}_$corner.json" PART_KCTS="$root/tcl/kcts/kcts.tcl" \
+    sta -no_init -no_splash -exit "$root/flow/partition/latency.tcl" > "$views/latency_$corner.log" 2>&1 || {
+    tail -20 "$views/latency_$corner.log" >&2
+    echo "harden.sh: the $corner latency table of $master failed" >&2
+    exit 1
+  }
+done
+
+# Outputs the top flow reads
+for file in "$results/6_final.odb" "$results/6_final.v" "$results/6_final.spef" "$views/$master.lef" \
+            "$views/${master}_slow.lib" "$views/${master}_fast.lib" \
+            "$views/${master}_slow.json" "$views/${master}_fast.json"; do
+  test -s "$file" || { echo "harden.sh: $file is missing or empty" >&2; exit 1; }
+done
+echo "harden.sh: $master ($size) done in $work"

@@ -1,0 +1,13 @@
+# strmerge: stream merge on the core clock, two queue buffers
+PART_VT = RVT
+PART_CLOCK_RATIO = 1
+PART_MARGIN = 1.08
+
+ifeq ($(PART_SIZE),reduced)
+export VERILOG_TOP_PARAMS = REDUCED 1
+PART_WIDTH = 40.0
+PART_HEIGHT = 40.0
+else
+PART_WIDTH = 58.0
+PART_HEIGHT = 56.0
+endif

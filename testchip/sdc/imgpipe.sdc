@@ -1,0 +1,43 @@
+# imgpipe partition constraints (ps, fF)
+
+source /opt/signoff/sdc.tcl
+
+# Core clock
+set core_period 400
+create_clock -name clk -period $core_period [get_ports clk]
+set_clock_uncertainty -setup 20 [get_clocks clk]
+set_clock_uncertainty -hold 5 [get_clocks clk]
+set_input_transition 20 [get_ports clk]
+set_max_transition 60 -clock_path [get_clocks clk]
+set_max_capacitance 150 [current_design]
+
+# Derates
+# The timing views and latency tables are written with these two taken off,
+# because the top applies its own.
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# The line buffers have one typical view, which stands for both corners, so
+# their delays get 10 % either way.
+set memories [get_lib_cells -quiet */fakeram7_256x32]
+if {[llength $memories]} {
+  set_timing_derate -cell_delay -early 0.90 $memories
+  set_timing_derate -cell_delay -late 1.10 $memories
+}
+
+# Ports
+# Budgets count from the registers' mean clock arrival. Every port is
+# registered inside, and the outside of a port path may take 60 % of the
+# period. The resets fan out to most registers, so they get 60 % inside.
+set resets [get_ports {rst_n link_rst_n}]
+set inputs [get_ports {cfg_valid cfg_addr* cfg_data* pix_valid pix_data* west_in_* east_in_* credit}]
+set outputs [all_outputs]
+set_input_transition 30 [all_inputs -no_clocks]
+set_load 5 $outputs
+set outside [at_mean_arrival clk]
+set_input_delay {*}$outside -max [expr {0.6 * $core_period}] $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_input_delay {*}$outside -max [expr {0.4 * $core_period}] $resets
+set_input_delay {*}$outside -min 0 $resets
+set_output_delay {*}$outside -max [expr {0.6 * $core_period}] $outputs
+set_output_delay {*}$outside -min 0 $outputs
