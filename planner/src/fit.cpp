@@ -62,6 +62,7 @@ constexpr double tnsWeight = 1.0;
 constexpr double holdWithinWeight = 2.0;
 constexpr double holdBeyondWeight = 100.0;
 constexpr double worseTnsWeight = 1.0e3;
+constexpr double modeWeight = 1.0;
 
 // Rows of the fit in the pad variables only: one variable per edge and corner, the extra delay above the edge's
 // fastest option.
@@ -95,6 +96,9 @@ struct FitModel {
     };
     std::vector<Group> groups;
     std::vector<std::vector<std::vector<Linear>>> arrival;  // [mode][corner][sink]
+    // Difference between two modes of a sink's offset from a reference sink whose clock path is the same in both
+    std::vector<Linear> modeRows;
+    std::vector<Flat> flatModeRows;
     double holdMargin = 0.0;
 
     std::vector<std::vector<double>> tnsReference;  // [mode][corner], schedule may not fall below it
@@ -108,6 +112,8 @@ struct FitModel {
     }
 
     void flatten() {
+        flatModeRows.clear();
+        for (const auto& row : modeRows) flatModeRows.push_back(Flat(row));
         for (auto& row : skewRows) row.flat = Flat(row.expression);
         for (auto& row : capRows) row.flat = Flat(row.expression);
         for (auto& group : groups) {
@@ -134,6 +140,7 @@ struct FitModel {
             for (int c = 0; c < corners; ++c) total += skewWeight * excess[m][c] + capWeight * capExcess[m][c];
         for (int v = 0; v < variables; ++v) total += padWeight * values[v];
         for (double a : area) total += 0.01 * a;
+        for (const auto& row : flatModeRows) total += modeWeight * std::fabs(row.value(values));
         if (scheduling) {
             std::vector<std::vector<double>> negative(modes, std::vector<double>(corners, 0.0));
             for (const auto& group : groups) {
@@ -325,6 +332,31 @@ Schedule fitAndSchedule(const Trunk& trunk, const Targets& targets, const SinkTi
             }
         }
 
+    // Step 6: sinks whose clock path differs between modes follow a reference sink whose path does not
+    for (int first = 0; first < modes; ++first)
+        for (int second = first + 1; second < modes; ++second) {
+            int reference = -1;
+            std::vector<int> differing;
+            for (int k = 0; k < sinks; ++k) {
+                bool both = true;
+                for (int c = 0; c < corners; ++c) both = both && times.clocked[first][c][k] && times.clocked[second][c][k];
+                if (!both) continue;
+                if (paths[first][k] == paths[second][k]) {
+                    if (reference < 0) reference = k;
+                } else {
+                    differing.push_back(k);
+                }
+            }
+            if (reference < 0) continue;
+            for (int k : differing)
+                for (int c = 0; c < corners; ++c) {
+                    Linear row = model.arrival[second][c][k];
+                    row.add(model.arrival[second][c][reference], -1.0);
+                    row.add(model.arrival[first][c][k], -1.0);
+                    row.add(model.arrival[first][c][reference], 1.0);
+                    model.modeRows.push_back(row);
+                }
+        }
     model.flatten();
 
     // Phase one: padding that meets the skew rows and the cap, with the least delay
@@ -368,6 +400,27 @@ Schedule fitAndSchedule(const Trunk& trunk, const Targets& targets, const SinkTi
             program.addConstraint({{other, 1.0}, {base, -ratioHigh}}, LinearProgram::Sense::LessEqual, 0.0);
         }
     }
+    for (const auto& row : model.modeRows) {
+        int deviation = program.addVariable(modeWeight);
+        Linear above = row, below = row;
+        above.terms[deviation] -= 1.0;
+        addAtMost(program, above, 0.0);
+        below.terms[deviation] += 1.0;
+        addAtLeast(program, below, 0.0);
+    }
+
+    // After a netlist drop the padding moves as little as it can from what the earlier plan placed.
+    if (settings.stickToCurrent)
+        for (std::size_t e = 0; e < model.edges.size(); ++e) {
+            if (!model.editable[e]) continue;
+            for (int c = 0; c < corners; ++c) {
+                int x = model.variable[e][c];
+                program.setCost(x, 0.0);
+                int deviation = program.addVariable(10.0 * padWeight);
+                program.addConstraint({{deviation, 1.0}, {x, -1.0}}, LinearProgram::Sense::GreaterEqual, -model.currentExtra[e][c]);
+                program.addConstraint({{deviation, 1.0}, {x, 1.0}}, LinearProgram::Sense::GreaterEqual, model.currentExtra[e][c]);
+            }
+        }
     std::vector<std::vector<int>> excess(modes, std::vector<int>(corners)), capExcess = excess;
     for (int m = 0; m < modes; ++m)
         for (int c = 0; c < corners; ++c) {
@@ -577,7 +630,12 @@ Schedule fitAndSchedule(const Trunk& trunk, const Targets& targets, const SinkTi
     }
 
     result.solved = true;
-    for (std::size_t e = 0; e < model.edges.size(); ++e) result.choice[model.edges[e]] = choice[e];
+    for (std::size_t e = 0; e < model.edges.size(); ++e) {
+        result.choice[model.edges[e]] = choice[e];
+        std::vector<double> change(corners);
+        for (int c = 0; c < corners; ++c) change[c] = values[model.variable[e][c]] - model.currentExtra[e][c];
+        result.change[model.edges[e]] = change;
+    }
     result.tnsScheduled.assign(modes, std::vector<double>(corners, 0.0));
     for (const auto& group : model.groups) result.tnsScheduled[group.mode][group.corner] += model.tns(group, chosen);
     for (const auto& group : model.groups) {

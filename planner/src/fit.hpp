@@ -27,6 +27,7 @@ struct HoldNote {
 struct Schedule {
     bool solved = false;
     std::map<int, int> choice;                                  // tree node to the option chosen
+    std::map<int, std::vector<double>> change;                  // tree node to the programme's change of padding
     std::vector<std::vector<std::vector<double>>> target;       // [mode][corner][sink], scheduled
     std::vector<std::vector<std::vector<double>>> balanced;     // [mode][corner][sink], before scheduling
     std::vector<std::vector<std::vector<double>>> expected;     // [mode][corner][sink], with the options chosen
@@ -41,6 +42,7 @@ struct FitSettings {
     double marginPs = 0.0;
     double capMarginPs = 0.0;
     bool keepLaunchStatus = false;
+    bool stickToCurrent = false;
     // Edges whose padding may change, or empty for every edge.
     std::vector<int> editable;
 };

@@ -316,49 +316,18 @@ void Planner::run(const PreviousPlan* previous) {
     double tolerance = problem_.settings.tolerancePs;
     fitSettings.marginPs = 0.25 * tolerance;
     if (previous) {
-        // A netlist drop changes only the branches whose targets moved.
-        Schedule fresh = fitAndSchedule(*trunk_, targets_, times_, fitSettings);
+        // A netlist drop changes only the branches whose targets moved: those whose padding the fit, held close
+        // to the earlier plan, wants to change.
+        FitSettings drop = fitSettings;
+        drop.stickToCurrent = true;
+        drop.schedule = false;
+        Schedule fresh = fitAndSchedule(*trunk_, targets_, times_, drop);
         if (!fresh.solved) fail(20, "the fit of the earlier trunk has no solution");
-        std::set<int> moved;
-        for (int k = 0; k < sinks; ++k) {
-            auto found = previous->targets.find(problem_.sinks[k].pin);
-            for (int m = 0; m < modes; ++m)
-                for (int c = 0; c < corners; ++c) {
-                    if (!times_.clocked[m][c][k]) continue;
-                    if (found == previous->targets.end()) {
-                        moved.insert(k);
-                        continue;
-                    }
-                    auto mode = found->second.find(problem_.modes[m].name);
-                    if (mode == found->second.end() || !mode->second.count(problem_.corners[c])) {
-                        moved.insert(k);
-                        continue;
-                    }
-                    if (std::fabs(mode->second.at(problem_.corners[c]) - fresh.balanced[m][c][k]) > 0.5 * tolerance)
-                        moved.insert(k);
-                }
-        }
-        for (std::size_t n = 0; n < trunk_->nodes.size(); ++n) {
-            const TreeNode& node = trunk_->nodes[n];
-            if (node.parent < 0) continue;
-            // Edges whose every sink below moved
-            std::vector<int> stack{static_cast<int>(n)};
-            bool all = true, any = false;
-            while (!stack.empty()) {
-                int current = stack.back();
-                stack.pop_back();
-                const TreeNode& item = trunk_->nodes[current];
-                if (item.sink >= 0) {
-                    any = true;
-                    if (!moved.count(item.sink)) all = false;
-                }
-                for (int child : item.children) stack.push_back(child);
-            }
-            if (any && all) editable.insert(static_cast<int>(n));
-        }
+        for (const auto& [edge, change] : fresh.change)
+            for (double value : change)
+                if (std::fabs(value) > 0.25 * tolerance) editable.insert(edge);
         fitSettings.editable.assign(editable.begin(), editable.end());
-        notes_.push_back("netlist drop: " + std::to_string(moved.size()) + " sinks moved, " +
-                         std::to_string(editable.size()) + " edges re-padded");
+        notes_.push_back("netlist drop: " + std::to_string(editable.size()) + " edges re-padded");
         if (editable.empty()) fitSettings.editable.push_back(-1);
     }
 
