@@ -148,6 +148,8 @@ double Planner::capOverrun() const {
 }
 
 void Planner::realiseAndRepair() {
+    // Cells that stay keep their sites from one realisation to the next, so the rounds see steady wires.
+    trunk_->pinCurrentCells();
     trunk_->realise();
     times_ = collectSinkTimes(*trunk_, targets_);
     // Hard limits first, then the entry slew window wherever it costs no insertion beyond the cap
@@ -216,6 +218,7 @@ void Planner::polish() {
         for (auto& [edge, cells] : trunk_->edgeCells) {
             TreeNode& node = trunk_->nodes[edge];
             if (node.optionIndex < 0) continue;
+            if (!editable_.empty() && !editable_.count(edge)) continue;
             const EdgeOption& held = node.options[node.optionIndex];
             std::vector<std::pair<double, int>> near;
             for (std::size_t o = 0; o < node.options.size(); ++o) {
@@ -273,10 +276,8 @@ void Planner::run(const PreviousPlan* previous) {
     trunk_->buildTopology();
     trunk_->bufferEdges();
     trunk_->buildOptions({});
-    if (previous) {
-        for (auto& node : trunk_->nodes) (void)node;
+    if (previous)
         for (const auto& [name, cell] : previous->origins) trunk_->pinned[name] = cell;
-    }
     realiseAndRepair();
 
     // Menus again with the slews the edges really see
@@ -327,6 +328,8 @@ void Planner::run(const PreviousPlan* previous) {
             for (double value : change)
                 if (std::fabs(value) > 0.25 * tolerance) editable.insert(edge);
         fitSettings.editable.assign(editable.begin(), editable.end());
+        editable_ = editable;
+        if (editable_.empty()) editable_.insert(-1);
         notes_.push_back("netlist drop: " + std::to_string(editable.size()) + " edges re-padded");
         if (editable.empty()) fitSettings.editable.push_back(-1);
     }

@@ -63,6 +63,7 @@ private:
     void polish();
     double capOverrun() const;
     std::set<int> waived_;
+    std::set<int> editable_;
     int lastRepair_ = -1;
     std::vector<double> edgeSlews() const;
     void realiseAndRepair();

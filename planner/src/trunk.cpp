@@ -881,6 +881,11 @@ void Trunk::realise() {
     for (auto& net : network.nets) routeNet(net);
 }
 
+void Trunk::pinCurrentCells() {
+    for (const auto& cell : network.cells)
+        if (cell.isNew) pinned[cell.name] = PlannedCell{cell.name, cell.master, cell.orient, cell.origin, 0};
+}
+
 double Trunk::hangingWire(int nodeIndex) const {
     const TreeNode& node = nodes[nodeIndex];
     double length = (graph_.pathLengthUm(node.path) + problem_.micrometres(node.stubDbu)) / std::max(1, node.segments);

@@ -90,6 +90,8 @@ public:
     void buildOptions(const std::vector<double>& edgeInputSlew);
     // Network with legal sites and routed nets for the current options.
     void realise();
+    // Keep the sites of the current new cells for the next realisation.
+    void pinCurrentCells();
 
     const Problem& problem() const { return problem_; }
     const TimingContext& context() const { return context_; }
