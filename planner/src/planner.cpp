@@ -12,6 +12,7 @@
 #include <iomanip>
 #include <set>
 #include <sstream>
+#include <tuple>
 
 namespace kcts {
 
@@ -176,6 +177,45 @@ void Planner::realiseAndRepair() {
     }
 }
 
+void Planner::realisedSlack(std::vector<std::vector<double>>& tns,
+                            std::map<std::tuple<int, int, int, int>, double>& holdWorst) const {
+    // Setup and hold of the realised arrivals, with the derate on the trunk that the two ends do not share
+    const int modes = static_cast<int>(problem_.modes.size());
+    const int corners = static_cast<int>(problem_.corners.size());
+    const int sinks = static_cast<int>(problem_.sinks.size());
+    const double late = problem_.settings.derateLate - 1.0, early = 1.0 - problem_.settings.derateEarly;
+    std::vector<std::vector<std::vector<int>>> pathPins(modes, std::vector<std::vector<int>>(sinks));
+    for (int m = 0; m < modes; ++m)
+        for (int k = 0; k < sinks; ++k)
+            if (problem_.sinks[k].modes.count(problem_.modes[m].name)) trunk_->tracePath(k, problem_.modes[m], pathPins[m][k]);
+    auto unshared = [&](int m, int c, int first, int second) {
+        const std::vector<int>& a = pathPins[m][first];
+        const std::vector<int>& b = pathPins[m][second];
+        std::size_t common = 0;
+        while (common < a.size() && common < b.size() && a[common] == b[common]) ++common;
+        double split = 0.0;
+        if (common > 0) {
+            const PinTiming& pin = times_.timing[m][c].pins[a[common - 1]];
+            split = std::max(pin.arrival[0], pin.arrival[1]);
+        }
+        return times_.arrival[m][c][first] - split;
+    };
+    tns.assign(modes, std::vector<double>(corners, 0.0));
+    holdWorst.clear();
+    for (const auto& pair : targets_.pinPairs()) {
+        int m = pair.mode, c = pair.corner;
+        if (!times_.clocked[m][c][pair.fromSink] || !times_.clocked[m][c][pair.toSink]) continue;
+        double offset = times_.arrival[m][c][pair.toSink] - times_.arrival[m][c][pair.fromSink];
+        double launch = unshared(m, c, pair.fromSink, pair.toSink), capture = unshared(m, c, pair.toSink, pair.fromSink);
+        double setup = pair.setupPs + offset - late * launch - early * capture;
+        double hold = pair.holdPs - offset - late * capture - early * launch;
+        tns[m][c] += std::min(0.0, setup);
+        auto key = std::make_tuple(m, c, pair.fromSink, pair.toSink);
+        auto found = holdWorst.find(key);
+        if (found == holdWorst.end() || hold < found->second) holdWorst[key] = hold;
+    }
+}
+
 double Planner::realisedObjective() const {
     const int modes = static_cast<int>(problem_.modes.size());
     const int corners = static_cast<int>(problem_.corners.size());
@@ -196,6 +236,18 @@ double Planner::realisedObjective() const {
         for (int c = 0; c < corners; ++c) total += 1.0e4 * excess[m][c];
     total += 1.0e5 * std::max(0.0, capOverrun());
 
+    // Setup TNS, never below the balanced fit's, and hold below its margin
+    std::vector<std::vector<double>> tns;
+    std::map<std::tuple<int, int, int, int>, double> holdWorst;
+    realisedSlack(tns, holdWorst);
+    for (int m = 0; m < modes; ++m)
+        for (int c = 0; c < corners; ++c) {
+            total -= tns[m][c];
+            if (!schedule_.tnsUnscheduled.empty() && tns[m][c] < schedule_.tnsUnscheduled[m][c])
+                total += 1.0e3 * (schedule_.tnsUnscheduled[m][c] - tns[m][c]);
+        }
+    for (const auto& [key, slack] : holdWorst) total += 2.0 * std::max(0.0, problem_.settings.holdMarginPs - slack);
+
     // Distance from the scheduled targets, apart from one common offset per mode and corner
     for (int m = 0; m < modes; ++m)
         for (int c = 0; c < corners; ++c) {
@@ -205,7 +257,7 @@ double Planner::realisedObjective() const {
             if (differences.empty()) continue;
             double mean = 0.0;
             for (double value : differences) mean += value / double(differences.size());
-            for (double value : differences) total += std::fabs(value - mean);
+            for (double value : differences) total += 0.1 * std::fabs(value - mean);
         }
     return total;
 }
@@ -575,15 +627,18 @@ void Planner::selfCheck() {
             flags_.push_back(Flag{pair.fromPin, pair.toPin, problem_.modes[m].name, problem_.corners[c], reason, worst - target});
         }
     }
-    for (const auto& note : schedule_.holdNotes) {
+    std::map<std::tuple<int, int, int, int>, double> holdWorst;
+    realisedSlack(tnsPlanned_, holdWorst);
+    for (const auto& [key, slack] : holdWorst) {
+        if (slack >= problem_.settings.holdMarginPs) continue;
+        auto [m, c, from, to] = key;
         std::ostringstream text;
-        text << std::fixed << std::setprecision(1) << "hold " << problem_.sinks[note.fromSink].pin << " to "
-             << problem_.sinks[note.toSink].pin << " in " << problem_.modes[note.mode].name << " "
-             << problem_.corners[note.corner] << ": " << note.slackPs << " ps against a margin of "
-             << problem_.settings.holdMarginPs << " ps (" << note.referencePs << " ps unscheduled)";
+        text << std::fixed << std::setprecision(1) << "hold " << problem_.sinks[from].pin << " to " << problem_.sinks[to].pin
+             << " in " << problem_.modes[m].name << " " << problem_.corners[c] << ": " << slack << " ps against a margin of "
+             << problem_.settings.holdMarginPs << " ps";
         notes_.push_back(text.str());
-        flags_.push_back(Flag{problem_.sinks[note.fromSink].pin, problem_.sinks[note.toSink].pin, problem_.modes[note.mode].name,
-                              problem_.corners[note.corner], "scheduled_offset", note.slackPs - problem_.settings.holdMarginPs});
+        flags_.push_back(Flag{problem_.sinks[from].pin, problem_.sinks[to].pin, problem_.modes[m].name, problem_.corners[c],
+                              "scheduled_offset", slack - problem_.settings.holdMarginPs});
     }
     for (int m = 0; m < modes; ++m)
         for (int c = 0; c < corners; ++c)
@@ -787,7 +842,7 @@ std::string Planner::report(double runtimeSeconds) const {
     std::ostringstream text;
     text << std::fixed << std::setprecision(1);
     text << "kcts-plan " << problem_.design << "\n\n";
-    text << "mode     corner   floor  target   skew  insertion    cap  TNS unscheduled  TNS scheduled\n";
+    text << "mode     corner   floor  target   skew  insertion    cap  TNS balanced  TNS planned\n";
     for (std::size_t m = 0; m < problem_.modes.size(); ++m)
         for (std::size_t c = 0; c < problem_.corners.size(); ++c) {
             const std::string& mode = problem_.modes[m].name;
@@ -795,9 +850,9 @@ std::string Planner::report(double runtimeSeconds) const {
             text << std::left << std::setw(9) << mode << std::setw(7) << corner << std::right << std::setw(7)
                  << floors_[m][c] << std::setw(8) << problem_.settings.skewTargetPs.at(mode).at(corner) << std::setw(7)
                  << skew_[m][c] << std::setw(11) << insertion_[m][c] << std::setw(7)
-                 << problem_.settings.insertionCapPs.at(mode).at(corner) << std::setw(17)
-                 << (schedule_.tnsUnscheduled.empty() ? 0.0 : schedule_.tnsUnscheduled[m][c]) << std::setw(15)
-                 << (schedule_.tnsScheduled.empty() ? 0.0 : schedule_.tnsScheduled[m][c]) << "\n";
+                 << problem_.settings.insertionCapPs.at(mode).at(corner) << std::setw(14)
+                 << (schedule_.tnsUnscheduled.empty() ? 0.0 : schedule_.tnsUnscheduled[m][c]) << std::setw(13)
+                 << tnsPlanned_[m][c] << "\n";
         }
     int cells = 0;
     for (const auto& cell : trunk_->network.cells) cells += cell.isNew ? 1 : 0;

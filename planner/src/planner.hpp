@@ -9,6 +9,7 @@
 
 #include <memory>
 #include <set>
+#include <tuple>
 #include <string>
 #include <vector>
 
@@ -55,11 +56,12 @@ private:
     std::vector<std::vector<std::vector<double>>> scheduled_;
     std::vector<Prediction> predictions_;
     std::vector<Flag> flags_;
-    std::vector<std::vector<double>> skew_, insertion_;
+    std::vector<std::vector<double>> skew_, insertion_, tnsPlanned_;
     std::vector<std::string> notes_;
 
     bool repairElectrical(bool entryWindow);
     double realisedObjective() const;
+    void realisedSlack(std::vector<std::vector<double>>& tns, std::map<std::tuple<int, int, int, int>, double>& holdWorst) const;
     void polish();
     double capOverrun() const;
     std::set<int> waived_;
