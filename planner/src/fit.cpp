@@ -4,8 +4,6 @@
 
 #include <algorithm>
 #include <cmath>
-#include <cstdio>
-#include <cstdlib>
 #include <set>
 
 namespace kcts {
@@ -293,10 +291,10 @@ Schedule fitAndSchedule(const Trunk& trunk, const Targets& targets, const SinkTi
                 if (!times.clocked[m][c][bound.fromSink] || !times.clocked[m][c][bound.toSink]) continue;
                 Linear difference = model.arrival[m][c][bound.toSink];
                 difference.add(model.arrival[m][c][bound.fromSink], -1.0);
-                model.skewRows.push_back({m, c, difference, target - settings.marginPs + bound.upper});
+                model.skewRows.push_back({m, c, difference, target - settings.marginPs + bound.upper, {}});
                 Linear reverse = model.arrival[m][c][bound.fromSink];
                 reverse.add(model.arrival[m][c][bound.toSink], -1.0);
-                model.skewRows.push_back({m, c, reverse, target - settings.marginPs + bound.lower});
+                model.skewRows.push_back({m, c, reverse, target - settings.marginPs + bound.lower, {}});
 
                 FitModel::Group group;
                 group.mode = m;
@@ -328,7 +326,7 @@ Schedule fitAndSchedule(const Trunk& trunk, const Targets& targets, const SinkTi
                 if (!times.clocked[m][c][k]) continue;
                 Linear insertion = model.arrival[m][c][k];
                 insertion.constant += internalLatency(problem, targets, k, m, c, times.slew[m][c][k]);
-                model.capRows.push_back({m, c, insertion, cap - settings.capMarginPs});
+                model.capRows.push_back({m, c, insertion, cap - settings.capMarginPs, {}});
             }
         }
 
@@ -497,8 +495,6 @@ Schedule fitAndSchedule(const Trunk& trunk, const Targets& targets, const SinkTi
                     scheduled.addConstraint(tnsRows[m][c], LinearProgram::Sense::LessEqual, -result.tnsUnscheduled[m][c] + 1e-6);
         std::vector<double> scheduledValues;
         double scheduledObjective = 0.0;
-        if (std::getenv("KCTS_DEBUG"))
-            std::fprintf(stderr, "schedule programme: %d variables, %d rows\n", scheduled.variables(), scheduled.constraints());
         if (scheduled.solve(scheduledValues, scheduledObjective)) {
             scheduledValues.resize(program.variables());
             values = scheduledValues;
@@ -619,16 +615,6 @@ Schedule fitAndSchedule(const Trunk& trunk, const Targets& targets, const SinkTi
         }
         if (!improved) break;
     }
-    std::vector<double> chosen = model.valuesOf(choice);
-    if (std::getenv("KCTS_DEBUG")) {
-        std::fprintf(stderr, "fit: scheduling %d objective %.3f\n", model.scheduling ? 1 : 0, current);
-        for (std::size_t e = 0; e < model.edges.size(); ++e) {
-            std::fprintf(stderr, "  edge %d options %zu choice %d lp", model.edges[e], model.optionExtra[e].size(), choice[e]);
-            for (int c = 0; c < corners; ++c) std::fprintf(stderr, " %.2f/%.2f", values[model.variable[e][c]], chosen[model.variable[e][c]]);
-            std::fprintf(stderr, "\n");
-        }
-    }
-
     result.solved = true;
     for (std::size_t e = 0; e < model.edges.size(); ++e) {
         result.choice[model.edges[e]] = choice[e];
@@ -636,19 +622,6 @@ Schedule fitAndSchedule(const Trunk& trunk, const Targets& targets, const SinkTi
         for (int c = 0; c < corners; ++c) change[c] = values[model.variable[e][c]] - model.currentExtra[e][c];
         result.change[model.edges[e]] = change;
     }
-    result.tnsScheduled.assign(modes, std::vector<double>(corners, 0.0));
-    for (const auto& group : model.groups) result.tnsScheduled[group.mode][group.corner] += model.tns(group, chosen);
-    for (const auto& group : model.groups) {
-        double slack = group.hold.value(chosen);
-        if (slack < model.holdMargin - 1e-6)
-            result.holdNotes.push_back(HoldNote{group.mode, group.corner, group.from, group.to, slack,
-                                                model.holdMargin - group.holdAllowance});
-    }
-    result.expected.assign(modes, std::vector<std::vector<double>>(corners, std::vector<double>(sinks, 0.0)));
-    for (int m = 0; m < modes; ++m)
-        for (int c = 0; c < corners; ++c)
-            for (int k = 0; k < sinks; ++k)
-                if (times.clocked[m][c][k]) result.expected[m][c][k] = model.arrival[m][c][k].value(chosen);
     result.target.assign(modes, std::vector<std::vector<double>>(corners, std::vector<double>(sinks, 0.0)));
     result.excess.assign(modes, std::vector<double>(corners, 0.0));
     result.capExcess = result.excess;

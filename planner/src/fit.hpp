@@ -19,22 +19,15 @@ struct SinkTimes {
 
 SinkTimes collectSinkTimes(const Trunk& trunk, const Targets& targets);
 
-struct HoldNote {
-    int mode = -1, corner = -1, fromSink = -1, toSink = -1;
-    double slackPs = 0.0, referencePs = 0.0;
-};
-
 struct Schedule {
     bool solved = false;
     std::map<int, int> choice;                                  // tree node to the option chosen
     std::map<int, std::vector<double>> change;                  // tree node to the programme's change of padding
     std::vector<std::vector<std::vector<double>>> target;       // [mode][corner][sink], scheduled
     std::vector<std::vector<std::vector<double>>> balanced;     // [mode][corner][sink], before scheduling
-    std::vector<std::vector<std::vector<double>>> expected;     // [mode][corner][sink], with the options chosen
     std::vector<std::vector<double>> excess;                    // [mode][corner] skew above target
     std::vector<std::vector<double>> capExcess;                 // [mode][corner] insertion above cap
-    std::vector<std::vector<double>> tnsUnscheduled, tnsScheduled;
-    std::vector<HoldNote> holdNotes;
+    std::vector<std::vector<double>> tnsUnscheduled;
 };
 
 struct FitSettings {

@@ -2,8 +2,6 @@
 
 #include <algorithm>
 #include <cmath>
-#include <cstdio>
-#include <cstdlib>
 
 namespace kcts {
 
@@ -19,7 +17,6 @@ void LinearProgram::addConstraint(const std::vector<std::pair<int, double>>& ter
 namespace {
 
 constexpr double epsilon = 1e-9;
-long pivotCount = 0;
 
 class Tableau {
 public:
@@ -87,7 +84,6 @@ bool runSimplex(Tableau& tableau, std::vector<int>& basis, int allowedColumns) {
             }
         }
         if (leaving < 0) return false;
-        ++pivotCount;
         degenerate = bestRatio < 1e-12 ? degenerate + 1 : 0;
         tableau.pivot(leaving, entering);
         basis[leaving] = entering;
@@ -175,8 +171,6 @@ bool LinearProgram::solve(std::vector<double>& values, double& objective) const 
     }
     if (!runSimplex(tableau, basis, artificialStart)) return false;
 
-    if (std::getenv("KCTS_DEBUG")) std::fprintf(stderr, "simplex %d x %d, %ld pivots\n", m, columns, pivotCount);
-    pivotCount = 0;
     values.assign(structural, 0.0);
     for (int r = 0; r < m; ++r)
         if (basis[r] < structural) values[basis[r]] = tableau.rhs(r);

@@ -110,17 +110,6 @@ Point Network::pinLocation(const Problem& problem, int pin) const {
     return Point{};
 }
 
-double pinCapacitance(const TimingContext& context, const Network& network, int pin, const std::string& corner,
-                      Edge edge) {
-    const NetworkPin& item = network.pins[pin];
-    if (item.sink >= 0) return context.problem.sinks[item.sink].capacitance.at(corner);
-    if (item.cell >= 0 && item.role == PinRole::CellInput) {
-        const LibertyCell& cell = context.libraries.cell(corner, network.cells[item.cell].master);
-        if (const LibertyPin* libertyPin = cell.pin(item.cellPin)) return libertyPin->capacitance(edge);
-    }
-    return 0.0;
-}
-
 void rampThroughPole(double driverSlew, double timeConstant, double& delay, double& slew) {
     // The driver ramp runs from 0 to 100 percent, so its 10-90 slew is 0.8 of its length.
     double ramp = std::max(driverSlew / 0.8, 1e-6);

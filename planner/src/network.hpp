@@ -118,9 +118,6 @@ std::vector<int> activeInputs(const TimingContext& context, const Network& netwo
 ModeCornerTiming timeNetwork(const TimingContext& context, const Network& network, const Mode& mode,
                              const std::string& corner);
 
-double pinCapacitance(const TimingContext& context, const Network& network, int pin, const std::string& corner,
-                      Edge edge);
-
 // Wire delay and slew at a load for a driver ramp through an RC time constant.
 void rampThroughPole(double driverSlew, double timeConstant, double& delay, double& slew);
 

@@ -6,8 +6,6 @@
 
 #include <algorithm>
 #include <cmath>
-#include <cstdio>
-#include <cstdlib>
 #include <functional>
 #include <iomanip>
 #include <set>
@@ -399,16 +397,6 @@ void Planner::run(const PreviousPlan* previous) {
         if (!schedule_.solved) fail(20, "no padding of the trunk meets the insertion cap and skew rows together");
         chooseOptions(schedule_);
         realiseAndRepair();
-        if (std::getenv("KCTS_DEBUG")) {
-            std::fprintf(stderr, "round %d margins %.2f %.2f\n", round, skewMargin, capMargin);
-            for (int m = 0; m < modes; ++m)
-                for (int c = 0; c < corners; ++c)
-                    for (int k = 0; k < sinks; ++k)
-                        if (times_.clocked[m][c][k])
-                            std::fprintf(stderr, "  %s %s %s expected %.2f got %.2f\n", problem_.modes[m].name.c_str(),
-                                         problem_.corners[c].c_str(), problem_.sinks[k].pin.c_str(), schedule_.expected[m][c][k],
-                                         times_.arrival[m][c][k]);
-        }
 
         bool widened = false;
         double capExcess = 0.0;
@@ -579,7 +567,7 @@ void Planner::selfCheck() {
         double slew = times_.slew[m][c][k];
         if (sink.isEntry() && slew > problem_.settings.entrySlewHighPs + 1e-6) return std::string("slew_floor");
         if (problem_.micrometres(shiftOnPath[m][k]) > 2.0) return std::string("legalisation_shift");
-        if (!trunk_->channelProblems.empty()) return std::string("channel_capacity");
+        if (!trunk_->channelProblems.empty() || !trunk_->routeProblems.empty()) return std::string("channel_capacity");
         bool otherMode = false;
         for (int other = 0; other < modes; ++other)
             if (other != m && times_.clocked[other][c][k] && std::fabs(error[other][c][k]) <= tolerance) otherMode = true;
@@ -661,6 +649,7 @@ void Planner::selfCheck() {
                                  " fF against a limit of " + std::to_string(overload.limit) + " fF");
         }
     for (const auto& problem : trunk_->channelProblems) notes_.push_back(problem);
+    for (const auto& problem : trunk_->routeProblems) notes_.push_back(problem);
     for (const auto& problem : trunk_->slewProblems) notes_.push_back(problem);
 }
 

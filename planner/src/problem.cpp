@@ -354,6 +354,11 @@ Problem readProblem(const std::string& file) {
         problem.clockNets.push_back(net);
     }
 
+    for (std::size_t i = 0; i < problem.modes.size(); ++i)
+        if (std::none_of(problem.clockNets.begin(), problem.clockNets.end(),
+                         [&](const ClockNet& net) { return net.driver == problem.modes[i].root; }))
+            modes.at(i)["root"].error("root " + problem.modes[i].root + " drives none of clock_nets");
+
     // Partitions and their latency tables
     JsonNode partitions = top["partitions"];
     JsonNode masters = top["masters"];
@@ -405,6 +410,9 @@ Problem readProblem(const std::string& file) {
         }
         if (sink.isEntry() && !problem.partition(sink.instance))
             item["instance"].error("entry of " + sink.instance + ", which is not a partition");
+        if (std::none_of(problem.clockNets.begin(), problem.clockNets.end(),
+                         [&](const ClockNet& net) { return net.name == sink.net; }))
+            item["net"].error("net " + sink.net + " is not among clock_nets");
         if (!sinkPins.insert(sink.pin).second) item["pin"].error("sink " + sink.pin + " repeats");
         problem.sinks.push_back(sink);
     }

@@ -345,9 +345,11 @@ void Trunk::buildTopology() {
             int mergeNode = graph_.node(coarse.centre(current));
             if (bestX <= 1e-9) mergeNode = nodes[first.node].graphNode;
             else if (bestX >= bestLength - 1e-9) mergeNode = nodes[second.node].graphNode;
-            int open = graph_.nearestCellOpen(mergeNode, 400);
-            if (open >= 0 && !nodes[first.node].isLeaf() && mergeNode == nodes[first.node].graphNode) open = mergeNode;
-            if (open >= 0 && !graph_.cellOpen(mergeNode)) mergeNode = open;
+            // Cells of the child edges start at the merge point, so it must be open to cells.
+            if (!graph_.cellOpen(mergeNode)) {
+                int open = graph_.nearestCellOpen(mergeNode, 400);
+                if (open >= 0) mergeNode = open;
+            }
 
             TreeNode merge;
             merge.tree = treeIndex;
@@ -459,6 +461,7 @@ void Trunk::bufferEdges() {
 }
 
 void Trunk::buildOptions(const std::vector<double>& edgeInputSlew) {
+    slewProblems.clear();
     // Pad cells: every delay cell and the two weakest buffers of each threshold voltage.
     std::vector<int> padTypes;
     std::map<std::string, std::vector<std::pair<double, int>>> buffersByVt;
@@ -603,14 +606,6 @@ void Trunk::buildOptions(const std::vector<double>& edgeInputSlew) {
     }
 }
 
-std::vector<int> Trunk::routeBetween(const Point& from, const Point& to, long long& extraDbu) const {
-    long long first = 0, second = 0;
-    int start = graph_.nearestWireOpen(from, first);
-    int goal = graph_.nearestWireOpen(to, second);
-    extraDbu = first + second;
-    return graph_.route(start, goal);
-}
-
 void Trunk::routeNet(NetworkNet& net) {
     net.route.clear();
     net.loadDistance.assign(net.loads.size(), 0.0);
@@ -652,7 +647,7 @@ void Trunk::routeNet(NetworkNet& net) {
             else goal = graph_.nearestWireOpen(target, stubLength);
             std::vector<int> path = graph_.route(start, goal);
             if (path.empty()) {
-                channelProblems.push_back("no channel route for net " + net.name + " to " + load.name);
+                routeProblems.push_back("no channel route for net " + net.name + " to " + load.name);
             } else {
                 for (const Point& corner : graph_.corners(path)) appendManhattan(leg, corner);
             }
@@ -716,6 +711,7 @@ void Trunk::realise() {
     leafOfPin_.clear();
     netEdges.clear();
     edgeCells.clear();
+    routeProblems.clear();
     legalisationShift.clear();
 
     // Moved clock cells take legal sites first
@@ -930,11 +926,6 @@ std::vector<int> Trunk::edgesAbove(int nodeIndex) const {
     std::vector<int> result;
     for (int n = nodeIndex; n >= 0 && nodes[n].parent >= 0; n = nodes[n].parent) result.push_back(n);
     return result;
-}
-
-std::vector<int> Trunk::pathEdges(int sink, const Mode& mode) const {
-    std::vector<int> pins;
-    return tracePath(sink, mode, pins);
 }
 
 std::vector<int> Trunk::treeEdges(const std::vector<int>& pins) const {

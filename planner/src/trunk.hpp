@@ -59,10 +59,6 @@ struct PlannedMove {
     Point origin;
 };
 
-struct TrunkOptions {
-    int threads = 1;
-};
-
 class Trunk {
 public:
     Trunk(const Problem& problem, const Libraries& libraries, const WireModel& wires, const ChannelGraph& graph);
@@ -80,6 +76,7 @@ public:
     std::vector<std::string> slowCorners;
     std::string slowCorner;
     std::vector<std::string> channelProblems;
+    std::vector<std::string> routeProblems;
     std::vector<std::string> slewProblems;
     std::map<int, long long> legalisationShift;  // by network cell
     std::map<std::string, PlannedCell> pinned;    // cells kept from an earlier plan, by name
@@ -97,9 +94,7 @@ public:
     const TimingContext& context() const { return context_; }
     int repeaterCell() const { return repeaterCell_; }
 
-    // Tree edges that a sink's clock passes in a mode, by child node.
-    std::vector<int> pathEdges(int sink, const Mode& mode) const;
-    // Same, also giving the pins from the root to the sink.
+    // Tree edges that a sink's clock passes in a mode, by child node, and the pins from the root to the sink.
     std::vector<int> tracePath(int sink, const Mode& mode, std::vector<int>& pins) const;
     // Tree edges above every leaf among the pins of a clock path.
     std::vector<int> treeEdges(const std::vector<int>& pins) const;
@@ -131,7 +126,6 @@ private:
     double nominalDelay(const std::string& master, const std::string& fromPin, const std::string& toPin) const;
     int segmentsFor(double lengthUm, double slewLimit, int cell) const;
     double stageSlew(int cell, double lengthUm, double loadCapacitance, const std::string& corner) const;
-    std::vector<int> routeBetween(const Point& from, const Point& to, long long& extraDbu) const;
     void routeNet(NetworkNet& net);
     int addNewCell(int candidate, const Point& point, const std::string& role, int edge, int& inputPin, int& outputPin);
     int addNet(const std::string& name, int driver, bool isNew);
