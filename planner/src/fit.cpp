@@ -61,6 +61,8 @@ constexpr double holdWithinWeight = 2.0;
 constexpr double holdBeyondWeight = 100.0;
 constexpr double worseTnsWeight = 1.0e3;
 constexpr double modeWeight = 1.0;
+// Skew below the target still counts a little, so spare padding goes to a smaller worst skew.
+constexpr double worstSkewWeight = 0.5;
 
 // Rows of the fit in the pad variables only: one variable per edge and corner, the extra delay above the edge's
 // fastest option.
@@ -80,6 +82,7 @@ struct FitModel {
         Linear expression;
         double bound;
         Flat flat;
+        double window = 0.0;  // the row's skew is expression - window
     };
     std::vector<SkewRow> skewRows, capRows;
 
@@ -128,14 +131,18 @@ struct FitModel {
 
     // The programme's objective at a point, with every excess taken at its least value.
     double objective(const std::vector<double>& values, const std::vector<double>& area) const {
-        std::vector<std::vector<double>> excess(modes, std::vector<double>(corners, 0.0)), capExcess = excess;
-        for (const auto& row : skewRows)
-            excess[row.mode][row.corner] = std::max(excess[row.mode][row.corner], row.flat.value(values) - row.bound);
+        std::vector<std::vector<double>> excess(modes, std::vector<double>(corners, 0.0)), capExcess = excess, worst = excess;
+        for (const auto& row : skewRows) {
+            double value = row.flat.value(values);
+            excess[row.mode][row.corner] = std::max(excess[row.mode][row.corner], value - row.bound);
+            worst[row.mode][row.corner] = std::max(worst[row.mode][row.corner], value - row.window);
+        }
         for (const auto& row : capRows)
             capExcess[row.mode][row.corner] = std::max(capExcess[row.mode][row.corner], row.flat.value(values) - row.bound);
         double total = 0.0;
         for (int m = 0; m < modes; ++m)
-            for (int c = 0; c < corners; ++c) total += skewWeight * excess[m][c] + capWeight * capExcess[m][c];
+            for (int c = 0; c < corners; ++c)
+                total += skewWeight * excess[m][c] + capWeight * capExcess[m][c] + worstSkewWeight * worst[m][c];
         for (int v = 0; v < variables; ++v) total += padWeight * values[v];
         for (double a : area) total += 0.01 * a;
         for (const auto& row : flatModeRows) total += modeWeight * std::fabs(row.value(values));
@@ -291,10 +298,10 @@ Schedule fitAndSchedule(const Trunk& trunk, const Targets& targets, const SinkTi
                 if (!times.clocked[m][c][bound.fromSink] || !times.clocked[m][c][bound.toSink]) continue;
                 Linear difference = model.arrival[m][c][bound.toSink];
                 difference.add(model.arrival[m][c][bound.fromSink], -1.0);
-                model.skewRows.push_back({m, c, difference, target - settings.marginPs + bound.upper, {}});
+                model.skewRows.push_back({m, c, difference, target - settings.marginPs + bound.upper, {}, bound.upper});
                 Linear reverse = model.arrival[m][c][bound.fromSink];
                 reverse.add(model.arrival[m][c][bound.toSink], -1.0);
-                model.skewRows.push_back({m, c, reverse, target - settings.marginPs + bound.lower, {}});
+                model.skewRows.push_back({m, c, reverse, target - settings.marginPs + bound.lower, {}, bound.lower});
 
                 FitModel::Group group;
                 group.mode = m;
@@ -326,7 +333,7 @@ Schedule fitAndSchedule(const Trunk& trunk, const Targets& targets, const SinkTi
                 if (!times.clocked[m][c][k]) continue;
                 Linear insertion = model.arrival[m][c][k];
                 insertion.constant += internalLatency(problem, targets, k, m, c, times.slew[m][c][k]);
-                model.capRows.push_back({m, c, insertion, cap - settings.capMarginPs, {}});
+                model.capRows.push_back({m, c, insertion, cap - settings.capMarginPs, {}, 0.0});
             }
         }
 
@@ -425,10 +432,16 @@ Schedule fitAndSchedule(const Trunk& trunk, const Targets& targets, const SinkTi
             excess[m][c] = program.addVariable(skewWeight);
             capExcess[m][c] = program.addVariable(capWeight);
         }
+    std::vector<std::vector<int>> worst(modes, std::vector<int>(corners));
+    for (int m = 0; m < modes; ++m)
+        for (int c = 0; c < corners; ++c) worst[m][c] = program.addVariable(worstSkewWeight);
     for (const auto& row : model.skewRows) {
         Linear expression = row.expression;
         expression.terms[excess[row.mode][row.corner]] -= 1.0;
         addAtMost(program, expression, row.bound);
+        Linear skew = row.expression;
+        skew.terms[worst[row.mode][row.corner]] -= 1.0;
+        addAtMost(program, skew, row.window);
     }
     for (const auto& row : model.capRows) {
         Linear expression = row.expression;

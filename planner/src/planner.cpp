@@ -260,10 +260,11 @@ double Planner::realisedObjective() const {
     return total;
 }
 
-void Planner::polish() {
-    // Swaps of pad and launch masters, timed in place, keep what brings the realised trunk nearest its plan.
+void Planner::polish(bool sameWidth) {
+    // Swaps of pad and launch masters, timed in place, keep what brings the realised trunk nearest its plan. With
+    // sameWidth only masters of the same width are tried, so the cells stay legal where they are.
     double current = realisedObjective();
-    for (int sweep = 0; sweep < 3; ++sweep) {
+    for (int sweep = 0; sweep < 6; ++sweep) {
         bool improved = false;
         for (auto& [edge, cells] : trunk_->edgeCells) {
             TreeNode& node = trunk_->nodes[edge];
@@ -274,11 +275,17 @@ void Planner::polish() {
             for (std::size_t o = 0; o < node.options.size(); ++o) {
                 const EdgeOption& option = node.options[o];
                 if (static_cast<int>(o) == node.optionIndex || option.pads.size() != held.pads.size() || option.launch < 0) continue;
+                if (sameWidth) {
+                    bool same = problem_.candidates[option.launch].widthSites == problem_.candidates[held.launch].widthSites;
+                    for (std::size_t j = 0; j < option.pads.size(); ++j)
+                        same = same && problem_.candidates[option.pads[j]].widthSites == problem_.candidates[held.pads[j]].widthSites;
+                    if (!same) continue;
+                }
                 double distance = 0.0;
                 for (std::size_t c = 0; c < option.delay.size(); ++c) distance += std::fabs(option.delay[c] - held.delay[c]);
                 near.push_back({distance, static_cast<int>(o)});
             }
-            std::size_t keep = std::min<std::size_t>(24, near.size());
+            std::size_t keep = std::min<std::size_t>(40, near.size());
             std::partial_sort(near.begin(), near.begin() + static_cast<long>(keep), near.end());
             int best = node.optionIndex;
             for (std::size_t i = 0; i < keep; ++i) {
@@ -423,8 +430,9 @@ void Planner::run(const PreviousPlan* previous) {
         }
         if (round >= 2 && !widened) break;
     }
-    polish();
+    polish(false);
     realiseAndRepair();
+    polish(true);
     balanced_ = schedule_.balanced;
     scheduled_ = schedule_.target;
 

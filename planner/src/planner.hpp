@@ -62,7 +62,7 @@ private:
     bool repairElectrical(bool entryWindow);
     double realisedObjective() const;
     void realisedSlack(std::vector<std::vector<double>>& tns, std::map<std::tuple<int, int, int, int>, double>& holdWorst) const;
-    void polish();
+    void polish(bool sameWidth);
     double capOverrun() const;
     std::set<int> waived_;
     std::set<int> editable_;

@@ -173,11 +173,18 @@ void Trunk::buildTopology() {
         for (std::size_t k = 0; k < problem_.sinks.size(); ++k)
             if (problem_.sinks[k].net == net.name) group.sinks.push_back(static_cast<int>(k));
         if (group.sinks.empty()) continue;
+        // Clock inputs of start clock cells are leaves too, data inputs such as a divider's D are not.
         for (const auto& load : net.loads) {
             const ClockCell* cell = problem_.clockCell(cellOfPin(load));
             if (!cell) continue;
             const CellPin* pin = cell->pin(nameOfPin(load));
-            if (pin && pin->direction == "input") group.cellPins.push_back(load);
+            if (!pin || pin->direction != "input") continue;
+            const LibertyCell* liberty = libraries_.find(slowCorner, cell->master);
+            bool clockInput = false;
+            if (liberty)
+                for (const auto& arc : liberty->arcs)
+                    if (arc.fromPin == pin->name) clockInput = true;
+            if (clockInput) group.cellPins.push_back(load);
         }
         groups.push_back(group);
     }
@@ -373,12 +380,12 @@ void Trunk::buildTopology() {
         int top = subtrees.front().node;
         double topDelay = subtrees.front().delay;
 
-        // Driver: a movable bypass mux goes to the top of its tree, with its divider beside it.
+        // Driver: a movable bypass mux or divider goes to the top of its tree, a bypass mux with its divider beside it.
         Tree tree;
         tree.net = net.name;
         tree.driverPin = net.driver;
         const ClockCell* driverCell = problem_.clockCell(cellOfPin(net.driver));
-        if (driverCell && driverCell->movable && driverCell->role == "bypass_mux") {
+        if (driverCell && driverCell->movable && (driverCell->role == "bypass_mux" || driverCell->role == "divider")) {
             tree.driverPoint = nodes[top].point;
             moveTargets.push_back(PlannedMove{driverCell->name, driverCell->orient, nodes[top].point});
             std::string dividedInputNet;
