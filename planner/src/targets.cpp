@@ -58,16 +58,19 @@ int Targets::cornerIndex(const std::string& name) const {
 int Targets::resolveSink(const std::string& pin, std::string& port, const std::string& where) const {
     port.clear();
     auto exact = sinkByPin_.find(pin);
-    std::size_t slash = pin.find('/');
-    std::string instance = slash == std::string::npos ? pin : pin.substr(0, slash);
     if (exact != sinkByPin_.end() && !problem_.sinks[exact->second].isEntry()) return exact->second;
-    auto reg = registerByInstance_.find(instance);
-    if (reg != registerByInstance_.end()) return reg->second;
-    if (slash != std::string::npos && problem_.partition(instance)) {
-        port = pin.substr(slash + 1);
-        for (std::size_t k = 0; k < problem_.sinks.size(); ++k)
-            if (problem_.sinks[k].isEntry() && problem_.sinks[k].instance == instance) return static_cast<int>(k);
-        fail(2, where + ": partition " + instance + " has no clock entry among the sinks");
+
+    // Instance names may hold a slash themselves, so every split is tried from the right.
+    for (std::size_t slash = pin.rfind('/'); slash != std::string::npos && slash > 0; slash = pin.rfind('/', slash - 1)) {
+        std::string instance = pin.substr(0, slash);
+        auto reg = registerByInstance_.find(instance);
+        if (reg != registerByInstance_.end()) return reg->second;
+        if (problem_.partition(instance)) {
+            port = pin.substr(slash + 1);
+            for (std::size_t k = 0; k < problem_.sinks.size(); ++k)
+                if (problem_.sinks[k].isEntry() && problem_.sinks[k].instance == instance) return static_cast<int>(k);
+            fail(2, where + ": partition " + instance + " has no clock entry among the sinks");
+        }
     }
     fail(2, where + ": pin " + pin + " is neither a partition pin nor a top-level register");
 }

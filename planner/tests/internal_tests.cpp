@@ -1,3 +1,4 @@
+#include "free_space.hpp"
 #include "linear_program.hpp"
 #include "liberty.hpp"
 #include "network.hpp"
@@ -104,6 +105,38 @@ void testLiberty(const char* file) {
           "buffer delay in ps");
 }
 
+void testFreeSpace() {
+    // Two rows of 100 sites with a blockage over sites 40 to 59 of the lower row
+    kcts::Problem problem;
+    problem.dbuPerUm = 1000;
+    problem.geometry.siteWidth = 54;
+    problem.geometry.siteHeight = 270;
+    problem.geometry.rows = {{{0, 0}, "N", 100}, {{0, 270}, "FS", 100}};
+    problem.geometry.placementObstacles = {{{40 * 54 + 10, 0, 60 * 54 - 10, 270}, "blockage"}};
+    kcts::FreeSpace space(problem);
+    kcts::Point origin;
+    std::string orient;
+    long long displacement = 0;
+    bool placed = space.place({50 * 54, 135}, 10, origin, orient, displacement);
+    check(placed && origin.y == 270 && orient == "FS", "a cell wanted over the blockage goes to the free row above");
+    kcts::Point first = origin;
+    placed = space.place({50 * 54, 135}, 10, origin, orient, displacement);
+    bool apart = origin.y != first.y || origin.x + 10 * 54 <= first.x || origin.x >= first.x + 10 * 54;
+    bool clear = origin.y != 0 || origin.x + 10 * 54 <= 40 * 54 || origin.x >= 60 * 54;
+    check(placed && apart && clear, "a second cell overlaps neither the first nor the blockage");
+    check(!space.reserve({0, 270}, 200), "a cell wider than its row is refused");
+    check(space.reserve({0, 0}, 10) && !space.reserve({5 * 54, 0}, 10), "reserved sites are taken");
+}
+
+void testTableExtrapolation() {
+    kcts::DelayTable table;
+    table.slews = {10, 20};
+    table.loads = {1, 2};
+    table.values = {10, 20, 30, 40};
+    check(near(table.lookup(15, 1.5), 25.0, 1e-9), "table interpolates inside");
+    check(near(table.lookup(30, 3), 70.0, 1e-9), "table extrapolates linearly outside");
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -111,6 +144,8 @@ int main(int argc, char** argv) {
     testLinearProgram();
     testFloor();
     testRamp();
+    testFreeSpace();
+    testTableExtrapolation();
     if (argc > 1) testLiberty(argv[1]);
     return failures == 0 ? EXIT_SUCCESS : EXIT_FAILURE;
 }
