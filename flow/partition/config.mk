@@ -18,6 +18,11 @@ export SYNTH_HDL_FRONTEND = slang
 export CORNER = WC
 PART_CORE_PERIOD := $(shell sed -n 's/^set core_period *//p' $(SDC_FILE))
 export ABC_CLOCK_PERIOD_IN_PS = $(shell echo "$(PART_CORE_PERIOD) * $(or $(PART_CLOCK_RATIO),1)" | bc)
+
+# Adders are left to ABC, whose area script maps for delay. With the kit's
+# full and half adder cells imgpipe placed about 390 ps slower.
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
 export ASAP7_USE_VT = $(PART_VT)
 
 # Line buffers have one typical view, used at both corners.

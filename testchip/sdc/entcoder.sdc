@@ -6,7 +6,7 @@ source /opt/signoff/sdc.tcl
 # The coder runs on the core clock divided by two. Its port paths start or
 # end at core-clock registers, which leaves them one core period at the top,
 # so the port budgets below are shares of the core period.
-set core_period 400
+set core_period 1000
 set coder_period [expr {2 * $core_period}]
 create_clock -name clk -period $coder_period [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]

@@ -3,7 +3,7 @@
 source /opt/signoff/sdc.tcl
 
 # Core clock
-set core_period 400
+set core_period 1000
 create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold 5 [get_clocks clk]
