@@ -14,6 +14,7 @@ set(CMAKE_CXX_FLAGS_RELEASE "-O2")
 
 find_package(Boost 1.75 REQUIRED)
 find_package(ZLIB REQUIRED)
+find_package(Threads REQUIRED)
 
 add_library(kcts_core STATIC
   src/channel_graph.cpp
@@ -30,7 +31,7 @@ add_library(kcts_core STATIC
   src/targets.cpp
   src/trunk.cpp)
 target_include_directories(kcts_core PUBLIC src)
-target_link_libraries(kcts_core PUBLIC Boost::headers ZLIB::ZLIB)
+target_link_libraries(kcts_core PUBLIC Boost::headers ZLIB::ZLIB Threads::Threads)
 target_compile_options(kcts_core PRIVATE -Wall -Wextra -Wpedantic)
 
 add_executable(kcts-plan src/main.cpp)

@@ -3,8 +3,10 @@
 #include "linear_program.hpp"
 
 #include <algorithm>
+#include <atomic>
 #include <cmath>
 #include <set>
+#include <thread>
 
 namespace kcts {
 
@@ -166,7 +168,7 @@ struct FitModel {
 
 }  // namespace
 
-SinkTimes collectSinkTimes(const Trunk& trunk, const Targets& targets) {
+SinkTimes collectSinkTimes(const Trunk& trunk, const Targets& targets, int threads) {
     const Problem& problem = trunk.problem();
     SinkTimes times;
     std::size_t modes = problem.modes.size(), corners = problem.corners.size(), sinks = problem.sinks.size();
@@ -174,9 +176,22 @@ SinkTimes collectSinkTimes(const Trunk& trunk, const Targets& targets) {
     times.slew = times.arrival;
     times.clocked.assign(modes, std::vector<std::vector<char>>(corners, std::vector<char>(sinks, 0)));
     times.timing.assign(modes, std::vector<ModeCornerTiming>(corners));
+
+    // Every mode and corner is timed on its own, so they share out over the threads.
+    std::size_t jobs = modes * corners;
+    std::atomic<std::size_t> nextJob{0};
+    auto work = [&]() {
+        for (std::size_t job = nextJob++; job < jobs; job = nextJob++)
+            times.timing[job / corners][job % corners] =
+                timeNetwork(trunk.context(), trunk.network, problem.modes[job / corners], problem.corners[job % corners]);
+    };
+    std::vector<std::thread> workers;
+    for (int t = 1; t < std::min<int>(threads, static_cast<int>(jobs)); ++t) workers.emplace_back(work);
+    work();
+    for (auto& worker : workers) worker.join();
+
     for (std::size_t m = 0; m < modes; ++m)
         for (std::size_t c = 0; c < corners; ++c) {
-            times.timing[m][c] = timeNetwork(trunk.context(), trunk.network, problem.modes[m], problem.corners[c]);
             for (std::size_t k = 0; k < sinks; ++k) {
                 if (!problem.sinks[k].modes.count(problem.modes[m].name)) continue;
                 int edge = static_cast<int>(targets.activeEdge(static_cast<int>(k), static_cast<int>(m)));

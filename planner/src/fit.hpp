@@ -17,7 +17,7 @@ struct SinkTimes {
     std::vector<std::vector<ModeCornerTiming>> timing;            // [mode][corner]
 };
 
-SinkTimes collectSinkTimes(const Trunk& trunk, const Targets& targets);
+SinkTimes collectSinkTimes(const Trunk& trunk, const Targets& targets, int threads);
 
 struct Schedule {
     bool solved = false;

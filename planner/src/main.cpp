@@ -65,7 +65,8 @@ int main(int argc, char** argv) {
         kcts::Libraries libraries;
         libraries.read(problem);
 
-        kcts::Planner planner(problem, libraries);
+        int threads = options.count("--threads") ? std::stoi(options["--threads"]) : 1;
+        kcts::Planner planner(problem, libraries, threads);
         planner.run(hasPrevious ? &previous : nullptr);
 
         double runtime = std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();

@@ -126,7 +126,7 @@ void rampThroughPole(double driverSlew, double timeConstant, double& delay, doub
     };
     auto crossing = [&](double level) {
         double low = 0.0, high = ramp + 20.0 * tau;
-        for (int i = 0; i < 60; ++i) {
+        for (int i = 0; i < 32; ++i) {
             double middle = 0.5 * (low + high);
             if (response(middle) < level) low = middle;
             else high = middle;

@@ -8,6 +8,7 @@
 #include <cmath>
 #include <functional>
 #include <iomanip>
+#include <limits>
 #include <set>
 #include <sstream>
 #include <tuple>
@@ -50,8 +51,8 @@ PreviousPlan readPrevious(const std::string& file) {
     return previous;
 }
 
-Planner::Planner(const Problem& problem, const Libraries& libraries)
-    : problem_(problem), libraries_(libraries), wires_(problem), targets_(problem) {}
+Planner::Planner(const Problem& problem, const Libraries& libraries, int threads)
+    : problem_(problem), libraries_(libraries), wires_(problem), targets_(problem), threads_(std::max(1, threads)) {}
 
 void Planner::computeFloors(const std::vector<std::vector<std::vector<double>>>& slews) {
     int sinks = static_cast<int>(problem_.sinks.size());
@@ -150,19 +151,19 @@ void Planner::realiseAndRepair() {
     // Cells that stay keep their sites from one realisation to the next, so the rounds see steady wires.
     trunk_->pinCurrentCells();
     trunk_->realise();
-    times_ = collectSinkTimes(*trunk_, targets_);
+    times_ = collectSinkTimes(*trunk_, targets_, threads_);
     // Hard limits first, then the entry slew window wherever it costs no insertion beyond the cap
     for (int attempt = 0; attempt < 64 && repairElectrical(false); ++attempt) {
         trunk_->buildOptions(edgeSlews());
         trunk_->realise();
-        times_ = collectSinkTimes(*trunk_, targets_);
+        times_ = collectSinkTimes(*trunk_, targets_, threads_);
     }
     for (int attempt = 0; attempt < 64; ++attempt) {
         double before = capOverrun();
         if (!repairElectrical(true)) break;
         trunk_->buildOptions(edgeSlews());
         trunk_->realise();
-        times_ = collectSinkTimes(*trunk_, targets_);
+        times_ = collectSinkTimes(*trunk_, targets_, threads_);
         double margin = 0.25 * problem_.settings.tolerancePs;
         if (capOverrun() > std::max(before, -margin)) {
             trunk_->nodes[lastRepair_].needsLaunch = false;
@@ -170,7 +171,7 @@ void Planner::realiseAndRepair() {
             waived_.insert(lastRepair_);
             trunk_->buildOptions(edgeSlews());
             trunk_->realise();
-            times_ = collectSinkTimes(*trunk_, targets_);
+            times_ = collectSinkTimes(*trunk_, targets_, threads_);
         }
     }
 }
@@ -214,10 +215,27 @@ void Planner::realisedSlack(std::vector<std::vector<double>>& tns,
     }
 }
 
-double Planner::realisedObjective() const {
+double Planner::realisedObjective() const { return realisedQuality() + realisedTracking(); }
+
+double Planner::realisedTracking() const {
+    // Distance from the scheduled targets, apart from one common offset per mode and corner
+    double total = 0.0;
+    for (std::size_t m = 0; m < problem_.modes.size(); ++m)
+        for (std::size_t c = 0; c < problem_.corners.size(); ++c) {
+            std::vector<double> differences;
+            for (std::size_t k = 0; k < problem_.sinks.size(); ++k)
+                if (times_.clocked[m][c][k]) differences.push_back(times_.arrival[m][c][k] - schedule_.target[m][c][k]);
+            if (differences.empty()) continue;
+            double mean = 0.0;
+            for (double value : differences) mean += value / double(differences.size());
+            for (double value : differences) total += 0.1 * std::fabs(value - mean);
+        }
+    return total;
+}
+
+double Planner::realisedQuality() const {
     const int modes = static_cast<int>(problem_.modes.size());
     const int corners = static_cast<int>(problem_.corners.size());
-    const int sinks = static_cast<int>(problem_.sinks.size());
     double total = 0.0;
 
     // Skew above target and insertion above cap
@@ -246,17 +264,6 @@ double Planner::realisedObjective() const {
         }
     for (const auto& [key, slack] : holdWorst) total += 2.0 * std::max(0.0, problem_.settings.holdMarginPs - slack);
 
-    // Distance from the scheduled targets, apart from one common offset per mode and corner
-    for (int m = 0; m < modes; ++m)
-        for (int c = 0; c < corners; ++c) {
-            std::vector<double> differences;
-            for (int k = 0; k < sinks; ++k)
-                if (times_.clocked[m][c][k]) differences.push_back(times_.arrival[m][c][k] - schedule_.target[m][c][k]);
-            if (differences.empty()) continue;
-            double mean = 0.0;
-            for (double value : differences) mean += value / double(differences.size());
-            for (double value : differences) total += 0.1 * std::fabs(value - mean);
-        }
     return total;
 }
 
@@ -293,7 +300,7 @@ void Planner::polish(bool sameWidth) {
                 for (std::size_t j = 0; j < cells.size(); ++j)
                     trunk_->network.cells[cells[j]].master =
                         problem_.candidates[j < option.pads.size() ? option.pads[j] : option.launch].name;
-                times_ = collectSinkTimes(*trunk_, targets_);
+                times_ = collectSinkTimes(*trunk_, targets_, threads_);
                 double candidate = realisedObjective();
                 if (candidate < current - 1e-6) {
                     current = candidate;
@@ -309,7 +316,7 @@ void Planner::polish(bool sameWidth) {
         }
         if (!improved) break;
     }
-    times_ = collectSinkTimes(*trunk_, targets_);
+    times_ = collectSinkTimes(*trunk_, targets_, threads_);
 }
 
 void Planner::run(const PreviousPlan* previous) {
@@ -394,6 +401,10 @@ void Planner::run(const PreviousPlan* previous) {
     // Rounds of fit and realisation. Where the realised trunk passes a target that the fit met, the next round
     // keeps a wider margin, because the delay of a chosen cell in place differs a little from its menu figure.
     double skewMargin = fitSettings.marginPs, capMargin = fitSettings.marginPs;
+    double bestQuality = std::numeric_limits<double>::infinity();
+    std::vector<TreeNode> bestNodes;
+    Schedule bestSchedule;
+    std::map<std::string, PlannedCell> bestPinned;
     for (int round = 0; round < 8; ++round) {
         fitSettings.marginPs = skewMargin;
         fitSettings.capMarginPs = capMargin;
@@ -404,6 +415,16 @@ void Planner::run(const PreviousPlan* previous) {
         if (!schedule_.solved) fail(20, "no padding of the trunk meets the insertion cap and skew rows together");
         chooseOptions(schedule_);
         realiseAndRepair();
+
+        // The rounds do not always improve, so the best realised one is kept.
+        double quality = realisedQuality();
+        if (quality < bestQuality) {
+            bestQuality = quality;
+            bestNodes = trunk_->nodes;
+            bestSchedule = schedule_;
+            trunk_->pinCurrentCells();
+            bestPinned = trunk_->pinned;
+        }
 
         bool widened = false;
         double capExcess = 0.0;
@@ -430,8 +451,30 @@ void Planner::run(const PreviousPlan* previous) {
         }
         if (round >= 2 && !widened) break;
     }
-    polish(false);
-    realiseAndRepair();
+    if (!bestNodes.empty()) {
+        trunk_->nodes = bestNodes;
+        trunk_->pinned = bestPinned;
+        schedule_ = bestSchedule;
+        trunk_->realise();
+        times_ = collectSinkTimes(*trunk_, targets_, threads_);
+    }
+
+    // Polish with any master, realise again, and keep the better of the two each time
+    for (int pass = 0; pass < 3; ++pass) {
+        double before = realisedObjective();
+        std::vector<TreeNode> kept = trunk_->nodes;
+        trunk_->pinCurrentCells();
+        std::map<std::string, PlannedCell> keptPinned = trunk_->pinned;
+        polish(false);
+        realiseAndRepair();
+        if (realisedObjective() >= before - 1e-6) {
+            trunk_->nodes = kept;
+            trunk_->pinned = keptPinned;
+            trunk_->realise();
+            times_ = collectSinkTimes(*trunk_, targets_, threads_);
+            break;
+        }
+    }
     polish(true);
     balanced_ = schedule_.balanced;
     scheduled_ = schedule_.target;

@@ -36,7 +36,7 @@ PreviousPlan readPrevious(const std::string& file);
 
 class Planner {
 public:
-    Planner(const Problem& problem, const Libraries& libraries);
+    Planner(const Problem& problem, const Libraries& libraries, int threads);
 
     void run(const PreviousPlan* previous);
     std::string changeList(double runtimeSeconds) const;
@@ -47,6 +47,7 @@ private:
     const Libraries& libraries_;
     WireModel wires_;
     Targets targets_;
+    int threads_ = 1;
     std::unique_ptr<ChannelGraph> graph_;
     std::unique_ptr<Trunk> trunk_;
     SinkTimes times_;
@@ -61,6 +62,8 @@ private:
 
     bool repairElectrical(bool entryWindow);
     double realisedObjective() const;
+    double realisedQuality() const;
+    double realisedTracking() const;
     void realisedSlack(std::vector<std::vector<double>>& tns, std::map<std::tuple<int, int, int, int>, double>& holdWorst) const;
     void polish(bool sameWidth);
     double capOverrun() const;

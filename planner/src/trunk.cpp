@@ -851,33 +851,47 @@ void Trunk::realise() {
                     net.addedLoads.push_back(load);
         }
 
-    // Legal sites
+    // Legal sites. A cell kept from an earlier realisation keeps its site when its width is unchanged, and
+    // otherwise goes to the free site nearest it, so a change of master moves no wire far.
+    std::map<std::string, int> widthOf;
+    for (const auto& candidate : problem_.candidates) widthOf[candidate.name] = candidate.widthSites;
     std::vector<char> placed(network.cells.size(), 0);
+    std::vector<Point> planned(network.cells.size());
+    for (std::size_t c = 0; c < network.cells.size(); ++c) planned[c] = network.cells[c].location;
+    auto centreOf = [&](const Point& origin, int width) {
+        return Point{origin.x + width * problem_.geometry.siteWidth / 2, origin.y + problem_.geometry.siteHeight / 2};
+    };
     for (std::size_t c = 0; c < network.cells.size(); ++c) {
         NetworkCell& cell = network.cells[c];
         auto found = pinned.find(cell.name);
-        if (!cell.isNew || found == pinned.end() || found->second.master != cell.master) continue;
+        if (!cell.isNew || found == pinned.end()) continue;
+        auto width = widthOf.find(found->second.master);
+        if (width == widthOf.end() || width->second != cell.widthSites) continue;
         if (!space.reserve(found->second.origin, cell.widthSites)) continue;
         cell.origin = found->second.origin;
         cell.orient = found->second.orient;
-        cell.location = Point{cell.origin.x + cell.widthSites * problem_.geometry.siteWidth / 2,
-                              cell.origin.y + problem_.geometry.siteHeight / 2};
-        legalisationShift[static_cast<int>(c)] = 0;
+        cell.location = centreOf(cell.origin, cell.widthSites);
+        legalisationShift[static_cast<int>(c)] = manhattan(planned[c], cell.location);
         placed[c] = 1;
     }
     for (std::size_t c = 0; c < network.cells.size(); ++c) {
         NetworkCell& cell = network.cells[c];
         if (!cell.isNew || placed[c]) continue;
+        Point desired = cell.location;
+        auto found = pinned.find(cell.name);
+        if (found != pinned.end()) {
+            auto width = widthOf.find(found->second.master);
+            desired = centreOf(found->second.origin, width == widthOf.end() ? cell.widthSites : width->second);
+        }
         Point origin;
         std::string orient;
         long long displacement = 0;
-        if (!space.place(cell.location, cell.widthSites, origin, orient, displacement))
+        if (!space.place(desired, cell.widthSites, origin, orient, displacement))
             fail(20, "no free legal site for " + cell.name + " (" + cell.master + ")");
         cell.origin = origin;
         cell.orient = orient;
-        legalisationShift[static_cast<int>(c)] = displacement;
-        cell.location = Point{origin.x + cell.widthSites * problem_.geometry.siteWidth / 2,
-                              origin.y + problem_.geometry.siteHeight / 2};
+        cell.location = centreOf(origin, cell.widthSites);
+        legalisationShift[static_cast<int>(c)] = manhattan(planned[c], cell.location);
     }
 
     // Routes
