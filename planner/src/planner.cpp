@@ -73,6 +73,7 @@ void Planner::chooseOptions(const Schedule& schedule) {
 }
 
 bool Planner::repairElectrical(bool entryWindow) {
+    if (frozen_) return false;
     const Network& network = trunk_->network;
     const Settings& settings = problem_.settings;
     std::vector<double> worstSlew(network.nets.size(), 0.0);
@@ -339,41 +340,44 @@ void Planner::run(const PreviousPlan* previous) {
     trunk_ = std::make_unique<Trunk>(problem_, libraries_, wires_, *graph_);
     trunk_->buildTopology();
     trunk_->bufferEdges();
-    trunk_->buildOptions({});
-    if (previous)
-        for (const auto& [name, cell] : previous->origins) trunk_->pinned[name] = cell;
-    realiseAndRepair();
-
-    // Menus again with the slews the edges really see
-    for (auto& node : trunk_->nodes) node.optionIndex = -1;
-    trunk_->buildOptions(edgeSlews());
-
-    // Previous padding: keep the options that the earlier plan used
-    std::set<int> editable;
     if (previous) {
+        // The earlier plan's cells, sites and padding come back as they were, and its trunk was repaired already.
+        frozen_ = true;
+        for (const auto& [name, cell] : previous->origins) trunk_->pinned[name] = cell;
+        std::map<std::string, int> candidateOf;
+        for (std::size_t k = 0; k < problem_.candidates.size(); ++k) candidateOf[problem_.candidates[k].name] = static_cast<int>(k);
         std::map<std::string, std::string> masters(previous->cells.begin(), previous->cells.end());
         for (std::size_t n = 0; n < trunk_->nodes.size(); ++n) {
             TreeNode& node = trunk_->nodes[n];
             if (node.parent < 0) continue;
             std::string prefix = "kcts_" + std::to_string(n) + "_";
+            EdgeOption option;
             auto launch = masters.find(prefix + "launch");
-            std::string launchMaster = launch == masters.end() ? std::string() : launch->second;
-            std::vector<std::string> pads;
-            for (int j = 0; masters.count(prefix + "pad" + std::to_string(j)); ++j) pads.push_back(masters[prefix + "pad" + std::to_string(j)]);
-            for (std::size_t i = 0; i < node.options.size(); ++i) {
-                const EdgeOption& option = node.options[i];
-                std::string optionLaunch = option.launch >= 0 ? problem_.candidates[option.launch].name : std::string();
-                if (optionLaunch != launchMaster || option.pads.size() != pads.size()) continue;
-                bool same = true;
-                for (std::size_t j = 0; j < pads.size(); ++j)
-                    if (problem_.candidates[option.pads[j]].name != pads[j]) same = false;
-                if (same) {
-                    node.optionIndex = static_cast<int>(i);
-                    node.option = option;
-                }
+            if (launch != masters.end()) {
+                if (!candidateOf.count(launch->second))
+                    fail(2, previous->file + ": cells: " + prefix + "launch has master " + launch->second + ", which is not a candidate cell");
+                option.launch = candidateOf[launch->second];
             }
+            for (int j = 0; masters.count(prefix + "pad" + std::to_string(j)); ++j) {
+                const std::string& master = masters[prefix + "pad" + std::to_string(j)];
+                if (!candidateOf.count(master))
+                    fail(2, previous->file + ": cells: " + prefix + "pad" + std::to_string(j) + " has master " + master + ", which is not a candidate cell");
+                option.pads.push_back(candidateOf[master]);
+            }
+            node.needsLaunch = option.launch >= 0;
+            node.option = option;
+            node.optionIndex = 0;
         }
     }
+    trunk_->buildOptions({});
+    realiseAndRepair();
+
+    // Menus again with the slews the edges really see
+    if (!previous)
+        for (auto& node : trunk_->nodes) node.optionIndex = -1;
+    trunk_->buildOptions(edgeSlews());
+
+    std::set<int> editable;
     realiseAndRepair();
 
     // Steps 5, 6 and 8: fit both corners and modes, then schedule by slack
@@ -394,7 +398,9 @@ void Planner::run(const PreviousPlan* previous) {
         fitSettings.editable.assign(editable.begin(), editable.end());
         editable_ = editable;
         if (editable_.empty()) editable_.insert(-1);
-        notes_.push_back("netlist drop: " + std::to_string(editable.size()) + " edges re-padded");
+        std::string list;
+        for (int edge : editable) list += " " + std::to_string(edge);
+        notes_.push_back("netlist drop: " + std::to_string(editable.size()) + " edges re-padded:" + list);
         if (editable.empty()) fitSettings.editable.push_back(-1);
     }
 

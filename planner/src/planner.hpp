@@ -69,6 +69,7 @@ private:
     double capOverrun() const;
     std::set<int> waived_;
     std::set<int> editable_;
+    bool frozen_ = false;
     int lastRepair_ = -1;
     std::vector<double> edgeSlews() const;
     void realiseAndRepair();

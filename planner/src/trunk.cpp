@@ -899,6 +899,9 @@ void Trunk::realise() {
 }
 
 void Trunk::pinCurrentCells() {
+    // Cells gone from the network drop out, so a stale site never comes back with a later cell of that name.
+    if (network.cells.empty()) return;
+    pinned.clear();
     for (const auto& cell : network.cells)
         if (cell.isNew) pinned[cell.name] = PlannedCell{cell.name, cell.master, cell.orient, cell.origin, 0};
 }
