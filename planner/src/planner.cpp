@@ -521,10 +521,6 @@ void Planner::checkParityAndPulse() {
                 auto mode = sink.modes.find(problem_.modes[m].name);
                 const ClockDefinition* clock = problem_.modes[m].clock(mode->second.clock);
                 double period = clock->periodPs;
-                if (clock->divideBy > 1 || !clock->master.empty()) {
-                    const ClockDefinition* current = clock;
-                    period = current->periodPs;
-                }
                 const PinTiming& pin = times_.timing[m][c].pins[trunk_->sinkPin(static_cast<int>(k))];
                 const LatencyTable& table = problem_.masters.at(problem_.partition(sink.instance)->master).at(problem_.corners[c]);
                 double slew = times_.slew[m][c][k];
@@ -537,8 +533,6 @@ void Planner::checkParityAndPulse() {
                          << problem_.modes[m].name << " " << problem_.corners[c] << ": high " << high << " ps, low " << low
                          << " ps against " << table.pulseHigh << " and " << table.pulseLow;
                     notes_.push_back(note.str());
-                    flags_.push_back(Flag{sink.pin, "", problem_.modes[m].name, problem_.corners[c], "slew_floor",
-                                          std::min(high - table.pulseHigh, low - table.pulseLow)});
                 }
             }
 }
