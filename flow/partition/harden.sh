@@ -17,6 +17,8 @@ for tool in openroad sta yosys; do
   command -v $tool > /dev/null || { echo "harden.sh: $tool is not on PATH" >&2; exit 1; }
 done
 
+# ORFS's own makefile is run serially, whatever jobs the caller's make has.
+unset MAKEFLAGS MFLAGS MAKELEVEL
 orfs=(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/flow/partition/config.mk"
       MASTER="$master" PART_SIZE="$size" PART_RTL="$rtl" WORK_HOME="$work" NUM_CORES="$cores")
 results=$work/results/asap7/$master/base
@@ -25,11 +27,12 @@ times=$views/times.txt
 : > "$times"
 
 step() {
-  local name=$1
+  local name=$1 status=0
   shift
   local start=$(date +%s)
-  "$@"
+  "$@" || status=$?
   echo "$name $(( $(date +%s) - start ))" >> "$times"
+  return $status
 }
 
 # Layout
