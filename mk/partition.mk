@@ -39,3 +39,8 @@ part-insertion-check:
 	  echo "part-insertion-check: the view without clock tree path arcs passed"; exit 1; fi
 	@grep '^check:' $(BUILD)/part/insertion/stripped.log
 	@grep -q '^check: FAIL' $(BUILD)/part/insertion/stripped.log
+
+# Bad inputs to kcts::characterize on a hardened master
+.PHONY: part-characterize-check
+part-characterize-check:
+	$(ROOT)/flow/partition/characterize_check.sh $(PART_CHECK_MASTER) $(PART_CHECK_SIZE)
