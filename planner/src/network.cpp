@@ -223,6 +223,50 @@ double effectiveCapacitance(const PiModel& model, double driverSlew) {
     return model.nearCapacitance + model.farCapacitance * shielding;
 }
 
+// Slew at the driver pin when the driver, a ramp behind a resistance fitted to the table at the effective
+// capacitance, charges the pi model. The far capacitance charges late through the wire, which stretches the top of
+// the waveform, so the pin slew exceeds the table's slew at the effective capacitance on long wires. Against the
+// timer's own effective-capacitance delay calculator on the same RC this brings load slews within a few percent.
+double driverPinSlew(const TimingArc& arc, Edge edge, double inputSlew, double ceff, double tableSlew, const PiModel& pi) {
+    if (pi.farCapacitance < 1e-3 || pi.resistance < 1e-6) return tableSlew;
+    double step = std::max(0.5, 0.1 * ceff);
+    double slewSlope = (arc.transition(edge, inputSlew, ceff + step) - arc.transition(edge, inputSlew, std::max(0.0, ceff - step))) /
+                       (ceff + step - std::max(0.0, ceff - step));
+    // Drive resistance in kohm from the slope of the table's slew, ln 9 time constants for the slew of one pole
+    double drive = std::max(slewSlope, 0.0) / std::log(9.0);
+    if (drive <= 1e-6) return tableSlew;
+
+    // Ramp length that gives the table's slew into the effective capacitance, by the root-sum-square rule of one pole
+    double poleSlew = std::log(9.0) * drive * ceff;
+    double rampSlew = tableSlew > poleSlew ? std::sqrt(tableSlew * tableSlew - poleSlew * poleSlew) : 0.0;
+    double ramp = std::max(rampSlew / 0.8, 1e-6);
+
+    // Step response at the pin, 1 + k1 exp(l1 t) + k2 exp(l2 t), from the two poles of the driven pi model
+    double c1 = std::max(pi.nearCapacitance, 1e-3), c2 = pi.farCapacitance, wire = pi.resistance * 1e-3;  // fF, kohm
+    double a11 = -(1.0 / drive + 1.0 / wire) / c1, a12 = 1.0 / (wire * c1);
+    double a21 = 1.0 / (wire * c2), a22 = -1.0 / (wire * c2);
+    double trace = a11 + a22, determinant = a11 * a22 - a12 * a21;
+    double root = std::sqrt(std::max(trace * trace / 4.0 - determinant, 0.0));
+    double l1 = trace / 2.0 + root, l2 = trace / 2.0 - root;
+    if (std::fabs(l1 - l2) < 1e-12 || l1 >= 0.0 || l2 >= 0.0) return tableSlew;
+    double k1 = (1.0 / (drive * c1) + l2) / (l1 - l2), k2 = -1.0 - k1;
+    auto integral = [&](double t) {
+        if (t <= 0.0) return 0.0;
+        return t + k1 * std::expm1(l1 * t) / l1 + k2 * std::expm1(l2 * t) / l2;
+    };
+    auto response = [&](double t) { return (integral(t) - integral(t - ramp)) / ramp; };
+    auto crossing = [&](double level) {
+        double low = 0.0, high = ramp + 20.0 / std::min(-l1, -l2);
+        for (int i = 0; i < 40; ++i) {
+            double middle = 0.5 * (low + high);
+            if (response(middle) < level) low = middle;
+            else high = middle;
+        }
+        return 0.5 * (low + high);
+    };
+    return std::max(tableSlew, crossing(0.9) - crossing(0.1));
+}
+
 }  // namespace
 
 ModeCornerTiming timeNetwork(const TimingContext& context, const Network& network, const Mode& mode,
@@ -285,7 +329,9 @@ ModeCornerTiming timeNetwork(const TimingContext& context, const Network& networ
             double total = loadCapacitance + wireCapacitance;
 
             // Driver delay at the effective capacitance
+            // The pin's slew includes the slow top of its waveform, while the wire delay follows the table's ramp.
             double driverSlew = driverTiming.slew[e];
+            double rampSlew = driverSlew;
             if (driver.cell >= 0 && driver.role == PinRole::CellOutput && e == 0) {
                 double limit = context.problem.settings.maxCapacitanceFf;
                 const LibertyCell& cell = *libertyOf[driver.cell];
@@ -315,10 +361,12 @@ ModeCornerTiming timeNetwork(const TimingContext& context, const Network& networ
                             ceff = effectiveCapacitance(pi, slew);
                             slew = arc->transition(outputEdge, inputSlew, ceff);
                         }
+                        double pinSlew = driverPinSlew(*arc, outputEdge, inputSlew, ceff, slew, pi);
                         double arrival = inputTiming.arrival[inputEdge] + arc->delay(outputEdge, inputSlew, ceff);
                         if (arrival > bestArrival) {
                             bestArrival = arrival;
-                            bestSlew = slew;
+                            bestSlew = pinSlew;
+                            rampSlew = slew;
                         }
                         any = true;
                     }
@@ -350,8 +398,9 @@ ModeCornerTiming timeNetwork(const TimingContext& context, const Network& networ
                     elmore += perUmResistance * (wireBeyond + beyond * span) * 1e-3;
                     position = target;
                 }
-                double delay = 0.0, slew = driverSlew;
-                rampThroughPole(driverSlew, elmore, delay, slew);
+                double delay = 0.0, slew = driverSlew, unused = 0.0;
+                rampThroughPole(rampSlew, elmore, delay, unused);
+                rampThroughPole(driverSlew, elmore, unused, slew);
                 int load = net.loads[index];
                 PinTiming& loadTiming = result.pins[load];
                 loadTiming.reached[e] = true;
