@@ -277,6 +277,8 @@ void Trunk::buildTopology() {
                             nominalDelay(cell->master, nameOfPin(pinName), dividerOutput);
                 }
             }
+            // The bypass leg always carries cells, because its padding follows the divider's delay.
+            leaf.needsLaunch = cell->role == "bypass_mux";
             leaf.graphNode = graph_.nearestWireOpen(leaf.point, leaf.stubDbu);
             if (leaf.graphNode < 0) fail(20, "no channel reaches " + pinName);
             nodes.push_back(leaf);
