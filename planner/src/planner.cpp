@@ -5,6 +5,7 @@
 #include "json_writer.hpp"
 
 #include <algorithm>
+#include <cstdlib>
 #include <cmath>
 #include <functional>
 #include <iomanip>
@@ -31,6 +32,7 @@ PreviousPlan readPrevious(const std::string& file) {
     JsonNode top = document.root();
     PreviousPlan previous;
     previous.file = file;
+    previous.design = top["design"].text();
     JsonNode cells = top["cells"];
     for (std::size_t i = 0; i < cells.size(); ++i)
         previous.cells.push_back({cells.at(i)["name"].text(), cells.at(i)["master"].text()});
@@ -347,6 +349,18 @@ void Planner::run(const PreviousPlan* previous) {
         std::map<std::string, int> candidateOf;
         for (std::size_t k = 0; k < problem_.candidates.size(); ++k) candidateOf[problem_.candidates[k].name] = static_cast<int>(k);
         std::map<std::string, std::string> masters(previous->cells.begin(), previous->cells.end());
+        if (previous->design != problem_.design)
+            fail(2, previous->file + ": design " + previous->design + " is not the problem's " + problem_.design);
+        // Every earlier cell must belong to an edge of the same trunk, with no more repeaters than the edge has.
+        for (const auto& [name, master] : previous->cells) {
+            std::size_t second = name.find('_', 5);
+            int edge = -1;
+            if (name.rfind("kcts_", 0) == 0 && second != std::string::npos) edge = std::atoi(name.substr(5, second - 5).c_str());
+            bool known = edge >= 0 && edge < static_cast<int>(trunk_->nodes.size()) && trunk_->nodes[edge].parent >= 0;
+            if (known && name.compare(second + 1, 8, "repeater") == 0)
+                known = std::atoi(name.substr(second + 9).c_str()) < static_cast<int>(trunk_->nodes[edge].repeaterNodes.size());
+            if (!known) fail(2, previous->file + ": cells: " + name + " belongs to no edge of this problem's trunk");
+        }
         for (std::size_t n = 0; n < trunk_->nodes.size(); ++n) {
             TreeNode& node = trunk_->nodes[n];
             if (node.parent < 0) continue;

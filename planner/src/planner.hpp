@@ -26,7 +26,7 @@ struct Flag {
 };
 
 struct PreviousPlan {
-    std::string file;
+    std::string file, design;
     std::vector<std::pair<std::string, std::string>> cells;  // name, master
     std::map<std::string, std::map<std::string, std::map<std::string, double>>> targets;  // pin, mode, corner
     std::map<std::string, PlannedCell> origins;
