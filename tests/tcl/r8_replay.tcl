@@ -26,7 +26,7 @@ switch $variant {
       write_db [list $moved]"]
     if {[dict exists $result session_error]} { check::abort "could not move p1: [dict get $result session_error]" }
     set odb $moved
-    set expect {KCTS-30 fingerprint}
+    set expect {KCTS-30 {p1 fingerprint}}
   }
   missing_master {
     session::change_list $changes $problem -master BUFx99_ASAP7_75t_R

@@ -41,11 +41,11 @@ MACRO TINYPIPE
     LAYER M4 ;
       RECT 0.3 0 21.3 21.6 ;
     LAYER M5 ;
-      RECT 0 0 21.6 21.6 ;
+      RECT 0.3 0 21.3 21.6 ;
     LAYER M6 ;
-      RECT 0 0 21.6 21.6 ;
+      RECT 0.3 0 21.3 21.6 ;
     LAYER M7 ;
-      RECT 0 0 21.6 21.6 ;
+      RECT 0.3 0 21.3 21.6 ;
   END
 END TINYPIPE
 
@@ -88,11 +88,11 @@ MACRO TINYCODER
     LAYER M4 ;
       RECT 0.3 0 21.3 21.6 ;
     LAYER M5 ;
-      RECT 0 0 21.6 21.6 ;
+      RECT 0.3 0 21.3 21.6 ;
     LAYER M6 ;
-      RECT 0 0 21.6 21.6 ;
+      RECT 0.3 0 21.3 21.6 ;
     LAYER M7 ;
-      RECT 0 0 21.6 21.6 ;
+      RECT 0.3 0 21.3 21.6 ;
   END
 END TINYCODER
 

@@ -57,7 +57,7 @@ proc design::build {odb} {
   }
   place_row_cell u_div 44.28 40.5
 
-  place_pin -pin_name clk -layer M5 -location {60.012 89.9} -pin_size {0.048 0.2}
+  place_pin -pin_name clk -layer M4 -location {0.1 45.036} -pin_size {0.2 0.048}
   place_pin -pin_name din -layer M4 -location {0.1 20.172} -pin_size {0.2 0.048}
   place_pin -pin_name dout -layer M4 -location {119.9 70.908} -pin_size {0.2 0.048}
   write_db $odb

@@ -122,7 +122,7 @@ proc session::export {name odb problem tables} {
     set before \[design::dump\]
     source [list [kcts]]
     set code \[catch {kcts::export -out [list $problem] -latency [list $tables] -modes [list $modes] \
-      -views [list $views] -liberty [list $liberty] -settings [list $settings]} message\]
+      -views [list $views] -liberty [list $liberty] -settings [list $settings] -halo 2.0} message\]
     design::result code \$code
     design::result message \$message
     design::result unchanged \[expr {\[design::dump\] eq \$before}\]
@@ -193,7 +193,7 @@ proc session::change_list {path problem args} {
 
   set p0_load [expr {$option(-invert) ? "kcts_i0/A" : $option(-load)}]
   set nets [list \
-    [list clk 0 clk {kcts_b0/A kcts_b1/A} {{60012 89900} {60012 19575} {8100 19575}} 130.0] \
+    [list clk 0 clk {kcts_b0/A kcts_b1/A} {{100 45036} {8100 45036} {8100 19575}} 33.5] \
     [list kcts_p0 1 kcts_b0/Y [list $p0_load] {{8200 19575} {12096 19575}} 4.0] \
     [list kcts_p1 1 kcts_b1/Y {p1/clk} {{112400 19575} {107928 19575}} 4.5] \
     [list div_clk 0 u_div/QN {kcts_b2/A} {{45000 40600} {45000 62775}} 22.2] \
