@@ -325,6 +325,8 @@ Problem file (``kcts-problem``, version 1)
        ``inverting`` gives the unateness of the clock arc, and for the divider whether its output pin is QN.
    * - ``clock_nets``
      - list of ``{"name", "driver", "loads"}``, pins as ``inst/pin`` or port names
+   * - ``ports``
+     - list of ``{"name", "location", "layer"}``, the clock ports (optional, version 1 readers accept its absence)
    * - ``sinks``
      - list of ``{"pin", "kind", "instance", "net", "location", "side", "layer", "cap_ff": {CORNER: c},
        "modes": {MODE: {"clock", "sense"}}}``. ``kind`` is ``entry`` (a partition clock pin) or ``register``
@@ -378,13 +380,15 @@ Change list (``kcts-changes``, version 1)
      - list of ``{"pin", "mode", "corner", "edge", "target_ps", "arrival_ps", "slew_ps"}``, one entry per entry pin
        and top-level register, mode, corner and edge
    * - ``flagged``
-     - list of ``{"pin", "mode", "corner", "error_ps", "reason"}``, every entry outside the tolerance
+     - list of ``{"pin", "mode", "corner", "error_ps", "reason"}``, every entry outside the tolerance, and of
+       ``{"pin", "to", "mode", "corner", "error_ps", "reason"}`` for every pin pair above the skew target (``pin``
+       launches) or below its hold margin
    * - ``summary``
      - ``{"cells", "cell_area_um2", "wire_um", "floor_ps", "skew_ps", "insertion_ps", "runtime_s"}``, the
        last three as ``{MODE: {CORNER: ps}}``
 
 Reasons are ``corner_conflict``, ``mode_conflict``, ``channel_capacity``, ``slew_floor``, ``scheduled_offset``,
-``legalisation_shift`` and, in the latency report only, ``route_length`` and ``unexplained``.
+``legalisation_shift``, ``hold_margin`` (a pair that was below its hold margin before the trunk) and, in the latency report only, ``route_length`` and ``unexplained``.
 
 The planner pads branches with cells only and never with a wire detour, because replay hands each two-pin net to
 the global router, which takes the shortest route in the channels. Each net's planned length is the length of its
@@ -462,8 +466,8 @@ The planner works in ten steps. Steps 1 and 8 are repeated once the topology is 
 3. Topology. Sinks are merged bottom-up. The pair whose merge costs the least wire and padding is merged first, at
    the point of the channel graph where both can be balanced. Divided-clock sinks form their own subtree, which
    meets the core subtree at the divider.
-4. Buffering. Each edge gets repeaters at the spacing that gives the least delay for its length (Bi-Partition
-   Four-Branch H-Tree Clock Synthesis, section 4, uniform repeater insertion), from a table built from the
+4. Buffering. Each edge gets repeaters at the spacing that gives the least delay for its length (the
+   bi-partition four-branch H-like tree clock synthesis paper, section 3.2.1, long-path buffer insertion), from a table built from the
    library. No stage drives more than the slow corner's slew limit allows.
 5. Two-corner fit. Each branch is padded with the mix of RVT cells, LVT cells and delay cells that adds the least
    delay while the complete skew of every connected pin pair, both residuals included, stays within the target at
