@@ -84,6 +84,7 @@ proc design::place_row_cell {name x y} {
 
 # A top session as the flow leaves it: database, one corner's Liberty and the platform's layer RC
 proc design::read_design {odb corner} {
+  set_thread_count 1
   read_db $odb
   read_liberty_corner $corner
   source [file join [platform] setRC.tcl]
