@@ -62,7 +62,7 @@ foreach {section keys} $lists {
   }
   check::that [expr {$bad == 0}] "every item of $section has [join $keys {, }] ($bad without)"
 }
-set reasons {corner_conflict mode_conflict channel_capacity slew_floor scheduled_offset legalisation_shift}
+set reasons {corner_conflict mode_conflict channel_capacity slew_floor scheduled_offset legalisation_shift hold_margin}
 foreach item [dict get $changes flagged] {
   check::that [expr {[dict get $item reason] in $reasons}] "flagged [dict get $item pin] has a known reason [dict get $item reason]"
 }

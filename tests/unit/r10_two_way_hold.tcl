@@ -5,8 +5,8 @@ check::begin r10_two_way_hold
 
 # Edge columns pass p0 -> p1 and p1 -> p0, each at +2 ps hold against a 10 ps margin. With
 # x = A(p1) - A(p0) the margins need 2 - x >= 10 and 2 + x >= 10, which no x meets (a negative
-# cycle). The plan must still come out, list the pair, and keep both holds from getting worse:
-# min(2 - x, 2 + x) >= 2 - tolerance, so |x| stays within the 2 ps tolerance.
+# cycle). The plan must still come out, list both pin pairs as below their hold margin, and keep
+# both holds from getting worse: min(2 - x, 2 + x) >= 2 - tolerance, so |x| stays within 2 ps.
 problem::new 80 50
 foreach corner {slow fast} {
   problem::master imgpipe $corner -sinks {190 195 200} -ports {{edge_out output 200 200} {edge_in input 200 200}}
@@ -22,10 +22,12 @@ problem::limit skew_target_ps * * 20
 set problem [problem::write [check::path problem.json]]
 
 check::plan_and_load $problem
-set listed {p0/edge_out p1/edge_in p1/edge_out p0/edge_in p0/clk p1/clk}
 foreach mode [model::modes] {
   foreach corner [model::corners] {
-    check::that [model::is_flagged $listed $mode $corner] "$mode $corner pair p0 <-> p1 is listed in flagged"
+    foreach {from to} {p0/edge_out p1/edge_in p1/edge_out p0/edge_in} {
+      check::that [model::is_pair_flagged $from $to $mode $corner hold_margin] \
+        "$mode $corner pair $from -> $to is flagged with hold_margin"
+    }
     set offset [expr {[model::arrival p1/clk $mode $corner] - [model::arrival p0/clk $mode $corner]}]
     check::that [expr {abs($offset) <= 2.0}] \
       [format "%s %s hold kept from getting worse: |A(p1) - A(p0)| = %.2f ps within 2 ps" $mode $corner [expr {abs($offset)}]]

@@ -48,7 +48,7 @@ foreach mode [model::modes] {
       [format "%s %s unshared trunk is long enough to see: P >= %.2f ps (at least 4 ps)" $mode $corner $penalty]
     set offset [expr {$arrival_j - $arrival_i}]
     set limit [expr {11 - 10 - $penalty + 1.0}]
-    set flagged [model::is_flagged {i/d_out j/d_in i/clk j/clk} $mode $corner]
+    set flagged [model::is_pair_flagged i/d_out j/d_in $mode $corner]
     check::that [expr {$offset <= $limit || $flagged}] \
       [format "%s %s x = %.2f ps is within 11 - 10 - %.2f + 1 (tolerance) = %.2f ps, or the pair is flagged" \
         $mode $corner $offset $penalty $limit]

@@ -247,11 +247,11 @@ proc model::flagged {} {
   return [dict get $changes flagged]
 }
 
-# Is PIN (or any of PINS) flagged in MODE and CORNER, with one of REASONS if given
-proc model::is_flagged {pins mode corner {reasons {}}} {
+# Is the path FROM -> TO listed as a pin pair in MODE and CORNER, with one of REASONS if given
+proc model::is_pair_flagged {from to mode corner {reasons {}}} {
   foreach item [flagged] {
     if {[dict get $item mode] ne $mode || [dict get $item corner] ne $corner} { continue }
-    if {[dict get $item pin] ni $pins} { continue }
+    if {[dict get $item pin] ne $from || ![dict exists $item to] || [dict get $item to] ne $to} { continue }
     if {$reasons eq {} || [dict get $item reason] in $reasons} { return 1 }
   }
   return 0
@@ -276,7 +276,7 @@ proc model::problem {} {
   return $problem
 }
 
-# Every connected pair within the skew target at each mode and corner, or one of its ends flagged
+# Every connected pair within the skew target at each mode and corner, or listed as a flagged pin pair
 proc model::check_pairs_within_target {{reasons {}}} {
   foreach pair [pairs] {
     set mode [dict get $pair mode]
@@ -285,17 +285,12 @@ proc model::check_pairs_within_target {{reasons {}}} {
     set to [dict get $pair to]
     set skew [pair_skew $mode $corner $from $to]
     set target [setting skew_target_ps $mode $corner]
-    set ends [list $from $to]
-    foreach pin [list $from $to] {
-      set instance [lindex [split $pin /] 0]
-      if {[is_partition $instance]} { lappend ends [entry_pin $instance] }
-    }
     if {$skew <= $target + 0.05} {
       check::that 1 [format "%s %s %s -> %s skew %.2f ps within target %s ps" $mode $corner $from $to $skew $target]
     } else {
-      check::that [is_flagged $ends $mode $corner $reasons] \
-        [format "%s %s %s -> %s skew %.2f ps above target %s ps is flagged%s" $mode $corner $from $to $skew $target \
-          [expr {$reasons eq {} ? "" : " as [join $reasons { or }]"}]]
+      check::that [is_pair_flagged $from $to $mode $corner $reasons] \
+        [format "%s %s %s -> %s skew %.2f ps above target %s ps is flagged as a pin pair%s" $mode $corner $from $to \
+          $skew $target [expr {$reasons eq {} ? "" : " with [join $reasons { or }]"}]]
     }
   }
 }
