@@ -384,8 +384,8 @@ Change list (``kcts-changes``, version 1)
        ``{"pin", "to", "mode", "corner", "error_ps", "reason"}`` for every pin pair above the skew target (``pin``
        launches) or below its hold margin
    * - ``summary``
-     - ``{"cells", "cell_area_um2", "wire_um", "floor_ps", "skew_ps", "insertion_ps", "runtime_s"}``, the
-       last three as ``{MODE: {CORNER: ps}}``
+     - ``{"cells", "cell_area_um2", "wire_um", "floor_ps", "skew_ps", "insertion_ps", "runtime_s"}``, where
+       ``floor_ps``, ``skew_ps`` and ``insertion_ps`` are ``{MODE: {CORNER: ps}}``
 
 Reasons are ``corner_conflict``, ``mode_conflict``, ``channel_capacity``, ``slew_floor``, ``scheduled_offset``,
 ``legalisation_shift``, ``hold_margin`` (a pair that was below its hold margin before the trunk) and, in the latency report only, ``route_length`` and ``unexplained``.
