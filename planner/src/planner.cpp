@@ -179,8 +179,8 @@ void Planner::realiseAndRepair() {
     }
 }
 
-void Planner::realisedSlack(std::vector<std::vector<double>>& tns,
-                            std::map<std::tuple<int, int, int, int>, double>& holdWorst) const {
+void Planner::realisedSlack(std::vector<std::vector<double>>& tns, std::map<std::tuple<int, int, int, int>, double>& holdWorst,
+                            std::vector<double>* pairHold) const {
     // Setup and hold of the realised arrivals, with the derate on the trunk that the two ends do not share
     const int modes = static_cast<int>(problem_.modes.size());
     const int corners = static_cast<int>(problem_.corners.size());
@@ -204,7 +204,9 @@ void Planner::realisedSlack(std::vector<std::vector<double>>& tns,
     };
     tns.assign(modes, std::vector<double>(corners, 0.0));
     holdWorst.clear();
-    for (const auto& pair : targets_.pinPairs()) {
+    if (pairHold) pairHold->assign(targets_.pinPairs().size(), std::numeric_limits<double>::quiet_NaN());
+    for (std::size_t i = 0; i < targets_.pinPairs().size(); ++i) {
+        const PinPair& pair = targets_.pinPairs()[i];
         int m = pair.mode, c = pair.corner;
         if (!times_.clocked[m][c][pair.fromSink] || !times_.clocked[m][c][pair.toSink]) continue;
         double offset = times_.arrival[m][c][pair.toSink] - times_.arrival[m][c][pair.fromSink];
@@ -212,6 +214,7 @@ void Planner::realisedSlack(std::vector<std::vector<double>>& tns,
         double setup = pair.setupPs + offset - late * launch - early * capture;
         double hold = pair.holdPs - offset - late * capture - early * launch;
         tns[m][c] += std::min(0.0, setup);
+        if (pairHold) (*pairHold)[i] = hold;
         auto key = std::make_tuple(m, c, pair.fromSink, pair.toSink);
         auto found = holdWorst.find(key);
         if (found == holdWorst.end() || hold < found->second) holdWorst[key] = hold;
@@ -647,7 +650,20 @@ void Planner::selfCheck() {
                                       error[m][c][k]});
             }
 
-    // Pin pairs above the skew target, and insertion
+    // Pin pairs above the skew target or below the hold margin, listed as launching and capturing port pins
+    std::size_t entryFlags = flags_.size();
+    auto pairReason = [&](const PinPair& pair) {
+        int m = pair.mode, c = pair.corner;
+        for (std::size_t f = 0; f < entryFlags; ++f) {
+            const Flag& flag = flags_[f];
+            if ((flag.pin == problem_.sinks[pair.fromSink].pin || flag.pin == problem_.sinks[pair.toSink].pin) &&
+                flag.mode == problem_.modes[m].name && flag.corner == problem_.corners[c])
+                return flag.reason;
+        }
+        double moved = std::fabs(scheduled_[m][c][pair.fromSink] - balanced_[m][c][pair.fromSink]) +
+                       std::fabs(scheduled_[m][c][pair.toSink] - balanced_[m][c][pair.toSink]);
+        return std::string(moved > 0.1 ? "scheduled_offset" : "corner_conflict");
+    };
     skew_.assign(modes, std::vector<double>(corners, 0.0));
     insertion_ = skew_;
     for (std::size_t i = 0; i < targets_.pinPairs().size(); ++i) {
@@ -659,39 +675,22 @@ void Planner::selfCheck() {
         double worst = std::max(std::fabs(range.low), std::fabs(range.high));
         skew_[m][c] = std::max(skew_[m][c], worst);
         double target = problem_.settings.skewTargetPs.at(problem_.modes[m].name).at(problem_.corners[c]);
-        if (worst > target + 1e-6) {
-            std::string reason = "corner_conflict";
-            if (schedule_.excess[m][c] <= 1e-3) {
-                bool found = false;
-                for (const auto& flag : flags_)
-                    if ((flag.pin == pair.fromPin || flag.pin == problem_.sinks[pair.toSink].pin ||
-                         flag.pin == problem_.sinks[pair.fromSink].pin) && flag.to.empty() &&
-                        flag.mode == problem_.modes[m].name && flag.corner == problem_.corners[c]) {
-                        reason = flag.reason;
-                        found = true;
-                        break;
-                    }
-                if (!found) {
-                    double moved = std::fabs(scheduled_[m][c][pair.fromSink] - balanced_[m][c][pair.fromSink]) +
-                                   std::fabs(scheduled_[m][c][pair.toSink] - balanced_[m][c][pair.toSink]);
-                    if (moved > 0.1) reason = "scheduled_offset";
-                }
-            }
-            flags_.push_back(Flag{pair.fromPin, pair.toPin, problem_.modes[m].name, problem_.corners[c], reason, worst - target});
-        }
+        if (worst <= target + 1e-6) continue;
+        std::string reason = schedule_.excess[m][c] > 1e-3 ? std::string("corner_conflict") : pairReason(pair);
+        flags_.push_back(Flag{pair.fromPin, pair.toPin, problem_.modes[m].name, problem_.corners[c], reason, worst - target});
     }
+
+    // A pair already below its margin with ideal clocks is only kept from getting worse.
     std::map<std::tuple<int, int, int, int>, double> holdWorst;
-    realisedSlack(tnsPlanned_, holdWorst);
-    for (const auto& [key, slack] : holdWorst) {
-        if (slack >= problem_.settings.holdMarginPs) continue;
-        auto [m, c, from, to] = key;
-        std::ostringstream text;
-        text << std::fixed << std::setprecision(1) << "hold " << problem_.sinks[from].pin << " to " << problem_.sinks[to].pin
-             << " in " << problem_.modes[m].name << " " << problem_.corners[c] << ": " << slack << " ps against a margin of "
-             << problem_.settings.holdMarginPs << " ps";
-        notes_.push_back(text.str());
-        flags_.push_back(Flag{problem_.sinks[from].pin, problem_.sinks[to].pin, problem_.modes[m].name, problem_.corners[c],
-                              "scheduled_offset", slack - problem_.settings.holdMarginPs});
+    std::vector<double> pairHold;
+    realisedSlack(tnsPlanned_, holdWorst, &pairHold);
+    const double margin = problem_.settings.holdMarginPs;
+    for (std::size_t i = 0; i < targets_.pinPairs().size(); ++i) {
+        const PinPair& pair = targets_.pinPairs()[i];
+        if (std::isnan(pairHold[i]) || pairHold[i] >= margin) continue;
+        std::string reason = pair.holdPs < margin ? std::string("hold_margin") : pairReason(pair);
+        flags_.push_back(Flag{pair.fromPin, pair.toPin, problem_.modes[pair.mode].name, problem_.corners[pair.corner], reason,
+                              pairHold[i] - margin});
     }
     for (int m = 0; m < modes; ++m)
         for (int c = 0; c < corners; ++c)

@@ -64,7 +64,8 @@ private:
     double realisedObjective() const;
     double realisedQuality() const;
     double realisedTracking() const;
-    void realisedSlack(std::vector<std::vector<double>>& tns, std::map<std::tuple<int, int, int, int>, double>& holdWorst) const;
+    void realisedSlack(std::vector<std::vector<double>>& tns, std::map<std::tuple<int, int, int, int>, double>& holdWorst,
+                       std::vector<double>* pairHold = nullptr) const;
     void polish(bool sameWidth);
     double capOverrun() const;
     std::set<int> waived_;
