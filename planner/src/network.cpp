@@ -105,6 +105,8 @@ int Network::findPin(const std::string& name) const {
 Point Network::pinLocation(const Problem& problem, int pin) const {
     const NetworkPin& item = pins[pin];
     if (item.sink >= 0) return problem.sinks[item.sink].location;
+    if (item.role == PinRole::Port)
+        if (const ClockPort* port = problem.port(item.name)) return port->location;
     if (item.cell >= 0) return cells[item.cell].location;
     if (item.net >= 0 && !nets[item.net].route.empty()) return nets[item.net].route.front();
     return Point{};

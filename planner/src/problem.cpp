@@ -182,6 +182,12 @@ const ClockCell* Problem::clockCell(const std::string& name) const {
     return nullptr;
 }
 
+const ClockPort* Problem::port(const std::string& name) const {
+    for (const auto& item : ports)
+        if (item.name == name) return &item;
+    return nullptr;
+}
+
 const Mode* Problem::mode(const std::string& name) const {
     for (const auto& item : modes)
         if (item.name == name) return &item;
@@ -352,6 +358,25 @@ Problem readProblem(const std::string& file) {
         net.driver = clockNets.at(i)["driver"].text();
         net.loads = clockNets.at(i)["loads"].texts();
         problem.clockNets.push_back(net);
+    }
+
+    // Clock port locations are optional, and without them a port sits at the start of its net's route.
+    if (top.has("ports")) {
+        JsonNode ports = top["ports"];
+        if (!ports.isArray()) ports.error("expected a list");
+        for (std::size_t i = 0; i < ports.size(); ++i) {
+            JsonNode item = ports.at(i);
+            ClockPort port;
+            port.name = item["name"].text();
+            port.location = readPoint(item["location"]);
+            port.layer = item["layer"].text();
+            if (problem.port(port.name)) item["name"].error("port " + port.name + " repeats");
+            if (!geometry.die.contains(port.location)) item["location"].error("port " + port.name + " lies outside the die");
+            if (std::none_of(problem.clockNets.begin(), problem.clockNets.end(),
+                             [&](const ClockNet& net) { return net.driver == port.name; }))
+                item["name"].error("port " + port.name + " drives none of clock_nets");
+            problem.ports.push_back(port);
+        }
     }
 
     for (std::size_t i = 0; i < problem.modes.size(); ++i)

@@ -78,6 +78,11 @@ struct Mode {
     int division(const std::string& clockName) const;
 };
 
+struct ClockPort {
+    std::string name, layer;
+    Point location;
+};
+
 struct CellPin {
     std::string name, direction, net;
 };
@@ -165,6 +170,7 @@ struct Problem {
     std::vector<Mode> modes;
     std::vector<ClockCell> clockCells;
     std::vector<ClockNet> clockNets;
+    std::vector<ClockPort> ports;
     std::vector<Sink> sinks;
     std::vector<Partition> partitions;
     std::map<std::string, std::map<std::string, LatencyTable>> masters;
@@ -174,6 +180,7 @@ struct Problem {
 
     const Partition* partition(const std::string& instance) const;
     const ClockCell* clockCell(const std::string& name) const;
+    const ClockPort* port(const std::string& name) const;
     const Mode* mode(const std::string& name) const;
     double micrometres(long long dbu) const { return static_cast<double>(dbu) / static_cast<double>(dbuPerUm); }
 };

@@ -288,7 +288,10 @@ void Trunk::buildTopology() {
         // Every leaf must reach the driver
         {
             const ClockCell* driverCell = problem_.clockCell(cellOfPin(net.driver));
-            Point driverPoint = driverCell ? driverCell->origin : nodes[subtrees.front().node].point;
+            const ClockPort* driverPort = problem_.port(net.driver);
+            Point driverPoint = driverCell ? driverCell->origin
+                                : driverPort ? driverPort->location
+                                             : nodes[subtrees.front().node].point;
             long long offset = 0;
             int driverFine = graph_.nearestWireOpen(driverPoint, offset);
             int driverCoarse = coarse.node(graph_.centre(std::max(driverFine, 0)));
@@ -402,6 +405,8 @@ void Trunk::buildTopology() {
                 }
         } else if (driverCell) {
             tree.driverPoint = driverCell->origin;
+        } else if (const ClockPort* port = problem_.port(net.driver)) {
+            tree.driverPoint = port->location;
         } else {
             tree.driverPoint = nodes[top].point;
         }
@@ -621,8 +626,8 @@ void Trunk::routeNet(NetworkNet& net) {
     net.horizontalUm = net.verticalUm = 0.0;
     if (net.driver < 0) return;
     const NetworkPin& driver = network.pins[net.driver];
-    if (driver.role == PinRole::Port && driver.cell < 0) {
-        // Port locations are not in the problem, so the port is taken to sit at its first load.
+    if (driver.role == PinRole::Port && driver.cell < 0 && !problem_.port(driver.name)) {
+        // A port without a location is taken to sit at its first load.
         if (!net.loads.empty()) net.route.push_back(network.pinLocation(problem_, net.loads.front()));
         return;
     }

@@ -1,9 +1,11 @@
+#include "channel_graph.hpp"
 #include "free_space.hpp"
 #include "linear_program.hpp"
 #include "liberty.hpp"
 #include "network.hpp"
 #include "sha256.hpp"
 #include "targets.hpp"
+#include "trunk.hpp"
 
 #include <cmath>
 #include <cstdlib>
@@ -137,6 +139,76 @@ void testTableExtrapolation() {
     check(near(table.lookup(30, 3), 70.0, 1e-9), "table extrapolates linearly outside");
 }
 
+// One register 60 um right of its clock port on a bare core
+kcts::Problem portProblem(const char* liberty, bool withPort) {
+    kcts::Problem problem;
+    problem.dbuPerUm = 1000;
+    problem.corners = {"slow"};
+    kcts::Geometry& geometry = problem.geometry;
+    geometry.die = {0, 0, 100000, 60000};
+    geometry.core = {1080, 1080, 98920, 58920};
+    geometry.siteWidth = 54;
+    geometry.siteHeight = 270;
+    for (long long y = 1080; y + 270 <= 58920; y += 270) geometry.rows.push_back({{1080, y}, "N", (98920 - 1080) / 54});
+    geometry.layers = {{"M4", "horizontal", {{"slow", 10.2}}, {{"slow", 0.21}}}, {"M5", "vertical", {{"slow", 9.7}}, {{"slow", 0.19}}}};
+    problem.libertyFiles["slow"] = {liberty};
+    problem.candidates = {{"BUFx4_ASAP7_75t_R", "buffer", "RVT", 7, "A", "Y"}};
+    kcts::Mode mode;
+    mode.name = "func";
+    mode.root = "clk";
+    mode.clocks = {{"clk", "clk", "", 500.0, 1, false}};
+    problem.modes = {mode};
+    problem.clockNets = {{"clk", "clk", {"u_reg/CLK"}}};
+    kcts::Sink sink;
+    sink.pin = "u_reg/CLK";
+    sink.kind = "register";
+    sink.instance = "u_reg";
+    sink.net = "clk";
+    sink.side = "N";
+    sink.location = {61000, 30000};
+    sink.capacitance = {{"slow", 0.6}};
+    sink.modes["func"] = {"clk", "positive"};
+    problem.sinks = {sink};
+    problem.settings.maxTransitionPs = 60.0;
+    problem.settings.maxCapacitanceFf = 60.0;
+    problem.settings.entrySlewLowPs = 10.0;
+    problem.settings.entrySlewHighPs = 40.0;
+    if (withPort) problem.ports = {{"clk", "M4", {0, 30000}}};
+    return problem;
+}
+
+void testPortLocation(const char* liberty) {
+    double arrival[2] = {0.0, 0.0};
+    for (int withPort = 0; withPort < 2; ++withPort) {
+        kcts::Problem problem = portProblem(liberty, withPort);
+        try {
+            kcts::Libraries libraries;
+            libraries.read(problem);
+            kcts::WireModel wires(problem);
+            kcts::ChannelGraph graph(problem, 1.0, 1.0);
+            kcts::Trunk trunk(problem, libraries, wires, graph);
+            trunk.buildTopology();
+            trunk.bufferEdges();
+            trunk.buildOptions({});
+            trunk.realise();
+            const kcts::NetworkNet& net = trunk.network.nets[trunk.network.pins[trunk.network.findPin("clk")].net];
+            if (withPort)
+                check(!net.route.empty() && net.route.front() == problem.ports[0].location && !net.loads.empty() &&
+                          net.lengthUm() >= 0.001 * kcts::manhattan(net.route.front(), trunk.network.pinLocation(problem, net.loads[0])) &&
+                          net.lengthUm() > 20.0,
+                      "the port's net is routed from the port's location");
+            else
+                check(net.lengthUm() == 0.0, "a port without a location sits at the start of its net");
+            kcts::ModeCornerTiming timing = kcts::timeNetwork(trunk.context(), trunk.network, problem.modes[0], "slow");
+            arrival[withPort] = timing.pins[trunk.sinkPin(0)].arrival[0];
+        } catch (const std::exception& error) {
+            check(false, std::string("port case plans: ") + error.what());
+            return;
+        }
+    }
+    check(arrival[1] > arrival[0] + 1.0, "the wire from the port's location adds to the register's arrival");
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -146,6 +218,9 @@ int main(int argc, char** argv) {
     testRamp();
     testFreeSpace();
     testTableExtrapolation();
-    if (argc > 1) testLiberty(argv[1]);
+    if (argc > 1) {
+        testLiberty(argv[1]);
+        testPortLocation(argv[1]);
+    }
     return failures == 0 ? EXIT_SUCCESS : EXIT_FAILURE;
 }
