@@ -1,7 +1,9 @@
 # kcts::export: problem file of the placed top
 
 namespace eval kcts {
-  variable trunk_ndr {name kcts_trunk width_multiplier 2 spacing_multiplier 2}
+  # The trunk's rule doubles the spacing only: the kit's width tables allow no
+  # width between the minimum and five times it on M4 to M7.
+  variable trunk_ndr {name kcts_trunk width_multiplier 1 spacing_multiplier 2}
   # kit cell families offered to the planner, first match wins
   variable candidate_cells {delay HB* inverter CKINVDC* buffer BUFx*}
   variable candidate_vts {RVT *_R LVT *_L}
@@ -276,56 +278,8 @@ proc kcts::problem {block options modes corners liberty views view_of tables par
   set partition_names [lmap inst $partitions {$inst getName}]
 
   # clock structure from the sessions
-  set clock_pins [dict create]
-  set mode_pins [dict create]
-  dict for {mode by_corner} $sessions {
-    set session [dict get $by_corner $first_corner]
-    dict for {pin clocks} [dict get $session clock_pins] {
-      dict lappend clock_pins $pin {*}$clocks
-      dict set mode_pins $mode $pin $clocks
-    }
-  }
-  set clock_nets [dict create]
-  dict for {pin clocks} $clock_pins {
-    set term [find_term $block $pin]
-    if {$term eq "NULL"} continue
-    set net [$term getNet]
-    if {$net ne "NULL"} {
-      dict set clock_nets [$net getName] $net
-    }
-  }
-  set clock_nets [dict create {*}[lsort -stride 2 -index 0 $clock_nets]]
-
-  # cells on clock nets, and which of them are registers
-  set cell_facts [dict create]
-  dict for {mode by_corner} $sessions {
-    dict for {name facts} [dict get $by_corner $first_corner cells] {
-      dict set cell_facts $name $facts
-    }
-  }
-  set generated_sources {}
-  dict for {mode by_corner} $sessions {
-    foreach clock [dict get $by_corner $first_corner clocks] {
-      if {[dict get $clock generated] && ![dict get $clock combinational]} {
-        lappend generated_sources {*}[dict get $clock sources]
-      }
-    }
-  }
-  set clock_cells {}
-  set registers {}
-  dict for {name facts} $cell_facts {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || $name in $partition_names} continue
-    if {[dict get $facts register]} {
-      if {[feeds_source $block $inst $generated_sources 3]} {
-        lappend clock_cells $inst
-      } else {
-        lappend registers $inst
-      }
-    } else {
-      lappend clock_cells $inst
-    }
-  }
+  set structure [clock_structure $block $sessions $first_corner $partition_names]
+  dict with structure {}
 
   # fingerprint
   set master_files {}
@@ -557,10 +511,7 @@ proc kcts::problem {block options modes corners liberty views view_of tables par
     lassign $item kind inst iterm
     set pin [iterm_name $iterm]
     set net [$iterm getNet]
-    set side ""
-    if {$kind eq "entry"} {
-      set side [facing_side [rect [$inst getBBox]] [term_center $iterm]]
-    }
+    set side [facing_side [rect [$inst getBBox]] [term_center $iterm]]
     set caps {}
     foreach corner $corners {
       set cap ""
@@ -632,28 +583,6 @@ proc kcts::problem {block options modes corners liberty views view_of tables par
     settings [string trim $settings_text]]
 }
 
-# true when an output of inst reaches one of the pins within depth cells
-proc kcts::feeds_source {block inst sources depth} {
-  if {$depth == 0} {
-    return 0
-  }
-  foreach iterm [signal_iterms $inst] {
-    if {![$iterm isOutputSignal]} continue
-    if {[iterm_name $iterm] in $sources} {
-      return 1
-    }
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    foreach load [$net getITerms] {
-      if {[$load isInputSignal] && [$load getInst] ne $inst
-          && [feeds_source $block [$load getInst] $sources [expr {$depth - 1}]]} {
-        return 1
-      }
-    }
-  }
-  return 0
-}
-
 # Role and inversion of a top-level clock cell. A cell with two clocked
 # inputs is a bypass mux when one mode clocks both from the same root, and a
 # test mux when its inputs carry different roots.
@@ -706,7 +635,7 @@ proc kcts::clock_cell_role {inst facts mode_pins block} {
   return [list gate $inverting]
 }
 
-# the partition edge nearest a pin
+# the edge of an instance nearest a pin
 proc kcts::facing_side {box point} {
   lassign $box x0 y0 x1 y1
   lassign $point x y

@@ -39,6 +39,7 @@ proc kcts::plan {args} {
   set status [catch {exec $binary {*}$arguments 2>@1} output options]
   set output [string trim $output]
   if {$status} {
+    regsub {\n?child process exited abnormally$} $output {} output
     set code [lindex [dict get $options -errorcode] 0]
     set exit_code ""
     if {$code eq "CHILDSTATUS"} {

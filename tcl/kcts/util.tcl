@@ -206,19 +206,19 @@ proc kcts::find_term {block name} {
   return [$block findBTerm $name]
 }
 
+proc kcts::is_iterm {term} {
+  return [string match *dbITerm $term]
+}
+
 proc kcts::term_name {term} {
-  if {[$term getObjectType] eq "dbITerm"} {
+  if {[is_iterm $term]} {
     return [iterm_name $term]
   }
   return [$term getName]
 }
 
 proc kcts::term_center {term} {
-  if {[$term getObjectType] eq "dbITerm"} {
-    set box [$term getBBox]
-  } else {
-    set box [$term getBBox]
-  }
+  set box [$term getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
@@ -290,6 +290,80 @@ proc kcts::fingerprint {block partitions clock_nets masters} {
   }
   return [list [text_digest $text] $lines]
 }
+
+# Clock nets, the cells on them and the top-level registers they clock, from
+# the first corner's session of every mode
+proc kcts::clock_structure {block sessions first_corner partition_names} {
+  set clock_pins [dict create]
+  set mode_pins [dict create]
+  dict for {mode by_corner} $sessions {
+    set session [dict get $by_corner $first_corner]
+    dict for {pin clocks} [dict get $session clock_pins] {
+      dict lappend clock_pins $pin {*}$clocks
+      dict set mode_pins $mode $pin $clocks
+    }
+  }
+  set clock_nets [dict create]
+  dict for {pin clocks} $clock_pins {
+    set term [find_term $block $pin]
+    if {$term eq "NULL"} continue
+    set net [$term getNet]
+    if {$net ne "NULL"} {
+      dict set clock_nets [$net getName] $net
+    }
+  }
+  set clock_nets [dict create {*}[lsort -stride 2 -index 0 $clock_nets]]
+
+  # a register whose output reaches the source of a divided clock is the divider
+  set cell_facts [dict create]
+  set generated_sources {}
+  dict for {mode by_corner} $sessions {
+    dict for {name facts} [dict get $by_corner $first_corner cells] {
+      dict set cell_facts $name $facts
+    }
+    foreach clock [dict get $by_corner $first_corner clocks] {
+      if {[dict get $clock generated] && ![dict get $clock combinational]} {
+        lappend generated_sources {*}[dict get $clock sources]
+      }
+    }
+  }
+  set clock_cells {}
+  set registers {}
+  dict for {name facts} $cell_facts {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || $name in $partition_names} continue
+    if {[dict get $facts register] && ![feeds_source $block $inst $generated_sources 3]} {
+      lappend registers $inst
+    } else {
+      lappend clock_cells $inst
+    }
+  }
+  return [dict create clock_nets $clock_nets mode_pins $mode_pins cell_facts $cell_facts \
+    clock_cells $clock_cells registers $registers]
+}
+
+# true when an output of inst reaches one of the pins within depth cells
+proc kcts::feeds_source {block inst sources depth} {
+  if {$depth == 0} {
+    return 0
+  }
+  foreach iterm [signal_iterms $inst] {
+    if {![$iterm isOutputSignal]} continue
+    if {[iterm_name $iterm] in $sources} {
+      return 1
+    }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && [$load getInst] ne $inst
+          && [feeds_source $block [$load getInst] $sources [expr {$depth - 1}]]} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
 
 # timing sessions
 

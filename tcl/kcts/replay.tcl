@@ -1,0 +1,844 @@
+# kcts::replay: apply a change list to the placed start database
+
+namespace eval kcts {
+  # a routed net may differ from its planned length by this much before it
+  # explains an entry's error, and only when it is longer for a late entry or
+  # shorter for an early one
+  variable route_tolerance {um 2.0 ratio 0.1}
+  variable journal_open 0
+}
+
+proc kcts::replay {args} {
+  set command kcts::replay
+  set options [options $command {
+    -changes -required- -problem -required- -out -required- -report -required- -modes "" -liberty ""
+  } $args]
+  set block [block $command]
+  set tech [[ord::get_db] getTech]
+  set started [clock milliseconds]
+
+  # change list and problem
+  set changes_path [dict get $options -changes]
+  set problem_path [dict get $options -problem]
+  lassign [read_json $command $changes_path kcts-changes] changes
+  require_keys $command $changes_path $changes {
+    design fingerprint problem_digest {ndr name} {ndr width_multiplier} {ndr spacing_multiplier}
+    {ndr min_layer} {ndr max_layer} cells moves disconnect nets predicted flagged
+  }
+  lassign [read_json $command $problem_path kcts-problem] problem
+  require_keys $command $problem_path $problem {
+    design {fingerprint digest} {fingerprint lines} {fingerprint files} corners modes partitions masters
+    sinks clock_cells {library liberty} {library cells} {settings tolerance_ps}
+  }
+  set out [dict get $options -out]
+  set report [dict get $options -report]
+  foreach {what path} [list -out $out -report $report] {
+    if {![file isdirectory [file dirname [file normalize $path]]]} {
+      fail 1 "$command: the folder of $what '$path' does not exist"
+    }
+  }
+  if {[file exists $out]} {
+    fail 1 "$command: -out '$out' exists; replay writes a new database and never overwrites one"
+  }
+
+  # modes, corners and Liberty
+  set corners [dict get $problem corners]
+  set modes [dict create]
+  foreach mode [dict get $problem modes] {
+    dict set modes [dict get $mode name] [dict create sdc [dict get $mode sdc] digest [dict get $mode sdc_digest]]
+  }
+  if {[dict get $options -modes] ne ""} {
+    dict for {mode sdc} [pairs $command -modes [dict get $options -modes]] {
+      if {![dict exists $modes $mode]} {
+        fail 1 "$command: -modes names mode $mode, which the problem does not have"
+      }
+      dict set modes $mode sdc $sdc
+    }
+  }
+  dict for {mode facts} $modes {
+    set sdc [dict get $facts sdc]
+    readable $command "SDC of mode $mode" $sdc
+    if {[file_digest $sdc] ne [dict get $facts digest]} {
+      fail 30 "$command: the SDC of mode $mode ($sdc) differs from the one the problem was exported with"
+    }
+  }
+  set liberty [dict get $problem library liberty]
+  if {[dict get $options -liberty] ne ""} {
+    set liberty [pairs $command -liberty [dict get $options -liberty]]
+  }
+  foreach corner $corners {
+    if {![dict exists $liberty $corner]} {
+      fail 1 "$command: no Liberty files for corner $corner"
+    }
+    foreach path [dict get $liberty $corner] {
+      readable $command "Liberty file of corner $corner" $path
+    }
+  }
+  set views [dict create]
+  set master_files {}
+  foreach item [dict get $problem fingerprint files] {
+    set master [dict get $item master]
+    set corner [dict get $item corner]
+    readable $command "latency table of $master" [dict get $item latency]
+    readable $command "timing view of $master" [dict get $item view]
+    dict set views $corner [dict get $item view] 1
+    lappend master_files [list $master $corner [dict get $item latency] [dict get $item view]]
+  }
+
+  # change list against the problem
+  if {[dict get $changes design] ne [$block getName] || [dict get $problem design] ne [$block getName]} {
+    fail 30 "$command: the change list is for design [dict get $changes design] and the problem for [dict get $problem design], but the database holds [$block getName]"
+  }
+  if {[dict get $changes problem_digest] ne [file_digest $problem_path]} {
+    fail 30 "$command: $changes_path was planned from another problem file than $problem_path"
+  }
+  if {[dict get $changes fingerprint] ne [dict get $problem fingerprint digest]} {
+    fail 30 "$command: the fingerprints of $changes_path and $problem_path differ"
+  }
+
+  # start database: clock structure and senses, one session per mode
+  set first_corner [lindex $corners 0]
+  set partition_names [lmap item [dict get $problem partitions] {dict get $item instance}]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if {[dict exists [dict get $problem masters] [[$inst getMaster] getName]]} {
+      lappend partitions $inst
+    }
+  }
+  set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
+  set entries [lmap item [dict get $problem sinks] {
+    if {[dict get $item kind] ne "entry"} continue
+    dict get $item pin
+  }]
+  set work [work_dir replay]
+  set start_netlist [file join $work start.v]
+  write_verilog $start_netlist
+  set configs [dict create]
+  dict for {mode facts} $modes {
+    dict set configs start-$mode [dict create netlist $start_netlist top [$block getName] \
+      liberty [concat [dict get $liberty $first_corner] [dict keys [dict get $views $first_corner]]] \
+      spef "" sdc [file normalize [dict get $facts sdc]] propagated 0 \
+      partitions [lmap inst $partitions {$inst getName}] entries $entries pairs 0 arrivals {} library ""]
+  }
+  puts "kcts::replay: timing the start database ([dict size $configs] sessions)"
+  set results [run_sessions 30 $command $work $configs]
+  set start [dict create]
+  dict for {mode facts} $modes {
+    dict set start $mode $first_corner [dict get $results start-$mode]
+  }
+
+  # fingerprint
+  set structure [clock_structure $block $start $first_corner [lmap inst $partitions {$inst getName}]]
+  lassign [fingerprint $block $partitions [dict keys [dict get $structure clock_nets]] $master_files] digest lines
+  if {$digest ne [dict get $changes fingerprint]} {
+    set planned [dict get $problem fingerprint lines]
+    set missing [lmap line $planned {expr {$line in $lines ? [continue] : $line}}]
+    set added [lmap line $lines {expr {$line in $planned ? [continue] : $line}}]
+    fail 30 "$command: the database or a master's views differ from those the change list was planned for:\n  planned: [join [lrange $missing 0 4] "\n  planned: "]\n  found:   [join [lrange $added 0 4] "\n  found:   "]"
+  }
+
+  # every item of the change list, before the first edit
+  set plan [check_changes $command $block $tech $problem $changes [dict get $structure clock_nets]]
+  check_parity $command $block $problem $changes $plan
+
+  # Edits are journalled, so a failure from here on is undone in the session,
+  # and the input file is never written.
+  if {[catch {make_ndr $block $tech [dict get $changes ndr]} message]} {
+    fail 33 "$command: the non-default rule could not be made: [string trim $message]"
+  }
+  variable journal_open 1
+  odb::dbDatabase_beginEco $block
+  if {[catch {apply_changes $block $tech $changes $plan} message]} {
+    undo $block $plan
+    fail 33 "$command: [string trim $message]"
+  }
+  if {[catch {legalize $block $plan} shifts]} {
+    undo $block $plan
+    fail 33 "$command: legalisation failed: [string trim $shifts]"
+  }
+  dict set plan shifts $shifts
+  odb::dbDatabase_endEco $block
+  set journal_open 0
+  mark_trunk $block $plan 1
+  if {[catch {route_trunk $block $tech $changes $plan $work} message]} {
+    undo $block $plan
+    fail 33 "$command: routing the clock nets failed: [string trim $message] (the router's messages are in the session log)"
+  }
+
+  # timing of the edited design, one session per mode and corner
+  set netlist [file join $work replayed.v]
+  write_verilog $netlist
+  set spef [file join $work replayed.spef]
+  if {[catch {estimate_parasitics -global_routing -spef_file $spef} message] || ![file exists $spef]} {
+    undo $block $plan
+    fail 33 "$command: parasitics could not be estimated from the routes: $message"
+  }
+  set predicted_pins [lsort -unique [lmap item [dict get $changes predicted] {dict get $item pin}]]
+  set configs [dict create]
+  dict for {mode facts} $modes {
+    foreach corner $corners {
+      dict set configs $mode-$corner [dict create netlist $netlist top [$block getName] \
+        liberty [concat [dict get $liberty $corner] [dict keys [dict get $views $corner]]] \
+        spef $spef sdc [file normalize [dict get $facts sdc]] propagated 1 \
+        partitions [lmap inst $partitions {$inst getName}] entries $entries pairs 0 \
+        arrivals $predicted_pins library ""]
+    }
+  }
+  puts "kcts::replay: timing the replayed design ([dict size $configs] sessions)"
+  if {[catch {run_sessions 33 $command $work $configs} results]} {
+    undo $block $plan
+    return -code error -errorcode $::errorCode $results
+  }
+
+  # clock sense at every entry against the start database
+  dict for {mode facts} $modes {
+    set before [dict get $start $mode $first_corner sinks]
+    set after [dict get $results $mode-$first_corner sinks]
+    foreach pin $entries {
+      if {![dict exists $before $pin sense] || [dict get $before $pin sense] eq ""} continue
+      set was [dict get $before $pin sense]
+      set now [expr {[dict exists $after $pin sense] ? [dict get $after $pin sense] : ""}]
+      if {$now ne $was} {
+        undo $block $plan
+        fail 32 "$command: clock sense at $pin in mode $mode is [expr {$now eq "" ? "lost" : $now}], the start database has $was"
+      }
+    }
+  }
+
+  # new database, then the latency report
+  if {[catch {net_lengths $block $plan $work} lengths]} {
+    undo $block $plan
+    fail 33 "$command: routed lengths could not be read: $lengths"
+  }
+  if {[catch {write_db $out} message]} {
+    file delete -force $out
+    undo $block $plan
+    fail 33 "$command: writing $out failed: $message"
+  }
+  set text [latency_report $block $problem $changes $changes_path $results $modes $corners $plan $lengths]
+  write_text $report $text
+  file delete -force $work
+  puts "kcts::replay: wrote $out and $report in [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]] s"
+}
+
+# Checks every item against the database and returns what the edits need:
+# masters, the site of each cell and the nets as they will be
+proc kcts::check_changes {command block tech problem changes clock_nets} {
+  set library [dict create]
+  foreach cell [dict get $problem library cells] {
+    dict set library [dict get $cell name] $cell
+  }
+  set sites [site_map $block]
+  set placed [placed_boxes $block]
+
+  # new cells
+  set new_cells [dict create]
+  set boxes {}
+  foreach cell [dict get $changes cells] {
+    foreach key {name master origin orient} {
+      if {![dict exists $cell $key]} {
+        fail 2 "$command: a cell of the change list has no '$key' key"
+      }
+    }
+    set name [dict get $cell name]
+    if {[$block findInst $name] ne "NULL" || [dict exists $new_cells $name]} {
+      fail 31 "$command: new cell $name already exists"
+    }
+    set master [[ord::get_db] findMaster [dict get $cell master]]
+    if {$master eq "NULL"} {
+      fail 31 "$command: cell $name has master [dict get $cell master], which the database does not have"
+    }
+    if {![dict exists $library [dict get $cell master]]} {
+      fail 31 "$command: cell $name has master [dict get $cell master], which is not a candidate cell of the problem"
+    }
+    if {[catch {db_orient [dict get $cell orient]} orient]} {
+      fail 31 "$command: cell $name has orientation '[dict get $cell orient]'"
+    }
+    set box [site_box $command $sites $master [dict get $cell origin] "cell $name"]
+    lappend boxes [list $box "new cell $name"]
+    dict set new_cells $name [dict create master $master orient $orient origin [dict get $cell origin] \
+      role [dict get $library [dict get $cell master] role] \
+      input [dict get $library [dict get $cell master] input] output [dict get $library [dict get $cell master] output]]
+  }
+
+  # moves of existing clock cells
+  set movable [dict create]
+  foreach cell [dict get $problem clock_cells] {
+    if {[dict get $cell movable]} {
+      dict set movable [dict get $cell name] 1
+    }
+  }
+  set moves [dict create]
+  foreach move [dict get $changes moves] {
+    set name [dict get $move cell]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      fail 31 "$command: moved cell $name does not exist"
+    }
+    if {![dict exists $movable $name]} {
+      fail 31 "$command: $name is not a movable clock cell of the problem"
+    }
+    if {[catch {db_orient [dict get $move orient]} orient]} {
+      fail 31 "$command: move of $name has orientation '[dict get $move orient]'"
+    }
+    set box [site_box $command $sites [$inst getMaster] [dict get $move origin] "move of $name"]
+    lappend boxes [list $box "moved cell $name"]
+    dict set moves $name [dict create origin [dict get $move origin] orient $orient]
+  }
+
+  # sites taken by other cells, by new cells or by blockages
+  foreach item $boxes {
+    lassign $item box what
+    lassign $box x0 y0 x1 y1
+    foreach other $placed {
+      lassign $other name ox0 oy0 ox1 oy1
+      if {[dict exists $moves $name]} continue
+      if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+        fail 31 "$command: $what at ($x0, $y0) overlaps $name"
+      }
+    }
+    foreach second $boxes {
+      lassign $second other_box other_what
+      if {$other_what eq $what} continue
+      lassign $other_box ox0 oy0 ox1 oy1
+      if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+        fail 31 "$command: $what at ($x0, $y0) overlaps $other_what"
+      }
+    }
+  }
+
+  # disconnections
+  set freed [dict create]
+  foreach pin [dict get $changes disconnect] {
+    set term [find_term $block $pin]
+    if {$term eq "NULL"} {
+      fail 31 "$command: disconnected pin $pin does not exist"
+    }
+    if {![is_iterm $term]} {
+      fail 31 "$command: disconnected pin $pin is a port"
+    }
+    set net [$term getNet]
+    if {$net eq "NULL" || ![dict exists $clock_nets [$net getName]]} {
+      fail 31 "$command: disconnected pin $pin is not on a clock net of the start netlist"
+    }
+    dict set freed $pin 1
+  }
+
+  # nets, with every pin either free or on the net it is listed for
+  set nets [dict create]
+  set used [dict create]
+  foreach item [dict get $changes nets] {
+    foreach key {name new driver loads route length_um} {
+      if {![dict exists $item $key]} {
+        fail 2 "$command: a net of the change list has no '$key' key"
+      }
+    }
+    set name [dict get $item name]
+    set new [dict get $item new]
+    set existing [$block findNet $name]
+    if {$new && $existing ne "NULL"} {
+      fail 31 "$command: new net $name already exists"
+    }
+    if {!$new && $existing eq "NULL"} {
+      fail 31 "$command: net $name does not exist"
+    }
+    if {!$new && ![dict exists $clock_nets $name]} {
+      fail 31 "$command: net $name is not a clock net of the start netlist"
+    }
+    set driver [dict get $item driver]
+    foreach pin [concat [list $driver] [dict get $item loads]] {
+      if {[dict exists $used $pin]} {
+        fail 31 "$command: pin $pin is listed on nets [dict get $used $pin] and $name"
+      }
+      dict set used $pin $name
+      set owner [lindex [split $pin /] 0]
+      if {[dict exists $new_cells $owner]} {
+        set master [dict get $new_cells $owner master]
+        if {[llength [split $pin /]] != 2 || [$master findMTerm [lindex [split $pin /] 1]] eq "NULL"} {
+          fail 31 "$command: pin $pin of net $name is not a pin of [$master getName]"
+        }
+        continue
+      }
+      set term [find_term $block $pin]
+      if {$term eq "NULL"} {
+        fail 31 "$command: pin $pin of net $name does not exist"
+      }
+      set current [$term getNet]
+      if {$pin eq $driver && !$new} {
+        if {$current eq "NULL" || [$current getName] ne $name} {
+          fail 31 "$command: $pin does not drive net $name"
+        }
+        continue
+      }
+      if {$current ne "NULL" && ![dict exists $freed $pin]} {
+        fail 31 "$command: pin $pin of net $name is still on net [$current getName]; it is not in the disconnect list"
+      }
+    }
+    dict set nets $name $item
+  }
+
+  # non-default rule
+  foreach key {min_layer max_layer} {
+    set layer [$tech findLayer [dict get $changes ndr $key]]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      fail 31 "$command: the non-default rule's $key [dict get $changes ndr $key] is not a routing layer"
+    }
+  }
+  if {[[$tech findLayer [dict get $changes ndr min_layer]] getRoutingLevel] >= [[$tech findLayer [dict get $changes ndr max_layer]] getRoutingLevel]} {
+    fail 31 "$command: the non-default rule's layers [dict get $changes ndr min_layer] to [dict get $changes ndr max_layer] must span two routing layers or more"
+  }
+  foreach key {width_multiplier spacing_multiplier} {
+    set value [dict get $changes ndr $key]
+    if {![string is double -strict $value] || $value < 1} {
+      fail 31 "$command: the non-default rule's $key is '$value'"
+    }
+  }
+  set low [[$tech findLayer [dict get $changes ndr min_layer]] getRoutingLevel]
+  set high [[$tech findLayer [dict get $changes ndr max_layer]] getRoutingLevel]
+  set dbu [$tech getDbUnitsPerMicron]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < $low || [$layer getRoutingLevel] > $high} continue
+    set width [expr {[dict get $changes ndr width_multiplier] * [$layer getWidth] / double($dbu)}]
+    set allowed [width_table $layer]
+    if {[llength $allowed] && [lsearch -exact -integer [lmap value $allowed {expr {round($value * $dbu)}}] [expr {round($width * $dbu)}]] < 0} {
+      fail 31 "$command: the non-default rule's width of $width um on [$layer getName] is not in the layer's width table ($allowed)"
+    }
+  }
+  foreach item [dict get $changes predicted] {
+    if {[find_term $block [dict get $item pin]] eq "NULL"} {
+      fail 31 "$command: predicted pin [dict get $item pin] does not exist"
+    }
+  }
+  return [dict create new_cells $new_cells moves $moves nets $nets shifts {}]
+}
+
+# widths in um that the layer's LEF58 width table allows in its preferred
+# direction, empty when it has no table
+proc kcts::width_table {layer} {
+  set property [odb::dbStringProperty_find $layer LEF58_WIDTHTABLE]
+  if {$property eq "NULL"} {
+    return {}
+  }
+  set widths {}
+  foreach statement [split [$property getValue] ";"] {
+    set words [string trim $statement]
+    if {[lindex $words 0] ne "WIDTHTABLE" || "WRONGDIRECTION" in $words} continue
+    foreach word [lrange $words 1 end] {
+      if {[string is double -strict $word]} {
+        lappend widths $word
+      }
+    }
+  }
+  return $widths
+}
+
+# rows by their y origin: {x0 x1 site_width orient}
+proc kcts::site_map {block} {
+  set sites [dict create]
+  foreach row [$block getRows] {
+    lassign [$row getOrigin] x y
+    set site [$row getSite]
+    set width [$site getWidth]
+    dict lappend sites $y [list $x [expr {$x + [$row getSiteCount] * $width}] $width [$site getHeight]]
+  }
+  return $sites
+}
+
+# the box of MASTER at ORIGIN if that is a legal site, otherwise KCTS-31
+proc kcts::site_box {command sites master origin what} {
+  if {[llength $origin] != 2 || ![string is integer -strict [lindex $origin 0]] || ![string is integer -strict [lindex $origin 1]]} {
+    fail 31 "$command: $what has origin '$origin'"
+  }
+  lassign $origin x y
+  set width [$master getWidth]
+  set height [$master getHeight]
+  if {[dict exists $sites $y]} {
+    foreach row [dict get $sites $y] {
+      lassign $row x0 x1 step row_height
+      if {$x >= $x0 && $x + $width <= $x1 && ($x - $x0) % $step == 0 && $height <= $row_height} {
+        return [list $x $y [expr {$x + $width}] [expr {$y + $height}]]
+      }
+    }
+  }
+  fail 31 "$command: $what at ($x, $y) is not on a legal site"
+}
+
+# placed instances and hard placement blockages as {name x0 y0 x1 y1}
+proc kcts::placed_boxes {block} {
+  set result {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    lappend result [list [$inst getName] {*}[rect [$inst getBBox]]]
+  }
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft]} continue
+    lappend result [list "a placement blockage" {*}[rect [$blockage getBBox]]]
+  }
+  return $result
+}
+
+# Walks up from every start-netlist pin that the change list connects,
+# through new cells, to the first pin of the start netlist, and refuses an odd
+# number of inverters on the way.
+proc kcts::check_parity {command block problem changes plan} {
+  set driver_of [dict create]
+  dict for {name item} [dict get $plan nets] {
+    foreach load [dict get $item loads] {
+      dict set driver_of $load [dict get $item driver]
+    }
+  }
+  set new_cells [dict get $plan new_cells]
+  dict for {name item} [dict get $plan nets] {
+    foreach load [dict get $item loads] {
+      set owner [lindex [split $load /] 0]
+      if {[dict exists $new_cells $owner]} continue
+      set inversions 0
+      set pin $load
+      set seen {}
+      while {[dict exists $driver_of $pin]} {
+        set driver [dict get $driver_of $pin]
+        set cell [lindex [split $driver /] 0]
+        if {![dict exists $new_cells $cell] || $cell in $seen} break
+        lappend seen $cell
+        if {[dict get $new_cells $cell role] eq "inverter"} {
+          incr inversions
+        }
+        set pin $cell/[dict get $new_cells $cell input]
+      }
+      if {$inversions % 2} {
+        fail 32 "$command: the trunk puts an odd number of inverters ($inversions) between $driver and $load, which changes the clock sense at $load"
+      }
+    }
+  }
+}
+
+proc kcts::apply_changes {block tech changes plan} {
+  foreach pin [dict get $changes disconnect] {
+    [find_term $block $pin] disconnect
+  }
+  dict for {name cell} [dict get $plan new_cells] {
+    set inst [odb::dbInst_create $block [dict get $cell master] $name]
+    if {$inst eq "NULL"} {
+      error "cell $name could not be created"
+    }
+    $inst setOrient [dict get $cell orient]
+    $inst setLocation {*}[dict get $cell origin]
+    $inst setPlacementStatus PLACED
+  }
+  dict for {name move} [dict get $plan moves] {
+    set inst [$block findInst $name]
+    $inst setOrient [dict get $move orient]
+    $inst setLocation {*}[dict get $move origin]
+  }
+  dict for {name item} [dict get $plan nets] {
+    if {[dict get $item new]} {
+      set net [odb::dbNet_create $block $name]
+      if {$net eq "NULL"} {
+        error "net $name could not be created"
+      }
+      $net setSigType CLOCK
+      set pins [concat [list [dict get $item driver]] [dict get $item loads]]
+    } else {
+      set net [$block findNet $name]
+      $net setSigType CLOCK
+      set pins [dict get $item loads]
+    }
+    foreach pin $pins {
+      set term [find_term $block $pin]
+      if {$term eq "NULL"} {
+        error "pin $pin of net $name is missing"
+      }
+      $term connect $net
+    }
+  }
+}
+
+# the trunk is dont-touch so later repair leaves it as planned
+proc kcts::mark_trunk {block plan flag} {
+  dict for {name cell} [dict get $plan new_cells] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setDoNotTouch $flag
+    }
+  }
+  dict for {name item} [dict get $plan nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      $net setDoNotTouch $flag
+    }
+  }
+}
+
+# Rolls the edits back before an error; a failure of the roll-back itself is
+# printed, because the error that caused it is the one to report
+proc kcts::undo {block plan} {
+  if {[catch {undo_edits $block $plan} message]} {
+    puts "kcts::replay: the edits could not be rolled back in this session ($message); the input file is unchanged"
+  }
+}
+
+# Takes the trunk's wires and rule off and rolls the journalled edits back
+proc kcts::undo_edits {block plan} {
+  mark_trunk $block $plan 0
+  dict for {name item} [dict get $plan nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    if {![dict get $item new]} {
+      $net setNonDefaultRule NULL
+    }
+  }
+  variable journal_open
+  if {$journal_open} {
+    odb::dbDatabase_endEco $block
+    set journal_open 0
+  }
+  odb::dbDatabase_undoEco $block
+}
+
+# Legalises the new and moved cells with every other cell locked, then gives
+# the other cells their placement status back. Returns each cell's shift in DBU.
+proc kcts::legalize {block plan} {
+  set ours [concat [dict keys [dict get $plan new_cells]] [dict keys [dict get $plan moves]]]
+  set before [dict create]
+  foreach name $ours {
+    dict set before $name [[$block findInst $name] getLocation]
+  }
+  set saved {}
+  foreach inst [$block getInsts] {
+    if {[$inst getName] in $ours} continue
+    set status [$inst getPlacementStatus]
+    if {$status eq "PLACED"} {
+      lappend saved $inst
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  set failed [catch {detailed_placement} message]
+  foreach inst $saved {
+    $inst setPlacementStatus PLACED
+  }
+  if {$failed} {
+    error $message
+  }
+  set shifts [dict create]
+  foreach name $ours {
+    lassign [dict get $before $name] x0 y0
+    lassign [[$block findInst $name] getLocation] x1 y1
+    dict set shifts $name [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $shifts
+}
+
+# The rule is made outside the edit journal, which cannot undo it
+proc kcts::make_ndr {block tech ndr} {
+  set name [dict get $ndr name]
+  if {[$block findNonDefaultRule $name] ne "NULL"} {
+    return
+  }
+  set low [[$tech findLayer [dict get $ndr min_layer]] getRoutingLevel]
+  set high [[$tech findLayer [dict get $ndr max_layer]] getRoutingLevel]
+  set dbu [$tech getDbUnitsPerMicron]
+  set widths {}
+  set spacings {}
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    set level [$layer getRoutingLevel]
+    if {$level < $low || $level > $high} continue
+    lappend widths [$layer getName] [expr {[dict get $ndr width_multiplier] * [$layer getWidth] / double($dbu)}]
+    lappend spacings [$layer getName] [expr {[dict get $ndr spacing_multiplier] * [$layer getSpacing] / double($dbu)}]
+  }
+  create_ndr -name $name -width $widths -spacing $spacings
+}
+
+# Global route, then detailed route, of the trunk nets only. The router is
+# given the trunk's nets with set_nets_to_route, so the signal nets of the top
+# stay unrouted for the flow that follows.
+proc kcts::route_trunk {block tech changes plan work} {
+  set ndr [dict get $changes ndr]
+  set name [dict get $ndr name]
+  set nets [dict keys [dict get $plan nets]]
+  foreach net $nets {
+    assign_ndr -ndr $name -net $net
+  }
+
+  # The global router only gives the clock range to nets that reach no
+  # register clock pin, so every trunk net is routed globally on the trunk
+  # layers, and the detailed router gets the layers below as well to reach
+  # the pins of the cells. The block's own ranges are given back afterwards.
+  set saved [list [$block getMinRoutingLayer] [$block getMaxRoutingLayer] \
+    [$block getMinLayerForClock] [$block getMaxLayerForClock]]
+  set bottom [expr {max(2, [$block getMinRoutingLayer])}]
+  set bottom_name [[$tech findRoutingLayer $bottom] getName]
+  set range [dict get $ndr min_layer]-[dict get $ndr max_layer]
+  set failed [catch {
+    set_routing_layers -signal $range -clock $range
+    set_nets_to_route $nets
+    global_route
+    set_routing_layers -signal $bottom_name-[dict get $ndr max_layer]
+    detailed_route -output_drc [file join $work trunk_drc.rpt]
+  } message]
+  lassign $saved min_layer max_layer min_clock max_clock
+  $block setMinRoutingLayer $min_layer
+  $block setMaxRoutingLayer $max_layer
+  $block setMinLayerForClock $min_clock
+  $block setMaxLayerForClock $max_clock
+  if {$failed} {
+    error $message
+  }
+  set drc [file join $work trunk_drc.rpt]
+  if {[file exists $drc] && [string trim [read_text $drc]] ne ""} {
+    set count [regexp -all -line {^\s*violation type} [read_text $drc]]
+    error "the detailed router left $count violations (see $drc)"
+  }
+  foreach net $nets {
+    if {[[$block findNet $net] getWire] eq "NULL"} {
+      error "net $net has no wire after detailed routing"
+    }
+  }
+}
+
+# planned and routed length of every trunk net, in um
+proc kcts::net_lengths {block plan work} {
+  set table [file join $work wire_length.csv]
+  file delete $table
+  report_wire_length -net [dict keys [dict get $plan nets]] -detailed_route -file $table
+  set routed [dict create]
+  foreach line [split [read_text $table] "\n"] {
+    if {[regexp {^\s*drt:\s+(\S+)\s+([0-9.eE+-]+)} $line -> name length]} {
+      dict set routed $name $length
+    }
+  }
+  set result [dict create]
+  dict for {name item} [dict get $plan nets] {
+    if {![dict exists $routed $name]} {
+      error "no routed length for net $name"
+    }
+    dict set result $name [list [dict get $item length_um] [dict get $routed $name]]
+  }
+  return $result
+}
+
+proc kcts::latency_report {block problem changes changes_path results modes corners plan lengths} {
+  variable route_tolerance
+  json::write aligned 0
+  json::write indented 1
+  set tolerance [dict get $problem settings tolerance_ps]
+
+  # nets from the root to each pin, for the route_length reason
+  set driver_of [dict create]
+  set net_of [dict create]
+  dict for {name item} [dict get $plan nets] {
+    foreach load [dict get $item loads] {
+      dict set driver_of $load [dict get $item driver]
+      dict set net_of $load $name
+    }
+  }
+  set new_cells [dict get $plan new_cells]
+  set flagged [dict create]
+  foreach item [dict get $changes flagged] {
+    dict set flagged [list [dict get $item pin] [dict get $item mode] [dict get $item corner]] [dict get $item reason]
+  }
+
+  set entries {}
+  set summary [dict create]
+  foreach item [dict get $changes predicted] {
+    set pin [dict get $item pin]
+    set mode [dict get $item mode]
+    set corner [dict get $item corner]
+    set edge [dict get $item edge]
+    set target [dict get $item target_ps]
+    set planned [dict get $item arrival_ps]
+    set achieved ""
+    set slew ""
+    set arrivals [dict get $results $mode-$corner arrivals]
+    if {[dict exists $arrivals $pin $edge]} {
+      lassign [dict get $arrivals $pin $edge] achieved slew
+    }
+    if {$achieved eq ""} {
+      set error_ps ""
+      set in_tolerance 0
+      set reason unexplained
+    } else {
+      set error_ps [expr {$achieved - $target}]
+      set in_tolerance [expr {abs($error_ps) <= $tolerance}]
+      set reason ""
+    }
+    if {!$in_tolerance && $achieved ne ""} {
+      if {[dict exists $flagged [list $pin $mode $corner]]} {
+        set reason [dict get $flagged [list $pin $mode $corner]]
+      } else {
+        set reason unexplained
+        set step $pin
+        set seen {}
+        while {[dict exists $net_of $step] && $step ni $seen} {
+          lappend seen $step
+          lassign [dict get $lengths [dict get $net_of $step]] planned_um routed_um
+          set excess [expr {$routed_um - $planned_um}]
+          if {abs($excess) > max([dict get $route_tolerance um], [dict get $route_tolerance ratio] * $planned_um)
+              && ($excess > 0) == ($error_ps > 0)} {
+            set reason route_length
+            break
+          }
+          set cell [lindex [split [dict get $driver_of $step] /] 0]
+          if {![dict exists $new_cells $cell]} break
+          if {[dict get $plan shifts $cell] > 0} {
+            set reason legalisation_shift
+            break
+          }
+          set step $cell/[dict get $new_cells $cell input]
+        }
+      }
+    }
+    lappend entries [json::write object pin [json_text $pin] mode [json_text $mode] corner [json_text $corner] \
+      edge [json_text $edge] target_ps [json_number $target] planned_ps [json_number $planned] \
+      achieved_ps [json_number $achieved] error_ps [json_number $error_ps] slew_ps [json_number $slew] \
+      in_tolerance [json_bool $in_tolerance] reason [json_text $reason]]
+    set rows [expr {[dict exists $summary $mode $corner] ? [dict get $summary $mode $corner] : {}}]
+    dict set summary $mode $corner [linsert $rows end [list $pin $edge $achieved $error_ps $in_tolerance]]
+  }
+
+  set summary_json {}
+  dict for {mode by_corner} $summary {
+    set corner_json {}
+    dict for {corner rows} $by_corner {
+      set count 0
+      set out_of 0
+      set worst 0
+      set spread 0
+      set by_edge [dict create]
+      foreach row $rows {
+        lassign $row pin edge achieved error_ps in_tolerance
+        if {$edge eq "rise"} {
+          incr count
+        }
+        if {!$in_tolerance} {
+          incr out_of
+        }
+        if {$error_ps ne "" && abs($error_ps) > $worst} {
+          set worst [expr {abs($error_ps)}]
+        }
+        if {$achieved ne ""} {
+          dict lappend by_edge $edge $achieved
+        }
+      }
+      dict for {edge values} $by_edge {
+        set spread [expr {max($spread, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
+      }
+      lappend corner_json $corner [json::write object entries $count out_of_tolerance $out_of \
+        worst_error_ps [json_number $worst] spread_ps [json_number $spread]]
+    }
+    lappend summary_json $mode [json::write object {*}$corner_json]
+  }
+  set nets_json {}
+  dict for {name length} $lengths {
+    lassign $length planned_um routed_um
+    lappend nets_json [json::write object name [json_text $name] planned_um [json_number $planned_um] \
+      routed_um [json_number $routed_um]]
+  }
+  return [json::write object format [json_text kcts-latency-report] version 1 \
+    design [json_text [$block getName]] changes_digest [json_text [file_digest $changes_path]] \
+    entries [json::write array {*}$entries] nets [json::write array {*}$nets_json] \
+    summary [json::write object {*}$summary_json]]
+}
