@@ -10,7 +10,6 @@ set master $::env(PART_MASTER)
 set views $::env(PART_VIEWS)
 set work $::env(PART_WORK)
 set strip [expr {[info exists ::env(PART_STRIP)] && $::env(PART_STRIP)}]
-set tolerance 15.0
 set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $work
 
@@ -88,6 +87,10 @@ if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*valu
   error "no max_clock_tree_path arc in $views/${master}_slow.lib"
 }
 set insertion [expr {($rise + $fall) / 2.0}]
+
+# The builder pads in steps of a delay buffer, so a tenth of the insertion
+# delay is allowed. Without the arcs the error is the whole insertion delay.
+set tolerance [expr {0.1 * $insertion}]
 set register_arrivals {}
 for {set i 0} {$i < $registers} {incr i} {
   lappend register_arrivals [get_property [get_pins r$i/CLK] arrival_max_rise]
@@ -108,7 +111,7 @@ foreach inst {u_north u_south} {
 }
 
 if {$failed} {
-  puts "check: FAIL, a partition is off by more than $tolerance ps"
+  puts [format "check: FAIL, a partition is off by more than %.1f ps" $tolerance]
   exit 1
 }
-puts "check: PASS within $tolerance ps"
+puts [format "check: PASS within %.1f ps" $tolerance]
