@@ -1,0 +1,83 @@
+# Full-size partitions
+
+The three masters were hardened at full size with `make part-full` (flow at commit 0e8b236, RTL as of e181615),
+side by side on four threads each. Each ran the ORFS flow to the final report with both corners loaded for
+repair, and then in separate processes wrote the slow and the fast timing view, the abstract and the two latency
+tables. The core period is 1000 ps and the coder's own clock 2000 ps (see the period record).
+
+| | imgpipe | entcoder | strmerge |
+|---|---|---|---|
+| outline | 58.0 x 94.0 um | 66.0 x 56.0 um | 62.0 x 56.0 um |
+| cells as placed (no fill, tap or decap) | 13,820 | 10,379 | 9,429 |
+| line buffers / tables / queue buffers | 4 | 2 | 2 |
+| utilization with memories | 65.8 % | 64.3 % | 62.3 % |
+| standard cells over the core beside the memories | 52.9 % | 55.2 % | 51.8 % |
+| Vt of registers and clock cells | RVT | LVT | RVT |
+| Vt of logic | RVT | LVT | RVT 7317, LVT 793, SLVT 1319 |
+| clock buffers | 221 BUFx8, 8 BUFx12f | 231 BUFx8, 8 BUFx12f | 192 BUFx8, 8 BUFx12f |
+| hold buffers | 324 | 345 | 499 |
+| period of its clock | 1000 ps | 2000 ps | 1000 ps |
+
+Timing of the routed and extracted partition, one corner per process, with the partition SDC (5 % derates):
+
+| | imgpipe | entcoder | strmerge |
+|---|---|---|---|
+| slow setup WNS / TNS | +46.9 / 0 ps | +130.2 / 0 ps | +21.4 / 0 ps |
+| slow hold WNS / TNS | +14.9 / 0 ps | +20.4 / 0 ps | +18.5 / 0 ps |
+| fast setup WNS / TNS | +244.3 / 0 ps | +306.2 / 0 ps | +296.6 / 0 ps |
+| fast hold WNS / TNS | +6.6 / 0 ps | +4.3 / 0 ps | +8.8 / 0 ps |
+| insertion delay, slow (min / mean / max) | 215.4 / 227.3 / 240.7 ps | 162.3 / 167.3 / 175.4 ps | 208.4 / 214.6 / 225.9 ps |
+| insertion delay, fast (min / mean / max) | 117.6 / 124.3 / 132.7 ps | 96.5 / 99.6 / 107.0 ps | 111.8 / 115.7 / 121.9 ps |
+| clock pins (registers and memories) | 1909 | 1796 | 1406 |
+
+Insertion delay is the rising entry edge at every register and memory clock pin, without derates, at the SDC's
+entry transition of 20 ps. The memories sit inside the register window (imgpipe's four at 227 to 232 ps against
+flops at 215 to 241 ps, slow corner), so the builder's separate macro tree did not clock them early here.
+
+| step (wall clock) | imgpipe | entcoder | strmerge |
+|---|---|---|---|
+| whole ORFS flow | 37.5 min | 40.8 min | 42.7 min |
+| of it, detailed routing | 25.5 min | 29.9 min | 24.1 min |
+| of it, global routing with repair | 4.0 min | 3.6 min | 6.6 min |
+| views, both corners | 43 s | 30 s | 53 s |
+| latency tables, both corners | 47 s | 37 s | 67 s |
+
+Lines from imgpipe's reports:
+
+    [INFO CTS-0011]  Clock net "clk_regs" for registers has 1905 sinks.
+    [INFO CTS-0019]  Total number of sinks after clustering: 197.
+    [INFO RSZ-0032] Inserted 324 hold buffers.
+    Total           439716         88153           20.05%             0 /  0 /  0
+    [INFO DRT-0199]   Number of violations = 0.
+
+The memories stand along the west and east core edges, mirrored on the west so that their M4 pins face the
+logic. Data pins are on the south and north edges and the clock pin in the middle of the south edge. Every
+partition routes on M2 to M5 and has its VDD and VSS straps on M5 as pins, and the abstract blocks M1 to M5 over
+the whole core, so a top joins the supplies with M6 straps and a macro grid that connects M5 to M6.
+
+The latency tables sweep five entry slews from the sharpest slew of the master's own clock buffers (3.0 to 6.0 ps)
+to the SDC's clock transition limit of 60 ps. Over that sweep the mean latency rises by 20 ps in imgpipe at the
+slow corner (222.0 to 241.6 ps for the rising edge) and by 13 ps at the fast corner.
+
+## Failures and fixes
+
+- The first full runs at 400 ps missed by up to 934 ps. The period record gives the cause and the move to 1000 ps.
+- Under `make -j3 part-full` the ORFS makefile inherited the job server and stopped with "No rule to make target
+  2_1_floorplan.sdc", and `harden.sh` went on to the views because its timing wrapper swallowed the status.
+  `harden.sh` now runs ORFS serially and stops at the first failed step.
+- On the stand-in used to bring up the flow, memory straps of their own on M5 did not meet the core grid, and the
+  final report stopped at PSM-0069 with the memories' M4 rails unconnected. The core grid's M5 straps now run over
+  the memories and a macro grid only connects M4 to M5.
+- The macro placer (MPL-0006) refuses a memory whose height with halos exceeds the core height, which sets the
+  smallest outline height.
+
+## Not checked or weak
+
+- Cell counts are 6 to 14 % under the targets (15,000, 12,000 and 10,000). They are what the RTL at e181615 gives.
+- Utilization is 62 to 66 % counted the stock flow's way, with the memories in the area. Counting standard cells
+  only over the core beside the memories it is 52 to 55 %.
+- Fast-corner hold slack is 4.3 to 8.8 ps, under the 10 ps margin that the flow repaired to before routing.
+- LVS (the flow's `make lvs` fails as installed), KLayout DRC, antenna checks beyond the router's and IR drop were
+  not run. The entry capacitance in the latency tables is the larger of the rise and fall values for both edges.
+- strmerge needs SLVT and LVT logic at this period. The coder's accumulator (1.82 ns of 2 ns) and the merge's CRC
+  and pointers are the RTL's deepest paths.
