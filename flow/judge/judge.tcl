@@ -132,7 +132,7 @@ if {[catch {
 
   set through {}
   dict for {instance master} $partitions {
-    foreach pin [get_pins -of_objects [get_cells $instance]] {
+    foreach pin [get_pins -of_objects [judge::instance $instance]] {
       set clocked 0
       foreach load [get_fanout -from $pin -flat -pin_levels 1] {
         if {[dict exists $clock_pins [get_full_name $load]]} { set clocked 1 }
@@ -206,6 +206,7 @@ if {[catch {
   puts "judge: wrote $output"
 } message options]} {
   puts stderr "judge: error: $message"
+  puts stderr [dict get $options -errorinfo]
   exit 1
 }
 exit 0

@@ -53,6 +53,32 @@ proc judge::capture {script} {
   return $text
 }
 
+# Exact lookups by full name. get_pins and its kin take patterns, in which
+# the brackets of escaped names (window[0][83]) are character classes.
+proc judge::pin {name} {
+  set found [sta::find_pin $name]
+  if {$found eq "NULL"} {
+    error "no pin $name"
+  }
+  return $found
+}
+
+proc judge::net {name} {
+  set found [sta::find_net $name]
+  if {$found eq "NULL"} {
+    error "no net $name"
+  }
+  return $found
+}
+
+proc judge::instance {name} {
+  set found [sta::find_instance $name]
+  if {$found eq "NULL"} {
+    error "no instance $name"
+  }
+  return $found
+}
+
 # Liberty of one corner
 
 # Cell names end in the threshold flavour (_R, _L, _SL, _SRAM), so the netlists
@@ -161,6 +187,17 @@ proc judge::instance_of {name partitions} {
 
 # Parasitic coverage
 
+# Inputs one level after a driver. Outputs in that fan-out come through arcs
+# inside a cell (the half adder's CON to SN) and are no loads.
+proc judge::has_load {pin} {
+  foreach next [get_fanout -from $pin -flat -pin_levels 1] {
+    if {[get_property $next direction] in {input bidirect}} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # A driver whose net has no load (an unused memory output) needs no
 # parasitics. Every other driver must be annotated in full, or a SPEF that
 # belongs to another netlist would pass.
@@ -183,7 +220,7 @@ proc judge::check_annotation {} {
       error "unparsed line in the parasitic annotation report: $line"
     }
     incr listed
-    if {$section eq "unannotated" && [llength [get_fanout -from [get_pins $name] -flat -pin_levels 1]] <= 1} continue
+    if {$section eq "unannotated" && ![has_load [pin $name]]} continue
     lappend missing "$name ($section)"
   }
   if {$listed != $expected} {
@@ -378,7 +415,7 @@ proc judge::cross_skew {partitions latencies clock_pins} {
   set launches_of {}
 
   dict for {instance master} $partitions {
-    foreach entry [get_pins -of_objects [get_cells $instance] -filter "direction==input"] {
+    foreach entry [get_pins -of_objects [instance $instance] -filter "direction==input"] {
       set clocked 0
       foreach pin [get_fanout -from $entry -flat -pin_levels 1] {
         if {[dict exists $clock_pins [get_full_name $pin]]} {
@@ -545,13 +582,13 @@ proc judge::divider_cones {clock_pins} {
 proc judge::clock_cells {clock_pins divider_cells} {
   set found {}
   dict for {name clocks} $clock_pins {
-    set pin [get_pins $name]
+    set pin [pin $name]
     if {[get_property $pin direction] ne "output"} continue
     set cell [get_cells -of_objects $pin]
     dict set found [get_full_name $cell] $cell
   }
   foreach name [dict keys $divider_cells] {
-    dict set found $name [get_cells $name]
+    dict set found $name [instance $name]
   }
   set areas {}
   dict for {name cell} $found {
@@ -606,14 +643,16 @@ proc judge::clock_electrical {clock_pins default_transitions} {
   variable clock_limits
   set nets {}
   dict for {name clocks} $clock_pins {
-    foreach net [get_nets -quiet -of_objects [get_pins $name]] {
-      dict set nets [get_full_name $net] 1
+    foreach net [get_nets -quiet -of_objects [pin $name]] {
+      if {$net ne "NULL"} {
+        dict set nets [get_full_name $net] 1
+      }
     }
   }
   set checks {}
   foreach net [dict keys $nets] {
     set parsed [parse_checks [capture {
-      report_check_types -max_slew -max_capacitance -max_count 1000000 -net [get_nets $net]
+      report_check_types -max_slew -max_capacitance -max_count 1000000 -net [judge::net $net]
     }]]
     foreach kind {slew capacitance} {
       if {[dict exists $parsed $kind]} {
@@ -626,7 +665,7 @@ proc judge::clock_electrical {clock_pins default_transitions} {
 
   set transition [dict create limit 0 worst 0 violations 0 pin "" slack "" unchecked 0 pins {}]
   dict for {name clocks} $clock_pins {
-    set pin [get_pins $name]
+    set pin [pin $name]
     set limits {}
     if {[dict exists $checks slew $name]} {
       lassign [dict get $checks slew $name] limit slew
@@ -677,7 +716,7 @@ proc judge::clock_electrical {clock_pins default_transitions} {
         dict set capacitance slack $slack
         dict set capacitance limit $limit
         dict set capacitance worst $value
-        dict set capacitance net [get_full_name [get_nets -of_objects [get_pins $name]]]
+        dict set capacitance net [get_full_name [get_nets -of_objects [pin $name]]]
       }
     }
   }
@@ -732,7 +771,7 @@ proc judge::cross_paths {delay partitions through} {
   set found [cross_path_ends $delay $partitions $through {} $per_endpoint]
   set worst [dict get $found worst]
   foreach endpoint [dict get $found undecided] {
-    set again [cross_path_ends $delay $partitions $through [get_pins $endpoint] 200]
+    set again [cross_path_ends $delay $partitions $through [pin $endpoint] 200]
     if {[llength [dict get $again undecided]]} {
       error "cannot decide the cross-partition $delay slack at $endpoint from 200 paths"
     }
