@@ -13,7 +13,7 @@ proc kcts::export {args} {
   set command kcts::export
   set options [options $command {
     -out -required- -latency -required- -modes -required- -views -required-
-    -liberty -required- -settings -required- -layers {M4 M5 M6} -halo "" -netlists ""
+    -liberty -required- -settings -required- -layers {M4 M5 M6} -halo "" -sources ""
   } $args]
   set block [block $command]
   set tech [[ord::get_db] getTech]
@@ -54,12 +54,18 @@ proc kcts::export {args} {
   if {![file isdirectory [file dirname [file normalize $out]]]} {
     fail 1 "$command: the folder of -out '$out' does not exist"
   }
-  set netlists [dict get $options -netlists]
-  if {$netlists ne ""} {
-    set netlists [pairs $command -netlists $netlists]
-    dict for {master files} $netlists {
-      foreach path $files {
-        readable $command "netlist or SPEF of $master" $path
+  # optional files each master was characterised from, by corner
+  set sources [dict get $options -sources]
+  if {$sources ne ""} {
+    set sources [pairs $command -sources $sources]
+    dict for {master by_corner} $sources {
+      dict for {corner files} [pairs $command "-sources of $master" $by_corner] {
+        if {$corner ni $corners} {
+          fail 1 "$command: -sources names corner $corner of $master, which -liberty does not have"
+        }
+        foreach path $files {
+          readable $command "source file of $master" $path
+        }
       }
     }
   }
@@ -160,16 +166,20 @@ proc kcts::export {args} {
           fail 11 "$command: latency tables of $master disagree in [join $key .] between corners $first and $corner"
         }
       }
-      if {[dict get $table digests liberty] ne [dict get $liberty_digest $corner]} {
-        fail 13 "$command: latency table $path of $master was timed with other Liberty files than -liberty gives for corner $corner"
-      }
-      if {[dict exists $netlists $master]} {
-        set known [lmap source [dict get $netlists $master] {file_digest $source}]
+      if {[dict exists $sources $master $corner]} {
+        set files [dict get $sources $master $corner]
+        set libraries [lsearch -all -inline -regexp $files {\.lib(\.gz)?$}]
+        set known [lmap file $files {file_digest $file}]
         foreach key {netlist spef} {
           if {[dict get $table digests $key] ni $known} {
-            fail 13 "$command: latency table $path of $master does not match the $key listed in -netlists"
+            fail 13 "$command: latency table $path of $master does not match the $key that -sources gives for corner $corner"
           }
         }
+        if {[dict get $table digests liberty] ne [set_digest $libraries]} {
+          fail 13 "$command: latency table $path of $master was timed with other Liberty files than -sources gives for corner $corner"
+        }
+      } elseif {[dict get $table digests liberty] ne [dict get $liberty_digest $corner]} {
+        fail 13 "$command: latency table $path of $master was timed with other Liberty files than -liberty gives for corner $corner (a master characterised with its own Liberty set names it with -sources)"
       }
     }
   }
@@ -205,7 +215,7 @@ proc kcts::export {args} {
       dict set configs $mode-$corner [dict create netlist $netlist top [$block getName] \
         liberty [concat [dict get $liberty $corner] [dict get $views $corner]] \
         spef [dict get $spef $corner] sdc [file normalize $sdc] propagated 0 \
-        partitions $partition_names entries $entries pairs 1 arrivals {} \
+        partitions [lmap name $partition_names {sta_name $name}] entries [lmap pin $entries {sta_name $pin}] pairs 1 arrivals {} \
         library [expr {[dict size $configs] == 0 ? $candidate_cells : ""}]]
     }
   }
@@ -257,13 +267,22 @@ proc kcts::top_parasitics {work corners} {
     puts "kcts::export: the session has no wire RC, so top-level wires are not timed"
     return $result
   }
+  # with several corners in the session the file is written once per corner
   set path [file join $work top.spef]
-  if {[catch {estimate_parasitics -placement -spef_file $path} message] || ![file exists $path]} {
-    puts "kcts::export: placement parasitics could not be written ($message), so top-level wires are not timed"
-    return $result
-  }
+  set failed [catch {estimate_parasitics -placement -spef_file $path} message]
   foreach corner $corners {
-    dict set result $corner $path
+    set own [file join $work top_$corner.spef]
+    if {[file exists $own]} {
+      dict set result $corner $own
+    } elseif {[file exists $path]} {
+      dict set result $corner $path
+    }
+  }
+  if {$failed || "" in [dict values $result]} {
+    puts "kcts::export: placement parasitics could not be written for every corner ($message), so top-level wires are not timed"
+    foreach corner $corners {
+      dict set result $corner ""
+    }
   }
   return $result
 }
@@ -456,10 +475,14 @@ proc kcts::problem {block options modes corners liberty views view_of tables par
   }
 
   # clock network of the start netlist
+  set dividers [lmap inst $clock_cells {
+    if {![dict get $cell_facts [$inst getName] register]} continue
+    set inst
+  }]
   set cells_json {}
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $clock_cells] {
     set name [$inst getName]
-    lassign [clock_cell_role $inst [dict get $cell_facts $name] $mode_pins $block] role inverting
+    lassign [clock_cell_role $inst [dict get $cell_facts $name] $mode_pins $dividers] role inverting
     set pins_json {}
     foreach iterm [signal_iterms $inst] {
       set net [$iterm getNet]
@@ -491,6 +514,20 @@ proc kcts::problem {block options modes corners liberty views view_of tables par
       }
     }
     lappend nets_json [json::write object name [json_text $name] driver [json_text $driver] loads [json_strings [lsort $loads]]]
+  }
+  set ports_json {}
+  dict for {name net} $clock_nets {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "INPUT"} continue
+      set layer ""
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          set layer [[$box getTechLayer] getName]
+        }
+      }
+      lappend ports_json [json::write object name [json_text [$bterm getName]] \
+        location [json_numbers [term_center $bterm]] layer [json_text $layer]]
+    }
   }
   set sinks_json {}
   set sink_pins {}
@@ -577,35 +614,17 @@ proc kcts::problem {block options modes corners liberty views view_of tables par
     design [json_text [$block getName]] dbu_per_um $dbu fingerprint $fingerprint_json \
     corners [json_strings $corners] geometry $geometry library $library modes [json::write array {*}$modes_json] \
     clock_cells [json::write array {*}$cells_json] clock_nets [json::write array {*}$nets_json] \
+    ports [json::write array {*}$ports_json] \
     sinks [json::write array {*}$sinks_json] partitions [json::write array {*}$partitions_json] \
     masters [json::write object {*}$masters_json] \
     timing [json::write object pairs [json::write array {*}$pairs_json] top_registers [json::write array {*}$top_json]] \
     settings [string trim $settings_text]]
 }
 
-# Role and inversion of a top-level clock cell. A cell with two clocked
-# inputs is a bypass mux when one mode clocks both from the same root, and a
-# test mux when its inputs carry different roots.
-proc kcts::clock_cell_role {inst facts mode_pins block} {
-  set name [$inst getName]
-  set inputs {}
-  set same_mode 0
-  dict for {mode pins} $mode_pins {
-    set clocked 0
-    foreach iterm [signal_iterms $inst] {
-      if {![$iterm isInputSignal]} continue
-      set pin [iterm_name $iterm]
-      if {[dict exists $pins $pin]} {
-        incr clocked
-        if {[[$iterm getMTerm] getName] ni $inputs} {
-          lappend inputs [[$iterm getMTerm] getName]
-        }
-      }
-    }
-    if {$clocked > 1} {
-      set same_mode 1
-    }
-  }
+# Role and inversion of a top-level clock cell. A cell fed by the divider is
+# the bypass mux, and a cell whose inputs carry different root clocks in
+# different modes is the test mux.
+proc kcts::clock_cell_role {inst facts mode_pins dividers} {
   set inverting 0
   if {[dict get $facts register]} {
     dict for {pin function} [dict get $facts functions] {
@@ -615,24 +634,63 @@ proc kcts::clock_cell_role {inst facts mode_pins block} {
     }
     return [list divider $inverting]
   }
-  set signal_inputs [lmap iterm [signal_iterms $inst] {
+  set signal_inputs {}
+  set clocked {}
+  set bypass 0
+  foreach iterm [signal_iterms $inst] {
     if {![$iterm isInputSignal]} continue
-    [$iterm getMTerm] getName
-  }]
-  set from [expr {[llength $inputs] ? [lindex $inputs 0] : [lindex $signal_inputs 0]}]
+    set name [[$iterm getMTerm] getName]
+    lappend signal_inputs $name
+    dict for {mode pins} $mode_pins {
+      if {[dict exists $pins [iterm_name $iterm]] && $name ni $clocked} {
+        lappend clocked $name
+      }
+    }
+    if {[fed_by $iterm $dividers 3]} {
+      set bypass 1
+    }
+  }
+  if {[llength $signal_inputs] < 2} {
+    set bypass 0
+  }
+  set from [expr {[llength $clocked] ? [lindex $clocked 0] : [lindex $signal_inputs 0]}]
   foreach arc [dict get $facts arcs] {
     lassign $arc arc_from arc_to sense
     if {$arc_from eq $from && $sense eq "negative_unate"} {
       set inverting 1
     }
   }
-  if {[llength $inputs] > 1} {
-    return [list [expr {$same_mode ? "bypass_mux" : "test_mux"}] $inverting]
+  if {$bypass} {
+    return [list bypass_mux $inverting]
+  }
+  if {[llength $clocked] > 1} {
+    return [list test_mux $inverting]
   }
   if {[llength $signal_inputs] == 1} {
     return [list buffer $inverting]
   }
   return [list gate $inverting]
+}
+
+# true when the pin is driven by one of the cells, directly or through
+# single-input cells
+proc kcts::fed_by {iterm cells depth} {
+  set net [$iterm getNet]
+  if {$net eq "NULL" || $depth == 0} {
+    return 0
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} continue
+    set inst [$driver getInst]
+    if {$inst in $cells} {
+      return 1
+    }
+    set inputs [lmap pin [signal_iterms $inst] {expr {[$pin isInputSignal] ? $pin : [continue]}}]
+    if {[llength $inputs] == 1 && [fed_by [lindex $inputs 0] $cells [expr {$depth - 1}]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # the edge of an instance nearest a pin

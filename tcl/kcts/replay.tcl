@@ -118,7 +118,7 @@ proc kcts::replay {args} {
     dict set configs start-$mode [dict create netlist $start_netlist top [$block getName] \
       liberty [concat [dict get $liberty $first_corner] [dict keys [dict get $views $first_corner]]] \
       spef "" sdc [file normalize [dict get $facts sdc]] propagated 0 \
-      partitions [lmap inst $partitions {$inst getName}] entries $entries pairs 0 arrivals {} library ""]
+      partitions [lmap inst $partitions {sta_name [$inst getName]}] entries [lmap pin $entries {sta_name $pin}] pairs 0 arrivals {} library ""]
   }
   puts "kcts::replay: timing the start database ([dict size $configs] sessions)"
   set results [run_sessions 30 $command $work $configs]
@@ -157,6 +157,10 @@ proc kcts::replay {args} {
     fail 33 "$command: legalisation failed: [string trim $shifts]"
   }
   dict set plan shifts $shifts
+  set moved [dict filter $shifts value {[1-9]*}]
+  if {[dict size $moved]} {
+    puts "kcts::replay: legalisation moved [dict size $moved] cells (DBU): $moved"
+  }
   odb::dbDatabase_endEco $block
   set journal_open 0
   mark_trunk $block $plan 1
@@ -169,9 +173,19 @@ proc kcts::replay {args} {
   set netlist [file join $work replayed.v]
   write_verilog $netlist
   set spef [file join $work replayed.spef]
-  if {[catch {estimate_parasitics -global_routing -spef_file $spef} message] || ![file exists $spef]} {
+  set failed [catch {estimate_parasitics -global_routing -spef_file $spef} message]
+  set spefs [dict create]
+  foreach corner $corners {
+    set own [file join $work replayed_$corner.spef]
+    if {[file exists $own]} {
+      dict set spefs $corner $own
+    } elseif {[file exists $spef]} {
+      dict set spefs $corner $spef
+    }
+  }
+  if {$failed || [dict size $spefs] != [llength $corners]} {
     undo $block $plan
-    fail 33 "$command: parasitics could not be estimated from the routes: $message"
+    fail 33 "$command: parasitics could not be estimated from the routes for every corner: $message"
   }
   set predicted_pins [lsort -unique [lmap item [dict get $changes predicted] {dict get $item pin}]]
   set configs [dict create]
@@ -179,9 +193,9 @@ proc kcts::replay {args} {
     foreach corner $corners {
       dict set configs $mode-$corner [dict create netlist $netlist top [$block getName] \
         liberty [concat [dict get $liberty $corner] [dict keys [dict get $views $corner]]] \
-        spef $spef sdc [file normalize [dict get $facts sdc]] propagated 1 \
-        partitions [lmap inst $partitions {$inst getName}] entries $entries pairs 0 \
-        arrivals $predicted_pins library ""]
+        spef [dict get $spefs $corner] sdc [file normalize [dict get $facts sdc]] propagated 1 \
+        partitions [lmap inst $partitions {sta_name [$inst getName]}] entries [lmap pin $entries {sta_name $pin}] pairs 0 \
+        arrivals [lmap pin $predicted_pins {sta_name $pin}] library ""]
     }
   }
   puts "kcts::replay: timing the replayed design ([dict size $configs] sessions)"

@@ -421,7 +421,7 @@ proc kcts::run_sessions {code command dir configs} {
       set pending {}
       continue
     }
-    dict set results $name [read_text $result_file]
+    dict set results $name [db_names [read_text $result_file]]
   }
   if {$failed ne ""} {
     set log_file [file join $dir $failed.log]
@@ -429,6 +429,51 @@ proc kcts::run_sessions {code command dir configs} {
     fail $code "$command: timing session $failed failed (log $log_file):\n[join [lrange $lines end-5 end] "\n"]"
   }
   return $results
+}
+
+# The database keeps the brackets of an instance name escaped, while the
+# timer reads them from the netlist as plain characters.
+proc kcts::db_instance {name} {
+  return [string map {[ \\[ ] \\]} [sta_name $name]]
+}
+
+proc kcts::db_pin {name} {
+  set slash [string last / $name]
+  if {$slash < 0} {
+    return $name
+  }
+  return "[db_instance [string range $name 0 [expr {$slash - 1}]]]/[string range $name [expr {$slash + 1}] end]"
+}
+
+proc kcts::sta_name {name} {
+  return [string map {\\[ [ \\] ]} $name]
+}
+
+# a session's result with every instance and pin name in the database's form
+proc kcts::db_names {result} {
+  set clocks {}
+  foreach clock [dict get $result clocks] {
+    dict set clock sources [lmap pin [dict get $clock sources] {db_pin $pin}]
+    dict set clock source [db_pin [dict get $clock source]]
+    lappend clocks $clock
+  }
+  dict set result clocks $clocks
+  foreach {key kind} {clock_pins pin cells instance sinks pin arrivals pin} {
+    if {![dict exists $result $key]} continue
+    set renamed {}
+    dict for {name value} [dict get $result $key] {
+      lappend renamed [db_$kind $name] $value
+    }
+    dict set result $key $renamed
+  }
+  if {[dict exists $result pairs]} {
+    set renamed {}
+    dict for {pair value} [dict get $result pairs] {
+      lappend renamed [lmap pin $pair {db_pin $pin}] $value
+    }
+    dict set result pairs $renamed
+  }
+  return $result
 }
 
 proc kcts::session_output {name channel log} {
@@ -670,7 +715,9 @@ proc kcts::session::sinks {names} {
       set path [sta::vertex_worst_arrival_path_rf $vertex rise max]
       if {$path ne "NULL" && $path ne ""} {
         lassign [path_clock $path] clock clock_edge
-        dict set record sense [expr {$clock_edge eq "^" ? "positive" : "negative"}]
+        if {[get_clocks -quiet $clock] ne ""} {
+          dict set record sense [expr {$clock_edge eq "^" ? "positive" : "negative"}]
+        }
       }
     }
     lappend result $name $record
@@ -770,7 +817,9 @@ proc kcts::session::arrivals {names} {
       set path [sta::vertex_worst_arrival_path_rf $vertex $edge max]
       if {$path eq "NULL" || $path eq ""} continue
       lassign [path_clock $path] clock clock_edge
-      set waveform [lmap time [sta::Clock_waveform [get_clocks $clock]] {expr {$time * 1e12}}]
+      set object [get_clocks -quiet $clock]
+      if {$object eq ""} continue
+      set waveform [lmap time [sta::Clock_waveform $object] {expr {$time * 1e12}}]
       set edge_time [lindex $waveform [expr {$clock_edge eq "^" ? 0 : 1}]]
       set arrival [expr {[sta::Path_arrival $path] * 1e12 - $edge_time}]
       dict set record $edge [list $arrival [ps [get_property $pin slew_max_$edge]] $clock]
