@@ -114,14 +114,14 @@ proc kcts::export {args} {
       lappend partitions $inst
     }
   }
-  set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
+  set partitions [lsort -command kcts::by_name $partitions]
   if {![llength $partitions]} {
     fail 12 "$command: no instance of the database is a master of the timing views"
   }
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "BLOCK" && $inst ni $partitions && ![dict exists $tables [$master getName]]} {
-      if {![has_liberty_cell $master [dict get $liberty [lindex $corners 0]]]} {
+      if {![has_liberty_cell $master]} {
         fail 12 "$command: macro [$inst getName] ([$master getName]) has no timing view and no latency table"
       }
     }
@@ -252,7 +252,7 @@ proc kcts::liberty_cells {path} {
   return $names
 }
 
-proc kcts::has_liberty_cell {master paths} {
+proc kcts::has_liberty_cell {master} {
   return [expr {![catch {get_lib_cells -quiet */[$master getName]} cells] && [llength $cells]}]
 }
 
@@ -480,7 +480,7 @@ proc kcts::problem {block options modes corners liberty views view_of tables par
     set inst
   }]
   set cells_json {}
-  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $clock_cells] {
+  foreach inst [lsort -command kcts::by_name $clock_cells] {
     set name [$inst getName]
     lassign [clock_cell_role $inst [dict get $cell_facts $name] $mode_pins $dividers] role inverting
     set pins_json {}
@@ -535,7 +535,7 @@ proc kcts::problem {block options modes corners liberty views view_of tables par
     set master [[$inst getMaster] getName]
     lappend sink_pins [list entry $inst [$inst findITerm [dict get $tables $master $first_corner data clock_pin]]]
   }
-  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers] {
+  foreach inst [lsort -command kcts::by_name $registers] {
     foreach iterm [signal_iterms $inst] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [dict exists $clock_nets [$net getName]] && [$iterm isInputSignal]

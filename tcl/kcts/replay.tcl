@@ -105,7 +105,7 @@ proc kcts::replay {args} {
       lappend partitions $inst
     }
   }
-  set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
+  set partitions [lsort -command kcts::by_name $partitions]
   set entries [lmap item [dict get $problem sinks] {
     if {[dict get $item kind] ne "entry"} continue
     dict get $item pin
@@ -140,6 +140,7 @@ proc kcts::replay {args} {
   # every item of the change list, before the first edit
   set plan [check_changes $command $block $tech $problem $changes [dict get $structure clock_nets]]
   check_parity $command $block $problem $changes $plan
+  check_ndr $command $tech [dict get $changes ndr]
 
   # Edits are journalled, so a failure from here on is undone in the session,
   # and the input file is never written.
@@ -391,33 +392,6 @@ proc kcts::check_changes {command block tech problem changes clock_nets} {
     dict set nets $name $item
   }
 
-  # non-default rule
-  foreach key {min_layer max_layer} {
-    set layer [$tech findLayer [dict get $changes ndr $key]]
-    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
-      fail 31 "$command: the non-default rule's $key [dict get $changes ndr $key] is not a routing layer"
-    }
-  }
-  if {[[$tech findLayer [dict get $changes ndr min_layer]] getRoutingLevel] >= [[$tech findLayer [dict get $changes ndr max_layer]] getRoutingLevel]} {
-    fail 31 "$command: the non-default rule's layers [dict get $changes ndr min_layer] to [dict get $changes ndr max_layer] must span two routing layers or more"
-  }
-  foreach key {width_multiplier spacing_multiplier} {
-    set value [dict get $changes ndr $key]
-    if {![string is double -strict $value] || $value < 1} {
-      fail 31 "$command: the non-default rule's $key is '$value'"
-    }
-  }
-  set low [[$tech findLayer [dict get $changes ndr min_layer]] getRoutingLevel]
-  set high [[$tech findLayer [dict get $changes ndr max_layer]] getRoutingLevel]
-  set dbu [$tech getDbUnitsPerMicron]
-  foreach layer [$tech getLayers] {
-    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < $low || [$layer getRoutingLevel] > $high} continue
-    set width [expr {[dict get $changes ndr width_multiplier] * [$layer getWidth] / double($dbu)}]
-    set allowed [width_table $layer]
-    if {[llength $allowed] && [lsearch -exact -integer [lmap value $allowed {expr {round($value * $dbu)}}] [expr {round($width * $dbu)}]] < 0} {
-      fail 31 "$command: the non-default rule's width of $width um on [$layer getName] is not in the layer's width table ($allowed)"
-    }
-  }
   foreach item [dict get $changes predicted] {
     if {[find_term $block [dict get $item pin]] eq "NULL"} {
       fail 31 "$command: predicted pin [dict get $item pin] does not exist"
@@ -444,6 +418,37 @@ proc kcts::width_table {layer} {
     }
   }
   return $widths
+}
+
+# the non-default rule's layers exist, span two layers or more, and its
+# width is one that each layer's width table allows
+proc kcts::check_ndr {command tech ndr} {
+  foreach key {min_layer max_layer} {
+    set layer [$tech findLayer [dict get $ndr $key]]
+    if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+      fail 31 "$command: the non-default rule's $key [dict get $ndr $key] is not a routing layer"
+    }
+  }
+  if {[[$tech findLayer [dict get $ndr min_layer]] getRoutingLevel] >= [[$tech findLayer [dict get $ndr max_layer]] getRoutingLevel]} {
+    fail 31 "$command: the non-default rule's layers [dict get $ndr min_layer] to [dict get $ndr max_layer] must span two routing layers or more"
+  }
+  foreach key {width_multiplier spacing_multiplier} {
+    set value [dict get $ndr $key]
+    if {![string is double -strict $value] || $value < 1} {
+      fail 31 "$command: the non-default rule's $key is '$value'"
+    }
+  }
+  set low [[$tech findLayer [dict get $ndr min_layer]] getRoutingLevel]
+  set high [[$tech findLayer [dict get $ndr max_layer]] getRoutingLevel]
+  set dbu [$tech getDbUnitsPerMicron]
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING" || [$layer getRoutingLevel] < $low || [$layer getRoutingLevel] > $high} continue
+    set width [expr {[dict get $ndr width_multiplier] * [$layer getWidth] / double($dbu)}]
+    set allowed [width_table $layer]
+    if {[llength $allowed] && [lsearch -exact -integer [lmap value $allowed {expr {round($value * $dbu)}}] [expr {round($width * $dbu)}]] < 0} {
+      fail 31 "$command: the non-default rule's width of $width um on [$layer getName] is not in the layer's width table ($allowed)"
+    }
+  }
 }
 
 # rows by their y origin: {x0 x1 site_width orient}

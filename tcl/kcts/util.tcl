@@ -183,6 +183,10 @@ proc kcts::db_orient {orient} {
   return [dict get {N R0 W R90 S R180 E R270 FN MY FS MX FW MXR90 FE MYR90} $orient]
 }
 
+proc kcts::by_name {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
 proc kcts::rect {box} {
   return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
