@@ -98,7 +98,6 @@ proc kcts::replay {args} {
 
   # start database: clock structure and senses, one session per mode
   set first_corner [lindex $corners 0]
-  set partition_names [lmap item [dict get $problem partitions] {dict get $item instance}]
   set partitions {}
   foreach inst [$block getInsts] {
     if {[dict exists [dict get $problem masters] [[$inst getMaster] getName]]} {
@@ -121,7 +120,7 @@ proc kcts::replay {args} {
       partitions [lmap inst $partitions {sta_name [$inst getName]}] entries [lmap pin $entries {sta_name $pin}] pairs 0 arrivals {} library ""]
   }
   puts "kcts::replay: timing the start database ([dict size $configs] sessions)"
-  set results [run_sessions 30 $command $work $configs]
+  set results [run_sessions 33 $command $work $configs]
   set start [dict create]
   dict for {mode facts} $modes {
     dict set start $mode $first_corner [dict get $results start-$mode]
