@@ -22,6 +22,10 @@ unset MAKEFLAGS MFLAGS MAKELEVEL
 orfs=(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/flow/partition/config.mk"
       MASTER="$master" PART_SIZE="$size" PART_RTL="$rtl" WORK_HOME="$work" NUM_CORES="$cores")
 results=$work/results/asap7/$master/base
+outputs=("$results/6_final.odb" "$results/6_final.v" "$results/6_final.spef" "$views/$master.lef"
+         "$views/${master}_slow.lib" "$views/${master}_fast.lib"
+         "$views/${master}_slow.json" "$views/${master}_fast.json")
+
 mkdir -p "$work" "$views"
 times=$views/times.txt
 : > "$times"
@@ -36,11 +40,24 @@ step() {
 }
 
 # Layout
-step orfs "${orfs[@]}" finish > "$work/flow.log" 2>&1 || {
-  tail -20 "$work/flow.log" >&2
-  echo "harden.sh: the ORFS flow of $master ($size) failed, log $work/flow.log" >&2
-  exit 1
-}
+# A layout is kept while the flow's inputs and tools are unchanged
+# (PART_FORCE=1 builds it again). Views and tables are always written anew.
+inputs=$( (cd "$root/flow/partition" && cat config.mk "$master.mk" macros.tcl pins.tcl pdn.tcl rc.tcl post_cts.tcl;
+           cat "$root/testchip/sdc/$master.sdc" "$rtl"/*.sv; openroad -version; yosys -V; echo "$FLOW_HOME") |
+         sha256sum | cut -d' ' -f1)
+stamp=$work/layout.sha256
+if [[ ${PART_FORCE:-0} != 1 && -f $stamp && $(cat "$stamp") == "$inputs" && -s $results/6_final.odb &&
+      -s $results/6_final.v && -s $results/6_final.spef ]]; then
+  echo "harden.sh: the layout of $master ($size) is up to date"
+else
+  rm -f "$stamp"
+  step orfs "${orfs[@]}" finish > "$work/flow.log" 2>&1 || {
+    tail -20 "$work/flow.log" >&2
+    echo "harden.sh: the ORFS flow of $master ($size) failed, log $work/flow.log" >&2
+    exit 1
+  }
+  echo "$inputs" > "$stamp"
+fi
 
 # Timing views, abstract and latency tables, one corner per process
 for corner in slow fast; do
@@ -53,6 +70,7 @@ for corner in slow fast; do
   key=$(echo $corner | tr a-z A-Z)_LIB_FILES
   libs=$("${orfs[@]}" print-$key | sed -n "s/^$key: //p")
   test -n "$libs" || { echo "harden.sh: ORFS gave no $key" >&2; exit 1; }
+  tr ' ' '\n' <<< "$libs" | sed '/^$/d' > "$views/${master}_$corner.liberty"
   step "latency_$corner" env PART_CORNER=$corner PART_LIBS="$libs" PART_MASTER=$master \
     PART_RESULTS="$results" PART_SDC="$root/testchip/sdc/$master.sdc" \
     PART_TABLE="$views/${master}_$corner.json" PART_KCTS="$root/tcl/kcts/kcts.tcl" \
@@ -64,9 +82,7 @@ for corner in slow fast; do
 done
 
 # Outputs the top flow reads
-for file in "$results/6_final.odb" "$results/6_final.v" "$results/6_final.spef" "$views/$master.lef" \
-            "$views/${master}_slow.lib" "$views/${master}_fast.lib" \
-            "$views/${master}_slow.json" "$views/${master}_fast.json"; do
+for file in "${outputs[@]}"; do
   test -s "$file" || { echo "harden.sh: $file is missing or empty" >&2; exit 1; }
 done
 echo "harden.sh: $master ($size) done in $work"
