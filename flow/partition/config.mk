@@ -57,7 +57,10 @@ export PLACE_DENSITY ?= 0.70
 # Clock tree
 PART_VT_TAG = $(patsubst %VT,%,$(firstword $(PART_VT)))
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_$(PART_VT_TAG) BUFx8_ASAP7_75t_$(PART_VT_TAG) BUFx12f_ASAP7_75t_$(PART_VT_TAG)
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 15 ps because routing took up to 6 ps of a 10 ps margin
+# at the fast corner, and a partition timed flat in the chip reads a few ps
+# worse than alone.
+export HOLD_SLACK_MARGIN = 15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PART_ROOT)/flow/partition/post_cts.tcl
 

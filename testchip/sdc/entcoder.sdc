@@ -31,18 +31,32 @@ if {[llength $memories]} {
 
 # Ports
 # Budgets count from the registers' mean clock arrival. Every port is
-# registered inside and gets 40 % of the core period there (60 % for the
-# resets, which fan out to most registers). The outside delay is the rest
-# of the coder's own period.
-set resets [get_ports {rst_n link_rst_n}]
-set inputs [get_ports {cfg_valid cfg_addr* cfg_data* in0_* in1_* code_ack}]
-set outputs [all_outputs]
-set_input_transition 30 [all_inputs -no_clocks]
-set_load 5 $outputs
+# registered inside and keeps 40 % of the core period there. The outside
+# delay is the rest of the coder's own period.
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max [expr {$coder_period - 0.4 * $core_period}] $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set input_max [expr {$coder_period - 0.4 * $core_period}]
+set output_max [expr {$coder_period - 0.4 * $core_period}]
+set_input_transition 30 [all_inputs -no_clocks]
+set_load 5 [all_outputs]
+
+# Resets
+# They fan out to most registers, so they get 60 % inside.
+set resets [get_ports {rst_n link_rst_n}]
 set_input_delay {*}$outside -max [expr {$coder_period - 0.6 * $core_period}] $resets
 set_input_delay {*}$outside -min 0 $resets
-set_output_delay {*}$outside -max [expr {$coder_period - 0.4 * $core_period}] $outputs
-set_output_delay {*}$outside -min 0 $outputs
+
+# Configuration port
+set_input_delay {*}$outside -max $input_max [get_ports {cfg_valid cfg_addr* cfg_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {cfg_valid cfg_addr* cfg_data*}]
+set_output_delay {*}$outside -max $output_max [get_ports cfg_ack]
+set_output_delay {*}$outside -min 0 [get_ports cfg_ack]
+
+# Results from the pipelines
+set_input_delay {*}$outside -max $input_max [get_ports {in0_* in1_*}]
+set_input_delay {*}$outside -min 0 [get_ports {in0_* in1_*}]
+
+# Code words to the merge
+set_input_delay {*}$outside -max $input_max [get_ports {code_ack}]
+set_input_delay {*}$outside -min 0 [get_ports {code_ack}]
+set_output_delay {*}$outside -max $output_max [get_ports {code_toggle code_data* code_lane}]
+set_output_delay {*}$outside -min 0 [get_ports {code_toggle code_data* code_lane}]

@@ -28,16 +28,41 @@ if {[llength $memories]} {
 # Ports
 # Budgets count from the registers' mean clock arrival. Every port is
 # registered inside, and the outside of a port path may take 60 % of the
-# period. The resets fan out to most registers, so they get 60 % inside.
-set resets [get_ports {rst_n link_rst_n}]
-set inputs [get_ports {cfg_valid cfg_addr* cfg_data* pix_valid pix_data* west_in_* east_in_* credit}]
-set outputs [all_outputs]
-set_input_transition 30 [all_inputs -no_clocks]
-set_load 5 $outputs
+# period, which leaves 40 % to the logic on either side.
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max [expr {0.6 * $core_period}] $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set input_max [expr {0.6 * $core_period}]
+set output_max [expr {0.6 * $core_period}]
+set_input_transition 30 [all_inputs -no_clocks]
+set_load 5 [all_outputs]
+
+# Resets
+# They fan out to most registers, so they get 60 % inside.
+set resets [get_ports {rst_n link_rst_n}]
 set_input_delay {*}$outside -max [expr {0.4 * $core_period}] $resets
 set_input_delay {*}$outside -min 0 $resets
-set_output_delay {*}$outside -max [expr {0.6 * $core_period}] $outputs
-set_output_delay {*}$outside -min 0 $outputs
+
+# Configuration port
+set_input_delay {*}$outside -max $input_max [get_ports {cfg_valid cfg_addr* cfg_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {cfg_valid cfg_addr* cfg_data*}]
+set_output_delay {*}$outside -max $output_max [get_ports cfg_ack]
+set_output_delay {*}$outside -min 0 [get_ports cfg_ack]
+
+# Pixel stream
+set_input_delay {*}$outside -max $input_max [get_ports {pix_valid pix_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {pix_valid pix_data*}]
+set_output_delay {*}$outside -max $output_max [get_ports {pix_ready}]
+set_output_delay {*}$outside -min 0 [get_ports {pix_ready}]
+
+# Edge words to and from the neighbours
+set_input_delay {*}$outside -max $input_max [get_ports {west_in_* east_in_*}]
+set_input_delay {*}$outside -min 0 [get_ports {west_in_* east_in_*}]
+set_output_delay {*}$outside -max $output_max [get_ports {west_out_* east_out_*}]
+set_output_delay {*}$outside -min 0 [get_ports {west_out_* east_out_*}]
+
+# Results to the coder
+set_output_delay {*}$outside -max $output_max [get_ports {res_*}]
+set_output_delay {*}$outside -min 0 [get_ports {res_*}]
+
+# Credits from the merge
+set_input_delay {*}$outside -max $input_max [get_ports {credit}]
+set_input_delay {*}$outside -min 0 [get_ports {credit}]

@@ -28,16 +28,37 @@ if {[llength $memories]} {
 # Ports
 # Budgets count from the registers' mean clock arrival. Every port is
 # registered inside, and the outside of a port path may take 60 % of the
-# period. The resets fan out to most registers, so they get 60 % inside.
-set resets [get_ports {rst_n link_rst_n}]
-set inputs [get_ports {cfg_valid cfg_addr* cfg_data* in_toggle* in_data* in_lane* out_ready}]
-set outputs [all_outputs]
-set_input_transition 30 [all_inputs -no_clocks]
-set_load 5 $outputs
+# period, which leaves 40 % to the logic on either side.
 set outside [at_mean_arrival clk]
-set_input_delay {*}$outside -max [expr {0.6 * $core_period}] $inputs
-set_input_delay {*}$outside -min 0 $inputs
+set input_max [expr {0.6 * $core_period}]
+set output_max [expr {0.6 * $core_period}]
+set_input_transition 30 [all_inputs -no_clocks]
+set_load 5 [all_outputs]
+
+# Resets
+# They fan out to most registers, so they get 60 % inside.
+set resets [get_ports {rst_n link_rst_n}]
 set_input_delay {*}$outside -max [expr {0.4 * $core_period}] $resets
 set_input_delay {*}$outside -min 0 $resets
-set_output_delay {*}$outside -max [expr {0.6 * $core_period}] $outputs
-set_output_delay {*}$outside -min 0 $outputs
+
+# Configuration port
+set_input_delay {*}$outside -max $input_max [get_ports {cfg_valid cfg_addr* cfg_data*}]
+set_input_delay {*}$outside -min 0 [get_ports {cfg_valid cfg_addr* cfg_data*}]
+set_output_delay {*}$outside -max $output_max [get_ports cfg_ack]
+set_output_delay {*}$outside -min 0 [get_ports cfg_ack]
+
+# Code words from the coders
+set_input_delay {*}$outside -max $input_max [get_ports {in_toggle* in_data* in_lane*}]
+set_input_delay {*}$outside -min 0 [get_ports {in_toggle* in_data* in_lane*}]
+set_output_delay {*}$outside -max $output_max [get_ports {in_ack*}]
+set_output_delay {*}$outside -min 0 [get_ports {in_ack*}]
+
+# Credits to the pipelines
+set_output_delay {*}$outside -max $output_max [get_ports {credit*}]
+set_output_delay {*}$outside -min 0 [get_ports {credit*}]
+
+# Output stream
+set_input_delay {*}$outside -max $input_max [get_ports {out_ready}]
+set_input_delay {*}$outside -min 0 [get_ports {out_ready}]
+set_output_delay {*}$outside -max $output_max [get_ports {out_valid out_data* out_lane* out_last}]
+set_output_delay {*}$outside -min 0 [get_ports {out_valid out_data* out_lane* out_last}]
