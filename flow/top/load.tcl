@@ -1,0 +1,22 @@
+# Session setup for the top's own stages
+#
+# TOP_CORNERS names the corners to load, TOP_SDC the mode's constraints and
+# TOP_IN the database; each corner's Liberty list is in CORNER_LIB_FILES.
+
+define_corners {*}$::env(TOP_CORNERS)
+foreach corner $::env(TOP_CORNERS) {
+  foreach lib $::env([string toupper $corner]_LIB_FILES) {
+    read_liberty -corner $corner $lib
+  }
+}
+read_db $::env(TOP_IN)
+
+# Wire parasitics before extraction
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+
+# Port budgets count from the mean clock arrival once a tree exists.
+if {[info exists ::env(TOP_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(TOP_SDC)

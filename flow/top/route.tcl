@@ -1,0 +1,20 @@
+# Global and detailed routing of the top
+
+source $::env(TOP_ROOT)/flow/top/load.tcl
+source $::env(PLATFORM_DIR)/fastroute.tcl
+
+pin_access
+global_route -congestion_report_file $::env(TOP_REPORTS)/congestion.rpt -verbose
+write_db $::env(TOP_GRT)
+
+detailed_route -output_drc $::env(TOP_REPORTS)/route_drc.rpt -verbose 1
+puts "route: [drt::detailed_route_num_drvs] violations left"
+if {![design_is_routed]} {
+  error "top has unrouted nets"
+}
+
+# Fill after routing, as the stock flow does
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(TOP_OUT)

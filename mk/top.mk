@@ -1,0 +1,155 @@
+# Top flow: arrangement, ORFS to placement, baseline and trunk trees, repair, routing, extraction
+#
+# Outputs of one arrangement and flow (baseline or trunk) are under
+# build/top/ARRANGEMENT/FLOW: final.odb, final.v, slow.spef and fast.spef.
+
+TOP_ARRANGEMENT_FILE = $(ROOT)/testchip/arrangements/$(ARRANGEMENT).arr
+TOP_PART_CONFIG = $(shell sed -n 's/^config *//p' $(TOP_ARRANGEMENT_FILE))
+TOP_MASTERS = $(shell awk '$$1 == "place" { print $$3 }' $(TOP_ARRANGEMENT_FILE) | sort -u)
+TOP_PART_DIR ?= $(BUILD)/part/$(TOP_PART_CONFIG)
+TOP_DIR = $(BUILD)/top/$(ARRANGEMENT)
+TOP_THREADS ?= 3
+TOP_HOLD_MARGIN ?= 10
+TOP_SCRIPTS = $(ROOT)/flow/top
+TOP_STAGE = bash $(TOP_SCRIPTS)/stage.sh
+TOP_OPENROAD = openroad -no_init -exit -threads $(TOP_THREADS)
+
+# Partition views, as the partition flow writes them
+PART_LEFS = $(foreach m,$(TOP_MASTERS),$(TOP_PART_DIR)/$(m)/views/$(m).lef)
+PART_SLOW_LIBS = $(foreach m,$(TOP_MASTERS),$(TOP_PART_DIR)/$(m)/views/$(m)_slow.lib)
+PART_FAST_LIBS = $(foreach m,$(TOP_MASTERS),$(TOP_PART_DIR)/$(m)/views/$(m)_fast.lib)
+PART_LATENCY = $(foreach m,$(TOP_MASTERS),$(foreach c,slow fast,$(TOP_PART_DIR)/$(m)/views/$(m)_$(c).json))
+PART_ODB = $(TOP_PART_DIR)/$(1)/results/asap7/$(1)/base/6_final.odb
+PART_ODBS = $(foreach m,$(TOP_MASTERS),$(call PART_ODB,$(m)))
+
+# Kit views at the two corners, RVT and LVT
+TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
+TOP_KIT_LIBS = $(foreach vt,RVT LVT,$(foreach file,AO_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  OA_$(vt)_$(1)_nldm_211120.lib.gz SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib,\
+  $(TOP_PLATFORM)/lib/NLDM/asap7sc7p5t_$(file)))
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG*
+TOP_FILL = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
+  DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
+  DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
+
+TOP_SDC_FUNC = $(ROOT)/testchip/sdc/imgchip_func.sdc
+TOP_SDC_TEST = $(ROOT)/testchip/sdc/imgchip_test.sdc
+TOP_PARAMS = $(shell sed -n 's/^parameter *//p' $(TOP_ARRANGEMENT_FILE))
+
+# Environment of the own stages
+TOP_ENV = TOP_ROOT=$(ROOT) PLATFORM_DIR=$(TOP_PLATFORM) \
+  SLOW_LIB_FILES="$(call TOP_KIT_LIBS,SS) $(PART_SLOW_LIBS)" \
+  FAST_LIB_FILES="$(call TOP_KIT_LIBS,FF) $(PART_FAST_LIBS)" \
+  TOP_KIT_SLOW_LIBS="$(call TOP_KIT_LIBS,SS)" TOP_KIT_FAST_LIBS="$(call TOP_KIT_LIBS,FF)" \
+  DONT_USE_CELLS="$(TOP_DONT_USE)" FILL_CELLS="$(TOP_FILL)" \
+  TOP_SDC_FUNC=$(TOP_SDC_FUNC) TOP_SDC_TEST=$(TOP_SDC_TEST) \
+  MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_THREADS=$(TOP_THREADS) RCX_RULES=$(TOP_PLATFORM)/rcx_patterns.rules
+TOP_COMMON_SCRIPTS = $(TOP_SCRIPTS)/load.tcl $(TOP_SCRIPTS)/stage.sh
+
+.PHONY: top-layout top-place top-baseline top-trunk top-session reduced-chip full FORCE
+
+# Arrangement: partition outlines and memories, then origins and keep-outs
+TOP_LAYOUT = $(TOP_DIR)/layout
+$(TOP_LAYOUT)/layout.stamp: FORCE
+	@$(TOP_STAGE) $@ $(TOP_LAYOUT)/layout.log "$(TOP_MASTERS)" \
+	  $(TOP_ARRANGEMENT_FILE) $(TOP_SCRIPTS)/arrange.tcl $(TOP_SCRIPTS)/geometry.tcl $(PART_ODBS) $(PART_LEFS) -- \
+	  bash -c 'set -e; for m in $(TOP_MASTERS); do \
+	    PART_ODB=$(call PART_ODB,$$m) GEOMETRY_OUT=$(TOP_LAYOUT)/$$m.geom CLOCK_PIN=clk \
+	    openroad -no_init -exit $(TOP_SCRIPTS)/geometry.tcl; done; \
+	    tclsh $(TOP_SCRIPTS)/arrange.tcl $(TOP_ARRANGEMENT_FILE) $(TOP_LAYOUT) $(TOP_LAYOUT) $(PART_LEFS); \
+	    cat $(TOP_LAYOUT)/arrangement.rpt'
+top-layout: $(TOP_LAYOUT)/layout.stamp
+
+# Synthesis to placement in ORFS, always from a clean work area
+TOP_ORFS = $(TOP_DIR)/orfs
+TOP_ORFS_RESULTS = $(TOP_ORFS)/results/asap7/imgchip/base
+TOP_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_SCRIPTS)/config.mk \
+  WORK_HOME=$(TOP_ORFS) NUM_CORES=$(TOP_THREADS) TOP_ROOT=$(ROOT) TOP_LAYOUT=$(TOP_LAYOUT) \
+  TOP_PARAMS="$(TOP_PARAMS)" PART_LEFS="$(PART_LEFS)" PART_SLOW_LIBS="$(PART_SLOW_LIBS)" \
+  PART_FAST_LIBS="$(PART_FAST_LIBS)"
+$(TOP_DIR)/place/place.stamp: $(TOP_LAYOUT)/layout.stamp FORCE
+	@$(TOP_STAGE) $@ $(TOP_DIR)/place/place.log "$(TOP_PARAMS)" \
+	  $(ROOT)/testchip/rtl/imgchip.sv $(TOP_SDC_FUNC) $(TOP_SCRIPTS)/config.mk \
+	  $(TOP_SCRIPTS)/macros.tcl $(TOP_SCRIPTS)/pdn.tcl $(TOP_LAYOUT)/floorplan.mk $(TOP_LAYOUT)/placement.tcl \
+	  $(PART_LEFS) $(PART_SLOW_LIBS) $(PART_FAST_LIBS) -- \
+	  bash -c 'set -e; rm -rf $(TOP_ORFS); $(TOP_ORFS_MAKE) place; \
+	    cp $(TOP_ORFS_RESULTS)/3_place.odb $(TOP_DIR)/place/3_place.odb; \
+	    cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $(TOP_DIR)/place/1_synth.v'
+top-place: $(TOP_DIR)/place/place.stamp
+
+# Baseline tree, built on the placed top in the functional mode
+$(TOP_DIR)/baseline/cts.stamp: $(TOP_DIR)/place/place.stamp FORCE
+	@$(TOP_STAGE) $@ $(TOP_DIR)/baseline/cts.log "" \
+	  $(TOP_DIR)/place/3_place.odb $(TOP_SDC_FUNC) $(TOP_SCRIPTS)/cts_baseline.tcl $(TOP_COMMON_SCRIPTS) -- \
+	  env $(TOP_ENV) TOP_IN=$(TOP_DIR)/place/3_place.odb TOP_OUT=$(TOP_DIR)/baseline/4_cts.odb \
+	  TOP_CORNERS="slow fast" TOP_SDC=$(TOP_SDC_FUNC) $(TOP_OPENROAD) $(TOP_SCRIPTS)/cts_baseline.tcl
+
+# Trunk tree: export, plan and replay with the kcts commands
+TOP_TRUNK_SETTINGS = $(TOP_DIR)/trunk/settings.json
+$(TOP_DIR)/trunk/cts.stamp: $(TOP_DIR)/place/place.stamp $(TOP_TRUNK_SETTINGS) FORCE
+	@$(TOP_STAGE) $@ $(TOP_DIR)/trunk/cts.log "" \
+	  $(TOP_DIR)/place/3_place.odb $(TOP_SDC_FUNC) $(TOP_SDC_TEST) $(TOP_TRUNK_SETTINGS) \
+	  $(TOP_SCRIPTS)/cts_trunk.sh $(TOP_SCRIPTS)/trunk_export.tcl $(TOP_SCRIPTS)/trunk_replay.tcl $(PART_LATENCY) \
+	  $(TOP_COMMON_SCRIPTS) $(wildcard $(ROOT)/tcl/kcts/*.tcl) -- \
+	  env $(TOP_ENV) TOP_IN=$(TOP_DIR)/place/3_place.odb TOP_OUT=$(TOP_DIR)/trunk/4_cts.odb \
+	  TOP_WORK=$(TOP_DIR)/trunk TOP_SETTINGS=$(TOP_TRUNK_SETTINGS) TOP_LATENCY="$(PART_LATENCY)" \
+	  TOP_SLOW_VIEWS="$(PART_SLOW_LIBS)" TOP_FAST_VIEWS="$(PART_FAST_LIBS)" bash $(TOP_SCRIPTS)/cts_trunk.sh
+
+# Stages shared by both flows
+define TOP_FLOW_STAGES
+$(TOP_DIR)/$(1)/repair.stamp: $(TOP_DIR)/$(1)/cts.stamp FORCE
+	@$$(TOP_STAGE) $$@ $(TOP_DIR)/$(1)/repair.log "$(TOP_HOLD_MARGIN)" \
+	  $(TOP_DIR)/$(1)/4_cts.odb $(TOP_SDC_FUNC) $(TOP_SDC_TEST) $(TOP_SCRIPTS)/repair.sh $(TOP_SCRIPTS)/repair.tcl \
+	  $(TOP_COMMON_SCRIPTS) -- \
+	  env $(TOP_ENV) bash $(TOP_SCRIPTS)/repair.sh $(TOP_DIR)/$(1)/4_cts.odb $(TOP_DIR)/$(1)/5_repair.odb \
+	  $(TOP_DIR)/$(1)/repair
+
+$(TOP_DIR)/$(1)/route.stamp: $(TOP_DIR)/$(1)/repair.stamp FORCE
+	@$$(TOP_STAGE) $$@ $(TOP_DIR)/$(1)/route.log "" \
+	  $(TOP_DIR)/$(1)/5_repair.odb $(TOP_SCRIPTS)/route.tcl $(TOP_COMMON_SCRIPTS) -- \
+	  env $(TOP_ENV) TOP_IN=$(TOP_DIR)/$(1)/5_repair.odb TOP_OUT=$(TOP_DIR)/$(1)/final.odb \
+	  TOP_GRT=$(TOP_DIR)/$(1)/6_grt.odb TOP_REPORTS=$(TOP_DIR)/$(1) \
+	  TOP_CORNERS=slow TOP_SDC=$(TOP_SDC_FUNC) $(TOP_OPENROAD) $(TOP_SCRIPTS)/route.tcl
+
+$(TOP_DIR)/$(1)/final.stamp: $(TOP_DIR)/$(1)/route.stamp FORCE
+	@$$(TOP_STAGE) $$@ $(TOP_DIR)/$(1)/final.log "" \
+	  $(TOP_DIR)/$(1)/final.odb $(TOP_SCRIPTS)/final.tcl $(TOP_COMMON_SCRIPTS) -- \
+	  env $(TOP_ENV) TOP_IN=$(TOP_DIR)/$(1)/final.odb TOP_NETLIST=$(TOP_DIR)/$(1)/final.v \
+	  TOP_SPEF_PREFIX=$(TOP_DIR)/$(1)/ TOP_SPEF_CORNERS="slow fast" \
+	  TOP_CORNERS=slow TOP_SDC=$(TOP_SDC_FUNC) $(TOP_OPENROAD) $(TOP_SCRIPTS)/final.tcl
+
+top-$(1): $(TOP_DIR)/$(1)/final.stamp
+endef
+$(eval $(call TOP_FLOW_STAGES,baseline))
+$(eval $(call TOP_FLOW_STAGES,trunk))
+
+FORCE:
+
+# A session on any stage's database, for reports:
+#   make top-session IN=build/top/a1/baseline/4_cts.odb SCRIPT=x.tcl [CORNERS=fast] [MODE=test]
+top-session:
+	env $(TOP_ENV) TOP_IN=$(abspath $(IN)) TOP_CORNERS="$(or $(CORNERS),slow)" TOP_TREE_BUILT=1 \
+	  TOP_SDC=$(if $(filter test,$(MODE)),$(TOP_SDC_TEST),$(TOP_SDC_FUNC)) $(TOP_OPENROAD) $(abspath $(SCRIPT))
+
+# Trunk settings from the baseline's judged figures
+$(TOP_TRUNK_SETTINGS): FORCE
+	@$(TOP_STAGE) $(TOP_DIR)/trunk/settings.stamp $(TOP_DIR)/trunk/settings.log "" \
+	  $(TOP_SCRIPTS)/settings.tcl $(call judge_figures,baseline) -- \
+	  tclsh $(TOP_SCRIPTS)/settings.tcl $@ $(call judge_figures,baseline)
+
+# Reduced chip for CI: reduced partitions, both flows on r1 and the judge
+reduced-chip:
+	$(MAKE) --no-print-directory part-reduced
+	$(MAKE) --no-print-directory ARRANGEMENT=r1 top-baseline
+	$(MAKE) --no-print-directory ARRANGEMENT=r1 judge-baseline
+	$(MAKE) --no-print-directory ARRANGEMENT=r1 top-trunk
+	$(MAKE) --no-print-directory ARRANGEMENT=r1 judge-trunk judge-bars
+
+# Full-size chip from a clean checkout: partitions, both flows and the judge
+full:
+	$(MAKE) --no-print-directory planner
+	$(MAKE) --no-print-directory part-full
+	$(MAKE) --no-print-directory top-baseline
+	$(MAKE) --no-print-directory judge-baseline
+	$(MAKE) --no-print-directory top-trunk
+	$(MAKE) --no-print-directory judge-trunk judge-bars
