@@ -7,6 +7,7 @@
 JUDGE_SCRIPTS = $(ROOT)/flow/judge
 JUDGE_STA = sta -no_init -no_splash -exit -threads 1
 JUDGE_JOBS ?= 2
+JUDGE_TIMEOUT ?= 1800
 JUDGE_FLOWS = baseline trunk
 JUDGE_MODES = func test
 JUDGE_CORNERS = slow fast
@@ -29,18 +30,21 @@ judge_masters = $(foreach master,$(JUDGE_PART_MASTERS),\
 
 .PHONY: judge judge-baseline judge-trunk judge-bars judge-test FORCE
 
-# One figures file; its log and per-pin detail sit beside it
+# One figures file; its log and per-pin detail sit beside it. A run that
+# stops, crashes or passes the time limit leaves no figures file.
 define JUDGE_RUN
 $(JUDGE_DIR)/$(1)/$(2)_$(3).json: FORCE
 	@mkdir -p $$(@D)
+	@rm -f $$@
 	@echo "judge: $(1) $(2) $(3)"
 	@env JUDGE_DESIGN=$$(JUDGE_DESIGN) JUDGE_FLOW=$(1) JUDGE_MODE=$(2) JUDGE_CORNER=$(3) \
 	  JUDGE_SDC=$$(JUDGE_SDC_$(2)) JUDGE_TOP_NETLIST=$$(call JUDGE_TOP_NETLIST,$(1)) \
 	  JUDGE_TOP_SPEF=$$(call JUDGE_TOP_SPEF,$(1),$(3)) JUDGE_MASTERS="$$(judge_masters)" \
 	  JUDGE_OUT=$$@ JUDGE_DETAIL=$$(basename $$@).detail \
-	  $$(JUDGE_STA) $$(JUDGE_SCRIPTS)/judge.tcl > $$(basename $$@).log 2>&1 \
-	  || { grep '^judge' $$(basename $$@).log; exit 1; }
-	@grep '^judge: skew' $$(basename $$@).log
+	  timeout $$(JUDGE_TIMEOUT) $$(JUDGE_STA) $$(JUDGE_SCRIPTS)/judge.tcl > $$(basename $$@).log 2>&1 \
+	  || { status=$$$$?; rm -f $$@; grep '^judge: error' $$(basename $$@).log; \
+	       echo "judge: sta exited with $$$$status, log $$(basename $$@).log"; exit 1; }
+	@grep '^judge: figures' $$(basename $$@).log
 endef
 $(foreach flow,$(JUDGE_FLOWS),$(foreach mode,$(JUDGE_MODES),$(foreach corner,$(JUDGE_CORNERS),\
   $(eval $(call JUDGE_RUN,$(flow),$(mode),$(corner))))))

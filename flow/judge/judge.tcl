@@ -3,10 +3,6 @@
 source [file join [file dirname [info script]] measure.tcl]
 
 if {[catch {
-  set start [clock milliseconds]
-  proc step {name} {
-    puts [format "judge: %-28s %6.1f s" $name [expr {([clock milliseconds] - $::start) / 1000.0}]]
-  }
   set design [judge::setting JUDGE_DESIGN]
   set flow [judge::setting JUDGE_FLOW]
   set mode [judge::setting JUDGE_MODE]
@@ -55,7 +51,7 @@ if {[catch {
     read_spef -path $instance [lindex [dict get $masters $master] 1]
   }
   judge::check_annotation
-  step "parasitics read"
+  judge::step "parasitics read"
 
   # Constraints, read after the parasitics because port budgets in the SDC
   # count from the routed tree's mean arrival
@@ -67,7 +63,7 @@ if {[catch {
     puts "judge: warning, the SDC sets a -data_path transition limit, which OpenSTA also applies to clock pins"
   }
   sta::worst_slack_cmd max
-  step "timed"
+  judge::step "timed"
 
   # Latency, insertion and skew, without derate
   set latencies [judge::latencies unclocked]
@@ -88,12 +84,12 @@ if {[catch {
   if {$several} {
     puts "judge: $several register clock pins carry more than one clock, the latest is taken"
   }
+  judge::step "latencies"
 
-  step "latencies"
   set clock_pins [judge::clock_network]
-  step "clock network"
+  judge::step "clock network"
   set skew [judge::cross_skew $partitions $latencies $clock_pins]
-  step "skew"
+  judge::step "cross-partition skew"
 
   # Clock cells and clock nets
   lassign [judge::divider_cones $clock_pins] divider_cells divider_pins
@@ -113,9 +109,9 @@ if {[catch {
   if {[dict size $divider_cells]} {
     puts "judge: cells behind divided clocks [lsort [dict keys $divider_cells]]"
   }
-  step "clock cells"
+  judge::step "clock cells"
   lassign [judge::clock_electrical $electrical_pins $default_transitions] transition capacitance
-  step "transition and capacitance"
+  judge::step "transition and capacitance"
   if {[dict get $transition unchecked]} {
     puts "judge: [dict get $transition unchecked] clock pins have no transition limit"
   }
@@ -124,7 +120,7 @@ if {[catch {
   set_timing_derate -early 0.95
   set_timing_derate -late 1.05
   set pulse [judge::pulse_width $clock_pins]
-  step "pulse width"
+  judge::step "pulse width"
   if {[llength [dict get $pulse unchecked]]} {
     puts "judge: [llength [dict get $pulse unchecked]] register or memory clock pins have no pulse width check,\
           first [lrange [dict get $pulse unchecked] 0 4]"
@@ -132,23 +128,16 @@ if {[catch {
 
   set through {}
   dict for {instance master} $partitions {
-    foreach pin [get_pins -of_objects [judge::instance $instance]] {
-      set clocked 0
-      foreach load [get_fanout -from $pin -flat -pin_levels 1] {
-        if {[dict exists $clock_pins [get_full_name $load]]} { set clocked 1 }
-      }
-      if {!$clocked} { lappend through $pin }
-    }
+    lappend through {*}[judge::data_pins $instance {input output} $clock_pins]
   }
-  step "partition pins"
   set hold [judge::cross_paths min $partitions $through]
-  step "cross hold"
+  judge::step "cross hold"
   set setup [judge::cross_paths max $partitions $through]
-  step "cross setup"
+  judge::step "cross setup"
   set chip_wns [worst_slack -max]
   set chip_tns [total_negative_slack -max]
   set chip_hold [worst_slack -min]
-  step "chip slack"
+  judge::step "chip slack"
 
   # Figures
   set inputs {}
@@ -200,9 +189,10 @@ if {[catch {
     close $channel
   }
 
-  puts [format "judge: skew %.1f ps (%s -> %s), insertion %.1f ps, clock cells %d (%.2f um2), %.0f s" \
+  puts [format "judge: figures: skew %.1f ps (%s -> %s), insertion %.1f ps, clock cells %d (%.2f um2)" \
           [dict get $skew worst] [dict get $skew launch] [dict get $skew capture] $insertion \
-          [dict size $cells] $cell_area [expr {([clock milliseconds] - $start) / 1000.0}]]
+          [dict size $cells] $cell_area]
+  judge::step "done"
   puts "judge: wrote $output"
 } message options]} {
   puts stderr "judge: error: $message"

@@ -3,11 +3,17 @@
 package require json::write
 
 namespace eval judge {
+  variable start [clock milliseconds]
   variable clock_limits {}
   variable generated {}
   variable data_path_limit 0
   variable active_edges {}
   variable register_pins {}
+}
+
+proc judge::step {name} {
+  variable start
+  puts [format "judge: %-28s %6.1f s" $name [expr {([clock milliseconds] - $start) / 1000.0}]]
 }
 
 proc judge::setting {name args} {
@@ -395,6 +401,26 @@ proc judge::register_clock_pin {endpoint latencies} {
   return ""
 }
 
+# Pins of a partition instance that carry data, in the given directions. An
+# entry whose first loads are on a clock net is a clock entry.
+proc judge::data_pins {instance directions clock_pins} {
+  set found {}
+  foreach pin [get_pins -of_objects [instance $instance]] {
+    if {[get_property $pin direction] ni $directions} continue
+    set clocked 0
+    foreach load [get_fanout -from $pin -flat -pin_levels 1] {
+      if {[dict exists $clock_pins [get_full_name $load]]} {
+        set clocked 1
+        break
+      }
+    }
+    if {!$clocked} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
 # Cross-partition skew
 
 # Every path from a register outside partition instance J to a register
@@ -415,16 +441,7 @@ proc judge::cross_skew {partitions latencies clock_pins} {
   set launches_of {}
 
   dict for {instance master} $partitions {
-    foreach entry [get_pins -of_objects [instance $instance] -filter "direction==input"] {
-      set clocked 0
-      foreach pin [get_fanout -from $entry -flat -pin_levels 1] {
-        if {[dict exists $clock_pins [get_full_name $pin]]} {
-          set clocked 1
-          break
-        }
-      }
-      if {$clocked} continue
-
+    foreach entry [data_pins $instance input $clock_pins] {
       set captures {}
       foreach endpoint [get_fanout -from $entry -endpoints_only -flat] {
         set name [get_full_name $endpoint]
