@@ -3,7 +3,7 @@
 # Appends rows to faults/table.tsv; rows already there are never changed.
 
 set operators {
-  relational  {{<=} {<} {>=} {>} {==} {!=} {<} {<=} {>} {>=} {!=} {==}}
+  relational  {{ <= } { < } { >= } { > } { == } { != } { < } { <= } { > } { >= } { != } { == }}
   arithmetic  {{ + } { - } { - } { + } { * } { / }}
   logic       {{&&} {||} {||} {&&}}
   constant    {}
@@ -19,6 +19,15 @@ proc usable {line} {
   return 1
 }
 
+# A whole statement: braces, brackets and parentheses close on the line
+proc balanced {line} {
+  if {[string index [string trimright $line] end] eq "\\"} { return 0 }
+  foreach {open close} [list "\{" "\}" "\[" "\]" "(" ")"] {
+    if {[llength [split $line $open]] != [llength [split $line $close]]} { return 0 }
+  }
+  return 1
+}
+
 proc candidates {line} {
   global operators
   set found {}
@@ -28,7 +37,9 @@ proc candidates {line} {
         if {[regexp {(?:^|[^A-Za-z_0-9.])([0-9]+(?:\.[0-9]+)?)(?![A-Za-z_0-9])} $line]} { lappend found constant }
       }
       delete {
-        if {[regexp {;\s*$} $line] || [regexp {^\s*(set|set_|create_|if|return)} $line]} { lappend found delete }
+        if {[balanced $line] && ([regexp {;\s*$} $line] || [regexp {^\s*(set|set_|create_|lappend|incr|return)} $line])} {
+          lappend found delete
+        }
       }
       default {
         foreach {from to} $pairs {

@@ -5,5 +5,6 @@ test: planner
 	$(MAKE) rtl-lint rtl-sim
 	$(MAKE) planner-test unit-test judge-test
 	$(MAKE) reduced-chip
+	$(MAKE) sdc-check
 	$(MAKE) tcl-test
 	$(MAKE) faults-check
