@@ -10,6 +10,12 @@ namespace eval kcts {
 }
 
 proc kcts::export {args} {
+  set status [catch {export_steps {*}$args} message options]
+  clean_work_dirs $message
+  return -options $options $message
+}
+
+proc kcts::export_steps {args} {
   set command kcts::export
   set options [options $command {
     -out -required- -latency -required- -modes -required- -views -required-
@@ -234,7 +240,6 @@ proc kcts::export {args} {
   set temporary $out.partial
   write_text $temporary $problem
   file rename -force $temporary $out
-  file delete -force $work
   puts "kcts::export: wrote $out ([llength $partitions] partitions, [llength $corners] corners, [dict size $modes] modes) in [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]] s"
 }
 

@@ -9,6 +9,12 @@ namespace eval kcts {
 }
 
 proc kcts::replay {args} {
+  set status [catch {replay_steps {*}$args} message options]
+  clean_work_dirs $message
+  return -options $options $message
+}
+
+proc kcts::replay_steps {args} {
   set command kcts::replay
   set options [options $command {
     -changes -required- -problem -required- -out -required- -report -required- -modes "" -liberty ""
@@ -231,7 +237,6 @@ proc kcts::replay {args} {
   }
   set text [latency_report $block $problem $changes $changes_path $results $modes $corners $plan $lengths]
   write_text $report $text
-  file delete -force $work
   puts "kcts::replay: wrote $out and $report in [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]] s"
 }
 

@@ -8,6 +8,7 @@ namespace eval kcts {
   variable home [file dirname [file normalize [info script]]]
   variable format_version 1
   variable session_jobs 2
+  variable work_dirs {}
 }
 
 # errors and options
@@ -372,13 +373,27 @@ proc kcts::feeds_source {block inst sources depth} {
 # timing sessions
 
 proc kcts::work_dir {tag} {
+  variable work_dirs
   set base /tmp
   if {[info exists ::env(TMPDIR)] && [file isdirectory $::env(TMPDIR)]} {
     set base $::env(TMPDIR)
   }
   set dir [file join $base kcts-$tag-[pid]-[clock milliseconds]]
   file mkdir $dir
+  lappend work_dirs $dir
   return $dir
+}
+
+# Work folders go once a command ends, except one that its message names,
+# which holds the log of a failed session.
+proc kcts::clean_work_dirs {message} {
+  variable work_dirs
+  foreach dir $work_dirs {
+    if {[string first $dir $message] < 0} {
+      file delete -force $dir
+    }
+  }
+  set work_dirs {}
 }
 
 # Runs timing sessions, each in a fresh sta process, at most session_jobs at a
