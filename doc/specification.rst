@@ -64,7 +64,7 @@ and leaves the database and every input file untouched.
      - no clock entry pin, no register behind it, or more than one clock on the entry
    * - KCTS-10
      - export
-     - partition instance turned (orientation other than N, FN, FS or S)
+     - partition instance turned (orientation other than N, FN, FS or S) or not placed
    * - KCTS-11
      - export
      - latency tables of one master disagree in digest between corners, or a corner is missing
@@ -88,7 +88,8 @@ and leaves the database and every input file untouched.
      - clock sense at an entry differs from that of the start database (odd number of added inversions)
    * - KCTS-33
      - replay
-     - an edit, the legaliser or the router failed; the input database file is unchanged
+     - an edit, the legaliser or the router failed, the router left violations, or a timing session of the start
+       database failed; the input database file is unchanged
 
 Commands
 --------
@@ -116,12 +117,17 @@ kcts::export
 
    kcts::export -out FILE -latency FILES -modes {MODE SDC ...} -views {CORNER {LIB ...} ...}
                 -liberty {CORNER {LIB ...} ...} -settings FILE [-layers {M4 M5 M6}] [-halo UM]
+                [-sources {MASTER {CORNER {NETLIST SPEF LIB ...} ...} ...}]
 
 Run on the placed top database. It writes the problem file below. It reads the clock structure of every mode from
 the SDC with ``kcts`` running a separate ``sta`` process for each mode and corner (the top netlist with the
 partition views, ideal clocks), because with several corners in one session a divided clock takes the slow
 corner's latency up to its divider at the fast corner too. Those processes give the timing section. Export refuses a
-turned instance (KCTS-10), mixed or missing corners (KCTS-11, KCTS-12) and a stale table (KCTS-13).
+turned or unplaced instance (KCTS-10), mixed or missing corners (KCTS-11, KCTS-12) and a stale table (KCTS-13).
+A table's Liberty digest is compared with ``-liberty`` of its corner, unless ``-sources`` names the files that
+the master was characterised with (a master hardened with its own set of threshold voltages). With ``-sources``
+the table's netlist and SPEF digests are checked too. The session must have the layers' R and C set (the
+platform's ``setRC.tcl``), or export stops with KCTS-1.
 
 The settings file is written by the user. In the test chip's flow it is derived from the baseline's judged
 figures (skew target 70 % and insertion cap 105 % of the baseline's, each mode and corner).
@@ -172,7 +178,8 @@ fingerprint and checks every item of the change list against the database before
 cells and nets, moves the listed clock cells, legalizes the new cells with every other cell locked, marks the trunk
 dont-touch, sets the non-default rule on every trunk net, and routes the clock nets (global route, then detailed
 route of those nets). It compares the clock sense of every entry in every mode with the start database and refuses
-a change (KCTS-32) before writing. It writes the database to ``-out`` and never to the file that was read. Finally
+a change (KCTS-32) before writing. It writes the database to ``-out``, which must not exist yet, and never to the file that
+was read. After a failure during editing the session is rolled back. Finally
 it estimates parasitics from the routes and writes the latency report, timing each mode and corner in its own
 ``sta`` process.
 
@@ -247,7 +254,8 @@ Problem file (``kcts-problem``, version 1)
    * - ``design``, ``dbu_per_um``
      - top module, database units per um
    * - ``fingerprint``
-     - ``{"digest": hex, "lines": [...]}``, the fingerprint and its text lines
+     - ``{"digest": hex, "lines": [...], "files": {...}}``, the fingerprint, its text lines and the paths of the
+       latency tables and views it covers, so that replay can digest them again
    * - ``corners``
      - corner names, for example ``["slow", "fast"]``
    * - ``geometry``
@@ -279,7 +287,8 @@ Problem file (``kcts-problem``, version 1)
    * - ``rows``
      - list of ``{"origin": [x, y], "orient", "count"}``, sites in x from the origin
    * - ``routing_obstacles``
-     - list of ``{"rect", "source"}``. Partition outlines and routing blockages. Wires may not cross them.
+     - list of ``{"rect", "source", "layer"}``. Partition outlines and routing blockages. Wires may not cross
+       them.
    * - ``placement_obstacles``
      - list of ``{"rect", "source"}``. Partition halos, placement blockages, SRAM keep-outs and the outlines of
        placed top-level cells. Cells may not overlap them, wires may.
@@ -287,7 +296,8 @@ Problem file (``kcts-problem``, version 1)
      - list of ``{"name", "direction", "r_ohm_per_um": {CORNER: r}, "c_ff_per_um": {CORNER: c}}``, the layers
        allowed for the trunk, with the non-default rule applied
    * - ``ndr``
-     - ``{"name", "width_multiplier", "spacing_multiplier"}``
+     - ``{"name", "width_multiplier", "spacing_multiplier"}``. On ASAP7 the rule doubles the spacing only,
+       because the kit's width tables allow no width between the minimum and five times it on M4 to M7.
 
 .. list-table:: ``library``
    :header-rows: 1
@@ -323,6 +333,7 @@ Problem file (``kcts-problem``, version 1)
      - list of ``{"name", "master", "origin", "orient", "role", "movable", "pins": [{"name", "direction",
        "net"}], "inverting"}``, role ``test_mux``, ``divider``, ``bypass_mux``, ``gate`` or ``buffer``.
        ``inverting`` gives the unateness of the clock arc, and for the divider whether its output pin is QN.
+       Each pin also carries its ``location``.
    * - ``clock_nets``
      - list of ``{"name", "driver", "loads"}``, pins as ``inst/pin`` or port names
    * - ``ports``
