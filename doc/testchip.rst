@@ -532,14 +532,88 @@ for at least two core cycles, so both orders give the same result.
 Modes and constraints
 ---------------------
 
-This section is filled in with the top flow.
+The chip is timed in two modes, each with its own SDC: ``testchip/sdc/imgchip_func.sdc`` and
+``testchip/sdc/imgchip_test.sdc``, in ps and fF. In both, the clock that reaches the partitions is a generated
+clock on the test mux output ``u_tmux/Y``, and the coders' clock is a generated clock on the bypass mux output
+``u_bypass/Y``. The two modes differ only in the root port, the value held on ``test_mode`` and the divider.
+
+.. table:: Clocks of the two modes (*P* is the core period)
+
+   ====== ========== ============== ========== ==================================================
+   mode   clock      defined on     period     definition
+   ====== ========== ============== ========== ==================================================
+   func   clk        port clk       *P*        ``test_mode`` held at 0
+   func   clk_root   u_tmux/Y       *P*        combinational from ``clk``
+   func   clk_div    u_bypass/Y     2\ *P*     divided by two from ``clk_root``
+   test   test_clk   port test_clk  2\ *P*     ``test_mode`` held at 1
+   test   clk_root   u_tmux/Y       2\ *P*     combinational from ``test_clk``
+   test   clk_div    u_bypass/Y     2\ *P*     combinational from ``clk_root``, divider bypassed
+   ====== ========== ============== ========== ==================================================
+
+``clk_root`` is a combinational clock so that it can be the master of ``clk_div``. OpenSTA then traces the
+divided clock's latency from the mux output, and never through the mux's enable registers, whose
+clock-to-output would otherwise be added to it. ``clk_div`` is defined on the bypass mux and not on the
+divider's QN, because the stock tree builder stops at a clock defined on a register output. The test clock runs at
+twice the core period, so the coder paths, which are not divided in the test mode, keep the time they have in the
+functional mode.
+
+The other constraints are the same in both modes:
+
+- clock uncertainty of 20 ps for setup and 5 ps for hold, as in the partitions;
+- a clock transition limit of 60 ps and a capacitance limit of 150 fF on every net, below the kit's Liberty limits
+  (320 ps on cells, 227 ps at the memories' clock pins, and 184 fF and more on clock buffers from x4 up);
+- a 10 % early and late derate on the memories, whose single typical view stands for both corners;
+- port budgets of 40 % of the mode's period outside the chip, counted from the mean clock arrival at the
+  registers, with a 30 ps input transition and a 5 fF load, so a partition port that leaves 60 % of the period
+  outside gives 20 % to the top's wires and buffers;
+- the reset ports, which assert asynchronously, carry a bound of half the period with the clock latency ignored,
+  and no hold check.
+
+The 5 % early and late derates are not in the SDCs. The top flow's repair sessions and the judge each set them for
+the one corner they have loaded.
 
 Period
 ------
 
-This section is filled in with the top flow.
+The core period *P* is 1250 ps, so the divided clock and the test clock run at 2500 ps. The partitions were
+hardened at 1000 ps, the fastest period at which the merge closes, so their internal paths keep at least 250 ps of
+slack on the chip. The period is set by the chip's worst path in the baseline: the stock tree followed by the top
+flow's repair, routing and extraction, timed flat by the judge at the slow corner in the functional mode with the
+5 % derates. It must leave a worst negative slack of 5 to 10 % of the period, so the tool is judged on a chip whose
+clock is near its limit.
+
+The first baseline was built at *P* = 1000 ps and judged on its placed top with estimated parasitics. Its worst
+path runs from the configuration inputs to the configuration registers of ``g_pipe2.u_pipe2``, the partition
+farthest from the pins along the broadcast, with a slack of -242 ps. The input delay on that path is 40 % of the
+period, and the rest of it does not depend on the period, so
+
+.. math::
+
+   \mathrm{slack}(P) = 0.6\,P - d, \qquad d = 0.6 \times 1000 - (-242) = 842\ \mathrm{ps}.
+
+A slack of -7.5 % of the period, the middle of the range, needs 0.6\ *P* - 842 = -0.075\ *P*, that is
+*P* = 842 / 0.675 = 1247 ps, which we round to 1250 ps. The expected worst slack is then
+0.6 x 1250 - 842 = -92 ps, or 7.4 % of the period, and the range of 5 to 10 % holds for *d* between 812 and 875 ps.
+The run record of the a1 baseline gives the judged figure of the routed and extracted chip at this period.
 
 IR-drop budget
 --------------
 
-This section is filled in with the top flow.
+The static IR-drop limit is 5 % of the supply, 35 mV at the typical corner's 0.70 V. A register inside a
+partition sees the drop of the top grid at the partition's supply pins plus the drop of the partition's own grid,
+so the limit is shared between the two levels:
+
+.. table:: IR-drop budget
+
+   ================================================ ======= =========
+   level                                            share   at 0.70 V
+   ================================================ ======= =========
+   top grid, from the supply to a partition's pins  3.5 %   24.5 mV
+   partition grid, from its pins to a cell          1.5 %   10.5 mV
+   whole chip                                       5.0 %   35.0 mV
+   ================================================ ======= =========
+
+The partition gets the smaller share because its grid is short and dense: at most 94 um of M5 straps 2.976 um
+apart over M1 and M2 rails, carrying only its own current. The top grid carries the current of every partition
+over M6 straps 5.4 um apart across the whole core, from supply points at the die's edge. IR drop is not closed in
+this project: no drop analysis has been run on the top or on the partitions.

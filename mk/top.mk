@@ -46,7 +46,7 @@ TOP_ENV = TOP_ROOT=$(ROOT) PLATFORM_DIR=$(TOP_PLATFORM) \
   MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_THREADS=$(TOP_THREADS) RCX_RULES=$(TOP_PLATFORM)/rcx_patterns.rules
 TOP_COMMON_SCRIPTS = $(TOP_SCRIPTS)/load.tcl $(TOP_SCRIPTS)/stage.sh
 
-.PHONY: top-layout top-place top-baseline top-trunk top-session reduced-chip full FORCE
+.PHONY: top-layout top-place top-baseline top-trunk top-session top-picture top-counts reduced-chip full FORCE
 
 # Arrangement: partition outlines and memories, then origins and keep-outs
 TOP_LAYOUT = $(TOP_DIR)/layout
@@ -128,8 +128,9 @@ FORCE:
 # A session on any stage's database, for reports:
 #   make top-session IN=build/top/a1/baseline/4_cts.odb SCRIPT=x.tcl [CORNERS=fast] [MODE=test]
 top-session:
-	env $(TOP_ENV) TOP_IN=$(abspath $(IN)) TOP_CORNERS="$(or $(CORNERS),slow)" TOP_TREE_BUILT=1 \
-	  TOP_SDC=$(if $(filter test,$(MODE)),$(TOP_SDC_TEST),$(TOP_SDC_FUNC)) $(TOP_OPENROAD) $(abspath $(SCRIPT))
+	@env $(TOP_ENV) TOP_IN=$(abspath $(IN)) TOP_CORNERS="$(or $(CORNERS),slow)" TOP_TREE_BUILT=1 \
+	  TOP_SDC=$(if $(filter test,$(MODE)),$(TOP_SDC_TEST),$(TOP_SDC_FUNC)) TOP_SCRIPT=$(abspath $(SCRIPT)) \
+	  $(TOP_OPENROAD) $(TOP_SCRIPTS)/session.tcl
 
 # Trunk settings from the baseline's judged figures
 $(TOP_TRUNK_SETTINGS): FORCE
@@ -153,3 +154,27 @@ full:
 	$(MAKE) --no-print-directory judge-baseline
 	$(MAKE) --no-print-directory top-trunk
 	$(MAKE) --no-print-directory judge-trunk judge-bars
+
+# Placement picture of the baseline top for the run record
+TOP_PICTURE = $(ROOT)/runs/top-$(ARRANGEMENT)-placement.png
+top-picture: $(TOP_DIR)/baseline/cts.stamp
+	env TOP_IN=$(TOP_DIR)/baseline/4_cts.odb TOP_SHAPES=$(TOP_DIR)/baseline/picture.txt \
+	  openroad -no_init -exit $(TOP_SCRIPTS)/picture.tcl > $(TOP_DIR)/baseline/picture.log 2>&1
+	$(PYTHON_EXE) $(TOP_SCRIPTS)/picture.py $(TOP_DIR)/baseline/picture.txt $(TOP_PICTURE)
+
+# Cells and memories of the chip as placed: the top's own cells plus every
+# partition instance's master
+top-counts: $(TOP_DIR)/baseline/route.stamp
+	@for m in $(TOP_MASTERS); do COUNT_ODB=$(call PART_ODB,$$m) openroad -no_init -exit $(TOP_SCRIPTS)/counts.tcl \
+	  | sed -n "s/^count /$$m /p"; done > $(TOP_DIR)/counts.txt
+	@COUNT_ODB=$(TOP_DIR)/baseline/final.odb openroad -no_init -exit $(TOP_SCRIPTS)/counts.tcl \
+	  | sed -n 's/^count /top /p' >> $(TOP_DIR)/counts.txt
+	@awk '$$1 == "top" && $$2 == "cells" { top = $$3 } \
+	  $$1 == "top" && $$2 == "block" { instances[$$3] = $$4 } \
+	  $$1 != "top" && $$2 == "cells" { cells[$$1] = $$3 } \
+	  $$1 != "top" && $$2 == "block" { memories[$$1] += $$4 } \
+	  END { total = top; sram = 0; \
+	    for (m in instances) { total += instances[m] * cells[m]; sram += instances[m] * memories[m]; \
+	      printf "%-9s %d instances, %d cells and %d memories each\n", m, instances[m], cells[m], memories[m] } \
+	    printf "top       %d cells\nchip      %d cells, %d memories\n", top, total, sram }' \
+	  $(TOP_DIR)/counts.txt | tee $(TOP_DIR)/counts.rpt

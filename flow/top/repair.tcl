@@ -31,6 +31,8 @@ set_false_path -hold -to [all_outputs]
 
 report_worst_slack -max
 report_worst_slack -min
+repair_design
+
 # Buffer removal is left out, so setup repair cannot undo the hold buffers of
 # the other corner's session.
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_buffer_percent 100 -skip_buffer_removal

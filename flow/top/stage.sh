@@ -21,6 +21,11 @@ for input in "${inputs[@]}"; do
   [ -f "$input" ] || { echo "stage.sh: $(basename "$stamp" .stamp) needs $input, which does not exist" >&2; exit 1; }
 done
 
+# One run of a stage at a time: a second make waits, then finds it done.
+mkdir -p "$(dirname "$stamp")"
+exec 9> "$stamp.lock"
+flock 9
+
 digest=$( { printf '%s\n' "$settings"; for input in "${inputs[@]}"; do
   printf '%s %s\n' "$input" "$(sha256sum < "$input" | cut -d' ' -f1)"; done; } | sha256sum | cut -d' ' -f1)
 

@@ -1,0 +1,41 @@
+# imgchip top level, placement and routing of one flow's routed top
+#
+#   signoff run signoff/imgchip-top.toml --only placement,routing -D flow=baseline --out build/signoff/top-a1-baseline
+
+kind = "block"
+kit = "asap7"
+name = "imgchip-top-$arrangement-$flow"
+design = "signoff/imgchip-top.json"
+
+[vars]
+arrangement = "a1"
+flow = "baseline"
+size = "full"
+
+[files]
+odb = "build/top/$arrangement/$flow/final.odb"
+
+[[macro]]
+name = "imgpipe"
+lef = "build/part/$size/imgpipe/views/imgpipe.lef"
+gds = "build/part/$size/imgpipe/results/asap7/imgpipe/base/6_final.gds"
+lib = { slow = "build/part/$size/imgpipe/views/imgpipe_slow.lib", fast = "build/part/$size/imgpipe/views/imgpipe_fast.lib" }
+
+[[macro]]
+name = "entcoder"
+lef = "build/part/$size/entcoder/views/entcoder.lef"
+gds = "build/part/$size/entcoder/results/asap7/entcoder/base/6_final.gds"
+lib = { slow = "build/part/$size/entcoder/views/entcoder_slow.lib", fast = "build/part/$size/entcoder/views/entcoder_fast.lib" }
+
+[[macro]]
+name = "strmerge"
+lef = "build/part/$size/strmerge/views/strmerge.lef"
+gds = "build/part/$size/strmerge/results/asap7/strmerge/base/6_final.gds"
+lib = { slow = "build/part/$size/strmerge/views/strmerge_slow.lib", fast = "build/part/$size/strmerge/views/strmerge_fast.lib" }
+
+[[macro]]
+name = "fakeram7_256x32"
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M6"
