@@ -1,53 +1,56 @@
 # Full-size partitions
 
-The three masters were hardened at full size with `make part-full` (flow at commit 0e8b236, RTL as of e181615),
+The three masters were hardened at full size with `make part-full` (flow at commit 1117fa7, RTL as of e181615),
 side by side on four threads each. Each ran the ORFS flow to the final report with both corners loaded for
 repair, and then in separate processes wrote the slow and the fast timing view, the abstract and the two latency
-tables. The core period is 1000 ps and the coder's own clock 2000 ps (see the period record).
+tables. The core period is 1000 ps and the coder's own clock 2000 ps (see the period record). This is the second
+full run. The first, at commit 0e8b236, repaired hold to 10 ps and is compared below.
 
 | | imgpipe | entcoder | strmerge |
 |---|---|---|---|
 | outline | 58.0 x 94.0 um | 66.0 x 56.0 um | 62.0 x 56.0 um |
-| cells as placed (no fill, tap or decap) | 13,820 | 10,379 | 9,429 |
+| cells as placed (no fill, tap or decap) | 13,888 | 10,466 | 9,509 |
 | line buffers / tables / queue buffers | 4 | 2 | 2 |
-| utilization with memories | 65.8 % | 64.3 % | 62.3 % |
-| standard cells over the core beside the memories | 52.9 % | 55.2 % | 51.8 % |
+| utilization with memories | 65.9 % | 64.5 % | 62.5 % |
+| standard cells over the core beside the memories | 53.0 % | 55.4 % | 52.0 % |
 | Vt of registers and clock cells | RVT | LVT | RVT |
-| Vt of logic | RVT | LVT | RVT 7317, LVT 793, SLVT 1319 |
+| Vt of logic | RVT | LVT | RVT 7397, LVT 793, SLVT 1319 |
 | clock buffers | 221 BUFx8, 8 BUFx12f | 231 BUFx8, 8 BUFx12f | 192 BUFx8, 8 BUFx12f |
-| hold buffers | 324 | 345 | 499 |
+| hold buffers | 392 | 432 | 579 |
 | period of its clock | 1000 ps | 2000 ps | 1000 ps |
 
 Timing of the routed and extracted partition, one corner per process, with the partition SDC (5 % derates):
 
 | | imgpipe | entcoder | strmerge |
 |---|---|---|---|
-| slow setup WNS / TNS | +46.9 / 0 ps | +130.2 / 0 ps | +21.4 / 0 ps |
-| slow hold WNS / TNS | +14.9 / 0 ps | +20.4 / 0 ps | +18.5 / 0 ps |
-| fast setup WNS / TNS | +244.3 / 0 ps | +306.2 / 0 ps | +296.6 / 0 ps |
-| fast hold WNS / TNS | +6.6 / 0 ps | +4.3 / 0 ps | +8.8 / 0 ps |
-| insertion delay, slow (min / mean / max) | 215.4 / 227.3 / 240.7 ps | 162.3 / 167.3 / 175.4 ps | 208.4 / 214.6 / 225.9 ps |
-| insertion delay, fast (min / mean / max) | 117.6 / 124.3 / 132.7 ps | 96.5 / 99.6 / 107.0 ps | 111.8 / 115.7 / 121.9 ps |
+| slow setup WNS / TNS | +48.7 / 0 ps | +133.9 / 0 ps | +21.3 / 0 ps |
+| slow hold WNS / TNS | +32.8 / 0 ps | +25.2 / 0 ps | +28.2 / 0 ps |
+| fast setup WNS / TNS | +243.6 / 0 ps | +297.8 / 0 ps | +282.6 / 0 ps |
+| fast hold WNS / TNS | +10.8 / 0 ps | +9.6 / 0 ps | +12.0 / 0 ps |
+| insertion delay, slow (min / mean / max) | 214.7 / 226.5 / 240.6 ps | 162.2 / 167.4 / 175.8 ps | 208.5 / 214.6 / 226.2 ps |
+| insertion delay, fast (min / mean / max) | 117.3 / 123.7 / 132.2 ps | 96.5 / 99.7 / 107.7 ps | 111.8 / 115.7 / 122.2 ps |
 | clock pins (registers and memories) | 1909 | 1796 | 1406 |
 
 Insertion delay is the rising entry edge at every register and memory clock pin, without derates, at the SDC's
-entry transition of 20 ps. The memories sit inside the register window (imgpipe's four at 227 to 232 ps against
+entry transition of 20 ps. The memories sit inside the register window (imgpipe's four at 228 to 231 ps against
 flops at 215 to 241 ps, slow corner), so the builder's separate macro tree did not clock them early here.
 
 | step (wall clock) | imgpipe | entcoder | strmerge |
 |---|---|---|---|
-| whole ORFS flow | 37.5 min | 40.8 min | 42.7 min |
-| of it, detailed routing | 25.5 min | 29.9 min | 24.1 min |
-| of it, global routing with repair | 4.0 min | 3.6 min | 6.6 min |
-| views, both corners | 43 s | 30 s | 53 s |
-| latency tables, both corners | 47 s | 37 s | 67 s |
+| whole ORFS flow | 45.0 min | 42.6 min | 45.4 min |
+| of it, detailed routing | 33.2 min | 30.8 min | 28.3 min |
+| of it, global routing with repair | 4.0 min | 3.5 min | 5.9 min |
+| views, both corners | 36 s | 33 s | 48 s |
+| latency tables, both corners | 42 s | 43 s | 55 s |
+
+The machine carried other work at a load of 15 to 17, so routing took longer than in the first run.
 
 Lines from imgpipe's reports:
 
     [INFO CTS-0011]  Clock net "clk_regs" for registers has 1905 sinks.
     [INFO CTS-0019]  Total number of sinks after clustering: 197.
-    [INFO RSZ-0032] Inserted 324 hold buffers.
-    Total           439716         88153           20.05%             0 /  0 /  0
+    [INFO RSZ-0032] Inserted 387 hold buffers.
+    Total           439716         88984           20.24%             0 /  0 /  0
     [INFO DRT-0199]   Number of violations = 0.
 
 The memories stand along the west and east core edges, mirrored on the west so that their M4 pins face the
@@ -57,7 +60,20 @@ the whole core, so a top joins the supplies with M6 straps and a macro grid that
 
 The latency tables sweep five entry slews from the sharpest slew of the master's own clock buffers (3.0 to 6.0 ps)
 to the SDC's clock transition limit of 60 ps. Over that sweep the mean latency rises by 20 ps in imgpipe at the
-slow corner (222.0 to 241.6 ps for the rising edge) and by 13 ps at the fast corner.
+slow corner (221.2 to 240.7 ps for the rising edge) and by 13 ps at the fast corner.
+
+## Hold margin
+
+In the first run the flow repaired hold to 10 ps before routing, and routing took up to 6 ps of it at the fast
+corner. A partition timed flat in the chip reads a few ps worse than alone, so the margin went to 15 ps.
+
+| fast hold WNS | imgpipe | entcoder | strmerge |
+|---|---|---|---|
+| margin 10 ps (0e8b236) | +6.6 ps | +4.3 ps | +8.8 ps |
+| margin 15 ps (1117fa7) | +10.8 ps | +9.6 ps | +12.0 ps |
+| hold buffers, 10 ps then 15 ps | 324, 392 | 345, 432 | 499, 579 |
+
+Setup moved by less than 15 ps at either corner.
 
 ## Failures and fixes
 
@@ -73,11 +89,12 @@ slow corner (222.0 to 241.6 ps for the rising edge) and by 13 ps at the fast cor
 
 ## Not checked or weak
 
-- Cell counts are 6 to 14 % under the targets (15,000, 12,000 and 10,000). They are what the RTL at e181615 gives.
+- Cell counts are 5 to 13 % under the targets (15,000, 12,000 and 10,000). They are what the RTL at e181615 gives.
 - Utilization is 62 to 66 % counted the stock flow's way, with the memories in the area. Counting standard cells
   only over the core beside the memories it is 52 to 55 %.
-- Fast-corner hold slack is 4.3 to 8.8 ps, under the 10 ps margin that the flow repaired to before routing.
 - LVS (the flow's `make lvs` fails as installed), KLayout DRC, antenna checks beyond the router's and IR drop were
   not run. The entry capacitance in the latency tables is the larger of the rise and fall values for both edges.
-- strmerge needs SLVT and LVT logic at this period. The coder's accumulator (1.82 ns of 2 ns) and the merge's CRC
-  and pointers are the RTL's deepest paths.
+- Every session with both corners prints STA-1111 warnings: the kit's FF Liberty of the SIMPLE cells is a newer
+  release than the SS one and lacks some timing groups (XOR, XNOR and half adder cells).
+- strmerge needs SLVT and LVT logic at this period, so flat timing of the chip must load those Liberty files too.
+  The coder's accumulator (1.82 ns of 2 ns) and the merge's CRC and pointers are the RTL's deepest paths.
