@@ -21,37 +21,37 @@ of the partition SDC (20 ps).
 
 | master | corner | max_clock_tree_path rise / fall | min_clock_tree_path rise / fall |
 |---|---|---|---|
-| imgpipe | slow | 240.7 / 256.4 ps | 202.6 / 223.9 ps |
-| imgpipe | fast | 132.7 / 136.2 ps | 111.9 / 116.2 ps |
+| imgpipe | slow | 240.6 / 256.3 ps | 202.0 / 223.3 ps |
+| imgpipe | fast | 132.2 / 135.7 ps | 111.5 / 115.8 ps |
 
-The max rise, 240.7 ps, equals the latest register arrival that the figures session reports for the same
+The max rise, 240.6 ps, equals the latest register arrival that the figures session reports for the same
 database. The min arcs come from the min analysis, which in these sessions gives 9 to 13 ps less than the max
 analysis at the same pins, with no derate set. The builder does not read them.
 
 ## Tiny top
 
-`make part-insertion-check` builds a top with two copies of the imgpipe slow view (one mirrored) on the west side
+`make part-insertion-check` (views of the full run at commit 1117fa7) builds a top with two copies of the imgpipe slow view (one mirrored) on the west side
 and 16 top-level registers on the east side, runs the stock builder with the flow's buffer list, and compares each
-partition pin's arrival plus the view's insertion delay (248.6 ps, the mean of the max rise and fall) with the
+partition pin's arrival plus the view's insertion delay (248.5 ps, the mean of the max rise and fall) with the
 registers' mean arrival. It runs a second time on a copy of the view with the two clock tree path arcs removed,
 and that run must fail.
 
-| view | top registers, mean | partition pin | pin + 248.6 ps | error |
+| view | top registers, mean | partition pin | pin + 248.5 ps | error |
 |---|---|---|---|---|
-| as written | 335.7 ps | 72.1 ps | 320.7 ps | -15.0 ps |
-| arcs removed | 105.2 ps | 72.1 ps | 320.7 ps | +215.5 ps |
+| as written | 335.7 ps | 72.1 ps | 320.5 ps | -15.2 ps |
+| arcs removed | 105.2 ps | 72.1 ps | 320.5 ps | +215.4 ps |
 
 With the arcs, the builder added delay buffers on the register tree so that the registers wait for the partition's
 tree. Without them, the partition pin and the top registers were clocked 33 ps apart and the partition's registers
 would have come about 215 ps after the top's.
 
-    check: view insertion delay 248.6 ps (mean of max rise and fall)
+    check: view insertion delay 248.5 ps (mean of max rise and fall)
     check: top registers: mean arrival 335.7 ps, from 335.3 to 336.0
-    check: u_north/clk arrival 72.1 ps, plus insertion 320.7 ps, -15.0 ps from the registers' mean
-    check: PASS within 24.9 ps
+    check: u_north/clk arrival 72.1 ps, plus insertion 320.5 ps, -15.2 ps from the registers' mean
+    check: PASS within 24.8 ps
 
-The check first allowed 15 ps and failed at -15.0 ps. The builder pads in steps of a delay buffer and aims at the
-mean of the rise and fall arcs, so the allowance is now a tenth of the insertion delay (24.9 ps here). The
+The check first allowed 15 ps and failed at -15.0 ps on the first full run's view. The builder pads in steps of a delay buffer and aims at the
+mean of the rise and fall arcs, so the allowance is now a tenth of the insertion delay (24.8 ps here). The
 run without the arcs misses it by nine times that.
 
 ## Not checked
