@@ -30,11 +30,11 @@ analysis at the same pins, with no derate set. The builder does not read them.
 
 ## Tiny top
 
-`make part-insertion-check` (views of the full run at commit 1117fa7) builds a top with two copies of the imgpipe slow view (one mirrored) on the west side
-and 16 top-level registers on the east side, runs the stock builder with the flow's buffer list, and compares each
-partition pin's arrival plus the view's insertion delay (248.5 ps, the mean of the max rise and fall) with the
-registers' mean arrival. It runs a second time on a copy of the view with the two clock tree path arcs removed,
-and that run must fail.
+`make part-insertion-check` builds a top with two copies of the imgpipe slow view of the full run at commit
+1117fa7 (one mirrored) on the west side and 16 top-level registers on the east side, runs the stock builder with
+the flow's buffer list, and compares each partition pin's arrival plus the view's insertion delay (248.5 ps, the
+mean of the max rise and fall) with the registers' mean arrival. It runs a second time on a copy of the view with
+the two clock tree path arcs removed, and that run must fail.
 
 | view | top registers, mean | partition pin | pin + 248.5 ps | error |
 |---|---|---|---|---|
