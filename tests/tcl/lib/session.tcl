@@ -225,7 +225,7 @@ proc session::change_list {path problem args} {
     design [json::write string [dict get $source design]] \
     fingerprint [json::write string $fingerprint] \
     problem_digest [json::write string [sha256 $problem]] \
-    ndr [json::write object name [json::write string kcts_clock] width_multiplier 2 spacing_multiplier 2 \
+    ndr [json::write object name [json::write string kcts_clock] width_multiplier 1 spacing_multiplier 2 \
       min_layer [json::write string M4] max_layer [json::write string M6]] \
     cells [json::write array {*}$cell_json] \
     moves [json::write array] \
