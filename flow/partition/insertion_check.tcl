@@ -1,11 +1,7 @@
-# Stock clock tree at a tiny top that holds two copies of a partition view
+# Stock clock tree at a tiny top against a partition view's insertion delay
 
-# The top has the partition twice (north and mirrored) and a row of its own
-# registers. With the clock tree path arcs of the view, the tree builder
-# must clock the partition pins earlier than the top registers by the
-# partition's insertion delay, so that the registers inside both copies
-# line up with the top's. PART_STRIP=1 takes the arcs out of a copy of the
-# view, which must fail the check.
+# PART_STRIP=1 takes the clock tree path arcs out of a copy of the view,
+# and that run must fail.
 set master $::env(PART_MASTER)
 set views $::env(PART_VIEWS)
 set work $::env(PART_WORK)
@@ -78,8 +74,9 @@ set_propagated_clock [all_clocks]
 clock_tree_synthesis -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R} -sink_clustering_enable
 estimate_parasitics -placement
 
-# Check: the partition pin plus the insertion delay of the unchanged view
-# against the top registers
+# Check
+# The partition pin plus the unchanged view's insertion delay must meet the
+# top registers, so that the registers inside both copies line up with them.
 set stream [open $views/${master}_slow.lib]
 set view_text [read $stream]
 close $stream
