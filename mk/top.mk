@@ -90,7 +90,8 @@ $(TOP_DIR)/trunk/cts.stamp: $(TOP_DIR)/place/place.stamp $(TOP_TRUNK_SETTINGS) F
 	@$(TOP_STAGE) $@ $(TOP_DIR)/trunk/cts.log "" \
 	  $(TOP_DIR)/place/3_place.odb $(TOP_SDC_FUNC) $(TOP_SDC_TEST) $(TOP_TRUNK_SETTINGS) \
 	  $(TOP_SCRIPTS)/cts_trunk.sh $(TOP_SCRIPTS)/trunk_export.tcl $(TOP_SCRIPTS)/trunk_replay.tcl $(PART_LATENCY) \
-	  $(TOP_COMMON_SCRIPTS) $(wildcard $(ROOT)/tcl/kcts/*.tcl) -- \
+	  $(PART_LATENCY:.json=.liberty) $(PART_SLOW_LIBS) $(PART_FAST_LIBS) \
+	  $(TOP_COMMON_SCRIPTS) $(wildcard $(ROOT)/tcl/kcts/*.tcl) $(BUILD)/planner/kcts-plan -- \
 	  env $(TOP_ENV) TOP_IN=$(TOP_DIR)/place/3_place.odb TOP_OUT=$(TOP_DIR)/trunk/4_cts.odb \
 	  TOP_WORK=$(TOP_DIR)/trunk TOP_SETTINGS=$(TOP_TRUNK_SETTINGS) TOP_LATENCY="$(PART_LATENCY)" \
 	  TOP_SLOW_VIEWS="$(PART_SLOW_LIBS)" TOP_FAST_VIEWS="$(PART_FAST_LIBS)" bash $(TOP_SCRIPTS)/cts_trunk.sh

@@ -11,5 +11,7 @@ export TOP_CORNERS="slow fast" TOP_SDC=$TOP_SDC_FUNC
 
 openroad -no_init -exit -threads "${TOP_THREADS:-3}" "$here/trunk_export.tcl" > "$work/export.log" 2>&1 \
   || { tail -n 20 "$work/export.log" >&2; exit 1; }
+# Replay writes a new database and refuses one that exists.
+rm -f "$TOP_OUT"
 openroad -no_init -exit -threads "${TOP_THREADS:-3}" "$here/trunk_replay.tcl" > "$work/replay.log" 2>&1 \
   || { tail -n 20 "$work/replay.log" >&2; exit 1; }

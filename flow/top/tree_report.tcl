@@ -1,7 +1,6 @@
-# Latency of the built tree at one corner, with and without the partitions'
-# internal latency from their timing views
+# Latency of the built tree, with and without the partitions' internal
+# latency from their timing views; run through make top-session
 
-source $::env(TOP_ROOT)/flow/top/load.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency

@@ -1,0 +1,63 @@
+# Top flow bring-up on a1 and r1
+
+The top flow was brought up on the r1 arrangement with placed-only stand-ins of the reduced masters, then on r1
+with the reduced partitions and on a1 with the full-size partitions of `runs/partition-full.md`. Four runs
+failed or misbehaved, and each led to a change in `flow/top` that is now committed.
+
+## Tap cells inside the SRAM keep-outs
+
+The first a1 placement stopped in detailed placement:
+
+    [WARNING DPL-0004] Placed in rows check failed (4062).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+Every failing cell was an end cap or tap (`PHY_EDGE_ROW_*`). The tap step cuts the rows only at the partition
+halos, so the end cap of each row beside an edge memory stood inside the 4 um keep-out that `macros.tcl` had just
+placed there. r1 has no memories and no keep-outs, which is why it passed. `macros.tcl` now cuts every row at
+each keep-out before the tap step, so the end caps land outside it. The next a1 placement passed.
+
+## Hold repair out of buffers at the chip ports
+
+The first repair session on r1 stopped with `[ERROR RSZ-0060] Max buffer count reached` after 571 hold buffers,
+most of them on chip inputs (`g_coder0.u_coder0/cfg_data[17]` at -135 ps at the fast corner). Port budgets count
+from the mean clock arrival of the registers that the session sees. With partition views loaded those are only the
+top's dozen reset and clock-control flops, which the stock tree clocks well before the partitions' registers, so the
+session saw inputs arriving far too early. In flat timing the mean covers every register of the chip and the
+problem is not there. The repair sessions now leave hold at chip ports to flat timing
+(`set_false_path -hold` from inputs and to outputs in the session only, not in the SDC), allow buffers up to the
+instance count, and record a stopped hold repair instead of failing the stage. The judge leaves port paths out of
+its cross-partition figures, so no bar depends on them; chip port hold is listed as open.
+
+## Setup repair undoing hold repair
+
+With the rounds running fast, then slow, the slow session's setup repair removed the hold buffers that the fast
+session had inserted (`Removed 8 buffers`), and hold at the slow corner got worse each round:
+
+| round | slow func hold WNS |
+|---|---|
+| 1 | -30.8 ps |
+| 2 | -35.0 ps |
+| 3 | -50.2 ps |
+
+Setup repair now runs with `-skip_buffer_removal`, and the rounds stop once every session ends hold-clean or a whole
+round changes nothing. Setup is not part of the stop test, because the period is chosen for the baseline to miss
+it. After the change the same r1 top was hold-clean in the first round (+16.1 ps fast, +44.1 ps slow).
+
+## Period of 1000 ps
+
+At the partitions' 1000 ps the judged a1 baseline (placed top, estimated parasitics) had a worst slack of
+-242.1 ps at the slow corner in the functional mode, 24 % of the period, on the configuration broadcast into
+`g_pipe2.u_pipe2`:
+
+    g_pipe2.u_pipe2/u_cfg.write_data[1]$_DFF_P_/D  1800.34  2042.43  -242.10 (VIOLATED)
+    g_pipe2.u_pipe2/u_cfg.write_data[7]$_DFF_P_/D  1806.14  2041.08  -234.94 (VIOLATED)
+
+The period was moved to 1250 ps by the arithmetic in the test chip specification (section Period). The a1
+route at 1000 ps was stopped and not finished.
+
+## Not resolved
+
+Detailed routing of the top is slow. r1 on one thread spent 20 minutes on the router's first pass alone (pin access
+and the first pass reach 2.5 GB), and a1 on three threads reached 30 % of the first pass in 9 minutes with 9.5 GB.
+The reduced chip therefore does not run in the few minutes that CI allows; the reduced partitions already take 16
+to 27 minutes each (`runs/partition-reduced.md`).
