@@ -43,7 +43,8 @@ step() {
 # A layout is kept while the flow's inputs and tools are unchanged
 # (PART_FORCE=1 builds it again). Views and tables are always written anew.
 inputs=$( (cd "$root/flow/partition" && cat config.mk "$master.mk" macros.tcl pins.tcl pdn.tcl rc.tcl post_cts.tcl;
-           cat "$root/testchip/sdc/$master.sdc" "$rtl"/*.sv; openroad -version; yosys -V; echo "$FLOW_HOME") |
+           cat "$root/testchip/sdc/$master.sdc"; cat "$rtl"/{chip_fifo,flop_ram,cfg_port,$master}.sv;
+           openroad -version; yosys -V; echo "$FLOW_HOME") |
          sha256sum | cut -d' ' -f1)
 stamp=$work/layout.sha256
 if [[ ${PART_FORCE:-0} != 1 && -f $stamp && $(cat "$stamp") == "$inputs" && -s $results/6_final.odb &&
