@@ -61,7 +61,8 @@ and leaves the database and every input file untouched.
      - unknown format or newer version of an input file, malformed JSON, missing key
    * - KCTS-3
      - characterize
-     - no clock entry pin, no register behind it, or more than one clock on the entry
+     - no clock entry pin, no register behind it, more than one clock on the entry, or more than one corner
+       loaded
    * - KCTS-10
      - export
      - partition instance turned (orientation other than N, FN, FS or S) or not placed
@@ -102,9 +103,10 @@ kcts::characterize
    kcts::characterize -master NAME -corner CORNER -verilog FILE -spef FILE -liberty FILES
                       -sdc FILE -out FILE [-clock_pin clk] [-slews LIST]
 
-Run in a fresh ``sta`` or ``openroad`` process with exactly one corner. It links the master, reads the SPEF,
-propagates the clock, and for each entry slew (``-slews``, default five values from the sharpest slew the kit's
-clock buffers give to the SDC's clock transition limit) sets that input transition on the clock pin and records
+Run in a fresh ``sta`` or ``openroad`` process with exactly one corner (in ``openroad`` the technology and cell
+LEFs are read first). It links the master, reads the SPEF, propagates the clock, and for each entry slew
+(``-slews``, default five values from the sharpest output slew of the master's own clock buffers to the SDC's clock
+transition limit) sets that input transition on the clock pin and records
 the arrival at every register and memory clock pin for the rising and the falling entry edge. For each output
 port it records the window of the registers in its fan-in that launch a path to it, and for each input port the
 window of the registers in its fan-out that capture from it. It also records the entry pin capacitance, the
@@ -214,7 +216,7 @@ Latency table (``kcts-latency``, version 1)
 
 One file per master and corner. Mirroring does not change it, because netlist and parasitics are the master's.
 An arrival is measured from the entry pin to a register or memory clock pin, for the entry edge named (``rise`` or
-``fall``), with the entry slew of the same index in ``slews_ps``. A window is ``[min, max]``, and the sink window
+``fall``), with the entry slew of the same index in ``slews_ps``, by max analysis without derate. A window is ``[min, max]``, and the sink window
 adds the mean as ``[min, mean, max]``.
 
 .. list-table::
@@ -227,9 +229,11 @@ adds the mean as ``[min, mean, max]``.
    * - ``slews_ps``
      - entry slews swept, ascending, at least five
    * - ``entry_cap_ff``
-     - ``{"rise": c, "fall": c}``, entry pin capacitance
+     - ``{"rise": c, "fall": c}``, entry pin capacitance (the timer gives one figure, the larger of the two, which
+       is written for both)
    * - ``pulse_width_ps``
-     - ``{"high": w, "low": w}``, the smallest pulse width that any register or memory demands
+     - ``{"high": w, "low": w}``, the narrowest entry pulse that every register and memory accepts, worst over
+       the slew sweep (half the period minus the worst pulse-width slack)
    * - ``sinks``
      - ``{"count": n, "rise": [[min, mean, max], ...], "fall": [...]}``, one triple per slew, over every register
        and memory clock pin
