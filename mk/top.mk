@@ -96,6 +96,12 @@ $(TOP_DIR)/trunk/cts.stamp: $(TOP_DIR)/place/place.stamp $(TOP_TRUNK_SETTINGS) F
 	  TOP_WORK=$(TOP_DIR)/trunk TOP_SETTINGS=$(TOP_TRUNK_SETTINGS) TOP_LATENCY="$(PART_LATENCY)" \
 	  TOP_SLOW_VIEWS="$(PART_SLOW_LIBS)" TOP_FAST_VIEWS="$(PART_FAST_LIBS)" bash $(TOP_SCRIPTS)/cts_trunk.sh
 
+# Routing depth. At global depth (the reduced chip of CI) routing stops
+# after global routing and the SPEF is estimated on the global routes.
+TOP_DEPTH ?= detailed
+TOP_ROUTE_SCRIPT = $(TOP_SCRIPTS)/$(if $(filter global,$(TOP_DEPTH)),route_global,route).tcl
+TOP_FINAL_SCRIPT = $(TOP_SCRIPTS)/$(if $(filter global,$(TOP_DEPTH)),final_global,final).tcl
+
 # Stages shared by both flows
 define TOP_FLOW_STAGES
 $(TOP_DIR)/$(1)/repair.stamp: $(TOP_DIR)/$(1)/cts.stamp FORCE
@@ -107,17 +113,17 @@ $(TOP_DIR)/$(1)/repair.stamp: $(TOP_DIR)/$(1)/cts.stamp FORCE
 
 $(TOP_DIR)/$(1)/route.stamp: $(TOP_DIR)/$(1)/repair.stamp FORCE
 	@$$(TOP_STAGE) $$@ $(TOP_DIR)/$(1)/route.log "" \
-	  $(TOP_DIR)/$(1)/5_repair.odb $(TOP_SCRIPTS)/route.tcl $(TOP_COMMON_SCRIPTS) -- \
+	  $(TOP_DIR)/$(1)/5_repair.odb $(TOP_ROUTE_SCRIPT) $(TOP_COMMON_SCRIPTS) -- \
 	  env $(TOP_ENV) TOP_IN=$(TOP_DIR)/$(1)/5_repair.odb TOP_OUT=$(TOP_DIR)/$(1)/final.odb \
 	  TOP_GRT=$(TOP_DIR)/$(1)/6_grt.odb TOP_REPORTS=$(TOP_DIR)/$(1) \
-	  TOP_CORNERS=slow TOP_SDC=$(TOP_SDC_FUNC) $(TOP_OPENROAD) $(TOP_SCRIPTS)/route.tcl
+	  TOP_CORNERS=slow TOP_SDC=$(TOP_SDC_FUNC) $(TOP_OPENROAD) $(TOP_ROUTE_SCRIPT)
 
 $(TOP_DIR)/$(1)/final.stamp: $(TOP_DIR)/$(1)/route.stamp FORCE
 	@$$(TOP_STAGE) $$@ $(TOP_DIR)/$(1)/final.log "" \
-	  $(TOP_DIR)/$(1)/final.odb $(TOP_SCRIPTS)/final.tcl $(TOP_COMMON_SCRIPTS) -- \
+	  $(TOP_DIR)/$(1)/final.odb $(TOP_FINAL_SCRIPT) $(TOP_COMMON_SCRIPTS) -- \
 	  env $(TOP_ENV) TOP_IN=$(TOP_DIR)/$(1)/final.odb TOP_NETLIST=$(TOP_DIR)/$(1)/final.v \
 	  TOP_SPEF_PREFIX=$(TOP_DIR)/$(1)/ TOP_SPEF_CORNERS="slow fast" \
-	  TOP_CORNERS=slow TOP_SDC=$(TOP_SDC_FUNC) $(TOP_OPENROAD) $(TOP_SCRIPTS)/final.tcl
+	  TOP_CORNERS=slow TOP_SDC=$(TOP_SDC_FUNC) $(TOP_OPENROAD) $(TOP_FINAL_SCRIPT)
 
 top-$(1): $(TOP_DIR)/$(1)/final.stamp
 endef
@@ -139,12 +145,13 @@ $(TOP_TRUNK_SETTINGS): FORCE
 	  $(TOP_SCRIPTS)/settings.tcl $(call judge_figures,baseline) -- \
 	  tclsh $(TOP_SCRIPTS)/settings.tcl $@ $(call judge_figures,baseline)
 
-# Reduced chip for CI: reduced partitions, both flows on r1 and the judge
+# Reduced chip for CI: reduced partitions, both flows on r1 at global depth
+# and the judge
 reduced-chip:
 	$(MAKE) --no-print-directory part-reduced
-	$(MAKE) --no-print-directory ARRANGEMENT=r1 top-baseline
+	$(MAKE) --no-print-directory ARRANGEMENT=r1 TOP_DEPTH=global top-baseline
 	$(MAKE) --no-print-directory ARRANGEMENT=r1 judge-baseline
-	$(MAKE) --no-print-directory ARRANGEMENT=r1 top-trunk
+	$(MAKE) --no-print-directory ARRANGEMENT=r1 TOP_DEPTH=global top-trunk
 	$(MAKE) --no-print-directory ARRANGEMENT=r1 judge-trunk judge-bars
 
 # Full-size chip from a clean checkout: partitions, both flows and the judge
