@@ -19,8 +19,11 @@ part-reduced:
 $(PART_FULL): part-full-%:
 	$(PART_HARDEN) $* full
 
+# The reduced masters serve CI only and stop after global routing unless
+# PART_REDUCED_DEPTH=detailed is given
+PART_REDUCED_DEPTH ?= global
 $(PART_REDUCED): part-reduced-%:
-	$(PART_HARDEN) $* reduced
+	PART_DEPTH=$(PART_REDUCED_DEPTH) $(PART_HARDEN) $* reduced
 
 # Stock tree at a tiny top against a partition view's insertion delay. The
 # same top with the view's clock tree path arcs taken out must fail.

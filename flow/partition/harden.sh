@@ -12,6 +12,14 @@ cores=${PART_CORES:-4}
 rtl=${PART_RTL:-$root/testchip/rtl}
 
 case $size in full|reduced) ;; *) echo "harden.sh: size must be full or reduced, not '$size'" >&2; exit 1 ;; esac
+
+# Routing depth: full-size masters are always routed and extracted, and only
+# the reduced ones of CI may stop after global routing.
+depth=${PART_DEPTH:-detailed}
+case $size-$depth in
+  *-detailed|reduced-global) ;;
+  *) echo "harden.sh: depth '$depth' is not allowed for a $size master" >&2; exit 1 ;;
+esac
 test -f "$root/flow/partition/$master.mk" || { echo "harden.sh: no configuration for master '$master'" >&2; exit 1; }
 for tool in openroad sta yosys; do
   command -v $tool > /dev/null || { echo "harden.sh: $tool is not on PATH" >&2; exit 1; }
@@ -21,6 +29,15 @@ done
 unset MAKEFLAGS MFLAGS MAKELEVEL
 orfs=(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/flow/partition/config.mk"
       MASTER="$master" PART_SIZE="$size" PART_RTL="$rtl" WORK_HOME="$work" NUM_CORES="$cores")
+
+# At global depth the SPEF is estimated on the global routes instead of
+# extracted. The settings go on the command line and into the digest only
+# at this depth, so a detailed layout keeps its digest.
+global_settings=()
+if [[ $depth == global ]]; then
+  global_settings=(SKIP_DETAILED_ROUTE=1 POST_FINAL_REPORT_TCL="$root/flow/partition/global_spef.tcl")
+  orfs+=("${global_settings[@]}")
+fi
 results=$work/results/asap7/$master/base
 outputs=("$results/6_final.odb" "$results/6_final.v" "$results/6_final.spef" "$views/$master.lef"
          "$views/${master}_slow.lib" "$views/${master}_fast.lib"
@@ -42,16 +59,18 @@ step() {
 # Layout
 # A layout is kept while the flow's inputs and tools are unchanged
 # (PART_FORCE=1 builds it again). Views and tables are always written anew.
-inputs=$( (cd "$root/flow/partition" && cat config.mk "$master.mk" macros.tcl pins.tcl pdn.tcl rc.tcl post_cts.tcl;
+inputs=$( (if [[ $depth == global ]]; then printf '%s\n' "${global_settings[@]}"; cat "$root/flow/partition/global_spef.tcl"; fi
+           cd "$root/flow/partition" && cat config.mk "$master.mk" macros.tcl pins.tcl pdn.tcl rc.tcl post_cts.tcl;
            cat "$root/testchip/sdc/$master.sdc"; cat "$rtl"/{chip_fifo,flop_ram,cfg_port,$master}.sv;
            openroad -version; yosys -V; echo "$FLOW_HOME") |
          sha256sum | cut -d' ' -f1)
 stamp=$work/layout.sha256
 if [[ ${PART_FORCE:-0} != 1 && -f $stamp && $(cat "$stamp") == "$inputs" && -s $results/6_final.odb &&
       -s $results/6_final.v && -s $results/6_final.spef ]]; then
-  echo "harden.sh: the layout of $master ($size) is up to date"
+  echo "harden.sh: the layout of $master ($size, $depth) is up to date"
 else
   rm -f "$stamp"
+  rm -rf "$work"/{results,logs,objects,reports}
   step orfs "${orfs[@]}" finish > "$work/flow.log" 2>&1 || {
     tail -20 "$work/flow.log" >&2
     echo "harden.sh: the ORFS flow of $master ($size) failed, log $work/flow.log" >&2
@@ -86,4 +105,4 @@ done
 for file in "${outputs[@]}"; do
   test -s "$file" || { echo "harden.sh: $file is missing or empty" >&2; exit 1; }
 done
-echo "harden.sh: $master ($size) done in $work"
+echo "harden.sh: $master ($size, $depth routing) done in $work"
