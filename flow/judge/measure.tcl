@@ -557,9 +557,10 @@ proc judge::clock_network {} {
 
 # A divided clock is defined after its divider register, so the register
 # and the cells up to the clock's pin carry the clock although no clock
-# reaches them in STA. For each non-combinational generated clock, the fan-in
-# of the source cell's inputs that carry no clock gives those cells and pins.
-# Constant pins (case analysis) are not traced.
+# reaches them in STA. For each non-combinational generated clock, the inputs
+# of its source cell that carry no clock but have a clocked register in their
+# fan-in are traced back to those registers. A select input held by case
+# analysis has no such register and is left out.
 proc judge::divider_cones {clock_pins} {
   variable generated
   set cells {}
@@ -569,25 +570,20 @@ proc judge::divider_cones {clock_pins} {
     foreach source [get_property [get_clocks $name] sources] {
       set inputs {}
       foreach pin [get_pins -of_objects [get_cells -of_objects $source] -filter "direction==input"] {
-        if {![dict exists $clock_pins [get_full_name $pin]]} {
-          lappend inputs $pin
-        }
-      }
-      set registers {}
-      if {[llength $inputs]} {
-        foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[dict exists $clock_pins [get_full_name $pin]]} continue
+        foreach start [get_fanin -to $pin -startpoints_only -flat] {
           if {[dict exists $clock_pins [get_full_name $start]]} {
-            lappend registers [get_full_name $start]
+            lappend inputs $pin
+            break
           }
         }
       }
-      if {![llength $registers]} {
+      if {![llength $inputs]} {
         error "generated clock $name at [get_full_name $source] has no clocked register behind it"
       }
       foreach pin [get_fanin -to $inputs -flat] {
-        set pin_name [get_full_name $pin]
         if {[$pin is_top_level_port]} continue
-        dict set pins $pin_name [list $name]
+        dict set pins [get_full_name $pin] [list $name]
         dict set cells [get_full_name [get_cells -of_objects $pin]] $name
       }
     }

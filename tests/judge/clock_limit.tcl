@@ -14,6 +14,9 @@ set limits [detail limited transition]
 foreach pin {u_coder/r_d0/CLK u_coder/mem/clk u_tile0/ckbuf/Y u_div/QN} {
   check {[dict exists $limits $pin] && [lindex [dict get $limits $pin] 0] == 60.0} "$pin checked against 60 ps"
 }
+foreach pin {u_bypass/A2 u_bypass/B2} {
+  check {![dict exists $limits $pin]} "select input $pin, held by case analysis, is no clock pin"
+}
 set transition [dict get [figures limited] clock_transition]
 set over 0
 dict for {pin values} $limits { if {[lindex $values 1] > [lindex $values 0]} { incr over } }

@@ -2,6 +2,7 @@
 create_clock -name test_clk -period 800 [get_ports test_clk]
 set_case_analysis 1 [get_ports test_mode]
 create_generated_clock -name clk_mux -combinational -source [get_ports test_clk] -master_clock test_clk [get_pins u_mux/Y]
+create_generated_clock -name clk_div -combinational -source [get_pins u_mux/Y] -master_clock clk_mux [get_pins u_bypass/Y]
 
 set_max_transition 60 -clock_path [all_clocks]
 
