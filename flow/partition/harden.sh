@@ -33,10 +33,8 @@ orfs=(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/fl
 # At global depth the SPEF is estimated on the global routes instead of
 # extracted. The settings go on the command line and into the digest only
 # at this depth, so a detailed layout keeps its digest.
-global_settings=()
 if [[ $depth == global ]]; then
-  global_settings=(SKIP_DETAILED_ROUTE=1 POST_FINAL_REPORT_TCL="$root/flow/partition/global_spef.tcl")
-  orfs+=("${global_settings[@]}")
+  orfs+=(SKIP_DETAILED_ROUTE=1 POST_FINAL_REPORT_TCL="$root/flow/partition/global_spef.tcl")
 fi
 results=$work/results/asap7/$master/base
 outputs=("$results/6_final.odb" "$results/6_final.v" "$results/6_final.spef" "$views/$master.lef"
@@ -59,7 +57,7 @@ step() {
 # Layout
 # A layout is kept while the flow's inputs and tools are unchanged
 # (PART_FORCE=1 builds it again). Views and tables are always written anew.
-inputs=$( (if [[ $depth == global ]]; then printf '%s\n' "${global_settings[@]}"; cat "$root/flow/partition/global_spef.tcl"; fi
+inputs=$( (if [[ $depth == global ]]; then echo "depth global"; cat "$root/flow/partition/global_spef.tcl"; fi
            cd "$root/flow/partition" && cat config.mk "$master.mk" macros.tcl pins.tcl pdn.tcl rc.tcl post_cts.tcl;
            cat "$root/testchip/sdc/$master.sdc"; cat "$rtl"/{chip_fifo,flop_ram,cfg_port,$master}.sv;
            openroad -version; yosys -V; echo "$FLOW_HOME") |
