@@ -461,8 +461,10 @@ The judge writes one file for each flow, mode and corner. Every figure is define
    * - ``clock_cells``
      - ``{"count", "area_um2", "top_count", "top_area_um2"}``
 
-A comparison of the baseline's and the trunk's figures files (``kcts-bars``, version 1) lists every bar with
-``{"figure", "mode", "corner", "baseline", "trunk", "limit", "met"}``.
+A comparison of the baseline's and the trunk's figures files (``kcts-bars``, version 1, keys ``design`` and
+``bars``) lists every bar with ``{"figure", "mode", "corner", "baseline", "trunk", "limit", "met"}``. The figure
+names are ``skew``, ``clock_transition``, ``clock_capacitance``, ``pulse_width``, ``hold_cross``,
+``setup_cross_tns``, ``insertion`` and ``clock_cell_area``.
 
 Planning
 --------
@@ -512,6 +514,15 @@ Measurement
 The judge times the whole chip in fresh ``sta`` processes, one for each mode and corner. Each reads the top's and
 every master's routed netlists, the top's SPEF and each instance's master SPEF (``read_spef -path``), the mode's
 SDC, one corner's Liberty (slow or fast), early and late derates of 5 % and propagated clocks.
+
+A register's latency is the late arrival of its active edge at its clock pin, less the source edge time, without
+derate. Skew and insertion delay both use it. Skew is taken over every pair of registers or memories in different
+partition instances that a path joins through a partition data pin. Top-level registers belong to no instance, so
+they enter skew only as insertion delay. Cross-partition hold and setup count register-to-register paths through
+partition data pins whose ends are not both in one instance, top-level registers included as outside every
+instance, and leave out paths to and from chip ports. OpenSTA applies no ``-clock_path`` transition limit to clock
+pins, so the judge checks the SDC's clock limit itself, and applies the Liberty default limit to memory clock
+pins.
 
 .. list-table::
    :header-rows: 1
