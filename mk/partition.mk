@@ -20,10 +20,12 @@ $(PART_FULL): part-full-%:
 	$(PART_HARDEN) $* full
 
 # The reduced masters serve CI only and stop after global routing unless
-# PART_REDUCED_DEPTH=detailed is given
+# PART_REDUCED_DEPTH=detailed is given. PART_CORES_MASTER gives one master
+# its own thread count.
 PART_REDUCED_DEPTH ?= global
 $(PART_REDUCED): part-reduced-%:
-	PART_DEPTH=$(PART_REDUCED_DEPTH) $(PART_HARDEN) $* reduced
+	PART_DEPTH=$(PART_REDUCED_DEPTH) PART_CORES=$(or $(PART_CORES_$*),$(PART_CORES)) \
+	  $(ROOT)/flow/partition/harden.sh $* reduced
 
 # Stock tree at a tiny top against a partition view's insertion delay. The
 # same top with the view's clock tree path arcs taken out must fail.
