@@ -575,26 +575,37 @@ the one corner they have loaded.
 Period
 ------
 
-The core period *P* is 1250 ps, so the divided clock and the test clock run at 2500 ps. The partitions were
-hardened at 1000 ps, the fastest period at which the merge closes, so their internal paths keep at least 250 ps of
+The core period *P* is 1180 ps, so the divided clock and the test clock run at 2360 ps. The partitions were
+hardened at 1000 ps, the fastest period at which the merge closes, so their internal paths keep at least 180 ps of
 slack on the chip. The period is set by the chip's worst path in the baseline: the stock tree followed by the top
 flow's repair, routing and extraction, timed flat by the judge at the slow corner in the functional mode with the
 5 % derates. It must leave a worst negative slack of 5 to 10 % of the period, so the tool is judged on a chip whose
 clock is near its limit.
 
-The first baseline was built at *P* = 1000 ps and judged on its placed top with estimated parasitics. Its worst
-path runs from the configuration inputs to the configuration registers of ``g_pipe2.u_pipe2``, the partition
-farthest from the pins along the broadcast, with a slack of -242 ps. The input delay on that path is 40 % of the
-period, and the rest of it does not depend on the period, so
+The worst path runs from the configuration inputs to the configuration registers of ``g_pipe2.u_pipe2``, the
+partition farthest from the pins along the broadcast. Its input delay is 40 % of the period and the rest of it,
+*d*, does not depend on the period, so
 
 .. math::
 
-   \mathrm{slack}(P) = 0.6\,P - d, \qquad d = 0.6 \times 1000 - (-242) = 842\ \mathrm{ps}.
+   \mathrm{slack}(P) = 0.6\,P - d.
 
-A slack of -7.5 % of the period, the middle of the range, needs 0.6\ *P* - 842 = -0.075\ *P*, that is
-*P* = 842 / 0.675 = 1247 ps, which we round to 1250 ps. The expected worst slack is then
-0.6 x 1250 - 842 = -92 ps, or 7.4 % of the period, and the range of 5 to 10 % holds for *d* between 812 and 875 ps.
-The run record of the a1 baseline gives the judged figure of the routed and extracted chip at this period.
+A slack of -7.5 % of the period, the middle of the range, needs 0.6\ *P* - *d* = -0.075\ *P*, that is
+*P* = *d* / 0.675. The range of 5 to 10 % holds for *d* between 0.65\ *P* and 0.70\ *P*.
+
+.. table:: Period calibration on a1
+
+   ============================================ ======== ========== ========= =========
+   baseline                                     *P*      worst      *d*       next *P*
+   ============================================ ======== ========== ========= =========
+   placed top, estimated parasitics             1000 ps  -242.1 ps  842.1 ps  1250 ps
+   routed top, extracted parasitics             1250 ps  -44.7 ps   794.7 ps  1180 ps
+   ============================================ ======== ========== ========= =========
+
+The first estimate came from the placed top, and routing took 47 ps off *d*, so the period was set again from the
+routed and extracted baseline: *P* = 794.7 / 0.675 = 1177 ps, rounded to 1180 ps, for an expected worst slack of
+0.6 x 1180 - 794.7 = -86.7 ps, or 7.3 % of the period. The run record of the a1 baseline gives the judged figure
+at this period.
 
 IR-drop budget
 --------------

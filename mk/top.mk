@@ -9,7 +9,7 @@ TOP_MASTERS = $(shell awk '$$1 == "place" { print $$3 }' $(TOP_ARRANGEMENT_FILE)
 TOP_PART_DIR ?= $(BUILD)/part/$(TOP_PART_CONFIG)
 TOP_DIR = $(BUILD)/top/$(ARRANGEMENT)
 TOP_THREADS ?= 3
-TOP_HOLD_MARGIN ?= 10
+TOP_HOLD_MARGIN ?= 45
 TOP_SCRIPTS = $(ROOT)/flow/top
 TOP_STAGE = bash $(TOP_SCRIPTS)/stage.sh
 TOP_OPENROAD = openroad -no_init -exit -threads $(TOP_THREADS)

@@ -18,5 +18,10 @@ write_verilog -remove_cells $physical $::env(TOP_NETLIST)
 define_process_corner -ext_model_index 0 rules
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 foreach corner $::env(TOP_SPEF_CORNERS) {
-  write_spef $::env(TOP_SPEF_PREFIX)$corner.spef
+  set spef $::env(TOP_SPEF_PREFIX)$corner.spef
+  file delete $spef
+  write_spef $spef
+  if {![file exists $spef] || [file size $spef] == 0} {
+    error "no parasitics written to $spef"
+  }
 }

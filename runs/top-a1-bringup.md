@@ -53,7 +53,46 @@ At the partitions' 1000 ps the judged a1 baseline (placed top, estimated parasit
     g_pipe2.u_pipe2/u_cfg.write_data[7]$_DFF_P_/D  1806.14  2041.08  -234.94 (VIOLATED)
 
 The period was moved to 1250 ps by the arithmetic in the test chip specification (section Period). The a1
-route at 1000 ps was stopped and not finished.
+route at 1000 ps was stopped and not finished. The routed and extracted baseline at 1250 ps then missed the window
+the other way, because routing took 47 ps off the same path (estimated parasitics are pessimistic here):
+
+| baseline at 1250 ps, slow corner, functional mode | figure |
+|---|---|
+| chip worst slack | -44.7 ps (3.6 % of the period) |
+| worst endpoint | `g_pipe2.u_pipe2/u_cfg.valid_q$_SDFF_PN0_/D` |
+| cross-partition skew | 210.5 ps |
+| cross-partition hold, worst | -18.3 ps, 7 endpoints |
+| insertion delay | 1012.2 ps |
+
+The period was set again from this run, to 1180 ps.
+
+## Hold margin of 10 ps
+
+At 1250 ps the repair sessions ended hold-clean on the top with a 10 ps margin (+11.6 ps at the fast corner), but
+the judge found cross-partition hold at -27.5 ps at the fast corner (36 endpoints) and -18.3 ps at the slow corner.
+The repair sessions time the partitions through their views, whose hold checks carry each master's clock tree
+without the 5 % derate, while flat timing derates that tree on both sides of every path; with about 240 ps of
+internal latency at the slow corner that alone is 12 ps a side. The margin was raised to 45 ps for both flows.
+
+## A placement region for the clock cells
+
+The stock tree starts after the test clock mux and ends before the divider's output, so the nets between the mux
+cells, the divider and the bypass mux are neither buffered by the tree builder nor repaired (repair leaves clock nets
+alone). The placer spread those cells over the die, and the judge found the worst clock transitions there
+(`u_bypass/B2` 459.8 ps, `u_tmux/A` 232.0 ps at the slow corner against a 60 ps limit). We tried to keep the
+fourteen cells in a 16 um square at the channel crossing nearest the core's centre with a placement region, and
+global placement diverged at once in that region:
+
+    [WARNING GPL-0302] Target density 0.5000 is too low for the available free area.
+    [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being nan.
+
+The region was taken out again; the transitions on those nets stay open in the baseline.
+
+## Parasitics check
+
+`final.tcl` wrote no SPEF when it was tried on an unrouted database (`RCX-0134 Can't execute write_spef command`),
+and carried on. It now stops with `no parasitics written to ...` when a SPEF is missing or empty, which was seen on
+the same unrouted database.
 
 ## Not resolved
 
