@@ -28,14 +28,24 @@ struct Schedule {
     std::vector<std::vector<double>> excess;                    // [mode][corner] skew above target
     std::vector<std::vector<double>> capExcess;                 // [mode][corner] insertion above cap
     std::vector<std::vector<double>> tnsUnscheduled;
+    std::vector<std::vector<double>> predictedSkew;                  // [mode][corner], with the options chosen
+    std::vector<std::vector<std::vector<double>>> predictedArrival;  // [mode][corner][sink], with the options chosen
 };
 
 struct FitSettings {
     bool schedule = true;
     double marginPs = 0.0;
+    // Margin below the skew target by mode and corner, or marginPs everywhere when empty
+    std::vector<std::vector<double>> skewMarginPs;
     double capMarginPs = 0.0;
     bool keepLaunchStatus = false;
+    // Launch masters stay on every edge whose launch drives further cells, because its output slew moves their delays.
+    bool keepDrivingLaunch = false;
     bool stickToCurrent = false;
+    // Cost of every ps that an edge's padding moves from what is in place
+    double stayWeight = 0.0;
+    // Largest change of an edge's delay at any corner
+    double trustRadiusPs = 1e30;
     // Edges whose padding may change, or empty for every edge.
     std::vector<int> editable;
 };

@@ -96,12 +96,17 @@ bool runSimplex(Tableau& tableau, std::vector<int>& basis, int allowedColumns) {
 bool LinearProgram::solve(std::vector<double>& values, double& objective) const {
     int structural = static_cast<int>(variables_.size());
 
-    // Shift lower bounds to zero and turn finite upper bounds into rows.
+    // Shift lower bounds to zero and turn finite upper bounds into rows. A fixed variable becomes a constant.
+    std::vector<char> fixed(structural, 0);
+    for (int v = 0; v < structural; ++v) fixed[v] = variables_[v].upper - variables_[v].lower <= 1e-12;
     std::vector<Row> rows = rows_;
-    for (auto& row : rows)
+    for (auto& row : rows) {
         for (const auto& [variable, coefficient] : row.terms) row.rhs -= coefficient * variables_[variable].lower;
+        row.terms.erase(std::remove_if(row.terms.begin(), row.terms.end(), [&](const std::pair<int, double>& term) { return fixed[term.first] != 0; }),
+                        row.terms.end());
+    }
     for (int v = 0; v < structural; ++v)
-        if (std::isfinite(variables_[v].upper))
+        if (std::isfinite(variables_[v].upper) && !fixed[v])
             rows.push_back(Row{{{v, 1.0}}, Sense::LessEqual, variables_[v].upper - variables_[v].lower});
     for (auto& row : rows) {
         if (row.rhs < 0) {
@@ -111,6 +116,9 @@ bool LinearProgram::solve(std::vector<double>& values, double& objective) const 
             else if (row.sense == Sense::GreaterEqual) row.sense = Sense::LessEqual;
         }
     }
+    // Programmes of difference rows are highly degenerate, so every right-hand side is moved by its own tiny
+    // amount to keep the simplex from stalling on ties.
+    for (std::size_t r = 0; r < rows.size(); ++r) rows[r].rhs += 1e-7 * (1.0 + double((r * 7919) % 1000) / 1000.0);
 
     int m = static_cast<int>(rows.size());
     int slackCount = 0, artificialCount = 0;
@@ -161,10 +169,10 @@ bool LinearProgram::solve(std::vector<double>& values, double& objective) const 
 
     // Phase two: the real objective
     for (int c = 0; c <= columns; ++c) tableau.at(m, c) = 0.0;
-    for (int v = 0; v < structural; ++v) tableau.at(m, v) = variables_[v].cost;
+    for (int v = 0; v < structural; ++v) tableau.at(m, v) = fixed[v] ? 0.0 : variables_[v].cost;
     for (int r = 0; r < m; ++r) {
         int b = basis[r];
-        if (b < structural && variables_[b].cost != 0.0) {
+        if (b < structural && !fixed[b] && variables_[b].cost != 0.0) {
             double cost = variables_[b].cost;
             for (int c = 0; c <= columns; ++c) tableau.at(m, c) -= cost * tableau.at(r, c);
         }
@@ -173,7 +181,7 @@ bool LinearProgram::solve(std::vector<double>& values, double& objective) const 
 
     values.assign(structural, 0.0);
     for (int r = 0; r < m; ++r)
-        if (basis[r] < structural) values[basis[r]] = tableau.rhs(r);
+        if (basis[r] < structural && !fixed[basis[r]]) values[basis[r]] = tableau.rhs(r);
     objective = 0.0;
     for (int v = 0; v < structural; ++v) {
         values[v] += variables_[v].lower;

@@ -128,7 +128,7 @@ void rampThroughPole(double driverSlew, double timeConstant, double& delay, doub
     };
     auto crossing = [&](double level) {
         double low = 0.0, high = ramp + 20.0 * tau;
-        for (int i = 0; i < 32; ++i) {
+        for (int i = 0; i < 24; ++i) {
             double middle = 0.5 * (low + high);
             if (response(middle) < level) low = middle;
             else high = middle;
@@ -259,7 +259,7 @@ double driverPinSlew(const TimingArc& arc, Edge edge, double inputSlew, double c
     auto response = [&](double t) { return (integral(t) - integral(t - ramp)) / ramp; };
     auto crossing = [&](double level) {
         double low = 0.0, high = ramp + 20.0 / std::min(-l1, -l2);
-        for (int i = 0; i < 40; ++i) {
+        for (int i = 0; i < 28; ++i) {
             double middle = 0.5 * (low + high);
             if (response(middle) < level) low = middle;
             else high = middle;
@@ -269,7 +269,27 @@ double driverPinSlew(const TimingArc& arc, Edge edge, double inputSlew, double c
     return std::max(tableSlew, crossing(0.9) - crossing(0.1));
 }
 
+DriverTiming driveModel(const TimingArc& arc, Edge outputEdge, double inputSlew, const PiModel& pi, double total) {
+    DriverTiming result;
+    double ceff = total;
+    double slew = arc.transition(outputEdge, inputSlew, ceff);
+    for (int iteration = 0; iteration < 4; ++iteration) {
+        ceff = effectiveCapacitance(pi, slew);
+        slew = arc.transition(outputEdge, inputSlew, ceff);
+    }
+    result.slew = slew;
+    result.pinSlew = driverPinSlew(arc, outputEdge, inputSlew, ceff, slew, pi);
+    result.delay = arc.delay(outputEdge, inputSlew, ceff);
+    return result;
+}
+
 }  // namespace
+
+DriverTiming driveWire(const TimingArc& arc, Edge outputEdge, double inputSlew, double resistance, double wireCapacitance,
+                       double loadCapacitance) {
+    return driveModel(arc, outputEdge, inputSlew, reduceLine(resistance, wireCapacitance, loadCapacitance),
+                      wireCapacitance + loadCapacitance);
+}
 
 ModeCornerTiming timeNetwork(const TimingContext& context, const Network& network, const Mode& mode,
                              const std::string& corner) {
@@ -356,19 +376,12 @@ ModeCornerTiming timeNetwork(const TimingContext& context, const Network& networ
                     for (int inputEdge = 0; inputEdge < 2; ++inputEdge) {
                         if (!inputTiming.reached[inputEdge]) continue;
                         if (!arc->produces(static_cast<Edge>(inputEdge), outputEdge)) continue;
-                        double inputSlew = inputTiming.slew[inputEdge];
-                        double ceff = total;
-                        double slew = arc->transition(outputEdge, inputSlew, ceff);
-                        for (int iteration = 0; iteration < 4; ++iteration) {
-                            ceff = effectiveCapacitance(pi, slew);
-                            slew = arc->transition(outputEdge, inputSlew, ceff);
-                        }
-                        double pinSlew = driverPinSlew(*arc, outputEdge, inputSlew, ceff, slew, pi);
-                        double arrival = inputTiming.arrival[inputEdge] + arc->delay(outputEdge, inputSlew, ceff);
+                        DriverTiming drive = driveModel(*arc, outputEdge, inputTiming.slew[inputEdge], pi, total);
+                        double arrival = inputTiming.arrival[inputEdge] + drive.delay;
                         if (arrival > bestArrival) {
                             bestArrival = arrival;
-                            bestSlew = pinSlew;
-                            rampSlew = slew;
+                            bestSlew = drive.pinSlew;
+                            rampSlew = drive.slew;
                         }
                         any = true;
                     }

@@ -118,6 +118,14 @@ std::vector<int> activeInputs(const TimingContext& context, const Network& netwo
 ModeCornerTiming timeNetwork(const TimingContext& context, const Network& network, const Mode& mode,
                              const std::string& corner);
 
+// Delay of a cell arc into a wire with lumped resistance and capacitance and the input pins at its end, taken at the
+// effective capacitance. slew is the table's slew there, pinSlew the slew at the output pin.
+struct DriverTiming {
+    double delay = 0.0, slew = 0.0, pinSlew = 0.0;
+};
+DriverTiming driveWire(const TimingArc& arc, Edge outputEdge, double inputSlew, double resistance, double wireCapacitance,
+                       double loadCapacitance);
+
 // Wire delay and slew at a load for a driver ramp through an RC time constant.
 void rampThroughPole(double driverSlew, double timeConstant, double& delay, double& slew);
 

@@ -56,15 +56,7 @@ PreviousPlan readPrevious(const std::string& file) {
 Planner::Planner(const Problem& problem, const Libraries& libraries, int threads)
     : problem_(problem), libraries_(libraries), wires_(problem), targets_(problem), threads_(std::max(1, threads)) {}
 
-void Planner::computeFloors(const std::vector<std::vector<std::vector<double>>>& slews) {
-    int sinks = static_cast<int>(problem_.sinks.size());
-    floors_.assign(problem_.modes.size(), std::vector<double>(problem_.corners.size(), 0.0));
-    for (std::size_t m = 0; m < problem_.modes.size(); ++m)
-        for (std::size_t c = 0; c < problem_.corners.size(); ++c) {
-            auto bounds = targets_.bounds(static_cast<int>(m), static_cast<int>(c), slews[m][c]);
-            floors_[m][c] = Targets::floor(bounds, sinks, nullptr);
-        }
-}
+void Planner::computeFloors(const std::vector<std::vector<std::vector<double>>>& slews) { floors_ = floorsAt(slews); }
 
 void Planner::chooseOptions(const Schedule& schedule) {
     for (const auto& [edge, option] : schedule.choice) {
@@ -120,17 +112,40 @@ bool Planner::repairElectrical(bool entryWindow) {
     return changed;
 }
 
-std::vector<double> Planner::edgeSlews() const {
-    int slowIndex = 0;
-    for (std::size_t c = 0; c < problem_.corners.size(); ++c)
-        if (problem_.corners[c] == trunk_->slowCorner) slowIndex = static_cast<int>(c);
-    std::vector<double> result(trunk_->nodes.size(), 0.0);
+std::vector<std::vector<double>> Planner::edgeSlews() const {
+    std::vector<std::vector<double>> result(trunk_->nodes.size(), std::vector<double>(problem_.corners.size(), 0.0));
     for (std::size_t n = 0; n < trunk_->nodes.size(); ++n) {
         int pin = trunk_->edgeInputPin(static_cast<int>(n));
         if (pin < 0) continue;
-        const PinTiming& timing = times_.timing[0][slowIndex].pins[pin];
-        result[n] = std::max(timing.slew[0], timing.slew[1]);
+        for (std::size_t m = 0; m < problem_.modes.size(); ++m)
+            for (std::size_t c = 0; c < problem_.corners.size(); ++c) {
+                // Menus time the rising edge, which every non-inverting trunk carries from the root's rising edge.
+                const PinTiming& timing = times_.timing[m][c].pins[pin];
+                if (timing.reached[0]) result[n][c] = std::max(result[n][c], timing.slew[0]);
+            }
     }
+    return result;
+}
+
+std::vector<std::vector<double>> Planner::realisedSkew() const {
+    std::vector<std::vector<double>> worst(problem_.modes.size(), std::vector<double>(problem_.corners.size(), 0.0));
+    for (const auto& pair : targets_.pinPairs()) {
+        int m = pair.mode, c = pair.corner;
+        if (!times_.clocked[m][c][pair.fromSink] || !times_.clocked[m][c][pair.toSink]) continue;
+        Window range = targets_.skewRange(pair, times_.arrival[m][c][pair.fromSink], times_.arrival[m][c][pair.toSink],
+                                          times_.slew[m][c][pair.fromSink], times_.slew[m][c][pair.toSink]);
+        worst[m][c] = std::max(worst[m][c], std::max(std::fabs(range.low), std::fabs(range.high)));
+    }
+    return worst;
+}
+
+std::vector<std::vector<double>> Planner::floorsAt(const std::vector<std::vector<std::vector<double>>>& slews) const {
+    std::vector<std::vector<double>> result(problem_.modes.size(), std::vector<double>(problem_.corners.size(), 0.0));
+    for (std::size_t m = 0; m < problem_.modes.size(); ++m)
+        for (std::size_t c = 0; c < problem_.corners.size(); ++c) {
+            auto bounds = targets_.bounds(static_cast<int>(m), static_cast<int>(c), slews[m][c]);
+            result[m][c] = Targets::floor(bounds, static_cast<int>(problem_.sinks.size()), nullptr);
+        }
     return result;
 }
 
@@ -257,6 +272,17 @@ double Planner::realisedQuality() const {
     for (int m = 0; m < modes; ++m)
         for (int c = 0; c < corners; ++c) total += 1.0e4 * excess[m][c];
     total += 1.0e5 * std::max(0.0, capOverrun());
+
+    // Insertion below the cap, at the weight the fit gives it
+    for (int m = 0; m < modes; ++m)
+        for (int c = 0; c < corners; ++c) {
+            double latest = 0.0;
+            for (std::size_t k = 0; k < problem_.sinks.size(); ++k)
+                if (times_.clocked[m][c][k])
+                    latest = std::max(latest, times_.arrival[m][c][k] + internalLatency(problem_, targets_, static_cast<int>(k), m, c,
+                                                                                         times_.slew[m][c][k]));
+            total += 5.0 * latest;
+        }
 
     // Setup TNS, never below the balanced fit's, and hold below its margin
     std::vector<std::vector<double>> tns;
@@ -389,6 +415,11 @@ void Planner::run(const PreviousPlan* previous) {
     trunk_->buildOptions({});
     realiseAndRepair();
 
+    // Entries give up their own launch where the fastest trunk with them already reaches the insertion cap.
+    if (!previous && capOverrun() > -0.25 * problem_.settings.tolerancePs)
+        for (auto& node : trunk_->nodes)
+            if (node.sink >= 0 && problem_.sinks[node.sink].isEntry()) node.needsLaunch = false;
+
     // Menus again with the slews the edges really see
     if (!previous)
         for (auto& node : trunk_->nodes) node.optionIndex = -1;
@@ -421,58 +452,67 @@ void Planner::run(const PreviousPlan* previous) {
         if (editable.empty()) fitSettings.editable.push_back(-1);
     }
 
-    // Rounds of fit and realisation. Where the realised trunk passes a target that the fit met, the next round
-    // keeps a wider margin, because the delay of a chosen cell in place differs a little from its menu figure.
-    double skewMargin = fitSettings.marginPs, capMargin = fitSettings.marginPs;
+    // Rounds of fit and realisation. The first may add and drop cells, and the second may still change any launch
+    // master. The later ones only change pads and the masters of launches that drive their sink alone, and no
+    // edge's delay by more than a trust radius, so the menus predict them well. A round that realises worse than the best so far is
+    // undone and the radius halves, so the rounds settle on the best trunk they find. Each mode and corner keeps a
+    // margin for what the last round's realised skew exceeded its prediction by, but never so much that the fit
+    // would have to go below the floor.
+    const double baseMargin = fitSettings.marginPs;
+    std::vector<std::vector<double>> skewMargin(modes, std::vector<double>(corners, baseMargin));
+    double capMargin = baseMargin;
     double bestQuality = std::numeric_limits<double>::infinity();
     std::vector<TreeNode> bestNodes;
     Schedule bestSchedule;
     std::map<std::string, PlannedCell> bestPinned;
-    for (int round = 0; round < 8; ++round) {
-        fitSettings.marginPs = skewMargin;
+    double radius = 40.0;
+    for (int round = 0; round < 14 && radius >= 1.0; ++round) {
+        fitSettings.skewMarginPs = skewMargin;
         fitSettings.capMarginPs = capMargin;
-        // Cells come and go only in the first rounds, so the later ones settle on delays the model predicts well.
-        fitSettings.keepLaunchStatus = round >= 2;
+        bool settling = round >= 2;
+        fitSettings.keepLaunchStatus = round >= 1;
+        fitSettings.keepDrivingLaunch = settling;
+        fitSettings.stayWeight = settling ? 0.02 : 0.0;
+        fitSettings.trustRadiusPs = settling ? radius : 1e30;
         if (round > 0) trunk_->buildOptions(edgeSlews());
         schedule_ = fitAndSchedule(*trunk_, targets_, times_, fitSettings);
         if (!schedule_.solved) fail(20, "no padding of the trunk meets the insertion cap and skew rows together");
         chooseOptions(schedule_);
         realiseAndRepair();
 
-        // The rounds do not always improve, so the best realised one is kept.
         double quality = realisedQuality();
-        if (quality < bestQuality) {
+        std::vector<std::vector<double>> realised = realisedSkew();
+        for (int m = 0; m < modes; ++m)
+            for (int c = 0; c < corners; ++c) {
+                double error = settling ? std::max(0.0, realised[m][c] - schedule_.predictedSkew[m][c]) : 0.0;
+                skewMargin[m][c] = std::max(baseMargin, 0.5 * (skewMargin[m][c] + baseMargin + error));
+            }
+        double capExcess = 0.0;
+        for (const auto& row : schedule_.capExcess)
+            for (double value : row) capExcess = std::max(capExcess, value);
+        double overrun = capOverrun();
+        if (settling && capExcess < 1e-3 && overrun > 0.0) capMargin = std::min(capMargin + overrun + 0.1, 2.0 * tolerance);
+
+        if (quality < bestQuality - 1e-6) {
             bestQuality = quality;
             bestNodes = trunk_->nodes;
             bestSchedule = schedule_;
             trunk_->pinCurrentCells();
             bestPinned = trunk_->pinned;
+        } else {
+            trunk_->nodes = bestNodes;
+            trunk_->pinned = bestPinned;
+            schedule_ = bestSchedule;
+            trunk_->realise();
+            times_ = collectSinkTimes(*trunk_, targets_, threads_);
+            if (settling) radius *= 0.5;
         }
-
-        bool widened = false;
-        double capExcess = 0.0;
-        for (const auto& row : schedule_.capExcess)
-            for (double value : row) capExcess = std::max(capExcess, value);
-        double overrun = capOverrun();
-        if (round >= 2 && capExcess < 1e-3 && overrun > 0.0 && capMargin < 2.0 * tolerance) {
-            capMargin = std::min(capMargin + overrun + 0.1, 2.0 * tolerance);
-            widened = true;
-        }
-        double skewOver = 0.0;
-        for (const auto& pair : targets_.pinPairs()) {
-            int m = pair.mode, c = pair.corner;
-            if (!times_.clocked[m][c][pair.fromSink] || !times_.clocked[m][c][pair.toSink]) continue;
-            if (schedule_.excess[m][c] > 1e-3) continue;
-            Window range = targets_.skewRange(pair, times_.arrival[m][c][pair.fromSink], times_.arrival[m][c][pair.toSink],
-                                              times_.slew[m][c][pair.fromSink], times_.slew[m][c][pair.toSink]);
-            double target = problem_.settings.skewTargetPs.at(problem_.modes[m].name).at(problem_.corners[c]);
-            skewOver = std::max(skewOver, std::max(std::fabs(range.low), std::fabs(range.high)) - target);
-        }
-        if (round >= 2 && skewOver > 0.0 && skewMargin < 2.0 * tolerance) {
-            skewMargin = std::min(skewMargin + skewOver + 0.1, 2.0 * tolerance);
-            widened = true;
-        }
-        if (round >= 2 && !widened) break;
+        std::vector<std::vector<double>> floors = floorsAt(times_.slew);
+        for (int m = 0; m < modes; ++m)
+            for (int c = 0; c < corners; ++c) {
+                double target = problem_.settings.skewTargetPs.at(problem_.modes[m].name).at(problem_.corners[c]);
+                skewMargin[m][c] = std::min(skewMargin[m][c], std::max(0.0, target - floors[m][c] - 0.1));
+            }
     }
     if (!bestNodes.empty()) {
         trunk_->nodes = bestNodes;

@@ -68,11 +68,13 @@ private:
                        std::vector<double>* pairHold = nullptr) const;
     void polish(bool sameWidth);
     double capOverrun() const;
+    std::vector<std::vector<double>> realisedSkew() const;
+    std::vector<std::vector<double>> floorsAt(const std::vector<std::vector<std::vector<double>>>& slews) const;
     std::set<int> waived_;
     std::set<int> editable_;
     bool frozen_ = false;
     int lastRepair_ = -1;
-    std::vector<double> edgeSlews() const;
+    std::vector<std::vector<double>> edgeSlews() const;
     void realiseAndRepair();
     void computeFloors(const std::vector<std::vector<std::vector<double>>>& slews);
     void chooseOptions(const Schedule& schedule);

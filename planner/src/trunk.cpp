@@ -8,6 +8,7 @@
 #include <functional>
 #include <limits>
 #include <set>
+#include <tuple>
 
 namespace kcts {
 
@@ -236,6 +237,8 @@ void Trunk::buildTopology() {
             leaf.point = problem_.sinks[k].location;
             leaf.graphNode = graph_.stub(leaf.point, problem_.sinks[k].side, leaf.stubDbu);
             if (leaf.graphNode < 0) fail(20, "no channel reaches " + problem_.sinks[k].pin);
+            // Every entry gets its own launch, which sets its slew inside the window and can be tuned alone.
+            leaf.needsLaunch = problem_.sinks[k].isEntry();
             nodes.push_back(leaf);
             addSubtree(static_cast<int>(nodes.size()) - 1, 0.0);
         }
@@ -474,7 +477,7 @@ void Trunk::bufferEdges() {
     }
 }
 
-void Trunk::buildOptions(const std::vector<double>& edgeInputSlew) {
+void Trunk::buildOptions(const std::vector<std::vector<double>>& edgeInputSlew) {
     slewProblems.clear();
     // Pad cells: every delay cell and the two weakest buffers of each threshold voltage.
     std::vector<int> padTypes;
@@ -492,7 +495,7 @@ void Trunk::buildOptions(const std::vector<double>& edgeInputSlew) {
 
     std::vector<std::vector<int>> chains{{}};
     std::vector<std::vector<int>> frontier{{}};
-    for (int length = 1; length <= 3; ++length) {
+    for (int length = 1; length <= 4; ++length) {
         std::vector<std::vector<int>> next;
         for (const auto& chain : frontier)
             for (std::size_t t = 0; t < padTypes.size(); ++t) {
@@ -510,16 +513,68 @@ void Trunk::buildOptions(const std::vector<double>& edgeInputSlew) {
     for (std::size_t k = 0; k < problem_.candidates.size(); ++k)
         if (problem_.candidates[k].role == "buffer") launchTypes.push_back(static_cast<int>(k));
 
+    // Pads of a chain stand a site or a row apart, and the weak delay cells feel even that wire, so each pad's
+    // load counts the mean wire between pads in place, of its own edge where it has pads.
+    std::map<int, std::pair<double, int>> padWireOf;
+    double padWireSum = 0.0;
+    int padWireCount = 0;
+    for (const auto& cell : network.cells) {
+        if (!cell.isNew || cell.role.rfind("pad", 0) != 0 || cell.outputs.empty()) continue;
+        int net = network.pins[cell.outputs.front()].net;
+        if (net < 0) continue;
+        padWireOf[cell.edge].first += network.nets[net].lengthUm();
+        padWireOf[cell.edge].second += 1;
+        padWireSum += network.nets[net].lengthUm();
+        ++padWireCount;
+    }
+    double padWireDefault = padWireCount > 0 ? padWireSum / padWireCount : 1.0;
+
     double slewLimit = 0.9 * problem_.settings.maxTransitionPs;
+    std::size_t slowIndex = 0;
+    for (std::size_t c = 0; c < problem_.corners.size(); ++c)
+        if (problem_.corners[c] == slowCorner) slowIndex = c;
     for (std::size_t n = 0; n < nodes.size(); ++n) {
         TreeNode& node = nodes[n];
         if (node.parent < 0) continue;
-        double inputSlew = n < edgeInputSlew.size() && edgeInputSlew[n] > 0 ? edgeInputSlew[n] : 20.0;
+        std::vector<double> inputSlew(problem_.corners.size(), 20.0);
+        if (n < edgeInputSlew.size())
+            for (std::size_t c = 0; c < inputSlew.size() && c < edgeInputSlew[n].size(); ++c)
+                if (edgeInputSlew[n][c] > 0) inputSlew[c] = edgeInputSlew[n][c];
 
         // Load of the launch cell: its wire with every wire that hangs on it, and the inputs at their ends
         double segment = hangingWire(static_cast<int>(n));
         std::map<std::string, double> nextCapacitance;
         for (const auto& corner : problem_.corners) nextCapacitance[corner] = hangingPins(static_cast<int>(n), corner);
+
+        // The launch drives its wire through the wire's resistance, so its delay is taken at the effective
+        // capacitance as the timing does. The routed net of the launch in place gives the wire when there is one.
+        std::vector<double> wireResistance, wireCapacitance;
+        const NetworkNet* launchNet = nullptr;
+        auto placedCells = edgeCells.find(static_cast<int>(n));
+        if (placedCells != edgeCells.end() && !placedCells->second.empty()) {
+            const NetworkCell& last = network.cells[placedCells->second.back()];
+            if (last.role == "launch" && !last.outputs.empty() && network.pins[last.outputs.front()].net >= 0)
+                launchNet = &network.nets[network.pins[last.outputs.front()].net];
+        }
+        for (const auto& corner : problem_.corners) {
+            const WireCorner& wire = wires_.corner(corner);
+            if (launchNet) {
+                wireResistance.push_back(wire.horizontalResistance * launchNet->horizontalUm + wire.verticalResistance * launchNet->verticalUm);
+                wireCapacitance.push_back(wire.horizontalCapacitance * launchNet->horizontalUm +
+                                          wire.verticalCapacitance * launchNet->verticalUm);
+            } else {
+                wireResistance.push_back(0.5 * (wire.horizontalResistance + wire.verticalResistance) * segment);
+                wireCapacitance.push_back(0.5 * (wire.horizontalCapacitance + wire.verticalCapacitance) * segment);
+            }
+        }
+
+        std::vector<double> padWire;
+        auto ownPads = padWireOf.find(static_cast<int>(n));
+        double padWireUm = ownPads != padWireOf.end() ? ownPads->second.first / ownPads->second.second : padWireDefault;
+        for (const auto& corner : problem_.corners) {
+            const WireCorner& wire = wires_.corner(corner);
+            padWire.push_back(0.5 * (wire.horizontalCapacitance + wire.verticalCapacitance) * padWireUm);
+        }
 
         EdgeOption previous = node.option;
         node.options.clear();
@@ -540,7 +595,73 @@ void Trunk::buildOptions(const std::vector<double>& edgeInputSlew) {
                 const LibertyPin* pin = cell.pin(candidate.input);
                 inputOf[c].push_back(pin ? pin->riseCapacitance : 1.0);
             }
+        // A launch that drives its sink directly sets the sink's slew, which moves an entry's internal latency, so
+        // the menu counts the wire to the sink and that shift too.
+        bool direct = node.sink >= 0 && node.repeaterNodes.empty();
+        bool entry = direct && problem_.sinks[node.sink].isEntry();
+        std::vector<const LatencyTable*> tables(problem_.corners.size(), nullptr);
+        if (entry)
+            for (std::size_t c = 0; c < problem_.corners.size(); ++c)
+                tables[c] = &problem_.masters.at(problem_.partition(problem_.sinks[node.sink].instance)->master).at(problem_.corners[c]);
+        double middleSlew = 0.5 * (problem_.settings.entrySlewLowPs + problem_.settings.entrySlewHighPs);
+        struct Stage {
+            double delay = 0.0, sinkSlew = 0.0, pinSlew = 0.0;
+        };
+        auto launchStage = [&](std::size_t c, int launch, double slew) {
+            const std::string& corner = problem_.corners[c];
+            DriverTiming drive = driveWire(*arcOf[c][launch], Edge::Rise, slew, wireResistance[c], wireCapacitance[c], nextCapacitance[corner]);
+            Stage stage{drive.delay, drive.pinSlew, drive.pinSlew};
+            if (!direct) return stage;
+            double elmore = wireResistance[c] * (0.5 * wireCapacitance[c] + nextCapacitance[corner]) * 1e-3;
+            double wireDelay = 0.0, unused = 0.0;
+            rampThroughPole(drive.slew, elmore, wireDelay, unused);
+            rampThroughPole(drive.pinSlew, elmore, unused, stage.sinkSlew);
+            double shift = entry ? tables[c]->sinkWindow(Edge::Rise, stage.sinkSlew)[1] - tables[c]->sinkWindow(Edge::Rise, middleSlew)[1] : 0.0;
+            stage.delay += wireDelay + shift;
+            return stage;
+        };
+        // The launch stage is smooth in its input slew, so it is timed on a 1 ps grid of slews and interpolated.
+        std::map<std::tuple<std::size_t, int, long>, Stage> stageGrid;
+        auto gridStage = [&](std::size_t c, int launch, long index) {
+            auto key = std::make_tuple(c, launch, index);
+            auto found = stageGrid.find(key);
+            if (found != stageGrid.end()) return found->second;
+            return stageGrid[key] = launchStage(c, launch, static_cast<double>(index));
+        };
+        auto interpolatedStage = [&](std::size_t c, int launch, double slew) {
+            double floorSlew = std::floor(std::max(slew, 0.0));
+            long index = static_cast<long>(floorSlew);
+            double fraction = std::max(slew, 0.0) - floorSlew;
+            Stage low = gridStage(c, launch, index), high = gridStage(c, launch, index + 1);
+            return Stage{low.delay + fraction * (high.delay - low.delay), low.sinkSlew + fraction * (high.sinkSlew - low.sinkSlew),
+                         low.pinSlew + fraction * (high.pinSlew - low.pinSlew)};
+        };
+        // Pads and launch of an option from the edge's input slew
+        auto chainStage = [&](std::size_t c, const std::vector<int>& chain, int launch, double slew) {
+            double delay = 0.0;
+            for (std::size_t s = 0; s < chain.size(); ++s) {
+                const TimingArc* arc = arcOf[c][chain[s]];
+                double load = inputOf[c][s + 1 < chain.size() ? chain[s + 1] : launch] + padWire[c];
+                delay += arc->delay(Edge::Rise, slew, load);
+                slew = arc->transition(Edge::Rise, slew, load);
+            }
+            Stage stage = interpolatedStage(c, launch, slew);
+            stage.delay += delay;
+            return stage;
+        };
+
+        // Launches that keep an entry's slew inside its window, where any does
+        std::set<int> outsideWindow;
+        if (entry) {
+            for (int launch : launchTypes) {
+                double sinkSlew = launchStage(slowIndex, launch, inputSlew[slowIndex]).sinkSlew;
+                if (sinkSlew > problem_.settings.entrySlewHighPs || sinkSlew < problem_.settings.entrySlewLowPs) outsideWindow.insert(launch);
+            }
+            if (outsideWindow.size() == launchTypes.size()) outsideWindow.clear();
+        }
+
         for (int launch : launchTypes) {
+            if (outsideWindow.count(launch)) continue;
             const CandidateCell& launchCell = problem_.candidates[launch];
             bool fits = true;
             std::vector<double> launchLoad;
@@ -564,19 +685,12 @@ void Trunk::buildOptions(const std::vector<double>& edgeInputSlew) {
                 option.area = libraries_.area(launchCell.name);
                 for (int pad : chain) option.area += libraries_.area(problem_.candidates[pad].name);
                 for (std::size_t c = 0; c < problem_.corners.size(); ++c) {
-                    double slew = inputSlew, delay = 0.0;
-                    std::size_t stages = chain.size() + 1;
-                    for (std::size_t s = 0; s < stages; ++s) {
-                        int stage = s < chain.size() ? chain[s] : launch;
-                        const TimingArc* arc = arcOf[c][stage];
-                        double load = launchLoad[c];
-                        if (s + 1 < stages) load = inputOf[c][s + 1 < chain.size() ? chain[s + 1] : launch] + 0.2;
-                        delay += arc->delay(Edge::Rise, slew, load);
-                        slew = arc->transition(Edge::Rise, slew, load);
-                    }
-                    option.delay.push_back(delay);
+                    Stage stage = chainStage(c, chain, launch, inputSlew[c]);
+                    option.delay.push_back(stage.delay);
+                    option.outputSlew.push_back(stage.pinSlew);
+                    option.inputCapacitance.push_back(inputOf[c][chain.empty() ? launch : chain.front()]);
                 }
-                auto key = std::make_pair(std::llround(option.delay[0] * 2.0), std::llround(option.delay.back() * 2.0));
+                auto key = std::make_pair(std::llround(option.delay[0] * 4.0), std::llround(option.delay.back() * 4.0));
                 auto found = seen.find(key);
                 if (found == seen.end()) {
                     seen[key] = node.options.size();
@@ -598,9 +712,6 @@ void Trunk::buildOptions(const std::vector<double>& edgeInputSlew) {
             slewProblems.push_back("no launch cell meets the slew limit on the edge to " +
                                    (node.sink >= 0 ? problem_.sinks[node.sink].pin : std::string("a merge point")));
         }
-        std::size_t slowIndex = 0;
-        for (std::size_t c = 0; c < problem_.corners.size(); ++c)
-            if (problem_.corners[c] == slowCorner) slowIndex = c;
         int minimum = 0;
         for (std::size_t i = 0; i < node.options.size(); ++i) {
             const EdgeOption& option = node.options[i];
@@ -617,6 +728,38 @@ void Trunk::buildOptions(const std::vector<double>& edgeInputSlew) {
                 if (node.options[i].launch == previous.launch && node.options[i].pads == previous.pads) kept = static_cast<int>(i);
         node.optionIndex = kept >= 0 ? kept : minimum;
         node.option = node.options[node.optionIndex];
+
+        // How the arrivals below move with the edge's input slew, for the option in use. An entry hanging on its
+        // parent's net moves with its internal latency.
+        node.slewSensitivity.assign(problem_.corners.size(), 0.0);
+        node.loadDelaySensitivity.assign(problem_.corners.size(), 0.0);
+        node.loadSlewSensitivity.assign(problem_.corners.size(), 0.0);
+        for (std::size_t c = 0; c < problem_.corners.size(); ++c) {
+            // How the launch's delay and output slew move with a fF more on its net
+            if (node.option.launch >= 0) {
+                double slew = inputSlew[c];
+                for (std::size_t j = 0; j < node.option.pads.size(); ++j) {
+                    int next = j + 1 < node.option.pads.size() ? node.option.pads[j + 1] : node.option.launch;
+                    slew = arcOf[c][node.option.pads[j]]->transition(Edge::Rise, slew, inputOf[c][next] + padWire[c]);
+                }
+                const std::string& corner = problem_.corners[c];
+                DriverTiming more = driveWire(*arcOf[c][node.option.launch], Edge::Rise, slew, wireResistance[c], wireCapacitance[c],
+                                              nextCapacitance[corner] + 0.5);
+                DriverTiming less = driveWire(*arcOf[c][node.option.launch], Edge::Rise, slew, wireResistance[c], wireCapacitance[c],
+                                              std::max(0.0, nextCapacitance[corner] - 0.5));
+                double step = nextCapacitance[corner] + 0.5 - std::max(0.0, nextCapacitance[corner] - 0.5);
+                node.loadDelaySensitivity[c] = (more.delay - less.delay) / step;
+                node.loadSlewSensitivity[c] = (more.pinSlew - less.pinSlew) / step;
+            }
+            if (node.option.launch >= 0) {
+                node.slewSensitivity[c] = (chainStage(c, node.option.pads, node.option.launch, inputSlew[c] + 2.0).delay -
+                                           chainStage(c, node.option.pads, node.option.launch, std::max(0.0, inputSlew[c] - 2.0)).delay) /
+                                          (inputSlew[c] + 2.0 - std::max(0.0, inputSlew[c] - 2.0));
+            } else if (node.sink >= 0 && problem_.sinks[node.sink].isEntry()) {
+                const LatencyTable& table = problem_.masters.at(problem_.partition(problem_.sinks[node.sink].instance)->master).at(problem_.corners[c]);
+                node.slewSensitivity[c] = 0.5 * (table.sinkWindow(Edge::Rise, middleSlew + 1.0)[1] - table.sinkWindow(Edge::Rise, middleSlew - 1.0)[1]);
+            }
+        }
     }
 }
 

@@ -14,7 +14,11 @@ namespace kcts {
 struct EdgeOption {
     std::vector<int> pads;
     int launch = -1;
-    std::vector<double> delay;  // per corner, from the edge input to the launch output
+    // Per corner, from the edge input to the launch output, and for a launch that drives its sink alone on to the
+    // sink with the shift of an entry's internal latency that the sink's slew brings
+    std::vector<double> delay;
+    std::vector<double> outputSlew;        // per corner, at the launch output
+    std::vector<double> inputCapacitance;  // per corner, of the first cell
     double area = 0.0;
 };
 
@@ -37,6 +41,9 @@ struct TreeNode {
     int optionIndex = -1;
     int minimumOption = -1;
     bool needsLaunch = false;
+    std::vector<double> slewSensitivity;  // per corner, change of the arrivals below for a ps of input slew
+    // Per corner, change of the launch's delay and output slew for a fF more on its net
+    std::vector<double> loadDelaySensitivity, loadSlewSensitivity;
     bool isLeaf() const { return sink >= 0 || !cellPin.empty(); }
 };
 
@@ -84,7 +91,8 @@ public:
     // Steps 2 to 4
     void buildTopology();
     void bufferEdges();
-    void buildOptions(const std::vector<double>& edgeInputSlew);
+    // Menu of pad and launch options of every edge, for the input slew of each edge at each corner.
+    void buildOptions(const std::vector<std::vector<double>>& edgeInputSlew);
     // Network with legal sites and routed nets for the current options.
     void realise();
     // Keep the sites of the current new cells for the next realisation.
