@@ -7,18 +7,31 @@ build=${BUILD:-$root/build}
 work=$build/faults
 table=$root/faults/table.tsv
 checks=$root/faults/checks.tsv
-only=${1:-}
+
+# Rows: all of them, those named, or with -chip or -no-chip only those whose
+# checks do or do not read the reduced chip's build folders (top, part), so
+# CI can run the others while the chip is being built
+select=all
+only=()
+for argument in "$@"; do
+  case $argument in
+    -chip) select=chip ;;
+    -no-chip) select=no-chip ;;
+    *) only+=("$argument") ;;
+  esac
+done
 
 [ -f "$table" ] || { echo "faults: no table at $table" >&2; exit 1; }
 [ -f "$checks" ] || { echo "faults: no check map at $checks" >&2; exit 1; }
 mkdir -p "$work"
-summary=$work/summary.tsv
+summary=$work/summary-$select.tsv
 printf 'id\tfile\toperator\tresult\n' > "$summary"
 missed=0
+count=0
 
 while IFS=$'\t' read -r id file operator original mutated; do
   [ "$id" = id ] && continue
-  [ -n "$only" ] && [ "$id" != "$only" ] && continue
+  if [ ${#only[@]} -gt 0 ] && [[ " ${only[*]} " != *" $id "* ]]; then continue; fi
 
   # Check map: first glob that matches the file
   targets=""; links=""
@@ -28,10 +41,18 @@ while IFS=$'\t' read -r id file operator original mutated; do
     case "$file" in $pattern) targets=$map_targets; links=$map_links; break ;; esac
   done < "$checks"
   if [ -z "$targets" ]; then
+    [ "$select" = chip ] && continue
     echo "faults: $id: no check covers $file" >&2
     printf '%s\t%s\t%s\tno check\n' "$id" "$file" "$operator" >> "$summary"
     missed=1; continue
   fi
+  chip=no-chip
+  for link in $links; do
+    case $link in top|part) chip=chip ;; esac
+  done
+  [ "$select" != all ] && [ "$select" != "$chip" ] && continue
+
+  count=$((count + 1))
 
   # Copy of the checkout with the fault planted
   copy=$work/$id
@@ -58,4 +79,8 @@ while IFS=$'\t' read -r id file operator original mutated; do
 done < "$table"
 
 column -t -s $'\t' "$summary"
+if [ "$count" -eq 0 ]; then
+  echo "faults: no row of $table was selected ($select${only[*]:+, ${only[*]}})" >&2
+  exit 1
+fi
 exit $missed
