@@ -18,7 +18,7 @@ foreach inst [$block getInsts] {
     set pin [$inst findITerm clk]
     puts $out "entry [um_box [$pin getBBox]]"
   } elseif {![$master isFiller] && [$master getType] ni {CORE_WELLTAP ENDCAP}} {
-    set kind [expr {[string match *clk* [$inst getName]] || [string match *delaybuf* [$inst getName]] ? "clock" : "cell"}]
+    set kind [expr {[string match *clk* [$inst getName]] || [string match *delaybuf* [$inst getName]] || [string match kcts_* [$inst getName]] ? "clock" : "cell"}]
     puts $out "$kind [um_box [$inst getBBox]]"
   }
 }

@@ -169,6 +169,10 @@ proc kcts::replay_steps {args} {
   }
   odb::dbDatabase_endEco $block
   set journal_open 0
+  if {[catch {connect_supplies $block $plan} message]} {
+    undo $block $plan
+    fail 33 "$command: [string trim $message]"
+  }
   mark_trunk $block $plan 1
   if {[catch {route_trunk $block $tech $changes $plan $work} message]} {
     undo $block $plan
@@ -572,6 +576,31 @@ proc kcts::apply_changes {block tech changes plan} {
         error "pin $pin of net $name is missing"
       }
       $term connect $net
+    }
+  }
+}
+
+# Supply pins of the new cells, before they become dont-touch: global_connect
+# skips a dont-touch instance, which would leave its VDD and VSS open
+proc kcts::connect_supplies {block plan} {
+  global_connect
+  set supplies {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] && [$net getSigType] in {POWER GROUND}} {
+      dict lappend supplies [$net getSigType] $net
+    }
+  }
+  dict for {name cell} [dict get $plan new_cells] {
+    set inst [$block findInst $name]
+    foreach term [$inst getITerms] {
+      set type [[$term getMTerm] getSigType]
+      if {$type ni {POWER GROUND} || [$term getNet] ne "NULL"} continue
+      # A netlist without supply nets (a timing-only case) leaves every cell's supply open alike
+      if {![dict exists $supplies $type]} continue
+      if {[llength [dict get $supplies $type]] != 1} {
+        error "supply pin $name/[[$term getMTerm] getName] is left open: no global connection and several $type nets"
+      }
+      $term connect [lindex [dict get $supplies $type] 0]
     }
   }
 }
