@@ -22,60 +22,60 @@ run that covers each row. A row whose test does not exist yet says so.
      - high
      - The two-corner fit adds the least delay that keeps every pair within the skew target, never lifts the
        latest arrival above the insertion cap, and flags the rest as a corner conflict.
-     - unit test ``r1_corner_disagreement``; full-size run, insertion delay per mode and corner
+     - unit test ``r1_corner_disagreement``; a1 trunk run, insertion delay per mode and corner (605.0 ps against a bar of 1062.8 ps at the slow corner)
    * - R2
      - Coder inputs at 150 to 160 ps, outputs at 190 to 200, pipeline boundary at 180 to 190, merge at 170 to 180.
        Aligning instance means gives 30 ps, while the loop has a floor of 23.3 ps.
      - high
      - Latency windows per port pin. Targets by minimax over pin-pair windows as difference constraints. The
        floor is recorded against 70 % of the baseline before tuning.
-     - unit test ``r2_four_window_loop``; run record of floor and target on a1
+     - unit test ``r2_four_window_loop`` (23.3 ps); a1 trunk run record, floor and prediction per corner
    * - R3
      - Post-tree repair without derate leaves cross-partition hold just above 0 ps, and the judge takes about
        15 ps off a path with 300 ps of unshared clock path.
      - high
      - Both flows repair after the tree with the 5 % derates and a hold margin. The planner's hold constraint
        includes the derate on the unshared trunk.
-     - unit test ``r3_derate_term``; full-size runs, judged cross-partition hold at fast
+     - unit test ``r3_derate_term``; a1 baseline and trunk records, judged cross-partition hold with derates
    * - R4
      - Counting registers and SRAMs as clock cells lets 3 % of area allow about 1,170 BUFx12, so the area bar
        cannot fail.
      - high
      - Only cells whose output drives a clock net are counted, over the chip, with the top level's share.
-     - judge test ``clock_cell_count``; full-size run, both shares
+     - judge test ``r4_clock_cells``; a1 records, chip and top-level shares
    * - R5
      - Worst pair at -15 ps on one endpoint, -3 ps on 64. Shifting 6 ps for the worst takes TNS from -207 to
        -585 ps and adds 6 ps to the skew.
      - medium
      - Per-endpoint slacks are exported, and the schedule minimises TNS as a linear programme within the skew
        allowance above the floor.
-     - unit test ``r5_tns``; full-size run, TNS against baseline
+     - unit test ``r5_tns``; a1 trunk record, setup TNS against the baseline
    * - R6
      - Facing SRAM keep-outs close a 15 um channel to A*, so an entry on that edge is unreachable and other
        routes detour about 150 um.
      - high
      - Routing and placement obstacles are kept apart, and each entry has a stub across its halo.
-     - unit test ``r6_channel_open_to_wires``; full-size run, placement check
+     - unit test ``r6_channel_open_to_wires``; a1 trunk record, placement check
    * - R7
      - The divider drives from QN. Counting it as an inversion adds an inverter, which moves the coders' edges by
        a core period.
      - high
      - The trunk adds an even number of inversions between any two pins of the start netlist. Replay compares
        each entry's clock sense with STA on the start database.
-     - Tcl test ``r7_parity``; logic check on every full-size run
+     - Tcl test ``r7_parity``; frozen logic check on the a1 trunk
    * - R8
      - After a netlist drop an old change list replays clean while every coder register is 25 ps late. Mixed
        corners and a turned instance also passed.
      - high
      - Latency tables carry digests, the fingerprint covers them, and export refuses mixed or missing corners and
        turned instances.
-     - Tcl tests ``r8_*``
+     - Tcl tests ``r8_*`` (export and replay refusals)
    * - R9
      - With both corners loaded, the divided clock gets the slow latency up to its divider at fast too.
      - high
      - One ``sta`` process per mode and corner in the judge, export and the latency report. A combinational
        generated clock on the test mux output is the divided clock's master.
-     - judge test ``divided_clock_single_corner``
+     - judge test ``r9_divided_latency``
    * - R10
      - Edge columns pass both ways at +2 ps hold against a 10 ps margin, which forms a negative cycle, and no pair
        is scheduled.
@@ -88,20 +88,20 @@ run that covers each row. A row whose test does not exist yet says so.
      - medium
      - Views are written one corner per session from an SDC without ``set_driving_cell``. The derate term is added
        once the topology is fixed.
-     - run record of one pair's hold from the views against flat timing
+     - not run yet: one pair's hold from the views against flat timing
    * - D1
      - Post-tree repair with both corners loaded sees coder launches 45 ps late at fast, so a -30 ps hold path
        reads +15 ps and is left alone, and pipeline-to-coder paths get 45 ps of needless delay.
      - high
      - Post-tree repair runs in single-corner sessions, fast and slow in turn, in both flows.
-     - full-size runs, repair arrivals against the judge's
+     - a1 baseline and trunk records (repair in single-corner sessions); the comparison of repair arrivals with the judge's is not run yet
    * - D2
      - A branch padded by a 40 um wire detour arrives 8 ps early, because the router takes the shortest route of
        a two-pin net.
      - high
      - Pads are cells only. Each net carries its planned route and length, and replay reports the routed length
        against it.
-     - latency report ``nets`` section on every run
+     - latency report ``nets`` section (a1: 1669 um planned, 1652 um routed)
    * - D3
      - The insertion cap was compared with entry arrivals. An entry at 300 ps against a cap of 367 ps puts its
        last register at 500 ps, 143 % of the baseline.
