@@ -5,33 +5,84 @@ clock trees. In the top-level OpenROAD session, `kcts::export` writes the placed
 tables and the channels to a problem file. The planner `kcts-plan` (C++17) plans a buffered trunk through the
 channels and returns a change list of cells, sites and connections. `kcts::replay` applies the change list to a
 fresh database, legalizes, routes the clock nets and writes a latency report that gives a reason for every entry
-left out of balance. The commands and file formats are in `doc/specification.rst`.
+left out of balance. `kcts::characterize` writes the latency table of a hardened partition, one corner per process.
+The commands and file formats are in `doc/specification.rst`, the review of the plan in `doc/design_review.rst`.
 
-The tool is judged on a test chip (`imgchip`, described in `doc/testchip.rst`) against the stock tree builder: the
-worst skew between registers in different partition instances must drop at least 30 % below the baseline's, at both
-corners and in both modes, with no clock-rule violation.
+The tool is judged on a test chip (`imgchip`, described in `doc/testchip.rst`) against the stock tree builder with
+its repair on (the baseline): the worst skew between registers in different partition instances must drop at least
+30 % below the baseline's, at both corners and in both modes, with no clock-rule violation, no cross-partition hold
+violation, setup TNS no worse, insertion delay at most 5 % and clock-cell area at most 3 % above the baseline's.
 
 ## Build and test
 
-The tools are those of the machine: OpenROAD, OpenSTA, Yosys, Verilator and OpenROAD-flow-scripts with the ASAP7
-platform (`FLOW_HOME`, default `/opt/orfs/flow`). The planner needs CMake, a C++17 compiler, Boost headers and
-zlib.
+The tools are those of the machine: OpenROAD and OpenSTA, Yosys with read_slang, Verilator and
+OpenROAD-flow-scripts with the ASAP7 platform (`FLOW_HOME`, default `/opt/orfs/flow`). The planner needs CMake, a
+C++17 compiler, Boost headers and zlib, which `.ci/run` installs.
 
 | command | what it does |
 |---|---|
 | `make planner` | builds `build/planner/kcts-plan` |
-| `make test` | the test command: RTL lint and simulation, planner and judge tests, the reduced chip through baseline and trunk with the judge, Tcl tests and the planted faults |
-| `make full ARRANGEMENT=a1` | the full-size chip: partitions, baseline, trunk and judge, from a clean checkout |
+| `make test` | the test command (below) |
+| `make full ARRANGEMENT=a1` | the full-size chip from a clean checkout: partitions, baseline, trunk and judge |
 
-`build/` holds every output. CI runs `.ci/run`, which installs the packages above and calls `make test`.
+`make test` runs RTL lint and the self-checking testbench, the planner's unit tests, the black-box planner tests,
+the judge tests, the reduced chip (`r1`: two pipelines, a coder and the merge, reduced masters) through the baseline
+and the trunk flow with the judge, the mode constraint check, the Tcl command tests and the planted faults
+(`faults/table.tsv`, each of which must be caught). CI runs it through `.ci/run` with an empty HOME. Every output
+goes to `build/`.
 
-## Status
+## Results
 
-Nothing has been run at full size yet. What is met and what is open is listed below, with the run that gave each
-figure.
+The figures below come from the full-size a1 chip at a core period of 1250 ps, with the flow and tool at commit
+0a2b1ab and the mode SDCs of a5e34e9 (`runs/baseline-a1.md`, `runs/trunk-a1.md`). Both flows were judged by
+`flow/judge` in fresh `sta` processes, one per mode and corner, on the routed and extracted chip with 5 % derates.
+
+| bar (every mode and corner) | baseline | trunk | status |
+|---|---|---|---|
+| cross-partition skew at most 70 % of the baseline's | 210.5 / 136.6 / 154.4 / 115.0 ps | 74.9 / 38.9 / 37.5 / 26.4 ps | met (23 to 36 %) |
+| no clock transition violation | 99 / 39 / 97 / 39 | 78 / 22 / 78 / 22 | open: every trunk violation is inside a partition |
+| no clock capacitance or pulse-width violation | 0 | 0 | met |
+| no cross-partition hold violation | 7 / 36 / 7 / 36 | 0 | met |
+| cross-partition setup TNS no worse | 0 | 0 | met |
+| insertion delay at most 105 % | 1012.2 / 575.0 / 915.5 / 532.9 ps | 605.0 / 357.5 / 598.5 / 359.7 ps | met |
+| clock-cell area at most 103 % | 562.4 / 559.3 um2 | 557.6 / 557.4 um2 | met |
+
+Columns are func slow, func fast, test slow and test fast. 28 of the 32 bars are met. The plan took 190 s, export
+28 s and replay 432 s. The trunk top passes `signoff run --only placement,routing,frozen` (logic kept against the
+placed start database), and the baseline top passes `--only placement,routing`.
+
+What is met and what is open:
+
+| requirement | status |
+|---|---|
+| first release: full trunk in both modes on a1 | run once; skew, hold, TNS, insertion and area bars met; transition bar open (partitions) |
+| baseline's worst negative slack at 5 to 10 % of the period | open: 3.6 % at 1250 ps; 1180 ps follows from the routed slack, and the a1 runs at 1180 ps were started but are not finished |
+| chip of about 118,000 cells | open: 108,130 cells (8 % under) |
+| second release: a2 and the netlist drop | not started |
+| CI under twenty minutes | open: see the known issues |
 
 ## Known issues
 
 | item | status and reason |
 |---|---|
-| full-size a1 baseline and trunk | not run yet |
+| clock transition bar | Missed in both flows by the partitions' own trees (up to 130 ps against 60 ps at the slow corner). The partition flow's `set_max_transition -clock_path` is ignored by OpenSTA, so their tree builder and repair never saw the limit. The fix is in the partition flow (a limit the tools apply, then a new hardening). |
+| planner delay model | On a1 the replayed entries arrive 23 to 29 ps (core clock) and 55 to 62 ps (coders) later than planned, and five entries reach 63 to 78 ps of slew. The judged skew (74.9 ps) is 3.6 times the predicted 21.0 ps at the slow corner. Long trunk wires and the divider's leg are underestimated, and the entry slew window is not enforced. |
+| settings of the a1 trunk run | The plan used hand-set targets (30 and 20 ps skew, 1500 and 900 ps cap) because the baseline was not judged yet; the top flow's settings file derives them from the baseline. |
+| period calibration | The baseline's worst slack is 3.6 % of 1250 ps, outside 5 to 10 %. HEAD's SDCs are at 1180 ps (7.3 % expected); no judged run exists at that period yet. |
+| cell count | The chip has 108,130 cells against about 118,000; the partition RTL comes out 5 to 13 % under each master's target. |
+| trunk supply pins in the a1 run | Replay left the 44 trunk cells' VDD and VSS unconnected (fixed after the run; the judged database was not rebuilt). |
+| replay latency report | Achieved arrivals come from parasitics estimated on the global routes, not from extraction. Rows without a planner reason are marked unexplained (92 on a1), and the out-of-tolerance count is per edge while the entry count is per pin. |
+| trunk routing rule | Only the spacing is doubled, because the kit's width tables allow no width between the minimum and five times it. The global router may drop the rule on a congested net, and signoff holds such nets to the LEF spacing only. |
+| planner near the floor | With targets within a few ps of the floor, the result has missed the target by 1 to 7 ps on development cases. |
+| reduced chip in CI | The reduced partitions and the r1 top stop after global routing and take parasitics estimated on the global routes; full size routes and extracts. |
+| CI time | The reduced partitions take 16 to 28 minutes each with detailed routing; with global depth CI is still well over the twenty-minute aim. |
+| planted fault F2 | Deleting the option pick in the fit's nearest search is not caught by the planner tests (under study). |
+| one pair's hold from the views against flat timing (R11) | not run |
+| repair arrivals against the judge's (D1) | not compared |
+| DRC, LVS and IR drop | not run on the partitions or the top; the flow's `make lvs` fails as installed |
+| partition hold | Fast-corner hold inside the partitions is 9.6 to 12.0 ps after repair to 15 ps. |
+| memories | The fakeram view is typical only and is derated 10 % at both corners; memory clock pins get no pulse-width check. |
+| chip port hold | Left to flat timing; the repair sessions skip it and no bar covers it. |
+| utilisation | About 65 % counts the memories; standard cells beside them are at 52 to 55 %. |
+| export timing pairs | Top-level wires come from placement estimates. KCTS-12 for a mode whose corner has no table cannot be reached through export's options. |
+| test clock mux | Its enable flops have no reset, so both clocks must run at power-up. |
