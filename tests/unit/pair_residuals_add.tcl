@@ -29,5 +29,8 @@ foreach mode [model::modes] {
     check::that [expr {abs($reported - 18.0) <= 0.1}] [format "%s %s floor %.2f ps equals 18 ps" $mode $corner $reported]
   }
 }
-model::check_pairs_within_target
+# The target is reachable, so no flag may stand in for it. The kit's clock cells are 1.6 to 2.0 times slower at
+# slow than at fast: 30 ps (fast) of 2.0-ratio pads on h and 33 ps of 1.6-ratio pads on k give x = -7.2 ps at
+# slow and +3 ps at fast, a skew of 22.8 and 27 ps.
+model::check_pairs_within_target {} 1
 check::done

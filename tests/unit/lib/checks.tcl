@@ -276,8 +276,9 @@ proc model::problem {} {
   return $problem
 }
 
-# Every connected pair within the skew target at each mode and corner, or listed as a flagged pin pair
-proc model::check_pairs_within_target {{reasons {}}} {
+# Every connected pair within the skew target at each mode and corner, or listed as a flagged pin pair. With
+# strict set, a case whose target is reachable allows no flag.
+proc model::check_pairs_within_target {{reasons {}} {strict 0}} {
   foreach pair [pairs] {
     set mode [dict get $pair mode]
     set corner [dict get $pair corner]
@@ -287,6 +288,9 @@ proc model::check_pairs_within_target {{reasons {}}} {
     set target [setting skew_target_ps $mode $corner]
     if {$skew <= $target + 0.05} {
       check::that 1 [format "%s %s %s -> %s skew %.2f ps within target %s ps" $mode $corner $from $to $skew $target]
+    } elseif {$strict} {
+      check::that 0 [format "%s %s %s -> %s skew %.2f ps within target %s ps, which a fit can reach" \
+        $mode $corner $from $to $skew $target]
     } else {
       check::that [is_pair_flagged $from $to $mode $corner $reasons] \
         [format "%s %s %s -> %s skew %.2f ps above target %s ps is flagged as a pin pair%s" $mode $corner $from $to \
