@@ -76,7 +76,6 @@ What is met and what is open:
 | planner near the floor | With targets within a few ps of the floor, the result has missed the target by 1 to 7 ps on development cases. |
 | reduced chip in CI | The reduced partitions and the r1 top stop after global routing and take parasitics estimated on the global routes; full size routes and extracts. |
 | CI time | The reduced partitions take 16 to 28 minutes each with detailed routing; with global depth CI is still well over the twenty-minute aim. |
-| planted fault F2 | Deleting the option pick in the fit's nearest search is not caught by the planner tests (under study). |
 | one pair's hold from the views against flat timing (R11) | not run |
 | repair arrivals against the judge's (D1) | not compared |
 | DRC, LVS and IR drop | not run on the partitions or the top; the flow's `make lvs` fails as installed |
