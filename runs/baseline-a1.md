@@ -1,81 +1,137 @@
-# Stock baseline on a1 at 1250 ps
+# a1 baseline at 1180 ps
 
-The baseline is the stock `clock_tree_synthesis` with its repair on, run on the placed a1 top with every partition
-clock pin carrying its insertion delay from the partition's view, then the top flow's single-corner repair rounds,
-global and detailed routing and extraction. The flow was at commit 17194b6 with the mode SDCs of a5e34e9 (core
-period 1250 ps), and the partitions were those of `runs/partition-full.md` (second full-size run, hold repaired to
-15 ps). The judge (`flow/judge`, one `sta` process per mode and corner, 5 % derates) timed the routed chip with the
-committed SDCs.
+The a1 arrangement was built through the whole baseline flow with `make top-baseline ARRANGEMENT=a1
+TOP_THREADS=6` at commit d0fb1e1 (sources and settings frozen there: `testchip/arrangements/a1.arr`, the mode
+SDCs at a core period of 1180 ps, `flow/top` and `mk/top.mk`, hold margin 45 ps), on the full-size partitions of
+the second full run in `runs/partition-full.md`. It was then judged with `make judge-baseline ARRANGEMENT=a1`
+and checked with
 
-## Chip
+    signoff run signoff/imgchip-top.toml --only placement,routing --out build/signoff/top-a1-baseline
 
-| item | a1 |
-|---|---|
-| partitions | 4 imgpipe, 4 entcoder, 1 strmerge, mirrored N, FS, FN, S |
-| die | 278.6 x 328.3 um |
-| SRAMs | 26 (4 per pipeline, 2 per coder, 2 in the merge) |
-| cells, no fill or tap | 108,130 (partitions 106,925, top 1,205) |
-
-The cell count is 8 % under the 118,000 that the specification asks for (see the known issues in the README).
+The judge's four figures files are in `runs/baseline-a1/`, copied unchanged from `build/judge/a1/baseline`. The
+placement picture `runs/top-a1-placement.png` (below) is written by `make top-picture ARRANGEMENT=a1` from the tree's
+database: partitions hatched with their orientation, SRAM keep-outs in red, clock entry pins in purple, the
+stock tree's buffers in orange and the other top-level cells in green.
 
 ![a1 top placement](top-a1-placement.png)
 
+## Size
+
+From `make top-counts` (cells as placed, without fill, taps and decaps):
+
+| master | instances | cells each | memories each |
+|---|---|---|---|
+| imgpipe | 4 | 13,888 | 4 |
+| entcoder | 4 | 10,466 | 2 |
+| strmerge | 1 | 9,509 | 2 |
+| top level | 1 | 1,472 | 0 |
+| chip | | 108,397 | 26 |
+
+The chip has the 26 SRAMs it should have, and 8 % fewer cells than the 118,000 the requirements give for a1,
+because the masters came out smaller than their 15,000, 12,000 and 10,000 targets. The die is 278.6 x 328.3 um.
+
 ## Figures
+
+Judged flat, one corner per `sta` process, routed netlists and extracted parasitics of top and partitions,
+5 % derates:
 
 | figure | func slow | func fast | test slow | test fast |
 |---|---|---|---|---|
-| cross-partition skew | 210.5 ps | 136.6 ps | 154.4 ps | 115.0 ps |
-| worst pair | coder3 -> merge | pipe2 -> coder2 | coder3 -> merge | pipe2 -> coder2 |
-| insertion delay | 1012.2 ps | 575.0 ps | 915.5 ps | 532.9 ps |
-| clock transition violations (top / partitions) | 12 / 87 | 7 / 32 | 10 / 87 | 7 / 32 |
-| worst clock transition | 232.0 ps | 152.7 ps | 210.6 ps | 151.0 ps |
+| cross-partition skew | 216.2 ps | 138.9 ps | 155.1 ps | 116.0 ps |
+| insertion delay | 958.9 ps | 542.7 ps | 922.0 ps | 538.2 ps |
+| cross-partition hold, worst | +72.2 ps | +20.4 ps | +72.2 ps | +20.4 ps |
+| cross-partition hold violations | 0 | 0 | 0 | 0 |
+| cross-partition setup WNS / TNS | +231.9 / 0 ps | +585.5 / 0 ps | +1509.5 / 0 ps | +1807.6 / 0 ps |
+| chip setup WNS / TNS | -89.0 / -91.1 ps | +179.6 / 0 ps | +619.0 / 0 ps | +887.6 / 0 ps |
+| chip hold WNS | -137.2 ps | -83.1 ps | -73.0 ps | -59.1 ps |
+| clock transition, worst / violations (limit 60 ps) | 129.5 ps / 99 | 124.7 ps / 38 | 223.1 ps / 97 | 161.8 ps / 38 |
 | clock capacitance violations | 0 | 0 | 0 | 0 |
-| pulse-width violations | 0 | 0 | 0 | 0 |
-| cross-partition hold, worst (violations) | -18.3 ps (7) | -27.5 ps (36) | -18.3 ps (7) | -27.5 ps (36) |
-| cross-partition setup WNS / TNS | +319.7 / 0 ps | +636.2 / 0 ps | +1583.5 / 0 ps | +1886.2 / 0 ps |
-| chip WNS / TNS | -44.7 / -78.7 ps | +233.3 / 0 ps | +705.3 / 0 ps | +983.3 / 0 ps |
-| clock-cell area, chip (top) | 562.4 (14.7) um2 | 562.4 (14.7) um2 | 559.3 (11.6) um2 | 559.3 (11.6) um2 |
+| pulse width violations | 0 | 0 | 0 | 0 |
+| clock cells, chip / top | 3,587 (562.4 um2) / 38 (14.7 um2) | same | 3,580 (559.3 um2) / 31 (11.6 um2) | same |
 
-    judge: figures: skew 210.5 ps (g_coder3.u_coder3/code_data[30]$_DFFE_PP_/CLK -> g_merge.u_merge/data_q[3][30]$_DFF_P_/CLK), insertion 1012.2 ps, clock cells 3587 (562.41 um2)
-    judge: figures: skew 136.6 ps (g_pipe2.u_pipe2/res_data[14]$_DFFE_PP_/CLK -> g_coder2.u_coder2/in_data_q[0][14]$_DFF_P_/CLK), insertion 575.0 ps, clock cells 3587 (562.41 um2)
+The chip's worst slack is -89.0 ps at the slow corner in the functional mode, 7.5 % of the 1180 ps period, inside
+the range of 5 to 10 % (the arithmetic is in the test chip specification, section Period). Its worst path is the
+configuration broadcast from the chip inputs into `g_pipe2.u_pipe2`, as at the two earlier periods.
 
-The stock builder balances latency to the partitions' insertion delays but leaves the coders' divided branch
-late against the merge, which is where the worst pair sits at the slow corner. The worst top-level transitions are on
-the test mux input and the divider's output net (`u_div/QN`, 96 ps), which the builder does not buffer. The
-partition-internal transitions (about 130 ps at `clkbuf_regs_0_clk/A` in every pipeline) come from the hardened
-partitions, whose flow never enforced the 60 ps clock limit: OpenSTA ignores `set_max_transition -clock_path`.
+The trunk targets that follow from these figures are 151.3, 97.2, 108.6 and 81.2 ps of skew (70 %) and 1006.8,
+569.8, 968.1 and 565.1 ps of insertion delay (105 %), in the column order of the table.
 
-The trunk targets that follow from these figures are 147.4, 95.6, 108.1 and 80.5 ps of skew (70 %) and 1062.8,
-603.7, 961.3 and 559.5 ps of insertion delay (105 %), in the column order above.
+The worst skew pairs are the pipeline-to-coder results (`g_pipe2.u_pipe2/res_data[14]` to
+`g_coder2.u_coder2/in_data_q[0][14]`) in every mode and corner: the stock tree clocks the coders well after the
+pipelines. Insertion delay peaks at a coder's code-table clock pin.
 
-## Period
+## The stock tree
 
-The chip's worst slack is -44.7 ps at the slow corner in the functional mode, 3.6 % of the period, outside the 5 to
-10 % that the specification asks for. The period was set from the first, placed-only baseline at 1000 ps by
-assuming the worst path's delay d is fixed. Routed, d = 0.6 x 1250 + 44.7 = 794.7 ps, so a period of
-794.7 / 0.675 = 1177 ps, rounded to 1180 ps, gives -86.7 ps (7.3 %). A baseline at 1180 ps was started after this
-record and is not part of it.
+The builder split each clock into macro and register sinks and balanced the trees against each other:
+
+    [INFO CTS-0011]  Clock net "clk_root" for macros has 6 sinks.
+    [INFO CTS-0011]  Clock net "clk_root_regs" for registers has 5 sinks.
+    [INFO CTS-0011]  Clock net "clk_div" for macros has 4 sinks.
+    [INFO CTS-0011]  Clock net "clk_div_regs" for registers has 4 sinks.
+    [INFO CTS-0036]  inserted 6 delay buffers
+    [INFO CTS-0036]  inserted 5 delay buffers
+    [INFO CTS-0037] Total number of delay buffers: 11
+
+It read each partition pin's insertion delay (runs/partition-insertion-delay.md shows that it does on a tiny top),
+but the arrivals after the tree show that it did not balance to it here. From `make top-session ... SCRIPT=
+flow/top/tree_report.tcl` on the tree's database, arrivals from the clock port with placement parasitics:
+
+| corner | top register (u_div/CLK) | latest pipeline entry | + view's internal latency | latest coder entry | + internal |
+|---|---|---|---|---|---|
+| slow | 479.9 ps | 676.4 ps | 917.1 ps | 1086.1 ps | 1261.9 ps |
+| fast | 256.1 ps | 387.7 ps | 519.9 ps | 588.4 ps | 696.1 ps |
+
+The five delay buffers of `clk_root` sit at the root of the partition branch, so the pipeline entries arrive about
+200 ps after the top-level registers instead of about 240 ps before them. The coders hang below the divider, which
+is a register sink of `clk_root`, and then a second tree, which puts them about 340 ps after the pipelines at the
+slow corner. That is the baseline's cross-partition skew.
+
+We kept the builder's own settings. `-no_insertion_delay` gave a smaller spread on `clk_root` but drops the
+partitions' insertion delay that the baseline must carry, and `-balance_levels` and `-distance_between_buffers 60`
+gave the same or a larger spread (latency reports on the tree's database at 1000 ps, not routed).
+
+## Repair, routing and sign-off
+
+The post-tree repair was hold-clean after its first round (one session per corner and mode, 5 % derates, 45 ps
+hold margin):
+
+    1 fast func setup_wns 13.4 setup_tns 0.0 hold_wns 45.7 changed 1
+    1 fast test setup_wns 778.4 setup_tns 0.0 hold_wns 45.6 changed 1
+    1 slow func setup_wns -368.0 setup_tns -368.0 hold_wns 105.0 changed 1
+    1 slow test setup_wns 406.1 setup_tns 0.0 hold_wns 100.8 changed 0
+
+It inserted 802 hold buffers, 798 of them in the fast functional session. The router ended with no violation
+(`Number of violations = 0`, 123,319 um of wire). Sign-off on the routed top:
+
+    PASS  placement    4 of 4 items passed, 15 s
+    PASS  routing      6 of 6 items passed, 231 s
+    SIGNOFF PARTIAL imgchip-top-a1-baseline (not signed off): 2 passed
 
 ## Run times
 
+On six threads while the partitions were built beside it:
+
 | stage | time |
 |---|---|
-| synthesis to placement (ORFS) | 554 s |
-| stock tree | 20 s |
-| repair rounds (single-corner sessions) | 42 s |
-| global and detailed routing | 2334 s |
-| extraction | 8 s |
-| judge, per mode and corner | 130 to 140 s |
+| ORFS synthesis to placement | 379 s |
+| stock tree | 16 s |
+| repair, one round | 30 s |
+| global and detailed routing | 1831 s |
+| netlist and parasitics | 8 s |
+| judge, four figures files on four processes | 109 s |
+| signoff placement and routing | 233 s |
 
-## Layout checks
+## Open and unchecked
 
-`signoff run signoff/imgchip-top.toml --only placement,routing` on this top:
-
-    PASS  placement    4 of 4 items passed, 26 s
-    PASS  routing      6 of 6 items passed, 169 s
-            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
-
-## Not checked
-
-The logic check of the baseline top and DRC were not run. Hold at the chip ports is left to flat timing and is not
-part of any bar.
+- Clock transitions exceed the 60 ps limit at 38 to 99 pins in every mode and corner. Most are inside the
+  partitions at the slow corner (their own tree's leaf buffers at 129.5 ps and the SRAM clock pins at 122 ps); the
+  rest are the top's test clock mux and bypass inputs, which the stock flow neither buffers nor repairs
+  (`u_tmux/B` 223.1 ps in test mode).
+- Chip hold is negative in every run (-59.1 to -137.2 ps) on paths to and from chip ports, which the top flow does
+  not repair (see `runs/top-a1-bringup.md`). No cross-partition path fails hold.
+- This record replaces the one of the baseline at 1250 ps, whose figures are in `runs/top-a1-bringup.md`. The
+  trunk record of a1 was judged against that earlier baseline and has to be judged again against this one.
+- OpenSTA does not apply `set_max_transition -clock_path` to clock pins in the flows, so neither the partitions' tree
+  builder nor the top's repair worked to the 60 ps clock limit; only the judge checks it.
+- IR drop, DRC decks, LVS and the logic check of the sign-off run were not run; `--only placement,routing` leaves them
+  out.
