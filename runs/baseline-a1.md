@@ -131,7 +131,8 @@ On six threads while the partitions were built beside it:
   not repair (see `runs/top-a1-bringup.md`). No cross-partition path fails hold.
 - This record replaces the one of the baseline at 1250 ps, whose figures are in `runs/top-a1-bringup.md`. The
   trunk record of a1 was judged against that earlier baseline and has to be judged again against this one.
-- OpenSTA does not apply `set_max_transition -clock_path` to clock pins in the flows, so neither the partitions' tree
-  builder nor the top's repair worked to the 60 ps clock limit; only the judge checks it.
+- The earlier record at 1250 ps notes that OpenSTA does not apply `set_max_transition -clock_path`, so neither the
+  partitions' tree builder nor the top's repair would have worked to the 60 ps clock limit, which only the judge
+  checks. We have not checked that note here.
 - IR drop, DRC decks, LVS and the logic check of the sign-off run were not run; `--only placement,routing` leaves them
   out.
