@@ -34,7 +34,7 @@ goes to `build/`.
 ## Results
 
 The figures below come from the full-size a1 chip at a core period of 1250 ps, with the flow and tool at commit
-0a2b1ab and the mode SDCs of a5e34e9 (`runs/baseline-a1.md`, `runs/trunk-a1.md`). Both flows were judged by
+0a2b1ab and the mode SDCs of a5e34e9 (`runs/baseline-a1-1250.md`, `runs/trunk-a1.md`). Both flows were judged by
 `flow/judge` in fresh `sta` processes, one per mode and corner, on the routed and extracted chip with 5 % derates.
 
 | bar (every mode and corner) | baseline | trunk | status |
@@ -56,7 +56,7 @@ What is met and what is open:
 | requirement | status |
 |---|---|
 | first release: full trunk in both modes on a1 | run once; skew, hold, TNS, insertion and area bars met; transition bar open (partitions) |
-| baseline's worst negative slack at 5 to 10 % of the period | open: 3.6 % at 1250 ps; 1180 ps follows from the routed slack, and the a1 runs at 1180 ps were started but are not finished |
+| baseline's worst negative slack at 5 to 10 % of the period | met at 1180 ps (-89.0 ps, 7.5 %, `runs/baseline-a1.md`); the trunk has not been run at that period yet, and the figures above are at 1250 ps (3.6 %) |
 | chip of about 118,000 cells | open: 108,130 cells (8 % under) |
 | second release: a2 and the netlist drop | not started |
 | CI under twenty minutes | open: see the known issues |
@@ -68,7 +68,7 @@ What is met and what is open:
 | clock transition bar | Missed in both flows by the partitions' own trees (up to 130 ps against 60 ps at the slow corner). The partition flow's `set_max_transition -clock_path` is ignored by OpenSTA, so their tree builder and repair never saw the limit. The fix is in the partition flow (a limit the tools apply, then a new hardening). |
 | planner delay model | On a1 the replayed entries arrive 23 to 29 ps (core clock) and 55 to 62 ps (coders) later than planned, and five entries reach 63 to 78 ps of slew. The judged skew (74.9 ps) is 3.6 times the predicted 21.0 ps at the slow corner. Long trunk wires and the divider's leg are underestimated, and the entry slew window is not enforced. |
 | settings of the a1 trunk run | The plan used hand-set targets (30 and 20 ps skew, 1500 and 900 ps cap) because the baseline was not judged yet; the top flow's settings file derives them from the baseline. |
-| period calibration | The baseline's worst slack is 3.6 % of 1250 ps, outside 5 to 10 %. HEAD's SDCs are at 1180 ps (7.3 % expected); no judged run exists at that period yet. |
+| period calibration | The trunk figures are at 1250 ps, where the baseline's worst slack is 3.6 % of the period. The baseline at 1180 ps (7.5 %, frozen at d0fb1e1) has no trunk run against it yet. |
 | cell count | The chip has 108,130 cells against about 118,000; the partition RTL comes out 5 to 13 % under each master's target. |
 | trunk supply pins in the a1 run | Replay left the 44 trunk cells' VDD and VSS unconnected (fixed after the run; the judged database was not rebuilt). |
 | replay latency report | Achieved arrivals come from parasitics estimated on the global routes, not from extraction. Rows without a planner reason are marked unexplained (92 on a1), and the out-of-tolerance count is per edge while the entry count is per pin. |

@@ -1,7 +1,7 @@
 # Trunk on a1 at 1250 ps
 
-The trunk was built on the same placed a1 top as the baseline of `runs/baseline-a1.md` (core period 1250 ps, the
-same partitions), with the top flow's trunk stages run by hand in a work folder of their own: `kcts::export`,
+The trunk was built on the same placed a1 top as the baseline of `runs/baseline-a1-1250.md` (core period 1250 ps,
+the same partitions), with the top flow's trunk stages run by hand in a work folder of their own: `kcts::export`,
 `kcts::plan` and `kcts::replay` (flow/top/trunk_export.tcl and trunk_replay.tcl), then the same single-corner repair
 rounds, routing and extraction as the baseline (flow/top/repair.sh, route.tcl, final.tcl). Tool and flow were at
 commit 0a2b1ab, with the planner built from its working copy of that hour. The judge timed it with the committed
