@@ -94,9 +94,21 @@ The region was taken out again; the transitions on those nets stay open in the b
 and carried on. It now stops with `no parasitics written to ...` when a SPEF is missing or empty, which was seen on
 the same unrouted database.
 
-## Not resolved
+## Routing time and the reduced chip
 
-Detailed routing of the top is slow. r1 on one thread spent 20 minutes on the router's first pass alone (pin access
-and the first pass reach 2.5 GB), and a1 on three threads reached 30 % of the first pass in 9 minutes with 9.5 GB.
-The reduced chip therefore does not run in the few minutes that CI allows; the reduced partitions already take 16
-to 27 minutes each (`runs/partition-reduced.md`).
+Detailed routing of the top is slow. r1 on one thread spent 20 minutes on the router's first pass alone, and the a1
+baseline took 1831 s of global and detailed routing on six threads (two passes, 11.5 GB). The reduced chip in CI
+therefore stops after global routing (`TOP_DEPTH=global`, with parasitics estimated on the global routes), and a1
+keeps detailed routing and extraction. At that depth the top part of `make reduced-chip` ran end to end on six
+threads, on reduced partitions that were already built:
+
+| step | time |
+|---|---|
+| r1 baseline, synthesis to global routing | 255 s |
+| judge of the baseline, four runs | 23 s |
+| r1 trunk, settings to global routing | 198 s |
+| judge of the trunk and the bars | 20 s |
+
+The bars file of that run lists 27 of 32 bars met; the five misses are clock transitions in every mode and corner
+and the skew at the fast corner in the functional mode (29.6 ps against a limit of 28.4 ps). The reduced partitions
+themselves take 16 to 27 minutes each when their layouts must be rebuilt (`runs/partition-reduced.md`).
