@@ -600,12 +600,13 @@ A slack of -7.5 % of the period, the middle of the range, needs 0.6\ *P* - *d* =
    ============================================ ======== ========== ========= =========
    placed top, estimated parasitics             1000 ps  -242.1 ps  842.1 ps  1250 ps
    routed top, extracted parasitics             1250 ps  -44.7 ps   794.7 ps  1180 ps
+   routed top, extracted parasitics             1180 ps  -89.0 ps   797.0 ps  kept
    ============================================ ======== ========== ========= =========
 
 The first estimate came from the placed top, and routing took 47 ps off *d*, so the period was set again from the
 routed and extracted baseline: *P* = 794.7 / 0.675 = 1177 ps, rounded to 1180 ps, for an expected worst slack of
-0.6 x 1180 - 794.7 = -86.7 ps, or 7.3 % of the period. The run record of the a1 baseline gives the judged figure
-at this period.
+0.6 x 1180 - 794.7 = -86.7 ps, or 7.3 % of the period. The routed baseline at 1180 ps came out at -89.0 ps, 7.5 %
+of the period, on the same path.
 
 IR-drop budget
 --------------
