@@ -31,6 +31,13 @@ and the trunk flow with the judge, the mode constraint check, the Tcl command te
 (`faults/table.tsv`, each of which must be caught). CI runs it through `.ci/run` with an empty HOME. Every output
 goes to `build/`.
 
+The reduced chip is not routed in detail. Its masters (`PART_DEPTH=global`) and the r1 top in both flows
+(`TOP_DEPTH=global`) stop after global routing, and their SPEF is estimated on the global routes instead of
+extracted, so CI covers neither detailed routing nor extraction. The full-size flows route and extract as before.
+The r1 bars are printed and kept in `build/judge/r1/bars.json` as a report, and a missed bar does not fail the
+test, but a judge error or a missing figure does. The software checks and the reduced chip run side by side, and
+a clean clone passed `make test` in 20.5 minutes on a shared machine (`runs/ci-reduced.md`).
+
 ## Results
 
 The figures below come from the full-size a1 chip at a core period of 1250 ps, with the flow and tool at commit
