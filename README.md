@@ -62,8 +62,9 @@ What is met and what is open:
 
 | requirement | status |
 |---|---|
+| trunk against the calibrated 1180 ps baseline | run once by the top flow: skew 74.0 / 43.1 / 29.6 / 19.4 ps against 216.2 / 138.9 / 155.1 / 116.0 ps, 28 of 32 bars met, the misses again clock transitions (`runs/trunk-a1.md`, second run; no layout checks yet) |
 | first release: full trunk in both modes on a1 | run once; skew, hold, TNS, insertion and area bars met; transition bar open (partitions) |
-| baseline's worst negative slack at 5 to 10 % of the period | met at 1180 ps (-89.0 ps, 7.5 %, `runs/baseline-a1.md`); the trunk has not been run at that period yet, and the figures above are at 1250 ps (3.6 %) |
+| baseline's worst negative slack at 5 to 10 % of the period | met at 1180 ps (-89.0 ps, 7.5 %, `runs/baseline-a1.md`); the table above is at 1250 ps (3.6 %) |
 | chip of about 118,000 cells | open: 108,130 cells (8 % under) |
 | second release: a2 and the netlist drop | not started |
 | CI of about twenty minutes | met: 1218 s in a rehearsal from a clean clone at dc0b8e5 |
@@ -75,7 +76,7 @@ What is met and what is open:
 | clock transition bar | Missed in both flows by the partitions' own trees (up to 130 ps against 60 ps at the slow corner). The partition flow's `set_max_transition -clock_path` is ignored by OpenSTA, so their tree builder and repair never saw the limit. The fix is in the partition flow (a limit the tools apply, then a new hardening). |
 | planner delay model | On a1 the replayed entries arrive 23 to 29 ps (core clock) and 55 to 62 ps (coders) later than planned, and five entries reach 63 to 78 ps of slew. The judged skew (74.9 ps) is 3.6 times the predicted 21.0 ps at the slow corner. Long trunk wires and the divider's leg are underestimated, and the entry slew window is not enforced. |
 | settings of the a1 trunk run | The plan used hand-set targets (30 and 20 ps skew, 1500 and 900 ps cap) because the baseline was not judged yet; the top flow's settings file derives them from the baseline. |
-| period calibration | The trunk figures are at 1250 ps, where the baseline's worst slack is 3.6 % of the period. The baseline at 1180 ps (7.5 %, frozen at d0fb1e1) has no trunk run against it yet. |
+| period calibration | The checked trunk figures (layout and logic checks) are at 1250 ps, where the baseline's worst slack is 3.6 % of the period. The trunk run against the 1180 ps baseline has figures only. |
 | cell count | The chip has 108,130 cells against about 118,000; the partition RTL comes out 5 to 13 % under each master's target. |
 | trunk supply pins in the a1 run | Replay left the 44 trunk cells' VDD and VSS unconnected (fixed after the run; the judged database was not rebuilt). |
 | replay latency report | Achieved arrivals come from parasitics estimated on the global routes, not from extraction. Rows without a planner reason are marked unexplained (92 on a1), and the out-of-tolerance count is per edge while the entry count is per pin. |

@@ -97,3 +97,23 @@ legalisation. As the note says, signoff holds the trunk's doubled spacing only t
 
 DRC and LVS of the top were not run. The run used hand-set settings rather than the settings file that the top flow
 derives from the judged baseline.
+
+## Second run, against the 1180 ps baseline
+
+The trunk stages of the top flow (`make top-trunk ARRANGEMENT=a1`) were then run against the frozen 1180 ps
+baseline of `runs/baseline-a1.md`, with the settings file that the flow derives from that baseline's judged
+figures (skew targets 151.3, 97.2, 108.6 and 81.2 ps, insertion caps 1006.8, 569.9, 968.1 and 565.1 ps), and
+judged with `make judge-trunk judge-bars`. The figures are read from `build/judge/a1/bars.json`; this run has no
+layout checks and no latency-report analysis yet.
+
+| figure | func slow | func fast | test slow | test fast |
+|---|---|---|---|---|
+| cross-partition skew, baseline / trunk | 216.2 / 74.0 ps | 138.9 / 43.1 ps | 155.1 / 29.6 ps | 116.0 / 19.4 ps |
+| trunk against baseline (bar 70 %) | 34.2 % | 31.1 % | 19.1 % | 16.8 % |
+| insertion delay, baseline / trunk | 958.9 / 610.2 ps | 542.7 / 366.8 ps | 922.0 / 599.6 ps | 538.2 / 362.3 ps |
+| clock-cell area, baseline / trunk | 562.4 / 557.3 um2 | 562.4 / 557.3 um2 | 559.3 / 557.1 um2 | 559.3 / 557.1 um2 |
+| cross-partition hold violations, baseline / trunk | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 |
+| clock transition violations, baseline / trunk | 99 / 73 | 38 / 18 | 97 / 73 | 38 / 18 |
+
+Again 28 of 32 bars are met, and the four misses are the clock-transition bar. How many of this run's violations
+sit at the top level was not counted.
