@@ -94,7 +94,7 @@ void addAtLeast(LinearProgram& program, const Linear& expression, double bound) 
 constexpr double skewWeight = 1.0e4;
 constexpr double capWeight = 1.0e5;
 constexpr double padWeight = 0.05;
-// Insertion below the cap still counts, so a rounding that buys a little skew with much delay is not taken.
+// Insertion above the programme's costs the rounding, so it does not buy a little skew with much delay.
 constexpr double insertionWeight = 5.0;
 constexpr double tnsWeight = 1.0;
 constexpr double holdWithinWeight = 2.0;
@@ -145,6 +145,7 @@ struct FitModel {
     std::vector<Flat> flatModeRows;
     double holdMargin = 0.0;
     double stayWeight = 0.0;
+    std::vector<std::vector<double>> insertionReference;  // [mode][corner], at the programme's point
 
     std::vector<std::vector<double>> tnsReference;  // [mode][corner], schedule may not fall below it
     bool scheduling = false;
@@ -245,8 +246,9 @@ struct FitModel {
             insertion[row.mode][row.corner] = std::max(insertion[row.mode][row.corner], value);
             total += rowExcessWeight * std::max(0.0, value - row.bound);
         }
-        for (int m = 0; m < modes; ++m)
-            for (int c = 0; c < corners; ++c) total += insertionWeight * insertion[m][c];
+        if (!insertionReference.empty())
+            for (int m = 0; m < modes; ++m)
+                for (int c = 0; c < corners; ++c) total += insertionWeight * std::max(0.0, insertion[m][c] - insertionReference[m][c]);
         for (int m = 0; m < modes; ++m)
             for (int c = 0; c < corners; ++c)
                 total += skewWeight * excess[m][c] + capWeight * capExcess[m][c] + worstSkewWeight * worst[m][c];
@@ -645,16 +647,10 @@ Schedule fitAndSchedule(const Trunk& trunk, const Targets& targets, const SinkTi
         skew.terms[worst[row.mode][row.corner]] -= 1.0;
         addAtMost(program, skew, row.window);
     }
-    std::vector<std::vector<int>> insertion(modes, std::vector<int>(corners));
-    for (int m = 0; m < modes; ++m)
-        for (int c = 0; c < corners; ++c) insertion[m][c] = program.addVariable(insertionWeight, -1e6);
     for (const auto& row : model.capRows) {
         Linear expression = row.expression;
         expression.terms[capExcess[row.mode][row.corner]] -= 1.0;
         addAtMost(program, expression, row.bound);
-        Linear latest = row.expression;
-        latest.terms[insertion[row.mode][row.corner]] -= 1.0;
-        addAtMost(program, latest, 0.0);
     }
 
     std::vector<double> values;
@@ -722,6 +718,10 @@ Schedule fitAndSchedule(const Trunk& trunk, const Targets& targets, const SinkTi
             model.scheduling = true;
         }
     }
+    model.insertionReference.assign(modes, std::vector<double>(corners, 0.0));
+    for (const auto& row : model.capRows)
+        model.insertionReference[row.mode][row.corner] =
+            std::max(model.insertionReference[row.mode][row.corner], row.flat.value(values));
 
     // Typical ratio of a cell's delay between each corner and the reference corner
     std::vector<double> typicalRatio(corners, 1.0);

@@ -273,7 +273,7 @@ double Planner::realisedQuality() const {
         for (int c = 0; c < corners; ++c) total += 1.0e4 * excess[m][c];
     total += 1.0e5 * std::max(0.0, capOverrun());
 
-    // Insertion below the cap, at the weight the fit gives it
+    // Insertion below the cap, a little, so the rounds do not drift up
     for (int m = 0; m < modes; ++m)
         for (int c = 0; c < corners; ++c) {
             double latest = 0.0;
@@ -281,7 +281,7 @@ double Planner::realisedQuality() const {
                 if (times_.clocked[m][c][k])
                     latest = std::max(latest, times_.arrival[m][c][k] + internalLatency(problem_, targets_, static_cast<int>(k), m, c,
                                                                                          times_.slew[m][c][k]));
-            total += 5.0 * latest;
+            total += 0.5 * latest;
         }
 
     // Setup TNS, never below the balanced fit's, and hold below its margin
