@@ -225,48 +225,70 @@ double effectiveCapacitance(const PiModel& model, double driverSlew) {
     return model.nearCapacitance + model.farCapacitance * shielding;
 }
 
-// Slew at the driver pin when the driver, a ramp behind a resistance fitted to the table at the effective
+// Waveform at the driver pin when the driver, a ramp behind a resistance fitted to the table at the effective
 // capacitance, charges the pi model. The far capacitance charges late through the wire, which stretches the top of
 // the waveform, so the pin slew exceeds the table's slew at the effective capacitance on long wires. Against the
 // timer's own effective-capacitance delay calculator on the same RC this brings load slews within a few percent.
-double driverPinSlew(const TimingArc& arc, Edge edge, double inputSlew, double ceff, double tableSlew, const PiModel& pi) {
-    if (pi.farCapacitance < 1e-3 || pi.resistance < 1e-6) return tableSlew;
+void shapePin(const TimingArc& arc, Edge edge, double inputSlew, double ceff, const PiModel& pi, DriverTiming& drive) {
+    drive.shaped = false;
+    if (pi.farCapacitance < 1e-3 || pi.resistance < 1e-6) return;
     double step = std::max(0.5, 0.1 * ceff);
     double slewSlope = (arc.transition(edge, inputSlew, ceff + step) - arc.transition(edge, inputSlew, std::max(0.0, ceff - step))) /
                        (ceff + step - std::max(0.0, ceff - step));
     // Drive resistance in kohm from the slope of the table's slew, ln 9 time constants for the slew of one pole
-    double drive = std::max(slewSlope, 0.0) / std::log(9.0);
-    if (drive <= 1e-6) return tableSlew;
+    double resistance = std::max(slewSlope, 0.0) / std::log(9.0);
+    if (resistance <= 1e-6) return;
 
     // Ramp length that gives the table's slew into the effective capacitance, by the root-sum-square rule of one pole
-    double poleSlew = std::log(9.0) * drive * ceff;
-    double rampSlew = tableSlew > poleSlew ? std::sqrt(tableSlew * tableSlew - poleSlew * poleSlew) : 0.0;
-    double ramp = std::max(rampSlew / 0.8, 1e-6);
+    double poleSlew = std::log(9.0) * resistance * ceff;
+    double rampSlew = drive.slew > poleSlew ? std::sqrt(drive.slew * drive.slew - poleSlew * poleSlew) : 0.0;
 
     // Step response at the pin, 1 + k1 exp(l1 t) + k2 exp(l2 t), from the two poles of the driven pi model
     double c1 = std::max(pi.nearCapacitance, 1e-3), c2 = pi.farCapacitance, wire = pi.resistance * 1e-3;  // fF, kohm
-    double a11 = -(1.0 / drive + 1.0 / wire) / c1, a12 = 1.0 / (wire * c1);
+    double a11 = -(1.0 / resistance + 1.0 / wire) / c1, a12 = 1.0 / (wire * c1);
     double a21 = 1.0 / (wire * c2), a22 = -1.0 / (wire * c2);
     double trace = a11 + a22, determinant = a11 * a22 - a12 * a21;
     double root = std::sqrt(std::max(trace * trace / 4.0 - determinant, 0.0));
     double l1 = trace / 2.0 + root, l2 = trace / 2.0 - root;
-    if (std::fabs(l1 - l2) < 1e-12 || l1 >= 0.0 || l2 >= 0.0) return tableSlew;
-    double k1 = (1.0 / (drive * c1) + l2) / (l1 - l2), k2 = -1.0 - k1;
-    auto integral = [&](double t) {
+    if (std::fabs(l1 - l2) < 1e-12 || l1 >= 0.0 || l2 >= 0.0) return;
+    drive.shaped = true;
+    drive.ramp = std::max(rampSlew / 0.8, 1e-6);
+    drive.poles = {l1, l2};
+    drive.residues = {(1.0 / (resistance * c1) + l2) / (l1 - l2), 0.0};
+    drive.residues[1] = -1.0 - drive.residues[0];
+}
+
+// Time at which a ramp of a length through a system of step response 1 + sum k exp(l t) crosses each level
+struct Response {
+    double ramp = 1e-6;
+    std::vector<double> poles, residues;
+
+    double integral(double t) const {
         if (t <= 0.0) return 0.0;
-        return t + k1 * std::expm1(l1 * t) / l1 + k2 * std::expm1(l2 * t) / l2;
-    };
-    auto response = [&](double t) { return (integral(t) - integral(t - ramp)) / ramp; };
-    auto crossing = [&](double level) {
-        double low = 0.0, high = ramp + 20.0 / std::min(-l1, -l2);
+        double total = t;
+        for (std::size_t i = 0; i < poles.size(); ++i) total += residues[i] * std::expm1(poles[i] * t) / poles[i];
+        return total;
+    }
+    double value(double t) const { return (integral(t) - integral(t - ramp)) / ramp; }
+    double crossing(double level) const {
+        double slowest = 0.0;
+        for (double pole : poles) slowest = std::max(slowest, -1.0 / pole);
+        double low = 0.0, high = ramp + 20.0 * slowest;
         for (int i = 0; i < 28; ++i) {
             double middle = 0.5 * (low + high);
-            if (response(middle) < level) low = middle;
+            if (value(middle) < level) low = middle;
             else high = middle;
         }
         return 0.5 * (low + high);
-    };
-    return std::max(tableSlew, crossing(0.9) - crossing(0.1));
+    }
+};
+
+Response pinResponse(const DriverTiming& drive) {
+    Response response;
+    response.ramp = drive.ramp;
+    response.poles = {drive.poles[0], drive.poles[1]};
+    response.residues = {drive.residues[0], drive.residues[1]};
+    return response;
 }
 
 DriverTiming driveModel(const TimingArc& arc, Edge outputEdge, double inputSlew, const PiModel& pi, double total) {
@@ -278,8 +300,13 @@ DriverTiming driveModel(const TimingArc& arc, Edge outputEdge, double inputSlew,
         slew = arc.transition(outputEdge, inputSlew, ceff);
     }
     result.slew = slew;
-    result.pinSlew = driverPinSlew(arc, outputEdge, inputSlew, ceff, slew, pi);
+    result.pinSlew = slew;
     result.delay = arc.delay(outputEdge, inputSlew, ceff);
+    shapePin(arc, outputEdge, inputSlew, ceff, pi, result);
+    if (result.shaped) {
+        Response pin = pinResponse(result);
+        result.pinSlew = std::max(slew, pin.crossing(0.9) - pin.crossing(0.1));
+    }
     return result;
 }
 
@@ -289,6 +316,32 @@ DriverTiming driveWire(const TimingArc& arc, Edge outputEdge, double inputSlew, 
                        double loadCapacitance) {
     return driveModel(arc, outputEdge, inputSlew, reduceLine(resistance, wireCapacitance, loadCapacitance),
                       wireCapacitance + loadCapacitance);
+}
+
+void loadTiming(const DriverTiming& drive, double elmore, double& delay, double& slew) {
+    double unused = 0.0;
+    if (!drive.shaped || elmore < 1e-3) {
+        rampThroughPole(drive.slew, elmore, delay, unused);
+        rampThroughPole(drive.pinSlew, elmore, unused, slew);
+        return;
+    }
+    // The load sees the pin's waveform through one more pole at its Elmore delay, as the timer's effective
+    // capacitance calculator has it, and its delay counts from the pin's own half-way point.
+    Response pin = pinResponse(drive);
+    Response load = pin;
+    double tau = elmore;
+    for (double pole : pin.poles)
+        if (std::fabs(1.0 + pole * tau) < 1e-9) tau *= 1.0 + 1e-6;
+    double pole = -1.0 / tau;
+    double tail = -1.0;
+    for (std::size_t i = 0; i < pin.poles.size(); ++i) {
+        load.residues[i] = pin.residues[i] / (1.0 + pin.poles[i] * tau);
+        tail -= load.residues[i];
+    }
+    load.poles.push_back(pole);
+    load.residues.push_back(tail);
+    delay = std::max(0.0, load.crossing(0.5) - pin.crossing(0.5));
+    slew = std::max(drive.pinSlew, load.crossing(0.9) - load.crossing(0.1));
 }
 
 ModeCornerTiming timeNetwork(const TimingContext& context, const Network& network, const Mode& mode,
@@ -353,7 +406,8 @@ ModeCornerTiming timeNetwork(const TimingContext& context, const Network& networ
             // Driver delay at the effective capacitance
             // The pin's slew includes the slow top of its waveform, while the wire delay follows the table's ramp.
             double driverSlew = driverTiming.slew[e];
-            double rampSlew = driverSlew;
+            DriverTiming chosen;
+            chosen.slew = chosen.pinSlew = driverSlew;
             if (driver.cell >= 0 && driver.role == PinRole::CellOutput && e == 0) {
                 double limit = context.problem.settings.maxCapacitanceFf;
                 const LibertyCell& cell = *libertyOf[driver.cell];
@@ -381,7 +435,7 @@ ModeCornerTiming timeNetwork(const TimingContext& context, const Network& networ
                         if (arrival > bestArrival) {
                             bestArrival = arrival;
                             bestSlew = drive.pinSlew;
-                            rampSlew = drive.slew;
+                            chosen = drive;
                         }
                         any = true;
                     }
@@ -413,9 +467,8 @@ ModeCornerTiming timeNetwork(const TimingContext& context, const Network& networ
                     elmore += perUmResistance * (wireBeyond + beyond * span) * 1e-3;
                     position = target;
                 }
-                double delay = 0.0, slew = driverSlew, unused = 0.0;
-                rampThroughPole(rampSlew, elmore, delay, unused);
-                rampThroughPole(driverSlew, elmore, unused, slew);
+                double delay = 0.0, slew = driverSlew;
+                kcts::loadTiming(chosen, elmore, delay, slew);
                 int load = net.loads[index];
                 PinTiming& loadTiming = result.pins[load];
                 loadTiming.reached[e] = true;

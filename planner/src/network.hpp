@@ -3,6 +3,7 @@
 #include "liberty.hpp"
 #include "problem.hpp"
 
+#include <array>
 #include <map>
 #include <string>
 #include <vector>
@@ -122,9 +123,15 @@ ModeCornerTiming timeNetwork(const TimingContext& context, const Network& networ
 // effective capacitance. slew is the table's slew there, pinSlew the slew at the output pin.
 struct DriverTiming {
     double delay = 0.0, slew = 0.0, pinSlew = 0.0;
+    // Waveform at the pin, a ramp through two poles, where the wire's resistance shapes it
+    bool shaped = false;
+    double ramp = 0.0;
+    std::array<double, 2> poles{}, residues{};
 };
 DriverTiming driveWire(const TimingArc& arc, Edge outputEdge, double inputSlew, double resistance, double wireCapacitance,
                        double loadCapacitance);
+// Wire delay from the driver pin and slew at a load with an Elmore delay
+void loadTiming(const DriverTiming& drive, double elmore, double& delay, double& slew);
 
 // Wire delay and slew at a load for a driver ramp through an RC time constant.
 void rampThroughPole(double driverSlew, double timeConstant, double& delay, double& slew);

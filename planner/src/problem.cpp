@@ -360,6 +360,25 @@ Problem readProblem(const std::string& file) {
         problem.clockNets.push_back(net);
     }
 
+    // A net that joins clock cells alone, such as a divider's output to the bypass mux, is not always listed among
+    // the clock nets, because the timer propagates no clock through a register. Its driver and loads are known
+    // from the cells' pins, so it joins the clock nets here and the divided clock is timed through the divider.
+    {
+        std::set<std::string> listed;
+        for (const auto& net : problem.clockNets) listed.insert(net.name);
+        std::map<std::string, ClockNet> joined;
+        for (const auto& cell : problem.clockCells)
+            for (const auto& pin : cell.pins) {
+                if (pin.net.empty() || listed.count(pin.net)) continue;
+                ClockNet& net = joined[pin.net];
+                net.name = pin.net;
+                if (pin.direction == "output") net.driver = cell.name + "/" + pin.name;
+                else if (pin.direction == "input") net.loads.push_back(cell.name + "/" + pin.name);
+            }
+        for (auto& [name, net] : joined)
+            if (!net.driver.empty() && !net.loads.empty()) problem.clockNets.push_back(net);
+    }
+
     // Clock port locations are optional, and without them a port sits at the start of its net's route.
     if (top.has("ports")) {
         JsonNode ports = top["ports"];

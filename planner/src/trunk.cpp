@@ -455,16 +455,23 @@ void Trunk::bufferEdges() {
             double target = pathLength * j / node.segments;
             int index = static_cast<int>(std::lround(target / graph_.pitchUm()));
             index = std::clamp(index, 0, static_cast<int>(node.path.size()) - 1);
-            int chosen = -1;
+            int chosen = -1, shift = 0;
             for (int offset = 0; offset < static_cast<int>(node.path.size()); ++offset) {
                 for (int candidate : {index - offset, index + offset}) {
                     if (candidate < 0 || candidate >= static_cast<int>(node.path.size())) continue;
                     if (graph_.cellOpen(node.path[candidate])) {
                         chosen = node.path[candidate];
+                        shift = offset;
                         break;
                     }
                 }
                 if (chosen >= 0) break;
+            }
+            // A route that hugs a partition runs inside its halo, where no cell may stand, so a repeater goes to the
+            // open site nearest its place on the route rather than slide along the route to where the halo ends.
+            if (shift > 1) {
+                int beside = graph_.nearestCellOpen(node.path[index], std::min(shift - 1, 20));
+                if (beside >= 0) chosen = beside;
             }
             if (chosen < 0) {
                 chosen = graph_.nearestCellOpen(node.path[index], 50);
@@ -613,9 +620,8 @@ void Trunk::buildOptions(const std::vector<std::vector<double>>& edgeInputSlew) 
             Stage stage{drive.delay, drive.pinSlew, drive.pinSlew};
             if (!direct) return stage;
             double elmore = wireResistance[c] * (0.5 * wireCapacitance[c] + nextCapacitance[corner]) * 1e-3;
-            double wireDelay = 0.0, unused = 0.0;
-            rampThroughPole(drive.slew, elmore, wireDelay, unused);
-            rampThroughPole(drive.pinSlew, elmore, unused, stage.sinkSlew);
+            double wireDelay = 0.0;
+            loadTiming(drive, elmore, wireDelay, stage.sinkSlew);
             double shift = entry ? tables[c]->sinkWindow(Edge::Rise, stage.sinkSlew)[1] - tables[c]->sinkWindow(Edge::Rise, middleSlew)[1] : 0.0;
             stage.delay += wireDelay + shift;
             return stage;
