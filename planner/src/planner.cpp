@@ -192,6 +192,44 @@ void Planner::realiseAndRepair() {
             times_ = collectSinkTimes(*trunk_, targets_, threads_);
         }
     }
+
+    // An entry whose slew still passes the window gets one more repeater on its edge, where that costs no insertion
+    // beyond the cap and brings the slew down.
+    if (frozen_) return;
+    for (int attempt = 0; attempt < 16; ++attempt) {
+        int worstNode = -1, worstSink = -1;
+        double worstSlew = problem_.settings.entrySlewHighPs + 0.5;
+        for (std::size_t n = 0; n < trunk_->nodes.size(); ++n) {
+            const TreeNode& node = trunk_->nodes[n];
+            if (node.sink < 0 || !problem_.sinks[node.sink].isEntry() || node.option.launch < 0 || split_.count(static_cast<int>(n)))
+                continue;
+            for (std::size_t m = 0; m < problem_.modes.size(); ++m)
+                for (std::size_t c = 0; c < problem_.corners.size(); ++c)
+                    if (times_.clocked[m][c][node.sink] && times_.slew[m][c][node.sink] > worstSlew) {
+                        worstSlew = times_.slew[m][c][node.sink];
+                        worstNode = static_cast<int>(n);
+                        worstSink = node.sink;
+                    }
+        }
+        if (worstNode < 0) break;
+        double before = capOverrun();
+        int count = static_cast<int>(trunk_->nodes[worstNode].repeaterNodes.size());
+        split_.insert(worstNode);
+        trunk_->changeRepeaters(worstNode, count + 1);
+        trunk_->buildOptions(edgeSlews());
+        trunk_->realise();
+        times_ = collectSinkTimes(*trunk_, targets_, threads_);
+        double after = 0.0;
+        for (std::size_t m = 0; m < problem_.modes.size(); ++m)
+            for (std::size_t c = 0; c < problem_.corners.size(); ++c)
+                if (times_.clocked[m][c][worstSink]) after = std::max(after, times_.slew[m][c][worstSink]);
+        if (capOverrun() > std::max(before, -0.25 * problem_.settings.tolerancePs) || after >= worstSlew) {
+            trunk_->changeRepeaters(worstNode, count);
+            trunk_->buildOptions(edgeSlews());
+            trunk_->realise();
+            times_ = collectSinkTimes(*trunk_, targets_, threads_);
+        }
+    }
 }
 
 void Planner::realisedSlack(std::vector<std::vector<double>>& tns, std::map<std::tuple<int, int, int, int>, double>& holdWorst,
@@ -374,6 +412,20 @@ void Planner::run(const PreviousPlan* previous) {
     if (previous) {
         // The earlier plan's cells, sites and padding come back as they were, and its trunk was repaired already.
         frozen_ = true;
+        // An entry's edge may carry one repeater more than buffering gives it, added for the entry's slew.
+        std::map<int, int> repeaters;
+        for (const auto& [name, master] : previous->cells) {
+            std::size_t second = name.find('_', 5);
+            if (name.rfind("kcts_", 0) != 0 || second == std::string::npos || name.compare(second + 1, 8, "repeater") != 0) continue;
+            int edge = std::atoi(name.substr(5, second - 5).c_str());
+            repeaters[edge] = std::max(repeaters[edge], std::atoi(name.substr(second + 9).c_str()) + 1);
+        }
+        for (const auto& [edge, count] : repeaters) {
+            if (edge < 0 || edge >= static_cast<int>(trunk_->nodes.size())) continue;
+            const TreeNode& node = trunk_->nodes[edge];
+            if (node.sink >= 0 && problem_.sinks[node.sink].isEntry() && count == static_cast<int>(node.repeaterNodes.size()) + 1)
+                trunk_->changeRepeaters(edge, count);
+        }
         for (const auto& [name, cell] : previous->origins) trunk_->pinned[name] = cell;
         std::map<std::string, int> candidateOf;
         for (std::size_t k = 0; k < problem_.candidates.size(); ++k) candidateOf[problem_.candidates[k].name] = static_cast<int>(k);

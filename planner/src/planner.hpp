@@ -71,6 +71,7 @@ private:
     std::vector<std::vector<double>> realisedSkew() const;
     std::vector<std::vector<double>> floorsAt(const std::vector<std::vector<std::vector<double>>>& slews) const;
     std::set<int> waived_;
+    std::set<int> split_;  // entry edges given a repeater for their slew, each once
     std::set<int> editable_;
     bool frozen_ = false;
     int lastRepair_ = -1;

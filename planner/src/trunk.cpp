@@ -449,39 +449,53 @@ void Trunk::bufferEdges() {
         bool entry = node.sink >= 0 && problem_.sinks[node.sink].isEntry();
         node.repeater = repeaterCell_;
         node.segments = segmentsFor(std::max(length, 1.0), entry ? entryLimit : trunkLimit, repeaterCell_);
-        node.repeaterNodes.clear();
-        double pathLength = graph_.pathLengthUm(node.path);
-        for (int j = 1; j < node.segments; ++j) {
-            double target = pathLength * j / node.segments;
-            int index = static_cast<int>(std::lround(target / graph_.pitchUm()));
-            index = std::clamp(index, 0, static_cast<int>(node.path.size()) - 1);
-            int chosen = -1, shift = 0;
-            for (int offset = 0; offset < static_cast<int>(node.path.size()); ++offset) {
-                for (int candidate : {index - offset, index + offset}) {
-                    if (candidate < 0 || candidate >= static_cast<int>(node.path.size())) continue;
-                    if (graph_.cellOpen(node.path[candidate])) {
-                        chosen = node.path[candidate];
-                        shift = offset;
-                        break;
-                    }
-                }
-                if (chosen >= 0) break;
-            }
-            // A route that hugs a partition runs inside its halo, where no cell may stand, so a repeater goes to the
-            // open site nearest its place on the route rather than slide along the route to where the halo ends.
-            if (shift > 1) {
-                int beside = graph_.nearestCellOpen(node.path[index], std::min(shift - 1, 20));
-                if (beside >= 0) chosen = beside;
-            }
-            if (chosen < 0) {
-                chosen = graph_.nearestCellOpen(node.path[index], 50);
-                channelProblems.push_back("no free site along the route to " +
-                                          (node.sink >= 0 ? problem_.sinks[node.sink].pin : std::string("a merge point")));
-            }
-            if (chosen >= 0) node.repeaterNodes.push_back(chosen);
-        }
-        node.segments = static_cast<int>(node.repeaterNodes.size()) + 1;
+        placeRepeaters(node);
     }
+}
+
+void Trunk::placeRepeaters(TreeNode& node) {
+    node.repeaterNodes.clear();
+    double pathLength = graph_.pathLengthUm(node.path);
+    for (int j = 1; j < node.segments; ++j) {
+        double target = pathLength * j / node.segments;
+        int index = static_cast<int>(std::lround(target / graph_.pitchUm()));
+        index = std::clamp(index, 0, static_cast<int>(node.path.size()) - 1);
+        int chosen = -1, shift = 0;
+        for (int offset = 0; offset < static_cast<int>(node.path.size()); ++offset) {
+            for (int candidate : {index - offset, index + offset}) {
+                if (candidate < 0 || candidate >= static_cast<int>(node.path.size())) continue;
+                if (graph_.cellOpen(node.path[candidate])) {
+                    chosen = node.path[candidate];
+                    shift = offset;
+                    break;
+                }
+            }
+            if (chosen >= 0) break;
+        }
+        // A route that hugs a partition runs inside its halo, where no cell may stand, so a repeater goes to the
+        // open site nearest its place on the route rather than slide along the route to where the halo ends.
+        if (shift > 1) {
+            int beside = graph_.nearestCellOpen(node.path[index], std::min(shift - 1, 20));
+            if (beside >= 0) chosen = beside;
+        }
+        if (chosen < 0) {
+            chosen = graph_.nearestCellOpen(node.path[index], 50);
+            channelProblems.push_back("no free site along the route to " +
+                                      (node.sink >= 0 ? problem_.sinks[node.sink].pin : std::string("a merge point")));
+        }
+        if (chosen >= 0) node.repeaterNodes.push_back(chosen);
+    }
+    node.segments = static_cast<int>(node.repeaterNodes.size()) + 1;
+}
+
+void Trunk::changeRepeaters(int nodeIndex, int count) {
+    TreeNode& node = nodes[nodeIndex];
+    node.segments = std::max(1, count + 1);
+    placeRepeaters(node);
+    // The repeaters move, so none of them keeps the site it had.
+    std::string prefix = "kcts_" + std::to_string(nodeIndex) + "_repeater";
+    for (auto cell = pinned.begin(); cell != pinned.end();)
+        cell = cell->first.rfind(prefix, 0) == 0 ? pinned.erase(cell) : std::next(cell);
 }
 
 void Trunk::buildOptions(const std::vector<std::vector<double>>& edgeInputSlew) {

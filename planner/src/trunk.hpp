@@ -91,6 +91,8 @@ public:
     // Steps 2 to 4
     void buildTopology();
     void bufferEdges();
+    // Spread an edge's repeaters again, a given number of them.
+    void changeRepeaters(int node, int count);
     // Menu of pad and launch options of every edge, for the input slew of each edge at each corner.
     void buildOptions(const std::vector<std::vector<double>>& edgeInputSlew);
     // Network with legal sites and routed nets for the current options.
@@ -131,6 +133,7 @@ private:
     std::map<std::string, std::vector<int>> padChainsCache_;
 
     void chooseRepeater();
+    void placeRepeaters(TreeNode& node);
     double nominalDelay(const std::string& master, const std::string& fromPin, const std::string& toPin) const;
     int segmentsFor(double lengthUm, double slewLimit, int cell) const;
     double stageSlew(int cell, double lengthUm, double loadCapacitance, const std::string& corner) const;
