@@ -74,14 +74,15 @@ What is met and what is open:
 | item | status and reason |
 |---|---|
 | clock transition bar | Missed in both flows by the partitions' own trees (up to 130 ps against 60 ps at the slow corner). The partition flow's `set_max_transition -clock_path` is ignored by OpenSTA, so their tree builder and repair never saw the limit. The fix is in the partition flow (a limit the tools apply, then a new hardening). |
-| planner delay model | On a1 the replayed entries arrive 23 to 29 ps (core clock) and 55 to 62 ps (coders) later than planned, and five entries reach 63 to 78 ps of slew. The judged skew (74.9 ps) is 3.6 times the predicted 21.0 ps at the slow corner. Long trunk wires and the divider's leg are underestimated, and the entry slew window is not enforced. |
+| planner delay model | The judged a1 runs used an earlier planner, whose replayed entries arrived 23 to 62 ps later than planned (the coders worst). Export leaves the divider's output net out of `clock_nets`, so the divided branch was timed through the bypass leg; the planner (1a6ab8c) now rebuilds that net from the clock cells' pins and models load waveforms and repeaters beside halos. Replaying its a1 plan (not yet routed and judged) gives an entry-error spread of 2.7 ps (slow) and 4.1 ps (fast), but every entry still arrives 15 to 20 ps late, the root slew is taken as 10 ps where the SDC sets 20 ps, and the worst entry slew is 50 ps against a window top of 45 ps. Export should list the divider's output net and pass the port's input transition. |
+| pair flag reason | A pair that had enough hold before the trunk but ends below the margin through the derate on the unshared trunk has no reason of its own; the planner gives `scheduled_offset` or `corner_conflict`. Hold flags are listed per pin pair, which makes the list long (about 470 on a development case). |
 | settings of the a1 trunk run | The plan used hand-set targets (30 and 20 ps skew, 1500 and 900 ps cap) because the baseline was not judged yet; the top flow's settings file derives them from the baseline. |
 | period calibration | The checked trunk figures (layout and logic checks) are at 1250 ps, where the baseline's worst slack is 3.6 % of the period. The trunk run against the 1180 ps baseline has figures only. |
 | cell count | The chip has 108,130 cells against about 118,000; the partition RTL comes out 5 to 13 % under each master's target. |
 | trunk supply pins in the a1 run | Replay left the 44 trunk cells' VDD and VSS unconnected (fixed after the run; the judged database was not rebuilt). |
 | replay latency report | Achieved arrivals come from parasitics estimated on the global routes, not from extraction. Rows without a planner reason are marked unexplained (92 on a1), and the out-of-tolerance count is per edge while the entry count is per pin. |
 | trunk routing rule | Only the spacing is doubled, because the kit's width tables allow no width between the minimum and five times it. The global router may drop the rule on a congested net, and signoff holds such nets to the LEF spacing only. |
-| planner near the floor | With targets within a few ps of the floor, the result has missed the target by 1 to 7 ps on development cases. |
+| planner near the floor | With targets 1 to 5.5 ps above the floor, 16 development variants miss by at most 1.9 ps, and by 4.3 ps in one case 1 ps above the floor; pad steps below 15 to 25 ps do not exist in the library. A plan takes 45 to 80 s on one thread there and about 3 minutes on a1. |
 | reduced chip in CI | The reduced partitions and the r1 top stop after global routing and take parasitics estimated on the global routes; full size routes and extracts. |
 | CI time | A rehearsal of `.ci/run` from a clean clone took 1218 s, about the twenty-minute aim, with the software checks and the reduced chip in two lanes side by side. |
 | one pair's hold from the views against flat timing (R11) | not run |
