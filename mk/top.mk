@@ -99,8 +99,8 @@ $(TOP_DIR)/trunk/cts.stamp: $(TOP_DIR)/place/place.stamp $(TOP_TRUNK_SETTINGS) F
 # Routing depth. At global depth (the reduced chip of CI) routing stops
 # after global routing and the SPEF is estimated on the global routes.
 TOP_DEPTH ?= detailed
-TOP_ROUTE_SCRIPT = $(TOP_SCRIPTS)/$(if $(filter global,$(TOP_DEPTH)),route_global,route).tcl
-TOP_FINAL_SCRIPT = $(TOP_SCRIPTS)/$(if $(filter global,$(TOP_DEPTH)),final_global,final).tcl
+TOP_ROUTE_SCRIPT = $(TOP_SCRIPTS)/route.tcl
+TOP_FINAL_SCRIPT = $(TOP_SCRIPTS)/final.tcl
 
 # Stages shared by both flows
 define TOP_FLOW_STAGES
@@ -112,16 +112,16 @@ $(TOP_DIR)/$(1)/repair.stamp: $(TOP_DIR)/$(1)/cts.stamp FORCE
 	  $(TOP_DIR)/$(1)/repair
 
 $(TOP_DIR)/$(1)/route.stamp: $(TOP_DIR)/$(1)/repair.stamp FORCE
-	@$$(TOP_STAGE) $$@ $(TOP_DIR)/$(1)/route.log "" \
+	@$$(TOP_STAGE) $$@ $(TOP_DIR)/$(1)/route.log "$(TOP_DEPTH)" \
 	  $(TOP_DIR)/$(1)/5_repair.odb $(TOP_ROUTE_SCRIPT) $(TOP_COMMON_SCRIPTS) -- \
-	  env $(TOP_ENV) TOP_IN=$(TOP_DIR)/$(1)/5_repair.odb TOP_OUT=$(TOP_DIR)/$(1)/final.odb \
+	  env $(TOP_ENV) TOP_DEPTH=$(TOP_DEPTH) TOP_IN=$(TOP_DIR)/$(1)/5_repair.odb TOP_OUT=$(TOP_DIR)/$(1)/final.odb \
 	  TOP_GRT=$(TOP_DIR)/$(1)/6_grt.odb TOP_REPORTS=$(TOP_DIR)/$(1) \
 	  TOP_CORNERS=slow TOP_SDC=$(TOP_SDC_FUNC) $(TOP_OPENROAD) $(TOP_ROUTE_SCRIPT)
 
 $(TOP_DIR)/$(1)/final.stamp: $(TOP_DIR)/$(1)/route.stamp FORCE
-	@$$(TOP_STAGE) $$@ $(TOP_DIR)/$(1)/final.log "" \
+	@$$(TOP_STAGE) $$@ $(TOP_DIR)/$(1)/final.log "$(TOP_DEPTH)" \
 	  $(TOP_DIR)/$(1)/final.odb $(TOP_FINAL_SCRIPT) $(TOP_COMMON_SCRIPTS) -- \
-	  env $(TOP_ENV) TOP_IN=$(TOP_DIR)/$(1)/final.odb TOP_NETLIST=$(TOP_DIR)/$(1)/final.v \
+	  env $(TOP_ENV) TOP_DEPTH=$(TOP_DEPTH) TOP_IN=$(TOP_DIR)/$(1)/final.odb TOP_NETLIST=$(TOP_DIR)/$(1)/final.v \
 	  TOP_SPEF_PREFIX=$(TOP_DIR)/$(1)/ TOP_SPEF_CORNERS="slow fast" \
 	  TOP_CORNERS=slow TOP_SDC=$(TOP_SDC_FUNC) $(TOP_OPENROAD) $(TOP_FINAL_SCRIPT)
 

@@ -11,9 +11,9 @@ The reduced masters and the r1 top now stop after global routing. For the master
 `SKIP_DETAILED_ROUTE=1` when `PART_DEPTH=global`, and `flow/partition/global_spef.tcl` writes `6_final.spef` from
 `estimate_parasitics -global_routing` in place of extraction. `make part-reduced` uses this depth unless
 `PART_REDUCED_DEPTH=detailed` is given, and `harden.sh` refuses it for a full-size master. The views, abstracts and
-latency tables are written from that SPEF as before. For the top, `TOP_DEPTH=global` runs
-`flow/top/route_global.tcl` (pin access, global routing and fill) and `flow/top/final_global.tcl` (netlist, and one
-estimated SPEF copied to both corners). `make reduced-chip` passes it for r1 in both flows, so the baseline and the
+latency tables are written from that SPEF as before. For the top, `TOP_DEPTH=global` makes
+`flow/top/route.tcl` stop after pin access, global routing and fill, and `flow/top/final.tcl` write the netlist and
+one estimated SPEF copied to both corners. `make reduced-chip` passes it for r1 in both flows, so the baseline and the
 trunk differ only in the tree step. `kcts::replay` still routes the trunk nets globally and in detail, but the
 flow's global routing covers them again, and the judged SPEF of both flows carries the estimated parasitics of
 every clock net. In the run below, each of the 27 trunk nets of the r1 plan has its own entry in the trunk's
