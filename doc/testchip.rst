@@ -62,6 +62,21 @@ centres need the west neighbour's last pixels, which arrive only when the
 neighbour has received its whole row. The last result of a frame carries
 ``res_last``.
 
+In the full configuration the filter result *y* then passes a programmable
+gain and offset stage before it is sent:
+
+.. math::
+
+   y' = \mathrm{sat}_{16}\big(((y \cdot g) \gg 6) + o\big)
+
+with a signed 8-bit gain *g* in units of 1/64 (64 is unity), a signed 16-bit
+offset *o* and an arithmetic right shift. With the reset values (*g* = 64,
+*o* = 0) the stage passes *y* unchanged. For example, *g* = 96 and *o* = -100
+turn *y* = 1000 into 1400. The stage adds three pipeline registers (before
+the 16 x 8 multiplier, after it and after the saturation). The window stops
+three results earlier than it would without them, so the output FIFO always
+has room for the results inside the stage.
+
 A result word leaves at most every second core cycle and only against a
 credit. The pipeline starts with no credits after a stream-path reset and
 counts the merge's credit pulses.
@@ -94,6 +109,38 @@ Unused payload bits are zero.
    27:0    codes, first code in the most significant bits
    ======= ==========================================
 
+In the full configuration every lane has a mode register that selects the
+predictor and the code. The predictor gives the value that is subtracted
+from *v* in place of *v*\ :sub:`prev`:
+
+.. table:: Coder mode, bits 2:1 (predictor)
+
+   ===== ================================================================
+   value prediction of the next result
+   ===== ================================================================
+   0     the last result *v*\ :sub:`1` (as above)
+   1     2\ *v*\ :sub:`1` - *v*\ :sub:`2` (modulo 2\ :sup:`16`), linear
+   2     (*v*\ :sub:`1` + *v*\ :sub:`2`) >> 1, both signed, the shift arithmetic
+   3     zero, so the raw result is coded
+   ===== ================================================================
+
+Here *v*\ :sub:`1` and *v*\ :sub:`2` are the last two results of the frame.
+Predictors 1 and 2 use *v*\ :sub:`1` for the second result of a frame, and
+every predictor gives 0 for the first.
+
+Mode bit 0 selects adaptive Rice codes instead of the table. The lane keeps a
+magnitude estimate *A* (0 at the start of a frame), which follows every symbol
+*u* of the frame as *A* := *A* - (*A* >> *r*) + *u*, with the rate
+*r* = 3 + mode bits 4:3. A symbol is coded with the parameter
+*k* = min(11, bit length of (*A* >> (*r* + 1))), taken before the symbol
+updates *A*. With the quotient *q* = *u* >> *k*, a symbol with
+*q* + *k* <= 11 gets a code of *q* + *k* + 1 bits, which is *q* zeros, a one and
+the low *k* bits of *u*. Any other symbol is escaped as twelve zeros followed
+by the 16 bits of *u*. For example, with *k* = 2 the symbol 9 (*q* = 2) is
+coded as the five bits 00101. *A* is updated in the table mode too, so the
+rate field matters only with bit 0 set. Rice codes are packed exactly as
+table codes.
+
 Each lane's input FIFO holds 32 results, as many as the pipeline has
 credits. Both lanes share one output port, served alternately when both have
 words.
@@ -117,8 +164,14 @@ on that lane:
 1. the CRC of the frame's code words, taken MSB first from each word and
    started from the configured seed (with the default seed this is
    CRC-32/MPEG-2: polynomial 0x04C11DB7, no reflection, no final inversion);
-2. a summary, with the number of code words in bits 31:16 and the number of
+2. in the full configuration, and only when it is enabled, the frame number
+   of the lane in bits 7:0 (other bits zero);
+3. a summary, with the number of code words in bits 31:16 and the number of
    codes in bits 15:0, with ``out_last`` set.
+
+The frame number counts the frames that the lane has closed since the last
+stream-path reset, modulo 256, starting at 0, so a sink can tell a lost frame
+from a short one. The count runs whether or not its word is enabled.
 
 After a stream-path reset the merge grants every lane 32 credits. The lane
 queues hold 64 words and every word carries at least one code, so they can
@@ -147,12 +200,20 @@ Address bits 11:10 select the master type and bits 9:0 the register.
    0x020        imgpipe   shift *s*, bits 3:0                                   0
    0x021        imgpipe   last word of a strip row, *W*/4 - 1, bits 7:0 (>= 1)  1
    0x022        imgpipe   last row of a frame, *H* - 1, bits 9:0 (>= 4)         4
+   0x023        imgpipe   gain *g*, signed, bits 7:0 (full only)                64
+   0x024        imgpipe   offset *o*, signed, bits 15:0 (full only)             0
    0x400-0x4ff  entcoder  code table of lane 0, entry cfg_addr[7:0]             none
    0x500-0x5ff  entcoder  code table of lane 1, entry cfg_addr[7:0]             none
+   0x600-0x601  entcoder  mode of lane cfg_addr[0], bits 4:0 (full only)        0
    0x800        strmerge  CRC seed                                              0xFFFFFFFF
+   0x801        strmerge  frame number word enable, bit 0 (full only)           0
    ============ ========= ===================================================== ==========
 
 The code tables are memories and keep their contents through every reset.
+The coder modes are reset with the coder's own domain, so a coder returns to
+table codes with the last-result predictor after a coder-domain reset. A mode
+must be written only while its lane has no frame in progress, because a
+change takes effect with the next result.
 
 Port tables
 -----------
@@ -420,9 +481,13 @@ imgpipe coefficient     5 bits                   2 bits
 imgpipe pixel           8 bits                   top 2 bits of each pixel
 imgpipe line buffer     fakeram7_256x32, strip   2 words of flops, strip of
                         up to 1024 pixels        8 pixels
+imgpipe gain, offset    8-bit gain, 16-bit       none
+                        offset
 entcoder code table     fakeram7_256x32, 256     4 entries of flops, escape
                         entries, escape at 255   at 3
 entcoder code length    up to 12 bits            up to 3 bits
+entcoder modes          four predictors, table   last-result predictor,
+                        or adaptive Rice codes   table codes
 entcoder input FIFO     32                       1
 codes per word          up to 4                  1
 strmerge credits        32 per lane              1 per lane
@@ -431,6 +496,8 @@ strmerge lane queue     64 words in two          1 word in flops
 strmerge staging FIFO   2 per port               1 per port
 strmerge CRC            CRC-32, 0x04C11DB7       CRC-8, polynomial 0x07
 strmerge summary counts 16 bits                  8 bits
+strmerge frame number   8 bits, optional         none
+                        trailer word
 ======================= ======================== ==============================
 
 A master is built reduced by setting ``REDUCED`` at its own synthesis, with
@@ -452,17 +519,24 @@ Cell counts
 -----------
 
 The counts below are the "Number of cells" of the ORFS synthesis report
-(``synth_stat.txt``), memory macros included. Placement adds tap cells and
-repair adds buffers, roughly 10 to 15 %, so the full-size masters are aimed at
-about 88 % of their placed targets.
+(``synth_stat.txt``), memory macros included. Hardening adds tap cells and
+repair buffers. We measured that share on the hardened masters as the ratio of
+the placed count to the synthesis count of the same RTL: 13,888 / 13,556 =
+1.024 for ``imgpipe``, 10,466 / 10,223 = 1.024 for ``entcoder`` and 9,509 /
+8,507 = 1.118 for ``strmerge``. The synthesis target of a master is its placed
+target divided by its ratio, and a count within 2 % of it is taken as met.
 
-========= ========= ================ ================= =========== ===========
-master    cells     placed target    synthesis target  difference  reduced
-========= ========= ================ ================= =========== ===========
-imgpipe   13,556    about 15,000     13,200            +2.7 %      3,108
-entcoder  10,223    about 12,000     10,560            -3.2 %      3,046
-strmerge  8,507     about 10,000     8,800             -3.3 %      5,654
-========= ========= ================ ================= =========== ===========
+========= ========= ================ ====== ================= =========== ===========
+master    cells     placed target    ratio  synthesis target  difference  reduced
+========= ========= ================ ====== ================= =========== ===========
+imgpipe   14,781    about 15,000     1.024  14,650            +0.9 %      3,108
+entcoder  11,802    about 12,000     1.024  11,700            +0.9 %      3,046
+strmerge  9,014     about 10,000     1.118  8,950             +0.7 %      5,654
+========= ========= ================ ====== ================= =========== ===========
+
+The placed counts of these figures were taken before the gain and offset
+stage, the coder modes and the frame number were added. The ratios are
+assumed to hold for the grown masters until they are hardened again.
 
 They come from ``make rtl-count``, which runs the stock synthesis step once per
 master and configuration in ``build/rtl/count/MASTER-SIZE``::
@@ -498,7 +572,10 @@ low while a partition is in reset, and, whenever the stream has drained, that
 every pipeline holds its full credit count and the merge owes none. One run
 contains:
 
-- configuration of all tables and registers through the handshake;
+- configuration of all tables and registers through the handshake, with the
+  gain, offset, coder modes and frame number enable drawn again whenever
+  the pipelines' registers are written, so the full masters run in all their
+  modes;
 - frames with random gaps at the pixel sources and random back-pressure at
   the output, then with heavy stalls, then without stalls;
 - eight resets of one domain alone in mid-traffic, alternating between

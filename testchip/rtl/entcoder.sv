@@ -1,9 +1,10 @@
 // Entropy coder tile on the divided clock. Each of its two input lanes takes
-// filter results, codes the difference from the previous result of the frame
-// with a programmable table (one table memory per lane, with an escape to the
-// raw value), and packs whole codes into 32-bit words. A word carries its
-// symbol count and an end-of-frame flag, which the merge needs to return
-// credits. The two lanes share one output port with a toggle handshake.
+// filter results, codes the difference from a prediction with a programmable
+// table (one table memory per lane, with an escape to the raw value) or, in
+// the full tile, with adaptive Rice codes, and packs whole codes into 32-bit
+// words. A word carries its symbol count and an end-of-frame flag, which the
+// merge needs to return credits. The two lanes share one output port with a
+// toggle handshake.
 module entcoder #(
   parameter bit REDUCED = 1'b0
 ) (
@@ -93,11 +94,13 @@ module entcoder #(
     flop_ram #(.WORDS(TABLE_WORDS)) u_table0 (.rd_out(table_rdata[0]), .addr_in(table_addr[0]), .we_in(table_we[0]), .wd_in(cfg_write_data), .clk, .ce_in(table_ce[0]));
     flop_ram #(.WORDS(TABLE_WORDS)) u_table1 (.rd_out(table_rdata[1]), .addr_in(table_addr[1]), .we_in(table_we[1]), .wd_in(cfg_write_data), .clk, .ce_in(table_ce[1]));
   end else begin : g_ram
-    fakeram7_256x32 u_table0 (.rd_out(table_rdata[0]), .addr_in(table_addr[0]), .we_in(table_we[0]), .wd_in(cfg_write_data), .clk, .ce_in(table_ce[0]));
-    fakeram7_256x32 u_table1 (.rd_out(table_rdata[1]), .addr_in(table_addr[1]), .we_in(table_we[1]), .wd_in(cfg_write_data), .clk, .ce_in(table_ce[1]));
+    logic [31:0] memory_rdata [2];
+
+    fakeram7_256x32 u_table0 (.rd_out(memory_rdata[0]), .addr_in(table_addr[0]), .we_in(table_we[0]), .wd_in(cfg_write_data), .clk, .ce_in(table_ce[0]));
+    fakeram7_256x32 u_table1 (.rd_out(memory_rdata[1]), .addr_in(table_addr[1]), .we_in(table_we[1]), .wd_in(cfg_write_data), .clk, .ce_in(table_ce[1]));
   end
 
-  // Difference, zigzag and table look-up
+  // Difference, zigzag and table look-up, and in the full coder its modes
   logic        coded_valid [2];
   logic [15:0] coded_value [2];
   logic        coded_escape [2];
@@ -106,35 +109,133 @@ module entcoder #(
   logic [QC-1:0] queue_count [2];
   logic [15:0] zigzag [2];
 
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      logic        table_write;
-      logic [15:0] diff;
-      table_write = cfg_write && (cfg_write_addr[9:8] == 2'(p));
-      diff      = fifo_head[p][15:0] - previous[p];
-      zigzag[p] = {diff[14:0], 1'b0} ^ {16{diff[15]}};
-      issue[p] = !fifo_empty[p] && !table_write
-                 && (32'(queue_count[p]) + (coded_valid[p] ? 2 : 0) <= QUEUE_DEPTH - 2);
-      table_ce[p]   = table_write || issue[p];
-      table_we[p]   = table_write;
-      table_addr[p] = table_write ? cfg_write_addr[7:0]
-                    : (zigzag[p] >= 16'(ESCAPE)) ? 8'(ESCAPE) : zigzag[p][7:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 2; p++) begin
-      if (issue[p]) begin
-        coded_value[p]  <= zigzag[p];
-        coded_escape[p] <= (zigzag[p] >= 16'(ESCAPE));
-        coded_last[p]   <= fifo_head[p][16];
-        previous[p]     <= fifo_head[p][16] ? '0 : fifo_head[p][15:0];
+  // The reduced coder keeps its own copy of these blocks, so that its
+  // synthesis result does not move with changes to the full coder
+  if (REDUCED) begin : g_code
+    always_comb begin
+      for (int p = 0; p < 2; p++) begin
+        logic        table_write;
+        logic [15:0] diff;
+        table_write = cfg_write && (cfg_write_addr[9:8] == 2'(p));
+        diff      = fifo_head[p][15:0] - previous[p];
+        zigzag[p] = {diff[14:0], 1'b0} ^ {16{diff[15]}};
+        issue[p] = !fifo_empty[p] && !table_write
+                   && (32'(queue_count[p]) + (coded_valid[p] ? 2 : 0) <= QUEUE_DEPTH - 2);
+        table_ce[p]   = table_write || issue[p];
+        table_we[p]   = table_write;
+        table_addr[p] = table_write ? cfg_write_addr[7:0]
+                      : (zigzag[p] >= 16'(ESCAPE)) ? 8'(ESCAPE) : zigzag[p][7:0];
       end
-      if (!link_rst_n) begin
-        coded_valid[p] <= 1'b0;
-        previous[p]    <= '0;
-      end else begin
-        coded_valid[p] <= issue[p];
+    end
+
+    always_ff @(posedge clk) begin
+      for (int p = 0; p < 2; p++) begin
+        if (issue[p]) begin
+          coded_value[p]  <= zigzag[p];
+          coded_escape[p] <= (zigzag[p] >= 16'(ESCAPE));
+          coded_last[p]   <= fifo_head[p][16];
+          previous[p]     <= fifo_head[p][16] ? '0 : fifo_head[p][15:0];
+        end
+        if (!link_rst_n) begin
+          coded_valid[p] <= 1'b0;
+          previous[p]    <= '0;
+        end else begin
+          coded_valid[p] <= issue[p];
+        end
+      end
+    end
+  end else begin : g_code
+    // Each lane has a mode: bit 0 selects adaptive Rice codes, bits 2:1 the
+    // predictor and bits 4:3 the adaptation rate of the Rice parameter. A
+    // Rice code reaches the packer in the format of a table entry.
+    logic [4:0]  mode [2];
+    logic [15:0] prediction [2];
+    logic        started [2];
+    logic [21:0] magnitude [2];
+    logic [21:0] decay [2];
+    logic [3:0]  rice_k [2];
+    logic        coded_rice [2];
+    logic [3:0]  rice_len [2];
+    logic [11:0] rice_code [2];
+
+    always_ff @(posedge clk) begin
+      for (int p = 0; p < 2; p++)
+        if (!rst_n)
+          mode[p] <= '0;
+        else if (cfg_write && cfg_write_addr == 10'(10'h200 + p))
+          mode[p] <= cfg_write_data[4:0];
+    end
+
+    always_comb begin
+      for (int p = 0; p < 2; p++) begin
+        logic        table_write;
+        logic [15:0] diff;
+        logic [17:0] scale;
+        table_write = cfg_write && (cfg_write_addr[9:8] == 2'(p));
+        diff      = fifo_head[p][15:0] - prediction[p];
+        zigzag[p] = {diff[14:0], 1'b0} ^ {16{diff[15]}};
+        issue[p] = !fifo_empty[p] && !table_write
+                   && (32'(queue_count[p]) + (coded_valid[p] ? 2 : 0) <= QUEUE_DEPTH - 2);
+        table_ce[p]   = table_write || issue[p];
+        table_we[p]   = table_write;
+        table_addr[p] = table_write ? cfg_write_addr[7:0]
+                      : (zigzag[p] >= 16'(ESCAPE)) ? 8'(ESCAPE) : zigzag[p][7:0];
+
+        scale     = 18'(magnitude[p] >> (3'd4 + 3'(mode[p][4:3])));
+        decay[p]  = magnitude[p] >> (3'd3 + 3'(mode[p][4:3]));
+        rice_k[p] = 4'd0;
+        for (int b = 0; b < 18; b++)
+          if (scale[b])
+            rice_k[p] = (b >= 10) ? 4'd11 : 4'(b + 1);
+
+        table_rdata[p] = coded_rice[p] ? {12'd0, rice_len[p], 4'd0, rice_code[p]} : g_ram.memory_rdata[p];
+      end
+    end
+
+    // A Rice escape is twelve zeros followed by the symbol
+    always_ff @(posedge clk) begin
+      for (int p = 0; p < 2; p++) begin
+        logic [15:0] value;
+        logic [15:0] quotient;
+        logic [11:0] remainder;
+        logic        rice_escape;
+        value       = fifo_head[p][15:0];
+        quotient    = zigzag[p] >> rice_k[p];
+        remainder   = 12'(zigzag[p]) & ~(12'hfff << rice_k[p]);
+        rice_escape = quotient > 16'(4'd11 - rice_k[p]);
+
+        if (issue[p]) begin
+          coded_value[p]  <= zigzag[p];
+          coded_escape[p] <= mode[p][0] ? rice_escape : (zigzag[p] >= 16'(ESCAPE));
+          coded_last[p]   <= fifo_head[p][16];
+          previous[p]     <= fifo_head[p][16] ? '0 : value;
+          coded_rice[p]   <= mode[p][0];
+          rice_len[p]     <= rice_escape ? 4'd12 : 4'(quotient) + rice_k[p] + 4'd1;
+          rice_code[p]    <= rice_escape ? '0 : (12'd1 << rice_k[p]) | remainder;
+        end
+
+        if (!link_rst_n) begin
+          coded_valid[p] <= 1'b0;
+          previous[p]    <= '0;
+          prediction[p]  <= '0;
+          started[p]     <= 1'b0;
+          magnitude[p]   <= '0;
+        end else begin
+          coded_valid[p] <= issue[p];
+          if (issue[p]) begin
+            started[p]   <= !fifo_head[p][16];
+            magnitude[p] <= fifo_head[p][16] ? '0 : magnitude[p] - decay[p] + 22'(zigzag[p]);
+            if (fifo_head[p][16])
+              prediction[p] <= '0;
+            else
+              case (mode[p][2:1])
+                2'd0: prediction[p] <= value;
+                2'd1: prediction[p] <= started[p] ? {value[14:0], 1'b0} - previous[p] : value;
+                2'd2: prediction[p] <= started[p] ? 16'(({value[15], value} + {previous[p][15], previous[p]}) >> 1) : value;
+                default: prediction[p] <= '0;
+              endcase
+          end
+        end
       end
     end
   end

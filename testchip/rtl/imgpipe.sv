@@ -1,11 +1,11 @@
 // Image pipeline tile. Each tile filters one vertical strip of the frame with
 // a programmable 5x5 window, taking four pixels per input word and keeping the
-// last four rows in line buffers. The two pixel columns beyond either strip
-// edge come from the neighbouring tiles, so the two right-hand centres of a
-// row are computed once the east edge word has arrived and the two left-hand
-// centres last of all, once the west edge word has. Results leave at most every
-// second cycle for the coder on the divided clock, against credits from the
-// merge.
+// last four rows in line buffers, and the full tile then applies a gain and an
+// offset. The two pixel columns beyond either strip edge come from the
+// neighbouring tiles, so the two right-hand centres of a row are computed once
+// the east edge word has arrived and the two left-hand centres last of all,
+// once the west edge word has. Results leave at most every second cycle for
+// the coder on the divided clock, against credits from the merge.
 module imgpipe #(
   parameter bit REDUCED = 1'b0
 ) (
@@ -44,6 +44,7 @@ module imgpipe #(
   localparam int IN_DEPTH   = 4;
   localparam int OUT_DEPTH  = REDUCED ? 4 : 8;
   localparam int EDGE_DEPTH = 4;
+  localparam int OUT_LIMIT  = REDUCED ? OUT_DEPTH : OUT_DEPTH - 3;
   localparam int PROD_BITS  = COEF_BITS + PIXEL_BITS + 1;
   localparam int SUM_BITS   = (PROD_BITS + 6 > 17) ? PROD_BITS + 6 : 17;
 
@@ -178,7 +179,7 @@ module imgpipe #(
   wire       row_valid = (row >= 10'd4);
   wire [1:0] base      = row[1:0];
   wire       can_step  = (32'(out_count) + 32'(fire) + 32'(fire_stage[0])
-                          + 32'(fire_stage[1]) + 32'(fire_stage[2])) < OUT_DEPTH;
+                          + 32'(fire_stage[1]) + 32'(fire_stage[2])) < OUT_LIMIT;
 
   assign in_pop   = (state == FETCH) && !in_empty;
   assign edge_pop = (state == TAIL_WAIT) && !west_empty && !east_empty;
@@ -318,7 +319,8 @@ module imgpipe #(
     end
   end
 
-  // Filter: products, row sums, total
+  // Filter: products, row sums, total, and in the full pipeline the gain and
+  // offset stage
   logic signed [PROD_BITS-1:0]  product [5][5];
   logic signed [PROD_BITS+2:0]  row_sum [5];
   logic signed [SUM_BITS-1:0]   total;
@@ -326,37 +328,113 @@ module imgpipe #(
   logic [15:0]                  result;
   logic [2:0]                   last_stage;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 5; i++)
-      for (int k = 0; k < 5; k++)
-        product[i][k] <= PROD_BITS'($signed({1'b0, window[i][k]}) * $signed(coef[5*i + k]));
+  // The reduced filter keeps its own copy of these blocks, so that its
+  // synthesis result does not move with changes to the full pipeline
+  if (REDUCED) begin : g_filter
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < 5; i++)
+        for (int k = 0; k < 5; k++)
+          product[i][k] <= PROD_BITS'($signed({1'b0, window[i][k]}) * $signed(coef[5*i + k]));
 
-    for (int i = 0; i < 5; i++)
-      row_sum[i] <= (PROD_BITS+3)'(product[i][0]) + (PROD_BITS+3)'(product[i][1])
-                  + (PROD_BITS+3)'(product[i][2]) + (PROD_BITS+3)'(product[i][3])
-                  + (PROD_BITS+3)'(product[i][4]);
+      for (int i = 0; i < 5; i++)
+        row_sum[i] <= (PROD_BITS+3)'(product[i][0]) + (PROD_BITS+3)'(product[i][1])
+                    + (PROD_BITS+3)'(product[i][2]) + (PROD_BITS+3)'(product[i][3])
+                    + (PROD_BITS+3)'(product[i][4]);
 
-    total <= SUM_BITS'(row_sum[0]) + SUM_BITS'(row_sum[1]) + SUM_BITS'(row_sum[2])
-           + SUM_BITS'(row_sum[3]) + SUM_BITS'(row_sum[4]);
+      total <= SUM_BITS'(row_sum[0]) + SUM_BITS'(row_sum[1]) + SUM_BITS'(row_sum[2])
+             + SUM_BITS'(row_sum[3]) + SUM_BITS'(row_sum[4]);
 
-    if (!link_rst_n) begin
-      fire_stage <= '0;
-      last_stage <= '0;
-    end else begin
-      fire_stage <= {fire_stage[1:0], fire};
-      last_stage <= {last_stage[1:0], fire_last};
+      if (!link_rst_n) begin
+        fire_stage <= '0;
+        last_stage <= '0;
+      end else begin
+        fire_stage <= {fire_stage[1:0], fire};
+        last_stage <= {last_stage[1:0], fire_last};
+      end
     end
-  end
 
-  assign scaled = total >>> shift;
+    assign scaled = total >>> shift;
 
-  always_comb begin
-    if (scaled > $signed(SUM_BITS'(32767)))
-      result = 16'h7fff;
-    else if (scaled < $signed(-SUM_BITS'(32768)))
-      result = 16'h8000;
-    else
-      result = scaled[15:0];
+    always_comb begin
+      if (scaled > $signed(SUM_BITS'(32767)))
+        result = 16'h7fff;
+      else if (scaled < $signed(-SUM_BITS'(32768)))
+        result = 16'h8000;
+      else
+        result = scaled[15:0];
+    end
+  end else begin : g_filter
+    // The full pipeline passes the filter result through a gain and offset
+    // stage of three registers, which can_step does not count
+    logic signed [7:0]  gain;
+    logic signed [15:0] offset;
+    logic [2:0]         filter_fire, filter_last;
+    logic [15:0]        filter_result;
+    logic signed [15:0] filtered;
+    logic signed [23:0] gained;
+    logic signed [18:0] adjusted;
+    logic [15:0]        adjusted_result;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        gain   <= 8'sd64;
+        offset <= '0;
+      end else if (cfg_write) begin
+        if (cfg_write_addr == 10'd35)
+          gain <= cfg_write_data[7:0];
+        if (cfg_write_addr == 10'd36)
+          offset <= cfg_write_data[15:0];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int i = 0; i < 5; i++)
+        for (int k = 0; k < 5; k++)
+          product[i][k] <= PROD_BITS'($signed({1'b0, window[i][k]}) * $signed(coef[5*i + k]));
+
+      for (int i = 0; i < 5; i++)
+        row_sum[i] <= (PROD_BITS+3)'(product[i][0]) + (PROD_BITS+3)'(product[i][1])
+                    + (PROD_BITS+3)'(product[i][2]) + (PROD_BITS+3)'(product[i][3])
+                    + (PROD_BITS+3)'(product[i][4]);
+
+      total <= SUM_BITS'(row_sum[0]) + SUM_BITS'(row_sum[1]) + SUM_BITS'(row_sum[2])
+             + SUM_BITS'(row_sum[3]) + SUM_BITS'(row_sum[4]);
+
+      filtered <= filter_result;
+      gained   <= filtered * gain;
+      result   <= adjusted_result;
+
+      if (!link_rst_n) begin
+        filter_fire <= '0;
+        filter_last <= '0;
+        fire_stage  <= '0;
+        last_stage  <= '0;
+      end else begin
+        filter_fire <= {filter_fire[1:0], fire};
+        filter_last <= {filter_last[1:0], fire_last};
+        fire_stage  <= {fire_stage[1:0], filter_fire[2]};
+        last_stage  <= {last_stage[1:0], filter_last[2]};
+      end
+    end
+
+    assign scaled   = total >>> shift;
+    assign adjusted = 19'(gained >>> 6) + 19'(offset);
+
+    always_comb begin
+      if (scaled > $signed(SUM_BITS'(32767)))
+        filter_result = 16'h7fff;
+      else if (scaled < $signed(-SUM_BITS'(32768)))
+        filter_result = 16'h8000;
+      else
+        filter_result = scaled[15:0];
+
+      if (adjusted > 19'sd32767)
+        adjusted_result = 16'h7fff;
+      else if (adjusted < -19'sd32768)
+        adjusted_result = 16'h8000;
+      else
+        adjusted_result = adjusted[15:0];
+    end
   end
 
   // Result output against credits

@@ -1,7 +1,8 @@
 // Stream merge. Code words from up to four coders (two lanes each) are kept
 // in one queue per lane, spread over two single-port buffer memories by slot
 // parity, and sent out round-robin over the lanes. Each lane's frame ends with
-// two trailer words, a CRC of its code words and a count of words and codes.
+// trailer words, a CRC of its code words, optionally the frame number, and a
+// count of words and codes.
 // When a word leaves a queue the merge returns one credit per code it carries
 // to the pipeline that produced them, and after a stream-path reset it grants
 // every lane its full credit count.
@@ -215,8 +216,9 @@ module strmerge #(
   );
 
   // Output stream. out_ready is registered, so a word may appear up to two
-  // cycles after the sink drops it. A lane's frame ends with two trailer
-  // words: the CRC, then a summary of code words and codes in the frame.
+  // cycles after the sink drops it. A lane's frame ends with two or three
+  // trailer words: the CRC, the frame number when enabled, then a summary of
+  // code words and codes in the frame.
   logic                ready_q;
   logic [1:0]          trailer_step;
   logic [2:0]          trailer_lane;
@@ -238,41 +240,108 @@ module strmerge #(
   assign send_trailer = ready_q && (trailer_step != 2'd0);
   assign queued_pop   = ready_q && (trailer_step == 2'd0) && !queued_empty;
 
-  always_ff @(posedge clk) begin
-    if (send_trailer) begin
-      out_data <= (trailer_step == 2'd1) ? 32'(crc[trailer_lane])
-                : {16'(frame_words[trailer_lane]), 16'(frame_codes[trailer_lane])};
-      out_lane <= trailer_lane;
-      out_last <= (trailer_step == 2'd2);
-    end else if (queued_pop) begin
-      out_data <= word;
-      out_lane <= word_lane;
-      out_last <= 1'b0;
-    end
-    if (queued_pop) begin
-      crc[word_lane]         <= crc_next;
-      frame_words[word_lane] <= (lane_open[word_lane] ? frame_words[word_lane] : '0) + 1'b1;
-      frame_codes[word_lane] <= (lane_open[word_lane] ? frame_codes[word_lane] : '0)
-                                + COUNT_BITS'(word[31:29]);
-    end
-    if (!link_rst_n) begin
-      ready_q      <= 1'b0;
-      out_valid    <= 1'b0;
-      trailer_step <= '0;
-      trailer_lane <= '0;
-      lane_open    <= '0;
-    end else begin
-      ready_q   <= out_ready;
-      out_valid <= send_trailer || queued_pop;
+  // The reduced merge keeps its own copy of this block, so that its
+  // synthesis result does not move with changes to the full merge
+  if (REDUCED) begin : g_output
+    always_ff @(posedge clk) begin
       if (send_trailer) begin
-        trailer_step <= (trailer_step == 2'd1) ? 2'd2 : 2'd0;
-        if (trailer_step == 2'd2)
-          lane_open[trailer_lane] <= 1'b0;
+        out_data <= (trailer_step == 2'd1) ? 32'(crc[trailer_lane])
+                  : {16'(frame_words[trailer_lane]), 16'(frame_codes[trailer_lane])};
+        out_lane <= trailer_lane;
+        out_last <= (trailer_step == 2'd2);
       end else if (queued_pop) begin
-        lane_open[word_lane] <= 1'b1;
-        if (word[28]) begin
-          trailer_step <= 2'd1;
-          trailer_lane <= word_lane;
+        out_data <= word;
+        out_lane <= word_lane;
+        out_last <= 1'b0;
+      end
+      if (queued_pop) begin
+        crc[word_lane]         <= crc_next;
+        frame_words[word_lane] <= (lane_open[word_lane] ? frame_words[word_lane] : '0) + 1'b1;
+        frame_codes[word_lane] <= (lane_open[word_lane] ? frame_codes[word_lane] : '0)
+                                  + COUNT_BITS'(word[31:29]);
+      end
+      if (!link_rst_n) begin
+        ready_q      <= 1'b0;
+        out_valid    <= 1'b0;
+        trailer_step <= '0;
+        trailer_lane <= '0;
+        lane_open    <= '0;
+      end else begin
+        ready_q   <= out_ready;
+        out_valid <= send_trailer || queued_pop;
+        if (send_trailer) begin
+          trailer_step <= (trailer_step == 2'd1) ? 2'd2 : 2'd0;
+          if (trailer_step == 2'd2)
+            lane_open[trailer_lane] <= 1'b0;
+        end else if (queued_pop) begin
+          lane_open[word_lane] <= 1'b1;
+          if (word[28]) begin
+            trailer_step <= 2'd1;
+            trailer_lane <= word_lane;
+          end
+        end
+      end
+    end
+  end else begin : g_output
+    // Every lane counts the frames it has closed since the stream-path
+    // reset, and the number of the current frame can go out as an extra
+    // trailer word, so a sink can tell a lost frame from a short one
+    logic       number_enable;
+    logic [7:0] frame_number [8];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        number_enable <= 1'b0;
+      else if (cfg_write && cfg_write_addr == 10'd1)
+        number_enable <= cfg_write_data[0];
+    end
+
+    always_ff @(posedge clk) begin
+      for (int l = 0; l < 8; l++)
+        if (!link_rst_n)
+          frame_number[l] <= '0;
+        else if (send_trailer && trailer_step == 2'd2 && trailer_lane == 3'(l))
+          frame_number[l] <= frame_number[l] + 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (send_trailer) begin
+        out_data <= (trailer_step == 2'd1) ? 32'(crc[trailer_lane])
+                  : (trailer_step == 2'd3) ? 32'(frame_number[trailer_lane])
+                  : {16'(frame_words[trailer_lane]), 16'(frame_codes[trailer_lane])};
+        out_lane <= trailer_lane;
+        out_last <= (trailer_step == 2'd2);
+      end else if (queued_pop) begin
+        out_data <= word;
+        out_lane <= word_lane;
+        out_last <= 1'b0;
+      end
+      if (queued_pop) begin
+        crc[word_lane]         <= crc_next;
+        frame_words[word_lane] <= (lane_open[word_lane] ? frame_words[word_lane] : '0) + 1'b1;
+        frame_codes[word_lane] <= (lane_open[word_lane] ? frame_codes[word_lane] : '0)
+                                  + COUNT_BITS'(word[31:29]);
+      end
+      if (!link_rst_n) begin
+        ready_q      <= 1'b0;
+        out_valid    <= 1'b0;
+        trailer_step <= '0;
+        trailer_lane <= '0;
+        lane_open    <= '0;
+      end else begin
+        ready_q   <= out_ready;
+        out_valid <= send_trailer || queued_pop;
+        if (send_trailer) begin
+          trailer_step <= (trailer_step == 2'd1) ? (number_enable ? 2'd3 : 2'd2)
+                        : (trailer_step == 2'd3) ? 2'd2 : 2'd0;
+          if (trailer_step == 2'd2)
+            lane_open[trailer_lane] <= 1'b0;
+        end else if (queued_pop) begin
+          lane_open[word_lane] <= 1'b1;
+          if (word[28]) begin
+            trailer_step <= 2'd1;
+            trailer_lane <= word_lane;
+          end
         end
       end
     end

@@ -44,12 +44,19 @@ uint32_t crc_word(const ChipSize &size, uint32_t crc, uint32_t word) {
 }
 
 // Code words of one coder lane for one frame
-std::vector<uint32_t> model_coder(const ChipSize &size, const uint32_t *table,
+std::vector<uint32_t> model_coder(const ChipSize &size, const uint32_t *table, uint32_t mode,
                                   const std::vector<int16_t> &results) {
   const int payload = 28;
   const uint32_t escape = uint32_t(size.table_words() - 1);
   std::vector<uint32_t> words;
+  if (size.reduced)
+    mode = 0;
+  bool rice = mode & 1;
+  uint32_t predictor = (mode >> 1) & 3;
+  int rate = 3 + int((mode >> 3) & 3);
   uint16_t previous = 0;
+  uint16_t prediction = 0;
+  uint32_t magnitude = 0;
   uint32_t acc = 0;
   int fill = 0;
   int symbols = 0;
@@ -57,14 +64,39 @@ std::vector<uint32_t> model_coder(const ChipSize &size, const uint32_t *table,
   for (size_t n = 0; n < results.size(); n++) {
     bool last = (n + 1 == results.size());
     uint16_t value = uint16_t(results[n]);
-    uint16_t diff = uint16_t(value - previous);
+    uint16_t diff = uint16_t(value - prediction);
     uint16_t zigzag = uint16_t((diff << 1) ^ ((diff & 0x8000) ? 0xffff : 0));
-    previous = last ? 0 : value;
 
-    bool escaped = zigzag >= escape;
-    uint32_t entry = table[escaped ? escape : zigzag];
-    int length = std::min<int>((entry >> 16) & 0xf, size.code_max());
-    uint32_t code = entry & 0xfff & ((1u << length) - 1);
+    bool escaped;
+    int length;
+    uint32_t code;
+    if (rice) {
+      int k = 0;
+      for (uint32_t scale = magnitude >> (rate + 1); scale != 0; scale >>= 1)
+        k++;
+      k = std::min(k, 11);
+      uint32_t quotient = uint32_t(zigzag) >> k;
+      escaped = quotient + k > 11;
+      length = escaped ? 12 : int(quotient) + k + 1;
+      code = escaped ? 0 : ((1u << k) | (zigzag & ((1u << k) - 1)));
+    } else {
+      escaped = zigzag >= escape;
+      uint32_t entry = table[escaped ? escape : zigzag];
+      length = std::min<int>((entry >> 16) & 0xf, size.code_max());
+      code = entry & 0xfff & ((1u << length) - 1);
+    }
+
+    bool started = n > 0;
+    if (last || predictor == 3)
+      prediction = 0;
+    else if (!started || predictor == 0)
+      prediction = value;
+    else if (predictor == 1)
+      prediction = uint16_t(2 * value - previous);
+    else
+      prediction = uint16_t((int(int16_t(value)) + int(int16_t(previous))) >> 1);
+    previous = last ? 0 : value;
+    magnitude = last ? 0 : magnitude - (magnitude >> rate) + zigzag;
     uint32_t bits = escaped ? ((code << 16) | zigzag) : code;
     int width = escaped ? length + 16 : length;
 
@@ -113,6 +145,11 @@ std::vector<int16_t> model_filter(const ChipSize &size, const ChipConfig &config
         }
       int64_t scaled = sum >> (config.shift & 0xf);
       scaled = std::clamp<int64_t>(scaled, -32768, 32767);
+      if (!size.reduced) {
+        int64_t gained = scaled * sign_extend(config.gain, 8);
+        scaled = (gained >> 6) + sign_extend(config.offset, 16);
+        scaled = std::clamp<int64_t>(scaled, -32768, 32767);
+      }
       results.push_back(int16_t(scaled));
     }
   }
@@ -120,14 +157,15 @@ std::vector<int16_t> model_filter(const ChipSize &size, const ChipConfig &config
 }
 
 std::vector<std::vector<OutWord>> model_frame(const ChipSize &size, const ChipConfig &config,
-                                              const Frame &frame) {
+                                              const Frame &frame, StreamState &state) {
   std::vector<std::vector<OutWord>> lanes(8);
   uint32_t seed_mask = (size.crc_bits() >= 32) ? 0xffffffffu : ((1u << size.crc_bits()) - 1);
   for (int k = 0; k < size.pipes; k++) {
     std::vector<int16_t> results = model_filter(size, config, frame, k);
     if (results.empty())
       continue;
-    std::vector<uint32_t> words = model_coder(size, config.table[k / size.coders], results);
+    int input = k / size.coders;
+    std::vector<uint32_t> words = model_coder(size, config.table[input], config.coder_mode[input], results);
     int lane = size.lane_of_pipe(k);
     uint32_t crc = config.seed & seed_mask;
     uint32_t codes = 0;
@@ -137,13 +175,17 @@ std::vector<std::vector<OutWord>> model_frame(const ChipSize &size, const ChipCo
       codes += word >> 29;
     }
     lanes[lane].push_back({crc, false});
+    if (!size.reduced && (config.frame_number & 1))
+      lanes[lane].push_back({state.frames[lane] & 0xffu, false});
+    state.frames[lane]++;
     uint32_t count_mask = (1u << size.count_bits()) - 1;
     lanes[lane].push_back({(uint32_t(words.size() & count_mask) << 16) | (codes & count_mask), true});
   }
   return lanes;
 }
 
-size_t model_stream_reset(std::vector<std::deque<OutWord>> &expected) {
+size_t model_stream_reset(std::vector<std::deque<OutWord>> &expected, StreamState &state) {
+  state = StreamState();
   size_t dropped = 0;
   for (auto &lane : expected) {
     dropped += lane.size();

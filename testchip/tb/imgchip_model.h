@@ -31,8 +31,12 @@ struct ChipConfig {
   uint32_t shift = 0;
   uint32_t last_word = 1;
   uint32_t last_row = 4;
+  uint32_t gain = 64;
+  uint32_t offset = 0;
   uint32_t table[2][256] = {};
+  uint32_t coder_mode[2] = {};
   uint32_t seed = 0xffffffffu;
+  uint32_t frame_number = 0;
 };
 
 struct OutWord {
@@ -43,16 +47,21 @@ struct OutWord {
 // One frame: strip[k][row][column] of pipeline k
 using Frame = std::vector<std::vector<std::vector<uint8_t>>>;
 
+// Frames closed per merge lane since the last stream-path reset
+struct StreamState {
+  uint32_t frames[8] = {};
+};
+
 // Expected output words of one frame, per merge lane (eight lanes)
 std::vector<std::vector<OutWord>> model_frame(const ChipSize &size, const ChipConfig &config,
-                                              const Frame &frame);
+                                              const Frame &frame, StreamState &state);
 
 // Reset of either clock domain, alone or together: the stream path of both
 // domains is flushed, so every word not yet on the output stream is lost and
 // each pipeline starts a new frame at row 0 with the full credit count.
-// Configuration of the other domain and the code tables are kept. Returns the
-// number of expected words dropped.
-size_t model_stream_reset(std::vector<std::deque<OutWord>> &expected);
+// Configuration of the other domain and the code tables are kept, and the
+// frame numbers restart at 0. Returns the number of expected words dropped.
+size_t model_stream_reset(std::vector<std::deque<OutWord>> &expected, StreamState &state);
 
 // Filter results of pipeline k, in the order the pipeline sends them
 std::vector<int16_t> model_filter(const ChipSize &size, const ChipConfig &config,

@@ -77,7 +77,8 @@ int main(int argc, char **argv) {
   for (int k = 0; k < size.pipes; k++)
     frame.push_back(std::vector<std::vector<uint8_t>>(rows, std::vector<uint8_t>(width, uint8_t(fill[k]))));
 
-  std::vector<std::vector<OutWord>> lanes = model_frame(size, config, frame);
+  StreamState state;
+  std::vector<std::vector<OutWord>> lanes = model_frame(size, config, frame, state);
   int errors = 0;
   for (int lane = 0; lane < 8; lane++) {
     if (lanes[lane].size() != expected[lane].size()) {

@@ -73,7 +73,7 @@ private:
   // Stimulus and checks
   void error(const std::string &message);
   void write(uint16_t address, uint32_t data);
-  void configure_pipes_and_merge();
+  void configure_registers();
   void configure_tables();
   void send_frames(int count);
   bool drained() const;
@@ -111,6 +111,7 @@ private:
 
   // Checker
   std::vector<std::deque<OutWord>> expected_;
+  StreamState stream_;
   uint64_t words_checked_ = 0;
   uint64_t packed_words_ = 0;
   uint64_t frames_sent_ = 0;
@@ -249,7 +250,7 @@ bool Bench::wait_for(const std::function<bool()> &done, uint64_t limit, const ch
 
 void Bench::write(uint16_t address, uint32_t data) { writes_.push_back({address, data}); }
 
-void Bench::configure_pipes_and_merge() {
+void Bench::configure_registers() {
   for (int n = 0; n < 25; n++) {
     config_.coef[n] = rng_();
     write(uint16_t(n), config_.coef[n]);
@@ -257,11 +258,24 @@ void Bench::configure_pipes_and_merge() {
   config_.shift = uint32_t(chance(0.6) ? random(8, 15) : random(0, 7));
   config_.last_word = size_.reduced ? 1 : uint32_t(random(1, 3));
   config_.last_row = uint32_t(random(4, 7));
+  config_.gain = chance(0.3) ? 64 : uint32_t(random(0, 255));
+  config_.offset = uint32_t(chance(0.25) ? random(-32768, 32767) : random(-512, 511)) & 0xffffu;
   config_.seed = rng_();
+  config_.frame_number = uint32_t(random(0, 1));
   write(0x020, config_.shift);
   write(0x021, config_.last_word);
   write(0x022, config_.last_row);
+  write(0x023, config_.gain);
+  write(0x024, config_.offset);
   write(0x800, config_.seed);
+  write(0x801, config_.frame_number);
+
+  // The coders' modes are written here too, so a core-domain reset is also
+  // followed by new coding modes
+  for (int lane = 0; lane < 2; lane++) {
+    config_.coder_mode[lane] = uint32_t(random(0, 31));
+    write(uint16_t(0x600 + lane), config_.coder_mode[lane]);
+  }
 }
 
 void Bench::configure_tables() {
@@ -300,7 +314,7 @@ void Bench::send_frames(int count) {
           pixels_[k].push_back(word);
         }
 
-    std::vector<std::vector<OutWord>> lanes = model_frame(size_, config_, frame);
+    std::vector<std::vector<OutWord>> lanes = model_frame(size_, config_, frame, stream_);
     if (plant_ && !planted_ && !lanes[0].empty()) {
       lanes[0][0].data ^= 1;
       planted_ = true;
@@ -370,12 +384,15 @@ void Bench::reset_alone(bool core, int settle) {
   int length = random(2, 10);
   for (int n = 0; n < length; n++)
     tick();
-  if (core)
+  if (core) {
     top_->core_rst_n = 1;
-  else
+  } else {
     top_->coder_rst_n = 1;
+    config_.coder_mode[0] = 0;
+    config_.coder_mode[1] = 0;
+  }
 
-  words_dropped_ += model_stream_reset(expected_);
+  words_dropped_ += model_stream_reset(expected_, stream_);
   for (int k = 0; k < size_.pipes; k++) {
     pixels_[k].clear();
     holding_[k] = false;
@@ -384,7 +401,7 @@ void Bench::reset_alone(bool core, int settle) {
   // First access right after the reset: a configuration write after a core
   // reset (the pipelines' registers were cleared), pixels after a coder reset
   if (core) {
-    configure_pipes_and_merge();
+    configure_registers();
     pixels_enabled_ = false;
   }
   send_frames(1);
@@ -422,7 +439,7 @@ int Bench::run() {
     tick();
 
   configure_tables();
-  configure_pipes_and_merge();
+  configure_registers();
   wait_for([this] { return writes_.empty() && write_state_ == 0; }, kTimeout * 4, "configuration");
 
   // Frames with gaps and back-pressure
@@ -452,7 +469,10 @@ int Bench::run() {
     tick();
   top_->core_rst_n = 1;
   top_->coder_rst_n = 1;
-  configure_pipes_and_merge();
+  model_stream_reset(expected_, stream_);
+  config_.coder_mode[0] = 0;
+  config_.coder_mode[1] = 0;
+  configure_registers();
   wait_for([this] { return writes_.empty() && write_state_ == 0; }, kTimeout, "configuration");
   send_frames(2);
   drain("after both resets");
