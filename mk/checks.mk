@@ -15,3 +15,26 @@ sdc-check:
 	    sta -no_init -no_splash -exit $(ROOT)/flow/checks/sdc_check.tcl > $$mode.log 2>&1 \
 	    || { grep "SDC-CHECK\|Error" $$mode.log; exit 1; }; \
 	  grep "SDC-CHECK" $$mode.log; done
+
+# Hold at the worst partition input pins through the timing views, as the
+# post-tree repair sessions see it, against flat timing of the same pins by
+# the judge (functional mode, each corner, top parasitics routed in both)
+VIEW_HOLD_FLOW ?= trunk
+VIEW_HOLD_COUNT ?= 20
+VIEW_HOLD_DIR = $(BUILD)/checks/view-hold/$(ARRANGEMENT)
+
+.PHONY: view-hold
+view-hold:
+	@mkdir -p $(VIEW_HOLD_DIR)
+	@set -e; for corner in fast slow; do \
+	  VIEW_SPEF=$(TOP_DIR)/$(VIEW_HOLD_FLOW)/$$corner.spef VIEW_OUT=$(VIEW_HOLD_DIR)/$$corner.pins \
+	  VIEW_COUNT=$(VIEW_HOLD_COUNT) $(MAKE) --no-print-directory top-session \
+	    IN=$(TOP_DIR)/$(VIEW_HOLD_FLOW)/final.odb SCRIPT=$(ROOT)/flow/checks/view_hold.tcl CORNERS=$$corner \
+	    > $(VIEW_HOLD_DIR)/$$corner-views.log 2>&1 || { tail -5 $(VIEW_HOLD_DIR)/$$corner-views.log; exit 1; }; \
+	  JUDGE_PINS=$(VIEW_HOLD_DIR)/$$corner.pins $(MAKE) --no-print-directory JUDGE_DIR=$(VIEW_HOLD_DIR) \
+	    $(VIEW_HOLD_DIR)/$(VIEW_HOLD_FLOW)/func_$$corner.json; \
+	  awk -v corner=$$corner '$$1 == "pin_hold" { n++; d = $$3 - $$4; if (d < 0) d = -d; if (d > worst) worst = d; \
+	    printf "%s %s views %8.1f flat %8.1f ps\n", corner, $$2, $$3, $$4 } \
+	    END { if (n == 0) { print "view-hold: no pin compared"; exit 1 } \
+	    printf "view-hold: %s, %d pins, largest difference %.1f ps\n", corner, n, worst }' \
+	    $(VIEW_HOLD_DIR)/$(VIEW_HOLD_FLOW)/func_$$corner.detail; done

@@ -134,6 +134,20 @@ if {[catch {
   judge::step "cross hold"
   set setup [judge::cross_paths max $partitions $through]
   judge::step "cross setup"
+  # Hold through named partition pins, for comparison with the timing views
+  set pin_holds {}
+  if {[info exists ::env(JUDGE_PINS)] && $::env(JUDGE_PINS) ne ""} {
+    set channel [open [judge::existing $::env(JUDGE_PINS)]]
+    foreach line [split [string trim [read $channel]] "\n"] {
+      lassign $line name view_slack
+      set ends [find_timing_paths -path_delay min -through [judge::pin $name] -group_path_count 1 -endpoint_path_count 1]
+      if {![llength $ends]} { error "no hold path through $name" }
+      # path ends give seconds whatever the command units
+      lappend pin_holds $name $view_slack [expr {[[lindex $ends 0] slack] * 1e12}]
+    }
+    close $channel
+    judge::step "hold through [expr {[llength $pin_holds] / 3}] named pins"
+  }
   set chip_wns [worst_slack -max]
   set chip_tns [total_negative_slack -max]
   set chip_hold [worst_slack -min]
@@ -186,6 +200,9 @@ if {[catch {
     }
     dict for {pin slack} [dict get $hold slacks] { puts $channel "hold_cross $pin [judge::ps $slack]" }
     dict for {pin slack} [dict get $setup slacks] { puts $channel "setup_cross $pin [judge::ps $slack]" }
+    foreach {pin view_slack flat_slack} $pin_holds {
+      puts $channel "pin_hold $pin [judge::ps $view_slack] [judge::ps $flat_slack]"
+    }
     close $channel
   }
 
