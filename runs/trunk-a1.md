@@ -117,3 +117,49 @@ layout checks and no latency-report analysis yet.
 
 Again 28 of 32 bars are met, and the four misses are the clock-transition bar. How many of this run's violations
 sit at the top level was not counted.
+
+## Third run, the current planner against the 1180 ps baseline
+
+The planner of commit 1a6ab8c (divider output net rebuilt from the clock cells' pins, load waveforms, repeaters
+beside halos, entry slew window) was run through the same top-flow stages, `make top-trunk ARRANGEMENT=a1` and
+`make judge-trunk judge-bars`, with flow and tool at commit bf58bce on the partitions and placement of the first
+two runs. The settings file is the one derived from the frozen 1180 ps baseline.
+
+| figure | func slow | func fast | test slow | test fast |
+|---|---|---|---|---|
+| cross-partition skew, baseline / trunk | 216.2 / 29.8 ps | 138.9 / 18.6 ps | 155.1 / 28.8 ps | 116.0 / 19.1 ps |
+| trunk against baseline (bar 70 %) | 13.8 % | 13.4 % | 18.6 % | 16.4 % |
+| insertion delay, baseline / trunk | 958.9 / 602.0 ps | 542.7 / 362.5 ps | 922.0 / 636.9 ps | 538.2 / 381.0 ps |
+| clock-cell area, baseline / trunk | 562.4 / 557.4 um2 | 562.4 / 557.4 um2 | 559.3 / 557.1 um2 | 559.3 / 557.1 um2 |
+| cross-partition hold, worst trunk (violations) | +138.3 ps (0) | +60.2 ps (0) | +139.4 ps (0) | +59.7 ps (0) |
+| clock transition violations, top (partitions) | 0 (71) | 0 (16) | 0 (71) | 0 (16) |
+| chip WNS / TNS, baseline / trunk | -89.0 / -20.5 ps | +179.6 / +198.1 ps | +619.0 / +686.7 ps | +887.6 / +906.8 ps |
+
+    judge: figures: skew 29.8 ps (g_coder2.u_coder2/code_data[30]$_DFFE_PP_/CLK -> g_merge.u_merge/data_q[2][30]$_DFF_P_/CLK), insertion 602.0 ps, clock cells 3597 (557.36 um2)
+    compare: 28 of 32 bars met, wrote /work/main/build/judge/a1/bars.json
+
+The skew dropped from 74.0 to 29.8 ps at the slow corner in the functional mode, and the worst pair is now the
+coder-to-merge path in every mode and corner. The replay report shows why: every entry arrives 13 to 20 ps after
+its target, but the spread of those errors is 6 ps at the slow corner and 5 ps at the fast one, where the earlier
+planner left 23 to 62 ps. The common offset does not change skew. The worst entry slew after replay is 50.1 ps
+(`g_coder0.u_coder0/clk`, slow), inside the 60 ps limit. The misses are again the clock-transition bar, all
+inside the partitions, which this run did not rebuild. The tree stage (export, plan and replay) took 407 s and
+routing 1449 s, with no violation left.
+
+Hold through the timing views against flat timing was compared on this run with `make view-hold ARRANGEMENT=a1`.
+A top session of one corner, as post-tree repair sees the chip but on the routed top's parasitics, lists the 20
+cross-partition input pins with the least hold slack, and the judge times the same pins flat:
+
+| corner | pins | views | flat | views minus flat |
+|---|---|---|---|---|
+| fast | 20 | +73.2 to +90.0 ps | +60.2 to +87.8 ps | +1 to +24 ps, 11 of 20 under 6 ps |
+| slow | 20 | +158.8 to +174.0 ps | +138.3 to +178.2 ps | -5 to +25 ps |
+
+    fast g_coder2.u_coder2/in0_data[1] views     73.2 flat     60.2 ps
+    view-hold: fast, 20 pins, largest difference 24.4 ps
+
+The views read up to 25 ps more slack than flat timing, the most at the coders' pipeline inputs, so repair
+working on the views needs a hold margin above that (the flow's is 45 ps). On the baseline of the same chip the
+largest difference was 24.5 ps at fast and 52.0 ps at slow. The same comparison on pins fed from chip ports is
+left out, because there the views read 160 to 320 ps less slack than flat on the coders' configuration inputs,
+which has not been explained.
