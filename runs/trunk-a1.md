@@ -162,4 +162,7 @@ The views read up to 25 ps more slack than flat timing, the most at the coders' 
 working on the views needs a hold margin above that (the flow's is 45 ps). On the baseline of the same chip the
 largest difference was 24.5 ps at fast and 52.0 ps at slow. The same comparison on pins fed from chip ports is
 left out, because there the views read 160 to 320 ps less slack than flat on the coders' configuration inputs,
-which has not been explained.
+probably because the mode SDCs count chip-port budgets from the registers' mean clock arrival. With views
+loaded that mean covers only the top's registers and the partition pins, and flat it covers every register
+inside the partitions, a partition's internal latency later. We have not traced it further, and no bar covers
+chip-port hold.
