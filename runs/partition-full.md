@@ -87,9 +87,48 @@ Setup moved by less than 15 ps at either corner.
 - The macro placer (MPL-0006) refuses a memory whose height with halos exceeds the core height, which sets the
   smallest outline height.
 
+## Third run: grown masters and clock slews
+
+The third full run hardened the masters of commit 3c919f6, whose full configurations gained a gain and offset
+stage (imgpipe), predictor and adaptive Rice modes (entcoder) and a frame number trailer (strmerge), with the
+flow of f05249d. That flow repairs the clock slews after the tree: `repair_clock_nets -max_wire_length 25`
+buffers the long clock wires, and every clock-net driver whose loads see more than 48 ps at placement estimates
+is stepped up in size. In the second run the imgpipe memory clock nets reached 122 ps and the root of the
+register tree 65 ps on the routed partition, against the 60 ps limit, because neither the tree builder nor repair
+reads the SDC's `-clock_path` limit. The run was started by `make full ARRANGEMENT=a1` in a clean clone at
+3c919f6, on four threads a master, side by side.
+
+| | imgpipe | entcoder | strmerge |
+|---|---|---|---|
+| cells as placed (no fill, tap or decap) | 15,212 | 11,918 | 9,848 |
+| target | about 15,000 | about 12,000 | about 10,000 |
+| clock buffers from the tree builder | 233 | 246 | 202 |
+| clock-wire buffers, driver resizes | 9, 7 | 4, 0 | 3, 5 |
+| hold buffers | 441 | 379 | 543 |
+| slow setup WNS / TNS | +23.2 / 0 ps | +104.5 / 0 ps | +25.8 / 0 ps |
+| slow hold WNS | +22.3 ps | +33.6 ps | +33.3 ps |
+| fast setup WNS | +219.0 ps | +289.6 ps | +263.1 ps |
+| fast hold WNS | +8.9 ps | +12.2 ps | +16.7 ps |
+| insertion delay, slow (min / mean / max) | 253.5 / 304.7 / 321.9 ps | 175.2 / 206.9 / 229.7 ps | 203.4 / 228.7 / 234.2 ps |
+| insertion delay, fast (min / mean / max) | 140.7 / 161.6 / 171.8 ps | 102.5 / 120.2 / 132.4 ps | 109.2 / 125.2 / 128.4 ps |
+| clock pins | 1995 | 1918 | 1471 |
+| whole ORFS flow | 29.0 min | 28.9 min | 29.6 min |
+| of it, detailed routing | 19.2 min | 20.3 min | 17.1 min |
+
+Every partition routed with no violation. With four of each master and one merge the chip has 118,368 cells in
+its partitions. The worst clock slew inside imgpipe, timed on its extracted parasitics at the slow corner, is now
+48.7 ps (a clock-wire buffer's net), and the register tree's leaves stay under 45 ps.
+
+The slew repair costs balance. Mean insertion delay rose by 14 to 78 ps at the slow corner and its spread inside
+imgpipe grew from 26 to 68 ps, because the added and upsized buffers sit on some branches only and the tree is not
+balanced again afterwards. The latency tables carry the new windows to the planner, and the baseline's stock
+tree sees the new insertion delay through the views. Fast-corner hold inside imgpipe is 8.9 ps after repair to 15
+ps.
+
 ## Not checked or weak
 
-- Cell counts are 5 to 13 % under the targets (15,000, 12,000 and 10,000). They are what the RTL at e181615 gives.
+- In the first two runs cell counts were 5 to 13 % under the targets (15,000, 12,000 and 10,000), as the RTL at
+  e181615 gave them. The third run's masters are within 2 % of them.
 - Utilization is 62 to 66 % counted the stock flow's way, with the memories in the area. Counting standard cells
   only over the core beside the memories it is 52 to 55 %.
 - LVS (the flow's `make lvs` fails as installed), KLayout DRC, antenna checks beyond the router's and IR drop were
