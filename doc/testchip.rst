@@ -534,9 +534,11 @@ entcoder  11,802    about 12,000     1.024  11,700            +0.9 %      3,046
 strmerge  9,014     about 10,000     1.118  8,950             +0.7 %      5,654
 ========= ========= ================ ====== ================= =========== ===========
 
-The placed counts of these figures were taken before the gain and offset
-stage, the coder modes and the frame number were added. The ratios are
-assumed to hold for the grown masters until they are hardened again.
+The ratios were measured before the gain and offset stage, the coder modes and
+the frame number were added. Hardened again, the grown masters have 15,212
+(``imgpipe``), 11,918 (``entcoder``) and 9,848 (``strmerge``) cells as placed,
+ratios of 1.029, 1.010 and 1.093, so the chip in a1 has 118,368 cells in its
+partitions and 26 memories.
 
 They come from ``make rtl-count``, which runs the stock synthesis step once per
 master and configuration in ``build/rtl/count/MASTER-SIZE``::
