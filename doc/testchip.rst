@@ -654,8 +654,8 @@ the one corner they have loaded.
 Period
 ------
 
-The core period *P* is 1180 ps, so the divided clock and the test clock run at 2360 ps. The partitions were
-hardened at 1000 ps, the fastest period at which the merge closes, so their internal paths keep at least 180 ps of
+The core period *P* is 1090 ps, so the divided clock and the test clock run at 2180 ps. The partitions were
+hardened at 1000 ps, the fastest period at which the merge closes, so their internal paths keep at least 90 ps of
 slack on the chip. The period is set by the chip's worst path in the baseline: the stock tree followed by the top
 flow's repair, routing and extraction, timed flat by the judge at the slow corner in the functional mode with the
 5 % derates. It must leave a worst negative slack of 5 to 10 % of the period, so the tool is judged on a chip whose
@@ -680,12 +680,20 @@ A slack of -7.5 % of the period, the middle of the range, needs 0.6\ *P* - *d* =
    placed top, estimated parasitics             1000 ps  -242.1 ps  842.1 ps  1250 ps
    routed top, extracted parasitics             1250 ps  -44.7 ps   794.7 ps  1180 ps
    routed top, extracted parasitics             1180 ps  -89.0 ps   797.0 ps  kept
+   grown masters, routed and extracted          1180 ps  -29.6 ps   737.6 ps  1090 ps
+   same routed top, timed at 1090 ps            1090 ps  -83.6 ps   737.6 ps  kept
    ============================================ ======== ========== ========= =========
 
 The first estimate came from the placed top, and routing took 47 ps off *d*, so the period was set again from the
 routed and extracted baseline: *P* = 794.7 / 0.675 = 1177 ps, rounded to 1180 ps, for an expected worst slack of
 0.6 x 1180 - 794.7 = -86.7 ps, or 7.3 % of the period. The routed baseline at 1180 ps came out at -89.0 ps, 7.5 %
 of the period, on the same path.
+
+The masters were then grown to their cell targets and hardened again, and their configuration inputs came out
+faster, so the routed baseline at 1180 ps had only -29.6 ps (2.5 %). With *d* = 737.6 ps the period became
+737.6 / 0.675 = 1093 ps, rounded to 1090 ps. Timing that same routed baseline at 1090 ps gave -83.6 ps, as the
+formula says, and 7.7 % of the period. The baseline rebuilt at 1090 ps is the one the tool is judged against
+(its record gives the figure after its own repair).
 
 IR-drop budget
 --------------
