@@ -89,7 +89,7 @@ run that covers each row. A row whose test does not exist yet says so.
      - Views are written one corner per session from an SDC without ``set_driving_cell``. The derate term is added
        once the topology is fixed.
      - ``make view-hold``: on the a1 trunk, the 20 worst cross-partition input pins read 2 to 25 ps more hold
-       slack through the views than flat, inside the 45 ps hold margin (``runs/trunk-a1.md``)
+       slack through the views than flat, inside the 45 ps hold margin (``runs/trunk-a1-earlier.md``)
    * - D1
      - Post-tree repair with both corners loaded sees coder launches 45 ps late at fast, so a -30 ps hold path
        reads +15 ps and is left alone, and pipeline-to-coder paths get 45 ps of needless delay.

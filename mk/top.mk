@@ -163,12 +163,14 @@ full:
 	$(MAKE) --no-print-directory top-trunk
 	$(MAKE) --no-print-directory judge-trunk judge-bars
 
-# Placement picture of the baseline top for the run record
-TOP_PICTURE = $(ROOT)/runs/top-$(ARRANGEMENT)-placement.png
-top-picture: $(TOP_DIR)/baseline/cts.stamp
-	env TOP_IN=$(TOP_DIR)/baseline/4_cts.odb TOP_SHAPES=$(TOP_DIR)/baseline/picture.txt \
-	  openroad -no_init -exit $(TOP_SCRIPTS)/picture.tcl > $(TOP_DIR)/baseline/picture.log 2>&1
-	$(PYTHON_EXE) $(TOP_SCRIPTS)/picture.py $(TOP_DIR)/baseline/picture.txt $(TOP_PICTURE)
+# Placement picture of a flow's top after its tree step, for the run record
+# (PICTURE_FLOW=trunk for the trunk)
+PICTURE_FLOW ?= baseline
+TOP_PICTURE = $(ROOT)/runs/$(if $(filter baseline,$(PICTURE_FLOW)),top,trunk)-$(ARRANGEMENT)-placement.png
+top-picture: $(TOP_DIR)/$(PICTURE_FLOW)/cts.stamp
+	env TOP_IN=$(TOP_DIR)/$(PICTURE_FLOW)/4_cts.odb TOP_SHAPES=$(TOP_DIR)/$(PICTURE_FLOW)/picture.txt \
+	  openroad -no_init -exit $(TOP_SCRIPTS)/picture.tcl > $(TOP_DIR)/$(PICTURE_FLOW)/picture.log 2>&1
+	$(PYTHON_EXE) $(TOP_SCRIPTS)/picture.py $(TOP_DIR)/$(PICTURE_FLOW)/picture.txt $(TOP_PICTURE)
 
 # Cells and memories of the chip as placed: the top's own cells plus every
 # partition instance's master

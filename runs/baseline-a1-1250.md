@@ -18,7 +18,7 @@ committed SDCs.
 
 The cell count is 8 % under the 118,000 that the specification asks for (see the known issues in the README).
 
-The placement picture of the a1 top is in `runs/baseline-a1.md`; the arrangement, partitions and keep-outs are the
+The placement picture of the a1 top is in `runs/baseline-a1-1180.md`; the arrangement, partitions and keep-outs are the
 same at both periods.
 
 ## Figures
@@ -54,7 +54,7 @@ The trunk targets that follow from these figures are 147.4, 95.6, 108.1 and 80.5
 The chip's worst slack is -44.7 ps at the slow corner in the functional mode, 3.6 % of the period, outside the 5 to
 10 % that the specification asks for. The period was set from the first, placed-only baseline at 1000 ps by
 assuming the worst path's delay d is fixed. Routed, d = 0.6 x 1250 + 44.7 = 794.7 ps, so a period of
-794.7 / 0.675 = 1177 ps, rounded to 1180 ps, gives -86.7 ps (7.3 %). The baseline at 1180 ps is in `runs/baseline-a1.md`.
+794.7 / 0.675 = 1177 ps, rounded to 1180 ps, gives -86.7 ps (7.3 %). The baseline at 1180 ps is in `runs/baseline-a1-1180.md`.
 
 ## Run times
 

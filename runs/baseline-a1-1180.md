@@ -8,12 +8,12 @@ and checked with
 
     signoff run signoff/imgchip-top.toml --only placement,routing --out build/signoff/top-a1-baseline
 
-The judge's four figures files are in `runs/baseline-a1/`, copied unchanged from `build/judge/a1/baseline`. The
-placement picture `runs/top-a1-placement.png` (below) is written by `make top-picture ARRANGEMENT=a1` from the tree's
+The judge's four figures files are in `runs/baseline-a1-1180/`, copied unchanged from `build/judge/a1/baseline`. The
+placement picture `runs/top-a1-1180-placement.png` (below) is written by `make top-picture ARRANGEMENT=a1` from the tree's
 database: partitions hatched with their orientation, SRAM keep-outs in red, clock entry pins in purple, the
 stock tree's buffers in orange and the other top-level cells in green.
 
-![a1 top placement](top-a1-placement.png)
+![a1 top placement](top-a1-1180-placement.png)
 
 ## Size
 
@@ -136,3 +136,26 @@ On six threads while the partitions were built beside it:
   checks. We have not checked that note here.
 - IR drop, DRC decks, LVS and the logic check of the sign-off run were not run; `--only placement,routing` leaves them
   out.
+
+## Grown masters at 1180 ps
+
+`make full ARRANGEMENT=a1` was run from a clean clone at commit 3c919f6, with the masters grown to their cell
+targets and hardened again (third run in `runs/partition-full.md`). Its baseline, on the same flow and the same
+1180 ps SDCs, was judged as follows:
+
+| figure | func slow | func fast | test slow | test fast |
+|---|---|---|---|---|
+| cross-partition skew | 281.3 ps | 171.5 ps | 169.2 ps | 115.0 ps |
+| insertion delay | 1051.6 ps | 588.9 ps | 880.9 ps | 498.5 ps |
+| chip setup WNS / TNS | -29.6 / -68.5 ps | +247.5 / 0 ps | +678.4 / 0 ps | +955.5 / 0 ps |
+| clock transition violations | 16 | 11 | 14 | 9 |
+
+The worst slack was 2.5 % of the period, under the range of 5 to 10 %, so this baseline could not be kept. The
+grown masters' configuration inputs are faster than before, and *d* in the period formula of the test chip
+specification fell from 797.0 to 737.6 ps. The period was set to 1090 ps from it, and the same routed baseline
+timed at 1090 ps by the judge read -83.6 ps (7.7 %). The run was stopped after its baseline, the SDCs changed, and
+`make full` started again in the same clone; the partitions were kept by their digests. The baseline at 1090 ps is
+in `runs/baseline-a1.md`. The clock transition violations of this baseline are at the top level (the test clock
+mux and its gates, the divider and the synchronisers) and at the first buffer inside four or five partitions,
+which the stock tree drives with slow edges (126.6 ps at `g_coder2.u_coder2/wire845/A`, slow corner). The
+partitions' own trees are now inside the limit.

@@ -39,7 +39,7 @@ and every one of its violations is inside a partition (for example `g_pipe0.u_pi
 trunk's own nets and every other top-level clock pin are within the limit. The baseline has 7 to 12 top-level
 violations besides the partitions' (the divider's output net and the test mux input).
 
-![a1 trunk placement](trunk-a1-placement.png)
+![a1 trunk placement](trunk-a1-1250-placement.png)
 
 ## Plan and replay
 
@@ -101,7 +101,7 @@ derives from the judged baseline.
 ## Second run, against the 1180 ps baseline
 
 The trunk stages of the top flow (`make top-trunk ARRANGEMENT=a1`) were then run against the frozen 1180 ps
-baseline of `runs/baseline-a1.md`, with the settings file that the flow derives from that baseline's judged
+baseline of `runs/baseline-a1-1180.md`, with the settings file that the flow derives from that baseline's judged
 figures (skew targets 151.3, 97.2, 108.6 and 81.2 ps, insertion caps 1006.8, 569.9, 968.1 and 565.1 ps), and
 judged with `make judge-trunk judge-bars`. The figures are read from `build/judge/a1/bars.json`; this run has no
 layout checks and no latency-report analysis yet.
