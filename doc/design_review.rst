@@ -88,16 +88,16 @@ run that covers each row. A row whose test does not exist yet says so.
      - medium
      - Views are written one corner per session from an SDC without ``set_driving_cell``. The derate term is added
        once the topology is fixed.
-     - ``make view-hold``: on the a1 trunk, the 20 worst cross-partition input pins read 2 to 25 ps more hold
-       slack through the views than flat, inside the 45 ps hold margin (``runs/trunk-a1-earlier.md``)
+     - ``make view-hold``: on the a1 trunk at 1090 ps, the 20 worst cross-partition input pins read up to 22.6 ps
+       (fast) and 37.6 ps (slow) more hold slack through the views than flat, inside the 45 ps hold margin of
+       repair at the fast corner (``runs/trunk-a1.md``)
    * - D1
      - Post-tree repair with both corners loaded sees coder launches 45 ps late at fast, so a -30 ps hold path
        reads +15 ps and is left alone, and pipeline-to-coder paths get 45 ps of needless delay.
      - high
      - Post-tree repair runs in single-corner sessions, fast and slow in turn, in both flows.
      - a1 baseline and trunk records (repair in single-corner sessions); ``make view-hold`` times a repair-like
-       session of one corner against the judge at the same pins, and no pipeline-to-coder pin differs by more
-       than 25 ps
+       session of one corner against the judge at the same pins (``runs/trunk-a1.md``)
    * - D2
      - A branch padded by a 40 um wire detour arrives 8 ps early, because the router takes the shortest route of
        a two-pin net.

@@ -35,62 +35,68 @@ The reduced chip is not routed in detail. Its masters (`PART_DEPTH=global`) and 
 (`TOP_DEPTH=global`) stop after global routing, and their SPEF is estimated on the global routes instead of
 extracted, so CI covers neither detailed routing nor extraction. The full-size flows route and extract as before.
 The r1 bars are printed and kept in `build/judge/r1/bars.json` as a report, and a missed bar does not fail the
-test, but a judge error or a missing figure does. The software checks and the reduced chip run side by side, and
-a clean clone passed `make test` in 20.5 minutes on a shared machine (`runs/ci-reduced.md`).
+test, but a judge error or a missing figure does. The software checks and the reduced chip run side by side
+(`runs/ci-reduced.md`).
+
+Two more targets serve the full-size records. `make view-hold ARRANGEMENT=a1` times the worst partition input
+pins through the timing views, as post-tree repair sees them, and flat by the judge. `make top-picture` and
+`make top-counts` draw the placement and count cells and memories.
 
 ## Results
 
-The figures below come from the full-size a1 chip at a core period of 1250 ps, with the flow and tool at commit
-0a2b1ab and the mode SDCs of a5e34e9 (`runs/baseline-a1-1250.md`, `runs/trunk-a1.md`). Both flows were judged by
-`flow/judge` in fresh `sta` processes, one per mode and corner, on the routed and extracted chip with 5 % derates.
+The figures below come from `make full ARRANGEMENT=a1 TOP_THREADS=8`, run in a clean clone at commit 6930de4
+(`runs/baseline-a1.md`, `runs/trunk-a1.md`, partitions in `runs/partition-full.md`, third run). The chip has
+119,867 cells and 26 memories, and its core period is 1090 ps, where the baseline's worst slack is -87.3 ps (8.0 %).
+Both flows were judged by `flow/judge` in fresh `sta` processes, one per mode and corner, on the routed and
+extracted chip with 5 % derates.
 
 | bar (every mode and corner) | baseline | trunk | status |
 |---|---|---|---|
-| cross-partition skew at most 70 % of the baseline's | 210.5 / 136.6 / 154.4 / 115.0 ps | 74.9 / 38.9 / 37.5 / 26.4 ps | met (23 to 36 %) |
-| no clock transition violation | 99 / 39 / 97 / 39 | 78 / 22 / 78 / 22 | open: every trunk violation is inside a partition |
+| cross-partition skew at most 70 % of the baseline's | 272.7 / 161.4 / 155.8 / 103.0 ps | 90.1 / 43.0 / 90.1 / 43.0 ps | met (27 to 58 %) |
+| no clock transition violation (60 ps) | 11 / 7 / 9 / 5 | 0 | met |
 | no clock capacitance or pulse-width violation | 0 | 0 | met |
-| no cross-partition hold violation | 7 / 36 / 7 / 36 | 0 | met |
-| cross-partition setup TNS no worse | 0 | 0 | met |
-| insertion delay at most 105 % | 1012.2 / 575.0 / 915.5 / 532.9 ps | 605.0 / 357.5 / 598.5 / 359.7 ps | met |
-| clock-cell area at most 103 % | 562.4 / 559.3 um2 | 557.6 / 557.4 um2 | met |
+| no cross-partition hold violation | 0 | 0 | met |
+| cross-partition setup TNS no worse | -50.0 / 0 / 0 / 0 ps | 0 | met |
+| insertion delay at most 105 % | 1045.6 / 574.9 / 878.8 / 488.3 ps | 654.1 / 386.6 / 688.9 / 405.0 ps | met |
+| clock-cell area at most 103 % | 612.4 / 608.9 um2 | 605.8 / 605.6 um2 | met |
 
-Columns are func slow, func fast, test slow and test fast. 28 of the 32 bars are met. The plan took 190 s, export
-28 s and replay 432 s. The trunk top passes `signoff run --only placement,routing,frozen` (logic kept against the
-placed start database), and the baseline top passes `--only placement,routing`.
+Columns are func slow, func fast, test slow and test fast (area: func, test). All 32 bars are met. The trunk's
+skew is partly planned: the planner moved entry targets by slack to clear the cross-partition setup miss that a
+balanced trunk would have left, and the worst pair is that planned offset. Export took 17 s, the plan 190 s, replay
+307 s. Both tops pass `signoff run --only placement,routing`, and the trunk top also `frozen` with the logic kept
+against the placed start database.
 
 What is met and what is open:
 
 | requirement | status |
 |---|---|
-| trunk against the calibrated 1180 ps baseline | run once by the top flow: skew 74.0 / 43.1 / 29.6 / 19.4 ps against 216.2 / 138.9 / 155.1 / 116.0 ps, 28 of 32 bars met, the misses again clock transitions (`runs/trunk-a1.md`, second run; no layout checks yet) |
-| first release: full trunk in both modes on a1 | run once; skew, hold, TNS, insertion and area bars met; transition bar open (partitions) |
-| baseline's worst negative slack at 5 to 10 % of the period | met at 1180 ps (-89.0 ps, 7.5 %, `runs/baseline-a1.md`); the table above is at 1250 ps (3.6 %) |
-| chip of about 118,000 cells | open: 108,130 cells (8 % under) |
+| first release: full trunk in both modes on a1 | met at 1090 ps, 32 of 32 bars (`runs/trunk-a1.md`) |
+| chip of about 118,000 cells in a1 | met: 119,867 cells as placed, 26 memories |
+| baseline's worst negative slack at 5 to 10 % of the period | met: -87.3 ps at 1090 ps (8.0 %) |
+| `make full ARRANGEMENT=a1` from a clean checkout | run in a clean clone; it was stopped once after the baseline for the period change and started again, keeping the partitions by their digests |
+| baseline sign-off placement and routing | met (`runs/baseline-a1.md`) |
 | second release: a2 and the netlist drop | not started |
-| CI of about twenty minutes | met: 1218 s in a rehearsal from a clean clone at dc0b8e5 |
+| CI of about twenty minutes | a rehearsal of `.ci/run` from a clean clone at 62cc7fa passed in 28.2 minutes beside the full-size run; alone it took 20.5 minutes at an earlier commit |
 
 ## Known issues
 
 | item | status and reason |
 |---|---|
-| clock transition bar | Missed in both flows by the partitions' own trees (up to 130 ps against 60 ps at the slow corner). The partition flow's `set_max_transition -clock_path` is ignored by OpenSTA, so their tree builder and repair never saw the limit. The fix is in the partition flow (a limit the tools apply, then a new hardening). |
-| planner delay model | The judged a1 runs used an earlier planner, whose replayed entries arrived 23 to 62 ps later than planned (the coders worst). Export leaves the divider's output net out of `clock_nets`, so the divided branch was timed through the bypass leg; the planner (1a6ab8c) now rebuilds that net from the clock cells' pins and models load waveforms and repeaters beside halos. Replaying its a1 plan (not yet routed and judged) gives an entry-error spread of 2.7 ps (slow) and 4.1 ps (fast), but every entry still arrives 15 to 20 ps late, the root slew is taken as 10 ps where the SDC sets 20 ps, and the worst entry slew is 50 ps against a window top of 45 ps. Export should list the divider's output net and pass the port's input transition. |
-| pair flag reason | A pair that had enough hold before the trunk but ends below the margin through the derate on the unshared trunk has no reason of its own; the planner gives `scheduled_offset` or `corner_conflict`. Hold flags are listed per pin pair, which makes the list long (about 470 on a development case). |
-| settings of the a1 trunk run | The plan used hand-set targets (30 and 20 ps skew, 1500 and 900 ps cap) because the baseline was not judged yet; the top flow's settings file derives them from the baseline. |
-| period calibration | The checked trunk figures (layout and logic checks) are at 1250 ps, where the baseline's worst slack is 3.6 % of the period. The trunk run against the 1180 ps baseline has figures only. |
-| cell count | The chip has 108,130 cells against about 118,000; the partition RTL comes out 5 to 13 % under each master's target. |
-| trunk supply pins in the a1 run | Replay left the 44 trunk cells' VDD and VSS unconnected (fixed after the run; the judged database was not rebuilt). |
-| replay latency report | Achieved arrivals come from parasitics estimated on the global routes, not from extraction. Rows without a planner reason are marked unexplained (92 on a1), and the out-of-tolerance count is per edge while the entry count is per pin. |
+| planned skew | The trunk trades skew for setup slack within the skew target, so its worst skew (90.1 ps) is well above the planner's floor (23.7 ps at slow). In the test mode at the slow corner this is 57.9 % of the baseline, the narrowest of the bars. A balanced plan of the earlier masters reached 13 to 19 % (`runs/trunk-a1-earlier.md`, third run). |
+| replay offset | Every entry arrives 10 to 23 ps after its planned time, with a spread of 8 to 11 ps, so the replay report marks 134 of 152 rows unexplained. Export does not pass the port's input transition (the planner takes 10 ps where the SDC sets 20 ps) and leaves the divider's output net out of `clock_nets`, which the planner rebuilds; the rest of the offset is not traced. Achieved arrivals come from parasitics estimated on the global routes. |
+| entry slew window | One entry (`g_coder2.u_coder2/clk`, 53.7 ps at slow) ends above the window's 45 ps top after replay; the limit of 60 ps holds. |
+| pair flag reason | A pair that had enough hold before the trunk but ends below the margin through the derate on the unshared trunk has no reason of its own; the planner gives `scheduled_offset` or `corner_conflict`. Hold flags are listed per pin pair, which makes the list long. |
+| timing views against flat timing (R11, D1) | On cross-partition input pins the views read up to 22.6 ps (fast) and 37.6 ps (slow) more hold slack than flat timing (the flow repairs to a 45 ps margin). On pins fed from chip ports the views read 160 to 320 ps less slack on the coders' configuration inputs, probably because the chip-port budgets count from the registers' mean arrival, which differs between the two; not traced. |
+| partition clock slews | The partition flow buffers long clock wires and upsizes clock drivers after the tree to hold 48 ps, and the tree is not balanced again, so imgpipe's internal insertion spread grew from 26 to 68 ps. |
 | trunk routing rule | Only the spacing is doubled, because the kit's width tables allow no width between the minimum and five times it. The global router may drop the rule on a congested net, and signoff holds such nets to the LEF spacing only. |
-| planner near the floor | With targets 1 to 5.5 ps above the floor, 16 development variants miss by at most 1.9 ps, and by 4.3 ps in one case 1 ps above the floor; pad steps below 15 to 25 ps do not exist in the library. A plan takes 45 to 80 s on one thread there and about 3 minutes on a1. |
+| planner near the floor | With targets 1 to 5.5 ps above the floor, 16 development variants miss by at most 1.9 ps, and by 4.3 ps in one case 1 ps above the floor; pad steps below 15 to 25 ps do not exist in the library. |
 | reduced chip in CI | The reduced partitions and the r1 top stop after global routing and take parasitics estimated on the global routes; full size routes and extracts. |
-| CI time | A rehearsal of `.ci/run` from a clean clone took 1218 s, about the twenty-minute aim, with the software checks and the reduced chip in two lanes side by side. |
-| one pair's hold from the views against flat timing (R11) | not run |
-| repair arrivals against the judge's (D1) | not compared |
 | DRC, LVS and IR drop | not run on the partitions or the top; the flow's `make lvs` fails as installed |
-| partition hold | Fast-corner hold inside the partitions is 9.6 to 12.0 ps after repair to 15 ps. |
+| partition hold | Fast-corner hold inside the partitions is 8.9 to 16.7 ps after repair to 15 ps. |
 | memories | The fakeram view is typical only and is derated 10 % at both corners; memory clock pins get no pulse-width check. |
-| chip port hold | Left to flat timing; the repair sessions skip it and no bar covers it. |
-| utilisation | About 65 % counts the memories; standard cells beside them are at 52 to 55 %. |
+| chip port hold | Left to flat timing; the repair sessions skip it and no bar covers it (baseline -7.3 to -130.0 ps, trunk -1.3 ps at fast). |
+| test bench coverage | The strmerge frame number never wraps past 127 in one run, a fault in the coder's Rice parameter cap was caught only with a seed other than the default, and the rule that a coder mode is written only between frames is followed by the testbench but not asserted. |
+| reduced RTL copies | The reduced configuration keeps its original blocks inside generate blocks (about 25 to 45 lines a master), so that CI's reduced chip did not change when the full masters grew. |
+| utilisation | About 65 % counts the memories; standard cells beside them were at 52 to 55 % in the second partition run and were not measured again. |
 | export timing pairs | Top-level wires come from placement estimates. KCTS-12 for a mode whose corner has no table cannot be reached through export's options. |
 | test clock mux | Its enable flops have no reset, so both clocks must run at power-up. |

@@ -1,0 +1,97 @@
+# Trunk on a1 at 1090 ps
+
+The trunk was built by the same `make full ARRANGEMENT=a1 TOP_THREADS=8` run as the frozen baseline of
+`runs/baseline-a1.md`, in a clean clone at commit 6930de4: the top flow's trunk stages (`kcts::export`, `kcts-plan`
+and `kcts::replay` in flow/top/cts_trunk.sh), then the same single-corner repair rounds, routing and extraction as
+the baseline, and the judge. The settings file was derived by the flow from the baseline's judged figures, so the
+plan aimed at 70 % of the baseline's skew and at most 105 % of its insertion delay. Nothing in the tool or the flow
+was changed between the baseline and the trunk. The judge's figures files and the bars are in `runs/trunk-a1/`,
+copied unchanged from `build/judge/a1`. The earlier trunk runs, at 1250 and 1180 ps on the first masters, are in
+`runs/trunk-a1-earlier.md`.
+
+## Figures
+
+| figure | func slow | func fast | test slow | test fast |
+|---|---|---|---|---|
+| cross-partition skew, baseline / trunk | 272.7 / 90.1 ps | 161.4 / 43.0 ps | 155.8 / 90.1 ps | 103.0 / 43.0 ps |
+| trunk against baseline (bar 70 %) | 33.1 % | 26.7 % | 57.9 % | 41.7 % |
+| insertion delay, baseline / trunk (bar 105 %) | 1045.6 / 654.1 ps | 574.9 / 386.6 ps | 878.8 / 688.9 ps | 488.3 / 405.0 ps |
+| clock-cell area, baseline / trunk (bar 103 %) | 612.4 / 605.8 um2 | 612.4 / 605.8 um2 | 608.9 / 605.6 um2 | 608.9 / 605.6 um2 |
+| top-level clock cells, baseline / trunk | 40 (15.5 um2) / 47 (8.9 um2) | same | 32 (12.0 um2) / 47 (8.6 um2) | same |
+| clock transition violations, baseline / trunk | 11 / 0 | 7 / 0 | 9 / 0 | 5 / 0 |
+| worst clock transition, trunk (limit 60 ps) | 57.1 ps | 52.0 ps | 57.1 ps | 52.0 ps |
+| clock capacitance and pulse-width violations | 0 / 0 | 0 / 0 | 0 / 0 | 0 / 0 |
+| cross-partition hold, worst trunk (violations) | +87.5 ps (0) | +43.1 ps (0) | +87.9 ps (0) | +42.3 ps (0) |
+| cross-partition setup TNS, baseline / trunk | -50.0 / 0 ps | 0 / 0 | 0 / 0 | 0 / 0 |
+| chip setup WNS, baseline / trunk | -87.3 / -39.6 ps | +191.5 / +189.7 ps | +566.7 / +592.2 ps | +845.5 / +843.7 ps |
+
+    judge: figures: skew 90.1 ps (g_merge.u_merge/credit[3]$_SDFF_PN0_/CLK -> g_pipe3.u_pipe3/credit_q$_SDFF_PN0_/CLK), insertion 654.1 ps, clock cells 3853 (605.77 um2)
+    compare: 32 of 32 bars met, wrote /var/cache/karratha/full-s5/build/judge/a1/bars.json
+
+All 32 bars are met (eight figures, two modes, two corners). The partitions' trees, which broke the transition limit
+in every earlier run, are now inside it, and the worst clock pin of the trunk is the input of one of its own
+buffers (`kcts_36_launch/A`, 57.1 ps).
+
+The worst pair is the merge's credit return into `g_pipe3.u_pipe3`, and that skew is planned. Balanced, the plan
+left the functional mode at the slow corner with a cross-partition TNS of -17.0 ps, so the planner moved entry
+targets by slack inside the skew target (`pipe1` about 40 ps early, for example) and brought it to -7.4 ps on its own
+model; the judge reads 0 after repair and routing, where the baseline had -50.0 ps. The price is a skew of 90.1
+ps in both modes, which is 57.9 % of the baseline in the test mode at the slow corner, where the bar is narrowest.
+The plan predicted 93.5 ps at the slow corner and 43.4 ps at the fast one.
+
+![a1 trunk placement](trunk-a1-placement.png)
+
+The picture (`make top-picture PICTURE_FLOW=trunk ARRANGEMENT=a1`) is drawn from the replayed database, with the
+trunk's cells in orange.
+
+## Plan and replay
+
+| step | time | result |
+|---|---|---|
+| `kcts::export` | 17 s | 9 partitions, 2 corners, 2 modes |
+| `kcts-plan`, 3 threads | 190 s | 43 cells (8.2 um2), 1617.7 um of trunk wire, floor 23.7 ps slow and 12.8 ps fast |
+| `kcts::replay` | 307 s | 47 nets, 1601.5 um routed |
+| repair rounds | 40 s | slow func WNS +1.6 ps, hold at least 45.9 ps |
+| routing | 936 s | 0 violations, 123,219 um of wire |
+
+The replay report (functional mode, rising edge) shows every entry 10 to 21 ps after its target at the slow corner
+and 14 to 23 ps at the fast one. The spread of those errors, 11 and 8 ps, is what the replay adds to the planned
+skew. The entry slews are 11 to 54 ps, and one (`g_coder2.u_coder2/clk`, 53.7 ps at slow) is above the 45 ps top of
+the window. The report marks 134 of its 152 rows unexplained, because of the common offset, and the 8 rows of
+`g_pipe3.u_pipe3/clk` `corner_conflict`.
+
+## Layout and logic checks
+
+`signoff run signoff/imgchip-trunk.toml --only placement,routing,frozen --out build/signoff/trunk-a1` on the
+routed trunk top, with the placed start database as the frozen reference and the logic kept:
+
+    PASS  placement    4 of 4 items passed, 32 s
+    PASS  frozen       1 of 1 items passed, 34 s
+    PASS  routing      6 of 6 items passed, 118 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+The frozen check finds the logic unchanged, with 69 cells added (the 43 trunk cells and the repair's buffers), 20
+resized and 335 moved by the legalisation after replay and repair. Signoff holds the trunk's doubled spacing only
+to the LEF's spacing, as its note says.
+
+## Timing views against flat timing
+
+`make view-hold ARRANGEMENT=a1` on this trunk (functional mode, the 20 cross-partition input pins with the least
+hold slack through the views, each timed flat by the judge):
+
+| corner | views | flat | views minus flat |
+|---|---|---|---|
+| fast | +52.0 to +110.1 ps | +43.1 to +109.7 ps | -1.7 to +22.6 ps |
+| slow | +103.7 to +219.1 ps | +87.5 to +220.5 ps | -6.0 to +37.6 ps |
+
+    fast g_pipe1.u_pipe1/credit views     82.6 flat     60.0 ps
+    view-hold: fast, 20 pins, largest difference 22.6 ps
+    view-hold: slow, 20 pins, largest difference 37.6 ps
+
+The views are optimistic by up to 22.6 ps at the fast corner, where hold binds, which the 45 ps repair margin
+covers. The largest differences are at the coders' handshake and the pipelines' credit and reset inputs.
+
+## Not checked
+
+DRC, LVS and IR drop of the top were not run. The chip's own hold at the fast corner is -1.3 ps on a path from a chip
+port, which the top flow does not repair and no bar covers.
