@@ -6,7 +6,7 @@
 # the checks that read it. Both lanes run to the end, and a failure in
 # either fails the test.
 
-CI_CHIP_SETTINGS ?= PART_CORES=2 PART_CORES_strmerge=4 JUDGE_JOBS=4
+CI_CHIP_SETTINGS ?= PART_CORES=2 PART_CORES_strmerge=4 TOP_THREADS=8 JUDGE_JOBS=4
 CI_MAKE = $(MAKE) --no-print-directory -j1
 
 # One step of a lane with its time: $(call ci_step,NAME,COMMAND)

@@ -90,7 +90,7 @@ What is met and what is open:
 | partition clock slews | The partition flow buffers long clock wires and upsizes clock drivers after the tree to hold 48 ps, and the tree is not balanced again, so imgpipe's internal insertion spread grew from 26 to 68 ps. |
 | trunk routing rule | Only the spacing is doubled, because the kit's width tables allow no width between the minimum and five times it. The global router may drop the rule on a congested net, and signoff holds such nets to the LEF spacing only. |
 | planner near the floor | With targets 1 to 5.5 ps above the floor, 16 development variants miss by at most 1.9 ps, and by 4.3 ps in one case 1 ps above the floor; pad steps below 15 to 25 ps do not exist in the library. |
-| CI time | In the last rehearsal the reduced chip took 1911 s of the 33.1 minutes: strmerge's reduced flow 867 s, where most steps spend about 20 s loading three Vt libraries at two corners, and the r1 plan 209 s, up from 75 s once the 1090 ps constraints gave it setup paths to schedule. Every step was 20 to 50 % slower than in the rehearsal beside the full-size run, which points at the shared host as well. |
+| CI time | In the last rehearsal the reduced chip took 1911 s of the 33.1 minutes: strmerge's reduced flow 867 s, where most steps spend about 20 s loading three Vt libraries at two corners, and the r1 plan 209 s on three threads, up from 75 s in an earlier record (not traced). Every step was 20 to 50 % slower than in the rehearsal beside the full-size run, which points at the shared host as well. The r1 top now runs on eight threads, which start once the software lane is done. |
 | reduced chip in CI | The reduced partitions and the r1 top stop after global routing and take parasitics estimated on the global routes; full size routes and extracts. |
 | DRC, LVS and IR drop | not run on the partitions or the top; the flow's `make lvs` fails as installed |
 | partition hold | Fast-corner hold inside the partitions is 8.9 to 16.7 ps after repair to 15 ps. |
