@@ -76,7 +76,7 @@ What is met and what is open:
 | `make full ARRANGEMENT=a1` from a clean checkout | run in a clean clone; it was stopped once after the baseline for the period change and started again, keeping the partitions by their digests |
 | baseline sign-off placement and routing | met (`runs/baseline-a1.md`) |
 | second release: a2 and the netlist drop | not started |
-| CI of about twenty minutes | open: rehearsals of `.ci/run` from clean clones passed in 28.2 minutes at 62cc7fa (beside the full-size run) and 33.1 minutes at 74dec1b (alone), against 20.5 minutes at an earlier commit |
+| CI of about twenty minutes | open: rehearsals of `.ci/run` from clean clones passed in 28.2 minutes at 62cc7fa (beside the full-size run), 33.1 minutes at 74dec1b and 32.1 minutes at db792e1 (alone), against 20.5 minutes at an earlier commit |
 
 ## Known issues
 
@@ -90,7 +90,7 @@ What is met and what is open:
 | partition clock slews | The partition flow buffers long clock wires and upsizes clock drivers after the tree to hold 48 ps, and the tree is not balanced again, so imgpipe's internal insertion spread grew from 26 to 68 ps. |
 | trunk routing rule | Only the spacing is doubled, because the kit's width tables allow no width between the minimum and five times it. The global router may drop the rule on a congested net, and signoff holds such nets to the LEF spacing only. |
 | planner near the floor | With targets 1 to 5.5 ps above the floor, 16 development variants miss by at most 1.9 ps, and by 4.3 ps in one case 1 ps above the floor; pad steps below 15 to 25 ps do not exist in the library. |
-| CI time | In the last rehearsal the reduced chip took 1911 s of the 33.1 minutes: strmerge's reduced flow 867 s, where most steps spend about 20 s loading three Vt libraries at two corners, and the r1 plan 209 s on three threads, up from 75 s in an earlier record (not traced). Every step was 20 to 50 % slower than in the rehearsal beside the full-size run, which points at the shared host as well. The r1 top now runs on eight threads, which start once the software lane is done. |
+| CI time | In the last rehearsal the reduced chip took 1911 s of the 33.1 minutes: strmerge's reduced flow 867 s, where most steps spend about 20 s loading three Vt libraries at two corners, and the r1 plan 209 s on three threads, up from 75 s in an earlier record (not traced). Every step was 20 to 50 % slower than in the rehearsal beside the full-size run, which points at the shared host as well. The r1 top now runs on eight threads, which start once the software lane is done; at db792e1 its plan took 175 s and the reduced chip 1841 s. |
 | reduced chip in CI | The reduced partitions and the r1 top stop after global routing and take parasitics estimated on the global routes; full size routes and extracts. |
 | DRC, LVS and IR drop | not run on the partitions or the top; the flow's `make lvs` fails as installed |
 | partition hold | Fast-corner hold inside the partitions is 8.9 to 16.7 ps after repair to 15 ps. |
