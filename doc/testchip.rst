@@ -571,37 +571,81 @@ its lane and ``out_last`` in order, and the output handshake timing. It also
 checks that no pixel is accepted during the stream-path reset, that no credit
 is granted while a master on the stream path is in reset, that ``cfg_ack`` is
 low while a partition is in reset, and, whenever the stream has drained, that
-every pipeline holds its full credit count and the merge owes none. One run
-contains:
+every pipeline holds its full credit count and the merge owes none. A monitor
+in the testbench wrapper (``tb_imgchip``) fails the run if a mode write
+reaches a coder lane inside a frame, that is, after the frame's first result
+has entered the lane's input FIFO and before its last result is issued.
 
-- configuration of all tables and registers through the handshake, with the
-  gain, offset, coder modes and frame number enable drawn again whenever
-  the pipelines' registers are written, so the full masters run in all their
-  modes;
-- frames with random gaps at the pixel sources and random back-pressure at
-  the output, then with heavy stalls, then without stalls;
-- eight resets of one domain alone in mid-traffic, alternating between
-  ``coder_rst_n`` and ``core_rst_n``, each followed by an access in the first
-  cycle after the reset port is released (pixels after a coder-domain reset, a
-  configuration write after a core-domain reset) and by frames that must
-  drain with all credits back;
-- a reset of both domains;
-- frames in test mode, with a coder-domain reset, and frames after switching
-  back.
+One run goes through these phases in order:
 
-The pictures are mostly smooth (so that short codes and packed words occur)
-and partly random (so that escapes occur). The coder tables are written once
-at the start, and the pipelines' registers only after a core-domain reset, so
-the run also shows that own-domain state survives a reset of the other
-domain. Registers without reset start from random values.
+.. table:: Phases of one run
+
+   ==================== ========================================================
+   phase                stimulus
+   ==================== ========================================================
+   configuration        all tables and registers through the handshake, with
+                        the gain, offset, coder modes and frame number enable
+                        drawn at random
+   random frames        random gaps at the pixel sources and random
+                        back-pressure at the output, then heavy stalls, then
+                        none
+   Rice cap             full masters only: four frames that hold the adaptive
+                        Rice parameter at 10, at 11 and above its cap
+   frame number wrap    full masters only: frames with the frame number word
+                        enabled, in batches of 32, until every lane has closed
+                        264 frames since the last stream-path reset
+   single resets        eight resets of one domain alone in mid-traffic,
+                        alternating between ``coder_rst_n`` and
+                        ``core_rst_n``, each followed by an access in the first
+                        cycle after the release (pixels after a coder-domain
+                        reset, a configuration write after a core-domain reset)
+                        and by frames that must drain with all credits back
+   both resets          a reset of both domains, then new registers and frames
+   test mode            frames in test mode, with a coder-domain reset, and
+                        frames after switching back
+   ==================== ========================================================
+
+The random pictures are mostly smooth (so that short codes and packed words
+occur) and partly random (so that escapes occur). The coder tables are written
+once at the start. The registers are written again after every core-domain
+reset and around the Rice cap and frame number phases, but not after a
+coder-domain reset, so the run also shows that own-domain state survives a
+reset of the other domain. Registers without reset start from random values.
+
+Random frames seldom show a wrong cap on the Rice parameter. Once the
+parameter is at its cap, every symbol from 2048 up is escaped, and an escape
+looks the same whatever the parameter. The Rice cap frames therefore set only
+the centre tap (15 or -16), a shift of 0 and a gain of 127, so a result
+follows its pixel, and lane 0 codes the raw result with Rice codes
+(predictor 3, random rate). The rows of each strip sit at levels from one of
+three bands (16 to 45, 45 to 90 and 90 to 255 for a parameter near 10, at 11
+and above the cap), and a quarter of the pixels are dark (0 to 30), so their
+symbols stay below 2048 and get codes of their own. The model counts those
+codes, and the run fails unless at least 16 were checked with *k* = 10, with
+*k* = 11 and with the parameter held at the cap. The run also fails unless
+some frame number past 255 was checked.
 
 The reference model itself is checked first against a frame worked by hand
 (``tests/cases/testchip/halo_frame.txt``), with constant strips and taps
 that make the tied-off frame edges and both edge exchanges visible in the
-results. ``rtl-sim`` also runs that check with one expected word changed, and
-r1 with one reference word changed, and fails unless both mismatches are
-reported. From a clean build ``rtl-sim`` takes about 45 seconds with three
-cores.
+results. ``rtl-sim`` then runs three checks on a bad input, and fails if one of
+them passes or fails without the expected report:
+
+.. table:: Runs on a bad input
+
+   ================================ =========================================
+   run                              bad input and expected report
+   ================================ =========================================
+   model check                      one expected word of the hand-worked
+                                    frame changed, reported as a mismatch
+   r1, ``+plant``                   one reference word changed, reported as a
+                                    mismatch of an output word
+   a1, ``+mode_in_frame``           one mode write, of the value the lane
+                                    already has, while lane 0 of coder 0 is
+                                    inside a frame, reported by the monitor
+   ================================ =========================================
+
+From a clean build ``rtl-sim`` takes about 35 seconds with three cores.
 
 Verilator evaluates the divided clock after the core-clock registers of the
 same edge, so in simulation a coder samples core outputs just after the edge

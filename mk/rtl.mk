@@ -74,8 +74,8 @@ rtl-count: $(foreach r,$(RTL_COUNT_RUNS),$(RTL_COUNT)/$(r)/count.txt)
 	@cat $^ | column -t
 
 # Simulation: the testbench is built once per arrangement (NPIPE NCODER REDUCED)
-# and must pass; the reduced build is then run with one planted bad reference
-# value and must fail, which shows that a mismatch is caught
+# and must pass. Two runs with a planted bad input must then fail: r1 with one
+# bad reference value, and a1 with one coder mode written inside a frame.
 RTL_SIM = $(RTL_BUILD)/sim
 RTL_SIM_RUNS = a1 a2 r1
 RTL_SIM_a1 = 4 4 0
@@ -107,10 +107,17 @@ rtl-sim: $(RTL_SIM)/model_check $(foreach r,$(RTL_SIM_RUNS),$(RTL_SIM)/$(r)/Vtb_
 	@sed '0,/^expect 0 0x8e2a0000/s//expect 0 0x8e2a0001/' $(RTL_MODEL_CASE) > $(RTL_SIM)/halo_frame_bad.txt; \
 	if $(RTL_SIM)/model_check $(RTL_SIM)/halo_frame_bad.txt > $(RTL_SIM)/model_bad.log; then \
 	  echo "the changed expected word was not caught"; exit 1; fi; \
-	grep -m1 ERROR $(RTL_SIM)/model_bad.log; echo "changed expected word caught"
+	grep -m1 'ERROR lane .*, expected' $(RTL_SIM)/model_bad.log || { \
+	  echo "the changed expected word failed without a mismatch"; exit 1; }; echo "changed expected word caught"
 	@set -e -o pipefail; for r in $(RTL_SIM_RUNS); do \
 	  echo "sim $$r"; $(RTL_SIM)/$$r/Vtb_imgchip +seed=$(RTL_SIM_SEED) | tee $(RTL_SIM)/$$r/sim.log | tail -3; done
 	@echo "sim r1 with a planted bad reference value, must fail"; \
 	if $(RTL_SIM)/r1/Vtb_imgchip +seed=$(RTL_SIM_SEED) +plant > $(RTL_SIM)/r1/plant.log; then \
 	  echo "the planted mismatch was not caught"; exit 1; fi; \
-	grep -m1 ERROR $(RTL_SIM)/r1/plant.log; echo "planted mismatch caught"
+	grep -m1 'ERROR.*: got .*, expected' $(RTL_SIM)/r1/plant.log || { \
+	  echo "r1 +plant failed without a word mismatch"; exit 1; }; echo "planted mismatch caught"
+	@echo "sim a1 with one coder mode written inside a frame, must fail"; \
+	if $(RTL_SIM)/a1/Vtb_imgchip +seed=$(RTL_SIM_SEED) +mode_in_frame > $(RTL_SIM)/a1/mode.log; then \
+	  echo "the mode write inside a frame was not caught"; exit 1; fi; \
+	grep -m1 'ERROR.*mode write reached .* inside a frame' $(RTL_SIM)/a1/mode.log || { \
+	  echo "a1 +mode_in_frame failed without flagging the mode write"; exit 1; }; echo "mode write inside a frame caught"

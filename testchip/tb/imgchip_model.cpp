@@ -45,7 +45,7 @@ uint32_t crc_word(const ChipSize &size, uint32_t crc, uint32_t word) {
 
 // Code words of one coder lane for one frame
 std::vector<uint32_t> model_coder(const ChipSize &size, const uint32_t *table, uint32_t mode,
-                                  const std::vector<int16_t> &results) {
+                                  const std::vector<int16_t> &results, RiceCoverage *coverage) {
   const int payload = 28;
   const uint32_t escape = uint32_t(size.table_words() - 1);
   std::vector<uint32_t> words;
@@ -71,14 +71,19 @@ std::vector<uint32_t> model_coder(const ChipSize &size, const uint32_t *table, u
     int length;
     uint32_t code;
     if (rice) {
-      int k = 0;
+      int scale_bits = 0;
       for (uint32_t scale = magnitude >> (rate + 1); scale != 0; scale >>= 1)
-        k++;
-      k = std::min(k, 11);
+        scale_bits++;
+      int k = std::min(scale_bits, 11);
       uint32_t quotient = uint32_t(zigzag) >> k;
       escaped = quotient + k > 11;
       length = escaped ? 12 : int(quotient) + k + 1;
       code = escaped ? 0 : ((1u << k) | (zigzag & ((1u << k) - 1)));
+      if (coverage && !escaped) {
+        coverage->coded[k]++;
+        if (scale_bits > 11)
+          coverage->capped++;
+      }
     } else {
       escaped = zigzag >= escape;
       uint32_t entry = table[escaped ? escape : zigzag];
@@ -157,7 +162,8 @@ std::vector<int16_t> model_filter(const ChipSize &size, const ChipConfig &config
 }
 
 std::vector<std::vector<OutWord>> model_frame(const ChipSize &size, const ChipConfig &config,
-                                              const Frame &frame, StreamState &state) {
+                                              const Frame &frame, StreamState &state,
+                                              RiceCoverage *coverage) {
   std::vector<std::vector<OutWord>> lanes(8);
   uint32_t seed_mask = (size.crc_bits() >= 32) ? 0xffffffffu : ((1u << size.crc_bits()) - 1);
   for (int k = 0; k < size.pipes; k++) {
@@ -165,7 +171,8 @@ std::vector<std::vector<OutWord>> model_frame(const ChipSize &size, const ChipCo
     if (results.empty())
       continue;
     int input = k / size.coders;
-    std::vector<uint32_t> words = model_coder(size, config.table[input], config.coder_mode[input], results);
+    std::vector<uint32_t> words =
+        model_coder(size, config.table[input], config.coder_mode[input], results, coverage);
     int lane = size.lane_of_pipe(k);
     uint32_t crc = config.seed & seed_mask;
     uint32_t codes = 0;

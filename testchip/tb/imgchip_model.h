@@ -52,9 +52,17 @@ struct StreamState {
   uint32_t frames[8] = {};
 };
 
+// Rice symbols that got a code of their own (not escaped), by parameter.
+// capped counts those whose parameter was held at the cap of 11.
+struct RiceCoverage {
+  uint64_t coded[12] = {};
+  uint64_t capped = 0;
+};
+
 // Expected output words of one frame, per merge lane (eight lanes)
 std::vector<std::vector<OutWord>> model_frame(const ChipSize &size, const ChipConfig &config,
-                                              const Frame &frame, StreamState &state);
+                                              const Frame &frame, StreamState &state,
+                                              RiceCoverage *coverage = nullptr);
 
 // Reset of either clock domain, alone or together: the stream path of both
 // domains is flushed, so every word not yet on the output stream is lost and

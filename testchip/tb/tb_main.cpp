@@ -42,8 +42,9 @@ template <typename T> void set_word(T &signal, int index, uint32_t value) {
 
 class Bench {
 public:
-  Bench(uint32_t seed, bool plant)
-      : size_{TB_NPIPE, TB_NCODER, TB_REDUCED != 0}, rng_(seed), plant_(plant) {
+  Bench(uint32_t seed, bool plant, bool mode_in_frame)
+      : size_{TB_NPIPE, TB_NCODER, TB_REDUCED != 0}, rng_(seed), plant_(plant),
+        mode_in_frame_(mode_in_frame) {
     top_ = new Vtb_imgchip;
     pixels_.resize(size_.pipes);
     holding_.assign(size_.pipes, false);
@@ -73,9 +74,15 @@ private:
   // Stimulus and checks
   void error(const std::string &message);
   void write(uint16_t address, uint32_t data);
+  void wait_for_writes(const char *what);
   void configure_registers();
+  void write_registers();
   void configure_tables();
+  Frame draw_frame();
+  void queue_frame(const Frame &frame);
   void send_frames(int count);
+  void rice_cap_frames();
+  void wrap_frame_numbers();
   bool drained() const;
   void drain(const char *what);
   void check_credits_idle(const char *what);
@@ -87,6 +94,7 @@ private:
   ChipSize size_;
   std::mt19937 rng_;
   bool plant_;
+  bool mode_in_frame_;
   Vtb_imgchip *top_;
   ChipConfig config_;
 
@@ -122,6 +130,12 @@ private:
   bool verbose_ = false;
   int most_in_flight_ = 0;
   int coder_resets_in_flight_ = 0;
+  uint32_t mode_flags_ = 0;
+  RiceCoverage rice_;
+  uint64_t rice_below_cap_ = 0;
+  uint64_t rice_at_cap_ = 0;
+  uint64_t rice_held_at_cap_ = 0;
+  uint64_t wrapped_numbers_ = 0;
 
 public:
   void set_verbose() { verbose_ = true; }
@@ -198,6 +212,14 @@ void Bench::sample() {
     write_state_ = 0;
   }
 
+  // Coder modes are written only between frames
+  uint32_t flags = top_->mode_write_in_frame & ~mode_flags_;
+  for (int bit = 0; bit < 8; bit++)
+    if ((flags >> bit) & 1)
+      error("mode write reached lane " + std::to_string(bit % 2) + " of coder " +
+            std::to_string(bit / 2) + " inside a frame");
+  mode_flags_ |= flags;
+
   // Nothing is taken or granted while the logic behind it is in reset
   if (!armed_)
     return;
@@ -250,11 +272,13 @@ bool Bench::wait_for(const std::function<bool()> &done, uint64_t limit, const ch
 
 void Bench::write(uint16_t address, uint32_t data) { writes_.push_back({address, data}); }
 
+void Bench::wait_for_writes(const char *what) {
+  wait_for([this] { return writes_.empty() && write_state_ == 0; }, kTimeout, what);
+}
+
 void Bench::configure_registers() {
-  for (int n = 0; n < 25; n++) {
+  for (int n = 0; n < 25; n++)
     config_.coef[n] = rng_();
-    write(uint16_t(n), config_.coef[n]);
-  }
   config_.shift = uint32_t(chance(0.6) ? random(8, 15) : random(0, 7));
   config_.last_word = size_.reduced ? 1 : uint32_t(random(1, 3));
   config_.last_row = uint32_t(random(4, 7));
@@ -262,6 +286,16 @@ void Bench::configure_registers() {
   config_.offset = uint32_t(chance(0.25) ? random(-32768, 32767) : random(-512, 511)) & 0xffffu;
   config_.seed = rng_();
   config_.frame_number = uint32_t(random(0, 1));
+  for (int lane = 0; lane < 2; lane++)
+    config_.coder_mode[lane] = uint32_t(random(0, 31));
+  write_registers();
+}
+
+// The coders' modes are written with the pipelines' registers, so a
+// core-domain reset is also followed by new coding modes
+void Bench::write_registers() {
+  for (int n = 0; n < 25; n++)
+    write(uint16_t(n), config_.coef[n]);
   write(0x020, config_.shift);
   write(0x021, config_.last_word);
   write(0x022, config_.last_row);
@@ -269,13 +303,8 @@ void Bench::configure_registers() {
   write(0x024, config_.offset);
   write(0x800, config_.seed);
   write(0x801, config_.frame_number);
-
-  // The coders' modes are written here too, so a core-domain reset is also
-  // followed by new coding modes
-  for (int lane = 0; lane < 2; lane++) {
-    config_.coder_mode[lane] = uint32_t(random(0, 31));
+  for (int lane = 0; lane < 2; lane++)
     write(uint16_t(0x600 + lane), config_.coder_mode[lane]);
-  }
 }
 
 void Bench::configure_tables() {
@@ -287,43 +316,123 @@ void Bench::configure_tables() {
     }
 }
 
-// Queue frames at every pixel source and their expected output at the sink
-void Bench::send_frames(int count) {
+// Mostly smooth pictures, so that small differences and short codes occur
+// as well as escapes
+Frame Bench::draw_frame() {
   int rows = int(config_.last_row) + 1;
   int width = 4 * (int(config_.last_word) + 1);
-  for (int f = 0; f < count; f++) {
-    Frame frame(size_.pipes, std::vector<std::vector<uint8_t>>(rows, std::vector<uint8_t>(width)));
-    // Mostly smooth pictures, so that small differences and short codes
-    // occur as well as escapes
-    bool smooth = chance(0.7);
-    for (auto &strip : frame) {
-      int base = random(0, 255);
-      int slope = random(-3, 3);
-      for (int r = 0; r < rows; r++)
-        for (int x = 0; x < width; x++)
-          strip[r][x] = smooth ? uint8_t(std::clamp(base + slope * (r + x) + random(-2, 2), 0, 255))
-                               : uint8_t(rng_());
-    }
-
-    for (int k = 0; k < size_.pipes; k++)
-      for (int r = 0; r < rows; r++)
-        for (int w = 0; w < width / 4; w++) {
-          uint32_t word = 0;
-          for (int j = 0; j < 4; j++)
-            word |= uint32_t(frame[k][r][4 * w + j]) << (8 * j);
-          pixels_[k].push_back(word);
-        }
-
-    std::vector<std::vector<OutWord>> lanes = model_frame(size_, config_, frame, stream_);
-    if (plant_ && !planted_ && !lanes[0].empty()) {
-      lanes[0][0].data ^= 1;
-      planted_ = true;
-    }
-    for (int lane = 0; lane < 8; lane++)
-      for (const OutWord &word : lanes[lane])
-        expected_[lane].push_back(word);
-    frames_sent_++;
+  Frame frame(size_.pipes, std::vector<std::vector<uint8_t>>(rows, std::vector<uint8_t>(width)));
+  bool smooth = chance(0.7);
+  for (auto &strip : frame) {
+    int base = random(0, 255);
+    int slope = random(-3, 3);
+    for (int r = 0; r < rows; r++)
+      for (int x = 0; x < width; x++)
+        strip[r][x] = smooth ? uint8_t(std::clamp(base + slope * (r + x) + random(-2, 2), 0, 255))
+                             : uint8_t(rng_());
   }
+  return frame;
+}
+
+// Queue a frame at every pixel source and its expected output at the sink
+void Bench::queue_frame(const Frame &frame) {
+  for (int k = 0; k < size_.pipes; k++)
+    for (const auto &row : frame[k])
+      for (size_t w = 0; w < row.size() / 4; w++) {
+        uint32_t word = 0;
+        for (int j = 0; j < 4; j++)
+          word |= uint32_t(row[4 * w + j]) << (8 * j);
+        pixels_[k].push_back(word);
+      }
+
+  StreamState before = stream_;
+  std::vector<std::vector<OutWord>> lanes = model_frame(size_, config_, frame, stream_, &rice_);
+  if (plant_ && !planted_ && !lanes[0].empty()) {
+    lanes[0][0].data ^= 1;
+    planted_ = true;
+  }
+  for (int lane = 0; lane < 8; lane++) {
+    if (!size_.reduced && (config_.frame_number & 1) && !lanes[lane].empty() &&
+        before.frames[lane] >= 256)
+      wrapped_numbers_++;
+    for (const OutWord &word : lanes[lane])
+      expected_[lane].push_back(word);
+  }
+  frames_sent_++;
+}
+
+void Bench::send_frames(int count) {
+  for (int f = 0; f < count; f++)
+    queue_frame(draw_frame());
+}
+
+// Pictures that drive the adaptive Rice parameter to its cap of 11 and hold
+// it there. Only the centre tap is set, at full gain, so a result follows
+// its pixel and lane 0 codes the raw result. Each strip takes its row levels
+// from one of three bands, which hold the parameter near 10, 11 and above
+// the cap, and a quarter of its pixels are dark. At the cap every symbol
+// from 2048 up is escaped, which looks the same whatever the parameter, so
+// the dark pixels are what shows a wrong cap.
+void Bench::rice_cap_frames() {
+  ChipConfig drawn = config_;
+  std::fill(std::begin(config_.coef), std::end(config_.coef), 0u);
+  config_.coef[12] = chance(0.5) ? 15 : 0x10;  // 15 or -16
+  config_.shift = 0;
+  config_.gain = 127;
+  config_.offset = 0;
+  config_.last_word = 3;
+  config_.last_row = 11;
+  config_.coder_mode[0] = 1 | (3 << 1) | (uint32_t(random(0, 3)) << 3);
+  config_.coder_mode[1] = 1 | (uint32_t(random(0, 3)) << 1) | (uint32_t(random(0, 3)) << 3);
+  write_registers();
+  wait_for_writes("configuration for the Rice cap");
+
+  RiceCoverage start = rice_;
+  int rows = int(config_.last_row) + 1;
+  int width = 4 * (int(config_.last_word) + 1);
+  for (int f = 0; f < 4; f++) {
+    Frame frame(size_.pipes, std::vector<std::vector<uint8_t>>(rows, std::vector<uint8_t>(width)));
+    for (int k = 0; k < size_.pipes; k++)
+      for (auto &row : frame[k]) {
+        int band = (f + k) % 3;
+        int level = band == 0 ? random(16, 45) : band == 1 ? random(45, 90) : random(90, 255);
+        for (auto &pixel : row)
+          pixel = chance(0.25) ? uint8_t(random(0, 30))
+                               : uint8_t(std::clamp(level + random(-4, 4), 0, 255));
+      }
+    queue_frame(frame);
+  }
+  drain("frames at the Rice cap");
+
+  rice_below_cap_ = rice_.coded[10] - start.coded[10];
+  rice_at_cap_ = (rice_.coded[11] - start.coded[11]) - (rice_.capped - start.capped);
+  rice_held_at_cap_ = rice_.capped - start.capped;
+  if (rice_below_cap_ < 16 || rice_at_cap_ < 16 || rice_held_at_cap_ < 16)
+    error("too few Rice codes near the cap: " + std::to_string(rice_below_cap_) + " with k = 10, " +
+          std::to_string(rice_at_cap_) + " with k = 11, " + std::to_string(rice_held_at_cap_) +
+          " held at the cap");
+
+  config_ = drawn;
+  write_registers();
+  wait_for_writes("configuration after the Rice cap");
+}
+
+// Frames with the frame number word enabled until every lane's number has
+// wrapped past 255, then the drawn enable again. Each batch drains before
+// the next, so no reset can drop a number counted past the wrap.
+void Bench::wrap_frame_numbers() {
+  uint32_t drawn = config_.frame_number;
+  config_.frame_number = 1;
+  write(0x801, config_.frame_number);
+  wait_for_writes("frame number enable");
+  while (stream_.frames[size_.lane_of_pipe(size_.pipes - 1)] < 256 + 8) {
+    send_frames(32);
+    drain("frames up to the frame number wrap");
+  }
+
+  config_.frame_number = drawn;
+  write(0x801, config_.frame_number);
+  wait_for_writes("frame number enable");
 }
 
 bool Bench::drained() const {
@@ -421,8 +530,7 @@ void Bench::reset_alone(bool core, int settle) {
   first_cycle_accesses_++;
 
   if (core) {
-    wait_for([this] { return writes_.empty() && write_state_ == 0; }, kTimeout,
-             "configuration after a core reset");
+    wait_for_writes("configuration after a core reset");
     pixels_enabled_ = true;
   }
   drain(core ? "after a core-domain reset" : "after a coder-domain reset");
@@ -444,6 +552,12 @@ int Bench::run() {
 
   // Frames with gaps and back-pressure
   send_frames(3);
+  if (mode_in_frame_) {
+    // One mode write inside a frame, with the value the lane already has, so
+    // the output stays right and only the frame check can catch it
+    wait_for([this] { return top_->coder_in_frame & 1; }, kTimeout, "a frame at coder 0");
+    write(0x600, config_.coder_mode[0]);
+  }
   drain("first frames");
 
   // Heavier stalls, then a free-running stream
@@ -457,6 +571,12 @@ int Bench::run() {
   drain("frames without stalls");
   pixel_rate_ = 0.7;
   ready_rate_ = 0.75;
+
+  // Modes and trailer of the full masters that random frames do not reach
+  if (!size_.reduced) {
+    rice_cap_frames();
+    wrap_frame_numbers();
+  }
 
   // Each domain reset alone, repeatedly, in mid-traffic
   for (int n = 0; n < 8; n++)
@@ -473,7 +593,7 @@ int Bench::run() {
   config_.coder_mode[0] = 0;
   config_.coder_mode[1] = 0;
   configure_registers();
-  wait_for([this] { return writes_.empty() && write_state_ == 0; }, kTimeout, "configuration");
+  wait_for_writes("configuration");
   send_frames(2);
   drain("after both resets");
 
@@ -496,13 +616,17 @@ int Bench::run() {
               " frames queued, %" PRIu64 " words checked, %" PRIu64
               " expected words dropped by resets, %" PRIu64 " checked code words with several codes,"
               " up to %d symbols in flight at a reset, %d coder-domain resets with symbols in"
-              " flight, %" PRIu64
-              " first-cycle accesses, %d errors\n",
+              " flight, %" PRIu64 " first-cycle accesses, %" PRIu64
+              " frame numbers past the wrap, Rice codes with k = 10, 11 and held at the cap"
+              " %" PRIu64 " / %" PRIu64 " / %" PRIu64 ", %d errors\n",
               size_.pipes, size_.coders, int(size_.reduced), cycle_, frames_sent_, words_checked_,
               words_dropped_, packed_words_, most_in_flight_, coder_resets_in_flight_,
-              first_cycle_accesses_, errors_);
+              first_cycle_accesses_, wrapped_numbers_, rice_below_cap_, rice_at_cap_,
+              rice_held_at_cap_, errors_);
   if (coder_resets_in_flight_ == 0)
     error("no coder-domain reset hit symbols in flight");
+  if (!size_.reduced && wrapped_numbers_ == 0)
+    error("no frame number past the wrap was checked");
   if (plant_ && !planted_)
     error("no reference value was planted");
   return errors_ == 0 ? 0 : 1;
@@ -515,19 +639,22 @@ int main(int argc, char **argv) {
   Verilated::randReset(2);
   uint32_t seed = 1;
   bool plant = false;
+  bool mode_in_frame = false;
   for (int n = 1; n < argc; n++) {
     std::string arg = argv[n];
     if (arg.rfind("+seed=", 0) == 0)
       seed = uint32_t(std::strtoul(arg.c_str() + 6, nullptr, 0));
     if (arg == "+plant")
       plant = true;
+    if (arg == "+mode_in_frame")
+      mode_in_frame = true;
   }
   bool verbose = false;
   for (int n = 1; n < argc; n++)
     if (std::string(argv[n]) == "+verbose")
       verbose = true;
   Verilated::randSeed(int(seed));
-  Bench bench(seed, plant);
+  Bench bench(seed, plant, mode_in_frame);
   if (verbose)
     bench.set_verbose();
   int result = bench.run();
