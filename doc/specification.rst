@@ -409,7 +409,7 @@ The planner pads branches with cells only and never with a wire detour, because 
 the global router, which takes the shortest route in the channels. Each net's planned length is the length of its
 A* route, and replay compares the routed length with it.
 
-Latency report (``kcts-latency-report``, version 1)
+Latency report (``kcts-latency-report``, version 2)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
@@ -421,11 +421,20 @@ Latency report (``kcts-latency-report``, version 1)
      - top module, digest of the change list replayed
    * - ``entries``
      - list of ``{"pin", "mode", "corner", "edge", "target_ps", "planned_ps", "achieved_ps", "error_ps",
-       "slew_ps", "in_tolerance", "reason"}``. ``reason`` is empty only where ``in_tolerance`` is true.
+       "balance_error_ps", "slew_ps", "in_tolerance", "reason"}``. ``reason`` is empty only where ``in_tolerance``
+       is true.
    * - ``nets``
      - list of ``{"name", "planned_um", "routed_um"}``
    * - ``summary``
-     - ``{MODE: {CORNER: {"entries", "out_of_tolerance", "worst_error_ps", "spread_ps"}}}``
+     - ``{MODE: {CORNER: {"entries", "out_of_tolerance", "worst_error_ps", "worst_balance_error_ps",
+       "offset_ps": {EDGE: ps}, "spread_ps"}}}``
+
+``error_ps`` is the achieved arrival less the target. Pins driven by a trunk cell share the trunk's first stages,
+and a difference between the planner's wire model and replay's timing there moves them all alike. That common
+offset is the median, over those pins, of the achieved less the planned arrival, for each mode, corner and edge.
+``balance_error_ps`` is ``error_ps`` less the offset (pins not driven by a trunk cell get no offset), and an entry
+is in tolerance when its balance error is within ``tolerance_ps``. For example, if every entry of the functional
+mode at the slow corner arrives 13 ps after its plan, the offset is 13 ps and no entry is out of balance.
 
 Figures file (``kcts-figures``, version 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

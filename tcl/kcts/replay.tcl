@@ -772,6 +772,24 @@ proc kcts::net_lengths {block plan work} {
   return $result
 }
 
+# True when a trunk cell drives PIN
+proc kcts::trunk_driven {pin driver_of new_cells} {
+  if {![dict exists $driver_of $pin]} {
+    return 0
+  }
+  return [dict exists $new_cells [lindex [split [dict get $driver_of $pin] /] 0]]
+}
+
+proc kcts::median {values} {
+  set sorted [lsort -real $values]
+  set count [llength $sorted]
+  set middle [expr {$count / 2}]
+  if {$count % 2} {
+    return [lindex $sorted $middle]
+  }
+  return [expr {0.5 * ([lindex $sorted $middle - 1] + [lindex $sorted $middle])}]
+}
+
 proc kcts::latency_report {block problem changes changes_path results modes corners plan lengths} {
   variable route_tolerance
   json::write aligned 0
@@ -793,28 +811,53 @@ proc kcts::latency_report {block problem changes changes_path results modes corn
     dict set flagged [list [dict get $item pin] [dict get $item mode] [dict get $item corner]] [dict get $item reason]
   }
 
-  set entries {}
-  set summary [dict create]
+  # Rows driven by trunk cells share the trunk's first stages, so a timing
+  # difference there shifts them alike and leaves their balance unchanged.
+  # That common offset is the median of their errors against the plan, for
+  # each mode, corner and edge, and balance is judged after it is taken off.
+  set rows {}
+  set behind [dict create]
+  set shared [dict create]
   foreach item [dict get $changes predicted] {
     set pin [dict get $item pin]
-    set mode [dict get $item mode]
-    set corner [dict get $item corner]
-    set edge [dict get $item edge]
-    set target [dict get $item target_ps]
-    set planned [dict get $item arrival_ps]
+    set key [list [dict get $item mode] [dict get $item corner] [dict get $item edge]]
     set achieved ""
     set slew ""
-    set arrivals [dict get $results $mode-$corner arrivals]
-    if {[dict exists $arrivals $pin $edge]} {
-      lassign [dict get $arrivals $pin $edge] achieved slew
+    set arrivals [dict get $results [dict get $item mode]-[dict get $item corner] arrivals]
+    if {[dict exists $arrivals $pin [dict get $item edge]]} {
+      lassign [dict get $arrivals $pin [dict get $item edge]] achieved slew
+    }
+    if {![dict exists $behind $pin]} {
+      dict set behind $pin [trunk_driven $pin $driver_of $new_cells]
+    }
+    if {$achieved ne "" && [dict get $behind $pin]} {
+      dict lappend shared $key [expr {$achieved - [dict get $item arrival_ps]}]
+    }
+    lappend rows [list $item $key $achieved $slew]
+  }
+  set offsets [dict map {key errors} $shared {median $errors}]
+
+  set entries {}
+  set summary [dict create]
+  foreach row $rows {
+    lassign $row item key achieved slew
+    lassign $key mode corner edge
+    set pin [dict get $item pin]
+    set target [dict get $item target_ps]
+    set planned [dict get $item arrival_ps]
+    set offset 0.0
+    if {[dict get $behind $pin] && [dict exists $offsets $key]} {
+      set offset [dict get $offsets $key]
     }
     if {$achieved eq ""} {
       set error_ps ""
+      set balance_ps ""
       set in_tolerance 0
       set reason unexplained
     } else {
       set error_ps [expr {$achieved - $target}]
-      set in_tolerance [expr {abs($error_ps) <= $tolerance}]
+      set balance_ps [expr {$error_ps - $offset}]
+      set in_tolerance [expr {abs($balance_ps) <= $tolerance}]
       set reason ""
     }
     if {!$in_tolerance && $achieved ne ""} {
@@ -829,7 +872,7 @@ proc kcts::latency_report {block problem changes changes_path results modes corn
           lassign [dict get $lengths [dict get $net_of $step]] planned_um routed_um
           set excess [expr {$routed_um - $planned_um}]
           if {abs($excess) > max([dict get $route_tolerance um], [dict get $route_tolerance ratio] * $planned_um)
-              && ($excess > 0) == ($error_ps > 0)} {
+              && ($excess > 0) == ($balance_ps > 0)} {
             set reason route_length
             break
           }
@@ -845,10 +888,10 @@ proc kcts::latency_report {block problem changes changes_path results modes corn
     }
     lappend entries [json::write object pin [json_text $pin] mode [json_text $mode] corner [json_text $corner] \
       edge [json_text $edge] target_ps [json_number $target] planned_ps [json_number $planned] \
-      achieved_ps [json_number $achieved] error_ps [json_number $error_ps] slew_ps [json_number $slew] \
-      in_tolerance [json_bool $in_tolerance] reason [json_text $reason]]
-    set rows [expr {[dict exists $summary $mode $corner] ? [dict get $summary $mode $corner] : {}}]
-    dict set summary $mode $corner [linsert $rows end [list $pin $edge $achieved $error_ps $in_tolerance]]
+      achieved_ps [json_number $achieved] error_ps [json_number $error_ps] balance_error_ps [json_number $balance_ps] \
+      slew_ps [json_number $slew] in_tolerance [json_bool $in_tolerance] reason [json_text $reason]]
+    set previous [expr {[dict exists $summary $mode $corner] ? [dict get $summary $mode $corner] : {}}]
+    dict set summary $mode $corner [linsert $previous end [list $pin $edge $achieved $error_ps $balance_ps $in_tolerance]]
   }
 
   set summary_json {}
@@ -858,18 +901,20 @@ proc kcts::latency_report {block problem changes changes_path results modes corn
       set count 0
       set out_of 0
       set worst 0
+      set worst_balance 0
       set spread 0
       set by_edge [dict create]
       foreach row $rows {
-        lassign $row pin edge achieved error_ps in_tolerance
+        lassign $row pin edge achieved error_ps balance_ps in_tolerance
         if {$edge eq "rise"} {
           incr count
         }
         if {!$in_tolerance} {
           incr out_of
         }
-        if {$error_ps ne "" && abs($error_ps) > $worst} {
-          set worst [expr {abs($error_ps)}]
+        if {$error_ps ne ""} {
+          set worst [expr {max($worst, abs($error_ps))}]
+          set worst_balance [expr {max($worst_balance, abs($balance_ps))}]
         }
         if {$achieved ne ""} {
           dict lappend by_edge $edge $achieved
@@ -878,8 +923,15 @@ proc kcts::latency_report {block problem changes changes_path results modes corn
       dict for {edge values} $by_edge {
         set spread [expr {max($spread, [tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values])}]
       }
+      set offset_json {}
+      foreach edge {rise fall} {
+        if {[dict exists $offsets [list $mode $corner $edge]]} {
+          lappend offset_json $edge [json_number [dict get $offsets [list $mode $corner $edge]]]
+        }
+      }
       lappend corner_json $corner [json::write object entries $count out_of_tolerance $out_of \
-        worst_error_ps [json_number $worst] spread_ps [json_number $spread]]
+        worst_error_ps [json_number $worst] worst_balance_error_ps [json_number $worst_balance] \
+        offset_ps [json::write object {*}$offset_json] spread_ps [json_number $spread]]
     }
     lappend summary_json $mode [json::write object {*}$corner_json]
   }
@@ -889,7 +941,7 @@ proc kcts::latency_report {block problem changes changes_path results modes corn
     lappend nets_json [json::write object name [json_text $name] planned_um [json_number $planned_um] \
       routed_um [json_number $routed_um]]
   }
-  return [json::write object format [json_text kcts-latency-report] version 1 \
+  return [json::write object format [json_text kcts-latency-report] version 2 \
     design [json_text [$block getName]] changes_digest [json_text [file_digest $changes_path]] \
     entries [json::write array {*}$entries] nets [json::write array {*}$nets_json] \
     summary [json::write object {*}$summary_json]]
