@@ -90,7 +90,8 @@ run that covers each row. A row whose test does not exist yet says so.
        once the topology is fixed.
      - ``make view-hold``: on the a1 trunk at 1090 ps, the 20 worst cross-partition input pins read up to 22.6 ps
        (fast) and 37.6 ps (slow) more hold slack through the views than flat, inside the 45 ps hold margin of
-       repair at the fast corner (``runs/trunk-a1.md``)
+       repair at the fast corner. Traced at the worst pin, most of it is the 5 % derate that a view's hold check
+       arc cannot carry (12.0 ps at fast) and the late clock-to-output arc used for hold (``runs/trunk-a1.md``)
    * - D1
      - Post-tree repair with both corners loaded sees coder launches 45 ps late at fast, so a -30 ps hold path
        reads +15 ps and is left alone, and pipeline-to-coder paths get 45 ps of needless delay.

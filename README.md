@@ -83,10 +83,11 @@ What is met and what is open:
 | item | status and reason |
 |---|---|
 | planned skew | The trunk trades skew for setup slack within the skew target, so its worst skew (90.1 ps) is well above the planner's floor (23.7 ps at slow). In the test mode at the slow corner this is 57.9 % of the baseline, the narrowest of the bars. A balanced plan of the earlier masters reached 13 to 19 % (`runs/trunk-a1-earlier.md`, third run). |
-| replay offset | Every entry arrives 10 to 23 ps after its planned time, with a spread of 8 to 11 ps, so the replay report marks 134 of 152 rows unexplained. Export does not pass the port's input transition (the planner takes 10 ps where the SDC sets 20 ps) and leaves the divider's output net out of `clock_nets`, which the planner rebuilds; the rest of the offset is not traced. Achieved arrivals come from parasitics estimated on the global routes. |
+| replay offset | In replay's timing every trunk-driven pin arrives 13 to 23 ps after its plan. The latency report (format 2) takes this common offset off before it judges balance, and on the a1 change list 24 of 152 rows are still out of tolerance without a reason, by 3.0 to 5.7 ps against a 3 ps tolerance (`runs/trunk-a1.md`, replayed at b53680e). Replay's arrivals come from parasitics estimated on the global routes, and the planner's wire model is the platform's layer RC, 52 to 63 ps slower at the entries than extraction of the same wires. The planner also takes a 10 ps root slew where the SDC sets 20 ps, and export leaves the divider's output net out of `clock_nets`. |
+| trunk rerouted by the top's routing | The routing stage removes every wire and routes again, and the global router gives the clock layers (M4 and up) only to clock nets that reach no register, so trunk nets to entries and registers end partly on M2 and M3 (`kcts_42_net2`: 55 um on M2, planned and replayed on M4). Final arrivals at the entries are 28 to 35 ps before the plan, and some trunk slews rise (28 to 53 ps at `kcts_41_launch/A`). Keeping replay's wires stopped the detailed router with DRT-0206, and routing the trunk first did not survive the second global route; neither is in the flow. |
 | entry slew window | One entry (`g_coder2.u_coder2/clk`, 53.7 ps at slow) ends above the window's 45 ps top after replay; the limit of 60 ps holds. |
 | pair flag reason | A pair that had enough hold before the trunk but ends below the margin through the derate on the unshared trunk has no reason of its own; the planner gives `scheduled_offset` or `corner_conflict`. Hold flags are listed per pin pair, which makes the list long. |
-| timing views against flat timing (R11, D1) | On cross-partition input pins the views read up to 22.6 ps (fast) and 37.6 ps (slow) more hold slack than flat timing (the flow repairs to a 45 ps margin). On pins fed from chip ports the views read 160 to 320 ps less slack on the coders' configuration inputs, probably because the chip-port budgets count from the registers' mean arrival, which differs between the two; not traced. |
+| timing views against flat timing (R11, D1) | On cross-partition input pins the views read up to 22.6 ps (fast) and 37.6 ps (slow) more hold slack than flat timing, and the flow repairs to a 45 ps margin, which does not cover the slow figure. At the worst pin most of it is the capture partition's 5 % derate, which a view's hold check arc cannot carry (12.0 ps at fast, 23.5 ps at slow), and the late clock-to-output arc that the view also gives for hold. On pins fed from chip ports the views read 0 to 40 ps (fast) and 17 to 90 ps (slow) less slack on the trunk, and 164 to 401 ps less on the baseline, because the signoff SDC helper picks the mean-arrival reference of the port budgets among the top's own registers in `openroad` and among all registers in `sta`. |
 | partition clock slews | The partition flow buffers long clock wires and upsizes clock drivers after the tree to hold 48 ps, and the tree is not balanced again, so imgpipe's internal insertion spread grew from 26 to 68 ps. |
 | trunk routing rule | Only the spacing is doubled, because the kit's width tables allow no width between the minimum and five times it. The global router may drop the rule on a congested net, and signoff holds such nets to the LEF spacing only. |
 | planner near the floor | With targets 1 to 5.5 ps above the floor, 16 development variants miss by at most 1.9 ps, and by 4.3 ps in one case 1 ps above the floor; pad steps below 15 to 25 ps do not exist in the library. |

@@ -57,7 +57,7 @@ trunk's cells in orange.
 The replay report (functional mode, rising edge) shows every entry 10 to 21 ps after its target at the slow corner
 and 14 to 23 ps at the fast one. The spread of those errors, 11 and 8 ps, is what the replay adds to the planned
 skew. The entry slews are 11 to 54 ps, and one (`g_coder2.u_coder2/clk`, 53.7 ps at slow) is above the 45 ps top of
-the window. The report marks 134 of its 152 rows unexplained, because of the common offset, and the 8 rows of
+the window. The report (format 1) marks 134 of its 152 rows unexplained, because of the common offset, and the 8 rows of
 `g_pipe3.u_pipe3/clk` `corner_conflict`.
 
 ## Layout and logic checks
@@ -90,6 +90,76 @@ hold slack through the views, each timed flat by the judge):
 
 The views are optimistic by up to 22.6 ps at the fast corner, where hold binds, which the 45 ps repair margin
 covers. The largest differences are at the coders' handshake and the pipelines' credit and reset inputs.
+
+We traced the differences afterwards in single-corner sessions on the same databases. At
+`g_pipe1.u_pipe1/credit` (fast) the views read 15.6 ps more at capture and 6.8 ps more at launch. The capture
+term is mostly the derate: a view's hold is a check arc, and the top's 5 % derates act on cell and net delays
+only, so the capture partition's internal clock and data lose theirs (12.0 ps at fast, 23.5 ps at slow). The rest
+is entry slew, since the view's arcs were written at a 20 ps clock slew and the pin sees 38 ps. At launch, the view
+has one clock-to-output arc, the late one, which the top also uses for hold (188.8 ps against 182.9 ps early,
+timed alone).
+
+On inputs fed from chip ports the views read less slack than flat, 0 to 40 ps at fast and 17 to 90 ps at slow on
+this trunk. The port budgets count from `at_mean_arrival clk_root`, and the reference register differs. In an
+`openroad` session the signoff SDC helper skips the partitions (block masters), so the mean covers the top's five
+clock sinks and picks `core_sync[0]`, while in `sta` every partition register and memory counts (the shift is
+22.1 ps at fast and 53.4 ps at slow). The 160 to 320 ps given here first was the baseline's difference, 164 to 206
+ps at fast, because the stock tree clocks the top's registers about 190 ps before the partitions' mean.
+
+## Replay report, format 2
+
+The latency report now judges balance after the common offset of the trunk-driven pins is taken off (see the
+specification's latency report). The same change list was replayed again at commit b53680e on the same placed
+database, into a scratch folder. The achieved arrivals were identical to the flow's replay to the last digit.
+
+| mode, corner | offset rise / fall | out of tolerance, format 1 / 2 | worst balance error |
+|---|---|---|---|
+| func slow | 13.0 / 18.1 ps | 34 / 8 | 11.9 ps (`g_pipe3.u_pipe3/clk`, `corner_conflict`) |
+| func fast | 17.4 / 21.1 ps | 34 / 4 | 7.8 ps (the same) |
+| test slow | 15.5 / 22.6 ps | 38 / 14 | 6.5 ps |
+| test fast | 18.4 / 23.3 ps | 36 / 8 | 4.8 ps |
+
+Of the 34 rows now out of tolerance, 8 are `corner_conflict` (`g_pipe3`, planned), 2 `route_length` and 24
+`unexplained`, with balance errors of 3.0 to 5.7 ps against a tolerance of 3 ps. The largest is
+`g_pipe1.u_pipe1/clk` in the test mode at slow (-5.7 ps). Six of the 24 are the test clock's enable registers,
+which no trunk cell drives.
+
+## Trunk wires after top routing
+
+The top flow's routing stage removes every wire and routes the whole top again, trunk included. The global router
+gives the clock layer range (M4 and up) only to clock nets that reach no register, so every trunk net that ends at
+an entry or a top register is routed as a signal net. Replay had routed them on M4 and M5, and the final chip has
+several on M2 and M3 (report_wire_length on `4_cts.odb` and `final.odb`):
+
+| net | replay | final |
+|---|---|---|
+| `kcts_42_net2` (to the divider and `kcts_41_launch`) | 77.7 um, M4 55.0, M5 21.8 | 78.6 um, M2 55.3, M3 23.3 |
+| `kcts_36_net4` (to the synchronisers) | 46.3 um, M4 34.0, M5 10.9 | 46.7 um, M2 34.7, M3 12.0 |
+| `kcts_24_net1` (to `g_pipe1`) | 72.2 um, M4 33.7, M5 38.4 | 71.9 um, M3 38.5, M4 31.2 |
+| `kcts_41_net1` (between trunk buffers) | 57.7 um, M4 5.6, M5 51.9 | 57.5 um, M4 5.3, M5 51.9 |
+
+The clock arrival at a few pins in one `openroad` session each (functional mode, slow corner), on the replayed
+database with parasitics extracted from its trunk wires and on the final chip with the flow's SPEF:
+
+| pin | planned | replay report (estimate) | replay, extracted | final |
+|---|---|---|---|---|
+| `g_pipe0.u_pipe0/clk` | 350.1 | 363.1 | 297.7 | 322.5 |
+| `g_pipe1.u_pipe1/clk` | 314.3 | 324.1 | 255.3 | 286.3 |
+| `g_coder0.u_coder0/clk` | 457.8 | 470.6 | 395.6 | 425.3 |
+| `g_merge.u_merge/clk` | 370.4 | 383.8 | 307.3 | 335.7 |
+| `core_sync[0]` clock pin | 593.1 | 608.4 | 538.6 | 564.2 |
+| slew at `kcts_41_launch/A` | | | 28.0 | 53.4 |
+
+The planner's wire model (the platform's layer RC) is slower than extraction of the same wires by 52 to 63 ps at
+these pins, and the final chip sits between the two. The rerouting on M2 and M3 and the neighbours' coupling add
+about 30 ps and raise some slews (53.4 ps at `kcts_41_launch/A`). The offsets are nearly common, so the judged
+skew stayed close to the plan (90.1 against 93.5 ps predicted).
+
+Two ways to keep the trunk on its layers were tried on `5_repair.odb` and left out. Keeping the replay's wires on
+dont-touch nets through global and detailed routing stopped the detailed router with DRT-0206 (a broken
+connection on `clk_root`). Routing the trunk nets first with the clock range and the rest afterwards, or again
+incrementally, gave the trunk nets the same low-layer routes, because each call of the global router routed every
+net again.
 
 ## Not checked
 
