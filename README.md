@@ -76,7 +76,7 @@ What is met and what is open:
 | `make full ARRANGEMENT=a1` from a clean checkout | run in a clean clone; it was stopped once after the baseline for the period change and started again, keeping the partitions by their digests |
 | baseline sign-off placement and routing | met (`runs/baseline-a1.md`) |
 | second release: a2 and the netlist drop | not started |
-| CI of about twenty minutes | open: rehearsals of `.ci/run` from clean clones passed in 28.2 minutes at 62cc7fa (beside the full-size run), 33.1 minutes at 74dec1b and 32.1 minutes at db792e1 (alone), against 20.5 minutes at an earlier commit |
+| CI of about twenty minutes | open: CI passed in 22.0 minutes (1317 s) at 4079fa3; rehearsals of `.ci/run` from clean clones on this host took 28.2 to 33.1 minutes |
 
 ## Known issues
 
@@ -97,7 +97,7 @@ What is met and what is open:
 | partition hold | Fast-corner hold inside the partitions is 8.9 to 16.7 ps after repair to 15 ps. |
 | memories | The fakeram view is typical only and is derated 10 % at both corners; memory clock pins get no pulse-width check. |
 | chip port hold | Left to flat timing; the repair sessions skip it and no bar covers it (baseline -7.3 to -130.0 ps, trunk -1.3 ps at fast). |
-| test bench coverage | The strmerge frame number never wraps past 127 in one run, a fault in the coder's Rice parameter cap was caught only with a seed other than the default, and the rule that a coder mode is written only between frames is followed by the testbench but not asserted. |
+| test bench coverage | The full runs now wrap every lane's frame number past 255, hold the adaptive Rice parameter at 10, 11 and its cap, and fail on a coder mode write inside a frame; Rice cap and frame counter faults planted by hand in copies of the RTL fail the default seed. Left open: no rule or check covers when the frame number enable (0x801) may be written, the monitor's frame starts when the first result enters the coder's input FIFO, the reduced masters have neither feature, and RTL faults are not rows of the planted-fault table. |
 | reduced RTL copies | The reduced configuration keeps its original blocks inside generate blocks (about 25 to 45 lines a master), so that CI's reduced chip did not change when the full masters grew. |
 | utilisation | About 65 % counts the memories; standard cells beside them were at 52 to 55 % in the second partition run and were not measured again. |
 | export timing pairs | Top-level wires come from placement estimates. KCTS-12 for a mode whose corner has no table cannot be reached through export's options. |
