@@ -7,9 +7,51 @@ source $::env(TOP_ROOT)/flow/top/load.tcl
 source $::env(PLATFORM_DIR)/fastroute.tcl
 set depth [expr {[info exists ::env(TOP_DEPTH)] ? $::env(TOP_DEPTH) : "detailed"}]
 
+# Global routes of the trunk
+# The global router gives the clock layers only to clock nets that reach no
+# register, so it would move every trunk net that ends at an entry or a
+# register down to M2 and M3. The guides that replay left on dont-touch nets
+# are saved here and put back after global routing, wherever they still reach
+# every pin of the net. The stock tree leaves no guides.
+proc reaches {box boxes} {
+  foreach other $boxes {
+    lassign $other x0 y0 x1 y1
+    if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set block [ord::get_db_block]
+set kept [dict create]
+foreach net [$block getNets] {
+  if {![$net isDoNotTouch] || [llength [$net getGuides]] == 0} continue
+  set guides {}
+  set boxes {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [lindex $boxes end] \
+      [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  set whole 1
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    if {![reaches [$term getBBox] $boxes]} {
+      set whole 0
+    }
+  }
+  if {$whole} {
+    dict set kept [$net getName] $guides
+  } else {
+    puts "route: the guides of [$net getName] miss a pin, so it is routed again"
+  }
+}
+puts "route: keeping the guides of [dict size $kept] nets"
+
 # Wires that a tree step left are routed again, because post-tree repair
-# legalises cells under them (the trunk's replay routes; the stock tree has none)
-foreach net [[ord::get_db_block] getNets] {
+# legalises cells under them
+foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
@@ -17,6 +59,18 @@ foreach net [[ord::get_db_block] getNets] {
 # Global routing
 pin_access
 global_route -congestion_report_file $::env(TOP_REPORTS)/congestion.rpt -verbose
+dict for {name guides} $kept {
+  set net [$block findNet $name]
+  $net clearGuides
+  foreach item $guides {
+    lassign $item layer via corners congested jumper term
+    set box [odb::Rect]
+    $box init {*}$corners
+    set guide [odb::dbGuide_create $net $layer $via $box $congested]
+    $guide setIsJumper $jumper
+    $guide setIsConnectedToTerm $term
+  }
+}
 write_db $::env(TOP_GRT)
 
 # Detailed routing
