@@ -185,6 +185,11 @@ was read. After a failure during editing the session is rolled back. Finally
 it estimates parasitics from the routes and writes the latency report, timing each mode and corner in its own
 ``sta`` process.
 
+The trunk's global routes stay in the database as guides. A flow that routes the whole top afterwards must put
+them back after its own global routing, because the global router gives the clock layers only to clock nets that
+reach no register, and would otherwise move every trunk net that ends at an entry or a register to the lowest
+signal layers. The top flow does this for every dont-touch net whose guides still reach all of its pins.
+
 File formats
 ------------
 

@@ -787,7 +787,7 @@ proc kcts::median {values} {
   if {$count % 2} {
     return [lindex $sorted $middle]
   }
-  return [expr {0.5 * ([lindex $sorted $middle - 1] + [lindex $sorted $middle])}]
+  return [expr {0.5 * ([lindex $sorted [expr {$middle - 1}]] + [lindex $sorted $middle])}]
 }
 
 proc kcts::latency_report {block problem changes changes_path results modes corners plan lengths} {
