@@ -45,3 +45,6 @@ foreach(variant fingerprint moved_instance missing_master missing_pin occupied_s
   add_test(NAME r8_${variant} COMMAND ${TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/tcl/r8_replay.tcl ${variant})
   set_tests_properties(r8_${variant} PROPERTIES LABELS tcl TIMEOUT 1800 ENVIRONMENT "${TCL_ENVIRONMENT}")
 endforeach()
+
+add_test(NAME latency_report COMMAND ${TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/tcl/latency_report.tcl)
+set_tests_properties(latency_report PROPERTIES LABELS tcl TIMEOUT 1800 ENVIRONMENT "${TCL_ENVIRONMENT}")
