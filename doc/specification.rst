@@ -426,20 +426,25 @@ Latency report (``kcts-latency-report``, version 2)
      - top module, digest of the change list replayed
    * - ``entries``
      - list of ``{"pin", "mode", "corner", "edge", "target_ps", "planned_ps", "achieved_ps", "error_ps",
-       "balance_error_ps", "slew_ps", "in_tolerance", "reason"}``. ``reason`` is empty only where ``in_tolerance``
-       is true.
+       "balance_error_ps", "slew_ps", "in_tolerance", "reason"}``
    * - ``nets``
      - list of ``{"name", "planned_um", "routed_um"}``
    * - ``summary``
      - ``{MODE: {CORNER: {"entries", "out_of_tolerance", "worst_error_ps", "worst_balance_error_ps",
        "offset_ps": {EDGE: ps}, "spread_ps"}}}``
 
-``error_ps`` is the achieved arrival less the target. Pins driven by a trunk cell share the trunk's first stages,
-and a difference between the planner's wire model and replay's timing there moves them all alike. That common
-offset is the median, over those pins, of the achieved less the planned arrival, for each mode, corner and edge.
-``balance_error_ps`` is ``error_ps`` less the offset (pins not driven by a trunk cell get no offset), and an entry
-is in tolerance when its balance error is within ``tolerance_ps``. For example, if every entry of the functional
-mode at the slow corner arrives 13 ps after its plan, the offset is 13 ps and no entry is out of balance.
+``error_ps`` is the achieved arrival less the target. Pins driven by a trunk cell (a new cell of the change list)
+share the trunk's first stages, and a difference between the planner's wire model and replay's timing there moves
+them all alike. That common offset is the median, over those pins, of the achieved less the planned arrival, for
+each mode, corner and edge (the mean of the two middle values for an even count). ``balance_error_ps`` is
+``error_ps`` less the offset (pins not driven by a trunk cell get no offset), and an entry is in tolerance exactly
+when the magnitude of its balance error is at most ``tolerance_ps``. ``reason`` is empty exactly where
+``in_tolerance`` is true. For example, if every entry of the functional mode at the slow corner arrives 13 ps
+after its plan, the offset is 13 ps and no entry is out of balance.
+
+In the summary, ``entries`` counts the rows of a mode and corner (both edges) and ``out_of_tolerance`` those of
+them out of tolerance. ``worst_error_ps`` and ``worst_balance_error_ps`` are the largest magnitudes, and
+``spread_ps`` is the largest difference between two achieved arrivals of the same edge.
 
 Figures file (``kcts-figures``, version 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

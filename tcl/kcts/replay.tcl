@@ -906,9 +906,7 @@ proc kcts::latency_report {block problem changes changes_path results modes corn
       set by_edge [dict create]
       foreach row $rows {
         lassign $row pin edge achieved error_ps balance_ps in_tolerance
-        if {$edge eq "rise"} {
-          incr count
-        }
+        incr count
         if {!$in_tolerance} {
           incr out_of
         }
