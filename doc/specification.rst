@@ -178,7 +178,7 @@ kcts::replay
 Run in a session that has just read the placed database (not the one that export ran in). Replay recomputes the
 fingerprint and checks every item of the change list against the database before the first edit. It then creates the
 cells and nets, moves the listed clock cells, legalizes the new cells with every other cell locked, marks the trunk
-dont-touch, sets the non-default rule on every trunk net, and routes the clock nets (global route, then detailed
+dont-touch, makes the new cells FIRM so that later legalization leaves them under their routes, sets the non-default rule on every trunk net, and routes the clock nets (global route, then detailed
 route of those nets). It compares the clock sense of every entry in every mode with the start database and refuses
 a change (KCTS-32) before writing. It writes the database to ``-out``, which must not exist yet, and never to the file that
 was read. After a failure during editing the session is rolled back. Finally
@@ -188,7 +188,7 @@ it estimates parasitics from the routes and writes the latency report, timing ea
 The trunk's global routes stay in the database as guides. A flow that routes the whole top afterwards must put
 them back after its own global routing, because the global router gives the clock layers only to clock nets that
 reach no register, and would otherwise move every trunk net that ends at an entry or a register to the lowest
-signal layers. The top flow does this for every dont-touch net whose guides still reach all of its pins.
+signal layers. The top flow does this for every dont-touch net whose pins all still lie under a guide on their own layer.
 
 File formats
 ------------

@@ -11,12 +11,14 @@ set depth [expr {[info exists ::env(TOP_DEPTH)] ? $::env(TOP_DEPTH) : "detailed"
 # The global router gives the clock layers only to clock nets that reach no
 # register, so it would move every trunk net that ends at an entry or a
 # register down to M2 and M3. The guides that replay left on dont-touch nets
-# are saved here and put back after global routing, wherever they still reach
-# every pin of the net. The stock tree leaves no guides.
-proc reaches {box boxes} {
-  foreach other $boxes {
-    lassign $other x0 y0 x1 y1
-    if {[$box xMin] <= $x1 && [$box xMax] >= $x0 && [$box yMin] <= $y1 && [$box yMax] >= $y0} {
+# are saved here and put back after global routing, wherever each pin still
+# lies under a guide on its own layer. The stock tree leaves no guides.
+proc covered {box layers guides} {
+  foreach guide $guides {
+    lassign $guide layer via corners
+    lassign $corners x0 y0 x1 y1
+    if {[$layer getName] in $layers && [$box xMin] <= $x1 && [$box xMax] >= $x0 &&
+        [$box yMin] <= $y1 && [$box yMax] >= $y0} {
       return 1
     }
   }
@@ -28,23 +30,33 @@ set kept [dict create]
 foreach net [$block getNets] {
   if {![$net isDoNotTouch] || [llength [$net getGuides]] == 0} continue
   set guides {}
-  set boxes {}
   foreach guide [$net getGuides] {
     set box [$guide getBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    lappend guides [list [$guide getLayer] [$guide getViaLayer] [lindex $boxes end] \
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
       [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
   }
   set whole 1
-  foreach term [concat [$net getITerms] [$net getBTerms]] {
-    if {![reaches [$term getBBox] $boxes]} {
+  foreach iterm [$net getITerms] {
+    set layers {}
+    foreach mpin [[$iterm getMTerm] getMPins] {
+      foreach shape [$mpin getGeometry] {
+        lappend layers [[$shape getTechLayer] getName]
+      }
+    }
+    if {![covered [$iterm getBBox] $layers $guides]} {
+      set whole 0
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set layers [lmap bpin [$bterm getBPins] {[[lindex [$bpin getBoxes] 0] getTechLayer] getName}]
+    if {![covered [$bterm getBBox] $layers $guides]} {
       set whole 0
     }
   }
   if {$whole} {
     dict set kept [$net getName] $guides
   } else {
-    puts "route: the guides of [$net getName] miss a pin, so it is routed again"
+    puts "route: a pin of [$net getName] has left its guides, so the net is routed again"
   }
 }
 puts "route: keeping the guides of [dict size $kept] nets"

@@ -605,12 +605,14 @@ proc kcts::connect_supplies {block plan} {
   }
 }
 
-# the trunk is dont-touch so later repair leaves it as planned
+# The trunk is dont-touch so later repair leaves it as planned, and its new
+# cells are FIRM so that later legalisation leaves them under their routes.
 proc kcts::mark_trunk {block plan flag} {
   dict for {name cell} [dict get $plan new_cells] {
     set inst [$block findInst $name]
     if {$inst ne "NULL"} {
       $inst setDoNotTouch $flag
+      $inst setPlacementStatus [expr {$flag ? "FIRM" : "PLACED"}]
     }
   }
   dict for {name item} [dict get $plan nets] {
