@@ -45,25 +45,27 @@ pins through the timing views, as post-tree repair sees them, and flat by the ju
 ## Results
 
 The figures below come from `make full ARRANGEMENT=a1 TOP_THREADS=8`, run in a clean clone at commit 6930de4
-(`runs/baseline-a1.md`, `runs/trunk-a1.md`, partitions in `runs/partition-full.md`, third run). The chip has
+(`runs/baseline-a1.md`, partitions in `runs/partition-full.md`, third run), and for the trunk from the second run
+in that clone at commit 9a4133b, which keeps the trunk's routes through the top's routing (`runs/trunk-a1.md`).
+That run also routed the baseline again, and its database and figures came out byte for byte the same. The chip has
 119,867 cells and 26 memories, and its core period is 1090 ps, where the baseline's worst slack is -87.3 ps (8.0 %).
 Both flows were judged by `flow/judge` in fresh `sta` processes, one per mode and corner, on the routed and
 extracted chip with 5 % derates.
 
 | bar (every mode and corner) | baseline | trunk | status |
 |---|---|---|---|
-| cross-partition skew at most 70 % of the baseline's | 272.7 / 161.4 / 155.8 / 103.0 ps | 90.1 / 43.0 / 90.1 / 43.0 ps | met (27 to 58 %) |
-| no clock transition violation (60 ps) | 11 / 7 / 9 / 5 | 0 | met |
+| cross-partition skew at most 70 % of the baseline's | 272.7 / 161.4 / 155.8 / 103.0 ps | 89.9 / 42.8 / 89.9 / 42.8 ps | met (27 to 58 %) |
+| no clock transition violation (60 ps) | 11 / 7 / 9 / 5 | 0 (worst 57.1 / 41.3 ps) | met |
 | no clock capacitance or pulse-width violation | 0 | 0 | met |
 | no cross-partition hold violation | 0 | 0 | met |
-| cross-partition setup TNS no worse | -50.0 / 0 / 0 / 0 ps | 0 | met |
-| insertion delay at most 105 % | 1045.6 / 574.9 / 878.8 / 488.3 ps | 654.1 / 386.6 / 688.9 / 405.0 ps | met |
+| cross-partition setup TNS no worse | -50.0 / 0 / 0 / 0 ps | -46.3 / 0 / 0 / 0 ps | met, by 3.7 ps |
+| insertion delay at most 105 % | 1045.6 / 574.9 / 878.8 / 488.3 ps | 649.4 / 379.3 / 681.9 / 396.7 ps | met |
 | clock-cell area at most 103 % | 612.4 / 608.9 um2 | 605.8 / 605.6 um2 | met |
 
 Columns are func slow, func fast, test slow and test fast (area: func, test). All 32 bars are met. The trunk's
 skew is partly planned: the planner moved entry targets by slack to clear the cross-partition setup miss that a
-balanced trunk would have left, and the worst pair is that planned offset. Export took 17 s, the plan 190 s, replay
-307 s. Both tops pass `signoff run --only placement,routing`, and the trunk top also `frozen` with the logic kept
+balanced trunk would have left, and the worst pair is that planned offset. Export took 17 s, the plan 202 s, replay
+207 s. Both tops pass `signoff run --only placement,routing`, and the trunk top also `frozen` with the logic kept
 against the placed start database.
 
 What is met and what is open:
@@ -76,15 +78,15 @@ What is met and what is open:
 | `make full ARRANGEMENT=a1` from a clean checkout | run in a clean clone; it was stopped once after the baseline for the period change and started again, keeping the partitions by their digests |
 | baseline sign-off placement and routing | met (`runs/baseline-a1.md`) |
 | second release: a2 and the netlist drop | not started |
-| CI of about twenty minutes | open: CI passed in 22.0 minutes (1317 s) at 4079fa3; rehearsals of `.ci/run` from clean clones on this host took 28.2 to 33.1 minutes |
+| CI of about twenty minutes | open: CI passed in 22.0 minutes (1317 s) at 4079fa3; rehearsals of `.ci/run` from clean clones on this host took 28.2 to 33.1 minutes, and 34 minutes at 9a4133b beside two full-size flows |
 
 ## Known issues
 
 | item | status and reason |
 |---|---|
-| planned skew | The trunk trades skew for setup slack within the skew target, so its worst skew (90.1 ps) is well above the planner's floor (23.7 ps at slow). In the test mode at the slow corner this is 57.9 % of the baseline, the narrowest of the bars. A balanced plan of the earlier masters reached 13 to 19 % (`runs/trunk-a1-earlier.md`, third run). |
+| planned skew | The trunk trades skew for setup slack within the skew target, so its worst skew (89.9 ps) is well above the planner's floor (23.7 ps at slow). In the test mode at the slow corner this is 57.7 % of the baseline, the narrowest of the bars. A balanced plan of the earlier masters reached 13 to 19 % (`runs/trunk-a1-earlier.md`, third run). |
 | replay offset | In replay's timing every trunk-driven pin arrives 13 to 23 ps after its plan. The latency report (format 2) takes this common offset off before it judges balance, and on the a1 change list 24 of 152 rows are still out of tolerance without a reason, by 3.0 to 5.7 ps against a 3 ps tolerance (`runs/trunk-a1.md`, replayed at b53680e). Replay's arrivals come from parasitics estimated on the global routes, and the planner's wire model is the platform's layer RC, 52 to 63 ps slower at the entries than extraction of the same wires. The planner also takes a 10 ps root slew where the SDC sets 20 ps, and export leaves the divider's output net out of `clock_nets`. |
-| trunk rerouted by the top's routing | The routing stage removes every wire and routes again, and the global router gives the clock layers (M4 and up) only to clock nets that reach no register, so trunk nets to entries and registers end partly on M2 and M3 (`kcts_42_net2`: 55 um on M2, planned and replayed on M4). Final arrivals at the entries are 28 to 35 ps before the plan, and some trunk slews rise (28 to 53 ps at `kcts_41_launch/A`). Keeping replay's wires stopped the detailed router with DRT-0206, and routing the trunk first did not survive the second global route; neither is in the flow. |
+| trunk routes through the top's routing | The global router gives the clock layers only to clock nets that reach no register, so the routing stage puts replay's guides back after its own global routing, for dont-touch nets whose pins all still lie under a guide on their own layer (a1: all 47; r1 in CI: 33 of 34). A net whose pin has moved is routed as a signal net, possibly on M2 and M3. The global router does not reserve room for the guides it gets back, which the detailed router then resolves (0 violations on a1). The trunk's M4 wires add coupling to the signal nets beside them: on a1 one 328 um pipeline edge net gained 14 fF and 97 ps, which set the cross-partition setup TNS to -46.3 ps against the baseline's -50.0 ps. |
 | entry slew window | One entry (`g_coder2.u_coder2/clk`, 53.7 ps at slow) ends above the window's 45 ps top after replay; the limit of 60 ps holds. |
 | pair flag reason | A pair that had enough hold before the trunk but ends below the margin through the derate on the unshared trunk has no reason of its own; the planner gives `scheduled_offset` or `corner_conflict`. Hold flags are listed per pin pair, which makes the list long. |
 | timing views against flat timing (R11, D1) | On cross-partition input pins the views read up to 22.6 ps (fast) and 37.6 ps (slow) more hold slack than flat timing, and the flow repairs to a 45 ps margin, which does not cover the slow figure. At the worst pin most of it is the capture partition's 5 % derate, which a view's hold check arc cannot carry (12.0 ps at fast, 23.5 ps at slow), and the late clock-to-output arc that the view also gives for hold. On pins fed from chip ports the views read 0 to 40 ps (fast) and 17 to 90 ps (slow) less slack on the trunk, and 164 to 401 ps less on the baseline, because the signoff SDC helper picks the mean-arrival reference of the port budgets among the top's own registers in `openroad` and among all registers in `sta`. |

@@ -1,15 +1,69 @@
 # Trunk on a1 at 1090 ps
 
-The trunk was built by the same `make full ARRANGEMENT=a1 TOP_THREADS=8` run as the frozen baseline of
+The trunk was first built by the same `make full ARRANGEMENT=a1 TOP_THREADS=8` run as the frozen baseline of
 `runs/baseline-a1.md`, in a clean clone at commit 6930de4: the top flow's trunk stages (`kcts::export`, `kcts-plan`
 and `kcts::replay` in flow/top/cts_trunk.sh), then the same single-corner repair rounds, routing and extraction as
 the baseline, and the judge. The settings file was derived by the flow from the baseline's judged figures, so the
-plan aimed at 70 % of the baseline's skew and at most 105 % of its insertion delay. Nothing in the tool or the flow
-was changed between the baseline and the trunk. The judge's figures files and the bars are in `runs/trunk-a1/`,
+plan aimed at 70 % of the baseline's skew and at most 105 % of its insertion delay. The second run, at commit
+9a4133b in the same clone, keeps the trunk's global routes through the top's routing (below). The judge's figures
+files and the bars of the second run are in `runs/trunk-a1/`, those of the first in `runs/trunk-a1-6930de4/`, each
 copied unchanged from `build/judge/a1`. The earlier trunk runs, at 1250 and 1180 ps on the first masters, are in
 `runs/trunk-a1-earlier.md`.
 
-## Figures
+## Second run, with the trunk's routes kept
+
+In the first run the top's routing stage routed the trunk again as signal nets and moved much of it to M2 and M3
+(see "Trunk wires after top routing" below). From commit 9a4133b, replay makes its new cells FIRM, and the routing
+stage puts the guides of replay's global routes back after its own global routing, for every dont-touch net whose
+pins all still lie under a guide on their own layer. The run used the same clone and `make full` (with
+`make top-trunk` started beside it). By their digests the partitions' layouts, the placement (3_place.odb, byte for
+byte the same) and the baseline's tree and repair were kept. The trunk's tree, repair, routing and extraction ran
+again, and so did the baseline's routing, because route.tcl had changed. The baseline's routed database came out
+byte for byte the same as in the first run, and so did its four figures files.
+
+    route: keeping the guides of 47 nets
+    route: 0 violations left
+    judge: figures: skew 89.9 ps (g_merge.u_merge/credit[3]$_SDFF_PN0_/CLK -> g_pipe3.u_pipe3/credit_q$_SDFF_PN0_/CLK), insertion 649.4 ps, clock cells 3853 (605.77 um2)
+    compare: 32 of 32 bars met, wrote /var/cache/karratha/full-s5/build/judge/a1/bars.json
+
+| figure (func slow / func fast / test slow / test fast) | baseline | first run | second run |
+|---|---|---|---|
+| cross-partition skew | 272.7 / 161.4 / 155.8 / 103.0 ps | 90.1 / 43.0 / 90.1 / 43.0 ps | 89.9 / 42.8 / 89.9 / 42.8 ps |
+| against the baseline (bar 70 %) | | 33.1 / 26.7 / 57.9 / 41.7 % | 33.0 / 26.5 / 57.7 / 41.6 % |
+| insertion delay (bar 105 %) | 1045.6 / 574.9 / 878.8 / 488.3 ps | 654.1 / 386.6 / 688.9 / 405.0 ps | 649.4 / 379.3 / 681.9 / 396.7 ps |
+| worst clock transition (limit 60 ps) | 11 / 7 / 9 / 5 violations | 57.1 / 52.0 / 57.1 / 52.0 ps | 57.1 / 41.3 / 57.1 / 41.3 ps |
+| cross-partition hold, worst | | +87.5 / +43.1 / +87.9 / +42.3 ps | +111.1 / +55.7 / +111.5 / +54.8 ps |
+| cross-partition setup TNS (bar: no worse) | -50.0 / 0 / 0 / 0 ps | 0 / 0 / 0 / 0 | -46.3 / 0 / 0 / 0 ps |
+| chip setup WNS | -87.3 / +191.5 / +566.7 / +845.5 ps | -39.6 / +189.7 / +592.2 / +843.7 ps | -48.3 / +189.6 / +592.2 / +843.6 ps |
+| clock-cell area (bar 103 %) | 612.4 / 608.9 um2 | 605.8 / 605.6 um2 | 605.8 / 605.6 um2 |
+
+Clock capacitance and pulse-width violations are 0 in both runs. All 32 bars are met again. The trunk nets now end
+on M4 and M5 as replay routed them (`kcts_42_net2` 55.0 um on M4 and 22.1 um on M5, where the first run had 55.3 um
+on M2), the worst fast-corner clock slew fell from 52.0 to 41.3 ps (now at a memory clock pin inside
+`g_pipe0`), and insertion fell by 5 to 8 ps. The slow corner's worst slew is still the input of the pad chain
+`kcts_36`, 57.1 ps, which the planner chose.
+
+The cross-partition setup TNS is -46.3 ps against the baseline's -50.0 ps, so that bar is met by 3.7 ps only. It is
+one endpoint, `g_pipe2.u_pipe2/east_data_q[2]`, fed from `g_pipe3` through one repair buffer (`place1846`) and 328 um
+of mostly M3 wire of 9.6 kohm. That net's route is the same in both runs to 0.01 um, but its coupling capacitance
+rose from 44.3 to 58.7 fF with the trunk's M4 wires now beside it, and its wire delay from 362 to 459 ps (timing
+views, slow corner). The skew between `g_pipe3` and `g_pipe2` barely moved (31.5 and 29.5 ps). Repair buffers this
+net at placement estimates, before any route exists, in both flows.
+
+`signoff run signoff/imgchip-trunk.toml --only placement,routing,frozen -D flow=trunk --out build/signoff/trunk-a1`
+on the second run:
+
+    PASS  placement    4 of 4 items passed, 35 s
+    PASS  frozen       1 of 1 items passed, 47 s
+    PASS  routing      6 of 6 items passed, 142 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+The replayed database and its placement are those of the first run, with the new cells FIRM, so the picture below
+still stands.
+
+## First run (commit 6930de4)
+
+### Figures
 
 | figure | func slow | func fast | test slow | test fast |
 |---|---|---|---|---|
@@ -44,7 +98,7 @@ The plan predicted 93.5 ps at the slow corner and 43.4 ps at the fast one.
 The picture (`make top-picture PICTURE_FLOW=trunk ARRANGEMENT=a1`) is drawn from the replayed database, with the
 trunk's cells in orange.
 
-## Plan and replay
+### Plan and replay
 
 | step | time | result |
 |---|---|---|
@@ -60,7 +114,7 @@ skew. The entry slews are 11 to 54 ps, and one (`g_coder2.u_coder2/clk`, 53.7 ps
 the window. The report (format 1) marks 134 of its 152 rows unexplained, because of the common offset, and the 8 rows of
 `g_pipe3.u_pipe3/clk` `corner_conflict`.
 
-## Layout and logic checks
+### Layout and logic checks
 
 `signoff run signoff/imgchip-trunk.toml --only placement,routing,frozen --out build/signoff/trunk-a1` on the
 routed trunk top, with the placed start database as the frozen reference and the logic kept:
@@ -74,7 +128,7 @@ The frozen check finds the logic unchanged, with 69 cells added (the 43 trunk ce
 resized and 335 moved by the legalisation after replay and repair. Signoff holds the trunk's doubled spacing only
 to the LEF's spacing, as its note says.
 
-## Timing views against flat timing
+### Timing views against flat timing
 
 `make view-hold ARRANGEMENT=a1` on this trunk (functional mode, the 20 cross-partition input pins with the least
 hold slack through the views, each timed flat by the judge):
@@ -106,7 +160,7 @@ clock sinks and picks `core_sync[0]`, while in `sta` every partition register an
 22.1 ps at fast and 53.4 ps at slow). The 160 to 320 ps given here first was the baseline's difference, 164 to 206
 ps at fast, because the stock tree clocks the top's registers about 190 ps before the partitions' mean.
 
-## Replay report, format 2
+### Replay report, format 2
 
 The latency report now judges balance after the common offset of the trunk-driven pins is taken off (see the
 specification's latency report). The same change list was replayed again at commit b53680e on the same placed
@@ -124,7 +178,7 @@ Of the 34 rows now out of tolerance, 8 are `corner_conflict` (`g_pipe3`, planned
 `g_pipe1.u_pipe1/clk` in the test mode at slow (-5.7 ps). Six of the 24 are the test clock's enable registers,
 which no trunk cell drives.
 
-## Trunk wires after top routing
+### Trunk wires after top routing
 
 The top flow's routing stage removes every wire and routes the whole top again, trunk included. The global router
 gives the clock layer range (M4 and up) only to clock nets that reach no register, so every trunk net that ends at
@@ -141,21 +195,25 @@ several on M2 and M3 (report_wire_length on `4_cts.odb` and `final.odb`):
 The clock arrival at a few pins in one `openroad` session each (functional mode, slow corner), on the replayed
 database with parasitics extracted from its trunk wires and on the final chip with the flow's SPEF:
 
-| pin | planned | replay report (estimate) | replay, extracted | final |
-|---|---|---|---|---|
-| `g_pipe0.u_pipe0/clk` | 350.1 | 363.1 | 297.7 | 322.5 |
-| `g_pipe1.u_pipe1/clk` | 314.3 | 324.1 | 255.3 | 286.3 |
-| `g_coder0.u_coder0/clk` | 457.8 | 470.6 | 395.6 | 425.3 |
-| `g_merge.u_merge/clk` | 370.4 | 383.8 | 307.3 | 335.7 |
-| `core_sync[0]` clock pin | 593.1 | 608.4 | 538.6 | 564.2 |
-| slew at `kcts_41_launch/A` | | | 28.0 | 53.4 |
+| pin | planned | replay report (estimate) | replay, extracted | final, first run | final, second run |
+|---|---|---|---|---|---|
+| `g_pipe0.u_pipe0/clk` | 350.1 | 363.1 | 297.7 | 322.5 | 310.1 |
+| `g_pipe1.u_pipe1/clk` | 314.3 | 324.1 | 255.3 | 286.3 | 272.5 |
+| `g_coder0.u_coder0/clk` | 457.8 | 470.6 | 395.6 | 425.3 | 419.9 |
+| `g_merge.u_merge/clk` | 370.4 | 383.8 | 307.3 | 335.7 | 325.1 |
+| `core_sync[0]` clock pin | 593.1 | 608.4 | 538.6 | 564.2 | 550.7 |
+| slew at `kcts_41_launch/A` | | | 28.0 | 53.4 | 38.0 |
 
 The planner's wire model (the platform's layer RC) is slower than extraction of the same wires by 52 to 63 ps at
 these pins, and the final chip sits between the two. The rerouting on M2 and M3 and the neighbours' coupling add
-about 30 ps and raise some slews (53.4 ps at `kcts_41_launch/A`). The offsets are nearly common, so the judged
+about 30 ps and raise some slews (53.4 ps at `kcts_41_launch/A`). With the routes kept (second run) the final
+arrivals are 5 to 14 ps earlier than in the first run and the slew there is 38.0 ps; the rest of the gap to the
+extracted replay is the neighbours' coupling. The offsets are nearly common, so the judged
 skew stayed close to the plan (90.1 against 93.5 ps predicted).
 
-Two ways to keep the trunk on its layers were tried on `5_repair.odb` and left out. Keeping the replay's wires on
+Three ways to keep the trunk on its layers were tried on the first run's `5_repair.odb`, and the third is the one
+the second run uses: putting replay's guides back after global routing routed the trunk on M4 and M5 with no
+violation. Two others were left out. Keeping the replay's wires on
 dont-touch nets through global and detailed routing stopped the detailed router with DRT-0206 (a broken
 connection on `clk_root`). Routing the trunk nets first with the clock range and the rest afterwards, or again
 incrementally, gave the trunk nets the same low-layer routes, because each call of the global router routed every
