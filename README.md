@@ -75,7 +75,7 @@ What is met and what is open:
 | first release: full trunk in both modes on a1 | met at 1090 ps, 32 of 32 bars (`runs/trunk-a1.md`) |
 | chip of about 118,000 cells in a1 | met: 119,867 cells as placed, 26 memories |
 | baseline's worst negative slack at 5 to 10 % of the period | met: -87.3 ps at 1090 ps (8.0 %) |
-| `make full ARRANGEMENT=a1` from a clean checkout | run in a clean clone; it was stopped once after the baseline for the period change and started again, keeping the partitions by their digests |
+| `make full ARRANGEMENT=a1` from a clean checkout | run in a clean clone; it was stopped once after the baseline for the period change and started again, keeping the partitions by their digests. Later commits were pulled into that clone, and at dcf3122 `make full` rebuilt nothing and judged the same figures byte for byte |
 | baseline sign-off placement and routing | met (`runs/baseline-a1.md`) |
 | second release: a2 and the netlist drop | not started |
 | CI of about twenty minutes | open: CI passed in 22.0 minutes (1317 s) at 4079fa3; rehearsals of `.ci/run` from clean clones on this host took 28.2 to 33.1 minutes, and 34 minutes at 9a4133b beside two full-size flows |

@@ -19,7 +19,9 @@ pins all still lie under a guide on their own layer. The run used the same clone
 `make top-trunk` started beside it). By their digests the partitions' layouts, the placement (3_place.odb, byte for
 byte the same) and the baseline's tree and repair were kept. The trunk's tree, repair, routing and extraction ran
 again, and so did the baseline's routing, because route.tcl had changed. The baseline's routed database came out
-byte for byte the same as in the first run, and so did its four figures files.
+byte for byte the same as in the first run, and so did its four figures files. A last `make full` at dcf3122 in
+the same clone ran no layout stage again (the views and tables are always rewritten, and came out the same), and
+the judge wrote all eight figures files byte for byte as committed here (14 minutes).
 
     route: keeping the guides of 47 nets
     route: 0 violations left
