@@ -78,7 +78,7 @@ What is met and what is open:
 | `make full ARRANGEMENT=a1` from a clean checkout | run in a clean clone; it was stopped once after the baseline for the period change and started again, keeping the partitions by their digests. Later commits were pulled into that clone, and at dcf3122 `make full` rebuilt nothing and judged the same figures byte for byte |
 | baseline sign-off placement and routing | met (`runs/baseline-a1.md`) |
 | second release: a2 and the netlist drop | not started |
-| CI of about twenty minutes | open: CI passed in 22.0 minutes (1317 s) at 4079fa3; rehearsals of `.ci/run` from clean clones on this host took 28.2 to 33.1 minutes, and 34 minutes at 9a4133b beside two full-size flows |
+| CI of about twenty minutes | open: CI passed in 22.0 minutes (1317 s) at 4079fa3; rehearsals of `.ci/run` from clean clones on this host took 28.2 to 33.1 minutes, 34 minutes at 9a4133b beside two full-size flows, and 26.6 minutes at 324adee, the last code change |
 
 ## Known issues
 
