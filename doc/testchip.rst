@@ -685,6 +685,9 @@ The other constraints are the same in both modes:
 - clock uncertainty of 20 ps for setup and 5 ps for hold, as in the partitions;
 - a clock transition limit of 60 ps and a capacitance limit of 150 fF on every net, below the kit's Liberty limits
   (320 ps on cells, 227 ps at the memories' clock pins, and 184 fF and more on clock buffers from x4 up);
+- a data transition limit of 320 ps, the kit's cell limit, on every pin. The partitions' timing views carry no
+  limit on their input pins, so without it the top's repair left a long pipeline edge net into ``g_pipe2`` at
+  1.39 ns of slew, which the views time as harmless and flat timing carries into the partition;
 - a 10 % early and late derate on the memories, whose single typical view stands for both corners;
 - port budgets of 40 % of the mode's period outside the chip, counted from the mean clock arrival at the
   registers, with a 30 ps input transition and a 5 fF load, so a partition port that leaves 60 % of the period

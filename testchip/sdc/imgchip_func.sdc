@@ -32,6 +32,12 @@ set_clock_uncertainty -hold 5 [all_clocks]
 set_max_transition 60 -clock_path [all_clocks]
 set_max_capacitance 150 [current_design]
 
+# Data limit at every pin. The partitions' timing views carry no transition
+# limit on their input pins, so without this the top's repair leaves a long
+# net into a partition at any slew, which flat timing carries inside. The
+# value is the kit's own cell limit.
+set_max_transition 320 [current_design]
+
 # The memories have one typical view, which stands for both corners, so
 # their delays get 10 % either way. They are loaded only in flat timing.
 set memories [get_lib_cells -quiet */fakeram7_256x32]
