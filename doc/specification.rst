@@ -630,6 +630,14 @@ launch the entry, and if no cell within the capacitance and slew limits can, the
 least stay on the menu. An entry whose planned slew on either edge lies outside the window at such a corner is
 flagged ``slew_floor``, whether or not it is within tolerance.
 
+Every realisation of the trunk is repaired electrically before it is judged. A net above the clock transition
+limit or the capacitance limit gets another repeater on the edge with the most wire below it. Then, wherever it
+costs no insertion beyond the cap, every net is brought to 85 % of the transition limit and every entry into its
+window. The margin is for what the model leaves out. On the a1 release run the chip read 67.8 ps at the end of a
+trunk net that the plan had at 60.9 ps, because of coupling to neighbours and the spacing rule that global
+routing drops on congested nets. The master swaps that finish the plan keep only those that add no slew above
+85 % of the limit.
+
 Each trunk is timed with the planner's own model. A net is a uniform line along its planned route, on the lowest
 allowed layer of each direction with that layer's R and C, because the router keeps clock nets on the lowest layer
 it may use (96 % of the a1 trunk ran on M4 and M5). Each load is tapped at its distance, with the via stack from
@@ -639,7 +647,8 @@ the far capacitance counts as far as it charges within the first 70 % of the dri
 and checked on r1). Each load's delay and slew follow from the driver's waveform through one pole at the load's
 Elmore delay, and the root carries its mode's ``root_slew_ps``. On the same parasitics the model agrees with
 OpenSTA within 3.1 ps at the a1 entries. ``kcts-retime PROBLEM CHANGES [--spef FILE]``, built beside
-``kcts-plan``, times a change list this way and can write the model's parasitics as SPEF.
+``kcts-plan``, times a change list this way and can write the model's parasitics as SPEF. It prints each entry's
+arrival and slew on standard output, or with ``KCTS_RETIME_ALL_PINS=1`` set every pin's on standard error instead.
 
 Measurement
 -----------

@@ -20,7 +20,8 @@ set(UNIT_TESTS
   pair_residuals_add
   change_list_well_formed
   threads_same_plan
-  entry_slew_window)
+  entry_slew_window
+  planned_slew_limit)
 set(UNIT_ENVIRONMENT KCTS_PLAN=${KCTS_PLAN} KCTS_TEST_WORK=${KCTS_BUILD}/tests/unit)
 
 foreach(test ${UNIT_TESTS})

@@ -66,46 +66,88 @@ void Planner::chooseOptions(const Schedule& schedule) {
     }
 }
 
+// The trunk is planned to a fraction of the clock transition limit. The routed trunk among its neighbours reads
+// slower than the planner's wire model (coupling, and a net that global routing took off its rule), so a plan held
+// to the limit itself ended 11 % over it on the chip.
+constexpr double kPlannedSlewFraction = 0.85;
+
+double Planner::plannedSlewLimit() const { return kPlannedSlewFraction * problem_.settings.maxTransitionPs; }
+
+// Worst slew at any load of each net, over both edges, every mode and corner
+std::vector<double> Planner::netWorstSlews() const {
+    const Network& network = trunk_->network;
+    std::vector<double> worst(network.nets.size(), 0.0);
+    for (const auto& modeTimings : times_.timing)
+        for (const auto& timing : modeTimings)
+            for (std::size_t n = 0; n < network.nets.size(); ++n)
+                for (int load : network.nets[n].loads)
+                    for (int e = 0; e < 2; ++e)
+                        if (timing.pins[load].reached[e]) worst[n] = std::max(worst[n], timing.pins[load].slew[e]);
+    return worst;
+}
+
+// Total slew above the planned limit over the trunk's nets
+double Planner::slewExcess() const {
+    double total = 0.0;
+    for (double slew : netWorstSlews()) total += std::max(0.0, slew - plannedSlewLimit());
+    return total;
+}
+
 bool Planner::repairElectrical(bool entryWindow) {
     if (frozen_) return false;
     const Network& network = trunk_->network;
     const Settings& settings = problem_.settings;
-    std::vector<double> worstSlew(network.nets.size(), 0.0);
+    std::vector<double> worstSlew = netWorstSlews();
     std::vector<char> overloaded(network.nets.size(), 0);
     for (const auto& modeTimings : times_.timing)
-        for (const auto& timing : modeTimings) {
-            for (std::size_t n = 0; n < network.nets.size(); ++n)
-                for (int load : network.nets[n].loads)
-                    for (int e = 0; e < 2; ++e)
-                        if (timing.pins[load].reached[e]) worstSlew[n] = std::max(worstSlew[n], timing.pins[load].slew[e]);
+        for (const auto& timing : modeTimings)
             for (const auto& overload : timing.overloads) overloaded[overload.net] = 1;
-        }
     bool changed = false;
     for (std::size_t n = 0; n < network.nets.size(); ++n) {
-        double limit = settings.maxTransitionPs;
+        double limit = entryWindow ? plannedSlewLimit() : settings.maxTransitionPs;
         if (entryWindow)
             for (int load : network.nets[n].loads) {
                 int sink = network.pins[load].sink;
                 if (sink >= 0 && problem_.sinks[sink].isEntry()) limit = std::min(limit, settings.entrySlewHighPs);
             }
         if (worstSlew[n] <= limit && !overloaded[n]) continue;
-        auto found = trunk_->netEdges.find(static_cast<int>(n));
-        if (found == trunk_->netEdges.end()) continue;
-        // Give a cell to the edge with the most wire below it, one at a time, to keep stages few.
+
+        // Give a launch to the edge with the most wire below it that starts on this net, one at a time, to keep
+        // stages few.
         int heaviest = -1;
         double heaviestLength = -1.0;
-        for (int edge : found->second) {
-            if (trunk_->nodes[edge].needsLaunch || waived_.count(edge)) continue;
-            double length = trunk_->wireBelow(edge);
-            if (length > heaviestLength) {
-                heaviestLength = length;
-                heaviest = edge;
+        auto found = trunk_->netEdges.find(static_cast<int>(n));
+        if (found != trunk_->netEdges.end())
+            for (int edge : found->second) {
+                if (trunk_->nodes[edge].needsLaunch || waived_.count(edge)) continue;
+                double length = trunk_->wireBelow(edge);
+                if (length > heaviestLength) {
+                    heaviestLength = length;
+                    heaviest = edge;
+                }
             }
+        if (heaviest >= 0) {
+            trunk_->nodes[heaviest].needsLaunch = true;
+            trunk_->nodes[heaviest].optionIndex = -1;
+            lastRepair_ = heaviest;
+            lastRepeaters_ = -1;
+        } else {
+            // Every edge on the net has its own launch already, so the wire of the edge that drives the net is
+            // split by one more repeater.
+            int driverCell = network.nets[n].driver >= 0 ? network.pins[network.nets[n].driver].cell : -1;
+            int edge = driverCell >= 0 && network.cells[driverCell].isNew ? network.cells[driverCell].edge : -1;
+            if (edge < 0 || waivedRepeaters_.count(edge)) continue;
+            const std::string& role = network.cells[driverCell].role;
+            if (role != "launch" && role.rfind("repeater", 0) != 0) continue;
+            int count = static_cast<int>(trunk_->nodes[edge].repeaterNodes.size());
+            trunk_->changeRepeaters(edge, count + 1);
+            if (static_cast<int>(trunk_->nodes[edge].repeaterNodes.size()) <= count) {
+                waivedRepeaters_.insert(edge);
+                continue;
+            }
+            lastRepair_ = edge;
+            lastRepeaters_ = count;
         }
-        if (heaviest < 0) continue;
-        trunk_->nodes[heaviest].needsLaunch = true;
-        trunk_->nodes[heaviest].optionIndex = -1;
-        lastRepair_ = heaviest;
         changed = true;
         if (entryWindow) return true;
     }
@@ -186,7 +228,8 @@ void Planner::realiseAndRepair() {
     trunk_->pinCurrentCells();
     trunk_->realise();
     times_ = collectSinkTimes(*trunk_, targets_, threads_);
-    // Hard limits first, then the entry slew window wherever it costs no insertion beyond the cap
+    // Hard limits first, then the planned slew limit and the entry slew window wherever they cost no insertion
+    // beyond the cap
     for (int attempt = 0; attempt < 64 && repairElectrical(false); ++attempt) {
         trunk_->buildOptions(edgeSlews(Edge::Rise), edgeSlews(Edge::Fall));
         trunk_->realise();
@@ -200,9 +243,14 @@ void Planner::realiseAndRepair() {
         times_ = collectSinkTimes(*trunk_, targets_, threads_);
         double margin = 0.25 * problem_.settings.tolerancePs;
         if (capOverrun() > std::max(before, -margin)) {
-            trunk_->nodes[lastRepair_].needsLaunch = false;
-            trunk_->nodes[lastRepair_].optionIndex = -1;
-            waived_.insert(lastRepair_);
+            if (lastRepeaters_ >= 0) {
+                trunk_->changeRepeaters(lastRepair_, lastRepeaters_);
+                waivedRepeaters_.insert(lastRepair_);
+            } else {
+                trunk_->nodes[lastRepair_].needsLaunch = false;
+                trunk_->nodes[lastRepair_].optionIndex = -1;
+                waived_.insert(lastRepair_);
+            }
             trunk_->buildOptions(edgeSlews(Edge::Rise), edgeSlews(Edge::Fall));
             trunk_->realise();
             times_ = collectSinkTimes(*trunk_, targets_, threads_);
@@ -356,7 +404,9 @@ double Planner::realisedQuality() const {
 void Planner::polish(bool sameWidth) {
     // Swaps of pad and launch masters, timed in place, keep what brings the realised trunk nearest its plan. With
     // sameWidth only masters of the same width are tried, so the cells stay legal where they are.
+    // A swap may not add slew above the planned limit.
     double current = realisedObjective();
+    double currentExcess = slewExcess();
     for (int sweep = 0; sweep < 6; ++sweep) {
         bool improved = false;
         for (auto& [edge, cells] : trunk_->edgeCells) {
@@ -388,7 +438,9 @@ void Planner::polish(bool sameWidth) {
                         problem_.candidates[j < option.pads.size() ? option.pads[j] : option.launch].name;
                 times_ = collectSinkTimes(*trunk_, targets_, threads_);
                 double candidate = realisedObjective();
-                if (candidate < current - 1e-6) {
+                double excess = slewExcess();
+                if (excess <= currentExcess + 1e-6 && candidate < current - 1e-6) {
+                    currentExcess = excess;
                     current = candidate;
                     best = near[i].second;
                     improved = true;
@@ -429,7 +481,7 @@ void Planner::run(const PreviousPlan* previous) {
     if (previous) {
         // The earlier plan's cells, sites and padding come back as they were, and its trunk was repaired already.
         frozen_ = true;
-        // An entry's edge may carry one repeater more than buffering gives it, added for the entry's slew.
+        // An edge may carry more repeaters than buffering gives it, added for a slew.
         std::map<int, int> repeaters;
         for (const auto& [name, master] : previous->cells) {
             std::size_t second = name.find('_', 5);
@@ -439,9 +491,7 @@ void Planner::run(const PreviousPlan* previous) {
         }
         for (const auto& [edge, count] : repeaters) {
             if (edge < 0 || edge >= static_cast<int>(trunk_->nodes.size())) continue;
-            const TreeNode& node = trunk_->nodes[edge];
-            if (node.sink >= 0 && problem_.sinks[node.sink].isEntry() && count == static_cast<int>(node.repeaterNodes.size()) + 1)
-                trunk_->changeRepeaters(edge, count);
+            if (count > static_cast<int>(trunk_->nodes[edge].repeaterNodes.size())) trunk_->changeRepeaters(edge, count);
         }
         for (const auto& [name, cell] : previous->origins) trunk_->pinned[name] = cell;
         std::map<std::string, int> candidateOf;

@@ -61,6 +61,9 @@ private:
     std::vector<std::string> notes_;
 
     bool repairElectrical(bool entryWindow);
+    double plannedSlewLimit() const;
+    std::vector<double> netWorstSlews() const;
+    double slewExcess() const;
     double realisedObjective() const;
     double realisedQuality() const;
     double realisedTracking() const;
@@ -76,6 +79,8 @@ private:
     std::set<int> editable_;
     bool frozen_ = false;
     int lastRepair_ = -1;
+    int lastRepeaters_ = -1;  // the edge's repeater count before the last repair, when it added a repeater
+    std::set<int> waivedRepeaters_;
     std::vector<std::vector<double>> edgeSlews(Edge edge = Edge::Rise) const;
     void realiseAndRepair();
     void computeFloors(const std::vector<std::vector<std::vector<double>>>& slews);
