@@ -701,7 +701,7 @@ the one corner they have loaded.
 Period
 ------
 
-The core period *P* is 1090 ps, so the divided clock and the test clock run at 2180 ps. The partitions were
+The core period *P* is 1140 ps, so the divided clock and the test clock run at 2280 ps. The partitions were
 hardened at 1000 ps, the fastest period at which the merge closes, so their internal paths keep at least 90 ps of
 slack on the chip. The period is set by the chip's worst path in the baseline: the stock tree followed by the top
 flow's repair, routing and extraction, timed flat by the judge at the slow corner in the functional mode with the
@@ -730,6 +730,7 @@ A slack of -7.5 % of the period, the middle of the range, needs 0.6\ *P* - *d* =
    grown masters, routed and extracted          1180 ps  -29.6 ps   737.6 ps  1090 ps
    same routed top, timed at 1090 ps            1090 ps  -83.6 ps   737.6 ps  kept
    repair on the global routes added            1090 ps  -74.3 ps   728.3 ps  kept
+   data transition limit of 320 ps added        1090 ps  -113.8 ps  767.8 ps  1140 ps
    ============================================ ======== ========== ========= =========
 
 The first estimate came from the placed top, and routing took 47 ps off *d*, so the period was set again from the
@@ -743,8 +744,12 @@ faster, so the routed baseline at 1180 ps had only -29.6 ps (2.5 %). With *d* = 
 formula says, and 7.7 % of the period. The baseline rebuilt at 1090 ps came out at -87.3 ps after its own repair.
 
 The top flow then gained the stock flow's repair on the global routes and a clock wire estimate fitted to
-extraction. The baseline rebuilt with them came out at -74.3 ps, 6.8 % of the period, so the period was kept. That
-baseline is the one the tool is judged against.
+extraction. The baseline rebuilt with them came out at -74.3 ps, 6.8 % of the period, so the period was kept.
+
+The data transition limit then let the top's repair buffer every long net into a partition. The worst path stayed
+the same, but the baseline rebuilt at 1090 ps came out at -113.8 ps, 10.4 % of the period. With *d* =
+767.8 ps the period became 767.8 / 0.675 = 1137.5 ps, rounded to 1140 ps, for an expected worst slack of
+0.6 x 1140 - 767.8 = -83.8 ps (7.4 %).
 
 IR-drop budget
 --------------

@@ -40,7 +40,7 @@ proc expect {patterns what} {
 }
 
 # Clocks
-set core_period 1090
+set core_period 1140
 if {$mode eq "func"} {
   set period $core_period
   expect [list {^create_clock } {-name clk } "-period [format %.4f $period] " {get_ports \{clk\}}] \

@@ -6,7 +6,7 @@
 source /opt/signoff/sdc.tcl
 
 # Core clock
-set core_period 1090
+set core_period 1140
 create_clock -name clk -period $core_period [get_ports clk]
 set_input_transition 20 [get_ports clk]
 

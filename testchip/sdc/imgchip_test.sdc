@@ -7,7 +7,7 @@ source /opt/signoff/sdc.tcl
 
 # Test clock, at twice the core period so the coders' paths, which run
 # undivided in this mode, fit
-set core_period 1090
+set core_period 1140
 set test_period [expr {2 * $core_period}]
 create_clock -name test_clk -period $test_period [get_ports test_clk]
 set_input_transition 20 [get_ports test_clk]
