@@ -1,109 +1,95 @@
-# a1 baseline at 1090 ps
+# a1 baseline at 1140 ps
 
-This is the baseline that the tool is judged against. It was built with `make ARRANGEMENT=a1 TOP_THREADS=6
-top-baseline judge-baseline` in a clone at commit 58fb12a, whose top flow adds two repair steps of the stock flow
-that the earlier baseline lacked (`runs/baseline-a1-6930de4.md`, now superseded):
+This is the baseline that the tool is judged against. It was built by `make full ARRANGEMENT=a1 TOP_THREADS=8` in a
+clean clone at commit f21413f, the release run of `runs/trunk-a1.md`, partitions included. The four figures files
+are in `runs/baseline-a1/`, copied unchanged from `build/judge/a1/baseline`. The masters came out byte for byte as
+in the session's first build of them and with the figures of `runs/partition-full.md` (SPEF files differ only in
+their date).
 
-- repair on the global routes after global routing (design rules, setup and hold), in single-corner sessions, fast
-  then slow, each mode in its own session, each followed by legalisation and incremental global routing;
-- antenna repair after detailed routing.
+Two things changed since the 1090 ps baseline of 58fb12a (`runs/baseline-a1-58fb12a.md`, now superseded):
 
-Both are shared by the two flows. The partitions are those of the third run of `runs/partition-full.md`, taken over
-by their digests from the earlier clone's build folder. Sources and settings are otherwise those of 6930de4: the
-arrangement `testchip/arrangements/a1.arr`, the mode SDCs at a core period of 1090 ps and a hold margin of 45 ps.
-The four figures files are in `runs/baseline-a1/`, copied unchanged from `build/judge/a1/baseline`. The release run
-at ca75538 (`runs/trunk-a1.md`) rebuilt this baseline from a clean clone, partitions included, and every stage
-database up to the routed top came out byte for byte the same, as did the judged figures.
+- Both mode SDCs set a data transition limit of 320 ps, the kit's cell limit, on every pin. The partitions' timing
+  views carry no limit at their input pins, so the top's repair had left a 328 um pipeline edge net into `g_pipe2`
+  at 1.39 ns of slew. Flat timing carried that slew into the partition and the endpoint missed by 54.4 ps, while
+  the views showed +168 ps, so neither the repair nor the planner saw it.
+- The core period is 1140 ps. With the limit, a rebuild at 1090 ps (b969e39, not frozen) had a worst slack of
+  -113.8 ps, 10.4 % of the period, on the same configuration path as before. The test chip specification's formula
+  gave 1137.5 ps, rounded to 1140 ps, for an expected -83.8 ps. This build came out at -83.5 ps (7.3 %).
 
 ![a1 top placement](top-a1-placement.png)
 
 The picture (`make top-picture ARRANGEMENT=a1`, from the tree's database) shows partitions hatched with their
 orientation, memory keep-outs in red, clock entry pins in purple, the stock tree's buffers in orange and the other
-top-level cells in green. The chip has 119,867 cells and 26 memories as before (`runs/baseline-a1-6930de4.md`).
-
-## Wire estimates
-
-The placement estimate of the earlier baseline read -512.3 ps at func slow, against -87.3 ps in the judge. We timed
-the worst path, a coder's `cfg_ack` to its chip output, in a top session on the same database. It read -512.3 ps
-on placement estimates and -377.2 ps on the extracted SPEF. So 135 ps of the gap came from the wire estimate, and
-the remaining 290 ps come from the port budget's reference. A top session sees only the top's registers when it
-takes their mean clock arrival, while the judge's flat timing sees every register (see the specification,
-Measurement).
-
-Against extraction, the estimate put 1.6 to 1.9 times the extracted capacitance on every clock net of the top. The
-top's clock nets run on M4 and M5 with few neighbours and extract at 0.099 fF/um and 18.8 ohm/um (fitted by
-`make top-rc-fit` on both routed tops of 9a4133b, 37 clock nets and 2,763 um of wire), while the flow estimated
-them at M5's 0.172 fF/um. Signal wires matched the platform's layer figures on M4 to M6 within 10 %, so they were
-left as they are. Both flows now estimate clock wires with the fitted figures (`flow/top/rc.tcl`), in the top's
-placement too.
+top-level cells in green.
 
 ## Figures
 
 Judged flat, one corner per `sta` process, routed netlists and extracted parasitics of top and partitions, 5 %
-derates. Each cell gives the earlier baseline (6930de4), then this one.
+derates. Each cell gives 58fb12a (1090 ps), b969e39 (1090 ps with the limit) and this baseline.
 
 | figure | func slow | func fast | test slow | test fast |
 |---|---|---|---|---|
-| cross-partition skew | 272.7 / 335.0 ps | 161.4 / 195.7 ps | 155.8 / 155.7 ps | 103.0 / 103.0 ps |
-| insertion delay | 1045.6 / 1045.2 ps | 574.9 / 574.7 ps | 878.8 / 819.5 ps | 488.3 / 455.9 ps |
-| cross-partition hold, worst | +77.0 / +50.3 ps | +24.8 / +24.9 ps | +77.0 / +50.3 ps | +24.8 / +24.9 ps |
-| cross-partition setup WNS = TNS | -50.0 / -54.4 ps | met | met | met |
-| chip setup WNS | -87.3 / -74.3 ps | +191.5 / +199.5 ps | +566.7 / +579.7 ps | +845.5 / +853.5 ps |
-| chip setup TNS | -344.0 / -324.2 ps | 0 / 0 | 0 / 0 | 0 / 0 |
-| chip hold WNS | -130.0 / -185.8 ps | -85.4 / -116.3 ps | -7.3 / +2.4 ps | -24.1 / -19.0 ps |
-| clock transition, worst (violations) | 194.8 (11) / 192.9 ps (11) | 124.8 (7) / 123.3 ps (7) | 163.3 (9) / 167.5 ps (9) | 110.0 (5) / 113.2 ps (5) |
-| clock cells, chip | 3,846 / 3,844 (611.5 um2) | same | 3,838 / 3,836 (608.0 um2) | same |
+| cross-partition skew | 335.0 / 325.5 / 329.0 ps | 195.7 / 188.0 / 194.3 ps | 155.7 / 157.4 / 158.8 ps | 103.0 / 103.2 / 105.5 ps |
+| insertion delay | 1045.2 / 1093.8 / 1099.0 ps | 574.7 / 604.1 / 610.8 ps | 819.5 / 843.7 / 827.4 ps | 455.9 / 477.8 / 467.7 ps |
+| cross-partition setup TNS | -54.4 / 0 / 0 ps | 0 | 0 | 0 |
+| cross-partition hold, worst | +50.3 / +23.7 / +45.8 ps | +24.9 / +0.2 / +18.3 ps | +50.3 / +23.7 / +45.8 ps | +24.9 / +0.2 / +18.3 ps |
+| chip setup WNS | -74.3 / -113.8 / -83.5 ps | +199.5 / +170.7 / +223.8 ps | +579.7 / +540.2 / +600.5 ps | +853.5 / +824.7 / +907.8 ps |
+| chip setup TNS | -324.2 / -968.6 / -368.9 ps | 0 | 0 | 0 |
+| chip hold WNS | -185.8 / -190.3 / -180.0 ps | -116.3 / -116.8 / -113.6 ps | +2.4 / -13.7 / -1.4 ps | -19.0 / -27.8 / -20.4 ps |
+| clock transition violations (worst) | 11 / 19 / 19 (278.8 ps) | 7 / 13 / 10 (186.6 ps) | 9 / 14 / 14 (115.0 ps) | 5 / 9 / 7 (110.2 ps) |
+| clock cells | 3,844 (611.5 um2) in all three | same | 3,836 / 3,838 / 3,838 (608.5 um2) | same |
 
-No cross-partition hold, clock capacitance or pulse-width violation in either. The rest of the layout:
+No cross-partition hold, clock capacitance or pulse-width violation in any of them. The trunk targets that follow
+are 230.3, 136.0, 111.2 and 73.9 ps of skew (70 %) and 1154.0, 641.4, 868.7 and 491.1 ps of insertion delay (105 %).
+The cross-partition setup bar now asks for no miss at all.
 
-| figure | 6930de4 | 58fb12a |
+| figure | 58fb12a | f21413f |
 |---|---|---|
-| hold buffers | 811 | 964 |
-| placement repair buffers (`place*`, `wire*`) | 277 | 280 |
-| stock tree delay buffers | 13 | 11 |
-| routed wire | 126,097 um | 126,566 um |
-| detailed routing violations, antenna violations | 0, not checked | 0, 0 |
+| hold buffers | 964 | 911 |
+| placement repair buffers (`place*`, `wire*`, `max_length*`) | 280 | 819 |
+| stock tree delay buffers | 11 | 11 |
+| routed wire | 126,566 um | 127,304 um |
+| detailed routing violations, antenna violations | 0, 0 | 0, 0 |
 
-The chip's worst slack is -74.3 ps, 6.8 % of the period, inside the range of 5 to 10 %, so the period stays at
-1090 ps. The cross-partition setup miss grew from -50.0 to -54.4 ps, so the trunk's TNS must stay at -54.4 ps or
-better. The trunk targets that follow are 234.5, 137.0, 109.0 and 72.1 ps of skew (70 %) and 1097.4, 603.4, 860.5
-and 478.7 ps of insertion delay (105 %).
+With the limit, the placement repair's buffers went from 280 to 819. Its first pass found 273 slew violations and
+inserted 752 buffers on 274 nets:
 
-The repair on the global routes changed little. One round was enough (hold clean at both corners):
+    [INFO RSZ-0034] Found 273 slew violations.
+    [INFO RSZ-0036] Found 24 capacitance violations.
+    [INFO RSZ-0038] Inserted 752 buffers in 274 nets.
 
-    1 fast func setup_wns -31.6 setup_tns -31.6 hold_wns 45.1 changed 1
-    1 fast test setup_wns 749.8 setup_tns 0.0 hold_wns 45.1 changed 0
-    1 slow func setup_wns -525.2 setup_tns -525.2 hold_wns 104.0 changed 0
-    1 slow test setup_wns 370.5 setup_tns 0.0 hold_wns 103.8 changed 0
+The worst chip path is still a configuration input into `g_pipe2`'s configuration registers
+(`cfg_data[14]` to `u_cfg.write_data[14]`), and the worst clock slew is still at the test mux input `u_tmux/A`,
+at the end of the stock tree's long wire from the clock gate `u_func_gate` (213.8 ps at its output). The worst
+clock slew grew from 192.8 to 278.8 ps with the new placement. We did not trace why.
 
-At func slow it changed nothing. Its worst path is the chip-port path above, which the session reads about 290 ps
-worse than the judge. The antenna repair found no violation, and the kit has no diode cell (`GRT-0246`).
+The repair on the global routes, one round:
 
-The skew at func rose by 34 to 62 ps. The worst pairs are still the merge launching into a coder's handshake
-register (`ack_q`), and the coders' arrivals moved with the stock tree, which was built with the lighter clock
-wire estimate and has two delay buffers fewer. We did not trace further which step moved them. The repair after
-the tree then added 960 hold buffers at fast func, against 811 before.
+    1 fast func setup_wns -45.6 setup_tns -45.6 hold_wns 45.6 changed 0
+    1 fast test setup_wns 760.7 setup_tns 0.0 hold_wns 45.6 changed 0
+    1 slow func setup_wns -560.1 setup_tns -560.1 hold_wns 110.0 changed 1
+    1 slow test setup_wns 357.6 setup_tns 0.0 hold_wns 110.0 changed 0
+
+The top session's func slow figure again reads the chip-port path hundreds of ps worse than the judge, for the port
+budget reason given in the specification.
 
 ## Run times
 
-On six threads for the top stages, on a machine shared with other runs (detailed routing took 1812 s on eight
-threads alone before):
+On eight threads, beside a CI rehearsal:
 
 | stage | time |
 |---|---|
-| ORFS synthesis to placement | 491 s |
-| stock tree | 26 s |
-| repair after the tree, one round | 45 s |
-| global routing | 28 s |
-| repair on the global routes, one round | 81 s |
-| detailed routing and antenna repair | 2674 s |
-| netlist and parasitics | 11 s |
+| masters, side by side on four threads each | 18 min |
+| ORFS synthesis to placement | 239 s |
+| stock tree | 13 s |
+| repair after the tree, one round | 34 s |
+| global routing, repair on the global routes | 15 s, 42 s |
+| detailed routing and antenna repair | 1006 s |
+| netlist and parasitics | 8 s |
 
 ## Open and unchecked
 
-- Chip hold is negative at func slow, func fast and test fast (-19.0 to -185.8 ps) on paths to and from chip ports,
-  which the top flow leaves to the judge for the reason given in the specification. No cross-partition path fails
-  hold.
-- The worst chip path of the judge was not traced in this run.
-- Layout checks of this top (placement, routing, grid) are in the trunk's run record, which also names where DRC,
-  LVS and IR drop were run.
+- Chip hold is negative on paths to and from chip ports (-1.4 to -180.0 ps), which the top flow leaves to the judge
+  for the reason given in the specification. No cross-partition path fails hold.
+- The b969e39 rebuild at 1090 ps was judged but not frozen, and its layout was not checked.
+- Layout checks of this top are in the trunk's run record.
