@@ -1,20 +1,19 @@
-# a1 release run at ca75538
+# a1 full run at ca75538 (superseded)
+
+This run is superseded by `runs/trunk-a1.md`. It met 27 of the 32 bars, so it did not release the tool.
 
 `make full ARRANGEMENT=a1 TOP_THREADS=8` ran in one piece in a clean clone at commit ca75538, with an empty build
 folder, in 110 minutes: the planner, the three masters side by side, the baseline, its judge, the trunk and its
 judge. It was started with `KCTS_ALLOW_UNEXPLAINED=1` so that an unexplained row of the latency report would not stop
-it before the judge; the report came out with none. The figures files and bars are in `runs/trunk-a1/`, copied
+it before the judge; the report came out with none. The figures files and bars are in `runs/trunk-a1-ca75538/`, copied
 unchanged from `build/judge/a1`.
 
 The run rebuilt the partitions and the baseline from nothing. Each master's database and netlist came out byte for
 byte as in the partition record, and the baseline's tree, repair, routes and final database as in
-`runs/baseline-a1.md`, so its four figures files hold the same figures (only the input paths and the digests of
+`runs/baseline-a1-58fb12a.md`, so its four figures files hold the same figures (only the input paths and the digests of
 the SPEF files, which carry their date, differ).
 
-![a1 trunk placement](trunk-a1-placement.png)
-
-The picture (`make top-picture ARRANGEMENT=a1 PICTURE_FLOW=trunk`) shows the trunk's cells in orange and the other
-top-level cells in green. The trunk has 38 cells (7.1 um2) and 1,596 um of planned wire.
+The trunk has 38 cells (7.1 um2) and 1,596 um of planned wire.
 
 ## Bars
 
