@@ -633,10 +633,12 @@ flagged ``slew_floor``, whether or not it is within tolerance.
 Every realisation of the trunk is repaired electrically before it is judged. A net above the clock transition
 limit or the capacitance limit gets another repeater on the edge with the most wire below it. Then, wherever it
 costs no insertion beyond the cap, every net is brought to 85 % of the transition limit and every entry into its
-window. The margin is for what the model leaves out. On the a1 release run the chip read 67.8 ps at the end of a
+window. The margin is for what the model leaves out. On an earlier a1 run the chip read 67.8 ps at the end of a
 trunk net that the plan had at 60.9 ps, because of coupling to neighbours and the spacing rule that global
 routing drops on congested nets. The master swaps that finish the plan keep only those that add no slew above
-85 % of the limit.
+85 % of the limit, and a pad chain whose last pad would drive the launch above 85 % of the limit at the slow
+corner is left off the edge's menu, because a weak delay cell into a strong launch gives a slow edge on a net too
+short for a repeater.
 
 Each trunk is timed with the planner's own model. A net is a uniform line along its planned route, on the lowest
 allowed layer of each direction with that layer's R and C, because the router keeps clock nets on the lowest layer

@@ -66,12 +66,7 @@ void Planner::chooseOptions(const Schedule& schedule) {
     }
 }
 
-// The trunk is planned to a fraction of the clock transition limit. The routed trunk among its neighbours reads
-// slower than the planner's wire model (coupling, and a net that global routing took off its rule), so a plan held
-// to the limit itself ended 11 % over it on the chip.
-constexpr double kPlannedSlewFraction = 0.85;
-
-double Planner::plannedSlewLimit() const { return kPlannedSlewFraction * problem_.settings.maxTransitionPs; }
+double Planner::plannedSlewLimit() const { return problem_.settings.plannedTransitionPs(); }
 
 // Worst slew at any load of each net, over both edges, every mode and corner
 std::vector<double> Planner::netWorstSlews() const {

@@ -164,6 +164,11 @@ struct Settings {
     double holdMarginPs = 0.0, tolerancePs = 0.0;
     std::map<std::string, std::map<std::string, double>> skewTargetPs, insertionCapPs;
     double entrySlewLowPs = 0.0, entrySlewHighPs = 0.0;
+
+    // The trunk is planned to 85 % of the clock transition limit where the insertion cap allows. The routed trunk
+    // among its neighbours reads slower than the planner's wire model, and a plan held to the limit itself ended
+    // 11 % over it on the chip.
+    double plannedTransitionPs() const { return 0.85 * maxTransitionPs; }
 };
 
 struct Problem {

@@ -793,6 +793,14 @@ void Trunk::buildOptions(const std::vector<std::vector<double>>& edgeInputSlew, 
             double launchArea = candidateArea_[launch];
             for (std::size_t i = 0; i < chains.size(); ++i) {
                 const PadChain& chain = chains[i];
+                // A weak pad into a strong launch gives a slow edge on a short net, so such a pair stays off the
+                // menu where its slew passes the planned limit.
+                if (!chain.empty()) {
+                    const TimingArc* arc = arcOf[slowIndex][chain.back()];
+                    double load = inputOf[slowIndex][launch] + padWire[slowIndex];
+                    if (arc->transition(Edge::Rise, prefixSlew[slowIndex][i], load) > problem_.settings.plannedTransitionPs())
+                        continue;
+                }
                 for (std::size_t c = 0; c < corners; ++c) {
                     double chainDelay = 0.0, slew = inputSlew[c];
                     if (!chain.empty()) {
