@@ -404,6 +404,14 @@ Problem file (``kcts-problem``, version 1)
    * - ``top_registers``
      - list of top-level register pins with their worst setup and hold slack, in the same form
 
+With ideal clocks OpenSTA clocks every register at 0, the partitions' own registers included, so it takes each
+view's clock tree path delay off the launch and off the capture. Export puts those delays back, so that the
+slacks hold with the entries at 0: for setup it subtracts the launch view's ``max_clock_tree_path`` and adds the
+capture view's ``min_clock_tree_path``, and for hold it adds the launch's minimum and subtracts the capture's
+maximum (rising values, 0 at a top-level register). Without this the a1 pairs from the top's reset synchroniser
+into an ``imgpipe`` read 248 ps too tight and a pipeline into a coder 150 ps too loose, and the planner spent useful
+skew on setup misses that flat timing does not have.
+
 With entry arrivals ``A_from`` and ``A_to`` the planner takes the setup slack of a pair as
 ``setup_ps + A_to - A_from`` and its hold slack as ``hold_ps - (A_to - A_from)``, then subtracts the derate on the
 part of the trunk that the two branches do not share, once the topology is fixed.

@@ -270,6 +270,22 @@ proc kcts::liberty_cells {path} {
   return $names
 }
 
+# Rising clock tree path delays of a partition's view, as min and max in ps
+# (0 where the view has none)
+proc kcts::clock_tree_paths {path} {
+  if {[string match *.gz $path]} {
+    set text [exec gzip -dc -- $path]
+  } else {
+    set text [read_text $path]
+  }
+  set result [dict create min 0.0 max 0.0]
+  set pattern {timing_type\s*:\s*(min|max)_clock_tree_path\s*;\s*cell_rise\s*\(\s*scalar\s*\)\s*\{\s*values\s*\(\s*"([-0-9.eE+]+)"}
+  foreach {- kind value} [regexp -all -inline $pattern $text] {
+    dict set result $kind [expr {double($value)}]
+  }
+  return $result
+}
+
 proc kcts::has_liberty_cell {master} {
   return [expr {![catch {get_lib_cells -quiet */[$master getName]} cells] && [llength $cells]}]
 }
@@ -640,6 +656,18 @@ proc kcts::problem {block options modes corners liberty views view_of tables par
   }
 
   # timing pairs
+  # With ideal clocks OpenSTA clocks every register at 0, a partition's own
+  # registers too, so it takes each view's clock tree path off the launch and
+  # the capture. The pairs are wanted with the entries at 0, so those delays
+  # go back in: for setup the launch's maximum and the capture's minimum, for
+  # hold the other way round.
+  set tree_delay [dict create]
+  foreach inst $partitions {
+    foreach corner $corners {
+      dict set tree_delay [$inst getName] $corner \
+        [clock_tree_paths [dict get $view_of [[$inst getMaster] getName] $corner]]
+    }
+  }
   set register_pins [lmap inst $registers {$inst getName}]
   set pairs_json {}
   set top_json {}
@@ -647,8 +675,22 @@ proc kcts::problem {block options modes corners liberty views view_of tables par
     dict for {corner session} $by_corner {
       dict for {pair slacks} [dict get $session pairs] {
         lassign $pair from to
-        set setup [expr {[dict exists $slacks setup] ? [json_number [dict get $slacks setup]] : "null"}]
-        set hold [expr {[dict exists $slacks hold] ? [json_number [dict get $slacks hold]] : "null"}]
+        set launch [dict create min 0.0 max 0.0]
+        set capture [dict create min 0.0 max 0.0]
+        if {[dict exists $tree_delay [lindex [split $from /] 0] $corner]} {
+          set launch [dict get $tree_delay [lindex [split $from /] 0] $corner]
+        }
+        if {[dict exists $tree_delay [lindex [split $to /] 0] $corner]} {
+          set capture [dict get $tree_delay [lindex [split $to /] 0] $corner]
+        }
+        set setup null
+        if {[dict exists $slacks setup]} {
+          set setup [json_number [expr {[dict get $slacks setup] + [dict get $capture min] - [dict get $launch max]}]]
+        }
+        set hold null
+        if {[dict exists $slacks hold]} {
+          set hold [json_number [expr {[dict get $slacks hold] + [dict get $launch min] - [dict get $capture max]}]]
+        }
         set entry [json::write object mode [json_text $mode] corner [json_text $corner] from [json_text $from] \
           to [json_text $to] setup_ps $setup hold_ps $hold]
         if {[lindex [split $from /] 0] in $partition_names && [lindex [split $to /] 0] in $partition_names} {
