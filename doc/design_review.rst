@@ -4,7 +4,7 @@ Design review
 The plan was reviewed before any design work by reviewers who had no part in it and had only the requirements and
 the plan. Each fault below came with a failing case, and the plan was fixed before code was written. A second
 round read the fixed plan and the requirements again and found cases D1 to D6. Reading the first a1 runs against
-the requirements found cases D7 to D9, which changed the flow and the tool. The last column names the test or run
+the requirements found cases D7 to D12, which changed the flow and the tool. The last column names the test or run
 that covers each row. A row whose test does not exist yet says so.
 
 .. list-table::
@@ -141,7 +141,7 @@ that covers each row. A row whose test does not exist yet says so.
      - Both flows repair on the global routes in single-corner sessions and repair antennas after detailed
        routing, and estimate clock wires with the figures fitted to extraction. The rest of the gap is the port
        budgets' reference, which the specification explains.
-     - a1 baseline rebuilt at 58fb12a (``runs/baseline-a1.md``), and again in the release run at ca75538
+     - a1 baseline rebuilt at 58fb12a (``runs/baseline-a1-58fb12a.md``), and again in the full run at ca75538
    * - D8
      - The planner timed the trunk with the platform's layer capacitance (0.17 to 0.19 fF/um where extraction
        gives 0.094 to 0.100 for the spaced trunk wires), averaged over all allowed layers, without vias and with a
@@ -152,8 +152,9 @@ that covers each row. A row whose test does not exist yet says so.
        The planner times each direction on its lowest trunk layer with via stacks and an effective capacitance,
        and chooses each entry's launch by both edges' slews against the window.
      - unit tests ``bad_input_root_slew``, ``entry_slew_window``, ``threads_same_plan``; run record
-       ``runs/planner-model-a1.md``; release run at ca75538 (``runs/trunk-a1.md``: plan within 10 ps of the chip
-       at 66 of 72 entry rows, and a long stage's slew still 20 ps short of OpenSTA's)
+       ``runs/planner-model-a1.md``; full run at ca75538 (``runs/trunk-a1-ca75538.md``: plan within 10 ps of the chip
+       at 66 of 72 entry rows, and a long stage's slew still 20 ps short of OpenSTA's); release run at f21413f
+       (62 of 72)
    * - D9
      - 24 of 152 rows of the a1 latency report were unexplained, because replay timed on global-route estimates
        and took one common offset over the core and divided clocks.
@@ -161,5 +162,36 @@ that covers each row. A row whose test does not exist yet says so.
      - Replay times the trunk on the OpenRCX extraction of its detailed routes, takes the offset per clock, gives
        ``slew_window`` and ``derate_hold`` reasons, counts unexplained rows in the summary, and the trunk stage
        stops on them unless told otherwise.
-     - Tcl tests ``latency_report`` and ``report_reasons`` (written from the specification); release run at
-       ca75538, no unexplained row on a1 (r1 in CI keeps 2)
+     - Tcl tests ``latency_report`` and ``report_reasons`` (written from the specification); full run at
+       ca75538, no unexplained row on a1; release run at f21413f, one (``g_coder2``, 3.07 ps against 3 ps)
+   * - D10
+     - The planner's electrical repair only gave a launch to an edge without one. A net whose edges all had their
+       own launch was never repaired, so a 113 um launch output net feeding two entry launches kept 60.9 ps in the
+       plan and read 67.8 ps on the a1 chip, two clock transition violations in each mode and corner.
+     - high
+     - Such a net gets one more repeater on the edge that drives it. Every net is also brought to 85 % of the
+       limit where the insertion cap allows, for the coupling that the model leaves out, and the last master
+       swaps add no slew above that. A pad chain whose last pad drives the launch above 85 % of the limit is left
+       off the menu.
+     - Black-box test ``planned_slew_limit`` (a 390 um branch: 63.2 ps before, 37.9 ps after); run at f21413f,
+       no violation but 58.5 ps at a launch driven by a delay cell (planned 57.2 ps), which the menu rule then
+       took to 43.1 ps planned; release run at 9863a5b
+   * - D11
+     - The partitions' timing views carry no transition limit at their input pins, so the top's repair left a
+       pipeline edge net at 1.39 ns of slew into ``g_pipe2``. The views showed +157 ps where flat timing read
+       -62.1 ps, so neither repair nor the planner saw the miss, and it decided the cross-partition TNS bar.
+     - high
+     - Both mode SDCs set the kit's 320 ps cell limit on every pin. The baseline was rebuilt and the period set
+       again by the test chip's formula.
+     - a1 baseline rebuilt at 1090 ps (cross-partition setup met, chip worst slack -113.8 ps), then at 1140 ps in
+       the release run at f21413f (``runs/baseline-a1.md``: cross-partition setup met, chip worst slack -83.5 ps)
+   * - D12
+     - Export timed its pairs with ideal clocks, where OpenSTA clocks the partitions' own registers at 0 and takes
+       each view's clock tree path delay off both ends, while the planner treats the slacks as timed from the
+       entries. On a1 a reset pair from the top's synchroniser into ``g_pipe2`` read 123 ps where the entry-based
+       figure is 371 ps, so the plan saw a balanced TNS of -397.1 ps that flat timing does not have and spent
+       useful skew on it (planned skew 107.9 ps against a floor of 23.7 ps).
+     - high
+     - Export adds the views' clock tree path delays back (setup: minus the launch's maximum, plus the capture's
+       minimum; hold the other way round).
+     - a1 release placement planned again: balanced TNS 0, planned skew 30.2 ps; release run at 9863a5b

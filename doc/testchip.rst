@@ -731,6 +731,7 @@ A slack of -7.5 % of the period, the middle of the range, needs 0.6\ *P* - *d* =
    same routed top, timed at 1090 ps            1090 ps  -83.6 ps   737.6 ps  kept
    repair on the global routes added            1090 ps  -74.3 ps   728.3 ps  kept
    data transition limit of 320 ps added        1090 ps  -113.8 ps  767.8 ps  1140 ps
+   same sources, rebuilt at 1140 ps             1140 ps  -83.5 ps   767.5 ps  kept
    ============================================ ======== ========== ========= =========
 
 The first estimate came from the placed top, and routing took 47 ps off *d*, so the period was set again from the
@@ -749,7 +750,8 @@ extraction. The baseline rebuilt with them came out at -74.3 ps, 6.8 % of the pe
 The data transition limit then let the top's repair buffer every long net into a partition. The worst path stayed
 the same, but the baseline rebuilt at 1090 ps came out at -113.8 ps, 10.4 % of the period. With *d* =
 767.8 ps the period became 767.8 / 0.675 = 1137.5 ps, rounded to 1140 ps, for an expected worst slack of
-0.6 x 1140 - 767.8 = -83.8 ps (7.4 %).
+0.6 x 1140 - 767.8 = -83.8 ps (7.4 %). The baseline rebuilt at 1140 ps came out at -83.5 ps (7.3 %) on the same
+path. That baseline is the one the tool is judged against.
 
 IR-drop budget
 --------------

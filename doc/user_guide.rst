@@ -91,6 +91,11 @@ The trunk starts from the slew at the root port, so each mode's SDC should set i
 ``set_input_transition`` or a driving cell on the port. Export writes it into the problem as the mode's
 ``root_slew_ps`` (20 ps in both test-chip modes), and 0 ps when the SDC sets neither.
 
+Each SDC should also set a data transition limit on every pin, because the partitions' timing views carry no
+limit at their input pins. Without it the top's repair can leave a long net into a partition with a slew far above
+the kit's limit, which the views do not see but flat timing does. The test chip's SDCs set the kit's 320 ps with
+``set_max_transition`` on the whole design.
+
 Settings
 ~~~~~~~~
 
@@ -102,9 +107,8 @@ tree builder with its repair on, routed, extracted and judged on the same floorp
    mkdir -p build/manual/a1
    tclsh flow/top/settings.tcl build/manual/a1/settings.json build/judge/a1/baseline/*.json
 
-The a1 baseline built at commit 58fb12a (run record *a1 baseline at 1090 ps*) gives these targets.
-``settings.tcl`` writes the same ones from the figures files kept with that record, and so did the release run at
-ca75538, which rebuilt that baseline from a clean clone with the same figures:
+The a1 baseline that the release run at f21413f built from a clean clone (run record *a1 baseline at
+1140 ps*) gives these targets. ``settings.tcl`` writes the same ones from the figures files kept with that record:
 
 .. list-table::
    :header-rows: 1
@@ -115,25 +119,25 @@ ca75538, which rebuilt that baseline from a clean clone with the same figures:
      - baseline insertion
      - ``insertion_cap_ps``
    * - func slow
-     - 335.0 ps
-     - 234.5
-     - 1045.2 ps
-     - 1097.4
+     - 329.0 ps
+     - 230.3
+     - 1099.0 ps
+     - 1154.0
    * - func fast
-     - 195.7 ps
-     - 137.0
-     - 574.7 ps
-     - 603.4
+     - 194.3 ps
+     - 136.0
+     - 610.8 ps
+     - 641.4
    * - test slow
-     - 155.7 ps
-     - 109.0
-     - 819.5 ps
-     - 860.5
+     - 158.8 ps
+     - 111.2
+     - 827.4 ps
+     - 868.7
    * - test fast
-     - 103.0 ps
-     - 72.1
-     - 455.9 ps
-     - 478.7
+     - 105.5 ps
+     - 73.9
+     - 467.7 ps
+     - 491.1
 
 The fixed values are a clock transition limit of 60 ps and a capacitance limit of 150 fF (those of the chip's
 SDC), derates of 0.95 and 1.05, a hold margin of 10 ps on cross-partition pairs, a tolerance of 3 ps on each entry
@@ -141,22 +145,23 @@ against its target, and an entry slew window of 20 to 45 ps. The insertion cap i
 arrival plus its master's largest internal latency, which bounds the latest register of the chip and not only the
 entry.
 
-Note that the trunk's skew comes out about the same in both modes, while the baseline's does not (66.9 ps at
-func slow and test slow in the release run at ca75538). On a1 the tightest target is therefore the test mode at the
-slow corner (109.0 ps), not the fast corner's smaller figures.
+Note that the trunk's skew comes out about the same in both modes, while the baseline's does not (87.6 ps at
+func slow and test slow in the release run at f21413f). On a1 the tightest target is therefore the test mode at the
+slow corner (111.2 ps), not the fast corner's smaller figures.
 
 Worked example on a1
 --------------------
 
 The full-size arrangement a1 has nine partitions (four ``imgpipe``, four ``entcoder`` and one ``strmerge``) and
-119,867 cells, at a core period of 1090 ps. The test chip's flow runs every step below with
-``make full ARRANGEMENT=a1``, and the trunk part alone with ``make top-trunk ARRANGEMENT=a1``. Here we run the
-same commands by hand from the top of the checkout, with our own files in ``build/manual/a1``.
+119,867 cells, at a core period of 1140 ps (2280 ps for the divided and test clocks). The test chip's flow runs
+every step below with ``make full ARRANGEMENT=a1``, and the trunk part alone with ``make top-trunk
+ARRANGEMENT=a1``. Here we run the same commands by hand from the top of the checkout, with our own files in
+``build/manual/a1``.
 
-The printed output and the a1 figures come from the release run at ca75538 (run record *a1 release run at
-ca75538*), unless another run is named where they are quoted. That run was ``make full ARRANGEMENT=a1
-TOP_THREADS=8`` in one piece from a clean clone, so the flow made the calls below on eight threads. These steps
-have not been run by hand on a1.
+The printed output and the a1 figures come from the release run at f21413f (run record *a1 release run at
+f21413f*), unless another run is named where they are quoted. That run was ``make full ARRANGEMENT=a1
+TOP_THREADS=8`` in one piece from a clean clone, started with ``KCTS_ALLOW_UNEXPLAINED=1``, so the flow made the
+calls below on eight threads. These steps have not been run by hand on a1.
 
 Latency tables
 ~~~~~~~~~~~~~~
@@ -182,7 +187,7 @@ partition flow writes its own, and comes out the same.
      -liberty $libraries -sdc testchip/sdc/imgpipe.sdc -out $views/imgpipe_slow.json
 
 Each corner needs its own process, because the session must hold no other Liberty library. In ``openroad`` the
-technology and cell LEFs must be read first. One table took 23 to 30 s on the a1 masters in the release run, and
+technology and cell LEFs must be read first. One table took 11 to 16 s on the a1 masters in the release run, and
 its tables give, for example:
 
 .. list-table::
@@ -311,7 +316,7 @@ divider's output net (``div_qn``), which carries no clock of its own in the test
 printed::
 
    kcts::export: timing 4 sessions (func-slow, func-fast, test-slow, test-fast)
-   kcts::export: wrote .../problem.json (9 partitions, 2 corners, 2 modes) in 18.3 s
+   kcts::export: wrote .../problem.json (9 partitions, 2 corners, 2 modes) in 13.0 s
 
 Plan
 ~~~~
@@ -323,43 +328,42 @@ The planner can run in the same session or from the shell::
    build/planner/kcts-plan --problem build/manual/a1/problem.json --out build/manual/a1/changes.json \
      --threads 8 --report build/manual/a1/plan.txt
 
-It prints a summary. On a1 the plan took 46.2 s on eight threads and printed:
+It prints a summary. On a1 the plan took 35.7 s on eight threads and printed:
 
 .. code-block:: text
 
    mode     corner   floor  target   skew  insertion    cap  TNS balanced  TNS planned
-   func     slow      23.7   234.5   89.9      621.9 1097.4        -233.9        -11.0
-   func     fast      12.8   137.0   39.4      362.0  603.4           0.0          0.0
-   test     slow      23.7   109.0   89.9      654.9  860.5           0.0          0.0
-   test     fast      12.8    72.1   39.4      377.6  478.7           0.0          0.0
+   func     slow      23.7   230.3  107.9      659.6 1154.0        -397.1       -111.5
+   func     fast      12.8   136.0   50.8      378.7  641.4           0.0          0.0
+   test     slow      23.7   111.2  107.9      691.9  868.7           0.0          0.0
+   test     fast      12.8    73.9   50.8      394.9  491.1           0.0          0.0
 
-   cells 38, flagged 64, run time 46.2 s
+   cells 55, flagged 54, run time 35.7 s
 
    flagged
-     g_coder0.u_coder0/clk func slow -15.1 ps scheduled_offset
+     g_coder3.u_coder3/clk func slow -29.2 ps scheduled_offset
      ...
-     g_pipe3.u_pipe3/clk func slow 3.8 ps slew_floor
+     g_pipe3.u_pipe3/clk func slow 1.7 ps slew_floor
      ...
-
-   notes
-     slew 60.936037 ps at kcts_9_launch/A exceeds the clock limit in func slow
-     slew 60.935993 ps at kcts_9_launch/A exceeds the clock limit in test slow
 
 The floor is the smallest worst skew that any trunk can give with these partitions and this placement, and the
-target comes from the settings. If the floor is above the target, no trunk can meet the target, and the floor is the
-figure to take back to the partition owners. Skew and insertion are the planner's prediction on its own wire model.
-The two TNS columns are the cross-partition setup TNS with every entry at its balanced target and after scheduling
-by slack. On a1 a balanced trunk would have left -233.9 ps. The planner therefore moved entry targets inside the
-skew target (``g_merge`` 48.7 ps and ``g_pipe1`` 37.3 ps early at func slow, for example) and predicted -11.0 ps.
-That is why the predicted skew (89.9 ps) is far above the floor. The plan has 38 new cells (7.1 um2) and 1596.0 um
-of trunk wire. The flagged lines list every entry outside the tolerance and every pin pair above the target or
-below its hold margin, each with a reason (see Reasons below). On a1, 60 of the 64 flags are
-``scheduled_offset``, which is normal when the balanced fit leaves setup TNS to recover.
+target comes from the settings. If the floor is above the target, no trunk can meet the target, and the floor is
+the figure to take back to the partition owners. Skew and insertion are the planner's prediction on its own wire
+model. The two TNS columns are the cross-partition setup TNS with every entry at its balanced target and after
+scheduling by slack. On a1 a balanced trunk would have left -397.1 ps. The planner therefore moved entry targets
+inside the skew target (``g_merge`` 37.9 ps early and ``g_pipe1`` 32.9 ps late at func slow, for example) and
+predicted -111.5 ps. That is why the predicted skew (107.9 ps) is far above the floor. Both TNS columns rest on the
+pair slacks that export timed on the placed top through the partitions' views, and in the same run the judge found
+no cross-partition setup violation in either flow (see Results on a1).
+
+The plan has 55 new cells (10.0 um2) and 1743.5 um of trunk wire. The flagged lines list every entry outside the
+tolerance and every pin pair above the target or below its hold margin, each with a reason (see Reasons below). On
+a1, 52 of the 54 flags are ``scheduled_offset``, which is normal when the balanced fit leaves setup TNS to recover.
+The other two are ``g_pipe3.u_pipe3/clk`` at the slow corner, whose slew the plan could not bring into the window.
 
 A ``notes`` block, when present, reports slews and other electrical findings. A slew above the clock transition
-limit there must be followed up, because it will not be mended later (see Limits). The 60.9 ps noted above at
-``kcts_9_launch/A`` came out at 67.8 ps in the judge, one of the two clock transition violations of the release
-run.
+limit there must be followed up, because it will not be mended later (see Limits). The a1 plan of the release
+run printed no notes.
 
 The planner times each direction on the lowest trunk layer of that direction, where the router keeps clock wires,
 with a via stack at each end of every net and with the mode's root slew, and it refuses a problem without
@@ -399,20 +403,25 @@ the report says ``"parasitics": "estimated"``. Those figures sat 34 to 65 ps aft
 earlier a1 trunk (run record *Replay timed on extracted trunk wires, a1*), so a report to be trusted must say
 ``extracted``.
 
-With extraction, replay of the a1 change list took 169.5 s on eight threads, and its entry arrivals came 3.8 to
-12.0 ps before those of the routed chip. What is left is the top's own routing and repair and the coupling to
-signal nets, which are not there yet when replay extracts.
+With extraction, replay of the a1 change list took 85.3 s on eight threads. In the earlier full run at ca75538
+(run record *a1 full run at ca75538 (superseded)*), replay's entry arrivals came 3.8 to 12.0 ps before those of
+the routed chip. What is left is the top's own routing and repair and the coupling to signal nets, which are not
+there yet when replay extracts.
 
-The global router can drop the rule on a congested trunk net by itself (``GRT-0273``, two nets on a1), and it can
-also stop on one with ``GRT-0183``. Replay then fails with KCTS-33 and names the net. On a1 the first replay
-stopped with::
+The global router can drop the rule on a congested trunk net by itself. In the release run on a1 it did so on two
+of the 55 new nets, and replay's log shows::
 
-   KCTS-33: kcts::replay: routing the clock nets failed: GRT-0183 on net kcts_35_net0 (the router's messages are in the session log)
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: kcts_6_net0
+   [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: kcts_8_net1
 
+These are the last nets to the entries of ``g_coder0`` and ``g_coder2`` (72 and 81 um routed), which are left with
+single spacing. Neither showed a clock transition or capacitance violation in the judge, but ``g_coder2`` carries
+the report's one unexplained row (see The latency report). Look for ``GRT-0273`` in the replay log after every run.
+
+The router can also stop on a trunk net with ``GRT-0183``. Replay then fails with KCTS-33 and names the net.
 Replay again in a fresh session with that net in ``-plain_nets``, which routes the listed nets without the rule.
-The flow's trunk stage does this by itself, up to three times, and on a1 it replayed once::
-
-   trunk: replay stopped with GRT-0183 on kcts_35_net0, which is replayed without the non-default rule
+The flow's trunk stage does this by itself, up to three times. In the release run on a1 the first replay routed
+every net, so the stage did not need it.
 
 After replay
 ~~~~~~~~~~~~
@@ -430,8 +439,9 @@ The rest of the top flow is the stock one, with three things to watch:
 - If the top's routing removes and reroutes every net, it must put the trunk's global routes back after its own
   global routing. The global router gives the clock layers only to clock nets that reach no register, so it would
   move every trunk net that ends at an entry down to M2 and M3. ``flow/top/route.tcl`` saves the guides of every
-  dont-touch net and restores them where every pin still lies under a guide on its own layer (all 42 nets of
-  the change list on a1).
+  dont-touch net and restores them where every pin still lies under a guide on its own layer (57 of the 59 nets
+  of the change list on a1, where the short root-side nets ``clk_root`` and ``net298`` had a pin outside their
+  guides and were routed again).
 
 The chip is then judged flat in fresh ``sta`` processes with ``make judge ARRANGEMENT=a1`` (the specification's
 Measurement section).
@@ -439,11 +449,10 @@ Measurement section).
 Results on a1
 ~~~~~~~~~~~~~
 
-The judged figures below are those of the release run at ca75538 against the baseline that it rebuilt, which
-came out the same as the one built at 58fb12a (run records *a1 release run at ca75538* and *a1 baseline at
-1090 ps*).
+The judged figures below are those of the release run at f21413f against the baseline that it built (run records
+*a1 release run at f21413f* and *a1 baseline at 1140 ps*).
 
-.. list-table:: a1 at 1090 ps, release run at ca75538 (func slow / func fast / test slow / test fast)
+.. list-table:: a1 at 1140 ps, release run at f21413f (func slow / func fast / test slow / test fast)
    :header-rows: 1
 
    * - figure
@@ -452,51 +461,52 @@ came out the same as the one built at 58fb12a (run records *a1 release run at ca
      - bar
      - met
    * - cross-partition skew
-     - 335.0 / 195.7 / 155.7 / 103.0 ps
-     - 66.9 / 30.7 / 66.9 / 30.7 ps
+     - 329.0 / 194.3 / 158.8 / 105.5 ps
+     - 87.6 / 44.8 / 87.6 / 44.8 ps
      - at most 70 % of the baseline
      - all four
    * - insertion delay
-     - 1045.2 / 574.7 / 819.5 / 455.9 ps
-     - 630.2 / 371.2 / 662.4 / 388.0 ps
+     - 1099.0 / 610.8 / 827.4 / 467.7 ps
+     - 655.6 / 377.9 / 690.3 / 395.3 ps
      - at most 105 %
      - all four
    * - clock transition violations (limit 60 ps)
-     - 11 / 7 / 9 / 5
-     - 2 / 2 / 2 / 2 (worst 67.8 / 66.8 / 67.8 / 66.8 ps)
+     - 19 / 10 / 14 / 7
+     - 0 (worst 58.5 / 48.4 / 58.5 / 48.4 ps)
      - none
-     - none
+     - all four
    * - cross-partition hold, worst
-     - +50.3 / +24.9 / +50.3 / +24.9 ps
-     - +129.6 / +58.5 / +130.5 / +58.5 ps
+     - +45.8 / +18.3 / +45.8 / +18.3 ps
+     - +71.8 / +44.7 / +71.8 / +44.7 ps
      - no violation
      - all four
    * - cross-partition setup TNS
-     - -54.4 / 0 / 0 / 0 ps
-     - -66.4 / 0 / 0 / 0 ps
+     - 0 / 0 / 0 / 0 ps
+     - 0 / 0 / 0 / 0 ps
      - no worse
-     - all but func slow
+     - all four
    * - clock-cell area (func, test)
-     - 611.5 / 608.0 um2
-     - 604.7 / 604.5 um2
+     - 611.5 / 608.5 um2
+     - 607.5 / 607.3 um2
      - at most 103 %
      - all four
 
-Clock capacitance and pulse-width violations were 0 in both flows. The run met 27 of the 32 bars, so release 1.0
-is not declared. The five bars missed are these:
+Clock capacitance and pulse-width violations were 0 in both flows, and the run met all 32 bars. The judged skew
+(87.6 ps) is below the plan's 107.9 ps. The tightest skew bar is the test mode at the slow corner (55 % of the
+baseline against 70 %), and the tightest insertion bar is the test mode at the fast corner (85 % against 105 %).
 
-- Clock transition, at every mode and corner. Both violations are at the inputs of two entry launches
-  (``kcts_9_launch/A`` and ``kcts_7_launch/A``) at the far end of ``kcts_19_net0``, a 113 um trunk net. The plan's
-  notes had already put 60.9 ps there (see Plan and Limits).
-- Cross-partition setup TNS at func slow, -66.4 ps against the baseline's -54.4 ps. Two endpoints in ``g_pipe2``
-  fail. ``east_data_q[2]`` fails in both flows (-62.1 ps in the trunk, and the baseline's whole -54.4 ps). Its
-  top-level net reaches the partition pin with a slew of 1.39 ns, which the partitions' timing views do not limit.
-  Through the views the path has +157.0 ps of slack in the trunk and +168.2 ps in the baseline, so neither the
-  planner nor the top's repair sees the miss. ``east_data_q[3]`` fails by 4.3 ps in the trunk only, and it was
-  not traced.
+The worst clock transition at the slow corner is 58.5 ps at ``kcts_35_launch/A``, only 1.5 ps inside the limit.
+That pin is not at the end of a long wire. ``kcts_35_launch`` is a ``BUFx24`` that drives a top-level register and
+another launch, and the last of a chain of four delay cells drives it over 2.7 um of routed wire. The slew there
+comes from a small cell driving a large input, not from the wire. At the fast corner the worst pin (48.4 ps) lies
+inside ``g_coder1``. The earlier full run at ca75538 had two violations at the end of a long trunk net, which the
+planner had noted and left. It now repairs every trunk net over the limit (see Limits).
 
-The judged skew (66.9 ps) is below the plan's 89.9 ps. The tightest skew bar is the test mode at the slow corner
-(43 % of the baseline against 70 %).
+Cross-partition setup TNS was 0 in both flows. In the earlier run a long top-level net into ``g_pipe2`` failed
+its endpoint in both flows, behind a slew at the partition pin that the timing views do not limit. The data
+transition limit in the SDCs (see Mode constraints) now has the top's repair buffer such nets in both flows. The
+limit cost the baseline some chip slack, so the core period was set again, to 1140 ps, where the baseline's worst
+slack is -83.5 ps (7.3 % of the period).
 
 The latency report
 ------------------
@@ -586,11 +596,25 @@ On the r1 report above this prints::
    g_pipe0.u_pipe0/clk func slow rise -3.473
    g_pipe0.u_pipe0/clk test slow rise -3.473
 
-On a1 the report of the release run had no unexplained row. The run was started with
-``KCTS_ALLOW_UNEXPLAINED=1`` so that it would reach the judge in any case. Of the 152 rows, 132 were out of
-tolerance, with these reasons: 114 ``scheduled_offset``, 8 ``slew_window``, 4 ``route_length``, 4
-``corner_conflict`` and 2 ``slew_floor``. The worst balance error was 73.5 ps at func slow, on a top-level register
-(``link_core_sync[1]``) whose target the plan had moved on purpose.
+On a1 the report of the release run had one unexplained row. The run was started with
+``KCTS_ALLOW_UNEXPLAINED=1`` so that it would reach the judge in any case, and its trunk stage printed::
+
+   trunk: 1 rows of .../latency.json are unexplained:
+     g_coder2.u_coder2/clk test slow fall -3.065
+   trunk: going on because KCTS_ALLOW_UNEXPLAINED=1
+
+The falling edge of that entry arrived 3.1 ps early against the others, just outside the 3 ps tolerance. The plan
+had put it 0.4 ps early and did not flag it, and the report's rules found no cause on its path. Its last net,
+``kcts_8_net1``, is one of the two that lost the non-default rule in global routing (see Replay), and the report
+does not tell whether that is the cause. Its other rows at the slow corner were in tolerance at -2.8 to -3.0 ps,
+so the entry sits at the edge of the tolerance in both modes.
+
+Of the 152 rows, 109 were out of tolerance, with these reasons: 96 ``scheduled_offset``, 12 ``slew_window`` and
+the one ``unexplained``. The 12 ``slew_window`` rows are the entries of ``g_pipe1``, ``g_pipe2`` and ``g_pipe3``
+at the slow corner, whose slews of 7.6 to 17.5 ps lie below the window. The plan already had ``g_pipe1``,
+``g_pipe3`` and the falling edge of ``g_pipe2`` below 20 ps, and it flagged ``g_pipe3`` as ``slew_floor``. The
+worst balance error was 55.8 ps at func slow, on a top-level register (``core_sync[1]``) whose target the plan had
+moved on purpose.
 
 Reasons
 ~~~~~~~
@@ -833,17 +857,17 @@ Limits
   miss its target by a few ps.
 - The non-default rule doubles the spacing only, because the kit's width tables allow no width between the
   minimum and five times it. The global router may drop the rule on a congested net, or stop on it (see
-  Replay).
+  Replay). In the release run on a1 it dropped the rule on two of the 55 new nets.
 - Replay extracts the trunk while it is the only routed part of the top, so its arrivals leave out the coupling to
-  signal nets and the top's own routing and repair. In the release run on a1 the entries came 3.8 to 12.0 ps
-  before the routed chip's.
+  signal nets and the top's own routing and repair (see Replay).
 - The trunk's layer figures in ``flow/top/trunk_rc.tcl`` were fitted on the a1 trunk of 9a4133b only, and the
   test chip uses them on r1 as well. In the release run on a1 the planner's entry arrivals came within 5 ps of
-  replay's at 48 of 72 rows (-13.1 to +4.4 ps) and within 10 ps of the routed chip's at 66 of 72 (-3.4 to
-  +13.7 ps).
-- The planner mends stages above the clock transition limit only right after buffering. The fit, scheduling and
-  legalization that follow can push a stage over the limit again, and the planner then only notes it. In the
-  release run on a1 this left two clock transition violations (see Results on a1).
+  replay's at 37 of 72 rows, with replay 14.0 ps earlier to 1.0 ps later than the plan. The largest gaps are at
+  the slow corner.
+- The planner repairs every trunk net above the clock transition limit and brings each net to 85 % of it where the
+  insertion cap allows, on its own wire model. That model leaves out coupling and the spacing that the router drops
+  on congested nets, and the margin is not assured on the routed chip. In the release run on a1 the worst clock
+  transition was 58.5 ps, well above 85 % of the 60 ps limit (see Results on a1).
 - The specification defines ``derate_hold`` for pairs, but the planner does not give it yet. A pair that had its
   hold margin before the trunk and falls below it through the derate on the unshared branches is listed as
   ``scheduled_offset``, ``corner_conflict`` or the reason of an entry flag on one of its pins.
