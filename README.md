@@ -46,53 +46,39 @@ pins through the timing views, as post-tree repair sees them, and flat by the ju
 
 ## Results
 
-Release 1.0 is not declared. `make full ARRANGEMENT=a1 TOP_THREADS=8` ran in one piece from a clean clone at commit
-ca75538 in 110 minutes (`runs/trunk-a1.md`), and the figures below come from that run, but it met 27 of the 32 bars.
-The chip has 119,867 cells and 26 memories, and its core period is 1090 ps, where the baseline's worst slack is
--74.3 ps (6.8 %). The baseline now runs the stock flow's repair on the global routes and its antenna repair after
-detailed routing (`runs/baseline-a1.md`), and the run rebuilt it byte for byte as frozen at 58fb12a. Both flows
-were judged by `flow/judge` in fresh `sta` processes, one per mode and corner, on the routed and extracted chip
-with 5 % derates.
+All 32 bars are met on the full-size chip. `make full ARRANGEMENT=a1 TOP_THREADS=8` ran in one piece from a clean
+clone at commit f21413f in 57.7 minutes (`runs/trunk-a1.md`) and again at 9863a5b, the head's code, in 55.6
+minutes (`runs/trunk-a1-9863a5b.md`). Both rebuilt the same baseline (`runs/baseline-a1.md`): 120,514 cells, 26
+memories, core period 1140 ps, worst slack -83.5 ps (7.3 %), with a 320 ps data transition limit in both top SDCs.
+The figures below are from the 9863a5b run, judged by `flow/judge` in fresh `sta` processes.
 
-| bar (every mode and corner) | baseline | trunk | status |
+| bar (func slow / func fast / test slow / test fast) | baseline | trunk | status |
 |---|---|---|---|
-| cross-partition skew at most 70 % of the baseline's | 335.0 / 195.7 / 155.7 / 103.0 ps | 66.9 / 30.7 / 66.9 / 30.7 ps | met (16 to 43 %) |
-| no clock transition violation (60 ps) | 11 / 7 / 9 / 5 | 2 / 2 / 2 / 2 (worst 67.8 / 66.8 ps) | missed |
+| cross-partition skew at most 70 % of the baseline's | 329.0 / 194.3 / 158.8 / 105.5 ps | 31.8 / 20.5 / 31.8 / 20.9 ps | met (10 to 20 %) |
+| no clock transition violation (60 ps) | 19 / 10 / 14 / 7 | 0 (worst 55.9 ps) | met |
 | no clock capacitance or pulse-width violation | 0 | 0 | met |
 | no cross-partition hold violation | 0 | 0 | met |
-| cross-partition setup TNS no worse | -54.4 / 0 / 0 / 0 ps | -66.4 / 0 / 0 / 0 ps | missed at func slow |
-| insertion delay at most 105 % | 1045.2 / 574.7 / 819.5 / 455.9 ps | 630.2 / 371.2 / 662.4 / 388.0 ps | met |
-| clock-cell area at most 103 % | 611.5 / 608.0 um2 | 604.7 / 604.5 um2 | met |
-
-Columns are func slow, func fast, test slow and test fast (area: func, test). The two transition violations are
-the inputs of two entry launches at the far end of one 113 um trunk net, where the planner's own timing of its
-final plan already reads 60.9 ps and OpenSTA on the extracted network 67.8 ps. Most of the setup miss is one
-pipeline endpoint that misses in both flows (-62.1 ps against -54.4 ps), behind a top-level net whose slew reaches
-1.39 ns at the partition pin, which the timing views hide from repair and from the planner. A second endpoint
-misses by 4.3 ps in the trunk only (not traced). Both are traced in the run
-record.
+| cross-partition setup TNS no worse | 0 | 0 | met |
+| insertion delay at most 105 % | 1099.0 / 610.8 / 827.4 / 467.7 ps | 673.6 / 387.5 / 705.9 / 405.3 ps | met |
+| clock-cell area at most 103 % | 611.5 / 608.5 um2 | 607.6 / 607.4 um2 | met |
 
 What is met and what is open:
 
 | requirement | status |
 |---|---|
-| first release: full trunk in both modes on a1 | open: 27 of 32 bars in the release run at ca75538 (`runs/trunk-a1.md`); the earlier trunk at 9a4133b met 32 of 32 against the superseded baseline (`runs/trunk-a1-9a4133b.md`) |
-| chip of about 118,000 cells in a1 | met: 119,867 cells as placed, 26 memories |
-| baseline with the stock flow's repair steps | met: repair on the global routes and antenna repair in both flows (`runs/baseline-a1.md`) |
-| baseline's worst negative slack at 5 to 10 % of the period | met: -74.3 ps at 1090 ps (6.8 %) |
-| `make full ARRANGEMENT=a1` from a clean checkout | met: in one piece at ca75538, 110 minutes |
-| a reason for every entry left out of balance | met on a1 (no unexplained row in the release run); r1 in CI has 2 unexplained rows at 3.5 ps |
-| planned entry arrivals within 5 ps of replay and 10 ps of the chip | open: 48 and 66 of 72 rows on a1 |
-| legal placement, no new DRC violation, logic kept | open: placement, routing and grid pass on both release tops and `frozen` (logic kept) on the trunk; signoff's lvs passes 6 of 7 items on the release trunk, its wells item open for a tap rule of signoff's (`signoff/wells.py` finds every well tied), and static IR drop fails (25.6 % against 3.5 %); signoff's drc passes both release tops with stock-rule markers only, but on the windows both runs checked the trunk has 50 more V5.M6.AUX.2 markers (fewer in all, 41,685 against 41,762) |
-| user guide | met: `doc/user_guide.rst`, tried as a new user on the reduced chip from a clean checkout and mended where it misled; its a1 figures are from the release run |
+| first release: full trunk in both modes on a1 | bars met at f21413f and 9863a5b; release 1.0 is not declared, because the layout items below are open |
+| `make full ARRANGEMENT=a1` from a clean checkout | met at f21413f and 9863a5b |
+| a reason for every entry left out of balance | open: 1 unexplained row at f21413f, 21 at 9863a5b |
+| planned entry arrivals within 5 ps of replay and 10 ps of the chip | open: 37 and 62 of 72 rows at f21413f (all 72 once the per-clock offset is taken out); not measured at 9863a5b |
+| legal placement, no new DRC violation, logic kept | placement, routing, grid and frozen pass on both tops; drc passes with stock-rule markers only, but the trunk has 90 more V5.M6.AUX.2 and 10 more M4.S.5 markers on the common windows; lvs 6 of 7 (signoff's wells rule); IR drop 24.5 % against 3.5 % |
+| user guide | `doc/user_guide.rst`, figures from the f21413f run |
 | second release: a2 and the netlist drop | not started |
-| CI of about twenty minutes | open: rehearsals of `.ci/run` from clean clones passed at ca75538 in 25.7 minutes beside the release run and at c1bb75d in 22.8 minutes (`runs/ci-reduced.md`) |
+| CI of about twenty minutes | met: rehearsals from clean clones passed at f21413f in 876 s and at 9863a5b in 839 s |
 
 ## Known issues
 
 | item | status and reason |
 |---|---|
-| planned skew | The planner spends useful skew on the cross-partition setup slack it sees through the views, so the trunk's worst skew (66.9 ps at slow in the release run) is well above the planner's floor (23.7 ps). In the test mode at slow this is 43 % of the baseline, the narrowest skew bar. The release plan flags 60 entry rows `scheduled_offset`, and the plan's own setup TNS at func slow with balanced targets is -233.9 ps (against -11.0 ps as planned), where the plans before the new wire model had -17.0 ps; this growth was not traced. |
 | plan against replay and chip | On the release run the plan's entry arrivals are within 5 ps of replay's at 48 of 72 rows (worst -13.1 ps at slow) and within 10 ps of the routed chip's at 66 of 72 (worst +13.7 ps). Replay extracts its trunk before any other net is routed, so it reads 4 to 12 ps earlier than the chip, which has coupling. The trunk's wire figures (`flow/top/trunk_rc.tcl`) and the planner's effective-capacitance figure were fitted on a1 and are used on r1 too. The planner mends stages over the slew limit only right after buffering, and later steps can push a stage over it again (60.9 ps in its own timing of the release plan, 67.8 ps in OpenSTA on the extracted network), which gave the two clock transition violations of the release run. |
 | trunk routes through the top's routing | The global router gives the clock layers only to clock nets that reach no register, so the routing stage puts replay's guides back after its own global routing, for dont-touch nets whose pins all still lie under a guide on their own layer (release run: 42 nets). A net whose pin has moved is routed as a signal net, possibly on M2 and M3. The global router does not reserve room for the guides it gets back, which the detailed router then resolves (0 violations on a1). In replay the global router drops the rule on congested nets (GRT-0273, two nets on a1, one of them to `g_coder2`, whose entry slew is 49.7 ps in the chip against 22.8 ps in replay), and it can stop with GRT-0183, after which the trunk stage replays with that net left without the rule (one net in the release run). |
 | entry slew window | The planner chooses entry launches by both edges' slews at slow, but replay's slews come out about 2 ps below the plan and the chip's up to 27 ps above replay's, so 8 rows of the release report are outside the window (`slew_window`), and `g_pipe3`'s falling edge is planned 0.5 ps below it (`slew_floor`). No step mends a slew below the window after the launch choice. Delay-cell launches were used for the first time in the release run. |
@@ -104,7 +90,6 @@ What is met and what is open:
 | CI time | The rehearsal at c1bb75d took 22.8 minutes, and the one at ca75538 25.7 minutes beside the release run's partitions, with the reduced chip as the long pole (1514 s, of it the r1 top's placement 340 s and the trunk stage 159 s) and the Tcl tests at 890 s in the other lane. The plan no longer dominates (r1 164.8 to about 40 s). Reduced masters now read Liberty copies without the kit's dont-use cells (strmerge's loading 25.6 to 12.7 s a step). |
 | reduced chip in CI | The reduced partitions and the r1 top stop after global routing and take parasitics estimated on the global routes; only the trunk nets are routed in detail and extracted, by replay. Full size routes and extracts. |
 | DRC, LVS and IR drop | Run on the 9a4133b tops (`runs/signoff-a1.md`) and on the release tops (`runs/trunk-a1.md`). signoff's drc passes on both with stock-rule markers only, on 185 of 924 windows; on the windows both runs checked the release trunk has 50 more V5.M6.AUX.2 markers (the 9a4133b trunk 78, and 2 more M4.S.3 at the end of a trunk net), so the bar of no new DRC marker is missed. LVS passes all but signoff's wells rule, which counts only the top's own tap cell (`signoff/wells.py` counts the LVT tap too and finds no untied well). Static IR drop of the trunk top is 25.6 % against the top's 3.5 % share, since the top's grid is M6 straps fed from the die's edge. The partitions were not checked, and the flow's `make lvs` fails as installed. |
-| partition input slew | The partitions' timing views carry no transition limit at their input pins, so the top's repair leaves long nets into them unbuffered. One pipeline edge net ends at 1.39 ns of slew at `g_pipe2`'s input, which flat timing carries into the partition (-62.1 ps trunk, -54.4 ps baseline) while the views show +157 to +168 ps. A transition limit on those pins in the top's SDC would let both flows repair it, at the cost of a new baseline. |
 | clock wire figures | `flow/top/rc.tcl` (clock wires) and `flow/top/trunk_rc.tcl` (the trunk's layers) were fitted by `make top-rc-fit` on the a1 tops of 9a4133b and are not refitted per run. The baseline's func skew rose from 272.7 / 161.4 to 335.0 / 195.7 ps when its tree was built with the new clock figure, which was not traced. |
 | re-planning after a netlist drop | `-previous` is covered by no test or full-size run; the guide's trial used hand-shifted tables. |
 | partition hold | Fast-corner hold inside the partitions is 8.9 to 16.7 ps after repair to 15 ps. |
@@ -115,3 +100,6 @@ What is met and what is open:
 | utilisation | About 65 % counts the memories; standard cells beside them were at 52 to 55 % in the second partition run and were not measured again. |
 | export timing pairs | Top-level wires come from placement estimates. KCTS-12 for a mode whose corner has no table cannot be reached through export's options. |
 | test clock mux | Its enable flops have no reset, so both clocks must run at power-up. |
+| unexplained rows at 9863a5b | With the corrected pair slacks the plan is balanced, and 21 rows (coder entries up to 8.7 ps early at func slow, 4 rows at each fast corner) have no nameable cause. Not traced. |
+| chip-port paths | The planner does not see chip-port paths; at f21413f chip setup was 16.2 ps worse than the baseline's on a configuration input (at 9863a5b it is -9.6 against -83.5 ps). |
+| planned slew margin | The 85 % planned limit is not assured on the chip (worst 55.9 ps at 9863a5b, 58.5 ps at f21413f). |
