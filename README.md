@@ -79,7 +79,7 @@ What is met and what is open:
 
 | item | status and reason |
 |---|---|
-| plan against replay and chip | On the release run the plan's entry arrivals are within 5 ps of replay's at 48 of 72 rows (worst -13.1 ps at slow) and within 10 ps of the routed chip's at 66 of 72 (worst +13.7 ps). Replay extracts its trunk before any other net is routed, so it reads 4 to 12 ps earlier than the chip, which has coupling. The trunk's wire figures (`flow/top/trunk_rc.tcl`) and the planner's effective-capacitance figure were fitted on a1 and are used on r1 too. The planner mends stages over the slew limit only right after buffering, and later steps can push a stage over it again (60.9 ps in its own timing of the release plan, 67.8 ps in OpenSTA on the extracted network), which gave the two clock transition violations of the release run. |
+| plan against replay and chip | At f21413f the plan's entry arrivals are within 5 ps of replay's at 37 of 72 rows and within 10 ps of the routed chip's at 62 of 72 (`runs/trunk-a1.md`). Replay extracts its trunk before any other net is routed, so it reads 4 to 21 ps earlier than the chip, which has coupling, while the trunk's wire figures (`flow/top/trunk_rc.tcl`) were fitted on the routed chip. Not measured at 9863a5b. |
 | trunk routes through the top's routing | The global router gives the clock layers only to clock nets that reach no register, so the routing stage puts replay's guides back after its own global routing, for dont-touch nets whose pins all still lie under a guide on their own layer (release run: 42 nets). A net whose pin has moved is routed as a signal net, possibly on M2 and M3. The global router does not reserve room for the guides it gets back, which the detailed router then resolves (0 violations on a1). In replay the global router drops the rule on congested nets (GRT-0273, two nets on a1, one of them to `g_coder2`, whose entry slew is 49.7 ps in the chip against 22.8 ps in replay), and it can stop with GRT-0183, after which the trunk stage replays with that net left without the rule (one net in the release run). |
 | entry slew window | The planner chooses entry launches by both edges' slews at slow, but replay's slews come out about 2 ps below the plan and the chip's up to 27 ps above replay's, so 8 rows of the release report are outside the window (`slew_window`), and `g_pipe3`'s falling edge is planned 0.5 ps below it (`slew_floor`). No step mends a slew below the window after the launch choice. Delay-cell launches were used for the first time in the release run. |
 | latency report reasons | `derate_hold` is defined but the planner never gives it. `legalisation_shift` could not be planted in the tiny case, since replay refuses every misplaced cell. A pin flagged in one mode can come out unexplained in the other. On r1 in CI, 2 rows stay unexplained (`g_pipe0` rising at slow, 3.5 ps against a 3 ps tolerance), and the reduced chip's trunk stage prints them and goes on; the stop itself is covered by the Tcl test `reasons_trunk_stop`. |
@@ -87,9 +87,9 @@ What is met and what is open:
 | partition clock slews | The partition flow buffers long clock wires and upsizes clock drivers after the tree to hold 48 ps, and the tree is not balanced again, so imgpipe's internal insertion spread grew from 26 to 68 ps. |
 | trunk routing rule | Only the spacing is doubled, because the kit's width tables allow no width between the minimum and five times it. The global router may drop the rule on a congested net, and signoff holds such nets to the LEF spacing only. |
 | planner near the floor | With targets 1 to 5.5 ps above the floor, 16 development variants miss by at most 1.9 ps, and by 4.3 ps in one case 1 ps above the floor; pad steps below 15 to 25 ps do not exist in the library. |
-| CI time | The rehearsal at c1bb75d took 22.8 minutes, and the one at ca75538 25.7 minutes beside the release run's partitions, with the reduced chip as the long pole (1514 s, of it the r1 top's placement 340 s and the trunk stage 159 s) and the Tcl tests at 890 s in the other lane. The plan no longer dominates (r1 164.8 to about 40 s). Reduced masters now read Liberty copies without the kit's dont-use cells (strmerge's loading 25.6 to 12.7 s a step). |
+| CI time | Rehearsals of `.ci/run` from clean clones took 876 s at f21413f (beside the release run's partitions) and 839 s at 9863a5b, with the reduced chip as the long pole (823 to 857 s) and the Tcl tests at about 300 s in the other lane. |
 | reduced chip in CI | The reduced partitions and the r1 top stop after global routing and take parasitics estimated on the global routes; only the trunk nets are routed in detail and extracted, by replay. Full size routes and extracts. |
-| DRC, LVS and IR drop | Run on the 9a4133b tops (`runs/signoff-a1.md`) and on the release tops (`runs/trunk-a1.md`). signoff's drc passes on both with stock-rule markers only, on 185 of 924 windows; on the windows both runs checked the release trunk has 50 more V5.M6.AUX.2 markers (the 9a4133b trunk 78, and 2 more M4.S.3 at the end of a trunk net), so the bar of no new DRC marker is missed. LVS passes all but signoff's wells rule, which counts only the top's own tap cell (`signoff/wells.py` counts the LVT tap too and finds no untied well). Static IR drop of the trunk top is 25.6 % against the top's 3.5 % share, since the top's grid is M6 straps fed from the die's edge. The partitions were not checked, and the flow's `make lvs` fails as installed. |
+| DRC, LVS and IR drop | Run on the f21413f tops (`runs/trunk-a1.md`) and the 9863a5b trunk (`runs/trunk-a1-9863a5b.md`). signoff's drc passes with stock-rule markers only, on 185 of 924 windows; on the windows both runs checked the 9863a5b trunk has 90 more V5.M6.AUX.2 and 10 more M4.S.5 markers than the baseline, mostly on signal nets moved up to M6 around the trunk's spaced wires, so the bar of no new DRC marker is missed. LVS passes all but signoff's wells rule, which counts only the top's own tap cell (`signoff/wells.py` counts the LVT tap too and finds no untied well). Static IR drop of the trunk top is 24.5 % against the top's 3.5 % share, since the top's grid is M6 straps fed from the die's edge. The partitions were not checked, and the flow's `make lvs` fails as installed. |
 | clock wire figures | `flow/top/rc.tcl` (clock wires) and `flow/top/trunk_rc.tcl` (the trunk's layers) were fitted by `make top-rc-fit` on the a1 tops of 9a4133b and are not refitted per run. The baseline's func skew rose from 272.7 / 161.4 to 335.0 / 195.7 ps when its tree was built with the new clock figure, which was not traced. |
 | re-planning after a netlist drop | `-previous` is covered by no test or full-size run; the guide's trial used hand-shifted tables. |
 | partition hold | Fast-corner hold inside the partitions is 8.9 to 16.7 ps after repair to 15 ps. |
