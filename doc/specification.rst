@@ -201,8 +201,18 @@ nets are the only routed nets at this point, and their detailed routes are extra
 ``rcx_patterns.rules`` in the top flow). Every other net, the clock nets of the start netlist that the change list
 leaves alone included, is estimated from placement with the session's wire RC. Each timing process reads the
 placement estimate first and the extraction second, so the extracted parasitics replace the estimate on the trunk
-nets. The extraction has one process corner, so both timing corners read the same trunk parasitics, as they do
-in the top flow after routing. Extraction leaves its results in the block, so the database is written before it.
+nets. The extraction has one process corner, so both timing corners start from the same trunk parasitics, as they
+do in the top flow after routing. Extraction leaves its results in the block, so the database is written before it.
+
+The trunk is routed before any signal net, so its extraction sees no neighbours. On the a1 trunk it read 20 to 35 %
+less capacitance on the long nets than extraction of the same nets in the routed chip (``kcts_7_net0``, 115 um:
+8.5 fF alone, 10.7 fF in the chip), and replay then put every entry 8 to 10 ps before the chip and before the plan,
+whose wire figures were taken from the routed chip. Replay therefore raises the capacitance of each trunk net to
+what the problem's wire figures give for its detailed route, each segment at the figure of the lowest trunk layer
+of its direction at that corner, as the planner counts it. Every capacitance of the net in the SPEF is scaled by
+the same factor, and a net whose extraction already exceeds the figure keeps it. The resistance stays as
+extracted. So replay measures how well the routed trunk carries out the plan, with neighbours as the wire figures
+expect them, and the judge's extraction of the routed chip shows what the actual neighbours add.
 Without rules from either source the trunk is estimated on its global routes instead, replay prints that it does
 so, and the report's ``parasitics`` key says ``estimated``. The Tcl tests of the tiny case run this way unless
 ``RCX_RULES`` is set in their environment.
@@ -475,7 +485,8 @@ Latency report (``kcts-latency-report``, version 3)
    * - ``design``, ``changes_digest``
      - top module, digest of the change list replayed
    * - ``parasitics``
-     - ``extracted`` when the trunk nets were timed on their OpenRCX extraction, ``estimated`` when on their
+     - ``extracted`` when the trunk nets were timed on their OpenRCX extraction, raised to the wire figures as
+       described under kcts::replay, ``estimated`` when on their
        global routes (see kcts::replay)
    * - ``entries``
      - list of ``{"pin", "mode", "corner", "edge", "target_ps", "planned_ps", "achieved_ps", "error_ps",

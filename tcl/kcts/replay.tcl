@@ -209,7 +209,7 @@ proc kcts::replay_steps {args} {
   # timing of the edited design, one session per mode and corner
   set netlist [file join $work replayed.v]
   write_verilog $netlist
-  if {[catch {replay_parasitics $block $plan $work $corners $rules} spefs]} {
+  if {[catch {replay_parasitics $block $problem $plan $work $corners $rules} spefs]} {
     file delete -force $routed
     undo $block $plan
     fail 33 "$command: parasitics of the replayed design could not be written: [string trim $spefs]"
@@ -790,7 +790,7 @@ proc kcts::route_trunk {block tech changes plan work plain_nets} {
 # estimate of every net, then the extraction of the routed trunk nets, which
 # replaces the estimate on those nets. Without extraction rules the trunk is
 # estimated on its global routes instead.
-proc kcts::replay_parasitics {block plan work corners rules} {
+proc kcts::replay_parasitics {block problem plan work corners rules} {
   set result [dict create]
 
   # estimate_parasitics leaves out the nets of an ideal clock
@@ -827,7 +827,7 @@ proc kcts::replay_parasitics {block plan work corners rules} {
     return $result
   }
 
-  # Extraction has one process corner, so every timing corner reads the same file.
+  # Extraction has one process corner, so every timing corner starts from the same file.
   define_process_corner -ext_model_index 0 kcts
   extract_parasitics -ext_model_file $rules
   set extracted [file join $work trunk.spef]
@@ -835,10 +835,99 @@ proc kcts::replay_parasitics {block plan work corners rules} {
   if {![file exists $extracted] || [file size $extracted] == 0} {
     error "extraction wrote no parasitics"
   }
+
+  # The trunk is routed before any signal net, so extraction sees no
+  # neighbours and reads 20 to 35 % less capacitance on long nets than the
+  # routed chip. Each net is raised to the problem's wire figures for its
+  # routed length, as the planner counts it.
   foreach corner $corners {
-    dict lappend result $corner $extracted
+    set raised [file join $work trunk_$corner.spef]
+    neighbour_spef $block $problem [dict keys [dict get $plan nets]] $corner $extracted $raised
+    dict lappend result $corner $raised
   }
   return $result
+}
+
+# Capacitance of each routed net at CORNER by the problem's wire figures:
+# every segment at the figure of the lowest trunk layer of its direction
+proc kcts::wire_capacitance {block problem nets corner} {
+  set tech [[$block getDb] getTech]
+  set layers [lsort -command {apply {{a b} {
+    expr {[dict get $a level] - [dict get $b level]}
+  }}} [lmap layer [dict get $problem geometry layers] {
+    dict set layer level [[$tech findLayer [dict get $layer name]] getRoutingLevel]
+  }]]
+  set figure [dict create]
+  foreach layer $layers {
+    set direction [dict get $layer direction]
+    if {![dict exists $figure $direction]} {
+      dict set figure $direction [dict get $layer c_ff_per_um $corner]
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set result [dict create]
+  foreach name $nets {
+    set total 0.0
+    set wire [[$block findNet $name] getWire]
+    set walk [odb::dbWirePathItr]
+    $walk begin $wire
+    set path [odb::dbWirePath]
+    set item [odb::dbWirePathShape]
+    while {[$walk getNextPath $path]} {
+      while {[$walk getNextShape $item]} {
+        set shape [$item cget -shape]
+        if {[$shape isVia]} continue
+        set direction [string tolower [[$shape getTechLayer] getDirection]]
+        if {![dict exists $figure $direction]} continue
+        set width [$shape getDX]
+        set height [$shape getDY]
+        set length [expr {double(max($width, $height) - min($width, $height)) / $dbu}]
+        set total [expr {$total + $length * [dict get $figure $direction]}]
+      }
+    }
+    dict set result $name $total
+  }
+  return $result
+}
+
+# Copy of a SPEF in which every net of NETS whose capacitance lies below its
+# figure from wire_capacitance is scaled up to it
+proc kcts::neighbour_spef {block problem nets corner in out} {
+  set target [wire_capacitance $block $problem $nets $corner]
+  set names [dict create]
+  set unit 1.0
+  set scale 1.0
+  set lines {}
+  set section ""
+  foreach line [split [read_text $in] "\n"] {
+    set fields [regexp -all -inline {\S+} $line]
+    set key [lindex $fields 0]
+    set sections {*NAME_MAP names *D_NET net *CAP cap}
+    if {[regexp {^\*[A-Z_]+$} $key]} {
+      set section [expr {[dict exists $sections $key] ? [dict get $sections $key] : "other"}]
+    }
+    if {$key eq "*C_UNIT"} {
+      set unit [expr {[lindex $fields 1] * [dict get {FF 1.0 PF 1000.0 NF 1e6} [string toupper [lindex $fields 2]]]}]
+    } elseif {$section eq "names" && [regexp {^\*\d+$} $key] && [llength $fields] == 2} {
+      dict set names $key [string map {\\ ""} [lindex $fields 1]]
+    } elseif {$key eq "*D_NET"} {
+      set name [lindex $fields 1]
+      if {[dict exists $names $name]} {
+        set name [dict get $names $name]
+      }
+      set name [string map {\\ ""} $name]
+      set total [lindex $fields 2]
+      set scale 1.0
+      if {[dict exists $target $name] && $total > 0} {
+        set scale [expr {max(1.0, [dict get $target $name] / $unit / $total)}]
+      }
+      set line "*D_NET [lindex $fields 1] [expr {$total * $scale}]"
+    } elseif {$section eq "cap" && [string is integer -strict $key] && [llength $fields] >= 3} {
+      set line "[lrange $fields 0 end-1] [expr {[lindex $fields end] * $scale}]"
+    }
+    lappend lines $line
+  }
+  write_text $out [join $lines "\n"]
 }
 
 # planned and routed length of every trunk net, in um
