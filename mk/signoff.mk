@@ -19,7 +19,7 @@ SIGNOFF_TOP = $(SIGNOFF_PROJECT)/build/top/$(ARRANGEMENT)/$(FLOW)
 SIGNOFF_PART = $(SIGNOFF_PROJECT)/build/part/$(TOP_PART_CONFIG)
 SIGNOFF_PART_GDS = $(SIGNOFF_PART)/$(1)/results/asap7/$(1)/base/6_final.gds
 
-.PHONY: top-signoff top-gds signoff-layout signoff-drc signoff-compare signoff-lvs signoff-ir
+.PHONY: top-signoff top-gds signoff-layout signoff-drc signoff-compare signoff-lvs signoff-ir signoff-rules
 
 # GDS
 SIGNOFF_GDS_DIR = $(SIGNOFF_OUT)/gds/$(ARRANGEMENT)-$(FLOW)
@@ -116,3 +116,29 @@ SIGNOFF_STEPS = signoff-layout signoff-drc $(if $(filter trunk,$(FLOW)),signoff-
 
 top-signoff:
 	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_STEPS)
+
+# Stock-rule markers over the whole die, for the rules whose sampled counts
+# differed between the two tops. The flow's deck tests V5.M6.AUX.2 for flush
+# vertical edges, as V4.M5.AUX.2 does under the vertical M5, so it flags every
+# V5 under the horizontal M6. That rule runs with horizontal edges instead.
+# The rules are taken from the installed deck at run time.
+SIGNOFF_RULES = $(SIGNOFF_OUT)/rules
+SIGNOFF_RULE_NAMES = M4.S.5 M5.S.5 V5.M6.AUX.2
+SIGNOFF_DECK = $(TOP_PLATFORM)/drc/asap7.lydrc
+
+signoff-rules:
+	@mkdir -p $(SIGNOFF_RULES)
+	@{ echo 'source($$in_gds, "imgchip")'; echo 'report("stock rules", $$report_file)'; echo 'deep'; \
+	  echo 'threads($$threads.to_i)'; grep -E '^(m4|m5|v5|m6) = input' $(SIGNOFF_DECK); \
+	  for rule in $(SIGNOFF_RULE_NAMES); do grep -F ".output(\"$$rule\"" $(SIGNOFF_DECK); done \
+	  | sed '/"V5.M6.AUX.2"/s/with_angle(90)/with_angle(0)/'; } > $(SIGNOFF_RULES)/rules.drc
+	@test $$(grep -c '\.output(' $(SIGNOFF_RULES)/rules.drc) -eq $(words $(SIGNOFF_RULE_NAMES)) \
+	  || { echo "signoff: the deck lacks one of $(SIGNOFF_RULE_NAMES)"; exit 1; }
+	@for flow in baseline trunk; do \
+	  test -f $(SIGNOFF_OUT)/gds/$(ARRANGEMENT)-$$flow/imgchip.gds || { echo "signoff: no GDS of the $$flow top"; exit 1; }; \
+	  klayout -b -r $(SIGNOFF_RULES)/rules.drc -rd in_gds=$(SIGNOFF_OUT)/gds/$(ARRANGEMENT)-$$flow/imgchip.gds \
+	    -rd report_file=$(SIGNOFF_RULES)/$(ARRANGEMENT)-$$flow.lyrdb -rd threads=$(SIGNOFF_CORES) \
+	    > $(SIGNOFF_RULES)/$(ARRANGEMENT)-$$flow.log 2>&1 || { tail -5 $(SIGNOFF_RULES)/$(ARRANGEMENT)-$$flow.log; exit 1; }; \
+	done
+	@$(PYTHON_EXE) $(ROOT)/signoff/markers.py $(SIGNOFF_RULES)/$(ARRANGEMENT)-baseline.lyrdb \
+	  $(SIGNOFF_RULES)/$(ARRANGEMENT)-trunk.lyrdb $(SIGNOFF_RULE_NAMES) | tee $(SIGNOFF_RULES)/$(ARRANGEMENT)-compare.txt; exit $${PIPESTATUS[0]}

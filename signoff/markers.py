@@ -2,10 +2,12 @@
 """DRC markers of signoff's drc per rule, for one top or the trunk against the baseline.
 
     markers.py VIOLATIONS                           counts per rule
-    markers.py BASELINE TRUNK                       counts side by side; fails where the trunk has more in a rule
+    markers.py BASELINE TRUNK [RULE ...]            counts side by side; fails where the trunk has more in a rule,
+                                                    and lists each RULE given even where neither has a marker
     markers.py --windows GDS BASELINE_DRC TRUNK_DRC the same on the windows that both drc folders checked
 
-VIOLATIONS is a drc/violations.txt, a rule and a box in um a line.
+VIOLATIONS is a drc/violations.txt, a rule and a box in um a line, or a KLayout
+report database (.lyrdb) of a deck run over the whole die.
 """
 
 import bisect
@@ -18,7 +20,39 @@ import sys
 import klayout.db as db
 
 
+def read_report(path):
+    import klayout.rdb as rdb
+
+    report = rdb.ReportDatabase()
+    try:
+        report.load(path)
+    except RuntimeError as error:
+        sys.exit(f"markers: {path} is not readable: {error}")
+    markers = collections.defaultdict(set)
+    for item in report.each_item():
+        rule = report.category_by_id(item.category_id()).name()
+        boxes = []
+        for value in item.each_value():
+            if value.is_box():
+                boxes.append(value.box())
+            elif value.is_edge_pair():
+                boxes.append(value.edge_pair().bbox())
+            elif value.is_polygon():
+                boxes.append(value.polygon().bbox())
+            elif value.is_edge():
+                boxes.append(value.edge().bbox())
+        if not boxes:
+            sys.exit(f"markers: {path}: a {rule} marker has no shape")
+        box = boxes[0]
+        for other in boxes[1:]:
+            box += other
+        markers[rule].add(("", (round(box.left, 4), round(box.bottom, 4), round(box.right, 4), round(box.top, 4))))
+    return markers
+
+
 def read(path):
+    if path.endswith(".lyrdb"):
+        return read_report(path)
     markers = collections.defaultdict(set)
     try:
         lines = open(path).read().splitlines()
@@ -105,17 +139,17 @@ def main(paths):
             print(f"{rule:24} {len(markers[rule]):8}")
         print(f"{'total':24} {sum(map(len, markers.values())):8}")
         return 0
-    if len(paths) != 2:
+    if len(paths) < 2:
         sys.exit(__doc__)
-    return compare(read(paths[0]), read(paths[1]))
+    return compare(read(paths[0]), read(paths[1]), paths[2:])
 
 
-def compare(base, trunk):
+def compare(base, trunk, rules=()):
     # A marker moves with any wire that was routed again, so the verdict is
     # taken on the counts per rule; the markers at new places are shown beside.
     print(f"{'rule':24} {'baseline':>9} {'trunk':>9} {'new places':>11}")
     risen = []
-    for rule in sorted(base.keys() | trunk.keys()):
+    for rule in sorted(base.keys() | trunk.keys() | set(rules)):
         print(f"{rule:24} {len(base[rule]):9} {len(trunk[rule]):9} {len(trunk[rule] - base[rule]):11}")
         if len(trunk[rule]) > len(base[rule]):
             risen.append(f"{rule} +{len(trunk[rule]) - len(base[rule])}")
