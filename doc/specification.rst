@@ -659,6 +659,13 @@ routing drops on congested nets. The master swaps that finish the plan keep only
 corner is left off the edge's menu, because a weak delay cell into a strong launch gives a slow edge on a net too
 short for a repeater.
 
+Repeaters are all of the one master that gives the least delay per um, so an entry behind a repeater can end below
+the window (an earlier a1 plan had ``g_pipe3`` at 7.7 ps behind a BUFx12f 5 um away). After the repair, each entry
+edge with repeaters whose entry still lies outside the window tries every other buffer for those repeaters, and
+keeps the one that brings the entry's slews nearest the window, provided no net ends above the planned limit (or
+the worst slew it had before, if that is higher) and no insertion goes beyond the cap. Each edge is tried once
+for each count of repeaters it gets.
+
 Each trunk is timed with the planner's own model. A net is a uniform line along its planned route, on the lowest
 allowed layer of each direction with that layer's R and C, because the router keeps clock nets on the lowest layer
 it may use (96 % of the a1 trunk ran on M4 and M5). Each load is tapped at its distance, with the via stack from

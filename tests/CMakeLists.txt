@@ -21,7 +21,8 @@ set(UNIT_TESTS
   change_list_well_formed
   threads_same_plan
   entry_slew_window
-  planned_slew_limit)
+  planned_slew_limit
+  entry_repeater_master)
 set(UNIT_ENVIRONMENT KCTS_PLAN=${KCTS_PLAN} KCTS_TEST_WORK=${KCTS_BUILD}/tests/unit)
 
 foreach(test ${UNIT_TESTS})

@@ -289,6 +289,59 @@ void Planner::realiseAndRepair() {
             times_ = collectSinkTimes(*trunk_, targets_, threads_);
         }
     }
+    sizeEntryRepeaters();
+}
+
+// Repeaters are all of one strong master, so an entry behind one can end below the slew window (a1: 7.7 ps behind
+// a BUFx12f 5 um away). Each such edge tries every other buffer for its repeaters and keeps the one that brings
+// the entry's slews nearest the window, with no net above the planned limit and no insertion beyond the cap.
+void Planner::sizeEntryRepeaters() {
+    if (frozen_) return;
+    auto windowMiss = [&](int sink) {
+        double miss = 0.0;
+        for (std::size_t m = 0; m < problem_.modes.size(); ++m)
+            for (std::size_t c = 0; c < problem_.corners.size(); ++c)
+                miss = std::max(miss, entrySlewMiss(sink, static_cast<int>(m), static_cast<int>(c)));
+        return miss;
+    };
+    auto worstNetSlew = [&]() {
+        double worst = 0.0;
+        for (double slew : netWorstSlews()) worst = std::max(worst, slew);
+        return worst;
+    };
+    auto retime = [&](bool menus) {
+        if (menus) trunk_->buildOptions(edgeSlews(Edge::Rise), edgeSlews(Edge::Fall));
+        trunk_->realise();
+        times_ = collectSinkTimes(*trunk_, targets_, threads_);
+    };
+    for (std::size_t n = 0; n < trunk_->nodes.size(); ++n) {
+        TreeNode& node = trunk_->nodes[n];
+        if (node.sink < 0 || !problem_.sinks[node.sink].isEntry() || node.repeaterNodes.empty()) continue;
+        double bestMiss = windowMiss(node.sink);
+        if (bestMiss <= 1e-6) continue;
+
+        // once for each count of repeaters on the edge
+        auto tried = sizedRepeaters_.find(static_cast<int>(n));
+        if (tried != sizedRepeaters_.end() && tried->second == node.repeaterNodes.size()) continue;
+        sizedRepeaters_[static_cast<int>(n)] = node.repeaterNodes.size();
+        const int original = node.repeater;
+        const double capBefore = capOverrun();
+        const double slewLimit = std::max(plannedSlewLimit(), worstNetSlew());
+        int best = original;
+        for (std::size_t k = 0; k < problem_.candidates.size(); ++k) {
+            if (static_cast<int>(k) == original || problem_.candidates[k].role != "buffer") continue;
+            trunk_->nodes[n].repeater = static_cast<int>(k);
+            retime(false);
+            double miss = windowMiss(node.sink);
+            if (miss < bestMiss - 0.05 && worstNetSlew() <= slewLimit + 1e-6 &&
+                capOverrun() <= std::max(capBefore, -0.25 * problem_.settings.tolerancePs)) {
+                bestMiss = miss;
+                best = static_cast<int>(k);
+            }
+        }
+        trunk_->nodes[n].repeater = best;
+        retime(true);
+    }
 }
 
 void Planner::realisedSlack(std::vector<std::vector<double>>& tns, std::map<std::tuple<int, int, int, int>, double>& holdWorst,

@@ -76,6 +76,7 @@ private:
     std::vector<std::vector<double>> floorsAt(const std::vector<std::vector<std::vector<double>>>& slews) const;
     std::set<int> waived_;
     std::set<int> split_;  // entry edges given a repeater for their slew, each once
+    std::map<int, std::size_t> sizedRepeaters_;  // entry edges whose repeater master was chosen, with their count
     std::set<int> editable_;
     bool frozen_ = false;
     int lastRepair_ = -1;
@@ -83,6 +84,7 @@ private:
     std::set<int> waivedRepeaters_;
     std::vector<std::vector<double>> edgeSlews(Edge edge = Edge::Rise) const;
     void realiseAndRepair();
+    void sizeEntryRepeaters();
     void computeFloors(const std::vector<std::vector<std::vector<double>>>& slews);
     void chooseOptions(const Schedule& schedule);
     void selfCheck();
