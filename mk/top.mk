@@ -215,3 +215,20 @@ top-rc-fit: $(TOP_DIR)/baseline/final.stamp $(TOP_DIR)/trunk/final.stamp
 	done
 	$(PYTHON_EXE) $(TOP_SCRIPTS)/rc_fit.py $(TOP_DIR)/rcfit/baseline.def:$(TOP_DIR)/baseline/slow.spef \
 	  $(TOP_DIR)/rcfit/trunk.def:$(TOP_DIR)/trunk/slow.spef
+
+# Planned entry arrivals against replay's and the routed chip's, each mode and
+# corner timed in its own sta process on the trunk's final netlist and SPEF.
+# Fails where a row misses 5 ps against replay or 10 ps against the chip.
+TOP_ACCURACY = $(TOP_DIR)/trunk/accuracy
+.PHONY: top-accuracy
+top-accuracy: $(TOP_DIR)/trunk/final.stamp
+	@mkdir -p $(TOP_ACCURACY)
+	@$(PYTHON_EXE) -c 'import json, sys; print("\n".join(sorted({row["pin"] for row in json.load(open(sys.argv[1]))["predicted"]})))' \
+	  $(TOP_DIR)/trunk/changes.json > $(TOP_ACCURACY)/pins.txt
+	@for mode in func test; do for corner in slow fast; do \
+	  env RUN=$(TOP_DIR)/trunk PART=$(TOP_PART_DIR) SDCDIR=$(ROOT)/testchip/sdc MODE=$$mode CORNER=$$corner \
+	    SPEF=$(TOP_DIR)/trunk/$$corner.spef OUT=$(TOP_ACCURACY)/$${mode}_$$corner.txt PINS=$(TOP_ACCURACY)/pins.txt \
+	    sta -no_init -no_splash -exit $(ROOT)/planner/tools/entry_arrivals.tcl > $(TOP_ACCURACY)/$${mode}_$$corner.log 2>&1 & \
+	done; done; wait
+	@$(PYTHON_EXE) $(ROOT)/planner/tools/accuracy.py $(TOP_DIR)/trunk/changes.json $(TOP_DIR)/trunk/latency.json \
+	  $(TOP_ACCURACY) | tee $(TOP_ACCURACY)/accuracy.txt; exit $${PIPESTATUS[0]}
