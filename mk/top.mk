@@ -230,5 +230,5 @@ top-accuracy: $(TOP_DIR)/trunk/final.stamp
 	    SPEF=$(TOP_DIR)/trunk/$$corner.spef OUT=$(TOP_ACCURACY)/$${mode}_$$corner.txt PINS=$(TOP_ACCURACY)/pins.txt \
 	    sta -no_init -no_splash -exit $(ROOT)/planner/tools/entry_arrivals.tcl > $(TOP_ACCURACY)/$${mode}_$$corner.log 2>&1 & \
 	done; done; wait
-	@$(PYTHON_EXE) $(ROOT)/planner/tools/accuracy.py $(TOP_DIR)/trunk/changes.json $(TOP_DIR)/trunk/latency.json \
+	@$(PYTHON_EXE) $(ROOT)/planner/tools/accuracy.py $(TOP_DIR)/trunk/problem.json $(TOP_DIR)/trunk/changes.json $(TOP_DIR)/trunk/latency.json \
 	  $(TOP_ACCURACY) | tee $(TOP_ACCURACY)/accuracy.txt; exit $${PIPESTATUS[0]}
