@@ -195,3 +195,42 @@ that covers each row. A row whose test does not exist yet says so.
      - Export adds the views' clock tree path delays back (setup: minus the launch's maximum, plus the capture's
        minimum; hold the other way round).
      - a1 release placement planned again: balanced TNS 0, planned skew 30.2 ps; release run at 9863a5b
+   * - D13
+     - Replay routes the trunk before any signal net, so its extraction sees no neighbours. On a1 it read 27 % less
+       capacitance per um on M4 than the figures fitted on routed chips, and up to 46 % less than the routed chip
+       on single nets (``kcts_7_net0``: 8.5 against 10.7 fF). It put every entry 8 to 10 ps before its plan. The length
+       errors differed between branches, and 21 rows of the latency report were ``unexplained``.
+     - high
+     - Replay raises each trunk net's extracted capacitance to the problem's wire figures for its detailed route,
+       as the planner counts it, and keeps the extracted resistance.
+     - a1 change list replayed again: 21 unexplained rows fell to 7 and no fast-corner row is out of tolerance;
+       release run at cb29f3c (``runs/trunk-a1.md``); r1 in CI
+   * - D14
+     - Every repeater is of the one master with the least delay per um, so an entry behind a repeater can end
+       below the entry slew window. On a1 ``g_pipe3`` was planned at 7.7 ps behind a BUFx12f 5 um away, and
+       ``g_coder3`` and ``g_pipe2`` ended below 20 ps in replay.
+     - medium
+     - After the electrical repair, an entry edge outside the window tries every other buffer for its repeaters
+       and keeps the one nearest the window within the planned slew limit and the insertion cap.
+     - Black-box test ``entry_repeater_master`` (written from the specification); release run at cb29f3c:
+       planned entries outside the window went from three to one (``g_pipe3``, 17.2 ps)
+   * - D15
+     - The flow's deck tests V5.M6.AUX.2 for flush vertical edges, as V4.M5.AUX.2 does under the vertical M5, so it
+       flags every V5 under the horizontal M6 (power grid and signal alike). The sampled comparison of the two a1
+       tops then read 90 to 101 new markers of that rule, which were the trunk top's extra V5 cuts on signal
+       nets.
+     - medium
+     - ``make signoff-rules`` counts the stock-rule markers whose sampled counts differed over the whole die of
+       both tops, with V5.M6.AUX.2 taken from the installed deck and run on horizontal edges.
+     - Whole-die counts on the release tops (``runs/trunk-a1.md``); ``signoff/markers.py`` was seen to fail with
+       the two tops swapped
+   * - D16
+     - The planner moves the bypass mux to the top of the divided clock's tree, 170 um from the test-mode logic
+       on a1. Its select nets then run 230 um on M2 (390 and 635 ps slews), and the timer gives the mux output the
+       worst slew of all its inputs (36.6 ps against 14.0 ps from the clock input), so every divided-clock sink
+       arrives 8.5 ps after the plan in replay and in the chip.
+     - medium
+     - None yet. Leaving the mux in place gave a plan with 431 ps of skew. A buffer on each select net beside the
+       moved mux would need replay to edit nets that carry no clock, which it refuses. Listed in the README's
+       known issues.
+     - ``make top-accuracy`` on the release run (divided-clock rows of the plan against the chip)

@@ -204,10 +204,10 @@ placement estimate first and the extraction second, so the extracted parasitics 
 nets. The extraction has one process corner, so both timing corners start from the same trunk parasitics, as they
 do in the top flow after routing. Extraction leaves its results in the block, so the database is written before it.
 
-The trunk is routed before any signal net, so its extraction sees no neighbours. On the a1 trunk it read 20 to 35 %
-less capacitance on the long nets than extraction of the same nets in the routed chip (``kcts_7_net0``, 115 um:
-8.5 fF alone, 10.7 fF in the chip), and replay then put every entry 8 to 10 ps before the chip and before the plan,
-whose wire figures were taken from the routed chip. Replay therefore raises the capacitance of each trunk net to
+The trunk is routed before any signal net, so its extraction sees no neighbours. On the a1 trunk it read about
+0.073 fF/um on M4, against 0.0997 fF/um fitted on routed chips, and up to 46 % less than extraction of the same net
+in the routed chip (``kcts_7_net0``, 115 um: 8.5 fF alone, 10.7 fF in the chip). Replay then put every entry 8 to
+10 ps before the chip and before the plan, whose wire figures were taken from routed chips. Replay therefore raises the capacitance of each trunk net to
 what the problem's wire figures give for its detailed route, each segment at the figure of the lowest trunk layer
 of its direction at that corner, as the planner counts it. Every capacitance of the net in the SPEF is scaled by
 the same factor, and a net whose extraction already exceeds the figure keeps it. The resistance stays as

@@ -107,8 +107,8 @@ tree builder with its repair on, routed, extracted and judged on the same floorp
    mkdir -p build/manual/a1
    tclsh flow/top/settings.tcl build/manual/a1/settings.json build/judge/a1/baseline/*.json
 
-The a1 baseline that the release run at f21413f built from a clean clone (run record *a1 baseline at
-1140 ps*) gives these targets. ``settings.tcl`` writes the same ones from the figures files kept with that record:
+The a1 baseline (run record *a1 baseline at 1140 ps*), which the release run at cb29f3c built again with the same
+figures, gives these targets. ``settings.tcl`` writes the same ones from the figures files kept with that record:
 
 .. list-table::
    :header-rows: 1
@@ -145,23 +145,23 @@ against its target, and an entry slew window of 20 to 45 ps. The insertion cap i
 arrival plus its master's largest internal latency, which bounds the latest register of the chip and not only the
 entry.
 
-Note that the trunk's skew comes out about the same in both modes, while the baseline's does not (87.6 ps at
-func slow and test slow in the release run at f21413f). On a1 the tightest target is therefore the test mode at the
-slow corner (111.2 ps), not the fast corner's smaller figures.
+Note that the trunk's skew comes out about the same in both modes, while the baseline's does not (31.1 ps at
+func slow and test slow in the release run at cb29f3c). On a1 the tight targets are therefore those of the test
+mode (111.2 and 73.9 ps), not the functional mode's larger figures.
 
 Worked example on a1
 --------------------
 
 The full-size arrangement a1 has nine partitions (four ``imgpipe``, four ``entcoder`` and one ``strmerge``) and
-119,867 cells, at a core period of 1140 ps (2280 ps for the divided and test clocks). The test chip's flow runs
+120,514 cells, at a core period of 1140 ps (2280 ps for the divided and test clocks). The test chip's flow runs
 every step below with ``make full ARRANGEMENT=a1``, and the trunk part alone with ``make top-trunk
 ARRANGEMENT=a1``. Here we run the same commands by hand from the top of the checkout, with our own files in
 ``build/manual/a1``.
 
-The printed output and the a1 figures come from the release run at f21413f (run record *a1 release run at
-f21413f*), unless another run is named where they are quoted. That run was ``make full ARRANGEMENT=a1
-TOP_THREADS=8`` in one piece from a clean clone, started with ``KCTS_ALLOW_UNEXPLAINED=1``, so the flow made the
-calls below on eight threads. These steps have not been run by hand on a1.
+The printed output and the a1 figures come from the release run at cb29f3c (run record *a1 release run at
+cb29f3c*), unless another run is named where they are quoted. That run was ``make full ARRANGEMENT=a1`` in one
+piece from a clean clone, started with ``KCTS_ALLOW_UNEXPLAINED=1``, and the flow made the calls below itself.
+These steps have not been run by hand on a1.
 
 Latency tables
 ~~~~~~~~~~~~~~
@@ -187,7 +187,7 @@ partition flow writes its own, and comes out the same.
      -liberty $libraries -sdc testchip/sdc/imgpipe.sdc -out $views/imgpipe_slow.json
 
 Each corner needs its own process, because the session must hold no other Liberty library. In ``openroad`` the
-technology and cell LEFs must be read first. One table took 11 to 16 s on the a1 masters in the release run, and
+technology and cell LEFs must be read first. One table took 9 to 14 s on the a1 masters in the release run, and
 its tables give, for example:
 
 .. list-table::
@@ -316,7 +316,7 @@ divider's output net (``div_qn``), which carries no clock of its own in the test
 printed::
 
    kcts::export: timing 4 sessions (func-slow, func-fast, test-slow, test-fast)
-   kcts::export: wrote .../problem.json (9 partitions, 2 corners, 2 modes) in 13.0 s
+   kcts::export: wrote .../problem.json (9 partitions, 2 corners, 2 modes) in 10.4 s
 
 Plan
 ~~~~
@@ -328,38 +328,41 @@ The planner can run in the same session or from the shell::
    build/planner/kcts-plan --problem build/manual/a1/problem.json --out build/manual/a1/changes.json \
      --threads 8 --report build/manual/a1/plan.txt
 
-It prints a summary. On a1 the plan took 35.7 s on eight threads and printed:
+It prints a summary. On a1 the plan took 55.0 s and printed:
 
 .. code-block:: text
 
    mode     corner   floor  target   skew  insertion    cap  TNS balanced  TNS planned
-   func     slow      23.7   230.3  107.9      659.6 1154.0        -397.1       -111.5
-   func     fast      12.8   136.0   50.8      378.7  641.4           0.0          0.0
-   test     slow      23.7   111.2  107.9      691.9  868.7           0.0          0.0
-   test     fast      12.8    73.9   50.8      394.9  491.1           0.0          0.0
+   func     slow      23.7   230.3   32.0      672.6 1154.0           0.0          0.0
+   func     fast      12.8   136.0   19.0      384.1  641.4           0.0          0.0
+   test     slow      23.7   111.2   31.4      705.5  868.7           0.0          0.0
+   test     fast      12.8    73.9   19.0      401.5  491.1           0.0          0.0
 
-   cells 55, flagged 54, run time 35.7 s
+   cells 64, flagged 5, run time 55.0 s
 
    flagged
-     g_coder3.u_coder3/clk func slow -29.2 ps scheduled_offset
-     ...
-     g_pipe3.u_pipe3/clk func slow 1.7 ps slew_floor
-     ...
+     g_coder0.u_coder0/clk func slow -7.7 ps corner_conflict
+     g_coder0.u_coder0/clk func fast -3.8 ps mode_conflict
+     g_coder0.u_coder0/clk test slow -7.7 ps corner_conflict
+     g_pipe3.u_pipe3/clk func slow 2.5 ps slew_floor
+     g_pipe3.u_pipe3/clk test slow 2.0 ps slew_floor
 
 The floor is the smallest worst skew that any trunk can give with these partitions and this placement, and the
 target comes from the settings. If the floor is above the target, no trunk can meet the target, and the floor is
 the figure to take back to the partition owners. Skew and insertion are the planner's prediction on its own wire
 model. The two TNS columns are the cross-partition setup TNS with every entry at its balanced target and after
-scheduling by slack. On a1 a balanced trunk would have left -397.1 ps. The planner therefore moved entry targets
-inside the skew target (``g_merge`` 37.9 ps early and ``g_pipe1`` 32.9 ps late at func slow, for example) and
-predicted -111.5 ps. That is why the predicted skew (107.9 ps) is far above the floor. Both TNS columns rest on the
-pair slacks that export timed on the placed top through the partitions' views, and in the same run the judge found
-no cross-partition setup violation in either flow (see Results on a1).
+scheduling by slack. Where a balanced trunk leaves negative TNS, the planner moves entry targets inside the skew
+target to recover it and flags the moved entries ``scheduled_offset``. Both columns rest on the pair slacks that
+export timed on the placed top through the partitions' views. With ideal clocks the timer clocks every register of
+a view at 0, so export adds each view's clock tree path delays back into the pair slacks (the specification's
+Problem file section). On a1 both columns are 0 in every mode and corner, so the plan has no ``scheduled_offset``
+flag, and in the same run the judge found no cross-partition setup violation in either flow (see Results on a1).
 
-The plan has 55 new cells (10.0 um2) and 1743.5 um of trunk wire. The flagged lines list every entry outside the
+The plan has 64 new cells (10.1 um2) and 1747.5 um of trunk wire. The flagged lines list every entry outside the
 tolerance and every pin pair above the target or below its hold margin, each with a reason (see Reasons below). On
-a1, 52 of the 54 flags are ``scheduled_offset``, which is normal when the balanced fit leaves setup TNS to recover.
-The other two are ``g_pipe3.u_pipe3/clk`` at the slow corner, whose slew the plan could not bring into the window.
+a1 the plan left ``g_coder0.u_coder0/clk`` 7.7 ps early at the slow corner (``corner_conflict``) and 3.8 ps early
+at func fast (``mode_conflict``). The other two flags are ``g_pipe3.u_pipe3/clk`` at the slow corner, whose slew
+the plan could not bring into the window.
 
 A ``notes`` block, when present, reports slews and other electrical findings. A slew above the clock transition
 limit there must be followed up, because it will not be mended later (see Limits). The a1 plan of the release
@@ -368,7 +371,12 @@ run printed no notes.
 The planner times each direction on the lowest trunk layer of that direction, where the router keeps clock wires,
 with a via stack at each end of every net and with the mode's root slew, and it refuses a problem without
 ``root_slew_ps`` (KCTS-2). It chooses each entry's launch to hold the entry slew window on both edges at the slow
-corner.
+corner. Repeaters start as the one master with the least delay per um, which can leave an entry just behind one
+below the window. After the electrical repair, each edge whose entry is still outside the window tries every other
+buffer for its repeaters and keeps the one that brings the entry nearest the window, as long as no net ends above
+the planned slew limit and no insertion goes beyond the cap (the specification's Planning section). On a1 the
+repeater 5 um before ``g_pipe3`` is a BUFx4, where most other repeaters are BUFx12f, and the entry is still
+planned at 17.2 and 17.8 ps, which the two ``slew_floor`` flags above report.
 
 To see how far the planner's model is from the timer, ``kcts-retime``, built beside ``kcts-plan``, times the
 trunk of a change list with the planner's own model. It prints one line per predicted pin, mode, corner and edge
@@ -397,26 +405,30 @@ The new database holds the trunk cells, marked dont-touch and FIRM, and the trun
 non-default rule ``kcts_trunk`` (double spacing) and their global and detailed routes. Replay writes it first and
 then times the trunk. The trunk nets are the only routed nets at that point, and replay extracts their detailed
 routes with OpenRCX using the rules of ``-rcx_rules`` (or of the environment's ``RCX_RULES``). Every other net is
-estimated from placement with the session's wire RC. The kit has one rule set, so both corners read the same
-trunk parasitics. Without rules replay prints that it times the trunk on estimates from its global routes, and
-the report says ``"parasitics": "estimated"``. Those figures sat 34 to 65 ps after the routed chip's on an
-earlier a1 trunk (run record *Replay timed on extracted trunk wires, a1*), so a report to be trusted must say
-``extracted``.
+estimated from placement with the session's wire RC. The kit has one rule set, so both corners start from the
+same trunk parasitics. No signal net is routed yet, so the extraction sees no neighbours and reads less
+capacitance than the same net has in the routed chip. Replay therefore raises each trunk net's capacitance to what
+the problem's wire figures give for its detailed route at each corner. Every capacitance of the net is scaled by
+the same factor, the resistance stays as extracted, and a net that already extracts above the figure keeps its
+own. Without rules replay prints that it times the trunk on estimates from its global routes, and the report says
+``"parasitics": "estimated"``. Those figures sat 34 to 65 ps after the routed chip's on an earlier a1 trunk (run
+record *Replay timed on extracted trunk wires, a1*), so a report to be trusted must say ``extracted``.
 
-With extraction, replay of the a1 change list took 85.3 s on eight threads. In the earlier full run at ca75538
-(run record *a1 full run at ca75538 (superseded)*), replay's entry arrivals came 3.8 to 12.0 ps before those of
-the routed chip. What is left is the top's own routing and repair and the coupling to signal nets, which are not
-there yet when replay extracts.
+With extraction, replay of the a1 change list took 102.4 s. Its arrivals show the trunk with neighbours as the
+wire figures expect them. At the planned pins the routed chip read 5.3 ps earlier to 9.1 ps later than replay
+(``make top-accuracy``, see After replay). What is left is the top's own routing and repair and the difference
+between each net's actual neighbours and the average that the wire figures stand for.
 
 The global router can drop the rule on a congested trunk net by itself. In the release run on a1 it did so on two
-of the 55 new nets, and replay's log shows::
+of the 64 new nets, and replay's log shows::
 
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: kcts_6_net0
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: kcts_8_net1
 
-These are the last nets to the entries of ``g_coder0`` and ``g_coder2`` (72 and 81 um routed), which are left with
-single spacing. Neither showed a clock transition or capacitance violation in the judge, but ``g_coder2`` carries
-the report's one unexplained row (see The latency report). Look for ``GRT-0273`` in the replay log after every run.
+These are the last nets to the entries of ``g_coder0`` and ``g_coder2`` (73 and 81 um routed), which are left with
+single spacing. Neither showed a clock transition or capacitance violation in the judge, and neither entry has an
+unexplained row. The chip's worst clock slew is on the net before ``kcts_8_net1``, which kept the rule (see Results
+on a1). Look for ``GRT-0273`` in the replay log after every run.
 
 The router can also stop on a trunk net with ``GRT-0183``. Replay then fails with KCTS-33 and names the net.
 Replay again in a fresh session with that net in ``-plain_nets``, which routes the listed nets without the rule.
@@ -439,20 +451,31 @@ The rest of the top flow is the stock one, with three things to watch:
 - If the top's routing removes and reroutes every net, it must put the trunk's global routes back after its own
   global routing. The global router gives the clock layers only to clock nets that reach no register, so it would
   move every trunk net that ends at an entry down to M2 and M3. ``flow/top/route.tcl`` saves the guides of every
-  dont-touch net and restores them where every pin still lies under a guide on its own layer (57 of the 59 nets
+  dont-touch net and restores them where every pin still lies under a guide on its own layer (66 of the 68 nets
   of the change list on a1, where the short root-side nets ``clk_root`` and ``net298`` had a pin outside their
   guides and were routed again).
 
 The chip is then judged flat in fresh ``sta`` processes with ``make judge ARRANGEMENT=a1`` (the specification's
 Measurement section).
 
+``make top-accuracy ARRANGEMENT=a1`` compares the plan with replay and with the routed chip. It times the planned
+pins in ``sta`` on the trunk top's final netlist and SPEF with the partitions' views, one process for each mode and
+corner, and tables the planned, replayed and routed arrivals, for all rows and for the partition entries alone. It
+fails where a row is more than 5 ps from replay or 10 ps from the chip, as it does on a1 (see Limits).
+
+The test chip's layout checks run with ``make top-signoff ARRANGEMENT=a1 FLOW=baseline`` and then with
+``FLOW=trunk``, because the trunk's DRC markers are compared with the baseline's. The flow's DRC deck tests
+V5.M6.AUX.2 for vertical edges, so it flags every V5 cut under the horizontal M6. ``make signoff-rules`` then takes
+M4.S.5, M5.S.5 and V5.M6.AUX.2 from the installed deck, runs the last on horizontal edges, and counts their markers
+over the whole die of both tops. It fails where the trunk top has more markers of a rule than the baseline.
+
 Results on a1
 ~~~~~~~~~~~~~
 
-The judged figures below are those of the release run at f21413f against the baseline that it built (run records
-*a1 release run at f21413f* and *a1 baseline at 1140 ps*).
+The judged figures below are those of the release run at cb29f3c against the baseline, which that run built again
+with the same figures (run records *a1 release run at cb29f3c* and *a1 baseline at 1140 ps*).
 
-.. list-table:: a1 at 1140 ps, release run at f21413f (func slow / func fast / test slow / test fast)
+.. list-table:: a1 at 1140 ps, release run at cb29f3c (func slow / func fast / test slow / test fast)
    :header-rows: 1
 
    * - figure
@@ -462,22 +485,22 @@ The judged figures below are those of the release run at f21413f against the bas
      - met
    * - cross-partition skew
      - 329.0 / 194.3 / 158.8 / 105.5 ps
-     - 87.6 / 44.8 / 87.6 / 44.8 ps
+     - 31.1 / 19.7 / 31.1 / 20.8 ps
      - at most 70 % of the baseline
      - all four
    * - insertion delay
      - 1099.0 / 610.8 / 827.4 / 467.7 ps
-     - 655.6 / 377.9 / 690.3 / 395.3 ps
+     - 688.5 / 392.4 / 724.4 / 412.0 ps
      - at most 105 %
      - all four
    * - clock transition violations (limit 60 ps)
      - 19 / 10 / 14 / 7
-     - 0 (worst 58.5 / 48.4 / 58.5 / 48.4 ps)
+     - 0 (worst 56.2 / 45.5 / 56.2 / 45.5 ps)
      - none
      - all four
    * - cross-partition hold, worst
      - +45.8 / +18.3 / +45.8 / +18.3 ps
-     - +71.8 / +44.7 / +71.8 / +44.7 ps
+     - +136.4 / +66.3 / +135.2 / +66.3 ps
      - no violation
      - all four
    * - cross-partition setup TNS
@@ -487,20 +510,20 @@ The judged figures below are those of the release run at f21413f against the bas
      - all four
    * - clock-cell area (func, test)
      - 611.5 / 608.5 um2
-     - 607.5 / 607.3 um2
+     - 607.6 / 607.4 um2
      - at most 103 %
      - all four
 
 Clock capacitance and pulse-width violations were 0 in both flows, and the run met all 32 bars. The judged skew
-(87.6 ps) is below the plan's 107.9 ps. The tightest skew bar is the test mode at the slow corner (55 % of the
-baseline against 70 %), and the tightest insertion bar is the test mode at the fast corner (85 % against 105 %).
+(31.1 / 19.7 / 31.1 / 20.8 ps) is close to the plan's 32.0 / 19.0 / 31.4 / 19.0 ps. The tightest skew bar and the
+tightest insertion bar are both the test mode at the fast corner (20 % of the baseline against 70 %, and 88 %
+against 105 %).
 
-The worst clock transition at the slow corner is 58.5 ps at ``kcts_35_launch/A``, only 1.5 ps inside the limit.
-That pin is not at the end of a long wire. ``kcts_35_launch`` is a ``BUFx24`` that drives a top-level register and
-another launch, and the last of a chain of four delay cells drives it over 2.7 um of routed wire. The slew there
-comes from a small cell driving a large input, not from the wire. At the fast corner the worst pin (48.4 ps) lies
-inside ``g_coder1``. The earlier full run at ca75538 had two violations at the end of a long trunk net, which the
-planner had noted and left. It now repairs every trunk net over the limit (see Limits).
+The worst clock transition at the slow corner is 56.2 ps at ``kcts_8_repeater0/A``, inside the 60 ps limit but
+above the planned 85 % of it. That pin ends ``kcts_8_net0``, 81 um of routed wire from ``kcts_8_launch`` (a
+``BUFx4f``) on the branch to ``g_coder2``. At the fast corner the worst pin (45.5 ps) lies inside ``g_coder1``.
+The earlier full run at ca75538 had two violations at the end of a long trunk net, which the planner had noted and
+left. It now repairs every trunk net over the limit (see Limits).
 
 Cross-partition setup TNS was 0 in both flows. In the earlier run a long top-level net into ``g_pipe2`` failed
 its endpoint in both flows, behind a slew at the partition pin that the timing views do not limit. The data
@@ -514,9 +537,9 @@ The latency report
 Replay times the routed trunk in every mode and corner and compares each entry and top-level register with the
 plan. The report (``kcts-latency-report`` version 3) has one row for every predicted pin, mode, corner and edge,
 the routed length of every trunk net against its plan, and a summary for every mode and corner. Its
-``parasitics`` key says whether the trunk was timed on its extraction or on estimates. The examples here come
-from running this guide on the reduced chip r1 at commit ffd2f74 (see Trying it on the reduced chip). A row of
-that report:
+``parasitics`` key says whether the trunk was timed on its extraction, raised to the wire figures, or on
+estimates. The examples here come from running this guide on the reduced chip r1 at commit ffd2f74 (see Trying it
+on the reduced chip). A row of that report:
 
 .. code-block:: json
 
@@ -596,25 +619,24 @@ On the r1 report above this prints::
    g_pipe0.u_pipe0/clk func slow rise -3.473
    g_pipe0.u_pipe0/clk test slow rise -3.473
 
-On a1 the report of the release run had one unexplained row. The run was started with
+On a1 the report of the release run had nine unexplained rows. The run was started with
 ``KCTS_ALLOW_UNEXPLAINED=1`` so that it would reach the judge in any case, and its trunk stage printed::
 
-   trunk: 1 rows of .../latency.json are unexplained:
-     g_coder2.u_coder2/clk test slow fall -3.065
+   trunk: 9 rows of .../latency.json are unexplained:
+     core_sync\[0\]$_DFF_PN0_/CLK func slow rise 3.227
+     link_core_sync\[0\]$_DFF_PN0_/CLK func slow rise 4.593
+     ...
+     link_core_sync\[1\]$_DFF_PN0_/CLK test slow fall 4.964
    trunk: going on because KCTS_ALLOW_UNEXPLAINED=1
 
-The falling edge of that entry arrived 3.1 ps early against the others, just outside the 3 ps tolerance. The plan
-had put it 0.4 ps early and did not flag it, and the report's rules found no cause on its path. Its last net,
-``kcts_8_net1``, is one of the two that lost the non-default rule in global routing (see Replay), and the report
-does not tell whether that is the cause. Its other rows at the slow corner were in tolerance at -2.8 to -3.0 ps,
-so the entry sits at the edge of the tolerance in both modes.
+All nine are top-level registers of the core clock at the slow corner, 3.2 to 5.7 ps late against the clock's
+offset. Each sits behind a chain of four delay cells (``HB4xp67``). The plan did not flag them, and the report's
+rules found no cause on their paths.
 
-Of the 152 rows, 109 were out of tolerance, with these reasons: 96 ``scheduled_offset``, 12 ``slew_window`` and
-the one ``unexplained``. The 12 ``slew_window`` rows are the entries of ``g_pipe1``, ``g_pipe2`` and ``g_pipe3``
-at the slow corner, whose slews of 7.6 to 17.5 ps lie below the window. The plan already had ``g_pipe1``,
-``g_pipe3`` and the falling edge of ``g_pipe2`` below 20 ps, and it flagged ``g_pipe3`` as ``slew_floor``. The
-worst balance error was 55.8 ps at func slow, on a top-level register (``core_sync[1]``) whose target the plan had
-moved on purpose.
+Of the 152 rows, 19 were out of tolerance. Besides the nine ``unexplained`` rows, the four ``corner_conflict`` and
+two ``mode_conflict`` rows are those of ``g_coder0``, as the plan flagged it. The four ``slew_window`` rows are
+``g_pipe3`` at the slow corner, whose slews of 16.9 and 17.5 ps lie below the window, as planned (see Plan). The
+worst balance error was 8.0 ps at func slow, on ``g_coder0``.
 
 Reasons
 ~~~~~~~
@@ -857,17 +879,17 @@ Limits
   miss its target by a few ps.
 - The non-default rule doubles the spacing only, because the kit's width tables allow no width between the
   minimum and five times it. The global router may drop the rule on a congested net, or stop on it (see
-  Replay). In the release run on a1 it dropped the rule on two of the 55 new nets.
-- Replay extracts the trunk while it is the only routed part of the top, so its arrivals leave out the coupling to
-  signal nets and the top's own routing and repair (see Replay).
+  Replay). In the release run on a1 it dropped the rule on two of the 64 new nets.
+- Replay extracts the trunk while it is the only routed part of the top and raises each net to the wire figures,
+  so its arrivals leave out each net's actual neighbours and the top's own routing and repair (see Replay).
 - The trunk's layer figures in ``flow/top/trunk_rc.tcl`` were fitted on the a1 trunk of 9a4133b only, and the
   test chip uses them on r1 as well. In the release run on a1 the planner's entry arrivals came within 5 ps of
-  replay's at 37 of 72 rows, with replay 14.0 ps earlier to 1.0 ps later than the plan. The largest gaps are at
-  the slow corner.
+  replay's at 36 of 72 rows, with replay 2.0 to 14.3 ps later than the plan, and within 10 ps of the routed chip's
+  at 55 of 72 (``make top-accuracy``). The largest gaps are at the slow corner.
 - The planner repairs every trunk net above the clock transition limit and brings each net to 85 % of it where the
   insertion cap allows, on its own wire model. That model leaves out coupling and the spacing that the router drops
   on congested nets, and the margin is not assured on the routed chip. In the release run on a1 the worst clock
-  transition was 58.5 ps, well above 85 % of the 60 ps limit (see Results on a1).
+  transition was 56.2 ps, above 85 % of the 60 ps limit (see Results on a1).
 - The specification defines ``derate_hold`` for pairs, but the planner does not give it yet. A pair that had its
   hold margin before the trunk and falls below it through the derate on the unshared branches is listed as
   ``scheduled_offset``, ``corner_conflict`` or the reason of an entry flag on one of its pins.

@@ -47,59 +47,65 @@ pins through the timing views, as post-tree repair sees them, and flat by the ju
 ## Results
 
 All 32 bars are met on the full-size chip. `make full ARRANGEMENT=a1 TOP_THREADS=8` ran in one piece from a clean
-clone at commit f21413f in 57.7 minutes (`runs/trunk-a1.md`) and again at 9863a5b, the head's code, in 55.6
-minutes (`runs/trunk-a1-9863a5b.md`). Both rebuilt the same baseline (`runs/baseline-a1.md`): 120,514 cells, 26
-memories, core period 1140 ps, worst slack -83.5 ps (7.3 %), with a 320 ps data transition limit in both top SDCs.
-The figures below are from the 9863a5b run, judged by `flow/judge` in fresh `sta` processes.
+clone at commit cb29f3c (`runs/trunk-a1.md`), the code of the head, and rebuilt the frozen baseline
+(`runs/baseline-a1.md`): 120,514 cells, 26 memories, core period 1140 ps, worst slack -83.5 ps (7.3 %), with a
+320 ps data transition limit in both top SDCs. The figures below are from that run, judged by `flow/judge` in
+fresh `sta` processes.
 
 | bar (func slow / func fast / test slow / test fast) | baseline | trunk | status |
 |---|---|---|---|
-| cross-partition skew at most 70 % of the baseline's | 329.0 / 194.3 / 158.8 / 105.5 ps | 31.8 / 20.5 / 31.8 / 20.9 ps | met (10 to 20 %) |
-| no clock transition violation (60 ps) | 19 / 10 / 14 / 7 | 0 (worst 55.9 ps) | met |
+| cross-partition skew at most 70 % of the baseline's | 329.0 / 194.3 / 158.8 / 105.5 ps | 31.1 / 19.7 / 31.1 / 20.8 ps | met (9 to 20 %) |
+| no clock transition violation (60 ps) | 19 / 10 / 14 / 7 | 0 (worst 56.2 / 45.5 ps) | met |
 | no clock capacitance or pulse-width violation | 0 | 0 | met |
 | no cross-partition hold violation | 0 | 0 | met |
 | cross-partition setup TNS no worse | 0 | 0 | met |
-| insertion delay at most 105 % | 1099.0 / 610.8 / 827.4 / 467.7 ps | 673.6 / 387.5 / 705.9 / 405.3 ps | met |
+| insertion delay at most 105 % | 1099.0 / 610.8 / 827.4 / 467.7 ps | 688.5 / 392.4 / 724.4 / 412.0 ps | met |
 | clock-cell area at most 103 % | 611.5 / 608.5 um2 | 607.6 / 607.4 um2 | met |
 
 What is met and what is open:
 
 | requirement | status |
 |---|---|
-| first release: full trunk in both modes on a1 | bars met at f21413f and 9863a5b; release 1.0 is not declared, because the layout items below are open |
-| `make full ARRANGEMENT=a1` from a clean checkout | met at f21413f and 9863a5b |
-| a reason for every entry left out of balance | open: 1 unexplained row at f21413f, 21 at 9863a5b |
-| planned entry arrivals within 5 ps of replay and 10 ps of the chip | open: 37 and 62 of 72 rows at f21413f (all 72 once the per-clock offset is taken out); not measured at 9863a5b |
-| legal placement, no new DRC violation, logic kept | placement, routing, grid and frozen pass on both tops; drc passes with stock-rule markers only, but the trunk has 90 more V5.M6.AUX.2 and 10 more M4.S.5 markers on the common windows; lvs 6 of 7 (signoff's wells rule); IR drop 24.5 % against 3.5 % |
-| user guide | `doc/user_guide.rst`, figures from the f21413f run |
+| first release: full trunk in both modes on a1 | all 32 bars met at cb29f3c; release 1.0 is not declared, because the items marked open below are |
+| `make full ARRANGEMENT=a1` from a clean checkout | met at cb29f3c (54.1 minutes) |
+| a reason for every entry left out of balance | open: 9 unexplained rows of 152 (top-level core-clock registers 3.2 to 5.7 ps late behind delay-cell pads); 21 at 9863a5b, before replay counted the trunk's neighbours |
+| planned entry arrivals within 5 ps of replay and 10 ps of the chip | open: 36 and 55 of the 72 partition-entry rows (56 and 123 of all 152 rows), `make top-accuracy` |
+| entry slew window at every entry | open: held in the plan at 8 of 9 entries and in replay's report at 8 of 9; on the chip `g_coder1` reads 50.5 ps, `g_pipe1` 19.3 ps and `g_pipe3` 17.4 ps at slow |
+| legal placement, logic kept | met: signoff's placement, routing and grid pass on both tops and frozen on the trunk; antenna N/A (the kit has no antenna rules) |
+| no new DRC violation | open: signoff's drc passes both tops with stock-rule markers only; over the whole die the trunk top has 10 more M5.S.5 marker edges than the baseline (30 against 20, all between two signal nets), and no more M4.S.5 or V5.M6.AUX.2 |
+| LVS and static IR drop of the trunk top | LVS 6 of 7 items (signoff's wells rule, see known issues); IR drop 24.5 % against the top's 3.5 % share, open |
+| user guide | `doc/user_guide.rst`, figures from the release run |
 | second release: a2 and the netlist drop | not started |
-| CI of about twenty minutes | met: rehearsals from clean clones passed at f21413f in 876 s and at 9863a5b in 839 s |
+| CI of about twenty minutes | met: the last landing passed CI in 705 s; a rehearsal from a clean clone at 517bca9 passed in 971 s |
 
 ## Known issues
 
 | item | status and reason |
 |---|---|
-| plan against replay and chip | At f21413f the plan's entry arrivals are within 5 ps of replay's at 37 of 72 rows and within 10 ps of the routed chip's at 62 of 72 (`runs/trunk-a1.md`). Replay extracts its trunk before any other net is routed, so it reads 4 to 21 ps earlier than the chip, which has coupling, while the trunk's wire figures (`flow/top/trunk_rc.tcl`) were fitted on the routed chip. Not measured at 9863a5b. |
-| trunk routes through the top's routing | The global router gives the clock layers only to clock nets that reach no register, so the routing stage puts replay's guides back after its own global routing, for dont-touch nets whose pins all still lie under a guide on their own layer (release run: 42 nets). A net whose pin has moved is routed as a signal net, possibly on M2 and M3. The global router does not reserve room for the guides it gets back, which the detailed router then resolves (0 violations on a1). In replay the global router drops the rule on congested nets (GRT-0273, two nets on a1, one of them to `g_coder2`, whose entry slew is 49.7 ps in the chip against 22.8 ps in replay), and it can stop with GRT-0183, after which the trunk stage replays with that net left without the rule (one net in the release run). |
-| entry slew window | The planner chooses entry launches by both edges' slews at slow, but replay's slews come out about 2 ps below the plan and the chip's up to 27 ps above replay's, so 8 rows of the release report are outside the window (`slew_window`), and `g_pipe3`'s falling edge is planned 0.5 ps below it (`slew_floor`). No step mends a slew below the window after the launch choice. Delay-cell launches were used for the first time in the release run. |
-| latency report reasons | `derate_hold` is defined but the planner never gives it. `legalisation_shift` could not be planted in the tiny case, since replay refuses every misplaced cell. A pin flagged in one mode can come out unexplained in the other. On r1 in CI, 2 rows stay unexplained (`g_pipe0` rising at slow, 3.5 ps against a 3 ps tolerance), and the reduced chip's trunk stage prints them and goes on; the stop itself is covered by the Tcl test `reasons_trunk_stop`. |
+| plan against replay and chip | At cb29f3c the planned arrivals of the partition entries are within 5 ps of replay's at 36 of 72 rows and within 10 ps of the routed chip's at 55 of 72 (`make top-accuracy`, `runs/trunk-a1.md`). Three causes were measured. Every divided-clock sink arrives 8.5 ps after its plan in replay and chip, because the moved bypass mux takes the slew of its select nets (see bypass mux selects). Replay's trunk nets carry the neighbours' capacitance that the wire figures average over routed chips, while the actual neighbours add between none and 86 % to a net's extracted capacitance (`kcts_8_net1` to `g_coder2`: 10.3 fF in the chip, 5.5 fF alone), so the chip reads -5.3 to +9.1 ps against replay. On the same parasitics the planner's model comes out about 5 ps early over a 330 ps core-clock path at slow and 0.5 to 1.5 ps early per delay-cell pad. |
+| trunk routes through the top's routing | The global router gives the clock layers only to clock nets that reach no register, so the routing stage puts replay's guides back after its own global routing, for dont-touch nets whose pins all still lie under a guide on their own layer (release run: 66 of 68 nets). A net whose pin has moved is routed as a signal net, possibly on M2 and M3. The global router does not reserve room for the guides it gets back, which the detailed router then resolves (0 violations on a1). In replay the global router drops the rule on congested nets (GRT-0273, `kcts_6_net0` and `kcts_8_net1` on a1, both into coder entries beside their line buffers; a zero layer adjustment for replay's global routing did not keep it), and it can stop with GRT-0183, after which the trunk stage replays with that net left without the rule. |
+| entry slew window | The plan holds the window at 8 of 9 entries at slow; `g_pipe3` is planned at 17.2 ps behind a repeater 5 um away, where no buffer of the library reaches 20 ps (`slew_floor`). Replay's report has the same one entry outside (`slew_window`). On the chip the neighbours move entry slews by -3 to +16 ps against replay, so `g_coder1` reads 50.5 ps (replay 44.3 ps), `g_pipe1` 19.3 ps and `g_pipe3` 17.4 ps. No step leaves margin inside the window for that. |
+| latency report reasons | `derate_hold` is defined but the planner never gives it. `legalisation_shift` could not be planted in the tiny case, since replay refuses every misplaced cell. A pin flagged in one mode can come out unexplained in the other. On r1 in the CI rehearsal at 517bca9 no row is unexplained (2 before replay counted the trunk's neighbours); the reduced chip's trunk stage would print such rows and go on, and the stop itself is covered by the Tcl test `reasons_trunk_stop`. |
 | timing views against flat timing (R11, D1) | On cross-partition input pins the views read up to 22.6 ps (fast) and 37.6 ps (slow) more hold slack than flat timing, and the flow repairs hold to a 45 ps margin at each corner, which covers both. At the worst pin most of it is the capture partition's 5 % derate, which a view's hold check arc cannot carry (12.0 ps at fast, 23.5 ps at slow), and the late clock-to-output arc that the view also gives for hold. On pins fed from chip ports the views read 0 to 40 ps (fast) and 17 to 90 ps (slow) less slack on the trunk, and 164 to 401 ps less on the baseline, because the signoff SDC helper picks the mean-arrival reference of the port budgets among the top's own registers in `openroad` and among all registers in `sta`. |
 | partition clock slews | The partition flow buffers long clock wires and upsizes clock drivers after the tree to hold 48 ps, and the tree is not balanced again, so imgpipe's internal insertion spread grew from 26 to 68 ps. |
 | trunk routing rule | Only the spacing is doubled, because the kit's width tables allow no width between the minimum and five times it. The global router may drop the rule on a congested net, and signoff holds such nets to the LEF spacing only. |
 | planner near the floor | With targets 1 to 5.5 ps above the floor, 16 development variants miss by at most 1.9 ps, and by 4.3 ps in one case 1 ps above the floor; pad steps below 15 to 25 ps do not exist in the library. |
-| CI time | Rehearsals of `.ci/run` from clean clones took 876 s at f21413f (beside the release run's partitions) and 839 s at 9863a5b, with the reduced chip as the long pole (823 to 857 s) and the Tcl tests at about 300 s in the other lane. |
+| CI time | The last landing passed CI in 705 s. A rehearsal of `.ci/run` from a clean clone at 517bca9 with an empty HOME passed in 971 s beside the release run, with the reduced chip as the long pole (958 s) and the Tcl tests at 403 s in the other lane. |
 | reduced chip in CI | The reduced partitions and the r1 top stop after global routing and take parasitics estimated on the global routes; only the trunk nets are routed in detail and extracted, by replay. Full size routes and extracts. |
-| DRC, LVS and IR drop | Run on the f21413f tops (`runs/trunk-a1.md`) and the 9863a5b trunk (`runs/trunk-a1-9863a5b.md`). signoff's drc passes with stock-rule markers only, on 185 of 924 windows; on the windows both runs checked the 9863a5b trunk has 90 more V5.M6.AUX.2 and 10 more M4.S.5 markers than the baseline, mostly on signal nets moved up to M6 around the trunk's spaced wires, so the bar of no new DRC marker is missed. LVS passes all but signoff's wells rule, which counts only the top's own tap cell (`signoff/wells.py` counts the LVT tap too and finds no untied well). Static IR drop of the trunk top is 24.5 % against the top's 3.5 % share, since the top's grid is M6 straps fed from the die's edge. The partitions were not checked, and the flow's `make lvs` fails as installed. |
+| DRC, LVS and IR drop | Run on the release tops (`runs/trunk-a1.md`). signoff's drc passes both with stock-rule markers only, on 185 of 924 windows drawn from each top's wiring. The flow's deck tests V5.M6.AUX.2 for flush vertical edges under the horizontal M6, so it flags every V5, power grid included, and signoff counts those markers as stock ones. On the 165 windows both runs drew, the trunk then has 91 more of them (1,165 V5 cuts on signal nets against 1,019 on signal and clock nets in the baseline, none on trunk nets) and 6 more M4.S.5. `make signoff-rules` counts the three rules over the whole die with V5.M6.AUX.2 on horizontal edges: M4.S.5 594 baseline, 586 trunk; M5.S.5 20, 30; V5.M6.AUX.2 0, 0. So the trunk top has 10 more M5.S.5 marker edges (5 places, all between two signal nets, one within 1 um of a trunk wire), and the bar of no new DRC marker is missed there; the trunk of 03fc4bc's plan had 20 and 592. They come from the detailed router's line-end patches and staggered via pads on adjacent tracks. Extending or trimming those line ends removed all of them on both tops in a trial on the GDS alone, which would have to be built as a database step after routing. LVS passes all but signoff's wells rule, which counts only the top's own tap cell (tried again at cb29f3c, same result; `signoff/wells.py` counts the LVT tap too and finds no untied well). Static IR drop of the trunk top is 24.5 % against the top's 3.5 % share, since the top's grid is M6 straps fed from the die's edge; the tool does not change the grid. The partitions were not checked, and the flow's `make lvs` fails as installed. |
 | clock wire figures | `flow/top/rc.tcl` (clock wires) and `flow/top/trunk_rc.tcl` (the trunk's layers) were fitted by `make top-rc-fit` on the a1 tops of 9a4133b and are not refitted per run. The baseline's func skew rose from 272.7 / 161.4 to 335.0 / 195.7 ps when its tree was built with the new clock figure, which was not traced. |
 | re-planning after a netlist drop | `-previous` is covered by no test or full-size run; the guide's trial used hand-shifted tables. |
 | partition hold | Fast-corner hold inside the partitions is 8.9 to 16.7 ps after repair to 15 ps. |
 | memories | The fakeram view is typical only and is derated 10 % at both corners; memory clock pins get no pulse-width check. |
-| chip port hold | Left to flat timing for the reason given in the specification; no bar covers it (baseline -185.8 to +2.4 ps, trunk +4.9 to +26.9 ps in the release run). |
+| chip port hold | Left to flat timing for the reason given in the specification; no bar covers it (baseline -185.8 to +2.4 ps, trunk +4.9 to +26.9 ps in the f21413f release run; chip hold at cb29f3c +29.4 and +4.7 ps at slow and fast). |
 | test bench coverage | The full runs now wrap every lane's frame number past 255, hold the adaptive Rice parameter at 10, 11 and its cap, and fail on a coder mode write inside a frame; Rice cap and frame counter faults planted by hand in copies of the RTL fail the default seed. Left open: no rule or check covers when the frame number enable (0x801) may be written, the monitor's frame starts when the first result enters the coder's input FIFO, the reduced masters have neither feature, and RTL faults are not rows of the planted-fault table. |
 | reduced RTL copies | The reduced configuration keeps its original blocks inside generate blocks (about 25 to 45 lines a master), so that CI's reduced chip did not change when the full masters grew. |
 | utilisation | About 65 % counts the memories; standard cells beside them were at 52 to 55 % in the second partition run and were not measured again. |
 | export timing pairs | Top-level wires come from placement estimates. KCTS-12 for a mode whose corner has no table cannot be reached through export's options. |
 | test clock mux | Its enable flops have no reset, so both clocks must run at power-up. |
-| unexplained rows at 9863a5b | With the corrected pair slacks the plan is balanced, and 21 rows (coder entries up to 8.7 ps early at func slow, 4 rows at each fast corner) have no nameable cause. Not traced. |
-| chip-port paths | The planner does not see chip-port paths; at f21413f chip setup was 16.2 ps worse than the baseline's on a configuration input (at 9863a5b it is -9.6 against -83.5 ps). |
-| planned slew margin | The 85 % planned limit is not assured on the chip (worst 55.9 ps at 9863a5b, 58.5 ps at f21413f). |
+| unexplained rows | The release run's report has 9 unexplained rows of 152, all at slow: `link_core_sync[0]` and `link_core_sync[1]` on both edges in both modes and `core_sync[0]` rising at func slow, 3.2 to 5.7 ps late against the core clock's offset. Each sits behind a chain of four HB4xp67 delay-cell pads, where the planner's model comes out 0.5 to 1.5 ps early per pad against the timer on the same parasitics, while the entries' long-wire branches come out within 1 ps. The release run was started with `KCTS_ALLOW_UNEXPLAINED=1` so that the stage went on to routing and the judge. |
+| chip-port paths | The planner does not see chip-port paths; at f21413f chip setup was 16.2 ps worse than the baseline's on a configuration input (at cb29f3c it is -14.6 against -83.5 ps). |
+| planned slew margin | The 85 % planned limit is not assured on the chip (worst 56.2 ps at `kcts_8_repeater0/A` at cb29f3c, 58.5 ps at f21413f). |
+| bypass mux selects | The planner moves the bypass mux to the top of the divided clock's tree, 170 um from the test-mode logic on a1, so its select nets run 230 um on M2 with 390 and 635 ps slews (the data limit is 320 ps; constant nets are not repaired by either flow). The timer gives the mux output the worst slew over all its inputs (36.6 ps against 14.0 ps from the clock input), and every divided-clock sink arrives 8.5 ps after the plan. Leaving the mux in place gave a plan with 431 ps of skew; buffering the selects beside the mux would need replay to edit nets that carry no clock, which it refuses. |
+| replay's neighbour allowance | Replay raises each trunk net's extracted capacitance to the wire figures for its route. No test plants a case for it; it runs on r1 in CI and on a1. A net whose extraction is above the figure keeps its own, as most pad nets under 1 um do. |
+| channel blocked for cells | A probe with cells blocked over most of a 200 um channel (`entry_repeater_master`'s problem, not committed) gave 193 BUFx16f repeaters piled at both ends and an entry arrival above the insertion cap, flagged only `corner_conflict` and `legalisation_shift`; in the same problem `kcts-retime` reads 82 ps at the root buffer's input. Neither was traced. |

@@ -13,7 +13,7 @@ Both are shared by the two flows. The partitions are those of the third run of `
 by their digests from the earlier clone's build folder. Sources and settings are otherwise those of 6930de4: the
 arrangement `testchip/arrangements/a1.arr`, the mode SDCs at a core period of 1090 ps and a hold margin of 45 ps.
 The four figures files are in `runs/baseline-a1-58fb12a/`, copied unchanged from `build/judge/a1/baseline`. The release run
-at ca75538 (`runs/trunk-a1.md`) rebuilt this baseline from a clean clone, partitions included, and every stage
+at ca75538 (`runs/trunk-a1-ca75538.md`) rebuilt this baseline from a clean clone, partitions included, and every stage
 database up to the routed top came out byte for byte the same, as did the judged figures.
 
 The placement picture of this top was replaced by the one in `runs/baseline-a1.md`. It showed partitions hatched with their

@@ -195,3 +195,16 @@ The reduced chip is the long pole. In it the r1 top's placement took 340 s, and 
 
 A second rehearsal at c1bb75d, whose code differs from ca75538 only in a report tool that CI does not run, passed in
 22.8 minutes on a quieter machine (reduced chip 1349 s, Tcl tests 727 s).
+
+## Rehearsal at 517bca9
+
+A rehearsal of `.ci/run` from a clean clone at 517bca9, with an empty HOME, passed in 971 s beside the partitions
+and baseline of the a1 release run. Replay now raises the trunk's extracted capacitance to the wire figures, and
+the planner sizes entry repeaters for the slew window, so the r1 report has no unexplained row (2 before), and its
+plan took 11.4 s.
+
+    ci: unit tests took 94 s, exit status 0
+    ci: tcl tests took 403 s, exit status 0
+    ci: reduced chip took 958 s, exit status 0
+    compare: 32 of 32 bars met, wrote .../build/judge/r1/bars.json
+    exit 0 elapsed 971 s

@@ -1,7 +1,7 @@
 # Trunk on a1 at 1090 ps, against the 6930de4 baseline (superseded)
 
 These runs were judged against the baseline of `runs/baseline-a1-6930de4.md`, which lacked the stock flow's repair
-on the global routes. The trunk of the release is in `runs/trunk-a1.md`.
+on the global routes. The trunk of the release is in `runs/trunk-a1.md` (release 1.0).
 
 The trunk was first built by the same `make full ARRANGEMENT=a1 TOP_THREADS=8` run as the frozen baseline of
 `runs/baseline-a1.md`, in a clean clone at commit 6930de4: the top flow's trunk stages (`kcts::export`, `kcts-plan`
@@ -98,10 +98,8 @@ model; the judge reads 0 after repair and routing, where the baseline had -50.0 
 ps in both modes, which is 57.9 % of the baseline in the test mode at the slow corner, where the bar is narrowest.
 The plan predicted 93.5 ps at the slow corner and 43.4 ps at the fast one.
 
-![a1 trunk placement](trunk-a1-placement.png)
-
-The picture (`make top-picture PICTURE_FLOW=trunk ARRANGEMENT=a1`) is drawn from the replayed database, with the
-trunk's cells in orange.
+The placement picture of this run (`make top-picture PICTURE_FLOW=trunk ARRANGEMENT=a1`) was overwritten by later
+runs' pictures and is not kept.
 
 ### Plan and replay
 

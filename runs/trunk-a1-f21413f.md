@@ -1,13 +1,13 @@
-# a1 release run at f21413f
+# a1 release run at f21413f (superseded)
 
 `make full ARRANGEMENT=a1 TOP_THREADS=8` ran in one piece in a clean clone at commit f21413f, with an empty build
 folder, in 3463 s (57.7 minutes): the planner, the three masters side by side, the baseline, its judge, the trunk
 and its judge. It was started with `KCTS_ALLOW_UNEXPLAINED=1` so that an unexplained row of the latency report
 would not stop it before the judge, and the report has one. A CI rehearsal ran beside it for its first 15 minutes.
-The figures files and bars are in `runs/trunk-a1/`, copied unchanged from `build/judge/a1`. The baseline it built
+The figures files and bars are in `runs/trunk-a1-f21413f/`, copied unchanged from `build/judge/a1`. The baseline it built
 is recorded in `runs/baseline-a1.md`.
 
-![a1 trunk placement](trunk-a1-placement.png)
+![a1 trunk placement](trunk-a1-f21413f-placement.png)
 
 The picture (`make top-picture ARRANGEMENT=a1 PICTURE_FLOW=trunk`) shows the trunk's cells in orange and the other
 top-level cells in green. The chip has 120,514 cells and 26 memories (`make top-counts`). The trunk has 55 cells
