@@ -226,9 +226,10 @@ that covers each row. A row whose test does not exist yet says so.
        the two tops swapped
    * - D16
      - The planner moves the bypass mux to the top of the divided clock's tree, 170 um from the test-mode logic
-       on a1. Its select nets then run 230 um on M2 (390 and 635 ps slews), and the timer gives the mux output the
-       worst slew of all its inputs (36.6 ps against 14.0 ps from the clock input), so every divided-clock sink
-       arrives 8.5 ps after the plan in replay and in the chip.
+       on a1. Its select nets then run 230 um on M2 (396 and 642 ps slews), and the timer gives the mux output the
+       worst slew of all its inputs (37.1 ps on the chip against 13.9 ps planned from the clock input), so every
+       divided-clock sink arrives about 6 ps after the plan in replay and in the chip (8.5 ps with the plan of
+       03fc4bc).
      - medium
      - None yet. Leaving the mux in place gave a plan with 431 ps of skew. A buffer on each select net beside the
        moved mux would need replay to edit nets that carry no clock, which it refuses. Listed in the README's

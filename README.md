@@ -82,7 +82,7 @@ What is met and what is open:
 
 | item | status and reason |
 |---|---|
-| plan against replay and chip | At cb29f3c the planned arrivals of the partition entries are within 5 ps of replay's at 36 of 72 rows and within 10 ps of the routed chip's at 55 of 72 (`make top-accuracy`, `runs/trunk-a1.md`). Three causes were measured. Every divided-clock sink arrives 8.5 ps after its plan in replay and chip, because the moved bypass mux takes the slew of its select nets (see bypass mux selects). Replay's trunk nets carry the neighbours' capacitance that the wire figures average over routed chips, while the actual neighbours add between none and 86 % to a net's extracted capacitance (`kcts_8_net1` to `g_coder2`: 10.3 fF in the chip, 5.5 fF alone), so the chip reads -5.3 to +9.1 ps against replay. On the same parasitics the planner's model comes out about 5 ps early over a 330 ps core-clock path at slow and 0.5 to 1.5 ps early per delay-cell pad. |
+| plan against replay and chip | At cb29f3c the planned arrivals of the partition entries are within 5 ps of replay's at 36 of 72 rows and within 10 ps of the routed chip's at 55 of 72 (`make top-accuracy`, `runs/trunk-a1.md`). Three causes were measured. Every divided-clock sink arrives about 6 ps after its plan in replay and chip, because the moved bypass mux takes the slew of its select nets (see bypass mux selects). Replay's trunk nets carry the neighbours' capacitance that the wire figures average over routed chips, while the actual neighbours add between none and 86 % to a net's extracted capacitance (`kcts_8_net1` to `g_coder2`: 10.3 fF in the chip, 5.5 fF alone), so the chip reads -5.3 to +9.1 ps against replay. On the same parasitics the planner's model comes out about 3 ps early over a 340 ps core-clock path at slow and 0.5 to 1.5 ps early per delay-cell pad. |
 | trunk routes through the top's routing | The global router gives the clock layers only to clock nets that reach no register, so the routing stage puts replay's guides back after its own global routing, for dont-touch nets whose pins all still lie under a guide on their own layer (release run: 66 of 68 nets). A net whose pin has moved is routed as a signal net, possibly on M2 and M3. The global router does not reserve room for the guides it gets back, which the detailed router then resolves (0 violations on a1). In replay the global router drops the rule on congested nets (GRT-0273, `kcts_6_net0` and `kcts_8_net1` on a1, both into coder entries beside their line buffers; a zero layer adjustment for replay's global routing did not keep it), and it can stop with GRT-0183, after which the trunk stage replays with that net left without the rule. |
 | entry slew window | The plan holds the window at 8 of 9 entries at slow; `g_pipe3` is planned at 17.2 ps behind a repeater 5 um away, where no buffer of the library reaches 20 ps (`slew_floor`). Replay's report has the same one entry outside (`slew_window`). On the chip the neighbours move entry slews by -3 to +16 ps against replay, so `g_coder1` reads 50.5 ps (replay 44.3 ps), `g_pipe1` 19.3 ps and `g_pipe3` 17.4 ps. No step leaves margin inside the window for that. |
 | latency report reasons | `derate_hold` is defined but the planner never gives it. `legalisation_shift` could not be planted in the tiny case, since replay refuses every misplaced cell. A pin flagged in one mode can come out unexplained in the other. On r1 in the CI rehearsal at 517bca9 no row is unexplained (2 before replay counted the trunk's neighbours); the reduced chip's trunk stage would print such rows and go on, and the stop itself is covered by the Tcl test `reasons_trunk_stop`. |
@@ -106,6 +106,6 @@ What is met and what is open:
 | unexplained rows | The release run's report has 9 unexplained rows of 152, all at slow: `link_core_sync[0]` and `link_core_sync[1]` on both edges in both modes and `core_sync[0]` rising at func slow, 3.2 to 5.7 ps late against the core clock's offset. Each sits behind a chain of four HB4xp67 delay-cell pads, where the planner's model comes out 0.5 to 1.5 ps early per pad against the timer on the same parasitics, while the entries' long-wire branches come out within 1 ps. The release run was started with `KCTS_ALLOW_UNEXPLAINED=1` so that the stage went on to routing and the judge. |
 | chip-port paths | The planner does not see chip-port paths; at f21413f chip setup was 16.2 ps worse than the baseline's on a configuration input (at cb29f3c it is -14.6 against -83.5 ps). |
 | planned slew margin | The 85 % planned limit is not assured on the chip (worst 56.2 ps at `kcts_8_repeater0/A` at cb29f3c, 58.5 ps at f21413f). |
-| bypass mux selects | The planner moves the bypass mux to the top of the divided clock's tree, 170 um from the test-mode logic on a1, so its select nets run 230 um on M2 with 390 and 635 ps slews (the data limit is 320 ps; constant nets are not repaired by either flow). The timer gives the mux output the worst slew over all its inputs (36.6 ps against 14.0 ps from the clock input), and every divided-clock sink arrives 8.5 ps after the plan. Leaving the mux in place gave a plan with 431 ps of skew; buffering the selects beside the mux would need replay to edit nets that carry no clock, which it refuses. |
+| bypass mux selects | The planner moves the bypass mux to the top of the divided clock's tree, 170 um from the test-mode logic on a1, so its select nets run 230 um on M2 with 396 and 642 ps slews (the data limit is 320 ps; constant nets are not repaired by either flow). The timer gives the mux output the worst slew over all its inputs (37.1 ps on the chip against 13.9 ps planned from the clock input), and every divided-clock sink arrives about 6 ps after the plan (8.5 ps with the plan of 03fc4bc). Leaving the mux in place gave a plan with 431 ps of skew; buffering the selects beside the mux would need replay to edit nets that carry no clock, which it refuses. |
 | replay's neighbour allowance | Replay raises each trunk net's extracted capacitance to the wire figures for its route. No test plants a case for it; it runs on r1 in CI and on a1. A net whose extraction is above the figure keeps its own, as most pad nets under 1 um do. |
 | channel blocked for cells | A probe with cells blocked over most of a 200 um channel (`entry_repeater_master`'s problem, not committed) gave 193 BUFx16f repeaters piled at both ends and an entry arrival above the insertion cap, flagged only `corner_conflict` and `legalisation_shift`; in the same problem `kcts-retime` reads 82 ps at the root buffer's input. Neither was traced. |

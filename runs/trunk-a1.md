@@ -71,10 +71,10 @@ views. Columns give the range of the differences and the rows within 5 ps of rep
 
 So 36 and 55 of the 72 entry rows meet the targets. The divided clock's rows carry most of the misses. The
 planner moved the bypass mux to the top of the divided clock's tree, 170 um from the test-mode logic, and its
-select nets ended at 390 and 635 ps of slew. The timer gives the mux output the worst slew of its inputs, 36.6 ps
-against 14.0 ps from the divided input, and every divided-clock sink comes 8.5 ps after the plan in replay and in
-the chip (design review D16). The chip reads -5.3 to +9.1 ps against replay, because the actual neighbours add
-between none and 86 % to a trunk net's extracted capacitance, where replay adds the fitted average.
+select nets ended at 396 and 642 ps of slew. The timer gives the mux output the worst slew of its inputs, 37.1 ps
+against 13.9 ps planned from the divided input, and every divided-clock sink comes about 6 ps after the plan in
+replay and in the chip (design review D16). The chip reads -5.3 to +9.1 ps against replay, because the actual
+neighbours add between none and 86 % to a trunk net's extracted capacitance, where replay adds the fitted average.
 
 ## Layout checks
 
