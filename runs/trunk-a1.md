@@ -1,12 +1,13 @@
 # a1 release run at cb29f3c
 
 `make full ARRANGEMENT=a1 TOP_THREADS=8` ran in one piece in a clean clone at commit cb29f3c, with an empty build
-folder, in 3247 s (54.1 minutes): the planner, the three masters side by side, the baseline, its
-judge, the trunk and its judge. It was started with `KCTS_ALLOW_UNEXPLAINED=1`, so that the report's unexplained rows
-would not stop it before routing and the judge. A CI rehearsal at 517bca9, whose code is that of cb29f3c, ran beside it and passed in 971 s. The baseline's four figures files
-came out byte for byte as in the f21413f run (`runs/baseline-a1.md`), and the routed trunk database is the same
-file as the one that the layout checks below ran on (MD5 704d884c for both). The figures files and bars are in
-`runs/trunk-a1/`, copied unchanged from `build/judge/a1`.
+folder, in 3247 s (54.1 minutes): the planner, the three masters side by side, the baseline, its judge, the trunk
+and its judge. It was started with `KCTS_ALLOW_UNEXPLAINED=1`, so that the report's unexplained rows would not stop
+it before routing and the judge. A CI rehearsal at 517bca9, whose code is that of cb29f3c, ran beside it and passed
+in 971 s. The baseline came out as the same database, with the figures of `runs/baseline-a1.md` (its figures files
+differ only in their input paths and digests), and the routed trunk database is the same file as the one that the
+layout checks below ran on (MD5 704d884c for both). The figures files and bars are in `runs/trunk-a1/`, copied
+unchanged from the clone's `build/judge/a1`.
 
 ![a1 trunk placement](trunk-a1-placement.png)
 
@@ -125,8 +126,9 @@ built. So the bar of no new DRC marker is missed by 5 places of one stock rule.
 | global routing, repair on the global routes | 11 s, 35 s | 12 s, 34 s |
 | detailed routing and antenna repair | 708 s | 329 s |
 
-The masters and the baseline shared the machine with the CI rehearsal and with layout checks. The same trunk, run first in the working checkout on
-six threads, routed to the same database, and the layout checks and `make top-accuracy` ran on that copy.
+The masters and the baseline shared the machine with the CI rehearsal and with layout checks. The same trunk, run
+first in the working checkout on six threads, routed to the same database, and the layout checks and
+`make top-accuracy` ran on that copy.
 
 ## Open
 
