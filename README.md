@@ -103,7 +103,7 @@ What is met and what is open:
 | utilisation | About 65 % counts the memories; standard cells beside them were at 52 to 55 % in the second partition run and were not measured again. |
 | export timing pairs | Top-level wires come from placement estimates. KCTS-12 for a mode whose corner has no table cannot be reached through export's options. |
 | test clock mux | Its enable flops have no reset, so both clocks must run at power-up. |
-| unexplained rows | The release run's report has 9 unexplained rows of 152, all at slow: `link_core_sync[0]` and `link_core_sync[1]` on both edges in both modes and `core_sync[0]` rising at func slow, 3.2 to 5.7 ps late against the core clock's offset. Each sits behind a chain of four HB4xp67 delay-cell pads, where the planner's model comes out 0.5 to 1.5 ps early per pad against the timer on the same parasitics, while the entries' long-wire branches come out within 1 ps. The release run was started with `KCTS_ALLOW_UNEXPLAINED=1` so that the stage went on to routing and the judge. |
+| unexplained rows | The release run's report has 9 unexplained rows of 152, all at slow: `link_core_sync[0]` and `link_core_sync[1]` on both edges in both modes and `core_sync[0]` rising at func slow, 3.2 to 5.7 ps late against the core clock's offset. Each sits behind a chain of four HB4xp67 delay-cell pads, where replay comes out 0.6 to 1.5 ps later than the plan per pad, while the entries' long-wire branches come out within 1 ps. The pads' short nets extract up to 0.1 fF above the planner's per-um figure on their planned length (pin access shapes, and routes up to 0.3 um longer), and an HB4xp67 driving under 1 fF gains 13.6 ps per fF. The excess differs from net to net (median 0.013 fF a pin, largest 0.048), so a fixed allowance would not remove it. The release run was started with `KCTS_ALLOW_UNEXPLAINED=1` so that the stage went on to routing and the judge. |
 | chip-port paths | The planner does not see chip-port paths; at f21413f chip setup was 16.2 ps worse than the baseline's on a configuration input (at cb29f3c it is -14.6 against -83.5 ps). |
 | planned slew margin | The 85 % planned limit is not assured on the chip (worst 56.2 ps at `kcts_8_repeater0/A` at cb29f3c, 58.5 ps at f21413f). |
 | bypass mux selects | The planner moves the bypass mux to the top of the divided clock's tree, 170 um from the test-mode logic on a1, so its select nets run 230 um on M2 with 396 and 642 ps slews (the data limit is 320 ps; constant nets are not repaired by either flow). The timer gives the mux output the worst slew over all its inputs (37.1 ps on the chip against 13.9 ps planned from the clock input), and every divided-clock sink arrives about 6 ps after the plan (8.5 ps with the plan of 03fc4bc). Leaving the mux in place gave a plan with 431 ps of skew; buffering the selects beside the mux would need replay to edit nets that carry no clock, which it refuses. |

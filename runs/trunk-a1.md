@@ -52,11 +52,13 @@ Replay timed the trunk on the extraction of its detailed routes, with each net r
 
 The unexplained rows are the top-level registers `link_core_sync[0]`, `link_core_sync[1]` and `core_sync[0]`, 3.2
 to 5.7 ps late against the core clock's offset. Each sits behind four HB4xp67 delay-cell pads, and along those
-chains replay's arrivals fall behind the plan's by 0.5 to 1.5 ps a pad, against under 1 ps along the entries'
-long-wire branches. The same change list replayed without the neighbours' capacitance had 21 unexplained rows (the
-coders' long branches came out 4 to 9 ps early against the registers of their clock), and the plan of 03fc4bc,
-replayed with it, had 7. The `slew_window` rows are `g_pipe3` (16.9 and 17.5 ps), which the plan flags
-`slew_floor` at 17.2 ps, against 7.7 ps before the repeaters were sized.
+chains replay's arrivals fall behind the plan's by 0.6 to 1.5 ps a pad, against under 1 ps along the entries'
+long-wire branches. The pads' short nets extract up to 0.1 fF above the planner's per-um figure on their planned
+length (`kcts_35_net2`: 0.176 fF against 0.105 fF), and an HB4xp67 driving under 1 fF gains 13.6 ps per fF. The
+change list of the earlier plan (before the repeaters were sized) had 21 unexplained rows when replayed without the
+neighbours' capacitance (the coders' long branches came out 4 to 9 ps early against the registers of their clock)
+and 7 with it. The `slew_window` rows are `g_pipe3` (16.9 and 17.5 ps), which the plan flags `slew_floor` at 17.2
+ps, against 7.7 ps before the repeaters were sized.
 
 ## Planned, replayed and extracted arrivals
 
