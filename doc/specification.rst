@@ -668,7 +668,10 @@ for each count of repeaters it gets.
 
 Each trunk is timed with the planner's own model. A net is a uniform line along its planned route, on the lowest
 allowed layer of each direction with that layer's R and C, because the router keeps clock nets on the lowest layer
-it may use (96 % of the a1 trunk ran on M4 and M5). Each load is tapped at its distance, with the via stack from
+it may use (96 % of the a1 trunk ran on M4 and M5). Each pin adds 0.03 fF for the shapes that reach it, the mean
+that the a1 trunk's pad nets (under 2 um) extracted above the wire figures on their planned length (0.019 to
+0.048 fF a pin). That is nothing on a long net, but a weak delay cell driving under 1 fF gains about 14 ps per fF,
+and without it replay's arrivals fell behind the plan by 0.6 to 1.5 ps a pad. Each load is tapped at its distance, with the via stack from
 its pin's layer to the trunk layer in series at each end. The driver sees the line as a pi model from its first
 three admittance moments. Its delay and slew come from the Liberty tables at an effective capacitance, for which
 the far capacitance counts as far as it charges within the first 70 % of the driver's ramp (a figure fitted on a1

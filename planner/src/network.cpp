@@ -443,7 +443,8 @@ ModeCornerTiming timeNetwork(const TimingContext& context, const Network& networ
 
         double length = net.lengthUm();
         double resistance = wire.horizontalResistance * net.horizontalUm + wire.verticalResistance * net.verticalUm;
-        double wireCapacitance = wire.horizontalCapacitance * net.horizontalUm + wire.verticalCapacitance * net.verticalUm;
+        double wireCapacitance = wire.horizontalCapacitance * net.horizontalUm + wire.verticalCapacitance * net.verticalUm +
+                                 kPinAccessFf * (1.0 + static_cast<double>(net.loads.size()));
         double perUmResistance = length > 0 ? resistance / length : 0.0;
         double perUmCapacitance = length > 0 ? wireCapacitance / length : 0.0;
         double driverVia = length > 0 ? context.wires.viaResistance(corner, layerOf(driverPin)) : 0.0;

@@ -623,7 +623,7 @@ void Trunk::buildOptions(const std::vector<std::vector<double>>& edgeInputSlew, 
         double padWireUm = ownPads != padWireOf.end() ? ownPads->second.first / ownPads->second.second : padWireDefault;
         for (const auto& corner : problem_.corners) {
             const WireCorner& wire = wires_.corner(corner);
-            padWire.push_back(0.5 * (wire.horizontalCapacitance + wire.verticalCapacitance) * padWireUm);
+            padWire.push_back(0.5 * (wire.horizontalCapacitance + wire.verticalCapacitance) * padWireUm + 2.0 * kPinAccessFf);
         }
 
         EdgeOption previous = node.option;
