@@ -204,7 +204,7 @@ that covers each row. A row whose test does not exist yet says so.
      - Replay raises each trunk net's extracted capacitance to the problem's wire figures for its detailed route,
        as the planner counts it, and keeps the extracted resistance.
      - a1 change list replayed again: 21 unexplained rows fell to 7 and no fast-corner row is out of tolerance;
-       release run at cb29f3c (``runs/trunk-a1.md``); r1 in CI
+       run at cb29f3c (``runs/trunk-a1-cb29f3c.md``) and release run at d828bb7 (``runs/trunk-a1.md``); r1 in CI
    * - D14
      - Every repeater is of the one master with the least delay per um, so an entry behind a repeater can end
        below the entry slew window. On a1 ``g_pipe3`` was planned at 7.7 ps behind a BUFx12f 5 um away, and
@@ -212,8 +212,8 @@ that covers each row. A row whose test does not exist yet says so.
      - medium
      - After the electrical repair, an entry edge outside the window tries every other buffer for its repeaters
        and keeps the one nearest the window within the planned slew limit and the insertion cap.
-     - Black-box test ``entry_repeater_master`` (written from the specification); release run at cb29f3c:
-       planned entries outside the window went from three to one (``g_pipe3``, 17.2 ps)
+     - Black-box test ``entry_repeater_master`` (written from the specification); run at cb29f3c: planned
+       entries outside the window went from three to one (``g_pipe3``, 17.2 ps); release run at d828bb7
    * - D15
      - The flow's deck tests V5.M6.AUX.2 for flush vertical edges, as V4.M5.AUX.2 does under the vertical M5, so it
        flags every V5 under the horizontal M6 (power grid and signal alike). The sampled comparison of the two a1
@@ -226,12 +226,20 @@ that covers each row. A row whose test does not exist yet says so.
        the two tops swapped
    * - D16
      - The planner moves the bypass mux to the top of the divided clock's tree, 170 um from the test-mode logic
-       on a1. Its select nets then run 230 um on M2 (396 and 642 ps slews), and the timer gives the mux output the
-       worst slew of all its inputs (37.1 ps on the chip against 13.9 ps planned from the clock input), so every
-       divided-clock sink arrives about 6 ps after the plan in replay and in the chip (8.5 ps with the plan of
-       03fc4bc).
+       on a1. Its select nets then run about 230 um on M2 (250 and 466 ps slews at d828bb7), and the timer gives
+       the mux output the worst slew of all its inputs (33.5 ps on the chip against 18.0 ps planned from the clock
+       input), so the divided-clock sinks arrive 5 to 8 ps later against their plan than the core clock's in
+       replay.
      - medium
      - None yet. Leaving the mux in place gave a plan with 431 ps of skew. A buffer on each select net beside the
        moved mux would need replay to edit nets that carry no clock, which it refuses. Listed in the README's
        known issues.
      - ``make top-accuracy`` on the release run (divided-clock rows of the plan against the chip)
+   * - D17
+     - The planner counted a net's capacitance on its planned length alone. The a1 trunk's delay-cell pad nets,
+       under 2 um long, extracted 0.019 to 0.048 fF a pin more, and an HB4xp67 driving under 1 fF gains about 14 ps
+       per fF, so replay's arrivals fell behind the plan by 0.6 to 1.5 ps a pad. Nine rows of top-level registers
+       behind four pads each were ``unexplained`` in the run at cb29f3c.
+     - high
+     - Each pin adds 0.03 fF, the mean of those pad nets.
+     - Release run at d828bb7 (``runs/trunk-a1.md``): no unexplained row; unit and Tcl tests

@@ -107,7 +107,7 @@ tree builder with its repair on, routed, extracted and judged on the same floorp
    mkdir -p build/manual/a1
    tclsh flow/top/settings.tcl build/manual/a1/settings.json build/judge/a1/baseline/*.json
 
-The a1 baseline (run record *a1 baseline at 1140 ps*), which the release run at cb29f3c built again with the same
+The a1 baseline (run record *a1 baseline at 1140 ps*), which the release run at d828bb7 built again with the same
 figures, gives these targets. ``settings.tcl`` writes the same ones from the figures files kept with that record:
 
 .. list-table::
@@ -145,9 +145,9 @@ against its target, and an entry slew window of 20 to 45 ps. The insertion cap i
 arrival plus its master's largest internal latency, which bounds the latest register of the chip and not only the
 entry.
 
-Note that the trunk's skew comes out about the same in both modes, while the baseline's does not (31.1 ps at
-func slow and test slow in the release run at cb29f3c). On a1 the tight targets are therefore those of the test
-mode (111.2 and 73.9 ps), not the functional mode's larger figures.
+Note that the trunk's skew comes out about the same in both modes, while the baseline's does not (44.7 and
+43.4 ps at func slow and test slow in the release run at d828bb7). On a1 the tight targets are therefore those of
+the test mode (111.2 and 73.9 ps), not the functional mode's larger figures.
 
 Worked example on a1
 --------------------
@@ -158,9 +158,9 @@ every step below with ``make full ARRANGEMENT=a1``, and the trunk part alone wit
 ARRANGEMENT=a1``. Here we run the same commands by hand from the top of the checkout, with our own files in
 ``build/manual/a1``.
 
-The printed output and the a1 figures come from the release run at cb29f3c (run record *a1 release run at
-cb29f3c*), unless another run is named where they are quoted. That run was ``make full ARRANGEMENT=a1`` in one
-piece from a clean clone, started with ``KCTS_ALLOW_UNEXPLAINED=1``, and the flow made the calls below itself.
+The printed output and the a1 figures come from the release run at d828bb7 (run record *a1 release run at
+d828bb7*), unless another run is named where they are quoted. That run was ``make full ARRANGEMENT=a1`` in one
+piece from a clean clone, without ``KCTS_ALLOW_UNEXPLAINED``, and the flow made the calls below itself.
 These steps have not been run by hand on a1.
 
 Latency tables
@@ -316,7 +316,7 @@ divider's output net (``div_qn``), which carries no clock of its own in the test
 printed::
 
    kcts::export: timing 4 sessions (func-slow, func-fast, test-slow, test-fast)
-   kcts::export: wrote .../problem.json (9 partitions, 2 corners, 2 modes) in 10.4 s
+   kcts::export: wrote .../problem.json (9 partitions, 2 corners, 2 modes) in 11.1 s
 
 Plan
 ~~~~
@@ -328,24 +328,21 @@ The planner can run in the same session or from the shell::
    build/planner/kcts-plan --problem build/manual/a1/problem.json --out build/manual/a1/changes.json \
      --threads 8 --report build/manual/a1/plan.txt
 
-It prints a summary. On a1 the plan took 55.0 s and printed:
+It prints a summary. On a1 the plan took 59.1 s and printed:
 
 .. code-block:: text
 
    mode     corner   floor  target   skew  insertion    cap  TNS balanced  TNS planned
-   func     slow      23.7   230.3   32.0      672.6 1154.0           0.0          0.0
-   func     fast      12.8   136.0   19.0      384.1  641.4           0.0          0.0
-   test     slow      23.7   111.2   31.4      705.5  868.7           0.0          0.0
-   test     fast      12.8    73.9   19.0      401.5  491.1           0.0          0.0
+   func     slow      23.7   230.3   40.0      674.7 1154.0           0.0          0.0
+   func     fast      12.8   136.0   25.3      385.2  641.4           0.0          0.0
+   test     slow      23.7   111.2   40.0      707.7  868.7           0.0          0.0
+   test     fast      12.8    73.9   25.3      401.7  491.1           0.0          0.0
 
-   cells 64, flagged 5, run time 55.0 s
+   cells 60, flagged 2, run time 59.1 s
 
    flagged
-     g_coder0.u_coder0/clk func slow -7.7 ps corner_conflict
-     g_coder0.u_coder0/clk func fast -3.8 ps mode_conflict
-     g_coder0.u_coder0/clk test slow -7.7 ps corner_conflict
-     g_pipe3.u_pipe3/clk func slow 2.5 ps slew_floor
-     g_pipe3.u_pipe3/clk test slow 2.0 ps slew_floor
+     g_pipe3.u_pipe3/clk func slow 0.0 ps slew_floor
+     g_pipe3.u_pipe3/clk test slow 0.0 ps slew_floor
 
 The floor is the smallest worst skew that any trunk can give with these partitions and this placement, and the
 target comes from the settings. If the floor is above the target, no trunk can meet the target, and the floor is
@@ -358,11 +355,10 @@ a view at 0, so export adds each view's clock tree path delays back into the pai
 Problem file section). On a1 both columns are 0 in every mode and corner, so the plan has no ``scheduled_offset``
 flag, and in the same run the judge found no cross-partition setup violation in either flow (see Results on a1).
 
-The plan has 64 new cells (10.1 um2) and 1747.5 um of trunk wire. The flagged lines list every entry outside the
+The plan has 60 new cells (10.2 um2) and 1749.9 um of trunk wire. The flagged lines list every entry outside the
 tolerance and every pin pair above the target or below its hold margin, each with a reason (see Reasons below). On
-a1 the plan left ``g_coder0.u_coder0/clk`` 7.7 ps early at the slow corner (``corner_conflict``) and 3.8 ps early
-at func fast (``mode_conflict``). The other two flags are ``g_pipe3.u_pipe3/clk`` at the slow corner, whose slew
-the plan could not bring into the window.
+a1 every entry is planned within the tolerance, and the only flags are ``g_pipe3.u_pipe3/clk`` at the slow
+corner, whose slew the plan could not bring into the window.
 
 A ``notes`` block, when present, reports slews and other electrical findings. A slew above the clock transition
 limit there must be followed up, because it will not be mended later (see Limits). The a1 plan of the release
@@ -376,7 +372,7 @@ below the window. After the electrical repair, each edge whose entry is still ou
 buffer for its repeaters and keeps the one that brings the entry nearest the window, as long as no net ends above
 the planned slew limit and no insertion goes beyond the cap (the specification's Planning section). On a1 the
 repeater 5 um before ``g_pipe3`` is a BUFx4, where most other repeaters are BUFx12f, and the entry is still
-planned at 17.2 and 17.8 ps, which the two ``slew_floor`` flags above report.
+planned at 17.4 and 18.0 ps, which the two ``slew_floor`` flags above report.
 
 To see how far the planner's model is from the timer, ``kcts-retime``, built beside ``kcts-plan``, times the
 trunk of a change list with the planner's own model. It prints one line per predicted pin, mode, corner and edge
@@ -414,21 +410,21 @@ own. Without rules replay prints that it times the trunk on estimates from its g
 ``"parasitics": "estimated"``. Those figures sat 34 to 65 ps after the routed chip's on an earlier a1 trunk (run
 record *Replay timed on extracted trunk wires, a1*), so a report to be trusted must say ``extracted``.
 
-With extraction, replay of the a1 change list took 102.4 s. Its arrivals show the trunk with neighbours as the
-wire figures expect them. At the planned pins the routed chip read 5.3 ps earlier to 9.1 ps later than replay
+With extraction, replay of the a1 change list took 68.3 s. Its arrivals show the trunk with neighbours as the
+wire figures expect them. At the planned pins the routed chip read 7.1 ps earlier to 9.3 ps later than replay
 (``make top-accuracy``, see After replay). What is left is the top's own routing and repair and the difference
 between each net's actual neighbours and the average that the wire figures stand for.
 
 The global router can drop the rule on a congested trunk net by itself. In the release run on a1 it did so on two
-of the 64 new nets, and replay's log shows::
+of the 60 new nets, and replay's log shows::
 
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: kcts_6_net0
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: kcts_8_net1
 
 These are the last nets to the entries of ``g_coder0`` and ``g_coder2`` (73 and 81 um routed), which are left with
-single spacing. Neither showed a clock transition or capacitance violation in the judge, and neither entry has an
-unexplained row. The chip's worst clock slew is on the net before ``kcts_8_net1``, which kept the rule (see Results
-on a1). Look for ``GRT-0273`` in the replay log after every run.
+single spacing. Neither showed a clock transition or capacitance violation in the judge, and neither entry has a
+row out of tolerance. The trunk's worst clock slew on the chip is on the net before ``kcts_8_net1``, which kept the
+rule (see Results on a1). Look for ``GRT-0273`` in the replay log after every run.
 
 The router can also stop on a trunk net with ``GRT-0183``. Replay then fails with KCTS-33 and names the net.
 Replay again in a fresh session with that net in ``-plain_nets``, which routes the listed nets without the rule.
@@ -451,7 +447,7 @@ The rest of the top flow is the stock one, with three things to watch:
 - If the top's routing removes and reroutes every net, it must put the trunk's global routes back after its own
   global routing. The global router gives the clock layers only to clock nets that reach no register, so it would
   move every trunk net that ends at an entry down to M2 and M3. ``flow/top/route.tcl`` saves the guides of every
-  dont-touch net and restores them where every pin still lies under a guide on its own layer (66 of the 68 nets
+  dont-touch net and restores them where every pin still lies under a guide on its own layer (62 of the 64 nets
   of the change list on a1, where the short root-side nets ``clk_root`` and ``net298`` had a pin outside their
   guides and were routed again).
 
@@ -472,10 +468,10 @@ over the whole die of both tops. It fails where the trunk top has more markers o
 Results on a1
 ~~~~~~~~~~~~~
 
-The judged figures below are those of the release run at cb29f3c against the baseline, which that run built again
-with the same figures (run records *a1 release run at cb29f3c* and *a1 baseline at 1140 ps*).
+The judged figures below are those of the release run at d828bb7 against the baseline, which that run built again
+with the same figures (run records *a1 release run at d828bb7* and *a1 baseline at 1140 ps*).
 
-.. list-table:: a1 at 1140 ps, release run at cb29f3c (func slow / func fast / test slow / test fast)
+.. list-table:: a1 at 1140 ps, release run at d828bb7 (func slow / func fast / test slow / test fast)
    :header-rows: 1
 
    * - figure
@@ -485,22 +481,22 @@ with the same figures (run records *a1 release run at cb29f3c* and *a1 baseline 
      - met
    * - cross-partition skew
      - 329.0 / 194.3 / 158.8 / 105.5 ps
-     - 31.1 / 19.7 / 31.1 / 20.8 ps
+     - 44.7 / 31.9 / 43.4 / 32.0 ps
      - at most 70 % of the baseline
      - all four
    * - insertion delay
      - 1099.0 / 610.8 / 827.4 / 467.7 ps
-     - 688.5 / 392.4 / 724.4 / 412.0 ps
+     - 674.8 / 391.4 / 706.9 / 409.0 ps
      - at most 105 %
      - all four
    * - clock transition violations (limit 60 ps)
      - 19 / 10 / 14 / 7
-     - 0 (worst 56.2 / 45.5 / 56.2 / 45.5 ps)
+     - 0 (worst 54.5 / 43.0 / 54.5 / 43.0 ps)
      - none
      - all four
    * - cross-partition hold, worst
      - +45.8 / +18.3 / +45.8 / +18.3 ps
-     - +136.4 / +66.3 / +135.2 / +66.3 ps
+     - +140.8 / +64.2 / +143.5 / +64.0 ps
      - no violation
      - all four
    * - cross-partition setup TNS
@@ -510,18 +506,20 @@ with the same figures (run records *a1 release run at cb29f3c* and *a1 baseline 
      - all four
    * - clock-cell area (func, test)
      - 611.5 / 608.5 um2
-     - 607.6 / 607.4 um2
+     - 607.8 / 607.5 um2
      - at most 103 %
      - all four
 
 Clock capacitance and pulse-width violations were 0 in both flows, and the run met all 32 bars. The judged skew
-(31.1 / 19.7 / 31.1 / 20.8 ps) is close to the plan's 32.0 / 19.0 / 31.4 / 19.0 ps. The tightest skew bar and the
-tightest insertion bar are both the test mode at the fast corner (20 % of the baseline against 70 %, and 88 %
-against 105 %).
+(44.7 / 31.9 / 43.4 / 32.0 ps) lies 3.4 to 6.7 ps above the plan's 40.0 / 25.3 / 40.0 / 25.3 ps. The tightest skew
+bar and the tightest insertion bar are both the test mode at the fast corner (30 % of the baseline against 70 %,
+and 87 % against 105 %).
 
-The worst clock transition at the slow corner is 56.2 ps at ``kcts_8_repeater0/A``, inside the 60 ps limit but
-above the planned 85 % of it. That pin ends ``kcts_8_net0``, 81 um of routed wire from ``kcts_8_launch`` (a
-``BUFx4f``) on the branch to ``g_coder2``. At the fast corner the worst pin (45.5 ps) lies inside ``g_coder1``.
+The worst clock transition at the slow corner is 54.5 ps, at the output of ``clkbuf_1_1__f_clk`` inside each of
+the four ``entcoder`` partitions, which the trunk does not touch. On the trunk itself the worst is 47.5 ps at
+``kcts_8_repeater0/A``, below the planned 85 % of the 60 ps limit. That pin ends ``kcts_8_net0``, 82 um of routed
+wire from ``kcts_8_launch`` (a ``BUFx8``) on the branch to ``g_coder2``. At the fast corner the worst pin
+(43.0 ps) lies inside ``g_coder2``.
 The earlier full run at ca75538 had two violations at the end of a long trunk net, which the planner had noted and
 left. It now repairs every trunk net over the limit (see Limits).
 
@@ -619,24 +617,16 @@ On the r1 report above this prints::
    g_pipe0.u_pipe0/clk func slow rise -3.473
    g_pipe0.u_pipe0/clk test slow rise -3.473
 
-On a1 the report of the release run had nine unexplained rows. The run was started with
-``KCTS_ALLOW_UNEXPLAINED=1`` so that it would reach the judge in any case, and its trunk stage printed::
+On a1 the report of the release run has no unexplained row, so the trunk stage went on by itself and the run
+needed no ``KCTS_ALLOW_UNEXPLAINED``. The earlier run at cb29f3c (run record *a1 run at cb29f3c (superseded)*) had
+nine, all of them top-level registers of the core clock at the slow corner behind chains of four delay cells
+(``HB4xp67``). The short nets between those pads extracted more than the wire figures give for their length, and
+a weak delay cell on a small load is sensitive to that. The planner now counts 0.03 fF a pin for the shapes that
+reach it (the specification's Planning section), and the rows came out in tolerance.
 
-   trunk: 9 rows of .../latency.json are unexplained:
-     core_sync\[0\]$_DFF_PN0_/CLK func slow rise 3.227
-     link_core_sync\[0\]$_DFF_PN0_/CLK func slow rise 4.593
-     ...
-     link_core_sync\[1\]$_DFF_PN0_/CLK test slow fall 4.964
-   trunk: going on because KCTS_ALLOW_UNEXPLAINED=1
-
-All nine are top-level registers of the core clock at the slow corner, 3.2 to 5.7 ps late against the clock's
-offset. Each sits behind a chain of four delay cells (``HB4xp67``). The plan did not flag them, and the report's
-rules found no cause on their paths.
-
-Of the 152 rows, 19 were out of tolerance. Besides the nine ``unexplained`` rows, the four ``corner_conflict`` and
-two ``mode_conflict`` rows are those of ``g_coder0``, as the plan flagged it. The four ``slew_window`` rows are
-``g_pipe3`` at the slow corner, whose slews of 16.9 and 17.5 ps lie below the window, as planned (see Plan). The
-worst balance error was 8.0 ps at func slow, on ``g_coder0``.
+Of the 152 rows, 4 were out of tolerance, all ``slew_window``. They are ``g_pipe3`` at the slow corner, whose slews
+of 16.9 and 17.5 ps lie below the window, as planned (see Plan). The worst balance error was 2.3 ps, with the rising
+edge of the register ``core_sync[1]`` early at the slow corner in both modes.
 
 Reasons
 ~~~~~~~
@@ -879,17 +869,18 @@ Limits
   miss its target by a few ps.
 - The non-default rule doubles the spacing only, because the kit's width tables allow no width between the
   minimum and five times it. The global router may drop the rule on a congested net, or stop on it (see
-  Replay). In the release run on a1 it dropped the rule on two of the 64 new nets.
+  Replay). In the release run on a1 it dropped the rule on two of the 60 new nets.
 - Replay extracts the trunk while it is the only routed part of the top and raises each net to the wire figures,
   so its arrivals leave out each net's actual neighbours and the top's own routing and repair (see Replay).
 - The trunk's layer figures in ``flow/top/trunk_rc.tcl`` were fitted on the a1 trunk of 9a4133b only, and the
   test chip uses them on r1 as well. In the release run on a1 the planner's entry arrivals came within 5 ps of
-  replay's at 36 of 72 rows, with replay 2.0 to 14.3 ps later than the plan, and within 10 ps of the routed chip's
-  at 55 of 72 (``make top-accuracy``). The largest gaps are at the slow corner.
+  replay's at 47 of 72 rows, with replay 1.2 ps earlier to 11.1 ps later than the plan, and within 10 ps of the
+  routed chip's at 63 of 72 (``make top-accuracy``). The largest gaps are at the slow corner, and eight of the nine
+  rows more than 10 ps from the chip are those of ``g_coder2``.
 - The planner repairs every trunk net above the clock transition limit and brings each net to 85 % of it where the
   insertion cap allows, on its own wire model. That model leaves out coupling and the spacing that the router drops
-  on congested nets, and the margin is not assured on the routed chip. In the release run on a1 the worst clock
-  transition was 56.2 ps, above 85 % of the 60 ps limit (see Results on a1).
+  on congested nets, and the margin is not assured on the routed chip. In the release run on a1 the trunk's worst
+  clock transition was 47.5 ps, inside 85 % of the 60 ps limit (see Results on a1).
 - The specification defines ``derate_hold`` for pairs, but the planner does not give it yet. A pair that had its
   hold margin before the trunk and falls below it through the derate on the unshared branches is listed as
   ``scheduled_offset``, ``corner_conflict`` or the reason of an entry flag on one of its pins.

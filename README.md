@@ -47,65 +47,65 @@ pins through the timing views, as post-tree repair sees them, and flat by the ju
 ## Results
 
 All 32 bars are met on the full-size chip. `make full ARRANGEMENT=a1 TOP_THREADS=8` ran in one piece from a clean
-clone at commit cb29f3c (`runs/trunk-a1.md`), the code of the head, and rebuilt the frozen baseline
-(`runs/baseline-a1.md`): 120,514 cells, 26 memories, core period 1140 ps, worst slack -83.5 ps (7.3 %), with a
-320 ps data transition limit in both top SDCs. The figures below are from that run, judged by `flow/judge` in
-fresh `sta` processes.
+clone at commit d828bb7 (`runs/trunk-a1.md`), the code of the head, without `KCTS_ALLOW_UNEXPLAINED`, and rebuilt
+the frozen baseline (`runs/baseline-a1.md`): 120,514 cells, 26 memories, core period 1140 ps, worst slack -83.5 ps
+(7.3 %), with a 320 ps data transition limit in both top SDCs. The figures below are from that run, judged by
+`flow/judge` in fresh `sta` processes.
 
 | bar (func slow / func fast / test slow / test fast) | baseline | trunk | status |
 |---|---|---|---|
-| cross-partition skew at most 70 % of the baseline's | 329.0 / 194.3 / 158.8 / 105.5 ps | 31.1 / 19.7 / 31.1 / 20.8 ps | met (9 to 20 %) |
-| no clock transition violation (60 ps) | 19 / 10 / 14 / 7 | 0 (worst 56.2 / 45.5 ps) | met |
+| cross-partition skew at most 70 % of the baseline's | 329.0 / 194.3 / 158.8 / 105.5 ps | 44.7 / 31.9 / 43.4 / 32.0 ps | met (14 to 30 %) |
+| no clock transition violation (60 ps) | 19 / 10 / 14 / 7 | 0 (worst 54.5 / 43.0 ps) | met |
 | no clock capacitance or pulse-width violation | 0 | 0 | met |
 | no cross-partition hold violation | 0 | 0 | met |
 | cross-partition setup TNS no worse | 0 | 0 | met |
-| insertion delay at most 105 % | 1099.0 / 610.8 / 827.4 / 467.7 ps | 688.5 / 392.4 / 724.4 / 412.0 ps | met |
-| clock-cell area at most 103 % | 611.5 / 608.5 um2 | 607.6 / 607.4 um2 | met |
+| insertion delay at most 105 % | 1099.0 / 610.8 / 827.4 / 467.7 ps | 674.8 / 391.4 / 706.9 / 409.0 ps | met |
+| clock-cell area at most 103 % | 611.5 / 608.5 um2 | 607.8 / 607.5 um2 | met |
 
 What is met and what is open:
 
 | requirement | status |
 |---|---|
-| first release: full trunk in both modes on a1 | all 32 bars met at cb29f3c; release 1.0 is not declared, because the items marked open below are |
-| `make full ARRANGEMENT=a1` from a clean checkout | met at cb29f3c (54.1 minutes) |
-| a reason for every entry left out of balance | open: 9 unexplained rows of 152 (top-level core-clock registers 3.2 to 5.7 ps late behind delay-cell pads); 21 at 9863a5b, before replay counted the trunk's neighbours |
-| planned entry arrivals within 5 ps of replay and 10 ps of the chip | open: 36 and 55 of the 72 partition-entry rows (56 and 123 of all 152 rows), `make top-accuracy` |
-| entry slew window at every entry | open: held in the plan at 8 of 9 entries and in replay's report at 8 of 9; on the chip `g_coder1` reads 50.5 ps, `g_pipe1` 19.3 ps and `g_pipe3` 17.4 ps at slow |
+| first release: full trunk in both modes on a1 | all 32 bars met at d828bb7; release 1.0 is not declared, because the items marked open below are |
+| `make full ARRANGEMENT=a1` from a clean checkout | met at d828bb7 (48.9 minutes) |
+| a reason for every entry left out of balance | met on a1: no unexplained row of 152 (9 at cb29f3c, 21 at 9863a5b); open on r1 in CI (2 rows at func slow) |
+| planned entry arrivals within 5 ps of replay and 10 ps of the chip | open: 47 and 63 of the 72 partition-entry rows (107 and 143 of all 152 rows), `make top-accuracy` |
+| entry slew window at every entry | open: held in the plan and in replay's report at 8 of 9 entries (`g_pipe3` 16.9 ps, `slew_floor`); on the chip `g_coder2` reads 48.0 ps, `g_pipe1` 19.4 ps and `g_pipe3` 17.4 ps at slow |
 | legal placement, logic kept | met: signoff's placement, routing and grid pass on both tops and frozen on the trunk; antenna N/A (the kit has no antenna rules) |
-| no new DRC violation | open: signoff's drc passes both tops with stock-rule markers only; over the whole die the trunk top has 10 more M5.S.5 marker edges than the baseline (30 against 20, all between two signal nets), and no more M4.S.5 or V5.M6.AUX.2 |
+| no new DRC violation | open: signoff's drc passes both tops with stock-rule markers only; over the whole die the trunk top has 12 more M5.S.5 marker edges than the baseline (32 against 20, all between two signal nets), and no more M4.S.5 or V5.M6.AUX.2 |
 | LVS and static IR drop of the trunk top | LVS 6 of 7 items (signoff's wells rule, see known issues); IR drop 24.5 % against the top's 3.5 % share, open |
 | user guide | `doc/user_guide.rst`, figures from the release run |
 | second release: a2 and the netlist drop | not started |
-| CI of about twenty minutes | met: the last landing passed CI in 705 s; a rehearsal from a clean clone at 517bca9 passed in 971 s |
+| CI of about twenty minutes | met: the last landing passed CI in 705 s; a rehearsal from a clean clone at d828bb7 passed in 782 s |
 
 ## Known issues
 
 | item | status and reason |
 |---|---|
-| plan against replay and chip | At cb29f3c the planned arrivals of the partition entries are within 5 ps of replay's at 36 of 72 rows and within 10 ps of the routed chip's at 55 of 72 (`make top-accuracy`, `runs/trunk-a1.md`). Three causes were measured. Every divided-clock sink arrives about 6 ps after its plan in replay and chip, because the moved bypass mux takes the slew of its select nets (see bypass mux selects). Replay's trunk nets carry the neighbours' capacitance that the wire figures average over routed chips, while the actual neighbours add between none and 86 % to a net's extracted capacitance (`kcts_8_net1` to `g_coder2`: 10.3 fF in the chip, 5.5 fF alone), so the chip reads -5.3 to +9.1 ps against replay. On the same parasitics the planner's model comes out about 3 ps early over a 340 ps core-clock path at slow and 0.5 to 1.5 ps early per delay-cell pad. |
-| trunk routes through the top's routing | The global router gives the clock layers only to clock nets that reach no register, so the routing stage puts replay's guides back after its own global routing, for dont-touch nets whose pins all still lie under a guide on their own layer (release run: 66 of 68 nets). A net whose pin has moved is routed as a signal net, possibly on M2 and M3. The global router does not reserve room for the guides it gets back, which the detailed router then resolves (0 violations on a1). In replay the global router drops the rule on congested nets (GRT-0273, `kcts_6_net0` and `kcts_8_net1` on a1, both into coder entries beside their line buffers; a zero layer adjustment for replay's global routing did not keep it), and it can stop with GRT-0183, after which the trunk stage replays with that net left without the rule. |
-| entry slew window | The plan holds the window at 8 of 9 entries at slow; `g_pipe3` is planned at 17.2 ps behind a repeater 5 um away, where no buffer of the library reaches 20 ps (`slew_floor`). Replay's report has the same one entry outside (`slew_window`). On the chip the neighbours move entry slews by -3 to +16 ps against replay, so `g_coder1` reads 50.5 ps (replay 44.3 ps), `g_pipe1` 19.3 ps and `g_pipe3` 17.4 ps. No step leaves margin inside the window for that. |
-| latency report reasons | `derate_hold` is defined but the planner never gives it. `legalisation_shift` could not be planted in the tiny case, since replay refuses every misplaced cell. A pin flagged in one mode can come out unexplained in the other. On r1 in the CI rehearsal at 517bca9 no row is unexplained (2 before replay counted the trunk's neighbours); the reduced chip's trunk stage would print such rows and go on, and the stop itself is covered by the Tcl test `reasons_trunk_stop`. |
+| plan against replay and chip | At d828bb7 the planned arrivals of the partition entries are within 5 ps of replay's at 47 of 72 rows and within 10 ps of the routed chip's at 63 of 72 (`make top-accuracy`, `runs/trunk-a1.md`). Two causes were measured. The divided-clock sinks arrive 5 to 8 ps later against their plan than the core clock's in replay, because the moved bypass mux takes the slew of its select nets (see bypass mux selects). Replay's trunk nets carry the neighbours' capacitance that the wire figures average over routed chips, while the actual neighbours add between none and 86 % to a net's extracted capacitance (`kcts_8_net1` to `g_coder2`: 10.3 fF in the chip, 5.5 fF alone), so the chip reads -7.1 to +9.3 ps against replay. |
+| trunk routes through the top's routing | The global router gives the clock layers only to clock nets that reach no register, so the routing stage puts replay's guides back after its own global routing, for dont-touch nets whose pins all still lie under a guide on their own layer (release run: 62 of 64 nets). A net whose pin has moved is routed as a signal net, possibly on M2 and M3. The global router does not reserve room for the guides it gets back, which the detailed router then resolves (0 violations on a1). In replay the global router drops the rule on congested nets (GRT-0273, `kcts_6_net0` and `kcts_8_net1` on a1, both into coder entries beside their line buffers; a zero layer adjustment for replay's global routing did not keep it), and it can stop with GRT-0183, after which the trunk stage replays with that net left without the rule. |
+| entry slew window | The plan holds the window at 8 of 9 entries at slow; `g_pipe3` is planned at 17.2 ps behind a BUFx4 repeater 5 um away, where no buffer of the library reaches 20 ps (`slew_floor`). Replay's report has the same one entry outside (`slew_window`). On the chip the neighbours move entry slews by -3 to +20 ps against replay, so `g_coder2` reads 48.0 ps (replay 27.9 ps), `g_pipe1` 19.4 ps and `g_pipe3` 17.4 ps. No step leaves margin inside the window for that. |
+| latency report reasons | `derate_hold` is defined but the planner never gives it. `legalisation_shift` could not be planted in the tiny case, since replay refuses every misplaced cell. A pin flagged in one mode can come out unexplained in the other. On r1 in the CI rehearsal at d828bb7, 2 rows at func slow are unexplained (none at 517bca9); the reduced chip's trunk stage prints them and goes on, and the stop itself is covered by the Tcl test `reasons_trunk_stop`. |
 | timing views against flat timing (R11, D1) | On cross-partition input pins the views read up to 22.6 ps (fast) and 37.6 ps (slow) more hold slack than flat timing, and the flow repairs hold to a 45 ps margin at each corner, which covers both. At the worst pin most of it is the capture partition's 5 % derate, which a view's hold check arc cannot carry (12.0 ps at fast, 23.5 ps at slow), and the late clock-to-output arc that the view also gives for hold. On pins fed from chip ports the views read 0 to 40 ps (fast) and 17 to 90 ps (slow) less slack on the trunk, and 164 to 401 ps less on the baseline, because the signoff SDC helper picks the mean-arrival reference of the port budgets among the top's own registers in `openroad` and among all registers in `sta`. |
 | partition clock slews | The partition flow buffers long clock wires and upsizes clock drivers after the tree to hold 48 ps, and the tree is not balanced again, so imgpipe's internal insertion spread grew from 26 to 68 ps. |
 | trunk routing rule | Only the spacing is doubled, because the kit's width tables allow no width between the minimum and five times it. The global router may drop the rule on a congested net, and signoff holds such nets to the LEF spacing only. |
 | planner near the floor | With targets 1 to 5.5 ps above the floor, 16 development variants miss by at most 1.9 ps, and by 4.3 ps in one case 1 ps above the floor; pad steps below 15 to 25 ps do not exist in the library. |
-| CI time | The last landing passed CI in 705 s. A rehearsal of `.ci/run` from a clean clone at 517bca9 with an empty HOME passed in 971 s beside the release run, with the reduced chip as the long pole (958 s) and the Tcl tests at 403 s in the other lane. |
+| CI time | The last landing passed CI in 705 s. Rehearsals of `.ci/run` from clean clones with an empty HOME passed at 517bca9 in 971 s and at d828bb7 in 782 s, both beside a release run, with the reduced chip as the long pole (958 and 770 s) and the Tcl tests at 403 and 277 s in the other lane. |
 | reduced chip in CI | The reduced partitions and the r1 top stop after global routing and take parasitics estimated on the global routes; only the trunk nets are routed in detail and extracted, by replay. Full size routes and extracts. |
-| DRC, LVS and IR drop | Run on the release tops (`runs/trunk-a1.md`). signoff's drc passes both with stock-rule markers only, on 185 of 924 windows drawn from each top's wiring. The flow's deck tests V5.M6.AUX.2 for flush vertical edges under the horizontal M6, so it flags every V5, power grid included, and signoff counts those markers as stock ones. On the 165 windows both runs drew, the trunk then has 91 more of them (1,165 V5 cuts on signal nets against 1,019 on signal and clock nets in the baseline, none on trunk nets) and 6 more M4.S.5. `make signoff-rules` counts the three rules over the whole die with V5.M6.AUX.2 on horizontal edges: M4.S.5 594 baseline, 586 trunk; M5.S.5 20, 30; V5.M6.AUX.2 0, 0. So the trunk top has 10 more M5.S.5 marker edges (5 places, all between two signal nets, one within 1 um of a trunk wire), and the bar of no new DRC marker is missed there; the trunk of 03fc4bc's plan had 20 and 592. They come from the detailed router's line-end patches and staggered via pads on adjacent tracks. Extending or trimming those line ends removed all of them on both tops in a trial on the GDS alone, which would have to be built as a database step after routing. LVS passes all but signoff's wells rule, which counts only the top's own tap cell (tried again at cb29f3c, same result; `signoff/wells.py` counts the LVT tap too and finds no untied well). Static IR drop of the trunk top is 24.5 % against the top's 3.5 % share, since the top's grid is M6 straps fed from the die's edge; the tool does not change the grid. The partitions were not checked, and the flow's `make lvs` fails as installed. |
+| DRC, LVS and IR drop | Run on the release tops of d828bb7 (`runs/trunk-a1.md`). signoff's drc passes both with stock-rule markers only, on 185 of 924 windows drawn from each top's wiring. The flow's deck tests V5.M6.AUX.2 for flush vertical edges under the horizontal M6, so it flags every V5, power grid included, and signoff counts those markers as stock ones. On the 165 windows both runs drew, the trunk then has 109 more of them (1,177 V5 cuts on signal nets against 1,019 on signal and clock nets in the baseline, none on trunk nets), 4 more M4.S.5 and 4 more M5.S.5. `make signoff-rules` counts the three rules over the whole die with V5.M6.AUX.2 on horizontal edges: M4.S.5 594 baseline, 592 trunk; M5.S.5 20, 32; V5.M6.AUX.2 0, 0. So the trunk top has 12 more M5.S.5 marker edges (6 places, all between two signal nets, one within 1 um of a trunk wire), and the bar of no new DRC marker is missed there; the trunks of cb29f3c and of 03fc4bc's plan had 30 and 20. They come from the detailed router's line-end patches and staggered via pads on adjacent tracks. Extending or trimming those line ends removed all of them on both tops in a trial on the GDS alone, which would have to be built as a database step after routing. LVS passes all but signoff's wells rule, which counts only the top's own tap cell (tried again at cb29f3c and d828bb7, same result; `signoff/wells.py` counts the LVT tap too and finds no untied well). Static IR drop of the trunk top is 24.5 % against the top's 3.5 % share, since the top's grid is M6 straps fed from the die's edge; the tool does not change the grid. The partitions were not checked, and the flow's `make lvs` fails as installed. |
 | clock wire figures | `flow/top/rc.tcl` (clock wires) and `flow/top/trunk_rc.tcl` (the trunk's layers) were fitted by `make top-rc-fit` on the a1 tops of 9a4133b and are not refitted per run. The baseline's func skew rose from 272.7 / 161.4 to 335.0 / 195.7 ps when its tree was built with the new clock figure, which was not traced. |
 | re-planning after a netlist drop | `-previous` is covered by no test or full-size run; the guide's trial used hand-shifted tables. |
 | partition hold | Fast-corner hold inside the partitions is 8.9 to 16.7 ps after repair to 15 ps. |
 | memories | The fakeram view is typical only and is derated 10 % at both corners; memory clock pins get no pulse-width check. |
-| chip port hold | Left to flat timing for the reason given in the specification; no bar covers it (baseline -185.8 to +2.4 ps, trunk +4.9 to +26.9 ps in the f21413f release run; chip hold at cb29f3c +29.4 and +4.7 ps at slow and fast). |
+| chip port hold | Left to flat timing for the reason given in the specification; no bar covers it (baseline -185.8 to +2.4 ps, trunk +4.9 to +26.9 ps in the f21413f release run). At d828bb7 chip hold is +16.4 ps at slow and -2.2 ps at fast (baseline -180.0 and -113.6 ps); the path at fast was not traced. |
 | test bench coverage | The full runs now wrap every lane's frame number past 255, hold the adaptive Rice parameter at 10, 11 and its cap, and fail on a coder mode write inside a frame; Rice cap and frame counter faults planted by hand in copies of the RTL fail the default seed. Left open: no rule or check covers when the frame number enable (0x801) may be written, the monitor's frame starts when the first result enters the coder's input FIFO, the reduced masters have neither feature, and RTL faults are not rows of the planted-fault table. |
 | reduced RTL copies | The reduced configuration keeps its original blocks inside generate blocks (about 25 to 45 lines a master), so that CI's reduced chip did not change when the full masters grew. |
 | utilisation | About 65 % counts the memories; standard cells beside them were at 52 to 55 % in the second partition run and were not measured again. |
 | export timing pairs | Top-level wires come from placement estimates. KCTS-12 for a mode whose corner has no table cannot be reached through export's options. |
 | test clock mux | Its enable flops have no reset, so both clocks must run at power-up. |
-| unexplained rows | The release run's report has 9 unexplained rows of 152, all at slow: `link_core_sync[0]` and `link_core_sync[1]` on both edges in both modes and `core_sync[0]` rising at func slow, 3.2 to 5.7 ps late against the core clock's offset. Each sits behind a chain of four HB4xp67 delay-cell pads, where replay comes out 0.6 to 1.5 ps later than the plan per pad, while the entries' long-wire branches come out within 1 ps. The pads' short nets extract up to 0.1 fF above the planner's per-um figure on their planned length (pin access shapes, and routes up to 0.3 um longer), and an HB4xp67 driving under 1 fF gains 13.6 ps per fF. The excess differs from net to net (median 0.013 fF a pin, largest 0.048), so a fixed allowance would not remove it. The release run was started with `KCTS_ALLOW_UNEXPLAINED=1` so that the stage went on to routing and the judge. |
-| chip-port paths | The planner does not see chip-port paths; at f21413f chip setup was 16.2 ps worse than the baseline's on a configuration input (at cb29f3c it is -14.6 against -83.5 ps). |
-| planned slew margin | The 85 % planned limit is not assured on the chip (worst 56.2 ps at `kcts_8_repeater0/A` at cb29f3c, 58.5 ps at f21413f). |
-| bypass mux selects | The planner moves the bypass mux to the top of the divided clock's tree, 170 um from the test-mode logic on a1, so its select nets run 230 um on M2 with 396 and 642 ps slews (the data limit is 320 ps; constant nets are not repaired by either flow). The timer gives the mux output the worst slew over all its inputs (37.1 ps on the chip against 13.9 ps planned from the clock input), and every divided-clock sink arrives about 6 ps after the plan (8.5 ps with the plan of 03fc4bc). Leaving the mux in place gave a plan with 431 ps of skew; buffering the selects beside the mux would need replay to edit nets that carry no clock, which it refuses. |
+| unexplained rows | None at d828bb7 on a1 (worst balance error 2.3 ps). The run at cb29f3c had 9, top-level registers behind four HB4xp67 delay-cell pads, whose short nets extracted up to 0.1 fF above the planner's per-um figure; the planner now counts 0.03 fF a pin (the mean of those nets, 0.019 to 0.048 fF a pin), so a pad net that extracts well above the mean can still leave a row near the tolerance. |
+| chip-port paths | The planner does not see chip-port paths; at f21413f chip setup was 16.2 ps worse than the baseline's on a configuration input (at d828bb7 it is +3.7 against -83.5 ps). |
+| planned slew margin | The 85 % planned limit is not assured on the chip (worst clock slew 54.5 ps at d828bb7, inside `g_coder0`; 56.2 ps at `kcts_8_repeater0/A` at cb29f3c). |
+| bypass mux selects | The planner moves the bypass mux to the top of the divided clock's tree, 170 um from the test-mode logic on a1, so its select nets run about 230 um on M2 with slews of 250 and 466 ps at d828bb7 (396 and 642 ps at cb29f3c; the data limit is 320 ps, and constant nets are not repaired by either flow). The timer gives the mux output the worst slew over all its inputs (33.5 ps on the chip against 18.0 ps planned from the clock input), and replay's divided-clock offset is 5 to 8 ps above the core clock's at slow. Leaving the mux in place gave a plan with 431 ps of skew; buffering the selects beside the mux would need replay to edit nets that carry no clock, which it refuses. |
 | replay's neighbour allowance | Replay raises each trunk net's extracted capacitance to the wire figures for its route. No test plants a case for it; it runs on r1 in CI and on a1. A net whose extraction is above the figure keeps its own, as most pad nets under 1 um do. |
 | channel blocked for cells | A probe with cells blocked over most of a 200 um channel (`entry_repeater_master`'s problem, not committed) gave 193 BUFx16f repeaters piled at both ends and an entry arrival above the insertion cap, flagged only `corner_conflict` and `legalisation_shift`; in the same problem `kcts-retime` reads 82 ps at the root buffer's input. Neither was traced. |

@@ -208,3 +208,15 @@ plan took 11.4 s.
     ci: reduced chip took 958 s, exit status 0
     compare: 32 of 32 bars met, wrote .../build/judge/r1/bars.json
     exit 0 elapsed 971 s
+
+## Rehearsal at d828bb7
+
+With the planner counting 0.03 fF a pin, a rehearsal from a clean clone at d828bb7, with an empty HOME, passed in
+782 s beside the partitions of the a1 release run. The r1 report has 2 unexplained rows at func slow, which the
+reduced chip's trunk stage prints before going on, and the plan took 28.9 s.
+
+    ci: unit tests took 54 s, exit status 0
+    ci: tcl tests took 277 s, exit status 0
+    ci: reduced chip took 770 s, exit status 0
+    compare: 32 of 32 bars met, wrote .../build/judge/r1/bars.json
+    exit 0 elapsed 782 s
