@@ -22,12 +22,12 @@ private:
     std::map<std::string, CornerLibrary> corners_;
 };
 
-// Wire resistance and capacitance per um at one corner of the layer that carries each direction
 // Wire capacitance of the shapes that reach each pin, on top of the routed length. The pad nets of the a1 trunk,
 // under 2 um long, extracted 0.019 to 0.048 fF a pin (mean 0.028) above the wire figures on their planned length,
 // and a weak delay cell gains about 14 ps per fF there.
 constexpr double kPinAccessFf = 0.03;
 
+// Wire resistance and capacitance per um at one corner of the layer that carries each direction
 struct WireCorner {
     double horizontalResistance = 0.0, horizontalCapacitance = 0.0;
     double verticalResistance = 0.0, verticalCapacitance = 0.0;

@@ -837,20 +837,32 @@ proc kcts::replay_parasitics {block problem plan work corners rules} {
   }
 
   # The trunk is routed before any signal net, so extraction sees no
-  # neighbours and reads 20 to 35 % less capacitance on long nets than the
-  # routed chip. Each net is raised to the problem's wire figures for its
-  # routed length, as the planner counts it.
+  # neighbours and read about 27 % less capacitance per um on a1 than the
+  # figures fitted on routed chips. Each net is raised to the problem's wire
+  # figures for its routed length, as the planner counts it.
+  set nets [dict keys [dict get $plan nets]]
+  set lengths [direction_lengths $block $nets]
   foreach corner $corners {
+    set figure [direction_figures $block $problem $corner]
+    set target [dict map {name by_direction} $lengths {
+      set total 0.0
+      dict for {direction length} $by_direction {
+        if {[dict exists $figure $direction]} {
+          set total [expr {$total + $length * [dict get $figure $direction]}]
+        }
+      }
+      set total
+    }]
     set raised [file join $work trunk_$corner.spef]
-    neighbour_spef $block $problem [dict keys [dict get $plan nets]] $corner $extracted $raised
+    neighbour_spef $target $extracted $raised
     dict lappend result $corner $raised
   }
   return $result
 }
 
-# Capacitance of each routed net at CORNER by the problem's wire figures:
-# every segment at the figure of the lowest trunk layer of its direction
-proc kcts::wire_capacitance {block problem nets corner} {
+# Capacitance per um at CORNER for each routing direction: the figure of the
+# lowest trunk layer of that direction
+proc kcts::direction_figures {block problem corner} {
   set tech [[$block getDb] getTech]
   set layers [lsort -command {apply {{a b} {
     expr {[dict get $a level] - [dict get $b level]}
@@ -864,13 +876,17 @@ proc kcts::wire_capacitance {block problem nets corner} {
       dict set figure $direction [dict get $layer c_ff_per_um $corner]
     }
   }
+  return $figure
+}
+
+# Routed wire of each net in um, by the direction of the layer it runs on
+proc kcts::direction_lengths {block nets} {
   set dbu [$block getDbUnitsPerMicron]
   set result [dict create]
   foreach name $nets {
-    set total 0.0
-    set wire [[$block findNet $name] getWire]
+    set by_direction [dict create]
     set walk [odb::dbWirePathItr]
-    $walk begin $wire
+    $walk begin [[$block findNet $name] getWire]
     set path [odb::dbWirePath]
     set item [odb::dbWirePathShape]
     while {[$walk getNextPath $path]} {
@@ -878,31 +894,29 @@ proc kcts::wire_capacitance {block problem nets corner} {
         set shape [$item cget -shape]
         if {[$shape isVia]} continue
         set direction [string tolower [[$shape getTechLayer] getDirection]]
-        if {![dict exists $figure $direction]} continue
         set width [$shape getDX]
         set height [$shape getDY]
-        set length [expr {double(max($width, $height) - min($width, $height)) / $dbu}]
-        set total [expr {$total + $length * [dict get $figure $direction]}]
+        dict set by_direction $direction [expr {([dict exists $by_direction $direction] ? [dict get $by_direction $direction] : 0.0)
+          + double(max($width, $height) - min($width, $height)) / $dbu}]
       }
     }
-    dict set result $name $total
+    dict set result $name $by_direction
   }
   return $result
 }
 
-# Copy of a SPEF in which every net of NETS whose capacitance lies below its
-# figure from wire_capacitance is scaled up to it
-proc kcts::neighbour_spef {block problem nets corner in out} {
-  set target [wire_capacitance $block $problem $nets $corner]
+# Copy of a SPEF in which every net whose capacitance lies below its TARGET
+# (fF by net name) is scaled up to it
+proc kcts::neighbour_spef {target in out} {
   set names [dict create]
   set unit 1.0
   set scale 1.0
   set lines {}
   set section ""
+  set sections {*NAME_MAP names *D_NET net *CAP cap}
   foreach line [split [read_text $in] "\n"] {
     set fields [regexp -all -inline {\S+} $line]
     set key [lindex $fields 0]
-    set sections {*NAME_MAP names *D_NET net *CAP cap}
     if {[regexp {^\*[A-Z_]+$} $key]} {
       set section [expr {[dict exists $sections $key] ? [dict get $sections $key] : "other"}]
     }

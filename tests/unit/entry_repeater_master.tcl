@@ -118,12 +118,7 @@ proc plan_case {label window} {
 # Window at the slow corner on both edges of every entry
 proc check_window {label window} {
   lassign $window low high
-  set flagged {}
-  foreach item [model::flagged] {
-    if {![dict exists $item to] && [dict get $item reason] eq "slew_floor"} {
-      lappend flagged [list [dict get $item pin] [dict get $item mode] [dict get $item corner]]
-    }
-  }
+  set flagged [model::slew_floor_flags]
   foreach instance {a b} {
     set pin [model::entry_pin $instance]
     foreach mode [model::modes] {

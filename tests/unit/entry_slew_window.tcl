@@ -20,12 +20,7 @@ proc plan_window {name window flag_allowed {max_transition 60}} {
   check::plan_and_load [problem::write [check::path $name.json]]
 
   lassign $window low high
-  set flagged {}
-  foreach item [model::flagged] {
-    if {![dict exists $item to] && [dict get $item reason] eq "slew_floor"} {
-      lappend flagged [list [dict get $item pin] [dict get $item mode] [dict get $item corner]]
-    }
-  }
+  set flagged [model::slew_floor_flags]
   foreach instance {a b} {
     set pin [model::entry_pin $instance]
     foreach mode [model::modes] {

@@ -248,6 +248,17 @@ proc model::flagged {} {
 }
 
 # Is the path FROM -> TO listed as a pin pair in MODE and CORNER, with one of REASONS if given
+# {pin mode corner} of every entry flagged slew_floor
+proc model::slew_floor_flags {} {
+  set flagged {}
+  foreach item [model::flagged] {
+    if {![dict exists $item to] && [dict get $item reason] eq "slew_floor"} {
+      lappend flagged [list [dict get $item pin] [dict get $item mode] [dict get $item corner]]
+    }
+  }
+  return $flagged
+}
+
 proc model::is_pair_flagged {from to mode corner {reasons {}}} {
   foreach item [flagged] {
     if {[dict get $item mode] ne $mode || [dict get $item corner] ne $corner} { continue }
