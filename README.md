@@ -47,7 +47,8 @@ pins through the timing views, as post-tree repair sees them, and flat by the ju
 ## Results
 
 All 32 bars are met on the full-size chip. `make full ARRANGEMENT=a1 TOP_THREADS=8` ran in one piece from a clean
-clone at commit d828bb7 (`runs/trunk-a1.md`), the code of the head, without `KCTS_ALLOW_UNEXPLAINED`, and rebuilt
+clone at commit d828bb7 (`runs/trunk-a1.md`) without `KCTS_ALLOW_UNEXPLAINED`; the head's code differs from it only by a
+tidy (a1bab1c) after which replay of the a1 change list gave the same report and a CI rehearsal passed in 649 s. The run rebuilt
 the frozen baseline (`runs/baseline-a1.md`): 120,514 cells, 26 memories, core period 1140 ps, worst slack -83.5 ps
 (7.3 %), with a 320 ps data transition limit in both top SDCs. The figures below are from that run, judged by
 `flow/judge` in fresh `sta` processes.
