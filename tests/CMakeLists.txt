@@ -16,6 +16,7 @@ set(UNIT_TESTS
   r6_channel_open_to_wires
   r10_two_way_hold
   r3_derate_term
+  derate_hold_flag
   insertion_cap_internal
   pair_residuals_add
   change_list_well_formed

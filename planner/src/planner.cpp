@@ -898,7 +898,11 @@ void Planner::selfCheck() {
     for (std::size_t i = 0; i < targets_.pinPairs().size(); ++i) {
         const PinPair& pair = targets_.pinPairs()[i];
         if (std::isnan(pairHold[i]) || pairHold[i] >= margin) continue;
-        std::string reason = pair.holdPs < margin ? std::string("hold_margin") : pairReason(pair);
+        int m = pair.mode, c = pair.corner;
+        double plain = pair.holdPs - (times_.arrival[m][c][pair.toSink] - times_.arrival[m][c][pair.fromSink]);
+        std::string reason = pair.holdPs < margin ? std::string("hold_margin")
+                             : plain >= margin    ? std::string("derate_hold")
+                                                  : pairReason(pair);
         flags_.push_back(Flag{pair.fromPin, pair.toPin, problem_.modes[pair.mode].name, problem_.corners[pair.corner], reason,
                               pairHold[i] - margin});
     }
