@@ -163,7 +163,9 @@ that covers each row. A row whose test does not exist yet says so.
        ``slew_window`` and ``derate_hold`` reasons, counts unexplained rows in the summary, and the trunk stage
        stops on them unless told otherwise.
      - Tcl tests ``latency_report`` and ``report_reasons`` (written from the specification); full run at
-       ca75538, no unexplained row on a1; release run at f21413f, one (``g_coder2``, 3.07 ps against 3 ps)
+       ca75538, no unexplained row on a1; release run at f21413f, one (``g_coder2``, 3.07 ps against 3 ps). The
+       planner gave ``derate_hold`` to no pair until the hold flags compared the slack on planned arrivals with
+       the margin; unit test ``derate_hold_flag``
    * - D10
      - The planner's electrical repair only gave a launch to an edge without one. A net whose edges all had their
        own launch was never repaired, so a 113 um launch output net feeding two entry launches kept 60.9 ps in the
@@ -231,10 +233,12 @@ that covers each row. A row whose test does not exist yet says so.
        input), so the divided-clock sinks arrive 5 to 8 ps later against their plan than the core clock's in
        replay.
      - medium
-     - None yet. Leaving the mux in place gave a plan with 431 ps of skew. A buffer on each select net beside the
-       moved mux would need replay to edit nets that carry no clock, which it refuses. Listed in the README's
-       known issues.
-     - ``make top-accuracy`` on the release run (divided-clock rows of the plan against the chip)
+     - Replay buffers every input of a moved cell that carries no clock and whose driver lies more than 50 um
+       away, with one buffer beside the cell and one every 80 um at most towards the driver (kcts::replay in the
+       specification). The change list stays limited to clock nets. Replaying the a1 change list of d828bb7 so
+       put 3 buffers on each select, and the divided clock's entries came within 1 to 6 ps of their plan (5 to
+       11 ps before), with 71 of 72 entry rows within 5 ps.
+     - Tcl test ``select_repeaters``; ``make top-accuracy`` on the release run
    * - D17
      - The planner counted a net's capacitance on its planned length alone. The a1 trunk's delay-cell pad nets,
        under 2 um long, extracted 0.019 to 0.048 fF a pin more, and an HB4xp67 driving under 1 fF gains about 14 ps

@@ -195,6 +195,21 @@ only). It compares the clock sense of every entry in every mode with the start d
 (KCTS-32) before writing. It writes the database to ``-out``, which must not exist yet, and never to the file that
 was read. After a failure during editing the session is rolled back.
 
+A moved clock cell can land far from the drivers of its inputs that carry no clock, such as a bypass mux's
+selects. The timer gives a cell's output the worst slew over all its input arcs, so a slow select slows the clock
+through the mux even where case analysis holds the select constant. On a1 the moved bypass mux read 33.5 ps at its
+output against 18.4 ps from its clock input, and the divided clock's entries arrived 5 to 11 ps behind their plan.
+Replay therefore buffers every input of a moved cell that is on no clock net of the start netlist or of the change
+list and whose driver (a cell's output pin, or a port) lies more than 50 um from the input pin, measured as the
+Manhattan distance between the pins' centres. It inserts ceil(distance / 80 um) buffers of the narrowest buffer
+among the problem's candidate cells (the first listed on a tie). The first stands at the moved cell's pin and the
+others at equal steps along an L-shaped way towards the driver, horizontal leg first, or vertical leg first where
+that point lies inside a partition. Where both lie inside one, the buffer goes to the nearest point within 40 um
+along either way that lies outside every partition. The driver's net keeps its other loads and feeds the farthest
+buffer, each buffer drives the next one towards the cell on a net of its own, and the nearest drives the cell's
+pin. The buffers are named ``kcts_sel_N`` and their output nets ``kcts_sel_N_net``. They are legalized with the
+trunk's cells but are neither dont-touch nor FIRM, and the latency report lists them under ``select_repeaters``.
+
 Finally replay times each mode and corner in its own ``sta`` process and writes the latency report. The trunk's
 nets are the only routed nets at this point, and their detailed routes are extracted with OpenRCX using
 ``-rcx_rules`` (the ORFS variable ``RCX_RULES`` when the option is not given, which is the platform's
@@ -474,7 +489,7 @@ The planner pads branches with cells only and never with a wire detour, because 
 the global router, which takes the shortest route in the channels. Each net's planned length is the length of its
 A* route, and replay compares the routed length with it.
 
-Latency report (``kcts-latency-report``, version 3)
+Latency report (``kcts-latency-report``, version 4)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. list-table::
@@ -493,6 +508,10 @@ Latency report (``kcts-latency-report``, version 3)
        "balance_error_ps", "slew_ps", "in_tolerance", "reason"}``
    * - ``nets``
      - list of ``{"name", "planned_um", "routed_um"}``
+   * - ``select_repeaters``
+     - list of ``{"name", "master", "net", "pin", "origin"}``, one for each buffer that replay put on an input of a
+       moved cell (see kcts::replay): the buffer, its master, the net it was inserted on, the moved cell's pin that
+       its chain serves, and its legalized origin in DBU. Empty when no input needed one. Version 3 had no such key.
    * - ``summary``
      - ``{MODE: {CORNER: {"entries", "out_of_tolerance", "unexplained", "worst_error_ps",
        "worst_balance_error_ps", "offset_ps": {CLOCK: {EDGE: ps}}, "spread_ps"}}}``

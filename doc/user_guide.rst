@@ -533,7 +533,7 @@ The latency report
 ------------------
 
 Replay times the routed trunk in every mode and corner and compares each entry and top-level register with the
-plan. The report (``kcts-latency-report`` version 3) has one row for every predicted pin, mode, corner and edge,
+plan. The report (``kcts-latency-report`` version 4) has one row for every predicted pin, mode, corner and edge,
 the routed length of every trunk net against its plan, and a summary for every mode and corner. Its
 ``parasitics`` key says whether the trunk was timed on its extraction, raised to the wire figures, or on
 estimates. The examples here come from running this guide on the reduced chip r1 at commit ffd2f74 (see Trying it
@@ -672,7 +672,7 @@ give an entry row its reason.
    * - ``derate_hold``
      - Pair flags only. The pair had its hold margin before the trunk and keeps it on the planned arrivals, but
        falls below it once the derate on the unshared part of its two branches is taken off.
-     - Repair hold after the tree. The planner does not give this reason yet (see Limits).
+     - Repair hold after the tree.
    * - ``slew_window``
      - Report only. An entry's slew at the slow corner lies outside the entry slew window (20 to 45 ps on the
        test chip), whatever its balance. The window is not held at the fast corner, where the same wires give
@@ -881,8 +881,5 @@ Limits
   insertion cap allows, on its own wire model. That model leaves out coupling and the spacing that the router drops
   on congested nets, and the margin is not assured on the routed chip. In the release run on a1 the trunk's worst
   clock transition was 47.5 ps, inside 85 % of the 60 ps limit (see Results on a1).
-- The specification defines ``derate_hold`` for pairs, but the planner does not give it yet. A pair that had its
-  hold margin before the trunk and falls below it through the derate on the unshared branches is listed as
-  ``scheduled_offset``, ``corner_conflict`` or the reason of an entry flag on one of its pins.
 - Re-planning with ``-previous`` is not covered by any test or full-size run yet.
 - The tool has been run on ASAP7 only, with two corners and two modes.

@@ -6,6 +6,11 @@ namespace eval kcts {
   # shorter for an early one
   variable route_tolerance {um 2.0 ratio 0.1}
   variable journal_open 0
+  # A non-clock input of a moved clock cell whose driver lies farther than
+  # select_reach_um from the cell gets a buffer beside the cell and more along
+  # the way, one every select_spacing_um at most.
+  variable select_reach_um 50.0
+  variable select_spacing_um 80.0
 }
 
 proc kcts::replay {args} {
@@ -170,6 +175,14 @@ proc kcts::replay_steps {args} {
   if {[catch {apply_changes $block $tech $changes $plan} message]} {
     undo $block $plan
     fail 33 "$command: [string trim $message]"
+  }
+  if {[catch {select_repeaters $block $problem $plan [dict get $structure clock_nets]} selects]} {
+    undo $block $plan
+    fail 33 "$command: the inputs of the moved cells could not be buffered: [string trim $selects]"
+  }
+  dict set plan selects $selects
+  if {[dict size $selects]} {
+    puts "kcts::replay: [dict size $selects] repeaters on the other inputs of moved cells: [join [dict keys $selects] { }]"
   }
   if {[catch {legalize $block $plan} shifts]} {
     undo $block $plan
@@ -668,10 +681,163 @@ proc kcts::undo_edits {block plan} {
   odb::dbDatabase_undoEco $block
 }
 
+# Repeaters on the other inputs of moved clock cells. A moved cell can land far
+# from the drivers of its inputs that carry no clock, such as a bypass mux's
+# selects, and the timer gives a cell's output the worst slew over all its
+# arcs, so a slow select slows the clock through the mux even when the select is
+# held constant. Each such input whose driver lies more than select_reach_um
+# from the cell gets ceil(distance / select_spacing_um) buffers, the first
+# beside the cell and the others evenly along an L-shaped way to the driver,
+# each slid along that way out of any partition. The master is the narrowest
+# buffer among the problem's candidates. Returns name -> {master net pin}.
+proc kcts::select_repeaters {block problem plan clock_nets} {
+  variable select_reach_um
+  variable select_spacing_um
+  set best ""
+  foreach cell [dict get $problem library cells] {
+    if {[dict get $cell role] ne "buffer"} continue
+    if {$best eq "" || [dict get $cell width_sites] < [dict get $best width_sites]} {
+      set best $cell
+    }
+  }
+  set result [dict create]
+  if {![dict size [dict get $plan moves]]} {
+    return $result
+  }
+  if {$best eq ""} {
+    error "the problem lists no buffer"
+  }
+  set master [[ord::get_db] findMaster [dict get $best name]]
+  if {$master eq "NULL"} {
+    error "the database has no master [dict get $best name]"
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  set keep_out {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend keep_out [rect [$inst getBBox]]
+    }
+  }
+  set core [rect [$block getCoreArea]]
+  set count 0
+  foreach name [lsort [dict keys [dict get $plan moves]]] {
+    set inst [$block findInst $name]
+    foreach term [lsort -command kcts::by_term [signal_iterms $inst]] {
+      if {![$term isInputSignal]} continue
+      set net [$term getNet]
+      if {$net eq "NULL" || [dict exists $clock_nets [$net getName]] || [dict exists $plan nets [$net getName]]} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        set driver [lindex [$net getBTerms] 0]
+        if {$driver eq ""} continue
+      }
+      lassign [term_center $term] x0 y0
+      lassign [term_center $driver] x1 y1
+      set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+      if {$distance <= $select_reach_um} continue
+      set n [expr {int(ceil($distance / $select_spacing_um))}]
+      # points from the cell towards the driver, the first beside the cell
+      set points {}
+      for {set k 0} {$k < $n} {incr k} {
+        set s [expr {$k * $distance * $dbu / $n}]
+        lappend points [way_point $x0 $y0 $x1 $y1 $s [expr {$select_spacing_um * $dbu / 2.0}] $keep_out $core]
+      }
+      # the chain: the far buffer takes the original net, each one drives the next
+      # towards the cell, and the first drives the cell's pin
+      set pin_name [iterm_name $term]
+      $term disconnect
+      set feed $net
+      for {set k [expr {$n - 1}]} {$k >= 0} {incr k -1} {
+        incr count
+        while {[$block findInst kcts_sel_$count] ne "NULL" || [$block findNet kcts_sel_${count}_net] ne "NULL"} {
+          incr count
+        }
+        set cell_name kcts_sel_$count
+        set buffer [odb::dbInst_create $block $master $cell_name]
+        if {$buffer eq "NULL"} {
+          error "cell $cell_name could not be created"
+        }
+        lassign [lindex $points $k] px py
+        set width [$master getWidth]
+        $buffer setLocation [expr {int($px - $width / 2)}] [expr {int($py)}]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm [dict get $best input]] connect $feed
+        set out_net [odb::dbNet_create $block "${cell_name}_net"]
+        if {$out_net eq "NULL"} {
+          error "net ${cell_name}_net could not be created"
+        }
+        [$buffer findITerm [dict get $best output]] connect $out_net
+        dict set result $cell_name [dict create master [$master getName] net [$net getName] pin $pin_name]
+        set feed $out_net
+      }
+      $term connect $feed
+    }
+  }
+  return $result
+}
+
+proc kcts::by_term {a b} {
+  return [string compare [[$a getMTerm] getName] [[$b getMTerm] getName]]
+}
+
+# The point at distance s from (x0, y0) along the way to (x1, y1), horizontal
+# leg first or, when that point lies in a keep-out box, vertical leg first;
+# failing both, the nearest point along either way within reach that lies
+# outside every box, and the first point when none does. Clamped to the core.
+proc kcts::way_point {x0 y0 x1 y1 s reach keep_out core} {
+  set total [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set offsets {0}
+  foreach step {1 2 3 4 5 6 7 8 9 10} {
+    lappend offsets [expr {$step * $reach / 10.0}] [expr {-$step * $reach / 10.0}]
+  }
+  set first ""
+  foreach offset $offsets {
+    set t [expr {min(max($s + $offset, 0), $total)}]
+    foreach order {xy yx} {
+      set point [leg_point $x0 $y0 $x1 $y1 $t $order $core]
+      if {$first eq ""} {
+        set first $point
+      }
+      lassign $point px py
+      set inside 0
+      foreach box $keep_out {
+        lassign $box bx0 by0 bx1 by1
+        if {$px >= $bx0 && $px <= $bx1 && $py >= $by0 && $py <= $by1} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} {
+        return $point
+      }
+    }
+  }
+  return $first
+}
+
+proc kcts::leg_point {x0 y0 x1 y1 t order core} {
+  set dx [expr {$x1 - $x0}]
+  set dy [expr {$y1 - $y0}]
+  set sx [expr {$dx < 0 ? -1 : 1}]
+  set sy [expr {$dy < 0 ? -1 : 1}]
+  if {$order eq "xy"} {
+    set along [expr {min($t, abs($dx))}]
+    set px [expr {$x0 + $sx * $along}]
+    set py [expr {$y0 + $sy * ($t - $along)}]
+  } else {
+    set along [expr {min($t, abs($dy))}]
+    set py [expr {$y0 + $sy * $along}]
+    set px [expr {$x0 + $sx * ($t - $along)}]
+  }
+  lassign $core cx0 cy0 cx1 cy1
+  return [list [expr {min(max($px, $cx0), $cx1)}] [expr {min(max($py, $cy0), $cy1)}]]
+}
+
 # Legalises the new and moved cells with every other cell locked, then gives
 # the other cells their placement status back. Returns each cell's shift in DBU.
 proc kcts::legalize {block plan} {
-  set ours [concat [dict keys [dict get $plan new_cells]] [dict keys [dict get $plan moves]]]
+  set ours [concat [dict keys [dict get $plan new_cells]] [dict keys [dict get $plan moves]] \
+    [expr {[dict exists $plan selects] ? [dict keys [dict get $plan selects]] : {}}]]
   set before [dict create]
   foreach name $ours {
     dict set before $name [[$block findInst $name] getLocation]
@@ -1180,10 +1346,19 @@ proc kcts::latency_report {block problem changes changes_path results modes corn
     lappend nets_json [json::write object name [json_text $name] planned_um [json_number $planned_um] \
       routed_um [json_number $routed_um]]
   }
-  return [json::write object format [json_text kcts-latency-report] version 3 \
+  set selects_json {}
+  if {[dict exists $plan selects]} {
+    dict for {name item} [dict get $plan selects] {
+      lassign [[$block findInst $name] getLocation] x y
+      lappend selects_json [json::write object name [json_text $name] master [json_text [dict get $item master]] \
+        net [json_text [dict get $item net]] pin [json_text [dict get $item pin]] origin [json_numbers [list $x $y] 0]]
+    }
+  }
+  return [json::write object format [json_text kcts-latency-report] version 4 \
     design [json_text [$block getName]] changes_digest [json_text [file_digest $changes_path]] \
     parasitics [json_text $parasitics] \
     entries [json::write array {*}$entries] nets [json::write array {*}$nets_json] \
+    select_repeaters [json::write array {*}$selects_json] \
     summary [json::write object {*}$summary_json]]
 }
 
@@ -1192,7 +1367,7 @@ proc kcts::latency_report {block problem changes changes_path results modes corn
 # that cannot be read is an error, never an empty list.
 proc kcts::unexplained_rows {path} {
   set command kcts::unexplained_rows
-  lassign [read_json $command $path kcts-latency-report 3] report
+  lassign [read_json $command $path kcts-latency-report 4] report
   require_keys $command $path $report {entries summary}
   set rows {}
   set listed [dict create]

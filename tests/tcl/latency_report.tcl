@@ -76,9 +76,9 @@ set rows [dict get $written entries]
 set problem_data [check::read_json $problem]
 set changes_data [check::read_json $changes]
 
-# Version 2 where 3 is required
+# Version 2 where 4 is required
 set edited ""
-if {[regexp -indices {"version"\s*:\s*(3)} $text -> span]} {
+if {[regexp -indices {"version"\s*:\s*(4)} $text -> span]} {
   set edited [string replace $text {*}$span 2]
 }
 spoiled version_copy $edited format $changes $problem $clean

@@ -163,8 +163,8 @@ reasons::spoiled truncated_copy [string range $text 0 [expr {[string length $tex
 
 # Version 2 where 3 is required, and each clock's offset 1 ps high at the first mode and corner
 set edited ""
-if {[regexp -indices {"version"\s*:\s*(3)} $text -> span]} { set edited [string replace $text {*}$span 2] }
-reasons::spoiled version_copy $edited $copy $copy_problem $placed $expected "version 2 in place of 3"
+if {[regexp -indices {"version"\s*:\s*(4)} $text -> span]} { set edited [string replace $text {*}$span 2] }
+reasons::spoiled version_copy $edited $copy $copy_problem $placed $expected "version 2 in place of 4"
 set summary [dict get [check::read_json $report] summary]
 set mode [lindex [dict keys $summary] 0]
 set corner [lindex [dict keys [dict get $summary $mode]] 0]

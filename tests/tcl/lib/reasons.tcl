@@ -193,8 +193,8 @@ proc reasons::rules {report_path changes_path problem_path placed} {
 
   # Header
   set version [dict get $report version]
-  lappend findings [list format [expr {[dict get $report format] eq "kcts-latency-report" && $version eq "3"}] \
-    "format [dict get $report format] version $version is kcts-latency-report version 3"]
+  lappend findings [list format [expr {[dict get $report format] eq "kcts-latency-report" && $version eq "4"}] \
+    "format [dict get $report format] version $version is kcts-latency-report version 4"]
   set digest [session::sha256 $changes_path]
   lappend findings [list digest [expr {[dict get $report changes_digest] eq $digest}] \
     "changes_digest is the digest of the replayed change list"]

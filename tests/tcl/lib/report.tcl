@@ -58,8 +58,8 @@ proc report::findings_of {report_path changes_path problem_path findings_name} {
   # Header
   set format [dict get $report format]
   set version [dict get $report version]
-  lappend findings [list format [expr {$format eq "kcts-latency-report" && $version eq "3"}] \
-    "format $format version $version is kcts-latency-report version 3"]
+  lappend findings [list format [expr {$format eq "kcts-latency-report" && $version eq "4"}] \
+    "format $format version $version is kcts-latency-report version 4"]
   set design [dict get $report design]
   lappend findings [list design [expr {$design eq [dict get $changes design] && $design eq [dict get $problem design]}] \
     "design $design is the change list's [dict get $changes design] and the problem's [dict get $problem design]"]
