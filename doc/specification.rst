@@ -510,8 +510,8 @@ Latency report (``kcts-latency-report``, version 4)
      - list of ``{"name", "planned_um", "routed_um"}``
    * - ``select_repeaters``
      - list of ``{"name", "master", "net", "pin", "origin"}``, one for each buffer that replay put on an input of a
-       moved cell (see kcts::replay): the buffer, its master, the net it was inserted on, the moved cell's pin that
-       its chain serves, and its legalized origin in DBU. Empty when no input needed one. Version 3 had no such key.
+       moved cell (see kcts::replay): the buffer, its master, the driver's net that its chain was inserted on,
+       the moved cell's pin that its chain serves, and its legalized origin in DBU. Empty when no input needed one. Version 3 had no such key.
    * - ``summary``
      - ``{MODE: {CORNER: {"entries", "out_of_tolerance", "unexplained", "worst_error_ps",
        "worst_balance_error_ps", "offset_ps": {CLOCK: {EDGE: ps}}, "spread_ps"}}}``

@@ -59,3 +59,9 @@ foreach(variant route_length corner_conflict slew_window unexplained trunk_stop)
   add_test(NAME reasons_${variant} COMMAND ${TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/tcl/report_reasons.tcl ${variant})
   set_tests_properties(reasons_${variant} PROPERTIES LABELS tcl TIMEOUT 1800 ENVIRONMENT "${REASONS_ENVIRONMENT}")
 endforeach()
+
+set(SELECT_ENVIRONMENT KCTS_PLAN=${KCTS_PLAN} KCTS_TEST_WORK=${KCTS_BUILD}/tests/select)
+foreach(variant moved no_moves)
+  add_test(NAME select_repeaters_${variant} COMMAND ${TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/tcl/select_repeaters.tcl ${variant})
+  set_tests_properties(select_repeaters_${variant} PROPERTIES LABELS tcl TIMEOUT 1800 ENVIRONMENT "${SELECT_ENVIRONMENT}")
+endforeach()
