@@ -470,7 +470,9 @@ Change list (``kcts-changes``, version 1)
      - list of ``{"pin", "mode", "corner", "edge", "target_ps", "arrival_ps", "slew_ps"}``, one entry per entry pin
        and top-level register, mode, corner and edge
    * - ``flagged``
-     - list of ``{"pin", "mode", "corner", "error_ps", "reason"}``, every entry outside the tolerance, and of
+     - list of ``{"pin", "mode", "corner", "error_ps", "reason"}``, every entry planned more than the tolerance
+       less 1.5 ps from its target (replay's timing moves a row by up to about that against its clock's offset,
+       so a row planned at the edge of the tolerance leaves it with a reason), and of
        ``{"pin", "to", "mode", "corner", "error_ps", "reason"}`` for every pin pair above the skew target (``pin``
        launches) or below its hold margin, and every entry flagged ``slew_floor`` by the rule of the planning section
    * - ``summary``
@@ -659,8 +661,8 @@ The planner works in ten steps. Steps 1 and 8 are repeated once the topology is 
 9. Legalisation. Each new cell goes to the free legal site nearest its planned point, on the free space of the
    channel kept as Manhattan rectangles. Delays are recomputed at the real positions, and branches whose error
    grew past the tolerance are padded again. Pair skews are checked as in step 5.
-10. Self-check. The planner times its own result with the same model and lists every entry outside the tolerance,
-    and every pin pair above the target, with its reason.
+10. Self-check. The planner times its own result with the same model and lists every entry outside the tolerance
+    less 1.5 ps, and every pin pair above the target, with its reason.
 
 An entry's own launch is chosen so that both edges of its slew lie inside the entry slew window at every corner
 where the window holds, each edge timed from its own input slew. If no buffer can do that, the delay cells may

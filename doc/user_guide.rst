@@ -355,8 +355,8 @@ a view at 0, so export adds each view's clock tree path delays back into the pai
 Problem file section). On a1 both columns are 0 in every mode and corner, so the plan has no ``scheduled_offset``
 flag, and in the same run the judge found no cross-partition setup violation in either flow (see Results on a1).
 
-The plan has 60 new cells (10.2 um2) and 1749.9 um of trunk wire. The flagged lines list every entry outside the
-tolerance and every pin pair above the target or below its hold margin, each with a reason (see Reasons below). On
+The plan has 60 new cells (10.2 um2) and 1749.9 um of trunk wire. The flagged lines list every entry planned
+more than the tolerance less 1.5 ps from its target and every pin pair above the target or below its hold margin, each with a reason (see Reasons below). On
 a1 every entry is planned within the tolerance, and the only flags are ``g_pipe3.u_pipe3/clk`` at the slow
 corner, whose slew the plan could not bring into the window.
 

@@ -17,6 +17,11 @@
 namespace kcts {
 
 namespace {
+// Band below the tolerance in which a planned entry is still flagged
+constexpr double kFlagGuardPs = 1.5;
+}  // namespace
+
+namespace {
 
 double directionWeight(const WireModel& wires, const std::string& corner, bool horizontal) {
     const WireCorner& wire = wires.corner(corner);
@@ -854,7 +859,9 @@ void Planner::selfCheck() {
         for (int m = 0; m < modes; ++m)
             for (int c = 0; c < corners; ++c) {
                 if (!times_.clocked[m][c][k]) continue;
-                bool balanced = std::fabs(error[m][c][k]) <= tolerance;
+                // Replay's timing moves a row against its clock's offset by up to about
+                // 1.4 ps, so an entry left within that of the tolerance is flagged too.
+                bool balanced = std::fabs(error[m][c][k]) <= tolerance - kFlagGuardPs;
                 if (balanced && entrySlewMiss(k, m, c) <= 1e-6) continue;
                 flags_.push_back(Flag{problem_.sinks[k].pin, "", problem_.modes[m].name, problem_.corners[c],
                                       balanced ? std::string("slew_floor") : reasonFor(k, m, c), error[m][c][k]});
