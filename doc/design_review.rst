@@ -206,7 +206,7 @@ that covers each row. A row whose test does not exist yet says so.
      - Replay raises each trunk net's extracted capacitance to the problem's wire figures for its detailed route,
        as the planner counts it, and keeps the extracted resistance.
      - a1 change list replayed again: 21 unexplained rows fell to 7 and no fast-corner row is out of tolerance;
-       run at cb29f3c (``runs/trunk-a1-cb29f3c.md``) and release run at d828bb7 (``runs/trunk-a1.md``); r1 in CI
+       run at cb29f3c (``runs/trunk-a1-cb29f3c.md``) and release run at d828bb7 (``runs/trunk-a1-d828bb7.md``); r1 in CI
    * - D14
      - Every repeater is of the one master with the least delay per um, so an entry behind a repeater can end
        below the entry slew window. On a1 ``g_pipe3`` was planned at 7.7 ps behind a BUFx12f 5 um away, and
@@ -246,4 +246,14 @@ that covers each row. A row whose test does not exist yet says so.
        behind four pads each were ``unexplained`` in the run at cb29f3c.
      - high
      - Each pin adds 0.03 fF, the mean of those pad nets.
-     - Release run at d828bb7 (``runs/trunk-a1.md``): no unexplained row; unit and Tcl tests
+     - Release run at d828bb7 (``runs/trunk-a1-d828bb7.md``): no unexplained row; unit and Tcl tests
+   * - D18
+     - The planner flagged only entries planned outside the tolerance. On r1 it planned ``g_coder0`` 2.98 ps from
+       its target against a 3 ps tolerance, replay's timing moved it 1.4 ps further against its clock's offset,
+       and the row came out ``unexplained`` (4.1 to 4.4 ps) in CI, with the divided clock's mode conflict as the
+       cause that the plan had not named.
+     - medium
+     - Entries planned more than the tolerance less 1.5 ps from their targets are flagged with the planner's
+       reason.
+     - r1 and a1 replanned with the same cells, nets and predictions and the new flags; the CI rehearsal and the
+       release run at 1228b4a
