@@ -18,7 +18,9 @@ routed, and replay added 6 buffers on the bypass mux's selects.
 Against the run at d828bb7 (`runs/trunk-a1-d828bb7.md`) the plan has the same cells, moves, nets and predictions.
 Two changes of the tool act on a1. Replay buffers the inputs of moved cells that carry no clock (design review
 D16): the plan moves the bypass mux 170 um from the test-mode logic, and its two select nets, 214 um of M2 with
-slews of 250 and 466 ps, now run through 3 buffers each. The planner flags entries planned more than the tolerance
+slews of 250 and 466 ps, now run through 3 buffers each. On the chip at slow the worst slew along them is 136 ps
+(at `kcts_sel_4/A`, against the 320 ps data limit), and the mux output reads 18.2 ps against 18.0 ps planned (33.5
+ps at d828bb7), both read in a separate `sta` session on the release netlist and SPEF. The planner flags entries planned more than the tolerance
 less 1.5 ps from their targets (D18), which adds four `mode_conflict` flags on a1 (`g_coder0` at slow, 1.5 ps, and
 `g_merge` at fast, 2.3 ps), all in tolerance in replay.
 
