@@ -393,6 +393,16 @@ then replay::
      -out $work/4_cts.odb -report $work/latency.json \
      -rcx_rules $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 
+A moved clock cell can land far from the logic that drives its other inputs. Replay buffers every such input
+whose driver lies more than 50 um away, one buffer beside the cell and one every 80 um at most towards the driver
+(the specification's kcts::replay section), and the report lists them under ``select_repeaters``. On a1 the plan
+moves the bypass mux about 170 um from the test-mode logic, and replay's log shows::
+
+   kcts::replay: 6 repeaters on the other inputs of moved cells: kcts_sel_1 kcts_sel_2 kcts_sel_3 kcts_sel_4 kcts_sel_5 kcts_sel_6
+
+Without them the mux's select nets ran over 200 um of M2 with slews of 250 and 466 ps, and the timer's slew at the
+mux output, the worst over all its inputs, put the divided clock 5 to 11 ps behind its plan.
+
 Replay refuses an ``-out`` that already exists and never writes the database it read. It finds the SDCs and the
 kit Liberty files through the problem file, and ``-modes`` and ``-liberty`` are only needed when those files have
 moved since export (their contents must still be the same).

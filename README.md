@@ -103,7 +103,7 @@ What is met and what is open:
 | utilisation | About 65 % counts the memories; standard cells beside them were at 52 to 55 % in the second partition run and were not measured again. |
 | export timing pairs | Top-level wires come from placement estimates. KCTS-12 for a mode whose corner has no table cannot be reached through export's options. |
 | test clock mux | Its enable flops have no reset, so both clocks must run at power-up. |
-| chip-port paths | The planner does not see chip-port paths; at f21413f chip setup was 16.2 ps worse than the baseline's on a configuration input (at d828bb7 it is +3.7 against -83.5 ps). |
+| chip-port paths | The planner does not see chip-port paths; at f21413f chip setup was 16.2 ps worse than the baseline's on a configuration input (at 1228b4a it is +2.6 against -83.5 ps). |
 | planned slew margin | The 85 % planned limit is not assured on the chip (worst clock slew 54.5 ps at 1228b4a, inside `g_coder0`). |
 | bypass mux selects | Replay buffers the inputs of moved cells that carry no clock (on a1 the bypass mux's two selects, 3 buffers each). The buffers stand on an L-shaped way from the cell to the driver, slid out of partitions, and are legalised with the trunk; the detailed placer may move them further in a full channel. The rule looks only at the driver's position, not at the net's other loads, and the nets are routed later by the top flow as signal nets. The planner does not count the buffers in its plan. |
 | replay's neighbour allowance | Replay raises each trunk net's extracted capacitance to the wire figures for its route. No test plants a case for it; it runs on r1 in CI and on a1. A net whose extraction is above the figure keeps its own, as most pad nets under 1 um do. |
