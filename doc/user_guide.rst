@@ -107,7 +107,7 @@ tree builder with its repair on, routed, extracted and judged on the same floorp
    mkdir -p build/manual/a1
    tclsh flow/top/settings.tcl build/manual/a1/settings.json build/judge/a1/baseline/*.json
 
-The a1 baseline (run record *a1 baseline at 1140 ps*), which the release run at d828bb7 built again with the same
+The a1 baseline (run record *a1 baseline at 1140 ps*), which the release run at 1228b4a built again with the same
 figures, gives these targets. ``settings.tcl`` writes the same ones from the figures files kept with that record:
 
 .. list-table::
@@ -145,9 +145,9 @@ against its target, and an entry slew window of 20 to 45 ps. The insertion cap i
 arrival plus its master's largest internal latency, which bounds the latest register of the chip and not only the
 entry.
 
-Note that the trunk's skew comes out about the same in both modes, while the baseline's does not (44.7 and
-43.4 ps at func slow and test slow in the release run at d828bb7). On a1 the tight targets are therefore those of
-the test mode (111.2 and 73.9 ps), not the functional mode's larger figures.
+Note that the trunk's skew comes out about the same in both modes, while the baseline's does not (43.5 ps at both
+func slow and test slow in the release run at 1228b4a). On a1 the tight targets are therefore those of the test
+mode (111.2 and 73.9 ps), not the functional mode's larger figures.
 
 Worked example on a1
 --------------------
@@ -158,10 +158,10 @@ every step below with ``make full ARRANGEMENT=a1``, and the trunk part alone wit
 ARRANGEMENT=a1``. Here we run the same commands by hand from the top of the checkout, with our own files in
 ``build/manual/a1``.
 
-The printed output and the a1 figures come from the release run at d828bb7 (run record *a1 release run at
-d828bb7*), unless another run is named where they are quoted. That run was ``make full ARRANGEMENT=a1`` in one
-piece from a clean clone, without ``KCTS_ALLOW_UNEXPLAINED``, and the flow made the calls below itself.
-These steps have not been run by hand on a1.
+The printed output and the a1 figures come from the release run at 1228b4a (run record *a1 release run at
+1228b4a*), unless another run is named where they are quoted. That run was ``make full ARRANGEMENT=a1
+TOP_THREADS=8`` in one piece from a clean clone, without ``KCTS_ALLOW_UNEXPLAINED``, and the flow made the calls
+below itself. These steps have not been run by hand on a1.
 
 Latency tables
 ~~~~~~~~~~~~~~
@@ -187,7 +187,7 @@ partition flow writes its own, and comes out the same.
      -liberty $libraries -sdc testchip/sdc/imgpipe.sdc -out $views/imgpipe_slow.json
 
 Each corner needs its own process, because the session must hold no other Liberty library. In ``openroad`` the
-technology and cell LEFs must be read first. One table took 9 to 14 s on the a1 masters in the release run, and
+technology and cell LEFs must be read first. One table took 10 to 15 s on the a1 masters in the release run, and
 its tables give, for example:
 
 .. list-table::
@@ -316,7 +316,7 @@ divider's output net (``div_qn``), which carries no clock of its own in the test
 printed::
 
    kcts::export: timing 4 sessions (func-slow, func-fast, test-slow, test-fast)
-   kcts::export: wrote .../problem.json (9 partitions, 2 corners, 2 modes) in 11.1 s
+   kcts::export: wrote .../problem.json (9 partitions, 2 corners, 2 modes) in 11.9 s
 
 Plan
 ~~~~
@@ -328,9 +328,11 @@ The planner can run in the same session or from the shell::
    build/planner/kcts-plan --problem build/manual/a1/problem.json --out build/manual/a1/changes.json \
      --threads 8 --report build/manual/a1/plan.txt
 
-It prints a summary. On a1 the plan took 59.1 s and printed:
+It prints a summary. On a1 the plan took 51.9 s and printed:
 
 .. code-block:: text
+
+   kcts-plan imgchip
 
    mode     corner   floor  target   skew  insertion    cap  TNS balanced  TNS planned
    func     slow      23.7   230.3   40.0      674.7 1154.0           0.0          0.0
@@ -338,9 +340,13 @@ It prints a summary. On a1 the plan took 59.1 s and printed:
    test     slow      23.7   111.2   40.0      707.7  868.7           0.0          0.0
    test     fast      12.8    73.9   25.3      401.7  491.1           0.0          0.0
 
-   cells 60, flagged 2, run time 59.1 s
+   cells 60, flagged 6, run time 51.9 s
 
    flagged
+     g_coder0.u_coder0/clk func slow -1.5 ps mode_conflict
+     g_coder0.u_coder0/clk test slow -1.5 ps mode_conflict
+     g_merge.u_merge/clk func fast 2.3 ps mode_conflict
+     g_merge.u_merge/clk test fast 2.3 ps mode_conflict
      g_pipe3.u_pipe3/clk func slow 0.0 ps slew_floor
      g_pipe3.u_pipe3/clk test slow 0.0 ps slew_floor
 
@@ -356,9 +362,11 @@ Problem file section). On a1 both columns are 0 in every mode and corner, so the
 flag, and in the same run the judge found no cross-partition setup violation in either flow (see Results on a1).
 
 The plan has 60 new cells (10.2 um2) and 1749.9 um of trunk wire. The flagged lines list every entry planned
-more than the tolerance less 1.5 ps from its target and every pin pair above the target or below its hold margin, each with a reason (see Reasons below). On
-a1 every entry is planned within the tolerance, and the only flags are ``g_pipe3.u_pipe3/clk`` at the slow
-corner, whose slew the plan could not bring into the window.
+more than the tolerance less 1.5 ps from its target and every pin pair above the target or below its hold margin,
+each with a reason (see Reasons below). On a1 every entry is planned within the tolerance. ``g_coder0`` at the
+slow corner (1.54 and 1.52 ps early) and ``g_merge`` at the fast corner (2.3 ps late) are still more than 1.5 ps
+off, and the plan flags them ``mode_conflict``. ``g_pipe3`` is flagged at the slow corner because the plan could
+not bring its slew into the window. No pin pair is flagged, so a1 has no ``hold_margin`` or ``derate_hold`` pair.
 
 A ``notes`` block, when present, reports slews and other electrical findings. A slew above the clock transition
 limit there must be followed up, because it will not be mended later (see Limits). The a1 plan of the release
@@ -400,8 +408,10 @@ moves the bypass mux about 170 um from the test-mode logic, and replay's log sho
 
    kcts::replay: 6 repeaters on the other inputs of moved cells: kcts_sel_1 kcts_sel_2 kcts_sel_3 kcts_sel_4 kcts_sel_5 kcts_sel_6
 
-Without them the mux's select nets ran over 200 um of M2 with slews of 250 and 466 ps, and the timer's slew at the
-mux output, the worst over all its inputs, put the divided clock 5 to 11 ps behind its plan.
+In the release run at d828bb7, which had no such buffers, the mux's select nets ran over 200 um of M2 with slews of
+250 and 466 ps, and the timer's slew at the mux output, the worst over all its inputs, put the divided clock 5 to
+11 ps behind its plan. With the buffers the divided clock's entries arrive 0.2 to 5.8 ps behind their plan, close
+to the core clock's entries (1.2 ps ahead to 4.7 ps behind).
 
 Replay refuses an ``-out`` that already exists and never writes the database it read. It finds the SDCs and the
 kit Liberty files through the problem file, and ``-modes`` and ``-liberty`` are only needed when those files have
@@ -420,8 +430,8 @@ own. Without rules replay prints that it times the trunk on estimates from its g
 ``"parasitics": "estimated"``. Those figures sat 34 to 65 ps after the routed chip's on an earlier a1 trunk (run
 record *Replay timed on extracted trunk wires, a1*), so a report to be trusted must say ``extracted``.
 
-With extraction, replay of the a1 change list took 68.3 s. Its arrivals show the trunk with neighbours as the
-wire figures expect them. At the planned pins the routed chip read 7.1 ps earlier to 9.3 ps later than replay
+With extraction, replay of the a1 change list took 70.7 s. Its arrivals show the trunk with neighbours as the
+wire figures expect them. At the planned pins the routed chip read 6.4 ps earlier to 11.7 ps later than replay
 (``make top-accuracy``, see After replay). What is left is the top's own routing and repair and the difference
 between each net's actual neighbours and the average that the wire figures stand for.
 
@@ -433,8 +443,10 @@ of the 60 new nets, and replay's log shows::
 
 These are the last nets to the entries of ``g_coder0`` and ``g_coder2`` (73 and 81 um routed), which are left with
 single spacing. Neither showed a clock transition or capacitance violation in the judge, and neither entry has a
-row out of tolerance. The trunk's worst clock slew on the chip is on the net before ``kcts_8_net1``, which kept the
-rule (see Results on a1). Look for ``GRT-0273`` in the replay log after every run.
+row out of tolerance. On the routed chip ``kcts_8_net1`` runs beside the top-level bus ``code_data`` and extracts
+11.9 fF at the slow corner, 3.9 fF of it coupling to ``code_data[66]``. The entry of ``g_coder2`` then reads
+48.0 ps of slew against replay's 27.9 ps, the highest of any planned pin (``make top-accuracy``). Look for
+``GRT-0273`` in the replay log after every run.
 
 The router can also stop on a trunk net with ``GRT-0183``. Replay then fails with KCTS-33 and names the net.
 Replay again in a fresh session with that net in ``-plain_nets``, which routes the listed nets without the rule.
@@ -478,10 +490,10 @@ over the whole die of both tops. It fails where the trunk top has more markers o
 Results on a1
 ~~~~~~~~~~~~~
 
-The judged figures below are those of the release run at d828bb7 against the baseline, which that run built again
-with the same figures (run records *a1 release run at d828bb7* and *a1 baseline at 1140 ps*).
+The judged figures below are those of the release run at 1228b4a against the baseline, which that run built again
+with the same figures (run records *a1 release run at 1228b4a* and *a1 baseline at 1140 ps*).
 
-.. list-table:: a1 at 1140 ps, release run at d828bb7 (func slow / func fast / test slow / test fast)
+.. list-table:: a1 at 1140 ps, release run at 1228b4a (func slow / func fast / test slow / test fast)
    :header-rows: 1
 
    * - figure
@@ -491,12 +503,12 @@ with the same figures (run records *a1 release run at d828bb7* and *a1 baseline 
      - met
    * - cross-partition skew
      - 329.0 / 194.3 / 158.8 / 105.5 ps
-     - 44.7 / 31.9 / 43.4 / 32.0 ps
+     - 43.5 / 30.6 / 43.5 / 31.6 ps
      - at most 70 % of the baseline
      - all four
    * - insertion delay
      - 1099.0 / 610.8 / 827.4 / 467.7 ps
-     - 674.8 / 391.4 / 706.9 / 409.0 ps
+     - 671.1 / 390.6 / 705.9 / 409.0 ps
      - at most 105 %
      - all four
    * - clock transition violations (limit 60 ps)
@@ -506,7 +518,7 @@ with the same figures (run records *a1 release run at d828bb7* and *a1 baseline 
      - all four
    * - cross-partition hold, worst
      - +45.8 / +18.3 / +45.8 / +18.3 ps
-     - +140.8 / +64.2 / +143.5 / +64.0 ps
+     - +145.9 / +65.5 / +145.8 / +64.5 ps
      - no violation
      - all four
    * - cross-partition setup TNS
@@ -521,14 +533,15 @@ with the same figures (run records *a1 release run at d828bb7* and *a1 baseline 
      - all four
 
 Clock capacitance and pulse-width violations were 0 in both flows, and the run met all 32 bars. The judged skew
-(44.7 / 31.9 / 43.4 / 32.0 ps) lies 3.4 to 6.7 ps above the plan's 40.0 / 25.3 / 40.0 / 25.3 ps. The tightest skew
+(43.5 / 30.6 / 43.5 / 31.6 ps) lies 3.4 to 6.2 ps above the plan's 40.0 / 25.3 / 40.0 / 25.3 ps. The tightest skew
 bar and the tightest insertion bar are both the test mode at the fast corner (30 % of the baseline against 70 %,
 and 87 % against 105 %).
 
 The worst clock transition at the slow corner is 54.5 ps, at the output of ``clkbuf_1_1__f_clk`` inside each of
-the four ``entcoder`` partitions, which the trunk does not touch. On the trunk itself the worst is 47.5 ps at
-``kcts_8_repeater0/A``, below the planned 85 % of the 60 ps limit. That pin ends ``kcts_8_net0``, 82 um of routed
-wire from ``kcts_8_launch`` (a ``BUFx8``) on the branch to ``g_coder2``. At the fast corner the worst pin
+the four ``entcoder`` partitions, which the trunk does not touch. On the trunk's own cells the worst is 47.5 ps,
+below the planned 85 % of the 60 ps limit, at the output of the delay cell ``kcts_23_pad0`` (an ``HB1xp67``) on
+the branch to ``g_pipe0``. ``kcts_8_repeater0/A`` reads the same 47.5 ps at the end of ``kcts_8_net0``, 82 um of
+routed wire from ``kcts_8_launch`` (a ``BUFx8``) on the branch to ``g_coder2``. At the fast corner the worst pin
 (43.0 ps) lies inside ``g_coder2``.
 The earlier full run at ca75538 had two violations at the end of a long trunk net, which the planner had noted and
 left. It now repairs every trunk net over the limit (see Limits).
@@ -704,11 +717,12 @@ replay's extraction that is not common to all branches, which the report does no
 ``achieved_ps`` means that replay's timing found no arrival at the pin in that mode and corner, which must be
 traced in the SDC or the netlist.
 
-The planner flags a pin only in the mode and corner where its own model puts it out of tolerance, and replay
-judges it again on the extracted trunk. A pin that replay finds out of balance where the plan did not flag it
-comes out ``unexplained`` unless its path shows a cause. On r1, for example, the plan put ``g_pipe0.u_pipe0/clk``
-2.6 ps early at func slow, inside the tolerance and so without a flag. Replay found its rising edge 3.5 ps early
-against the others in both modes, and the report's rules found no cause on its path.
+The planner flags an entry only in the mode and corner where its own model puts it more than the tolerance less
+1.5 ps from its target, and replay judges it again on the extracted trunk. A pin that replay finds out of balance
+where the plan did not flag it comes out ``unexplained`` unless its path shows a cause. On r1 at ffd2f74, for
+example, before that 1.5 ps margin, the plan put ``g_pipe0.u_pipe0/clk`` 2.6 ps early at func slow, inside the
+tolerance and so without a flag. Replay found its rising edge 3.5 ps early against the others in both modes, and
+the report's rules found no cause on its path.
 
 Errors
 ------
@@ -884,12 +898,13 @@ Limits
   so its arrivals leave out each net's actual neighbours and the top's own routing and repair (see Replay).
 - The trunk's layer figures in ``flow/top/trunk_rc.tcl`` were fitted on the a1 trunk of 9a4133b only, and the
   test chip uses them on r1 as well. In the release run on a1 the planner's entry arrivals came within 5 ps of
-  replay's at 47 of 72 rows, with replay 1.2 ps earlier to 11.1 ps later than the plan, and within 10 ps of the
-  routed chip's at 63 of 72 (``make top-accuracy``). The largest gaps are at the slow corner, and eight of the nine
-  rows more than 10 ps from the chip are those of ``g_coder2``.
+  replay's at 71 of 72 rows, with replay 1.2 ps earlier to 5.8 ps later than the plan, and within 10 ps of the
+  routed chip's at 64 of 72 (``make top-accuracy``). The largest gaps are at the slow corner, and the eight rows
+  more than 10 ps from the chip are all those of ``g_coder2``.
 - The planner repairs every trunk net above the clock transition limit and brings each net to 85 % of it where the
   insertion cap allows, on its own wire model. That model leaves out coupling and the spacing that the router drops
   on congested nets, and the margin is not assured on the routed chip. In the release run on a1 the trunk's worst
-  clock transition was 47.5 ps, inside 85 % of the 60 ps limit (see Results on a1).
+  clock transition was 47.5 ps at its own cells and 48.0 ps at the entry of ``g_coder2``, inside 85 % of the
+  60 ps limit (see Results on a1 and Replay).
 - Re-planning with ``-previous`` is not covered by any test or full-size run yet.
 - The tool has been run on ASAP7 only, with two corners and two modes.
