@@ -671,7 +671,14 @@ least stay on the menu. An entry whose planned slew on either edge lies outside 
 flagged ``slew_floor``, whether or not it is within tolerance.
 
 Every realisation of the trunk is repaired electrically before it is judged. A net above the clock transition
-limit or the capacitance limit gets another repeater on the edge with the most wire below it. Then, wherever it
+limit or the capacitance limit gets another repeater on the edge with the most wire below it. A repeater planned
+where cells are blocked slides along the route to the nearest free site, so a new repeater is kept only if it
+shortens the longest wire of its edge between two of its cells or its ends. Where it does not, and that wire is
+longer than one repeater drives within the limit at the slow corner, the repeater is taken off again, the edge
+keeps the repeaters it has, the notes of the planner's printed summary name the wire ("no free site splits the N
+um of wire to PIN"), and every entry out of tolerance without an earlier reason is flagged ``channel_capacity``. Before this
+rule a probe with cells blocked over 180 um of a 200 um channel piled 130 repeaters on the two sides of the
+stretch and put the entries 1.6 to 2.3 ns late against a 1 ns cap. Then, wherever it
 costs no insertion beyond the cap, every net is brought to 85 % of the transition limit and every entry into its
 window. The margin is for what the model leaves out. On an earlier a1 run the chip read 67.8 ps at the end of a
 trunk net that the plan had at 60.9 ps, because of coupling to neighbours and the spacing rule that global

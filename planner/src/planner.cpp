@@ -140,9 +140,24 @@ bool Planner::repairElectrical(bool entryWindow) {
             const std::string& role = network.cells[driverCell].role;
             if (role != "launch" && role.rfind("repeater", 0) != 0) continue;
             int count = static_cast<int>(trunk_->nodes[edge].repeaterNodes.size());
+            double span = trunk_->longestSpanUm(edge);
             trunk_->changeRepeaters(edge, count + 1);
             if (static_cast<int>(trunk_->nodes[edge].repeaterNodes.size()) <= count) {
                 waivedRepeaters_.insert(edge);
+                continue;
+            }
+
+            // Where cells are blocked along the route, the new repeater slides to a free site beside the others
+            // and leaves the longest wire as it was. When that wire is too long for one stage, the repeater is
+            // taken off again and the channel is reported.
+            if (trunk_->longestSpanUm(edge) >= span - 1e-6 && trunk_->repeaterSlew(span) > limit) {
+                trunk_->changeRepeaters(edge, count);
+                waivedRepeaters_.insert(edge);
+                const TreeNode& node = trunk_->nodes[edge];
+                std::ostringstream text;
+                text << "no free site splits the " << std::fixed << std::setprecision(1) << span << " um of wire to "
+                     << (node.sink >= 0 ? problem_.sinks[node.sink].pin : std::string("a merge point"));
+                trunk_->channelProblems.push_back(text.str());
                 continue;
             }
             lastRepair_ = edge;

@@ -1261,6 +1261,25 @@ double Trunk::wireBelow(int nodeIndex) const {
     return length;
 }
 
+double Trunk::longestSpanUm(int nodeIndex) const {
+    const TreeNode& node = nodes[nodeIndex];
+    Point last = graph_.centre(nodes[node.parent].graphNode);
+    long long longest = 0;
+    for (int stop : node.repeaterNodes) {
+        Point next = graph_.centre(stop);
+        longest = std::max(longest, manhattan(last, next));
+        last = next;
+    }
+    longest = std::max(longest, manhattan(last, graph_.centre(node.graphNode)) + node.stubDbu);
+    return problem_.micrometres(longest);
+}
+
+double Trunk::repeaterSlew(double lengthUm) const {
+    const CandidateCell& candidate = problem_.candidates[repeaterCell_];
+    const LibertyPin* input = libraries_.cell(slowCorner, candidate.name).pin(candidate.input);
+    return stageSlew(repeaterCell_, lengthUm, input ? input->riseCapacitance : 1.0, slowCorner);
+}
+
 std::vector<int> Trunk::edgesAbove(int nodeIndex) const {
     std::vector<int> result;
     for (int n = nodeIndex; n >= 0 && nodes[n].parent >= 0; n = nodes[n].parent) result.push_back(n);

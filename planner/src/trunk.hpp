@@ -120,6 +120,10 @@ public:
     double hangingPins(int node, const std::string& corner) const;
     // Wire of an edge and everything below it, in um.
     double wireBelow(int node) const;
+    // Longest stretch of an edge between two of its cells, or between a cell and the edge's ends, in um.
+    double longestSpanUm(int node) const;
+    // Slew at the slow corner at the end of a wire that the repeater master drives into another repeater.
+    double repeaterSlew(double lengthUm) const;
     // Tree edges above a node including its own edge.
     std::vector<int> edgesAbove(int node) const;
     int edgeInputPin(int node) const { return edgeInputPin_.count(node) ? edgeInputPin_.at(node) : -1; }

@@ -244,9 +244,16 @@ int main(int argc, char** argv) {
             network.pins[net.driver].net = static_cast<int>(n);
             for (int load : net.loads) network.pins[load].net = static_cast<int>(n);
         }
-        // A start net that the change list leaves alone runs straight from its driver to each load in turn.
+        // A start net that the change list leaves alone runs straight from its driver to each load in turn. A port
+        // without a location sits at its first load, as the planner takes it.
         for (auto& net : network.nets) {
             if (!net.route.empty()) continue;
+            const NetworkPin& driver = network.pins[net.driver];
+            bool unplaced = driver.role == PinRole::Port && driver.cell < 0 && !problem.port(driver.name);
+            if (unplaced && !net.loads.empty()) {
+                net.route.push_back(network.pinLocation(problem, net.loads.front()));
+                continue;
+            }
             net.route.push_back(network.pinLocation(problem, net.driver));
             for (int load : net.loads) {
                 Point next = network.pinLocation(problem, load);
