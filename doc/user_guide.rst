@@ -674,8 +674,10 @@ give an entry row its reason.
      - The entry is within tolerance in another mode, and one trunk cannot satisfy both.
      - Nothing if the pairs are within target.
    * - ``channel_capacity``
-     - The planner found a channel or route without room for the trunk it wanted.
-     - Widen the channel or move a keep-out, then export again.
+     - The planner found a channel or route without room for the trunk it wanted, or a stretch of blocked cells
+       that no repeater can split; the plan's notes then say "no free site splits the N um of wire to PIN".
+     - Widen the channel or move a keep-out, then export again. A net named in such a note stays above the
+       clock transition limit.
    * - ``slew_floor``
      - The entry's slew in the planner's model lies outside the entry slew window on either edge at the slow
        corner, or above its top at any corner. The plan flags an entry outside the window at the slow corner

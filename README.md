@@ -50,7 +50,10 @@ All 32 bars are met on the full-size chip. `make full ARRANGEMENT=a1 TOP_THREADS
 clone at commit 1228b4a (`runs/trunk-a1.md`) in 50.2 minutes, without `KCTS_ALLOW_UNEXPLAINED`. It rebuilt the
 frozen baseline (`runs/baseline-a1.md`) as the same database: 120,514 cells, 26 memories, core period 1140 ps,
 worst slack -83.5 ps (7.3 %), with a 320 ps data transition limit in both top SDCs. The figures below are from that
-run, judged by `flow/judge` in fresh `sta` processes. Commits after 1228b4a change only documents and run records.
+run, judged by `flow/judge` in fresh `sta` processes. After 1228b4a, f89b91a changed the planner's repair where blocked
+cells leave no site for a repeater and `kcts-retime`'s start of an unplaced port; with it the a1 and r1 problems
+plan to the same change lists as in the release run. The other later commits change documents, tests and run
+records only.
 
 | bar (func slow / func fast / test slow / test fast) | baseline | trunk | status |
 |---|---|---|---|
@@ -107,4 +110,4 @@ What is met and what is open:
 | planned slew margin | The 85 % planned limit is not assured on the chip (worst clock slew 54.5 ps at 1228b4a, inside `g_coder0`). |
 | bypass mux selects | Replay buffers the inputs of moved cells that carry no clock (on a1 the bypass mux's two selects, 3 buffers each). The buffers stand on an L-shaped way from the cell to the driver, slid out of partitions, and are legalised with the trunk; the detailed placer may move them further in a full channel. The rule looks only at the driver's position, not at the net's other loads, and the nets are routed later by the top flow as signal nets. The planner does not count the buffers in its plan. |
 | replay's neighbour allowance | Replay raises each trunk net's extracted capacitance to the wire figures for its route. No test plants a case for it; it runs on r1 in CI and on a1. A net whose extraction is above the figure keeps its own, as most pad nets under 1 um do. |
-| channel blocked for cells | A probe with cells blocked over most of a 200 um channel (`entry_repeater_master`'s problem, not committed) gave 193 BUFx16f repeaters piled at both ends and an entry arrival above the insertion cap, flagged only `corner_conflict` and `legalisation_shift`; in the same problem `kcts-retime` reads 82 ps at the root buffer's input. Neither was traced. |
+| channel blocked for cells | A probe with cells blocked over 180 um of a 200 um channel (`entry_repeater_master`'s problem) piled 130 repeaters on the two sides of the stretch and put the entries 1.6 to 2.3 ns late against a 1 ns cap, flagged only `corner_conflict` and `legalisation_shift`. Since f89b91a a repeater that does not shorten its edge's longest wire is not kept, and the plan names the wire in its notes and flags `channel_capacity`: the probe now plans 3 repeaters with entries at 244 ps, and the crossing net stays at 124 ps of slew, above the limit, since no legal plan can split it. Left open: the merge point of such a channel moves to the free node beside the far partition, so the trunk crosses twice; `channel_capacity` goes to every out-of-tolerance entry of the chip, not only those below the blocked edge; and no flag names an insertion above the cap, which only the summary shows. |
