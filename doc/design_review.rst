@@ -257,3 +257,12 @@ that covers each row. A row whose test does not exist yet says so.
        reason.
      - r1 and a1 replanned with the same cells, nets and predictions and the new flags; the CI rehearsal and the
        release run at 1228b4a
+   * - D19
+     - A repeater planned where cells are blocked slid along the route to the nearest free site without limit, and
+       the electrical repair added one more for each net still above the limit until its attempts ran out. A probe
+       with cells blocked over 180 um of a 200 um channel got 130 repeaters piled on the two sides of the stretch,
+       entries 1.6 to 2.3 ns late against a 1 ns cap, and no ``channel_capacity`` flag.
+     - medium
+     - A new repeater is kept only if it shortens its edge's longest wire; otherwise the edge is left as it is, the
+       wire is named in the notes and out-of-tolerance entries are flagged ``channel_capacity``.
+     - Unit test ``blocked_channel``; a1 and r1 replanned to the same change lists

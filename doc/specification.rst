@@ -676,7 +676,7 @@ where cells are blocked slides along the route to the nearest free site, so a ne
 shortens the longest wire of its edge between two of its cells or its ends. Where it does not, and that wire is
 longer than one repeater drives within the limit at the slow corner, the repeater is taken off again, the edge
 keeps the repeaters it has, the notes of the planner's printed summary name the wire ("no free site splits the N
-um of wire to PIN"), and every entry out of tolerance without an earlier reason is flagged ``channel_capacity``. Before this
+um of wire to PIN", or "to a merge point" for an edge that ends at one), and every entry out of tolerance without an earlier reason is flagged ``channel_capacity``. Before this
 rule a probe with cells blocked over 180 um of a 200 um channel piled 130 repeaters on the two sides of the
 stretch and put the entries 1.6 to 2.3 ns late against a 1 ns cap. Then, wherever it
 costs no insertion beyond the cap, every net is brought to 85 % of the transition limit and every entry into its

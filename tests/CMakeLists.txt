@@ -23,7 +23,8 @@ set(UNIT_TESTS
   threads_same_plan
   entry_slew_window
   planned_slew_limit
-  entry_repeater_master)
+  entry_repeater_master
+  blocked_channel)
 set(UNIT_ENVIRONMENT KCTS_PLAN=${KCTS_PLAN} KCTS_TEST_WORK=${KCTS_BUILD}/tests/unit)
 
 foreach(test ${UNIT_TESTS})
