@@ -71,7 +71,7 @@ What is met and what is open:
 |---|---|
 | first release: full trunk in both modes on a1 | all 32 bars met at 1228b4a; release 1.0 is not declared, because the items marked open below are |
 | `make full ARRANGEMENT=a1` from a clean checkout | met at 1228b4a (50.2 minutes) |
-| a reason for every entry left out of balance | met: no unexplained row on a1 (152 rows) or on r1 in the CI rehearsal at 1228b4a |
+| a reason for every entry left out of balance | met: no unexplained row on a1 (152 rows) or on r1 in the CI rehearsals at 1228b4a and f97e2e9 |
 | planned entry arrivals within 5 ps of replay and 10 ps of the chip | open: 71 and 64 of the 72 partition-entry rows (`make top-accuracy`); every miss against the chip is `g_coder2` |
 | entry slew window at every entry | open: held in the plan and in replay's report at 8 of 9 entries (`g_pipe3` 16.9 ps, `slew_floor`); on the chip `g_coder2` reads 48.0 ps at slow |
 | legal placement, logic kept | met: signoff's placement, routing and grid pass on both tops and frozen on the trunk; antenna N/A (the kit has no antenna rules) |
@@ -79,7 +79,7 @@ What is met and what is open:
 | LVS and static IR drop of the trunk top | LVS 6 of 7 items (signoff's wells rule, see known issues); IR drop 24.5 % against the top's 3.5 % share, open |
 | user guide | `doc/user_guide.rst`, figures from the release run |
 | second release: a2 and the netlist drop | not started |
-| CI of about twenty minutes | met: the last landing passed CI in 638 s; a rehearsal from a clean clone at 1228b4a passed in 786 s |
+| CI of about twenty minutes | met: the last landing passed CI in 638 s; rehearsals from clean clones passed at 1228b4a in 786 s (beside the release run) and at f97e2e9 in 634 s |
 
 ## Known issues
 
@@ -93,7 +93,7 @@ What is met and what is open:
 | partition clock slews | The partition flow buffers long clock wires and upsizes clock drivers after the tree to hold 48 ps, and the tree is not balanced again, so imgpipe's internal insertion spread grew from 26 to 68 ps. |
 | trunk routing rule | Only the spacing is doubled, because the kit's width tables allow no width between the minimum and five times it. The global router may drop the rule on a congested net, and signoff holds such nets to the LEF spacing only. |
 | planner near the floor | With targets 1 to 5.5 ps above the floor, 16 development variants miss by at most 1.9 ps, and by 4.3 ps in one case 1 ps above the floor; pad steps below 15 to 25 ps do not exist in the library. |
-| CI time | The last landing passed CI in 638 s. Rehearsals of `.ci/run` from clean clones with an empty HOME passed at 6bdc226 in 718 s and at 1228b4a in 786 s, the second beside a release run, with the reduced chip as the long pole (706 and 771 s). |
+| CI time | The last landing passed CI in 638 s. Rehearsals of `.ci/run` from clean clones with an empty HOME passed at 6bdc226 in 718 s, at 1228b4a in 786 s beside a release run, and at f97e2e9 in 634 s, with the reduced chip as the long pole (706, 771 and 621 s). |
 | reduced chip in CI | The reduced partitions and the r1 top stop after global routing and take parasitics estimated on the global routes; only the trunk nets are routed in detail and extracted, by replay. Full size routes and extracts. |
 | DRC, LVS and IR drop | Run on the routed tops of 1228b4a (`runs/trunk-a1.md`; the trunk top checked was routed in the working checkout from the same change list and is the same file as the release run's, MD5 44f2a504). signoff's drc passes both with stock-rule markers only, on 185 of 924 windows drawn from each top's wiring. The flow's deck tests V5.M6.AUX.2 for flush vertical edges under the horizontal M6, so it flags every V5, power grid included, and signoff counts those markers as stock ones. On the 165 windows both runs drew, the trunk then has 111 more of them, 2 more M4.S.5 and 4 more M5.S.5. `make signoff-rules` counts the three rules over the whole die with V5.M6.AUX.2 on horizontal edges: M4.S.5 594 baseline, 588 trunk; M5.S.5 20, 32; V5.M6.AUX.2 0, 0. So the trunk top has 12 more M5.S.5 marker edges, as at d828bb7, and the bar of no new DRC marker is missed there. They come from the detailed router's line-end patches and staggered via pads on adjacent tracks between two signal nets. Extending or trimming those line ends removed all of them on both tops in a trial on the GDS alone at d828bb7, which would have to be built as a database step after routing in both flows, with the baseline built and frozen again; it was not built. LVS passes all but signoff's wells rule, which counts only the top's own tap cell (tried again with signoff 1.6d at 1228b4a, same result; `signoff/wells.py` counts the LVT tap too and finds no untied well among 393,903). Static IR drop of the trunk top is 24.5 % against the top's 3.5 % share, since the top's grid is M6 straps fed from the die's edge; the tool does not change the grid, and the test chip's grid was not rebuilt. The partitions were not checked, and the flow's `make lvs` fails as installed. |
 | clock wire figures | `flow/top/rc.tcl` (clock wires) and `flow/top/trunk_rc.tcl` (the trunk's layers) were fitted by `make top-rc-fit` on the a1 tops of 9a4133b and are not refitted per run. The baseline's func skew rose from 272.7 / 161.4 to 335.0 / 195.7 ps when its tree was built with the new clock figure, which was not traced. |
