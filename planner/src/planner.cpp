@@ -17,11 +17,9 @@
 namespace kcts {
 
 namespace {
+
 // Band below the tolerance in which a planned entry is still flagged
 constexpr double kFlagGuardPs = 1.5;
-}  // namespace
-
-namespace {
 
 double directionWeight(const WireModel& wires, const std::string& corner, bool horizontal) {
     const WireCorner& wire = wires.corner(corner);

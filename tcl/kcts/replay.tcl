@@ -434,7 +434,7 @@ proc kcts::check_changes {command block tech problem changes clock_nets} {
       fail 31 "$command: predicted pin [dict get $item pin] does not exist"
     }
   }
-  return [dict create new_cells $new_cells moves $moves nets $nets shifts {}]
+  return [dict create new_cells $new_cells moves $moves nets $nets selects {} shifts {}]
 }
 
 # widths in um that the layer's LEF58 width table allows in its preferred
@@ -693,16 +693,16 @@ proc kcts::undo_edits {block plan} {
 proc kcts::select_repeaters {block problem plan clock_nets} {
   variable select_reach_um
   variable select_spacing_um
+  set result [dict create]
+  if {![dict size [dict get $plan moves]]} {
+    return $result
+  }
   set best ""
   foreach cell [dict get $problem library cells] {
     if {[dict get $cell role] ne "buffer"} continue
     if {$best eq "" || [dict get $cell width_sites] < [dict get $best width_sites]} {
       set best $cell
     }
-  }
-  set result [dict create]
-  if {![dict size [dict get $plan moves]]} {
-    return $result
   }
   if {$best eq ""} {
     error "the problem lists no buffer"
@@ -711,6 +711,7 @@ proc kcts::select_repeaters {block problem plan clock_nets} {
   if {$master eq "NULL"} {
     error "the database has no master [dict get $best name]"
   }
+  set width [$master getWidth]
   set dbu [$block getDbUnitsPerMicron]
   set keep_out {}
   foreach inst [$block getInsts] {
@@ -758,7 +759,6 @@ proc kcts::select_repeaters {block problem plan clock_nets} {
           error "cell $cell_name could not be created"
         }
         lassign [lindex $points $k] px py
-        set width [$master getWidth]
         $buffer setLocation [expr {int($px - $width / 2)}] [expr {int($py)}]
         $buffer setPlacementStatus PLACED
         [$buffer findITerm [dict get $best input]] connect $feed
@@ -837,7 +837,7 @@ proc kcts::leg_point {x0 y0 x1 y1 t order core} {
 # the other cells their placement status back. Returns each cell's shift in DBU.
 proc kcts::legalize {block plan} {
   set ours [concat [dict keys [dict get $plan new_cells]] [dict keys [dict get $plan moves]] \
-    [expr {[dict exists $plan selects] ? [dict keys [dict get $plan selects]] : {}}]]
+    [dict keys [dict get $plan selects]]]
   set before [dict create]
   foreach name $ours {
     dict set before $name [[$block findInst $name] getLocation]
@@ -1347,12 +1347,10 @@ proc kcts::latency_report {block problem changes changes_path results modes corn
       routed_um [json_number $routed_um]]
   }
   set selects_json {}
-  if {[dict exists $plan selects]} {
-    dict for {name item} [dict get $plan selects] {
-      lassign [[$block findInst $name] getLocation] x y
-      lappend selects_json [json::write object name [json_text $name] master [json_text [dict get $item master]] \
-        net [json_text [dict get $item net]] pin [json_text [dict get $item pin]] origin [json_numbers [list $x $y] 0]]
-    }
+  dict for {name item} [dict get $plan selects] {
+    lassign [[$block findInst $name] getLocation] x y
+    lappend selects_json [json::write object name [json_text $name] master [json_text [dict get $item master]] \
+      net [json_text [dict get $item net]] pin [json_text [dict get $item pin]] origin [json_numbers [list $x $y] 0]]
   }
   return [json::write object format [json_text kcts-latency-report] version 4 \
     design [json_text [$block getName]] changes_digest [json_text [file_digest $changes_path]] \

@@ -356,17 +356,7 @@ set body [string map [list @NETLIST@ [list [file join $session::case tinygate.v]
   design::read_liberty_corner slow
   read_verilog @NETLIST@
   link_design tinygate
-  initialize_floorplan -die_area {0 0 120 90} -core_area {1.08 1.08 118.8 88.92} -site asap7sc7p5t
-  source [file join [design::platform] openRoad make_tracks.tcl]
-
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  foreach {name x y orient} {p0 12.096 8.64 R0 p1 86.4 8.64 MY c0 49.248 51.84 MX} {
-    set inst [$block findInst $name]
-    $inst setOrient $orient
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
-    $inst setPlacementStatus FIRM
-  }
+  design::place_partitions
   design::place_row_cell u_div 44.28 40.5
   design::place_row_cell u_gate 40.5 40.5
   design::place_row_cell u_en_seen 3.24 3.24

@@ -44,6 +44,17 @@ proc design::build {odb} {
   read_liberty_corner slow
   read_verilog [file join $case tinytop.v]
   link_design tinytop
+  place_partitions
+  place_row_cell u_div 44.28 40.5
+
+  place_pin -pin_name clk -layer M4 -location {0.1 45.036} -pin_size {0.2 0.048}
+  place_pin -pin_name din -layer M4 -location {0.1 20.172} -pin_size {0.2 0.048}
+  place_pin -pin_name dout -layer M4 -location {119.9 70.908} -pin_size {0.2 0.048}
+  write_db $odb
+}
+
+# Floorplan of the tiny case with its partitions p0, p1 and c0 fixed, for a linked top
+proc design::place_partitions {} {
   initialize_floorplan -die_area {0 0 120 90} -core_area {1.08 1.08 118.8 88.92} -site asap7sc7p5t
   source [file join [platform] openRoad make_tracks.tcl]
 
@@ -55,12 +66,6 @@ proc design::build {odb} {
     $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $inst setPlacementStatus FIRM
   }
-  place_row_cell u_div 44.28 40.5
-
-  place_pin -pin_name clk -layer M4 -location {0.1 45.036} -pin_size {0.2 0.048}
-  place_pin -pin_name din -layer M4 -location {0.1 20.172} -pin_size {0.2 0.048}
-  place_pin -pin_name dout -layer M4 -location {119.9 70.908} -pin_size {0.2 0.048}
-  write_db $odb
 }
 
 # Put a standard cell at the site nearest (X, Y) um, in its row's orientation
