@@ -22,6 +22,10 @@ SIGNOFF_PART_GDS = $(SIGNOFF_PART)/$(1)/results/asap7/$(1)/base/6_final.gds
 .PHONY: top-signoff top-gds signoff-layout signoff-drc signoff-compare signoff-lvs signoff-ir signoff-rules
 
 # GDS
+# The detailed router does not know the deck's parallel run rules, so the
+# top's own M4 and M5 line ends that they mark are lengthened after the
+# stream. Only metal is added, because signoff's LVS wants every shape of
+# the database in the GDS.
 SIGNOFF_GDS_DIR = $(SIGNOFF_OUT)/gds/$(ARRANGEMENT)-$(FLOW)
 SIGNOFF_GDS = $(SIGNOFF_GDS_DIR)/imgchip.gds
 SIGNOFF_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
@@ -31,7 +35,7 @@ SIGNOFF_KIT_GDS = $(TOP_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(TOP_PLATFOR
 
 top-gds:
 	@mkdir -p $(SIGNOFF_GDS_DIR)
-	@rm -f $(SIGNOFF_GDS)
+	@rm -rf $(SIGNOFF_GDS) $(SIGNOFF_GDS_DIR)/line_ends
 	@echo "signoff: stream $(SIGNOFF_GDS)"
 	@GDS_IN=$(SIGNOFF_TOP)/final.odb GDS_DEF=$(SIGNOFF_GDS_DIR)/imgchip.def \
 	  openroad -no_init -exit -threads 1 $(ROOT)/flow/top/gds.tcl > $(SIGNOFF_GDS_DIR)/def.log 2>&1 \
@@ -43,6 +47,10 @@ top-gds:
 	  -rd out=$(SIGNOFF_GDS) > $(SIGNOFF_GDS_DIR)/stream.log 2>&1 \
 	  || { tail -5 $(SIGNOFF_GDS_DIR)/stream.log; exit 1; }
 	@grep "^\[" $(SIGNOFF_GDS_DIR)/stream.log
+	@$(PYTHON_EXE) $(ROOT)/flow/top/line_ends.py $(SIGNOFF_GDS) --top imgchip --deck $(SIGNOFF_DECK) \
+	  --work $(SIGNOFF_GDS_DIR)/line_ends --threads $(SIGNOFF_CORES) > $(SIGNOFF_GDS_DIR)/line_ends.log 2>&1 \
+	  || { tail -5 $(SIGNOFF_GDS_DIR)/line_ends.log; rm -f $(SIGNOFF_GDS); exit 1; }
+	@grep "^\[" $(SIGNOFF_GDS_DIR)/line_ends.log
 
 # signoff's checks, each with its own output folder
 SIGNOFF_CONFIG = $(ROOT)/signoff/$(if $(filter trunk,$(FLOW)),imgchip-trunk,imgchip-top).toml

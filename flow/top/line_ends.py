@@ -1,0 +1,307 @@
+# Line ends of the top's own M4 and M5 wiring, lengthened to the deck's parallel run rule
+
+import argparse
+import collections
+import math
+import os
+import re
+import subprocess
+import sys
+import xml.etree.ElementTree as ElementTree
+
+import klayout.db as db
+import klayout.rdb as rdb
+
+LAYERS = ("m3", "v3", "m4", "v4", "m5", "v5", "m6")
+SECTIONS = ("V3", "M4", "M5", "V4", "V5")
+METALS = {"m4": ("M4.S.5", ("v3", "v4")), "m5": ("M5.S.5", ("v4", "v5"))}
+WINDOW = 1.5
+
+
+def fail(message):
+    print(f"[ERROR] {message}")
+    sys.exit(1)
+
+
+parser = argparse.ArgumentParser()
+parser.add_argument("gds")
+parser.add_argument("--top", required=True)
+parser.add_argument("--deck", required=True)
+parser.add_argument("--work", required=True)
+parser.add_argument("--threads", default="1")
+arguments = parser.parse_args()
+work = os.path.abspath(arguments.work)
+os.makedirs(work, exist_ok=True)
+
+# Installed deck
+try:
+    text = open(arguments.deck).read()
+    if text.lstrip().startswith("<?xml"):
+        text = ElementTree.fromstring(text).findtext("text") or ""
+except (OSError, ElementTree.ParseError) as error:
+    fail(f"the deck is not readable: {error}")
+
+numbers = {}
+for name in LAYERS:
+    match = re.search(rf"^{name} = input\((\d+), (\d+)\)$", text, re.M)
+    if not match:
+        fail(f"the deck has no layer {name}")
+    numbers[name] = (int(match[1]), int(match[2]))
+inputs = "".join(f"{name} = input{number}\n" for name, number in numbers.items())
+
+pieces = re.split(r"^###\s+(\w+)\s*$", text, flags=re.M)
+sections = dict(zip(pieces[1::2], pieces[2::2]))
+if missing := [name for name in SECTIONS if name not in sections]:
+    fail(f"the deck has no section {', '.join(missing)}")
+window_rules = "".join(sections[name] for name in SECTIONS)
+
+# Parallel run rules
+# Their space, run and track direction are read from the rule itself. M5
+# is turned into M4's frame, so that every track runs along x below.
+rules = {}
+for metal, (rule, cuts) in METALS.items():
+    lines = [line for line in sections[metal.upper()].splitlines() if f'.output("{rule}"' in line]
+    form = r"\.space\(([\d.]+)\.nm, projection\)\.edges\.with_angle\((0|90)\)\.with_length\(0\.\.([\d.]+)\.nm\)"
+    match = re.search(form, lines[0]) if len(lines) == 1 else None
+    if not match:
+        fail(f"the deck has no parallel run rule {rule} of the known form")
+    rules[metal] = dict(name=rule, cuts=cuts, line=lines[0], space=float(match[1]) / 1000, run=float(match[3]) / 1000,
+                        frame=db.Trans() if match[2] == "0" else db.Trans(db.Trans.M45))
+
+
+def run_deck(name, body, gds, cell, mode):
+    script, report, log = (os.path.join(work, name + suffix) for suffix in (".drc", ".lyrdb", ".log"))
+    with open(script, "w") as stream:
+        stream.write(f'source($in_gds, "{cell}")\nreport("line ends", $report_file)\n{mode}\n{body}')
+    if os.path.exists(report):
+        os.remove(report)
+    try:
+        with open(log, "w") as stream:
+            status = subprocess.run(["klayout", "-b", "-r", script, "-rd", f"in_gds={gds}", "-rd", f"report_file={report}"],
+                                    stdout=stream, stderr=subprocess.STDOUT).returncode
+    except OSError as error:
+        fail(f"klayout did not start: {error}")
+    if status or not os.path.exists(report):
+        fail(f"the deck run {script} failed, see {log}")
+
+    database = rdb.ReportDatabase()
+    try:
+        database.load(report)
+    except RuntimeError as error:
+        fail(f"{report} is not readable: {error}")
+    categories = {category.rdb_id(): category.name() for category in database.each_category()}
+    if missing := [rule["name"] for rule in rules.values() if rule["name"] not in categories.values()]:
+        fail(f"{report} has no category {', '.join(missing)}")
+    cells = {each.rdb_id(): each.name() for each in database.each_cell()}
+    markers = []
+    for item in database.each_item():
+        category = categories[item.category_id()]
+        for value in item.each_value():
+            kind = next((kind for kind in ("edge", "edge_pair", "polygon", "box") if getattr(value, f"is_{kind}")()), None)
+            if not kind:
+                fail(f"{report} has a {category} marker of an unknown kind")
+            markers.append((category, cells[item.cell_id()], getattr(value, kind)().to_itype(layout.dbu)))
+    return markers
+
+
+def top_markers(name, gds):
+    body = f"threads({arguments.threads})\n"
+    body += "".join(f"{metal} = input{numbers[metal]}\n{rule['line']}\n" for metal, rule in rules.items())
+    markers = run_deck(name, body, gds, arguments.top, "deep")
+    return {metal: [shape for category, cell, shape in markers if category == rule["name"] and cell == arguments.top]
+            for metal, rule in rules.items()}
+
+
+layout = db.Layout()
+layout.read(arguments.gds)
+if not layout.has_cell(arguments.top):
+    fail(f"{arguments.gds} has no cell {arguments.top}")
+top = layout.cell(arguments.top)
+layers = {name: layout.layer(*number) for name, number in numbers.items()}
+half = round(WINDOW / layout.dbu)
+
+
+def region(name, box):
+    return db.Region(top.begin_shapes_rec_touching(layers[name], box))
+
+
+# The top's own wiring is its own shapes and its vias. Partition and kit
+# cells are never edited.
+def own(name, box):
+    shapes = top.begin_shapes_rec_touching(layers[name], box)
+    while not shapes.at_end():
+        path = shapes.path()
+        if path and (len(path) > 1 or not layout.cell(path[0].cell_inst().cell_index).name.startswith("VIA_")):
+            return False
+        shapes.next()
+    return True
+
+
+# Marker pairs
+# A pair is two edges facing each other on adjacent tracks. Its box is the
+# space between them, in the layout's frame.
+found = top_markers("found", os.path.abspath(arguments.gds))
+pairs, left = [], []
+for metal, edges in found.items():
+    frame, space = rules[metal]["frame"], round(rules[metal]["space"] / layout.dbu)
+    spans = sorted(((min(edge.x1, edge.x2), max(edge.x1, edge.x2), edge.y1) for edge in
+                    (edge.transformed(frame) for edge in edges)))
+    used = set()
+    for first, (x1, x2, y) in enumerate(spans):
+        if first in used:
+            continue
+        used.add(first)
+        partner = next((second for second in range(first + 1, len(spans)) if second not in used
+                        and spans[second][:2] == (x1, x2) and 0 < abs(spans[second][2] - y) <= space), None)
+        if partner is None:
+            left.append((metal, db.Box(x1, y, x2, y).transformed(frame), "no facing edge"))
+            continue
+        used.add(partner)
+        box = db.Box(x1, min(y, spans[partner][2]), x2, max(y, spans[partner][2])).transformed(frame)
+        if not own(metal, box.enlarged(1, 1)):
+            left.append((metal, box, "not the top's own wiring"))
+            continue
+        pairs.append(dict(metal=metal, box=box, center=box.center(), candidates=None, tried=0, refusals=[]))
+print("[INFO] " + ", ".join(f"{rule['name']} {len(found[metal])}" for metal, rule in rules.items())
+      + f" marker edges in the top cell, {len(pairs)} pairs on its own wiring")
+
+
+# Extensions of a pair
+# Each wire that ends at either end of the run is lengthened along its own
+# track until the run is long enough. A line end inside the other wire's
+# span is tried first, since only there does the run grow. Where the new
+# tip would face a tip on an adjacent track, the end is also tried that far
+# past the other tip.
+def candidates(pair):
+    rule = rules[pair["metal"]]
+    frame, run, space = rule["frame"], round(rule["run"] / layout.dbu), round(rule["space"] / layout.dbu)
+    box = pair["box"].transformed(frame)
+    x1, low, x2, high = box.left, box.bottom, box.right, box.top
+    reach = pair["box"].enlarged(4 * run, 4 * run)
+    metal = region(pair["metal"], reach).merged().transformed(frame)
+    cuts = sum((region(cut, reach) for cut in rule["cuts"]), db.Region()).transformed(frame)
+    across = db.Box(x1, low - 2 * run, x2, high + 2 * run)
+    wires = [metal.interacting(db.Region(db.Box(x1, low - 1, x2, low))),
+             metal.interacting(db.Region(db.Box(x1, high, x2, high + 1)))]
+
+    options = []
+    for side, wire in enumerate(wires):
+        section = (wire & db.Region(across)).bbox()
+        band = section.height() + space
+        tips = [edge.x1 for edge in (metal - wire).edges().with_angle(90, False).each()
+                if min(edge.y1, edge.y2) < section.top + band and max(edge.y1, edge.y2) > section.bottom - band]
+        for direction, end in ((1, x2), (-1, x1)):
+            beyond = db.Box(end, section.bottom, end + direction, section.top)
+            if not (wire & db.Region(beyond)).is_empty():
+                continue
+            facing = db.Box(beyond.left, across.bottom, beyond.right, across.top)
+            inner = not (wires[1 - side] & db.Region(facing)).is_empty()
+            shortest = (x1 + run) if direction > 0 else (x2 - run)
+            lengths = {abs(shortest - end): ""}
+            for tip in tips:
+                if 0 < (tip - end) * direction <= abs(shortest - end) + run:
+                    lengths.setdefault((tip - end) * direction + run, " past a tip")
+            for length, past in sorted(lengths.items()):
+                kind = ("inner end" if inner else "outer end") + past
+                extension = db.Box(end, section.bottom, end + direction * length, section.top)
+                added = db.Region(extension) - wire
+                if not (metal - wire).interacting(added).is_empty() or not (cuts & added).is_empty():
+                    pair["refusals"].append(f"{kind} would touch other metal or a via")
+                    continue
+                options.append((not inner, length, len(options), extension.transformed(frame), kind))
+    if not options and not pair["refusals"]:
+        pair["refusals"].append("no line end at the run")
+    return [(extension, kind) for *_, extension, kind in sorted(options)]
+
+
+def window_copy(cell, window, origin, extension=None):
+    for name in LAYERS:
+        shapes = region(name, window) & db.Region(window)
+        if extension and extension[0] == name:
+            shapes += db.Region(extension[1])
+        cell.shapes(cell.layout().layer(*numbers[name])).insert(shapes.moved(origin - window.p1))
+
+
+# Trials
+# Each round tries the next extension of every pair whose window is clear of
+# the windows of the others in the round, so that no two edits of a round
+# can meet. A window is copied before and after the edit and both copies are
+# checked with the deck's own V3, M4, M5, V4 and V5 rules. The edit is kept
+# only if the pair's marker is gone and nothing new is marked.
+pending, edits, rounds, cleared = list(pairs), [], 0, 0
+while pending:
+    chosen = []
+    for pair in pending:
+        if all(max(abs(pair["center"].x - other["center"].x), abs(pair["center"].y - other["center"].y)) > 2 * half
+               for other in chosen):
+            chosen.append(pair)
+    trying = []
+    for pair in chosen:
+        if pair["candidates"] is None:
+            pair["candidates"] = candidates(pair)
+        if pair["tried"] < len(pair["candidates"]):
+            trying.append(pair)
+        else:
+            left.append((pair["metal"], pair["box"], "; ".join(pair["refusals"])))
+            pending.remove(pair)
+    if not trying:
+        continue
+
+    rounds += 1
+    windows = db.Layout()
+    windows.dbu = layout.dbu
+    cell = windows.create_cell("windows")
+    pitch = 2 * half + round(1 / layout.dbu)
+    columns = math.ceil(math.sqrt(2 * len(trying)))
+    origins = [db.Vector(slot % columns * pitch, slot // columns * pitch) for slot in range(2 * len(trying))]
+    for number, pair in enumerate(trying):
+        window = db.Box(pair["center"], pair["center"]).enlarged(half, half)
+        extension = pair["candidates"][pair["tried"]][0]
+        window_copy(cell, window, origins[2 * number])
+        window_copy(cell, window, origins[2 * number + 1], (pair["metal"], extension))
+    path = os.path.join(work, f"round{rounds}.gds")
+    windows.write(path)
+
+    slots = [collections.Counter() for _ in origins]
+    for category, _, shape in run_deck(f"round{rounds}", inputs + window_rules, path, "windows", "flat"):
+        center = shape.bbox().center()
+        slot = center.y // pitch * columns + center.x // pitch
+        if not 0 <= slot < len(slots):
+            fail(f"a {category} marker at {shape} lies outside every window")
+        slots[slot][category, shape.bbox().moved(-origins[slot])] += 1
+
+    for number, pair in enumerate(trying):
+        before, after = slots[2 * number], slots[2 * number + 1]
+        target = pair["box"].moved(-db.Vector(pair["center"]) + db.Vector(half, half))
+        marked = [key for key in before if key[0] == rules[pair["metal"]]["name"] and key[1].touches(target)]
+        extension, kind = pair["candidates"][pair["tried"]]
+        pair["tried"] += 1
+        new = sorted({category.split()[0] for category, _ in after - before})
+        if not marked:
+            cleared += 1
+            pending.remove(pair)
+        elif not new and not any(key in after for key in marked):
+            top.shapes(layers[pair["metal"]]).insert(extension)
+            edits.append((pair["metal"], extension, kind))
+            pending.remove(pair)
+        else:
+            pair["refusals"].append(f"{kind} gives {', '.join(new) if new else 'the same marker'}")
+
+# Log
+for metal, extension, kind in edits:
+    print(f"edit {metal.upper()} {kind} {extension.to_dtype(layout.dbu)}")
+for metal, box, reason in left:
+    print(f"[WARNING] {rules[metal]['name']} left at {box.to_dtype(layout.dbu)}: {reason}")
+kinds = collections.Counter(kind for *_, kind in edits)
+print(f"[INFO] {len(edits)} edits in {rounds} rounds ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}), "
+      f"{cleared} pairs cleared by another edit, {len(left)} left")
+
+# Edited GDS, checked again
+output = os.path.join(work, "edited.gds")
+save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(output, save)
+remaining = top_markers("left", output)
+print("[INFO] " + ", ".join(f"{rule['name']} {len(remaining[metal])}" for metal, rule in rules.items())
+      + " marker edges left in the top cell")
+os.replace(output, arguments.gds)
