@@ -3,6 +3,7 @@
 #include "errors.hpp"
 
 #include <algorithm>
+#include <array>
 #include <atomic>
 #include <cmath>
 #include <exception>
@@ -263,50 +264,6 @@ PiModel reduceLine(double resistance, double capacitance, double load, double dr
     return model;
 }
 
-// The far capacitance counts as far as it charges within the first 70 % of the driver's ramp. The figure was fitted
-// against the timer on the a1 trunk's own RC, where the whole ramp gave strong launches on long wires 3 to 5 ps too
-// much output slew and the entries 3 to 9 ps too late.
-double effectiveCapacitance(const PiModel& model, double driverSlew) {
-    double tau = model.resistance * model.farCapacitance * 1e-3;  // ohm * fF = 1e-3 ps
-    double ramp = std::max(0.7 * driverSlew / 0.8, 1e-6);
-    if (tau < 1e-9) return model.nearCapacitance + model.farCapacitance;
-    double shielding = 1.0 - (tau / ramp) * (1.0 - std::exp(-ramp / tau));
-    return model.nearCapacitance + model.farCapacitance * shielding;
-}
-
-// Waveform at the driver pin when the driver, a ramp behind a resistance fitted to the table at the effective
-// capacitance, charges the pi model. The far capacitance charges late through the wire, which stretches the top of
-// the waveform, so the pin slew exceeds the table's slew at the effective capacitance on long wires. Against the
-// timer's own effective-capacitance delay calculator on the same RC this brings load slews within a few percent.
-void shapePin(const TimingArc& arc, Edge edge, double inputSlew, double ceff, const PiModel& pi, DriverTiming& drive) {
-    drive.shaped = false;
-    if (pi.farCapacitance < 1e-3 || pi.resistance < 1e-6) return;
-    double step = std::max(0.5, 0.1 * ceff);
-    double slewSlope = (arc.transition(edge, inputSlew, ceff + step) - arc.transition(edge, inputSlew, std::max(0.0, ceff - step))) /
-                       (ceff + step - std::max(0.0, ceff - step));
-    // Drive resistance in kohm from the slope of the table's slew, ln 9 time constants for the slew of one pole
-    double resistance = std::max(slewSlope, 0.0) / std::log(9.0);
-    if (resistance <= 1e-6) return;
-
-    // Ramp length that gives the table's slew into the effective capacitance, by the root-sum-square rule of one pole
-    double poleSlew = std::log(9.0) * resistance * ceff;
-    double rampSlew = drive.slew > poleSlew ? std::sqrt(drive.slew * drive.slew - poleSlew * poleSlew) : 0.0;
-
-    // Step response at the pin, 1 + k1 exp(l1 t) + k2 exp(l2 t), from the two poles of the driven pi model
-    double c1 = std::max(pi.nearCapacitance, 1e-3), c2 = pi.farCapacitance, wire = pi.resistance * 1e-3;  // fF, kohm
-    double a11 = -(1.0 / resistance + 1.0 / wire) / c1, a12 = 1.0 / (wire * c1);
-    double a21 = 1.0 / (wire * c2), a22 = -1.0 / (wire * c2);
-    double trace = a11 + a22, determinant = a11 * a22 - a12 * a21;
-    double root = std::sqrt(std::max(trace * trace / 4.0 - determinant, 0.0));
-    double l1 = trace / 2.0 + root, l2 = trace / 2.0 - root;
-    if (std::fabs(l1 - l2) < 1e-12 || l1 >= 0.0 || l2 >= 0.0) return;
-    drive.shaped = true;
-    drive.ramp = std::max(rampSlew / 0.8, 1e-6);
-    drive.poles = {l1, l2};
-    drive.residues = {(1.0 / (resistance * c1) + l2) / (l1 - l2), 0.0};
-    drive.residues[1] = -1.0 - drive.residues[0];
-}
-
 // Time at which a ramp of a length through a system of step response 1 + sum k exp(l t) crosses each level
 struct Response {
     double ramp = 1e-6;
@@ -330,6 +287,14 @@ struct Response {
         }
         return 0.5 * (low + high);
     }
+
+    // Charge of a unit-slope source by time t, times its resistance
+    double charge(double t) const {
+        double total = 0.0;
+        for (std::size_t i = 0; i < poles.size(); ++i)
+            total += residues[i] * (t / poles[i] - std::expm1(poles[i] * t) / (poles[i] * poles[i]));
+        return total;
+    }
 };
 
 Response pinResponse(const DriverTiming& drive) {
@@ -340,22 +305,178 @@ Response pinResponse(const DriverTiming& drive) {
     return response;
 }
 
+// Pin step response behind a source resistance in kohm. Without near capacitance the pin has one pole and a zero,
+// and the second term stays empty.
+Response piStep(double source, const PiModel& pi) {
+    Response response;
+    double near = pi.nearCapacitance, far = pi.farCapacitance, wire = pi.resistance * 1e-3;  // fF, kohm
+    if (near < 1e-3 * far) {
+        double pole = -1.0 / ((source + wire) * far);
+        response.poles = {pole, pole};
+        response.residues = {-source / (source + wire), 0.0};
+        return response;
+    }
+    double a11 = -(1.0 / source + 1.0 / wire) / near, a12 = 1.0 / (wire * near);
+    double a21 = 1.0 / (wire * far), a22 = -1.0 / (wire * far);
+    double trace = a11 + a22, determinant = a11 * a22 - a12 * a21;
+    double root = std::sqrt(std::max(trace * trace / 4.0 - determinant, 0.0));
+    double l1 = trace / 2.0 + root, l2 = trace / 2.0 - root;
+    double k1 = (1.0 / (source * near) + l2) / (l1 - l2);
+    response.poles = {l1, l2};
+    response.residues = {k1, -1.0 - k1};
+    return response;
+}
+
+// Ramp from time zero through one RC
+double rampOnCapacitance(double t, double length, double timeConstant) {
+    auto integral = [&](double x) { return x <= 0.0 ? 0.0 : x + timeConstant * std::expm1(-x / timeConstant); };
+    return (integral(t) - integral(t - length)) / length;
+}
+
+// Source ramp in ps and effective capacitance
+struct Source {
+    double start = 0.0, length = 0.0, capacitance = 0.0;
+};
+
+// Newton's method with a numerical Jacobian. A residual outside the model's range fails the solve, as in the timer.
+template <std::size_t N, typename Residuals>
+bool solveNewton(std::array<double, N>& x, Residuals residuals) {
+    for (int iteration = 0; iteration < 50; ++iteration) {
+        std::array<double, N> value{};
+        if (!residuals(x, value)) return false;
+
+        // Backward differences, so the capacitance may start at the total
+        std::array<std::array<double, N + 1>, N> system{};
+        for (std::size_t j = 0; j < N; ++j) {
+            std::array<double, N> moved = x, shifted{};
+            double step = 1e-6 * std::max(std::fabs(x[j]), 1e-3);
+            moved[j] -= step;
+            if (!residuals(moved, shifted)) return false;
+            for (std::size_t i = 0; i < N; ++i) system[i][j] = (value[i] - shifted[i]) / step;
+        }
+        for (std::size_t i = 0; i < N; ++i) system[i][N] = -value[i];
+
+        // Elimination with partial pivoting
+        for (std::size_t column = 0; column < N; ++column) {
+            std::size_t pivot = column;
+            for (std::size_t row = column + 1; row < N; ++row)
+                if (std::fabs(system[row][column]) > std::fabs(system[pivot][column])) pivot = row;
+            if (std::fabs(system[pivot][column]) < 1e-300) return false;
+            std::swap(system[column], system[pivot]);
+            for (std::size_t row = column + 1; row < N; ++row) {
+                double factor = system[row][column] / system[column][column];
+                for (std::size_t k = column; k <= N; ++k) system[row][k] -= factor * system[column][k];
+            }
+        }
+
+        // Back substitution
+        std::array<double, N> change{};
+        for (std::size_t row = N; row-- > 0;) {
+            double sum = system[row][N];
+            for (std::size_t k = row + 1; k < N; ++k) sum -= system[row][k] * change[k];
+            change[row] = sum / system[row][row];
+        }
+
+        bool converged = true;
+        for (std::size_t j = 0; j < N; ++j) {
+            if (std::fabs(change[j]) > 1e-7 * std::max(std::fabs(x[j]), 1e-3)) converged = false;
+            x[j] += change[j];
+        }
+        if (converged) {
+            std::array<double, N> check{};
+            return residuals(x, check);
+        }
+    }
+    return false;
+}
+
+// The driver is a ramp behind its resistance, found as the timer's effective-capacitance calculator finds it (Dartu,
+// Menezes and Pileggi, Performance Computation for Precharacterized CMOS Gates with RC Loads, IEEE Transactions on
+// CAD, May 1996, equations 12 to 14, with the 10 % point in place of 20 %). Into the effective capacitance the ramp
+// crosses 10 % and 50 % when the table says, and it puts as much charge there as into the pi model.
+bool solveSource(const TimingArc& arc, Edge edge, double inputSlew, double resistance, const Response& pin, double total,
+                 double startCapacitance, Source& source) {
+    auto residuals = [&](const std::array<double, 3>& x, std::array<double, 3>& value) {
+        double start = x[0], length = x[1], capacitance = x[2];
+        if (capacitance <= 0.0 || capacitance > total || length <= 0.0) return false;
+        double delay = arc.delay(edge, inputSlew, capacitance), slew = arc.transition(edge, inputSlew, capacitance);
+        if (slew <= 0.0) return false;
+
+        // Crossings at the table's times
+        double timeConstant = resistance * capacitance;
+        value[0] = rampOnCapacitance(delay - 0.5 * slew - start, length, timeConstant) - 0.1;
+        value[1] = rampOnCapacitance(delay - start, length, timeConstant) - 0.5;
+
+        // The charges are compared over the table's slew, cut at 140 % of the ramp as the timer cuts it.
+        double window = std::min(slew / 0.8, 1.4 * length);
+        Response lumped;
+        lumped.poles = {-1.0 / timeConstant};
+        lumped.residues = {-1.0};
+        value[2] = (pin.charge(window) - lumped.charge(window)) / (resistance * window * length);
+        return true;
+    };
+    double slew = arc.transition(edge, inputSlew, startCapacitance);
+    double length = slew / 0.8;
+    double start = arc.delay(edge, inputSlew, startCapacitance) - std::log(2.0) * resistance * startCapacitance - 0.5 * length;
+    std::array<double, 3> x{start, length, startCapacitance};
+    if (!solveNewton(x, residuals)) return false;
+    source = Source{x[0], x[1], x[2]};
+    return true;
+}
+
+// Source ramp into the far capacitance alone
+bool solveFarSource(const TimingArc& arc, Edge edge, double inputSlew, double resistance, double far, Source& source) {
+    double delay = arc.delay(edge, inputSlew, far), slew = arc.transition(edge, inputSlew, far);
+    double timeConstant = resistance * far;
+    auto residuals = [&](const std::array<double, 2>& x, std::array<double, 2>& value) {
+        if (x[1] <= 0.0) return false;
+        value[0] = rampOnCapacitance(delay - 0.5 * slew - x[0], x[1], timeConstant) - 0.1;
+        value[1] = rampOnCapacitance(delay - x[0], x[1], timeConstant) - 0.5;
+        return true;
+    };
+    double length = slew / 0.8;
+    std::array<double, 2> x{delay - std::log(2.0) * timeConstant - 0.5 * length, length};
+    if (slew <= 0.0 || !solveNewton(x, residuals)) return false;
+    source = Source{x[0], x[1], far};
+    return true;
+}
+
+// The drive resistance is ln 2 times the table's delay slope over 1 fF at the total load, which is how the timer
+// takes it. The slope of the slew table made it 17 % high on a rising buffer output and 4 % low on a falling one,
+// so rising loads got slow edges and falling stages ran early against the timer.
 DriverTiming driveModel(const TimingArc& arc, Edge outputEdge, double inputSlew, const PiModel& pi, double total) {
     DriverTiming result;
-    double ceff = total;
-    double slew = arc.transition(outputEdge, inputSlew, ceff);
-    for (int iteration = 0; iteration < 4; ++iteration) {
-        ceff = effectiveCapacitance(pi, slew);
-        slew = arc.transition(outputEdge, inputSlew, ceff);
+    result.delay = arc.delay(outputEdge, inputSlew, total);
+    result.slew = result.pinSlew = arc.transition(outputEdge, inputSlew, total);
+    double resistance = std::log(2.0) * std::fabs(arc.delay(outputEdge, inputSlew, total + 1.0) - result.delay);
+    double near = pi.nearCapacitance, far = pi.farCapacitance, wire = pi.resistance * 1e-3;  // fF, kohm
+
+    // Lumped load
+    if (resistance < 1e-5 || wire < 1e-3 * resistance || far <= 0.0 || far < 1e-3 * near) return result;
+
+    Response pin = piStep(resistance, pi);
+    Source source;
+    if (near < 1e-3 * far) {
+        // No near capacitance
+        if (!solveFarSource(arc, outputEdge, inputSlew, resistance, far, source)) return result;
+        pin.ramp = source.length;
+        result.delay = source.start + pin.crossing(0.5);
+        result.slew = arc.transition(outputEdge, inputSlew, far);
+        result.pinSlew = pin.crossing(0.9) - pin.crossing(0.1);
+    } else {
+        // A solve that leaves the load's range starts again from the near capacitance, as in the timer.
+        if (!solveSource(arc, outputEdge, inputSlew, resistance, pin, total, total, source) &&
+            !solveSource(arc, outputEdge, inputSlew, resistance, pin, total, near, source))
+            return result;
+        pin.ramp = source.length;
+        result.delay = arc.delay(outputEdge, inputSlew, source.capacitance);
+        result.slew = arc.transition(outputEdge, inputSlew, source.capacitance);
+        result.pinSlew = pin.crossing(0.9) - pin.crossing(0.1);
     }
-    result.slew = slew;
-    result.pinSlew = slew;
-    result.delay = arc.delay(outputEdge, inputSlew, ceff);
-    shapePin(arc, outputEdge, inputSlew, ceff, pi, result);
-    if (result.shaped) {
-        Response pin = pinResponse(result);
-        result.pinSlew = std::max(slew, pin.crossing(0.9) - pin.crossing(0.1));
-    }
+    result.shaped = true;
+    result.ramp = pin.ramp;
+    result.poles = {pin.poles[0], pin.poles[1]};
+    result.residues = {pin.residues[0], pin.residues[1]};
     return result;
 }
 
@@ -485,19 +606,24 @@ ModeCornerTiming timeNetwork(const TimingContext& context, const Network& networ
                 for (int input : cell.inputs) {
                     if (activeInput >= 0 && input != activeInput) continue;
                     const PinTiming& inputTiming = result.pins[input];
-                    const TimingArc* arc = liberty.arc(network.pins[input].cellPin, driver.cellPin);
-                    if (!arc) continue;
-                    for (int inputEdge = 0; inputEdge < 2; ++inputEdge) {
-                        if (!inputTiming.reached[inputEdge]) continue;
-                        if (!arc->produces(static_cast<Edge>(inputEdge), outputEdge)) continue;
-                        DriverTiming drive = driveModel(*arc, outputEdge, inputTiming.slew[inputEdge], pi, total);
-                        double arrival = inputTiming.arrival[inputEdge] + drive.delay;
-                        if (arrival > bestArrival) {
-                            bestArrival = arrival;
-                            bestSlew = drive.pinSlew;
-                            chosen = drive;
+
+                    // The kit's AO22 and OR2 have an arc for each state of the side inputs besides the default one,
+                    // and the timer takes the latest. On the bypass mux that is 1 ps (rise) and 2 ps (fall) later
+                    // than the first arc.
+                    for (const TimingArc& arc : liberty.arcs) {
+                        if (arc.fromPin != network.pins[input].cellPin || arc.toPin != driver.cellPin) continue;
+                        for (int inputEdge = 0; inputEdge < 2; ++inputEdge) {
+                            if (!inputTiming.reached[inputEdge]) continue;
+                            if (!arc.produces(static_cast<Edge>(inputEdge), outputEdge)) continue;
+                            DriverTiming drive = driveModel(arc, outputEdge, inputTiming.slew[inputEdge], pi, total);
+                            double arrival = inputTiming.arrival[inputEdge] + drive.delay;
+                            if (arrival > bestArrival) {
+                                bestArrival = arrival;
+                                bestSlew = drive.pinSlew;
+                                chosen = drive;
+                            }
+                            any = true;
                         }
-                        any = true;
                     }
                 }
                 if (!any) continue;

@@ -10,6 +10,7 @@
 #include <cmath>
 #include <cstdlib>
 #include <exception>
+#include <fstream>
 #include <iostream>
 #include <string>
 
@@ -105,6 +106,130 @@ void testLiberty(const char* file) {
     check(cell->area > 0.2 && cell->area < 0.3, "buffer area read although its line has no semicolon");
     check(arc && arc->delay(kcts::Edge::Rise, 20.0, 5.0) > 5.0 && arc->delay(kcts::Edge::Rise, 20.0, 5.0) < 100.0,
           "buffer delay in ps");
+}
+
+// A BUFx12f with a 30 ps input edge drives 800 ohm and 7 fF of wire into 2.25 fF. The expected figures are the
+// timer's own (OpenSTA 3.1.0, report_dcalc and pin slews) on the pi model that this line reduces to.
+void testDriverAgainstTimer(const char* liberty) {
+    kcts::CornerLibrary library;
+    try {
+        library.read(liberty);
+    } catch (const std::exception& error) {
+        check(false, std::string("kit Liberty is readable: ") + error.what());
+        return;
+    }
+    const kcts::LibertyCell* cell = library.cell("BUFx12f_ASAP7_75t_R");
+    if (!cell || !cell->arc("A", "Y")) {
+        check(false, "kit Liberty holds the BUFx12f arc");
+        return;
+    }
+
+    // Pi resistance times far capacitance, 0.49384 kohm and 7.7573 fF
+    const double elmore = 3.8308;
+    struct Expected {
+        kcts::Edge edge;
+        double delay, pinSlew, wireDelay, loadSlew;
+    };
+    const Expected timer[] = {{kcts::Edge::Rise, 30.768, 20.470, 3.638, 22.853}, {kcts::Edge::Fall, 33.298, 18.401, 3.600, 21.012}};
+    for (const Expected& expected : timer) {
+        kcts::DriverTiming drive = kcts::driveWire(*cell->arc("A", "Y"), expected.edge, 30.0, 800.0, 7.0, 2.25);
+        double wireDelay = 0.0, loadSlew = 0.0;
+        kcts::loadTiming(drive, elmore, wireDelay, loadSlew);
+        check(near(drive.delay, expected.delay, 0.05) && near(drive.pinSlew, expected.pinSlew, 0.1) &&
+                  near(wireDelay, expected.wireDelay, 0.05) && near(loadSlew, expected.loadSlew, 0.1),
+              std::string("a buffer's ") + kcts::edgeName(expected.edge) + " edge into a long wire matches the timer");
+    }
+}
+
+// A cell whose A to Y pair has a conditional arc first and a default arc second. Per edge the later one counts,
+// the default on the rising edge and the conditional one on the falling edge.
+void testConditionalArcs() {
+    const char* file = "conditional_arcs.lib";
+    std::ofstream(file) << R"(/* Written by planner-internal-tests */
+library (conditional_arcs) {
+  time_unit : "1ps";
+  capacitive_load_unit (1, ff);
+  lu_table_template (delay_2x2) {
+    variable_1 : input_net_transition;
+    variable_2 : total_output_net_capacitance;
+    index_1 ("10, 20");
+    index_2 ("1, 2");
+  }
+  cell (SELECT_TEST) {
+    area : 0.1;
+    pin (A) { direction : input; capacitance : 0.5; }
+    pin (B) { direction : input; capacitance : 0.5; }
+    pin (Y) {
+      direction : output;
+      timing () {
+        related_pin : "A";
+        timing_sense : positive_unate;
+        when : "B";
+        cell_rise (delay_2x2) { values ("10, 10", "10, 10"); }
+        rise_transition (delay_2x2) { values ("8, 8", "8, 8"); }
+        cell_fall (delay_2x2) { values ("12, 12", "12, 12"); }
+        fall_transition (delay_2x2) { values ("8, 8", "8, 8"); }
+      }
+      timing () {
+        related_pin : "A";
+        timing_sense : positive_unate;
+        cell_rise (delay_2x2) { values ("14, 14", "14, 14"); }
+        rise_transition (delay_2x2) { values ("8, 8", "8, 8"); }
+        cell_fall (delay_2x2) { values ("11, 11", "11, 11"); }
+        fall_transition (delay_2x2) { values ("8, 8", "8, 8"); }
+      }
+    }
+  }
+}
+)";
+
+    // Port, cell and register on two nets without wire
+    kcts::Problem problem;
+    problem.corners = {"slow"};
+    problem.geometry.layers = {{"M4", "horizontal", {{"slow", 10.0}}, {{"slow", 0.2}}}};
+    problem.libertyFiles["slow"] = {file};
+    kcts::Sink sink;
+    sink.pin = "u_reg/CLK";
+    sink.capacitance = {{"slow", 1.5}};
+    problem.sinks = {sink};
+    kcts::Mode mode;
+    mode.name = "func";
+    mode.root = "clk";
+    mode.rootSlewPs = 15.0;
+
+    kcts::Network network;
+    kcts::NetworkCell cell;
+    cell.name = "u_select";
+    cell.master = "SELECT_TEST";
+    network.cells.push_back(cell);
+    int root = network.addPin("clk", kcts::PinRole::Port, -1, "", -1);
+    int input = network.addPin("u_select/A", kcts::PinRole::CellInput, 0, "A", -1);
+    int output = network.addPin("u_select/Y", kcts::PinRole::CellOutput, 0, "Y", -1);
+    int load = network.addPin("u_reg/CLK", kcts::PinRole::Sink, -1, "", 0);
+    network.cells[0].inputs = {input};
+    network.cells[0].outputs = {output};
+    for (auto [driver, receiver] : {std::pair<int, int>{root, input}, std::pair<int, int>{output, load}}) {
+        kcts::NetworkNet net;
+        net.name = network.pins[driver].name;
+        net.driver = driver;
+        net.loads = {receiver};
+        net.loadDistance = {0.0};
+        network.pins[driver].net = network.pins[receiver].net = static_cast<int>(network.nets.size());
+        network.nets.push_back(net);
+    }
+
+    try {
+        kcts::Libraries libraries;
+        libraries.read(problem);
+        kcts::WireModel wires(problem);
+        kcts::ModeCornerTiming timing = kcts::timeNetwork(kcts::TimingContext{problem, libraries, wires}, network, mode, "slow");
+        const kcts::PinTiming& from = timing.pins[input];
+        const kcts::PinTiming& to = timing.pins[load];
+        check(near(to.arrival[0] - from.arrival[0], 14.0, 1e-6) && near(to.arrival[1] - from.arrival[1], 12.0, 1e-6),
+              "a pin pair with several arcs takes the latest of them on each edge");
+    } catch (const std::exception& error) {
+        check(false, std::string("conditional arc case times: ") + error.what());
+    }
 }
 
 void testFreeSpace() {
@@ -303,8 +428,10 @@ int main(int argc, char** argv) {
     testFreeSpace();
     testTableExtrapolation();
     testWireLayers();
+    testConditionalArcs();
     if (argc > 1) {
         testLiberty(argv[1]);
+        testDriverAgainstTimer(argv[1]);
         testPortLocation(argv[1]);
         testRootSlew(argv[1]);
         testViaStacks(argv[1]);
