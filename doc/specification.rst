@@ -701,11 +701,14 @@ that the a1 trunk's pad nets (under 2 um) extracted above the wire figures on th
 0.048 fF a pin). That is nothing on a long net, but a weak delay cell driving under 1 fF gains about 14 ps per fF,
 and without it replay's arrivals fell behind the plan by 0.6 to 1.5 ps a pad. Each load is tapped at its distance, with the via stack from
 its pin's layer to the trunk layer in series at each end. The driver sees the line as a pi model from its first
-three admittance moments. Its delay and slew come from the Liberty tables at an effective capacitance, for which
-the far capacitance counts as far as it charges within the first 70 % of the driver's ramp (a figure fitted on a1
-and checked on r1). Each load's delay and slew follow from the driver's waveform through one pole at the load's
-Elmore delay, and the root carries its mode's ``root_slew_ps``. On the same parasitics the model agrees with
-OpenSTA within 3.1 ps at the a1 entries. ``kcts-retime PROBLEM CHANGES [--spef FILE]``, built beside
+three admittance moments. Its delay and slew come from the Liberty tables at an effective capacitance, which is
+solved together with the driver's ramp behind a resistance of ln 2 times the tables' delay slope over 1 fF at the
+total load, by the method of Dartu, Menezes and Pileggi (Performance Computation for Precharacterized CMOS Gates
+with RC Loads) that OpenSTA uses. Where a cell has several arcs between the same two pins (the conditional arcs of
+AO22 and OR2), the latest of them is taken, as in the timer. Each load's delay and slew follow from the driver's
+waveform through one pole at the load's Elmore delay, and the root carries its mode's ``root_slew_ps``. On the
+model's own parasitics, OpenSTA puts every pin of the a1 trunk within 0.3 ps of the model on both edges, in both
+modes and at both corners. ``kcts-retime PROBLEM CHANGES [--spef FILE]``, built beside
 ``kcts-plan``, times a change list this way and can write the model's parasitics as SPEF. It prints each entry's
 arrival and slew on standard output, or with ``KCTS_RETIME_ALL_PINS=1`` set every pin's on standard error instead.
 

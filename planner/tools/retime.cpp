@@ -94,7 +94,11 @@ void writeSpef(const Problem& problem, const Network& network, const WireModel& 
         double length = net.lengthUm();
         if (net.driver < 0 || net.loads.empty() || length < 1e-6) continue;
         double resistance = (wire.horizontalResistance * net.horizontalUm + wire.verticalResistance * net.verticalUm) / length;
-        double capacitance = (wire.horizontalCapacitance * net.horizontalUm + wire.verticalCapacitance * net.verticalUm) / length;
+
+        // The pin access shapes of the driver and every load are spread along the line, as the model spreads them.
+        double capacitance = (wire.horizontalCapacitance * net.horizontalUm + wire.verticalCapacitance * net.verticalUm +
+                              kPinAccessFf * (1.0 + static_cast<double>(net.loads.size()))) /
+                             length;
 
         // Cut points: every load and every micron, then the end of the line
         std::vector<double> cuts{0.0};

@@ -198,6 +198,7 @@ proc check_swap {label window} {
 
 check_swap short_wire {15 40}
 
-# No buffer gives 45 ps through 7 um of wire, so with the repeater in place b/clk must be flagged
-check_swap beyond_every_buffer {45 55}
+# No buffer gives 32 ps through 7 um of wire, so with the repeater in place b/clk must be flagged. Each stage
+# of an entry edge is held to the window top, and with a top of 44 ps a launch drives the 100 um to b/clk alone.
+check_swap beyond_every_buffer {32 40}
 check::done

@@ -45,9 +45,10 @@ plan_window rising_edge_only {20 45} 1
 # A weaker cell (11.2 ps) fits, so no flag is accepted here.
 plan_window fall_input_slew {10.5 40} 0
 
-# The weakest buffer gives 22.7 ps on the falling edge at slow, so only a delay cell as the launch reaches
+# The weakest buffer gives 23.2 ps on the falling edge at slow, so only a delay cell as the launch reaches
 # a 25 ps bottom. The delay cells pass the 54 ps stage slew limit only under a 100 ps transition limit.
-plan_window delay_cell_launch {25 60} 0 100
+# The top is 65 ps, since an HB1xp67 launch gives b/clk 60.1 ps on its rising edge.
+plan_window delay_cell_launch {25 65} 0 100
 
 # Under the 60 ps limit no launch is left that reaches the bottom, so the entries must be flagged.
 plan_window below_every_launch {25 60} 1

@@ -570,6 +570,13 @@ proc reasons::export_two_modes {odb tables problem} {
   set count [regsub -all {"(skew_target_ps|insertion_cap_ps)"\s*:\s*\{\s*"func"\s*:\s*(\{[^\}]*\})\s*\}} $text \
     {"\1": {"func": \2, "test": \2}} text]
   if {$count != 2} { check::abort "the tiny settings give skew_target_ps and insertion_cap_ps for func alone" }
+
+  # Window top 50 ps. With both modes p0's launch plans at 40.1 ps, and under the case's own 40 ps top the slew
+  # repair gives p0 a repeater that leaves it late and flagged, which would explain the planted row.
+  if {[regsub {"entry_slew_ps"\s*:\s*\[\s*10\s*,\s*40\s*\]} $text {"entry_slew_ps": [10, 50]} text] != 1} {
+    check::abort "the tiny settings give the 10 to 40 ps entry slew window"
+  }
+
   set settings [check::path two_mode_settings.json]
   set channel [open $settings w]
   puts -nonewline $channel $text
