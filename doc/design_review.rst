@@ -266,3 +266,24 @@ that covers each row. A row whose test does not exist yet says so.
      - A new repeater is kept only if it shortens its edge's longest wire; otherwise the edge is left as it is, the
        wire is named in the notes and out-of-tolerance entries are flagged ``channel_capacity``.
      - Unit test ``blocked_channel``; a1 and r1 replanned to the same change lists
+   * - D20
+     - The planner took a driver's resistance from the slope of the Liberty slew table and its effective
+       capacitance from a rule fitted on a1, and used only the first timing arc of a pin pair. For the kit's
+       BUFx12f that resistance was 17 % high on a rising output and 4 % low on a falling one, so falling stages ran
+       0.2 to 0.3 ps a cell early against OpenSTA, and the AO22 bypass mux's first arc was 1 to 2 ps early. On a1
+       every entry row beyond 3.5 ps from replay was a falling edge (up to 5.8 ps).
+     - medium
+     - The driver model follows the timer's calculator: resistance from the delay table's slope, source ramp and
+       effective capacitance solved together, and the latest of all arcs of a pin pair.
+     - Internal tests on a driver into a pi model (timer figures typed in) and on a cell with several arcs;
+       ``make top-accuracy`` on the release run
+   * - D21
+     - The detailed router does not know the deck's parallel run rules (M4.S.5, M5.S.5), and its line-end patches
+       and staggered via pads on adjacent tracks break them between signal nets. The a1 trunk top had 12 more M5.S.5
+       marker edges than the baseline over the whole die, so the bar of no new DRC marker was missed.
+     - medium
+     - After the stream, each marked line end of the top's own M4 and M5 wiring is lengthened along its track, or
+       for two staggered ends that neither can take the whole run alone, both by a share that leaves each the same
+       room on its track; an edit is kept only if the deck, run on its window, finds the marker gone and nothing
+       new (both flows).
+     - ``make signoff-rules`` and signoff's drc and lvs on both tops of the release run at e6a7cf0

@@ -184,7 +184,7 @@ def candidates(pair):
     wires = [metal.interacting(db.Region(db.Box(x1, low - 1, x2, low))),
              metal.interacting(db.Region(db.Box(x1, high, x2, high + 1)))]
 
-    options = []
+    options, inner_ends = [], {}
     for side, wire in enumerate(wires):
         section = (wire & db.Region(across)).bbox()
         band = section.height() + space
@@ -196,6 +196,8 @@ def candidates(pair):
                 continue
             facing = db.Box(beyond.left, across.bottom, beyond.right, across.top)
             inner = not (wires[1 - side] & db.Region(facing)).is_empty()
+            if inner:
+                inner_ends[side] = (direction, end, section, wire)
             shortest = (x1 + run) if direction > 0 else (x2 - run)
             lengths = {abs(shortest - end): ""}
             for tip in tips:
@@ -208,7 +210,27 @@ def candidates(pair):
                 if not (metal - wire).interacting(added).is_empty() or not (cuts & added).is_empty():
                     pair["refusals"].append(f"{kind} would touch other metal or a via")
                     continue
-                options.append((not inner, length, len(options), extension.transformed(frame), kind))
+                options.append((not inner, length, len(options), [extension.transformed(frame)], kind))
+
+    # Where both wires end inside the run (a staggered pair) and neither end
+    # can take the whole length alone, the length is split between the two
+    # so that each new tip keeps the same room to the next metal on its track.
+    if len(inner_ends) == 2 and inner_ends[0][0] != inner_ends[1][0]:
+        needed, gaps = run - (x2 - x1), []
+        for direction, end, section, wire in inner_ends.values():
+            ahead = db.Box(end, section.bottom, end + direction * 4 * run, section.top)
+            others = [polygon.bbox() for polygon in ((metal - wire) & db.Region(ahead)).each()]
+            gaps.append(min((abs((box.left if direction > 0 else box.right) - end) for box in others), default=4 * run))
+        first = max(0, min(needed, (gaps[0] - gaps[1] + needed) // 2))
+        lengths = (first, needed - first)
+        if all(0 < length < gap for length, gap in zip(lengths, gaps)):
+            boxes = [db.Box(end, section.bottom, end + direction * length, section.top)
+                     for (direction, end, section, _), length in zip(inner_ends.values(), lengths)]
+            added = sum((db.Region(box) - inner_ends[side][3] for side, box in enumerate(boxes)), db.Region())
+            if (metal - wires[0] - wires[1]).interacting(added).is_empty() and (cuts & added).is_empty():
+                options.append((True, needed, len(options), [box.transformed(frame) for box in boxes], "both ends"))
+            else:
+                pair["refusals"].append("both ends would touch other metal or a via")
     if not options and not pair["refusals"]:
         pair["refusals"].append("no line end at the run")
     return [(extension, kind) for *_, extension, kind in sorted(options)]
@@ -218,7 +240,7 @@ def window_copy(cell, window, origin, extension=None):
     for name in LAYERS:
         shapes = region(name, window) & db.Region(window)
         if extension and extension[0] == name:
-            shapes += db.Region(extension[1])
+            shapes += sum((db.Region(box) for box in extension[1]), db.Region())
         cell.shapes(cell.layout().layer(*numbers[name])).insert(shapes.moved(origin - window.p1))
 
 
@@ -281,7 +303,8 @@ while pending:
             cleared += 1
             pending.remove(pair)
         elif not new and not any(key in after for key in marked):
-            top.shapes(layers[pair["metal"]]).insert(extension)
+            for box in extension:
+                top.shapes(layers[pair["metal"]]).insert(box)
             edits.append((pair["metal"], extension, kind))
             pending.remove(pair)
         else:
@@ -289,7 +312,7 @@ while pending:
 
 # Log
 for metal, extension, kind in edits:
-    print(f"edit {metal.upper()} {kind} {extension.to_dtype(layout.dbu)}")
+    print(f"edit {metal.upper()} {kind} {' '.join(str(box.to_dtype(layout.dbu)) for box in extension)}")
 for metal, box, reason in left:
     print(f"[WARNING] {rules[metal]['name']} left at {box.to_dtype(layout.dbu)}: {reason}")
 kinds = collections.Counter(kind for *_, kind in edits)
