@@ -773,6 +773,6 @@ so the limit is shared between the two levels:
 The partition gets the smaller share because its grid is short and dense: at most 94 um of M5 straps 2.976 um
 apart over M1 and M2 rails, carrying only its own current. The top grid carries the current of every partition
 over M6 straps 5.4 um apart across the whole core, from supply points at the die's edge. IR drop is not closed in
-this project. ``make signoff-ir`` on the a1 trunk top of the release run at 1228b4a read 171.6 mV (24.5 %) at
-``g_pipe1``, seven times the top's share, because the whole core's current reaches the middle over M6 alone. The
-partitions' grids were not analysed.
+this project. ``make signoff-ir`` on the a1 trunk top of the release run at e6a7cf0 read 171.6 mV (24.5 %) at
+``g_pipe1``, seven times the top's share, because the whole core's current reaches the middle over M6 alone; the
+baseline top of the same run read the same. The partitions' grids were not analysed.

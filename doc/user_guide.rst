@@ -107,7 +107,7 @@ tree builder with its repair on, routed, extracted and judged on the same floorp
    mkdir -p build/manual/a1
    tclsh flow/top/settings.tcl build/manual/a1/settings.json build/judge/a1/baseline/*.json
 
-The a1 baseline (run record *a1 baseline at 1140 ps*), which the release run at 1228b4a built again with the same
+The a1 baseline (run record *a1 baseline at 1140 ps*), which the release run at e6a7cf0 built again with the same
 figures, gives these targets. ``settings.tcl`` writes the same ones from the figures files kept with that record:
 
 .. list-table::
@@ -145,8 +145,8 @@ against its target, and an entry slew window of 20 to 45 ps. The insertion cap i
 arrival plus its master's largest internal latency, which bounds the latest register of the chip and not only the
 entry.
 
-Note that the trunk's skew comes out about the same in both modes, while the baseline's does not (43.5 ps at both
-func slow and test slow in the release run at 1228b4a). On a1 the tight targets are therefore those of the test
+Note that the trunk's skew comes out about the same in both modes, while the baseline's does not (40.9 ps at both
+func slow and test slow in the release run at e6a7cf0). On a1 the tight targets are therefore those of the test
 mode (111.2 and 73.9 ps), not the functional mode's larger figures.
 
 Worked example on a1
@@ -158,8 +158,8 @@ every step below with ``make full ARRANGEMENT=a1``, and the trunk part alone wit
 ARRANGEMENT=a1``. Here we run the same commands by hand from the top of the checkout, with our own files in
 ``build/manual/a1``.
 
-The printed output and the a1 figures come from the release run at 1228b4a (run record *a1 release run at
-1228b4a*), unless another run is named where they are quoted. That run was ``make full ARRANGEMENT=a1
+The printed output and the a1 figures come from the release run at e6a7cf0 (run record *a1 release run at
+e6a7cf0*), unless another run is named where they are quoted. That run was ``make full ARRANGEMENT=a1
 TOP_THREADS=8`` in one piece from a clean clone, without ``KCTS_ALLOW_UNEXPLAINED``, and the flow made the calls
 below itself. These steps have not been run by hand on a1.
 
@@ -328,27 +328,36 @@ The planner can run in the same session or from the shell::
    build/planner/kcts-plan --problem build/manual/a1/problem.json --out build/manual/a1/changes.json \
      --threads 8 --report build/manual/a1/plan.txt
 
-It prints a summary. On a1 the plan took 51.9 s and printed:
+It prints a summary. On a1 the plan took 78.0 s and printed:
 
 .. code-block:: text
 
    kcts-plan imgchip
 
    mode     corner   floor  target   skew  insertion    cap  TNS balanced  TNS planned
-   func     slow      23.7   230.3   40.0      674.7 1154.0           0.0          0.0
-   func     fast      12.8   136.0   25.3      385.2  641.4           0.0          0.0
-   test     slow      23.7   111.2   40.0      707.7  868.7           0.0          0.0
-   test     fast      12.8    73.9   25.3      401.7  491.1           0.0          0.0
+   func     slow      23.7   230.3   39.4      673.5 1154.0           0.0          0.0
+   func     fast      12.8   136.0   25.4      385.0  641.4           0.0          0.0
+   test     slow      23.7   111.2   39.6      706.4  868.7           0.0          0.0
+   test     fast      12.8    73.9   25.4      402.4  491.1           0.0          0.0
 
-   cells 60, flagged 6, run time 51.9 s
+   cells 61, flagged 15, run time 78.0 s
 
    flagged
-     g_coder0.u_coder0/clk func slow -1.5 ps mode_conflict
-     g_coder0.u_coder0/clk test slow -1.5 ps mode_conflict
-     g_merge.u_merge/clk func fast 2.3 ps mode_conflict
-     g_merge.u_merge/clk test fast 2.3 ps mode_conflict
-     g_pipe3.u_pipe3/clk func slow 0.0 ps slew_floor
-     g_pipe3.u_pipe3/clk test slow 0.0 ps slew_floor
+     g_coder0.u_coder0/clk func slow -4.4 ps corner_conflict
+     g_coder0.u_coder0/clk func fast -1.7 ps mode_conflict
+     g_coder0.u_coder0/clk test slow -4.4 ps corner_conflict
+     g_coder3.u_coder3/clk func slow -2.4 ps mode_conflict
+     g_coder3.u_coder3/clk test slow -2.4 ps mode_conflict
+     g_pipe2.u_pipe2/clk func fast -4.4 ps corner_conflict
+     g_pipe2.u_pipe2/clk test fast -4.7 ps corner_conflict
+     g_pipe3.u_pipe3/clk func slow 6.8 ps slew_floor
+     g_pipe3.u_pipe3/clk func fast 3.1 ps mode_conflict
+     g_pipe3.u_pipe3/clk test slow 7.1 ps slew_floor
+     g_pipe3.u_pipe3/clk test fast 2.9 ps corner_conflict
+     link_core_sync\[0\]$_DFF_PN0_/CLK func slow -4.2 ps corner_conflict
+     link_core_sync\[0\]$_DFF_PN0_/CLK func fast -2.3 ps mode_conflict
+     link_core_sync\[0\]$_DFF_PN0_/CLK test slow -3.9 ps corner_conflict
+     link_core_sync\[0\]$_DFF_PN0_/CLK test fast -2.6 ps mode_conflict
 
 The floor is the smallest worst skew that any trunk can give with these partitions and this placement, and the
 target comes from the settings. If the floor is above the target, no trunk can meet the target, and the floor is
@@ -361,12 +370,14 @@ a view at 0, so export adds each view's clock tree path delays back into the pai
 Problem file section). On a1 both columns are 0 in every mode and corner, so the plan has no ``scheduled_offset``
 flag, and in the same run the judge found no cross-partition setup violation in either flow (see Results on a1).
 
-The plan has 60 new cells (10.2 um2) and 1749.9 um of trunk wire. The flagged lines list every entry planned
+The plan has 61 new cells (9.6 um2) and 1754.6 um of trunk wire. The flagged lines list every entry planned
 more than the tolerance less 1.5 ps from its target and every pin pair above the target or below its hold margin,
-each with a reason (see Reasons below). On a1 every entry is planned within the tolerance. ``g_coder0`` at the
-slow corner (1.54 and 1.52 ps early) and ``g_merge`` at the fast corner (2.3 ps late) are still more than 1.5 ps
-off, and the plan flags them ``mode_conflict``. ``g_pipe3`` is flagged at the slow corner because the plan could
-not bring its slew into the window. No pin pair is flagged, so a1 has no ``hold_margin`` or ``derate_hold`` pair.
+each with a reason (see Reasons below). On a1 three entries and one top-level register are planned outside the
+3 ps tolerance: ``g_coder0`` and ``link_core_sync[0]`` at the slow corner (3.9 to 4.4 ps early) and ``g_pipe2``
+at the fast corner (4.4 and 4.7 ps early), each flagged ``corner_conflict`` because the padding that holds one
+corner cannot hold the other, and ``g_pipe3`` at the slow corner (6.8 and 7.1 ps late), flagged ``slew_floor``
+because the plan could not bring its slew into the window. The ``mode_conflict`` lines are within the tolerance
+but more than 1.5 ps off. No pin pair is flagged, so a1 has no ``hold_margin`` or ``derate_hold`` pair.
 
 A ``notes`` block, when present, reports slews and other electrical findings. A slew above the clock transition
 limit there must be followed up, because it will not be mended later (see Limits). The a1 plan of the release
@@ -380,7 +391,7 @@ below the window. After the electrical repair, each edge whose entry is still ou
 buffer for its repeaters and keeps the one that brings the entry nearest the window, as long as no net ends above
 the planned slew limit and no insertion goes beyond the cap (the specification's Planning section). On a1 the
 repeater 5 um before ``g_pipe3`` is a BUFx4, where most other repeaters are BUFx12f, and the entry is still
-planned at 17.4 and 18.0 ps, which the two ``slew_floor`` flags above report.
+planned at 17.2 and 17.7 ps, which the two ``slew_floor`` flags above report.
 
 To see how far the planner's model is from the timer, ``kcts-retime``, built beside ``kcts-plan``, times the
 trunk of a change list with the planner's own model. It prints one line per predicted pin, mode, corner and edge
@@ -410,8 +421,8 @@ moves the bypass mux about 170 um from the test-mode logic, and replay's log sho
 
 In the release run at d828bb7, which had no such buffers, the mux's select nets ran over 200 um of M2 with slews of
 250 and 466 ps, and the timer's slew at the mux output, the worst over all its inputs, put the divided clock 5 to
-11 ps behind its plan. With the buffers the divided clock's entries arrive 0.2 to 5.8 ps behind their plan, close
-to the core clock's entries (1.2 ps ahead to 4.7 ps behind).
+11 ps behind its plan. With the buffers the divided clock's rows arrive 2.4 ps ahead to 2.1 ps behind their plan
+in the release run, close to the core clock's rows (0.5 to 4.6 ps behind).
 
 Replay refuses an ``-out`` that already exists and never writes the database it read. It finds the SDCs and the
 kit Liberty files through the problem file, and ``-modes`` and ``-liberty`` are only needed when those files have
@@ -430,23 +441,24 @@ own. Without rules replay prints that it times the trunk on estimates from its g
 ``"parasitics": "estimated"``. Those figures sat 34 to 65 ps after the routed chip's on an earlier a1 trunk (run
 record *Replay timed on extracted trunk wires, a1*), so a report to be trusted must say ``extracted``.
 
-With extraction, replay of the a1 change list took 70.7 s. Its arrivals show the trunk with neighbours as the
-wire figures expect them. At the planned pins the routed chip read 6.4 ps earlier to 11.7 ps later than replay
+With extraction, replay of the a1 change list took 83.9 s. Its arrivals show the trunk with neighbours as the
+wire figures expect them. At the planned pins the routed chip read 9.3 ps earlier to 7.8 ps later than replay
 (``make top-accuracy``, see After replay). What is left is the top's own routing and repair and the difference
 between each net's actual neighbours and the average that the wire figures stand for.
 
 The global router can drop the rule on a congested trunk net by itself. In the release run on a1 it did so on two
-of the 60 new nets, and replay's log shows::
+of the 65 trunk nets, and replay's log shows::
 
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: kcts_6_net0
    [WARNING GRT-0273] Disabled NDR (to reduce congestion) for net: kcts_8_net1
 
 These are the last nets to the entries of ``g_coder0`` and ``g_coder2`` (73 and 81 um routed), which are left with
-single spacing. Neither showed a clock transition or capacitance violation in the judge, and neither entry has a
-row out of tolerance. On the routed chip ``kcts_8_net1`` runs beside the top-level bus ``code_data`` and extracts
-11.9 fF at the slow corner, 3.9 fF of it coupling to ``code_data[66]``. The entry of ``g_coder2`` then reads
-48.0 ps of slew against replay's 27.9 ps, the highest of any planned pin (``make top-accuracy``). Look for
-``GRT-0273`` in the replay log after every run.
+single spacing. Neither showed a clock transition or capacitance violation in the judge. On the routed chip
+``kcts_8_net1`` runs beside the top-level bus ``code_data`` and extracts 10.3 fF at the slow corner, 7.7 fF of it
+coupling, 3.9 fF to ``code_data[66]`` alone. The entry of ``g_coder2`` then reads 44.3 ps of slew against
+replay's 28.1 ps (``make top-accuracy``). The last net to ``g_coder1``, 115 um routed with the rule kept, reads
+51.0 ps against replay's 44.7 ps, the highest of any planned pin and above the entry slew window (see Limits).
+Look for ``GRT-0273`` in the replay log after every run.
 
 The router can also stop on a trunk net with ``GRT-0183``. Replay then fails with KCTS-33 and names the net.
 Replay again in a fresh session with that net in ``-plain_nets``, which routes the listed nets without the rule.
@@ -469,7 +481,7 @@ The rest of the top flow is the stock one, with three things to watch:
 - If the top's routing removes and reroutes every net, it must put the trunk's global routes back after its own
   global routing. The global router gives the clock layers only to clock nets that reach no register, so it would
   move every trunk net that ends at an entry down to M2 and M3. ``flow/top/route.tcl`` saves the guides of every
-  dont-touch net and restores them where every pin still lies under a guide on its own layer (62 of the 64 nets
+  dont-touch net and restores them where every pin still lies under a guide on its own layer (63 of the 65 nets
   of the change list on a1, where the short root-side nets ``clk_root`` and ``net298`` had a pin outside their
   guides and were routed again).
 
@@ -479,21 +491,27 @@ Measurement section).
 ``make top-accuracy ARRANGEMENT=a1`` compares the plan with replay and with the routed chip. It times the planned
 pins in ``sta`` on the trunk top's final netlist and SPEF with the partitions' views, one process for each mode and
 corner, and tables the planned, replayed and routed arrivals, for all rows and for the partition entries alone. It
-fails where a row is more than 5 ps from replay or 10 ps from the chip, as it does on a1 (see Limits).
+fails where a row is more than 5 ps from replay or 10 ps from the chip. On a1 every row passes: replay lies 2.4 ps
+earlier to 4.6 ps later than the plan, and the chip 8.0 ps earlier to 9.1 ps later.
 
 The test chip's layout checks run with ``make top-signoff ARRANGEMENT=a1 FLOW=baseline`` and then with
 ``FLOW=trunk``, because the trunk's DRC markers are compared with the baseline's. The flow's DRC deck tests
 V5.M6.AUX.2 for vertical edges, so it flags every V5 cut under the horizontal M6. ``make signoff-rules`` then takes
 M4.S.5, M5.S.5 and V5.M6.AUX.2 from the installed deck, runs the last on horizontal edges, and counts their markers
 over the whole die of both tops. It fails where the trunk top has more markers of a rule than the baseline.
+The detailed router does not know the deck's parallel run rules (M4.S.5, M5.S.5), so the GDS step
+(``make top-gds``, which the drc and lvs targets run first) lengthens each line end of the top's own M4 and M5
+wiring that they mark, along its track, and keeps an edit only if the deck, run on a 3 um window around it, finds
+the marker gone and nothing new. Where neither of two staggered line ends can take the whole run alone, the length
+is split between them. The edits are in the GDS only, not in the database.
 
 Results on a1
 ~~~~~~~~~~~~~
 
-The judged figures below are those of the release run at 1228b4a against the baseline, which that run built again
-with the same figures (run records *a1 release run at 1228b4a* and *a1 baseline at 1140 ps*).
+The judged figures below are those of the release run at e6a7cf0 against the baseline, which that run built again
+with the same figures (run records *a1 release run at e6a7cf0* and *a1 baseline at 1140 ps*).
 
-.. list-table:: a1 at 1140 ps, release run at 1228b4a (func slow / func fast / test slow / test fast)
+.. list-table:: a1 at 1140 ps, release run at e6a7cf0 (func slow / func fast / test slow / test fast)
    :header-rows: 1
 
    * - figure
@@ -503,22 +521,22 @@ with the same figures (run records *a1 release run at 1228b4a* and *a1 baseline 
      - met
    * - cross-partition skew
      - 329.0 / 194.3 / 158.8 / 105.5 ps
-     - 43.5 / 30.6 / 43.5 / 31.6 ps
+     - 40.9 / 28.2 / 40.9 / 28.2 ps
      - at most 70 % of the baseline
      - all four
    * - insertion delay
      - 1099.0 / 610.8 / 827.4 / 467.7 ps
-     - 671.1 / 390.6 / 705.9 / 409.0 ps
+     - 675.5 / 388.2 / 709.3 / 406.5 ps
      - at most 105 %
      - all four
    * - clock transition violations (limit 60 ps)
      - 19 / 10 / 14 / 7
-     - 0 (worst 54.5 / 43.0 / 54.5 / 43.0 ps)
+     - 0 (worst 55.7 / 45.3 / 55.7 / 45.3 ps)
      - none
      - all four
    * - cross-partition hold, worst
      - +45.8 / +18.3 / +45.8 / +18.3 ps
-     - +145.9 / +65.5 / +145.8 / +64.5 ps
+     - +135.7 / +65.6 / +135.2 / +65.6 ps
      - no violation
      - all four
    * - cross-partition setup TNS
@@ -528,21 +546,19 @@ with the same figures (run records *a1 release run at 1228b4a* and *a1 baseline 
      - all four
    * - clock-cell area (func, test)
      - 611.5 / 608.5 um2
-     - 607.8 / 607.5 um2
+     - 607.1 / 606.9 um2
      - at most 103 %
      - all four
 
 Clock capacitance and pulse-width violations were 0 in both flows, and the run met all 32 bars. The judged skew
-(43.5 / 30.6 / 43.5 / 31.6 ps) lies 3.4 to 6.2 ps above the plan's 40.0 / 25.3 / 40.0 / 25.3 ps. The tightest skew
-bar and the tightest insertion bar are both the test mode at the fast corner (30 % of the baseline against 70 %,
-and 87 % against 105 %).
+(40.9 / 28.2 / 40.9 / 28.2 ps) lies 1.3 to 2.8 ps above the plan's 39.4 / 25.4 / 39.6 / 25.4 ps. The tightest skew
+bar is the test mode at the slow corner (26 % of the baseline against 70 %), and the tightest insertion bar the
+test mode at the fast corner (87 % against 105 %).
 
-The worst clock transition at the slow corner is 54.5 ps, at the output of ``clkbuf_1_1__f_clk`` inside each of
-the four ``entcoder`` partitions, which the trunk does not touch. On the trunk's own cells the worst is 47.5 ps,
-below the planned 85 % of the 60 ps limit, at the output of the delay cell ``kcts_23_pad0`` (an ``HB1xp67``) on
-the branch to ``g_pipe0``. ``kcts_8_repeater0/A`` reads the same 47.5 ps at the end of ``kcts_8_net0``, 82 um of
-routed wire from ``kcts_8_launch`` (a ``BUFx8``) on the branch to ``g_coder2``. At the fast corner the worst pin
-(43.0 ps) lies inside ``g_coder2``.
+The worst clock transition at the slow corner is 55.7 ps, at ``kcts_8_repeater0/A``, the end of ``kcts_8_net0``:
+82 um of routed wire from ``kcts_8_launch`` (a ``BUFx4f``) on the branch to ``g_coder2``. That is below the 60 ps
+limit but above the planned 85 % of it (51 ps), which the plan does not assure on the chip (see Limits). At the fast
+corner the worst pin (45.3 ps) lies inside ``g_coder1``.
 The earlier full run at ca75538 had two violations at the end of a long trunk net, which the planner had noted and
 left. It now repairs every trunk net over the limit (see Limits).
 
@@ -895,18 +911,22 @@ Limits
   miss its target by a few ps.
 - The non-default rule doubles the spacing only, because the kit's width tables allow no width between the
   minimum and five times it. The global router may drop the rule on a congested net, or stop on it (see
-  Replay). In the release run on a1 it dropped the rule on two of the 60 new nets.
+  Replay). In the release run on a1 it dropped the rule on two of the 65 trunk nets.
 - Replay extracts the trunk while it is the only routed part of the top and raises each net to the wire figures,
   so its arrivals leave out each net's actual neighbours and the top's own routing and repair (see Replay).
 - The trunk's layer figures in ``flow/top/trunk_rc.tcl`` were fitted on the a1 trunk of 9a4133b only, and the
-  test chip uses them on r1 as well. In the release run on a1 the planner's entry arrivals came within 5 ps of
-  replay's at 71 of 72 rows, with replay 1.2 ps earlier to 5.8 ps later than the plan, and within 10 ps of the
-  routed chip's at 64 of 72 (``make top-accuracy``). The largest gaps are at the slow corner, and the eight rows
-  more than 10 ps from the chip are all those of ``g_coder2``.
+  test chip uses them on r1 as well. In the release run on a1 every planned entry arrival came within 5 ps of
+  replay's and within 10 ps of the routed chip's (``make top-accuracy``). The largest chip error, 7.4 ps at
+  ``g_coder2``, comes from coupling to a top-level bus beside its last net, which no step of the tool sees; a chip
+  whose buses lie closer to the trunk can miss the 10 ps.
 - The planner repairs every trunk net above the clock transition limit and brings each net to 85 % of it where the
   insertion cap allows, on its own wire model. That model leaves out coupling and the spacing that the router drops
   on congested nets, and the margin is not assured on the routed chip. In the release run on a1 the trunk's worst
-  clock transition was 47.5 ps at its own cells and 48.0 ps at the entry of ``g_coder2``, inside 85 % of the
-  60 ps limit (see Results on a1 and Replay).
+  clock transition was 55.7 ps, at the input of ``kcts_8_repeater0``, above 85 % of the 60 ps limit and below the
+  limit (see Results on a1).
+- The plan holds the entry slew window on its own model and keeps no margin inside it. On the a1 chip the coder
+  entries read 6 to 16 ps more than replay, from coupling to the top-level ``code_data`` bus, and the pipelines up
+  to 3 ps less, so ``g_coder1`` reads 51.0 ps (replay 44.7 ps) and ``g_pipe1`` 19.3 ps, outside the 20 to 45 ps
+  window; ``g_pipe3`` is planned below it (``slew_floor``).
 - Re-planning with ``-previous`` is not covered by any test or full-size run yet.
 - The tool has been run on ASAP7 only, with two corners and two modes.

@@ -46,68 +46,70 @@ pins through the timing views, as post-tree repair sees them, and flat by the ju
 
 ## Results
 
-All 32 bars are met on the full-size chip. `make full ARRANGEMENT=a1 TOP_THREADS=8` ran in one piece from a clean
-clone at commit 1228b4a (`runs/trunk-a1.md`) in 50.2 minutes, without `KCTS_ALLOW_UNEXPLAINED`. It rebuilt the
-frozen baseline (`runs/baseline-a1.md`) as the same database: 120,514 cells, 26 memories, core period 1140 ps,
-worst slack -83.5 ps (7.3 %), with a 320 ps data transition limit in both top SDCs. The figures below are from that
-run, judged by `flow/judge` in fresh `sta` processes. After 1228b4a, f89b91a changed the planner's repair where blocked
-cells leave no site for a repeater and `kcts-retime`'s start of an unplaced port; with it the a1 and r1 problems
-plan to the same change lists as in the release run. The other later commits change documents, tests and run
-records only.
+Release 1.0 on a1. All 32 bars are met on the full-size chip. Two targets are not met and are listed below: the
+entry slew window at three entries of the routed chip, after the trials of `runs/entry-slew-a1.md`, and the top's
+share of the static IR-drop budget, which the test chip's grid misses with or without the trunk. `make full ARRANGEMENT=a1 TOP_THREADS=8` ran in one
+piece from a clean clone at commit e6a7cf0 (`runs/trunk-a1.md`) in 59.7 minutes, beside a CI rehearsal for its
+first 17, without `KCTS_ALLOW_UNEXPLAINED`. It rebuilt the frozen baseline (`runs/baseline-a1.md`) as the same
+database: 120,514 cells, 26 memories, core period 1140 ps, worst slack -83.5 ps (7.3 %), with a 320 ps data
+transition limit in both top SDCs. The figures below are from that run, judged by `flow/judge` in fresh `sta`
+processes, and the layout checks ran on its two routed tops. The commits after e6a7cf0 change the GDS step of the
+layout checks (a line-end edit split between two wires, `flow/top/line_ends.py`), documents and run records, not
+what `make full` builds.
 
 | bar (func slow / func fast / test slow / test fast) | baseline | trunk | status |
 |---|---|---|---|
-| cross-partition skew at most 70 % of the baseline's | 329.0 / 194.3 / 158.8 / 105.5 ps | 43.5 / 30.6 / 43.5 / 31.6 ps | met (13 to 30 %) |
-| no clock transition violation (60 ps) | 19 / 10 / 14 / 7 | 0 (worst 54.5 / 43.0 ps) | met |
+| cross-partition skew at most 70 % of the baseline's | 329.0 / 194.3 / 158.8 / 105.5 ps | 40.9 / 28.2 / 40.9 / 28.2 ps | met (12 to 27 %) |
+| no clock transition violation (60 ps) | 19 / 10 / 14 / 7 | 0 (worst 55.7 / 45.3 ps) | met |
 | no clock capacitance or pulse-width violation | 0 | 0 | met |
 | no cross-partition hold violation | 0 | 0 | met |
 | cross-partition setup TNS no worse | 0 | 0 | met |
-| insertion delay at most 105 % | 1099.0 / 610.8 / 827.4 / 467.7 ps | 671.1 / 390.6 / 705.9 / 409.0 ps | met |
-| clock-cell area at most 103 % | 611.5 / 608.5 um2 | 607.8 / 607.5 um2 | met |
+| insertion delay at most 105 % | 1099.0 / 610.8 / 827.4 / 467.7 ps | 675.5 / 388.2 / 709.3 / 406.5 ps | met |
+| clock-cell area at most 103 % | 611.5 / 608.5 um2 | 607.1 / 606.9 um2 | met |
 
 What is met and what is open:
 
 | requirement | status |
 |---|---|
-| first release: full trunk in both modes on a1 | all 32 bars met at 1228b4a; release 1.0 is not declared, because the items marked open below are |
-| `make full ARRANGEMENT=a1` from a clean checkout | met at 1228b4a (50.2 minutes) |
-| a reason for every entry left out of balance | met: no unexplained row on a1 (152 rows) or on r1 in the CI rehearsals at 1228b4a and f97e2e9 |
-| planned entry arrivals within 5 ps of replay and 10 ps of the chip | open: 71 and 64 of the 72 partition-entry rows (`make top-accuracy`); every miss against the chip is `g_coder2` |
-| entry slew window at every entry | open: held in the plan and in replay's report at 8 of 9 entries (`g_pipe3` 16.9 ps, `slew_floor`); on the chip `g_coder2` reads 48.0 ps at slow |
+| first release: full trunk in both modes on a1 | release 1.0: all 32 bars met at e6a7cf0; the entry slew window below is not met, after the trials of `runs/entry-slew-a1.md` |
+| `make full ARRANGEMENT=a1` from a clean checkout | met at e6a7cf0 (59.7 minutes) |
+| a reason for every entry left out of balance | met: no unexplained row on a1 (152 rows) at e6a7cf0, or on r1 in the CI rehearsals at e6a7cf0 and b098e1e |
+| planned entry arrivals within 5 ps of replay and 10 ps of the chip | met: 72 of 72 partition-entry rows each (`make top-accuracy`, `runs/trunk-a1.md`) |
+| entry slew window (20 to 45 ps) at every entry | not met: the plan and replay hold it at 8 of 9 entries (`g_pipe3` 16.9 ps, `slew_floor`); on the chip `g_coder1` reads 51.0 ps, `g_pipe1` 19.3 ps and `g_pipe3` 16.7 ps at slow. Best figures and cause in the known issues |
 | legal placement, logic kept | met: signoff's placement, routing and grid pass on both tops and frozen on the trunk; antenna N/A (the kit has no antenna rules) |
-| no new DRC violation | open: signoff's drc passes both tops with stock-rule markers only; over the whole die the trunk top has 12 more M5.S.5 marker edges than the baseline (32 against 20, all between two signal nets), and no more M4.S.5 (588 against 594) or V5.M6.AUX.2 (0, 0) |
-| LVS and static IR drop of the trunk top | LVS 6 of 7 items (signoff's wells rule, see known issues); IR drop 24.5 % against the top's 3.5 % share, open |
+| no new DRC violation | met: signoff's drc passes both tops with stock-rule markers only, and over the whole die the trunk top has no marker that the baseline lacks (M4.S.5 470 / 470, all inside the partitions; M5.S.5 and V5.M6.AUX.2 on horizontal edges 0 / 0), after the GDS step lengthens the line ends that the router left short (72 and 78 edits) |
+| LVS and static IR drop of the trunk top | run: LVS 6 of 7 items, signoff's wells item open as a tool limit (`signoff/wells.py` finds no untied well); IR drop 24.5 % against the top's 3.5 % share, not met, on the baseline top as on the trunk's (the test chip's grid, see known issues) |
 | user guide | `doc/user_guide.rst`, figures from the release run |
 | second release: a2 and the netlist drop | not started |
-| CI of about twenty minutes | met: the last landing passed CI in 638 s; rehearsals from clean clones passed at 1228b4a in 786 s (beside the release run) and at f97e2e9 in 634 s |
+| CI of about twenty minutes | met: the last landing passed CI in 658 s; rehearsals from clean clones with an empty HOME passed at b098e1e in 699 s and at e6a7cf0 in 1023 s (beside the release run), on a newly set up machine |
 
 ## Known issues
 
 | item | status and reason |
 |---|---|
-| plan against replay and chip | At 1228b4a the planned arrivals of the partition entries are within 5 ps of replay's at 71 of 72 rows and within 10 ps of the routed chip's at 64 of 72 (`make top-accuracy`, `runs/trunk-a1.md`). Against replay the rest of the error is the planner's delay model, about 0.5 ps a cell and up to 1 ps a long net later than OpenSTA, more on falling edges, which adds up to 4 to 6 ps at the deepest entries. Against the chip every miss is `g_coder2` (11.8 to 16.5 ps late): the chip keeps replay's routes (the same resistance), but `kcts_8_net1`, the 82 um last net to that entry, runs beside the top-level bus `code_data` and extracts 11.9 fF in the chip against 8.1 fF in replay, 3.9 fF of it coupling to `code_data[66]`. Replay's wire figures stand for the average neighbour, and no step of the tool sees the actual ones. |
+| plan against replay and chip | Met at e6a7cf0: every planned entry arrival is within 5 ps of replay's and within 10 ps of the routed chip's (`make top-accuracy`, `runs/trunk-a1.md`). On its own parasitics OpenSTA puts every trunk pin within 0.3 ps of the planner's model. The largest chip error is `g_coder2`, 7.4 ps late at test slow, 2.6 ps inside the target: its last net `kcts_8_net1` runs beside the top-level bus `code_data` and extracts more capacitance in the chip than in replay, whose wire figures stand for the average neighbour. No step of the tool sees the actual neighbours, so a chip whose buses lie closer to the trunk can miss the 10 ps. Topology estimates before the fit (`Trunk::nominalDelay`) still take the first timing arc of a pin pair; only the timing of a realised trunk takes the latest. |
 | trunk routes through the top's routing | The global router gives the clock layers only to clock nets that reach no register, so the routing stage puts replay's guides back after its own global routing, for dont-touch nets whose pins all still lie under a guide on their own layer (release run: 62 of 64 nets). A net whose pin has moved is routed as a signal net, possibly on M2 and M3. The global router does not reserve room for the guides it gets back, which the detailed router then resolves (0 violations on a1). In replay the global router drops the rule on congested nets (GRT-0273, `kcts_6_net0` and `kcts_8_net1` on a1, both into coder entries beside their line buffers; a zero layer adjustment for replay's global routing did not keep it), and it can stop with GRT-0183, after which the trunk stage replays with that net left without the rule. |
-| entry slew window | The plan holds the window at 8 of 9 entries at slow; `g_pipe3` is planned at 17.2 ps behind a BUFx4 repeater 5 um away, where no buffer of the library reaches 20 ps (`slew_floor`). Replay's report has the same one entry outside (`slew_window`). On the chip `g_coder2` reads 48.0 ps at slow (replay 27.9 ps) for the coupling given under plan against replay and chip, whose last net's resistance (1,559 ohm) makes its slew follow the added capacitance; `g_pipe1` and `g_pipe3` read 19.4 and 16.7 ps. No step leaves margin inside the window for that. |
+| entry slew window | Not met, after the trials of `runs/entry-slew-a1.md` (five routed or planned changes, and one more plan-only trial at e6a7cf0). Best figures, release run at e6a7cf0, slow corner: the plan and replay hold the window (20 to 45 ps) at 8 of 9 entries; `g_pipe3` is planned at 17.2 ps behind a BUFx4 repeater 5.2 um away, the buffer that brings it nearest the window within the planned limits (`slew_floor`, replay 16.9 ps). On the chip `g_coder1` reads 51.0 ps (planned 43.4, replay 44.7 ps), `g_pipe1` 19.3 ps (planned 22.4 ps) and `g_pipe3` 16.7 ps. Cause: the four coder entries read 6 to 16 ps more on the chip than in replay, from coupling of their last nets to the top-level `code_data` bus, and the pipelines up to 3 ps less, where replay's neighbour allowance is above the chip's neighbours; the plan keeps no margin inside the window for either. Lowering the planned top to 85 % splits `g_coder1`'s 113 um edge but moves `g_merge` and `g_pipe3` below the bottom; four times the spacing on M4 held every entry under 45 ps but broke the accuracy targets against replay. |
 | latency report reasons | `legalisation_shift` could not be planted in the tiny case, since replay refuses every misplaced cell. A pin flagged in one mode can come out unexplained in the other. The planner flags entries planned more than the tolerance less 1.5 ps from their targets; a row that replay moves further than that against its clock's offset and that has no flag or walk cause is still `unexplained` (r1 had two at d828bb7, none at 1228b4a). The flags of rows planned inside the tolerance take the planner's `mode_conflict` or `corner_conflict` rule, which looks at the other mode's error only. |
 | timing views against flat timing (R11, D1) | On cross-partition input pins the views read up to 22.6 ps (fast) and 37.6 ps (slow) more hold slack than flat timing, and the flow repairs hold to a 45 ps margin at each corner, which covers both. At the worst pin most of it is the capture partition's 5 % derate, which a view's hold check arc cannot carry (12.0 ps at fast, 23.5 ps at slow), and the late clock-to-output arc that the view also gives for hold. On pins fed from chip ports the views read 0 to 40 ps (fast) and 17 to 90 ps (slow) less slack on the trunk, and 164 to 401 ps less on the baseline, because the signoff SDC helper picks the mean-arrival reference of the port budgets among the top's own registers in `openroad` and among all registers in `sta`. |
 | partition clock slews | The partition flow buffers long clock wires and upsizes clock drivers after the tree to hold 48 ps, and the tree is not balanced again, so imgpipe's internal insertion spread grew from 26 to 68 ps. |
-| trunk routing rule | Only the spacing is doubled, because the kit's width tables allow no width between the minimum and five times it. The global router may drop the rule on a congested net, and signoff holds such nets to the LEF spacing only. |
+| trunk routing rule | Only the spacing is doubled, because the kit's width tables allow no width between the minimum and five times it. The global router may drop the rule on a congested net, and signoff holds such nets to the LEF spacing only. In trials on the a1 chip (`runs/entry-slew-a1.md`), four times the spacing on every trunk layer left 4 detailed-routing spacing violations on M5 beside `code_data` pins, and four times on M4 alone changed the trunk's detailed routes (one net from 1,514 to 1,764 ohm), so replay's arrivals no longer matched the plan's wire figures. |
 | planner near the floor | With targets 1 to 5.5 ps above the floor, 16 development variants miss by at most 1.9 ps, and by 4.3 ps in one case 1 ps above the floor; pad steps below 15 to 25 ps do not exist in the library. |
-| CI time | The last landing passed CI in 638 s. Rehearsals of `.ci/run` from clean clones with an empty HOME passed at 6bdc226 in 718 s, at 1228b4a in 786 s beside a release run, and at f97e2e9 in 634 s, with the reduced chip as the long pole (706, 771 and 621 s). |
+| CI time | The last landing passed CI in 658 s. Rehearsals of `.ci/run` from clean clones with an empty HOME on a newly set up machine passed at b098e1e in 699 s and at e6a7cf0 in 1023 s, the latter beside the release run's masters; earlier rehearsals took 634 to 786 s, with the reduced chip as the long pole. |
 | reduced chip in CI | The reduced partitions and the r1 top stop after global routing and take parasitics estimated on the global routes; only the trunk nets are routed in detail and extracted, by replay. Full size routes and extracts. |
-| DRC, LVS and IR drop | Run on the routed tops of 1228b4a (`runs/trunk-a1.md`; the trunk top checked was routed in the working checkout from the same change list and is the same file as the release run's, MD5 44f2a504). signoff's drc passes both with stock-rule markers only, on 185 of 924 windows drawn from each top's wiring. The flow's deck tests V5.M6.AUX.2 for flush vertical edges under the horizontal M6, so it flags every V5, power grid included, and signoff counts those markers as stock ones. On the 165 windows both runs drew, the trunk then has 111 more of them, 2 more M4.S.5 and 4 more M5.S.5. `make signoff-rules` counts the three rules over the whole die with V5.M6.AUX.2 on horizontal edges: M4.S.5 594 baseline, 588 trunk; M5.S.5 20, 32; V5.M6.AUX.2 0, 0. So the trunk top has 12 more M5.S.5 marker edges, as at d828bb7, and the bar of no new DRC marker is missed there. They come from the detailed router's line-end patches and staggered via pads on adjacent tracks between two signal nets. Extending or trimming those line ends removed all of them on both tops in a trial on the GDS alone at d828bb7, which would have to be built as a database step after routing in both flows, with the baseline built and frozen again; it was not built. LVS passes all but signoff's wells rule, which counts only the top's own tap cell (tried again with signoff 1.6d at 1228b4a, same result; `signoff/wells.py` counts the LVT tap too and finds no untied well among 393,903). Static IR drop of the trunk top is 24.5 % against the top's 3.5 % share, since the top's grid is M6 straps fed from the die's edge; the tool does not change the grid, and the test chip's grid was not rebuilt. The partitions were not checked, and the flow's `make lvs` fails as installed. |
+| DRC, LVS and IR drop | Run on the two routed tops of the release run at e6a7cf0 (`runs/trunk-a1.md`). signoff's drc passes both with stock-rule markers only, on 185 of 924 windows drawn from each top's wiring. The detailed router does not know the deck's parallel run rules, so the GDS step lengthens each M4 and M5 line end of the top's own wiring that M4.S.5 or M5.S.5 marks, checked in its window with the deck (72 edits on the baseline, 78 on the trunk, none left). The edits, up to 43 nm of metal each, are in the GDS only: the routed database and its DEF keep the short ends, and signoff's lvs was run on the edited GDS. The flow's deck tests V5.M6.AUX.2 for flush vertical edges under the horizontal M6, so it flags every V5, power grid included; on the 166 windows both drc runs drew the trunk has 86 more of them and no more of any other rule. `make signoff-rules` counts M4.S.5, M5.S.5 and V5.M6.AUX.2 (on horizontal edges) over the whole die: 470 / 470, 0 / 0 and 0 / 0, so the trunk adds no marker. LVS passes all but signoff's wells item, which counts only the top's own tap masters (tried again with signoff 1.6d at e6a7cf0, same result; `signoff/wells.py` counts the partitions' LVT taps too and finds no untied well among 393,902). Static IR drop is 24.5 % on the trunk top and on the baseline top alike, against the top's 3.5 % share, since the top's grid is M6 straps fed from the die's edge; the tool does not change the grid, and the test chip's grid was not rebuilt. The partitions were not checked, and the flow's `make lvs` fails as installed. |
 | clock wire figures | `flow/top/rc.tcl` (clock wires) and `flow/top/trunk_rc.tcl` (the trunk's layers) were fitted by `make top-rc-fit` on the a1 tops of 9a4133b and are not refitted per run. The baseline's func skew rose from 272.7 / 161.4 to 335.0 / 195.7 ps when its tree was built with the new clock figure, which was not traced. |
 | re-planning after a netlist drop | `-previous` is covered by no test or full-size run; the guide's trial used hand-shifted tables. |
 | partition hold | Fast-corner hold inside the partitions is 8.9 to 16.7 ps after repair to 15 ps. |
 | memories | The fakeram view is typical only and is derated 10 % at both corners; memory clock pins get no pulse-width check. |
-| chip port hold | Left to flat timing for the reason given in the specification; no bar covers it. At 1228b4a chip hold is +15.6 ps at slow and -2.9 ps at fast (baseline -180.0 and -113.6 ps). The worst path at fast runs from the chip port `pix_data[125]` into `g_pipe3` (`take_data_q[29]`): the port's input delay counts from the registers' mean clock arrival (330.3 ps), while `g_pipe3`'s capture clock arrives at 403.6 ps, and the top's hold buffers stop 2.9 ps short of the derated requirement. |
+| chip port hold | Left to flat timing for the reason given in the specification; no bar covers it. At e6a7cf0 chip hold is +28.3 ps at slow and +1.8 ps at fast (baseline -180.0 and -113.6 ps). At 1228b4a it was -2.9 ps at fast, on the path from the chip port `pix_data[125]` into `g_pipe3` (`take_data_q[29]`): the port's input delay counts from the registers' mean clock arrival, while `g_pipe3`'s capture clock arrives later, and the top's hold buffers stopped short of the derated requirement. |
 | test bench coverage | The full runs now wrap every lane's frame number past 255, hold the adaptive Rice parameter at 10, 11 and its cap, and fail on a coder mode write inside a frame; Rice cap and frame counter faults planted by hand in copies of the RTL fail the default seed. Left open: no rule or check covers when the frame number enable (0x801) may be written, the monitor's frame starts when the first result enters the coder's input FIFO, the reduced masters have neither feature, and RTL faults are not rows of the planted-fault table. |
 | reduced RTL copies | The reduced configuration keeps its original blocks inside generate blocks (about 25 to 45 lines a master), so that CI's reduced chip did not change when the full masters grew. |
 | utilisation | About 65 % counts the memories; standard cells beside them were at 52 to 55 % in the second partition run and were not measured again. |
 | export timing pairs | Top-level wires come from placement estimates. KCTS-12 for a mode whose corner has no table cannot be reached through export's options. |
 | test clock mux | Its enable flops have no reset, so both clocks must run at power-up. |
-| chip-port paths | The planner does not see chip-port paths; at f21413f chip setup was 16.2 ps worse than the baseline's on a configuration input (at 1228b4a it is +2.6 against -83.5 ps). |
-| planned slew margin | The 85 % planned limit is not assured on the chip (worst clock slew 54.5 ps at 1228b4a, inside `g_coder0`). |
+| chip-port paths | The planner does not see chip-port paths. At e6a7cf0 chip setup at func slow is -15.3 ps (TNS -22.8 ps) against the baseline's -83.5 ps; the path was not traced. No bar covers it. |
+| planned slew margin | The 85 % planned limit (51 ps) is not assured on the chip: at e6a7cf0 the worst clock slew is 55.7 ps at slow, at the input of the trunk repeater `kcts_8_repeater0`, behind 81.6 um of wire from a BUFx4f launch. |
 | bypass mux selects | Replay buffers the inputs of moved cells that carry no clock (on a1 the bypass mux's two selects, 3 buffers each). The buffers stand on an L-shaped way from the cell to the driver, slid out of partitions, and are legalised with the trunk; the detailed placer may move them further in a full channel. The rule looks only at the driver's position, not at the net's other loads, and the nets are routed later by the top flow as signal nets. The planner does not count the buffers in its plan. |
 | replay's neighbour allowance | Replay raises each trunk net's extracted capacitance to the wire figures for its route. No test plants a case for it; it runs on r1 in CI and on a1. A net whose extraction is above the figure keeps its own, as most pad nets under 1 um do. |
 | channel blocked for cells | A probe with cells blocked over 180 um of a 200 um channel (`entry_repeater_master`'s problem) piled 130 repeaters on the two sides of the stretch and put the entries 1.6 to 2.3 ns late against a 1 ns cap, flagged only `corner_conflict` and `legalisation_shift`. Since f89b91a a repeater that does not shorten its edge's longest wire is not kept, and the plan names the wire in its notes and flags `channel_capacity`: the probe now plans 3 repeaters with entries at 244 ps, and the crossing net stays at 124 ps of slew, above the limit, since no legal plan can split it. Left open: the merge point of such a channel moves to the free node beside the far partition, so the trunk crosses twice; `channel_capacity` goes to every out-of-tolerance entry of the chip, not only those below the blocked edge; and no flag names an insertion above the cap, which only the summary shows. |
