@@ -552,8 +552,8 @@ with the same figures (run records *a1 release run at e6a7cf0* and *a1 baseline 
 
 Clock capacitance and pulse-width violations were 0 in both flows, and the run met all 32 bars. The judged skew
 (40.9 / 28.2 / 40.9 / 28.2 ps) lies 1.3 to 2.8 ps above the plan's 39.4 / 25.4 / 39.6 / 25.4 ps. The tightest skew
-bar is the test mode at the slow corner (26 % of the baseline against 70 %), and the tightest insertion bar the
-test mode at the fast corner (87 % against 105 %).
+bar and the tightest insertion bar are both the test mode at the fast corner (27 % of the baseline against 70 %,
+and 87 % against 105 %).
 
 The worst clock transition at the slow corner is 55.7 ps, at ``kcts_8_repeater0/A``, the end of ``kcts_8_net0``:
 82 um of routed wire from ``kcts_8_launch`` (a ``BUFx4f``) on the branch to ``g_coder2``. That is below the 60 ps

@@ -37,7 +37,7 @@ All 32 bars are met. Columns are func slow, func fast, test slow and test fast.
     judge: figures: skew 28.2 ps (g_pipe3.u_pipe3/west_out_data[8]$_DFFE_PP_/CLK -> g_pipe2.u_pipe2/east_data_q[8]$_DFF_P_/CLK), insertion 406.5 ps, clock cells 3871 (606.88 um2)
     compare: 32 of 32 bars met, wrote /var/cache/karratha/rel5/build/judge/a1/bars.json
 
-The narrowest bar is the test mode's skew at the slow corner, 26 % of the baseline against 70 %. The worst clock
+The narrowest skew bar is the test mode's at the fast corner, 27 % of the baseline against 70 %. The worst clock
 slew is 55.7 ps at slow, at the input of the trunk repeater `kcts_8_repeater0`, and 45.3 ps at fast inside
 `g_coder1`. Chip setup at func slow is -15.3 ps (TNS -22.8 ps) against the baseline's -83.5 ps (-368.9 ps); its
 path was not traced. Chip hold is +28.3 ps at slow and +1.8 ps at fast (baseline -180.0 and -113.6 ps).
