@@ -338,6 +338,12 @@ struct Source {
     double start = 0.0, length = 0.0, capacitance = 0.0;
 };
 
+// The ramp from start, of the given length, into one RC crosses 10 % and 50 % when the table says: two residuals.
+void tableCrossings(double delay, double slew, double start, double length, double timeConstant, double* value) {
+    value[0] = rampOnCapacitance(delay - 0.5 * slew - start, length, timeConstant) - 0.1;
+    value[1] = rampOnCapacitance(delay - start, length, timeConstant) - 0.5;
+}
+
 // Newton's method with a numerical Jacobian. A residual outside the model's range fails the solve, as in the timer.
 template <std::size_t N, typename Residuals>
 bool solveNewton(std::array<double, N>& x, Residuals residuals) {
@@ -404,8 +410,7 @@ bool solveSource(const TimingArc& arc, Edge edge, double inputSlew, double resis
 
         // Crossings at the table's times
         double timeConstant = resistance * capacitance;
-        value[0] = rampOnCapacitance(delay - 0.5 * slew - start, length, timeConstant) - 0.1;
-        value[1] = rampOnCapacitance(delay - start, length, timeConstant) - 0.5;
+        tableCrossings(delay, slew, start, length, timeConstant, value.data());
 
         // The charges are compared over the table's slew, cut at 140 % of the ramp as the timer cuts it.
         double window = std::min(slew / 0.8, 1.4 * length);
@@ -430,8 +435,7 @@ bool solveFarSource(const TimingArc& arc, Edge edge, double inputSlew, double re
     double timeConstant = resistance * far;
     auto residuals = [&](const std::array<double, 2>& x, std::array<double, 2>& value) {
         if (x[1] <= 0.0) return false;
-        value[0] = rampOnCapacitance(delay - 0.5 * slew - x[0], x[1], timeConstant) - 0.1;
-        value[1] = rampOnCapacitance(delay - x[0], x[1], timeConstant) - 0.5;
+        tableCrossings(delay, slew, x[0], x[1], timeConstant, value.data());
         return true;
     };
     double length = slew / 0.8;

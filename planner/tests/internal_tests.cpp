@@ -90,14 +90,20 @@ void testRamp() {
           "step through one pole gives ln 2 and ln 9 time constants");
 }
 
-void testLiberty(const char* file) {
-    kcts::CornerLibrary library;
+// The kit's Liberty file of one corner, or a failed check
+bool readKit(kcts::CornerLibrary& library, const char* file) {
     try {
         library.read(file);
+        return true;
     } catch (const std::exception& error) {
         check(false, std::string("kit Liberty is readable: ") + error.what());
-        return;
+        return false;
     }
+}
+
+void testLiberty(const char* file) {
+    kcts::CornerLibrary library;
+    if (!readKit(library, file)) return;
     const kcts::LibertyCell* cell = library.cell("BUFx12f_ASAP7_75t_R");
     check(cell != nullptr, "kit Liberty holds BUFx12f");
     if (!cell) return;
@@ -112,12 +118,7 @@ void testLiberty(const char* file) {
 // timer's own (OpenSTA 3.1.0, report_dcalc and pin slews) on the pi model that this line reduces to.
 void testDriverAgainstTimer(const char* liberty) {
     kcts::CornerLibrary library;
-    try {
-        library.read(liberty);
-    } catch (const std::exception& error) {
-        check(false, std::string("kit Liberty is readable: ") + error.what());
-        return;
-    }
+    if (!readKit(library, liberty)) return;
     const kcts::LibertyCell* cell = library.cell("BUFx12f_ASAP7_75t_R");
     if (!cell || !cell->arc("A", "Y")) {
         check(false, "kit Liberty holds the BUFx12f arc");
