@@ -8,7 +8,7 @@ JUDGE_SCRIPTS = $(ROOT)/flow/judge
 JUDGE_STA = sta -no_init -no_splash -exit -threads 1
 JUDGE_JOBS ?= 2
 JUDGE_TIMEOUT ?= 1800
-JUDGE_FLOWS = baseline trunk
+JUDGE_FLOWS = baseline stockwires trunk
 JUDGE_MODES = func test
 JUDGE_CORNERS = slow fast
 
@@ -17,8 +17,8 @@ JUDGE_DIR ?= $(BUILD)/judge/$(ARRANGEMENT)
 JUDGE_TOP_DIR ?= $(BUILD)/top/$(ARRANGEMENT)
 JUDGE_PART_DIR ?= $(TOP_PART_DIR)
 JUDGE_PART_MASTERS ?= $(TOP_MASTERS)
-JUDGE_SDC_func ?= $(ROOT)/testchip/sdc/imgchip_func.sdc
-JUDGE_SDC_test ?= $(ROOT)/testchip/sdc/imgchip_test.sdc
+JUDGE_SDC_func ?= $(TOP_SDC_FUNC)
+JUDGE_SDC_test ?= $(TOP_SDC_TEST)
 
 # File of a flow ($(1)) at a corner ($(2)), or of a master ($(1))
 JUDGE_TOP_NETLIST ?= $(JUDGE_TOP_DIR)/$(1)/final.v
@@ -28,7 +28,7 @@ JUDGE_MASTER_SPEF ?= $(JUDGE_PART_DIR)/$(1)/results/asap7/$(1)/base/6_final.spef
 judge_masters = $(foreach master,$(JUDGE_PART_MASTERS),\
   $(master) $(call JUDGE_MASTER_NETLIST,$(master)) $(call JUDGE_MASTER_SPEF,$(master)))
 
-.PHONY: judge judge-baseline judge-trunk judge-bars judge-test FORCE
+.PHONY: judge judge-baseline judge-stockwires judge-trunk judge-bars judge-test FORCE
 
 # One figures file; its log and per-pin detail sit beside it. A run that
 # stops, crashes or passes the time limit leaves no figures file.
@@ -54,16 +54,20 @@ judge_figures = $(foreach mode,$(JUDGE_MODES),$(foreach corner,$(JUDGE_CORNERS),
 judge-baseline:
 	@$(MAKE) --no-print-directory -j $(JUDGE_JOBS) $(call judge_figures,baseline)
 
+judge-stockwires:
+	@$(MAKE) --no-print-directory -j $(JUDGE_JOBS) $(call judge_figures,stockwires)
+
 judge-trunk:
 	@$(MAKE) --no-print-directory -j $(JUDGE_JOBS) $(call judge_figures,trunk)
 
 # Bars from figures already written
 judge-bars:
 	@tclsh $(JUDGE_SCRIPTS)/compare.tcl -out $(JUDGE_DIR)/bars.json -modes "$(JUDGE_MODES)" \
-	  -corners "$(JUDGE_CORNERS)" $(JUDGE_DIR)/baseline $(JUDGE_DIR)/trunk
+	  -corners "$(JUDGE_CORNERS)" $(foreach flow,$(TOP_COMPARISON),-comparison $(JUDGE_DIR)/$(flow)) \
+	  $(JUDGE_DIR)/baseline $(JUDGE_DIR)/trunk
 
 judge:
-	@$(MAKE) --no-print-directory -j $(JUDGE_JOBS) $(call judge_figures,baseline) $(call judge_figures,trunk)
+	@$(MAKE) --no-print-directory -j $(JUDGE_JOBS) $(foreach flow,baseline $(TOP_COMPARISON) trunk,$(call judge_figures,$(flow)))
 	@$(MAKE) --no-print-directory judge-bars
 
 # Judge tests on the small hand-written case, two at a time

@@ -32,8 +32,17 @@ TOP_FILL = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
   DECAPx1_ASAP7_75t_$(vt) DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) \
   DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
-TOP_SDC_FUNC = $(ROOT)/testchip/sdc/imgchip_func.sdc
-TOP_SDC_TEST = $(ROOT)/testchip/sdc/imgchip_test.sdc
+# Constraints of the two modes. An arrangement with a period line of its own
+# gets copies of the chip's SDCs with that core period.
+TOP_PERIOD = $(shell sed -n 's/^period *//p' $(TOP_ARRANGEMENT_FILE))
+TOP_SDC_DIR = $(if $(TOP_PERIOD),$(TOP_DIR)/sdc,$(ROOT)/testchip/sdc)
+TOP_SDC_FUNC = $(TOP_SDC_DIR)/imgchip_func.sdc
+TOP_SDC_TEST = $(TOP_SDC_DIR)/imgchip_test.sdc
+$(TOP_DIR)/sdc/imgchip_%.sdc: $(ROOT)/testchip/sdc/imgchip_%.sdc $(TOP_ARRANGEMENT_FILE)
+	@mkdir -p $(@D)
+	@test $$(grep -c '^set core_period [0-9]*$$' $<) -eq 1 || { echo "top: $< sets no single core_period"; exit 1; }
+	@{ echo "# Written by mk/top.mk: testchip/sdc/$(@F) at the $(ARRANGEMENT) period of $(TOP_PERIOD) ps"; \
+	  sed 's/^set core_period [0-9]*$$/set core_period $(TOP_PERIOD)/' $<; } > $@.partial && mv $@.partial $@
 TOP_PARAMS = $(shell sed -n 's/^parameter *//p' $(TOP_ARRANGEMENT_FILE))
 
 # Environment of the own stages
@@ -46,11 +55,11 @@ TOP_ENV = TOP_ROOT=$(ROOT) PLATFORM_DIR=$(TOP_PLATFORM) \
   MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_THREADS=$(TOP_THREADS) RCX_RULES=$(TOP_PLATFORM)/rcx_patterns.rules
 TOP_COMMON_SCRIPTS = $(TOP_SCRIPTS)/load.tcl $(TOP_SCRIPTS)/rc.tcl $(TOP_SCRIPTS)/stage.sh
 
-.PHONY: top-layout top-place top-baseline top-trunk top-session top-picture top-counts reduced-chip full FORCE
+.PHONY: top-layout top-place top-baseline top-stockwires top-trunk top-session top-picture top-counts reduced-chip full FORCE
 
 # Arrangement: partition outlines and memories, then origins and keep-outs
 TOP_LAYOUT = $(TOP_DIR)/layout
-$(TOP_LAYOUT)/layout.stamp: FORCE
+$(TOP_LAYOUT)/layout.stamp: $(TOP_SDC_FUNC) $(TOP_SDC_TEST) FORCE
 	@$(TOP_STAGE) $@ $(TOP_LAYOUT)/layout.log "$(TOP_MASTERS)" \
 	  $(TOP_ARRANGEMENT_FILE) $(TOP_SCRIPTS)/arrange.tcl $(TOP_SCRIPTS)/geometry.tcl $(PART_ODBS) $(PART_LEFS) -- \
 	  bash -c 'set -e; for m in $(TOP_MASTERS); do \
@@ -64,7 +73,7 @@ top-layout: $(TOP_LAYOUT)/layout.stamp
 TOP_ORFS = $(TOP_DIR)/orfs
 TOP_ORFS_RESULTS = $(TOP_ORFS)/results/asap7/imgchip/base
 TOP_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(TOP_SCRIPTS)/config.mk \
-  WORK_HOME=$(TOP_ORFS) NUM_CORES=$(TOP_THREADS) TOP_ROOT=$(ROOT) TOP_LAYOUT=$(TOP_LAYOUT) \
+  WORK_HOME=$(TOP_ORFS) NUM_CORES=$(TOP_THREADS) TOP_ROOT=$(ROOT) TOP_LAYOUT=$(TOP_LAYOUT) TOP_SDC_FUNC=$(TOP_SDC_FUNC) \
   TOP_PARAMS="$(TOP_PARAMS)" PART_LEFS="$(PART_LEFS)" PART_SLOW_LIBS="$(PART_SLOW_LIBS)" \
   PART_FAST_LIBS="$(PART_FAST_LIBS)"
 $(TOP_DIR)/place/place.stamp: $(TOP_LAYOUT)/layout.stamp FORCE
@@ -77,12 +86,19 @@ $(TOP_DIR)/place/place.stamp: $(TOP_LAYOUT)/layout.stamp FORCE
 	    cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $(TOP_DIR)/place/1_synth.v'
 top-place: $(TOP_DIR)/place/place.stamp
 
-# Baseline tree, built on the placed top in the functional mode
-$(TOP_DIR)/baseline/cts.stamp: $(TOP_DIR)/place/place.stamp FORCE
-	@$(TOP_STAGE) $@ $(TOP_DIR)/baseline/cts.log "" \
+# Baseline tree, built on the placed top in the functional mode. The
+# comparison baseline (stockwires) is the same flow with the platform's own
+# clock wire figures in every stage before routing.
+TOP_FLOW_ENV_stockwires = TOP_CLOCK_WIRES=platform
+define TOP_BASELINE_TREE
+$(TOP_DIR)/$(1)/cts.stamp: $(TOP_DIR)/place/place.stamp FORCE
+	@$$(TOP_STAGE) $$@ $(TOP_DIR)/$(1)/cts.log "$(TOP_FLOW_ENV_$(1))" \
 	  $(TOP_DIR)/place/3_place.odb $(TOP_SDC_FUNC) $(TOP_SCRIPTS)/cts_baseline.tcl $(TOP_COMMON_SCRIPTS) -- \
-	  env $(TOP_ENV) TOP_IN=$(TOP_DIR)/place/3_place.odb TOP_OUT=$(TOP_DIR)/baseline/4_cts.odb \
+	  env $(TOP_ENV) $(TOP_FLOW_ENV_$(1)) TOP_IN=$(TOP_DIR)/place/3_place.odb TOP_OUT=$(TOP_DIR)/$(1)/4_cts.odb \
 	  TOP_CORNERS="slow fast" TOP_SDC=$(TOP_SDC_FUNC) $(TOP_OPENROAD) $(TOP_SCRIPTS)/cts_baseline.tcl
+endef
+$(eval $(call TOP_BASELINE_TREE,baseline))
+$(eval $(call TOP_BASELINE_TREE,stockwires))
 
 # Trunk tree: export, plan and replay with the kcts commands
 TOP_TRUNK_SETTINGS = $(TOP_DIR)/trunk/settings.json
@@ -103,39 +119,39 @@ TOP_ROUTE_SCRIPT = $(TOP_SCRIPTS)/route.tcl
 TOP_DETAIL_SCRIPT = $(TOP_SCRIPTS)/detail.tcl
 TOP_FINAL_SCRIPT = $(TOP_SCRIPTS)/final.tcl
 
-# Stages shared by both flows
+# Stages shared by every flow
 define TOP_FLOW_STAGES
 $(TOP_DIR)/$(1)/repair.stamp: $(TOP_DIR)/$(1)/cts.stamp FORCE
-	@$$(TOP_STAGE) $$@ $(TOP_DIR)/$(1)/repair.log "$(TOP_HOLD_MARGIN)" \
+	@$$(TOP_STAGE) $$@ $(TOP_DIR)/$(1)/repair.log "$(strip $(TOP_HOLD_MARGIN) $(TOP_FLOW_ENV_$(1)))" \
 	  $(TOP_DIR)/$(1)/4_cts.odb $(TOP_SDC_FUNC) $(TOP_SDC_TEST) $(TOP_SCRIPTS)/repair.sh $(TOP_SCRIPTS)/repair.tcl \
 	  $(TOP_COMMON_SCRIPTS) -- \
-	  env $(TOP_ENV) bash $(TOP_SCRIPTS)/repair.sh $(TOP_DIR)/$(1)/4_cts.odb $(TOP_DIR)/$(1)/5_repair.odb \
+	  env $(TOP_ENV) $(TOP_FLOW_ENV_$(1)) bash $(TOP_SCRIPTS)/repair.sh $(TOP_DIR)/$(1)/4_cts.odb $(TOP_DIR)/$(1)/5_repair.odb \
 	  $(TOP_DIR)/$(1)/repair
 
 $(TOP_DIR)/$(1)/grt.stamp: $(TOP_DIR)/$(1)/repair.stamp FORCE
-	@$$(TOP_STAGE) $$@ $(TOP_DIR)/$(1)/grt.log "" \
+	@$$(TOP_STAGE) $$@ $(TOP_DIR)/$(1)/grt.log "$(TOP_FLOW_ENV_$(1))" \
 	  $(TOP_DIR)/$(1)/5_repair.odb $(TOP_ROUTE_SCRIPT) $(TOP_COMMON_SCRIPTS) -- \
-	  env $(TOP_ENV) TOP_IN=$(TOP_DIR)/$(1)/5_repair.odb TOP_OUT=$(TOP_DIR)/$(1)/6_grt.odb TOP_REPORTS=$(TOP_DIR)/$(1) \
+	  env $(TOP_ENV) $(TOP_FLOW_ENV_$(1)) TOP_IN=$(TOP_DIR)/$(1)/5_repair.odb TOP_OUT=$(TOP_DIR)/$(1)/6_grt.odb TOP_REPORTS=$(TOP_DIR)/$(1) \
 	  TOP_CORNERS=slow TOP_SDC=$(TOP_SDC_FUNC) $(TOP_OPENROAD) $(TOP_ROUTE_SCRIPT)
 
 # Repair on the global routes, in the same single-corner sessions as after the tree
 $(TOP_DIR)/$(1)/grt_repair.stamp: $(TOP_DIR)/$(1)/grt.stamp FORCE
-	@$$(TOP_STAGE) $$@ $(TOP_DIR)/$(1)/grt_repair.log "$(TOP_HOLD_MARGIN)" \
+	@$$(TOP_STAGE) $$@ $(TOP_DIR)/$(1)/grt_repair.log "$(strip $(TOP_HOLD_MARGIN) $(TOP_FLOW_ENV_$(1)))" \
 	  $(TOP_DIR)/$(1)/6_grt.odb $(TOP_SDC_FUNC) $(TOP_SDC_TEST) $(TOP_SCRIPTS)/repair.sh $(TOP_SCRIPTS)/repair.tcl \
 	  $(TOP_COMMON_SCRIPTS) -- \
-	  env $(TOP_ENV) TOP_PARASITICS=global bash $(TOP_SCRIPTS)/repair.sh $(TOP_DIR)/$(1)/6_grt.odb \
+	  env $(TOP_ENV) $(TOP_FLOW_ENV_$(1)) TOP_PARASITICS=global bash $(TOP_SCRIPTS)/repair.sh $(TOP_DIR)/$(1)/6_grt.odb \
 	  $(TOP_DIR)/$(1)/6_grt_repair.odb $(TOP_DIR)/$(1)/grt_repair
 
 $(TOP_DIR)/$(1)/route.stamp: $(TOP_DIR)/$(1)/grt_repair.stamp FORCE
-	@$$(TOP_STAGE) $$@ $(TOP_DIR)/$(1)/route.log "$(TOP_DEPTH)" \
+	@$$(TOP_STAGE) $$@ $(TOP_DIR)/$(1)/route.log "$(strip $(TOP_DEPTH) $(TOP_FLOW_ENV_$(1)))" \
 	  $(TOP_DIR)/$(1)/6_grt_repair.odb $(TOP_DETAIL_SCRIPT) $(TOP_COMMON_SCRIPTS) -- \
-	  env $(TOP_ENV) TOP_DEPTH=$(TOP_DEPTH) TOP_IN=$(TOP_DIR)/$(1)/6_grt_repair.odb TOP_OUT=$(TOP_DIR)/$(1)/final.odb \
+	  env $(TOP_ENV) $(TOP_FLOW_ENV_$(1)) TOP_DEPTH=$(TOP_DEPTH) TOP_IN=$(TOP_DIR)/$(1)/6_grt_repair.odb TOP_OUT=$(TOP_DIR)/$(1)/final.odb \
 	  TOP_REPORTS=$(TOP_DIR)/$(1) TOP_CORNERS=slow TOP_SDC=$(TOP_SDC_FUNC) $(TOP_OPENROAD) $(TOP_DETAIL_SCRIPT)
 
 $(TOP_DIR)/$(1)/final.stamp: $(TOP_DIR)/$(1)/route.stamp FORCE
-	@$$(TOP_STAGE) $$@ $(TOP_DIR)/$(1)/final.log "$(TOP_DEPTH)" \
+	@$$(TOP_STAGE) $$@ $(TOP_DIR)/$(1)/final.log "$(strip $(TOP_DEPTH) $(TOP_FLOW_ENV_$(1)))" \
 	  $(TOP_DIR)/$(1)/final.odb $(TOP_FINAL_SCRIPT) $(TOP_COMMON_SCRIPTS) -- \
-	  env $(TOP_ENV) TOP_DEPTH=$(TOP_DEPTH) TOP_IN=$(TOP_DIR)/$(1)/final.odb TOP_NETLIST=$(TOP_DIR)/$(1)/final.v \
+	  env $(TOP_ENV) $(TOP_FLOW_ENV_$(1)) TOP_DEPTH=$(TOP_DEPTH) TOP_IN=$(TOP_DIR)/$(1)/final.odb TOP_NETLIST=$(TOP_DIR)/$(1)/final.v \
 	  TOP_SPEF_PREFIX=$(TOP_DIR)/$(1)/ TOP_SPEF_CORNERS="slow fast" \
 	  TOP_CORNERS=slow TOP_SDC=$(TOP_SDC_FUNC) $(TOP_OPENROAD) $(TOP_FINAL_SCRIPT)
 
@@ -143,6 +159,7 @@ top-$(1): $(TOP_DIR)/$(1)/final.stamp
 endef
 $(eval $(call TOP_FLOW_STAGES,baseline))
 $(eval $(call TOP_FLOW_STAGES,trunk))
+$(eval $(call TOP_FLOW_STAGES,stockwires))
 
 FORCE:
 
@@ -153,29 +170,35 @@ top-session:
 	  TOP_SDC=$(if $(filter test,$(MODE)),$(TOP_SDC_TEST),$(TOP_SDC_FUNC)) TOP_SCRIPT=$(abspath $(SCRIPT)) \
 	  $(TOP_OPENROAD) $(TOP_SCRIPTS)/session.tcl
 
-# Trunk settings from the baseline's judged figures
+# Trunk settings from the judged figures of the baseline and of the
+# comparison baseline, whose skew counts where it is lower
+TOP_COMPARISON ?= stockwires
+TOP_SETTINGS_FIGURES = $(call judge_figures,baseline) $(foreach flow,$(TOP_COMPARISON),$(call judge_figures,$(flow)))
 $(TOP_TRUNK_SETTINGS): FORCE
 	@$(TOP_STAGE) $(TOP_DIR)/trunk/settings.stamp $(TOP_DIR)/trunk/settings.log "" \
-	  $(TOP_SCRIPTS)/settings.tcl $(call judge_figures,baseline) -- \
-	  tclsh $(TOP_SCRIPTS)/settings.tcl $@ $(call judge_figures,baseline)
+	  $(TOP_SCRIPTS)/settings.tcl $(TOP_SETTINGS_FIGURES) -- \
+	  tclsh $(TOP_SCRIPTS)/settings.tcl $@ $(TOP_SETTINGS_FIGURES)
 
-# Reduced chip for CI: reduced partitions, both flows on r1 at global depth
-# and the judge. Unexplained rows of the r1 latency report are printed and do
-# not stop the trunk stage, as a missed r1 bar does not fail the test; the
-# stop itself is covered by the Tcl test reasons_trunk_stop.
+# Reduced chip for CI: reduced partitions, the baseline and the trunk on r1
+# at global depth and the judge, without the comparison baseline. Unexplained
+# rows of the r1 latency report are printed and do not stop the trunk stage,
+# as a missed r1 bar does not fail the test; the stop itself is covered by
+# the Tcl test reasons_trunk_stop.
 reduced-chip:
 	$(MAKE) --no-print-directory part-reduced
 	$(MAKE) --no-print-directory ARRANGEMENT=r1 TOP_DEPTH=global top-baseline
 	$(MAKE) --no-print-directory ARRANGEMENT=r1 judge-baseline
-	KCTS_ALLOW_UNEXPLAINED=1 $(MAKE) --no-print-directory ARRANGEMENT=r1 TOP_DEPTH=global top-trunk
-	$(MAKE) --no-print-directory ARRANGEMENT=r1 judge-trunk judge-bars
+	KCTS_ALLOW_UNEXPLAINED=1 $(MAKE) --no-print-directory ARRANGEMENT=r1 TOP_DEPTH=global TOP_COMPARISON= top-trunk
+	$(MAKE) --no-print-directory ARRANGEMENT=r1 TOP_COMPARISON= judge-trunk judge-bars
 
-# Full-size chip from a clean checkout: partitions, both flows and the judge
+# Full-size chip from a clean checkout: partitions, the three flows and the judge
 full:
 	$(MAKE) --no-print-directory planner
 	$(MAKE) --no-print-directory part-full
 	$(MAKE) --no-print-directory top-baseline
 	$(MAKE) --no-print-directory judge-baseline
+	$(MAKE) --no-print-directory top-stockwires
+	$(MAKE) --no-print-directory judge-stockwires
 	$(MAKE) --no-print-directory top-trunk
 	$(MAKE) --no-print-directory judge-trunk judge-bars
 
@@ -196,13 +219,20 @@ top-counts: $(TOP_DIR)/baseline/route.stamp
 	@COUNT_ODB=$(TOP_DIR)/baseline/final.odb openroad -no_init -exit $(TOP_SCRIPTS)/counts.tcl \
 	  | sed -n 's/^count /top /p' >> $(TOP_DIR)/counts.txt
 	@awk '$$1 == "top" && $$2 == "cells" { top = $$3 } \
+	  $$1 == "top" && $$2 == "area" { top_area = $$3 } \
+	  $$1 == "top" && $$2 == "core" { core = $$3 } \
 	  $$1 == "top" && $$2 == "block" { instances[$$3] = $$4 } \
 	  $$1 != "top" && $$2 == "cells" { cells[$$1] = $$3 } \
+	  $$1 != "top" && $$2 == "area" { area[$$1] = $$3 } \
+	  $$1 != "top" && $$2 == "core" { cores[$$1] = $$3 } \
 	  $$1 != "top" && $$2 == "block" { memories[$$1] += $$4 } \
-	  END { total = top; sram = 0; \
+	  END { total = top; sram = 0; used = top_area; \
 	    for (m in instances) { total += instances[m] * cells[m]; sram += instances[m] * memories[m]; \
-	      printf "%-9s %d instances, %d cells and %d memories each\n", m, instances[m], cells[m], memories[m] } \
-	    printf "top       %d cells\nchip      %d cells, %d memories\n", top, total, sram }' \
+	      used += instances[m] * area[m]; \
+	      printf "%-9s %d instances, %d cells and %d memories each, utilisation %.1f %%\n", \
+	        m, instances[m], cells[m], memories[m], 100 * area[m] / cores[m] } \
+	    printf "top       %d cells\nchip      %d cells, %d memories, utilisation %.1f %% of the top core\n", \
+	      top, total, sram, 100 * used / core }' \
 	  $(TOP_DIR)/counts.txt | tee $(TOP_DIR)/counts.rpt
 
 # Clock wire figures for rc.tcl, fitted to the extraction of both routed tops
@@ -226,7 +256,7 @@ top-accuracy: $(TOP_DIR)/trunk/final.stamp
 	@$(PYTHON_EXE) -c 'import json, sys; print("\n".join(sorted({row["pin"] for row in json.load(open(sys.argv[1]))["predicted"]})))' \
 	  $(TOP_DIR)/trunk/changes.json > $(TOP_ACCURACY)/pins.txt
 	@for mode in func test; do for corner in slow fast; do \
-	  env RUN=$(TOP_DIR)/trunk PART=$(TOP_PART_DIR) SDCDIR=$(ROOT)/testchip/sdc MODE=$$mode CORNER=$$corner \
+	  env RUN=$(TOP_DIR)/trunk PART=$(TOP_PART_DIR) SDCDIR=$(TOP_SDC_DIR) MODE=$$mode CORNER=$$corner \
 	    SPEF=$(TOP_DIR)/trunk/$$corner.spef OUT=$(TOP_ACCURACY)/$${mode}_$$corner.txt PINS=$(TOP_ACCURACY)/pins.txt \
 	    sta -no_init -no_splash -exit $(ROOT)/planner/tools/entry_arrivals.tcl > $(TOP_ACCURACY)/$${mode}_$$corner.log 2>&1 & \
 	done; done; wait

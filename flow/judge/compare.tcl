@@ -51,6 +51,7 @@ proc load {path flow mode corner} {
 set output ""
 set modes {}
 set corners {}
+set comparisons {}
 set directories {}
 for {set index 0} {$index < $argc} {incr index} {
   set argument [lindex $argv $index]
@@ -58,11 +59,12 @@ for {set index 0} {$index < $argc} {incr index} {
     -out { set output [lindex $argv [incr index]] }
     -modes { set modes [lindex $argv [incr index]] }
     -corners { set corners [lindex $argv [incr index]] }
+    -comparison { lappend comparisons [lindex $argv [incr index]] }
     default { lappend directories $argument }
   }
 }
 if {$output eq "" || ![llength $modes] || ![llength $corners] || [llength $directories] != 2} {
-  fail "usage: compare.tcl -out BARS -modes MODES -corners CORNERS BASELINE_DIR TRUNK_DIR"
+  fail "usage: compare.tcl -out BARS -modes MODES -corners CORNERS \[-comparison DIR\]... BASELINE_DIR TRUNK_DIR"
 }
 # Each directory holds MODE_CORNER.json for every mode and corner.
 lassign $directories baseline_dir trunk_dir
@@ -95,8 +97,30 @@ foreach mode $modes {
     }
     set design [dict get $trunk design]
 
+    # A comparison baseline counts for the skew bar where its skew is lower.
+    set lowest_skew [figure $baseline $baseline_file {skew worst_ps}]
+    set skew_from baseline
+    foreach directory $comparisons {
+      set file [file join $directory ${mode}_$corner.json]
+      set flow [file tail [file normalize $directory]]
+      set comparison [load $file $flow $mode $corner]
+      if {[dict get $comparison design] ne $design} {
+        fail "$file is of another design than $trunk_file"
+      }
+      set skew [figure $comparison $file {skew worst_ps}]
+      if {$skew < $lowest_skew} {
+        set lowest_skew $skew
+        set skew_from $flow
+      }
+    }
+
     foreach {name keys kind factor} $rules {
       set before [figure $baseline $baseline_file $keys]
+      set from baseline
+      if {$name eq "skew"} {
+        set before $lowest_skew
+        set from $skew_from
+      }
       set after [figure $trunk $trunk_file $keys]
       # Figures carry three decimals, so a trunk figure equal to its limit
       # must not fail on the rounding of the product.
@@ -107,7 +131,7 @@ foreach mode $modes {
       }
       incr met $ok
       lappend bars [json::write object figure [json::write string $name] mode [json::write string $mode] \
-                      corner [json::write string $corner] baseline $before trunk $after \
+                      corner [json::write string $corner] baseline $before from [json::write string $from] trunk $after \
                       limit [format %.3f $limit] met [expr {$ok ? "true" : "false"}]]
     }
   }

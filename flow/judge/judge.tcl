@@ -7,7 +7,7 @@ if {[catch {
   set flow [judge::setting JUDGE_FLOW]
   set mode [judge::setting JUDGE_MODE]
   set corner [judge::setting JUDGE_CORNER]
-  if {$flow ni {baseline trunk}} { error "JUDGE_FLOW is $flow, not baseline or trunk" }
+  if {$flow ni {baseline stockwires trunk}} { error "JUDGE_FLOW is $flow, not baseline, stockwires or trunk" }
   if {$corner ni {slow fast}} { error "JUDGE_CORNER is $corner, not slow or fast" }
   set sdc [judge::existing [judge::setting JUDGE_SDC]]
   set top_netlist [judge::existing [judge::setting JUDGE_TOP_NETLIST]]
@@ -151,6 +151,13 @@ if {[catch {
   set chip_wns [worst_slack -max]
   set chip_tns [total_negative_slack -max]
   set chip_hold [worst_slack -min]
+  set chip_from ""
+  set chip_to ""
+  set worst_end [lindex [find_timing_paths -path_delay max -group_path_count 1 -endpoint_path_count 1 -sort_by_slack] 0]
+  if {$worst_end ne ""} {
+    set chip_from [get_full_name [get_property $worst_end startpoint]]
+    set chip_to [get_full_name [get_property $worst_end endpoint]]
+  }
   judge::step "chip slack"
 
   # Figures
@@ -182,7 +189,8 @@ if {[catch {
       endpoints [dict get $hold endpoints]]] \
     setup_cross [judge::object [list wns_ps [judge::ps [dict get $setup worst]] tns_ps [judge::ps [dict get $setup total]] \
       endpoints [dict get $setup endpoints]]] \
-    chip [judge::object [list wns_ps [judge::ps $chip_wns] tns_ps [judge::ps $chip_tns] hold_wns_ps [judge::ps $chip_hold]]] \
+    chip [judge::object [list wns_ps [judge::ps $chip_wns] tns_ps [judge::ps $chip_tns] hold_wns_ps [judge::ps $chip_hold] \
+      from [judge::text $chip_from] to [judge::text $chip_to]]] \
     insertion [judge::object [list max_ps [judge::ps $insertion] pin [judge::text $insertion_pin]]] \
     clock_cells [judge::object [list count [dict size $cells] area_um2 [judge::ps $cell_area] \
       top_count $top_count top_area_um2 [judge::ps $top_area]]]]]

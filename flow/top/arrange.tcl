@@ -47,6 +47,11 @@ while {[gets $handle line] >= 0} {
     parameter {
       if {[llength $words] != 3} { fail "$where: expected 'parameter NAME VALUE'" }
     }
+    period {
+      if {[llength $words] != 2 || ![string is integer -strict [lindex $words 1]] || [lindex $words 1] <= 0} {
+        fail "$where: expected 'period PS', a whole number"
+      }
+    }
     channel - margin - halo {
       if {[llength $words] != 2 || ![string is double -strict [lindex $words 1]]} {
         fail "$where: expected '[lindex $words 0] UM'"

@@ -1,6 +1,6 @@
 # ORFS configuration of the imgchip top, synthesis to placement
 #
-# mk/top.mk passes TOP_ROOT, TOP_LAYOUT (the arrangement's generated files),
+# mk/top.mk passes TOP_ROOT, TOP_LAYOUT (the arrangement's generated files), TOP_SDC_FUNC,
 # TOP_PARAMS, PART_LEFS, PART_SLOW_LIBS and PART_FAST_LIBS.
 
 export PLATFORM = asap7
@@ -12,7 +12,7 @@ export DESIGN_NICKNAME = imgchip
 export VERILOG_FILES = $(TOP_ROOT)/testchip/rtl/imgchip.sv
 export SYNTH_HDL_FRONTEND = slang
 export VERILOG_TOP_PARAMS = $(TOP_PARAMS)
-export SDC_FILE = $(TOP_ROOT)/testchip/sdc/imgchip_func.sdc
+export SDC_FILE = $(TOP_SDC_FUNC)
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT
 

@@ -13,6 +13,12 @@ read_db $::env(TOP_IN)
 
 source $::env(TOP_ROOT)/flow/top/rc.tcl
 
+# The comparison baseline estimates with the platform's own clock wires,
+# as the stock flow does.
+if {[info exists ::env(TOP_CLOCK_WIRES)] && $::env(TOP_CLOCK_WIRES) eq "platform"} {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
+
 # Port budgets count from the mean clock arrival once a tree exists.
 if {[info exists ::env(TOP_TREE_BUILT)]} {
   set ::clock_tree_built 1

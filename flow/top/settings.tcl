@@ -3,8 +3,9 @@
 #
 #   tclsh settings.tcl OUT FIGURES...
 #
-# The skew target is 70 % and the insertion cap 105 % of the baseline's
-# figure in each mode and corner.
+# The skew target is 70 % of the lower skew of the baseline and the
+# comparison baseline (stockwires), and the insertion cap 105 % of the
+# baseline's, in each mode and corner.
 
 package require json
 
@@ -17,8 +18,9 @@ set out [lindex $argv 0]
 set files [lrange $argv 1 end]
 if {$out eq "" || ![llength $files]} { fail "usage: settings.tcl OUT FIGURES..." }
 
-set skew {}
-set insertion {}
+set lowest {}
+set latest {}
+set seen {}
 foreach path $files {
   if {[catch {open $path} handle]} { fail "cannot read $path" }
   set figures [json::json2dict [read $handle]]
@@ -27,16 +29,34 @@ foreach path $files {
     if {![dict exists $figures $key]} { fail "$path: no '$key'" }
   }
   if {[dict get $figures format] ne "kcts-figures"} { fail "$path: not a figures file" }
-  if {[dict get $figures flow] ne "baseline"} { fail "$path: figures of the [dict get $figures flow], not the baseline" }
+  set flow [dict get $figures flow]
+  if {$flow ni {baseline stockwires}} { fail "$path: figures of the $flow, not of a baseline" }
   set mode [dict get $figures mode]
   set corner [dict get $figures corner]
-  if {[dict exists $skew $mode $corner]} { fail "$path: $mode $corner given twice" }
-  dict set skew $mode $corner [format %.1f [expr {0.70 * [dict get $figures skew worst_ps]}]]
-  dict set insertion $mode $corner [format %.1f [expr {1.05 * [dict get $figures insertion max_ps]}]]
+  if {[dict exists $seen $flow $mode $corner]} { fail "$path: $flow $mode $corner given twice" }
+  dict set seen $flow $mode $corner 1
+  set worst [dict get $figures skew worst_ps]
+  if {![dict exists $lowest $mode $corner] || $worst < [dict get $lowest $mode $corner]} {
+    dict set lowest $mode $corner $worst
+  }
+  if {$flow eq "baseline"} {
+    dict set latest $mode $corner [dict get $figures insertion max_ps]
+  }
 }
+set skew {}
+foreach flow [dict keys $seen] {
+  foreach mode {func test} {
+    foreach corner {slow fast} {
+      if {![dict exists $seen $flow $mode $corner]} { fail "no $flow figures for $mode $corner" }
+    }
+  }
+}
+set insertion {}
 foreach mode {func test} {
   foreach corner {slow fast} {
-    if {![dict exists $skew $mode $corner]} { fail "no baseline figures for $mode $corner" }
+    if {![dict exists $latest $mode $corner]} { fail "no baseline figures for $mode $corner" }
+    dict set skew $mode $corner [format %.1f [expr {0.70 * [dict get $lowest $mode $corner]}]]
+    dict set insertion $mode $corner [format %.1f [expr {1.05 * [dict get $latest $mode $corner]}]]
   }
 }
 

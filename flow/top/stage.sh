@@ -26,8 +26,10 @@ mkdir -p "$(dirname "$stamp")"
 exec 9> "$stamp.lock"
 flock 9
 
+# Inputs are named from the checkout's root, so that a build folder carried
+# to a new checkout keeps its stages.
 digest=$( { printf '%s\n' "$settings"; for input in "${inputs[@]}"; do
-  printf '%s %s\n' "$input" "$(sha256sum < "$input" | cut -d' ' -f1)"; done; } | sha256sum | cut -d' ' -f1)
+  printf '%s %s\n' "${input#"$PWD"/}" "$(sha256sum < "$input" | cut -d' ' -f1)"; done; } | sha256sum | cut -d' ' -f1)
 
 if [ -f "$stamp" ] && [ "$(cat "$stamp")" = "$digest" ]; then
   exit 0

@@ -6,6 +6,10 @@ config full
 parameter NPIPE 6
 parameter NCODER 3
 
+# Core period in ps, set from this arrangement's own baseline (test chip
+# specification, Period)
+period 1420
+
 channel 20
 margin 20
 halo 2

@@ -20,11 +20,11 @@ proc write_figures {path flow mode corner values} {
   close $channel
 }
 
-proc compare {name} {
+proc compare {name args} {
   global root work
   file mkdir $work/$name/baseline $work/$name/trunk
   set code [catch {exec tclsh $root/flow/judge/compare.tcl -out $work/$name/bars.json -modes {func test} \
-                     -corners {slow fast} $work/$name/baseline $work/$name/trunk 2>@1} output]
+                     -corners {slow fast} {*}$args $work/$name/baseline $work/$name/trunk 2>@1} output]
   return [list $code $output]
 }
 
@@ -85,4 +85,37 @@ prepare label $trunk_of
 write_figures $work/label/trunk/func_slow.json baseline func slow $good
 lassign [compare label] code output
 check {$code != 0 && [regexp {flow is not trunk} $output]} "baseline figures in the trunk folder refused"
+
+# Comparison baseline: its skew counts where lower, every other bar stays
+# against the baseline
+puts "comparison baseline"
+set good_everywhere [dict create func [dict create slow $good fast $good] test [dict create slow $good fast $good]]
+prepare comparison $good_everywhere
+file mkdir $work/comparison/stockwires
+set lower {skew 90.0 transition 0 capacitance 0 pulse 0 hold 0 tns -10.0 insertion 200.0 area 5.0}
+foreach mode {func test} {
+  foreach corner {slow fast} {
+    set values [expr {$mode eq "func" && $corner eq "slow" ? $lower : $baseline}]
+    write_figures $work/comparison/stockwires/${mode}_$corner.json stockwires $mode $corner $values
+  }
+}
+lassign [compare comparison -comparison $work/comparison/stockwires] code output
+check {$code == 0} "comparison with a second baseline runs"
+check {[regexp {compare: 31 of 32 bars met} $output]} "31 of 32 bars met"
+set bars [dict get [json::json2dict [read [set channel [open $work/comparison/bars.json]]]] bars]
+close $channel
+foreach bar $bars {
+  dict set found [dict get $bar figure] [dict get $bar mode] [dict get $bar corner] $bar
+}
+set skew_bar [dict get $found skew func slow]
+check {[dict get $skew_bar limit] == 63.0 && [dict get $skew_bar from] eq "stockwires" && [dict get $skew_bar met] eq "false"} \
+  "skew held against the lower comparison skew"
+check {[dict get $found skew test fast from] eq "baseline" && [dict get $found skew test fast limit] == 70.0} \
+  "skew held against the baseline where it is lower"
+check {[dict get $found insertion func slow limit] == 315.0 && [dict get $found setup_cross_tns func slow limit] == -50.0} \
+  "other bars against the baseline only"
+
+file delete $work/comparison/stockwires/test_fast.json
+lassign [compare comparison -comparison $work/comparison/stockwires] code output
+check {$code != 0 && [regexp {missing figures file .*stockwires/test_fast.json} $output]} "missing comparison file refused"
 finish
