@@ -175,8 +175,9 @@ kcts::plan and kcts-plan
 
 ``kcts::plan`` runs ``kcts-plan`` (found next to the Tcl files under ``build/planner`` or on ``PATH``) and prints
 its summary. ``kcts-plan`` exits with 0 after a plan, 1 when no feasible plan exists (KCTS-20) and 2 on bad input.
-With ``--previous`` (a netlist drop) it keeps the earlier topology and placed cells and changes only the padding of
-branches whose targets moved. ``--report`` writes a plain-text summary.
+With ``--previous`` (a netlist drop) it keeps the trunk of the earlier change list with every cell on its master
+and site, and re-pads only the edges above sinks whose targets the new latency tables move (see Re-planning after a
+netlist drop). ``--report`` writes a plain-text summary.
 
 kcts::replay
 ~~~~~~~~~~~~
@@ -594,7 +595,7 @@ The judge writes one file for each flow, mode and corner. Every figure is define
    * - key
      - meaning
    * - ``design``, ``flow``, ``mode``, ``corner``
-     - top module, ``baseline`` or ``trunk``, mode, corner
+     - top module, ``baseline``, ``stockwires`` or ``trunk``, mode, corner
    * - ``inputs``
      - ``{FILE: digest}`` for every netlist, SPEF and SDC read
    * - ``skew``
@@ -611,16 +612,19 @@ The judge writes one file for each flow, mode and corner. Every figure is define
    * - ``setup_cross``
      - ``{"wns_ps", "tns_ps", "endpoints"}``
    * - ``chip``
-     - ``{"wns_ps", "tns_ps", "hold_wns_ps"}``
+     - ``{"wns_ps", "tns_ps", "hold_wns_ps", "from", "to"}``, with the start and end pins of the worst setup path
    * - ``insertion``
      - ``{"max_ps", "pin"}``
    * - ``clock_cells``
      - ``{"count", "area_um2", "top_count", "top_area_um2"}``
 
 A comparison of the baseline's and the trunk's figures files (``kcts-bars``, version 1, keys ``design`` and
-``bars``) lists every bar with ``{"figure", "mode", "corner", "baseline", "trunk", "limit", "met"}``. The figure
-names are ``skew``, ``clock_transition``, ``clock_capacitance``, ``pulse_width``, ``hold_cross``,
-``setup_cross_tns``, ``insertion`` and ``clock_cell_area``.
+``bars``) lists every bar with ``{"figure", "mode", "corner", "baseline", "from", "trunk", "limit", "met"}``. The
+figure names are ``skew``, ``clock_transition``, ``clock_capacitance``, ``pulse_width``, ``hold_cross``,
+``setup_cross_tns``, ``insertion`` and ``clock_cell_area``. ``from`` names the flow whose figure is in
+``baseline``. It is always ``baseline``, except for the skew bar when a comparison baseline is given
+(``compare.tcl -comparison DIR``, the ``stockwires`` flow of the top flow): the skew bar then holds against the
+lower of the two skews at each mode and corner, and every other bar against the baseline.
 
 Planning
 --------
@@ -711,6 +715,138 @@ model's own parasitics, OpenSTA puts every pin of the a1 trunk within 0.3 ps of 
 modes and at both corners. ``kcts-retime PROBLEM CHANGES [--spef FILE]``, built beside
 ``kcts-plan``, times a change list this way and can write the model's parasitics as SPEF. It prints each entry's
 arrival and slew on standard output, or with ``KCTS_RETIME_ALL_PINS=1`` set every pin's on standard error instead.
+
+Re-planning after a netlist drop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A netlist drop hardens a master again, so its entry latencies move while the floorplan stays. With ``--previous``
+the planner keeps the earlier trunk as it stands, with every cell on its master and site, finds the sinks whose
+targets the new latency tables move, and re-pads only the edges above them. Everything else in the change list
+comes out as the earlier plan had it.
+
+The earlier list is checked before any trunk is built and again once topology and buffering (steps 2 to 4) are
+done. Every check below gives KCTS-2 and exit status 2, and an unreadable file gives KCTS-1.
+
+.. list-table:: Checks of the earlier change list
+   :header-rows: 1
+
+   * - check
+     - when
+   * - format ``kcts-changes``, version 1 or lower, and the keys ``design``, ``cells`` (at least one), ``nets``,
+       ``predicted``, ``flagged`` and ``summary`` with ``skew_ps`` and ``insertion_ps``
+     - on reading
+   * - every cell name is ``kcts_N_launch``, ``kcts_N_padJ`` or ``kcts_N_repeaterM``, where ``N``, ``J`` and
+       ``M`` are decimal integers without sign or leading zero, and no name is listed twice
+     - on reading
+   * - ``design`` is the problem's, and ``skew_ps`` and ``insertion_ps`` give every mode and corner of the problem
+     - before the trunk
+   * - ``N`` is a node of the rebuilt trunk with a parent (a tree root has no edge)
+     - after buffering
+   * - the master is a candidate cell, a buffer or delay cell for a launch or pad and a buffer for a repeater
+     - after buffering
+   * - pads and repeaters of an edge are numbered from 0 without a gap, pads stand only on an edge with a
+       launch, and all repeaters of an edge share one master
+     - after buffering
+   * - the earlier nets join the cells as the rebuilt trunk would
+     - after buffering
+
+The last check compares connections by driver. For each trunk cell, and for the driver pin of each start net that
+the trunk uses, the loads of its net in the earlier list must be the loads that the rebuilt trunk would give it,
+with trunk cells compared by name. The rebuilt trunk comes from the new problem, so a master whose clock pin moved,
+a new sink or another merge order gives a different tree. The message then names the driver and both load lists,
+and tells the user to plan without ``--previous``.
+
+Each edge gets exactly its earlier cells back. Its option is the earlier launch and pad chain, its repeaters are
+the earlier count at the earlier points with the earlier master, and every cell keeps its origin and orientation.
+Whenever the menus are rebuilt, an option in use stays on its edge's menu, timed like the others, even where the
+menu would leave it off (a launch outside the entry slew window, or a pad chain the menu does not build). Cells of
+an edge that is not re-padded take their own sites before any other new cell, after the moved clock cells. A site
+that is no longer free or legal is refused with KCTS-2 naming the cell, because a drop keeps the floorplan, and a
+site taken means the floorplan has changed.
+
+Targets
+^^^^^^^
+
+The kept trunk is timed with the new tables. A change list holds no latency, only the worst skew of every mode and
+corner (``skew_ps``), the largest insertion (``insertion_ps``), the pairs above the target and each sink's planned
+error (``arrival_ps`` less ``target_ps``). Each sink's arrival at each corner therefore gets one shift, the same in
+every mode because padding moves every mode alike, chosen by a small linear programme as the least total shift that
+brings every pin pair back within the earlier plan's bound in its mode and corner.
+
+The bound is the earlier worst skew where that was at or below the skew target. Where it was above, pairs are held
+to the target, except those that the earlier list flags above it, which may keep the skew they had. Insertion
+(arrival plus the master's largest internal latency) is held to the cap, or to the earlier insertion where that was
+higher. A ps over a skew bound costs 1,000 and a ps over the cap 10,000. A ps of shift costs 1 at the slow corner,
+and at another corner a ps away from the slow shift times the typical ratio of padding delay between the corners,
+so targets ask for corner splits that cells can give wherever the pairs allow. A shift beyond what the options of
+the sink's leaf edge can give costs 10 more, and no shift goes beyond what all edges from the leaf to its tree's
+root can give together. A pair can often be mended from either end at the same cost, so the programme is solved
+three times, each time with every sink's costs scaled by ``q / (|s| + q)``, where ``s`` is its slow shift from the
+solve before and ``q`` is ``tolerance_ps`` / 4. This gathers the moves onto as few sinks as it can.
+
+Each sink is then held at its kept arrival plus its shift, and its target is that arrival less its earlier error,
+so a sink keeps the error that the earlier plan accepted. For an unchanged problem every pair is within its bound
+already, every shift is 0 and every target is the earlier one.
+
+Edges to re-pad
+^^^^^^^^^^^^^^^
+
+A sink whose shift is above ``tolerance_ps`` / 4 at some corner is out of tolerance. That is the margin that a
+fresh plan's fit keeps below the target, and a smaller shift is within what the rounds of a fresh plan leave
+between plan and realisation. The sink's own leaf edge is re-padded first, and then the edges above it in turn,
+until the least and most that their options change their delays add up to a range that holds the shift within
+``tolerance_ps`` / 4 at every corner. An edge above the leaf moves every
+other leaf below it too, so the leaf edges of those leaves (sinks and clock-cell pins such as a divider's) are
+re-padded with it to hold them.
+
+The rounds of fit and realisation and the polish then run as in a fresh plan with only the re-padded edges free and
+without scheduling. Cells of re-padded edges start on their earlier sites and are then pinned as in a fresh plan.
+The fit and the rounds' choice of the best trunk both count 2 for every ps that a sink ends away from the arrival
+it is held at, above the worst-skew and padding terms, so a re-padded edge moves as far as its sinks need and no
+further. Re-padded edges get the electrical repair and entry repeater sizing of a fresh plan,
+and other edges none, so a kept edge never changes. A net above a limit whose edges are all kept is only noted.
+When no edge is re-padded, one fit runs and the trunk stays as it was read.
+
+Results
+^^^^^^^
+
+Entries are judged against their targets as in step 10, with no common offset, because the targets are tied to
+the kept arrivals already. An entry out of tolerance whose shift stayed within ``tolerance_ps`` / 4 keeps the
+reason that the earlier plan gave it. Any other is given the reason of a fresh plan. Where padding cannot reach a
+target, for example an entry faster than its branch can absorb or one that would pass the cap, the entry is
+flagged, most often ``corner_conflict``, or ``mode_conflict`` where another mode is within tolerance.
+
+An unchanged problem gives a change list with the earlier cells, masters, sites, nets and flags (targets and
+errors may differ in the last digit from rounding). Exit status 1 (KCTS-20) has the causes of a fresh plan. On the
+a1 problem with three threads a re-plan took 6 to 9 s when nothing was re-padded and 17 to 20 s with one edge
+re-padded, against 100 to 145 s for a fresh plan.
+
+The summary's notes begin with two lines, followed by the notes of a fresh plan:
+
+.. list-table:: Notes of a re-plan
+   :header-rows: 1
+
+   * - note
+     - meaning
+   * - ``netlist drop: N edges re-padded (E1 E2 ...)``
+     - the re-padded edges by node number, ascending (``1 edge``, and no list when ``N`` is 0)
+   * - ``netlist drop cells: K kept, R resized, M moved, A added, D removed``
+     - cells against the earlier list by name: the same master and site, another master, the same master on
+       another site, a name that is new, and an earlier name that is gone
+
+As an example, take the four-instance case of the ``threads_same_plan`` unit test (20 ps target, 2 ps tolerance),
+planned, and then re-planned with both coders 8 ps later at the slow corner and 4 ps at the fast one. The kept
+trunk's slow skew rises from 10.8 to 17.2 ps, while the fast skew falls from 18.8 to 14.8 ps. The programme moves both pipelines 6.4 ps later at slow and 3.3 ps at fast, and leaves the coders. Edges 0 and 2,
+the pipelines' leaf edges, are re-padded, and each launch goes from BUFx12f to BUFx8. The result has 11.9 ps at slow
+and 17.2 ps at fast. The BUFx8 leaves both pipelines 0.8 ps short of their slow targets, so they are flagged
+``corner_conflict``.
+
+On the a1 problem, coders 8 ps later at slow and 4 ps at fast lower the kept trunk's slow skew from 39.4 to 34.5 ps
+and leave the fast skew at 25.4 ps, so no shift is needed and nothing is re-padded. With the coders 8 ps and 4 ps
+earlier instead, the slow skew rises to 47.4 ps. The programme moves only ``g_coder3`` 8.0 ps later at slow and
+4.1 ps at fast, its leaf edge 9 is re-padded (its launch goes from BUFx6f to BUFx4f), and the slow skew comes back
+to 40.2 ps. ``g_coder3`` ends 0.8 ps short of the arrival it is held at, and with its earlier error of -2.4 ps it
+is flagged ``corner_conflict`` at -3.2 ps.
 
 Measurement
 -----------

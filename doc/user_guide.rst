@@ -839,16 +839,26 @@ change only the padding of the branches whose targets moved:
 
 4. Replay the new change list on a fresh copy of the placed database, as before.
 
-With ``-previous`` the planner keeps the earlier topology and re-pads only the edges whose padding would move by
-more than a quarter of the tolerance. The cells of every other edge keep their masters and sites, while those of a
-re-padded edge can change master or site, and a pad can be added. The ``notes`` block of the summary lists the
-re-padded edges by number, for example::
+With ``-previous`` the planner keeps the earlier trunk as it is, every cell on its master and site, repeaters
+included. It times that trunk with the new tables and works out how far each entry's arrival has to move so that no
+pin pair ends worse than the earlier plan's worst skew in its mode and corner. An entry that has to move by more
+than a quarter of the tolerance gets its own branch re-padded, and the branches above it only where its own cannot
+give the move. Re-padded branches can change masters, gain pads and get the same electrical repair as in a fresh
+plan. Every other cell stays exactly where it was. If the drop leaves every pair within the earlier skew, nothing is
+re-padded and the new change list has the same cells as the earlier one.
+
+The ``notes`` block of the summary lists the re-padded edges by number and counts the cells against the earlier
+list, for example::
 
    notes
-     netlist drop: 6 edges re-padded: 6 10 13 16 23 28
+     netlist drop: 2 edges re-padded (0 2)
+     netlist drop cells: 7 kept, 2 resized, 0 moved, 0 added, 0 removed
 
-If the earlier cells do not fit the new problem's trunk (KCTS-2) or the fit has no solution (KCTS-20), plan
-without ``-previous``.
+An entry that padding cannot bring to its new target is flagged with a reason, as in a fresh plan, so the latency
+report explains it. The planner refuses the earlier list with KCTS-2 when a cell name is not one the planner
+writes, when a kept cell's site is no longer free, or when the trunk rebuilt from the new problem does not connect
+the earlier cells as the earlier nets do (a message that ends "plan without --previous"). In those cases, and
+whenever the placement has changed, plan without ``-previous``.
 
 Note that the test chip's make flow does not use ``-previous``. Its placement stage depends on the partition
 views, and ``make top-trunk`` after a netlist drop places the top again and plans a new trunk.

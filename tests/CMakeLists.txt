@@ -32,6 +32,11 @@ foreach(test ${UNIT_TESTS})
   set_tests_properties(${test} PROPERTIES LABELS unit TIMEOUT 600 ENVIRONMENT "${UNIT_ENVIRONMENT}")
 endforeach()
 
+foreach(variant unchanged root_repeater cell_name topology site_taken)
+  add_test(NAME replan_kept_trunk_${variant} COMMAND ${TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/unit/replan_kept_trunk.tcl ${variant})
+  set_tests_properties(replan_kept_trunk_${variant} PROPERTIES LABELS unit TIMEOUT 600 ENVIRONMENT "${UNIT_ENVIRONMENT}")
+endforeach()
+
 foreach(variant format version json key nested_key root_slew unreachable)
   add_test(NAME bad_input_${variant} COMMAND ${TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/unit/bad_input.tcl ${variant})
   set_tests_properties(bad_input_${variant} PROPERTIES LABELS unit TIMEOUT 600 ENVIRONMENT "${UNIT_ENVIRONMENT}")

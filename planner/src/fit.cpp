@@ -143,6 +143,13 @@ struct FitModel {
     // Difference between two modes of a sink's offset from a reference sink whose clock path is the same in both
     std::vector<Linear> modeRows;
     std::vector<Flat> flatModeRows;
+    struct Track {
+        Linear arrival;
+        double target = 0.0;
+        Flat flat;
+    };
+    std::vector<Track> tracks;
+    double trackWeight = 0.0;
     double holdMargin = 0.0;
     double stayWeight = 0.0;
     std::vector<std::vector<double>> insertionReference;  // [mode][corner], at the programme's point
@@ -216,6 +223,7 @@ struct FitModel {
         flatModeRows.clear();
         for (const auto& row : modeRows) flatModeRows.push_back(Flat(row));
         for (auto& row : skewRows) row.flat = Flat(row.expression);
+        for (auto& track : tracks) track.flat = Flat(track.arrival);
         for (auto& row : capRows) row.flat = Flat(row.expression);
         for (auto& group : groups) {
             group.flatShift = Flat(group.shift);
@@ -258,6 +266,7 @@ struct FitModel {
                 for (int c = 0; c < corners; ++c) total += stayWeight * std::fabs(values[variable[e][c]] - currentExtra[e][c]);
         for (double a : area) total += 0.01 * a;
         for (const auto& row : flatModeRows) total += modeWeight * std::fabs(row.value(values));
+        for (const auto& track : tracks) total += trackWeight * std::fabs(track.flat.value(values) - track.target);
         if (scheduling) {
             std::vector<std::vector<double>> negative(modes, std::vector<double>(corners, 0.0));
             for (const auto& group : groups) {
@@ -525,6 +534,14 @@ Schedule fitAndSchedule(const Trunk& trunk, const Targets& targets, const SinkTi
             }
         }
 
+    if (!settings.trackArrival.empty()) {
+        model.trackWeight = settings.trackWeight;
+        for (int m = 0; m < modes; ++m)
+            for (int c = 0; c < corners; ++c)
+                for (int k = 0; k < sinks; ++k)
+                    if (times.clocked[m][c][k]) model.tracks.push_back({model.arrival[m][c][k], settings.trackArrival[m][c][k], {}});
+    }
+
     // Step 6: sinks whose clock path differs between modes follow a reference sink whose path does not
     for (int first = 0; first < modes; ++first)
         for (int second = first + 1; second < modes; ++second) {
@@ -610,7 +627,7 @@ Schedule fitAndSchedule(const Trunk& trunk, const Targets& targets, const SinkTi
 
     // Later rounds pay a little for every ps that an edge moves from its padding in place. The programme has many
     // equal answers, and without this the rounds jump between them, each jump bringing its own model error.
-    if (settings.stayWeight > 0.0 && !settings.stickToCurrent) {
+    if (settings.stayWeight > 0.0) {
         model.stayWeight = settings.stayWeight;
         for (std::size_t e = 0; e < model.edges.size(); ++e) {
             if (!model.editable[e]) continue;
@@ -623,18 +640,15 @@ Schedule fitAndSchedule(const Trunk& trunk, const Targets& targets, const SinkTi
         }
     }
 
-    // After a netlist drop the padding moves as little as it can from what the earlier plan placed.
-    if (settings.stickToCurrent)
-        for (std::size_t e = 0; e < model.edges.size(); ++e) {
-            if (!model.editable[e]) continue;
-            for (int c = 0; c < corners; ++c) {
-                int x = model.variable[e][c];
-                program.setCost(x, 0.0);
-                int deviation = program.addVariable(10.0 * padWeight);
-                program.addConstraint({{deviation, 1.0}, {x, -1.0}}, LinearProgram::Sense::GreaterEqual, -model.currentExtra[e][c]);
-                program.addConstraint({{deviation, 1.0}, {x, 1.0}}, LinearProgram::Sense::GreaterEqual, model.currentExtra[e][c]);
-            }
-        }
+    // Arrivals held to targets, as after a netlist drop
+    for (const auto& track : model.tracks) {
+        int deviation = program.addVariable(model.trackWeight);
+        Linear above = track.arrival, below = track.arrival;
+        above.terms[deviation] -= 1.0;
+        addAtMost(program, above, track.target);
+        below.terms[deviation] += 1.0;
+        addAtLeast(program, below, track.target);
+    }
     std::vector<std::vector<int>> excess(modes, std::vector<int>(corners)), capExcess = excess;
     for (int m = 0; m < modes; ++m)
         for (int c = 0; c < corners; ++c) {

@@ -41,9 +41,11 @@ struct FitSettings {
     bool keepLaunchStatus = false;
     // Launch masters stay on every edge whose launch drives further cells, because its output slew moves their delays.
     bool keepDrivingLaunch = false;
-    bool stickToCurrent = false;
     // Cost of every ps that an edge's padding moves from what is in place
     double stayWeight = 0.0;
+    // Arrivals to hold, [mode][corner][sink], and the cost of every ps away from them, or none when empty
+    std::vector<std::vector<std::vector<double>>> trackArrival;
+    double trackWeight = 0.0;
     // Largest change of an edge's delay at any corner
     double trustRadiusPs = 1e30;
     // Edges whose padding may change, or empty for every edge.

@@ -122,4 +122,20 @@ bool FreeSpace::reserve(const Point& origin, int widthSites) {
     return false;
 }
 
+bool FreeSpace::take(const Point& origin, int widthSites) {
+    for (auto& row : rows_) {
+        if (row.y != origin.y || (origin.x - row.x0) % siteWidth_ != 0) continue;
+        long long site = (origin.x - row.x0) / siteWidth_;
+        for (std::size_t k = 0; k < row.free.size(); ++k) {
+            auto [start, end] = row.free[k];
+            if (site < start || site + widthSites > end) continue;
+            row.free.erase(row.free.begin() + static_cast<long>(k));
+            if (site + widthSites < end) row.free.insert(row.free.begin() + static_cast<long>(k), {site + widthSites, end});
+            if (start < site) row.free.insert(row.free.begin() + static_cast<long>(k), {start, site});
+            return true;
+        }
+    }
+    return false;
+}
+
 }  // namespace kcts

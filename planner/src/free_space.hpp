@@ -18,6 +18,9 @@ public:
 
     // Takes a given position if it is free. Returns false otherwise.
     bool reserve(const Point& origin, int widthSites);
+    // The same, looking in every row at the position's height. reserve looks only in the first, so where rows are
+    // split around a macro it can refuse a free site.
+    bool take(const Point& origin, int widthSites);
 
 private:
     struct RowSpace {

@@ -3,6 +3,7 @@
 #include "errors.hpp"
 #include "json_reader.hpp"
 #include "json_writer.hpp"
+#include "linear_program.hpp"
 
 #include <algorithm>
 #include <cstdlib>
@@ -20,11 +21,53 @@ namespace {
 
 // Band below the tolerance in which a planned entry is still flagged
 constexpr double kFlagGuardPs = 1.5;
+// Cost of every ps that a sink ends away from the arrival that a netlist drop asks for, above the fit's worst-skew and
+// padding terms
+constexpr double kDropTrackWeight = 2.0;
 
 double directionWeight(const WireModel& wires, const std::string& corner, bool horizontal) {
     const WireCorner& wire = wires.corner(corner);
     return horizontal ? std::sqrt(wire.horizontalResistance * wire.horizontalCapacitance)
                       : std::sqrt(wire.verticalResistance * wire.verticalCapacitance);
+}
+
+// A plain decimal without sign or leading zero
+bool parseIndex(const std::string& text, int& value) {
+    if (text.empty() || text.size() > 9 || text.find_first_not_of("0123456789") != std::string::npos) return false;
+    if (text.size() > 1 && text[0] == '0') return false;
+    value = std::stoi(text);
+    return true;
+}
+
+// kcts_N_launch, kcts_N_padJ or kcts_N_repeaterM
+bool parseCellName(const std::string& name, EarlierCell& cell) {
+    if (name.rfind("kcts_", 0) != 0) return false;
+    std::size_t second = name.find('_', 5);
+    if (second == std::string::npos || !parseIndex(name.substr(5, second - 5), cell.edge)) return false;
+    std::string role = name.substr(second + 1);
+    if (role == "launch") {
+        cell.role = role;
+        cell.index = 0;
+        return true;
+    }
+    for (const char* prefix : {"pad", "repeater"}) {
+        std::size_t length = std::string(prefix).size();
+        if (role.compare(0, length, prefix) == 0 && parseIndex(role.substr(length), cell.index)) {
+            cell.role = prefix;
+            return true;
+        }
+    }
+    return false;
+}
+
+// Least and most that an edge's options change its delay at a corner, against the option in use
+std::pair<double, double> optionRange(const TreeNode& node, int corner) {
+    double low = 0.0, high = 0.0;
+    for (const auto& option : node.options) {
+        low = std::min(low, option.delay[corner] - node.option.delay[corner]);
+        high = std::max(high, option.delay[corner] - node.option.delay[corner]);
+    }
+    return {low, high};
 }
 
 }  // namespace
@@ -36,22 +79,51 @@ PreviousPlan readPrevious(const std::string& file) {
     PreviousPlan previous;
     previous.file = file;
     previous.design = top["design"].text();
+
     JsonNode cells = top["cells"];
-    for (std::size_t i = 0; i < cells.size(); ++i)
-        previous.cells.push_back({cells.at(i)["name"].text(), cells.at(i)["master"].text()});
+    std::set<std::string> names;
+    for (std::size_t i = 0; i < cells.size(); ++i) {
+        JsonNode item = cells.at(i);
+        EarlierCell cell;
+        cell.site.name = item["name"].text();
+        cell.site.master = item["master"].text();
+        cell.site.orient = item["orient"].text();
+        JsonNode origin = item["origin"];
+        if (!origin.isArray() || origin.size() != 2) origin.error("expected [x, y]");
+        cell.site.origin = Point{origin.at(0).integer(), origin.at(1).integer()};
+        if (!parseCellName(cell.site.name, cell))
+            item["name"].error(cell.site.name + " is not a trunk cell name (kcts_N_launch, kcts_N_padJ or kcts_N_repeaterM)");
+        if (!names.insert(cell.site.name).second) item["name"].error(cell.site.name + " is listed twice");
+        previous.cells.push_back(cell);
+    }
+
+    JsonNode nets = top["nets"];
+    for (std::size_t i = 0; i < nets.size(); ++i) {
+        JsonNode item = nets.at(i);
+        previous.nets.push_back(EarlierNet{item["name"].text(), item["driver"].text(), item["loads"].texts()});
+    }
+
     JsonNode predicted = top["predicted"];
     for (std::size_t i = 0; i < predicted.size(); ++i) {
         JsonNode item = predicted.at(i);
         if (item["edge"].text() != "rise") continue;
-        previous.targets[item["pin"].text()][item["mode"].text()][item["corner"].text()] = item["target_ps"].number();
+        previous.errors[{item["pin"].text(), item["mode"].text(), item["corner"].text()}] =
+            item["arrival_ps"].number() - item["target_ps"].number();
     }
-    previous.origins.clear();
-    for (std::size_t i = 0; i < cells.size(); ++i) {
-        JsonNode origin = cells.at(i)["origin"];
-        if (!origin.isArray() || origin.size() != 2) origin.error("expected [x, y]");
-        previous.origins[cells.at(i)["name"].text()] =
-            PlannedCell{cells.at(i)["name"].text(), cells.at(i)["master"].text(), cells.at(i)["orient"].text(),
-                        Point{origin.at(0).integer(), origin.at(1).integer()}, 0};
+
+    JsonNode flagged = top["flagged"];
+    for (std::size_t i = 0; i < flagged.size(); ++i) {
+        JsonNode item = flagged.at(i);
+        std::string pin = item["pin"].text(), mode = item["mode"].text(), corner = item["corner"].text();
+        double error = item["error_ps"].number();
+        if (!item.has("to")) previous.reasons[{pin, mode, corner}] = item["reason"].text();
+        else if (error > 0.0) previous.pairExcess[{pin, item["to"].text(), mode, corner}] = error;
+    }
+
+    JsonNode summary = top["summary"];
+    for (const auto& [key, table] : {std::make_pair("skew_ps", &previous.skew), std::make_pair("insertion_ps", &previous.insertion)}) {
+        JsonNode byMode = summary[key];
+        for (const auto& mode : byMode.keys()) (*table)[mode] = byMode[mode].numberMap();
     }
     return previous;
 }
@@ -92,7 +164,6 @@ double Planner::slewExcess() const {
 }
 
 bool Planner::repairElectrical(bool entryWindow) {
-    if (frozen_) return false;
     const Network& network = trunk_->network;
     const Settings& settings = problem_.settings;
     std::vector<double> worstSlew = netWorstSlews();
@@ -117,7 +188,7 @@ bool Planner::repairElectrical(bool entryWindow) {
         auto found = trunk_->netEdges.find(static_cast<int>(n));
         if (found != trunk_->netEdges.end())
             for (int edge : found->second) {
-                if (trunk_->nodes[edge].needsLaunch || waived_.count(edge)) continue;
+                if (trunk_->nodes[edge].needsLaunch || waived_.count(edge) || !repairable(edge)) continue;
                 double length = trunk_->wireBelow(edge);
                 if (length > heaviestLength) {
                     heaviestLength = length;
@@ -134,7 +205,7 @@ bool Planner::repairElectrical(bool entryWindow) {
             // split by one more repeater.
             int driverCell = network.nets[n].driver >= 0 ? network.pins[network.nets[n].driver].cell : -1;
             int edge = driverCell >= 0 && network.cells[driverCell].isNew ? network.cells[driverCell].edge : -1;
-            if (edge < 0 || waivedRepeaters_.count(edge)) continue;
+            if (edge < 0 || waivedRepeaters_.count(edge) || !repairable(edge)) continue;
             const std::string& role = network.cells[driverCell].role;
             if (role != "launch" && role.rfind("repeater", 0) != 0) continue;
             int count = static_cast<int>(trunk_->nodes[edge].repeaterNodes.size());
@@ -272,13 +343,13 @@ void Planner::realiseAndRepair() {
 
     // An entry whose slew still passes the window gets one more repeater on its edge, where that costs no insertion
     // beyond the cap and brings the slew down.
-    if (frozen_) return;
     for (int attempt = 0; attempt < 16; ++attempt) {
         int worstNode = -1, worstSink = -1;
         double worstSlew = problem_.settings.entrySlewHighPs + 0.5;
         for (std::size_t n = 0; n < trunk_->nodes.size(); ++n) {
             const TreeNode& node = trunk_->nodes[n];
-            if (node.sink < 0 || !problem_.sinks[node.sink].isEntry() || node.option.launch < 0 || split_.count(static_cast<int>(n)))
+            if (node.sink < 0 || !problem_.sinks[node.sink].isEntry() || node.option.launch < 0 || split_.count(static_cast<int>(n)) ||
+                !repairable(static_cast<int>(n)))
                 continue;
             for (std::size_t m = 0; m < problem_.modes.size(); ++m)
                 for (std::size_t c = 0; c < problem_.corners.size(); ++c)
@@ -314,7 +385,6 @@ void Planner::realiseAndRepair() {
 // a BUFx12f 5 um away). Each such edge tries every other buffer for its repeaters and keeps the one that brings
 // the entry's slews nearest the window, with no net above the planned limit and no insertion beyond the cap.
 void Planner::sizeEntryRepeaters() {
-    if (frozen_) return;
     auto windowMiss = [&](int sink) {
         double miss = 0.0;
         for (std::size_t m = 0; m < problem_.modes.size(); ++m)
@@ -334,7 +404,8 @@ void Planner::sizeEntryRepeaters() {
     };
     for (std::size_t n = 0; n < trunk_->nodes.size(); ++n) {
         TreeNode& node = trunk_->nodes[n];
-        if (node.sink < 0 || !problem_.sinks[node.sink].isEntry() || node.repeaterNodes.empty()) continue;
+        if (node.sink < 0 || !problem_.sinks[node.sink].isEntry() || node.repeaterNodes.empty() || !repairable(static_cast<int>(n)))
+            continue;
         double bestMiss = windowMiss(node.sink);
         if (bestMiss <= 1e-6) continue;
 
@@ -452,6 +523,13 @@ double Planner::realisedQuality() const {
             total += 0.5 * latest;
         }
 
+    // Distance from the arrivals that a netlist drop asks for
+    if (!dropArrivals_.empty())
+        for (int m = 0; m < modes; ++m)
+            for (int c = 0; c < corners; ++c)
+                for (std::size_t k = 0; k < problem_.sinks.size(); ++k)
+                    if (times_.clocked[m][c][k]) total += kDropTrackWeight * std::fabs(times_.arrival[m][c][k] - dropArrivals_[m][c][k]);
+
     // Setup TNS, never below the balanced fit's, and hold below its margin
     std::vector<std::vector<double>> tns;
     std::map<std::tuple<int, int, int, int>, double> holdWorst;
@@ -527,6 +605,16 @@ void Planner::run(const PreviousPlan* previous) {
     const int modes = static_cast<int>(problem_.modes.size());
     const int corners = static_cast<int>(problem_.corners.size());
     const int sinks = static_cast<int>(problem_.sinks.size());
+    previous_ = previous;
+    if (previous) {
+        if (previous->design != problem_.design)
+            fail(2, previous->file + ": design " + previous->design + " is not the problem's " + problem_.design);
+        for (const auto& [key, table] : {std::make_pair("skew_ps", &previous->skew), std::make_pair("insertion_ps", &previous->insertion)})
+            for (const auto& mode : problem_.modes)
+                for (const auto& corner : problem_.corners)
+                    if (!table->count(mode.name) || !table->at(mode.name).count(corner))
+                        fail(2, previous->file + ": summary: " + key + " has no figure for " + mode.name + " " + corner);
+    }
 
     // Step 1: floors at the middle of the entry slew window
     double middle = 0.5 * (problem_.settings.entrySlewLowPs + problem_.settings.entrySlewHighPs);
@@ -545,57 +633,9 @@ void Planner::run(const PreviousPlan* previous) {
     trunk_->buildTopology();
     trunk_->bufferEdges();
     if (previous) {
-        // The earlier plan's cells, sites and padding come back as they were, and its trunk was repaired already.
-        frozen_ = true;
-        // An edge may carry more repeaters than buffering gives it, added for a slew.
-        std::map<int, int> repeaters;
-        for (const auto& [name, master] : previous->cells) {
-            std::size_t second = name.find('_', 5);
-            if (name.rfind("kcts_", 0) != 0 || second == std::string::npos || name.compare(second + 1, 8, "repeater") != 0) continue;
-            int edge = std::atoi(name.substr(5, second - 5).c_str());
-            repeaters[edge] = std::max(repeaters[edge], std::atoi(name.substr(second + 9).c_str()) + 1);
-        }
-        for (const auto& [edge, count] : repeaters) {
-            if (edge < 0 || edge >= static_cast<int>(trunk_->nodes.size())) continue;
-            if (count > static_cast<int>(trunk_->nodes[edge].repeaterNodes.size())) trunk_->changeRepeaters(edge, count);
-        }
-        for (const auto& [name, cell] : previous->origins) trunk_->pinned[name] = cell;
-        std::map<std::string, int> candidateOf;
-        for (std::size_t k = 0; k < problem_.candidates.size(); ++k) candidateOf[problem_.candidates[k].name] = static_cast<int>(k);
-        std::map<std::string, std::string> masters(previous->cells.begin(), previous->cells.end());
-        if (previous->design != problem_.design)
-            fail(2, previous->file + ": design " + previous->design + " is not the problem's " + problem_.design);
-        // Every earlier cell must belong to an edge of the same trunk, with no more repeaters than the edge has.
-        for (const auto& [name, master] : previous->cells) {
-            std::size_t second = name.find('_', 5);
-            int edge = -1;
-            if (name.rfind("kcts_", 0) == 0 && second != std::string::npos) edge = std::atoi(name.substr(5, second - 5).c_str());
-            bool known = edge >= 0 && edge < static_cast<int>(trunk_->nodes.size()) && trunk_->nodes[edge].parent >= 0;
-            if (known && name.compare(second + 1, 8, "repeater") == 0)
-                known = std::atoi(name.substr(second + 9).c_str()) < static_cast<int>(trunk_->nodes[edge].repeaterNodes.size());
-            if (!known) fail(2, previous->file + ": cells: " + name + " belongs to no edge of this problem's trunk");
-        }
-        for (std::size_t n = 0; n < trunk_->nodes.size(); ++n) {
-            TreeNode& node = trunk_->nodes[n];
-            if (node.parent < 0) continue;
-            std::string prefix = "kcts_" + std::to_string(n) + "_";
-            EdgeOption option;
-            auto launch = masters.find(prefix + "launch");
-            if (launch != masters.end()) {
-                if (!candidateOf.count(launch->second))
-                    fail(2, previous->file + ": cells: " + prefix + "launch has master " + launch->second + ", which is not a candidate cell");
-                option.launch = candidateOf[launch->second];
-            }
-            for (int j = 0; masters.count(prefix + "pad" + std::to_string(j)); ++j) {
-                const std::string& master = masters[prefix + "pad" + std::to_string(j)];
-                if (!candidateOf.count(master))
-                    fail(2, previous->file + ": cells: " + prefix + "pad" + std::to_string(j) + " has master " + master + ", which is not a candidate cell");
-                option.pads.push_back(candidateOf[master]);
-            }
-            node.needsLaunch = option.launch >= 0;
-            node.option = option;
-            node.optionIndex = 0;
-        }
+        checkEarlierTopology(restoreEarlierCells());
+        // Nothing is repaired until the edges to re-pad are known.
+        editable_ = {-1};
     }
     trunk_->buildOptions({});
     realiseAndRepair();
@@ -609,32 +649,24 @@ void Planner::run(const PreviousPlan* previous) {
     if (!previous)
         for (auto& node : trunk_->nodes) node.optionIndex = -1;
     trunk_->buildOptions(edgeSlews(Edge::Rise), edgeSlews(Edge::Fall));
-
-    std::set<int> editable;
     realiseAndRepair();
 
     // Steps 5, 6 and 8: fit both corners and modes, then schedule by slack
     FitSettings fitSettings;
     double tolerance = problem_.settings.tolerancePs;
     fitSettings.marginPs = 0.25 * tolerance;
+    std::set<int> repadded;
     if (previous) {
-        // A netlist drop changes only the branches whose targets moved: those whose padding the fit, held close
-        // to the earlier plan, wants to change.
-        FitSettings drop = fitSettings;
-        drop.stickToCurrent = true;
-        drop.schedule = false;
-        Schedule fresh = fitAndSchedule(*trunk_, targets_, times_, drop);
-        if (!fresh.solved) fail(20, "the fit of the earlier trunk has no solution");
-        for (const auto& [edge, change] : fresh.change)
-            for (double value : change)
-                if (std::fabs(value) > 0.25 * tolerance) editable.insert(edge);
-        fitSettings.editable.assign(editable.begin(), editable.end());
-        editable_ = editable;
+        computeDropTargets();
+        repadded = chooseRepadded();
+        editable_ = repadded;
         if (editable_.empty()) editable_.insert(-1);
-        std::string list;
-        for (int edge : editable) list += " " + std::to_string(edge);
-        notes_.push_back("netlist drop: " + std::to_string(editable.size()) + " edges re-padded:" + list);
-        if (editable.empty()) fitSettings.editable.push_back(-1);
+        fitSettings.editable.assign(editable_.begin(), editable_.end());
+        fitSettings.schedule = false;
+        fitSettings.trackArrival = dropArrivals_;
+        fitSettings.trackWeight = kDropTrackWeight;
+        for (const EarlierCell& cell : previous->cells)
+            if (repadded.count(cell.edge)) trunk_->kept.erase(cell.site.name);
     }
 
     // Rounds of fit and realisation. The first may add and drop cells, and the second may still change any launch
@@ -651,7 +683,8 @@ void Planner::run(const PreviousPlan* previous) {
     Schedule bestSchedule;
     std::map<std::string, PlannedCell> bestPinned;
     double radius = 40.0;
-    for (int round = 0; round < 14 && radius >= 1.0; ++round) {
+    const int rounds = previous && repadded.empty() ? 1 : 14;
+    for (int round = 0; round < rounds && radius >= 1.0; ++round) {
         fitSettings.skewMarginPs = skewMargin;
         fitSettings.capMarginPs = capMargin;
         bool settling = round >= 2;
@@ -724,14 +757,368 @@ void Planner::run(const PreviousPlan* previous) {
         }
     }
     polish(true);
-    balanced_ = schedule_.balanced;
-    scheduled_ = schedule_.target;
+    balanced_ = previous ? dropTargets_ : schedule_.balanced;
+    scheduled_ = previous ? dropTargets_ : schedule_.target;
+    if (previous) noteDrop(repadded);
 
     // Step 1 again at the planned slews
     computeFloors(times_.slew);
 
     checkParityAndPulse();
     selfCheck();
+}
+
+// Each edge gets the earlier plan's cells back, with their masters and sites, after the earlier list has been
+// checked against the edges of this problem's trunk. Returns each edge's cells in the order they drive.
+std::map<int, std::vector<std::string>> Planner::restoreEarlierCells() {
+    const std::string where = previous_->file + ": cells: ";
+    std::map<std::string, int> candidateOf;
+    for (std::size_t k = 0; k < problem_.candidates.size(); ++k) candidateOf[problem_.candidates[k].name] = static_cast<int>(k);
+
+    // Names and masters
+    struct EdgeCells {
+        const EarlierCell* launch = nullptr;
+        std::map<int, const EarlierCell*> pads, repeaters;
+    };
+    std::map<int, EdgeCells> byEdge;
+    for (const EarlierCell& cell : previous_->cells) {
+        const std::string& name = cell.site.name;
+        if (cell.edge >= static_cast<int>(trunk_->nodes.size()))
+            fail(2, where + name + " names edge " + std::to_string(cell.edge) + ", but this problem's trunk has " +
+                        std::to_string(trunk_->nodes.size()) + " nodes");
+        if (trunk_->nodes[cell.edge].parent < 0)
+            fail(2, where + name + " names node " + std::to_string(cell.edge) + ", which is a tree root and has no edge");
+        auto candidate = candidateOf.find(cell.site.master);
+        if (candidate == candidateOf.end())
+            fail(2, where + name + " has master " + cell.site.master + ", which is not a candidate cell");
+        const std::string& role = problem_.candidates[candidate->second].role;
+        bool fits = cell.role == "repeater" ? role == "buffer" : role == "buffer" || role == "delay";
+        if (!fits) fail(2, where + name + " has master " + cell.site.master + " (" + role + "), which the trunk never uses as a " + cell.role);
+        EdgeCells& cells = byEdge[cell.edge];
+        if (cell.role == "launch") cells.launch = &cell;
+        else (cell.role == "pad" ? cells.pads : cells.repeaters)[cell.index] = &cell;
+    }
+
+    // Pads and repeaters numbered from 0 without a gap, pads only before a launch, one repeater master to an edge
+    std::map<int, std::vector<std::string>> order;
+    for (const auto& [edge, cells] : byEdge) {
+        std::string prefix = "kcts_" + std::to_string(edge) + "_";
+        for (const auto* group : {&cells.pads, &cells.repeaters}) {
+            int expected = 0;
+            for (const auto& [index, cell] : *group) {
+                if (index != expected)
+                    fail(2, where + cell->site.name + " has no " + prefix + cell->role + std::to_string(expected) + " before it");
+                ++expected;
+            }
+        }
+        if (!cells.pads.empty() && !cells.launch)
+            fail(2, where + cells.pads.begin()->second->site.name + " pads an edge without " + prefix + "launch");
+        for (const auto& [index, cell] : cells.repeaters)
+            if (cell->site.master != cells.repeaters.begin()->second->site.master)
+                fail(2, where + cell->site.name + " has master " + cell->site.master + ", but " +
+                            cells.repeaters.begin()->second->site.name + " has " + cells.repeaters.begin()->second->site.master);
+
+        std::vector<std::string>& names = order[edge];
+        for (const auto& [index, cell] : cells.pads) names.push_back(cell->site.name);
+        if (cells.launch) names.push_back(cells.launch->site.name);
+        for (const auto& [index, cell] : cells.repeaters) names.push_back(cell->site.name);
+    }
+
+    // Options, repeater counts, repeater masters and sites as they were
+    for (std::size_t n = 0; n < trunk_->nodes.size(); ++n) {
+        TreeNode& node = trunk_->nodes[n];
+        if (node.parent < 0) continue;
+        EdgeOption option;
+        std::vector<Point> repeaterSites;
+        auto found = byEdge.find(static_cast<int>(n));
+        if (found != byEdge.end()) {
+            const EdgeCells& cells = found->second;
+            if (cells.launch) option.launch = candidateOf[cells.launch->site.master];
+            for (const auto& [index, cell] : cells.pads) option.pads.push_back(candidateOf[cell->site.master]);
+            for (const auto& [index, cell] : cells.repeaters) {
+                const CandidateCell& candidate = problem_.candidates[candidateOf[cell->site.master]];
+                repeaterSites.push_back(Point{cell->site.origin.x + candidate.widthSites * problem_.geometry.siteWidth / 2,
+                                              cell->site.origin.y + problem_.geometry.siteHeight / 2});
+                node.repeater = candidateOf[cell->site.master];
+            }
+        }
+        trunk_->keepRepeaters(static_cast<int>(n), repeaterSites);
+        node.needsLaunch = option.launch >= 0;
+        node.option = option;
+        node.optionIndex = 0;
+    }
+    for (const EarlierCell& cell : previous_->cells) trunk_->kept[cell.site.name] = cell.site;
+    trunk_->holdOptions = true;
+    return order;
+}
+
+// The earlier nets must join the earlier cells as the rebuilt trunk would join them. Connections are compared by
+// driver, a trunk cell by its name and a start net by its driver pin.
+void Planner::checkEarlierTopology(const std::map<int, std::vector<std::string>>& cellsOf) const {
+    auto key = [](const std::string& pin) {
+        std::size_t slash = pin.rfind('/');
+        return pin.rfind("kcts_", 0) == 0 && slash != std::string::npos ? pin.substr(0, slash) : pin;
+    };
+    std::map<std::string, std::set<std::string>> rebuilt, earlier;
+    std::function<void(int, const std::string&)> walk = [&](int n, const std::string& driver) {
+        const TreeNode& node = trunk_->nodes[n];
+        std::string current = driver;
+        auto found = cellsOf.find(n);
+        if (found != cellsOf.end())
+            for (const auto& name : found->second) {
+                rebuilt[current].insert(name);
+                current = name;
+            }
+        if (node.sink >= 0) rebuilt[current].insert(problem_.sinks[node.sink].pin);
+        else if (!node.cellPin.empty()) rebuilt[current].insert(node.cellPin);
+        else
+            for (int child : node.children) walk(child, current);
+    };
+    for (const auto& tree : trunk_->trees)
+        for (int child : trunk_->nodes[tree.root].children) walk(child, tree.driverPin);
+    for (const EarlierNet& net : previous_->nets)
+        for (const auto& load : net.loads) earlier[key(net.driver)].insert(key(load));
+
+    auto list = [](const std::set<std::string>& names) {
+        std::string text;
+        for (const auto& name : names) text += (text.empty() ? "" : " ") + name;
+        return names.empty() ? std::string("nothing") : text;
+    };
+    std::set<std::string> drivers;
+    for (const auto& [driver, loads] : rebuilt) drivers.insert(driver);
+    for (const auto& [driver, loads] : earlier) drivers.insert(driver);
+    for (const auto& driver : drivers) {
+        auto planned = earlier.find(driver);
+        auto now = rebuilt.find(driver);
+        std::set<std::string> none;
+        const std::set<std::string>& before = planned != earlier.end() ? planned->second : none;
+        const std::set<std::string>& after = now != rebuilt.end() ? now->second : none;
+        if (before != after)
+            fail(2, previous_->file + ": nets: the earlier plan drives " + list(before) + " from " + driver +
+                        ", where this problem's trunk would drive " + list(after) +
+                        ". The trunk has changed, so plan without --previous");
+    }
+}
+
+// Targets after a netlist drop. The change list holds no latency, only each mode and corner's worst skew, so each
+// sink's arrival moves by the least amount that brings every pin pair back within what the earlier plan reached.
+void Planner::computeDropTargets() {
+    const int modes = static_cast<int>(problem_.modes.size());
+    const int corners = static_cast<int>(problem_.corners.size());
+    const int sinks = static_cast<int>(problem_.sinks.size());
+    auto earlierFigure = [&](const std::map<std::string, std::map<std::string, double>>& table, int m, int c) {
+        return table.at(problem_.modes[m].name).at(problem_.corners[c]);
+    };
+
+    // How far the options of a sink's leaf edge, and of all the edges up to its tree's root, can move its arrival
+    std::vector<int> leafOf(sinks, -1);
+    for (std::size_t n = 0; n < trunk_->nodes.size(); ++n)
+        if (trunk_->nodes[n].sink >= 0) leafOf[trunk_->nodes[n].sink] = static_cast<int>(n);
+    struct Reach {
+        double leafLow = 0.0, leafHigh = 0.0, pathLow = 0.0, pathHigh = 0.0;
+    };
+    std::vector<std::vector<Reach>> reach(corners, std::vector<Reach>(sinks));
+    for (int k = 0; k < sinks; ++k) {
+        if (leafOf[k] < 0) continue;
+        for (int edge : trunk_->edgesAbove(leafOf[k]))
+            for (int c = 0; c < corners; ++c) {
+                auto [low, high] = optionRange(trunk_->nodes[edge], c);
+                Reach& item = reach[c][k];
+                item.pathLow += low;
+                item.pathHigh += high;
+                if (edge == leafOf[k]) {
+                    item.leafLow = low;
+                    item.leafHigh = high;
+                }
+            }
+    }
+
+    // Typical ratio of padding between each corner and the slow corner, from the menus
+    int reference = 0;
+    for (int c = 0; c < corners; ++c)
+        if (problem_.corners[c] == trunk_->slowCorner) reference = c;
+    std::vector<double> ratio(corners, 1.0);
+    for (int c = 0; c < corners; ++c) {
+        std::vector<double> ratios;
+        for (const auto& node : trunk_->nodes) {
+            if (node.options.empty()) continue;
+            const EdgeOption& fastest = node.options[node.minimumOption];
+            for (const auto& option : node.options) {
+                double extra = option.delay[reference] - fastest.delay[reference];
+                if (extra > 5.0 && option.delay[c] > fastest.delay[c]) ratios.push_back((option.delay[c] - fastest.delay[c]) / extra);
+            }
+        }
+        if (!ratios.empty()) {
+            std::nth_element(ratios.begin(), ratios.begin() + static_cast<long>(ratios.size() / 2), ratios.end());
+            ratio[c] = ratios[ratios.size() / 2];
+        }
+    }
+
+    // One shift a sink and corner, shared by the modes, since padding moves every mode alike. A ps of shift at the
+    // slow corner costs 1, and at another corner a ps away from the slow shift times the ratio, so the targets ask
+    // for splits between corners that cells can give wherever the pairs allow. A ps beyond what the leaf edge can
+    // give costs 10 more at any corner, because it needs the edges above, so a move goes to the sink whose own
+    // edge can take it.
+    auto solve = [&](const std::vector<double>& weight) {
+        LinearProgram program;
+        std::vector<std::vector<std::vector<std::pair<int, double>>>> shift(corners, std::vector<std::vector<std::pair<int, double>>>(sinks));
+        for (int c = 0; c < corners; ++c)
+            for (int k = 0; k < sinks; ++k) {
+                const Reach& item = reach[c][k];
+                double cost = c == reference ? weight[k] : 0.0;
+                shift[c][k] = {{program.addVariable(cost, 0.0, item.leafHigh), 1.0},
+                               {program.addVariable(cost + 10.0 * weight[k], 0.0, item.pathHigh - item.leafHigh), 1.0},
+                               {program.addVariable(cost, 0.0, -item.leafLow), -1.0},
+                               {program.addVariable(cost + 10.0 * weight[k], 0.0, item.leafLow - item.pathLow), -1.0}};
+            }
+        for (int c = 0; c < corners; ++c) {
+            if (c == reference) continue;
+            for (int k = 0; k < sinks; ++k) {
+                int apart = program.addVariable(weight[k]);
+                std::vector<std::pair<int, double>> split = shift[c][k];
+                for (auto [variable, coefficient] : shift[reference][k]) split.push_back({variable, -ratio[c] * coefficient});
+                std::vector<std::pair<int, double>> above = split, below = split;
+                above.push_back({apart, -1.0});
+                below.push_back({apart, 1.0});
+                program.addConstraint(above, LinearProgram::Sense::LessEqual, 0.0);
+                program.addConstraint(below, LinearProgram::Sense::GreaterEqual, 0.0);
+            }
+        }
+
+        for (int m = 0; m < modes; ++m)
+            for (int c = 0; c < corners; ++c) {
+                // Pairs stay within the earlier worst skew, and where that was above the target, within the target,
+                // except those that the earlier plan listed above it, which keep what they had.
+                double target = problem_.settings.skewTargetPs.at(problem_.modes[m].name).at(problem_.corners[c]);
+                double base = std::min(target, earlierFigure(previous_->skew, m, c)) + 1e-3;
+                int excess = program.addVariable(1.0e3);
+                for (const auto& bound : targets_.bounds(m, c, times_.slew[m][c])) {
+                    if (!times_.clocked[m][c][bound.fromSink] || !times_.clocked[m][c][bound.toSink]) continue;
+                    double allowed = base;
+                    for (int index : bound.pinPairs) {
+                        const PinPair& pair = targets_.pinPairs()[index];
+                        auto flagged = previous_->pairExcess.find({pair.fromPin, pair.toPin, problem_.modes[m].name, problem_.corners[c]});
+                        if (flagged != previous_->pairExcess.end()) allowed = std::max(allowed, target + flagged->second + 1e-3);
+                    }
+                    for (int direction = 0; direction < 2; ++direction) {
+                        int to = direction ? bound.fromSink : bound.toSink, from = direction ? bound.toSink : bound.fromSink;
+                        std::vector<std::pair<int, double>> terms = shift[c][to];
+                        for (auto [variable, coefficient] : shift[c][from]) terms.push_back({variable, -coefficient});
+                        terms.push_back({excess, -1.0});
+                        double window = direction ? bound.lower : bound.upper;
+                        program.addConstraint(terms, LinearProgram::Sense::LessEqual,
+                                              allowed + window - times_.arrival[m][c][to] + times_.arrival[m][c][from]);
+                    }
+                }
+                double cap = std::max(problem_.settings.insertionCapPs.at(problem_.modes[m].name).at(problem_.corners[c]),
+                                      earlierFigure(previous_->insertion, m, c)) + 1e-3;
+                int overrun = program.addVariable(1.0e4);
+                for (int k = 0; k < sinks; ++k) {
+                    if (!times_.clocked[m][c][k]) continue;
+                    std::vector<std::pair<int, double>> terms = shift[c][k];
+                    terms.push_back({overrun, -1.0});
+                    double internal = internalLatency(problem_, targets_, k, m, c, times_.slew[m][c][k]);
+                    program.addConstraint(terms, LinearProgram::Sense::LessEqual, cap - times_.arrival[m][c][k] - internal);
+                }
+            }
+        std::vector<double> values;
+        double objective = 0.0;
+        if (!program.solve(values, objective)) fail(20, "no targets of the earlier trunk meet the new latency tables");
+        std::vector<std::vector<double>> result(corners, std::vector<double>(sinks, 0.0));
+        for (int c = 0; c < corners; ++c)
+            for (int k = 0; k < sinks; ++k)
+                for (auto [variable, coefficient] : shift[c][k]) result[c][k] += coefficient * values[variable];
+        return result;
+    };
+
+    // A pair can often be mended from either end at equal cost. Solving again with moved sinks made cheaper, in
+    // proportion to their move, gathers the moves onto fewer sinks.
+    const double quarter = 0.25 * problem_.settings.tolerancePs;
+    std::vector<double> weight(sinks, 1.0);
+    for (int pass = 0; pass < 3; ++pass) {
+        dropShift_ = solve(weight);
+        for (int k = 0; k < sinks; ++k) weight[k] = quarter / (std::fabs(dropShift_[reference][k]) + quarter);
+    }
+
+    // A sink is held at its moved arrival, and keeps the error it had in the earlier plan against it.
+    dropArrivals_.assign(modes, std::vector<std::vector<double>>(corners, std::vector<double>(sinks, 0.0)));
+    dropTargets_ = dropArrivals_;
+    for (int m = 0; m < modes; ++m)
+        for (int c = 0; c < corners; ++c)
+            for (int k = 0; k < sinks; ++k) {
+                if (!times_.clocked[m][c][k]) continue;
+                auto error = previous_->errors.find({problem_.sinks[k].pin, problem_.modes[m].name, problem_.corners[c]});
+                double earlierError = error != previous_->errors.end() ? error->second : 0.0;
+                dropArrivals_[m][c][k] = times_.arrival[m][c][k] + dropShift_[c][k];
+                dropTargets_[m][c][k] = dropArrivals_[m][c][k] - earlierError;
+            }
+}
+
+// A sink whose target moved by more than a quarter of the tolerance at some corner gets its own leaf edge, then the
+// edges above it until their options together can give that move. An edge above the leaf also moves the other
+// leaves below it, so their own edges join to hold them.
+std::set<int> Planner::chooseRepadded() const {
+    const int corners = static_cast<int>(problem_.corners.size());
+    const double quarter = 0.25 * problem_.settings.tolerancePs;
+    std::set<int> chosen;
+    std::function<void(int, int)> holdLeaves = [&](int n, int except) {
+        const TreeNode& node = trunk_->nodes[n];
+        if (node.isLeaf()) {
+            if (n != except) chosen.insert(n);
+            return;
+        }
+        for (int child : node.children) holdLeaves(child, except);
+    };
+    for (std::size_t n = 0; n < trunk_->nodes.size(); ++n) {
+        const TreeNode& leaf = trunk_->nodes[n];
+        if (leaf.sink < 0 || leaf.parent < 0) continue;
+        std::vector<double> wanted(corners);
+        bool moved = false;
+        for (int c = 0; c < corners; ++c) {
+            wanted[c] = dropShift_[c][leaf.sink];
+            moved = moved || std::fabs(wanted[c]) > quarter;
+        }
+        if (!moved) continue;
+
+        std::vector<double> low(corners, 0.0), high(corners, 0.0);
+        for (int edge : trunk_->edgesAbove(static_cast<int>(n))) {
+            const TreeNode& node = trunk_->nodes[edge];
+            chosen.insert(edge);
+            if (edge != static_cast<int>(n)) holdLeaves(edge, static_cast<int>(n));
+            bool enough = true;
+            for (int c = 0; c < corners; ++c) {
+                auto [least, most] = optionRange(node, c);
+                low[c] += least;
+                high[c] += most;
+                enough = enough && wanted[c] >= low[c] - quarter && wanted[c] <= high[c] + quarter;
+            }
+            if (enough) break;
+        }
+    }
+    return chosen;
+}
+
+// Notes on what the drop changed: the edges re-padded, and the cells against the earlier list
+void Planner::noteDrop(const std::set<int>& repadded) {
+    std::string list;
+    for (int edge : repadded) list += (list.empty() ? "" : " ") + std::to_string(edge);
+    std::string note = "netlist drop: " + std::to_string(repadded.size()) + (repadded.size() == 1 ? " edge" : " edges") + " re-padded";
+    notes_.push_back(repadded.empty() ? note : note + " (" + list + ")");
+
+    std::map<std::string, const PlannedCell*> earlier;
+    for (const EarlierCell& cell : previous_->cells) earlier[cell.site.name] = &cell.site;
+    int kept = 0, resized = 0, moved = 0, added = 0;
+    for (const auto& cell : trunk_->network.cells) {
+        if (!cell.isNew) continue;
+        auto found = earlier.find(cell.name);
+        if (found == earlier.end()) ++added;
+        else if (found->second->master != cell.master) ++resized;
+        else if (found->second->origin != cell.origin || found->second->orient != cell.orient) ++moved;
+        else ++kept;
+    }
+    int removed = static_cast<int>(earlier.size()) - kept - resized - moved;
+    notes_.push_back("netlist drop cells: " + std::to_string(kept) + " kept, " + std::to_string(resized) + " resized, " +
+                     std::to_string(moved) + " moved, " + std::to_string(added) + " added, " + std::to_string(removed) + " removed");
 }
 
 void Planner::checkParityAndPulse() {
@@ -811,7 +1198,8 @@ void Planner::selfCheck() {
     for (const auto& pair : targets_.pinPairs()) component[findRoot(pair.fromSink)] = findRoot(pair.toSink);
     std::vector<bool> joined(sinks, false);
     for (const auto& pair : targets_.pinPairs()) joined[pair.fromSink] = joined[pair.toSink] = true;
-    for (int m = 0; m < modes; ++m)
+    // A drop's targets are tied to the kept arrivals already.
+    for (int m = 0; m < (previous_ ? 0 : modes); ++m)
         for (int c = 0; c < corners; ++c) {
             std::map<int, std::vector<double>> differences;
             for (int k = 0; k < sinks; ++k)
@@ -856,6 +1244,11 @@ void Planner::selfCheck() {
             }
     auto reasonFor = [&](int k, int m, int c) {
         const Sink& sink = problem_.sinks[k];
+        // An entry of a drop whose target stayed keeps the reason that the earlier plan gave it.
+        if (previous_ && std::fabs(dropShift_[c][k]) <= 0.25 * tolerance) {
+            auto earlier = previous_->reasons.find({sink.pin, problem_.modes[m].name, problem_.corners[c]});
+            if (earlier != previous_->reasons.end()) return earlier->second;
+        }
         if (std::fabs(scheduled_[m][c][k] - balanced_[m][c][k]) > 0.5 * tolerance) return std::string("scheduled_offset");
         double slew = times_.slew[m][c][k];
         if (sink.isEntry() && (slew > problem_.settings.entrySlewHighPs + 1e-6 || entrySlewMiss(k, m, c) > 1e-6))

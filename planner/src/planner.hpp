@@ -7,6 +7,7 @@
 #include "targets.hpp"
 #include "trunk.hpp"
 
+#include <map>
 #include <memory>
 #include <set>
 #include <tuple>
@@ -25,11 +26,29 @@ struct Flag {
     double error = 0.0;
 };
 
+// A cell of an earlier change list, named kcts_N_launch, kcts_N_padJ or kcts_N_repeaterM
+struct EarlierCell {
+    PlannedCell site;
+    int edge = -1;
+    std::string role;  // launch, pad or repeater
+    int index = 0;
+};
+
+struct EarlierNet {
+    std::string name, driver;
+    std::vector<std::string> loads;
+};
+
 struct PreviousPlan {
     std::string file, design;
-    std::vector<std::pair<std::string, std::string>> cells;  // name, master
-    std::map<std::string, std::map<std::string, std::map<std::string, double>>> targets;  // pin, mode, corner
-    std::map<std::string, PlannedCell> origins;
+    std::vector<EarlierCell> cells;
+    std::vector<EarlierNet> nets;
+    // Planned arrival less target, of the active edge, by pin, mode and corner
+    std::map<std::tuple<std::string, std::string, std::string>, double> errors;
+    // Reasons of entries flagged, by pin, mode and corner, and skew above target of pin pairs, by from, to, mode and corner
+    std::map<std::tuple<std::string, std::string, std::string>, std::string> reasons;
+    std::map<std::tuple<std::string, std::string, std::string, std::string>, double> pairExcess;
+    std::map<std::string, std::map<std::string, double>> skew, insertion;  // mode, corner
 };
 
 PreviousPlan readPrevious(const std::string& file);
@@ -78,7 +97,6 @@ private:
     std::set<int> split_;  // entry edges given a repeater for their slew, each once
     std::map<int, std::size_t> sizedRepeaters_;  // entry edges whose repeater master was chosen, with their count
     std::set<int> editable_;
-    bool frozen_ = false;
     int lastRepair_ = -1;
     int lastRepeaters_ = -1;  // the edge's repeater count before the last repair, when it added a repeater
     std::set<int> waivedRepeaters_;
@@ -86,6 +104,17 @@ private:
     void realiseAndRepair();
     void sizeEntryRepeaters();
     void computeFloors(const std::vector<std::vector<std::vector<double>>>& slews);
+    bool repairable(int edge) const { return editable_.empty() || editable_.count(edge) > 0; }
+
+    // Netlist drop
+    const PreviousPlan* previous_ = nullptr;
+    std::vector<std::vector<std::vector<double>>> dropArrivals_, dropTargets_;  // [mode][corner][sink]
+    std::vector<std::vector<double>> dropShift_;                // [corner][sink]
+    std::map<int, std::vector<std::string>> restoreEarlierCells();
+    void checkEarlierTopology(const std::map<int, std::vector<std::string>>& cellsOf) const;
+    void computeDropTargets();
+    std::set<int> chooseRepadded() const;
+    void noteDrop(const std::set<int>& repadded);
     void chooseOptions(const Schedule& schedule);
     void selfCheck();
     void checkParityAndPulse();

@@ -9,6 +9,7 @@
 #include <functional>
 #include <limits>
 #include <set>
+#include <stdexcept>
 #include <thread>
 #include <tuple>
 #include <unordered_map>
@@ -149,9 +150,13 @@ int Trunk::segmentsFor(double lengthUm, double slewLimit, int cellIndex) const {
 double Trunk::nominalDelay(const std::string& master, const std::string& fromPin, const std::string& toPin) const {
     const LibertyCell* cell = libraries_.find(slowCorner, master);
     if (!cell) return 0.0;
-    const TimingArc* arc = cell->arc(fromPin, toPin);
-    if (!arc) return 0.0;
-    return std::max(arc->delay(Edge::Rise, 20.0, 5.0), arc->delay(Edge::Fall, 20.0, 5.0));
+
+    // Latest arc of the pin pair, as the timer takes
+    double latest = 0.0;
+    for (const auto& arc : cell->arcs)
+        if (arc.fromPin == fromPin && arc.toPin == toPin)
+            latest = std::max({latest, arc.delay(Edge::Rise, 20.0, 5.0), arc.delay(Edge::Fall, 20.0, 5.0)});
+    return latest;
 }
 
 void Trunk::buildTopology() {
@@ -501,6 +506,13 @@ void Trunk::changeRepeaters(int nodeIndex, int count) {
         cell = cell->first.rfind(prefix, 0) == 0 ? pinned.erase(cell) : std::next(cell);
 }
 
+void Trunk::keepRepeaters(int nodeIndex, const std::vector<Point>& points) {
+    TreeNode& node = nodes[nodeIndex];
+    node.repeaterNodes.clear();
+    for (const Point& point : points) node.repeaterNodes.push_back(graph_.node(point));
+    node.segments = static_cast<int>(node.repeaterNodes.size()) + 1;
+}
+
 void Trunk::buildPadChains() {
     // Pad cells: every delay cell and the two weakest buffers of each threshold voltage.
     candidateArea_.clear();
@@ -839,6 +851,24 @@ void Trunk::buildOptions(const std::vector<std::vector<double>>& edgeInputSlew, 
                 }
             }
         }
+        // A held option that the menu left off goes back on it, timed like the rest.
+        bool held = std::any_of(node.options.begin(), node.options.end(), [&](const EdgeOption& option) {
+            return option.launch == previous.launch && option.pads == previous.pads;
+        });
+        if (holdOptions && node.optionIndex >= 0 && previous.launch >= 0 && !held) {
+            EdgeOption option;
+            option.pads = previous.pads;
+            option.launch = previous.launch;
+            option.area = candidateArea_[previous.launch];
+            for (int pad : previous.pads) option.area += candidateArea_[pad];
+            for (std::size_t c = 0; c < corners; ++c) {
+                Stage stage = chainStage(c, previous.pads, previous.launch, inputSlew[c]);
+                option.delay.push_back(stage.delay);
+                option.outputSlew.push_back(stage.pinSlew);
+                option.inputCapacitance.push_back(inputOf[c][previous.pads.empty() ? previous.launch : previous.pads.front()]);
+            }
+            node.options.push_back(std::move(option));
+        }
         if (node.options.empty()) {
             EdgeOption option;
             option.launch = node.repeater;
@@ -1166,8 +1196,9 @@ void Trunk::realise() {
                     net.addedLoads.push_back(load);
         }
 
-    // Legal sites. A cell kept from an earlier realisation keeps its site when its width is unchanged, and
-    // otherwise goes to the free site nearest it, so a change of master moves no wire far.
+    // Legal sites. A cell of an earlier plan on an edge that is not re-padded takes its own site first. A cell kept
+    // from an earlier realisation keeps its site when its width is unchanged, and otherwise goes to the free site
+    // nearest it, so a change of master moves no wire far.
     std::map<std::string, int> widthOf;
     for (const auto& candidate : problem_.candidates) widthOf[candidate.name] = candidate.widthSites;
     std::vector<char> placed(network.cells.size(), 0);
@@ -1178,8 +1209,24 @@ void Trunk::realise() {
     };
     for (std::size_t c = 0; c < network.cells.size(); ++c) {
         NetworkCell& cell = network.cells[c];
+        auto found = kept.find(cell.name);
+        if (!cell.isNew || found == kept.end()) continue;
+        const PlannedCell& earlier = found->second;
+        if (cell.master != earlier.master)
+            throw std::logic_error("kept cell " + cell.name + " has master " + cell.master + " instead of " + earlier.master);
+        if (!space.take(earlier.origin, cell.widthSites))
+            fail(2, "the earlier plan's " + cell.name + " (" + earlier.master + ") at [" + std::to_string(earlier.origin.x) + ", " +
+                        std::to_string(earlier.origin.y) + "] no longer has a free legal site, so plan without --previous");
+        cell.origin = earlier.origin;
+        cell.orient = earlier.orient;
+        cell.location = centreOf(cell.origin, cell.widthSites);
+        legalisationShift[static_cast<int>(c)] = 0;
+        placed[c] = 1;
+    }
+    for (std::size_t c = 0; c < network.cells.size(); ++c) {
+        NetworkCell& cell = network.cells[c];
         auto found = pinned.find(cell.name);
-        if (!cell.isNew || found == pinned.end()) continue;
+        if (!cell.isNew || placed[c] || found == pinned.end()) continue;
         auto width = widthOf.find(found->second.master);
         if (width == widthOf.end() || width->second != cell.widthSites) continue;
         if (!space.reserve(found->second.origin, cell.widthSites)) continue;

@@ -92,7 +92,11 @@ public:
     std::vector<std::string> routeProblems;
     std::vector<std::string> slewProblems;
     std::map<int, long long> legalisationShift;  // by network cell
-    std::map<std::string, PlannedCell> pinned;    // cells kept from an earlier plan, by name
+    std::map<std::string, PlannedCell> pinned;    // sites that cells keep from one realisation to the next, by name
+    // Cells of an earlier plan that keep their master and exact site, by name
+    std::map<std::string, PlannedCell> kept;
+    // Every edge keeps the option in use on its menu, even one that the menu would leave off.
+    bool holdOptions = false;
     int threads = 1;
 
     // Steps 2 to 4
@@ -100,6 +104,8 @@ public:
     void bufferEdges();
     // Spread an edge's repeaters again, a given number of them.
     void changeRepeaters(int node, int count);
+    // Repeaters of an edge at given points, as an earlier plan placed them.
+    void keepRepeaters(int node, const std::vector<Point>& points);
     // Menu of pad and launch options of every edge, for the input slew of each edge at each corner.
     void buildOptions(const std::vector<std::vector<double>>& edgeInputSlew, const std::vector<std::vector<double>>& edgeFallSlew = {});
     // Network with legal sites and routed nets for the current options.
@@ -110,6 +116,9 @@ public:
     const Problem& problem() const { return problem_; }
     const TimingContext& context() const { return context_; }
     int repeaterCell() const { return repeaterCell_; }
+
+    // Delay through a clock cell at the slow corner, for a 20 ps edge into 5 fF.
+    double nominalDelay(const std::string& master, const std::string& fromPin, const std::string& toPin) const;
 
     // Tree edges that a sink's clock passes in a mode, by child node, and the pins from the root to the sink.
     std::vector<int> tracePath(int sink, const Mode& mode, std::vector<int>& pins) const;
@@ -148,7 +157,6 @@ private:
     void chooseRepeater();
     void buildPadChains();
     void placeRepeaters(TreeNode& node);
-    double nominalDelay(const std::string& master, const std::string& fromPin, const std::string& toPin) const;
     int segmentsFor(double lengthUm, double slewLimit, int cell) const;
     double stageSlew(int cell, double lengthUm, double loadCapacitance, const std::string& corner) const;
     void routeNet(NetworkNet& net);

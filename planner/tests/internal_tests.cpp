@@ -143,7 +143,8 @@ void testDriverAgainstTimer(const char* liberty) {
 }
 
 // A cell whose A to Y pair has a conditional arc first and a default arc second. Per edge the later one counts,
-// the default on the rising edge and the conditional one on the falling edge.
+// the default on the rising edge and the conditional one on the falling edge. The topology's estimate through a
+// clock cell takes the latest of both edges over both arcs.
 void testConditionalArcs() {
     const char* file = "conditional_arcs.lib";
     std::ofstream(file) << R"(/* Written by planner-internal-tests */
@@ -189,6 +190,13 @@ library (conditional_arcs) {
     problem.corners = {"slow"};
     problem.geometry.layers = {{"M4", "horizontal", {{"slow", 10.0}}, {{"slow", 0.2}}}};
     problem.libertyFiles["slow"] = {file};
+    // A trunk finds its slow corner from a buffer candidate, so the test cell stands in for one.
+    problem.geometry.core = {0, 0, 10000, 10000};
+    problem.geometry.siteWidth = 54;
+    problem.geometry.siteHeight = 270;
+    problem.candidates = {{"SELECT_TEST", "buffer", "RVT", 2, "A", "Y"}};
+    problem.settings.maxTransitionPs = 60.0;
+    problem.settings.maxCapacitanceFf = 60.0;
     kcts::Sink sink;
     sink.pin = "u_reg/CLK";
     sink.capacitance = {{"slow", 1.5}};
@@ -228,6 +236,11 @@ library (conditional_arcs) {
         const kcts::PinTiming& to = timing.pins[load];
         check(near(to.arrival[0] - from.arrival[0], 14.0, 1e-6) && near(to.arrival[1] - from.arrival[1], 12.0, 1e-6),
               "a pin pair with several arcs takes the latest of them on each edge");
+
+        kcts::ChannelGraph graph(problem, 1.0, 1.0);
+        kcts::Trunk trunk(problem, libraries, wires, graph);
+        check(near(trunk.nominalDelay("SELECT_TEST", "A", "Y"), 14.0, 1e-6),
+              "the topology's delay through a pin pair with several arcs is the latest of them");
     } catch (const std::exception& error) {
         check(false, std::string("conditional arc case times: ") + error.what());
     }
@@ -254,6 +267,19 @@ void testFreeSpace() {
     check(placed && apart && clear, "a second cell overlaps neither the first nor the blockage");
     check(!space.reserve({0, 270}, 200), "a cell wider than its row is refused");
     check(space.reserve({0, 0}, 10) && !space.reserve({5 * 54, 0}, 10), "reserved sites are taken");
+}
+
+// A row split around a macro into two rows at the same height, the right-hand one listed first
+void testSplitRow() {
+    kcts::Problem problem;
+    problem.dbuPerUm = 1000;
+    problem.geometry.siteWidth = 54;
+    problem.geometry.siteHeight = 270;
+    problem.geometry.rows = {{{200 * 54, 0}, "N", 100}, {{0, 0}, "N", 100}};
+    kcts::FreeSpace space(problem);
+    check(space.take({10 * 54, 0}, 5) && space.take({250 * 54, 0}, 5), "a site is taken in either part of a split row");
+    check(!space.take({12 * 54, 0}, 5) && !space.take({150 * 54, 0}, 5) && !space.take({20 * 54 + 1, 0}, 5),
+          "a taken site, the gap between the parts and a point off the site grid are refused");
 }
 
 void testTableExtrapolation() {
@@ -419,6 +445,42 @@ void testRootSlew(const char* liberty) {
     check(arrival[1] > arrival[0] + 1.0, "a slower root edge arrives later at the register");
 }
 
+// A pad chain that the menu never builds (BUFx12f is no pad type here) stays on the menu of an edge that holds it,
+// as after a netlist drop, and drops off without holding.
+void testHeldOption(const char* liberty) {
+    for (int hold = 0; hold < 2; ++hold) {
+        kcts::Problem problem = portProblem(liberty, 1);
+        problem.candidates = {{"BUFx2_ASAP7_75t_R", "buffer", "RVT", 5, "A", "Y"},
+                              {"BUFx4_ASAP7_75t_R", "buffer", "RVT", 7, "A", "Y"},
+                              {"BUFx12f_ASAP7_75t_R", "buffer", "RVT", 18, "A", "Y"}};
+        try {
+            kcts::Libraries libraries;
+            libraries.read(problem);
+            kcts::WireModel wires(problem);
+            kcts::ChannelGraph graph(problem, 1.0, 1.0);
+            kcts::Trunk trunk(problem, libraries, wires, graph);
+            trunk.buildTopology();
+            trunk.bufferEdges();
+            trunk.holdOptions = hold;
+            kcts::TreeNode& leaf = trunk.nodes[0];
+            leaf.option = kcts::EdgeOption{};
+            leaf.option.pads = {2};
+            leaf.option.launch = 1;
+            leaf.needsLaunch = true;
+            leaf.optionIndex = 0;
+            trunk.buildOptions({});
+            bool kept = leaf.option.pads.size() == 1 && leaf.option.pads[0] == 2 && leaf.option.launch == 1 &&
+                        leaf.options[leaf.optionIndex].pads == leaf.option.pads && leaf.option.delay.size() == 1 &&
+                        leaf.option.delay[0] > 0.0;
+            if (hold) check(kept, "an edge that holds its option keeps a pad chain that the menu does not build");
+            else check(!kept, "without holding, the menu leaves that pad chain off");
+        } catch (const std::exception& error) {
+            check(false, std::string("held option case plans: ") + error.what());
+            return;
+        }
+    }
+}
+
 }  // namespace
 
 int main(int argc, char** argv) {
@@ -427,6 +489,7 @@ int main(int argc, char** argv) {
     testFloor();
     testRamp();
     testFreeSpace();
+    testSplitRow();
     testTableExtrapolation();
     testWireLayers();
     testConditionalArcs();
@@ -436,6 +499,7 @@ int main(int argc, char** argv) {
         testPortLocation(argv[1]);
         testRootSlew(argv[1]);
         testViaStacks(argv[1]);
+        testHeldOption(argv[1]);
     }
     return failures == 0 ? EXIT_SUCCESS : EXIT_FAILURE;
 }
