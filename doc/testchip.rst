@@ -560,11 +560,13 @@ Verification
 
 ``make rtl-lint`` runs ``verilator --lint-only -Wall`` on every master in both
 configurations and on the top in a1, a2 and r1, and reads every master and the
-top (masters as black boxes) through ``read_slang``. The waivers are in
+top (masters as black boxes) through ``read_slang``. The dropped coder (see
+`Netlist drop`_) is linted and read in the same way. The waivers are in
 ``testchip/rtl/lint.vlt``, each with its reason.
 
 ``make rtl-sim`` builds the testbench in ``testchip/tb`` for a1, a2 (full
-masters) and r1 (reduced masters) and runs it. A C++ harness drives the chip
+masters), a2-drop (a2 with the dropped coder) and r1 (reduced masters) and
+runs it. A C++ harness drives the chip
 ports, and a C++ reference model written from this document computes the
 expected output words of every frame. The harness checks every output word,
 its lane and ``out_last`` in order, and the output handshake timing. It also
@@ -575,6 +577,14 @@ every pipeline holds its full credit count and the merge owes none. A monitor
 in the testbench wrapper (``tb_imgchip``) fails the run if a mode write
 reaches a coder lane inside a frame, that is, after the frame's first result
 has entered the lane's input FIFO and before its last result is issued.
+
+At the end of a run the harness prints one line for every coder input that a
+pipeline feeds, which includes input 1 of every coder in a2 and r1. The line
+gives the words checked on the input's merge lane and the number of single
+resets of each domain that found symbols of its pipeline in flight, and the
+run fails if any of the three is zero. In a2 with seed 1, for example::
+
+   coder 0 input 1 (pipeline 3, lane 4): 4948 words checked, in flight at 4 core-domain and 5 coder-domain resets
 
 One run goes through these phases in order:
 
@@ -628,7 +638,7 @@ some frame number past 255 was checked.
 The reference model itself is checked first against a frame worked by hand
 (``tests/cases/testchip/halo_frame.txt``), with constant strips and taps
 that make the tied-off frame edges and both edge exchanges visible in the
-results. ``rtl-sim`` then runs three checks on a bad input, and fails if one of
+results. ``rtl-sim`` then runs four checks on a bad input, and fails if one of
 them passes or fails without the expected report:
 
 .. table:: Runs on a bad input
@@ -643,9 +653,12 @@ them passes or fails without the expected report:
    a1, ``+mode_in_frame``           one mode write, of the value the lane
                                     already has, while lane 0 of coder 0 is
                                     inside a frame, reported by the monitor
+   a2, ``+idle_resets``             every single reset taken only after the
+                                    stream has drained, reported as a coder
+                                    input without a reset in flight
    ================================ =========================================
 
-From a clean build ``rtl-sim`` takes about 35 seconds with three cores.
+From a clean build ``rtl-sim`` takes about 30 seconds with three cores.
 
 Verilator evaluates the divided clock after the core-clock registers of the
 same edge, so in simulation a coder samples core outputs just after the edge
@@ -776,3 +789,98 @@ over M6 straps 5.4 um apart across the whole core, from supply points at the die
 this project. ``make signoff-ir`` on the a1 trunk top of the release run at e6a7cf0 read 171.6 mV (24.5 %) at
 ``g_pipe1``, seven times the top's share, because the whole core's current reaches the middle over M6 alone; the
 baseline top of the same run read the same. The partitions' grids were not analysed.
+
+Netlist drop
+------------
+
+The netlist drop is a revised ``entcoder`` that the chip takes without a new floorplan. Its source,
+``testchip/rtl/drop/entcoder.sv``, has the module name, parameter and ports of ``testchip/rtl/entcoder.sv`` and
+differs from it only in the clock of the two input FIFOs. Each FIFO is clocked through a kit clock gate
+(``g_lane[0].u_gate`` and ``g_lane[1].u_gate``, ``ICGx2_ASAP7_75t_L``), which is enabled in the cycles with a push,
+a pop or the stream-path flush. These are the only cycles in which a FIFO changes state, so the coder's outputs are
+the same cycle for cycle and the reference model needs no change. The FIFOs hold 1,120 of the coder's 1,918 clock
+pins, and in a1 input 1 never takes a result, so the 560 clock pins of its FIFO are clocked only during a flush. In
+simulation a2-drop gives the same figures as a2 (68,593 cycles and 28,309 words checked with seed 1).
+
+We left ``testchip/rtl/entcoder.sv`` as it was instead of giving it a parameter for the gates.
+``flow/partition/harden.sh`` hashes the master's source into the full build's layout stamp, so any edit, even one
+that synthesises to the same netlist, would harden the full coder again, and a1 and a2 must keep the coder that
+their frozen baselines were built with.
+
+The drop is built with ``make part-drop-entcoder`` (``make part-drop`` builds every master that has a drop), which
+runs ``harden.sh entcoder drop`` into ``build/part/drop/entcoder``. It is the flow of the full master, with the same
+outline, macro placement, grid, constraints and settings. The data pins are placed by the pin placer, which follows
+the netlist, so the drop copies the full build's pin placement (``3_2_place_iop.tcl`` in the full build's results)
+into its own pin script after the clock pin of ``pins.tcl``. The full build must therefore exist first, and
+``PART_FULL_BUILD`` names its folder when it is not ``build/part/full/entcoder``. Once the views are written, the
+drop fails unless the outline and every pin of its abstract match the full build's abstract.
+
+The gates move the latency through the tree builder. It treats the two gates like the memories, as sinks of its
+macro tree, builds a tree of its own behind each gate, and then balances the trees with delay buffers (11 in the
+drop, 3 in the full coder). Every group of clock pins ends up later:
+
+.. table:: Mean arrival of the rising entry edge at 20 ps entry slew, by group of clock pins
+
+   ================ ====== ============ ============ ============ ============
+   group            pins   full, slow   drop, slow   full, fast   drop, fast
+   ================ ====== ============ ============ ============ ============
+   memories         2      176.4 ps     239.8 ps     104.2 ps     139.2 ps
+   FIFO registers   1,120  212.0 ps     225.0 ps     122.8 ps     130.4 ps
+   other registers  796    199.8 ps     219.7 ps     116.7 ps     128.4 ps
+   ================ ====== ============ ============ ============ ============
+
+The latency tables below compare the sink mean of the two builds. The drop was hardened with
+``make part-drop-entcoder`` on top of commit 02802e3, against the full coder as hardened from the current sources
+(its layout stamp matches them, and its figures are those of the third full-size partition run). The drop's sweep
+starts 0.3 ps lower at the slow corner and 0.1 ps lower at the fast corner, because it starts at the sharpest slew
+of any clock buffer inside the master. Its entry capacitance is 1.296 fF against 1.216 fF (slow corner). The mean
+moves by 15.8 ps (rising) and 19.2 ps (falling) at the slow corner and by 9.3 ps at the fast
+corner, well above the trunk's balance tolerance of 3 ps at both.
+
+.. table:: Sink mean of the latency tables, full coder against the drop
+
+   ====== ============ ============ ============ ======== ============ ============ ========
+   corner entry slew   rise, full   rise, drop   shift    fall, full   fall, drop   shift
+   ====== ============ ============ ============ ======== ============ ============ ========
+   slow   5.5 / 5.2    202.75 ps    218.58 ps    +15.83   218.40 ps    237.59 ps    +19.19
+   slow   19.1 / 18.9  206.68 ps    222.53 ps    +15.85   222.47 ps    241.69 ps    +19.22
+   slow   32.8 / 32.6  209.88 ps    225.71 ps    +15.83   226.40 ps    245.62 ps    +19.22
+   slow   46.4 / 46.3  212.48 ps    228.32 ps    +15.84   229.70 ps    248.96 ps    +19.26
+   slow   60 / 60      214.53 ps    230.36 ps    +15.83   232.40 ps    251.69 ps    +19.29
+   fast   3.0 / 2.9    116.81 ps    126.13 ps    +9.32    119.36 ps    128.76 ps    +9.40
+   fast   17.3 / 17.1  119.78 ps    129.08 ps    +9.30    123.11 ps    132.47 ps    +9.36
+   fast   31.5 / 31.4  121.56 ps    130.87 ps    +9.31    125.90 ps    135.29 ps    +9.39
+   fast   45.8 / 45.7  122.95 ps    132.25 ps    +9.30    128.28 ps    137.65 ps    +9.37
+   fast   60 / 60      124.00 ps    133.28 ps    +9.28    130.27 ps    139.63 ps    +9.36
+   ====== ============ ============ ============ ======== ============ ============ ========
+
+The window narrows as it moves. With the rising edge at the second slew the slow corner's sinks lie between
+174.9 and 229.5 ps in the full coder and between 210.5 and 240.1 ps in the drop, and the fast corner's between
+102.0 and 131.9 ps and between 122.4 and 139.1 ps.
+
+The abstracts (``views/entcoder.lef``) of the two builds are identical byte for byte, outline and pins included.
+The drop's own figures are close to the full coder's:
+
+.. table:: Figures of the two builds, timed on their extracted parasitics
+
+   ========================================= ===================== =====================
+   figure                                    full                  drop
+   ========================================= ===================== =====================
+   cells after synthesis                     11,802                12,024
+   hold buffers, delay buffers               379, 3                423, 11
+   slow setup WNS / TNS                      +104.5 / 0 ps         +104.0 / 0 ps
+   slow hold WNS                             +33.6 ps              +29.0 ps
+   fast setup WNS                            +289.6 ps             +296.5 ps
+   fast hold WNS                             +12.2 ps              +11.7 ps
+   insertion delay, slow (min / mean / max)  175.2 / 206.9 / 229.7 210.8 / 222.8 / 240.4
+   insertion delay, fast (min / mean / max)  102.5 / 120.2 / 132.4 122.9 / 129.6 / 139.6
+   worst clock pin slew, slow                50.1 ps               36.7 ps
+   routing violations                        0                     0
+   ========================================= ===================== =====================
+
+The drop's ORFS flow took 24.8 minutes on four threads.
+
+The partition flow does not check data transitions against the kit's 320 ps cell limit, and both builds have pins
+above it. In the drop one data net of fanout 86, driven by an INVx11, is above it at 24 pins (up to 337.4 ps) at the slow corner and 25 pins (up to 342.9 ps) at
+the fast corner, and the full coder has 12 pins above it (up to 328.9 ps) at the fast corner. No clock pin is
+affected.

@@ -27,6 +27,17 @@ $(PART_REDUCED): part-reduced-%:
 	PART_DEPTH=$(PART_REDUCED_DEPTH) PART_CORES=$(or $(PART_CORES_$*),$(PART_CORES)) \
 	  $(ROOT)/flow/partition/harden.sh $* reduced
 
+# Netlist drops: a full master built again from its RTL in testchip/rtl/drop,
+# with the outline and every pin of its full build, into build/part/drop
+PART_DROP_MASTERS = entcoder
+PART_DROP = $(addprefix part-drop-,$(PART_DROP_MASTERS))
+
+.PHONY: part-drop $(PART_DROP)
+part-drop: $(PART_DROP)
+
+$(PART_DROP): part-drop-%:
+	$(PART_HARDEN) $* drop
+
 # Stock tree at a tiny top against a partition view's insertion delay. The
 # same top with the view's clock tree path arcs taken out must fail.
 PART_CHECK_MASTER ?= imgpipe

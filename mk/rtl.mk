@@ -11,10 +11,17 @@ RTL_PLATFORM = $(FLOW_HOME)/platforms/asap7
 RTL_LINT = verilator --lint-only -Wall $(RTL_DIR)/lint.vlt $(RTL_SOURCES) $(RTL_MODELS)
 RTL_SLANG = yosys -q -p
 
+# A netlist drop replaces a master's source with the one in testchip/rtl/drop
+RTL_DROP_DIR = $(RTL_DIR)/drop
+RTL_DROP_MASTERS = $(basename $(notdir $(wildcard $(RTL_DROP_DIR)/*.sv)))
+rtl_drop = $(foreach f,$(1),$(or $(wildcard $(RTL_DROP_DIR)/$(notdir $(f))),$(f)))
+RTL_DROP_SOURCES = $(call rtl_drop,$(RTL_SOURCES))
+
 .PHONY: rtl-lint rtl-sim rtl-count
 
 # Lint every master in both configurations and the top in every arrangement,
-# then read each through read_slang as the synthesis flows do
+# then read each through read_slang as the synthesis flows do, and the same
+# for every dropped master
 rtl-lint:
 	@set -e; \
 	for m in $(RTL_MASTERS); do for r in 0 1; do \
@@ -30,7 +37,13 @@ rtl-lint:
 	$(RTL_SLANG) "read_slang -D SYNTHESIS --keep-hierarchy --top imgchip -G NPIPE=6 -G NCODER=3 \
 	  --blackboxed-module imgpipe --blackboxed-module entcoder --blackboxed-module strmerge \
 	  --blackboxed-module fakeram7_256x32 $(RTL_SOURCES) $(RTL_TB_DIR)/kit_cells.sv \
-	  $(RTL_PLATFORM)/verilog/fakeram7_256x32.sv; hierarchy -check -top imgchip"
+	  $(RTL_PLATFORM)/verilog/fakeram7_256x32.sv; hierarchy -check -top imgchip"; \
+	for m in $(RTL_DROP_MASTERS); do \
+	  echo "lint $$m drop"; verilator --lint-only -Wall $(RTL_DIR)/lint.vlt $(RTL_DROP_SOURCES) $(RTL_MODELS) --top-module $$m; \
+	  echo "read_slang $$m drop"; \
+	  $(RTL_SLANG) "read_slang -D SYNTHESIS --keep-hierarchy --top $$m \
+	    --blackboxed-module fakeram7_256x32 $(RTL_COMMON) $(RTL_DROP_DIR)/$$m.sv $(RTL_TB_DIR)/kit_cells.sv \
+	    $(RTL_PLATFORM)/verilog/fakeram7_256x32.sv; hierarchy -check -top $$m"; done
 
 # Cell counts after the ORFS synthesis step, one work area per master and
 # configuration. The coder is counted with LVT cells as it is hardened.
@@ -74,25 +87,29 @@ rtl-count: $(foreach r,$(RTL_COUNT_RUNS),$(RTL_COUNT)/$(r)/count.txt)
 	@cat $^ | column -t
 
 # Simulation: the testbench is built once per arrangement (NPIPE NCODER REDUCED)
-# and must pass. Two runs with a planted bad input must then fail: r1 with one
-# bad reference value, and a1 with one coder mode written inside a frame.
+# and must pass, and a2-drop is a2 with the dropped masters. Three runs with a
+# planted bad input must then fail: r1 with one bad reference value, a1 with
+# one coder mode written inside a frame, and a2 with every single reset taken
+# on an idle stream.
 RTL_SIM = $(RTL_BUILD)/sim
-RTL_SIM_RUNS = a1 a2 r1
+RTL_SIM_RUNS = a1 a2 a2-drop r1
 RTL_SIM_a1 = 4 4 0
 RTL_SIM_a2 = 6 3 0
+RTL_SIM_a2-drop = 6 3 0
 RTL_SIM_r1 = 2 1 1
 RTL_SIM_SOURCES = $(RTL_SOURCES) $(RTL_MODELS) $(RTL_TB_DIR)/tb_imgchip.sv
+rtl_sim_sources = $(if $(filter %-drop,$(1)),$(call rtl_drop,$(RTL_SIM_SOURCES)),$(RTL_SIM_SOURCES))
 RTL_SIM_CPP = $(RTL_TB_DIR)/tb_main.cpp $(RTL_TB_DIR)/imgchip_model.cpp
 RTL_SIM_SEED ?= 1
 
-$(RTL_SIM)/%/Vtb_imgchip: $(RTL_SIM_SOURCES) $(RTL_SIM_CPP) $(RTL_TB_DIR)/imgchip_model.h
+$(RTL_SIM)/%/Vtb_imgchip: $(RTL_SIM_SOURCES) $(RTL_DROP_SOURCES) $(RTL_SIM_CPP) $(RTL_TB_DIR)/imgchip_model.h
 	@mkdir -p $(@D)
 	@set -- $(RTL_SIM_$*); \
 	verilator --cc --exe --build -j 3 -O2 --x-assign unique --x-initial unique \
 	  -Wno-fatal -Wno-lint -Wno-style \
 	  --Mdir $(@D)/obj --top-module tb_imgchip -GNPIPE=$$1 -GNCODER=$$2 -GREDUCED=$$3 \
 	  -CFLAGS "-O1 -std=c++17 -DTB_NPIPE=$$1 -DTB_NCODER=$$2 -DTB_REDUCED=$$3 -I$(RTL_TB_DIR)" \
-	  $(RTL_SIM_SOURCES) $(RTL_SIM_CPP) -o $@ > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
+	  $(call rtl_sim_sources,$*) $(RTL_SIM_CPP) -o $@ > $(@D)/build.log 2>&1 || { tail -30 $(@D)/build.log; exit 1; }
 
 # The reference model against a case worked by hand, and against a copy with
 # one expected word changed, which must fail
@@ -121,3 +138,8 @@ rtl-sim: $(RTL_SIM)/model_check $(foreach r,$(RTL_SIM_RUNS),$(RTL_SIM)/$(r)/Vtb_
 	  echo "the mode write inside a frame was not caught"; exit 1; fi; \
 	grep -m1 'ERROR.*mode write reached .* inside a frame' $(RTL_SIM)/a1/mode.log || { \
 	  echo "a1 +mode_in_frame failed without flagging the mode write"; exit 1; }; echo "mode write inside a frame caught"
+	@echo "sim a2 with every single reset on an idle stream, must fail"; \
+	if $(RTL_SIM)/a2/Vtb_imgchip +seed=$(RTL_SIM_SEED) +idle_resets > $(RTL_SIM)/a2/idle.log; then \
+	  echo "the idle resets were not caught"; exit 1; fi; \
+	grep -m1 'ERROR.*missed words or a reset in flight' $(RTL_SIM)/a2/idle.log || { \
+	  echo "a2 +idle_resets failed without flagging a coder input"; exit 1; }; echo "idle resets caught"

@@ -1,17 +1,24 @@
 #!/usr/bin/env bash
-# Harden one partition master: harden.sh MASTER full|reduced
+# Harden one partition master: harden.sh MASTER full|reduced|drop
 set -euo pipefail
 
 master=$1
-size=$2
+variant=$2
 root=$(cd "$(dirname "$0")/../.." && pwd)
 build=${PART_BUILD:-$root/build/part}
-work=$build/$size/$master
+work=$build/$variant/$master
 views=$work/views
 cores=${PART_CORES:-4}
 rtl=${PART_RTL:-$root/testchip/rtl}
+master_rtl=$rtl/$master.sv
 
-case $size in full|reduced) ;; *) echo "harden.sh: size must be full or reduced, not '$size'" >&2; exit 1 ;; esac
+# A drop is the full master built from its revised RTL in testchip/rtl/drop
+case $variant in
+  full|reduced) size=$variant ;;
+  drop) size=full; master_rtl=$rtl/drop/$master.sv ;;
+  *) echo "harden.sh: build must be full, reduced or drop, not '$variant'" >&2; exit 1 ;;
+esac
+test -f "$master_rtl" || { echo "harden.sh: no RTL for master '$master' at $master_rtl" >&2; exit 1; }
 
 # Routing depth: full-size masters are always routed and extracted, and only
 # the reduced ones of CI may stop after global routing.
@@ -35,6 +42,24 @@ orfs=(make --no-print-directory -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$root/fl
 # at this depth, so a detailed layout keeps its digest.
 if [[ $depth == global ]]; then
   orfs+=(SKIP_DETAILED_ROUTE=1 POST_FINAL_REPORT_TCL="$root/flow/partition/global_spef.tcl")
+fi
+
+# The drop must keep the chip floorplan, so every pin goes where the full
+# build placed it. Its pin placement is copied in after the clock entry pin of
+# pins.tcl, which leaves place_pins nothing to place. PART_FULL_BUILD names the
+# full build when it is not beside the drop.
+if [[ $variant == drop ]]; then
+  full=${PART_FULL_BUILD:-$build/full/$master}
+  pinout=$full/results/asap7/$master/base/3_2_place_iop.tcl
+  grep -qs '^place_pin ' "$pinout" || { echo "harden.sh: the drop of $master needs the pin placement of its full build, $pinout" >&2; exit 1; }
+  mkdir -p "$work"
+  { echo "# Pins of the $master drop as its full build placed them, written by flow/partition/harden.sh"
+    cat "$root/flow/partition/pins.tcl"
+    grep '^place_pin ' "$pinout"; } > "$work/pins.tcl"
+  files=$("${orfs[@]}" print-VERILOG_FILES | sed -n 's/^VERILOG_FILES: //p')
+  [[ " $files " == *" $rtl/$master.sv "* ]] || { echo "harden.sh: ORFS gave no $rtl/$master.sv in VERILOG_FILES" >&2; exit 1; }
+  files=${files/"$rtl/$master.sv"/$master_rtl}
+  orfs+=(VERILOG_FILES="$files" IO_CONSTRAINTS="$work/pins.tcl")
 fi
 
 # The reduced masters' OpenROAD steps read Liberty copies without the kit's
@@ -79,21 +104,22 @@ step() {
 # A layout is kept while the flow's inputs and tools are unchanged
 # (PART_FORCE=1 builds it again). Views and tables are always written anew.
 inputs=$( (if [[ $depth == global ]]; then echo "depth global"; cat "$root/flow/partition/global_spef.tcl"; fi
+           if [[ $variant == drop ]]; then echo "drop"; cat "$work/pins.tcl"; fi
            if [[ $size == reduced ]]; then echo "liberty copies $copied without $dont_use"; cat "$root/flow/partition/reduced_liberty.tcl"; fi
            cd "$root/flow/partition" && cat config.mk "$master.mk" macros.tcl pins.tcl pdn.tcl rc.tcl post_cts.tcl;
-           cat "$root/testchip/sdc/$master.sdc"; cat "$rtl"/{chip_fifo,flop_ram,cfg_port,$master}.sv;
+           cat "$root/testchip/sdc/$master.sdc"; cat "$rtl"/{chip_fifo,flop_ram,cfg_port}.sv "$master_rtl";
            openroad -version; yosys -V; echo "$FLOW_HOME") |
          sha256sum | cut -d' ' -f1)
 stamp=$work/layout.sha256
 if [[ ${PART_FORCE:-0} != 1 && -f $stamp && $(cat "$stamp") == "$inputs" && -s $results/6_final.odb &&
       -s $results/6_final.v && -s $results/6_final.spef ]]; then
-  echo "harden.sh: the layout of $master ($size, $depth) is up to date"
+  echo "harden.sh: the layout of $master ($variant, $depth) is up to date"
 else
   rm -f "$stamp"
   rm -rf "$work"/{results,logs,objects,reports}
   step orfs "${orfs[@]}" finish > "$work/flow.log" 2>&1 || {
     tail -20 "$work/flow.log" >&2
-    echo "harden.sh: the ORFS flow of $master ($size) failed, log $work/flow.log" >&2
+    echo "harden.sh: the ORFS flow of $master ($variant) failed, log $work/flow.log" >&2
     exit 1
   }
   echo "$inputs" > "$stamp"
@@ -137,8 +163,22 @@ else
   done
 fi
 
+# A drop whose outline or pins moved would not fit the chip floorplan
+if [[ $variant == drop ]]; then
+  abstract=$full/views/$master.lef
+  shape() { sed -n '/^ *SIZE /p; /^ *PIN /,/^ *END /p' "$1"; }
+  [[ $(shape "$abstract" 2> /dev/null | grep -c '^ *PIN ') -gt 0 ]] || {
+    echo "harden.sh: no abstract with pins of the full $master at $abstract" >&2
+    exit 1
+  }
+  if ! diff <(shape "$abstract") <(shape "$views/$master.lef") > "$views/abstract.diff"; then
+    echo "harden.sh: the outline or pins of the $master drop differ from its full build, see $views/abstract.diff" >&2
+    exit 1
+  fi
+fi
+
 # Outputs the top flow reads
 for file in "${outputs[@]}"; do
   test -s "$file" || { echo "harden.sh: $file is missing or empty" >&2; exit 1; }
 done
-echo "harden.sh: $master ($size, $depth routing) done in $work"
+echo "harden.sh: $master ($variant, $depth routing) done in $work"

@@ -1,4 +1,4 @@
-// Behavioural models of the ASAP7 cells that imgchip instantiates by name.
+// Behavioural models of the ASAP7 cells that the test chip instantiates by name.
 // The kit's own models use UDP tables, which Verilator does not read.
 
 module INVx1_ASAP7_75t_R (input logic A, output logic Y);
@@ -25,4 +25,14 @@ endmodule
 module DFFLQNx1_ASAP7_75t_R (input logic CLK, input logic D, output logic QN);
   always_ff @(negedge CLK)
     QN <= !D;
+endmodule
+
+module ICGx2_ASAP7_75t_L (input logic CLK, input logic ENA, input logic SE, output logic GCLK);
+  logic enable;
+
+  always_latch
+    if (!CLK)
+      enable = ENA | SE;
+
+  assign GCLK = CLK & enable;
 endmodule

@@ -42,9 +42,9 @@ template <typename T> void set_word(T &signal, int index, uint32_t value) {
 
 class Bench {
 public:
-  Bench(uint32_t seed, bool plant, bool mode_in_frame)
+  Bench(uint32_t seed, bool plant, bool mode_in_frame, bool idle_resets)
       : size_{TB_NPIPE, TB_NCODER, TB_REDUCED != 0}, rng_(seed), plant_(plant),
-        mode_in_frame_(mode_in_frame) {
+        mode_in_frame_(mode_in_frame), idle_resets_(idle_resets) {
     top_ = new Vtb_imgchip;
     pixels_.resize(size_.pipes);
     holding_.assign(size_.pipes, false);
@@ -87,6 +87,7 @@ private:
   void drain(const char *what);
   void check_credits_idle(const char *what);
   void reset_alone(bool core, int settle);
+  void check_coder_inputs();
 
   int random(int low, int high) { return std::uniform_int_distribution<int>(low, high)(rng_); }
   bool chance(double p) { return std::uniform_real_distribution<double>(0, 1)(rng_) < p; }
@@ -95,6 +96,7 @@ private:
   std::mt19937 rng_;
   bool plant_;
   bool mode_in_frame_;
+  bool idle_resets_;
   Vtb_imgchip *top_;
   ChipConfig config_;
 
@@ -136,6 +138,8 @@ private:
   uint64_t rice_at_cap_ = 0;
   uint64_t rice_held_at_cap_ = 0;
   uint64_t wrapped_numbers_ = 0;
+  uint64_t lane_words_[8] = {};
+  int lane_resets_in_flight_[2][8] = {};
 
 public:
   void set_verbose() { verbose_ = true; }
@@ -190,6 +194,7 @@ void Bench::sample() {
         error(text);
       }
       words_checked_++;
+      lane_words_[lane]++;
       if (!want.last && (want.data >> 29) >= 2)
         packed_words_++;
       if (verbose_ && words_checked_ <= 40)
@@ -469,6 +474,22 @@ void Bench::check_credits_idle(const char *what) {
   }
 }
 
+// Every coder input that a pipeline feeds must have carried words, and must
+// have had symbols in flight at a reset of each domain
+void Bench::check_coder_inputs() {
+  for (int k = 0; k < size_.pipes; k++) {
+    int lane = size_.lane_of_pipe(k);
+    int core = lane_resets_in_flight_[0][lane];
+    int coder = lane_resets_in_flight_[1][lane];
+    std::printf("coder %d input %d (pipeline %d, lane %d): %" PRIu64 " words checked, in flight at %d"
+                " core-domain and %d coder-domain resets\n",
+                k % size_.coders, k / size_.coders, k, lane, lane_words_[lane], core, coder);
+    if (lane_words_[lane] == 0 || core == 0 || coder == 0)
+      error("input " + std::to_string(k / size_.coders) + " of coder " +
+            std::to_string(k % size_.coders) + " missed words or a reset in flight");
+  }
+}
+
 // Reset one clock domain in mid-traffic. Words that came out before the reset
 // took effect were checked against the expected prefix; the rest is lost, and
 // the sources start new frames.
@@ -478,10 +499,16 @@ void Bench::reset_alone(bool core, int settle) {
   wait_for([&] { return words_checked_ >= target; }, kTimeout, "traffic before a reset");
   for (int n = random(0, settle); n > 0; n--)
     tick();
+  if (idle_resets_)
+    drain("the stream before an idle reset");
 
   int in_flight = 0;
-  for (int k = 0; k < size_.pipes; k++)
-    in_flight += size_.credits() - int((top_->pipe_credits >> (8 * k)) & 0xff);
+  for (int k = 0; k < size_.pipes; k++) {
+    int held = size_.credits() - int((top_->pipe_credits >> (8 * k)) & 0xff);
+    in_flight += held;
+    if (held > 0)
+      lane_resets_in_flight_[core ? 0 : 1][size_.lane_of_pipe(k)]++;
+  }
   most_in_flight_ = std::max(most_in_flight_, in_flight);
   if (!core && in_flight > 0)
     coder_resets_in_flight_++;
@@ -612,6 +639,7 @@ int Bench::run() {
   send_frames(1);
   drain("frames back in functional mode");
 
+  check_coder_inputs();
   std::printf("imgchip NPIPE=%d NCODER=%d REDUCED=%d: %" PRIu64 " cycles, %" PRIu64
               " frames queued, %" PRIu64 " words checked, %" PRIu64
               " expected words dropped by resets, %" PRIu64 " checked code words with several codes,"
@@ -640,6 +668,7 @@ int main(int argc, char **argv) {
   uint32_t seed = 1;
   bool plant = false;
   bool mode_in_frame = false;
+  bool idle_resets = false;
   for (int n = 1; n < argc; n++) {
     std::string arg = argv[n];
     if (arg.rfind("+seed=", 0) == 0)
@@ -648,13 +677,15 @@ int main(int argc, char **argv) {
       plant = true;
     if (arg == "+mode_in_frame")
       mode_in_frame = true;
+    if (arg == "+idle_resets")
+      idle_resets = true;
   }
   bool verbose = false;
   for (int n = 1; n < argc; n++)
     if (std::string(argv[n]) == "+verbose")
       verbose = true;
   Verilated::randSeed(int(seed));
-  Bench bench(seed, plant, mode_in_frame);
+  Bench bench(seed, plant, mode_in_frame, idle_resets);
   if (verbose)
     bench.set_verbose();
   int result = bench.run();
