@@ -3,6 +3,9 @@ SHELL := /bin/bash
 ROOT := $(abspath .)
 BUILD := $(ROOT)/build
 ARRANGEMENT ?= a1
+# Masters taken from their netlist drop, under the name ARRANGEMENT-drop
+DROP ?=
+TOP_NAME = $(ARRANGEMENT)$(if $(DROP),-drop)
 NPROC := $(shell nproc)
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk

@@ -21,7 +21,7 @@ sdc-check:
 # the judge (functional mode, each corner, top parasitics routed in both)
 VIEW_HOLD_FLOW ?= trunk
 VIEW_HOLD_COUNT ?= 20
-VIEW_HOLD_DIR = $(BUILD)/checks/view-hold/$(ARRANGEMENT)
+VIEW_HOLD_DIR = $(BUILD)/checks/view-hold/$(TOP_NAME)
 
 .PHONY: view-hold
 view-hold:

@@ -8,13 +8,13 @@ JUDGE_SCRIPTS = $(ROOT)/flow/judge
 JUDGE_STA = sta -no_init -no_splash -exit -threads 1
 JUDGE_JOBS ?= 2
 JUDGE_TIMEOUT ?= 1800
-JUDGE_FLOWS = baseline stockwires trunk
+JUDGE_FLOWS = baseline stockwires trunk fresh
 JUDGE_MODES = func test
 JUDGE_CORNERS = slow fast
 
 JUDGE_DESIGN ?= imgchip
-JUDGE_DIR ?= $(BUILD)/judge/$(ARRANGEMENT)
-JUDGE_TOP_DIR ?= $(BUILD)/top/$(ARRANGEMENT)
+JUDGE_DIR ?= $(BUILD)/judge/$(TOP_NAME)
+JUDGE_TOP_DIR ?= $(BUILD)/top/$(TOP_NAME)
 JUDGE_PART_DIR ?= $(TOP_PART_DIR)
 JUDGE_PART_MASTERS ?= $(TOP_MASTERS)
 JUDGE_SDC_func ?= $(TOP_SDC_FUNC)
@@ -28,7 +28,7 @@ JUDGE_MASTER_SPEF ?= $(JUDGE_PART_DIR)/$(1)/results/asap7/$(1)/base/6_final.spef
 judge_masters = $(foreach master,$(JUDGE_PART_MASTERS),\
   $(master) $(call JUDGE_MASTER_NETLIST,$(master)) $(call JUDGE_MASTER_SPEF,$(master)))
 
-.PHONY: judge judge-baseline judge-stockwires judge-trunk judge-bars judge-test FORCE
+.PHONY: judge judge-baseline judge-stockwires judge-trunk judge-fresh judge-bars judge-bars-fresh judge-test FORCE
 
 # One figures file; its log and per-pin detail sit beside it. A run that
 # stops, crashes or passes the time limit leaves no figures file.
@@ -60,11 +60,20 @@ judge-stockwires:
 judge-trunk:
 	@$(MAKE) --no-print-directory -j $(JUDGE_JOBS) $(call judge_figures,trunk)
 
+judge-fresh:
+	@$(MAKE) --no-print-directory -j $(JUDGE_JOBS) $(call judge_figures,fresh)
+
 # Bars from figures already written
 judge-bars:
 	@tclsh $(JUDGE_SCRIPTS)/compare.tcl -out $(JUDGE_DIR)/bars.json -modes "$(JUDGE_MODES)" \
 	  -corners "$(JUDGE_CORNERS)" $(foreach flow,$(TOP_COMPARISON),-comparison $(JUDGE_DIR)/$(flow)) \
 	  $(JUDGE_DIR)/baseline $(JUDGE_DIR)/trunk
+
+# Bars of the trunk planned anew after a drop
+judge-bars-fresh:
+	@tclsh $(JUDGE_SCRIPTS)/compare.tcl -out $(JUDGE_DIR)/bars-fresh.json -modes "$(JUDGE_MODES)" \
+	  -corners "$(JUDGE_CORNERS)" $(foreach flow,$(TOP_COMPARISON),-comparison $(JUDGE_DIR)/$(flow)) \
+	  $(JUDGE_DIR)/baseline $(JUDGE_DIR)/fresh
 
 judge:
 	@$(MAKE) --no-print-directory -j $(JUDGE_JOBS) $(foreach flow,baseline $(TOP_COMPARISON) trunk,$(call judge_figures,$(flow)))

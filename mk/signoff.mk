@@ -14,9 +14,9 @@ SIGNOFF_PROJECT ?= $(ROOT)
 SIGNOFF_OUT ?= $(BUILD)/signoff
 SIGNOFF_CORES ?= 3
 SIGNOFF_JOBS ?= 1
-SIGNOFF_NAME = top-$(ARRANGEMENT)-$(FLOW)
-SIGNOFF_TOP = $(SIGNOFF_PROJECT)/build/top/$(ARRANGEMENT)/$(FLOW)
-SIGNOFF_PART = $(SIGNOFF_PROJECT)/build/part/$(TOP_PART_CONFIG)
+SIGNOFF_NAME = top-$(TOP_NAME)-$(FLOW)
+SIGNOFF_TOP = $(SIGNOFF_PROJECT)/build/top/$(TOP_NAME)/$(FLOW)
+SIGNOFF_PART = $(SIGNOFF_PROJECT)/build/part/$(TOP_PART_SET)
 SIGNOFF_PART_GDS = $(SIGNOFF_PART)/$(1)/results/asap7/$(1)/base/6_final.gds
 
 .PHONY: top-signoff top-gds signoff-layout signoff-drc signoff-compare signoff-lvs signoff-ir signoff-rules
@@ -25,9 +25,11 @@ SIGNOFF_PART_GDS = $(SIGNOFF_PART)/$(1)/results/asap7/$(1)/base/6_final.gds
 # The detailed router does not know the deck's parallel run rules, so the
 # top's own M4 and M5 line ends that they mark are lengthened after the
 # stream. Only metal is added, because signoff's LVS wants every shape of
-# the database in the GDS.
-SIGNOFF_GDS_DIR = $(SIGNOFF_OUT)/gds/$(ARRANGEMENT)-$(FLOW)
+# the database in the GDS. The same edits are then made in a copy of the
+# routed database, which is the one that matches the GDS.
+SIGNOFF_GDS_DIR = $(SIGNOFF_OUT)/gds/$(TOP_NAME)-$(FLOW)
 SIGNOFF_GDS = $(SIGNOFF_GDS_DIR)/imgchip.gds
+SIGNOFF_GDS_ODB = $(SIGNOFF_GDS_DIR)/final_line_ends.odb
 SIGNOFF_LEFS = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
   $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(foreach m,$(TOP_MASTERS),$(SIGNOFF_PART)/$(m)/views/$(m).lef)
@@ -35,7 +37,7 @@ SIGNOFF_KIT_GDS = $(TOP_PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(TOP_PLATFOR
 
 top-gds:
 	@mkdir -p $(SIGNOFF_GDS_DIR)
-	@rm -rf $(SIGNOFF_GDS) $(SIGNOFF_GDS_DIR)/line_ends
+	@rm -rf $(SIGNOFF_GDS) $(SIGNOFF_GDS_ODB) $(SIGNOFF_GDS_DIR)/line_ends
 	@echo "signoff: stream $(SIGNOFF_GDS)"
 	@GDS_IN=$(SIGNOFF_TOP)/final.odb GDS_DEF=$(SIGNOFF_GDS_DIR)/imgchip.def \
 	  openroad -no_init -exit -threads 1 $(ROOT)/flow/top/gds.tcl > $(SIGNOFF_GDS_DIR)/def.log 2>&1 \
@@ -51,11 +53,15 @@ top-gds:
 	  --work $(SIGNOFF_GDS_DIR)/line_ends --threads $(SIGNOFF_CORES) > $(SIGNOFF_GDS_DIR)/line_ends.log 2>&1 \
 	  || { tail -5 $(SIGNOFF_GDS_DIR)/line_ends.log; rm -f $(SIGNOFF_GDS); exit 1; }
 	@grep "^\[" $(SIGNOFF_GDS_DIR)/line_ends.log
+	@openroad -python -no_init -exit $(ROOT)/flow/top/line_ends_db.py $(SIGNOFF_TOP)/final.odb \
+	  $(SIGNOFF_GDS_DIR)/line_ends/edits.json --out $(SIGNOFF_GDS_ODB) > $(SIGNOFF_GDS_DIR)/line_ends_db.log 2>&1 \
+	  || { tail -5 $(SIGNOFF_GDS_DIR)/line_ends_db.log; exit 1; }
+	@grep "^\[" $(SIGNOFF_GDS_DIR)/line_ends_db.log
 
 # signoff's checks, each with its own output folder
 SIGNOFF_CONFIG = $(ROOT)/signoff/$(if $(filter trunk,$(FLOW)),imgchip-trunk,imgchip-top).toml
 SIGNOFF_RUN = cd $(SIGNOFF_PROJECT) && signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) \
-  -D arrangement=$(ARRANGEMENT) -D flow=$(FLOW) -D size=$(TOP_PART_CONFIG) -D gds=$(SIGNOFF_GDS)
+  -D arrangement=$(TOP_NAME) -D flow=$(FLOW) -D size=$(TOP_PART_SET) -D gds=$(SIGNOFF_GDS)
 SIGNOFF_LAYOUT_CHECKS = placement,routing,antenna,grid$(if $(filter trunk,$(FLOW)),$(comma)frozen)
 comma := ,
 
@@ -77,19 +83,19 @@ signoff-lvs: top-gds
 # Both come from signoff's drc, which checks a fifth of the die in windows
 # drawn from each top's own wiring, so only the windows that both runs
 # checked are compared, rule by rule.
-SIGNOFF_DRC_DIR = $(SIGNOFF_OUT)/top-$(ARRANGEMENT)-$(1)-drc/drc
+SIGNOFF_DRC_DIR = $(SIGNOFF_OUT)/top-$(TOP_NAME)-$(1)-drc/drc
 
 signoff-compare: signoff-drc
 	@test -f $(call SIGNOFF_DRC_DIR,baseline)/violations.txt \
 	  || { echo "signoff: no drc run on the baseline in $(call SIGNOFF_DRC_DIR,baseline)"; exit 1; }
 	@$(PYTHON_EXE) $(ROOT)/signoff/markers.py --windows $(SIGNOFF_GDS) \
 	  $(call SIGNOFF_DRC_DIR,baseline) $(call SIGNOFF_DRC_DIR,trunk) \
-	  | tee $(SIGNOFF_OUT)/top-$(ARRANGEMENT)-drc-compare.txt; exit $${PIPESTATUS[0]}
+	  | tee $(SIGNOFF_OUT)/top-$(TOP_NAME)-drc-compare.txt; exit $${PIPESTATUS[0]}
 
 # Static IR drop at the typical corner
 # The top's share of the drop is 3.5 % of the supply, from the test chip
 # specification's IR-drop budget.
-SIGNOFF_IR = $(SIGNOFF_OUT)/ir/$(ARRANGEMENT)-$(FLOW)
+SIGNOFF_IR = $(SIGNOFF_OUT)/ir/$(TOP_NAME)-$(FLOW)
 SIGNOFF_IR_BUDGET_PCT = 3.5
 SIGNOFF_IR_VOLTS = 0.7
 SIGNOFF_TT_LIBS = $(call TOP_KIT_LIBS,TT)
@@ -143,10 +149,10 @@ signoff-rules:
 	@test $$(grep -c '\.output(' $(SIGNOFF_RULES)/rules.drc) -eq $(words $(SIGNOFF_RULE_NAMES)) \
 	  || { echo "signoff: the deck lacks one of $(SIGNOFF_RULE_NAMES)"; exit 1; }
 	@for flow in baseline trunk; do \
-	  test -f $(SIGNOFF_OUT)/gds/$(ARRANGEMENT)-$$flow/imgchip.gds || { echo "signoff: no GDS of the $$flow top"; exit 1; }; \
-	  klayout -b -r $(SIGNOFF_RULES)/rules.drc -rd in_gds=$(SIGNOFF_OUT)/gds/$(ARRANGEMENT)-$$flow/imgchip.gds \
-	    -rd report_file=$(SIGNOFF_RULES)/$(ARRANGEMENT)-$$flow.lyrdb -rd threads=$(SIGNOFF_CORES) \
-	    > $(SIGNOFF_RULES)/$(ARRANGEMENT)-$$flow.log 2>&1 || { tail -5 $(SIGNOFF_RULES)/$(ARRANGEMENT)-$$flow.log; exit 1; }; \
+	  test -f $(SIGNOFF_OUT)/gds/$(TOP_NAME)-$$flow/imgchip.gds || { echo "signoff: no GDS of the $$flow top"; exit 1; }; \
+	  klayout -b -r $(SIGNOFF_RULES)/rules.drc -rd in_gds=$(SIGNOFF_OUT)/gds/$(TOP_NAME)-$$flow/imgchip.gds \
+	    -rd report_file=$(SIGNOFF_RULES)/$(TOP_NAME)-$$flow.lyrdb -rd threads=$(SIGNOFF_CORES) \
+	    > $(SIGNOFF_RULES)/$(TOP_NAME)-$$flow.log 2>&1 || { tail -5 $(SIGNOFF_RULES)/$(TOP_NAME)-$$flow.log; exit 1; }; \
 	done
-	@$(PYTHON_EXE) $(ROOT)/signoff/markers.py $(SIGNOFF_RULES)/$(ARRANGEMENT)-baseline.lyrdb \
-	  $(SIGNOFF_RULES)/$(ARRANGEMENT)-trunk.lyrdb $(SIGNOFF_RULE_NAMES) | tee $(SIGNOFF_RULES)/$(ARRANGEMENT)-compare.txt; exit $${PIPESTATUS[0]}
+	@$(PYTHON_EXE) $(ROOT)/signoff/markers.py $(SIGNOFF_RULES)/$(TOP_NAME)-baseline.lyrdb \
+	  $(SIGNOFF_RULES)/$(TOP_NAME)-trunk.lyrdb $(SIGNOFF_RULE_NAMES) | tee $(SIGNOFF_RULES)/$(TOP_NAME)-compare.txt; exit $${PIPESTATUS[0]}

@@ -1,13 +1,19 @@
 # Top flow: arrangement, ORFS to placement, baseline and trunk trees, repair, routing, extraction
 #
-# Outputs of one arrangement and flow (baseline or trunk) are under
-# build/top/ARRANGEMENT/FLOW: final.odb, final.v, slow.spef and fast.spef.
+# Outputs of one arrangement and flow (baseline, stockwires or trunk) are
+# under build/top/ARRANGEMENT/FLOW: final.odb, final.v, slow.spef and
+# fast.spef.
 
 TOP_ARRANGEMENT_FILE = $(ROOT)/testchip/arrangements/$(ARRANGEMENT).arr
 TOP_PART_CONFIG = $(shell sed -n 's/^config *//p' $(TOP_ARRANGEMENT_FILE))
 TOP_MASTERS = $(shell awk '$$1 == "place" { print $$3 }' $(TOP_ARRANGEMENT_FILE) | sort -u)
-TOP_PART_DIR ?= $(BUILD)/part/$(TOP_PART_CONFIG)
-TOP_DIR = $(BUILD)/top/$(ARRANGEMENT)
+
+# Netlist drop: DROP names the masters taken from their drop build
+# (build/part/drop). The top keeps the arrangement's placement and is built
+# under its own name, with the partitions in a folder of links.
+TOP_PART_SET = $(TOP_PART_CONFIG)$(if $(DROP),-drop)
+TOP_PART_DIR ?= $(BUILD)/part/$(TOP_PART_SET)
+TOP_DIR = $(BUILD)/top/$(TOP_NAME)
 TOP_THREADS ?= 3
 TOP_HOLD_MARGIN ?= 45
 TOP_SCRIPTS = $(ROOT)/flow/top
@@ -55,11 +61,22 @@ TOP_ENV = TOP_ROOT=$(ROOT) PLATFORM_DIR=$(TOP_PLATFORM) \
   MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_THREADS=$(TOP_THREADS) RCX_RULES=$(TOP_PLATFORM)/rcx_patterns.rules
 TOP_COMMON_SCRIPTS = $(TOP_SCRIPTS)/load.tcl $(TOP_SCRIPTS)/rc.tcl $(TOP_SCRIPTS)/stage.sh
 
-.PHONY: top-layout top-place top-baseline top-stockwires top-trunk top-session top-picture top-counts reduced-chip full FORCE
+.PHONY: top-layout top-place top-baseline top-stockwires top-trunk top-fresh top-session top-picture top-counts reduced-chip full FORCE
+
+# Partitions of a drop: a link to each master's build
+TOP_PART_LINKS = $(if $(DROP),$(TOP_PART_DIR)/masters.txt)
+$(BUILD)/part/$(TOP_PART_CONFIG)-drop/masters.txt: FORCE
+	@mkdir -p $(@D)
+	@for m in $(DROP); do case " $(TOP_MASTERS) " in *" $$m "*) ;; \
+	  *) echo "top: $$m is no master of $(ARRANGEMENT)"; exit 1 ;; esac; done
+	@for m in $(TOP_MASTERS); do from=$(TOP_PART_CONFIG); \
+	  case " $(DROP) " in *" $$m "*) from=drop ;; esac; \
+	  test -d $(BUILD)/part/$$from/$$m/views || { echo "top: no $$from build of $$m" >&2; exit 1; }; \
+	  ln -sfn ../$$from/$$m $(@D)/$$m; echo "$$m $$from"; done > $@.partial && mv $@.partial $@
 
 # Arrangement: partition outlines and memories, then origins and keep-outs
 TOP_LAYOUT = $(TOP_DIR)/layout
-$(TOP_LAYOUT)/layout.stamp: $(TOP_SDC_FUNC) $(TOP_SDC_TEST) FORCE
+$(TOP_LAYOUT)/layout.stamp: $(TOP_SDC_FUNC) $(TOP_SDC_TEST) $(TOP_PART_LINKS) FORCE
 	@$(TOP_STAGE) $@ $(TOP_LAYOUT)/layout.log "$(TOP_MASTERS)" \
 	  $(TOP_ARRANGEMENT_FILE) $(TOP_SCRIPTS)/arrange.tcl $(TOP_SCRIPTS)/geometry.tcl $(PART_ODBS) $(PART_LEFS) -- \
 	  bash -c 'set -e; for m in $(TOP_MASTERS); do \
@@ -76,6 +93,7 @@ TOP_ORFS_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CON
   WORK_HOME=$(TOP_ORFS) NUM_CORES=$(TOP_THREADS) TOP_ROOT=$(ROOT) TOP_LAYOUT=$(TOP_LAYOUT) TOP_SDC_FUNC=$(TOP_SDC_FUNC) \
   TOP_PARAMS="$(TOP_PARAMS)" PART_LEFS="$(PART_LEFS)" PART_SLOW_LIBS="$(PART_SLOW_LIBS)" \
   PART_FAST_LIBS="$(PART_FAST_LIBS)"
+ifeq ($(DROP),)
 $(TOP_DIR)/place/place.stamp: $(TOP_LAYOUT)/layout.stamp FORCE
 	@$(TOP_STAGE) $@ $(TOP_DIR)/place/place.log "$(TOP_PARAMS)" \
 	  $(ROOT)/testchip/rtl/imgchip.sv $(TOP_SDC_FUNC) $(TOP_SCRIPTS)/config.mk \
@@ -84,6 +102,19 @@ $(TOP_DIR)/place/place.stamp: $(TOP_LAYOUT)/layout.stamp FORCE
 	  bash -c 'set -e; rm -rf $(TOP_ORFS); $(TOP_ORFS_MAKE) place; \
 	    cp $(TOP_ORFS_RESULTS)/3_place.odb $(TOP_DIR)/place/3_place.odb; \
 	    cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $(TOP_DIR)/place/1_synth.v'
+else
+# A drop starts from the arrangement's placed top. That database holds the
+# partitions' abstracts, so a dropped master must keep its abstract exactly.
+TOP_START = $(BUILD)/top/$(ARRANGEMENT)/place
+$(TOP_DIR)/place/place.stamp: $(TOP_LAYOUT)/layout.stamp FORCE
+	@$(MAKE) --no-print-directory ARRANGEMENT=$(ARRANGEMENT) DROP= top-place
+	@$(TOP_STAGE) $@ $(TOP_DIR)/place/place.log "$(DROP)" $(TOP_START)/3_place.odb $(TOP_START)/1_synth.v \
+	  $(foreach m,$(DROP),$(BUILD)/part/$(TOP_PART_CONFIG)/$(m)/views/$(m).lef $(BUILD)/part/drop/$(m)/views/$(m).lef) -- \
+	  bash -c 'set -e; for m in $(DROP); do \
+	    cmp $(BUILD)/part/$(TOP_PART_CONFIG)/$$m/views/$$m.lef $(BUILD)/part/drop/$$m/views/$$m.lef \
+	      || { echo "the abstract of the $$m drop differs from the placed one"; exit 1; }; done; \
+	    cp $(TOP_START)/3_place.odb $(TOP_DIR)/place/3_place.odb; cp $(TOP_START)/1_synth.v $(TOP_DIR)/place/1_synth.v'
+endif
 top-place: $(TOP_DIR)/place/place.stamp
 
 # Baseline tree, built on the placed top in the functional mode. The
@@ -100,17 +131,25 @@ endef
 $(eval $(call TOP_BASELINE_TREE,baseline))
 $(eval $(call TOP_BASELINE_TREE,stockwires))
 
-# Trunk tree: export, plan and replay with the kcts commands
+# Trunk tree: export, plan and replay with the kcts commands. After a
+# netlist drop the trunk flow plans again from the arrangement's own change
+# list (kcts::plan -previous), and the fresh flow plans the same problem anew.
 TOP_TRUNK_SETTINGS = $(TOP_DIR)/trunk/settings.json
-$(TOP_DIR)/trunk/cts.stamp: $(TOP_DIR)/place/place.stamp $(TOP_TRUNK_SETTINGS) FORCE
-	@$(TOP_STAGE) $@ $(TOP_DIR)/trunk/cts.log "" \
-	  $(TOP_DIR)/place/3_place.odb $(TOP_SDC_FUNC) $(TOP_SDC_TEST) $(TOP_TRUNK_SETTINGS) \
+TOP_PREVIOUS_trunk = $(if $(DROP),$(BUILD)/top/$(ARRANGEMENT)/trunk/changes.json)
+define TOP_TRUNK_TREE
+$(TOP_DIR)/$(1)/cts.stamp: $(TOP_DIR)/place/place.stamp $(TOP_TRUNK_SETTINGS) FORCE
+	@$$(TOP_STAGE) $$@ $(TOP_DIR)/$(1)/cts.log "" \
+	  $(TOP_DIR)/place/3_place.odb $(TOP_SDC_FUNC) $(TOP_SDC_TEST) $(TOP_TRUNK_SETTINGS) $(TOP_PREVIOUS_$(1)) \
 	  $(TOP_SCRIPTS)/cts_trunk.sh $(TOP_SCRIPTS)/trunk_export.tcl $(TOP_SCRIPTS)/trunk_rc.tcl $(TOP_SCRIPTS)/trunk_replay.tcl $(PART_LATENCY) \
 	  $(PART_LATENCY:.json=.liberty) $(PART_SLOW_LIBS) $(PART_FAST_LIBS) \
 	  $(TOP_COMMON_SCRIPTS) $(wildcard $(ROOT)/tcl/kcts/*.tcl) $(BUILD)/planner/kcts-plan -- \
-	  env $(TOP_ENV) TOP_IN=$(TOP_DIR)/place/3_place.odb TOP_OUT=$(TOP_DIR)/trunk/4_cts.odb \
-	  TOP_WORK=$(TOP_DIR)/trunk TOP_SETTINGS=$(TOP_TRUNK_SETTINGS) TOP_LATENCY="$(PART_LATENCY)" \
-	  TOP_SLOW_VIEWS="$(PART_SLOW_LIBS)" TOP_FAST_VIEWS="$(PART_FAST_LIBS)" bash $(TOP_SCRIPTS)/cts_trunk.sh
+	  env $(TOP_ENV) TOP_IN=$(TOP_DIR)/place/3_place.odb TOP_OUT=$(TOP_DIR)/$(1)/4_cts.odb \
+	  TOP_WORK=$(TOP_DIR)/$(1) TOP_SETTINGS=$(TOP_TRUNK_SETTINGS) TOP_LATENCY="$(PART_LATENCY)" \
+	  TOP_PREVIOUS=$(TOP_PREVIOUS_$(1)) TOP_SLOW_VIEWS="$(PART_SLOW_LIBS)" TOP_FAST_VIEWS="$(PART_FAST_LIBS)" \
+	  bash $(TOP_SCRIPTS)/cts_trunk.sh
+endef
+$(eval $(call TOP_TRUNK_TREE,trunk))
+$(eval $(call TOP_TRUNK_TREE,fresh))
 
 # Routing depth. At global depth (the reduced chip of CI) routing stops
 # after global routing and the SPEF is estimated on the global routes.
@@ -160,6 +199,7 @@ endef
 $(eval $(call TOP_FLOW_STAGES,baseline))
 $(eval $(call TOP_FLOW_STAGES,trunk))
 $(eval $(call TOP_FLOW_STAGES,stockwires))
+$(eval $(call TOP_FLOW_STAGES,fresh))
 
 FORCE:
 

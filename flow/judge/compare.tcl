@@ -68,6 +68,10 @@ if {$output eq "" || ![llength $modes] || ![llength $corners] || [llength $direc
 }
 # Each directory holds MODE_CORNER.json for every mode and corner.
 lassign $directories baseline_dir trunk_dir
+set trunk_flow [file tail [file normalize $trunk_dir]]
+if {$trunk_flow ni {trunk fresh}} {
+  fail "$trunk_dir holds no trunk's figures (a trunk or fresh folder)"
+}
 file delete $output
 
 # Bars: figure, keys, limit as a factor of the baseline or an absolute
@@ -91,7 +95,7 @@ foreach mode $modes {
     set baseline_file [file join $baseline_dir ${mode}_$corner.json]
     set trunk_file [file join $trunk_dir ${mode}_$corner.json]
     set baseline [load $baseline_file baseline $mode $corner]
-    set trunk [load $trunk_file trunk $mode $corner]
+    set trunk [load $trunk_file $trunk_flow $mode $corner]
     if {[dict get $baseline design] ne [dict get $trunk design]} {
       fail "$baseline_file and $trunk_file are of different designs"
     }

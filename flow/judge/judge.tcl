@@ -7,7 +7,7 @@ if {[catch {
   set flow [judge::setting JUDGE_FLOW]
   set mode [judge::setting JUDGE_MODE]
   set corner [judge::setting JUDGE_CORNER]
-  if {$flow ni {baseline stockwires trunk}} { error "JUDGE_FLOW is $flow, not baseline, stockwires or trunk" }
+  if {$flow ni {baseline stockwires trunk fresh}} { error "JUDGE_FLOW is $flow, not baseline, stockwires, trunk or fresh" }
   if {$corner ni {slow fast}} { error "JUDGE_CORNER is $corner, not slow or fast" }
   set sdc [judge::existing [judge::setting JUDGE_SDC]]
   set top_netlist [judge::existing [judge::setting JUDGE_TOP_NETLIST]]

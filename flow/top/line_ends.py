@@ -2,6 +2,7 @@
 
 import argparse
 import collections
+import json
 import math
 import os
 import re
@@ -16,6 +17,7 @@ LAYERS = ("m3", "v3", "m4", "v4", "m5", "v5", "m6")
 SECTIONS = ("V3", "M4", "M5", "V4", "V5")
 METALS = {"m4": ("M4.S.5", ("v3", "v4")), "m5": ("M5.S.5", ("v4", "v5"))}
 WINDOW = 1.5
+NET_PROPERTY = 1
 
 
 def fail(message):
@@ -210,7 +212,9 @@ def candidates(pair):
                 if not (metal - wire).interacting(added).is_empty() or not (cuts & added).is_empty():
                     pair["refusals"].append(f"{kind} would touch other metal or a via")
                     continue
-                options.append((not inner, length, len(options), [extension.transformed(frame)], kind))
+                old_end = db.Edge(end, section.bottom, end, section.top)
+                ends = [(extension.transformed(frame), old_end.transformed(frame))]
+                options.append((not inner, length, len(options), ends, kind))
 
     # Where both wires end inside the run (a staggered pair) and neither end
     # can take the whole length alone, the length is split between the two
@@ -226,9 +230,11 @@ def candidates(pair):
         if all(0 < length < gap for length, gap in zip(lengths, gaps)):
             boxes = [db.Box(end, section.bottom, end + direction * length, section.top)
                      for (direction, end, section, _), length in zip(inner_ends.values(), lengths)]
+            old_ends = [db.Edge(end, section.bottom, end, section.top) for _, end, section, _ in inner_ends.values()]
             added = sum((db.Region(box) - inner_ends[side][3] for side, box in enumerate(boxes)), db.Region())
             if (metal - wires[0] - wires[1]).interacting(added).is_empty() and (cuts & added).is_empty():
-                options.append((True, needed, len(options), [box.transformed(frame) for box in boxes], "both ends"))
+                options.append((True, needed, len(options), [(box.transformed(frame), old_end.transformed(frame))
+                                                             for box, old_end in zip(boxes, old_ends)], "both ends"))
             else:
                 pair["refusals"].append("both ends would touch other metal or a via")
     if not options and not pair["refusals"]:
@@ -236,11 +242,24 @@ def candidates(pair):
     return [(extension, kind) for *_, extension, kind in sorted(options)]
 
 
+# Net of a line end, from the net names that the DEF reader puts on the
+# top's own wire shapes (via cells carry none)
+def net_at(name, old_end):
+    box = old_end.bbox()
+    piece = region(name, box.enlarged(half, half)).merged().interacting(db.Region(box.enlarged(1, 1)))
+    nets = set()
+    for shape in top.shapes(layers[name]).each_overlapping(piece.bbox()):
+        net = shape.property(NET_PROPERTY)
+        if net is not None and not (db.Region(shape.polygon) & piece).is_empty():
+            nets.add(str(net))
+    return ",".join(sorted(nets))
+
+
 def window_copy(cell, window, origin, extension=None):
     for name in LAYERS:
         shapes = region(name, window) & db.Region(window)
         if extension and extension[0] == name:
-            shapes += sum((db.Region(box) for box in extension[1]), db.Region())
+            shapes += sum((db.Region(box) for box, _ in extension[1]), db.Region())
         cell.shapes(cell.layout().layer(*numbers[name])).insert(shapes.moved(origin - window.p1))
 
 
@@ -303,21 +322,40 @@ while pending:
             cleared += 1
             pending.remove(pair)
         elif not new and not any(key in after for key in marked):
-            for box in extension:
+            nets = [net_at(pair["metal"], old_end) for _, old_end in extension]
+            for box, _ in extension:
                 top.shapes(layers[pair["metal"]]).insert(box)
-            edits.append((pair["metal"], extension, kind))
+            edits.append((pair["metal"], extension, kind, nets))
             pending.remove(pair)
         else:
             pair["refusals"].append(f"{kind} gives {', '.join(new) if new else 'the same marker'}")
 
 # Log
-for metal, extension, kind in edits:
-    print(f"edit {metal.upper()} {kind} {' '.join(str(box.to_dtype(layout.dbu)) for box in extension)}")
+for metal, extension, kind, _ in edits:
+    print(f"edit {metal.upper()} {kind} {' '.join(str(box.to_dtype(layout.dbu)) for box, _ in extension)}")
 for metal, box, reason in left:
     print(f"[WARNING] {rules[metal]['name']} left at {box.to_dtype(layout.dbu)}: {reason}")
-kinds = collections.Counter(kind for *_, kind in edits)
+kinds = collections.Counter(kind for _, _, kind, _ in edits)
 print(f"[INFO] {len(edits)} edits in {rounds} rounds ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))}), "
       f"{cleared} pairs cleared by another edit, {len(left)} left")
+
+# Edit list for the database
+# One record for each line end that was moved, from its old edge to its new
+# one, in um. The two ends of a split run share one edit number.
+records = []
+for number, (metal, extension, kind, nets) in enumerate(edits, 1):
+    for (box, old_end), net in zip(extension, nets):
+        if old_end.x1 == old_end.x2:
+            x = box.right if old_end.x1 == box.left else box.left
+            new_end = db.Edge(x, old_end.y1, x, old_end.y2)
+        else:
+            y = box.top if old_end.y1 == box.bottom else box.bottom
+            new_end = db.Edge(old_end.x1, y, old_end.x2, y)
+        old, new = ([round(value, 6) for value in (edge.x1, edge.y1, edge.x2, edge.y2)]
+                    for edge in (old_end.to_dtype(layout.dbu), new_end.to_dtype(layout.dbu)))
+        records.append(dict(edit=number, layer=metal.upper(), net=net, kind=kind, old=old, new=new))
+with open(os.path.join(work, "edits.json"), "w") as stream:
+    stream.write("[\n" + ",\n".join(json.dumps(record) for record in records) + "\n]\n")
 
 # Edited GDS, checked again
 output = os.path.join(work, "edited.gds")

@@ -26,4 +26,4 @@ kcts::export -out $::env(TOP_WORK)/problem.json \
   -settings $::env(TOP_SETTINGS)
 
 kcts::plan -problem $::env(TOP_WORK)/problem.json -out $::env(TOP_WORK)/changes.json \
-  -threads $::env(TOP_THREADS)
+  -previous $::env(TOP_PREVIOUS) -threads $::env(TOP_THREADS)
