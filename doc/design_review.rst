@@ -287,3 +287,136 @@ that covers each row. A row whose test does not exist yet says so.
        room on its track; an edit is kept only if the deck, run on its window, finds the marker gone and nothing
        new (both flows).
      - ``make signoff-rules`` and signoff's drc and lvs on both tops of the release run at e6a7cf0
+   * - D22
+     - The GDS step's line-end edits existed in the GDS only, so the routed database and the DEF that a next stage
+       takes disagreed with what drc and LVS saw, by up to 43 nm at 78 places on the a1 trunk top.
+     - low
+     - The step writes its edits to a list, and a second step makes the same edits in a copy of the routed
+       database. The copy is not clean under the router's own LEF rules (see the known issues), so signoff's layout
+       checks still read the routed database.
+     - XOR of the copy's stream against the edited GDS on the a1 release tops (0 on M4 and M5); planted bad records
+   * - D23
+     - The planner's topology step estimated delays through existing clock cells with the first timing arc of a pin
+       pair, while the timing of a realised trunk took the latest. On the a1 bypass mux the first arc is 2.1 to
+       2.2 ps early.
+     - low
+     - The estimate takes the latest arc of the pair, as the timer does.
+     - Internal test on a two-arc cell, which fails on the old estimate; the a1 problem plans to the same change list
+   * - D24
+     - The stock tree's a1 skew depended on the clock wire figure that the flow gave it (329.0 ps at func slow with
+       the project's fitted figure, 246.4 ps with the platform's), so a baseline built with the project's figure
+       alone would flatter the tool.
+     - medium
+     - A comparison baseline (``stockwires``) runs the same stock flow with the platform's own clock wire figures,
+       and the trunk's skew target and skew bar take the lower of the two baselines' skew at each mode and corner.
+     - Judge test ``compare_bars`` (comparison baseline); a1 and a2 runs with both baselines
+
+The re-plan after a netlist drop was reviewed the same way, by a reviewer who had only the requirements and the
+specification's planning and re-planning text. Cases N1 to N15 came from that review and were worked on a six-entry
+trunk with a 3 ps tolerance. The re-plan was then rebuilt as the specification now describes it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - N1
+     - A re-plan of an unchanged problem re-padded an edge, because staying cost the same as the worst-skew term
+       and the selection fit ran without the earlier schedule.
+     - medium
+     - Targets come from the kept trunk's own timing against the new tables, so an unchanged problem asks for no
+       shift and nothing is re-padded.
+     - Unit case ``replan_kept_trunk`` (unchanged); the a1 problem re-planned against its own change list keeps all
+       61 cells
+   * - N2
+     - Repeater masters came back as the trunk's repeater master, so an entry that the earlier plan had moved into
+       its window by a smaller repeater fell out of it again.
+     - medium
+     - Repeaters keep their earlier master and sites.
+     - Unit case ``replan_kept_trunk`` (unchanged, a BUFx2 repeater kept)
+   * - N3
+     - Three nested edges each wanting 0.65 to 0.70 ps stayed below the per-edge threshold, and two pairs ended 0.6
+       and 1.3 ps over the target.
+     - high
+     - The threshold applies to each sink's shift, and the edges from its leaf upward are re-padded until their
+       options can give it.
+     - The a1 problem re-planned with the coders 8 ps earlier at slow and 4 ps at fast (plan only)
+   * - N4
+     - Only the largest excess of a mode and corner is costed, so one pair that cannot be mended hides any other
+       excess up to its size.
+     - medium
+     - Open. The fit still costs the largest excess per mode and corner.
+     - No test
+   * - N5
+     - The selection fit measured padding from the fastest option, below a launch that the edge must keep, so it
+       freed too few edges.
+     - high
+     - Shifts are bounded by what the options of the edges from the leaf upward change against the option in use.
+     - The a1 re-plan of N3; no unit case
+   * - N6
+     - A free edge could not drop a launch that was only padding, so the coders ended 3 ps over the cap and 6 ps
+       over the target where a fresh plan met both.
+     - high
+     - Open. A re-padded edge keeps its launch.
+     - No test
+   * - N7
+     - A drop at the fast corner alone moved a cross-partition hold slack from 1.5 to -2.5 ps, and the selection
+       fit has no hold rows.
+     - high
+     - Open. Targets hold pair skew and insertion only; the judge's hold bar is the check.
+     - Drop run on a2 (hold bar)
+   * - N8
+     - A freed edge gained a launch on a net shared with a fixed sibling, whose entry then moved 4.6 ps with no free
+       edge on its path.
+     - high
+     - Partly. The fit and the rounds' choice count every ps that any sink ends away from its held arrival, so such
+       a move is paid for, but a kept edge is never freed to mend it.
+     - No test
+   * - N9
+     - A fixed edge's pad chain dropped off a rebuilt menu, and the edge silently took its fastest option.
+     - high
+     - The option in use stays on the menu of its edge whenever menus are rebuilt.
+     - Internal test on the held option
+   * - N10
+     - Repair was off for the whole re-plan, so a net pushed near the transition limit by a changed entry pin was
+       never repaired.
+     - high
+     - Re-padded edges get the repair and entry repeater sizing of a fresh plan. A net above a limit whose edges
+       are all kept is noted only.
+     - No unit case; drop run on a2 (clock transition bar)
+   * - N11
+     - A moved coder clock pin swapped two merge numbers, and the earlier cells landed on the wrong edges with no
+       error.
+     - high
+     - The earlier nets must join the cells as the rebuilt trunk would, or the re-plan stops with KCTS-2 and asks
+       for a plan without ``--previous``.
+     - Unit case ``replan_kept_trunk`` (topology)
+   * - N12
+     - A repeater named on a tree root crashed the planner, and repeater counts were grown before names were
+       checked.
+     - high
+     - Names are parsed whole and checked before any trunk work; a tree root gives KCTS-2.
+     - Unit case ``replan_kept_trunk`` (root repeater, cell name)
+   * - N13
+     - Entries with no free edge were planned at the arrival they had, so no entry was ever out of balance, and
+       every leftover pair was called ``corner_conflict``.
+     - high
+     - Each sink is held at its kept arrival plus the shift that the new tables ask for, entries are judged against
+       those targets, and one that cannot be reached gets a fresh plan's reason.
+     - The a1 re-plan of N3 (``g_coder3`` flagged at -3.2 ps)
+   * - N14
+     - Padding cost nothing in the selection, so a uniform coder shift was a tie between taking a pad off and
+       adding one to the core, and the second added 4 ps of insertion.
+     - medium
+     - The programme gathers shifts on as few sinks as it can and bounds them by the cap; padding itself is still
+       free.
+     - No test
+   * - N15
+     - KCTS-20 also meant that the solver gave up, and the notes named no changed cell.
+     - low
+     - The notes count kept, resized, moved, added and removed cells. KCTS-20 keeps the causes of a fresh plan.
+     - Unit case ``replan_kept_trunk``

@@ -469,7 +469,9 @@ Change list (``kcts-changes``, version 1)
        pin stubs.
    * - ``predicted``
      - list of ``{"pin", "mode", "corner", "edge", "target_ps", "arrival_ps", "slew_ps"}``, one entry per entry pin
-       and top-level register, mode, corner and edge
+       and top-level register, mode, corner and edge. A sink is balanced on its active edge, the one that clocks its
+       registers (``rise`` unless its sense is negative). The other edge's target is its arrival less the active
+       edge's error, so both rows of a sink carry one error
    * - ``flagged``
      - list of ``{"pin", "mode", "corner", "error_ps", "reason"}``, every entry planned more than the tolerance
        less 1.5 ps from its target (replay's timing moves a row by up to about that against its clock's offset,
@@ -785,7 +787,8 @@ three times, each time with every sink's costs scaled by ``q / (|s| + q)``, wher
 solve before and ``q`` is ``tolerance_ps`` / 4. This gathers the moves onto as few sinks as it can.
 
 Each sink is then held at its kept arrival plus its shift, and its target is that arrival less its earlier error,
-so a sink keeps the error that the earlier plan accepted. For an unchanged problem every pair is within its bound
+so a sink keeps the error that the earlier plan accepted. Shifts and targets are those of the sink's active edge,
+and the other edge's target follows as in a fresh plan (see ``predicted`` under Change list). For an unchanged problem every pair is within its bound
 already, every shift is 0 and every target is the earlier one.
 
 Edges to re-pad

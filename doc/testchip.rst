@@ -766,6 +766,26 @@ the same, but the baseline rebuilt at 1090 ps came out at -113.8 ps, 10.4 % of t
 0.6 x 1140 - 767.8 = -83.8 ps (7.4 %). The baseline rebuilt at 1140 ps came out at -83.5 ps (7.3 %) on the same
 path. That baseline is the one the tool is judged against.
 
+An arrangement can set its own period with a ``period`` line, and the top flow then writes copies of the two mode
+SDCs with that core period under ``build/top/ARRANGEMENT/sdc``. a1 keeps the SDCs' own 1140 ps. a2 is five columns
+wide against a1's three, and at 1140 ps its routed baseline came out at -276.3 ps (24.2 %). The worst path ran from
+the configuration acknowledge of ``g_coder2.u_coder2``, launched on the divided clock, to the chip output
+``cfg_ack``. Its output delay is 40 % of the period and it is captured one core period after the launch, so the
+same formula holds, with *d* = 0.6 x 1140 + 276.3 = 960.3 ps and *P* = 960.3 / 0.675 = 1422.6 ps, rounded to
+1420 ps.
+
+.. table:: Period calibration on a2
+
+   ============================================ ======== ========== ========= =========
+   baseline                                     *P*      worst      *d*       next *P*
+   ============================================ ======== ========== ========= =========
+   routed top, extracted parasitics             1140 ps  -276.3 ps  960.3 ps  1420 ps
+   same sources, rebuilt at 1420 ps             1420 ps  -110.0 ps  962.0 ps  kept
+   ============================================ ======== ========== ========= =========
+
+The a2 baseline rebuilt at 1420 ps came out at -110.0 ps (7.7 %), on the configuration broadcast into
+``g_pipe4.u_pipe4``, so the period was kept.
+
 IR-drop budget
 --------------
 

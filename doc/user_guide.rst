@@ -860,8 +860,20 @@ writes, when a kept cell's site is no longer free, or when the trunk rebuilt fro
 the earlier cells as the earlier nets do (a message that ends "plan without --previous"). In those cases, and
 whenever the placement has changed, plan without ``-previous``.
 
-Note that the test chip's make flow does not use ``-previous``. Its placement stage depends on the partition
-views, and ``make top-trunk`` after a netlist drop places the top again and plans a new trunk.
+On the test chip the drop has a path of its own. ``DROP`` names the masters taken from their drop build
+(``make part-drop`` hardens them into ``build/part/drop``), and the top is built under the arrangement's name with
+``-drop``, starting from the arrangement's placed database::
+
+   make part-drop
+   make top-baseline top-stockwires ARRANGEMENT=a2 DROP=entcoder
+   make judge-baseline judge-stockwires ARRANGEMENT=a2 DROP=entcoder
+   make top-trunk top-fresh ARRANGEMENT=a2 DROP=entcoder
+   make judge-trunk judge-fresh judge-bars judge-bars-fresh ARRANGEMENT=a2 DROP=entcoder
+
+The placement stage of ``a2-drop`` copies a2's placed database and stops if a dropped master's abstract is not
+byte for byte the placed one. The ``trunk`` flow re-plans with ``-previous`` from a2's change list, and the
+``fresh`` flow plans the same problem without it, so the two can be compared. Without ``DROP``, ``make top-trunk``
+after a drop would place the top again and plan a new trunk.
 
 Trying it on the reduced chip
 -----------------------------

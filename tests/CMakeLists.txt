@@ -24,7 +24,8 @@ set(UNIT_TESTS
   entry_slew_window
   planned_slew_limit
   entry_repeater_master
-  blocked_channel)
+  blocked_channel
+  replan_black_box)
 set(UNIT_ENVIRONMENT KCTS_PLAN=${KCTS_PLAN} KCTS_TEST_WORK=${KCTS_BUILD}/tests/unit)
 
 foreach(test ${UNIT_TESTS})

@@ -112,11 +112,18 @@ proc problem::limit {key mode corner value} {
 # Latency table of one master at one corner. Windows are in ps at the 20 ps entry slew and
 # move by SLOPE ps for every ps of entry slew away from it.
 #   -sinks {min mean max}  -ports {{name direction min max} ...}  -slope k  -cap fF  -pulse {high low}
+#   -revision label  (a hardening after a netlist drop, folded into the netlist, SPEF and view digests)
 proc problem::master {name corner args} {
   variable state
-  array set option {-sinks {100 110 120} -ports {} -slope 0 -cap 1.5 -pulse {40 40}}
+  array set option {-sinks {100 110 120} -ports {} -slope 0 -cap 1.5 -pulse {40 40} -revision {}}
   array set option $args
   dict set state masters $name $corner [array get option]
+}
+
+# Digest text of a master's netlist, SPEF or view, with its revision label appended when it has one
+proc problem::revised {text table} {
+  if {![dict exists $table -revision] || [dict get $table -revision] eq ""} { return $text }
+  return "$text [dict get $table -revision]"
 }
 
 proc problem::table_json {name corner} {
@@ -149,8 +156,8 @@ proc problem::table_json {name corner} {
 
   lassign [dict get $table -pulse] high low
   set cap [dict get $table -cap]
-  set netlist [sha256_text "netlist $name"]
-  set spef [sha256_text "spef $name"]
+  set netlist [sha256_text [revised "netlist $name" $table]]
+  set spef [sha256_text [revised "spef $name" $table]]
   set liberty [liberty_digest $corner]
   set sdc [sha256_text "sdc $name"]
   return [json::write object \
@@ -401,7 +408,7 @@ proc problem::fingerprint {} {
   dict for {name corners} [dict get $state masters] {
     foreach corner [dict get $state corners] {
       set latency [sha256_text [table_json $name $corner]]
-      set view [sha256_text "view $name $corner"]
+      set view [sha256_text [revised "view $name $corner" [dict get $state masters $name $corner]]]
       lappend lines "master $name $corner $latency $view"
     }
   }
