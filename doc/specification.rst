@@ -484,7 +484,7 @@ Change list (``kcts-changes``, version 1)
 
 Reasons are ``corner_conflict``, ``mode_conflict``, ``channel_capacity``, ``slew_floor``, ``scheduled_offset``,
 ``legalisation_shift``, ``hold_margin`` (a pair that was below its hold margin before the trunk), ``derate_hold``
-and, in the latency report only, ``slew_window``, ``route_length`` and ``unexplained``. ``derate_hold`` is given to
+and, in the latency report only, ``slew_window``, ``route_length``, ``route_resistance`` and ``unexplained``. ``derate_hold`` is given to
 a pair that was at or above its hold margin before the trunk, whose hold slack with the planned arrivals
 (``hold_ps - (A_to - A_from)``) is still at or above the margin, and which falls below it only once the derate on
 the unshared part of its two branches is subtracted. A pair below the margin before the trunk keeps
@@ -512,7 +512,10 @@ Latency report (``kcts-latency-report``, version 4)
      - list of ``{"pin", "mode", "corner", "edge", "target_ps", "planned_ps", "achieved_ps", "error_ps",
        "balance_error_ps", "slew_ps", "in_tolerance", "reason"}``
    * - ``nets``
-     - list of ``{"name", "planned_um", "routed_um"}``
+     - list of ``{"name", "planned_um", "routed_um", "resistance_ohm", "wire_ohm"}``. ``resistance_ohm`` is the
+       sum of the net's extracted resistors (null when the parasitics are estimated), and ``wire_ohm`` gives for
+       each corner the wire resistance that the problem's figures give its routed wire, as described below.
+       Earlier version 4 reports had neither key.
    * - ``select_repeaters``
      - list of ``{"name", "master", "net", "pin", "origin"}``, one for each buffer that replay put on an input of a
        moved cell (see kcts::replay): the buffer, its master, the driver's net that its chain was inserted on,
@@ -560,7 +563,7 @@ none applies is in tolerance (``in_tolerance`` true, ``reason`` empty):
      - the entry is out of balance and the change list's ``flagged`` list has an entry flag (one without ``to``)
        for its pin, mode and corner. Pair flags never give an entry its reason.
    * - 4
-     - ``route_length``, ``legalisation_shift``
+     - ``route_length``, ``route_resistance``, ``legalisation_shift``
      - the entry is out of balance and the walk below finds a cause
    * - 5
      - ``unexplained``
@@ -569,12 +572,26 @@ none applies is in tolerance (``in_tolerance`` true, ``reason`` empty):
 The walk starts at the entry's pin and looks at the change-list net that has the pin among its loads. If that
 net's routed length differs from its ``length_um`` by more than 2 um and by more than 10 % of ``length_um``, and
 the net is longer for a positive balance error or shorter for a negative one, the reason is ``route_length``.
+Otherwise, if the balance error is positive and the net's ``resistance_ohm`` exceeds its ``wire_ohm`` at the
+row's corner by more than 200 ohm and by more than 10 % of ``wire_ohm``, the reason is ``route_resistance``.
 Otherwise, if the net's driver is a new cell that legalisation moved from its planned site, the reason is
 ``legalisation_shift``. Otherwise the walk goes on from that cell's input pin. It ends at a pin that no
-change-list net reaches, or after the length check of a net whose driver is not a new cell. For example, with a tolerance of 3 ps,
+change-list net reaches, or after the length and resistance checks of a net whose driver is not a new cell. For example, with a tolerance of 3 ps,
 an entry 1 ps off its balance whose slow-corner slew is 53.7 ps against a window of 20 to 45 ps is out of
 tolerance with reason ``slew_window``, and an entry 4 ps late behind a net routed 12 um longer than its planned 60
 um gets ``route_length``.
+
+The wire resistance of a net is what the planner's model would give its routed wire. Each direction's routed
+length is taken at the ``r_ohm_per_um`` of the lowest trunk layer of that direction, and every pin of the net adds
+the problem's vias from its layer (a sink's or port's own, otherwise the bottom of the via list) up to the lowest
+trunk layer. The rule is there because the router can keep a net at its planned length and still step it down
+round the via stacks of the power grid. On the a2 trunk ``kcts_43_net0`` (103 um) left its M4 track at
+y = 98.604 um for 0.25 um on M2 every 5.4 um (x = 250.9, 256.3 and 261.7 um), the pitch of the top's M6 straps,
+and extracted at 2244.6 ohm against a wire resistance of 1919.2 ohm. That put ``g_pipe3`` 3.6 to 4.7 ps late
+against its balance. On the a1 and a2 trunk nets over 10 um the excess over the wire resistance has a median of
+5.5 % and stays under 10 % on 46 of 56 nets. At the 5 to 10 fF of a long trunk net, 200 ohm is 1 to 2 ps. Only
+three of those nets pass both bounds (``kcts_9_net1`` on a1 with 207 ohm, ``kcts_16_net0`` and ``kcts_43_net0``
+on a2 with 293 and 325 ohm). The rule holds only for late rows, because extra resistance cannot make a row early.
 
 In the summary, ``entries`` counts the rows of a mode and corner (both edges), ``out_of_tolerance`` those of them
 out of tolerance, and ``unexplained`` those whose reason is ``unexplained``, which are counted in

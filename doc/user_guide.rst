@@ -672,7 +672,7 @@ Reasons
 
 Every row out of tolerance carries exactly one reason, the first that applies in this order: no arrival
 (``unexplained``), ``slew_window``, the reason of the plan's flag for that pin, mode and corner, a cause found
-along the pin's path (``route_length``, then ``legalisation_shift``), and else ``unexplained``. Note that
+along the pin's path (``route_length``, ``route_resistance``, then ``legalisation_shift``), and else ``unexplained``. Note that
 ``slew_window`` comes before balance, so an entry in balance can be out of tolerance. Flags on pin pairs never
 give an entry row its reason.
 
@@ -724,6 +724,11 @@ give an entry row its reason.
      - Report only. A net on the way to the pin was routed longer (for a late pin) or shorter (for an early one)
        than planned, by more than 2 um and more than 10 % of its planned length.
      - Look at the routing of that net in the ``nets`` list.
+   * - ``route_resistance``
+     - Report only. A net on the way to a late pin extracted more than 200 ohm and more than 10 % above the
+       resistance of its routed wire at the wire figures, with its via stacks. On a2 the router stepped down to M2
+       under the power grid's via stacks along one M4 track.
+     - Compare ``resistance_ohm`` and ``wire_ohm`` of that net in the ``nets`` list, and look at its layers.
    * - ``unexplained``
      - Report only. None of the above, or replay found no arrival at the pin.
      - See below.

@@ -39,15 +39,16 @@ TOP_FILL = $(foreach vt,R L,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) \
   DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
 
 # Constraints of the two modes. An arrangement with a period line of its own
-# gets copies of the chip's SDCs with that core period.
-TOP_PERIOD = $(shell sed -n 's/^period *//p' $(TOP_ARRANGEMENT_FILE))
+# gets copies of the chip's SDCs with that core period, and its drop those
+# with the drop_period line's.
+TOP_PERIOD = $(shell sed -n 's/^$(if $(DROP),drop_)period *//p' $(TOP_ARRANGEMENT_FILE))
 TOP_SDC_DIR = $(if $(TOP_PERIOD),$(TOP_DIR)/sdc,$(ROOT)/testchip/sdc)
 TOP_SDC_FUNC = $(TOP_SDC_DIR)/imgchip_func.sdc
 TOP_SDC_TEST = $(TOP_SDC_DIR)/imgchip_test.sdc
 $(TOP_DIR)/sdc/imgchip_%.sdc: $(ROOT)/testchip/sdc/imgchip_%.sdc $(TOP_ARRANGEMENT_FILE)
 	@mkdir -p $(@D)
 	@test $$(grep -c '^set core_period [0-9]*$$' $<) -eq 1 || { echo "top: $< sets no single core_period"; exit 1; }
-	@{ echo "# Written by mk/top.mk: testchip/sdc/$(@F) at the $(ARRANGEMENT) period of $(TOP_PERIOD) ps"; \
+	@{ echo "# Written by mk/top.mk: testchip/sdc/$(@F) at the $(TOP_NAME) period of $(TOP_PERIOD) ps"; \
 	  sed 's/^set core_period [0-9]*$$/set core_period $(TOP_PERIOD)/' $<; } > $@.partial && mv $@.partial $@
 TOP_PARAMS = $(shell sed -n 's/^parameter *//p' $(TOP_ARRANGEMENT_FILE))
 

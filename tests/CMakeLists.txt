@@ -62,7 +62,7 @@ add_test(NAME latency_report COMMAND ${TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/tcl/la
 set_tests_properties(latency_report PROPERTIES LABELS tcl TIMEOUT 1800 ENVIRONMENT "${TCL_ENVIRONMENT}")
 
 set(REASONS_ENVIRONMENT KCTS_PLAN=${KCTS_PLAN} KCTS_TEST_WORK=${KCTS_BUILD}/tests/reasons)
-foreach(variant route_length corner_conflict slew_window unexplained trunk_stop)
+foreach(variant route_length route_resistance corner_conflict slew_window unexplained trunk_stop)
   add_test(NAME reasons_${variant} COMMAND ${TCLSH} ${CMAKE_CURRENT_SOURCE_DIR}/tcl/report_reasons.tcl ${variant})
   set_tests_properties(reasons_${variant} PROPERTIES LABELS tcl TIMEOUT 1800 ENVIRONMENT "${REASONS_ENVIRONMENT}")
 endforeach()

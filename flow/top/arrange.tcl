@@ -47,7 +47,7 @@ while {[gets $handle line] >= 0} {
     parameter {
       if {[llength $words] != 3} { fail "$where: expected 'parameter NAME VALUE'" }
     }
-    period {
+    period - drop_period {
       if {[llength $words] != 2 || ![string is integer -strict [lindex $words 1]] || [lindex $words 1] <= 0} {
         fail "$where: expected 'period PS', a whole number"
       }

@@ -5,6 +5,10 @@ namespace eval kcts {
   # explains an entry's error, and only when it is longer for a late entry or
   # shorter for an early one
   variable route_tolerance {um 2.0 ratio 0.1}
+  # an extracted net may carry this much more resistance than the wire
+  # figures and via stacks give its routed wire before it explains a late
+  # entry
+  variable resistance_tolerance {ohm 200.0 ratio 0.1}
   variable journal_open 0
   # A non-clock input of a moved clock cell whose driver lies farther than
   # select_reach_um from the cell gets a buffer beside the cell and more along
@@ -227,6 +231,11 @@ proc kcts::replay_steps {args} {
     undo $block $plan
     fail 33 "$command: parasitics of the replayed design could not be written: [string trim $spefs]"
   }
+  if {[catch {net_resistances $block $problem $plan $work $corners $rules} resistances]} {
+    file delete -force $routed
+    undo $block $plan
+    fail 33 "$command: resistances of the trunk nets could not be read: [string trim $resistances]"
+  }
   set predicted_pins [lsort -unique [lmap item [dict get $changes predicted] {dict get $item pin}]]
   set configs [dict create]
   dict for {mode facts} $modes {
@@ -268,7 +277,8 @@ proc kcts::replay_steps {args} {
     fail 33 "$command: writing $out failed: $message"
   }
   set source [expr {$rules eq "" ? "estimated" : "extracted"}]
-  set text [latency_report $block $problem $changes $changes_path $results $modes $corners $plan $lengths $source]
+  set text [latency_report $block $problem $changes $changes_path $results $modes $corners $plan $lengths \
+    $resistances $source]
   write_text $report $text
   puts "kcts::replay: wrote $out and $report in [format %.1f [expr {([clock milliseconds] - $started) / 1000.0}]] s"
 }
@@ -1026,9 +1036,9 @@ proc kcts::replay_parasitics {block problem plan work corners rules} {
   return $result
 }
 
-# Capacitance per um at CORNER for each routing direction: the figure of the
-# lowest trunk layer of that direction
-proc kcts::direction_figures {block problem corner} {
+# Capacitance (or another FIGURE) per um at CORNER for each routing
+# direction: the figure of the lowest trunk layer of that direction
+proc kcts::direction_figures {block problem corner {figure_key c_ff_per_um}} {
   set tech [[$block getDb] getTech]
   set layers [lsort -command {apply {{a b} {
     expr {[dict get $a level] - [dict get $b level]}
@@ -1039,7 +1049,7 @@ proc kcts::direction_figures {block problem corner} {
   foreach layer $layers {
     set direction [dict get $layer direction]
     if {![dict exists $figure $direction]} {
-      dict set figure $direction [dict get $layer c_ff_per_um $corner]
+      dict set figure $direction [dict get $layer $figure_key $corner]
     }
   }
   return $figure
@@ -1110,6 +1120,120 @@ proc kcts::neighbour_spef {target in out} {
   write_text $out [join $lines "\n"]
 }
 
+# Resistance of every trunk net in ohm: the sum of its extracted resistors
+# (empty without extraction), and at each corner what the problem's wire
+# figures give for its routed wire by direction, with the via stack from
+# each pin's layer to the trunk layers as the planner counts it
+proc kcts::net_resistances {block problem plan work corners rules} {
+  set nets [dict keys [dict get $plan nets]]
+  set extracted [dict create]
+  if {$rules ne ""} {
+    set extracted [spef_resistances [file join $work trunk.spef]]
+  }
+
+  # layer of every pin that is not a standard cell pin
+  set pin_layers [dict create]
+  foreach sink [dict get $problem sinks] {
+    if {[dict exists $sink layer]} {
+      dict set pin_layers [dict get $sink pin] [dict get $sink layer]
+    }
+  }
+  if {[dict exists $problem ports]} {
+    foreach port [dict get $problem ports] {
+      if {[dict exists $port layer]} {
+        dict set pin_layers [dict get $port name] [dict get $port layer]
+      }
+    }
+  }
+  set trunk_layers [lmap layer [dict get $problem geometry layers] {dict get $layer name}]
+  set vias [expr {[dict exists $problem geometry vias] ? [dict get $problem geometry vias] : {}}]
+  set above [lmap via $vias {dict get $via above}]
+  set cell_layer ""
+  foreach via $vias {
+    if {[dict get $via below] ni $above} {
+      set cell_layer [dict get $via below]
+    }
+  }
+
+  set lengths [direction_lengths $block $nets]
+  set result [dict create]
+  foreach name $nets {
+
+    # every pin of the routed net, since a start net keeps loads that the change list does not name
+    set net [$block findNet $name]
+    set pins [concat [lmap term [$net getITerms] {string cat [[$term getInst] getName] / [[$term getMTerm] getName]}] \
+      [lmap term [$net getBTerms] {$term getName}]]
+    set value [expr {[dict exists $extracted $name] ? [dict get $extracted $name] : ""}]
+    if {$rules ne "" && $value eq ""} {
+      error "net $name has no resistors in [file join $work trunk.spef]"
+    }
+    dict set result $name extracted $value
+    foreach corner $corners {
+      set figure [direction_figures $block $problem $corner r_ohm_per_um]
+      set total 0.0
+      dict for {direction length} [dict get $lengths $name] {
+        if {[dict exists $figure $direction]} {
+          set total [expr {$total + $length * [dict get $figure $direction]}]
+        }
+      }
+      foreach pin $pins {
+        set layer [expr {[dict exists $pin_layers $pin] ? [dict get $pin_layers $pin] : $cell_layer}]
+        set total [expr {$total + [via_stack $vias $trunk_layers $layer $corner]}]
+      }
+      dict set result $name wire $corner $total
+    }
+  }
+  return $result
+}
+
+# Resistance in ohm of the vias from LAYER up to the first trunk layer, or
+# 0 when no stack of the problem's vias gets there
+proc kcts::via_stack {vias trunk_layers layer corner} {
+  set total 0.0
+  foreach step $vias {
+    if {$layer in $trunk_layers} {
+      return $total
+    }
+    set next [lmap via $vias {expr {[dict get $via below] eq $layer ? $via : [continue]}}]
+    if {![llength $next]} break
+    set via [lindex $next 0]
+    set total [expr {$total + [dict get $via r_ohm $corner]}]
+    set layer [dict get $via above]
+  }
+  return [expr {$layer in $trunk_layers ? $total : 0.0}]
+}
+
+# Sum of the resistors of each net of a SPEF, in ohm by net name
+proc kcts::spef_resistances {path} {
+  set names [dict create]
+  set unit 1.0
+  set section ""
+  set net ""
+  set result [dict create]
+  foreach line [split [read_text $path] "\n"] {
+    set fields [regexp -all -inline {\S+} $line]
+    set key [lindex $fields 0]
+    if {[regexp {^\*[A-Z_]+$} $key]} {
+      set section $key
+    }
+    if {$key eq "*R_UNIT"} {
+      set unit [expr {[lindex $fields 1] * [dict get {OHM 1.0 KOHM 1000.0} [string toupper [lindex $fields 2]]]}]
+    } elseif {$section eq "*NAME_MAP" && [regexp {^\*\d+$} $key] && [llength $fields] == 2} {
+      dict set names $key [string map {\\ ""} [lindex $fields 1]]
+    } elseif {$key eq "*D_NET"} {
+      set net [lindex $fields 1]
+      if {[dict exists $names $net]} {
+        set net [dict get $names $net]
+      }
+      set net [string map {\\ ""} $net]
+      dict set result $net 0.0
+    } elseif {$section eq "*RES" && $net ne "" && [string is integer -strict $key] && [llength $fields] >= 4} {
+      dict set result $net [expr {[dict get $result $net] + [lindex $fields 3] * $unit}]
+    }
+  }
+  return $result
+}
+
 # planned and routed length of every trunk net, in um
 proc kcts::net_lengths {block plan work} {
   set table [file join $work wire_length.csv]
@@ -1151,19 +1275,32 @@ proc kcts::median {values} {
 
 # The cause of an out-of-balance row along its path from the root: a trunk
 # net routed much longer or shorter than planned in the direction of the
-# error, or a trunk cell that legalisation moved. Empty when neither applies.
-proc kcts::path_reason {pin balance plan lengths driver_of net_of} {
+# error, a net extracted well above the wire figures' resistance for a late
+# row, or a trunk cell that legalisation moved. Empty when none applies.
+proc kcts::path_reason {pin corner balance plan lengths resistances driver_of net_of} {
   variable route_tolerance
+  variable resistance_tolerance
   set new_cells [dict get $plan new_cells]
   set step $pin
   set seen {}
   while {[dict exists $net_of $step] && $step ni $seen} {
     lappend seen $step
-    lassign [dict get $lengths [dict get $net_of $step]] planned_um routed_um
+    set net [dict get $net_of $step]
+    lassign [dict get $lengths $net] planned_um routed_um
     set excess [expr {$routed_um - $planned_um}]
     if {abs($excess) > max([dict get $route_tolerance um], [dict get $route_tolerance ratio] * $planned_um)
         && ($excess > 0) == ($balance > 0)} {
       return route_length
+    }
+
+    # The router can step a trunk net down round via stacks of the power
+    # grid, which keeps its length but adds resistance the plan never saw.
+    set extracted [dict get $resistances $net extracted]
+    if {$balance > 0 && $extracted ne ""} {
+      set wire [dict get $resistances $net wire $corner]
+      if {$extracted - $wire > max([dict get $resistance_tolerance ohm], [dict get $resistance_tolerance ratio] * $wire)} {
+        return route_resistance
+      }
     }
     set cell [lindex [split [dict get $driver_of $step] /] 0]
     if {![dict exists $new_cells $cell]} break
@@ -1175,7 +1312,7 @@ proc kcts::path_reason {pin balance plan lengths driver_of net_of} {
   return ""
 }
 
-proc kcts::latency_report {block problem changes changes_path results modes corners plan lengths parasitics} {
+proc kcts::latency_report {block problem changes changes_path results modes corners plan lengths resistances parasitics} {
   json::write aligned 0
   json::write indented 1
   set tolerance [dict get $problem settings tolerance_ps]
@@ -1271,7 +1408,7 @@ proc kcts::latency_report {block problem changes changes_path results modes corn
       if {[dict exists $flagged [list $pin $mode $corner]]} {
         set reason [dict get $flagged [list $pin $mode $corner]]
       } else {
-        set reason [path_reason $pin $balance_ps $plan $lengths $driver_of $net_of]
+        set reason [path_reason $pin $corner $balance_ps $plan $lengths $resistances $driver_of $net_of]
       }
       if {$reason eq ""} {
         set reason unexplained
@@ -1343,8 +1480,13 @@ proc kcts::latency_report {block problem changes changes_path results modes corn
   set nets_json {}
   dict for {name length} $lengths {
     lassign $length planned_um routed_um
+    set wire_json {}
+    dict for {corner ohm} [dict get $resistances $name wire] {
+      lappend wire_json $corner [json_number $ohm 1]
+    }
     lappend nets_json [json::write object name [json_text $name] planned_um [json_number $planned_um] \
-      routed_um [json_number $routed_um]]
+      routed_um [json_number $routed_um] resistance_ohm [json_number [dict get $resistances $name extracted] 1] \
+      wire_ohm [json::write object {*}$wire_json]]
   }
   set selects_json {}
   dict for {name item} [dict get $plan selects] {

@@ -6,9 +6,10 @@ config full
 parameter NPIPE 6
 parameter NCODER 3
 
-# Core period in ps, set from this arrangement's own baseline (test chip
-# specification, Period)
+# Core period in ps, set from this arrangement's own baseline and from the
+# baseline after the netlist drop (test chip specification, Period)
 period 1420
+drop_period 1360
 
 channel 20
 margin 20

@@ -1,9 +1,9 @@
 # Latency report reasons, each cause planted in its own copy of the tiny case
-#   tclsh report_reasons.tcl route_length|corner_conflict|slew_window|unexplained|trunk_stop
+#   tclsh report_reasons.tcl route_length|route_resistance|corner_conflict|slew_window|unexplained|trunk_stop
 source [file join [file dirname [info script]] lib session.tcl]
 source [file join [file dirname [info script]] lib reasons.tcl]
 set variant [lindex $argv 0]
-if {$variant ni {route_length corner_conflict slew_window unexplained trunk_stop}} {
+if {$variant ni {route_length route_resistance corner_conflict slew_window unexplained trunk_stop}} {
   puts "report_reasons: unknown variant '$variant'"
   exit 2
 }
@@ -41,6 +41,38 @@ switch $variant {
     foreach corner {slow fast} {
       foreach edge {rise fall} {
         lappend expected [list p0/clk func $corner $edge route_length]
+        lappend expected [list p1/clk func $corner $edge unexplained]
+      }
+    }
+  }
+  route_resistance {
+    # The problem's wire resistance halved, so that both leaf nets extract well above what its
+    # figures give for their routed wire. p0 arrives late, which the extra resistance explains,
+    # and p1 early, which it does not. The rule needs the extracted trunk, so this replay extracts.
+    set copy_problem [check::path resistance_problem.json]
+    set text [check::read_text $problem]
+    set start 0
+    set halved 0
+    while {[regexp -indices -start $start {"r_ohm_per_um"\s*:\s*\{([^\}]*)\}} $text -> span]} {
+      set figures [string range $text {*}$span]
+      regsub -all {(-?[0-9.]+(?:[eE][-+]?[0-9]+)?)\s*(,|$)} $figures {[expr {\1 / 2.0}]\2} figures
+      set figures [subst -novariables -nobackslashes $figures]
+      set text [string replace $text {*}$span $figures]
+      set start [expr {[lindex $span 0] + [string length $figures]}]
+      incr halved
+    }
+    if {$halved == 0} { check::abort "the problem file gives r_ohm_per_um for its trunk layers" }
+    set channel [open $copy_problem w]
+    puts -nonewline $channel $text
+    close $channel
+    dict set changes problem_digest [session::sha256 $copy_problem]
+    set platform [file dirname [file dirname [file dirname [lindex [session::kit_liberty slow] 0]]]]
+    set ::env(RCX_RULES) [file join $platform rcx_patterns.rules]
+    set changes [plant::move_targets $changes p0/clk {} [expr {-$shift}]]
+    set changes [plant::move_targets $changes p1/clk {} $shift]
+    foreach corner {slow fast} {
+      foreach edge {rise fall} {
+        lappend expected [list p0/clk func $corner $edge route_resistance]
         lappend expected [list p1/clk func $corner $edge unexplained]
       }
     }

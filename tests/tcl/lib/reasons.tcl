@@ -91,7 +91,7 @@ proc plant::move_targets {changes pin corner delta} {
 
 namespace eval reasons {
   variable reasons {corner_conflict mode_conflict channel_capacity slew_floor scheduled_offset legalisation_shift
-    hold_margin derate_hold slew_window route_length unexplained}
+    hold_margin derate_hold slew_window route_length route_resistance unexplained}
 
   # Figures are written rounded to the ps or um thousandth, so derived ones are compared with this slack
   variable slack 0.005
@@ -237,7 +237,11 @@ proc reasons::rules {report_path changes_path problem_path placed} {
 
   # Routed lengths and moved cells
   set routed {}
-  foreach net [dict get $report nets] { dict set routed [dict get $net name] [dict get $net routed_um] }
+  set resistances {}
+  foreach net [dict get $report nets] {
+    dict set routed [dict get $net name] [dict get $net routed_um]
+    dict set resistances [dict get $net name] [list [dict get $net resistance_ohm] [dict get $net wire_ohm]]
+  }
   set moved {}
   dict for {name cell} $new_cells {
     if {![dict exists $placed $name]} { error "no placement found for new cell $name" }
@@ -333,7 +337,8 @@ proc reasons::rules {report_path changes_path problem_path placed} {
       }
       foreach out $out_cases {
         foreach outside $slew_cases {
-          lappend options [reason_of $key $balance $out $outside $entry_flags $changes $routed $moved $new_cells $inputs]
+          lappend options [reason_of $key $balance $out $outside $entry_flags $changes $routed $resistances $moved \
+            $new_cells $inputs]
         }
       }
     }
@@ -418,7 +423,7 @@ proc reasons::rules {report_path changes_path problem_path placed} {
 }
 
 # Reason of one row with its balance and the two tests decided
-proc reasons::reason_of {key balance out outside entry_flags changes routed moved new_cells inputs} {
+proc reasons::reason_of {key balance out outside entry_flags changes routed resistances moved new_cells inputs} {
   lassign $key pin mode corner edge
   if {$outside} { return slew_window }
   if {!$out} { return "" }
@@ -438,6 +443,12 @@ proc reasons::reason_of {key balance out outside entry_flags changes routed move
     if {abs($difference) > 2.0 && abs($difference) > 0.1 * $planned &&
         (($difference > 0 && $balance > 0) || ($difference < 0 && $balance < 0))} {
       return route_length
+    }
+    lassign [dict get $resistances $name] extracted wire
+    if {$balance > 0 && [number $extracted]} {
+      if {![dict exists $wire $corner]} { error "report gives net $name no wire_ohm at $corner" }
+      set wire [dict get $wire $corner]
+      if {$extracted - $wire > 200.0 && $extracted - $wire > 0.1 * $wire} { return route_resistance }
     }
     set cell [lindex [split [dict get $net driver] /] 0]
     if {![dict exists $new_cells $cell]} { return unexplained }
@@ -462,6 +473,25 @@ proc reasons::cause_findings {variant report_path changes_path} {
           if {$load ni [dict get [plant::net_to $changes $load] loads] || [dict get [plant::net_to $changes $load] name] ne [dict get $net name]} { continue }
           lappend findings [list cause [expr {[dict get $net routed_um] - [dict get $net planned_um] > 2.0}] \
             "net [dict get $net name] to $load routed [dict get $net routed_um] um against [dict get $net planned_um] um planned"]
+        }
+      }
+    }
+    route_resistance {
+      lappend findings [list cause [expr {[dict get $report parasitics] eq "extracted"}] \
+        "the trunk was timed on its extraction ([dict get $report parasitics])"]
+      foreach load {p0/clk p1/clk} {
+        set name [dict get [plant::net_to $changes $load] name]
+        foreach net [dict get $report nets] {
+          if {[dict get $net name] ne $name} { continue }
+          if {![dict exists $net resistance_ohm] || ![dict exists $net wire_ohm]} {
+            lappend findings [list cause 0 "net $name to $load has resistance_ohm and wire_ohm in the report"]
+            continue
+          }
+          set extracted [dict get $net resistance_ohm]
+          dict for {corner wire} [dict get $net wire_ohm] {
+            lappend findings [list cause [expr {[number $extracted] && $extracted - $wire > max(200.0, 0.1 * $wire)}] \
+              "net $name to $load extracted $extracted ohm against $wire ohm from the wire figures at $corner"]
+          }
         }
       }
     }
