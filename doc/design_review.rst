@@ -310,6 +310,14 @@ that covers each row. A row whose test does not exist yet says so.
      - A comparison baseline (``stockwires``) runs the same stock flow with the platform's own clock wire figures,
        and the trunk's skew target and skew bar take the lower of the two baselines' skew at each mode and corner.
      - Judge test ``compare_bars`` (comparison baseline); a1 and a2 runs with both baselines
+   * - D25
+     - On a2 the detailed router stepped a 103 um trunk net on M4 down to M2 under the power grid's via stacks
+       every 5.4 um. Its length was as planned and its resistance 17 % above the wire figures, so the entry behind
+       it came 3.5 to 4.3 ps late and the latency report called it ``unexplained``.
+     - medium
+     - The report's walk names a net on the path that extracts more than 200 ohm and 10 % above its routed wire
+       at the wire figures (``route_resistance``). The dips themselves are not avoided (see the known issues).
+     - Tcl test ``reasons_route_resistance``; the a2 trunk's latency report (8 rows)
 
 The re-plan after a netlist drop was reviewed the same way, by a reviewer who had only the requirements and the
 specification's planning and re-planning text. Cases N1 to N15 came from that review and were worked on a six-entry

@@ -62,7 +62,7 @@ TOP_ENV = TOP_ROOT=$(ROOT) PLATFORM_DIR=$(TOP_PLATFORM) \
   MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 MAX_ROUTING_LAYER=M7 HOLD_MARGIN=$(TOP_HOLD_MARGIN) TOP_THREADS=$(TOP_THREADS) RCX_RULES=$(TOP_PLATFORM)/rcx_patterns.rules
 TOP_COMMON_SCRIPTS = $(TOP_SCRIPTS)/load.tcl $(TOP_SCRIPTS)/rc.tcl $(TOP_SCRIPTS)/stage.sh
 
-.PHONY: top-layout top-place top-baseline top-stockwires top-trunk top-fresh top-session top-picture top-counts reduced-chip full FORCE
+.PHONY: top-layout top-place top-baseline top-stockwires top-trunk top-fresh full-drop top-session top-picture top-counts reduced-chip full FORCE
 
 # Partitions of a drop: a link to each master's build
 TOP_PART_LINKS = $(if $(DROP),$(TOP_PART_DIR)/masters.txt)
@@ -242,6 +242,18 @@ full:
 	$(MAKE) --no-print-directory judge-stockwires
 	$(MAKE) --no-print-directory top-trunk
 	$(MAKE) --no-print-directory judge-trunk judge-bars
+
+# Netlist drop in one piece: the arrangement's own chip, whose placement and
+# change list the drop starts from, the dropped masters, then the drop's two
+# baselines, its re-planned and fresh trunks and the judge
+full-drop:
+	test -n "$(DROP)" || { echo "full-drop needs DROP=MASTERS"; exit 1; }
+	$(MAKE) --no-print-directory DROP= full
+	$(MAKE) --no-print-directory part-drop
+	$(MAKE) --no-print-directory top-baseline top-stockwires
+	$(MAKE) --no-print-directory judge-baseline judge-stockwires
+	$(MAKE) --no-print-directory top-trunk top-fresh
+	$(MAKE) --no-print-directory judge-trunk judge-fresh judge-bars judge-bars-fresh
 
 # Placement picture of a flow's top after its tree step, for the run record
 # (PICTURE_FLOW=trunk for the trunk)

@@ -24,7 +24,8 @@ C++17 compiler, Boost headers and zlib, which `.ci/run` installs.
 |---|---|
 | `make planner` | builds `build/planner/kcts-plan` |
 | `make test` | the test command (below) |
-| `make full ARRANGEMENT=a1` | the full-size chip from a clean checkout: partitions, baseline, trunk and judge |
+| `make full ARRANGEMENT=a1` | the full-size chip from a clean checkout: partitions, both baselines, trunk and judge (also `ARRANGEMENT=a2`) |
+| `make full-drop ARRANGEMENT=a2 DROP=entcoder` | a2, then the coder's netlist drop on a2's placed top: its baselines, the trunk re-planned with `-previous` and planned anew, and the judge |
 
 `make test` runs RTL lint and the self-checking testbench, the planner's unit tests, the black-box planner tests,
 the judge tests, the reduced chip (`r1`: two pipelines, a coder and the merge, reduced masters) through the baseline
@@ -46,7 +47,52 @@ pins through the timing views, as post-tree repair sees them, and flat by the ju
 
 ## Results
 
-Release 1.0 on a1. All 32 bars are met on the full-size chip. Two targets are not met and are listed below: the
+Every trunk is judged against two baselines built on the same placed top: the stock flow as frozen (`baseline`) and
+the same flow with the platform's own clock wire figures (`stockwires`). The skew bar holds against the lower of
+the two skews at each mode and corner, and every other bar against the frozen baseline. Release 2.0 is not
+declared: a2 misses three targets, and the one-piece release runs from a clean clone were not made.
+
+### a2
+
+Run in the session's checkout on the commits named in `runs/baseline-a2.md` and `runs/trunk-a2.md`: 138,767 cells
+and 32 memories as placed, core period 1420 ps, baseline worst slack -110.0 ps (7.7 %). 28 of 32 bars are met.
+
+| bar (func slow / func fast / test slow / test fast) | lower baseline | trunk | status |
+|---|---|---|---|
+| cross-partition skew at most 70 % | 255.8 / 131.9 / 119.0 / 83.8 ps | 50.9 / 45.5 / 52.0 / 45.5 ps | met (20 to 54 %) |
+| no clock transition violation (60 ps) | 17 / 10 / 15 / 8 | 1 / 1 / 1 / 1 (74.4 / 67.6 ps) | not met |
+| no clock capacitance, pulse-width or cross-partition hold violation | 0 | 0 | met |
+| cross-partition setup TNS no worse | 0 | 0 | met |
+| insertion delay at most 105 % | 963.7 / 521.3 / 765.0 / 435.0 ps | 690.4 / 404.4 / 722.3 / 420.6 ps | met |
+| clock-cell area at most 103 % | 675.0 / 671.7 um2 | 670.4 / 670.2 um2 | met |
+
+The one violation is the 103 um trunk net `kcts_43_net0`, which the router took under the power grid's via stacks,
+down to M2 every 5.4 um (3,093 ohm on the chip against 1,919 ohm for its route at the wire figures). The latency
+report has 16 unexplained rows, and the chip arrives 10 to 21 ps later than the plan at most entries (see the
+known issues).
+
+### a2 after the netlist drop
+
+The coder's netlist drop (clock-gated input FIFOs, latency +15.8 ps at slow and +9.3 ps at fast) on a2's placed
+top, run in the session's checkout (`runs/drop-a2.md`). Its baseline at 1420 ps had -64.1 ps (4.5 %), so the drop
+runs at 1360 ps (-100.1 ps, 7.4 %). a2's change list is refused against the drop's problem (KCTS-30), and timed
+against the drop's tables it leaves every coder row 9 to 19 ps out of balance. The re-plan with `-previous` took
+4.6 s and kept all 60 cells on their sites, since no pin pair left the a2 plan's worst skew. A fresh plan of the
+same problem (82.3 s) kept 17 cells and changed 53 of 64 nets. Both meet 28 of 32 bars and miss the clock
+transition bar at the same net as a2:
+
+| bar (func slow / func fast / test slow / test fast) | lower baseline | re-plan | fresh plan |
+|---|---|---|---|
+| cross-partition skew at most 70 % | 274.4 / 142.7 / 151.9 / 97.4 ps | 45.0 / 43.7 / 45.0 / 43.7 ps | 46.4 / 41.5 / 49.1 / 41.5 ps |
+| no clock transition violation | 17 / 10 / 15 / 8 | 1 each (74.4 / 67.6 ps) | 1 each (87.6 / 81.6 ps) |
+| other bars | | met | met |
+
+### a1
+
+Release 1.0 on a1. All 32 bars are met on the full-size chip. In this session's checkout the a1 baseline was
+rebuilt as the same database (MD5 7e154a61), its comparison baseline was built (func skew 246.4 / 149.5 ps, test
+159.3 / 105.8 ps, `runs/stockwires-a1/`), and the trunk was planned again with the planner of 3d73a35 against
+the lower skew of the two: the same 61 cells, no unexplained row, 32 of 32 bars with the figures below. Two targets are not met and are listed below: the
 entry slew window at three entries of the routed chip, after the trials of `runs/entry-slew-a1.md`, and the top's
 share of the static IR-drop budget, which the test chip's grid misses with or without the trunk. `make full ARRANGEMENT=a1 TOP_THREADS=8` ran in one
 piece from a clean clone at commit e6a7cf0 (`runs/trunk-a1.md`) in 59.7 minutes, beside a CI rehearsal for its
@@ -73,21 +119,21 @@ What is met and what is open:
 |---|---|
 | first release: full trunk in both modes on a1 | release 1.0: all 32 bars met at e6a7cf0; the entry slew window below is not met, after the trials of `runs/entry-slew-a1.md` |
 | `make full ARRANGEMENT=a1` from a clean checkout | met at e6a7cf0 (59.7 minutes) |
-| a reason for every entry left out of balance | met: no unexplained row on a1 (152 rows) at e6a7cf0, or on r1 in the CI rehearsals at e6a7cf0 and b098e1e |
-| planned entry arrivals within 5 ps of replay and 10 ps of the chip | met: 72 of 72 partition-entry rows each (`make top-accuracy`, `runs/trunk-a1.md`) |
+| a reason for every entry left out of balance | met on a1 (no unexplained row of 152 at e6a7cf0 and again in this session) and on r1 in CI; not met on a2 and its drop: 16 unexplained rows (a2), 16 (re-plan) and 18 (fresh plan), see the known issues |
+| planned entry arrivals within 5 ps of replay and 10 ps of the chip | met on a1: 72 of 72 partition-entry rows each (`make top-accuracy`, `runs/trunk-a1.md`); not met on a2: replay 32 to 40 of 40 rows per mode and corner, chip 17 to 32 of 40 (`runs/trunk-a2.md`) |
 | entry slew window (20 to 45 ps) at every entry | not met: the plan and replay hold it at 8 of 9 entries (`g_pipe3` 16.9 ps, `slew_floor`); on the chip `g_coder1` reads 51.0 ps, `g_pipe1` 19.3 ps and `g_pipe3` 16.7 ps at slow. Best figures and cause in the known issues |
 | legal placement, logic kept | met: signoff's placement, routing and grid pass on both tops and frozen on the trunk; antenna N/A (the kit has no antenna rules) |
 | no new DRC violation | met: signoff's drc passes both tops with stock-rule markers only, and over the whole die the trunk top has no marker that the baseline lacks (M4.S.5 470 / 470, all inside the partitions; M5.S.5 and V5.M6.AUX.2 on horizontal edges 0 / 0), after the GDS step lengthens the line ends that the router left short (72 and 78 edits) |
 | LVS and static IR drop of the trunk top | run: LVS 6 of 7 items, signoff's wells item open as a tool limit (`signoff/wells.py` finds no untied well); IR drop 24.5 % against the top's 3.5 % share, not met, on the baseline top as on the trunk's (the test chip's grid, see known issues) |
 | user guide | `doc/user_guide.rst`, figures from the release run |
-| second release: a2 and the netlist drop | not started |
+| second release: a2 and the netlist drop | open: a2 built and judged (28 of 32 bars), the drop built and judged (see above); release 2.0 not declared, and the one-piece release runs from a clean clone were not made |
 | CI of about twenty minutes | met: the last landing passed CI in 658 s; rehearsals from clean clones with an empty HOME passed at b098e1e in 699 s and at e6a7cf0 in 1023 s (beside the release run), on a newly set up machine |
 
 ## Known issues
 
 | item | status and reason |
 |---|---|
-| plan against replay and chip | Met at e6a7cf0: every planned entry arrival is within 5 ps of replay's and within 10 ps of the routed chip's (`make top-accuracy`, `runs/trunk-a1.md`). On its own parasitics OpenSTA puts every trunk pin within 0.3 ps of the planner's model. The largest chip error is `g_coder2`, 7.4 ps late at test slow, 2.6 ps inside the target: its last net `kcts_8_net1` runs beside the top-level bus `code_data` and extracts more capacitance in the chip than in replay, whose wire figures stand for the average neighbour. No step of the tool sees the actual neighbours, so a chip whose buses lie closer to the trunk can miss the 10 ps. Topology estimates before the fit (`Trunk::nominalDelay`) still take the first timing arc of a pin pair; only the timing of a realised trunk takes the latest. |
+| plan against replay and chip | Met on a1 (72 of 72 rows within 5 ps of replay and 10 ps of the chip at e6a7cf0). Not met on a2 (`runs/trunk-a2.md`): replay within 5 ps at 32 to 40 of 40 rows per mode and corner, the chip within 10 ps at 17 to 32 of 40 (up to +21.7 ps). On a2 the detailed router steps trunk nets on M4 down to M2 under the power grid's via stacks, 0.25 um every 5.4 um along a track, which neither the planner nor replay sees; in replay `kcts_43_net0` extracts 17 % above its wire figures and on the chip, where the top's routing re-routes the trunk inside replay's guides, 61 %, with 6.1 fF of coupling. The planner's 0.03 fF a pin for the shapes at each pin is above what the pad nets of both chips extract (+0.0145 fF on a1, -0.001 fF on a2), so replay runs 0.3 to 1.4 ps a pad ahead of the plan behind weak delay cells (3.5 ps over a chain of four HB4xp67 on a2); 0.01 fF, tried once on a2, planned another trunk with 45 unexplained rows and was not kept. On its own parasitics OpenSTA puts every trunk pin within 0.3 ps of the planner's model. |
 | trunk routes through the top's routing | The global router gives the clock layers only to clock nets that reach no register, so the routing stage puts replay's guides back after its own global routing, for dont-touch nets whose pins all still lie under a guide on their own layer (release run: 62 of 64 nets). A net whose pin has moved is routed as a signal net, possibly on M2 and M3. The global router does not reserve room for the guides it gets back, which the detailed router then resolves (0 violations on a1). In replay the global router drops the rule on congested nets (GRT-0273, `kcts_6_net0` and `kcts_8_net1` on a1, both into coder entries beside their line buffers; a zero layer adjustment for replay's global routing did not keep it), and it can stop with GRT-0183, after which the trunk stage replays with that net left without the rule. |
 | entry slew window | Not met, after the trials of `runs/entry-slew-a1.md` (five routed or planned changes, and one more plan-only trial at e6a7cf0). Best figures, release run at e6a7cf0, slow corner: the plan and replay hold the window (20 to 45 ps) at 8 of 9 entries; `g_pipe3` is planned at 17.2 ps behind a BUFx4 repeater 5.2 um away, the buffer that brings it nearest the window within the planned limits (`slew_floor`, replay 16.9 ps). On the chip `g_coder1` reads 51.0 ps (planned 43.4, replay 44.7 ps), `g_pipe1` 19.3 ps (planned 22.4 ps) and `g_pipe3` 16.7 ps. Cause: the four coder entries read 6 to 16 ps more on the chip than in replay, from coupling of their last nets to the top-level `code_data` bus, and the pipelines up to 3 ps less, where replay's neighbour allowance is above the chip's neighbours; the plan keeps no margin inside the window for either. Lowering the planned top to 85 % splits `g_coder1`'s 113 um edge but moves `g_merge` and `g_pipe3` below the bottom; four times the spacing on M4 held every entry under 45 ps but broke the accuracy targets against replay. |
 | latency report reasons | `legalisation_shift` could not be planted in the tiny case, since replay refuses every misplaced cell. A pin flagged in one mode can come out unexplained in the other. The planner flags entries planned more than the tolerance less 1.5 ps from their targets; a row that replay moves further than that against its clock's offset and that has no flag or walk cause is still `unexplained` (r1 had two at d828bb7, none at 1228b4a). The flags of rows planned inside the tolerance take the planner's `mode_conflict` or `corner_conflict` rule, which looks at the other mode's error only. |
@@ -97,9 +143,9 @@ What is met and what is open:
 | planner near the floor | With targets 1 to 5.5 ps above the floor, 16 development variants miss by at most 1.9 ps, and by 4.3 ps in one case 1 ps above the floor; pad steps below 15 to 25 ps do not exist in the library. |
 | CI time | The last landing passed CI in 658 s. Rehearsals of `.ci/run` from clean clones with an empty HOME on a newly set up machine passed at b098e1e in 699 s and at e6a7cf0 in 1023 s, the latter beside the release run's masters; earlier rehearsals took 634 to 786 s, with the reduced chip as the long pole. |
 | reduced chip in CI | The reduced partitions and the r1 top stop after global routing and take parasitics estimated on the global routes; only the trunk nets are routed in detail and extracted, by replay. Full size routes and extracts. |
-| DRC, LVS and IR drop | Run on the two routed tops of the release run at e6a7cf0 (`runs/trunk-a1.md`). signoff's drc passes both with stock-rule markers only, on 185 of 924 windows drawn from each top's wiring. The detailed router does not know the deck's parallel run rules, so the GDS step lengthens each M4 and M5 line end of the top's own wiring that M4.S.5 or M5.S.5 marks, checked in its window with the deck (72 edits on the baseline, 78 on the trunk, none left). The edits, up to 43 nm of metal each, are in the GDS only: the routed database and its DEF keep the short ends, and signoff's lvs was run on the edited GDS. The flow's deck tests V5.M6.AUX.2 for flush vertical edges under the horizontal M6, so it flags every V5, power grid included; on the 166 windows both drc runs drew the trunk has 86 more of them and no more of any other rule. `make signoff-rules` counts M4.S.5, M5.S.5 and V5.M6.AUX.2 (on horizontal edges) over the whole die: 470 / 470, 0 / 0 and 0 / 0, so the trunk adds no marker. LVS passes all but signoff's wells item, which counts only the top's own tap masters (tried again with signoff 1.6d at e6a7cf0, same result; `signoff/wells.py` counts the partitions' LVT taps too and finds no untied well among 393,902). Static IR drop is 24.5 % on the trunk top and on the baseline top alike, against the top's 3.5 % share, since the top's grid is M6 straps fed from the die's edge; the tool does not change the grid, and the test chip's grid was not rebuilt. The partitions were not checked, and the flow's `make lvs` fails as installed. |
-| clock wire figures | `flow/top/rc.tcl` (clock wires) and `flow/top/trunk_rc.tcl` (the trunk's layers) were fitted by `make top-rc-fit` on the a1 tops of 9a4133b and are not refitted per run. The baseline's func skew rose from 272.7 / 161.4 to 335.0 / 195.7 ps when its tree was built with the new clock figure, which was not traced. |
-| re-planning after a netlist drop | `-previous` is covered by no test or full-size run; the guide's trial used hand-shifted tables. |
+| DRC, LVS and IR drop | Run on the two routed tops of the release run at e6a7cf0 (`runs/trunk-a1.md`). signoff's drc passes both with stock-rule markers only, on 185 of 924 windows drawn from each top's wiring. The detailed router does not know the deck's parallel run rules, so the GDS step lengthens each M4 and M5 line end of the top's own wiring that M4.S.5 or M5.S.5 marks, checked in its window with the deck (72 edits on the baseline, 78 on the trunk, none left). The edits, up to 43 nm of metal each, are also made in a copy of the routed database (`final_line_ends.odb` beside the GDS), which streams to exactly the edited GDS on both a1 release tops (XOR 0 on M4 and M5). That copy does not pass signoff's routing check: the LEF's end-of-line keep-out and corner spacing rules on M4 and M5, which the deck lacks, mark 12 places at 6 of the 78 trunk edits and 1 place on the baseline, so signoff's layout checks still read the routed database, and signoff's lvs was run on the edited GDS. The flow's deck tests V5.M6.AUX.2 for flush vertical edges under the horizontal M6, so it flags every V5, power grid included; on the 166 windows both drc runs drew the trunk has 86 more of them and no more of any other rule. `make signoff-rules` counts M4.S.5, M5.S.5 and V5.M6.AUX.2 (on horizontal edges) over the whole die: 470 / 470, 0 / 0 and 0 / 0, so the trunk adds no marker. LVS passes all but signoff's wells item, which counts only the top's own tap masters (tried again with signoff 1.6d at e6a7cf0, same result; `signoff/wells.py` counts the partitions' LVT taps too and finds no untied well among 393,902). Static IR drop is 24.5 % on the trunk top and on the baseline top alike, against the top's 3.5 % share, since the top's grid is M6 straps fed from the die's edge; the tool does not change the grid, and the test chip's grid was not rebuilt. The partitions were not checked, and the flow's `make lvs` fails as installed. |
+| clock wire figures | `flow/top/rc.tcl` (clock wires) and `flow/top/trunk_rc.tcl` (the trunk's layers) were fitted by `make top-rc-fit` on the a1 tops of 9a4133b and are not refitted per run. The stock tree with the fitted figure gives a higher func skew than with the platform's (a1 329.0 / 194.3 against 246.4 / 149.5 ps, a2 282.0 / 147.9 against 255.8 / 131.9), because the builder's latency balancing then adds one more delay buffer to the divided clock and one at the test mux output (`runs/baseline-a2.md`). The comparison baseline (`stockwires`) covers it: the skew bar takes the lower of the two. |
+| re-planning after a netlist drop | Reviewed from the requirements and the specification alone (`doc/design_review.rst`, N1 to N15) and rebuilt; unit cases `replan_kept_trunk` and the black-box `replan_black_box` cover it. Open from that review: only the largest excess of a mode and corner is costed (N4), a re-padded edge keeps its launch (N6), the targets hold no hold rows (N7), a kept edge is never freed to mend a sibling's move (N8), a net above a limit whose edges are all kept is only noted (N10), and padding itself costs nothing (N14). Targets come from the earlier plan's worst skew, so a drop that leaves every pair within it re-pads nothing even where a partition's balance moved (a2's coder drop: +15.8 ps at slow, nothing re-padded). `FreeSpace::reserve` looks only in the first row at a given height and refuses free sites where a row is split around a macro; kept cells use a search over every row, and fresh plans keep the old behaviour, because fixing it changes the a1 plan (62 cells, 31.1 ps). A sink is balanced on its active edge only, so a miss on the other edge is never flagged on its own (pulse width is checked separately). |
 | partition hold | Fast-corner hold inside the partitions is 8.9 to 16.7 ps after repair to 15 ps. |
 | memories | The fakeram view is typical only and is derated 10 % at both corners; memory clock pins get no pulse-width check. |
 | chip port hold | Left to flat timing for the reason given in the specification; no bar covers it. At e6a7cf0 chip hold is +28.3 ps at slow and +1.8 ps at fast (baseline -180.0 and -113.6 ps). At 1228b4a it was -2.9 ps at fast, on the path from the chip port `pix_data[125]` into `g_pipe3` (`take_data_q[29]`): the port's input delay counts from the registers' mean clock arrival, while `g_pipe3`'s capture clock arrives later, and the top's hold buffers stopped short of the derated requirement. |
@@ -112,4 +158,10 @@ What is met and what is open:
 | planned slew margin | The 85 % planned limit (51 ps) is not assured on the chip: at e6a7cf0 the worst clock slew is 55.7 ps at slow, at the input of the trunk repeater `kcts_8_repeater0`, behind 81.6 um of wire from a BUFx4f launch. |
 | bypass mux selects | Replay buffers the inputs of moved cells that carry no clock (on a1 the bypass mux's two selects, 3 buffers each). The buffers stand on an L-shaped way from the cell to the driver, slid out of partitions, and are legalised with the trunk; the detailed placer may move them further in a full channel. The rule looks only at the driver's position, not at the net's other loads, and the nets are routed later by the top flow as signal nets. The planner does not count the buffers in its plan. |
 | replay's neighbour allowance | Replay raises each trunk net's extracted capacitance to the wire figures for its route. No test plants a case for it; it runs on r1 in CI and on a1. A net whose extraction is above the figure keeps its own, as most pad nets under 1 um do. |
+| a2 clock transition | Not met on a2: one violation in each mode and corner, `kcts_43_repeater0/A` at 74.4 ps (slow) and 67.6 ps (fast), planned 48.5 ps and 53.8 ps in replay. Cause: the dips under the power grid's via stacks (see plan against replay and chip) and coupling on the chip. No fix landed. |
+| a2 unexplained rows | Not met on a2: 16 of 160 rows of the latency report are unexplained, at `link_core_sync[0]` and `[1]`, 3.4 to 5.3 ps early behind a chain of four HB4xp67 pads whose nets the model counts 0.03 fF a pin too heavy. The trunk stage ran with `KCTS_ALLOW_UNEXPLAINED=1`. The 8 rows of `g_pipe3` behind `kcts_43_net0` are now `route_resistance`. |
+| a2 entry slews | On the a2 chip the window (20 to 45 ps at slow) is missed at `g_pipe1` (50.4 ps, replay 29.9 ps, behind the re-routed `kcts_43_net0` branch), `g_pipe2` (19.1 ps) and `g_pipe5` (16.8 ps, planned at 17.1 ps and flagged `slew_floor`). |
+| stock tree's worst clock slew | The stock builder moves clock gating cells to the centre of the nets they drive (OpenROAD pull request 8881), here the test mux and the bypass mux, and skips their one-sink input nets, which nothing buffers later. That is where the baselines' worst top-level clock slews sit (a1 278.8 ps at `u_tmux/A`; a2 178.2 ps at `u_bypass/B1`, 104.6 ps at `u_tmux/A`). The flow runs the builder as the platform's CTS step does, so the baseline is the stock flow's. |
+| arrangement periods | a2 runs at 1420 ps and its drop at 1360 ps (`period` and `drop_period` in `testchip/arrangements/a2.arr`, test chip specification Period). The top flow writes copies of the two mode SDCs at that period. signoff's design file (`signoff/imgchip-top.json`) names the committed SDCs at 1140 ps; none of the checks run on the tops reads them. |
+| netlist drop flow | The drop path copies the arrangement's placed database and stops unless a dropped master's abstract is byte for byte the placed one, so a drop that changes an obstruction needs the top placed again. The dropped coder has one data net (fanout 86) above the kit's 320 ps cell limit at 24 to 25 pins, up to 343 ps (the full coder has 12 such pins at fast); the partition flow does not check it. |
 | channel blocked for cells | A probe with cells blocked over 180 um of a 200 um channel (`entry_repeater_master`'s problem) piled 130 repeaters on the two sides of the stretch and put the entries 1.6 to 2.3 ns late against a 1 ns cap, flagged only `corner_conflict` and `legalisation_shift`. Since f89b91a a repeater that does not shorten its edge's longest wire is not kept, and the plan names the wire in its notes and flags `channel_capacity`: the probe now plans 3 repeaters with entries at 244 ps, and the crossing net stays at 124 ps of slew, above the limit, since no legal plan can split it. Left open: the merge point of such a channel moves to the free node beside the far partition, so the trunk crosses twice; `channel_capacity` goes to every out-of-tolerance entry of the chip, not only those below the blocked edge; and no flag names an insertion above the cap, which only the summary shows. |
