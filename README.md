@@ -66,6 +66,9 @@ and 32 memories as placed, core period 1420 ps, baseline worst slack -110.0 ps (
 | insertion delay at most 105 % | 963.7 / 521.3 / 765.0 / 435.0 ps | 690.4 / 404.4 / 722.3 / 420.6 ps | met |
 | clock-cell area at most 103 % | 675.0 / 671.7 um2 | 670.4 / 670.2 um2 | met |
 
+signoff's placement, routing and grid pass on both tops, frozen on the trunk and drc on both, and over the whole
+die the trunk adds no marker (M4.S.5 472 / 472, M5.S.5 and V5.M6.AUX.2 0 / 0). LVS passes 6 of 7 items (the
+wells tool row, 0 untied wells by `signoff/wells.py`), and static IR drop on the trunk top is 38.5 %.
 The one violation is the 103 um trunk net `kcts_43_net0`, which the router took under the power grid's via stacks,
 down to M2 every 5.4 um (3,093 ohm on the chip against 1,919 ohm for its route at the wire figures). The latency
 report has 16 unexplained rows, and the chip arrives 10 to 21 ps later than the plan at most entries (see the
@@ -127,7 +130,7 @@ What is met and what is open:
 | LVS and static IR drop of the trunk top | run: LVS 6 of 7 items, signoff's wells item open as a tool limit (`signoff/wells.py` finds no untied well); IR drop 24.5 % against the top's 3.5 % share, not met, on the baseline top as on the trunk's (the test chip's grid, see known issues) |
 | user guide | `doc/user_guide.rst`, figures from the release run |
 | second release: a2 and the netlist drop | open: a2 built and judged (28 of 32 bars), the drop built and judged (see above); release 2.0 not declared, and the one-piece release runs from a clean clone were not made |
-| CI of about twenty minutes | met: the last landing passed CI in 658 s; rehearsals from clean clones with an empty HOME passed at b098e1e in 699 s and at e6a7cf0 in 1023 s (beside the release run), on a newly set up machine |
+| CI of about twenty minutes | met: the last landing passed CI in 898 s; clean-clone rehearsals with an empty HOME passed at 6862792 in 1185 s (beside full-size runs) and at 5b7aa74 in 738 s |
 
 ## Known issues
 
@@ -141,9 +144,9 @@ What is met and what is open:
 | partition clock slews | The partition flow buffers long clock wires and upsizes clock drivers after the tree to hold 48 ps, and the tree is not balanced again, so imgpipe's internal insertion spread grew from 26 to 68 ps. |
 | trunk routing rule | Only the spacing is doubled, because the kit's width tables allow no width between the minimum and five times it. The global router may drop the rule on a congested net, and signoff holds such nets to the LEF spacing only. In trials on the a1 chip (`runs/entry-slew-a1.md`), four times the spacing on every trunk layer left 4 detailed-routing spacing violations on M5 beside `code_data` pins, and four times on M4 alone changed the trunk's detailed routes (one net from 1,514 to 1,764 ohm), so replay's arrivals no longer matched the plan's wire figures. |
 | planner near the floor | With targets 1 to 5.5 ps above the floor, 16 development variants miss by at most 1.9 ps, and by 4.3 ps in one case 1 ps above the floor; pad steps below 15 to 25 ps do not exist in the library. |
-| CI time | The last landing passed CI in 658 s. Rehearsals of `.ci/run` from clean clones with an empty HOME on a newly set up machine passed at b098e1e in 699 s and at e6a7cf0 in 1023 s, the latter beside the release run's masters; earlier rehearsals took 634 to 786 s, with the reduced chip as the long pole. |
+| CI time | The last landing passed CI in 898 s. Rehearsals of `.ci/run` from clean clones with an empty HOME passed at 6862792 in 1185 s, beside full-size runs, and at 5b7aa74 in 738 s; the reduced chip is the long pole (725 s). |
 | reduced chip in CI | The reduced partitions and the r1 top stop after global routing and take parasitics estimated on the global routes; only the trunk nets are routed in detail and extracted, by replay. Full size routes and extracts. |
-| DRC, LVS and IR drop | Run on the two routed tops of the release run at e6a7cf0 (`runs/trunk-a1.md`). signoff's drc passes both with stock-rule markers only, on 185 of 924 windows drawn from each top's wiring. The detailed router does not know the deck's parallel run rules, so the GDS step lengthens each M4 and M5 line end of the top's own wiring that M4.S.5 or M5.S.5 marks, checked in its window with the deck (72 edits on the baseline, 78 on the trunk, none left). The edits, up to 43 nm of metal each, are also made in a copy of the routed database (`final_line_ends.odb` beside the GDS), which streams to exactly the edited GDS on both a1 release tops (XOR 0 on M4 and M5). That copy does not pass signoff's routing check: the LEF's end-of-line keep-out and corner spacing rules on M4 and M5, which the deck lacks, mark 12 places at 6 of the 78 trunk edits and 1 place on the baseline, so signoff's layout checks still read the routed database, and signoff's lvs was run on the edited GDS. The flow's deck tests V5.M6.AUX.2 for flush vertical edges under the horizontal M6, so it flags every V5, power grid included; on the 166 windows both drc runs drew the trunk has 86 more of them and no more of any other rule. `make signoff-rules` counts M4.S.5, M5.S.5 and V5.M6.AUX.2 (on horizontal edges) over the whole die: 470 / 470, 0 / 0 and 0 / 0, so the trunk adds no marker. LVS passes all but signoff's wells item, which counts only the top's own tap masters (tried again with signoff 1.6d at e6a7cf0, same result; `signoff/wells.py` counts the partitions' LVT taps too and finds no untied well among 393,902). Static IR drop is 24.5 % on the trunk top and on the baseline top alike, against the top's 3.5 % share, since the top's grid is M6 straps fed from the die's edge; the tool does not change the grid, and the test chip's grid was not rebuilt. The partitions were not checked, and the flow's `make lvs` fails as installed. |
+| DRC, LVS and IR drop | Run on the two routed tops of the release run at e6a7cf0 (`runs/trunk-a1.md`). signoff's drc passes both with stock-rule markers only, on 185 of 924 windows drawn from each top's wiring. The detailed router does not know the deck's parallel run rules, so the GDS step lengthens each M4 and M5 line end of the top's own wiring that M4.S.5 or M5.S.5 marks, checked in its window with the deck (72 edits on the baseline, 78 on the trunk, none left). The edits, up to 43 nm of metal each, are also made in a copy of the routed database (`final_line_ends.odb` beside the GDS), which streams to exactly the edited GDS on both a1 release tops (XOR 0 on M4 and M5). That copy does not pass signoff's routing check: the LEF's end-of-line keep-out and corner spacing rules on M4 and M5, which the deck lacks, mark 12 places at 6 of the 78 trunk edits and 1 place on the baseline, so signoff's layout checks still read the routed database, and signoff's lvs was run on the edited GDS. The flow's deck tests V5.M6.AUX.2 for flush vertical edges under the horizontal M6, so it flags every V5, power grid included; on the 166 windows both drc runs drew the trunk has 86 more of them and no more of any other rule. `make signoff-rules` counts M4.S.5, M5.S.5 and V5.M6.AUX.2 (on horizontal edges) over the whole die: 470 / 470, 0 / 0 and 0 / 0, so the trunk adds no marker. LVS passes all but signoff's wells item, which counts only the top's own tap masters (tried again with signoff 1.6d at e6a7cf0, same result; `signoff/wells.py` counts the partitions' LVT taps too and finds no untied well among 393,902). Static IR drop is 24.5 % on the trunk top and on the baseline top alike, against the top's 3.5 % share, since the top's grid is M6 straps fed from the die's edge; the tool does not change the grid, and the test chip's grid was not rebuilt. The partitions were not checked, and the flow's `make lvs` fails as installed. On a2 (`runs/trunk-a2.md`) drc passes both tops, the GDS step leaves one M4.S.5 pair on each (102 and 108 edits), the whole-die counts are 472 / 472, 0 / 0 and 0 / 0, LVS is 6 of 7 with the same wells row, and IR drop on the trunk top is 38.5 %. `signoff/markers.py --windows` stops on a drc run that drew two windows on one square, as the a2 trunk's did, so the sampled comparison was not made there. |
 | clock wire figures | `flow/top/rc.tcl` (clock wires) and `flow/top/trunk_rc.tcl` (the trunk's layers) were fitted by `make top-rc-fit` on the a1 tops of 9a4133b and are not refitted per run. The stock tree with the fitted figure gives a higher func skew than with the platform's (a1 329.0 / 194.3 against 246.4 / 149.5 ps, a2 282.0 / 147.9 against 255.8 / 131.9), because the builder's latency balancing then adds one more delay buffer to the divided clock and one at the test mux output (`runs/baseline-a2.md`). The comparison baseline (`stockwires`) covers it: the skew bar takes the lower of the two. |
 | re-planning after a netlist drop | Reviewed from the requirements and the specification alone (`doc/design_review.rst`, N1 to N15) and rebuilt; unit cases `replan_kept_trunk` and the black-box `replan_black_box` cover it. Open from that review: only the largest excess of a mode and corner is costed (N4), a re-padded edge keeps its launch (N6), the targets hold no hold rows (N7), a kept edge is never freed to mend a sibling's move (N8), a net above a limit whose edges are all kept is only noted (N10), and padding itself costs nothing (N14). Targets come from the earlier plan's worst skew, so a drop that leaves every pair within it re-pads nothing even where a partition's balance moved (a2's coder drop: +15.8 ps at slow, nothing re-padded). `FreeSpace::reserve` looks only in the first row at a given height and refuses free sites where a row is split around a macro; kept cells use a search over every row, and fresh plans keep the old behaviour, because fixing it changes the a1 plan (62 cells, 31.1 ps). A sink is balanced on its active edge only, so a miss on the other edge is never flagged on its own (pulse width is checked separately). |
 | partition hold | Fast-corner hold inside the partitions is 8.9 to 16.7 ps after repair to 15 ps. |
@@ -162,6 +165,6 @@ What is met and what is open:
 | a2 unexplained rows | Not met on a2: 16 of 160 rows of the latency report are unexplained, at `link_core_sync[0]` and `[1]`, 3.4 to 5.3 ps early behind a chain of four HB4xp67 pads whose nets the model counts 0.03 fF a pin too heavy. The trunk stage ran with `KCTS_ALLOW_UNEXPLAINED=1`. The 8 rows of `g_pipe3` behind `kcts_43_net0` are now `route_resistance`. |
 | a2 entry slews | On the a2 chip the window (20 to 45 ps at slow) is missed at `g_pipe1` (50.4 ps, replay 29.9 ps, behind the re-routed `kcts_43_net0` branch), `g_pipe2` (19.1 ps) and `g_pipe5` (16.8 ps, planned at 17.1 ps and flagged `slew_floor`). |
 | stock tree's worst clock slew | The stock builder moves clock gating cells to the centre of the nets they drive (OpenROAD pull request 8881), here the test mux and the bypass mux, and skips their one-sink input nets, which nothing buffers later. That is where the baselines' worst top-level clock slews sit (a1 278.8 ps at `u_tmux/A`; a2 178.2 ps at `u_bypass/B1`, 104.6 ps at `u_tmux/A`). The flow runs the builder as the platform's CTS step does, so the baseline is the stock flow's. |
-| arrangement periods | a2 runs at 1420 ps and its drop at 1360 ps (`period` and `drop_period` in `testchip/arrangements/a2.arr`, test chip specification Period). The top flow writes copies of the two mode SDCs at that period. signoff's design file (`signoff/imgchip-top.json`) names the committed SDCs at 1140 ps; none of the checks run on the tops reads them. |
+| arrangement periods | a2 runs at 1420 ps and its drop at 1360 ps (`period` and `drop_period` in `testchip/arrangements/a2.arr`, test chip specification Period). The top flow writes copies of the two mode SDCs at that period. signoff's design file (`signoff/imgchip-top.json`) names the committed SDCs at 1140 ps; none of the checks run on the tops reads them. The global and detailed routing stages list no SDC among their inputs, since neither is timing-driven, so a period change whose repaired database is unchanged keeps the routes (the drop's 1360 ps baseline kept its 1420 ps databases). |
 | netlist drop flow | The drop path copies the arrangement's placed database and stops unless a dropped master's abstract is byte for byte the placed one, so a drop that changes an obstruction needs the top placed again. The dropped coder has one data net (fanout 86) above the kit's 320 ps cell limit at 24 to 25 pins, up to 343 ps (the full coder has 12 such pins at fast); the partition flow does not check it. |
 | channel blocked for cells | A probe with cells blocked over 180 um of a 200 um channel (`entry_repeater_master`'s problem) piled 130 repeaters on the two sides of the stretch and put the entries 1.6 to 2.3 ns late against a 1 ns cap, flagged only `corner_conflict` and `legalisation_shift`. Since f89b91a a repeater that does not shorten its edge's longest wire is not kept, and the plan names the wire in its notes and flags `channel_capacity`: the probe now plans 3 repeaters with entries at 244 ps, and the crossing net stays at 124 ps of slew, above the limit, since no legal plan can split it. Left open: the merge point of such a channel moves to the free node beside the far partition, so the trunk crosses twice; `channel_capacity` goes to every out-of-tolerance entry of the chip, not only those below the blocked edge; and no flag names an insertion above the cap, which only the summary shows. |

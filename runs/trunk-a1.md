@@ -143,6 +143,16 @@ baseline lacks, and the 470 M4.S.5 markers of each lie inside the partitions:
 | detailed routing and antenna repair | 722 s | 334 s |
 | judge, four sessions | 3.0 min | 3.5 min |
 
+## Against the comparison baseline
+
+In a later session's checkout the a1 baseline was rebuilt from placement (`final.odb` again MD5 7e154a61), the
+comparison baseline with the platform's clock wire figures was built beside it (`runs/stockwires-a1/`), and the
+trunk stage ran again with the planner of 3d73a35 and the skew targets from the lower of the two baselines
+(172.5 / 104.7 / 111.2 / 73.9 ps). The plan has the same 61 cells on the same sites, the latency report has no
+unexplained row, and the judge gives the figures of the release run: 32 of 32 bars
+(`runs/stockwires-a1/bars.json`), with the func skew bars now held against the comparison baseline's 246.4 and
+149.5 ps.
+
 ## Open
 
 - On the chip `g_coder1` (51.0 ps), `g_pipe1` (19.3 ps) and `g_pipe3` (16.7 ps) lie outside the entry slew window.

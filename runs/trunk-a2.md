@@ -107,7 +107,23 @@ signoff 1.6d, each check with its own `--out` under the session's cache:
 |---|---|---|
 | placement, routing, grid | PASS (23 s, 242 s, 247 s) | PASS (26 s, 133 s, 205 s) |
 | frozen | not run | PASS |
-| drc (GDS step: 102 edits, 1 pair left) | PASS, 3 of 3 items (2490 s) | see below |
+| GDS line-end step | 102 edits, 1 pair left (M4.S.5 2 edges) | 108 edits, 1 pair left (M4.S.5 2 edges) |
+| drc | PASS, 3 of 3 items (2490 s) | PASS, 3 of 3 items (2038 s) |
+| lvs | not run | 6 of 7 items; wells open |
+| static IR drop | not run | 38.5 % of 0.70 V against the top's 3.5 % |
+
+`make signoff-rules` counts the rules over the whole die:
+
+    rule                      baseline     trunk  new places
+    M4.S.5                         472       472           0
+    M5.S.5                           0         0           0
+    V5.M6.AUX.2                      0         0           0
+
+so the trunk adds no marker. The sampled comparison of the two drc runs (`signoff/markers.py --windows`) did not
+run: it stops on the trunk's run, which drew two of its 234 windows on the same square
+(`has 234 windows on 233 squares`). The lvs wells item is the tool row seen on a1 (`signoff/wells.py`: 0 of
+474,311 n-wells without a tap). The IR drop reads 269.5 mV at `g_pipe2.u_pipe2`, against 24.5 % on a1, because
+the top's M6 grid is fed from the die's edge and a2 is wider; the baseline top was not analysed.
 
 ## Testbench on a2
 
@@ -126,4 +142,4 @@ On eight threads beside the drop's flows: trunk stage 296 s (export, plan, repla
 
 - The clock transition bar, the accuracy targets and the unexplained rows are missed, for the causes above. No fix
   was landed for the dips under the grid's via stacks, which the planner and replay do not see.
-- LVS and static IR drop of the trunk top: see below.
+- The sampled drc comparison, and IR drop on the baseline top, were not run.
