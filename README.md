@@ -90,6 +90,9 @@ transition bar at the same net as a2:
 | no clock transition violation | 17 / 10 / 15 / 8 | 1 each (74.4 / 67.6 ps) | 1 each (87.6 / 81.6 ps) |
 | other bars | | met | met |
 
+On the re-plan's top signoff's placement, routing, grid and frozen pass, drc passes on it and on the drop's
+baseline top, and over the whole die the trunk adds no marker (M4.S.5 490 against 492).
+
 ### a1
 
 Release 1.0 on a1. All 32 bars are met on the full-size chip. In this session's checkout the a1 baseline was

@@ -100,6 +100,26 @@ same causes:
 The replay columns equal a2's, because the trunk and its routes are a2's; the plan's targets follow the kept
 arrivals, so the coders' moved balance does not show in them.
 
+## Layout checks
+
+signoff 1.6d, each check with its own `--out`. On the baseline top the GDS step made 104 edits and left 2 M4.S.5
+pairs, on the re-plan's trunk top 109 edits and 1 pair.
+
+| check | baseline top | re-plan trunk top |
+|---|---|---|
+| placement, routing, grid | PASS (15 s, 200 s, 264 s) | PASS (31 s, 142 s, 204 s) |
+| frozen | not run | PASS |
+| drc | PASS, 3 of 3 items (1967 s) | PASS, 3 of 3 items (1780 s) |
+
+Over the whole die (`make signoff-rules ARRANGEMENT=a2 DROP=entcoder`):
+
+    rule                      baseline     trunk  new places
+    M4.S.5                         492       490           0
+    M5.S.5                           0         0           0
+    V5.M6.AUX.2                      0         0           0
+
+so the trunk adds no marker. The fresh plan's top, LVS and IR drop were not checked.
+
 ## Open and unchecked
 
 - The release runs in one piece (`make full-drop ARRANGEMENT=a2 DROP=entcoder` from a clean clone) were not made.
