@@ -859,6 +859,17 @@ list, for example::
      netlist drop: 2 edges re-padded (0 2)
      netlist drop cells: 7 kept, 2 resized, 0 moved, 0 added, 0 removed
 
+On the test chip's coder drop (`runs/drop-a2.md`) the coders' entries moved 15.8 ps later at slow and 9.3 ps at
+fast. Every pin pair of the kept a2 trunk stayed within the a2 plan's worst skew, so the re-plan took 4.6 s and
+kept the whole trunk::
+
+   notes
+     netlist drop: 0 edges re-padded
+     netlist drop cells: 60 kept, 0 resized, 0 moved, 0 added, 0 removed
+
+Routed and judged against the drop's own baseline, it met the same 28 of 32 bars as a fresh plan of the same
+problem, which changed 53 of the 64 trunk nets.
+
 An entry that padding cannot bring to its new target is flagged with a reason, as in a fresh plan, so the latency
 report explains it. The planner refuses the earlier list with KCTS-2 when a cell name is not one the planner
 writes, when a kept cell's site is no longer free, or when the trunk rebuilt from the new problem does not connect
