@@ -54,7 +54,7 @@ declared: a2 misses three targets, and the one-piece release runs from a clean c
 
 ### a2
 
-Run in the session's checkout on the commits named in `runs/baseline-a2.md` and `runs/trunk-a2.md`: 138,767 cells
+Run in a working checkout on the commits named in `runs/baseline-a2.md` and `runs/trunk-a2.md`: 138,767 cells
 and 32 memories as placed, core period 1420 ps, baseline worst slack -110.0 ps (7.7 %). 28 of 32 bars are met.
 
 | bar (func slow / func fast / test slow / test fast) | lower baseline | trunk | status |
@@ -77,7 +77,7 @@ known issues).
 ### a2 after the netlist drop
 
 The coder's netlist drop (clock-gated input FIFOs, latency +15.8 ps at slow and +9.3 ps at fast) on a2's placed
-top, run in the session's checkout (`runs/drop-a2.md`). Its baseline at 1420 ps had -64.1 ps (4.5 %), so the drop
+top, run in a working checkout (`runs/drop-a2.md`). Its baseline at 1420 ps had -64.1 ps (4.5 %), so the drop
 runs at 1360 ps (-100.1 ps, 7.4 %). a2's change list is refused against the drop's problem (KCTS-30), and timed
 against the drop's tables it leaves every coder row 9 to 19 ps out of balance. The re-plan with `-previous` took
 4.6 s and kept all 60 cells on their sites, since no pin pair left the a2 plan's worst skew. A fresh plan of the
@@ -95,7 +95,7 @@ baseline top, and over the whole die the trunk adds no marker (M4.S.5 490 agains
 
 ### a1
 
-Release 1.0 on a1. All 32 bars are met on the full-size chip. In this session's checkout the a1 baseline was
+Release 1.0 on a1. All 32 bars are met on the full-size chip. In a working checkout at 3d73a35 the a1 baseline was
 rebuilt as the same database (MD5 7e154a61), its comparison baseline was built (func skew 246.4 / 149.5 ps, test
 159.3 / 105.8 ps, `runs/stockwires-a1/`), and the trunk was planned again with the planner of 3d73a35 against
 the lower skew of the two: the same 61 cells, no unexplained row, 32 of 32 bars with the figures below. Two targets are not met and are listed below: the
@@ -105,9 +105,8 @@ piece from a clean clone at commit e6a7cf0 (`runs/trunk-a1.md`) in 59.7 minutes,
 first 17, without `KCTS_ALLOW_UNEXPLAINED`. It rebuilt the frozen baseline (`runs/baseline-a1.md`) as the same
 database: 120,514 cells, 26 memories, core period 1140 ps, worst slack -83.5 ps (7.3 %), with a 320 ps data
 transition limit in both top SDCs. The figures below are from that run, judged by `flow/judge` in fresh `sta`
-processes, and the layout checks ran on its two routed tops. The commits after e6a7cf0 change the GDS step of the
-layout checks (a line-end edit split between two wires, `flow/top/line_ends.py`), documents and run records, not
-what `make full` builds.
+processes, and the layout checks ran on its two routed tops. The commits after e6a7cf0 add the comparison baseline, arrangement periods, the drop path, the re-plan and the
+`route_resistance` reason; at 3d73a35 the a1 trunk stage gave the same change list and the judge the same figures.
 
 | bar (func slow / func fast / test slow / test fast) | baseline | trunk | status |
 |---|---|---|---|
@@ -125,7 +124,7 @@ What is met and what is open:
 |---|---|
 | first release: full trunk in both modes on a1 | release 1.0: all 32 bars met at e6a7cf0; the entry slew window below is not met, after the trials of `runs/entry-slew-a1.md` |
 | `make full ARRANGEMENT=a1` from a clean checkout | met at e6a7cf0 (59.7 minutes) |
-| a reason for every entry left out of balance | met on a1 (no unexplained row of 152 at e6a7cf0 and again in this session) and on r1 in CI; not met on a2 and its drop: 16 unexplained rows (a2), 16 (re-plan) and 18 (fresh plan), see the known issues |
+| a reason for every entry left out of balance | met on a1 (no unexplained row of 152 at e6a7cf0, nor in the re-run at 3d73a35) and on r1 in CI; not met on a2 and its drop: 16 unexplained rows (a2), 16 (re-plan) and 18 (fresh plan), see the known issues |
 | planned entry arrivals within 5 ps of replay and 10 ps of the chip | met on a1: 72 of 72 partition-entry rows each (`make top-accuracy`, `runs/trunk-a1.md`); not met on a2: replay 32 to 40 of 40 rows per mode and corner, chip 17 to 32 of 40 (`runs/trunk-a2.md`) |
 | entry slew window (20 to 45 ps) at every entry | not met: the plan and replay hold it at 8 of 9 entries (`g_pipe3` 16.9 ps, `slew_floor`); on the chip `g_coder1` reads 51.0 ps, `g_pipe1` 19.3 ps and `g_pipe3` 16.7 ps at slow. Best figures and cause in the known issues |
 | legal placement, logic kept | met: signoff's placement, routing and grid pass on both tops and frozen on the trunk; antenna N/A (the kit has no antenna rules) |

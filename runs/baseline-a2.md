@@ -1,6 +1,6 @@
 # a2 baselines at 1420 ps
 
-These are the baselines that the a2 trunk is judged against. Both were built in the session's checkout with the
+These are the baselines that the a2 trunk is judged against. Both were built in a working checkout with the
 flow of b67ce66 (the a2 period, the comparison flow), which d6d3d2e leaves alone for these stages: at d6d3d2e
 `make top-baseline top-stockwires ARRANGEMENT=a2` finds every stage up to date. The masters are the a1 masters
 unchanged (`build/part/full`, layout stamps as in `runs/partition-full.md`). The figures files are in

@@ -4,7 +4,7 @@ The drop is the entropy coder with clock-gated input FIFOs (test chip specificat
 `make part-drop` into `build/part/drop/entcoder` in 25.8 minutes. Its abstract is byte for byte the full coder's,
 and its clock-entry latency is 15.8 ps (rise) and 19.2 ps (fall) later at slow and 9.3 ps later at fast. Both
 flows of the drop start from a2's placed top (`a2-drop/place/3_place.odb` is the same file as a2's), with the drop's
-views and tables, and were run in the session's checkout with `make ... ARRANGEMENT=a2 DROP=entcoder`. The figures
+views and tables, and were run in a working checkout with `make ... ARRANGEMENT=a2 DROP=entcoder`. The figures
 files are in `runs/drop-a2/`.
 
 ## Baselines after the drop

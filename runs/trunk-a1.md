@@ -145,7 +145,7 @@ baseline lacks, and the 470 M4.S.5 markers of each lie inside the partitions:
 
 ## Against the comparison baseline
 
-In a later session's checkout the a1 baseline was rebuilt from placement (`final.odb` again MD5 7e154a61), the
+In a later working checkout the a1 baseline was rebuilt from placement (`final.odb` again MD5 7e154a61), the
 comparison baseline with the platform's clock wire figures was built beside it (`runs/stockwires-a1/`), and the
 trunk stage ran again with the planner of 3d73a35 and the skew targets from the lower of the two baselines
 (172.5 / 104.7 / 111.2 / 73.9 ps). The plan has the same 61 cells on the same sites, the latency report has no

@@ -1,6 +1,6 @@
 # Trunk on a2
 
-The trunk was planned, replayed, routed and judged in the session's checkout against the frozen a2 baselines of
+The trunk was planned, replayed, routed and judged in a working checkout against the frozen a2 baselines of
 `runs/baseline-a2.md`, with the planner of 3d73a35 and replay with the `route_resistance` walk cause of the commit
 that adds this record. Settings came from the baselines by `flow/top/settings.tcl`: skew targets of 179.1 / 92.4 /
 83.3 / 58.7 ps (70 % of the lower baseline skew), insertion caps of 1011.9 / 547.4 / 803.3 / 456.7 ps, tolerance
@@ -101,7 +101,7 @@ On the chip the window is missed at `g_pipe1` (50.4 ps, behind `kcts_43_net0`'s 
 
 ## Layout checks
 
-signoff 1.6d, each check with its own `--out` under the session's cache:
+signoff 1.6d, each check with its own `--out` in a folder of their own:
 
 | check | baseline top | trunk top |
 |---|---|---|
