@@ -138,7 +138,7 @@ What is met and what is open:
 
 | item | status and reason |
 |---|---|
-| plan against replay and chip | Met on a1 (72 of 72 rows within 5 ps of replay and 10 ps of the chip at e6a7cf0). Not met on a2 (`runs/trunk-a2.md`): replay within 5 ps at 32 to 40 of 40 rows per mode and corner, the chip within 10 ps at 17 to 32 of 40 (up to +21.7 ps). On a2 the detailed router steps trunk nets on M4 down to M2 under the power grid's via stacks, 0.25 um every 5.4 um along a track, which neither the planner nor replay sees; in replay `kcts_43_net0` extracts 17 % above its wire figures and on the chip, where the top's routing re-routes the trunk inside replay's guides, 61 %, with 6.1 fF of coupling. The planner's 0.03 fF a pin for the shapes at each pin is above what the pad nets of both chips extract (+0.0145 fF on a1, -0.001 fF on a2), so replay runs 0.3 to 1.4 ps a pad ahead of the plan behind weak delay cells (3.5 ps over a chain of four HB4xp67 on a2); 0.01 fF, tried once on a2, planned another trunk with 45 unexplained rows and was not kept. On its own parasitics OpenSTA puts every trunk pin within 0.3 ps of the planner's model. |
+| plan against replay and chip | Met on a1 (72 of 72 rows within 5 ps of replay and 10 ps of the chip at e6a7cf0). Not met on a2 (`runs/trunk-a2.md`): replay within 5 ps at 32 to 40 of 40 rows per mode and corner, the chip within 10 ps at 17 to 32 of 40 (up to +21.7 ps). On a2 the detailed router steps trunk nets on M4 down to M2 under the power grid's via stacks, 0.25 um every 5.4 um along a track, which neither the planner nor replay sees (the top grid joins its M2 rails to the M5 straps at every crossing, so an M4 track over a rail meets a via stack at every strap); in replay `kcts_43_net0` extracts 17 % above its wire figures and on the chip, where the top's routing re-routes the trunk inside replay's guides, 61 %, with 6.1 fF of coupling. The planner's 0.03 fF a pin for the shapes at each pin is above what the pad nets of both chips extract (+0.0145 fF on a1, -0.001 fF on a2), so replay runs 0.3 to 1.4 ps a pad ahead of the plan behind weak delay cells (3.5 ps over a chain of four HB4xp67 on a2); 0.01 fF, tried once on a2, planned another trunk with 45 unexplained rows and was not kept. On its own parasitics OpenSTA puts every trunk pin within 0.3 ps of the planner's model. |
 | trunk routes through the top's routing | The global router gives the clock layers only to clock nets that reach no register, so the routing stage puts replay's guides back after its own global routing, for dont-touch nets whose pins all still lie under a guide on their own layer (release run: 62 of 64 nets). A net whose pin has moved is routed as a signal net, possibly on M2 and M3. The global router does not reserve room for the guides it gets back, which the detailed router then resolves (0 violations on a1). In replay the global router drops the rule on congested nets (GRT-0273, `kcts_6_net0` and `kcts_8_net1` on a1, both into coder entries beside their line buffers; a zero layer adjustment for replay's global routing did not keep it), and it can stop with GRT-0183, after which the trunk stage replays with that net left without the rule. |
 | entry slew window | Not met, after the trials of `runs/entry-slew-a1.md` (five routed or planned changes, and one more plan-only trial at e6a7cf0). Best figures, release run at e6a7cf0, slow corner: the plan and replay hold the window (20 to 45 ps) at 8 of 9 entries; `g_pipe3` is planned at 17.2 ps behind a BUFx4 repeater 5.2 um away, the buffer that brings it nearest the window within the planned limits (`slew_floor`, replay 16.9 ps). On the chip `g_coder1` reads 51.0 ps (planned 43.4, replay 44.7 ps), `g_pipe1` 19.3 ps (planned 22.4 ps) and `g_pipe3` 16.7 ps. Cause: the four coder entries read 6 to 16 ps more on the chip than in replay, from coupling of their last nets to the top-level `code_data` bus, and the pipelines up to 3 ps less, where replay's neighbour allowance is above the chip's neighbours; the plan keeps no margin inside the window for either. Lowering the planned top to 85 % splits `g_coder1`'s 113 um edge but moves `g_merge` and `g_pipe3` below the bottom; four times the spacing on M4 held every entry under 45 ps but broke the accuracy targets against replay. |
 | latency report reasons | `legalisation_shift` could not be planted in the tiny case, since replay refuses every misplaced cell. A pin flagged in one mode can come out unexplained in the other. The planner flags entries planned more than the tolerance less 1.5 ps from their targets; a row that replay moves further than that against its clock's offset and that has no flag or walk cause is still `unexplained` (r1 had two at d828bb7, none at 1228b4a). The flags of rows planned inside the tolerance take the planner's `mode_conflict` or `corner_conflict` rule, which looks at the other mode's error only. |
