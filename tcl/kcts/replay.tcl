@@ -1081,6 +1081,14 @@ proc kcts::direction_lengths {block nets} {
   return $result
 }
 
+# Net name of a SPEF's *D_NET field, through the name map and unescaped
+proc kcts::spef_net_name {names field} {
+  if {[dict exists $names $field]} {
+    set field [dict get $names $field]
+  }
+  return [string map {\\ ""} $field]
+}
+
 # Copy of a SPEF in which every net whose capacitance lies below its TARGET
 # (fF by net name) is scaled up to it
 proc kcts::neighbour_spef {target in out} {
@@ -1101,11 +1109,7 @@ proc kcts::neighbour_spef {target in out} {
     } elseif {$section eq "names" && [regexp {^\*\d+$} $key] && [llength $fields] == 2} {
       dict set names $key [string map {\\ ""} [lindex $fields 1]]
     } elseif {$key eq "*D_NET"} {
-      set name [lindex $fields 1]
-      if {[dict exists $names $name]} {
-        set name [dict get $names $name]
-      }
-      set name [string map {\\ ""} $name]
+      set name [spef_net_name $names [lindex $fields 1]]
       set total [lindex $fields 2]
       set scale 1.0
       if {[dict exists $target $name] && $total > 0} {
@@ -1155,6 +1159,10 @@ proc kcts::net_resistances {block problem plan work corners rules} {
     }
   }
 
+  set figures [dict create]
+  foreach corner $corners {
+    dict set figures $corner [direction_figures $block $problem $corner r_ohm_per_um]
+  }
   set lengths [direction_lengths $block $nets]
   set result [dict create]
   foreach name $nets {
@@ -1169,7 +1177,7 @@ proc kcts::net_resistances {block problem plan work corners rules} {
     }
     dict set result $name extracted $value
     foreach corner $corners {
-      set figure [direction_figures $block $problem $corner r_ohm_per_um]
+      set figure [dict get $figures $corner]
       set total 0.0
       dict for {direction length} [dict get $lengths $name] {
         if {[dict exists $figure $direction]} {
@@ -1221,11 +1229,7 @@ proc kcts::spef_resistances {path} {
     } elseif {$section eq "*NAME_MAP" && [regexp {^\*\d+$} $key] && [llength $fields] == 2} {
       dict set names $key [string map {\\ ""} [lindex $fields 1]]
     } elseif {$key eq "*D_NET"} {
-      set net [lindex $fields 1]
-      if {[dict exists $names $net]} {
-        set net [dict get $names $net]
-      }
-      set net [string map {\\ ""} $net]
+      set net [spef_net_name $names [lindex $fields 1]]
       dict set result $net 0.0
     } elseif {$section eq "*RES" && $net ne "" && [string is integer -strict $key] && [llength $fields] >= 4} {
       dict set result $net [expr {[dict get $result $net] + [lindex $fields 3] * $unit}]

@@ -25,6 +25,21 @@ if {![plant::round_trip $changes [check::path round_trip.json]]} {
 # net a few um, so the rows under test are put out of balance by moving their targets instead.
 # The reason rules then have to find the planted cause behind them.
 set shift 8.0
+
+# p0 put late and p1 early by the shift, so that p0 takes REASON and p1's walk finds no cause
+proc late_and_early {changes shift reason expected_name} {
+  upvar 1 $expected_name expected
+  set changes [plant::move_targets $changes p0/clk {} [expr {-$shift}]]
+  set changes [plant::move_targets $changes p1/clk {} $shift]
+  foreach corner {slow fast} {
+    foreach edge {rise fall} {
+      lappend expected [list p0/clk func $corner $edge $reason]
+      lappend expected [list p1/clk func $corner $edge unexplained]
+    }
+  }
+  return $changes
+}
+
 set p0_net [plant::net_to $changes p0/clk]
 set p1_net [plant::net_to $changes p1/clk]
 set expected {}
@@ -36,14 +51,7 @@ switch $variant {
     # and p1 early, which it does not, so p1's walk finds no cause.
     set changes [plant::set_length $changes [dict get $p0_net name] [expr {[dict get $p0_net length_um] / 2.0}]]
     set changes [plant::set_length $changes [dict get $p1_net name] [expr {[dict get $p1_net length_um] / 2.0}]]
-    set changes [plant::move_targets $changes p0/clk {} [expr {-$shift}]]
-    set changes [plant::move_targets $changes p1/clk {} $shift]
-    foreach corner {slow fast} {
-      foreach edge {rise fall} {
-        lappend expected [list p0/clk func $corner $edge route_length]
-        lappend expected [list p1/clk func $corner $edge unexplained]
-      }
-    }
+    set changes [late_and_early $changes $shift route_length expected]
   }
   route_resistance {
     # The problem's wire resistance halved, so that both leaf nets extract well above what its
@@ -68,14 +76,7 @@ switch $variant {
     dict set changes problem_digest [session::sha256 $copy_problem]
     set platform [file dirname [file dirname [file dirname [lindex [session::kit_liberty slow] 0]]]]
     set ::env(RCX_RULES) [file join $platform rcx_patterns.rules]
-    set changes [plant::move_targets $changes p0/clk {} [expr {-$shift}]]
-    set changes [plant::move_targets $changes p1/clk {} $shift]
-    foreach corner {slow fast} {
-      foreach edge {rise fall} {
-        lappend expected [list p0/clk func $corner $edge route_resistance]
-        lappend expected [list p1/clk func $corner $edge unexplained]
-      }
-    }
+    set changes [late_and_early $changes $shift route_resistance expected]
   }
   corner_conflict {
     # An entry flag on p0 gives its reason, while a pair flag from p1 gives none
