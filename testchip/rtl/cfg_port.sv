@@ -23,6 +23,11 @@ module cfg_port #(
   always_ff @(posedge clk) begin
     addr_q <= cfg_addr;
     data_q <= cfg_data;
+  end
+
+  // The handshake clears as the reset is asserted, not at the next edge, so
+  // a write that the reset cuts off is never acknowledged.
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid_q <= 1'b0;
       cfg_ack <= 1'b0;

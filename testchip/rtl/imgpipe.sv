@@ -90,8 +90,12 @@ module imgpipe #(
   logic [2:0]  in_count;
   wire         take = pix_valid && pix_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk)
     take_data_q <= pix_data;
+
+  // Port handshake registers clear as the reset is asserted, so no port takes
+  // a transfer at the edge after it
+  always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       take_q    <= 1'b0;
       pix_ready <= 1'b0;
@@ -115,6 +119,9 @@ module imgpipe #(
   always_ff @(posedge clk) begin
     west_data_q <= west_in_data;
     east_data_q <= east_in_data;
+  end
+
+  always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       west_valid_q <= 1'b0;
       east_valid_q <= 1'b0;
@@ -310,6 +317,9 @@ module imgpipe #(
       west_out_data <= in_head[15:0];
     if (in_pop && word_index == last_word)
       east_out_data <= in_head[31:16];
+  end
+
+  always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       west_out_valid <= 1'b0;
       east_out_valid <= 1'b0;
@@ -459,14 +469,20 @@ module imgpipe #(
       res_last <= out_head[16];
     end
     if (!link_rst_n) begin
+      credits <= '0;
+      sent_q  <= 1'b0;
+    end else begin
+      credits <= credits + 8'(credit_q) - 8'(out_pop);
+      sent_q  <= out_pop;
+    end
+  end
+
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n) begin
       credit_q   <= 1'b0;
-      credits    <= '0;
-      sent_q     <= 1'b0;
       res_toggle <= 1'b0;
     end else begin
-      credit_q   <= credit;
-      credits    <= credits + 8'(credit_q) - 8'(out_pop);
-      sent_q     <= out_pop;
+      credit_q <= credit;
       if (out_pop)
         res_toggle <= !res_toggle;
     end

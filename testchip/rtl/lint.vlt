@@ -17,3 +17,8 @@ lint_off -rule SYNCASYNCNET -file "*testchip/rtl/imgchip.sv" -match "*link_div_n
 
 // Merge acknowledges on ports without a coder are left open
 lint_off -rule UNUSEDSIGNAL -file "*testchip/rtl/imgchip.sv" -match "*code_ack*"
+
+// Port handshake registers clear asynchronously on the partition resets and
+// the rest of each partition resets synchronously, so a port drops its
+// handshake as the reset is asserted
+lint_off -rule SYNCASYNCNET -file "*testchip/rtl/*.sv" -match "*rst_n*"

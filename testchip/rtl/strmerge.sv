@@ -75,6 +75,11 @@ module strmerge #(
     for (int i = 0; i < 4; i++)
       data_q[i] <= in_data[32*i +: 32];
     lane_q <= in_lane;
+  end
+
+  // Port handshake registers clear as the reset is asserted, so no port takes
+  // a transfer at the edge after it
+  always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       toggle_q <= '0;
       in_ack   <= '0;
@@ -261,14 +266,10 @@ module strmerge #(
                                   + COUNT_BITS'(word[31:29]);
       end
       if (!link_rst_n) begin
-        ready_q      <= 1'b0;
-        out_valid    <= 1'b0;
         trailer_step <= '0;
         trailer_lane <= '0;
         lane_open    <= '0;
       end else begin
-        ready_q   <= out_ready;
-        out_valid <= send_trailer || queued_pop;
         if (send_trailer) begin
           trailer_step <= (trailer_step == 2'd1) ? 2'd2 : 2'd0;
           if (trailer_step == 2'd2)
@@ -280,6 +281,16 @@ module strmerge #(
             trailer_lane <= word_lane;
           end
         end
+      end
+    end
+
+    always_ff @(posedge clk or negedge link_rst_n) begin
+      if (!link_rst_n) begin
+        ready_q   <= 1'b0;
+        out_valid <= 1'b0;
+      end else begin
+        ready_q   <= out_ready;
+        out_valid <= send_trailer || queued_pop;
       end
     end
   end else begin : g_output
@@ -323,14 +334,10 @@ module strmerge #(
                                   + COUNT_BITS'(word[31:29]);
       end
       if (!link_rst_n) begin
-        ready_q      <= 1'b0;
-        out_valid    <= 1'b0;
         trailer_step <= '0;
         trailer_lane <= '0;
         lane_open    <= '0;
       end else begin
-        ready_q   <= out_ready;
-        out_valid <= send_trailer || queued_pop;
         if (send_trailer) begin
           trailer_step <= (trailer_step == 2'd1) ? (number_enable ? 2'd3 : 2'd2)
                         : (trailer_step == 2'd3) ? 2'd2 : 2'd0;
@@ -345,21 +352,35 @@ module strmerge #(
         end
       end
     end
+
+    always_ff @(posedge clk or negedge link_rst_n) begin
+      if (!link_rst_n) begin
+        ready_q   <= 1'b0;
+        out_valid <= 1'b0;
+      end else begin
+        ready_q   <= out_ready;
+        out_valid <= send_trailer || queued_pop;
+      end
+    end
   end
 
   // Credit return
   logic [6:0] owed [8];
 
   always_ff @(posedge clk) begin
-    for (int l = 0; l < 8; l++) begin
-      if (!link_rst_n) begin
-        owed[l]   <= 7'(CREDITS);
-        credit[l] <= 1'b0;
-      end else begin
-        owed[l]   <= owed[l] - 7'(owed[l] != '0)
-                   + ((queued_pop && word_lane == 3'(l)) ? 7'(word[31:29]) : 7'd0);
+    for (int l = 0; l < 8; l++)
+      if (!link_rst_n)
+        owed[l] <= 7'(CREDITS);
+      else
+        owed[l] <= owed[l] - 7'(owed[l] != '0)
+                 + ((queued_pop && word_lane == 3'(l)) ? 7'(word[31:29]) : 7'd0);
+  end
+
+  always_ff @(posedge clk or negedge link_rst_n) begin
+    if (!link_rst_n)
+      credit <= '0;
+    else
+      for (int l = 0; l < 8; l++)
         credit[l] <= (owed[l] != '0);
-      end
-    end
   end
 endmodule

@@ -64,6 +64,11 @@ module entcoder #(
     in_data_q[1] <= in1_data;
     in_last_q[0] <= in0_last;
     in_last_q[1] <= in1_last;
+  end
+
+  // Port handshake registers clear as the reset is asserted, so no port takes
+  // a transfer at the edge after it
+  always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       in_toggle_q[0] <= 1'b0;
       in_toggle_q[1] <= 1'b0;
@@ -360,16 +365,20 @@ module entcoder #(
       code_data <= queue[pick][queue_rd[pick]];
       code_lane <= pick;
     end
+    if (!link_rst_n)
+      last_lane <= 1'b0;
+    else if (send)
+      last_lane <= pick;
+  end
+
+  always_ff @(posedge clk or negedge link_rst_n) begin
     if (!link_rst_n) begin
       ack_q       <= 1'b0;
       code_toggle <= 1'b0;
-      last_lane   <= 1'b0;
     end else begin
       ack_q <= code_ack;
-      if (send) begin
+      if (send)
         code_toggle <= !code_toggle;
-        last_lane   <= pick;
-      end
     end
   end
 endmodule
