@@ -58,22 +58,34 @@ top-gds:
 	  || { tail -5 $(SIGNOFF_GDS_DIR)/line_ends_db.log; exit 1; }
 	@grep "^\[" $(SIGNOFF_GDS_DIR)/line_ends_db.log
 
+# Design file of the top at its own period, with the drop's RTL
+SIGNOFF_DESIGN = $(SIGNOFF_OUT)/design/$(TOP_NAME).json
+SIGNOFF_CORE_PERIOD = $(shell sed -n 's/^set core_period *//p' $(TOP_SDC_FUNC))
+
+.PHONY: signoff-design
+signoff-design:
+	@$(MAKE) -s --no-print-directory $(TOP_SDC_FUNC)
+	@mkdir -p $(dir $(SIGNOFF_DESIGN))
+	@python3 $(ROOT)/signoff/design_file.py $(ROOT)/signoff/imgchip-top.json $(SIGNOFF_DESIGN) \
+	  --period-ps $$(sed -n 's/^set core_period *//p' $(TOP_SDC_FUNC)) --drop $(foreach m,$(DROP),testchip/rtl/drop/$(m).sv)
+
 # signoff's checks, each with its own output folder
 SIGNOFF_CONFIG = $(ROOT)/signoff/$(if $(filter trunk,$(FLOW)),imgchip-trunk,imgchip-top).toml
 SIGNOFF_RUN = cd $(SIGNOFF_PROJECT) && signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) \
-  -D arrangement=$(TOP_NAME) -D flow=$(FLOW) -D size=$(TOP_PART_SET) -D gds=$(SIGNOFF_GDS)
+  -D arrangement=$(TOP_NAME) -D flow=$(FLOW) -D size=$(TOP_PART_SET) -D gds=$(SIGNOFF_GDS) \
+  -D design=$(SIGNOFF_DESIGN)
 SIGNOFF_LAYOUT_CHECKS = placement,routing,antenna,grid$(if $(filter trunk,$(FLOW)),$(comma)frozen)
 comma := ,
 
-signoff-layout:
+signoff-layout: signoff-design
 	@$(SIGNOFF_RUN) --only $(SIGNOFF_LAYOUT_CHECKS) --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)-layout
 
-signoff-drc: top-gds
+signoff-drc: top-gds signoff-design
 	@$(SIGNOFF_RUN) --only drc --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)-drc
 
 # signoff's lvs counts only the top's own tap masters, so the wells check is
 # run again with every tap master of the kit, partitions' LVT taps included.
-signoff-lvs: top-gds
+signoff-lvs: top-gds signoff-design
 	@$(SIGNOFF_RUN) --only lvs --out $(SIGNOFF_OUT)/$(SIGNOFF_NAME)-lvs; status=$$?; \
 	  $(PYTHON_EXE) $(ROOT)/signoff/wells.py $(SIGNOFF_GDS) imgchip \
 	  $(TOP_PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(TOP_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -99,7 +111,6 @@ SIGNOFF_IR = $(SIGNOFF_OUT)/ir/$(TOP_NAME)-$(FLOW)
 SIGNOFF_IR_BUDGET_PCT = 3.5
 SIGNOFF_IR_VOLTS = 0.7
 SIGNOFF_TT_LIBS = $(call TOP_KIT_LIBS,TT)
-SIGNOFF_CORE_PERIOD = $(shell sed -n 's/^set core_period *//p' $(TOP_SDC_FUNC))
 signoff_ratio = $(or $(shell sed -n 's/^PART_CLOCK_RATIO *= *//p' $(ROOT)/flow/partition/$(1).mk),1)
 
 define SIGNOFF_BLOCK_POWER

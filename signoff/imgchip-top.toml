@@ -3,9 +3,10 @@
 kind = "block"
 kit = "asap7"
 name = "imgchip-top-$arrangement-$flow"
-design = "signoff/imgchip-top.json"
+design = "$design"
 
 [vars]
+design = "signoff/imgchip-top.json"
 arrangement = "a1"
 flow = "baseline"
 size = "full"

@@ -7,9 +7,10 @@
 kind = "block"
 kit = "asap7"
 name = "imgchip-trunk-$arrangement-$flow"
-design = "signoff/imgchip-top.json"
+design = "$design"
 
 [vars]
+design = "signoff/imgchip-top.json"
 arrangement = "a1"
 flow = "trunk"
 size = "full"
