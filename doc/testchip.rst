@@ -31,7 +31,9 @@ The two pixel columns beyond a strip's left and right edge belong to the
 neighbouring strips. Each pipeline therefore sends the first two pixels of
 every row to its west neighbour (*k* - 1) and the last two to its east
 neighbour (*k* + 1). The outer edges of the frame (west of pipeline 0, east of
-the last pipeline) are tied to zero at the top.
+the last pipeline) are tied to zero at the top. The sources of one frame's
+strips must advance together, since a pipeline takes only two or three rows
+more than its neighbours (one raster-order source for all strips will do).
 
 Function of the masters
 -----------------------
@@ -143,7 +145,7 @@ table codes.
 
 Each lane's input FIFO holds 32 results, as many as the pipeline has
 credits. Both lanes share one output port, served alternately when both have
-words.
+words. A lane takes frames of any length from one result.
 
 strmerge
 ~~~~~~~~
@@ -170,8 +172,8 @@ on that lane:
    codes in bits 15:0, with ``out_last`` set.
 
 The frame number counts the frames that the lane has closed since the last
-stream-path reset, modulo 256, starting at 0, so a sink can tell a lost frame
-from a short one. The count runs whether or not its word is enabled.
+stream-path reset, modulo 256, so the first frame after the reset carries 0.
+With it a sink can tell a lost frame from a short one. The count runs whether or not its word is enabled.
 
 After a stream-path reset the merge grants every lane 32 credits. The lane
 queues hold 64 words and every word carries at least one code, so they can
@@ -209,11 +211,21 @@ Address bits 11:10 select the master type and bits 9:0 the register.
    0x801        strmerge  frame number word enable, bit 0 (full only)           0
    ============ ========= ===================================================== ==========
 
+Writes to addresses that name no register are acknowledged and ignored. Bits
+outside a register's field, and code bits above an entry's length, are
+ignored.
+
 The code tables are memories and keep their contents through every reset.
 The coder modes are reset with the coder's own domain, so a coder returns to
 table codes with the last-result predictor after a coder-domain reset. A mode
 must be written only while its lane has no frame in progress, because a
-change takes effect with the next result.
+change takes effect with the next result. A lane has a frame in progress from
+when its pipeline takes the first pixel word of the frame's row 4 until the
+frame's summary word has left. The other registers of the pipelines and the
+merge, the CRC seed and the frame number enable included, must be written
+only while the chip holds no frame, from the last summary word until the next
+frame's first pixel word. Writing the value a register already holds is
+harmless at any time.
 
 Port tables
 -----------
@@ -341,7 +353,8 @@ Handshakes
 ~~~~~~~~~~
 
 ``pix_valid`` and ``pix_ready`` form an ordinary valid/ready pair: a word is
-taken at a rising edge where both are high. ``pix_ready`` is a register, so the
+taken at a rising edge where both are high. ``pix_valid`` may fall, and
+``pix_data`` change, without a transfer. ``pix_ready`` is a register, so the
 pipeline keeps room for the words it may take before it can lower it.
 
 On the output stream every cycle with ``out_valid`` high transfers a word.
@@ -393,9 +406,13 @@ this clock structure is a kit cell instantiated by name.
    ====================== ======================= ==============================
 
 Each side of the test clock mux enables its clock only after the other side's
-enable has fallen, through two flops on the falling edge of its own clock, so
-the switch is glitch-free. Because of that, both clocks must run while
-``test_mode`` changes and for a few cycles after power-up. The divider output
+enable has fallen, through two flops on the falling edge of its own clock.
+``clk_root`` switches without a glitch, but ``clk_div`` can get a short pulse
+when ``test_mode`` changes, so ``test_mode`` must change only while
+``core_rst_n`` and ``coder_rst_n`` are both low. Both clocks must run while
+``test_mode`` changes, and the clock that ``test_mode`` does not select must
+run for at least two cycles after power-up and after each change of
+``test_mode``. The divider output
 is taken from QN, so the divided clock starts inverted with respect to a
 Q-based divider. That is intended and must be kept by any clock tree.
 
@@ -422,9 +439,19 @@ link_core_n    clk_root     link_div_n                    link_rst_n of
 ============== ============ ============================= =====================
 
 ``rst_n`` resets a master's own-domain state (configuration registers and the
-configuration handshake). ``link_rst_n`` resets everything on the stream path:
-FIFOs, queues, sequencers, handshake toggles, credit counters and the merge's
-CRC states. The code tables and line buffers are memories and are not cleared.
+configuration handshake). ``link_rst_n`` resets everything on the stream path
+(FIFOs, queues, sequencers, handshake toggles, credit counters and the merge's
+CRC states) and holds every handshake toggle at 0. The code tables and line
+buffers are memories and are not cleared. A low pulse of any length on a reset
+port resets its domains.
+
+The port handshake registers (``cfg_ack``, ``pix_ready``, ``out_valid``, the
+toggles and acknowledges between the masters, the edge-word valids and the
+credit pulses) clear as soon as their reset is asserted, and the rest of a
+master at its next clock edge. So no port signals a transfer at the first edge
+after a reset port falls, and a configuration write that the reset cuts off is
+not acknowledged. The host holds it through the reset, and the partition takes
+it after the release.
 
 The rule for a reset of one clock domain alone is:
 
@@ -443,6 +470,20 @@ The rule for a reset of one clock domain alone is:
    reset, and the code tables survive any reset.
 5. After any reset every pipeline starts a new frame at row 0, so the source
    must restart its frames.
+
+After the release of a reset port, ``pix_ready`` and ``cfg_ack`` are first
+seen high at the rising core-clock edges below, counted from the release (the
+first edge after it is edge 1). In the functional mode the count moves by one
+with the divider's phase. ``cfg_ack`` is given for a write held through the
+reset.
+
+============================ ==================== =================== ===========
+port released                mode                 ``pix_ready``       ``cfg_ack``
+============================ ==================== =================== ===========
+``core_rst_n``               functional           7 or 8              5
+``coder_rst_n`` or both      functional           7 or 8              8 or 9
+any                          test                 6                   5
+============================ ==================== =================== ===========
 
 For example, take a pipeline with 32 credits that has 3 symbols inside its
 coder when ``coder_rst_n`` alone is pulsed. The coder discards them, but the
@@ -477,15 +518,18 @@ item                    full                     reduced
 ======================= ======================== ==============================
 imgpipe taps            all 25                   5, at n = 2, 10, 12, 14, 22
                                                  (a cross of reach 2)
-imgpipe coefficient     5 bits                   2 bits
+imgpipe coefficient     5 bits                   2 bits (register bits 1:0,
+                                                 signed)
 imgpipe pixel           8 bits                   top 2 bits of each pixel
+                                                 (*p* >> 6)
 imgpipe line buffer     fakeram7_256x32, strip   2 words of flops, strip of
                         up to 1024 pixels        8 pixels
 imgpipe gain, offset    8-bit gain, 16-bit       none
                         offset
 entcoder code table     fakeram7_256x32, 256     4 entries of flops, escape
                         entries, escape at 255   at 3
-entcoder code length    up to 12 bits            up to 3 bits
+entcoder code length    up to 12 bits            up to 3 bits (larger values
+                                                 count as 3)
 entcoder modes          four predictors, table   last-result predictor,
                         or adaptive Rice codes   table codes
 entcoder input FIFO     32                       1
@@ -494,11 +538,18 @@ strmerge credits        32 per lane              1 per lane
 strmerge lane queue     64 words in two          1 word in flops
                         fakeram7_256x32
 strmerge staging FIFO   2 per port               1 per port
-strmerge CRC            CRC-32, 0x04C11DB7       CRC-8, polynomial 0x07
+strmerge CRC            CRC-32, 0x04C11DB7       CRC-8, polynomial 0x07,
+                                                 started from seed bits 7:0
+                                                 and sent in bits 7:0 of its
+                                                 trailer word, the other bits
+                                                 zero
 strmerge summary counts 16 bits                  8 bits
 strmerge frame number   8 bits, optional         none
                         trailer word
 ======================= ======================== ==============================
+
+In the reduced masters, writes to the full-only registers and to table entries
+4 to 255 are acknowledged and ignored.
 
 A master is built reduced by setting ``REDUCED`` at its own synthesis, with
 ``export VERILOG_TOP_PARAMS = REDUCED 1`` in its ORFS configuration. The top
@@ -550,7 +601,8 @@ with ``PLATFORM = asap7``, ``SYNTH_HDL_FRONTEND = slang``, ``CORNER = WC``,
 ``SYNTH_ARGS``, ``VERILOG_TOP_PARAMS = REDUCED 0`` or ``REDUCED 1``, the
 ``fakeram7_256x32`` LEF and Liberty as additional views, and
 ``ASAP7_USE_VT = RVT`` for ``imgpipe`` and ``strmerge`` and ``LVT`` for
-``entcoder``, as they are hardened. The reduced masters are above the 1,000
+``entcoder``. ``strmerge`` is counted in RVT, although it is hardened with LVT
+and SLVT logic as well. The reduced masters are above the 1,000
 to 2,500 cells they were meant to have. Most of their area is the fixed
 32-bit word path and the per-lane state of eight merge lanes, which the
 reduced configuration keeps.
