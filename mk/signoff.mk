@@ -58,16 +58,16 @@ top-gds:
 	  || { tail -5 $(SIGNOFF_GDS_DIR)/line_ends_db.log; exit 1; }
 	@grep "^\[" $(SIGNOFF_GDS_DIR)/line_ends_db.log
 
-# Design file of the top at its own period, with the drop's RTL
+# Design file of the top at its own period and SDCs, with the drop's RTL
 SIGNOFF_DESIGN = $(SIGNOFF_OUT)/design/$(TOP_NAME).json
 SIGNOFF_CORE_PERIOD = $(shell sed -n 's/^set core_period *//p' $(TOP_SDC_FUNC))
 
 .PHONY: signoff-design
 signoff-design:
-	@$(MAKE) -s --no-print-directory $(TOP_SDC_FUNC)
+	@$(MAKE) -s --no-print-directory $(TOP_SDC_FUNC) $(TOP_SDC_TEST)
 	@mkdir -p $(dir $(SIGNOFF_DESIGN))
 	@python3 $(ROOT)/signoff/design_file.py $(ROOT)/signoff/imgchip-top.json $(SIGNOFF_DESIGN) \
-	  --period-ps $$(sed -n 's/^set core_period *//p' $(TOP_SDC_FUNC)) --drop $(foreach m,$(DROP),testchip/rtl/drop/$(m).sv)
+	  --period-ps $$(sed -n 's/^set core_period *//p' $(TOP_SDC_FUNC)) --sdc $(TOP_SDC_FUNC) $(TOP_SDC_TEST) --drop $(foreach m,$(DROP),testchip/rtl/drop/$(m).sv)
 
 # signoff's checks, each with its own output folder
 SIGNOFF_CONFIG = $(ROOT)/signoff/$(if $(filter trunk,$(FLOW)),imgchip-trunk,imgchip-top).toml
