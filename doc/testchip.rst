@@ -663,8 +663,16 @@ One run goes through these phases in order:
                         reset, a configuration write after a core-domain reset)
                         and by frames that must drain with all credits back
    both resets          a reset of both domains, then new registers and frames
-   test mode            frames in test mode, with a coder-domain reset, and
-                        frames after switching back
+   reset in an          each reset port alone and both, asserted a quarter
+   acknowledge          period into a cycle with ``cfg_ack``, ``pix_ready`` and
+                        ``out_valid`` high; all three must be low at every edge
+                        while the reset is held, the host holds its write, and
+                        the frames after the release must show the write
+                        (coefficient 12, or the lane 0 mode after a
+                        coder-domain reset of a full chip)
+   test mode            frames in test mode, with a coder-domain reset and the
+                        three resets in an acknowledge cycle, and frames after
+                        switching back
    ==================== ========================================================
 
 The random pictures are mostly smooth (so that short codes and packed words

@@ -6,6 +6,7 @@
 #include <cinttypes>
 #include <cstdio>
 #include <cstdlib>
+#include <cstring>
 #include <deque>
 #include <functional>
 #include <random>
@@ -26,6 +27,18 @@ namespace {
 const uint64_t kClkHalf = 200;
 const uint64_t kTestClkHalf = 500;
 const uint64_t kTimeout = 200000;
+
+struct ResetPorts {
+  const char *name;
+  bool core;
+  bool coder;
+};
+
+const ResetPorts kAcknowledgeResets[] = {
+    {"core_rst_n", true, false},
+    {"coder_rst_n", false, true},
+    {"core_rst_n and coder_rst_n", true, true},
+};
 
 template <typename T> void set_word(T &signal, int index, uint32_t value) {
   if constexpr (std::is_integral_v<T>) {
@@ -66,6 +79,7 @@ public:
 
 private:
   // Clocks and cycles
+  bool step();
   void tick();
   void sample();
   void drive();
@@ -87,6 +101,7 @@ private:
   void drain(const char *what);
   void check_credits_idle(const char *what);
   void reset_alone(bool core, int settle);
+  void reset_in_acknowledge(const ResetPorts &reset);
   void check_coder_inputs();
 
   int random(int low, int high) { return std::uniform_int_distribution<int>(low, high)(rng_); }
@@ -127,6 +142,7 @@ private:
   uint64_t frames_sent_ = 0;
   uint64_t words_dropped_ = 0;
   uint64_t first_cycle_accesses_ = 0;
+  int acknowledge_resets_ = 0;
   bool planted_ = false;
   bool armed_ = false;
   bool verbose_ = false;
@@ -151,25 +167,28 @@ void Bench::error(const std::string &message) {
     std::printf("ERROR cycle %" PRIu64 ": %s\n", cycle_, message.c_str());
 }
 
+// Move to the next edge of either clock. True at a rising edge of the
+// active one.
+bool Bench::step() {
+  bool core_edge = next_clk_ <= next_test_clk_;
+  if (core_edge) {
+    time_ = next_clk_;
+    next_clk_ += kClkHalf;
+    top_->clk = !top_->clk;
+  } else {
+    time_ = next_test_clk_;
+    next_test_clk_ += kTestClkHalf;
+    top_->test_clk = !top_->test_clk;
+  }
+  top_->eval();
+  return core_edge ? (top_->clk && !test_mode_) : (top_->test_clk && test_mode_);
+}
+
 // One cycle of the active clock: sample what the chip shows now, move to the
 // next rising edge (the other clock keeps running), then drive new inputs
 void Bench::tick() {
   sample();
-  for (;;) {
-    bool core_edge = next_clk_ <= next_test_clk_;
-    if (core_edge) {
-      time_ = next_clk_;
-      next_clk_ += kClkHalf;
-      top_->clk = !top_->clk;
-    } else {
-      time_ = next_test_clk_;
-      next_test_clk_ += kTestClkHalf;
-      top_->test_clk = !top_->test_clk;
-    }
-    top_->eval();
-    bool rose = core_edge ? (top_->clk && !test_mode_) : (top_->test_clk && test_mode_);
-    if (rose)
-      break;
+  while (!step()) {
   }
   cycle_++;
   drive();
@@ -563,6 +582,139 @@ void Bench::reset_alone(bool core, int settle) {
   drain(core ? "after a core-domain reset" : "after a coder-domain reset");
 }
 
+// A reset asserted in the first half of a cycle with cfg_ack, pix_ready and
+// out_valid high must lower all three before the next edge. The host then
+// holds the write it never saw acknowledged, and the chip takes it after the
+// release.
+void Bench::reset_in_acknowledge(const ResetPorts &reset) {
+  std::string where = std::string(reset.name) + (test_mode_ ? " (test mode)" : "");
+
+  // 32 results per pipeline, as many as the full pipeline has credits
+  std::fill(std::begin(config_.coef), std::end(config_.coef), 0u);
+  config_.coef[12] = 2;
+  config_.shift = 0;
+  config_.gain = 64;
+  config_.offset = 0;
+  config_.last_word = 1;
+  config_.last_row = 7;
+  config_.coder_mode[0] = size_.reduced ? 0 : 1;
+  write_registers();
+  wait_for_writes("configuration before a reset in an acknowledge cycle");
+
+  // A coder-domain reset keeps the pipelines' coefficients, so there the held
+  // write goes to the lane 0 mode, which the reduced coder does not have
+  bool mode = reset.coder && !reset.core && !size_.reduced;
+  uint16_t address = mode ? 0x600 : 0x00c;
+  uint32_t value = mode ? config_.coder_mode[0] : config_.coef[12];
+
+  // Stall the sink until every pipeline has spent its credits. The full merge
+  // then holds the whole frame and the coders are idle, so a mode write is
+  // legal. The next frame is held back, so every pipeline has room for it.
+  ready_rate_ = 0;
+  send_frames(1);
+  wait_for(
+      [this] {
+        for (int k = 0; k < size_.pipes; k++)
+          if ((top_->pipe_credits >> (8 * k)) & 0xff)
+            return false;
+        return size_.reduced || top_->coder_in_frame == 0;
+      },
+      kTimeout, "a frame held in the merge");
+  pixels_enabled_ = false;
+  send_frames(1);
+  ready_rate_ = 1;
+
+  // Repeat the write until its acknowledge rises while the merge sends. Each
+  // repeat writes the value the register already holds. The reduced
+  // pipelines hold one credit each, so there the frame is still in flight and
+  // a word leaves only every few cycles.
+  bool found = false;
+  for (int attempt = 0; attempt < 64 && !found; attempt++) {
+    write(address, value);
+    wait_for([this] { return write_state_ == 1 && top_->cfg_ack; }, kTimeout, "cfg_ack");
+    found = top_->out_valid && top_->out_ready && top_->pix_ready;
+    if (!found)
+      wait_for_writes("a write outside the acknowledge cycle");
+  }
+  if (!found) {
+    error("no cycle with cfg_ack, pix_ready and out_valid high for the " + where + " reset");
+    wait_for_writes("the write after a missed acknowledge cycle");
+    pixels_enabled_ = true;
+    ready_rate_ = 0.75;
+    drain("frames after a missed acknowledge cycle");
+    return;
+  }
+
+  // Offer a word to every pipeline that is ready for one
+  uint32_t offered = top_->pix_ready;
+  for (int k = 0; k < size_.pipes; k++)
+    if ((offered >> k) & 1) {
+      holding_[k] = true;
+      set_word(top_->pix_data, k, pixels_[k].front());
+    }
+  top_->pix_valid = offered;
+  top_->eval();
+
+  // Assert the reset a quarter period into the cycle
+  uint64_t at = time_ + (test_mode_ ? kTestClkHalf : kClkHalf) / 2;
+  while (std::min(next_clk_, next_test_clk_) < at)
+    step();
+  time_ = at;
+  if (reset.core)
+    top_->core_rst_n = 0;
+  if (reset.coder)
+    top_->coder_rst_n = 0;
+  top_->eval();
+  uint64_t asserted = cycle_;
+  acknowledge_resets_++;
+
+  int length = random(3, 8);
+  for (int edge = 1; edge <= length; edge++) {
+    std::string high;
+    if (top_->cfg_ack)
+      high += " cfg_ack";
+    if (top_->pix_ready)
+      high += " pix_ready";
+    if (top_->out_valid)
+      high += " out_valid";
+    if (!high.empty())
+      error(where + " asserted in cycle " + std::to_string(asserted) + ":" + high +
+            " high at edge " + std::to_string(edge) + " after it");
+    tick();
+  }
+
+  char text[160];
+  std::snprintf(text, sizeof text,
+                "the host saw cfg_ack for the write of 0x%03x and dropped it during the %s reset",
+                unsigned(address), where.c_str());
+  if (write_state_ != 1 || writes_.empty() || writes_.front().first != address)
+    error(text);
+  top_->core_rst_n = 1;
+  top_->coder_rst_n = 1;
+
+  // Own-domain registers return to their reset values, then the held write
+  if (reset.core) {
+    ChipConfig cleared;
+    std::memcpy(cleared.table, config_.table, sizeof cleared.table);
+    std::memcpy(cleared.coder_mode, config_.coder_mode, sizeof cleared.coder_mode);
+    config_ = cleared;
+  }
+  if (reset.coder)
+    std::fill(std::begin(config_.coder_mode), std::end(config_.coder_mode), 0u);
+  (mode ? config_.coder_mode[0] : config_.coef[12]) = value;
+
+  words_dropped_ += model_stream_reset(expected_, stream_);
+  for (int k = 0; k < size_.pipes; k++) {
+    pixels_[k].clear();
+    holding_[k] = false;
+  }
+  wait_for_writes("the held write after the reset");
+  pixels_enabled_ = true;
+  ready_rate_ = 0.75;
+  send_frames(2);
+  drain("frames after a reset in an acknowledge cycle");
+}
+
 int Bench::run() {
   // Power-up with both clocks running, then release both domains
   for (int n = 0; n < 20; n++)
@@ -624,6 +776,10 @@ int Bench::run() {
   send_frames(2);
   drain("after both resets");
 
+  // Each reset inside a cycle with cfg_ack, pix_ready and out_valid high
+  for (const ResetPorts &reset : kAcknowledgeResets)
+    reset_in_acknowledge(reset);
+
   // Test mode: test_clk drives everything and the divider is bypassed
   test_mode_ = true;
   top_->test_mode = 1;
@@ -632,6 +788,8 @@ int Bench::run() {
   send_frames(2);
   drain("frames in test mode");
   reset_alone(false, 20);
+  for (const ResetPorts &reset : kAcknowledgeResets)
+    reset_in_acknowledge(reset);
   test_mode_ = false;
   top_->test_mode = 0;
   for (int n = 0; n < 20; n++)
@@ -644,13 +802,13 @@ int Bench::run() {
               " frames queued, %" PRIu64 " words checked, %" PRIu64
               " expected words dropped by resets, %" PRIu64 " checked code words with several codes,"
               " up to %d symbols in flight at a reset, %d coder-domain resets with symbols in"
-              " flight, %" PRIu64 " first-cycle accesses, %" PRIu64
-              " frame numbers past the wrap, Rice codes with k = 10, 11 and held at the cap"
-              " %" PRIu64 " / %" PRIu64 " / %" PRIu64 ", %d errors\n",
+              " flight, %" PRIu64 " first-cycle accesses, %d resets inside an acknowledge cycle,"
+              " %" PRIu64 " frame numbers past the wrap, Rice codes with k = 10, 11 and held at the"
+              " cap %" PRIu64 " / %" PRIu64 " / %" PRIu64 ", %d errors\n",
               size_.pipes, size_.coders, int(size_.reduced), cycle_, frames_sent_, words_checked_,
               words_dropped_, packed_words_, most_in_flight_, coder_resets_in_flight_,
-              first_cycle_accesses_, wrapped_numbers_, rice_below_cap_, rice_at_cap_,
-              rice_held_at_cap_, errors_);
+              first_cycle_accesses_, acknowledge_resets_, wrapped_numbers_, rice_below_cap_,
+              rice_at_cap_, rice_held_at_cap_, errors_);
   if (coder_resets_in_flight_ == 0)
     error("no coder-domain reset hit symbols in flight");
   if (!size_.reduced && wrapped_numbers_ == 0)
