@@ -186,7 +186,7 @@ that covers each row. A row whose test does not exist yet says so.
      - Both mode SDCs set the kit's 320 ps cell limit on every pin. The baseline was rebuilt and the period set
        again by the test chip's formula.
      - a1 baseline rebuilt at 1090 ps (cross-partition setup met, chip worst slack -113.8 ps), then at 1140 ps in
-       the release run at f21413f (``runs/baseline-a1.md``: cross-partition setup met, chip worst slack -83.5 ps)
+       the release run at f21413f (``runs/baseline-a1-f21413f.md``: cross-partition setup met, chip worst slack -83.5 ps)
    * - D12
      - Export timed its pairs with ideal clocks, where OpenSTA clocks the partitions' own registers at 0 and takes
        each view's clock tree path delay off both ends, while the planner treats the slacks as timed from the

@@ -155,7 +155,7 @@ grown masters' configuration inputs are faster than before, and *d* in the perio
 specification fell from 797.0 to 737.6 ps. The period was set to 1090 ps from it, and the same routed baseline
 timed at 1090 ps by the judge read -83.6 ps (7.7 %). The run was stopped after its baseline, the SDCs changed, and
 `make full` started again in the same clone; the partitions were kept by their digests. The baseline at 1090 ps is
-in `runs/baseline-a1.md`. The clock transition violations of this baseline are at the top level (the test clock
+in `runs/baseline-a1-f21413f.md`. The clock transition violations of this baseline are at the top level (the test clock
 mux and its gates, the divider and the synchronisers) and at the first buffer inside four or five partitions,
 which the stock tree drives with slow edges (126.6 ps at `g_coder2.u_coder2/wire845/A`, slow corner). The
 partitions' own trees are now inside the limit.

@@ -1,6 +1,6 @@
 # a1 baseline at 1090 ps (58fb12a, superseded)
 
-This baseline is superseded by `runs/baseline-a1.md`, which adds a data transition limit to the top's SDCs and a
+This baseline is superseded by `runs/baseline-a1-f21413f.md`, which adds a data transition limit to the top's SDCs and a
 new period. It was built with `make ARRANGEMENT=a1 TOP_THREADS=6
 top-baseline judge-baseline` in a clone at commit 58fb12a, whose top flow adds two repair steps of the stock flow
 that the earlier baseline lacked (`runs/baseline-a1-6930de4.md`, now superseded):
@@ -16,7 +16,7 @@ The four figures files are in `runs/baseline-a1-58fb12a/`, copied unchanged from
 at ca75538 (`runs/trunk-a1-ca75538.md`) rebuilt this baseline from a clean clone, partitions included, and every stage
 database up to the routed top came out byte for byte the same, as did the judged figures.
 
-The placement picture of this top was replaced by the one in `runs/baseline-a1.md`. It showed partitions hatched with their
+The placement picture of this top was replaced by the one in `runs/baseline-a1-f21413f.md`. It showed partitions hatched with their
 orientation, memory keep-outs in red, clock entry pins in purple, the stock tree's buffers in orange and the other
 top-level cells in green. The chip has 119,867 cells and 26 memories as before (`runs/baseline-a1-6930de4.md`).
 

@@ -1,6 +1,6 @@
 # a1 baseline at 1090 ps, without repair on the global routes (superseded)
 
-This baseline was superseded by the one in `runs/baseline-a1.md`, whose routing stage adds the stock flow's repair on
+This baseline was superseded by the one in `runs/baseline-a1-f21413f.md`, whose routing stage adds the stock flow's repair on
 the global routes and its antenna repair. The trunk runs of `runs/trunk-a1-9a4133b.md` were judged against this one.
 It was built by `make full ARRANGEMENT=a1 TOP_THREADS=8` in
 a clean clone at commit 6930de4, whose sources and settings are frozen for it: the grown masters of 3c919f6

@@ -5,7 +5,7 @@ folder, in 3009 s (50.2 minutes): the planner, the three masters side by side, t
 and its judge. It ran without `KCTS_ALLOW_UNEXPLAINED`, and the trunk stage went through because no row of the
 latency report is unexplained. A CI rehearsal at 1228b4a ran beside its first 13 minutes and passed in 786 s. The
 baseline came out as the same database as the frozen one (MD5 7e154a61), with the figures of
-`runs/baseline-a1.md`. The routed trunk database is the same file (MD5 44f2a504) as the one that the working
+`runs/baseline-a1-f21413f.md`. The routed trunk database is the same file (MD5 44f2a504) as the one that the working
 checkout routed from the same change list at 6bdc226, on which the layout checks below ran. The figures files and
 bars were kept in `runs/trunk-a1/`, copied unchanged from the clone's `build/judge/a1`; that folder now holds the files of the run at e6a7cf0.
 

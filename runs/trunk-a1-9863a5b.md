@@ -2,7 +2,7 @@
 
 `make full ARRANGEMENT=a1 TOP_THREADS=8` ran in one piece in a clean clone at commit 9863a5b in 3336 s, started
 with `KCTS_ALLOW_UNEXPLAINED=1`. It rebuilt the partitions, the placed top and the baseline byte for byte as the
-release run at f21413f (`runs/trunk-a1-f21413f.md`, `runs/baseline-a1.md`). Against f21413f it adds the menu rule for pad
+release run at f21413f (`runs/trunk-a1-f21413f.md`, `runs/baseline-a1-f21413f.md`). Against f21413f it adds the menu rule for pad
 chains and export's clock tree path correction of its pairs. Figures and bars are in `runs/trunk-a1-9863a5b/`.
 
 ![a1 trunk placement at 9863a5b](trunk-a1-9863a5b-placement.png)

@@ -4,7 +4,7 @@ These runs were judged against the baseline of `runs/baseline-a1-6930de4.md`, wh
 on the global routes. The trunk of the release is in `runs/trunk-a1.md` (the release run).
 
 The trunk was first built by the same `make full ARRANGEMENT=a1 TOP_THREADS=8` run as the frozen baseline of
-`runs/baseline-a1.md`, in a clean clone at commit 6930de4: the top flow's trunk stages (`kcts::export`, `kcts-plan`
+`runs/baseline-a1-f21413f.md`, in a clean clone at commit 6930de4: the top flow's trunk stages (`kcts::export`, `kcts-plan`
 and `kcts::replay` in flow/top/cts_trunk.sh), then the same single-corner repair rounds, routing and extraction as
 the baseline, and the judge. The settings file was derived by the flow from the baseline's judged figures, so the
 plan aimed at 70 % of the baseline's skew and at most 105 % of its insertion delay. The second run, at commit

@@ -7,7 +7,7 @@ of the shapes at each pin and leaves no row of the latency report unexplained.
 folder, in 3247 s (54.1 minutes): the planner, the three masters side by side, the baseline, its judge, the trunk
 and its judge. It was started with `KCTS_ALLOW_UNEXPLAINED=1`, so that the report's unexplained rows would not stop
 it before routing and the judge. A CI rehearsal at 517bca9, whose code is that of cb29f3c, ran beside it and passed
-in 971 s. The baseline came out as the same database, with the figures of `runs/baseline-a1.md` (its figures files
+in 971 s. The baseline came out as the same database, with the figures of `runs/baseline-a1-f21413f.md` (its figures files
 differ only in their input paths and digests), and the routed trunk database is the same file as the one that the
 layout checks below ran on (MD5 704d884c for both). The figures files and bars are in `runs/trunk-a1-cb29f3c/`, copied
 unchanged from the clone's `build/judge/a1`.

@@ -4,7 +4,7 @@
 folder, in 2932 s (48.9 minutes): the planner, the three masters side by side, the baseline, its judge, the trunk
 and its judge. It ran without `KCTS_ALLOW_UNEXPLAINED`, and the trunk stage went through because no row of the
 latency report is unexplained. A CI rehearsal at d828bb7 ran beside its first 13 minutes and passed in 782 s. The
-baseline came out as the same database, with the figures of `runs/baseline-a1.md`, and the routed trunk database
+baseline came out as the same database, with the figures of `runs/baseline-a1-f21413f.md`, and the routed trunk database
 is the same file as the one that the layout checks below ran on (MD5 5922d691 for both). The figures files and
 bars are in `runs/trunk-a1-d828bb7/`, copied unchanged from the clone's `build/judge/a1`.
 

@@ -5,7 +5,7 @@ folder, in 3463 s (57.7 minutes): the planner, the three masters side by side, t
 and its judge. It was started with `KCTS_ALLOW_UNEXPLAINED=1` so that an unexplained row of the latency report
 would not stop it before the judge, and the report has one. A CI rehearsal ran beside it for its first 15 minutes.
 The figures files and bars are in `runs/trunk-a1-f21413f/`, copied unchanged from `build/judge/a1`. The baseline it built
-is recorded in `runs/baseline-a1.md`.
+is recorded in `runs/baseline-a1-f21413f.md`.
 
 ![a1 trunk placement](trunk-a1-f21413f-placement.png)
 
@@ -54,7 +54,7 @@ at a launch input to 37.9 ps).
 
 The setup TNS miss came from a pipeline edge net into `g_pipe2` at 1.39 ns of slew, which the partitions' views
 hid from repair and from the planner. The top SDCs now set the kit's 320 ps cell limit on every pin, which made
-the baseline's cross-partition setup clean and moved the period to 1140 ps (`runs/baseline-a1.md`).
+the baseline's cross-partition setup clean and moved the period to 1140 ps (`runs/baseline-a1-f21413f.md`).
 
 The fixes were first run together on the baseline rebuilt at 1090 ps (b969e39, not frozen), where the trunk also
 met 32 of 32 bars with a worst clock slew of 55.8 ps. That run is not recorded further.

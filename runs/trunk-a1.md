@@ -5,7 +5,7 @@ folder on a newly set up machine, in 3583 s (59.7 minutes): the planner, the thr
 baseline, its judge, the trunk and its judge. A CI rehearsal at the same commit ran beside its first 17 minutes and
 passed in 1023 s, which slowed the masters (25.7 minutes against 17 at 1228b4a). The run used no
 `KCTS_ALLOW_UNEXPLAINED`, and the trunk stage went through because no row of the latency report is unexplained. The
-baseline came out as the same database as the frozen one (MD5 7e154a61), with the figures of `runs/baseline-a1.md`.
+baseline came out as the same database as the frozen one (MD5 7e154a61), with the figures of `runs/baseline-a1-f21413f.md`.
 The figures files and bars are in `runs/trunk-a1/`, copied unchanged from the clone's `build/judge/a1`. The run
 before it, at 1228b4a, is in `runs/trunk-a1-1228b4a.md`.
 
