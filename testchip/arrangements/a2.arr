@@ -8,8 +8,8 @@ parameter NCODER 3
 
 # Core period in ps, set from this arrangement's own baseline and from the
 # baseline after the netlist drop (test chip specification, Period)
-period 1420
-drop_period 1360
+period 1480
+drop_period 1410
 
 channel 20
 margin 20
