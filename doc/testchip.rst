@@ -580,16 +580,16 @@ target divided by its ratio, and a count within 2 % of it is taken as met.
 ========= ========= ================ ====== ================= =========== ===========
 master    cells     placed target    ratio  synthesis target  difference  reduced
 ========= ========= ================ ====== ================= =========== ===========
-imgpipe   14,781    about 15,000     1.024  14,650            +0.9 %      3,108
-entcoder  11,802    about 12,000     1.024  11,700            +0.9 %      3,046
-strmerge  9,014     about 10,000     1.118  8,950             +0.7 %      5,654
+imgpipe   14,520    about 15,000     1.024  14,650            -0.9 %      3,049
+entcoder  11,777    about 12,000     1.024  11,700            +0.7 %      3,058
+strmerge  9,001     about 10,000     1.118  8,950             +0.6 %      5,398
 ========= ========= ================ ====== ================= =========== ===========
 
 The ratios were measured before the gain and offset stage, the coder modes and
-the frame number were added. Hardened again, the grown masters have 15,212
-(``imgpipe``), 11,918 (``entcoder``) and 9,848 (``strmerge``) cells as placed,
-ratios of 1.029, 1.010 and 1.093, so the chip in a1 has 118,368 cells in its
-partitions and 26 memories.
+the frame number were added. Hardened from the current RTL, the masters have
+14,963 (``imgpipe``), 11,910 (``entcoder``) and 9,970 (``strmerge``) cells as
+placed, ratios of 1.031, 1.011 and 1.108, so the chip in a1 has 117,462 cells
+in its partitions and 26 memories.
 
 They come from ``make rtl-count``, which runs the stock synthesis step once per
 master and configuration in ``build/rtl/count/MASTER-SIZE``::
@@ -636,7 +636,7 @@ gives the words checked on the input's merge lane and the number of single
 resets of each domain that found symbols of its pipeline in flight, and the
 run fails if any of the three is zero. In a2 with seed 1, for example::
 
-   coder 0 input 1 (pipeline 3, lane 4): 4948 words checked, in flight at 4 core-domain and 5 coder-domain resets
+   coder 0 input 1 (pipeline 3, lane 4): 5024 words checked, in flight at 4 core-domain and 5 coder-domain resets
 
 One run goes through these phases in order:
 
@@ -904,63 +904,65 @@ drop, 3 in the full coder). Every group of clock pins ends up later:
    ================ ====== ============ ============ ============ ============
    group            pins   full, slow   drop, slow   full, fast   drop, fast
    ================ ====== ============ ============ ============ ============
-   memories         2      176.4 ps     239.8 ps     104.2 ps     139.2 ps
-   FIFO registers   1,120  212.0 ps     225.0 ps     122.8 ps     130.4 ps
-   other registers  796    199.8 ps     219.7 ps     116.7 ps     128.4 ps
+   memories         2      176.2 ps     239.3 ps     104.1 ps     139.1 ps
+   FIFO registers   1,120  198.8 ps     223.6 ps     116.3 ps     129.7 ps
+   other registers  796    198.6 ps     221.7 ps     116.2 ps     129.6 ps
    ================ ====== ============ ============ ============ ============
 
-The latency tables below compare the sink mean of the two builds. The drop was hardened with
-``make part-drop-entcoder`` on top of commit 02802e3, against the full coder as hardened from the current sources
-(its layout stamp matches them, and its figures are those of the third full-size partition run). The drop's sweep
-starts 0.3 ps lower at the slow corner and 0.1 ps lower at the fast corner, because it starts at the sharpest slew
-of any clock buffer inside the master. Its entry capacitance is 1.296 fF against 1.216 fF (slow corner). The mean
-moves by 15.8 ps (rising) and 19.2 ps (falling) at the slow corner and by 9.3 ps at the fast
-corner, well above the trunk's balance tolerance of 3 ps at both.
+The latency tables below compare the sink mean of the two builds. The drop was hardened with ``make part-drop``
+at commit 4398d92, against the full coder of the same commit, and both were built in a clean clone by
+``make part-full`` and ``make part-drop``. The full coder's figures are those of the fourth full-size partition
+run. The drop's sweep starts 0.3 ps lower at the slow corner and 0.1 ps lower at the fast corner, because it
+starts at the sharpest slew of any clock buffer inside the master. Its entry capacitance is 1.362 fF against
+1.429 fF (slow corner). The mean moves by 24.0 ps (rising) and 27.7 ps (falling) at the slow corner and by 13.4 ps
+at the fast corner, well above the trunk's balance tolerance of 3 ps at both.
 
 .. table:: Sink mean of the latency tables, full coder against the drop
 
    ====== ============ ============ ============ ======== ============ ============ ========
    corner entry slew   rise, full   rise, drop   shift    fall, full   fall, drop   shift
    ====== ============ ============ ============ ======== ============ ============ ========
-   slow   5.5 / 5.2    202.75 ps    218.58 ps    +15.83   218.40 ps    237.59 ps    +19.19
-   slow   19.1 / 18.9  206.68 ps    222.53 ps    +15.85   222.47 ps    241.69 ps    +19.22
-   slow   32.8 / 32.6  209.88 ps    225.71 ps    +15.83   226.40 ps    245.62 ps    +19.22
-   slow   46.4 / 46.3  212.48 ps    228.32 ps    +15.84   229.70 ps    248.96 ps    +19.26
-   slow   60 / 60      214.53 ps    230.36 ps    +15.83   232.40 ps    251.69 ps    +19.29
-   fast   3.0 / 2.9    116.81 ps    126.13 ps    +9.32    119.36 ps    128.76 ps    +9.40
-   fast   17.3 / 17.1  119.78 ps    129.08 ps    +9.30    123.11 ps    132.47 ps    +9.36
-   fast   31.5 / 31.4  121.56 ps    130.87 ps    +9.31    125.90 ps    135.29 ps    +9.39
-   fast   45.8 / 45.7  122.95 ps    132.25 ps    +9.30    128.28 ps    137.65 ps    +9.37
-   fast   60 / 60      124.00 ps    133.28 ps    +9.28    130.27 ps    139.63 ps    +9.36
+   slow   5.5 / 5.2    194.56 ps    218.56 ps    +24.00   210.15 ps    237.82 ps    +27.67
+   slow   19.1 / 18.9  198.49 ps    222.53 ps    +24.04   214.23 ps    241.92 ps    +27.69
+   slow   32.7 / 32.6  201.66 ps    225.73 ps    +24.07   218.12 ps    245.86 ps    +27.74
+   slow   46.4 / 46.3  204.28 ps    228.34 ps    +24.06   221.44 ps    249.18 ps    +27.74
+   slow   60 / 60      206.33 ps    230.39 ps    +24.06   224.15 ps    251.91 ps    +27.76
+   fast   3.0 / 2.9    112.84 ps    126.21 ps    +13.37   115.42 ps    128.85 ps    +13.43
+   fast   17.2 / 17.1  115.79 ps    129.16 ps    +13.37   119.15 ps    132.57 ps    +13.42
+   fast   31.5 / 31.4  117.58 ps    130.95 ps    +13.37   121.96 ps    135.37 ps    +13.41
+   fast   45.7 / 45.7  118.96 ps    132.32 ps    +13.36   124.32 ps    137.73 ps    +13.41
+   fast   60 / 60      120.02 ps    133.35 ps    +13.33   126.32 ps    139.71 ps    +13.39
    ====== ============ ============ ============ ======== ============ ============ ========
 
-The window narrows as it moves. With the rising edge at the second slew the slow corner's sinks lie between
-174.9 and 229.5 ps in the full coder and between 210.5 and 240.1 ps in the drop, and the fast corner's between
-102.0 and 131.9 ps and between 122.4 and 139.1 ps.
+The window widens as it moves. With the rising edge at the second slew the slow corner's sinks lie between
+174.6 and 202.8 ps in the full coder and between 191.9 and 252.7 ps in the drop, and the fast corner's between
+101.6 and 119.5 ps and between 111.2 and 146.4 ps. The drop's 22 latest registers (the configuration port's address
+and upper data bits and the input registers of input 0) lie behind buffers that the repair of long clock nets added
+after the tree, which placed 13 such buffers in the drop and 3 in the full coder.
 
 The abstracts (``views/entcoder.lef``) of the two builds are identical byte for byte, outline and pins included.
-The drop's own figures are close to the full coder's:
+Both builds meet timing at both corners, but the drop has about half the full coder's setup slack at the slow
+corner. In both builds the worst setup path runs from ``link_rst_n`` into the write logic of a FIFO.
 
 .. table:: Figures of the two builds, timed on their extracted parasitics
 
    ========================================= ===================== =====================
    figure                                    full                  drop
    ========================================= ===================== =====================
-   cells after synthesis                     11,802                12,024
-   hold buffers, delay buffers               379, 3                423, 11
-   slow setup WNS / TNS                      +104.5 / 0 ps         +104.0 / 0 ps
-   slow hold WNS                             +33.6 ps              +29.0 ps
-   fast setup WNS                            +289.6 ps             +296.5 ps
-   fast hold WNS                             +12.2 ps              +11.7 ps
-   insertion delay, slow (min / mean / max)  175.2 / 206.9 / 229.7 210.8 / 222.8 / 240.4
-   insertion delay, fast (min / mean / max)  102.5 / 120.2 / 132.4 122.9 / 129.6 / 139.6
-   worst clock pin slew, slow                50.1 ps               36.7 ps
+   cells after synthesis                     11,777                11,977
+   hold buffers, delay buffers               372, 3                500, 11
+   slow setup WNS / TNS                      +113.0 / 0 ps         +54.2 / 0 ps
+   slow hold WNS                             +34.3 ps              +33.0 ps
+   fast setup WNS                            +295.7 ps             +281.3 ps
+   fast hold WNS                             +11.5 ps              +12.4 ps
+   insertion delay, slow (min / mean / max)  174.8 / 198.7 / 203.0 192.2 / 222.8 / 253.0
+   insertion delay, fast (min / mean / max)  102.0 / 116.3 / 120.0 111.7 / 129.6 / 146.8
+   worst clock pin slew, slow                51.6 ps               36.6 ps
    routing violations                        0                     0
    ========================================= ===================== =====================
 
-The drop's ORFS flow took 24.8 minutes on four threads.
+The drop's ORFS flow took 25.7 minutes on three threads, while the full masters were built beside it.
 
-The partition flow does not check data transitions against the kit's 320 ps cell limit, and both builds have pins
-above it. In the drop one data net of fanout 86, driven by an INVx11, is above it at 24 pins (up to 337.4 ps) at the slow corner and 25 pins (up to 342.9 ps) at
-the fast corner, and the full coder has 12 pins above it (up to 328.9 ps) at the fast corner. No clock pin is
-affected.
+The partition flow does not check data transitions against the kit's 320 ps cell limit, but no pin of either build
+is above it. The slowest data transition is 283.8 ps in the full coder and 228.1 ps in the drop at the slow corner,
+and 283.7 and 205.0 ps at the fast corner.

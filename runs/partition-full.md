@@ -137,3 +137,115 @@ ps.
   release than the SS one and lacks some timing groups (XOR, XNOR and half adder cells).
 - strmerge needs SLVT and LVT logic at this period, so flat timing of the chip must load those Liberty files too.
   The coder's accumulator (1.82 ns of 2 ns) and the merge's CRC and pointers are the RTL's deepest paths.
+
+## Fourth run: port handshakes with asynchronous clears
+
+Commit 4398d92 makes every port handshake and acknowledge register of the masters clear asynchronously on its
+partition reset, `cfg_ack` and `valid_q` on `rst_n` and the stream ports' handshake registers on `link_rst_n`.
+Before, a reset asserted inside a cycle with `cfg_ack`, `pix_ready` or `out_valid` high reached them only at the
+next rising edge, so the host saw an acknowledge for a write that the same edge's synchronous reset discarded.
+The netlists change, so the three masters, their views and their latency tables were built again. The full-size
+flow is that of the third run, since `flow/partition` has changed since then only for drops and reduced masters.
+The run was made by `make part-full` and `make part-drop` in a clean clone at 4398d92, with `PART_CORES=4` for the
+three masters side by side and 3 for the coder drop, which was started while the masters ran (see the drop's
+record for its figures).
+
+| | imgpipe 3c919f6 | imgpipe 4398d92 | entcoder 3c919f6 | entcoder 4398d92 | strmerge 3c919f6 | strmerge 4398d92 |
+|---|---|---|---|---|---|---|
+| cells as placed (no fill, tap or decap) | 15,212 | 14,963 | 11,918 | 11,910 | 9,848 | 9,970 |
+| clock buffers from the tree builder | 233 | 233 | 246 | 248 | 202 | 206 |
+| clock-wire buffers, driver resizes | 9, 7 | 9, 7 | 4, 0 | 3, 0 | 3, 5 | 4, 4 |
+| hold buffers | 441 | 445 | 379 | 372 | 543 | 572 |
+| slow setup WNS / TNS | +23.2 / 0 ps | +31.6 / 0 ps | +104.5 / 0 ps | +113.0 / 0 ps | +25.8 / 0 ps | +21.6 / 0 ps |
+| slow hold WNS | +22.3 ps | +34.8 ps | +33.6 ps | +34.3 ps | +33.3 ps | +35.3 ps |
+| fast setup WNS | +219.0 ps | +212.0 ps | +289.6 ps | +295.7 ps | +263.1 ps | +280.1 ps |
+| fast hold WNS | +8.9 ps | +12.4 ps | +12.2 ps | +11.5 ps | +16.7 ps | +13.8 ps |
+| insertion delay, slow (min / mean / max) | 253.5 / 304.7 / 321.9 ps | 252.6 / 296.0 / 314.6 ps | 175.2 / 206.9 / 229.7 ps | 174.8 / 198.7 / 203.0 ps | 203.4 / 228.7 / 234.2 ps | 201.9 / 228.0 / 252.8 ps |
+| insertion delay, fast (min / mean / max) | 140.7 / 161.6 / 171.8 ps | 140.6 / 158.0 / 167.7 ps | 102.5 / 120.2 / 132.4 ps | 102.0 / 116.3 / 120.0 ps | 109.2 / 125.2 / 128.4 ps | 109.7 / 125.3 / 139.6 ps |
+| clock pins | 1995 | 1995 | 1918 | 1918 | 1471 | 1471 |
+| whole ORFS flow | 29.0 min | 19.1 min | 28.9 min | 19.2 min | 29.6 min | 20.4 min |
+| of it, detailed routing | 19.2 min | 12.4 min | 20.3 min | 13.1 min | 17.1 min | 11.4 min |
+| detailed routing violations | 0 | 0 | 0 | 0 | 0 | 0 |
+
+The cells are counted by `flow/top/counts.tcl` on `6_final.odb`, as `make top-counts` does. The tree builder's
+buffers are the instances it named `clkbuf_` in the final database, which are the sum of its CTS-0018 lines plus
+the buffer that splits the register tree from the memories (232, 247 and 205 without it). Its latency balancing
+buffers (3, 3 and 4) and dummy loads are not counted. The third run's record does not say which of the two counts
+it gave, so that row compares only to within a buffer. Clock-wire buffers (RSZ-0048) and driver resizes (the
+`clock slews` lines) are read from `4_1_cts.log`. Hold buffers are the sum of the flow's RSZ-0032 lines (440, 372
+and 571 after the tree, 5, 0 and 1 at global routing), which equals the count of hold buffers in `6_final.v`. The
+second run's record quotes 387 from the tree stage against 392 in its table, so the totals are compared.
+Timing, insertion delay and clock pins are those of `views/MASTER_CORNER.rpt`, the flow time that of
+`views/times.txt`, and detailed routing the `5_2_route` line of the flow's elapsed table. The last DRT-0199 line
+of every partition reads `Number of violations = 0` and every `5_route_drc.rpt` is empty.
+
+Timing is met at both corners. Only 10, 8 and 20 flops gained a clear, but imgpipe placed 249 cells fewer. A
+scratch synthesis of the RTL before and after 4398d92, with this flow and the installed tools, gives 14,781 and
+14,520 cells for imgpipe, and the later count is the build's exactly. The fall therefore comes from ABC mapping the
+whole netlist anew. The coder and the merge synthesize 25 and 23 cells fewer, yet the merge placed 122 cells more,
+so repair added more there this time (29 of them hold buffers). With four of each master and one merge (a1) the
+partitions hold 117,462 cells (118,368 before), and with six, three and one (a2) 135,478 (136,874 before).
+
+The trees were built again on the new placements, and the windows moved more than the means. At the slow corner
+the coder's spread fell from 55 to 28 ps, while the merge's grew from 31 to 51 ps, because about 210 of its
+registers (frame words, CRCs and `out_data` among them) now arrive at 250 to 253 ps. The means moved by 9 ps at
+most, the window edges by up to 27 ps. Fast-corner hold is 11.5 to 13.8 ps after repair to 15 ps.
+
+### Recovery and removal
+
+The clears are timed from the reset ports. The partition SDCs give both resets an outside delay from the registers'
+mean clock arrival, 400 ps in imgpipe and strmerge and 1400 ps of the coder's 2000 ps, with a minimum of 0. We
+timed each master at each corner in an OpenSTA 3.1 session of its own, loading the routed netlist, its SPEF, the
+partition SDC and the corner's Liberty as `views.tcl` does. The sessions give the views' setup and hold WNS to
+0.1 ps. OpenSTA times recovery and removal by default here, because `sta_recovery_removal_checks_enabled` is 1 at
+the start of a session, and with it set to 0 the `asynchronous` path group is empty. Every clear (RESETN) pin is an
+endpoint of that group, and none fails.
+
+| | imgpipe | entcoder | strmerge |
+|---|---|---|---|
+| flops with an asynchronous clear | 10 DFFASRHQNx1_ASAP7_75t_R | 8 DFFASRHQNx1_ASAP7_75t_L | 20 DFFASRHQNx1_ASAP7_75t_R |
+| RESETN endpoints timed | 10 of 10 | 8 of 8 | 20 of 20 |
+| recovery WNS, slow / fast | +384.3 / +482.1 ps | +288.6 / +414.4 ps | +279.6 / +400.5 ps |
+| removal WNS, slow / fast | +48.2 / +20.7 ps | +41.2 / +18.2 ps | +49.2 / +21.5 ps |
+| failing endpoints | 0 | 0 | 0 |
+
+Each flop's SETN is tied high by a TIEHI of its own, which are the 10, 8 and 20 tie cells of the final report, so
+SETN has no check. Removal at the fast corner is the tightest, at `u_cfg.valid_q` in imgpipe and strmerge and at
+`in_toggle_q[1]` in the coder:
+
+    Endpoint: in_toggle_q[1]$_DFF_PN0_ (removal check against rising-edge clock clk)
+                  18.38  144.40   library removal time
+                          18.16   slack (MET)
+
+Loaded with ORFS's `6_final.sdc` instead, whose reference register was picked at the tree stage, the worst figures
+move by 8.2 ps at most and none fails. With both resets' outside delay raised to 95 % of the period, imgpipe's slow
+session reports all 10 clears failing recovery (-165.7 ps), so the check does fail on a bad budget.
+
+### Latency tables
+
+The planner reads the sink windows of `views/MASTER_slow.json` and `_fast.json` (min / mean / max over the 1995,
+1918 and 1471 clock pins at each of five entry slews). At the SDC's 20 ps entry slew the rising window interpolated
+from a table equals the insertion delay of the views to 0.2 ps, so the table above compares the new tables with
+the third run's. The earlier builds' tables themselves were not kept or recorded.
+
+| sink window (min / mean / max) | imgpipe | entcoder | strmerge |
+|---|---|---|---|
+| sharpest entry slew, slow / fast | 6.3 / 3.3 ps | 5.5 / 3.0 ps | 5.7 / 3.1 ps |
+| slow, rise at the sharpest slew | 247.5 / 291.0 / 309.6 ps | 170.7 / 194.6 / 198.9 ps | 198.7 / 224.8 / 249.6 ps |
+| slow, rise at 60 ps | 264.7 / 308.1 / 326.7 ps | 182.4 / 206.3 / 210.6 ps | 207.3 / 233.3 / 258.1 ps |
+| slow, fall at the sharpest slew | 284.7 / 320.4 / 339.4 ps | 188.5 / 210.2 / 214.6 ps | 222.3 / 248.6 / 274.1 ps |
+| slow, fall at 60 ps | 302.6 / 338.3 / 357.3 ps | 202.5 / 224.2 / 228.6 ps | 234.4 / 260.6 / 286.2 ps |
+| fast, rise at the sharpest slew | 135.8 / 153.2 / 162.9 ps | 98.6 / 112.8 / 116.6 ps | 107.1 / 122.7 / 137.0 ps |
+| fast, rise at 60 ps | 147.0 / 164.3 / 174.1 ps | 105.8 / 120.0 / 123.8 ps | 112.7 / 128.4 / 142.6 ps |
+| fast, fall at the sharpest slew | 141.0 / 158.1 / 169.5 ps | 100.5 / 115.4 / 119.5 ps | 110.6 / 126.7 / 141.4 ps |
+| fast, fall at 60 ps | 154.9 / 172.0 / 183.5 ps | 111.4 / 126.3 / 130.4 ps | 120.5 / 136.6 / 151.3 ps |
+
+Over the sweep the rising mean grows at the slow corner by 17.1 ps in imgpipe (20 ps in the second run), 11.8 ps in
+the coder and 8.6 ps in the merge.
+
+### Not checked
+
+- The reset paths outside the partitions, from the top's reset synchronizers to the partition pins, were not
+  looked at on their own. The recovery and removal figures above hold within the partition SDCs' reset budgets.
+- The reduced masters, which 4398d92 changes as well, are hardened to global routing by CI only. LVS, KLayout DRC
+  and IR drop of the partitions were not run, as before.
