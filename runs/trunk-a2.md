@@ -1,7 +1,7 @@
 # Trunk on a2
 
 The trunk was planned, replayed, routed and judged in a working checkout against the frozen a2 baselines of
-`runs/baseline-a2.md`, with the planner of 3d73a35 and replay with the `route_resistance` walk cause of the commit
+`runs/baseline-a2-b67ce66.md`, with the planner of 3d73a35 and replay with the `route_resistance` walk cause of the commit
 that adds this record. Settings came from the baselines by `flow/top/settings.tcl`: skew targets of 179.1 / 92.4 /
 83.3 / 58.7 ps (70 % of the lower baseline skew), insertion caps of 1011.9 / 547.4 / 803.3 / 456.7 ps, tolerance
 3 ps, entry slew window 20 to 45 ps. No setting or planner constant was chosen for a2. The figures files are in
