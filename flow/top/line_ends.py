@@ -226,6 +226,10 @@ def candidates(pair):
             others = [polygon.bbox() for polygon in ((metal - wire) & db.Region(ahead)).each()]
             gaps.append(min((abs((box.left if direction > 0 else box.right) - end) for box in others), default=4 * run))
         first = max(0, min(needed, (gaps[0] - gaps[1] + needed) // 2))
+
+        # Both new tips must stay on the kit's 1 nm manufacturing grid, which
+        # is four GDS units, so an odd split goes to the second end.
+        first -= first % round(0.001 / layout.dbu)
         lengths = (first, needed - first)
         if all(0 < length < gap for length, gap in zip(lengths, gaps)):
             boxes = [db.Box(end, section.bottom, end + direction * length, section.top)
