@@ -6,7 +6,7 @@ clean clone at commit f21413f, the release run of `runs/trunk-a1-f21413f.md`, pa
 are in `runs/baseline-a1-f21413f/`, copied unchanged from `build/judge/a1/baseline`. The masters came out byte for byte as
 in the session's first build of them and with the figures of `runs/partition-full.md` (SPEF files differ only in
 their date).
-The runs at cb29f3c (`runs/trunk-a1-cb29f3c.md`), d828bb7 (`runs/trunk-a1-d828bb7.md`), 1228b4a (`runs/trunk-a1-1228b4a.md`) and e6a7cf0 (`runs/trunk-a1.md`) built it again from clean clones: the same `final.odb` and the
+The runs at cb29f3c (`runs/trunk-a1-cb29f3c.md`), d828bb7 (`runs/trunk-a1-d828bb7.md`), 1228b4a (`runs/trunk-a1-1228b4a.md`) and e6a7cf0 (`runs/trunk-a1-e6a7cf0.md`) built it again from clean clones: the same `final.odb` and the
 same four figures files apart from their input paths and digests.
 
 Two things changed since the 1090 ps baseline of 58fb12a (`runs/baseline-a1-58fb12a.md`, now superseded):

@@ -86,7 +86,7 @@ pipelines and the merge, and the coders' divided clock 45 ps earlier. The worst 
 and a coder, so the baseline's skew ends 26 ps higher at slow. Repair after the tree then inserted 71 hold buffers
 at fast func in the baseline and 195 in stockwires, which follows from the different trees. The same split shows
 on a1 (`clk_div` 8 against 7, `clk_root` 2 against 5 delay buffers), where the baseline's func skew is 329.0 / 194.3
-ps against stockwires' 246.4 / 149.5 (`runs/stockwires-a1/`).
+ps against stockwires' 246.4 / 149.5 (`runs/stockwires-a1-3d73a35/`).
 
 ## Worst clock slew
 

@@ -20,7 +20,7 @@ against the frozen baseline's figures.
 | entries planned to 85 % of the window's top | planner only | the plan put `g_coder1` 14.9 ps early (`corner_conflict`), since its 113 um edge could not be padded within 38 ps of slew; not routed |
 
 The driver-model fix of 67381c7 is not one of these trials, but it changed the plan and so the chip. Its trial
-run, with the same procedure, gave the same figures as the release run at e6a7cf0 (`runs/trunk-a1.md`), which
+run, with the same procedure, gave the same figures as the release run at e6a7cf0 (`runs/trunk-a1-e6a7cf0.md`), which
 met every accuracy target: all 72 entry rows within 5 ps of replay and within 10 ps of the chip, and 32 of 32 bars
 (skew 40.9 / 28.2 / 40.9 / 28.2 ps). `g_coder2` now reads 44.3 ps on the chip with 28.1 ps
 planned, but `g_coder1`, planned at 43.4 ps behind a 113 um wire, reads 51.0 ps:

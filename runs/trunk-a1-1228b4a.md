@@ -1,4 +1,4 @@
-# a1 release run at 1228b4a (superseded by the run at e6a7cf0 in runs/trunk-a1.md)
+# a1 release run at 1228b4a (superseded by the run at e6a7cf0 in runs/trunk-a1-e6a7cf0.md)
 
 `make full ARRANGEMENT=a1 TOP_THREADS=8` ran in one piece in a clean clone at commit 1228b4a, with an empty build
 folder, in 3009 s (50.2 minutes): the planner, the three masters side by side, the baseline, its judge, the trunk
@@ -7,9 +7,9 @@ latency report is unexplained. A CI rehearsal at 1228b4a ran beside its first 13
 baseline came out as the same database as the frozen one (MD5 7e154a61), with the figures of
 `runs/baseline-a1-f21413f.md`. The routed trunk database is the same file (MD5 44f2a504) as the one that the working
 checkout routed from the same change list at 6bdc226, on which the layout checks below ran. The figures files and
-bars were kept in `runs/trunk-a1/`, copied unchanged from the clone's `build/judge/a1`; that folder now holds the files of the run at e6a7cf0.
+bars were kept in `runs/trunk-a1-e6a7cf0/`, copied unchanged from the clone's `build/judge/a1`; that folder now holds the files of the run at e6a7cf0.
 
-![a1 trunk placement](trunk-a1-placement.png)
+![a1 trunk placement](trunk-a1-e6a7cf0-placement.png)
 
 The picture (`make top-picture ARRANGEMENT=a1 PICTURE_FLOW=trunk`) shows the trunk's cells in orange and the other
 top-level cells in green. The trunk has 60 cells (10.2 um2) on 64 nets, 1,749.9 um of planned wire and 1,742.5 um

@@ -1,7 +1,7 @@
 # Trunk on a1 at 1090 ps, against the 6930de4 baseline (superseded)
 
 These runs were judged against the baseline of `runs/baseline-a1-6930de4.md`, which lacked the stock flow's repair
-on the global routes. The trunk of the release is in `runs/trunk-a1.md` (the release run).
+on the global routes. The trunk of the release is in `runs/trunk-a1-e6a7cf0.md` (the release run).
 
 The trunk was first built by the same `make full ARRANGEMENT=a1 TOP_THREADS=8` run as the frozen baseline of
 `runs/baseline-a1-f21413f.md`, in a clean clone at commit 6930de4: the top flow's trunk stages (`kcts::export`, `kcts-plan`

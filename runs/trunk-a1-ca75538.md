@@ -1,6 +1,6 @@
 # a1 full run at ca75538 (superseded)
 
-This run is superseded by `runs/trunk-a1-f21413f.md` and then by the release run in `runs/trunk-a1.md`. It met 27 of the 32 bars, so it did not release the tool.
+This run is superseded by `runs/trunk-a1-f21413f.md` and then by the release run in `runs/trunk-a1-e6a7cf0.md`. It met 27 of the 32 bars, so it did not release the tool.
 
 `make full ARRANGEMENT=a1 TOP_THREADS=8` ran in one piece in a clean clone at commit ca75538, with an empty build
 folder, in 110 minutes: the planner, the three masters side by side, the baseline, its judge, the trunk and its

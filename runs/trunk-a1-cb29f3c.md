@@ -1,6 +1,6 @@
 # a1 run at cb29f3c (superseded)
 
-This run is superseded by the release run at d828bb7 (`runs/trunk-a1.md`), whose planner counts the capacitance
+This run is superseded by the release run at d828bb7 (`runs/trunk-a1-e6a7cf0.md`), whose planner counts the capacitance
 of the shapes at each pin and leaves no row of the latency report unexplained.
 
 `make full ARRANGEMENT=a1 TOP_THREADS=8` ran in one piece in a clean clone at commit cb29f3c, with an empty build

@@ -1,4 +1,4 @@
-# a1 release run at d828bb7 (superseded by the run at 1228b4a in runs/trunk-a1.md)
+# a1 release run at d828bb7 (superseded by the run at 1228b4a in runs/trunk-a1-e6a7cf0.md)
 
 `make full ARRANGEMENT=a1 TOP_THREADS=8` ran in one piece in a clean clone at commit d828bb7, with an empty build
 folder, in 2932 s (48.9 minutes): the planner, the three masters side by side, the baseline, its judge, the trunk
