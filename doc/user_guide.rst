@@ -107,7 +107,7 @@ tree builder with its repair on, routed, extracted and judged on the same floorp
    mkdir -p build/manual/a1
    tclsh flow/top/settings.tcl build/manual/a1/settings.json build/judge/a1/baseline/*.json
 
-The a1 baseline (run record *a1 baseline at 1140 ps*), which the release run at e6a7cf0 built again with the same
+The a1 baseline (run record *a1 baseline at 1140 ps, earlier masters*), which the release run at e6a7cf0 built again with the same
 figures, gives these targets. ``settings.tcl`` writes the same ones from the figures files kept with that record:
 
 .. list-table::
@@ -161,7 +161,8 @@ ARRANGEMENT=a1``. Here we run the same commands by hand from the top of the chec
 The printed output and the a1 figures come from the release run at e6a7cf0 (run record *a1 release run at
 e6a7cf0*), unless another run is named where they are quoted. That run was ``make full ARRANGEMENT=a1
 TOP_THREADS=8`` in one piece from a clean clone, without ``KCTS_ALLOW_UNEXPLAINED``, and the flow made the calls
-below itself. These steps have not been run by hand on a1.
+below itself. These steps have not been run by hand on a1. The chip was later built again on masters hardened at
+4398d92, and that run's figures are in the run record *Trunk on a1*.
 
 Latency tables
 ~~~~~~~~~~~~~~
@@ -509,7 +510,7 @@ Results on a1
 ~~~~~~~~~~~~~
 
 The judged figures below are those of the release run at e6a7cf0 against the baseline, which that run built again
-with the same figures (run records *a1 release run at e6a7cf0* and *a1 baseline at 1140 ps*).
+with the same figures (run records *a1 release run at e6a7cf0* and *a1 baseline at 1140 ps, earlier masters*).
 
 .. list-table:: a1 at 1140 ps, release run at e6a7cf0 (func slow / func fast / test slow / test fast)
    :header-rows: 1

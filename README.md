@@ -138,11 +138,11 @@ What is met and what is open:
 
 | item | status and reason |
 |---|---|
-| plan against replay and chip | Met on a1 (72 of 72 rows within 5 ps of replay and 10 ps of the chip at e6a7cf0). Not met on a2 (`runs/trunk-a2.md`): replay within 5 ps at 32 to 40 of 40 rows per mode and corner, the chip within 10 ps at 17 to 32 of 40 (up to +21.7 ps). On a2 the detailed router steps trunk nets on M4 down to M2 under the power grid's via stacks, 0.25 um every 5.4 um along a track, which neither the planner nor replay sees (the top grid joins its M2 rails to the M5 straps at every crossing, so an M4 track over a rail meets a via stack at every strap); in replay `kcts_43_net0` extracts 17 % above its wire figures and on the chip, where the top's routing re-routes the trunk inside replay's guides, 61 %, with 6.1 fF of coupling. The planner's 0.03 fF a pin for the shapes at each pin is above what the pad nets of both chips extract (+0.0145 fF on a1, -0.001 fF on a2), so replay runs 0.3 to 1.4 ps a pad ahead of the plan behind weak delay cells (3.5 ps over a chain of four HB4xp67 on a2); 0.01 fF, tried once on a2, planned another trunk with 45 unexplained rows and was not kept. On its own parasitics OpenSTA puts every trunk pin within 0.3 ps of the planner's model. |
+| plan against replay and chip | Met on a1 at 4398d92 (152 of 152 rows within 5 ps of replay and 10 ps of the chip, `runs/trunk-a1.md`). On a2 every partition-entry row is within both, and of all 160 rows 158 are within 10 ps of the chip: the rising edge of `core_sync[0]` and `[1]` at func slow arrives 10.7 ps before the plan (`runs/trunk-a2.md`), so `make top-accuracy` fails there. On the earlier masters a2 missed by up to 21.7 ps (`runs/trunk-a2-0f24f58.md`), for two causes that are unchanged and were not seen on the new trunks: the detailed router steps trunk nets on M4 down to M2 under the power grid's via stacks, 0.25 um every 5.4 um along a track, which neither the planner nor replay sees (the top grid joins its M2 rails to the M5 straps at every crossing), and the planner's 0.03 fF a pin for the shapes at each pin is above what pad nets extract (+0.0145 fF on a1, -0.001 fF on a2 then), so replay ran 0.3 to 1.4 ps a pad ahead of the plan behind weak delay cells; 0.01 fF, tried once, planned a worse trunk and was not kept. On its own parasitics OpenSTA puts every trunk pin within 0.3 ps of the planner's model. |
 | trunk routes through the top's routing | The global router gives the clock layers only to clock nets that reach no register, so the routing stage puts replay's guides back after its own global routing, for dont-touch nets whose pins all still lie under a guide on their own layer (release run: 62 of 64 nets). A net whose pin has moved is routed as a signal net, possibly on M2 and M3. The global router does not reserve room for the guides it gets back, which the detailed router then resolves (0 violations on a1). In replay the global router drops the rule on congested nets (GRT-0273, `kcts_6_net0` and `kcts_8_net1` on a1, both into coder entries beside their line buffers; a zero layer adjustment for replay's global routing did not keep it), and it can stop with GRT-0183, after which the trunk stage replays with that net left without the rule. |
-| entry slew window | Not met, after the trials of `runs/entry-slew-a1.md` (five routed or planned changes, and one more plan-only trial at e6a7cf0). Best figures, release run at e6a7cf0, slow corner: the plan and replay hold the window (20 to 45 ps) at 8 of 9 entries; `g_pipe3` is planned at 17.2 ps behind a BUFx4 repeater 5.2 um away, the buffer that brings it nearest the window within the planned limits (`slew_floor`, replay 16.9 ps). On the chip `g_coder1` reads 51.0 ps (planned 43.4, replay 44.7 ps), `g_pipe1` 19.3 ps (planned 22.4 ps) and `g_pipe3` 16.7 ps. Cause: the four coder entries read 6 to 16 ps more on the chip than in replay, from coupling of their last nets to the top-level `code_data` bus, and the pipelines up to 3 ps less, where replay's neighbour allowance is above the chip's neighbours; the plan keeps no margin inside the window for either. Lowering the planned top to 85 % splits `g_coder1`'s 113 um edge but moves `g_merge` and `g_pipe3` below the bottom; four times the spacing on M4 held every entry under 45 ps but broke the accuracy targets against replay. |
+| entry slew window | Not met, after the trials of `runs/entry-slew-a1.md` (five routed or planned changes on the earlier masters, and one more plan-only trial at e6a7cf0). At 4398d92, slow corner: on the a1 chip `g_coder1` reads 53.3 ps (plan 42.1, replay 43.7 ps) and `g_coder2` 45.1 ps (plan 28.6, replay 28.7 ps); on the a2 chip `g_pipe5` reads 16.9 ps, below the window, as planned and flagged (`slew_floor`). Cause: the two coder entries read 9.6 and 16.4 ps more on the chip than in replay, from coupling of their last nets to the top-level `code_data` bus, which replay's average-neighbour figures do not see, and the plan keeps no margin inside the window for it. Lowering the planned top to 85 % split `g_coder1`'s edge on e6a7cf0 but moved two other entries below the bottom; four times the spacing on M4 held every entry under 45 ps but broke the accuracy targets against replay. |
 | latency report reasons | `legalisation_shift` could not be planted in the tiny case, since replay refuses every misplaced cell. A pin flagged in one mode can come out unexplained in the other. The planner flags entries planned more than the tolerance less 1.5 ps from their targets; a row that replay moves further than that against its clock's offset and that has no flag or walk cause is still `unexplained` (r1 had two at d828bb7, none at 1228b4a). The flags of rows planned inside the tolerance take the planner's `mode_conflict` or `corner_conflict` rule, which looks at the other mode's error only. |
-| timing views against flat timing (R11, D1) | On cross-partition input pins the views read up to 22.6 ps (fast) and 37.6 ps (slow) more hold slack than flat timing, and the flow repairs hold to a 45 ps margin at each corner, which covers both. At the worst pin most of it is the capture partition's 5 % derate, which a view's hold check arc cannot carry (12.0 ps at fast, 23.5 ps at slow), and the late clock-to-output arc that the view also gives for hold. On pins fed from chip ports the views read 0 to 40 ps (fast) and 17 to 90 ps (slow) less slack on the trunk, and 164 to 401 ps less on the baseline, because the signoff SDC helper picks the mean-arrival reference of the port budgets among the top's own registers in `openroad` and among all registers in `sta`. |
+| timing views against flat timing (R11, D1) | Measured on the earlier masters (`make view-hold`) and not again at 4398d92. On cross-partition input pins the views read up to 22.6 ps (fast) and 37.6 ps (slow) more hold slack than flat timing, and the flow repairs hold to a 45 ps margin at each corner, which covers both. At the worst pin most of it is the capture partition's 5 % derate, which a view's hold check arc cannot carry (12.0 ps at fast, 23.5 ps at slow), and the late clock-to-output arc that the view also gives for hold. On pins fed from chip ports the views read 0 to 40 ps (fast) and 17 to 90 ps (slow) less slack on the trunk, and 164 to 401 ps less on the baseline, because the signoff SDC helper picks the mean-arrival reference of the port budgets among the top's own registers in `openroad` and among all registers in `sta`. |
 | partition clock slews | The partition flow buffers long clock wires and upsizes clock drivers after the tree to hold 48 ps, and the tree is not balanced again, so imgpipe's internal insertion spread grew from 26 to 68 ps. |
 | trunk routing rule | Only the spacing is doubled, because the kit's width tables allow no width between the minimum and five times it. The global router may drop the rule on a congested net, and signoff holds such nets to the LEF spacing only. In trials on the a1 chip (`runs/entry-slew-a1.md`), four times the spacing on every trunk layer left 4 detailed-routing spacing violations on M5 beside `code_data` pins, and four times on M4 alone changed the trunk's detailed routes (one net from 1,514 to 1,764 ohm), so replay's arrivals no longer matched the plan's wire figures. |
 | planner near the floor | With targets 1 to 5.5 ps above the floor, 16 development variants miss by at most 1.9 ps, and by 4.3 ps in one case 1 ps above the floor; pad steps below 15 to 25 ps do not exist in the library. |
@@ -151,22 +151,20 @@ What is met and what is open:
 | DRC, LVS and IR drop | Run on the two routed tops of the release run at e6a7cf0 (`runs/trunk-a1.md`). signoff's drc passes both with stock-rule markers only, on 185 of 924 windows drawn from each top's wiring. The detailed router does not know the deck's parallel run rules, so the GDS step lengthens each M4 and M5 line end of the top's own wiring that M4.S.5 or M5.S.5 marks, checked in its window with the deck (72 edits on the baseline, 78 on the trunk, none left). The edits, up to 43 nm of metal each, are also made in a copy of the routed database (`final_line_ends.odb` beside the GDS), which streams to exactly the edited GDS on both a1 release tops (XOR 0 on M4 and M5). That copy does not pass signoff's routing check: the LEF's end-of-line keep-out and corner spacing rules on M4 and M5, which the deck lacks, mark 12 places at 6 of the 78 trunk edits and 1 place on the baseline, so signoff's layout checks still read the routed database, and signoff's lvs was run on the edited GDS. The flow's deck tests V5.M6.AUX.2 for flush vertical edges under the horizontal M6, so it flags every V5, power grid included; on the 166 windows both drc runs drew the trunk has 86 more of them and no more of any other rule. `make signoff-rules` counts M4.S.5, M5.S.5 and V5.M6.AUX.2 (on horizontal edges) over the whole die: 470 / 470, 0 / 0 and 0 / 0, so the trunk adds no marker. LVS passes all but signoff's wells item, which counts only the top's own tap masters (tried again with signoff 1.6d at e6a7cf0, same result; `signoff/wells.py` counts the partitions' LVT taps too and finds no untied well among 393,902). Static IR drop is 24.5 % on the trunk top and on the baseline top alike, against the top's 3.5 % share, since the top's grid is M6 straps fed from the die's edge; the tool does not change the grid, and the test chip's grid was not rebuilt. The partitions were not checked, and the flow's `make lvs` fails as installed. On a2 (`runs/trunk-a2.md`) drc passes both tops, the GDS step leaves one M4.S.5 pair on each (102 and 108 edits), the whole-die counts are 472 / 472, 0 / 0 and 0 / 0, LVS is 6 of 7 with the same wells row, and IR drop on the trunk top is 38.5 %. `signoff/markers.py --windows` stops on a drc run that drew two windows on one square, as the a2 trunk's did, so the sampled comparison was not made there. |
 | clock wire figures | `flow/top/rc.tcl` (clock wires) and `flow/top/trunk_rc.tcl` (the trunk's layers) were fitted by `make top-rc-fit` on the a1 tops of 9a4133b and are not refitted per run. The stock tree with the fitted figure gives a higher func skew than with the platform's (a1 329.0 / 194.3 against 246.4 / 149.5 ps, a2 282.0 / 147.9 against 255.8 / 131.9), because the builder's latency balancing then adds one more delay buffer to the divided clock and one at the test mux output (`runs/baseline-a2.md`). The comparison baseline (`stockwires`) covers it: the skew bar takes the lower of the two. |
 | re-planning after a netlist drop | Reviewed from the requirements and the specification alone (`doc/design_review.rst`, N1 to N15) and rebuilt; unit cases `replan_kept_trunk` and the black-box `replan_black_box` cover it. Open from that review: only the largest excess of a mode and corner is costed (N4), a re-padded edge keeps its launch (N6), the targets hold no hold rows (N7), a kept edge is never freed to mend a sibling's move (N8), a net above a limit whose edges are all kept is only noted (N10), and padding itself costs nothing (N14). Targets come from the earlier plan's worst skew, so a drop that leaves every pair within it re-pads nothing even where a partition's balance moved (a2's coder drop: +15.8 ps at slow, nothing re-padded). `FreeSpace::reserve` looks only in the first row at a given height and refuses free sites where a row is split around a macro; kept cells use a search over every row, and fresh plans keep the old behaviour, because fixing it changes the a1 plan (62 cells, 31.1 ps). A sink is balanced on its active edge only, so a miss on the other edge is never flagged on its own (pulse width is checked separately). |
-| partition hold | Fast-corner hold inside the partitions is 8.9 to 16.7 ps after repair to 15 ps. |
+| partition hold | Fast-corner hold inside the partitions is 11.5 to 13.8 ps after repair to 15 ps (masters of 4398d92, `runs/partition-full.md`). |
 | memories | The fakeram view is typical only and is derated 10 % at both corners; memory clock pins get no pulse-width check. |
-| chip port hold | Left to flat timing for the reason given in the specification; no bar covers it. At e6a7cf0 chip hold is +28.3 ps at slow and +1.8 ps at fast (baseline -180.0 and -113.6 ps). At 1228b4a it was -2.9 ps at fast, on the path from the chip port `pix_data[125]` into `g_pipe3` (`take_data_q[29]`): the port's input delay counts from the registers' mean clock arrival, while `g_pipe3`'s capture clock arrives later, and the top's hold buffers stopped short of the derated requirement. |
-| test bench coverage | The full runs now wrap every lane's frame number past 255, hold the adaptive Rice parameter at 10, 11 and its cap, and fail on a coder mode write inside a frame; Rice cap and frame counter faults planted by hand in copies of the RTL fail the default seed. Left open: no rule or check covers when the frame number enable (0x801) may be written, the monitor's frame starts when the first result enters the coder's input FIFO, the reduced masters have neither feature, and RTL faults are not rows of the planted-fault table. |
+| chip port hold | Left to flat timing for the reason given in the specification; no bar covers it. At 4398d92 chip hold on the trunk tops is +34.3 / +11.5 ps (a1, slow / fast) and +34.2 / +9.0 ps (a2), and on the baselines -187.5 / -108.2 ps (a1) and -199.0 / -114.0 ps (a2). At 1228b4a it was -2.9 ps at fast on the trunk, on the path from the chip port `pix_data[125]` into `g_pipe3`: the port's input delay counts from the registers' mean clock arrival, while the capture clock arrives later, and the top's hold buffers stopped short of the derated requirement. |
+| test bench coverage | The full runs now wrap every lane's frame number past 255, hold the adaptive Rice parameter at 10, 11 and its cap, and fail on a coder mode write inside a frame; Rice cap and frame counter faults planted by hand in copies of the RTL fail the default seed. Left open: no rule or check covers when the frame number enable (0x801) may be written, the monitor's frame starts when the first result enters the coder's input FIFO, the reduced masters have neither feature, and RTL faults are not rows of the planted-fault table. The resets inside an acknowledge cycle are asserted only where the chip's `cfg_ack` rises on a divided-clock edge in the functional mode, and on r1 a lost write after a coder-domain reset would not change the output, so that case is caught by the handshake checks alone. |
 | reduced RTL copies | The reduced configuration keeps its original blocks inside generate blocks (about 25 to 45 lines a master), so that CI's reduced chip did not change when the full masters grew. |
 | utilisation | About 65 % counts the memories; standard cells beside them were at 52 to 55 % in the second partition run and were not measured again. |
 | export timing pairs | Top-level wires come from placement estimates. KCTS-12 for a mode whose corner has no table cannot be reached through export's options. |
 | test clock mux | Its enable flops have no reset, so both clocks must run at power-up. |
-| chip-port paths | The planner does not see chip-port paths. At e6a7cf0 chip setup at func slow is -15.3 ps (TNS -22.8 ps) against the baseline's -83.5 ps; the path was not traced. No bar covers it. |
-| planned slew margin | The 85 % planned limit (51 ps) is not assured on the chip: at e6a7cf0 the worst clock slew is 55.7 ps at slow, at the input of the trunk repeater `kcts_8_repeater0`, behind 81.6 um of wire from a BUFx4f launch. |
+| chip-port paths | The planner does not see chip-port paths. At 4398d92 chip setup at func slow is -6.5 ps (TNS -6.5 ps) on the a1 trunk, against the baseline's -76.0 ps, on `cfg_addr[2]` into `g_pipe2`, and +39.9 ps on a2 (baseline -101.9 ps). No bar covers it. |
+| planned slew margin | The 85 % planned limit (51 ps) is not assured on the chip. At e6a7cf0 the worst clock slew was 55.7 ps at the trunk repeater `kcts_8_repeater0/A`, behind 81.6 um of wire from a BUFx4f launch. At 4398d92 the worst clock slew of both trunk tops is 54.9 ps, inside a coder (`clkbuf_1_1__f_clk/Y`); the trunk's own nets were not listed apart. |
 | bypass mux selects | Replay buffers the inputs of moved cells that carry no clock (on a1 the bypass mux's two selects, 3 buffers each). The buffers stand on an L-shaped way from the cell to the driver, slid out of partitions, and are legalised with the trunk; the detailed placer may move them further in a full channel. The rule looks only at the driver's position, not at the net's other loads, and the nets are routed later by the top flow as signal nets. The planner does not count the buffers in its plan. |
 | replay's neighbour allowance | Replay raises each trunk net's extracted capacitance to the wire figures for its route. No test plants a case for it; it runs on r1 in CI and on a1. A net whose extraction is above the figure keeps its own, as most pad nets under 1 um do. |
-| a2 clock transition | Not met on a2: one violation in each mode and corner, `kcts_43_repeater0/A` at 74.4 ps (slow) and 67.6 ps (fast), planned 48.5 ps and 53.8 ps in replay. Cause: the dips under the power grid's via stacks (see plan against replay and chip) and coupling on the chip. No fix landed. |
-| a2 unexplained rows | Not met on a2: 16 of 160 rows of the latency report are unexplained, at `link_core_sync[0]` and `[1]`, 3.4 to 5.3 ps early behind a chain of four HB4xp67 pads whose nets the model counts 0.03 fF a pin too heavy. The trunk stage ran with `KCTS_ALLOW_UNEXPLAINED=1`. The 8 rows of `g_pipe3` behind `kcts_43_net0` are now `route_resistance`. |
-| a2 entry slews | On the a2 chip the window (20 to 45 ps at slow) is missed at `g_pipe1` (50.4 ps, replay 29.9 ps, behind the re-routed `kcts_43_net0` branch), `g_pipe2` (19.1 ps) and `g_pipe5` (16.8 ps, planned at 17.1 ps and flagged `slew_floor`). |
-| stock tree's worst clock slew | The stock builder moves clock gating cells to the centre of the nets they drive (OpenROAD pull request 8881), here the test mux and the bypass mux, and skips their one-sink input nets, which nothing buffers later. That is where the baselines' worst top-level clock slews sit (a1 278.8 ps at `u_tmux/A`; a2 178.2 ps at `u_bypass/B1`, 104.6 ps at `u_tmux/A`). The flow runs the builder as the platform's CTS step does, so the baseline is the stock flow's. |
-| arrangement periods | a2 runs at 1420 ps and its drop at 1360 ps (`period` and `drop_period` in `testchip/arrangements/a2.arr`, test chip specification Period). The top flow writes copies of the two mode SDCs at that period. signoff's design file (`signoff/imgchip-top.json`) names the committed SDCs at 1140 ps; none of the checks run on the tops reads them. The global and detailed routing stages list no SDC among their inputs, since neither is timing-driven, so a period change whose repaired database is unchanged keeps the routes (the drop's 1360 ps baseline kept its 1420 ps databases). |
-| netlist drop flow | The drop path copies the arrangement's placed database and stops unless a dropped master's abstract is byte for byte the placed one, so a drop that changes an obstruction needs the top placed again. The dropped coder has one data net (fanout 86) above the kit's 320 ps cell limit at 24 to 25 pins, up to 343 ps (the full coder has 12 such pins at fast); the partition flow does not check it. |
+| stock tree's worst clock slew | The stock builder moves clock gating cells to the centre of the nets they drive (OpenROAD pull request 8881), here the test mux and the bypass mux, and skips their one-sink input nets, which nothing buffers later. That is where most of the baselines' worst top-level clock slews sit (at 4398d92: a1 266.3 ps at `u_tmux/A`; a2 194.3 ps at `u_bypass/B1`, while a2's worst of all, 226.8 ps, is at the merge's own first clock buffer `g_merge.u_merge/wire1520/A`). The flow runs the builder as the platform's CTS step does, so the baseline is the stock flow's. |
+| arrangement periods | a2 runs at 1480 ps and its drop at 1410 ps (`period` and `drop_period` in `testchip/arrangements/a2.arr`, test chip specification Period; `runs/baseline-a2.md`). The top flow writes copies of the two mode SDCs at that period, and the sign-off steps give signoff a design file of the top at hand, written by `signoff/design_file.py` with its period, its SDCs and the drop's RTL. The global and detailed routing stages list no SDC among their inputs, since neither is timing-driven, so a period change whose repaired database is unchanged keeps the routes. The drop's period was taken from the earlier drop's path delay plus the 35.8 ps that a2's grew with the new masters, and its baseline came out at 8.2 %; it was not derived from a drop baseline at a2's period. |
+| netlist drop flow | The drop path copies the arrangement's placed database and stops unless a dropped master's abstract is byte for byte the placed one, so a drop that changes an obstruction needs the top placed again. The partition flow does not check data transitions against the kit's 320 ps cell limit; at 4398d92 no pin of the full or the dropped coder is above it (283.8 and 228.1 ps at slow). |
+| concurrent full-size runs | `make full` and `make full-drop` each run the masters' step, which keeps a layout whose inputs are unchanged but always writes its views and tables anew, so two such runs started together in one checkout write the same views at once (seen at 4398d92; the views came out the same). Four a2 detailed routes beside a1's do not fit in 48 GB: the kernel stopped one route, which was run again. |
 | channel blocked for cells | A probe with cells blocked over 180 um of a 200 um channel (`entry_repeater_master`'s problem) piled 130 repeaters on the two sides of the stretch and put the entries 1.6 to 2.3 ns late against a 1 ns cap, flagged only `corner_conflict` and `legalisation_shift`. Since f89b91a a repeater that does not shorten its edge's longest wire is not kept, and the plan names the wire in its notes and flags `channel_capacity`: the probe now plans 3 repeaters with entries at 244 ps, and the crossing net stays at 124 ps of slew, above the limit, since no legal plan can split it. Left open: the merge point of such a channel moves to the free node beside the far partition, so the trunk crosses twice; `channel_capacity` goes to every out-of-tolerance entry of the chip, not only those below the blocked edge; and no flag names an insertion above the cap, which only the summary shows. |

@@ -1,126 +1,135 @@
 # a2 after the coder netlist drop
 
-The drop is the entropy coder with clock-gated input FIFOs (test chip specification, Netlist drop), hardened with
-`make part-drop` into `build/part/drop/entcoder` in 25.8 minutes. Its abstract is byte for byte the full coder's,
-and its clock-entry latency is 15.8 ps (rise) and 19.2 ps (fall) later at slow and 9.3 ps later at fast. Both
-flows of the drop start from a2's placed top (`a2-drop/place/3_place.odb` is the same file as a2's), with the drop's
-views and tables, and were run in a working checkout with `make ... ARRANGEMENT=a2 DROP=entcoder`. The figures
-files are in `runs/drop-a2/`.
+The drop is the entropy coder with clock-gated input FIFOs (test chip specification, Netlist drop). This record
+is of the drop and the masters hardened at 4398d92, whose port handshake registers clear as a reset is asserted.
+Both flows of the drop start from a2's placed top at 1480 ps (`a2-drop/place/3_place.odb` is the same file as
+a2's, MD5 d552c49a), with the drop's views and tables. They were run in the clean clone of `runs/trunk-a2.md`
+with `make top-baseline top-stockwires`, `make top-trunk top-fresh` and the judge, each with `ARRANGEMENT=a2
+DROP=entcoder`, not as one `make full-drop`. The figures files are in `runs/drop-a2/`. The record of the earlier
+masters and drop is `runs/drop-a2-5b7aa74.md`.
+
+## The drop
+
+The drop was built again at 4398d92, which clears its port handshake and acknowledge registers asynchronously as
+in the full masters (see the fourth run in the record of the full-size partitions). It was hardened by `make
+part-drop` in a clean clone at that commit with `PART_CORES=3`, started while `make part-full` built the three
+masters there. Latency is the mean clock arrival over its 1918 clock pins at the SDC's 20 ps entry slew, read from
+the latency tables, against the full coder of the same run.
+
+| coder drop | earlier build | 4398d92 |
+|---|---|---|
+| hardening time | 25.8 min | 26.4 min with views and tables (ORFS flow 25.7 min, detailed routing 19.0 min) |
+| cells as placed (no fill, tap or decap) | not recorded | 12,264 (full coder 11,910) |
+| abstract against the full coder | byte for byte the same | byte for byte the same |
+| entry latency against the full coder, slow rise / fall | +15.8 / +19.2 ps | +24.0 / +27.7 ps |
+| entry latency against the full coder, fast rise / fall | +9.3 ps | +13.4 ps |
+| slow setup WNS, fast hold WNS | not recorded | +54.2 ps, +12.4 ps |
+| recovery WNS of the clears, slow / fast | no clears | +360.0 / +465.6 ps |
+| removal WNS of the clears, slow / fast | no clears | +44.8 / +19.8 ps |
+
+The drop routed with no violation, and its 8 clears (DFFASRHQNx1_ASAP7_75t_L) are all timed and met. Against the
+full coder its mean now sits 8.3 ps further out at slow than in the earlier build. Its window is also wider than
+the full coder's, 192.2 to 253.0 ps at slow against 174.8 to 203.0 ps, with 22 registers of the configuration port
+and the input stage at 250 to 253 ps. With six pipelines, three drops and the merge, a2 now holds 136,540 cells in
+its partitions.
 
 ## Baselines after the drop
 
-At a2's 1420 ps the drop's baseline came out at -64.1 ps (4.5 %), on the configuration broadcast into
-`g_pipe4.u_pipe4` as on a2. That is below 5 %, so the period was set again by the test chip specification's
-formula: d = 0.6 x 1420 + 64.1 = 916.1 ps, P = 916.1 / 0.675 = 1357.2 ps, rounded to 1360 ps (`drop_period` in
-`testchip/arrangements/a2.arr`), for an expected -100.1 ps. At 1360 ps it came out at -100.1 ps (7.4 %). The tree,
-repair and routing stages gave the same databases as at 1420 ps, since none of them is timing-driven and repair
-changed nothing more, so only the judge's figures moved.
+The earlier drop's path delay d was 916.1 ps (`runs/drop-a2-5b7aa74.md`), and with the new masters a2's grew by
+35.8 ps on the same configuration broadcast, so the drop's was taken as 951.9 ps and its period as
+951.9 / 0.675 = 1410 ps (`drop_period` in `testchip/arrangements/a2.arr`), for an expected -105.9 ps. The
+baseline at 1410 ps came out at -115.5 ps, 8.2 % of the period (`cfg_data[13]` to
+`g_pipe4.u_pipe4/u_cfg.write_data[13]`), inside the 5 to 10 % range, so the period was kept. No drop baseline was
+built at a2's 1480 ps.
 
-| baseline | P | worst | d | next P |
-|---|---|---|---|---|
-| drop, routed and extracted | 1420 ps | -64.1 ps | 916.1 ps | 1360 ps |
-| same databases, judged at 1360 ps | 1360 ps | -100.1 ps | 916.1 ps | kept |
-
-Baseline / stockwires at 1360 ps:
+Baseline / stockwires at 1410 ps:
 
 | figure | func slow | func fast | test slow | test fast |
 |---|---|---|---|---|
-| cross-partition skew | 308.2 / 274.4 ps | 154.0 / 142.7 ps | 155.3 / 151.9 ps | 97.4 / 101.5 ps |
-| insertion delay | 988.2 / 1021.3 ps | 530.7 / 546.3 ps | 799.6 / 864.3 ps | 451.8 / 481.9 ps |
-| clock transition violations | 17 / 16 | 10 / 13 | 15 / 14 | 8 / 11 |
+| cross-partition skew | 381.5 / 344.0 ps | 223.9 / 207.8 ps | 188.8 / 205.1 ps | 138.4 / 152.7 ps |
+| insertion delay | 1055.9 / 1035.0 ps | 582.6 / 569.5 ps | 829.9 / 864.3 ps | 475.5 / 493.9 ps |
+| clock transition violations | 14 / 16 | 8 / 10 | 12 / 14 | 6 / 8 |
 | cross-partition hold violations, setup TNS | 0, 0 | 0, 0 | 0, 0 | 0, 0 |
-| clock cells | 4,392 (694.8 um2) / 4,390 (693.9 um2) | same | 4,385 (691.5 um2) / 4,383 (690.6 um2) | same |
+| chip setup WNS | -115.5 / -136.8 ps | +307.4 / +297.0 ps | +730.5 / +709.2 ps | +1153.4 / +1143.0 ps |
+| clock cells | 4,354 (694.4 um2) / 4,352 (693.6 um2) | same | 4,347 (691.1 um2) / 4,345 (690.3 um2) | same |
 
-The trunk targets are 192.1 / 99.9 / 106.3 / 68.2 ps of skew and 1037.6 / 557.2 / 839.6 / 474.4 ps of insertion.
+The trunk targets are 240.8 / 145.4 / 132.2 / 96.9 ps of skew and 1108.7 / 611.8 / 871.4 / 499.2 ps of insertion.
+Both baselines' skew is far above a2's (289.8 ps at func slow), because the stock tree's balance does not follow
+the coders' later entries.
 
 ## What the drop does to the a2 trunk
 
-Replay refuses a2's change list against the drop's problem before any edit:
+Timed by `kcts-retime` on the drop's problem and judged against its tables by `planner/tools/drop_effect.py`
+(run by hand), the a2 trunk leaves 32 of 80 entry rows out of the 3 ps tolerance: every coder row, by 17 to 43 ps,
+and the four rows each of `g_pipe0` and `g_pipe5`, which the coders' move shifts against the median:
 
-    KCTS-30: kcts::replay: .../changes.json was planned from another problem file than .../problem.json
-
-Timed by `kcts-retime` on the drop's problem and judged against its tables by `planner/tools/drop_effect.py`, the
-a2 trunk leaves 24 of 80 entry rows out of the 3 ps tolerance, every row of the three coders:
-
-    pin                        mode  corner edge   latency   trunk  balance
-    g_coder0.u_coder0/clk      func  slow   rise    +15.96   +0.75   +15.65  out of tolerance
-    g_coder1.u_coder1/clk      func  slow   rise    +15.95   +0.67   +14.93  out of tolerance
-    g_coder2.u_coder2/clk      func  slow   rise    +15.95   +0.67   +15.72  out of tolerance
-    g_coder0.u_coder0/clk      func  fast   rise     +9.38   +0.30    +9.49  out of tolerance
-    drop_effect: 24 of 80 entry rows out of the 3 ps tolerance
-
-The pipelines and the merge stay within 1.2 ps.
+    g_coder0.u_coder0/clk      func  slow   rise    +24.03   +0.42   +32.82  out of tolerance
+    g_coder1.u_coder1/clk      func  slow   fall    +27.69   +0.53   +43.36  out of tolerance
+    drop_effect: 32 of 80 entry rows out of the 3 ps tolerance
 
 ## Re-plan and fresh plan
 
-The trunk flow re-planned with `-previous` from a2's change list in 4.6 s, and the fresh flow planned the same
-problem anew in 82.3 s:
+The trunk flow re-planned with `-previous` from a2's change list in 50.7 s, and the fresh flow planned the same
+problem anew in 98.1 s:
 
-    netlist drop: 0 edges re-padded
-    netlist drop cells: 60 kept, 0 resized, 0 moved, 0 added, 0 removed
+    netlist drop: 12 edges re-padded (7 10 12 20 21 22 23 24 25 26 28 30)
+    netlist drop cells: 44 kept, 8 resized, 1 moved, 15 added, 0 removed
 
-With the coders 15.8 ps later, every pin pair of the kept trunk stays within the a2 plan's worst skew (27.5 ps at
-slow), so the re-plan asks for no shift and keeps the trunk. That is the rule of the specification, and it leaves
-the coders' balance moved.
+The earlier drop moved the coders by 15.8 ps and the re-plan kept every cell, since no pin pair left the a2 plan's
+worst skew. This one moves them by 24.0 ps at slow and leaves them 17 to 43 ps out of balance, and the re-plan
+pads 12 edges again while keeping 44 of a2's 53 cells where they stood.
 
 | against a2's change list | re-plan | fresh plan |
 |---|---|---|
-| cells kept on their sites with their masters | 60 of 60 | 17 |
-| resized, moved, added, removed | 0, 0, 0, 0 | 32, 7, 4, 4 |
-| nets changed, new or removed | 0 of 64 | 53 of 64 |
-| planned skew, func slow / fast | 27.5 / 27.9 ps | 29.1 / 24.6 ps |
-| plan time | 4.6 s | 82.3 s |
-| unexplained rows of the latency report | 16 | 18 |
+| cells kept on their sites with their masters | 44 of 53 | 21 of 53 |
+| cells in the plan | 68 | 52 |
+| nets unchanged, of a2's 57 | 37 | 15 |
+| planned skew, func slow / fast | 31.9 / 19.7 ps | 30.2 / 20.7 ps |
+| plan time | 50.7 s | 98.1 s |
+| unexplained rows of the latency report | 0 of 160 | 0 of 160 |
 
-Judged flat against the drop's baselines, both trunks meet 28 of 32 bars and miss the clock transition bar in
-every mode and corner, at `kcts_43_repeater0/A` as on a2:
+Both trunk stages ran without `KCTS_ALLOW_UNEXPLAINED`. Judged flat against the drop's baselines, both trunks meet
+all 32 bars:
 
 | bar (func slow / func fast / test slow / test fast) | lower baseline | re-plan | fresh plan |
 |---|---|---|---|
-| cross-partition skew | 274.4 / 142.7 / 151.9 / 97.4 ps | 45.0 / 43.7 / 45.0 / 43.7 ps | 46.4 / 41.5 / 49.1 / 41.5 ps |
-| clock transition violations | 17 / 10 / 15 / 8 | 1 / 1 / 1 / 1 (74.4 / 67.6 ps) | 1 / 1 / 1 / 1 (87.6 / 81.6 ps) |
+| cross-partition skew | 344.0 / 207.8 / 188.8 / 138.4 ps | 39.7 / 21.8 / 35.0 / 21.5 ps | 35.0 / 19.3 / 33.3 / 19.3 ps |
+| clock transition violations | 14 / 8 / 12 / 6 | 0 (worst 52.6 / 39.5 ps) | 0 (worst 52.6 / 39.5 ps) |
 | clock capacitance, pulse width, cross-partition hold | 0 | 0 | 0 |
 | cross-partition setup TNS | 0 | 0 | 0 |
-| insertion delay | 988.2 / 530.7 / 799.6 / 451.8 ps | 688.4 / 402.7 / 720.3 / 418.9 ps | 691.9 / 401.1 / 723.8 / 417.3 ps |
-| clock-cell area | 694.8 / 691.5 um2 | 689.8 / 689.6 um2 | 689.4 / 689.2 um2 |
+| insertion delay | 1055.9 / 582.6 / 829.9 / 475.5 ps | 678.4 / 387.5 / 709.0 / 404.5 ps | 640.3 / 366.7 / 673.5 / 384.2 ps |
+| clock-cell area | 694.4 / 691.1 um2 | 689.8 / 689.6 um2 | 689.1 / 688.9 um2 |
 
-Keeping the trunk cost nothing in bars here and saved 53 net changes. With the coders later, the re-plan's worst
-skew even fell below a2's (45.0 against 50.9 ps at func slow). Chip setup at func slow is +14.2 ps (re-plan) and
--0.0 ps (fresh), against the drop baseline's -100.1 ps.
+Chip setup at func slow is -0.7 ps (re-plan) and -12.9 ps (fresh), against the drop baseline's -115.5 ps. The
+worst clock slew of both is inside the merge (52.6 ps at `g_merge.u_merge/clkbuf_1_1__f_clk/Y`).
 
-Accuracy of the re-plan (`make top-accuracy ARRANGEMENT=a2 DROP=entcoder`) misses the targets as on a2, for the
-same causes:
+Accuracy of the re-plan (`make top-accuracy ARRANGEMENT=a2 DROP=entcoder`):
 
     mode corner  rows   replay-plan ps  <=5     chip-plan ps  <=10   chip-replay ps entries  <=5  <=10
-    func fast      40    -1.8     +5.2   38    -0.9    +19.7    32     0.0    +14.8      20   18    14
-    func slow      40    -4.9     +4.9   40    -4.4    +18.7    33     0.0    +14.2      20   20    14
-    test fast      40    -0.7     +5.9   32    -1.5    +18.8    35    -1.1    +13.2      20   12    15
-    test slow      40    -3.1     +6.0   32    -6.4    +16.7    36    -3.7    +11.1      20   12    16
+    func fast      40    -0.1     +2.9   40    -4.3     +3.4    40    -6.5     +1.9      20   20    20
+    func slow      40    -0.7     +2.4   40   -10.5     +2.1    38   -10.6     +1.0      20   20    20
+    test fast      40    -0.1     +3.3   40    -3.8     +3.6    40    -6.6     +2.0      20   20    20
+    test slow      40    -1.0     +3.6   40    -9.4     +2.1    40   -11.3     +1.4      20   20    20
 
-The replay columns equal a2's, because the trunk and its routes are a2's; the plan's targets follow the kept
-arrivals, so the coders' moved balance does not show in them.
+Every partition-entry row is within 5 ps of replay and 10 ps of the chip. As on a2, `core_sync[0]` and `[1]` at
+func slow (rising) arrive 10.4 and 10.2 ps before the plan on the chip, so the target is missed at 2 of 160 rows.
+On the chip the entry slews at slow lie between 23.1 and 41.2 ps at 9 of 10 entries; `g_pipe5` reads 17.0 ps,
+flagged `slew_floor` in the plan as on a2.
+
+## Run times
+
+| stage | time |
+|---|---|
+| baseline, stockwires: detailed routing and antenna repair (four threads, side by side) | 1678 s, 1704 s |
+| re-plan, fresh plan: tree stage (export, plan, replay) | 233 s, 285 s |
+| re-plan, fresh plan: detailed routing (six threads, side by side) | 460 s, 470 s |
 
 ## Layout checks
 
-signoff 1.6d, each check with its own `--out`. On the baseline top the GDS step made 104 edits and left 2 M4.S.5
-pairs, on the re-plan's trunk top 109 edits and 1 pair.
-
-| check | baseline top | re-plan trunk top |
-|---|---|---|
-| placement, routing, grid | PASS (15 s, 200 s, 264 s) | PASS (31 s, 142 s, 204 s) |
-| frozen | not run | PASS |
-| drc | PASS, 3 of 3 items (1967 s) | PASS, 3 of 3 items (1780 s) |
-
-Over the whole die (`make signoff-rules ARRANGEMENT=a2 DROP=entcoder`):
-
-    rule                      baseline     trunk  new places
-    M4.S.5                         492       490           0
-    M5.S.5                           0         0           0
-    V5.M6.AUX.2                      0         0           0
-
-so the trunk adds no marker. The fresh plan's top, LVS and IR drop were not checked.
+signoff 1.6d on the drop's baseline top: placement, routing and grid pass, and drc passes (3 of 3 items, 1718 s).
+The re-plan's top had not been checked when this record was first written.
 
 ## Open and unchecked
 
-- The release runs in one piece (`make full-drop ARRANGEMENT=a2 DROP=entcoder` from a clean clone) were not made.
-- Both trunk stages ran with `KCTS_ALLOW_UNEXPLAINED=1`, for the a2 causes in `runs/trunk-a2.md`.
+- The drop's flows were run stage by stage in the clean clone, not as one `make full-drop` from a clean checkout.
+- The fresh plan's top was not checked by signoff.
