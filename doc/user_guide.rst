@@ -727,7 +727,7 @@ give an entry row its reason.
      - Look at the routing of that net in the ``nets`` list.
    * - ``route_resistance``
      - Report only. A net on the way to a late pin extracted more than 200 ohm and more than 10 % above the
-       resistance of its routed wire at the wire figures, with its via stacks. On a2 the router stepped down to M2
+       resistance of its routed wire at the wire figures, with its via stacks. On a2 with the earlier masters the router stepped down to M2
        under the power grid's via stacks along one M4 track.
      - Compare ``resistance_ohm`` and ``wire_ohm`` of that net in the ``nets`` list, and look at its layers.
    * - ``unexplained``
@@ -860,16 +860,17 @@ list, for example::
      netlist drop: 2 edges re-padded (0 2)
      netlist drop cells: 7 kept, 2 resized, 0 moved, 0 added, 0 removed
 
-On the test chip's coder drop (`runs/drop-a2.md`) the coders' entries moved 15.8 ps later at slow and 9.3 ps at
-fast. Every pin pair of the kept a2 trunk stayed within the a2 plan's worst skew, so the re-plan took 4.6 s and
-kept the whole trunk::
+On the test chip's coder drop (run record *a2 after the coder netlist drop*, masters of 4398d92) the coders'
+entries moved 24.0 ps later at slow and 13.4 ps at fast, which left them 17 to 43 ps out of balance on the a2
+trunk. The re-plan took 50.7 s, padded 12 edges again and kept most of the trunk::
 
    notes
-     netlist drop: 0 edges re-padded
-     netlist drop cells: 60 kept, 0 resized, 0 moved, 0 added, 0 removed
+     netlist drop: 12 edges re-padded (7 10 12 20 21 22 23 24 25 26 28 30)
+     netlist drop cells: 44 kept, 8 resized, 1 moved, 15 added, 0 removed
 
-Routed and judged against the drop's own baseline, it met the same 28 of 32 bars as a fresh plan of the same
-problem, which changed 53 of the 64 trunk nets.
+Routed and judged against the drop's own baseline, it met all 32 bars, as did a fresh plan of the same problem,
+which kept 21 of the 53 cells and 15 of the 57 nets of the a2 trunk. On the earlier masters a smaller drop
+(15.8 ps) left every pin pair within the a2 plan's worst skew, and the re-plan kept the whole trunk in 4.6 s.
 
 An entry that padding cannot bring to its new target is flagged with a reason, as in a fresh plan, so the latency
 report explains it. The planner refuses the earlier list with KCTS-2 when a cell name is not one the planner
