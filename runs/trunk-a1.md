@@ -96,4 +96,31 @@ neighbour figures do not see.
 
 ## Layout checks
 
-See the end of this record once sign-off has run on the two a1 tops.
+signoff 1.6d on the two routed a1 tops of this run, each check with its own `--out` (`make top-signoff` from the
+working checkout with `SIGNOFF_PROJECT` set to the clean clone). The GDS step lengthened 69 line ends on the
+baseline top and 76 on the trunk top and left no M4.S.5 or M5.S.5 pair.
+
+| check | baseline top | trunk top |
+|---|---|---|
+| placement, routing, grid | PASS (21 s, 191 s, 241 s) | PASS (18 s, 105 s, 149 s) |
+| frozen (logic kept against the placed start) | not run | PASS |
+| antenna | N/A, the kit has no antenna rules | N/A |
+| drc | PASS, 3 of 3 items (1743 s) | PASS, 3 of 3 items (1593 s) |
+| lvs | not run | OPEN, 6 of 7 items; the wells row is the tool limit of `signoff/pending`, and `signoff/wells.py` finds 0 untied n-wells of 392,679 |
+| static IR drop | not run | 178.0 mV, 25.4 % of 0.70 V, against the top's 3.5 % share |
+
+On the 167 windows that both drc runs drew, the trunk top has 2 more M4.S.3 and 18 more V5.M6.AUX.2 markers and
+no more of any other rule (`make signoff-compare`). Over the whole die (`make signoff-rules`, and the same deck
+lines for M4.S.3 in a scratch run with the deck's `m4s2` definition, which the make target does not copy):
+
+    rule                      baseline     trunk  new places
+    M4.S.3                          20        22           2
+    M4.S.5                         436       436           0
+    M5.S.5                           0         0           0
+    V5.M6.AUX.2                      0         0           0
+
+V5.M6.AUX.2 counts V5 on horizontal edges, as the make target does (the deck as coded flags every V5 under M6).
+The two new M4.S.3 edges are one place at (121.5, 203.9) um: a tip of the signal net `link_core_sync[1]`, which the
+top's detailed router routed differently on the trunk top, stops 21 nm short of an M4 tip on the adjacent track,
+against the deck's 40 nm. The router does not know that rule, and the GDS step mends only M4.S.5 and M5.S.5, so the
+target of no new DRC marker is missed on a1 by this place.

@@ -92,4 +92,28 @@ findings still stand as a hazard on other placements.
 
 ## Layout checks
 
-See the end of this record once sign-off has run on the two a2 tops.
+signoff 1.6d on the two routed a2 tops of this run, each check with its own `--out`. The GDS step first stopped
+on both tops, because a run split between both ends of a staggered pair put two tips half a nanometre off the
+grid; after 9c5b9b6 it lengthened 127 line ends on the baseline top (one M4.S.5 pair left) and 123 on the trunk
+top (none left).
+
+| check | baseline top | trunk top |
+|---|---|---|
+| placement, routing, grid | PASS (19 s, 206 s, 270 s) | PASS (24 s, 122 s, 143 s) |
+| frozen (logic kept against the placed start) | not run | PASS |
+| antenna | N/A, the kit has no antenna rules | N/A |
+| drc | PASS, 3 of 3 items (1807 s) | PASS, 3 of 3 items (1832 s) |
+| lvs | not run | OPEN, 6 of 7 items; the wells row is the tool limit of `signoff/pending`, and `signoff/wells.py` finds 0 untied n-wells of 472,476 |
+| static IR drop | not run | 268.3 mV, 38.3 % of 0.70 V (VSS 38.4 %), against the top's 3.5 % share |
+
+`signoff/markers.py --windows` stops on the baseline's drc run, which drew two windows on one square (234 on 233),
+so the sampled comparison was not made. Over the whole die (`make signoff-rules`, and M4.S.3 in the scratch run
+described in `runs/trunk-a1.md`):
+
+    rule                      baseline     trunk  new places
+    M4.S.3                          22        22           0
+    M4.S.5                         438       436           0
+    M5.S.5                           0         0           0
+    V5.M6.AUX.2                      0         0           0
+
+so the trunk adds no marker of these rules. Other rules were not compared over the whole die.
