@@ -805,6 +805,7 @@ A slack of -7.5 % of the period, the middle of the range, needs 0.6\ *P* - *d* =
    repair on the global routes added            1090 ps  -74.3 ps   728.3 ps  kept
    data transition limit of 320 ps added        1090 ps  -113.8 ps  767.8 ps  1140 ps
    same sources, rebuilt at 1140 ps             1140 ps  -83.5 ps   767.5 ps  kept
+   masters with asynchronous port clears        1140 ps  -76.0 ps   760.0 ps  kept
    ============================================ ======== ========== ========= =========
 
 The first estimate came from the placed top, and routing took 47 ps off *d*, so the period was set again from the
@@ -824,7 +825,8 @@ The data transition limit then let the top's repair buffer every long net into a
 the same, but the baseline rebuilt at 1090 ps came out at -113.8 ps, 10.4 % of the period. With *d* =
 767.8 ps the period became 767.8 / 0.675 = 1137.5 ps, rounded to 1140 ps, for an expected worst slack of
 0.6 x 1140 - 767.8 = -83.8 ps (7.4 %). The baseline rebuilt at 1140 ps came out at -83.5 ps (7.3 %) on the same
-path. That baseline is the one the tool is judged against.
+path. With the masters hardened again, their port handshakes clearing asynchronously, it came out at -76.0 ps
+(6.7 %), so the period was kept, and that baseline is the one the tool is judged against.
 
 An arrangement can set its own period with a ``period`` line, and the top flow then writes copies of the two mode
 SDCs with that core period under ``build/top/ARRANGEMENT/sdc``. a1 keeps the SDCs' own 1140 ps. a2 is five columns
@@ -841,10 +843,19 @@ same formula holds, with *d* = 0.6 x 1140 + 276.3 = 960.3 ps and *P* = 960.3 / 0
    ============================================ ======== ========== ========= =========
    routed top, extracted parasitics             1140 ps  -276.3 ps  960.3 ps  1420 ps
    same sources, rebuilt at 1420 ps             1420 ps  -110.0 ps  962.0 ps  kept
+   masters with asynchronous port clears        1420 ps  -145.8 ps  997.8 ps  1480 ps
+   same sources, rebuilt at 1480 ps             1480 ps  -101.9 ps  989.9 ps  kept
    ============================================ ======== ========== ========= =========
 
 The a2 baseline rebuilt at 1420 ps came out at -110.0 ps (7.7 %), on the configuration broadcast into
-``g_pipe4.u_pipe4``, so the period was kept.
+``g_pipe4.u_pipe4``. When the masters were hardened again with their port handshakes clearing asynchronously, the
+same path came out at -145.8 ps (10.3 %), so the period became 997.8 / 0.675 = 1478 ps, rounded to 1480 ps. The
+baseline rebuilt at 1480 ps came out at -101.9 ps (6.9 %), and that is the a2 period.
+
+The coder's netlist drop runs at a period of its own (``drop_period``), since its baseline sees the same
+broadcast with other delays. The first drop's baseline at 1420 ps had -64.1 ps (4.5 %, *d* = 916.1 ps), which
+gave 1360 ps. With the new masters the drop's *d* was taken as 916.1 ps plus the 35.8 ps by which a2's had grown,
+951.9 ps, for 951.9 / 0.675 = 1410 ps, and its baseline at 1410 ps came out at -115.5 ps (8.2 %).
 
 IR-drop budget
 --------------
