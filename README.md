@@ -49,108 +49,113 @@ pins through the timing views, as post-tree repair sees them, and flat by the ju
 
 Every trunk is judged against two baselines built on the same placed top: the stock flow as frozen (`baseline`) and
 the same flow with the platform's own clock wire figures (`stockwires`). The skew bar holds against the lower of
-the two skews at each mode and corner, and every other bar against the frozen baseline. Release 2.0 is not
-declared: a2 misses three targets, and the one-piece release runs from a clean clone were not made.
-
-### a2
-
-Run in a working checkout on the commits named in `runs/baseline-a2.md` and `runs/trunk-a2.md`: 138,767 cells
-and 32 memories as placed, core period 1420 ps, baseline worst slack -110.0 ps (7.7 %). 28 of 32 bars are met.
-
-| bar (func slow / func fast / test slow / test fast) | lower baseline | trunk | status |
-|---|---|---|---|
-| cross-partition skew at most 70 % | 255.8 / 131.9 / 119.0 / 83.8 ps | 50.9 / 45.5 / 52.0 / 45.5 ps | met (20 to 54 %) |
-| no clock transition violation (60 ps) | 17 / 10 / 15 / 8 | 1 / 1 / 1 / 1 (74.4 / 67.6 ps) | not met |
-| no clock capacitance, pulse-width or cross-partition hold violation | 0 | 0 | met |
-| cross-partition setup TNS no worse | 0 | 0 | met |
-| insertion delay at most 105 % | 963.7 / 521.3 / 765.0 / 435.0 ps | 690.4 / 404.4 / 722.3 / 420.6 ps | met |
-| clock-cell area at most 103 % | 675.0 / 671.7 um2 | 670.4 / 670.2 um2 | met |
-
-signoff's placement, routing and grid pass on both tops, frozen on the trunk and drc on both, and over the whole
-die the trunk adds no marker (M4.S.5 472 / 472, M5.S.5 and V5.M6.AUX.2 0 / 0). LVS passes 6 of 7 items (the
-wells tool row, 0 untied wells by `signoff/wells.py`), and static IR drop on the trunk top is 38.5 %.
-The one violation is the 103 um trunk net `kcts_43_net0`, which the router took under the power grid's via stacks,
-down to M2 every 5.4 um (3,093 ohm on the chip against 1,919 ohm for its route at the wire figures). The latency
-report has 16 unexplained rows, and the chip arrives 10 to 21 ps later than the plan at most entries (see the
-known issues).
-
-### a2 after the netlist drop
-
-The coder's netlist drop (clock-gated input FIFOs, latency +15.8 ps at slow and +9.3 ps at fast) on a2's placed
-top, run in a working checkout (`runs/drop-a2.md`). Its baseline at 1420 ps had -64.1 ps (4.5 %), so the drop
-runs at 1360 ps (-100.1 ps, 7.4 %). a2's change list is refused against the drop's problem (KCTS-30), and timed
-against the drop's tables it leaves every coder row 9 to 19 ps out of balance. The re-plan with `-previous` took
-4.6 s and kept all 60 cells on their sites, since no pin pair left the a2 plan's worst skew. A fresh plan of the
-same problem (82.3 s) kept 17 cells and changed 53 of 64 nets. Both meet 28 of 32 bars and miss the clock
-transition bar at the same net as a2:
-
-| bar (func slow / func fast / test slow / test fast) | lower baseline | re-plan | fresh plan |
-|---|---|---|---|
-| cross-partition skew at most 70 % | 274.4 / 142.7 / 151.9 / 97.4 ps | 45.0 / 43.7 / 45.0 / 43.7 ps | 46.4 / 41.5 / 49.1 / 41.5 ps |
-| no clock transition violation | 17 / 10 / 15 / 8 | 1 each (74.4 / 67.6 ps) | 1 each (87.6 / 81.6 ps) |
-| other bars | | met | met |
-
-On the re-plan's top signoff's placement, routing, grid and frozen pass, drc passes on it and on the drop's
-baseline top, and over the whole die the trunk adds no marker (M4.S.5 490 against 492).
+the two skews at each mode and corner, and every other bar against the frozen baseline. The figures below come
+from the masters hardened at 4398d92, whose port handshake registers clear as a reset is asserted. The chips were
+built again with them in a clean clone at 4398d92, moved on to e16aa88 for a2's new period. No file that the
+planner, replay or the top flow reads differs between those commits and the head; the sign-off steps changed after
+them (d0758e8, 9c5b9b6). They were judged by `flow/judge` in fresh `sta` processes.
+Release 2.0 is not declared: the one-piece release runs of `make full` and `make full-drop` from a clean checkout
+were not made (see the status table).
 
 ### a1
 
-Release 1.0 on a1. All 32 bars are met on the full-size chip. In a working checkout at 3d73a35 the a1 baseline was
-rebuilt as the same database (MD5 7e154a61), its comparison baseline was built (func skew 246.4 / 149.5 ps, test
-159.3 / 105.8 ps, `runs/stockwires-a1/`), and the trunk was planned again with the planner of 3d73a35 against
-the lower skew of the two: the same 61 cells, no unexplained row, 32 of 32 bars with the figures below. Two targets are not met and are listed below: the
-entry slew window at three entries of the routed chip, after the trials of `runs/entry-slew-a1.md`, and the top's
-share of the static IR-drop budget, which the test chip's grid misses with or without the trunk. `make full ARRANGEMENT=a1 TOP_THREADS=8` ran in one
-piece from a clean clone at commit e6a7cf0 (`runs/trunk-a1.md`) in 59.7 minutes, beside a CI rehearsal for its
-first 17, without `KCTS_ALLOW_UNEXPLAINED`. It rebuilt the frozen baseline (`runs/baseline-a1.md`) as the same
-database: 120,514 cells, 26 memories, core period 1140 ps, worst slack -83.5 ps (7.3 %), with a 320 ps data
-transition limit in both top SDCs. The figures below are from that run, judged by `flow/judge` in fresh `sta`
-processes, and the layout checks ran on its two routed tops. The commits after e6a7cf0 add the comparison baseline, arrangement periods, the drop path, the re-plan and the
-`route_resistance` reason; at 3d73a35 the a1 trunk stage gave the same change list and the judge the same figures.
+`make full ARRANGEMENT=a1` from the clean clone (`runs/trunk-a1.md`): 119,688 cells and 26 memories as placed,
+core period 1140 ps, baseline worst slack -76.0 ps (6.7 %, `runs/baseline-a1.md`). All 32 bars are met, with no
+unexplained row and every planned arrival within 5 ps of replay and 10 ps of the chip. The run stopped once for
+memory during the comparison baseline's routing and was finished by the same command.
 
-| bar (func slow / func fast / test slow / test fast) | baseline | trunk | status |
+| bar (func slow / func fast / test slow / test fast) | lower baseline | trunk | status |
 |---|---|---|---|
-| cross-partition skew at most 70 % of the baseline's | 329.0 / 194.3 / 158.8 / 105.5 ps | 40.9 / 28.2 / 40.9 / 28.2 ps | met (12 to 27 %) |
-| no clock transition violation (60 ps) | 19 / 10 / 14 / 7 | 0 (worst 55.7 / 45.3 ps) | met |
-| no clock capacitance or pulse-width violation | 0 | 0 | met |
-| no cross-partition hold violation | 0 | 0 | met |
+| cross-partition skew at most 70 % | 233.6 / 133.6 / 178.2 / 113.1 ps | 38.4 / 28.5 / 34.3 / 28.0 ps | met (16 to 25 %) |
+| no clock transition violation (60 ps) | 21 / 14 / 16 / 11 | 0 (worst 54.9 / 49.4 ps) | met |
+| no clock capacitance, pulse-width or cross-partition hold violation | 0 | 0 | met |
 | cross-partition setup TNS no worse | 0 | 0 | met |
-| insertion delay at most 105 % | 1099.0 / 610.8 / 827.4 / 467.7 ps | 675.5 / 388.2 / 709.3 / 406.5 ps | met |
-| clock-cell area at most 103 % | 611.5 / 608.5 um2 | 607.1 / 606.9 um2 | met |
+| insertion delay at most 105 % | 1049.5 / 585.0 / 825.2 / 476.2 ps | 624.5 / 361.8 / 657.2 / 377.8 ps | met |
+| clock-cell area at most 103 % | 613.4 / 610.4 um2 | 609.1 / 608.9 um2 | met |
+
+On the routed chip the entry slew window (20 to 45 ps) is missed at `g_coder1` (53.3 ps) and `g_coder2` (45.1 ps),
+where replay reads 43.7 and 28.7 ps. signoff's placement, routing, grid and drc pass on both tops and frozen on the
+trunk. LVS passes 6 of 7 items (the wells tool row), and static IR drop on the trunk top is 25.4 %. Over the whole
+die the trunk top has one M4.S.3 place that the baseline lacks (a signal net's tip, 21 nm from another on the
+adjacent track), so the no-new-marker target is missed on a1; M4.S.5, M5.S.5 and V5.M6.AUX.2 are 436 / 436, 0 / 0
+and 0 / 0.
+
+### a2
+
+The same clean clone (`runs/baseline-a2.md`, `runs/trunk-a2.md`): 137,518 cells and 32 memories as placed. At
+a2's earlier 1420 ps the new baseline came out at -145.8 ps (10.3 %), so the period is now 1480 ps, at which it has
+-101.9 ps (6.9 %). All 32 bars are met, with no unexplained row and every partition entry within 5 ps of replay and
+10 ps of the chip.
+
+| bar (func slow / func fast / test slow / test fast) | lower baseline | trunk | status |
+|---|---|---|---|
+| cross-partition skew at most 70 % | 280.0 / 162.8 / 133.8 / 99.6 ps | 41.1 / 22.5 / 36.4 / 22.0 ps | met (14 to 27 %) |
+| no clock transition violation (60 ps) | 14 / 10 / 12 / 8 | 0 (worst 54.9 / 39.5 ps) | met |
+| no clock capacitance, pulse-width or cross-partition hold violation | 0 | 0 | met |
+| cross-partition setup TNS no worse | 0 | 0 | met |
+| insertion delay at most 105 % | 988.3 / 538.4 / 798.9 / 449.2 ps | 634.0 / 363.1 / 668.9 / 380.6 ps | met |
+| clock-cell area at most 103 % | 673.6 / 670.3 um2 | 668.7 / 668.5 um2 | met |
+
+Of all 160 latency rows, two (`core_sync[0]` and `[1]` at func slow) arrive 10.7 ps before the plan on the chip, so
+`make top-accuracy` reports a miss. On the chip `g_pipe5` reads 16.9 ps, below the slew window, as the plan flagged
+(`slew_floor`). signoff's placement, routing, grid and drc pass on both tops and frozen on the trunk, and over the
+whole die the trunk adds no marker (M4.S.3 22 / 22, M4.S.5 438 / 436, M5.S.5 and V5.M6.AUX.2 0 / 0). LVS passes 6 of
+7 items (the wells tool row), and static IR drop on the trunk top is 38.3 %.
+
+### a2 after the netlist drop
+
+The coder's netlist drop (clock-gated input FIFOs; entry mean 24.0 ps later at slow and 13.4 ps at fast) on a2's
+placed top, in the same clone (`runs/drop-a2.md`). Its baseline at 1410 ps has -115.5 ps (8.2 %). Timed against
+the drop's tables, a2's trunk leaves 32 of 80 entry rows out of balance. The re-plan with `-previous` (50.7 s)
+re-padded 12 edges and kept 44 of a2's 53 cells on their sites, and a fresh plan of the same problem (98.1 s) kept
+21. Both meet all 32 bars, with no unexplained row:
+
+| bar (func slow / func fast / test slow / test fast) | lower baseline | re-plan | fresh plan |
+|---|---|---|---|
+| cross-partition skew at most 70 % | 344.0 / 207.8 / 188.8 / 138.4 ps | 39.7 / 21.8 / 35.0 / 21.5 ps | 35.0 / 19.3 / 33.3 / 19.3 ps |
+| no clock transition violation | 14 / 8 / 12 / 6 | 0 (worst 52.6 / 39.5 ps) | 0 (worst 52.6 / 39.5 ps) |
+| other bars | | met | met |
+
+As on a2, `core_sync[0]` and `[1]` arrive 10.4 and 10.2 ps before the plan on the chip at func slow, and `g_pipe5`
+reads 17.0 ps at its entry (`slew_floor`). On the re-plan's top signoff's placement, routing, grid, frozen and drc
+pass, and drc passes on the drop's baseline top. LVS passes 6 of 7 items (the wells tool row) and static IR drop is
+40.3 %. Over the whole die the re-plan's top has one M4.S.5 place that its baseline lacks (466 / 468 marker edges),
+a pair of signal wires at the coder inputs that the GDS step could not lengthen, so the no-new-marker target is
+missed there; M4.S.3 is 27 / 27, M5.S.5 and V5.M6.AUX.2 0 / 0. The fresh plan's top was not checked.
 
 What is met and what is open:
 
 | requirement | status |
 |---|---|
-| first release: full trunk in both modes on a1 | release 1.0: all 32 bars met at e6a7cf0; the entry slew window below is not met, after the trials of `runs/entry-slew-a1.md` |
-| `make full ARRANGEMENT=a1` from a clean checkout | met at e6a7cf0 (59.7 minutes) |
-| a reason for every entry left out of balance | met on a1 (no unexplained row of 152 at e6a7cf0, nor in the re-run at 3d73a35) and on r1 in CI; not met on a2 and its drop: 16 unexplained rows (a2), 16 (re-plan) and 18 (fresh plan), see the known issues |
-| planned entry arrivals within 5 ps of replay and 10 ps of the chip | met on a1: 72 of 72 partition-entry rows each (`make top-accuracy`, `runs/trunk-a1.md`); not met on a2: replay 32 to 40 of 40 rows per mode and corner, chip 17 to 32 of 40 (`runs/trunk-a2.md`) |
-| entry slew window (20 to 45 ps) at every entry | not met: the plan and replay hold it at 8 of 9 entries (`g_pipe3` 16.9 ps, `slew_floor`); on the chip `g_coder1` reads 51.0 ps, `g_pipe1` 19.3 ps and `g_pipe3` 16.7 ps at slow. Best figures and cause in the known issues |
-| legal placement, logic kept | met: signoff's placement, routing and grid pass on both tops and frozen on the trunk; antenna N/A (the kit has no antenna rules) |
-| no new DRC violation | met: signoff's drc passes both tops with stock-rule markers only, and over the whole die the trunk top has no marker that the baseline lacks (M4.S.5 470 / 470, all inside the partitions; M5.S.5 and V5.M6.AUX.2 on horizontal edges 0 / 0), after the GDS step lengthens the line ends that the router left short (72 and 78 edits) |
-| LVS and static IR drop of the trunk top | run: LVS 6 of 7 items, signoff's wells item open as a tool limit (`signoff/wells.py` finds no untied well); IR drop 24.5 % against the top's 3.5 % share, not met, on the baseline top as on the trunk's (the test chip's grid, see known issues) |
-| user guide | `doc/user_guide.rst`, figures from the release run |
-| second release: a2 and the netlist drop | open: a2 built and judged (28 of 32 bars), the drop built and judged (see above); release 2.0 not declared, and the one-piece release runs from a clean clone were not made |
-| CI of about twenty minutes | met: the last landing passed CI in 898 s; clean-clone rehearsals with an empty HOME passed at 6862792 in 1185 s (beside full-size runs) and at 5b7aa74 in 738 s |
+| first release: full trunk in both modes on a1 | release 1.0 at e6a7cf0, on the earlier masters (`runs/trunk-a1-e6a7cf0.md`); at 4398d92 all 32 bars are met again |
+| `make full ARRANGEMENT=a1` from a clean checkout | met at e6a7cf0 (59.7 minutes). At 4398d92 it ran from a clean clone but stopped once for memory, beside the a2 flows, and was finished by the same command |
+| a reason for every entry left out of balance | met at 4398d92 on a1 (152 rows), a2 (160) and both trunks of the drop (160 each), none with `KCTS_ALLOW_UNEXPLAINED`, and on r1 in CI |
+| planned entry arrivals within 5 ps of replay and 10 ps of the chip | met on a1 at every row; on a2 and the drop at every partition entry, with 2 of 160 rows missed on the chip (`core_sync` at func slow, 10.2 to 10.7 ps early) |
+| entry slew window (20 to 45 ps) at every entry | not met on the chip: a1 `g_coder1` 53.3 ps and `g_coder2` 45.1 ps, a2 and the drop `g_pipe5` 16.9 and 17.0 ps (`slew_floor`). Cause in the known issues |
+| legal placement, logic kept | met at 4398d92: signoff's placement, routing and grid pass on the a1, a2 and drop baselines and on the a1, a2 and drop re-plan trunk tops, and frozen on the three trunk tops; antenna N/A (the kit has no antenna rules). The drop's fresh-plan top was not checked |
+| no new DRC violation | not met: signoff's drc passes on all six tops with stock-rule markers only, but over the whole die the a1 trunk top has one new M4.S.3 place and the drop's re-plan top one new M4.S.5 place, both between signal wires that the top's router took differently; the a2 trunk top has none. Details in the known issues |
+| LVS and static IR drop of the trunk tops | run: LVS 6 of 7 items on the a1, a2 and drop re-plan tops, signoff's wells item open as a tool limit (`signoff/wells.py` finds no untied well); IR drop 25.4 % (a1), 38.3 % (a2) and 40.3 % (drop) against the top's 3.5 % share, not met (the test chip's grid, see known issues) |
+| user guide | `doc/user_guide.rst`: the a1 walk-through with the figures of the e6a7cf0 release run, the re-plan with those of the 4398d92 drop |
+| second release: a2 and the netlist drop | bars met at 4398d92: a2 32 of 32, the drop's re-plan and fresh plan 32 of 32 each. Release 2.0 is not declared: the one-piece runs of `make full ARRANGEMENT=a2` and `make full-drop` from a clean checkout were not made (the stages ran in a clean clone, but in parts), and the accuracy and slew-window targets above are missed |
+| CI of about twenty minutes | met: the last landing passed CI in 649 s; a clean-clone rehearsal with an empty HOME passed at 222f91b in 769 s, beside full-size runs |
 
 ## Known issues
 
 | item | status and reason |
 |---|---|
 | plan against replay and chip | Met on a1 at 4398d92 (152 of 152 rows within 5 ps of replay and 10 ps of the chip, `runs/trunk-a1.md`). On a2 every partition-entry row is within both, and of all 160 rows 158 are within 10 ps of the chip: the rising edge of `core_sync[0]` and `[1]` at func slow arrives 10.7 ps before the plan (`runs/trunk-a2.md`), so `make top-accuracy` fails there. On the earlier masters a2 missed by up to 21.7 ps (`runs/trunk-a2-0f24f58.md`), for two causes that are unchanged and were not seen on the new trunks: the detailed router steps trunk nets on M4 down to M2 under the power grid's via stacks, 0.25 um every 5.4 um along a track, which neither the planner nor replay sees (the top grid joins its M2 rails to the M5 straps at every crossing), and the planner's 0.03 fF a pin for the shapes at each pin is above what pad nets extract (+0.0145 fF on a1, -0.001 fF on a2 then), so replay ran 0.3 to 1.4 ps a pad ahead of the plan behind weak delay cells; 0.01 fF, tried once, planned a worse trunk and was not kept. On its own parasitics OpenSTA puts every trunk pin within 0.3 ps of the planner's model. |
-| trunk routes through the top's routing | The global router gives the clock layers only to clock nets that reach no register, so the routing stage puts replay's guides back after its own global routing, for dont-touch nets whose pins all still lie under a guide on their own layer (release run: 62 of 64 nets). A net whose pin has moved is routed as a signal net, possibly on M2 and M3. The global router does not reserve room for the guides it gets back, which the detailed router then resolves (0 violations on a1). In replay the global router drops the rule on congested nets (GRT-0273, `kcts_6_net0` and `kcts_8_net1` on a1, both into coder entries beside their line buffers; a zero layer adjustment for replay's global routing did not keep it), and it can stop with GRT-0183, after which the trunk stage replays with that net left without the rule. |
+| trunk routes through the top's routing | The global router gives the clock layers only to clock nets that reach no register, so the routing stage puts replay's guides back after its own global routing, for dont-touch nets whose pins all still lie under a guide on their own layer (e6a7cf0 release run: 62 of 64 nets). A net whose pin has moved is routed as a signal net, possibly on M2 and M3. The global router does not reserve room for the guides it gets back, which the detailed router then resolves (0 violations on a1). In replay the global router drops the rule on congested nets (GRT-0273, `kcts_6_net0` and `kcts_8_net1` on a1, both into coder entries beside their line buffers; a zero layer adjustment for replay's global routing did not keep it), and it can stop with GRT-0183, after which the trunk stage replays with that net left without the rule. |
 | entry slew window | Not met, after the trials of `runs/entry-slew-a1.md` (five routed or planned changes on the earlier masters, and one more plan-only trial at e6a7cf0). At 4398d92, slow corner: on the a1 chip `g_coder1` reads 53.3 ps (plan 42.1, replay 43.7 ps) and `g_coder2` 45.1 ps (plan 28.6, replay 28.7 ps); on the a2 chip `g_pipe5` reads 16.9 ps, below the window, as planned and flagged (`slew_floor`). Cause: the two coder entries read 9.6 and 16.4 ps more on the chip than in replay, from coupling of their last nets to the top-level `code_data` bus, which replay's average-neighbour figures do not see, and the plan keeps no margin inside the window for it. Lowering the planned top to 85 % split `g_coder1`'s edge on e6a7cf0 but moved two other entries below the bottom; four times the spacing on M4 held every entry under 45 ps but broke the accuracy targets against replay. |
 | latency report reasons | `legalisation_shift` could not be planted in the tiny case, since replay refuses every misplaced cell. A pin flagged in one mode can come out unexplained in the other. The planner flags entries planned more than the tolerance less 1.5 ps from their targets; a row that replay moves further than that against its clock's offset and that has no flag or walk cause is still `unexplained` (r1 had two at d828bb7, none at 1228b4a). The flags of rows planned inside the tolerance take the planner's `mode_conflict` or `corner_conflict` rule, which looks at the other mode's error only. |
 | timing views against flat timing (R11, D1) | Measured on the earlier masters (`make view-hold`) and not again at 4398d92. On cross-partition input pins the views read up to 22.6 ps (fast) and 37.6 ps (slow) more hold slack than flat timing, and the flow repairs hold to a 45 ps margin at each corner, which covers both. At the worst pin most of it is the capture partition's 5 % derate, which a view's hold check arc cannot carry (12.0 ps at fast, 23.5 ps at slow), and the late clock-to-output arc that the view also gives for hold. On pins fed from chip ports the views read 0 to 40 ps (fast) and 17 to 90 ps (slow) less slack on the trunk, and 164 to 401 ps less on the baseline, because the signoff SDC helper picks the mean-arrival reference of the port budgets among the top's own registers in `openroad` and among all registers in `sta`. |
 | partition clock slews | The partition flow buffers long clock wires and upsizes clock drivers after the tree to hold 48 ps, and the tree is not balanced again, so imgpipe's internal insertion spread grew from 26 to 68 ps. |
 | trunk routing rule | Only the spacing is doubled, because the kit's width tables allow no width between the minimum and five times it. The global router may drop the rule on a congested net, and signoff holds such nets to the LEF spacing only. In trials on the a1 chip (`runs/entry-slew-a1.md`), four times the spacing on every trunk layer left 4 detailed-routing spacing violations on M5 beside `code_data` pins, and four times on M4 alone changed the trunk's detailed routes (one net from 1,514 to 1,764 ohm), so replay's arrivals no longer matched the plan's wire figures. |
 | planner near the floor | With targets 1 to 5.5 ps above the floor, 16 development variants miss by at most 1.9 ps, and by 4.3 ps in one case 1 ps above the floor; pad steps below 15 to 25 ps do not exist in the library. |
-| CI time | The last landing passed CI in 898 s. Rehearsals of `.ci/run` from clean clones with an empty HOME passed at 6862792 in 1185 s, beside full-size runs, and at 5b7aa74 in 738 s; the reduced chip is the long pole (725 s). |
+| CI time | The last landing passed CI in 649 s. A rehearsal of `.ci/run` from a clean clone with an empty HOME passed at 222f91b in 769 s, beside full-size runs; the reduced chip is the long pole (754 s). |
 | reduced chip in CI | The reduced partitions and the r1 top stop after global routing and take parasitics estimated on the global routes; only the trunk nets are routed in detail and extracted, by replay. Full size routes and extracts. |
-| DRC, LVS and IR drop | Run on the two routed tops of the release run at e6a7cf0 (`runs/trunk-a1.md`). signoff's drc passes both with stock-rule markers only, on 185 of 924 windows drawn from each top's wiring. The detailed router does not know the deck's parallel run rules, so the GDS step lengthens each M4 and M5 line end of the top's own wiring that M4.S.5 or M5.S.5 marks, checked in its window with the deck (72 edits on the baseline, 78 on the trunk, none left). The edits, up to 43 nm of metal each, are also made in a copy of the routed database (`final_line_ends.odb` beside the GDS), which streams to exactly the edited GDS on both a1 release tops (XOR 0 on M4 and M5). That copy does not pass signoff's routing check: the LEF's end-of-line keep-out and corner spacing rules on M4 and M5, which the deck lacks, mark 12 places at 6 of the 78 trunk edits and 1 place on the baseline, so signoff's layout checks still read the routed database, and signoff's lvs was run on the edited GDS. The flow's deck tests V5.M6.AUX.2 for flush vertical edges under the horizontal M6, so it flags every V5, power grid included; on the 166 windows both drc runs drew the trunk has 86 more of them and no more of any other rule. `make signoff-rules` counts M4.S.5, M5.S.5 and V5.M6.AUX.2 (on horizontal edges) over the whole die: 470 / 470, 0 / 0 and 0 / 0, so the trunk adds no marker. LVS passes all but signoff's wells item, which counts only the top's own tap masters (tried again with signoff 1.6d at e6a7cf0, same result; `signoff/wells.py` counts the partitions' LVT taps too and finds no untied well among 393,902). Static IR drop is 24.5 % on the trunk top and on the baseline top alike, against the top's 3.5 % share, since the top's grid is M6 straps fed from the die's edge; the tool does not change the grid, and the test chip's grid was not rebuilt. The partitions were not checked, and the flow's `make lvs` fails as installed. On a2 (`runs/trunk-a2.md`) drc passes both tops, the GDS step leaves one M4.S.5 pair on each (102 and 108 edits), the whole-die counts are 472 / 472, 0 / 0 and 0 / 0, LVS is 6 of 7 with the same wells row, and IR drop on the trunk top is 38.5 %. `signoff/markers.py --windows` stops on a drc run that drew two windows on one square, as the a2 trunk's did, so the sampled comparison was not made there. |
+| DRC, LVS and IR drop | Run at 4398d92 on the a1 and a2 baseline and trunk tops and on the drop's baseline and re-plan tops (not on the drop's fresh-plan top) (`runs/trunk-a1.md`, `runs/trunk-a2.md`, `runs/drop-a2.md`). signoff's drc passes every one with stock-rule markers only, on about a fifth of the die in windows drawn from each top's wiring. The detailed router does not know the deck's parallel-run and tip-to-tip rules, so the GDS step lengthens each M4 and M5 line end of the top's own wiring that M4.S.5 or M5.S.5 marks (69 to 129 edits a top, at most one pair left), and makes the same edits in a copy of the routed database (`final_line_ends.odb`), which signoff's layout checks do not read because the LEF's end-of-line keep-out and corner rules, which the deck lacks, mark a few of the edits (seen on a1 at e6a7cf0). M4.S.3 (tip to tip on adjacent tracks) is not mended: over the whole die the a1 trunk top has one place (2 marker edges) that its baseline lacks, on the signal net `link_core_sync[1]`, 21 nm against 40 nm. On the drop's re-plan top the GDS step left one M4.S.5 pair between signal wires at the coder inputs, where every extension would touch other metal or a via, which its baseline lacks. So no new DRC marker is missed on a1 and on the drop by one place each; a2 has none. Whole-die counts of M4.S.5, M5.S.5 and V5.M6.AUX.2 (on horizontal edges, since the flow's deck flags every V5 under the horizontal M6) show no new marker on either chip; other rules are compared only on the windows both drc runs drew, which `signoff/markers.py --windows` refuses when a run drew two windows on one square (the a2 and drop baselines). LVS passes all but signoff's wells item, which counts only the top's own tap masters; `signoff/wells.py` counts the partitions' LVT taps too and finds no untied well. Static IR drop on the trunk tops is 25.4 % (a1), 38.3 % (a2) and 40.3 % (drop), against the top's 3.5 % share, since the top's grid is M6 straps fed from the die's edge; the tool does not change the grid, and the test chip's grid was not rebuilt. The partitions were not checked, and the flow's `make lvs` fails as installed. |
 | clock wire figures | `flow/top/rc.tcl` (clock wires) and `flow/top/trunk_rc.tcl` (the trunk's layers) were fitted by `make top-rc-fit` on the a1 tops of 9a4133b and are not refitted per run. The stock tree with the fitted figure gives a higher func skew than with the platform's (a1 329.0 / 194.3 against 246.4 / 149.5 ps, a2 282.0 / 147.9 against 255.8 / 131.9), because the builder's latency balancing then adds one more delay buffer to the divided clock and one at the test mux output (`runs/baseline-a2.md`). The comparison baseline (`stockwires`) covers it: the skew bar takes the lower of the two. |
-| re-planning after a netlist drop | Reviewed from the requirements and the specification alone (`doc/design_review.rst`, N1 to N15) and rebuilt; unit cases `replan_kept_trunk` and the black-box `replan_black_box` cover it. Open from that review: only the largest excess of a mode and corner is costed (N4), a re-padded edge keeps its launch (N6), the targets hold no hold rows (N7), a kept edge is never freed to mend a sibling's move (N8), a net above a limit whose edges are all kept is only noted (N10), and padding itself costs nothing (N14). Targets come from the earlier plan's worst skew, so a drop that leaves every pair within it re-pads nothing even where a partition's balance moved (a2's coder drop: +15.8 ps at slow, nothing re-padded). `FreeSpace::reserve` looks only in the first row at a given height and refuses free sites where a row is split around a macro; kept cells use a search over every row, and fresh plans keep the old behaviour, because fixing it changes the a1 plan (62 cells, 31.1 ps). A sink is balanced on its active edge only, so a miss on the other edge is never flagged on its own (pulse width is checked separately). |
+| re-planning after a netlist drop | Reviewed from the requirements and the specification alone (`doc/design_review.rst`, N1 to N15) and rebuilt; unit cases `replan_kept_trunk` and the black-box `replan_black_box` cover it. Open from that review: only the largest excess of a mode and corner is costed (N4), a re-padded edge keeps its launch (N6), the targets hold no hold rows (N7), a kept edge is never freed to mend a sibling's move (N8), a net above a limit whose edges are all kept is only noted (N10), and padding itself costs nothing (N14). Targets come from the earlier plan's worst skew, so a drop that leaves every pair within it re-pads nothing even where a partition's balance moved (the earlier coder drop on a2: +15.8 ps at slow, nothing re-padded; the drop of 4398d92 moves the coders 24.0 ps and the re-plan re-pads 12 edges). `FreeSpace::reserve` looks only in the first row at a given height and refuses free sites where a row is split around a macro; kept cells use a search over every row, and fresh plans keep the old behaviour, because fixing it changes the a1 plan (62 cells, 31.1 ps). A sink is balanced on its active edge only, so a miss on the other edge is never flagged on its own (pulse width is checked separately). |
 | partition hold | Fast-corner hold inside the partitions is 11.5 to 13.8 ps after repair to 15 ps (masters of 4398d92, `runs/partition-full.md`). |
 | memories | The fakeram view is typical only and is derated 10 % at both corners; memory clock pins get no pulse-width check. |
 | chip port hold | Left to flat timing for the reason given in the specification; no bar covers it. At 4398d92 chip hold on the trunk tops is +34.3 / +11.5 ps (a1, slow / fast) and +34.2 / +9.0 ps (a2), and on the baselines -187.5 / -108.2 ps (a1) and -199.0 / -114.0 ps (a2). At 1228b4a it was -2.9 ps at fast on the trunk, on the path from the chip port `pix_data[125]` into `g_pipe3`: the port's input delay counts from the registers' mean clock arrival, while the capture clock arrives later, and the top's hold buffers stopped short of the derated requirement. |

@@ -126,8 +126,32 @@ flagged `slew_floor` in the plan as on a2.
 
 ## Layout checks
 
-signoff 1.6d on the drop's baseline top: placement, routing and grid pass, and drc passes (3 of 3 items, 1718 s).
-The re-plan's top had not been checked when this record was first written.
+signoff 1.6d on the drop's baseline top and the re-plan's trunk top, each check with its own `--out`. The GDS step
+lengthened 122 line ends on the baseline top (none left) and 121 on the trunk top, where one M4.S.5 pair was left
+at (391.67, 230.24) um, between signal wires at the coder inputs, because every extension would touch other metal
+or a via or break M4.S.2.
+
+| check | baseline top | re-plan trunk top |
+|---|---|---|
+| placement, routing, grid | PASS (19 s, 203 s, 259 s) | PASS (23 s, 120 s, 181 s) |
+| frozen (logic kept against the placed start) | not run | PASS |
+| antenna | N/A, the kit has no antenna rules | N/A |
+| drc | PASS, 3 of 3 items (1718 s) | PASS, 3 of 3 items (1546 s) |
+| lvs | not run | OPEN, 6 of 7 items; the wells row is the tool limit of `signoff/pending`, and `signoff/wells.py` finds 0 untied n-wells of 473,129 |
+| static IR drop | not run | 281.9 mV, 40.3 % of 0.70 V, against the top's 3.5 % share |
+
+Over the whole die (`make signoff-rules ARRANGEMENT=a2 DROP=entcoder`, and M4.S.3 in the scratch run described in
+`runs/trunk-a1.md`):
+
+    rule                      baseline     trunk  new places
+    M4.S.3                          27        27           0
+    M4.S.5                         466       468           2
+    M5.S.5                           0         0           0
+    V5.M6.AUX.2                      0         0           0
+
+The two new M4.S.5 edges are the pair that the GDS step left on the trunk top, so the target of no new DRC marker
+is missed on the re-plan's top by that one place. The sampled comparison was not made, since
+`signoff/markers.py --windows` stops on the drop baseline's drc run as on a2's.
 
 ## Open and unchecked
 
