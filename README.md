@@ -154,7 +154,7 @@ What is met and what is open:
 | CI time | The last landing passed CI in 649 s. A rehearsal of `.ci/run` from a clean clone with an empty HOME passed at 222f91b in 769 s, beside full-size runs; the reduced chip is the long pole (754 s). |
 | reduced chip in CI | The reduced partitions and the r1 top stop after global routing and take parasitics estimated on the global routes; only the trunk nets are routed in detail and extracted, by replay. Full size routes and extracts. |
 | DRC, LVS and IR drop | Run at 4398d92 on the a1 and a2 baseline and trunk tops and on the drop's baseline and re-plan tops (not on the drop's fresh-plan top) (`runs/trunk-a1.md`, `runs/trunk-a2.md`, `runs/drop-a2.md`). signoff's drc passes every one with stock-rule markers only, on about a fifth of the die in windows drawn from each top's wiring. The detailed router does not know the deck's parallel-run and tip-to-tip rules, so the GDS step lengthens each M4 and M5 line end of the top's own wiring that M4.S.5 or M5.S.5 marks (69 to 129 edits a top, at most one pair left), and makes the same edits in a copy of the routed database (`final_line_ends.odb`), which signoff's layout checks do not read because the LEF's end-of-line keep-out and corner rules, which the deck lacks, mark a few of the edits (seen on a1 at e6a7cf0). M4.S.3 (tip to tip on adjacent tracks) is not mended: over the whole die the a1 trunk top has one place (2 marker edges) that its baseline lacks, on the signal net `link_core_sync[1]`, 21 nm against 40 nm. On the drop's re-plan top the GDS step left one M4.S.5 pair between signal wires at the coder inputs, where every extension would touch other metal or a via, which its baseline lacks. So no new DRC marker is missed on a1 and on the drop by one place each; a2 has none. Whole-die counts of M4.S.5, M5.S.5 and V5.M6.AUX.2 (on horizontal edges, since the flow's deck flags every V5 under the horizontal M6) show no new marker on either chip; other rules are compared only on the windows both drc runs drew, which `signoff/markers.py --windows` refuses when a run drew two windows on one square (the a2 and drop baselines). LVS passes all but signoff's wells item, which counts only the top's own tap masters; `signoff/wells.py` counts the partitions' LVT taps too and finds no untied well. Static IR drop on the trunk tops is 25.4 % (a1), 38.3 % (a2) and 40.3 % (drop), against the top's 3.5 % share, since the top's grid is M6 straps fed from the die's edge; the tool does not change the grid, and the test chip's grid was not rebuilt. The partitions were not checked, and the flow's `make lvs` fails as installed. |
-| clock wire figures | `flow/top/rc.tcl` (clock wires) and `flow/top/trunk_rc.tcl` (the trunk's layers) were fitted by `make top-rc-fit` on the a1 tops of 9a4133b and are not refitted per run. The stock tree with the fitted figure gives a higher func skew than with the platform's (a1 329.0 / 194.3 against 246.4 / 149.5 ps, a2 282.0 / 147.9 against 255.8 / 131.9), because the builder's latency balancing then adds one more delay buffer to the divided clock and one at the test mux output (`runs/baseline-a2.md`). The comparison baseline (`stockwires`) covers it: the skew bar takes the lower of the two. |
+| clock wire figures | `flow/top/rc.tcl` (clock wires) and `flow/top/trunk_rc.tcl` (the trunk's layers) were fitted by `make top-rc-fit` on the a1 tops of 9a4133b and are not refitted per run. The stock tree with the fitted figure gives a higher func skew than with the platform's (at 4398d92 a1 326.2 / 183.7 against 233.6 / 133.6 ps, a2 289.8 / 167.2 against 280.0 / 162.8 ps); on the earlier masters the cause was traced to the builder's latency balancing, which then adds one more delay buffer to the divided clock and one at the test mux output (`runs/baseline-a2-b67ce66.md`). The comparison baseline (`stockwires`) covers it: the skew bar takes the lower of the two. |
 | re-planning after a netlist drop | Reviewed from the requirements and the specification alone (`doc/design_review.rst`, N1 to N15) and rebuilt; unit cases `replan_kept_trunk` and the black-box `replan_black_box` cover it. Open from that review: only the largest excess of a mode and corner is costed (N4), a re-padded edge keeps its launch (N6), the targets hold no hold rows (N7), a kept edge is never freed to mend a sibling's move (N8), a net above a limit whose edges are all kept is only noted (N10), and padding itself costs nothing (N14). Targets come from the earlier plan's worst skew, so a drop that leaves every pair within it re-pads nothing even where a partition's balance moved (the earlier coder drop on a2: +15.8 ps at slow, nothing re-padded; the drop of 4398d92 moves the coders 24.0 ps and the re-plan re-pads 12 edges). `FreeSpace::reserve` looks only in the first row at a given height and refuses free sites where a row is split around a macro; kept cells use a search over every row, and fresh plans keep the old behaviour, because fixing it changes the a1 plan (62 cells, 31.1 ps). A sink is balanced on its active edge only, so a miss on the other edge is never flagged on its own (pulse width is checked separately). |
 | partition hold | Fast-corner hold inside the partitions is 11.5 to 13.8 ps after repair to 15 ps (masters of 4398d92, `runs/partition-full.md`). |
 | memories | The fakeram view is typical only and is derated 10 % at both corners; memory clock pins get no pulse-width check. |
