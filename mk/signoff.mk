@@ -60,14 +60,15 @@ top-gds:
 
 # Design file of the top at its own period and SDCs, with the drop's RTL
 SIGNOFF_DESIGN = $(SIGNOFF_OUT)/design/$(TOP_NAME).json
-SIGNOFF_CORE_PERIOD = $(shell sed -n 's/^set core_period *//p' $(TOP_SDC_FUNC))
+# Read when a recipe runs, since the arrangement's SDC copies are made by make
+SIGNOFF_CORE_PERIOD = $$(sed -n 's/^set core_period *//p' $(TOP_SDC_FUNC))
 
 .PHONY: signoff-design
 signoff-design:
 	@$(MAKE) -s --no-print-directory $(TOP_SDC_FUNC) $(TOP_SDC_TEST)
 	@mkdir -p $(dir $(SIGNOFF_DESIGN))
 	@python3 $(ROOT)/signoff/design_file.py $(ROOT)/signoff/imgchip-top.json $(SIGNOFF_DESIGN) \
-	  --period-ps $$(sed -n 's/^set core_period *//p' $(TOP_SDC_FUNC)) --sdc $(TOP_SDC_FUNC) $(TOP_SDC_TEST) --drop $(foreach m,$(DROP),testchip/rtl/drop/$(m).sv)
+	  --period-ps $(SIGNOFF_CORE_PERIOD) --sdc $(TOP_SDC_FUNC) $(TOP_SDC_TEST) --drop $(foreach m,$(DROP),testchip/rtl/drop/$(m).sv)
 
 # signoff's checks, each with its own output folder
 SIGNOFF_CONFIG = $(ROOT)/signoff/$(if $(filter trunk,$(FLOW)),imgchip-trunk,imgchip-top).toml

@@ -100,6 +100,7 @@ private:
   bool drained() const;
   void drain(const char *what);
   void check_credits_idle(const char *what);
+  void stream_reset();
   void reset_alone(bool core, int settle);
   void reset_in_acknowledge(const ResetPorts &reset);
   void check_coder_inputs();
@@ -512,6 +513,16 @@ void Bench::check_coder_inputs() {
 // Reset one clock domain in mid-traffic. Words that came out before the reset
 // took effect were checked against the expected prefix; the rest is lost, and
 // the sources start new frames.
+// The model drops what the stream path held, and the sources start their
+// frames again
+void Bench::stream_reset() {
+  words_dropped_ += model_stream_reset(expected_, stream_);
+  for (int k = 0; k < size_.pipes; k++) {
+    pixels_[k].clear();
+    holding_[k] = false;
+  }
+}
+
 void Bench::reset_alone(bool core, int settle) {
   send_frames(2);
   uint64_t target = words_checked_ + uint64_t(random(1, 12));
@@ -547,11 +558,7 @@ void Bench::reset_alone(bool core, int settle) {
     config_.coder_mode[1] = 0;
   }
 
-  words_dropped_ += model_stream_reset(expected_, stream_);
-  for (int k = 0; k < size_.pipes; k++) {
-    pixels_[k].clear();
-    holding_[k] = false;
-  }
+  stream_reset();
 
   // First access right after the reset: a configuration write after a core
   // reset (the pipelines' registers were cleared), pixels after a coder reset
@@ -703,11 +710,7 @@ void Bench::reset_in_acknowledge(const ResetPorts &reset) {
     std::fill(std::begin(config_.coder_mode), std::end(config_.coder_mode), 0u);
   (mode ? config_.coder_mode[0] : config_.coef[12]) = value;
 
-  words_dropped_ += model_stream_reset(expected_, stream_);
-  for (int k = 0; k < size_.pipes; k++) {
-    pixels_[k].clear();
-    holding_[k] = false;
-  }
+  stream_reset();
   wait_for_writes("the held write after the reset");
   pixels_enabled_ = true;
   ready_rate_ = 0.75;
